@@ -70,7 +70,8 @@ line that names its generator.
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1A), so a case depends on no reset value.
 The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B). They hold still once the stream has
 ended, because no case ends during a re-estimation and no field sync can be found in the zeros that the testbench
-plays after the stream. ERROR_POWER changes with every symbol and is not listed.
+plays after the stream. ERROR_POWER changes with every symbol and is not listed. ``far_echo`` also lists PWM_DUTY
+(0x2E), which its saturated timing loop holds at 0x0FFF.
 
 ``python3 model/make_cases.py`` (``make cases``) writes every case, and ``python3 model/make_cases.py --check``
 writes them into a temporary folder and fails when a file in ``tests/cases/`` differs. The cases must be written
@@ -116,12 +117,12 @@ describes each case. The cases are described in the stimulus section.
      - 6,312
      - 2
    * - ``far_echo``
-     - 10,648
-     - 5,067
-     - 2,833
+     - 65,648
+     - 32,567
+     - 30,326
      - 1
 
-All cases together take 1.4 MB. Writing them takes about 16 s, of which the model takes about 15 s.
+All cases together take 2.6 MB. Writing them takes about 24 s, of which the model takes about 22 s.
 
 Unit checks
 -----------
@@ -187,7 +188,8 @@ listed symbols have arrived.
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap
    * - ``far_echo``
      - ``far_echo``
-     - peak and noise power of both branches as the model gives them
+     - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
+       and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale
    * - ``reset_pin``
      - ``workload``
      - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact
@@ -273,6 +275,13 @@ Design review findings
 
 In ``far_echo`` the model's noise estimate of branch A is 185 with the echo and 136 for the same stream without it,
 while the mean over every lag outside the window would be 554.
+
+After its last segment ``far_echo`` sweeps the carrier down past the NCO's lowest frequency of -1/32 cycle per sample
+and back, with a raised pilot that the carrier loop follows, so the loop's integrator and frequency word reach
+their negative limit. Branch A's samples then alternate so that the timing error is about +480 in every slot, and
+the timing integrator passes its positive limit some 770 slots before the end. Segment syncs stay in the stream,
+so lock holds and every symbol is compared. This catches the sign-off mutants that send a saturated loop to the
+wrong limit or change the limit, 27 of 30 over all modules (16 of 20 in control).
 
 Own checks on netlists
 ----------------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import dataclasses
 import pathlib
 import sys
 import tempfile
@@ -48,6 +49,7 @@ STATUS_ADDRESS = {
     "peak_b_lag": 0x2B,
 }
 STATUS_REGISTER = 0x02
+PWM_DUTY_ADDRESS = 0x2E
 STATUS_BITS = ("segment_locked", "field_locked")
 LIST_END = "ffffff"
 
@@ -70,6 +72,20 @@ FLUSH_LINES = 64
 # first symbol of the PN511 in a field-sync segment
 PN511_START = 4
 
+# A carrier sweep in cycles per sample, down past the NCO's lowest frequency of -1/32 and back inside it, with a
+# raised pilot that the carrier loop can follow that fast.
+SWEEP_LOWEST = -0.0316
+SWEEP_HOLD = -0.0308
+SWEEP_DOWN_LINES = 16000
+SWEEP_BACK_LINES = 2000
+SWEEP_PILOT = 200.0
+
+# Then branch A's on-time and mid samples alternate in sign against each other, so that every timing error step is
+# about +480 and the 24-bit timing integrator passes its positive limit after about 17,500 slots.
+DRIVE_LEVEL = 480.0
+DRIVE_PILOT = 25.0
+DRIVE_SLOTS = 18500
+
 
 @dataclass
 class Case:
@@ -80,6 +96,7 @@ class Case:
     splice_line: int = 0
     status: tuple = ()
     inverted: tuple = ()
+    loop_limits: bool = False
 
 
 def polar(magnitude, degrees):
@@ -179,11 +196,15 @@ def relock():
 def far_echo():
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(60, polar(0.4, 70))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.3, -60))], snr_db=18)
-    return Case(
+    case = Case(
         make_stimulus(4, (branch_a, branch_b), 61, 0.9),
         {},
-        "a strong echo 30 symbols after the main path of branch A, outside the window, and a weak single path on B",
+        "a strong echo 30 symbols after the main path of branch A, outside the window, and a weak single path on B, "
+        "then a carrier sweep that takes the carrier loop to its negative limit, and branch A samples that take "
+        "the timing loop past its positive limit, so PWM_DUTY ends at full scale",
     )
+    case.loop_limits = True
+    return case
 
 
 def short_fields():
@@ -217,6 +238,45 @@ CASES = {
 }
 
 
+def drive_loops(settings, samples):
+    # The channel goes on from the flush lines of the case, swept in carrier frequency, then with branch A's data
+    # symbols replaced. Segment syncs stay, so segment lock holds throughout and every symbol is compared.
+    first = len(samples) - FLUSH_LINES
+    drive = first + SWEEP_DOWN_LINES + SWEEP_BACK_LINES
+    lines = drive + 2 * DRIVE_SLOTS + FLUSH_LINES
+    result = stimulus.generate(dataclasses.replace(settings, lines=lines))["samples"]
+    result[:first] = samples[:first]
+
+    # frequency over the lines from the first swept one, in cycles per sample
+    down = SWEEP_LOWEST * np.arange(SWEEP_DOWN_LINES) / SWEEP_DOWN_LINES
+    back = SWEEP_LOWEST + (SWEEP_HOLD - SWEEP_LOWEST) * np.arange(SWEEP_BACK_LINES) / SWEEP_BACK_LINES
+    hold = np.full(lines - drive, SWEEP_HOLD)
+    sweep = np.exp(2j * np.pi * np.cumsum(np.concatenate([down, back, hold])))
+
+    # the case's own carrier, on which the pilot lies
+    line = np.arange(first, lines)
+    carrier = np.exp(1j * (2 * np.pi * settings.carrier_offset * line / 2.0 + settings.carrier_phase))
+    branch_a = (result[first:, 0] + 1j * result[first:, 1]).astype(complex)
+    branch_b = (result[first:, 2] + 1j * result[first:, 3]).astype(complex)
+    raised = slice(0, drive - first)
+    branch_a[raised] += SWEEP_PILOT * carrier[raised]
+    branch_b[raised] += SWEEP_PILOT * carrier[raised]
+
+    # on-time sample pilot + level, mid sample pilot - level, the level changing sign every symbol
+    symbol = line // 2
+    driven = (line >= drive) & ((symbol - SEGMENT_PHASE) % SEGMENT_SYMBOLS >= 4)
+    sign = np.where(symbol % 2 == 0, 1.0, -1.0)
+    sign = np.where(line % 2 == 0, sign, -sign)
+    branch_a[driven] = (DRIVE_PILOT + DRIVE_LEVEL * sign[driven]) * carrier[driven]
+
+    branch_a *= sweep
+    branch_b *= sweep
+    limit = 1 << (stimulus.ADC_BITS - 1)
+    for column, values in enumerate((branch_a.real, branch_a.imag, branch_b.real, branch_b.imag)):
+        result[first:, column] = np.clip(np.floor(values + 0.5), -limit, limit - 1)
+    return result
+
+
 def hex_lines(values, digits):
     return [format(int(value), "0{}x".format(digits)) for value in values]
 
@@ -241,10 +301,12 @@ def setup_lines(config):
     return lines
 
 
-def count_lines(lines, symbols, status, status_bits):
+def count_lines(lines, symbols, status, status_bits, duty):
     values = hex_lines([lines, symbols], 8)
     for name, address in STATUS_ADDRESS.items():
         values.append(register_line(address, status[name]))
+    if duty:
+        values.append(register_line(PWM_DUTY_ADDRESS, status["pwm_duty"]))
     if status_bits:
         # the bench compares STATUS under the mask of these bits, from bit 0 up
         value = 0
@@ -266,6 +328,8 @@ def build(name, out):
         first, count = case.inverted
         negated = -samples[first:first + count, 0:2]
         samples[first:first + count, 0:2] = np.clip(negated, -(1 << 9), (1 << 9) - 1)
+    if case.loop_limits:
+        samples = drive_loops(case.stimulus, samples)
     start = time.time()
     model = chip.run(samples, case.config)
     seconds = time.time() - start
@@ -280,7 +344,8 @@ def build(name, out):
     write_file(folder / "adc.hex", hex_lines(stimulus.adc_words(samples), 10))
     write_file(folder / "symbols.hex", hex_lines(symbol_words, 3))
     write_file(folder / "setup.hex", setup_lines(model.config))
-    write_file(folder / "counts.hex", count_lines(len(samples), len(symbol_words), model.status(), case.status))
+    write_file(folder / "counts.hex", count_lines(len(samples), len(symbol_words), model.status(), case.status,
+                                                  case.loop_limits))
     return model, seconds
 
 

@@ -5,7 +5,7 @@ module adc_source (
   output logic [9:0] adc_b_data
 );
 
-  localparam int LINES_MAX = 65536;
+  localparam int LINES_MAX = 131072;
 
   // data changes this long after each edge, inside the 0 to 10 ns input budget
   localparam realtime LAUNCH_DELAY = 5.0ns;

@@ -124,9 +124,11 @@ never during a re-estimation, so that every status it expects has settled.
      - A: 0: 1.0, 60: 0.4. B: 0: 0.3
      - 25, 18
      - 313
-     - 10,648
+     - 65,648
      - branch A's echo lies 45 lags past the end of the window, far above the noise threshold, so the noise estimate leaves
-       it out
+       it out. After the last segment the carrier is swept below the NCO's lowest frequency and back, with a stronger
+       pilot, so that the carrier loop rests at its negative limit, and branch A's samples then alternate so that the
+       timing loop passes its positive limit
 
 The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case uses a carrier offset of
 3 x 10^-5 cycles per symbol (about 320 Hz). Echo delays are even, because an echo at an odd half-symbol delay can

@@ -25,7 +25,7 @@ of commit ecded69.
 | new taps in service | by segment boundary 3 | boundary 2 (bench, RTL) | met |
 | bench runs | all pass | 12 of 12 | met |
 | coverage | 90% of lines and branches | passes | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open, `signoff/pending` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met |
 | cells after synthesis | at most 96,000 | 63,163 at 96 taps | met |
 | die and core | south pad row, 52% utilization | die 3638 x 2046 um, core 2918 x 1323 um, 52% at placement | met |
 | setup, slow corner, func, placed | placement aim -0.36 ns | -0.41 ns, TNS -4.9 ns | open |
