@@ -3,6 +3,7 @@ PYTHON ?= python3
 
 include flow/Makefile
 include checks/checks.mk
+include scripts/checks_final.mk
 
 .PHONY: cases units ci ci-function ci-flow ci-early ci-checks signoff clean
 
@@ -35,9 +36,15 @@ units:
 	bash tests/unit/equalizer/run.sh
 	bash tests/unit/periph/run.sh
 
-# the whole sign-off run
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kencur_dfe
+# the chip from a clean checkout to GDS, the whole sign-off run, and the project's own checks on the routed chip
+# Every part runs even when an earlier one fails, and the target fails if any of them did.
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) em-check final-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

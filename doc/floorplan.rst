@@ -86,17 +86,26 @@ placed, and the rows are cut by that halo.
 
 All SRAM pins lie on the lower edge of the macro in R0, so an R0 macro above an MX macro face each
 other across a channel, and an MX macro above an R0 macro stand back to back. A correlator channel is
-225 um wide, which holds the correlator and both SRAM wrappers at 60% density. A coefficient channel
-is 100 um wide and holds only the SRAM wrappers and the BIST collars. Back-to-back macros stand
-20 um apart.
+310 um wide, which holds the correlator and both SRAM wrappers at about 70% of its rows. A coefficient
+channel is 100 um wide and holds only the SRAM wrappers and the BIST collars. Back-to-back macros
+stand 20 um apart.
+
+Each channel is a placement region for global placement. The correlator channel of a branch takes
+every cell of that branch's correlator, and a coefficient channel the collars of its two SRAMs, and
+no other cell may enter. Without the regions the placer filled the correlator channels with weight
+generator logic, whose nets then crossed the SRAM rows through the 40 um column gaps and missed
+timing by 6 ns at global route (``runs/05_global_route.rst``). The regions are removed once global
+placement has run, so that repair and clock buffers go where their nets need them. Each cell's name
+begins with its unit's instance path, because synthesis names the cells before it flattens the
+units.
 
 .. list-table::
    :header-rows: 1
 
    * - column
      - height (um)
-   * - branch B or A: 118.78 + 225 + 118.78 + 20 + 64.36
-     - 546.92
+   * - branch B or A: 118.78 + 310 + 118.78 + 20 + 64.36
+     - 631.92
    * - coefficients at 96 taps: 4 × 136.97 + 2 × 100 + 20
      - 767.88
 
@@ -255,15 +264,27 @@ carries most of the pin access, 50% on Metal3 and 15% on Metal4 and Metal5. Sign
 to Metal5 and clocks on Metal4 and Metal5. Antenna violations are repaired with the kit's
 ``sg13g2_antennanp`` diode after global routing. ``build/flow/groute_congestion.png`` shows the
 routing demand from the global route's guides against the track capacity in 20 um bins, with the
-macros' Metal1 to Metal4 taken out. Detailed routing (``flow/droute.tcl``) routes Metal1 to Metal5
-and writes its remaining violations to ``build/flow/droute_drc.rpt``.
+macros' Metal1 to Metal4 taken out. After global routing, setup and hold are repaired once more on
+the global route's parasitics with the slow and fast corners loaded, and the changed nets are routed
+again incrementally.
+
+Detailed routing (``flow/droute.tcl``) first fills the rows with the kit's plain fill cells, without
+decap cells, which break the kit's Metal1 spacing rule beside some cells. It then routes Metal1 to
+Metal5, writes its remaining violations to ``build/flow/droute_drc.rpt``, and extracts the wires.
+
+ECO
+---
+
+``flow/eco.tcl`` repairs the last setup and hold misses on the routed database with the extracted
+parasitics. The fill cells are taken out, unchanged cells are locked while new and resized cells
+are legalized, and every net that touches a changed cell loses its wires and is routed again. The
+fill then goes back in.
 
 Finishing
 ---------
 
-``flow/finish.tcl`` fills the rows with the kit's plain fill cells, without decap cells, which break
-the kit's Metal1 spacing rule beside some cells. The final database, DEF and netlist are written to
-``build/flow/final.odb``, ``final.def`` and ``final.v``. ``flow/stream.py`` streams the DEF with
+The final database, DEF and netlist are written to ``build/flow/final.odb``, ``final.def`` and
+``final.v`` by ``flow/finish.tcl``. ``flow/stream.py`` streams the DEF with
 the kit's layer map and replaces every cell's abstract by its layout from the kit's GDS. The kit's
 ``sealring.py`` then adds the seal ring around the die, and its ``filler.py`` fills Metal1 to
 TopMetal2 inside it. Activ and poly are not filled yet, so their density rules still need a fill

@@ -21,9 +21,10 @@ inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/droute.odb flow/finish.tcl $(FLOW_COMMON)
+inputs_eco = $(FLOW_BUILD)/droute.odb flow/eco.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+inputs_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute finish check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco finish fill_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -34,6 +35,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute_congestion.png
 droute: $(FLOW_BUILD)/droute.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -51,7 +53,8 @@ $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/droute.odb
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -74,18 +77,26 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.inputs
 	openroad -no_init -exit flow/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || (tail -30 $(FLOW_BUILD)/finish.log; exit 1)
 	tail -6 $(FLOW_BUILD)/finish.log
 
-# GDS with the kit's cell views, the seal ring around the die and metal fill
+# GDS with the kit's cell views, the seal ring around the die, and fill
 # The seal ring script's width is the die's height, since it passes it to the cell's Y size.
-# The kit's fill script fills only inside a seal ring. Activ and poly are not filled yet
-# (no_activ), so their density still has to be met by a fill of their own.
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
+# The kit's fill script fills only inside a seal ring, and its Activ and GatPoly step does not
+# end in useful time on this die (no_activ). flow/fill.py fills those two and checks their density.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py flow/fill.py
 	klayout -zz -r flow/stream.py > $(FLOW_BUILD)/stream.log 2>&1 || (tail -20 $(FLOW_BUILD)/stream.log; exit 1)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r $(IHP_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$(cut -d' ' -f2 $(FLOW_BUILD)/die.txt) -rd height=$$(cut -d' ' -f1 $(FLOW_BUILD)/die.txt) \
 	  -rd input=$(FLOW_BUILD)/final_cells.gds -rd output=$(FLOW_BUILD)/final_sealed.gds >> $(FLOW_BUILD)/stream.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r $(IHP_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(FLOW_BUILD)/final_sealed.gds >> $(FLOW_BUILD)/stream.log 2>&1
-	tail -4 $(FLOW_BUILD)/stream.log
+	  -rd output_file=$(FLOW_BUILD)/final_metal.gds -rd no_activ $(FLOW_BUILD)/final_sealed.gds >> $(FLOW_BUILD)/stream.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r flow/fill.py -rd threads=$(FLOW_THREADS) \
+	  -rd input=$(FLOW_BUILD)/final_metal.gds -rd output=$@ > $(FLOW_BUILD)/fill.log 2>&1 || (tail -8 $(FLOW_BUILD)/fill.log; exit 1)
+	tail -5 $(FLOW_BUILD)/fill.log
+
+# the density check must fail on the GDS without its own fill
+fill_bad: $(FLOW_BUILD)/final.gds
+	! klayout -zz -r flow/fill.py -rd input=$(FLOW_BUILD)/final_metal.gds > $(FLOW_BUILD)/fill_bad.log 2>&1
+	grep -q "FAIL Activ density" $(FLOW_BUILD)/fill_bad.log
+	grep -q "FAIL GatPoly density" $(FLOW_BUILD)/fill_bad.log
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.py
 	PICTURE_STAGE=final klayout -zz -r flow/picture.py

@@ -24,6 +24,56 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
   -distance_between_buffers [dict get $cts buffer_distance] -apply_ndr none -repair_clock_nets
 step_time clock_tree_synthesis
 
+# The tree builder can give a root buffer more loads than the kit's fanout limit of 8 (the spi_sclk
+# root drove 16 leaf buffers). Such a net's loads are split by position into groups of at most 8,
+# each behind a buffer of its own, so every load gains the same one stage.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $members {
+        lassign $member iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
+      set name "clksplit_${group}_[$net getName]"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins -location $location \
+        -buffer_name $name -net_name "${name}_net"
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split into $groups groups"
+    incr split
+  }
+  return $split
+}
+split_clock_fanout [dict get $cts cluster_size]
+
 # legal positions for the tree's buffers
 detailed_placement
 estimate_parasitics -placement

@@ -7,6 +7,13 @@ source $platform/setRC.tcl
 
 set route [dict get $settings route]
 set signal_layers [dict get $route signal_layers]
+
+# filler cells before routing, so that the router sees the rows full
+# Decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill only.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+step_time filler_placement
 detailed_route -output_drc $build/droute_drc.rpt -output_maze $build/droute_maze.log \
   -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers end] \
   -drc_report_iter_step 10 -verbose 1

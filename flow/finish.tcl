@@ -1,12 +1,9 @@
 source flow/setup.tcl
-read_db $build/droute.odb
+read_db $build/eco.odb
 
-# filler cells
-# Decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill only.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# filler cells are placed before detailed routing (droute.tcl)
 global_connect
 check_placement
-step_time filler_placement
 
 write_db $build/final.odb
 write_def $build/final.def

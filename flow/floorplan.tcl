@@ -220,9 +220,11 @@ remove_io_rows
 set column_x [dict create \
   branch_b [expr {$core_x0 + $column_gap}] \
   branch_a [expr {$core_x0 + 2 * $column_gap + $branch_b_width}]]
+set channels {}
 dict for {column macros} $columns {
   set y [expr {$core_y1 - $halo}]
   set above ""
+  set above_inst ""
   foreach macro $macros {
     lassign $macro inst orientation
     set master [$inst getMaster]
@@ -239,8 +241,70 @@ dict for {column macros} $columns {
     }
     place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] [snap_down $y $horizontal_pitch]] \
       -orientation $orientation -exact
+    if {$above eq "R0" && $orientation eq "MX"} {
+      lappend channels [list $column $above_inst $inst]
+    }
     set above $orientation
+    set above_inst $inst
   }
+}
+
+# placement regions in the channels between facing macros
+# A channel holds the logic that works at its macros' pins and nothing else, so that no net of
+# another unit has to cross a macro row. In a correlator column that is the whole correlator with its
+# two SRAM collars; in the coefficient stack, the two collars alone. Global placement keeps each
+# region's cells inside it and all other cells out; place.tcl removes the regions once it has run,
+# so that later repairs and the tree may put buffers wherever their nets need them.
+proc wrapper_of {inst} {
+  return [join [lrange [split [$inst getName] .] 0 end-1] .]
+}
+proc unit_of {inst} {
+  return [join [lrange [split [$inst getName] .] 0 1] .]
+}
+set region_report {}
+foreach channel $channels {
+  lassign $channel column upper lower
+  set members [dict get $floorplan channels $column]
+  if {$members eq "unit"} {
+    set prefixes [list "[unit_of $upper]."]
+    set name [lindex [split [unit_of $upper] .] end]
+  } elseif {$members eq "collars"} {
+    set prefixes [list "[wrapper_of $upper].collar." "[wrapper_of $lower].collar."]
+    set name "[lindex [split [wrapper_of $upper] .] end]_[lindex [split [wrapper_of $lower] .] end]"
+  } else {
+    error "channel members of column $column must be unit or collars, not $members"
+  }
+  set upper_box [$upper getBBox]
+  set lower_box [$lower getBBox]
+  set x0 [expr {max([$upper_box xMin], [$lower_box xMin])}]
+  set x1 [expr {min([$upper_box xMax], [$lower_box xMax])}]
+  set y0 [expr {[$lower_box yMax] + [ord::microns_to_dbu $halo]}]
+  set y1 [expr {[$upper_box yMin] - [ord::microns_to_dbu $halo]}]
+  set region [odb::dbRegion_create $block "channel_$name"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region "channel_$name"]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        $group addInst $inst
+        incr count
+        set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "channel_$name has no cells: no instance name starts with $prefixes"
+  }
+  set region_area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  lappend region_report [format "region channel_%s %.1f x %.1f um, %d cells, %.0f um2 (%.0f%% before scan)" $name \
+    [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] $count $area [expr {100.0 * $area / $region_area}]]
 }
 
 # rows stop a halo short of every macro
@@ -252,6 +316,9 @@ puts $report [format "core %.2f x %.2f um at (%.2f, %.2f), %d rows" $core_width 
 puts $report [format "standard cells %.0f um2, scan growth %.0f um2 over %d flops, at placement %.0f um2" $cell_area $scan_growth $flops $placed_cell_area]
 puts $report [format "macros %.0f um2" $macro_area]
 puts $report [format "height from utilization %.1f um, from the coefficient stack %.1f um" $utilization_height $stack_height]
+foreach line $region_report {
+  puts $report $line
+}
 dict for {column height} $column_heights {
   puts $report [format "column %s %.2f um" $column $height]
 }

@@ -20,6 +20,13 @@ step_time pin_access
 global_route -congestion_report_file $build/groute_congestion.rpt -congestion_iterations 100 -verbose
 step_time global_route
 
+# Timing is not repaired here. The global route's parasitics read about 1 ns worse than placement's on
+# every long path, and a repair with incremental routing made no step in 20 minutes on 790 endpoints.
+# The routed database is repaired on extracted parasitics in the ECO stage instead.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # antenna diodes, then the changed nets routed again
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -17,6 +17,30 @@ set timing_driven [expr {[dict get $place timing_driven] ? "-timing_driven" : ""
 global_placement -density [dict get $place density] -skip_io {*}$timing_driven
 step_time global_placement
 
+# The channel regions of the floorplan have served global placement. Each member must lie inside its
+# region; then the regions go, so that repair and the tree place buffers where their nets need them.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set outside 0
+  set members 0
+  foreach box [$region getBoundaries] {
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set inst_box [$inst getBBox]
+      lassign $bounds x0 y0 x1 y1
+      if {[$inst_box xMin] < $x0 || [$inst_box xMax] > $x1 || [$inst_box yMin] < $y0 || [$inst_box yMax] > $y1} {
+        incr outside
+      }
+    }
+    odb::dbGroup_destroy $group
+  }
+  puts [format "region %s: %d cells, %d outside" [$region getName] $members $outside]
+  odb::dbRegion_destroy $region
+}
+
 source flow/scan_stitch.tcl
 step_time scan_stitch
 estimate_parasitics -placement

@@ -84,6 +84,10 @@ hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 tee -q -o $build/synth_stat.json stat -json -liberty $stdcell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 tee -o $build/synth_stat.txt stat -liberty $stdcell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 
+# Cells of each unit take public names before flattening, so that the flat netlist names every cell
+# after its unit (core.correlator_a.c123) and the floorplan can give each unit a placement region.
+yosys rename -enumerate -pattern c% */t:*
+
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge

@@ -2,10 +2,14 @@ include = "signoff/kencur_dfe.limits.toml"
 design = "design.json"
 patience = 6
 
+# The routed chip; "-D layout=build/flow/cts" reads an earlier stage's database for a preview of the logic checks.
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # the pad ring's own views, beside the kit's core cells
 [[corner]]
@@ -79,3 +83,52 @@ reason = "scan flops are swapped in before the power grid and stitched by locati
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "core.clock_reset.capture_reset.stage[1]", "core.clock_reset.datapath_reset.stage[1]", "core.registers.soft_reset_capture", "core.registers.core_ready"]
+to = ["core.clock_reset.capture_reset.stage", "core.clock_reset.core_reset.stage", "core.capture_a.sample_fifo.read_reset.stage", "core.capture_b.sample_fifo.read_reset.stage", "core.capture_a.sample_fifo.write_reset.stage", "core.capture_b.sample_fifo.write_reset.stage", "core.symbols.symbol_fifo.write_reset.stage", "core.symbols.bus_reset.stage", "core.spi.core_ready_synchronizer.stage"]
+modes = ["func", "bist"]
+reason = "rst_n, the soft reset bits and each domain's synchronized reset enter another domain only through a two-stage reset synchronizer of that domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core.spi.bit_count", "core.spi.read_acknowledge_synchronizer.stage", "core.spi.read_address", "core.spi.read_frame", "core.spi.read_toggle", "core.spi.receive_shift", "core.spi.transmit_shift", "core.spi.write_address", "core.spi.write_data", "core.spi.write_discarded", "core.spi.write_toggle"]
+modes = ["func", "bist"]
+reason = "the SPI port is released by rst_n directly, and the host keeps spi_cs_n high and spi_sclk low for 1 us after rst_n rises (interface specification, Resets), so no spi_sclk edge meets the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.capture_a.sample_fifo.read_gray", "core.capture_a.sample_fifo.write_gray", "core.capture_a.sample_fifo.write_binary[3]", "core.capture_b.sample_fifo.read_gray", "core.capture_b.sample_fifo.write_gray", "core.capture_b.sample_fifo.write_binary[3]", "core.symbols.symbol_fifo.read_gray", "core.symbols.symbol_fifo.write_gray", "core.symbols.symbol_fifo.write_binary[2]"]
+reason = "Gray-coded FIFO pointers, one synchronizer a bit; the top bit of a Gray count equals that of its binary count, and synthesis keeps the two in one register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.spi.write_toggle", "core.spi.read_toggle", "core.spi.write_discarded", "core.registers.read_acknowledge", "core.slots.port_open"]
+reason = "toggle handshakes of the SPI requests, the discarded-write flag, the read acknowledge and the sample port's open level, each a single bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.capture_a.sample_fifo.entries", "core.capture_b.sample_fifo.entries"]
+to = ["core.slots.raw_a_i0", "core.slots.raw_a_i1", "core.slots.raw_a_q0", "core.slots.raw_a_q1", "core.slots.raw_b_i0", "core.slots.raw_b_i1", "core.slots.raw_b_q0", "core.slots.raw_b_q1"]
+reason = "sample FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.symbols.symbol_fifo.entries"]
+to = ["core.symbols.sym_data", "core.symbols.sym_sync"]
+reason = "symbol FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.spi.write_data", "core.spi.write_address", "core.spi.read_address"]
+to = ["core.registers.write_data_held", "core.registers.write_address_held", "core.registers.read_address_held"]
+reason = "request words held in the SPI port from before the request toggle, taken by the core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.registers.read_data"]
+to = ["core.spi.transmit_shift"]
+reason = "read data held in the register file from before the acknowledge toggle, loaded into the shift register after the synchronized acknowledge"

@@ -1,0 +1,40 @@
+FINAL_ODB ?= build/flow/final.odb
+SIGNOFF_OUT ?= build/signoff/kencur_dfe
+FINAL_BUILD ?= build/emcheck
+FINAL_OPENROAD = openroad -python -no_init -exit
+
+# the technology LEF that the flow reads
+EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The hand-written current files name shapes of the power grid, which is complete from this stage on.
+EM_BAD_ODB ?= build/flow/pdn.odb
+
+FINAL_BAD_SOURCE ?= build/flow/cts.odb
+FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
+
+.PHONY: em-check em-check-bad final-check final-check-bad
+
+# electromigration on the core supplies, from the sign-off run's currents
+em-check:
+	$(FINAL_OPENROAD) scripts/em_check.py $(SIGNOFF_OUT) $(FINAL_ODB) $(EM_LEF) $(FINAL_BUILD)/em
+
+em-check-bad:
+	@mkdir -p $(FINAL_BUILD)
+	! $(FINAL_OPENROAD) scripts/em_check.py tests/cases/em_bad/over $(EM_BAD_ODB) $(EM_LEF) $(FINAL_BUILD)/em_over \
+	  > $(FINAL_BUILD)/em_over.log 2>&1
+	grep -q "FAIL VDD electromigration: 1 of 3 wire segments and vias at or over 60%" $(FINAL_BUILD)/em_over.log
+	! $(FINAL_OPENROAD) scripts/em_check.py tests/cases/em_bad/malformed $(EM_BAD_ODB) $(EM_LEF) $(FINAL_BUILD)/em_malformed \
+	  > $(FINAL_BUILD)/em_malformed.log 2>&1
+	grep -q "FAIL VDD read: .* line 3: unparsed" $(FINAL_BUILD)/em_malformed.log
+
+# floorplan, clock trunk and supply entry on the routed database
+final-check:
+	$(FINAL_OPENROAD) scripts/check_final.py $(FINAL_ODB)
+
+final-check-bad:
+	@mkdir -p $(FINAL_BUILD)
+	FINAL_BAD_SOURCE=$(FINAL_BAD_SOURCE) FINAL_BAD_ODB=$(FINAL_BAD_ODB) \
+	  openroad -no_init -exit tests/cases/final_bad/drop_trunk_rule.tcl > $(FINAL_BUILD)/final_bad_edit.log 2>&1
+	! $(FINAL_OPENROAD) scripts/check_final.py $(FINAL_BAD_ODB) > $(FINAL_BUILD)/final_bad.log 2>&1
+	grep -q "FAIL trunk rule core.acquisition.clock: no non-default rule" $(FINAL_BUILD)/final_bad.log
+	rm -f $(FINAL_BAD_ODB)
