@@ -272,14 +272,6 @@ Detailed routing (``flow/droute.tcl``) first fills the rows with the kit's plain
 decap cells, which break the kit's Metal1 spacing rule beside some cells. It then routes Metal1 to
 Metal5, writes its remaining violations to ``build/flow/droute_drc.rpt``, and extracts the wires.
 
-ECO
----
-
-``flow/eco.tcl`` repairs the last setup and hold misses on the routed database with the extracted
-parasitics. The fill cells are taken out, unchanged cells are locked while new and resized cells
-are legalized, and every net that touches a changed cell loses its wires and is routed again. The
-fill then goes back in.
-
 Finishing
 ---------
 

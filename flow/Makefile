@@ -21,10 +21,9 @@ inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
-inputs_eco = $(FLOW_BUILD)/droute.odb flow/eco.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+inputs_finish = $(FLOW_BUILD)/droute.odb flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco finish fill_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute finish fill_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -35,7 +34,6 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute_congestion.png
 droute: $(FLOW_BUILD)/droute.odb
-eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -53,8 +51,7 @@ $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/droute.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl

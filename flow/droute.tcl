@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 
 set route [dict get $settings route]
 set signal_layers [dict get $route signal_layers]
+set_routing_layers -signal [join $signal_layers -] -clock [join [dict get $route clock_layers] -]
 
 # filler cells before routing, so that the router sees the rows full
 # Decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill only.
@@ -15,7 +16,6 @@ global_connect
 check_placement
 step_time filler_placement
 detailed_route -output_drc $build/droute_drc.rpt -output_maze $build/droute_maze.log \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers end] \
   -drc_report_iter_step 10 -verbose 1
 step_time detailed_route
 

@@ -1,7 +1,6 @@
 source flow/setup.tcl
-read_db $build/eco.odb
+read_db $build/droute.odb
 
-# filler cells are placed before detailed routing (droute.tcl)
 global_connect
 check_placement
 

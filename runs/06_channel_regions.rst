@@ -54,8 +54,15 @@ At global route every long path reads about 1 ns worse than at placement (matche
 it drives: one ``o21ai_1`` drives 0.24 pF with a 3.5 ns slew. No path crosses a SRAM row any more.
 
 Repair at global route, with incremental routing after each change, was stopped after 20 minutes without finishing
-its first step on 790 endpoints. ``flow/groute.tcl`` no longer repairs timing, and the routed database is repaired
-on extracted parasitics by ``flow/eco.tcl``, which also runs ``repair_design`` for the slew misses.
+its first step on 790 endpoints, and ``flow/groute.tcl`` no longer repairs timing. A scripted ECO stage on the same
+database (``repair_design``, then sizing only in ``repair_timing``, inside ``global_route -start_incremental``) mended
+the BIST controller's slews (79 buffers in 63 nets, WNS -2.43 to -1.45 ns), and then stopped twice with::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (70, 111) usage=65535 limit=3400
+
+the second time with the clock trunk's non-default rule taken off the nets. The usage figure is an unsigned count
+that went below zero inside the global router. The ECO stage is therefore not part of the flow yet, and the routed
+chip carries the setup misses of its global route.
 
 Trials not taken
 ----------------

@@ -88,3 +88,33 @@ decided something is in this folder.
      - not run
      - 1,254,500
      - 05_global_route.rst
+   * - real8, placement, channel regions
+     - 795adde
+     - placement
+     - -0.25
+     - -5.64
+     - not run
+     - not run
+     - not run
+     - 1,149,700
+     - 06_channel_regions.rst
+   * - real8, clock tree
+     - 795adde
+     - clock tree, setup and hold repair
+     - -0.34
+     - -2.76
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 1,248,400
+     - 06_channel_regions.rst
+   * - real8, global route
+     - 795adde
+     - global route, antennas, no repair
+     - -2.43
+     - -346
+     - -0.34 (fast)
+     - 0
+     - not run
+     - 1,249,100
+     - 06_channel_regions.rst

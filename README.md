@@ -74,6 +74,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make ci` | sign-off lock, design, bench, coverage and mutants; the flow through placement with the floorplan check; `signoff run --early` on the placed database; the reset and BIST checks |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make units` | unit checks of each unit's RTL against its model |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place` | flow stages into `build/flow`, each redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `finish` | flow stages into `build/flow`, each redone only when its inputs' content changes; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
-| `make signoff` | the full sign-off run |
+| `make em-check`, `final-check` | supply EM from the sign-off run's currents, and utilization, clock trunk rule and supply entry on the final database; `em-check-bad`, `final-check-bad` and `fill_bad` show each failing on a bad input |
+| `make signoff` | the chip from a clean checkout to GDS, the full sign-off run into `build/signoff/kencur_dfe`, and every own check on the routed chip |
