@@ -19,6 +19,22 @@ detailed_route -output_drc $build/droute_drc.rpt -output_maze $build/droute_maze
   -drc_report_iter_step 10 -verbose 1
 step_time detailed_route
 
+# antenna repair on the routed wires
+# The router's own wiring breaks the rule on some long nets that passed after global routing. Each round
+# takes the fill out, places diodes by the nets at fault, fills again and routes the changed nets again.
+for {set round 0} {$round < 3} {incr round} {
+  remove_fillers
+  set inserted [repair_antennas sg13g2_antennanp -ratio_margin 30]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  if {!$inserted} {
+    break
+  }
+  detailed_route -output_drc $build/droute_drc.rpt -output_maze $build/droute_maze.log \
+    -drc_report_iter_step 10 -verbose 1
+  step_time "antenna round [expr {$round + 1}]"
+}
+
 check_antennas -report_file $build/droute_antennas.txt
 write_db $build/droute.odb
 

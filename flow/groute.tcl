@@ -20,12 +20,25 @@ step_time pin_access
 global_route -congestion_report_file $build/groute_congestion.rpt -congestion_iterations 100 -verbose
 step_time global_route
 
-# Timing is not repaired here. The global route's parasitics read about 1 ns worse than placement's on
-# every long path, and a repair with incremental routing made no step in 20 minutes on 790 endpoints.
-# The routed database is repaired on extracted parasitics in the ECO stage instead.
+# electrical repair on the global route's wires, then a fresh global route
+# Fanout buffers sized at placement drive the routed wires of the reset and BIST nets with slews of 2 to 3 ns.
+# repair_design mends them on the global route's parasitics. Repair with incremental routing is left out: it made
+# no step in 20 minutes at 790 endpoints, and stopped with GRT-0228 in a trial.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set test_pins [get_ports {test_mode scan_en bist_en}]
+unset_case_analysis $test_pins
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_pins
+detailed_placement
+check_placement -verbose
+step_time repair_design
+global_route -congestion_report_file $build/groute_congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+step_time global_route_again
 
 # antenna diodes, then the changed nets routed again
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

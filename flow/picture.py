@@ -17,7 +17,7 @@ if stage == "final":
     view.set_config("text-visible", "false")
     view.max_hier_levels = 20
     view.zoom_fit()
-    view.save_image(os.path.join(build, "final.png"), 1600, 900)
+    view.save_image(os.path.join(build, "final.png"), 800, 450)
     raise SystemExit(0)
 
 # the design from its DEF and the kit's abstracts
