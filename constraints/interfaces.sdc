@@ -12,8 +12,10 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 
 # adc samples, I on the rising and Q on the falling edge
+# The bus budgets are the board's, at the pins, so they count from the clock's edge at its pad and not from the
+# registers' mean arrival.
 set sample_ports [get_ports {adc_a_data[*] adc_b_data[*]}]
-set sample_edge [at_mean_arrival $sample_clock]
+set sample_edge [list -clock $sample_clock]
 set_input_delay -max 10.0 {*}$sample_edge $sample_ports
 set_input_delay -min 0.0 {*}$sample_edge $sample_ports
 set_input_delay -max 10.0 {*}$sample_edge -clock_fall -add_delay $sample_ports
@@ -25,7 +27,7 @@ set_output_delay -max 21.0 {*}$sample_edge $symbol_ports
 set_output_delay -min 0.0 {*}$sample_edge $symbol_ports
 
 # spi, miso launched on the rising edge
-set spi_edge [at_mean_arrival $spi_clock]
+set spi_edge [list -clock $spi_clock]
 set_input_delay -max 22.0 {*}$spi_edge [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -min 0.0 {*}$spi_edge [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -max 25.0 {*}$spi_edge [get_ports spi_miso]

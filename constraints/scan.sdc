@@ -14,5 +14,5 @@ source constraints/interfaces.sdc
 
 # reset and scan enable are synchronous test inputs while test_mode bypasses the reset synchronizers
 set test_inputs [get_ports {rst_n scan_en}]
-set_input_delay -max 10.0 {*}[at_mean_arrival core_clk] $test_inputs
-set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] $test_inputs
+set_input_delay -max 10.0 -clock core_clk $test_inputs
+set_input_delay -min 0.0 -clock core_clk $test_inputs
