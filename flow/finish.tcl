@@ -6,7 +6,7 @@ check_placement
 
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+write_verilog -remove_cells {bondpad_70x70} $build/final.v
 
 # die size for the seal ring
 set die [[ord::get_db_block] getDieArea]
