@@ -264,13 +264,16 @@ carries most of the pin access, 50% on Metal3 and 15% on Metal4 and Metal5. Sign
 to Metal5 and clocks on Metal4 and Metal5. Antenna violations are repaired with the kit's
 ``sg13g2_antennanp`` diode after global routing. ``build/flow/groute_congestion.png`` shows the
 routing demand from the global route's guides against the track capacity in 20 um bins, with the
-macros' Metal1 to Metal4 taken out. After global routing, setup and hold are repaired once more on
-the global route's parasitics with the slow and fast corners loaded, and the changed nets are routed
-again incrementally.
+macros' Metal1 to Metal4 taken out. After global routing, slews and capacitances are repaired on the
+global route's parasitics, then hold with the slow and fast corners loaded, and the whole chip is
+routed globally again. Setup is not repaired there: with incremental routing the repair did not
+converge, and in a trial it stopped with GRT-0228.
 
 Detailed routing (``flow/droute.tcl``) first fills the rows with the kit's plain fill cells, without
 decap cells, which break the kit's Metal1 spacing rule beside some cells. It then routes Metal1 to
-Metal5, writes its remaining violations to ``build/flow/droute_drc.rpt``, and extracts the wires.
+Metal5. Up to three antenna rounds follow, each taking the fill out, placing diodes by the nets at
+fault, filling again and routing the changed nets. The stage writes its remaining violations to
+``build/flow/droute_drc.rpt`` and extracts the wires.
 
 Finishing
 ---------

@@ -309,7 +309,29 @@ any netlist (``make checks``). Each has a target with a planted fault that must 
      - ``bist-bad``: the fault-free expectation on the faulted model
 
 CI runs the reset check on the RTL and the synthesized netlist and the BIST check on the RTL. The scan-shift and
-netlist BIST checks take about 5 minutes together and run with ``make checks``.
+netlist BIST checks take about 5 minutes together and run with ``make checks``. ``make signoff`` runs the reset and
+BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. On the routed chip
+of run real9 all four passed (``runs/07_first_routed_chip.rst``).
+
+Two more own checks read the routed chip (``scripts/checks_final.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - planted fault
+   * - ``em-check``
+     - every supply wire segment and via of VDD and VSS, at the currents of sign-off's ``ir`` check, stays under 60%
+       of the technology LEF's DC limit; vias are judged per cut, and their current per area of cut is reported beside
+     - ``em-check-bad``: a current file with one segment at 66.7%, and a malformed one
+   * - ``final-check``
+     - utilization of cells and macros over the core, the non-default rule and the Metal4 and Metal5 wiring of the
+       core clock's first two levels from its pad, and supply entry at the core supply pads only
+     - ``final-check-bad``: the clock-tree database with the rule taken off the pad's net
+
+``fill_bad`` in ``flow/Makefile`` shows the Activ and GatPoly density check of ``flow/fill.py`` failing on the GDS
+without its own fill.
 
 Known misses and weaknesses
 ---------------------------

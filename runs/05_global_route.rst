@@ -22,7 +22,7 @@ horizontally, so a net between a correlator channel and the logic below the rows
 gap or around the end of a column. 383 nets run more than 500 um beyond their pins' half perimeter (equalizer 29,
 correlator B 21, correlator A 16, matched filter B 15), the longest 2.2 mm beyond. The congestion map shows the
 highest demand at the column gaps and at the mouth of the strip between branch A and the coefficient stack
-(``groute_congestion.png``, guide demand against track capacity in 20 um bins).
+(``groute_congestion_real6.png``, guide demand against track capacity in 20 um bins).
 
 A trial repair on this database (not in ``groute.tcl``) brought setup from -6.37 to -1.20 ns with 258 failing
 endpoints, and hold at the fast corner to -0.33 ns, after which the incremental global route stopped with

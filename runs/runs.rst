@@ -118,3 +118,33 @@ decided something is in this folder.
      - not run
      - 1,249,100
      - 06_channel_regions.rst
+   * - real8, detailed route
+     - aeee3ef
+     - detailed route, OpenROAD's extraction, sign-off (real8's GDS)
+     - -5.31
+     - -452
+     - -0.41
+     - 0
+     - 0 router, 41 density windows
+     - 1,249,100
+     - 07_first_routed_chip.rst
+   * - real9, global route with repair_design
+     - 5882d8c
+     - global route, repair_design, global route again
+     - -1.47
+     - not read
+     - -0.27
+     - 0
+     - not run
+     - 1,252,200
+     - 07_first_routed_chip.rst
+   * - real9, detailed route and antenna rounds
+     - 5882d8c
+     - detailed route, three antenna rounds, GDS, sign-off
+     - -2.10
+     - -91.6
+     - -0.32
+     - 0
+     - 0 router
+     - 1,252,400
+     - 07_first_routed_chip.rst
