@@ -98,3 +98,8 @@ min = 11.4
 [[goal]]
 figure = "bench_tap_swap_boundary"
 max = 3
+
+# outline at RTL freeze: width from the south pad row, height from 52% utilization (3,638 x 2,046 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7450000
