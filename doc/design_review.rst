@@ -2,9 +2,14 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL by readers who had only the requirements and the plan, each working
-concrete cases through it. The first review gave R1 to R12, the second S1 to S3. Each row gives the failing case, its
-severity, what was changed or why nothing was, and the bench run (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit
-check or flow run that covers it. Where a run does not yet show the fix, the row says so.
+concrete cases through it. The first review gave R1 to R12, the second S1 to S3. The per-branch window that closes
+S2 changed the architecture after the RTL, and the changed plan had the same kind of review, which gave W1 to W10.
+Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
+(``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
+fix, the row says so.
+
+In the W rows lags are in half-symbols, P = 64 and the window lead is 8. A branch's window offset o is its start
+less P - lead, and its output delay is D = 16 - o/2 slots.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +80,9 @@ check or flow run that covers it. Where a run does not yet show the fix, the row
    * - R9
      - Off-window noise computed before the window exists overstates one branch's SNR by 15 dB.
      - minor
-     - The window is fixed relative to lag P, so the correlator knows it.
-     - ``far_echo``; correlator unit check
+     - The window is found by the branch's own correlator, in a pass between the peak search and the noise pass, so
+       the noise pass knows it.
+     - ``far_echo``, ``split_paths``; correlator unit check
    * - R10
      - A store split over two SRAMs leaves two empty positions that misalign 128 chips at lag 255.
      - minor
@@ -104,9 +110,11 @@ check or flow run that covers it. Where a run does not yet show the fix, the row
      - With paths fading independently, branch B's strongest path can lie outside the common window, and B then
        contributes almost nothing.
      - major
-     - Not fixed. Separate windows need a per-branch sample delay to keep the matched-filter outputs aligned, which
-       the floorplan has no storage for. Listed as open.
-     - none
+     - Each branch has its own window, placed by its own correlator within exactly -32 to +32 half-symbols of lag P
+       (W1, W9). A delay line of 0 to 32 slots behind each matched filter realigns the outputs, so the combined
+       delay stays constant across swaps (R1).
+     - ``split_paths`` (paths at 0 and 1.4 us, each strong on one antenna), judged on the slicer error against branch
+       A alone; correlator and branch unit checks
    * - S3
      - A strong echo outside the window counts as noise, so the combiner weights the worse antenna about 110 times
        too heavily.
@@ -115,3 +123,95 @@ check or flow run that covers it. Where a run does not yet show the fix, the row
        scaled down by ``cfg_noise_margin``, so paths are excluded. The expected PN and data sidelobe power, a measured
        fraction of the paths' energy, is then taken off, so the estimate follows the thermal noise.
      - ``far_echo``; correlator unit check
+   * - W1
+     - A window on a branch's later, stronger path makes its earlier path a pre-cursor 15 symbols ahead, beyond the
+       feedforward filter. Paths 1.0 and 0.5 at lags P and P+30 on A, 0.5 and 1.0 on B: 11.7 dB SINR against
+       21.0 dB with B's window on the earlier path.
+     - high
+     - The window is placed at the strongest lag s in the range, unless a lag more than 18 half-symbols earlier (the
+       nine feedforward taps ahead of the main tap) has a power above the range's peak shifted right by
+       ``WINDOW_THRESHOLD`` (default 7, -21 dB). Then the earliest such lag is taken. The 18-lag guard is added to
+       the proposal because the VSB pulse's own sidelobes reach -18.5 dB ten lags ahead of a path, and a plain
+       threshold search would put every window ten lags early.
+     - correlator unit check (an earlier path above and below the threshold); ``split_paths``
+   * - W2
+     - A window move at a data-segment swap changes the combined ISI profile, while the S1 rescale corrects only the
+       gain. A feedback tap trained at 1.0 is needed at 0.25, the SIR falls to 2 dB, and decision-directed LMS does
+       not recover before the next field sync.
+     - high
+     - Windows move only where the equalizer starts again. At the first swap after a reset or a relock, which
+       restarts the equalizer, the windows are placed freely. At later swaps the new estimate enters service at the
+       swap boundary inside the windows in service. When a window should move, the generator then computes the taps
+       of the moved windows from the same estimate and switches them in at the start of the next field-sync segment,
+       where the equalizer trains, counted in WINDOW_MOVES. A relock cancels a pending move.
+     - branch unit check (a move at a field-sync segment); ``split_paths`` (windows placed at the first swap)
+   * - W3
+     - A relock to the path 1.4 us later shifts ``sym_sync`` and the symbol count by 15 symbols, while the taps and
+       delays in service keep the old frame. The output is 15 symbols off the count until the taps are replaced.
+     - high
+     - Not tracked. The field sync that brings the relock is itself estimated (R6), the relock arms a free window
+       placement and the equalizer's restart, so taps, delays and the equalizer are all renewed at boundary 2 of
+       that field. The misaligned output lasts about two segments after each relock, not the two fields of the
+       case, which assumed the next field sync. Shifting the delays by the frame shift would save those two segments
+       only for shifts of 32 symbols or less. Listed as open.
+     - ``relock`` (slicer error after the swap that follows the relock)
+   * - W4
+     - B's other strong path, outside B's own window, counts as noise. B's noise reads 109 times too high, its
+       weight drops to 3%, and the combination loses 2.8 dB.
+     - high
+     - Each correlator leaves out of its noise its own window and every lag above its peak shifted right by
+       ``NOISE_MARGIN`` (S3), wherever that lag lies, so the other strong path is not counted. The 12-lag guard
+       around each path and the exclusion of the other branch's window are not added: a path's skirts below the
+       margin still count, as in ``far_echo`` (A's noise 185 with its echo, 136 without). Listed as a weakness.
+     - ``far_echo``, ``split_paths``; correlator unit check
+   * - W5
+     - A delay change at a swap reads outputs of the old window at the new delay. D from 1 to 16 replays B's
+       symbols of 15 slots earlier for 16 slots, and about two thirds of those decisions are wrong.
+     - medium
+     - Each filter changes bank in slot T + 32 - min(D_old, D_new) after the boundary slot T, and both delay
+       selects change for the output formed in slot T + 33. A falling delay is then clean, and a rising delay
+       leaves D_new - D_old slots of misaligned outputs, which only a move can cause. Moves happen at the start of
+       a field-sync segment (W2), where the decisions are the known segment sync and PN511 symbols. LMS is not held
+       during those slots. Listed as a weakness.
+     - branch unit check (delays falling and rising at a move)
+   * - W6
+     - Both banks switch in one slot, but their new outputs reach the combiner D_A and D_B slots later. For up to
+       32 slots the combined gain is 1.2 or 1.5, the SER rises from 2.6% to 18%, and no single slot suits the S1
+       rescale.
+     - medium
+     - Each filter switches D_b slots ahead of the common slot T + 33 (W5), so both new outputs first meet in the
+       combined output of that slot, which carries ``taps_swapped`` and the rescale.
+     - branch unit check (different delays in the two branches at every swap)
+   * - W7
+     - A relock at an odd distance, or a capture soft reset that drops an odd number of samples, puts the reference
+       path on the second sample of a pair, so the taps in service are half a symbol off.
+     - medium
+     - Offsets are even (o = 2 floor(k/2) for the chosen lag P + k), so every window start keeps the parity of
+       P - lead. A pairing slip already drops lock and counts as a relock, and the swap after it places windows
+       freely on the new pairing. Between the relock and that swap the taps stay half a symbol off, as in W3.
+       Listed as open.
+     - ``relock`` (a timing jump of an even number of samples only)
+   * - W8
+     - The reset state of the offsets, delay selects and delay stages is unstated. D = 0, or offsets that survive a
+       soft reset, leave the clear sequence's unit tap 16 symbols off the training alignment, and stages without
+       reset feed X into the equalizer.
+     - medium
+     - After every core reset the offsets in service are 0, both delays 16, no swap or move is pending, the next
+       swap places windows freely and every delay stage is zero. All of it is inside the datapath soft reset.
+     - ``reset_soft``, ``reset_pin``, ``xstate-rtl``, ``xstate-netlist``
+   * - W9
+     - A window clamped to P+32 can hold neither path, the clamp count counts paths that the window still holds,
+       P and lead can move a window past lags 0 to 255, and "at least ±32" conflicts with a 32-slot delay.
+     - low
+     - The search covers exactly P-32 to P+32 and takes the strongest lag inside it. An estimate whose overall
+       peak lies outside counts in WINDOW_CLAMPS. Lags are counted modulo 256 in the correlator and the generator,
+       so no P or lead reads a sample or summary word (R10), and P needs no limit.
+     - correlator unit check (a peak outside the range)
+   * - W10
+     - The 1,024 delay flops were costed inside the weight generator and placed in branch A's column, where they
+       would raise its density from 64% to 79%.
+     - low
+     - The delay lines are their own unit, ``branch_delay``, one for each branch, 32 stages of 14 bits in flops (a
+       latch array is not scanned) behind one clock gate each. They and the longer tag line of the combiner sit
+       between the matched filters and the combiner. Placement is left to the placer without a region.
+     - cells by unit after synthesis, in the run record
