@@ -1,4 +1,4 @@
-from correlator import LAGS, SyncCorrelator
+from correlator import LAGS, SyncCorrelator, window_start
 
 TAPS = 24
 UNIT_WEIGHT = 4096
@@ -11,7 +11,18 @@ RESCALE_SHIFT = 13
 RESCALE_FACTOR = 26266
 RESCALE_UNIT = 1 << 14
 
-TAG_LINE = 12
+# Each branch's filter output is delayed by D = 16 - o/2 slots for a window offset o of -32 to +32, so the
+# combined output always lags 16 slots more than a window at offset 0 alone would.
+DELAY_STAGES = 32
+DELAY_CENTRE = 16
+TAG_LINE = 28
+
+# After the boundary slot T of a swap, filter b changes bank in slot T + 32 - min(D_old, D_new) and both delay
+# selects change for the combined output of slot T + 33.
+SWITCH_SLOTS = 32
+
+# a window moves only when its new offset differs from the one in service by more than this
+MOVE_TOLERANCE = 4
 
 BOUNDARY_LIMIT = 7
 COUNT_LIMIT = 255
@@ -43,14 +54,14 @@ def unit_taps(lead):
 
 
 def tag_delay(lead):
-    # slots from a pair's tag to the combined output that carries its symbol: one in the filter, and (22 - lead) / 2
-    # until the pair reaches the window's reference tap
+    # slots from a pair's tag to the combined output that carries its symbol: one in the filter, (22 - lead) / 2
+    # until the pair reaches the reference tap of a window at offset 0, and the delay line's centre
     pairs = lead >> 1
-    return 1 + (11 - pairs if pairs <= 11 else 0)
+    return 1 + DELAY_CENTRE + (11 - pairs if pairs <= 11 else 0)
 
 
-def window_start(config):
-    return (config["reference_lag"] - config["window_lead"]) % LAGS
+def branch_delay(offset):
+    return DELAY_CENTRE - offset // 2
 
 
 def window(c, start):
@@ -133,24 +144,24 @@ def rescale(gain):
     return min(0xFFFF, (coarse * RESCALE_FACTOR) >> RESCALE_SHIFT)
 
 
-def reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config):
-    # new taps of both branches and ff_rescale from two estimates and the taps in service
-    start = window_start(config)
-    window_a = window(c_a, start)
-    window_b = window(c_b, start)
+def reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config, offsets=(0, 0), served=(0, 0)):
+    # new taps of both branches in the windows at offsets, and ff_rescale from the taps in service, whose windows
+    # are at the offsets served
+    window_a = window(c_a, window_start(config, offsets[0]))
+    window_b = window(c_b, window_start(config, offsets[1]))
     scale_a, scale_b = branch_scales(window_a, window_b, noise_a, noise_b)
     weights_a = branch_weights(window_a, *scale_a)
     weights_b = branch_weights(window_b, *scale_b)
-    gain = old_gain(taps_a, window_a) + old_gain(taps_b, window_b)
+    gain = old_gain(taps_a, window(c_a, window_start(config, served[0])))
+    gain += old_gain(taps_b, window(c_b, window_start(config, served[1])))
     return weights_a, weights_b, rescale(gain)
 
 
-def combined_gain(weights_a, weights_b, c_a, c_b, config):
+def combined_gain(weights_a, weights_b, c_a, c_b, config, offsets=(0, 0)):
     # sum of Re(w c) over both branches, NOMINAL_GAIN when the taps are exact
-    start = window_start(config)
     total = 0
-    for weights, c in ((weights_a, c_a), (weights_b, c_b)):
-        for (wr, wi), (cr, ci) in zip(weights, window(c, start)):
+    for weights, c, offset in ((weights_a, c_a, offsets[0]), (weights_b, c_b, offsets[1])):
+        for (wr, wi), (cr, ci) in zip(weights, window(c, window_start(config, offset))):
             total += wr * cr - wi * ci
     return total
 
@@ -188,7 +199,7 @@ def empty_tag():
 
 
 class Branches:
-    # correlators, weight generator, both matched filters and the combiner, stepped once per slot
+    # correlators, weight generator, both matched filters, their delay lines and the combiner, stepped once per slot
     def __init__(self, config, clear_lead=None):
         self.config = dict(config)
         lead = RESET_WINDOW_LEAD if clear_lead is None else clear_lead
@@ -196,8 +207,8 @@ class Branches:
         self.correlator_b = SyncCorrelator()
         # Branch b starts from zero taps, because its carrier phase is arbitrary until its first estimate and a unit
         # tap could cancel branch a.
-        self.filter_a = MatchedFilter(unit_taps(lead))
-        self.filter_b = MatchedFilter([(0, 0)] * TAPS)
+        self.filters = (MatchedFilter(unit_taps(lead)), MatchedFilter([(0, 0)] * TAPS))
+        self.filter_a, self.filter_b = self.filters
 
         self.slots = 0
         self.busy = 0
@@ -209,10 +220,21 @@ class Branches:
         self.swap_boundary_last = 0
         self.swap_boundary_worst = 0
         self.skipped_field_syncs = 0
+        self.window_moves = 0
+
+        # windows: offsets and delays in service, the next re-estimation free to place them after a reset or relock
+        self.offsets = (0, 0)
+        self.delays = (DELAY_CENTRE, DELAY_CENTRE)
+        self.free = True
+        self.target = (0, 0)
+        self.move = None
+        self.move_ready = False
+        self.switch = None
+        self.estimate = None
 
         # registers between the stages
-        self.mf_a = 0
-        self.mf_b = 0
+        self.mf = [0, 0]
+        self.lines = [[0] * DELAY_STAGES, [0] * DELAY_STAGES]
         self.swapped = 0
         self.tags = [empty_tag()] * TAG_LINE
 
@@ -244,66 +266,107 @@ class Branches:
             "peak_b_lag": self.summary(self.correlator_b, "peak_lag"),
             "peak_b_power": self.summary(self.correlator_b, "peak_power"),
             "noise_b_power": self.summary(self.correlator_b, "noise_power"),
+            "window_offsets": (self.offsets[0] & 0xFF) | ((self.offsets[1] & 0xFF) << 8),
+            "window_clamps": self.correlator_a.clamp_count | (self.correlator_b.clamp_count << 8),
+            "window_moves": self.window_moves,
         }
 
     @staticmethod
     def summary(correlator, name):
         return getattr(correlator.result, name) if correlator.result else 0
 
+    def commit(self, offsets, move):
+        # a swap committed in its boundary slot: filter b changes bank min(D_old, D_new) slots before slot 32
+        delays = tuple(branch_delay(offset) for offset in offsets)
+        points = tuple(SWITCH_SLOTS - min(old, new) for old, new in zip(self.delays, delays))
+        self.switch = {"count": 0, "points": points, "done": [False, False], "delays": delays, "offsets": offsets,
+                       "move": move}
+
     def step(self, slot):
         # slot: the front end's outputs presented during this slot; returns what the combiner presents next slot
-        pair_a = ((slot["derot_a_i0"], slot["derot_a_q0"]), (slot["derot_a_i1"], slot["derot_a_q1"]))
-        pair_b = ((slot["derot_b_i0"], slot["derot_b_q0"]), (slot["derot_b_i1"], slot["derot_b_q1"]))
+        pairs = (((slot["derot_a_i0"], slot["derot_a_q0"]), (slot["derot_a_i1"], slot["derot_a_q1"])),
+                 ((slot["derot_b_i0"], slot["derot_b_q0"]), (slot["derot_b_i1"], slot["derot_b_q1"])))
         locked = slot["segment_locked"]
-        boundary = locked and slot["symbol_index"] == 0
+        index = slot["symbol_index"]
+        boundary = locked and index == 0
         freeze = slot["store_freeze"]
 
-        # bank swap at cycle 0 of the boundary slot
-        swapped = 0
-        if self.busy and self.pending and boundary:
-            number = min(self.boundaries + 1, BOUNDARY_LIMIT)
-            if self.in_time(number):
-                self.filter_a.swap()
-                self.filter_b.swap()
-                self.pending = False
-                swapped = 1
-                self.swap_count = min(self.swap_count + 1, COUNT_LIMIT)
-                if number > self.swap_boundary():
-                    self.swap_late_count = min(self.swap_late_count + 1, COUNT_LIMIT)
-                self.swap_boundary_last = number
-                self.swap_boundary_worst = max(self.swap_boundary_worst, number)
+        # swap committed at cycle 0 of a boundary slot: new estimate at the configured boundary, a window move at
+        # the start of a field-sync segment
+        if boundary and self.switch is None:
+            if self.busy and self.pending:
+                number = min(self.boundaries + 1, BOUNDARY_LIMIT)
+                if self.in_time(number):
+                    self.commit(self.target, False)
+                    self.pending = False
+                    self.swap_count = min(self.swap_count + 1, COUNT_LIMIT)
+                    if number > self.swap_boundary():
+                        self.swap_late_count = min(self.swap_late_count + 1, COUNT_LIMIT)
+                    self.swap_boundary_last = number
+                    self.swap_boundary_worst = max(self.swap_boundary_worst, number)
+            elif self.move_ready and slot["field_sync_segment"]:
+                self.commit(self.move, True)
+                self.move_ready = False
+                self.move = None
+                self.window_moves = min(self.window_moves + 1, COUNT_LIMIT)
+
+        # each filter changes bank at its own point after the boundary
+        if self.switch is not None:
+            for branch in range(2):
+                if not self.switch["done"][branch] and locked and index == self.switch["points"][branch]:
+                    self.filters[branch].swap()
+                    self.switch["done"][branch] = True
 
         # matched filters on this slot's pair
-        mf_a = self.filter_a.step(pair_a)
-        mf_b = self.filter_b.step(pair_b)
+        mf = [self.filters[branch].step(pairs[branch]) for branch in range(2)]
 
         # correlator stores take the pair in cycle 11
-        accepted = self.capture(pair_a, pair_b, freeze)
+        accepted = self.capture(pairs[0], pairs[1], freeze)
         if accepted:
+            self.move = None
+            self.move_ready = False
             self.reestimation()
 
-        # busy and boundary count change at the end of the slot
+        # combiner on the previous slot's filter outputs, each delayed by its branch's select, and the tag
+        delayed = [self.mf[branch] if self.delays[branch] == 0 else self.lines[branch][self.delays[branch] - 1]
+                   for branch in range(2)]
+        outputs = {
+            "u": combine(delayed[0], delayed[1]),
+            "taps_swapped": self.swapped,
+            "ff_rescale": self.ff_rescale,
+        }
+        outputs.update(self.tags[tag_delay(self.config["window_lead"]) - 1])
+
+        # busy, boundary count, switch and relock change at the end of the slot
         if freeze and self.busy:
             self.skipped_field_syncs = min(self.skipped_field_syncs + 1, COUNT_LIMIT)
-        if swapped:
+        release = False
+        self.swapped = 0
+        if self.switch is not None:
+            if self.switch["count"] == SWITCH_SLOTS:
+                self.offsets = self.switch["offsets"]
+                self.delays = self.switch["delays"]
+                self.swapped = 1
+                release = not self.switch["move"]
+                self.switch = None
+                if release and self.move is not None:
+                    self.move_taps()
+            else:
+                self.switch["count"] += 1
+        if release:
             self.busy = 0
         elif self.busy and boundary:
             self.boundaries = min(self.boundaries + 1, BOUNDARY_LIMIT)
         if accepted:
             self.busy = 1
             self.boundaries = 0
+        if slot["relock"]:
+            self.free = True
         self.slots += 1
 
-        # combiner on the previous slot's filter outputs and tag
-        outputs = {
-            "u": combine(self.mf_a, self.mf_b),
-            "taps_swapped": self.swapped,
-            "ff_rescale": self.ff_rescale,
-        }
-        outputs.update(self.tags[tag_delay(self.config["window_lead"]) - 1])
-        self.mf_a = mf_a
-        self.mf_b = mf_b
-        self.swapped = swapped
+        for branch in range(2):
+            self.lines[branch] = [self.mf[branch]] + self.lines[branch][:-1]
+        self.mf = mf
         self.tags = [{name: slot[name] for name in empty_tag()}] + self.tags[:-1]
         return outputs
 
@@ -314,20 +377,43 @@ class Branches:
         return accepted
 
     def estimates_at_freeze(self):
-        # (c_a, c_b, noise_a, noise_b, config) of the accepted freeze
+        # (c_a, c_b, noise_a, noise_b, window offsets, config) of the accepted freeze
         result_a = self.correlator_a.complete()
         result_b = self.correlator_b.complete()
-        return result_a.c, result_b.c, result_a.noise_power, result_b.noise_power, self.correlator_a.store.config
+        offsets = (result_a.window_offset, result_b.window_offset)
+        return result_a.c, result_b.c, result_a.noise_power, result_b.noise_power, offsets, self.correlator_a.store.config
+
+    def load(self, offsets):
+        c_a, c_b, noise_a, noise_b, config = self.estimate
+        weights_a, weights_b, ff_rescale = reestimate(
+            c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config, offsets, self.offsets)
+        self.filter_a.load_idle(weights_a)
+        self.filter_b.load_idle(weights_b)
+        self.ff_rescale = ff_rescale
 
     def reestimation(self):
         # The whole re-estimation is done at the freeze because nothing it reads changes before the swap: the
         # estimates are fixed, and the taps in service stay until the swap that ends it. The stores resume at once,
         # while the hardware's stay frozen for about 760 slots; both hold the same samples again 640 slots later,
         # long before the next field sync of a field of two or more segments.
-        c_a, c_b, noise_a, noise_b, config = self.estimates_at_freeze()
-        weights_a, weights_b, ff_rescale = reestimate(
-            c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config)
-        self.filter_a.load_idle(weights_a)
-        self.filter_b.load_idle(weights_b)
-        self.ff_rescale = ff_rescale
+        c_a, c_b, noise_a, noise_b, found, config = self.estimates_at_freeze()
+        self.estimate = (c_a, c_b, noise_a, noise_b, config)
+        if self.free:
+            # after a reset or a relock the equalizer starts again at this swap, so the windows go where they are found
+            self.target = found
+            self.move = None
+        else:
+            # otherwise the new estimate enters service in the windows in service, and a window that has to move
+            # follows at the next field-sync segment
+            self.target = self.offsets
+            moved = tuple(new if abs(new - old) > MOVE_TOLERANCE else old for new, old in zip(found, self.offsets))
+            self.move = moved if moved != self.offsets else None
+        self.free = False
+        self.load(self.target)
         self.pending = True
+
+    def move_taps(self):
+        # the moved windows' taps from the same estimate, written after the swap and switched in at the start of the
+        # next field-sync segment, where the equalizer trains
+        self.load(self.move)
+        self.move_ready = True

@@ -9,6 +9,14 @@ RESULT_FIRST_WORD = 64
 SUMMARY_WORD = 192
 NOISE_SATURATION = 65535
 DEFAULT_NOISE_MARGIN = 5
+DEFAULT_WINDOW_THRESHOLD = 7
+
+# the window search covers exactly P-32 to P+32
+WINDOW_RANGE = 32
+
+# An earlier path moves the window only when it lies more than 18 lags ahead of the strongest one, beyond the nine
+# feedforward taps ahead of the equalizer's main tap, and beyond the VSB pulse's own sidelobes.
+PRECURSOR_LAGS = 18
 
 # PN sidelobe power per noise lag as 2^-12 - 2^-15 of the path energy, and the noise floor at 2^-15 of it
 SIDELOBE_SHIFTS = (12, 15)
@@ -46,6 +54,8 @@ class Estimate:
     noise_lags: int
     lag_powers: list
     path_energy: int
+    window_offset: int = 0
+    window_clamped: bool = False
 
 
 def sidelobe_power(energy):
@@ -62,8 +72,35 @@ def correlate(samples, lag):
     return (real >> 1, imaginary >> 1)
 
 
-def window_start(config):
-    return (config["reference_lag"] - config["window_lead"]) % LAGS
+def signed_lag(value):
+    value %= LAGS
+    return value - LAGS if value >= LAGS // 2 else value
+
+
+def window_offset(powers, peak_lag, config):
+    # (offset, clamped) of the branch's window: the strongest lag P + k in the range, or the earliest lag more than
+    # PRECURSOR_LAGS ahead of it above the range's peak shifted right by the threshold; the offset is k rounded down
+    # to even
+    reference = config["reference_lag"] % LAGS
+    in_range = [(lag - reference + WINDOW_RANGE) % LAGS <= 2 * WINDOW_RANGE for lag in range(LAGS)]
+    range_peak = 0
+    range_lag = reference
+    for lag in range(LAGS):
+        if in_range[lag] and powers[lag] > range_peak:
+            range_peak = powers[lag]
+            range_lag = lag
+    level = range_peak >> config.get("window_threshold", DEFAULT_WINDOW_THRESHOLD)
+    strongest = signed_lag(range_lag - reference)
+    chosen = strongest
+    for k in range(-WINDOW_RANGE, strongest - PRECURSOR_LAGS):
+        if powers[(reference + k) % LAGS] > level:
+            chosen = k
+            break
+    return chosen - (chosen % 2), not in_range[peak_lag]
+
+
+def window_start(config, offset=0):
+    return (config["reference_lag"] - config["window_lead"] + offset) % LAGS
 
 
 def estimate(samples, config):
@@ -77,8 +114,9 @@ def estimate(samples, config):
             peak_lag = lag
     peak = powers[peak_lag]
 
+    offset, clamped = window_offset(powers, peak_lag, config)
     threshold = peak >> config.get("noise_margin", DEFAULT_NOISE_MARGIN)
-    first = window_start(config)
+    first = window_start(config, offset)
     total = 0
     count = 0
     energy = 0
@@ -98,7 +136,7 @@ def estimate(samples, config):
         floor = energy >> FLOOR_SHIFT
         noise = min(NOISE_SATURATION, max(total // count - sidelobes, floor))
 
-    return Estimate(c, peak_lag, peak >> 7, noise, count, powers, energy)
+    return Estimate(c, peak_lag, peak >> 7, noise, count, powers, energy, offset, clamped)
 
 
 def lag_words(result):
@@ -112,6 +150,7 @@ def lag_words(result):
         words[RESULT_FIRST_WORD + pair] = word
     words[SUMMARY_WORD] = (
         (result.peak_power << 48) | (result.noise_power << 32) | (result.peak_lag << 24) | (result.noise_lags << 16)
+        | (to_unsigned(result.window_offset, 8) << 8) | int(result.window_clamped)
     )
     return words
 
@@ -158,6 +197,7 @@ class SyncCorrelator:
         self.store = SampleStore()
         self.result = None
         self.estimate_ready = False
+        self.clamp_count = 0
 
     def capture(self, pair, store_freeze, reestimation_busy, config):
         accepted = self.store.capture(pair, store_freeze, reestimation_busy, config)
@@ -171,6 +211,8 @@ class SyncCorrelator:
     def complete(self):
         # call when estimate_cycles() have passed since the accepted pair
         self.result = estimate(self.store.ordered(), self.store.config)
+        if self.result.window_clamped:
+            self.clamp_count = min(self.clamp_count + 1, 255)
         self.estimate_ready = True
         self.store.resume()
         return self.result

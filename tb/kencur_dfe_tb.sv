@@ -57,6 +57,11 @@ module kencur_dfe_tb;
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
 
+  // Design review S2: after every swap but the first, the combination of two antennas whose strong paths lie 1.4 us
+  // apart must beat branch A alone by this much. The common window gives about 0 dB, two equal branches 3 dB.
+  localparam real DIVERSITY_GAIN_DB = 1.0;
+  localparam int ALONE_MAX = 16;
+
   // pins
   logic       core_clk;
   logic       rst_n;
@@ -178,7 +183,8 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "snr_step", "fading", "relock", "far_echo", "short_fields":
+      "workload", "headroom", "single_path", "snr_step", "fading", "relock", "far_echo", "short_fields",
+      "split_paths":
         run_case(test);
       "reset_pin": run_reset_pin();
       "reset_soft": begin
@@ -501,6 +507,35 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // the slicer error after each swap but the first against that of branch A alone, which alone.hex gives in
+  // hundredths for each swap of the same stream with branch B's samples zero
+  task automatic check_diversity_gain();
+    logic [31:0] alone [ALONE_MAX];
+    for (int index = 0; index < ALONE_MAX; index++) begin
+      alone[index] = '1;
+    end
+    $readmemh({folder, "/alone.hex"}, alone);
+    check(swap_symbols.size() >= 2, "fewer than two swaps, so no combination after the first to judge");
+    for (int index = 1; index < swap_symbols.size() && index < ALONE_MAX; index++) begin
+      int  first;
+      real mean_square;
+      real alone_square;
+      real gain_db;
+      first = swap_symbols[index] + SWAP_SETTLE_SYMBOLS;
+      if (alone[index] === '1 || alone[index] === 'x || first + SEGMENT_SYMBOLS > symbols.received) begin
+        check(1'b0, $sformatf("no slicer error of branch A alone or of the run for swap %0d", index + 1));
+      end else begin
+        mean_square = symbols.slicer_mean_square(first, first + SEGMENT_SYMBOLS - 1);
+        alone_square = real'(alone[index]) / 100.0;
+        gain_db = 10.0 * $log10(alone_square / mean_square);
+        $display("segment after swap %0d: slicer error %0.1f, branch A alone %0.1f, gain %0.2f dB", index + 1,
+                 mean_square, alone_square, gain_db);
+        check(gain_db >= DIVERSITY_GAIN_DB, $sformatf("combination %0.2f dB better than branch A alone after swap %0d",
+                                                     gain_db, index + 1));
+      end
+    end
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -531,8 +566,11 @@ module kencur_dfe_tb;
       check(value == 1, $sformatf("relock count %0d in a case with one acquisition", value));
       check_sync_spacing(0, 2);
     end
-    if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock") begin
+    if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock" || name == "split_paths") begin
       check_slicer_after_swaps();
+    end
+    if (name == "split_paths") begin
+      check_diversity_gain();
     end
     if (name == "far_echo") begin
       check_noise_estimate();
