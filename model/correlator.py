@@ -23,7 +23,7 @@ SIDELOBE_SHIFTS = (12, 15)
 FLOOR_SHIFT = 15
 
 # cycles from the accepted pair to estimate_ready, indexed by delta // 2
-ESTIMATE_CYCLES = (9076, 9112)
+ESTIMATE_CYCLES = (9215, 9251)
 
 
 def round_sample(value):

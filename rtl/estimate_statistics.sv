@@ -9,6 +9,7 @@ module estimate_statistics (
   input  logic [7:0]  reference_lag,
   input  logic [4:0]  window_lead,
   input  logic [3:0]  noise_margin,
+  input  logic [3:0]  window_threshold,
 
   output logic        lag_request,
   output logic        lag_write,
@@ -19,7 +20,9 @@ module estimate_statistics (
   output logic        estimate_done,
   output logic [7:0]  peak_lag,
   output logic [15:0] peak_power,
-  output logic [15:0] noise_power
+  output logic [15:0] noise_power,
+  output logic [7:0]  window_offset,
+  output logic [7:0]  window_clamps
 );
 
   localparam logic [7:0] ALL_WORDS = 8'd128;
@@ -27,10 +30,18 @@ module estimate_statistics (
   localparam logic [7:0] WINDOW_TAPS = 8'd24;
   localparam logic [4:0] DIVIDE_STEPS = 5'd31;
 
+  // the window search covers lags P-32 to P+32, 33 result words from the one that holds P-32 or P-33
+  localparam logic [7:0] RANGE_HALF = 8'd32;
+  localparam logic [7:0] RANGE_LAGS = 8'd64;
+  localparam logic [7:0] RANGE_WORDS = 8'd33;
+  // an earlier path counts only more than 18 lags ahead of the strongest one
+  localparam logic signed [7:0] PRECURSOR_LAGS = 8'sd18;
+
   typedef enum logic [3:0] {
     IDLE,
     PEAK,
     THRESHOLD,
+    WINDOW,
     NOISE,
     DIVIDE,
     SUBTRACT,
@@ -68,7 +79,7 @@ module estimate_statistics (
   logic [7:0]  peak_lag_work;
   logic [22:0] threshold;
   logic [7:0]  window_start;
-  logic [7:0]  window_offset;
+  logic [7:0]  window_position;
   logic        noise_lag;
   logic [30:0] total;
   logic [7:0]  count;
@@ -82,10 +93,30 @@ module estimate_statistics (
   logic [15:0] noise_floor;
   logic [15:0] noise_value;
 
+  // window search
+  logic [7:0]  range_position;
+  logic        in_range;
+  logic [22:0] range_peak;
+  logic [7:0]  range_lag;
+  logic [22:0] window_level;
+  logic [6:0]  range_first_word;
+  logic        window_pass_end;
+  logic signed [7:0] lags_ahead;
+  logic        earlier_path;
+  logic        earlier_found;
+  logic [7:0]  earlier_lag;
+  logic [7:0]  chosen_offset;
+  logic [7:0]  offset_work;
+  logic [7:0]  peak_position;
+  logic        clamped;
+
   // read-back of result words, one every four cycles
   assign issue = (spacing == 2'd0) && (
     ((state == PEAK) && (next_word < result_words) && (lag_free_ahead || finished)) ||
+    ((state == WINDOW) && (next_word < RANGE_WORDS)) ||
     ((state == NOISE) && (next_word < ALL_WORDS)));
+
+  assign window_pass_end = (state == WINDOW) && (next_word == RANGE_WORDS) && !in_flight;
 
   assign in_flight = (issue_pipe != 2'b00) || component_active || s1_valid || s2_valid || s3_valid;
 
@@ -121,7 +152,13 @@ module estimate_statistics (
         THRESHOLD: begin
           shift_step <= shift_step + 4'd1;
           if (shift_step == 4'd15) begin
+            state <= WINDOW;
+          end
+        end
+        WINDOW: begin
+          if (window_pass_end) begin
             state <= NOISE;
+            next_word <= '0;
           end
         end
         NOISE: begin
@@ -226,21 +263,69 @@ module estimate_statistics (
     end
   end
 
-  // both passes visit the lags in order
+  // every pass visits its lags in order, the window pass from the word that holds P-32
+  assign range_first_word = 7'((reference_lag - RANGE_HALF) >> 1);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       lag <= '0;
-    end else if ((state == IDLE) || (state == THRESHOLD)) begin
+    end else if ((state == IDLE) || window_pass_end) begin
       lag <= '0;
+    end else if (state == THRESHOLD) begin
+      lag <= {range_first_word, 1'b0};
     end else if (s3_valid) begin
       lag <= lag + 8'd1;
     end
   end
 
-  // noise lags lie outside the window and below the threshold
-  assign window_start = reference_lag - {3'd0, window_lead};
-  assign window_offset = lag - window_start;
-  assign noise_lag = (window_offset >= WINDOW_TAPS) && (s3_power < threshold);
+  // window search: the strongest lag in P-32 to P+32, or the earliest lag more than 18 ahead of it above the
+  // range's peak shifted right by the threshold
+  assign range_position = lag - reference_lag + RANGE_HALF;
+  assign in_range = range_position <= RANGE_LAGS;
+  assign lags_ahead = $signed(range_lag - lag);
+  assign earlier_path = in_range && (lags_ahead > PRECURSOR_LAGS) && (s3_power > window_level);
+  assign chosen_offset = (earlier_found ? earlier_lag : range_lag) - reference_lag;
+  assign peak_position = peak_lag_work - reference_lag + RANGE_HALF;
+  assign clamped = peak_position > RANGE_LAGS;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      range_peak <= '0;
+      range_lag <= '0;
+      window_level <= '0;
+      earlier_found <= 1'b0;
+      earlier_lag <= '0;
+      offset_work <= '0;
+      window_start <= '0;
+    end else begin
+      if (start) begin
+        range_peak <= '0;
+        range_lag <= reference_lag;
+        earlier_found <= 1'b0;
+      end else if (s3_valid && (state == PEAK) && in_range && (s3_power > range_peak)) begin
+        range_peak <= s3_power;
+        range_lag <= lag;
+      end
+      if (state == PEAK) begin
+        window_level <= range_peak;
+      end else if ((state == THRESHOLD) && (shift_step < window_threshold)) begin
+        window_level <= window_level >> 1;
+      end
+      if (s3_valid && (state == WINDOW) && earlier_path && !earlier_found) begin
+        earlier_found <= 1'b1;
+        earlier_lag <= lag;
+      end
+      // offsets are rounded down to even, so that every window start keeps the parity of P - lead
+      if (window_pass_end) begin
+        offset_work <= {chosen_offset[7:1], 1'b0};
+        window_start <= reference_lag - {3'd0, window_lead} + {chosen_offset[7:1], 1'b0};
+      end
+    end
+  end
+
+  // noise lags lie outside the branch's own window and below the threshold
+  assign window_position = lag - window_start;
+  assign noise_lag = (window_position >= WINDOW_TAPS) && (s3_power < threshold);
 
   assign shifted = {remainder, total[30]};
   assign trial = {1'b0, shifted} - {2'd0, count};
@@ -322,8 +407,17 @@ module estimate_statistics (
   // memory access
   assign lag_request = issue || (state == SUMMARY);
   assign lag_write = (state == SUMMARY);
-  assign address = (state == SUMMARY) ? SUMMARY_WORD : (8'd64 + next_word);
-  assign write_data = {peak[22:7], noise_value, peak_lag_work, count, 16'd0};
+  always_comb begin
+    if (state == SUMMARY) begin
+      address = SUMMARY_WORD;
+    end else if (state == WINDOW) begin
+      address = 8'd64 + {1'b0, range_first_word + next_word[6:0]};
+    end else begin
+      address = 8'd64 + next_word;
+    end
+  end
+
+  assign write_data = {peak[22:7], noise_value, peak_lag_work, count, offset_work, 7'd0, clamped};
 
   // summary outputs
   assign estimate_done = (state == DONE);
@@ -333,10 +427,16 @@ module estimate_statistics (
       peak_lag <= '0;
       peak_power <= '0;
       noise_power <= '0;
+      window_offset <= '0;
+      window_clamps <= '0;
     end else if (state == DONE) begin
       peak_lag <= peak_lag_work;
       peak_power <= peak[22:7];
       noise_power <= noise_value;
+      window_offset <= offset_work;
+      if (clamped && window_clamps != 8'd255) begin
+        window_clamps <= window_clamps + 8'd1;
+      end
     end
   end
 

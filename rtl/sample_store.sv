@@ -13,6 +13,7 @@ module sample_store (
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [3:0]  cfg_noise_margin,
+  input  logic [3:0]  cfg_window_threshold,
 
   input  logic        lag_port_busy,
   input  logic        estimate_done,
@@ -25,6 +26,7 @@ module sample_store (
   output logic [7:0]  held_reference_lag,
   output logic [4:0]  held_window_lead,
   output logic [3:0]  held_noise_margin,
+  output logic [3:0]  held_window_threshold,
 
   output logic        span_request,
   output logic        lag_request,
@@ -119,12 +121,14 @@ module sample_store (
       held_reference_lag <= '0;
       held_window_lead <= '0;
       held_noise_margin <= '0;
+      held_window_threshold <= '0;
     end else if (accept) begin
       frozen <= 1'b1;
       estimate_ready <= 1'b0;
       held_reference_lag <= cfg_reference_lag;
       held_window_lead <= cfg_window_lead;
       held_noise_margin <= cfg_noise_margin;
+      held_window_threshold <= cfg_window_threshold;
     end else if (estimate_done) begin
       frozen <= 1'b0;
       estimate_ready <= 1'b1;

@@ -16,11 +16,14 @@ module sync_correlator #(
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [3:0]  cfg_noise_margin,
+  input  logic [3:0]  cfg_window_threshold,
 
   output logic        estimate_ready,
   output logic [7:0]  peak_lag,
   output logic [15:0] peak_power,
   output logic [15:0] noise_power,
+  output logic [7:0]  window_offset,
+  output logic [7:0]  window_clamps,
   input  logic        estimate_read,
   input  logic [7:0]  estimate_address,
   output logic [63:0] estimate_data,
@@ -52,6 +55,7 @@ module sync_correlator #(
   logic [7:0]  held_reference_lag;
   logic [4:0]  held_window_lead;
   logic [3:0]  held_noise_margin;
+  logic [3:0]  held_window_threshold;
 
   logic        port_request;
   logic [7:0]  port_address;
@@ -114,6 +118,7 @@ module sync_correlator #(
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
     .cfg_noise_margin   (cfg_noise_margin),
+    .cfg_window_threshold (cfg_window_threshold),
     .lag_port_busy      (port_request),
     .estimate_done      (estimate_done),
     .frozen             (frozen),
@@ -124,6 +129,7 @@ module sync_correlator #(
     .held_reference_lag (held_reference_lag),
     .held_window_lead   (held_window_lead),
     .held_noise_margin  (held_noise_margin),
+    .held_window_threshold (held_window_threshold),
     .span_request       (store_span_request),
     .lag_request        (store_lag_request),
     .write              (store_write),
@@ -172,6 +178,7 @@ module sync_correlator #(
     .reference_lag  (held_reference_lag),
     .window_lead    (held_window_lead),
     .noise_margin   (held_noise_margin),
+    .window_threshold (held_window_threshold),
     .lag_request    (statistics_lag_request),
     .lag_write      (statistics_lag_write),
     .address        (statistics_address),
@@ -180,7 +187,9 @@ module sync_correlator #(
     .estimate_done  (estimate_done),
     .peak_lag       (peak_lag),
     .peak_power     (peak_power),
-    .noise_power    (noise_power)
+    .noise_power    (noise_power),
+    .window_offset  (window_offset),
+    .window_clamps  (window_clamps)
   );
 
   // Users of each memory never overlap except the read port and the store, and the store waits for the port.

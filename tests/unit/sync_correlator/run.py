@@ -49,15 +49,22 @@ class Plan:
 
 
 PLANS = [
-    Plan("echoes", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5},
+    Plan("echoes", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
          [(0, 1.0, 0.0), (6, 0.3, -0.2), (150, 0.35, 0.25), (40, 0.05, 0.0)], 0.08),
-    Plan("early", {"reference_lag": 100, "window_lead": 20, "noise_margin": 2},
+    Plan("early", {"reference_lag": 100, "window_lead": 20, "noise_margin": 2, "window_threshold": 7},
          [(0, 0.8, 0.5), (-30, 0.2, 0.0), (9, -0.25, 0.3)], 0.15),
-    Plan("wrapped_window", {"reference_lag": 10, "window_lead": 20, "noise_margin": 15},
+    Plan("wrapped_window", {"reference_lag": 10, "window_lead": 20, "noise_margin": 15, "window_threshold": 7},
          [(0, 0.0, 1.1), (3, 0.4, 0.0)], 0.05),
-    Plan("full_scale", {"reference_lag": 64, "window_lead": 8, "noise_margin": 0}, [], 0.0, full_scale=True),
-    Plan("noisy", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5},
+    Plan("full_scale", {"reference_lag": 64, "window_lead": 8, "noise_margin": 0, "window_threshold": 0}, [], 0.0,
+         full_scale=True),
+    Plan("noisy", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
          [(0, 1.0, 0.0), (6, 0.3, -0.2), (150, 0.35, 0.25), (40, 0.05, 0.0)], 0.3),
+    # the overall peak outside P-32 to P+32, and an earlier path 24 lags ahead that a threshold of 1/8 leaves out
+    Plan("clamped", {"reference_lag": 128, "window_lead": 8, "noise_margin": 5, "window_threshold": 3},
+         [(0, 0.4, 0.3), (-24, 0.0, 0.15), (40, -1.0, 0.2)], 0.08),
+    # the strongest path 29 lags after P and an earlier one at P that the default threshold keeps
+    Plan("later_strongest", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
+         [(0, 0.12, 0.0), (29, 0.2, -0.9)], 0.08),
 ]
 
 # The noise estimate must follow the thermal noise within this ratio once it lies above the PN sidelobes.
@@ -121,9 +128,9 @@ def build_slots(seed):
     rng = random.Random(seed)
 
     # reference path PN starts, spaced so that each freeze follows the previous estimate by a few hundred slots
-    pn_starts = [1500, 2901, 4250, 5700, 7100]
+    pn_starts = [1500, 2901, 4250, 5700, 7100, 8500, 9900]
     field_syncs = list(zip(pn_starts, PLANS))
-    symbols = 8800
+    symbols = 11600
     samples = build_stream(rng, symbols, field_syncs)
 
     freeze = {}
@@ -154,6 +161,7 @@ def write_slots(slots, path):
         for first, second, flags, idle, config in slots:
             word = config["reference_lag"] << 64
             word |= config["window_lead"] << 56
+            word |= config["window_threshold"] << 52
             word |= config["noise_margin"] << 48
             word |= int(flags["freeze"]) << 45
             word |= int(flags["busy"]) << 44
@@ -284,10 +292,14 @@ def check(events, readies, busies, reads, finished):
         failures.append(f"{len(readies)} estimates seen, {len(events)} expected")
     for number, (event, ready) in enumerate(zip(events, readies)):
         accept_cycle, latency, delta, result = event
-        ready_cycle, peak_lag, peak_power, noise_power = ready
+        ready_cycle, peak_lag, peak_power, noise_power, window_offset, window_clamps = ready
         name = PLANS[number].name
         if ready_cycle - accept_cycle != latency:
             failures.append(f"{name}: estimate took {ready_cycle - accept_cycle} cycles, expected {latency}")
+        clamps = sum(1 for earlier in events[:number + 1] if earlier[3].window_clamped)
+        if (window_offset, window_clamps) != (result.window_offset, clamps):
+            failures.append(f"{name}: window offset {window_offset} and {window_clamps} clamps, expected "
+                            f"{result.window_offset} and {clamps}")
         if number > 0 and accept_cycle + 1 not in busies:
             failures.append(f"{name}: estimate_ready did not fall in the cycle after the accepted pair")
         summary = (result.peak_lag, result.peak_power, result.noise_power)
@@ -307,6 +319,7 @@ def check(events, readies, busies, reads, finished):
             failures.append(f"{name}: {len(words) - len(seen)} result words never read back")
         print(f"{name}: delta {delta} cycles {ready_cycle - accept_cycle} "
               f"peak lag {peak_lag} power {peak_power} noise {noise_power} lags {result.noise_lags} "
+              f"window offset {window_offset} clamped {int(result.window_clamped)} "
               f"c[peak] {result.c[result.peak_lag]}")
     return failures
 

@@ -15,10 +15,13 @@ module sync_correlator_tb;
   logic [7:0]  cfg_reference_lag = '0;
   logic [4:0]  cfg_window_lead = '0;
   logic [3:0]  cfg_noise_margin = '0;
+  logic [3:0]  cfg_window_threshold = '0;
   logic        estimate_ready;
   logic [7:0]  peak_lag;
   logic [15:0] peak_power;
   logic [15:0] noise_power;
+  logic [7:0]  window_offset;
+  logic [7:0]  window_clamps;
   logic        estimate_read = 1'b0;
   logic [7:0]  estimate_address = '0;
   logic [63:0] estimate_data;
@@ -52,10 +55,13 @@ module sync_correlator_tb;
     .cfg_reference_lag (cfg_reference_lag),
     .cfg_window_lead   (cfg_window_lead),
     .cfg_noise_margin  (cfg_noise_margin),
+    .cfg_window_threshold (cfg_window_threshold),
     .estimate_ready    (estimate_ready),
     .peak_lag          (peak_lag),
     .peak_power        (peak_power),
     .noise_power       (noise_power),
+    .window_offset     (window_offset),
+    .window_clamps     (window_clamps),
     .estimate_read     (estimate_read),
     .estimate_address  (estimate_address),
     .estimate_data     (estimate_data),
@@ -105,6 +111,7 @@ module sync_correlator_tb;
       cfg_reference_lag = slots[slot][71:64];
       cfg_window_lead = slots[slot][60:56];
       cfg_noise_margin = slots[slot][51:48];
+      cfg_window_threshold = slots[slot][55:52];
       store_freeze = slots[slot][45];
       reestimation_busy = slots[slot][44];
       derot_i0 = slots[slot][39:30];
@@ -137,7 +144,8 @@ module sync_correlator_tb;
   always @(posedge clock) begin
     if (reset_n) begin
       if (estimate_ready && !ready_before) begin
-        $fwrite(output_file, "ready %0d %0d %0d %0d\n", cycle, peak_lag, peak_power, noise_power);
+        $fwrite(output_file, "ready %0d %0d %0d %0d %0d %0d\n", cycle, peak_lag, peak_power, noise_power,
+                $signed(window_offset), window_clamps);
         sweep <= 64;
       end
       if (!estimate_ready && ready_before) begin
@@ -147,8 +155,11 @@ module sync_correlator_tb;
 
       random <= {random[14:0], random[15] ^ random[13] ^ random[12] ^ random[10]};
 
-      // bursts of up to 16 reads with one free cycle between them
-      if (burst > 0) begin
+      // bursts of up to 16 reads with one free cycle between them, none in the cycle of a freeze, as the weight
+      // generator keeps that cycle free
+      if (store_freeze && slot_active && (slot_cycle >= 4'd10)) begin
+        estimate_read <= 1'b0;
+      end else if (burst > 0) begin
         estimate_read <= 1'b1;
         if ((sweep >= 64) && (sweep <= 192)) begin
           estimate_address <= 8'(sweep);
