@@ -18,6 +18,7 @@
     "rtl/acquisition.sv",
     "rtl/adc_capture.sv",
     "rtl/branch_combiner.sv",
+    "rtl/branch_delay.sv",
     "rtl/carrier_nco.sv",
     "rtl/clock_reset_control.sv",
     "rtl/correlation_engine.sv",
@@ -105,6 +106,7 @@
       "+test=relock",
       "+test=far_echo",
       "+test=short_fields",
+      "+test=split_paths",
       "+test=reset_pin",
       "+test=reset_soft",
       "+test=spi",

@@ -229,6 +229,7 @@ class Branches:
         self.target = (0, 0)
         self.move = None
         self.move_ready = False
+        self.move_rescale = RESCALE_UNIT
         self.switch = None
         self.estimate = None
 
@@ -305,6 +306,7 @@ class Branches:
                     self.swap_boundary_last = number
                     self.swap_boundary_worst = max(self.swap_boundary_worst, number)
             elif self.move_ready and slot["field_sync_segment"]:
+                self.ff_rescale = self.move_rescale
                 self.commit(self.move, True)
                 self.move_ready = False
                 self.move = None
@@ -384,12 +386,13 @@ class Branches:
         return result_a.c, result_b.c, result_a.noise_power, result_b.noise_power, offsets, self.correlator_a.store.config
 
     def load(self, offsets):
+        # returns ff_rescale of the new taps
         c_a, c_b, noise_a, noise_b, config = self.estimate
         weights_a, weights_b, ff_rescale = reestimate(
             c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config, offsets, self.offsets)
         self.filter_a.load_idle(weights_a)
         self.filter_b.load_idle(weights_b)
-        self.ff_rescale = ff_rescale
+        return ff_rescale
 
     def reestimation(self):
         # The whole re-estimation is done at the freeze because nothing it reads changes before the swap: the
@@ -409,11 +412,12 @@ class Branches:
             moved = tuple(new if abs(new - old) > MOVE_TOLERANCE else old for new, old in zip(found, self.offsets))
             self.move = moved if moved != self.offsets else None
         self.free = False
-        self.load(self.target)
+        self.ff_rescale = self.load(self.target)
         self.pending = True
 
     def move_taps(self):
-        # the moved windows' taps from the same estimate, written after the swap and switched in at the start of the
-        # next field-sync segment, where the equalizer trains
-        self.load(self.move)
+        # The moved windows' taps from the same estimate, written after the swap and switched in at the start of the
+        # next field-sync segment, where the equalizer trains. The hardware's ff_rescale changes while they are
+        # computed, and is read only at a swap.
+        self.move_rescale = self.load(self.move)
         self.move_ready = True

@@ -21,7 +21,9 @@ module branch_combiner (
   output logic              u_taps_swapped
 );
 
-  localparam int DEPTH = 12;
+  // (22 - lead) / 2 slots to the reference tap of a window at offset 0, and 16 more in the delay lines
+  localparam int DEPTH = 28;
+  localparam logic [4:0] DELAY_CENTRE = 5'd16;
 
   typedef struct packed {
     logic       segment_locked;
@@ -33,7 +35,7 @@ module branch_combiner (
   logic              slot_end;
   tag_t              tag_in;
   tag_t [DEPTH-1:0]  tag_line;
-  logic [3:0]        select;
+  logic [4:0]        select;
   tag_t              tag_out;
   logic signed [14:0] sum;
   logic signed [14:0] halved;
@@ -44,9 +46,9 @@ module branch_combiner (
   assign sum = mf_a_out + mf_b_out + 15'sd1;
   assign halved = sum >>> 1;
 
-  // The filter output of a slot carries the symbol whose pair came (22 - lead) / 2 slots earlier, so the tag waits
-  // that long on top of the filter's own slot. A lead above 22 gives no extra delay.
-  assign select = (cfg_window_lead[4:1] > 4'd11) ? 4'd0 : 4'd11 - cfg_window_lead[4:1];
+  // The delayed filter outputs of a slot carry the symbol whose pair came (22 - lead) / 2 + 16 slots earlier, so the
+  // tag waits that long on top of the filter's own slot. A lead above 22 adds nothing to the 16.
+  assign select = (cfg_window_lead[4:1] > 4'd11) ? DELAY_CENTRE : DELAY_CENTRE + 5'd11 - {1'b0, cfg_window_lead[4:1]};
   assign tag_out = tag_line[select];
 
   assign tag_in.segment_locked = segment_locked;

@@ -49,6 +49,7 @@ module dfe_core #(
   logic [3:0]  cfg_ff_step;
   logic [3:0]  cfg_fb_step;
   logic [3:0]  cfg_noise_margin;
+  logic [3:0]  cfg_window_threshold;
 
   // spi handshake
   logic        core_ready;
@@ -143,9 +144,23 @@ module dfe_core #(
   logic        tap_b_read_valid;
   logic [3:0]  tap_b_read_word;
   logic [63:0] tap_b_read_data;
-  logic        tap_swap_request;
+  logic        tap_a_swap_request;
+  logic        tap_b_swap_request;
+  logic [5:0]  swap_a_point;
+  logic [5:0]  swap_b_point;
+  logic [9:0]  filter_a_index;
+  logic [9:0]  filter_b_index;
   logic        tap_a_swap_done;
   logic        tap_b_swap_done;
+  logic [5:0]  delay_a;
+  logic [5:0]  delay_b;
+  logic        taps_switched;
+  logic [7:0]  window_a_offset;
+  logic [7:0]  window_b_offset;
+  logic [7:0]  window_a_clamps;
+  logic [7:0]  window_b_clamps;
+  logic [15:0] window_offsets;
+  logic [7:0]  window_moves;
   logic [15:0] ff_rescale;
   logic [7:0]  skipped_field_syncs;
   logic [7:0]  swap_count;
@@ -156,6 +171,8 @@ module dfe_core #(
   // matched filters, combiner and equalizer
   logic [13:0] mf_a_out;
   logic [13:0] mf_b_out;
+  logic [13:0] mf_a_delayed;
+  logic [13:0] mf_b_delayed;
   logic        taps_a_swapped;
   logic        taps_b_swapped;
   logic        clear_a_done;
@@ -255,6 +272,7 @@ module dfe_core #(
     .cfg_ff_step           (cfg_ff_step),
     .cfg_fb_step           (cfg_fb_step),
     .cfg_noise_margin      (cfg_noise_margin),
+    .cfg_window_threshold  (cfg_window_threshold),
     .segment_locked        (segment_locked),
     .field_locked          (field_locked),
     .clear_done            (clear_done),
@@ -274,6 +292,9 @@ module dfe_core #(
     .noise_b_power         (noise_b_power),
     .peak_a_lag            (peak_a_lag),
     .peak_b_lag            (peak_b_lag),
+    .window_offsets        (window_offsets),
+    .window_clamps         ({window_b_clamps, window_a_clamps}),
+    .window_moves          (window_moves),
     .error_power           (error_power),
     .nco_frequency         (nco_frequency),
     .pwm_duty              (pwm_duty)
@@ -432,10 +453,13 @@ module dfe_core #(
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
     .cfg_noise_margin   (cfg_noise_margin),
+    .cfg_window_threshold (cfg_window_threshold),
     .estimate_ready     (estimate_a_ready),
     .peak_lag           (peak_a_lag),
     .peak_power         (peak_a_power),
     .noise_power        (noise_a_power),
+    .window_offset      (window_a_offset),
+    .window_clamps      (window_a_clamps),
     .estimate_read      (estimate_a_read),
     .estimate_address   (estimate_address),
     .estimate_data      (estimate_a_data),
@@ -474,10 +498,13 @@ module dfe_core #(
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
     .cfg_noise_margin   (cfg_noise_margin),
+    .cfg_window_threshold (cfg_window_threshold),
     .estimate_ready     (estimate_b_ready),
     .peak_lag           (peak_b_lag),
     .peak_power         (peak_b_power),
     .noise_power        (noise_b_power),
+    .window_offset      (window_b_offset),
+    .window_clamps      (window_b_clamps),
     .estimate_read      (estimate_b_read),
     .estimate_address   (estimate_address),
     .estimate_data      (estimate_b_data),
@@ -507,7 +534,9 @@ module dfe_core #(
     .slot_cycle          (slot_cycle),
     .segment_locked      (tag_segment_locked),
     .symbol_index        (tag_symbol_index),
+    .field_sync_segment  (tag_field_sync_segment),
     .store_freeze        (tag_store_freeze),
+    .relock              (tag_relock),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -515,6 +544,8 @@ module dfe_core #(
     .estimate_ready_b    (estimate_b_ready),
     .noise_power_a       (noise_a_power),
     .noise_power_b       (noise_b_power),
+    .window_offset_a     (window_a_offset),
+    .window_offset_b     (window_b_offset),
     .estimate_read_a     (estimate_a_read),
     .estimate_read_b     (estimate_b_read),
     .estimate_address    (estimate_address),
@@ -536,16 +567,30 @@ module dfe_core #(
     .tap_read_valid_b    (tap_b_read_valid),
     .tap_read_word_b     (tap_b_read_word),
     .tap_read_data_b     (tap_b_read_data),
-    .tap_swap_request    (tap_swap_request),
-    .tap_swap_done       (tap_a_swap_done),
+    .tap_swap_request_a  (tap_a_swap_request),
+    .tap_swap_request_b  (tap_b_swap_request),
+    .swap_point_a        (swap_a_point),
+    .swap_point_b        (swap_b_point),
+    .tap_swap_done_a     (tap_a_swap_done),
+    .tap_swap_done_b     (tap_b_swap_done),
+    .delay_a             (delay_a),
+    .delay_b             (delay_b),
+    .taps_switched       (taps_switched),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
     .swap_late_count     (swap_late_count),
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
-    .skipped_field_syncs (skipped_field_syncs)
+    .skipped_field_syncs (skipped_field_syncs),
+    .window_offsets      (window_offsets),
+    .window_moves        (window_moves)
   );
+
+  // Each filter swaps where its index reads zero, which is its swap point after the boundary: the index it gets is
+  // the slot's symbol index less that point.
+  assign filter_a_index = tag_symbol_index - {4'd0, swap_a_point};
+  assign filter_b_index = tag_symbol_index - {4'd0, swap_b_point};
 
   // matched filters and combining
   matched_filter #(
@@ -562,14 +607,14 @@ module dfe_core #(
     .derot_i1          (derot_a_i1),
     .derot_q1          (derot_a_q1),
     .segment_locked    (tag_segment_locked),
-    .symbol_index      (tag_symbol_index),
+    .symbol_index      (filter_a_index),
     .cfg_window_lead   (cfg_window_lead),
     .tap_write_valid   (tap_a_write_valid),
     .tap_write_address (tap_a_write_address),
     .tap_write_data    (tap_a_write_data),
     .tap_write_ready   (tap_a_write_ready),
     .tap_bank_active   (tap_a_bank_active),
-    .tap_swap_request  (tap_swap_request),
+    .tap_swap_request  (tap_a_swap_request),
     .tap_swap_done     (tap_a_swap_done),
     .tap_read_valid    (tap_a_read_valid),
     .tap_read_word     (tap_a_read_word),
@@ -601,14 +646,14 @@ module dfe_core #(
     .derot_i1          (derot_b_i1),
     .derot_q1          (derot_b_q1),
     .segment_locked    (tag_segment_locked),
-    .symbol_index      (tag_symbol_index),
+    .symbol_index      (filter_b_index),
     .cfg_window_lead   (cfg_window_lead),
     .tap_write_valid   (tap_b_write_valid),
     .tap_write_address (tap_b_write_address),
     .tap_write_data    (tap_b_write_data),
     .tap_write_ready   (tap_b_write_ready),
     .tap_bank_active   (tap_b_bank_active),
-    .tap_swap_request  (tap_swap_request),
+    .tap_swap_request  (tap_b_swap_request),
     .tap_swap_done     (tap_b_swap_done),
     .tap_read_valid    (tap_b_read_valid),
     .tap_read_word     (tap_b_read_word),
@@ -626,6 +671,28 @@ module dfe_core #(
     .taps_bist_fail    (sram_fail[5])
   );
 
+  branch_delay delay_line_a (
+    .clock       (core_clk),
+    .reset_n     (datapath_rst_n),
+    .test_enable (scan_en),
+    .slot_active (slot_active),
+    .slot_cycle  (slot_cycle),
+    .filter_out  (mf_a_out),
+    .delay       (delay_a),
+    .delayed     (mf_a_delayed)
+  );
+
+  branch_delay delay_line_b (
+    .clock       (core_clk),
+    .reset_n     (datapath_rst_n),
+    .test_enable (scan_en),
+    .slot_active (slot_active),
+    .slot_cycle  (slot_cycle),
+    .filter_out  (mf_b_out),
+    .delay       (delay_b),
+    .delayed     (mf_b_delayed)
+  );
+
   branch_combiner combiner (
     .clock                (core_clk),
     .reset_n              (datapath_rst_n),
@@ -636,9 +703,9 @@ module dfe_core #(
     .symbol_index         (tag_symbol_index),
     .field_sync_segment   (tag_field_sync_segment),
     .relock               (tag_relock),
-    .mf_a_out             (mf_a_out),
-    .mf_b_out             (mf_b_out),
-    .taps_swapped         (taps_a_swapped),
+    .mf_a_out             (mf_a_delayed),
+    .mf_b_out             (mf_b_delayed),
+    .taps_swapped         (taps_switched),
     .u                    (u),
     .u_segment_locked     (u_segment_locked),
     .u_symbol_index       (u_symbol_index),

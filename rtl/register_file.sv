@@ -28,6 +28,7 @@ module register_file (
   output logic [3:0]  cfg_ff_step,
   output logic [3:0]  cfg_fb_step,
   output logic [3:0]  cfg_noise_margin,
+  output logic [3:0]  cfg_window_threshold,
 
   input  logic        segment_locked,
   input  logic        field_locked,
@@ -48,6 +49,9 @@ module register_file (
   input  logic [15:0] noise_b_power,
   input  logic [7:0]  peak_a_lag,
   input  logic [7:0]  peak_b_lag,
+  input  logic [15:0] window_offsets,
+  input  logic [15:0] window_clamps,
+  input  logic [7:0]  window_moves,
   input  logic [15:0] error_power,
   input  logic [15:0] nco_frequency,
   input  logic [15:0] pwm_duty
@@ -69,6 +73,7 @@ module register_file (
   localparam logic [6:0] FF_STEP             = 7'h18;
   localparam logic [6:0] FB_STEP             = 7'h19;
   localparam logic [6:0] NOISE_MARGIN        = 7'h1A;
+  localparam logic [6:0] WINDOW_THRESHOLD    = 7'h1B;
   localparam logic [6:0] RELOCK_COUNT        = 7'h20;
   localparam logic [6:0] SKIPPED_FIELD_SYNCS = 7'h21;
   localparam logic [6:0] SWAP_COUNT          = 7'h22;
@@ -84,6 +89,9 @@ module register_file (
   localparam logic [6:0] ERROR_POWER         = 7'h2C;
   localparam logic [6:0] NCO_FREQUENCY       = 7'h2D;
   localparam logic [6:0] PWM_DUTY            = 7'h2E;
+  localparam logic [6:0] WINDOW_OFFSETS      = 7'h2F;
+  localparam logic [6:0] WINDOW_CLAMPS       = 7'h30;
+  localparam logic [6:0] WINDOW_MOVES        = 7'h31;
 
   localparam logic [15:0] CHIP_ID = 16'hDFE1;
 
@@ -99,6 +107,7 @@ module register_file (
   localparam logic [3:0]  FF_STEP_RESET           = 4'd8;
   localparam logic [3:0]  FB_STEP_RESET           = 4'd8;
   localparam logic [3:0]  NOISE_MARGIN_RESET      = 4'd5;
+  localparam logic [3:0]  WINDOW_THRESHOLD_RESET  = 4'd7;
 
   logic        write_toggle_sync;
   logic        write_seen;
@@ -218,6 +227,7 @@ module register_file (
       cfg_ff_step           <= FF_STEP_RESET;
       cfg_fb_step           <= FB_STEP_RESET;
       cfg_noise_margin      <= NOISE_MARGIN_RESET;
+      cfg_window_threshold  <= WINDOW_THRESHOLD_RESET;
     end else if (write_strobe) begin
       case (write_address_held)
         REFERENCE_LAG:     cfg_reference_lag     <= write_data_held[7:0];
@@ -231,6 +241,7 @@ module register_file (
         FF_STEP:           cfg_ff_step           <= write_data_held[3:0];
         FB_STEP:           cfg_fb_step           <= write_data_held[3:0];
         NOISE_MARGIN:      cfg_noise_margin      <= write_data_held[3:0];
+        WINDOW_THRESHOLD:  cfg_window_threshold  <= write_data_held[3:0];
         default:           ;
       endcase
     end
@@ -256,6 +267,7 @@ module register_file (
       FF_STEP:             read_value = {12'd0, cfg_ff_step};
       FB_STEP:             read_value = {12'd0, cfg_fb_step};
       NOISE_MARGIN:        read_value = {12'd0, cfg_noise_margin};
+      WINDOW_THRESHOLD:    read_value = {12'd0, cfg_window_threshold};
       RELOCK_COUNT:        read_value = {8'd0, relock_count};
       SKIPPED_FIELD_SYNCS: read_value = {8'd0, skipped_field_syncs};
       SWAP_COUNT:          read_value = {8'd0, swap_count};
@@ -271,6 +283,9 @@ module register_file (
       ERROR_POWER:         read_value = error_power;
       NCO_FREQUENCY:       read_value = nco_frequency;
       PWM_DUTY:            read_value = pwm_duty;
+      WINDOW_OFFSETS:      read_value = window_offsets;
+      WINDOW_CLAMPS:       read_value = window_clamps;
+      WINDOW_MOVES:        read_value = {8'd0, window_moves};
       default:             read_value = 16'h0000;
     endcase
   end

@@ -7,7 +7,9 @@ module weight_generator (
   input  logic [3:0]  slot_cycle,
   input  logic        segment_locked,
   input  logic [9:0]  symbol_index,
+  input  logic        field_sync_segment,
   input  logic        store_freeze,
+  input  logic        relock,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -16,6 +18,8 @@ module weight_generator (
   input  logic        estimate_ready_b,
   input  logic [15:0] noise_power_a,
   input  logic [15:0] noise_power_b,
+  input  logic [7:0]  window_offset_a,
+  input  logic [7:0]  window_offset_b,
   output logic        estimate_read_a,
   output logic        estimate_read_b,
   output logic [7:0]  estimate_address,
@@ -38,8 +42,15 @@ module weight_generator (
   input  logic        tap_read_valid_b,
   input  logic [3:0]  tap_read_word_b,
   input  logic [63:0] tap_read_data_b,
-  output logic        tap_swap_request,
-  input  logic        tap_swap_done,
+  output logic        tap_swap_request_a,
+  output logic        tap_swap_request_b,
+  output logic [5:0]  swap_point_a,
+  output logic [5:0]  swap_point_b,
+  input  logic        tap_swap_done_a,
+  input  logic        tap_swap_done_b,
+  output logic [5:0]  delay_a,
+  output logic [5:0]  delay_b,
+  output logic        taps_switched,
 
   output logic        reestimation_busy,
   output logic [15:0] ff_rescale,
@@ -47,7 +58,9 @@ module weight_generator (
   output logic [7:0]  swap_late_count,
   output logic [2:0]  swap_boundary_last,
   output logic [2:0]  swap_boundary_worst,
-  output logic [7:0]  skipped_field_syncs
+  output logic [7:0]  skipped_field_syncs,
+  output logic [15:0] window_offsets,
+  output logic [7:0]  window_moves
 );
 
   localparam logic [3:0] IDLE = 4'd0;
@@ -73,6 +86,13 @@ module weight_generator (
   localparam logic [15:0] RESCALE_FACTOR = 16'd26266;
   localparam logic [9:0] WARM_SLOTS = 10'd640;
 
+  // A branch's output waits D = 16 - o/2 slots. After the boundary slot T of a swap, filter b changes bank in slot
+  // T + 32 - min(D_old, D_new), and both delays change for the combined output of slot T + 33.
+  localparam logic [5:0] DELAY_CENTRE = 6'd16;
+  localparam logic [5:0] SWITCH_SLOTS = 6'd32;
+  // a window moves only when its new offset differs from the one in service by more than this
+  localparam logic [7:0] MOVE_TOLERANCE = 8'd4;
+
   logic        gated_clock;
   logic        gate_open;
 
@@ -91,7 +111,6 @@ module weight_generator (
   logic        accept;
   logic [9:0]  warm_count;
   logic [2:0]  boundaries;
-  logic        release_pending;
   logic [1:0]  target_boundary;
   logic [3:0]  next_boundary;
   logic [2:0]  swap_boundary;
@@ -105,6 +124,37 @@ module weight_generator (
   logic        snoop_b_done;
   logic        write_a_done;
   logic        write_b_done;
+
+  // windows, delays and the switch of a swap
+  logic        slot_first;
+  logic        free;
+  logic        free_run;
+  logic        second;
+  logic        move_pending;
+  logic [7:0]  offset_service_a;
+  logic [7:0]  offset_service_b;
+  logic [7:0]  target_a;
+  logic [7:0]  target_b;
+  logic [7:0]  move_a;
+  logic [7:0]  move_b;
+  logic [7:0]  offset_step_a;
+  logic [7:0]  offset_step_b;
+  logic        moves_a;
+  logic        moves_b;
+  logic [5:0]  delay_new_a;
+  logic [5:0]  delay_new_b;
+  logic [5:0]  delay_target_a;
+  logic [5:0]  delay_target_b;
+  logic [5:0]  delay_move_a;
+  logic [5:0]  delay_move_b;
+  logic        commit;
+  logic        committed;
+  logic        switch_move;
+  logic [5:0]  switch_count;
+  logic        switch_end;
+  logic        switched_a;
+  logic        switched_b;
+  logic [7:0]  branch_offset;
 
   // estimate pairs and operand selection
   logic [7:0]  window_start;
@@ -178,10 +228,12 @@ module weight_generator (
   assign gate_open = (state != IDLE) && (state != WAIT) && (state != WRITE) && (state != SWAP);
 
   // slot bookkeeping
+  assign slot_first = slot_active && (slot_cycle == 4'd0);
   assign slot_end = slot_active && (slot_cycle == 4'd11);
   assign boundary = segment_locked && (symbol_index == 10'd0);
   // the correlators take a freeze only once their stores are full, and the two rules must agree
   assign accept = slot_end && store_freeze && !reestimation_busy && (warm_count == WARM_SLOTS);
+  assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
   assign swap_boundary = next_boundary[3] ? 3'd7 : next_boundary[2:0];
@@ -202,7 +254,7 @@ module weight_generator (
       if (accept) begin
         reestimation_busy <= 1'b1;
         boundaries <= '0;
-      end else if (release_pending) begin
+      end else if (switch_end && !switch_move) begin
         reestimation_busy <= 1'b0;
       end else if (reestimation_busy && boundary && boundaries != 3'd7) begin
         boundaries <= boundaries + 3'd1;
@@ -210,33 +262,87 @@ module weight_generator (
     end
   end
 
-  // swap request and its record
-  assign tap_swap_request = (state == SWAP) && (next_boundary >= {2'b0, target_boundary});
+  // A swap is committed in cycle 0 of a boundary slot: a new estimate at the configured boundary, a window move at
+  // the start of a field-sync segment. Each filter then swaps where its own index reaches its point.
+  assign commit = slot_first && boundary && (state == SWAP) && !committed &&
+    (second ? field_sync_segment : (next_boundary >= {2'b0, target_boundary}));
+  assign tap_swap_request_a = commit || (committed && !switched_a);
+  assign tap_swap_request_b = commit || (committed && !switched_b);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      release_pending <= 1'b0;
+      committed <= 1'b0;
+      switch_move <= 1'b0;
+      switch_count <= '0;
+      switched_a <= 1'b0;
+      switched_b <= 1'b0;
+      taps_switched <= 1'b0;
+      offset_service_a <= '0;
+      offset_service_b <= '0;
+      delay_a <= DELAY_CENTRE;
+      delay_b <= DELAY_CENTRE;
       swap_count <= '0;
       swap_late_count <= '0;
       swap_boundary_last <= '0;
       swap_boundary_worst <= '0;
+      window_moves <= '0;
     end else begin
+      if (tap_swap_done_a) begin
+        switched_a <= 1'b1;
+      end
+      if (tap_swap_done_b) begin
+        switched_b <= 1'b1;
+      end
       if (slot_end) begin
-        release_pending <= 1'b0;
+        taps_switched <= switch_end;
       end
-      if (state == SWAP && tap_swap_done) begin
-        release_pending <= 1'b1;
-        if (swap_count != 8'd255) begin
-          swap_count <= swap_count + 8'd1;
+      if (commit) begin
+        committed <= 1'b1;
+        switch_move <= second;
+        switch_count <= '0;
+        switched_a <= 1'b0;
+        switched_b <= 1'b0;
+        if (second) begin
+          if (window_moves != 8'd255) begin
+            window_moves <= window_moves + 8'd1;
+          end
+        end else begin
+          if (swap_count != 8'd255) begin
+            swap_count <= swap_count + 8'd1;
+          end
+          if (next_boundary > {2'b0, target_boundary} && swap_late_count != 8'd255) begin
+            swap_late_count <= swap_late_count + 8'd1;
+          end
+          swap_boundary_last <= swap_boundary;
+          if (swap_boundary > swap_boundary_worst) begin
+            swap_boundary_worst <= swap_boundary;
+          end
         end
-        if (next_boundary > {2'b0, target_boundary} && swap_late_count != 8'd255) begin
-          swap_late_count <= swap_late_count + 8'd1;
-        end
-        swap_boundary_last <= swap_boundary;
-        if (swap_boundary > swap_boundary_worst) begin
-          swap_boundary_worst <= swap_boundary;
-        end
+      end else if (switch_end) begin
+        committed <= 1'b0;
+        offset_service_a <= target_a;
+        offset_service_b <= target_b;
+        delay_a <= delay_target_a;
+        delay_b <= delay_target_b;
+      end else if (committed && slot_end) begin
+        switch_count <= switch_count + 6'd1;
       end
+    end
+  end
+
+  assign window_offsets = {offset_service_b, offset_service_a};
+
+  // each filter swaps min(D_old, D_new) slots before slot 32 of the switch
+  assign delay_target_a = DELAY_CENTRE - 6'($signed(target_a) >>> 1);
+  assign delay_target_b = DELAY_CENTRE - 6'($signed(target_b) >>> 1);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      swap_point_a <= '0;
+      swap_point_b <= '0;
+    end else if (state != SWAP) begin
+      swap_point_a <= SWITCH_SLOTS - ((delay_a < delay_target_a) ? delay_a : delay_target_a);
+      swap_point_b <= SWITCH_SLOTS - ((delay_b < delay_target_b) ? delay_b : delay_target_b);
     end
   end
 
@@ -282,11 +388,11 @@ module weight_generator (
         step <= step + 4'd1;
       end
 
-      case (state)
+      // an accepted freeze starts a run, and cancels a window move that waits for its field-sync segment
+      if (accept) begin
+        state <= WAIT;
+      end else case (state)
         IDLE: begin
-          if (accept) begin
-            state <= WAIT;
-          end
         end
 
         WAIT: begin
@@ -429,8 +535,15 @@ module weight_generator (
         end
 
         SWAP: begin
-          if (tap_swap_done) begin
-            state <= IDLE;
+          if (switch_end) begin
+            if (!second && move_pending) begin
+              state <= ENERGY;
+              step <= '0;
+              word <= '0;
+              branch_a <= 1'b0;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
@@ -438,6 +551,52 @@ module weight_generator (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Windows of a run: after a reset or a relock, where the equalizer starts again, the windows that the correlators
+  // found. Otherwise the windows in service, followed by a second run for the windows that have to move.
+  assign offset_step_a = window_offset_a - offset_service_a;
+  assign offset_step_b = window_offset_b - offset_service_b;
+  assign moves_a = ($signed(offset_step_a) > $signed(MOVE_TOLERANCE)) || ($signed(offset_step_a) < -$signed(MOVE_TOLERANCE));
+  assign moves_b = ($signed(offset_step_b) > $signed(MOVE_TOLERANCE)) || ($signed(offset_step_b) < -$signed(MOVE_TOLERANCE));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      free <= 1'b1;
+      free_run <= 1'b0;
+      second <= 1'b0;
+      move_pending <= 1'b0;
+      target_a <= '0;
+      target_b <= '0;
+      move_a <= '0;
+      move_b <= '0;
+    end else begin
+      if (slot_end && relock) begin
+        free <= 1'b1;
+      end else if (accept) begin
+        free <= 1'b0;
+      end
+      if (accept) begin
+        free_run <= free;
+        second <= 1'b0;
+      end else if (state == WAIT && ready_a_seen && ready_b_seen) begin
+        if (free_run) begin
+          target_a <= window_offset_a;
+          target_b <= window_offset_b;
+          move_pending <= 1'b0;
+        end else begin
+          target_a <= offset_service_a;
+          target_b <= offset_service_b;
+          move_a <= moves_a ? window_offset_a : offset_service_a;
+          move_b <= moves_b ? window_offset_b : offset_service_b;
+          move_pending <= moves_a || moves_b;
+        end
+      end else if (state == SWAP && switch_end) begin
+        second <= !second && move_pending;
+        target_a <= move_a;
+        target_b <= move_b;
+      end
     end
   end
 
@@ -450,11 +609,14 @@ module weight_generator (
   assign tap_write_data_b = word_b;
 
   // estimate reads: two words for the pair of taps 2k and 2k+1
-  assign window_start = cfg_reference_lag - {3'b0, cfg_window_lead};
+  assign branch_offset = (state == OLD_GAIN) ? (branch_a ? offset_service_a : offset_service_b)
+                                             : (branch_a ? target_a : target_b);
+  assign window_start = cfg_reference_lag - {3'b0, cfg_window_lead} + branch_offset;
   assign first_lag = window_start + {3'b0, word, 1'b0};
   assign second_word = first_lag[7:1] + {6'd0, first_lag[0]};
-  assign estimate_read_a = job && branch_a && (step <= 4'd1);
-  assign estimate_read_b = job && !branch_a && (step <= 4'd1);
+  // no read in the cycle of an accepted freeze, so that the correlators' estimate time stays fixed
+  assign estimate_read_a = job && branch_a && (step <= 4'd1) && !accept;
+  assign estimate_read_b = job && !branch_a && (step <= 4'd1) && !accept;
   assign estimate_address = 8'd64 + {1'b0, (step == 4'd0) ? first_lag[7:1] : second_word};
   assign estimate_data = branch_a ? estimate_data_a : estimate_data_b;
 

@@ -13,8 +13,8 @@ module branches_tb;
   logic [42:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
-  logic [31:0]  noise [MAX_ESTIMATES];
-  logic [31:0]  settings [10];
+  logic [47:0]  noise [MAX_ESTIMATES];
+  logic [31:0]  settings [12];
   string        directory;
 
   int          total_slots;
@@ -55,6 +55,8 @@ module branches_tb;
   logic        estimate_ready_b = 1'b0;
   logic [15:0] noise_power_a = '0;
   logic [15:0] noise_power_b = '0;
+  logic [7:0]  window_offset_a = '0;
+  logic [7:0]  window_offset_b = '0;
   logic        estimate_read_a;
   logic        estimate_read_b;
   logic [7:0]  estimate_address;
@@ -77,9 +79,21 @@ module branches_tb;
   logic        tap_read_valid_b;
   logic [3:0]  tap_read_word_b;
   logic [63:0] tap_read_data_b;
-  logic        tap_swap_request;
+  logic        tap_swap_request_a;
+  logic        tap_swap_request_b;
+  logic [5:0]  swap_point_a;
+  logic [5:0]  swap_point_b;
+  logic [9:0]  filter_index_a;
+  logic [9:0]  filter_index_b;
   logic        tap_swap_done_a;
   logic        tap_swap_done_b;
+  logic [5:0]  delay_a;
+  logic [5:0]  delay_b;
+  logic        taps_switched;
+  logic [13:0] mf_a_delayed;
+  logic [13:0] mf_b_delayed;
+  logic [15:0] window_offsets;
+  logic [7:0]  window_moves;
   logic [13:0] mf_a_out;
   logic [13:0] mf_b_out;
   logic        taps_swapped_a;
@@ -118,14 +132,14 @@ module branches_tb;
     .derot_i1          (derot_a_i1),
     .derot_q1          (derot_a_q1),
     .segment_locked    (segment_locked),
-    .symbol_index      (symbol_index),
+    .symbol_index      (filter_index_a),
     .cfg_window_lead   (cfg_window_lead),
     .tap_write_valid   (tap_write_valid_a),
     .tap_write_address (tap_write_address_a),
     .tap_write_data    (tap_write_data_a),
     .tap_write_ready   (tap_write_ready_a),
     .tap_bank_active   (tap_bank_active_a),
-    .tap_swap_request  (tap_swap_request),
+    .tap_swap_request  (tap_swap_request_a),
     .tap_swap_done     (tap_swap_done_a),
     .tap_read_valid    (tap_read_valid_a),
     .tap_read_word     (tap_read_word_a),
@@ -155,14 +169,14 @@ module branches_tb;
     .derot_i1          (derot_b_i1),
     .derot_q1          (derot_b_q1),
     .segment_locked    (segment_locked),
-    .symbol_index      (symbol_index),
+    .symbol_index      (filter_index_b),
     .cfg_window_lead   (cfg_window_lead),
     .tap_write_valid   (tap_write_valid_b),
     .tap_write_address (tap_write_address_b),
     .tap_write_data    (tap_write_data_b),
     .tap_write_ready   (tap_write_ready_b),
     .tap_bank_active   (tap_bank_active_b),
-    .tap_swap_request  (tap_swap_request),
+    .tap_swap_request  (tap_swap_request_b),
     .tap_swap_done     (tap_swap_done_b),
     .tap_read_valid    (tap_read_valid_b),
     .tap_read_word     (tap_read_word_b),
@@ -188,7 +202,9 @@ module branches_tb;
     .slot_cycle          (slot_cycle),
     .segment_locked      (segment_locked),
     .symbol_index        (symbol_index),
+    .field_sync_segment  (field_sync_segment),
     .store_freeze        (store_freeze),
+    .relock              (relock),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -196,6 +212,8 @@ module branches_tb;
     .estimate_ready_b    (estimate_ready_b),
     .noise_power_a       (noise_power_a),
     .noise_power_b       (noise_power_b),
+    .window_offset_a     (window_offset_a),
+    .window_offset_b     (window_offset_b),
     .estimate_read_a     (estimate_read_a),
     .estimate_read_b     (estimate_read_b),
     .estimate_address    (estimate_address),
@@ -217,15 +235,49 @@ module branches_tb;
     .tap_read_valid_b    (tap_read_valid_b),
     .tap_read_word_b     (tap_read_word_b),
     .tap_read_data_b     (tap_read_data_b),
-    .tap_swap_request    (tap_swap_request),
-    .tap_swap_done       (tap_swap_done_a),
+    .tap_swap_request_a  (tap_swap_request_a),
+    .tap_swap_request_b  (tap_swap_request_b),
+    .swap_point_a        (swap_point_a),
+    .swap_point_b        (swap_point_b),
+    .tap_swap_done_a     (tap_swap_done_a),
+    .tap_swap_done_b     (tap_swap_done_b),
+    .delay_a             (delay_a),
+    .delay_b             (delay_b),
+    .taps_switched       (taps_switched),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
     .swap_late_count     (swap_late_count),
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
-    .skipped_field_syncs (skipped_field_syncs)
+    .skipped_field_syncs (skipped_field_syncs),
+    .window_offsets      (window_offsets),
+    .window_moves        (window_moves)
+  );
+
+  assign filter_index_a = symbol_index - {4'd0, swap_point_a};
+  assign filter_index_b = symbol_index - {4'd0, swap_point_b};
+
+  branch_delay delay_line_a (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (1'b0),
+    .slot_active (slot_active),
+    .slot_cycle  (slot_cycle),
+    .filter_out  (mf_a_out),
+    .delay       (delay_a),
+    .delayed     (mf_a_delayed)
+  );
+
+  branch_delay delay_line_b (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (1'b0),
+    .slot_active (slot_active),
+    .slot_cycle  (slot_cycle),
+    .filter_out  (mf_b_out),
+    .delay       (delay_b),
+    .delayed     (mf_b_delayed)
   );
 
   branch_combiner combiner (
@@ -238,9 +290,9 @@ module branches_tb;
     .symbol_index         (symbol_index),
     .field_sync_segment   (field_sync_segment),
     .relock               (relock),
-    .mf_a_out             (mf_a_out),
-    .mf_b_out             (mf_b_out),
-    .taps_swapped         (taps_swapped_a),
+    .mf_a_out             (mf_a_delayed),
+    .mf_b_out             (mf_b_delayed),
+    .taps_swapped         (taps_switched),
     .u                    (u),
     .u_segment_locked     (u_segment_locked),
     .u_symbol_index       (u_symbol_index),
@@ -278,8 +330,10 @@ module branches_tb;
         estimate_ready_a <= 1'b1;
         estimate_ready_b <= 1'b1;
         estimate_base <= estimate_next * 128;
-        noise_power_a <= noise[estimate_next][31:16];
-        noise_power_b <= noise[estimate_next][15:0];
+        noise_power_a <= noise[estimate_next][47:32];
+        noise_power_b <= noise[estimate_next][31:16];
+        window_offset_a <= noise[estimate_next][15:8];
+        window_offset_b <= noise[estimate_next][7:0];
         estimate_next <= estimate_next + 1;
       end
     end
@@ -397,11 +451,13 @@ module branches_tb;
 
     if (swap_count != settings[5][7:0] || swap_late_count != settings[6][7:0]
         || swap_boundary_last != settings[7][2:0] || swap_boundary_worst != settings[8][2:0]
-        || skipped_field_syncs != settings[9][7:0]) begin
+        || skipped_field_syncs != settings[9][7:0] || window_offsets != settings[10][15:0]
+        || window_moves != settings[11][7:0]) begin
       errors = errors + 1;
-      $display("ERROR status: swaps %0d late %0d last %0d worst %0d skipped %0d, model %0d %0d %0d %0d %0d",
+      $display("ERROR status: swaps %0d late %0d last %0d worst %0d skipped %0d offsets %04h moves %0d, model %0d %0d %0d %0d %0d %04h %0d",
                swap_count, swap_late_count, swap_boundary_last, swap_boundary_worst, skipped_field_syncs,
-               settings[5], settings[6], settings[7], settings[8], settings[9]);
+               window_offsets, window_moves, settings[5], settings[6], settings[7], settings[8], settings[9],
+               settings[10][15:0], settings[11]);
     end
     if (swaps_seen == 0 || checked < total_slots - 1) begin
       errors = errors + 1;

@@ -6,37 +6,42 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from branches import Branches, LAGS, NOMINAL_GAIN, TAPS, combined_gain, reestimate, unit_taps  # noqa: E402
+from branches import Branches, LAGS, NOMINAL_GAIN, combined_gain  # noqa: E402
 
 WARM_SLOTS = 640
 ESTIMATE_LATENCY = 300
 
-# a run: configuration, segment length in test slots, and re-estimations as (freeze slot, boundary of the swap,
-# estimate maker, starve) where starve leaves no idle cycle from the freeze until that boundary
+# A run: configuration, segment length in test slots, slots with a relock tag, and re-estimations as (freeze slot,
+# boundary of the swap, estimate maker, window offsets found, starve) where starve leaves no idle cycle from the freeze
+# until that boundary. Every fourth segment is a field-sync segment. In even_window the first estimate places both
+# windows, the second asks for a move that the third freeze cancels, the fourth and fifth move A (its delay rising)
+# and B (falling) at field-sync segments, and after a relock the sixth places both windows again.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 240,
         "extra_freezes": (600, 1000),
+        "relocks": (4400,),
         "reestimations": (
-            (840, 2, "paths", False),
-            (1560, 2, "faded", False),
-            (2040, 3, "weak", True),
-            (2760, 2, "strong", False),
-            (3480, 2, "inverted", False),
-            (4200, 2, "boosted", False),
+            (840, 2, "paths", (0, 6), False),
+            (1560, 2, "faded", (8, 6), False),
+            (2040, 3, "weak", (2, 6), True),
+            (2760, 2, "strong", (-12, 6), False),
+            (3700, 2, "inverted", (-12, 30), False),
+            (4650, 2, "boosted", (-4, 20), False),
         ),
-        "slots": 4700,
+        "slots": 5300,
     },
     "odd_window": {
         "config": {"reference_lag": 4, "window_lead": 9, "swap_boundary": 3},
         "segment": 200,
         "extra_freezes": (1050,),
+        "relocks": (),
         "reestimations": (
-            (900, 3, "paths", False),
-            (1700, 4, "extremes", True),
+            (900, 3, "paths", (0, -8), False),
+            (1700, 4, "extremes", (-32, 32), True),
         ),
-        "slots": 2500,
+        "slots": 3100,
     },
 }
 
@@ -97,14 +102,24 @@ class InjectedBranches(Branches):
         self.injected = list(injected)
         self.boundaries_planned = list(boundaries)
         self.current = None
+        self.gains = []
 
     def capture(self, pair_a, pair_b, freeze):
         return bool(freeze) and not self.busy and self.slots >= WARM_SLOTS
 
     def estimates_at_freeze(self):
-        c_a, c_b, noise_a, noise_b = self.injected.pop(0)
+        c_a, c_b, noise_a, noise_b, offsets = self.injected.pop(0)
         self.current = self.boundaries_planned.pop(0)
-        return c_a, c_b, noise_a, noise_b, self.config
+        return c_a, c_b, noise_a, noise_b, offsets, self.config
+
+    def load(self, offsets):
+        # combined gain of each set of new taps on its own estimate, 1 unless weights saturate
+        ff_rescale = super().load(offsets)
+        c_a, c_b, _, _, config = self.estimate
+        gain = combined_gain(self.filter_a.banks[1 - self.filter_a.active], self.filter_b.banks[1 - self.filter_b.active],
+                             c_a, c_b, config, offsets)
+        self.gains.append(f"{gain / NOMINAL_GAIN:.4f}")
+        return ff_rescale
 
     def in_time(self, number):
         return number >= self.current
@@ -145,8 +160,8 @@ def make(run_name, out_dir):
     planned = []
     freezes = set(run["extra_freezes"])
     starved = []
-    for freeze_slot, boundary, kind, starve in run["reestimations"]:
-        injected.append(estimates(rng, kind, config))
+    for freeze_slot, boundary, kind, offsets, starve in run["reestimations"]:
+        injected.append(estimates(rng, kind, config) + (offsets,))
         planned.append(boundary)
         freezes.add(freeze_slot)
         if starve:
@@ -171,7 +186,7 @@ def make(run_name, out_dir):
             "symbol_index": index,
             "field_sync_segment": 1 if locked and (slot // segment) % 4 == 3 else 0,
             "store_freeze": 1 if slot in freezes else 0,
-            "relock": 1 if rng.random() < 0.01 else 0,
+            "relock": 1 if slot in run["relocks"] else 0,
         }
         inputs = dict(zip(("derot_a_i0", "derot_a_q0", "derot_a_i1", "derot_a_q1",
                            "derot_b_i0", "derot_b_q0", "derot_b_i1", "derot_b_q1"), values))
@@ -213,25 +228,17 @@ def make(run_name, out_dir):
     lag_a = []
     lag_b = []
     noise = []
-    for c_a, c_b, noise_a, noise_b in injected:
+    for c_a, c_b, noise_a, noise_b, offsets in injected:
         for c, lines in ((c_a, lag_a), (c_b, lag_b)):
             for pair in range(LAGS // 2):
                 word = 0
                 for re, im in c[2 * pair], c[2 * pair + 1]:
                     word = (word << 32) | (hex_value(re, 16) << 16) | hex_value(im, 16)
                 lines.append(f"{word:016x}")
-        noise.append(f"{noise_a:04x}{noise_b:04x}")
+        noise.append(f"{noise_a:04x}{noise_b:04x}{hex_value(offsets[0], 8):02x}{hex_value(offsets[1], 8):02x}")
     write("lag_a.hex", lag_a)
     write("lag_b.hex", lag_b)
     write("noise.hex", noise)
-
-    # combined gain of each set of new taps on its own estimate, 1 unless weights saturate
-    taps_a = unit_taps(config["window_lead"])
-    taps_b = [(0, 0)] * TAPS
-    gains = []
-    for c_a, c_b, noise_a, noise_b in injected:
-        taps_a, taps_b, _ = reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config)
-        gains.append(f"{combined_gain(taps_a, taps_b, c_a, c_b, config) / NOMINAL_GAIN:.4f}")
 
     status = model.status()
     write("status.hex", [
@@ -239,11 +246,13 @@ def make(run_name, out_dir):
         f"{total:08x}", f"{ESTIMATE_LATENCY:08x}",
         f"{status['swap_count']:08x}", f"{status['swap_late_count']:08x}", f"{status['swap_boundary_last']:08x}",
         f"{status['swap_boundary_worst']:08x}", f"{status['skipped_field_syncs']:08x}",
+        f"{status['window_offsets']:08x}", f"{status['window_moves']:08x}",
     ])
     swaps = sum(1 for line in expect_lines if (int(line, 16) >> 17) & 1)
     print(f"{run_name}: {total} slots, {swaps} swaps, status {status['swap_count']} swaps, "
           f"{status['swap_late_count']} late, worst boundary {status['swap_boundary_worst']}, "
-          f"{status['skipped_field_syncs']} skipped, gains {' '.join(gains)}")
+          f"{status['skipped_field_syncs']} skipped, {status['window_moves']} moves, offsets "
+          f"{status['window_offsets']:04x}, gains {' '.join(model.gains)}")
 
 
 if __name__ == "__main__":

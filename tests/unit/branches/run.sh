@@ -13,7 +13,7 @@ cd "$root"
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-sources="rtl/matched_filter.sv rtl/weight_generator.sv rtl/branch_combiner.sv rtl/clock_gate.sv
+sources="rtl/matched_filter.sv rtl/weight_generator.sv rtl/branch_combiner.sv rtl/branch_delay.sv rtl/clock_gate.sv
   rtl/sram_1p_64x64.sv rtl/sram_collar.sv"
 
 passed=0

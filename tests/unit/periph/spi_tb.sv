@@ -53,8 +53,9 @@ module spi_tb;
   logic [3:0]  cfg_ff_step;
   logic [3:0]  cfg_fb_step;
   logic [3:0]  cfg_noise_margin;
+  logic [3:0]  cfg_window_threshold;
 
-  logic [15:0] status_word [0:14];
+  logic [15:0] status_word [0:17];
 
   int errors = 0;
   int force_relock_cycles = 0;
@@ -129,6 +130,7 @@ module spi_tb;
     .cfg_ff_step           (cfg_ff_step),
     .cfg_fb_step           (cfg_fb_step),
     .cfg_noise_margin      (cfg_noise_margin),
+    .cfg_window_threshold  (cfg_window_threshold),
     .segment_locked        (status_word[0][0]),
     .field_locked          (status_word[0][1]),
     .clear_done            (status_word[0][2]),
@@ -148,6 +150,9 @@ module spi_tb;
     .noise_b_power         (status_word[10]),
     .peak_a_lag            (status_word[11][7:0]),
     .peak_b_lag            (status_word[11][15:8]),
+    .window_offsets        (status_word[15]),
+    .window_clamps         (status_word[16]),
+    .window_moves          (status_word[17][7:0]),
     .error_power           (status_word[12]),
     .nco_frequency         (status_word[13]),
     .pwm_duty              (status_word[13] ^ 16'hffff)
@@ -231,9 +236,9 @@ module spi_tb;
     end
   endtask
 
-  logic [6:0] config_address [0:10];
-  logic [15:0] config_reset [0:10];
-  logic [15:0] config_mask [0:10];
+  logic [6:0] config_address [0:11];
+  logic [15:0] config_reset [0:11];
+  logic [15:0] config_mask [0:11];
   logic [15:0] value;
   logic [15:0] corrupt_bit;
 
@@ -243,12 +248,12 @@ module spi_tb;
     end
     corrupt_bit = corrupt ? 16'h0004 : 16'h0000;
 
-    config_address = '{7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18, 7'h19, 7'h1A};
-    config_reset   = '{16'd64, 16'd8, 16'd2, 16'd313, 16'd400, 16'd48, 16'd4, 16'h86f4, 16'd8, 16'd8, 16'd5};
+    config_address = '{7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18, 7'h19, 7'h1A, 7'h1B};
+    config_reset   = '{16'd64, 16'd8, 16'd2, 16'd313, 16'd400, 16'd48, 16'd4, 16'h86f4, 16'd8, 16'd8, 16'd5, 16'd7};
     config_mask    = '{16'h00ff, 16'h001f, 16'h0003, 16'h01ff, 16'hffff, 16'hffff, 16'h000f, 16'hffff, 16'h000f,
-                       16'h000f, 16'h000f};
+                       16'h000f, 16'h000f, 16'h000f};
 
-    for (int index = 0; index < 15; index++) begin
+    for (int index = 0; index < 18; index++) begin
       status_word[index] = 16'h1111 * index + 16'h0f0f;
     end
     status_word[0] = 16'h002b;
@@ -270,23 +275,24 @@ module spi_tb;
     expect_register(7'h00, 16'hdfe1, "id");
     expect_register(7'h01, 16'h0018, "control reset value");
     expect_register(7'h02, 16'h002b, "status");
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < 12; index++) begin
       expect_register(config_address[index], config_reset[index], "configuration reset value");
     end
 
     // every configuration register, back to back
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < 12; index++) begin
       write_register(config_address[index], 16'hffff);
     end
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < 12; index++) begin
       expect_register(config_address[index], config_mask[index], "configuration all ones");
     end
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < 12; index++) begin
       write_register(config_address[index], 16'h5a5a + index);
       read_register(config_address[index], value);
       expect_true(value === ((16'h5a5a + index) & config_mask[index]), "configuration write then read");
     end
     expect_true(cfg_noise_margin === 4'((16'h5a5a + 10) & 16'h000f), "noise margin output");
+    expect_true(cfg_window_threshold === 4'((16'h5a5a + 11) & 16'h000f), "window threshold output");
     expect_true(cfg_field_segments === 9'h05d, "field segments output");
 
     // status registers follow their inputs
@@ -305,6 +311,9 @@ module spi_tb;
     expect_register(7'h2C, status_word[12], "error power");
     expect_register(7'h2D, status_word[13], "nco frequency");
     expect_register(7'h2E, status_word[13] ^ 16'hffff, "pwm duty");
+    expect_register(7'h2F, status_word[15], "window offsets");
+    expect_register(7'h30, status_word[16], "window clamps");
+    expect_register(7'h31, status_word[17] & 16'h00ff, "window moves");
     expect_register(7'h03, status_word[14] & 16'h07ff, "bist fail map");
 
     // read-only and unmapped addresses
