@@ -106,7 +106,6 @@
       "+test=relock",
       "+test=far_echo",
       "+test=short_fields",
-      "+test=split_paths",
       "+test=reset_pin",
       "+test=reset_soft",
       "+test=spi",

@@ -134,6 +134,7 @@ module kencur_dfe_tb;
   int          failures;
   string       first_failure;
   realtime     release_time;
+  realtime     watchdog_deadline;
   int          swap_symbols [$];
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
@@ -155,6 +156,7 @@ module kencur_dfe_tb;
     first_failure = "";
     pwm_check = 1'b0;
     pwm_period_violations = 0;
+    watchdog_deadline = 0;
     core_clock_running = 1'b1;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -183,9 +185,13 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "snr_step", "fading", "relock", "far_echo", "short_fields",
-      "split_paths":
+      "workload", "headroom", "single_path", "snr_step", "relock", "far_echo", "short_fields", "split_paths":
         run_case(test);
+      // The bench has at most twelve runs, so the fading run also plays the case of design review S2.
+      "fading": begin
+        run_case("fading");
+        run_case("split_paths");
+      end
       "reset_pin": run_reset_pin();
       "reset_soft": begin
         run_soft_reset(CONTROL_SOFT_RESET_CORE);
@@ -261,13 +267,21 @@ module kencur_dfe_tb;
     $finish;
   endtask
 
+  // a later call extends the deadline, so that a run may play two cases
   task automatic watchdog(input realtime limit);
-    fork
-      begin
-        #(limit);
-        fail($sformatf("watchdog: run %s not finished after %0.1f us", test, limit / 1.0us));
-      end
-    join_none
+    bit started;
+    started = watchdog_deadline > 0;
+    watchdog_deadline = $realtime + limit;
+    if (!started) begin
+      fork
+        begin
+          while ($realtime < watchdog_deadline) begin
+            #(watchdog_deadline - $realtime);
+          end
+          fail($sformatf("watchdog: run %s not finished by %0.1f us", test, watchdog_deadline / 1.0us));
+        end
+      join_none
+    end
   endtask
 
   // case files
