@@ -57,7 +57,9 @@ vcxo_pwm                half duty after     half duty after     duty kept       
                         release             release
 ======================  ==================  ==================  ==================  ==============
 
-After the core soft reset or ``rst_n`` is released, each unit with SRAMs clears what it uses. The equalizer writes zero into its used coefficient words. The matched filter of branch A writes a unit tap at the anchor lag into both banks of its tap bank, and that of branch B writes zero taps, because branch B's carrier phase is unknown until the first estimate. The sample port stays closed until this clear sequence has ended, about 40 core clock cycles.
+After the core soft reset or ``rst_n`` is released, both window offsets are 0, both branch delays 16 slots and the
+delay lines zero, and the first estimate places the windows afresh, as it does after every relock. Each unit with
+SRAMs clears what it uses. The equalizer writes zero into its used coefficient words. The matched filter of branch A writes a unit tap at the anchor lag into both banks of its tap bank, and that of branch B writes zero taps, because branch B's carrier phase is unknown until the first estimate. The sample port stays closed until this clear sequence has ended, about 40 core clock cycles.
 
 After the capture domain's reset input is released (``rst_n`` rising, or the write that clears ``soft_reset_capture``), the sample port opens at the 514th rising edge of ``adc_clk``, counting the first rising edge after the release as edge 1. The I at edge 514 and the Q at the following falling edge form the first sample. Samples before that edge are dropped, and so are samples that arrive while either side of a sample FIFO is in reset or while the clear sequence runs. For the first accepted sample to be exact, ``rst_n`` must rise at least 5 ns after one rising edge of ``adc_clk`` and at least 5 ns before the next. The release of the capture soft reset is not aligned to ``adc_clk`` by the host, so after it the first accepted sample is known only to within one sample.
 
@@ -158,6 +160,8 @@ Address  Name                 Reset value  Access  Bits
 0x18     FF_STEP              0x0008       RW      [3:0] feedforward LMS step, as a shift
 0x19     FB_STEP              0x0008       RW      [3:0] feedback LMS step, as a shift
 0x1A     NOISE_MARGIN         0x0005       RW      [3:0] peak-to-noise margin of the noise estimate, as a shift
+0x1B     WINDOW_THRESHOLD     0x0007       RW      [3:0] level of an earlier path that places a window, below
+                                                   the strongest path, as a shift
 0x20     RELOCK_COUNT         0x0000       R       [7:0] reference path acquisitions and relocks
 0x21     SKIPPED_FIELD_SYNCS  0x0000       R       [7:0] field syncs skipped because a re-estimation was running
 0x22     SWAP_COUNT           0x0000       R       [7:0] tap swaps
@@ -173,6 +177,11 @@ Address  Name                 Reset value  Access  Bits
 0x2C     ERROR_POWER          0x0000       R       [15:0] equalizer error power
 0x2D     NCO_FREQUENCY        0x0000       R       [15:0] carrier NCO frequency word
 0x2E     PWM_DUTY             0x0800       R       [15:0] VCXO PWM duty
+0x2F     WINDOW_OFFSETS       0x0000       R       [7:0] branch A, [15:8] branch B window offset in service,
+                                                   two's complement half-symbols, even, -32 to +32
+0x30     WINDOW_CLAMPS        0x0000       R       [7:0] branch A, [15:8] branch B estimates whose peak lay
+                                                   outside the window range
+0x31     WINDOW_MOVES         0x0000       R       [7:0] window moves switched in at a field-sync segment
 =======  ===================  ===========  ======  ===============================================================
 
 The reset values of the status registers at 0x20 and above, and of the live STATUS bits, are those of the units that drive them, and the formats of the status and tuning fields are given in the sections of those units. STATUS reads 0x0000 at reset, until the clear sequence sets ``clear_done``.
@@ -233,8 +242,11 @@ Tap-bank write and matched-filter read                 They never meet. A filter
                                                        swap follows the last write.
 Field sync during a running re-estimation              The running re-estimation wins. A freeze that arrives
                                                        while a re-estimation runs (from the accepted freeze to
-                                                       the end of the swap slot) is ignored by both correlators
-                                                       and counted in SKIPPED_FIELD_SYNCS.
+                                                       the end of its swap, 33 slots after the swap boundary)
+                                                       is ignored by both correlators and counted in
+                                                       SKIPPED_FIELD_SYNCS.
+Field sync during a pending window move                The field sync wins. Its freeze is accepted, the move
+                                                       is dropped and the new estimate decides again.
 BIST and functional access                             BIST wins. The SRAMs ignore their functional ports from
                                                        about four core clock cycles after ``bist_en`` rises
                                                        until about four after it falls.

@@ -4,7 +4,8 @@ kencur-dfe specification
 kencur-dfe is a two-antenna ATSC 8-VSB diversity equalizer for in-vehicle tuner modules, built as one flat chip with
 its pad ring in IHP SG13G2. A dual-channel ADC delivers 10-bit I/Q for each antenna, double data rate on a 21.52 MHz
 clock at two samples per symbol. Each branch is derotated by a shared pilot-locked NCO and estimated once per field
-from the field sync. The matched filters of both branches are combined and feed one LMS decision-feedback equalizer,
+from the field sync, and each branch's matched filter takes its own window of that estimate. The matched filters of
+both branches are realigned by a delay line each, combined, and feed one LMS decision-feedback equalizer,
 whose soft symbols leave on an 8-bit bus timed to the ADC clock for the host's trellis and Reed-Solomon decoders.
 
 The core clock is 137.25 MHz (7.286 ns). The nominal symbol period is 12.755 core cycles, and each symbol is given a
@@ -23,8 +24,8 @@ Data flow
    adc_b ──capture B──┘        sequencer  derotator B ─┤             │      │
                                      │                └─ correlator B ─┘      │ taps
                                 acquisition                                  ▼
-                           (carrier, pairing, field)   matched filter A (tap bank) ─┐
-                                                       matched filter B (tap bank) ─┴─ combiner ─ equalizer ─ symbol FIFO ─ sym bus
+                           (carrier, pairing, field)   matched filter A (tap bank) ─ delay A ─┐
+                                                       matched filter B (tap bank) ─ delay B ─┴─ combiner ─ equalizer ─ symbol FIFO ─ sym bus
 
 Every unit after the capture FIFOs works in the symbol slot. The slot sequencer pops one symbol's two samples from
 each branch when both FIFOs hold two, and runs 12 cycles. A unit's per-slot output is registered at the end of cycle 11
@@ -59,13 +60,18 @@ field-sync segment, store freeze, relock) travels with the data through every st
      - 2 x 1P 256x64 each
      - 7,900 each
    * - ``weight_generator``
-     - taps in the anchored window, noise weighting, combined gain normalization, tap-bank load, swap
+     - taps in each branch's window, noise weighting, combined gain normalization, tap-bank load, swap, branch
+       delays and window moves
      -
      - 6,330
    * - ``matched_filter`` (x2)
      - 24 complex T/2 taps, real part only, double-buffered tap bank
      - 1P 64x64 each
      - 6,259 each
+   * - ``branch_delay`` (x2)
+     - 0 to 32 slots of one filter output, so that both windows deliver the same symbol
+     -
+     - 1,096 each (added later)
    * - ``branch_combiner``
      - sum of the branches, tag alignment
      -
@@ -88,7 +94,9 @@ field-sync segment, store freeze, relock) travels with the data through every st
      - 314
 
 The cell counts are from the first synthesis of the whole chip (commit ab2e052, ``build/flow/cells_by_unit.txt``),
-65,707 cells with 8,668 flops and 11 macros.
+65,707 cells with 8,668 flops and 11 macros. The per-branch windows of design review S2 added the delay lines later
+and grew the correlators, the weight generator and the combiner, 5,430 cells in all at 96 feedback taps
+(``runs/10_per_branch_window.rst``).
 
 Sizing
 ------

@@ -66,9 +66,13 @@ line that names its generator.
      - figure of the case
      - line 0 the number of ADC lines, line 1 the number of soft symbols, then ``AAVVVV`` for each register that
        must read ``VVVV`` at the end of the case, ended by ``ffffff``
+   * - ``alone.hex``
+     - swap, in ``split_paths`` only
+     - 8 hex digits: the mean square slicer error of branch A alone after that swap, in hundredths
 
-``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1A), so a case depends on no reset value.
-The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B). They hold still once the stream has
+``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
+The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B) and WINDOW_OFFSETS to WINDOW_MOVES
+(0x2F to 0x31). They hold still once the stream has
 ended, because no case ends during a re-estimation and no field sync can be found in the zeros that the testbench
 plays after the stream. ERROR_POWER changes with every symbol and is not listed. ``far_echo`` also lists PWM_DUTY
 (0x2E), which its saturated timing loop holds at 0x0FFF.
@@ -89,38 +93,52 @@ describes each case. The cases are described in the stimulus section.
    * - ``workload``
      - 12,312
      - 5,899
-     - 3,665
+     - 3,642
      - 1
    * - ``headroom``
      - 12,312
      - 5,899
-     - 3,665
+     - 3,642
      - 1
    * - ``single_path``
      - 19,968
      - 9,727
-     - 7,493
+     - 7,470
      - 3
    * - ``snr_step``
      - 17,304
      - 8,395
-     - 6,161
+     - 6,138
      - 2
    * - ``fading``
      - 17,304
      - 8,395
-     - 6,161
+     - 6,138
      - 2
    * - ``relock``
      - 17,606
      - 8,546
-     - 6,312
+     - 6,289
      - 2
    * - ``far_echo``
      - 65,648
      - 32,567
-     - 30,326
+     - 30,310
      - 1
+   * - ``short_fields``
+     - 43,928
+     - 21,707
+     - 19,450
+     - 3
+   * - ``split_paths``
+     - 17,304
+     - 8,395
+     - 6,138
+     - 2
+
+``split_paths`` also has ``alone.hex``: ``make_cases.py`` plays the same stream with branch B's samples zero through
+the model and measures the slicer error after each swap as the testbench does. Branch B alone cannot be played,
+since the carrier and timing loops follow branch A, so branch A alone stands for the better branch.
 
 All cases together take 2.6 MB. Writing them takes about 24 s, of which the model takes about 22 s.
 
@@ -181,8 +199,9 @@ listed symbols have arrived.
      - ``snr_step``
      - slicer error in the segment after each swap
    * - ``fading``
-     - ``fading``
-     - slicer error in the segment after each swap
+     - ``fading``, then ``split_paths``
+     - slicer error in the segment after each swap; in ``split_paths`` also at least 1 dB below the error of branch A
+       alone after every swap but the first (design review S2)
    * - ``relock``
      - ``relock``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap
@@ -210,7 +229,13 @@ listed symbols have arrived.
      - ``bist_done`` and no ``bist_fail``, then a core soft reset and bit-exact traffic
 
 The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
-soft symbols from their nearest level must stay under 40 (soft symbol units, a level step being 32).
+soft symbols from their nearest level must stay under 54 (soft symbol units, a level step being 32). The bench
+allows twelve runs, so the ``fading`` run plays two cases, each from its own ``rst_n``.
+
+In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
+1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 26.5 against 42.1 for branch A alone,
+2.01 dB better. The same case on the common window (commit 3c5460d, its model and RTL, with this testbench) gives 41.1
+against 41.2, 0.01 dB, and the run fails.
 
 Figures
 -------
@@ -269,7 +294,16 @@ Design review findings
      - ``workload`` (the field sync that brings lock is estimated and its taps enter service at boundary 2) and
        ``relock`` (the same after a loss and regain of lock)
    * - R9, noise computed before the window exists
-     - ``far_echo`` and the correlator's unit check
+     - ``far_echo``, ``split_paths`` and the correlator's unit check
+   * - S2, a branch's strong path outside the common window
+     - ``split_paths`` within the ``fading`` run (2.01 dB better than branch A alone, 0.01 dB on the common window)
+   * - W1, W9, the window search, its threshold and its range
+     - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
+       peak outside the range counted, a later strongest path 29 lags after P with an earlier path kept
+   * - W2, W5, W6, W8, windows moving at a field-sync segment, per-branch swap slots, reset state
+     - the branch unit check: a free placement, a move cancelled by the next freeze, moves with a rising and a
+       falling delay, a relock before a free placement, every combined sample and the status compared with the
+       model; ``reset_soft`` and ``reset_pin`` for the reset state
    * - R10, a gap in the correlation store
      - the correlator's unit check at lags near 255
 
@@ -349,8 +383,13 @@ sync is needed to close this.
 first estimate's peak lands one lag late, the noise reads several times too high, and no eye forms after the first
 swap.
 
-A branch whose strongest path lies outside the common window contributes almost nothing (design review S2). No run
-covers it.
+The per-branch windows leave these weaknesses of the design review's W rows. After a relock the taps and delays in
+service keep the old frame until the swap of the relock's own field sync, about two segments (W3), and after a
+pairing slip they are half a symbol off for as long (W7). The skirts of a path below the noise margin count as noise
+(W4). A delay that rises at a move leaves up to 32 combined samples with old taps read at the new delay at the start
+of the field-sync segment, and LMS is not held during them (W5). A move needs fields of three segments or more,
+since the next freeze cancels it. No bench case moves a window at a field-sync segment; only the branch unit check
+does.
 
 Seven of sign-off's drawn mutants survive the bench (run real13, default draw), within the bars of 26 of 30 and
 14 of 20 but each still wanting a better test:

@@ -4,8 +4,9 @@ Matched filters and branch combiner
 Each branch has a ``matched_filter`` that correlates the branch's derotated samples with a set of 24 complex taps at
 half-symbol spacing. The weight generator loads the taps with the conjugate of the branch's channel estimate, so the
 paths of both branches add in phase. Only the real part of the filter output is formed, because the combiner and the
-equalizer use only the real part. The ``branch_combiner`` adds the two filter outputs and passes the sum u to the
-equalizer.
+equalizer use only the real part. Each filter output passes a ``branch_delay`` line, which delays it by D_b slots so
+that the two branches' windows, each placed on its own paths, deliver the same symbol. The ``branch_combiner`` adds
+the two delayed outputs and passes the sum u to the equalizer.
 
 Formats
 -------
@@ -122,9 +123,9 @@ Bank swap
 The swap takes place in cycle 0 of a slot in which ``tap_swap_request`` is high and the slot's tag has
 ``segment_locked`` = 1 and ``symbol_index`` = 0. The filter changes the bank in service before the slot's first read,
 so every tap of that slot's output comes from the new bank. ``tap_bank_active`` changes at the end of cycle 0 and
-``tap_swap_done`` is high for one cycle in cycle 1. The output of that slot carries ``taps_swapped`` = 1. Both
-filters see the same request and tag, so they swap in the same slot, and the weight generator takes
-``tap_swap_done`` from filter A.
+``tap_swap_done`` is high for one cycle in cycle 1. The output of that slot carries ``taps_swapped`` = 1. Each filter
+has its own request, and its ``symbol_index`` input is the slot's index less the filter's swap point, so the two
+filters swap in slots that depend on their delays (see the weight generator's tap writes and swap).
 
 Clear sequence
 --------------
@@ -148,27 +149,39 @@ from the filter's own reads. ``tap_read_data`` is the memory's read data, and ``
 in which that data is the bank word ``tap_read_word`` of the bank in service. Every word of the bank passes once per
 slot.
 
+Delay lines
+-----------
+
+Each ``branch_delay`` is a line of 32 stages of 14 bits in flops, clocked through one ``clock_gate`` that is open only
+in cycle 11 of a slot, when the line takes the filter output of the previous slot. Its output is the filter output
+itself for D = 0 and stage D-1 for D from 1 to 32, so it carries the filter output of D slots before.
+D = ``delay_a`` or ``delay_b`` of the weight generator, 16 after reset. Every stage is zero after reset.
+
 Branch combiner
 ---------------
 
-The filter output of slot n carries the symbol whose on-time sample meets the window's reference tap
-``cfg_window_lead``. The newest pair sits at taps 22 and 23, so that symbol's pair came D = (22 - ``cfg_window_lead``)
-/ 2 slots before slot n, and the combiner delays the tag by D slots more than the filter output. At the end of cycle
-11 of slot n+1 it registers
+The filter output of slot n carries the symbol whose on-time sample meets window tap ``cfg_window_lead`` - o_b, the
+reference lag. For a window at offset 0 the newest pair sits at taps 22 and 23, so that symbol's pair came
+(22 - ``cfg_window_lead``) / 2 slots before slot n, and o_b/2 slots more for an offset o_b. The delay line adds
+D_b = 16 - o_b/2, so both delayed outputs of slot n carry the symbol of D = (22 - ``cfg_window_lead``) / 2 + 16 slots
+before slot n, and the combiner delays the tag by D slots more than the filter output. At the end of cycle 11 of
+slot n+1 it registers
 
 .. math::
 
-   u = \mathrm{sat}_{12}\left( \lfloor (\mathtt{mf\_out}_A + \mathtt{mf\_out}_B + 1) / 2 \rfloor \right)
+   u = \mathrm{sat}_{12}\left( \lfloor (d_A + d_B + 1) / 2 \rfloor \right)
 
-with the tag of slot n - D and ``taps_swapped`` of filter A, and presents them to the equalizer during slot n+2. The
-tag fields passed on are ``segment_locked``, ``symbol_index``, ``field_sync_segment`` and ``relock``. They wait in a
-line of 12 slots, so D runs from 0 at a lead of 22 to 11 at a lead of 0, which is 7 at the reset value 8.
+where d_A and d_B are the delayed filter outputs, with the tag of slot n - D and the weight generator's
+``taps_switched``, and presents them to the equalizer during slot n+2. The tag fields passed on are
+``segment_locked``, ``symbol_index``, ``field_sync_segment`` and ``relock``. They wait in a line of 28 slots, so D
+runs from 16 at a lead of 22 to 27 at a lead of 0, which is 23 at the reset value 8.
 
 ``cfg_window_lead`` must be even, from 0 to 22. An odd lead puts the reference tap on sample 1 of a pair, so the
 filter output falls half a symbol after the symbol that the tag names, and the equalizer cannot use it. The combiner
-then uses D = (23 - ``cfg_window_lead``) / 2. A lead above 22 gives D = 0.
+then uses D = (23 - ``cfg_window_lead``) / 2 + 16. A lead above 22 gives D = 16.
 
-``taps_swapped`` is not delayed, because it marks the first u formed with new taps rather than a symbol.
+``taps_swapped`` is not delayed, because it marks the first u formed with new taps in both branches rather than a
+symbol.
 
 Ports
 -----
@@ -197,7 +210,7 @@ All signals are on ``core_clk``, and both units are reset by the datapath reset.
    * - ``segment_locked``, ``symbol_index``
      - in
      - 1, 10
-     - tag fields of the slot
+     - lock of the slot, the slot's symbol index less the filter's swap point
    * - ``cfg_window_lead``
      - in
      - 5
@@ -261,7 +274,7 @@ All signals are on ``core_clk``, and both units are reset by the datapath reset.
    * - ``mf_a_out``, ``mf_b_out``, ``taps_swapped``
      - in
      - 14, 14, 1
-     - filter outputs, swap mark of filter A
+     - delayed filter outputs, first output with new taps
    * - ``u``
      - out
      - 12
@@ -270,3 +283,31 @@ All signals are on ``core_clk``, and both units are reset by the datapath reset.
      - out
      - 1, 10, 1, 1, 1
      - tag aligned with u
+
+.. list-table:: ``branch_delay``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``slot_active``, ``slot_cycle``
+     - in
+     - 1, 4
+     - symbol slot timing
+   * - ``test_enable``
+     - in
+     - 1
+     - opens the clock gate in scan
+   * - ``filter_out``
+     - in
+     - 14
+     - filter output
+   * - ``delay``
+     - in
+     - 6
+     - delay D in slots, 0 to 32
+   * - ``delayed``
+     - out
+     - 14
+     - filter output of D slots before

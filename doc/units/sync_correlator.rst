@@ -4,7 +4,8 @@ Field-sync correlator
 Each branch has one ``sync_correlator``. It keeps the latest 1,280 derotated samples of its branch in a circular
 store. When the front end marks the freeze point of a field-sync segment, the store stops and the correlator
 cross-correlates the stored samples with the PN511 over 256 half-symbol lags. The result is the branch's channel
-estimate, which is written back beside the store together with the strongest lag and an off-path noise power.
+estimate, which is written back beside the store together with the strongest lag, the offset of the branch's own
+matched-filter window and an off-path noise power.
 The weight generator reads the estimate through a port of its own.
 
 Ports
@@ -36,18 +37,22 @@ All signals are on ``core_clk``. The correlator is reset by the datapath reset. 
      - in
      - 1
      - weight generator busy, freezes are ignored
-   * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_noise_margin``
+   * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_noise_margin``, ``cfg_window_threshold``
      - in
-     - 8, 5, 4
-     - reference lag P, window lead, noise margin
+     - 8, 5, 4, 4
+     - reference lag P, window lead, noise margin, window threshold
    * - ``estimate_ready``
      - out
      - 1
      - estimate complete and readable
-   * - ``peak_lag``, ``peak_power``, ``noise_power``
+   * - ``peak_lag``, ``peak_power``, ``noise_power``, ``window_offset``
      - out
-     - 8, 16, 16
+     - 8, 16, 16, 8
      - summary of the last estimate
+   * - ``window_clamps``
+     - out
+     - 8
+     - estimates whose peak lay outside P-32 to P+32, stops at 255
    * - ``estimate_read``, ``estimate_address``
      - in
      - 1, 8
@@ -137,7 +142,8 @@ Estimate memory
    * - 64 + L/2, for even L
      - [63:48] Re c[L], [47:32] Im c[L], [31:16] Re c[L+1], [15:0] Im c[L+1]
    * - 192
-     - [63:48] peak power, [47:32] noise power, [31:24] peak lag, [23:16] number of noise lags, [15:0] zero
+     - [63:48] peak power, [47:32] noise power, [31:24] peak lag, [23:16] number of noise lags, [15:8] window
+       offset, [7:1] zero, [0] peak outside the window range
    * - 193 to 255
      - unused
 
@@ -155,8 +161,20 @@ Both powers are built from the lag power
 so r is at most 2,044 in size and Q fits 23 bits. The peak is the lowest lag with the largest Q. It is reported as
 ``peak_lag`` and ``peak_power`` = floor(Q[peak] / 128).
 
-The matched-filter window is the 24 lags W, W+1, ..., W+23 modulo 256, with W = P - ``cfg_window_lead`` modulo 256.
-A lag counts as noise when it lies outside the window and Q[L] < floor(Q[peak] / 2^m), m = ``cfg_noise_margin``.
+The window search covers exactly the lags P+k, k from -32 to +32, modulo 256. Its strongest lag P+k_s is the lowest
+lag with the largest Q in that range, and k_s = 0 when every Q there is zero. An earlier path moves the window only
+when it lies more than 18 lags ahead, beyond the nine feedforward taps ahead of the equalizer's main tap and beyond
+the VSB pulse's own sidelobes, which reach -18.5 dB ten lags ahead of a path. The chosen lag P+k is therefore the
+lowest lag of the range with k <= k_s - 19 and Q[P+k] > floor(Q[P+k_s] / 2^t), t = ``cfg_window_threshold``, or
+P+k_s when there is none. The default t = 7 keeps an earlier path down to 21 dB below the strongest one, so a path
+left out causes at most about -21 dB of pre-cursor. The window offset is k rounded down to even,
+o = 2 floor(k/2), from -32 to +32, and the branch's matched-filter window is the 24 lags W, W+1, ..., W+23 modulo
+256, with W = P - ``cfg_window_lead`` + o modulo 256. An estimate whose peak lies outside the range counts in
+``window_clamps``. Lags are counted modulo 256, so no setting of P or of the lead makes the weight generator read a
+store or summary word as an estimate.
+
+A lag counts as noise when it lies outside the branch's own window and Q[L] < floor(Q[peak] / 2^m),
+m = ``cfg_noise_margin``.
 Lags at or above that threshold hold a path, even outside the window, and are left out so that echoes which the
 equalizer cancels are not counted as noise. The register default m = 5 puts the threshold 15 dB below the peak,
 which removes echoes down to that level and keeps nearly every lag that holds only noise and PN sidelobes.
@@ -188,9 +206,10 @@ is 128 x ``peak_power`` / ``noise_power``. A unit path at u = 6 gives Q of about
 1,790.
 
 The peak search runs alongside the correlation. While pass n+1 reads the span memory, the 4 result words of pass n
-are read back from the lag memory and their Q values compared, one component a cycle. The threshold is then formed
-by m single-bit shifts in a fixed 16 cycles. The second pass over the 128 result words sums Q into the noise total
-or into E, lag by lag. A 31-step restoring division gives the mean, and two more cycles subtract floor(E / 2^12) and
+are read back from the lag memory and their Q values compared, one component a cycle, for the peak and for the
+strongest lag of the window range. Both thresholds are then formed by single-bit shifts in a fixed 16 cycles. A
+window pass reads the 33 result words from the one that holds lag P-32 (or P-33) and finds the chosen lag. The noise
+pass over the 128 result words then sums Q into the noise total or into E, lag by lag. A 31-step restoring division gives the mean, and two more cycles subtract floor(E / 2^12) and
 add back floor(E / 2^15). Word 192 is written last.
 
 Timing
@@ -205,13 +224,15 @@ the summary outputs updated, after a fixed number of cycles that depends only on
    * - δ
      - cycles from the accepted pair to ``estimate_ready``
    * - 0
-     - 9,076
+     - 9,215
    * - 2
-     - 9,112
+     - 9,251
 
-The correlation passes take 32 x (265 + δ/2) cycles of this and the noise pass 512. The remaining 84 cycles, or 88
-when the freeze word is merged, are the store flush, the peak search of the last pass, which has no following pass to
-hide in, the threshold, the division, the sidelobe subtraction and the summary write. Both branches freeze on the
+The correlation passes take 32 x (265 + δ/2) cycles of this, the window pass 139 and the noise pass 512. The
+remaining 84 cycles, or 88 when the freeze word is merged, are the store flush, the peak search of the last pass,
+which has no following pass to hide in, the thresholds, the division, the sidelobe subtraction and the summary write.
+A read on the read port requested in the cycle of the accepted pair delays a flush into ``corr_X_lag`` by one
+cycle, so the weight generator never reads in that cycle. Both branches freeze on the
 same pair and finish together.
 
 Read port
@@ -222,8 +243,8 @@ A read requested in cycle t (``estimate_read`` with ``estimate_address``, a ``co
 while ``estimate_ready`` is high and are ignored otherwise. A request may be made in any cycle, and the weight
 generator must leave at least one cycle free in every 23.
 
-``peak_lag``, ``peak_power`` and ``noise_power`` change only when an estimate completes and hold their values until
-the next one.
+``peak_lag``, ``peak_power``, ``noise_power``, ``window_offset`` and ``window_clamps`` change only when an estimate
+completes and hold their values until the next one.
 
 Clocking
 --------

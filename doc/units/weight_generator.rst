@@ -2,23 +2,46 @@ Weight generator
 ================
 
 The ``weight_generator`` turns the two correlators' channel estimates into matched-filter taps once per field. Each
-branch's taps are the conjugates of its own estimate in the window, weighted by the inverse of its noise power, so
-the combination is a maximum-ratio combination. Both branches are then scaled together so that the combined gain on
-the reference path is one symbol level of u per symbol level, which keeps the slicer levels valid when the new taps
-go into service. The taps are written into the idle bank of each tap memory, and the swap takes place at a fixed
-segment boundary after the field-sync segment.
+branch's taps are the conjugates of its own estimate in its own window, weighted by the inverse of its noise power,
+so the combination is a maximum-ratio combination. Both branches are then scaled together so that the combined gain
+on the reference path is one symbol level of u per symbol level, which keeps the slicer levels valid when the new
+taps go into service. The taps are written into the idle bank of each tap memory, and the swap takes place at a
+fixed segment boundary after the field-sync segment. The generator also holds each branch's window offset and
+output delay in service.
 
-The window is common to both branches. It is the 24 lags W to W+23 modulo 256, with W = P - ``cfg_window_lead``
-modulo 256 and P = ``cfg_reference_lag``. Window tap t holds lag W+t, so tap ``cfg_window_lead`` is the reference
-lag.
+Windows and delays
+------------------
+
+The window of branch b is the 24 lags W_b to W_b+23 modulo 256, with W_b = P - ``cfg_window_lead`` + o_b modulo 256
+and P = ``cfg_reference_lag``. Window tap t holds lag W_b+t. The offset o_b is even and lies in -32 to +32, so every
+window start has the parity of P - ``cfg_window_lead``. With o_b = 0, tap ``cfg_window_lead`` is the reference lag.
+Each correlator finds the offset of its own branch (see the correlator's window search).
+
+A window at offset o_b makes the filter output carry a symbol o_b/2 slots older than a window at offset 0 does, so
+the output of branch b is delayed by D_b = 16 - o_b/2 slots, 0 to 32, in its ``branch_delay`` line. Both branches
+then reach the combiner with the same delay, 16 slots more than a window at offset 0 alone, whatever the windows.
+
+Windows move only where the equalizer starts again:
+
+- The first re-estimation after a datapath reset or a relock (a slot tagged ``relock``) is free. Its taps use the
+  offsets that the correlators found, and the equalizer restarts at its swap.
+- Any other re-estimation puts the new estimate in service in the windows in service. A branch whose found offset
+  differs from the one in service by more than 4 half-symbols must move. The generator then runs a second time on
+  the same estimate with the moved windows, after the swap, and switches those taps in at the start of the next
+  field-sync segment, where the equalizer trains on the PN511. A freeze accepted before that cancels the move, and
+  the new estimate decides again. A move therefore needs fields of three segments or more.
+
+The tolerance of 4 keeps a window still while the strongest lag moves within one path's main lobe between fields.
 
 Sequence
 --------
 
 A field sync starts a re-estimation when its ``store_freeze`` tag meets ``reestimation_busy`` low and at least 640
 slots have passed since the datapath reset, the same rule by which the correlators accept the freeze. At the end of
-that slot ``reestimation_busy`` rises. It falls at the end of the slot in which the taps are swapped. A freeze that
-arrives while it is high is ignored by the correlators and counted in ``skipped_field_syncs``.
+that slot ``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and
+stays low during the second run of a move. A freeze that arrives while it is high is ignored by the correlators and
+counted in ``skipped_field_syncs``. The generator never reads an estimate in the cycle of an accepted freeze, so the
+correlators' estimate time stays fixed.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +49,8 @@ arrives while it is high is ignored by the correlators and counted in ``skipped_
    * - step
      - action
    * - wait
-     - until ``estimate_ready`` of both correlators has risen since the freeze
+     - until ``estimate_ready`` of both correlators has risen since the freeze, then the windows of the run and of a
+       move are chosen
    * - energy
      - window energy of branch B, then of branch A, each reduced to a mantissa and an exponent
    * - scale
@@ -36,7 +60,9 @@ arrives while it is high is ignored by the correlators and counted in ``skipped_
    * - weights
      - for each tap word, the word of branch B, then of branch A, then both written in one idle cycle
    * - swap
-     - ``tap_swap_request`` until ``tap_swap_done``
+     - commit at a boundary slot, then each filter's swap, until slot T + 32
+   * - move
+     - a second run from energy to swap with the moved windows, committed at a field-sync segment
 
 The estimate is read through each correlator's read port, two reads for each pair of taps, with the data taken four
 cycles after each read. The weight generator never reads in more than two cycles in a row. The steps up to the
@@ -48,9 +74,10 @@ cycles after the estimates at the nominal rate.
 Estimate pairs
 --------------
 
-The taps 2k and 2k+1 are lags L0 = W + 2k and L1 = L0 + 1, modulo 256. The generator reads lag-memory words
-64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W is even, and from the
-lower half of the first word and the upper half of the second when W is odd. c[L] is the 16-bit complex estimate
+The taps 2k and 2k+1 are lags L0 = W_b + 2k and L1 = L0 + 1, modulo 256. The energy and weight steps use the
+windows of the run, and the old-gain step uses the windows in service, where the taps in service sit. The generator reads lag-memory words
+64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W_b is even, and from the
+lower half of the first word and the upper half of the second when W_b is odd. c[L] is the 16-bit complex estimate
 as the correlator stores it. Its components lie within ±32,704, so their negation never overflows.
 
 Arithmetic
@@ -152,17 +179,33 @@ Tap writes and swap
 -------------------
 
 Each tap word of both branches is written in the same idle cycle when both filters are ready, to address
-32 x (1 - ``tap_bank_active``) + k. After the 12th word ``tap_swap_request`` is raised once the next segment
-boundary is at or after boundary ``cfg_swap_boundary`` (a value of 0 counts as 1). Boundary 1 is the first slot
-after the field-sync segment whose tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot
-adds one. The filters swap in the boundary slot if the request is high in its cycle 0, so the taps enter service
-exactly at boundary ``cfg_swap_boundary`` when the writes are done in time and otherwise at the first boundary after
-them. The estimate alone takes about 9,050 cycles after the freeze, so boundary 1 is never met. At the nominal rate
-the taps are written about 10,600 cycles after a freeze at symbol 612 (P = 64), about 830 symbols later and well
-before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12 idle cycles take about 300 symbols, the writes
-end after boundary 2, and the taps enter service at boundary 3 (``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written in time and swaps at
-boundary ``cfg_swap_boundary``, or 2 for a setting below 2. A late swap therefore shows as a difference from the
-model as well as in ``swap_late_count``.
+32 x (1 - ``tap_bank_active``) + k of each filter. Boundary 1 is the first slot after the field-sync segment whose
+tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. After the 12th word the
+generator waits for a boundary slot T in which it commits the swap, in cycle 0:
+
+- the swap of a new estimate at the first boundary at or after ``cfg_swap_boundary`` (a value of 0 counts as 1),
+- the swap of a move at the first boundary whose tag has ``field_sync_segment`` = 1.
+
+Filter b then changes bank in slot T + p_b, with p_b = 32 - min(D_b, D'_b), D_b the delay in service and D'_b the
+delay of the new windows. ``tap_swap_request_b`` is high from the commit until that filter's ``tap_swap_done``, and
+the filter is given the slot's ``symbol_index`` less p_b, so that its own swap rule (index 0 with the request high)
+falls in slot T + p_b. Both delays change to D'_b at the end of slot T + 32, so the combined output formed in slot
+T + 33 is the first with new taps in both branches, and ``taps_switched`` is high during that slot for the
+combiner's ``taps_swapped`` mark and the equalizer's rescale. The outputs are aligned in both directions. A delay
+that falls loses no output. A delay that rises leaves D'_b - D_b combined outputs after the change with branch b's
+old taps read at the new delay. Only a move or a free re-estimation changes a delay, so this falls in the segment
+sync and PN511 of a field-sync segment, or at the equalizer's restart.
+
+The taps of a new estimate enter service exactly at boundary ``cfg_swap_boundary`` when the writes are done in
+time and otherwise at the first boundary after them. The estimate alone takes about 9,200 cycles after the freeze,
+so boundary 1 is never met. At the nominal rate the taps are written about 10,750 cycles after a freeze at symbol
+612 (P = 64), about 840 symbols later and well before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12
+idle cycles take about 300 symbols, the writes end after boundary 2, and the taps enter service at boundary 3
+(``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written
+in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a setting below 2, and it takes a move's taps as
+written by the next field-sync segment. A late swap therefore shows as a difference from the model as well as in
+``swap_late_count``. ``swap_count`` and the boundary records count the swaps of new estimates, and
+``window_moves`` the moves.
 
 .. list-table:: Status
    :header-rows: 1
@@ -191,9 +234,20 @@ model as well as in ``swap_late_count``.
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
+   * - ``window_offsets``
+     - 16
+     - offsets in service, [7:0] branch A and [15:8] branch B, two's complement half-symbols
+   * - ``window_moves``
+     - 8
+     - moves switched in, stops at 255
+   * - ``delay_a``, ``delay_b``
+     - 6 each
+     - delays in service, 0 to 32 slots
 
-All counts are cleared by the datapath reset. A relock of the front end does not cancel a running re-estimation.
-The configuration inputs must not change while ``reestimation_busy`` is high.
+All counts are cleared by the datapath reset. After it the offsets in service are 0, both delays 16, no swap or move
+is pending and the next re-estimation is free, which matches the clear sequence's unit tap at window position
+``cfg_window_lead`` in filter A. A relock of the front end does not cancel a running re-estimation, and makes the
+next one free. The configuration inputs must not change while ``reestimation_busy`` is high or a move is pending.
 
 Clocking
 --------
@@ -218,9 +272,9 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - in
      - 1, 4
      - symbol slot timing
-   * - ``segment_locked``, ``symbol_index``, ``store_freeze``
+   * - ``segment_locked``, ``symbol_index``, ``field_sync_segment``, ``store_freeze``, ``relock``
      - in
-     - 1, 10, 1
+     - 1, 10, 1, 1, 1
      - tag fields of the slot
    * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_swap_boundary``
      - in
@@ -234,6 +288,10 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - in
      - 16 each
      - noise powers of the estimates
+   * - ``window_offset_a``, ``window_offset_b``
+     - in
+     - 8 each
+     - window offsets that the correlators found
    * - ``estimate_read_a``, ``estimate_read_b``, ``estimate_address``
      - out
      - 1, 1, 8
@@ -254,14 +312,18 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - in
      - 1, 4, 64
      - tap read port of filter A, the same for B with suffix ``_b``
-   * - ``tap_swap_request``
+   * - ``tap_swap_request_a``, ``tap_swap_request_b``, ``swap_point_a``, ``swap_point_b``
      - out
-     - 1
-     - swap request to both filters
-   * - ``tap_swap_done``
+     - 1, 1, 6, 6
+     - swap request and swap point p of each filter
+   * - ``tap_swap_done_a``, ``tap_swap_done_b``
      - in
-     - 1
-     - swap pulse of filter A
+     - 1 each
+     - swap pulses of the filters
+   * - ``delay_a``, ``delay_b``, ``taps_switched``
+     - out
+     - 6, 6, 1
+     - delays in service for the ``branch_delay`` lines, first combined output with new taps
    * - ``test_enable``
      - in
      - 1
