@@ -143,8 +143,10 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        restarts the equalizer, the windows are placed freely. At later swaps the new estimate enters service at the
        swap boundary inside the windows in service. When a window should move, the generator then computes the taps
        of the moved windows from the same estimate and switches them in at the start of the next field-sync segment,
-       where the equalizer trains, counted in WINDOW_MOVES. A relock cancels a pending move.
-     - branch unit check (a move at a field-sync segment); ``split_paths`` (windows placed at the first swap)
+       where the equalizer trains, counted in WINDOW_MOVES. A freeze accepted before that segment cancels the move,
+       and its estimate decides again, so a move needs fields of three segments or more.
+     - branch unit check (moves at field-sync segments, one cancelled by a freeze); ``split_paths`` (windows placed
+       at the first swap). No bench case moves a window.
    * - W3
      - A relock to the path 1.4 us later shifts ``sym_sync`` and the symbol count by 15 symbols, while the taps and
        delays in service keep the old frame. The output is 15 symbols off the count until the taps are replaced.
