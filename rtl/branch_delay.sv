@@ -15,6 +15,7 @@ module branch_delay (
   logic              shift;
   logic              line_clock;
   logic signed [13:0] line [STAGES];
+  logic signed [13:0] selected;
 
   // the line moves once a slot, as the combiner takes the filter output
   assign shift = slot_active && (slot_cycle == 4'd11);
@@ -42,9 +43,20 @@ module branch_delay (
   // a delay of 0 passes the filter output itself, and D from 1 to 32 takes the output of D slots before
   always_comb begin
     if (delay == 6'd0) begin
-      delayed = filter_out;
+      selected = filter_out;
     end else begin
-      delayed = line[5'(delay - 6'd1)];
+      selected = line[5'(delay - 6'd1)];
+    end
+  end
+
+  // The selection is registered in every cycle, so that the combiner's sum starts from a flop. The filter output,
+  // the line and the delay all hold from cycle 6 to cycle 11 of a slot, so the value taken in cycle 10 is the one
+  // the combiner reads at the end of cycle 11.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delayed <= '0;
+    end else begin
+      delayed <= selected;
     end
   end
 
