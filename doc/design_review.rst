@@ -133,7 +133,7 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        ``WINDOW_THRESHOLD`` (default 7, -21 dB). Then the earliest such lag is taken. The 18-lag guard is added to
        the proposal because the VSB pulse's own sidelobes reach -18.5 dB ten lags ahead of a path, and a plain
        threshold search would put every window ten lags early.
-     - correlator unit check (an earlier path above and below the threshold); ``split_paths``
+     - correlator unit check (an earlier path above and below the threshold); ``split_paths``, ``moving_paths``
    * - W2
      - A window move at a data-segment swap changes the combined ISI profile, while the S1 rescale corrects only the
        gain. A feedback tap trained at 1.0 is needed at 0.25, the SIR falls to 2 dB, and decision-directed LMS does
@@ -145,8 +145,8 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        of the moved windows from the same estimate and switches them in at the start of the next field-sync segment,
        where the equalizer trains, counted in WINDOW_MOVES. A freeze accepted before that segment cancels the move,
        and its estimate decides again, so a move needs fields of three segments or more.
-     - branch unit check (moves at field-sync segments, one cancelled by a freeze); ``split_paths`` (windows placed
-       at the first swap). No bench case moves a window.
+     - ``moving_paths`` (B's window moves at the third field-sync segment); branch unit check (moves with rising and
+       falling delays, one cancelled by a freeze); ``split_paths`` (windows placed at the first swap)
    * - W3
      - A relock to the path 1.4 us later shifts ``sym_sync`` and the symbol count by 15 symbols, while the taps and
        delays in service keep the old frame. The output is 15 symbols off the count until the taps are replaced.

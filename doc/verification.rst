@@ -135,6 +135,11 @@ describes each case. The cases are described in the stimulus section.
      - 8,395
      - 6,138
      - 2
+   * - ``moving_paths``
+     - 22,296
+     - 10,891
+     - 8,634
+     - 3
 
 ``split_paths`` also has ``alone.hex``: ``make_cases.py`` plays the same stream with branch B's samples zero through
 the model and measures the slicer error after each swap as the testbench does. Branch B alone cannot be played,
@@ -199,9 +204,10 @@ listed symbols have arrived.
      - ``snr_step``
      - slicer error in the segment after each swap
    * - ``fading``
-     - ``fading``, then ``split_paths``
-     - slicer error in the segment after each swap; in ``split_paths`` also at least 1 dB below the error of branch A
-       alone after every swap but the first (design review S2)
+     - ``fading``, then ``split_paths``, then ``moving_paths``
+     - slicer error in the segment after each swap of the first two; in ``split_paths`` also at least 1 dB below the
+       error of branch A alone after every swap but the first (design review S2); in ``moving_paths`` one window move
+       (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
    * - ``relock``
      - ``relock``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap
@@ -230,12 +236,17 @@ listed symbols have arrived.
 
 The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
 soft symbols from their nearest level must stay under 54 (soft symbol units, a level step being 32). The bench
-allows twelve runs, so the ``fading`` run plays two cases, each from its own ``rst_n``.
+allows twelve runs, so the ``fading`` run plays three cases, each from its own ``rst_n``.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 26.5 against 42.1 for branch A alone,
 2.01 dB better. The same case on the common window (commit 3c5460d, its model and RTL, with this testbench) gives 41.1
 against 41.2, 0.01 dB, and the run fails.
+
+In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
+then fades to 35 dB below, so the second estimate finds offset 30, enters service in the old windows (slicer error
+44 in the model after the second swap), and B's window moves at the third field-sync segment (about 25 after it).
+The slicer error of this case is printed but not judged.
 
 Figures
 -------
@@ -301,9 +312,9 @@ Design review findings
      - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
        peak outside the range counted, a later strongest path 29 lags after P with an earlier path kept
    * - W2, W5, W6, W8, windows moving at a field-sync segment, per-branch swap slots, reset state
-     - the branch unit check: a free placement, a move cancelled by the next freeze, moves with a rising and a
-       falling delay, a relock before a free placement, every combined sample and the status compared with the
-       model; ``reset_soft`` and ``reset_pin`` for the reset state
+     - ``moving_paths`` (one move with a falling delay, bit exact); the branch unit check: a free placement, a move
+       cancelled by the next freeze, moves with a rising and a falling delay, a relock before a free placement, every
+       combined sample and the status compared with the model; ``reset_soft`` and ``reset_pin`` for the reset state
    * - R10, a gap in the correlation store
      - the correlator's unit check at lags near 255
 
@@ -388,8 +399,7 @@ service keep the old frame until the swap of the relock's own field sync, about 
 pairing slip they are half a symbol off for as long (W7). The skirts of a path below the noise margin count as noise
 (W4). A delay that rises at a move leaves up to 32 combined samples with old taps read at the new delay at the start
 of the field-sync segment, and LMS is not held during them (W5). A move needs fields of three segments or more,
-since the next freeze cancels it. No bench case moves a window at a field-sync segment; only the branch unit check
-does.
+since the next freeze cancels it. Only the branch unit check moves a window with a rising delay or cancels a move.
 
 Seven of sign-off's drawn mutants survive the bench (run real13, default draw), within the bars of 26 of 30 and
 14 of 20 but each still wanting a better test:

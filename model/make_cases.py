@@ -248,6 +248,22 @@ def split_paths():
     return case
 
 
+def moving_paths():
+    # Branch B's earlier path places its first window, then fades below the window threshold, so the next estimate
+    # enters service in the old windows and B's window moves to its later path at the field-sync segment after.
+    segments = 4
+    fade = ((FIRST_FIELD_SYNC + SEGMENT_SYMBOLS + 400, 1.0), (FIRST_FIELD_SYNC + 2 * SEGMENT_SYMBOLS, 0.06))
+    branch_a = Antenna([Path(0, polar(1.0, 0)), Path(30, polar(0.05, -60))], snr_db=23)
+    branch_b = Antenna([Path(0, polar(0.3, 20), fade), Path(30, polar(1.0, -100))], snr_db=23)
+    return Case(
+        make_stimulus(11, (branch_a, branch_b), 83, -0.5, field_segments=segments),
+        {"field_segments": segments},
+        "paths at 0 and 1.4 us, branch B's earlier path 10 dB below its later one at the first field sync, which "
+        "places B's window on the earlier path, and faded to 35 dB below it by the second, so B's window moves at "
+        "the third",
+    )
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -258,6 +274,7 @@ CASES = {
     "far_echo": far_echo,
     "short_fields": short_fields,
     "split_paths": split_paths,
+    "moving_paths": moving_paths,
 }
 
 

@@ -185,12 +185,15 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "snr_step", "relock", "far_echo", "short_fields", "split_paths":
+      "workload", "headroom", "single_path", "snr_step", "relock", "far_echo", "short_fields", "split_paths",
+      "moving_paths":
         run_case(test);
-      // The bench has at most twelve runs, so the fading run also plays the case of design review S2.
+      // The bench has at most twelve runs, so the fading run also plays the case of design review S2 and a window
+      // that moves.
       "fading": begin
         run_case("fading");
         run_case("split_paths");
+        run_case("moving_paths");
       end
       "reset_pin": run_reset_pin();
       "reset_soft": begin
