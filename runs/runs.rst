@@ -218,3 +218,13 @@ decided something is in this folder.
      - not run
      - not read
      - 09_clean_rebuild.rst
+   * - w1, per-branch windows of design review S2
+     - 25ab04b
+     - global placement, repair_timing
+     - -0.85
+     - -21.43
+     - not run
+     - not run
+     - not run
+     - 1,050,697 synthesized
+     - 10_per_branch_window.rst
