@@ -401,8 +401,8 @@ pairing slip they are half a symbol off for as long (W7). The skirts of a path b
 of the field-sync segment, and LMS is not held during them (W5). A move needs fields of three segments or more,
 since the next freeze cancels it. Only the branch unit check moves a window with a rising delay or cancels a move.
 
-Seven of sign-off's drawn mutants survive the bench (run real13, default draw), within the bars of 26 of 30 and
-14 of 20 but each still wanting a better test:
+Seven of sign-off's drawn mutants survive the bench (default draw, on the per-branch windows of commit 796f59f: 27 of
+30 caught, 16 of 20 in control), within the bars of 26 of 30 and 14 of 20 but each still wanting a better test:
 
 .. list-table::
    :header-rows: 1
@@ -416,20 +416,23 @@ Seven of sign-off's drawn mutants survive the bench (run real13, default draw), 
    * - 15 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
      - the bench never trains on a whole field sync (see above), so the end of the PN sequence is not reached
-   * - 31 (all)
-     - ``rtl/branch_combiner.sv:57``, ``u_relock`` never reset
-     - a lost reset shows only where a reset comes while ``u_relock`` is 1; whether any run does so was not looked into
-   * - 96 (control)
+   * - 28 (all)
+     - ``rtl/branch_delay.sv:30``, bit 6 of stage 5 of branch A's delay line stuck at 1
+     - stage 5 is read only at a delay of 6 slots, and the cases use delays of 1, 16 and 18
+   * - 98 (control)
      - ``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0
      - not analysed
+   * - 106 (control)
+     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in the condition that records an earlier path
+     - between two valid lag powers the test sees the last power with the next lag, which shows only when the last
+       power of the peak pass, at lag 255, lies above the window threshold and the first lag of the window pass more
+       than 18 lags ahead of the strongest; no case has a path at lag 255
    * - 107 (control)
-     - ``rtl/sample_store.sv:162``, ``merge_pipe[2]`` stuck at 1 as a condition
-     - not analysed
+     - ``rtl/weight_generator.sv:257``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+     - it clears ``reestimation_busy`` at the end of a move's switch as well, where it is already low, since a move
+       ends 33 slots after the start of a field-sync segment and the next freeze comes after symbol 515
    * - 111 (control)
-     - ``rtl/weight_generator.sv:237``, ``swap_boundary > swap_boundary_worst`` stuck at 1
-     - not analysed
-   * - 112 (control)
-     - ``rtl/sram_collar.sv:73``, ``~bist_mode`` stuck at 1
+     - ``rtl/sample_store.sv:166``, ``merge_pipe[2]`` stuck at 1 as a condition
      - not analysed
 
 The reasons given are read from the RTL and from this document's account of the cases; none was confirmed
