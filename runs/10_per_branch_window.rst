@@ -99,7 +99,7 @@ Placement
      - 64%, 65%
    * - WNS, TNS at placement
      - -0.25 ns, -5.64 ns
-     - -0.85 ns, -21.43 ns
+     - -0.85 ns, -21.43 ns (796f59f: -0.46 ns, -2.92 ns)
 
 The core grows by 87 um, more than the 50 um that W10 derived, because the correlators grew as well. The die area
 is 4.2% over the outline of 7,450,000 um\ :sup:`2` fixed at RTL freeze, which is a goal of the specification's
@@ -108,4 +108,16 @@ limits, so the miss stands in ``signoff/pending``.
 The worst paths at placement were the matched filter's multipliers, as before, at -0.85 ns, and a new path from the
 delay select of branch B through the line's 33-way multiplexer, a long wire to the combiner, the sum and its
 saturation into u, at -0.77 ns. The delay line now registers its selected output in every cycle (commit 796f59f), so
-the sum starts from a flop. That commit's placement is given below when it has run.
+the sum starts from a flop. Placed again at that commit, with the same outline and regions, the worst path is the
+matched filter's multiplier again, and no path of the delay lines, the combiner or the weight generator is among the
+70 worst endpoints:
+
+.. code-block:: text
+
+   standard cells 1052069 um2, scan growth 154906 um2 over 10672 flops, at placement 1279394 um2
+   Design area 2142990 um^2 52% utilization.
+   worst slack max -0.46
+   tns max -2.92
+
+The writes into the correlators' span and lag memories show -0.69 ns at placement, as in real13, with ideal clocks
+before the tree taps the memory clocks early.

@@ -228,3 +228,13 @@ decided something is in this folder.
      - not run
      - 1,050,697 synthesized
      - 10_per_branch_window.rst
+   * - w1, the same with the delay line's output registered
+     - 796f59f
+     - global placement, repair_timing
+     - -0.46
+     - -2.92
+     - not run
+     - not run
+     - not run
+     - 1,052,069 synthesized
+     - 10_per_branch_window.rst
