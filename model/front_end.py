@@ -222,7 +222,7 @@ class FrontEnd:
         if self.pairing_count == PAIRING_WINDOW - 1:
             if not self.locked:
                 slip = int(self.pairing_difference > (self.pairing_sum >> 6))
-                self.pairing_settled = 1
+                self.pairing_settled = 1 - slip
             self.pairing_difference = 0
             self.pairing_sum = 0
             self.pairing_count = 0

@@ -78,12 +78,13 @@ module pairing_detector (
     end
   end
 
-  // decision while unlocked
+  // Decision while unlocked. A slip leaves the pairing unsettled until a whole window keeps it, so that no field
+  // sync is accepted while the correlator store still holds samples of the old pairing.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pairing_settled <= 1'b0;
     end else if (stage_3 && window_end && !locked) begin
-      pairing_settled <= 1'b1;
+      pairing_settled <= ~second_ahead;
     end
   end
 

@@ -267,8 +267,10 @@ symbols is a blend of two. The on-time sample therefore has the larger mean magn
 
 A window ends in the slot in which the window counter (10 bits, counting every slot from reset) is 1,023, after that
 slot's pair is added, and both sums restart. If the segment was not locked at the start of that slot, the window
-decides: ``pairing_slip`` is set when D > S >> 6, and the pairing is settled from then on. While locked, windows end
-without a decision. The difference is 3 to 5% of S for a single path. An echo of a third of the main path at an odd
+decides: ``pairing_slip`` is set when D > S >> 6. A window that keeps the pairing settles it, and one that slips it
+leaves it unsettled until the next window keeps it. A field sync is therefore accepted only when the pairing has not
+changed for at least 1,024 slots, longer than the 640 slots that the correlator store holds, so that no estimate is
+made over samples of two pairings. While locked, windows end without a decision. The difference is 3 to 5% of S for a single path. An echo of a third of the main path at an odd
 half-symbol delay fills the blend with its own symbols and can hide the difference. The pairing then stays as it is,
 and the field-sync detector may lock on the sample between symbols.
 
