@@ -89,32 +89,37 @@ describes each case. The cases are described in the stimulus section.
    * - ``workload``
      - 12,312
      - 5,899
-     - 3,665
+     - 3,658
      - 1
    * - ``headroom``
      - 12,312
      - 5,899
-     - 3,665
+     - 3,658
      - 1
    * - ``single_path``
      - 19,968
      - 9,727
-     - 7,493
+     - 7,486
      - 3
    * - ``snr_step``
      - 17,304
      - 8,395
-     - 6,161
+     - 6,154
      - 2
+   * - ``snr_step_slip``
+     - 23,960
+     - 11,723
+     - 6,154
+     - 2 (the first field sync is not accepted)
    * - ``fading``
      - 17,304
      - 8,395
-     - 6,161
+     - 6,145
      - 2
    * - ``relock``
      - 17,606
      - 8,546
-     - 6,312
+     - 6,305
      - 2
    * - ``far_echo``
      - 65,648
@@ -178,8 +183,8 @@ listed symbols have arrived.
      - ``single_path``
      - slicer error in the segment after each swap, regular ``sym_sync`` throughout
    * - ``snr_step``
-     - ``snr_step``
-     - slicer error in the segment after each swap
+     - ``snr_step``, then ``snr_step_slip``
+     - slicer error in the segment after each swap, in both cases
    * - ``fading``
      - ``fading``
      - slicer error in the segment after each swap
@@ -345,9 +350,20 @@ field-sync segment, 313 segments after the first, which no bench run reaches. On
 segments, the next field sync's training opens the eye (83 to 29). A blind start-up or training on the first field
 sync is needed to close this.
 
-``snr_step`` passes with the bench's stimulus seed (44.6 against 54). With two of six other seeds it does not: the
-first estimate's peak lands one lag late, the noise reads several times too high, and no eye forms after the first
-swap.
+``snr_step`` failed with other stimulus seeds until the pairing detector was changed. The first pairing window ends
+while the carrier loop still pulls in, and with most seeds it keeps the wrong pairing by a small margin (D at 0.8 to
+1.5% of S in the seeds looked at, against the threshold of 1/64). The second window then slips the pairing inside the
+first field sync's PN511, and that field sync used to be accepted, so the store held samples of both pairings. The
+estimate then splits between lags 64 and 65 at nearly equal power, the peak power falls by a fifth, and the noise
+reads five to seven times too high (seed 2 with 12 segments, branch A: peak 954 against 1,176, noise 112 against 17).
+The RTL agreed with the model on every lag word of every estimate, so the fault was in the design. A slip now leaves
+the pairing unsettled until the next window keeps it. With the same channel and 12 segments, seeds 2, 4, 5, 6, 7, 33
+and 34 had this fault and now acquire at the second field sync. In the model their slicer mean square, taken over
+blocks of 832 symbols, is 31 to 40 from the fourth block after acquisition to the end of the stream. Seeds 1, 3, 8,
+31 and 32 slip in the first window and are unchanged. ``snr_step_slip`` keeps seed 2 as a case, with 12 segments so
+that a second swap can be judged (33.3 on the bench). The ``relock`` case had the same fault at its first field sync
+with seed 51, and uses seed 57 now, whose first window slips. Acquisition after a slip in the second window waits for
+the next field sync, which in a field of 313 segments is 24 ms later.
 
 A branch whose strongest path lies outside the common window contributes almost nothing (design review S2). No run
 covers it.

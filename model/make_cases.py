@@ -149,16 +149,27 @@ def single_path():
     return case
 
 
-def snr_step():
+def snr_step(seed=31, length=8):
     segments = 4
     step = FIRST_FIELD_SYNC + (segments - 1) * SEGMENT_SYMBOLS + SEGMENT_SYMBOLS // 2
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(6, polar(0.1, -40))], snr_db=24)
     branch_b = Antenna([Path(0, polar(0.9, 160)), Path(6, polar(0.1, 30))], snr_db=24, snr_steps=((step, 14),))
     return Case(
-        make_stimulus(8, (branch_a, branch_b), 31, 1.1, field_segments=segments),
+        make_stimulus(length, (branch_a, branch_b), seed, 1.1, field_segments=segments),
         {"field_segments": segments},
         "branch B falls from 24 to 14 dB SNR in the segment before the second field sync",
     )
+
+
+def snr_step_slip():
+    # With this seed the first pairing window keeps the wrong pairing and the second slips it in the middle of the
+    # first field sync's PN511, so acquisition must wait for the second field sync.
+    case = snr_step(2, 12)
+    case.description = (
+        "the snr_step channel with another seed, whose pairing slips inside the first field sync, which is not "
+        "accepted, so acquisition and the first estimate come at the second field sync, after the step"
+    )
+    return case
 
 
 def fading():
@@ -183,8 +194,9 @@ def relock():
     jump = 302
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(4, polar(0.1, -150))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.7, 45)), Path(4, polar(0.1, 10))], snr_db=23)
+    # a seed whose first pairing window slips, so that acquisition comes at the first field sync
     case = Case(
-        make_stimulus(8, (branch_a, branch_b), 51, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
+        make_stimulus(8, (branch_a, branch_b), 57, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
         {"field_segments": segments, "lock_count": 2},
         "a timing jump of 151 symbols after the first swap, loss of lock, relock at the next field sync and its "
         "swap",
@@ -231,6 +243,7 @@ CASES = {
     "headroom": headroom,
     "single_path": single_path,
     "snr_step": snr_step,
+    "snr_step_slip": snr_step_slip,
     "fading": fading,
     "relock": relock,
     "far_echo": far_echo,

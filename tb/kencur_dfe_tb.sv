@@ -130,6 +130,7 @@ module kencur_dfe_tb;
   string       first_failure;
   realtime     release_time;
   int          swap_symbols [$];
+  int          watchdog_generation;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -178,8 +179,12 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "snr_step", "fading", "relock", "far_echo", "short_fields":
+      "workload", "headroom", "single_path", "fading", "relock", "far_echo", "short_fields":
         run_case(test);
+      "snr_step": begin
+        run_case("snr_step");
+        run_case("snr_step_slip");
+      end
       "reset_pin": run_reset_pin();
       "reset_soft": begin
         run_soft_reset(CONTROL_SOFT_RESET_CORE);
@@ -255,11 +260,17 @@ module kencur_dfe_tb;
     $finish;
   endtask
 
+  // a new watchdog replaces the one before, for runs that play more than one case
   task automatic watchdog(input realtime limit);
+    int generation;
+    watchdog_generation++;
+    generation = watchdog_generation;
     fork
       begin
         #(limit);
-        fail($sformatf("watchdog: run %s not finished after %0.1f us", test, limit / 1.0us));
+        if (generation == watchdog_generation) begin
+          fail($sformatf("watchdog: run %s not finished after %0.1f us", test, limit / 1.0us));
+        end
       end
     join_none
   endtask
@@ -532,6 +543,9 @@ module kencur_dfe_tb;
       check_sync_spacing(0, 2);
     end
     if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock") begin
+      check_slicer_after_swaps();
+    end
+    if (name == "snr_step_slip") begin
       check_slicer_after_swaps();
     end
     if (name == "far_echo") begin

@@ -65,10 +65,13 @@ for I and Q separately. No case clips.
 Cases
 -----
 
-Every case places segment starts at stream symbol 300 + 832 k and its first field sync at stream symbol 1,964.
-The sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing once and locks
-at the first field sync (about stream symbol 2,480). A case ends 64 lines after the end of its last segment, and
-never during a re-estimation, so that every status it expects has settled.
+Every case places segment starts at stream symbol 300 + 832 k and its first field sync at stream symbol 1,964. The
+sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing once and locks at
+the first field sync (about stream symbol 2,480), except in ``snr_step_slip``. The first pairing window ends while
+the carrier loop still pulls in, and with many seeds it keeps the wrong pairing, so the slip comes at the end of the
+second window, inside the first field sync's PN511, and acquisition waits for the second field sync. The seeds of the
+other cases give the slip in the first window. A case ends 64 lines after the end of its last segment, and never
+during a re-estimation, so that every status it expects has settled.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +108,13 @@ never during a re-estimation, so that every status it expects has settled.
      - 17,304
      - branch B loses 10 dB of SNR half a segment before the second field sync, and the second swap shifts the
        weight to branch A
+   * - ``snr_step_slip``
+     - as ``snr_step``
+     - 24, 24 then 14
+     - 4
+     - 23,960
+     - the ``snr_step`` channel with another seed and four more segments. The pairing slips inside the first field
+       sync, which is not accepted, so the first estimate is made at the second field sync, after the step
    * - ``fading``
      - A: 0: 1.0 falling to 0.7, 8: 0.1. B: 0: 0.5, 8: 0.08
      - 26, 22
