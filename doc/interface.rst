@@ -42,6 +42,32 @@ Two bits of the CONTROL register reset one domain each while the rest of the chi
 
 Each sample FIFO and the symbol FIFO is reset as a unit. A reset of either side holds both of its pointers at zero until both sides are out of reset, and its reader sees it empty meanwhile. No port accepts a transfer while the logic behind it is in reset.
 
+The symbol side has no reset of its own. The read side of the symbol FIFO and the symbol bus registers are in the capture domain, and the bus registers are also held while the core datapath is in reset. The table gives what each reset alone does and the first transfer that each port takes after it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic held
+     - keeps running
+     - first transfer after the end
+   * - ``rst_n``
+     - every register of the chip
+     - nothing
+     - a frame starting 1 us after ``rst_n`` rises, its write taken; the sample whose I is taken at ``adc_clk`` edge 514; the first symbol after segment lock
+   * - core soft reset
+     - every datapath unit, the sample FIFOs and the symbol FIFO as units, the bus registers
+     - register file, SPI port, BIST controller, capture flops and edge counter
+     - frames at any time, so a write in the first frame after the clearing frame is taken; samples from about two ``adc_clk`` edges after the clear sequence ends, known to within one sample; the first symbol after segment lock
+   * - capture soft reset
+     - capture flops and edge counter, the sample FIFOs and the symbol FIFO as units, the bus registers
+     - register file, SPI port, core datapath with its lock, estimates and taps
+     - the sample whose I is taken at the 514th ``adc_clk`` edge after the release; symbols as soon as the core makes them from those samples
+   * - ``spi_cs_n`` high
+     - SPI bit counter, receive and transmit shift registers
+     - everything else, including a request already passed to the core
+     - the first rising edge of ``spi_sclk`` of the next frame, 28 ns after ``spi_cs_n`` falls
+
 ======================  ==================  ==================  ==================  ==============
 Port                    ``rst_n`` low       Core soft reset     Capture soft reset  ``spi_cs_n``
                                                                                     high
@@ -51,15 +77,18 @@ sym_valid               low                 low                 low             
 sym_data, sym_sync      zero                zero                zero                no effect
 spi_mosi, spi_miso      frames ignored,     frames served       frames served       frame ended,
                         miso low                                                    miso low
-registers               reset values        kept, writes taken  kept, writes taken  no effect
+registers 0x00 to 0x1A  reset values        kept, writes taken  kept, writes taken  no effect
+status registers        reset values        reset values        kept                no effect
 bist_done, bist_fail    low                 kept                kept                no effect
 vcxo_pwm                half duty after     half duty after     duty kept           no effect
                         release             release
 ======================  ==================  ==================  ==================  ==============
 
+The status registers are those at 0x20 and above and the STATUS bits ``segment_locked``, ``field_locked``, ``clear_done`` and ``port_open``. Under a capture soft reset alone the core runs no slot and its status holds. Its lock and symbol count are kept, so after the release symbols resume with the old segment timing, and ``sym_sync`` moves once when the segment-sync monitor drops the lock or the next field sync relocks.
+
 After the core soft reset or ``rst_n`` is released, each unit with SRAMs clears what it uses. The equalizer writes zero into its used coefficient words. The matched filter of branch A writes a unit tap at the anchor lag into both banks of its tap bank, and that of branch B writes zero taps, because branch B's carrier phase is unknown until the first estimate. The sample port stays closed until this clear sequence has ended, about 40 core clock cycles.
 
-After the capture domain's reset input is released (``rst_n`` rising, or the write that clears ``soft_reset_capture``), the sample port opens at the 514th rising edge of ``adc_clk``, counting the first rising edge after the release as edge 1. The I at edge 514 and the Q at the following falling edge form the first sample. Samples before that edge are dropped, and so are samples that arrive while either side of a sample FIFO is in reset or while the clear sequence runs. For the first accepted sample to be exact, ``rst_n`` must rise at least 5 ns after one rising edge of ``adc_clk`` and at least 5 ns before the next. The release of the capture soft reset is not aligned to ``adc_clk`` by the host, so after it the first accepted sample is known only to within one sample.
+After the capture domain's reset input is released (``rst_n`` rising, or the write that clears ``soft_reset_capture``), the sample port opens at the 514th rising edge of ``adc_clk``, counting the first rising edge after the release as edge 1. The I at edge 514 and the Q at the following falling edge form the first sample. Samples before that edge are dropped, and so are samples that arrive while either side of a sample FIFO is in reset or while the clear sequence runs. For the first accepted sample to be exact, ``rst_n`` must rise at least 5 ns after one rising edge of ``adc_clk`` and at least 5 ns before the next. The write that clears ``soft_reset_capture`` releases the capture domain's reset input within 40 ns of the frame's last rising edge. When that edge follows a rising edge of ``adc_clk`` by at most 1 ns, the next rising edge is edge 1 and the first accepted sample is known exactly. Otherwise it is known to within one sample.
 
 Sample bus
 ----------

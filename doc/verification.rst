@@ -121,13 +121,18 @@ describes each case. The cases are described in the stimulus section.
      - 8,546
      - 6,305
      - 2
+   * - ``soft_reset``
+     - 27,288
+     - 13,387
+     - 11,146
+     - 5
    * - ``far_echo``
      - 65,648
      - 32,567
      - 30,326
      - 1
 
-All cases together take 2.6 MB. Writing them takes about 24 s, of which the model takes about 22 s.
+All cases together take 3.3 MB. Writing them takes about 17 s, most of it in the model.
 
 Unit checks
 -----------
@@ -197,11 +202,12 @@ listed symbols have arrived.
        and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale
    * - ``reset_pin``
      - ``workload``
-     - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact
+     - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the
+       middle of a write frame (see Resets)
    * - ``reset_soft``
-     - ``single_path``
-     - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic: no stale symbol,
-       registers kept, lock regained
+     - ``soft_reset``, then ``workload``
+     - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic, then the capture
+       soft reset released at a known edge (see Resets)
    * - ``short_fields``
      - ``short_fields``
      - fields of two segments, so predicted field syncs, PN511 training and successive re-estimations are reached;
@@ -209,10 +215,62 @@ listed symbols have arrived.
    * - ``spi``
      - ``workload``
      - a write before the core leaves reset (discarded, flagged), read-only and unlisted addresses, frames at the
-       timing limits and back to back, aborted frames, with the traffic bit exact
+       timing limits and back to back, aborted frames, with the traffic bit exact, then frames right after aborted
+       ones (see Resets)
    * - ``bist``
      - ``workload``
      - ``bist_done`` and no ``bist_fail``, then a core soft reset and bit-exact traffic
+
+Resets
+------
+
+Each reset is applied alone in mid-traffic, after at least 1,000 symbols compared with the model, and the port
+behind it is used in the first cycle that the specification allows after it ends. Every check below passes
+(``make ci-function``, bench item of each run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - run
+     - while in reset
+     - first access after the end
+   * - ``rst_n``
+     - ``reset_pin``
+     - ``sym_valid`` low 1 ns after ``rst_n`` falls, and ``sym_data`` and ``sym_sync`` zero. A write frame cut by
+       ``rst_n`` after 12 edges is lost, and a read frame while ``rst_n`` is low returns zero with ``spi_miso`` low
+     - a write at 1 us after the release, read back; the sample at edge 514, so that the stream again is bit
+       exact from its first symbol; after the cut frame, FIELD_SEGMENTS at its reset value, ``write_discarded``
+       clear and ID in the first frames 1 us after the release
+   * - core soft reset
+     - ``reset_soft``
+     - ``sym_valid`` low 40 ns after the setting frame's last rising edge, ID and CONTROL read back, the live STATUS
+       bits and RELOCK_COUNT at zero, no symbol for two segments after the clear
+     - a write of NOISE_MARGIN in the frame right after the clearing frame (25 ns gap), read back, ``clear_done``
+       and ``port_open`` high, lock regained with regular ``sym_sync``
+   * - capture soft reset
+     - ``reset_soft``
+     - ``sym_valid`` low 40 ns after the setting frame's last rising edge, the live STATUS bits and RELOCK_COUNT
+       as before the reset, no symbol until the port opens again
+     - a write in the frame right after the clearing frame, read back. In the second part, with ``workload``, a
+       core soft reset is set and cleared inside the capture soft reset, and the capture reset is cleared by a
+       frame whose last rising edge comes 1 ns after a rising edge of ``adc_clk``. The bench starts the stream
+       again at the next edge, and the case is bit exact from its first symbol, so the sample at edge 514 is the
+       first taken and none before it
+   * - ``spi_cs_n`` high
+     - ``spi``
+     - frames aborted after 1 to 23 edges change nothing, in traffic
+     - a write and a read starting 25 ns after an aborted frame's ``spi_cs_n`` rises, their first edge 28 ns after
+       ``spi_cs_n`` falls, both taken
+   * - symbol side
+     - ``reset_pin``, ``reset_soft``
+     - ``sym_valid`` low under either reset, as above, and no symbol made before a reset sent after it
+     - the first symbol after ``rst_n`` and after the capture soft reset's known release, bit exact
+
+The first sample after a core soft reset alone is known only to within one sample, so that run is judged by the
+recovery of lock and not bit for bit. ``reset_soft`` uses ``soft_reset``, a single-path case with fields of three
+segments that is long enough to regain lock with either pairing of the resumed stream. With ``single_path``, a
+restart whose first pairing window slips could only lock at the field sync that the case corrupts on purpose.
 
 The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
 soft symbols from their nearest level must stay under 40 (soft symbol units, a level step being 32).
@@ -262,10 +320,10 @@ Design review findings
      - ``reset_soft`` and ``reset_pin`` (no stale symbol, regular ``sym_sync`` after), and the
        reset checks of ``tests/unit/periph``
    * - R3, the core soft reset cannot be cleared
-     - ``reset_soft`` (set and cleared over SPI, read back in the next frame)
+     - ``reset_soft`` (set and cleared over SPI, a write in the next frame, both read back)
    * - R4, the SPI frame reset races the write handshake
-     - ``spi`` (``spi_cs_n`` rising right after the last edge, back-to-back frames, aborted frames) and every run's
-       first frame right after ``rst_n``
+     - ``spi`` (``spi_cs_n`` rising right after the last edge, back-to-back frames, aborted frames and frames right
+       after them) and every run's first frame right after ``rst_n``
    * - R5, SRAM contents undefined after reset
      - every case run, whose first symbols pass through taps and coefficients that only the clear sequence has
        written, the same runs on the netlists, and ``bist`` (the clear after the core soft reset restores the taps

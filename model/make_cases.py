@@ -205,6 +205,18 @@ def relock():
     return case
 
 
+def soft_reset():
+    segments = 3
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=25)
+    branch_b = Antenna([Path(0, polar(0.8, -110))], snr_db=25)
+    return Case(
+        make_stimulus(14, (branch_a, branch_b), 81, -0.4, field_segments=segments),
+        {"field_segments": segments},
+        "one static path on both antennas in fields of three segments, long enough that lock is regained after a "
+        "soft reset in mid-traffic with either pairing of the resumed stream",
+    )
+
+
 def far_echo():
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(60, polar(0.4, 70))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.3, -60))], snr_db=18)
@@ -246,6 +258,7 @@ CASES = {
     "snr_step_slip": snr_step_slip,
     "fading": fading,
     "relock": relock,
+    "soft_reset": soft_reset,
     "far_echo": far_echo,
     "short_fields": short_fields,
 }

@@ -17,6 +17,9 @@ module adc_source (
   // rising edges since rst_n rose, the first one being 1
   int          edge_number;
 
+  // held at 0 while set, so that a run can start the stream again after a capture soft reset
+  bit          hold;
+
   task automatic load(input string folder, input int count);
     if (count > LINES_MAX) begin
       $display("BENCH FAIL %s holds %0d ADC lines, more than the bench's %0d", folder, count, LINES_MAX);
@@ -44,6 +47,7 @@ module adc_source (
     adc_b_data = '0;
     line_count = 0;
     edge_number = 0;
+    hold = 1'b0;
     period = 46.468ns;
     #0.1ns;
     forever begin
@@ -57,7 +61,7 @@ module adc_source (
   // I of a line before its rising edge, Q before the falling edge after it
   always @(posedge adc_clk) begin
     logic [39:0] value;
-    if (rst_n) begin
+    if (rst_n && !hold) begin
       edge_number = edge_number + 1;
     end else begin
       edge_number = 0;

@@ -185,12 +185,19 @@ module kencur_dfe_tb;
         run_case("snr_step");
         run_case("snr_step_slip");
       end
-      "reset_pin": run_reset_pin();
+      "reset_pin": begin
+        run_reset_pin();
+        run_reset_in_frame();
+      end
       "reset_soft": begin
         run_soft_reset(CONTROL_SOFT_RESET_CORE);
         run_soft_reset(CONTROL_SOFT_RESET_CAPTURE);
+        run_capture_release();
       end
-      "spi": run_spi();
+      "spi": begin
+        run_spi();
+        run_frame_reset();
+      end
       "bist": run_bist();
       default: fail($sformatf("unknown run %s", test));
     endcase
@@ -647,6 +654,9 @@ module kencur_dfe_tb;
   task automatic run_soft_reset(input int control_bit);
     logic [15:0] control;
     logic [15:0] value;
+    logic [15:0] relocks;
+    logic [15:0] margin;
+    logic [15:0] status;
     longint      cleared_cycle;
     int          quiet_cycles;
     string       domain;
@@ -654,7 +664,7 @@ module kencur_dfe_tb;
 
     // lock is regained only at a field sync, so this run takes a case with short fields; one watchdog covers
     // both soft resets
-    load_case("single_path");
+    load_case("soft_reset");
     if (control_bit == CONTROL_SOFT_RESET_CORE) begin
       watchdog(2 * ADC_PERIOD * (adc.line_count + 4000));
     end
@@ -666,24 +676,27 @@ module kencur_dfe_tb;
     check_compared();
     symbols.compare_enable = 1'b0;
 
-    // set; the bus is low within 40 ns and two ADC edges
+    // set; the bus is low within 40 ns
     read_register(REGISTER_CONTROL, control);
-    spi.write(REGISTER_CONTROL, control | (16'h1 << control_bit));
-    wait_adc_cycles(3);
-    symbols.quiet = 1'b1;
-    symbols.quiet_reason = {domain, " is set"};
+    read_register(REGISTER_RELOCK_COUNT, relocks);
+    read_register(REGISTER_NOISE_MARGIN, margin);
+    read_register(REGISTER_STATUS, status);
+    write_soft_reset(control | (16'h1 << control_bit), domain);
 
     // the register file and the SPI port stay out of the soft reset
     expect_register(REGISTER_ID, 16'hffff, ID_VALUE, {"identification during the ", domain});
     expect_register(REGISTER_CONTROL, 16'hffff, control | (16'h1 << control_bit), {domain, " bit set"});
+    expect_soft_reset_status(control_bit, relocks, status);
     wait_adc_cycles(200);
 
-    // cleared, and read back in the very next frame
+    // cleared, a write in the very next frame, then both read back
     spi.deselect_gap = 25.0ns;
     spi.write(REGISTER_CONTROL, control);
     cleared_cycle = symbols.cycle;
+    spi.write(REGISTER_NOISE_MARGIN, margin ^ 16'h0001);
     expect_register(REGISTER_CONTROL, 16'hffff, control, {domain, " bit cleared"});
     spi.deselect_gap = 50.0ns;
+    expect_after_clear(control_bit, margin, domain);
 
     // No symbol may follow soon after the clear: nothing sent before the reset survives it, after a capture
     // reset no sample is taken before the port opens again, and after a core reset no symbol is sent
@@ -706,6 +719,153 @@ module kencur_dfe_tb;
     check_sync_spacing(2, 2);
     read_register(REGISTER_STATUS, value);
     check(value[STATUS_SEGMENT_LOCKED], {"segment lock not regained after the ", domain});
+  endtask
+
+  // resets of one domain in mid-traffic, and an access in the first cycle after each
+
+  localparam int STATUS_CLEAR_DONE = 2;
+  localparam int STATUS_PORT_OPEN = 3;
+  localparam logic [15:0] STATUS_LIVE_MASK = 16'h000f;
+  localparam logic [15:0] STATUS_CORE_READY = (16'h1 << STATUS_CLEAR_DONE) | (16'h1 << STATUS_PORT_OPEN);
+  localparam realtime SPI_PERIOD = 50.0ns;
+  localparam int WRITE_EDGES = 24;
+
+  // a CONTROL write that sets a soft reset, returning 40 ns after its last rising edge, by when the reset acts
+  task automatic write_soft_reset(input logic [15:0] value, input string domain);
+    realtime hold;
+    realtime gap;
+    hold = spi.select_hold;
+    gap = spi.deselect_gap;
+    spi.select_hold = 1.0ns;
+    spi.deselect_gap = 15.0ns;
+    spi.write(REGISTER_CONTROL, value);
+    spi.select_hold = hold;
+    spi.deselect_gap = gap;
+    check(sym_valid == 1'b0, {"sym_valid high 40 ns after the frame that set the ", domain});
+    symbols.quiet = 1'b1;
+    symbols.quiet_reason = {domain, " is set"};
+  endtask
+
+  // The core soft reset returns the units' status to its reset values. Under the capture soft reset the core keeps
+  // its state, as read just before it.
+  task automatic expect_soft_reset_status(input int control_bit, input logic [15:0] relocks,
+                                          input logic [15:0] status);
+    if (control_bit == CONTROL_SOFT_RESET_CORE) begin
+      expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, 16'h0000, "live STATUS bits during the core soft reset");
+      expect_register(REGISTER_RELOCK_COUNT, 16'hffff, 16'h0000, "RELOCK_COUNT during the core soft reset");
+    end else begin
+      expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, status, "live STATUS bits during the capture soft reset");
+      expect_register(REGISTER_RELOCK_COUNT, 16'hffff, relocks, "RELOCK_COUNT during the capture soft reset");
+    end
+  endtask
+
+  // the write of the first frame after the clear was taken, and the clear sequence has ended
+  task automatic expect_after_clear(input int control_bit, input logic [15:0] margin, input string domain);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, margin ^ 16'h0001,
+                    {"write in the first frame after the ", domain, " was cleared"});
+    spi.write(REGISTER_NOISE_MARGIN, margin);
+    expect_register(REGISTER_STATUS, STATUS_CORE_READY, STATUS_CORE_READY,
+                    {"clear_done and port_open after the ", domain});
+  endtask
+
+  // A capture soft reset alone in mid-traffic, then a core soft reset inside it, cleared first so that the core
+  // starts as after rst_n. The capture reset is cleared by a frame whose last rising edge comes 1 ns after a
+  // rising edge of adc_clk, so the next edge is edge 1 and the sample taken at edge 514 is line 513 of the case:
+  // the case is then bit exact from its first symbol.
+  task automatic run_capture_release();
+    logic [15:0] control;
+    logic [15:0] relocks;
+    logic [15:0] status;
+    realtime     frame_length;
+    realtime     release_edge;
+    int          cycles;
+    load_case("workload");
+    watchdog(ADC_PERIOD * (2 * adc.line_count + 8000));
+    start_chip();
+    configure(1'b0);
+    control = control_setting();
+    symbols.compare_enable = 1'b1;
+    wait_port_open();
+    wait_received(TRAFFIC_SYMBOLS);
+    check_compared();
+    symbols.compare_enable = 1'b0;
+
+    // capture alone
+    read_register(REGISTER_RELOCK_COUNT, relocks);
+    read_register(REGISTER_STATUS, status);
+    write_soft_reset(control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE), "capture soft reset");
+    adc.hold = 1'b1;
+    expect_soft_reset_status(CONTROL_SOFT_RESET_CAPTURE, relocks, status);
+
+    // core too, and the core released first
+    spi.write(REGISTER_CONTROL, control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE) | (16'h1 << CONTROL_SOFT_RESET_CORE));
+    expect_soft_reset_status(CONTROL_SOFT_RESET_CORE, relocks, status);
+    spi.write(REGISTER_CONTROL, control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE));
+    expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, STATUS_CORE_READY,
+                    "STATUS after the core soft reset, the capture side still in reset");
+
+    // capture released at a known edge, and the stream from line 0 there
+    frame_length = spi.select_lead + (WRITE_EDGES - 1) * SPI_PERIOD;
+    @(posedge adc_clk);
+    cycles = int'($ceil((frame_length + 100.0ns) / ADC_PERIOD));
+    release_edge = $realtime + cycles * ADC_PERIOD;
+    #(release_edge + 1.0ns - frame_length - $realtime);
+    fork
+      spi.write(REGISTER_CONTROL, control);
+      begin
+        #(release_edge + 0.5ns - $realtime);
+        adc.hold = 1'b0;
+        symbols.restart();
+        symbols.quiet_reason = "the sample port is closed after the capture soft reset";
+      end
+    join
+    $display("capture soft reset cleared 1 ns after the rising edge of adc_clk at %0.3f us", release_edge / 1.0us);
+    symbols.compare_enable = 1'b1;
+    wait_port_open();
+    play_stream();
+    drain();
+    check_symbols();
+    check_sync_spacing(0, 2);
+  endtask
+
+  // rst_n falls in the middle of a write frame in mid-traffic, and the frame is lost. A read while rst_n is low is
+  // ignored, with spi_miso low. The first frame 1 us after the release reads the reset values.
+  task automatic run_reset_in_frame();
+    logic [15:0] value;
+    fork
+      spi.write(REGISTER_FIELD_SEGMENTS, 16'h0155);
+      begin
+        repeat (WRITE_EDGES / 2) @(posedge spi_sclk);
+        #5ns;
+        assert_reset();
+      end
+    join
+    read_register(REGISTER_ID, value);
+    check(value == 16'h0000, $sformatf("a read while rst_n is low returned %04h", value));
+    wait_adc_cycles(4);
+    release_reset();
+    wait_spi_idle_time();
+    expect_register(REGISTER_FIELD_SEGMENTS, 16'hffff, FIELD_SEGMENTS_RESET_VALUE, "a write cut by rst_n");
+    expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after a frame cut by rst_n");
+    expect_register(REGISTER_ID, 16'hffff, ID_VALUE, "identification after rst_n");
+  endtask
+
+  // spi_cs_n high resets the frame, and the next frame after the shortest gap and lead is taken from its first edge
+  task automatic run_frame_reset();
+    logic [15:0] original;
+    read_register(REGISTER_NOISE_MARGIN, original);
+    spi.select_lead = 28.0ns;
+    spi.deselect_gap = 25.0ns;
+    spi.write_cut(REGISTER_NOISE_MARGIN, 16'h000a, WRITE_EDGES - 1);
+    spi.write(REGISTER_NOISE_MARGIN, 16'h0009);
+    spi.read_cut(REGISTER_NOISE_MARGIN, 12);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, 16'h0009, "write and read right after aborted frames");
+    spi.write_cut(REGISTER_NOISE_MARGIN, 16'h000a, 1);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, 16'h0009, "read right after a frame aborted at its first edge");
+    spi.select_lead = 30.0ns;
+    spi.deselect_gap = 50.0ns;
+    spi.write(REGISTER_NOISE_MARGIN, original);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, original, "restored noise margin");
   endtask
 
   // SPI frames at the specification's limits, in mid-traffic, with the symbols still bit exact

@@ -130,6 +130,13 @@ during a re-estimation, so that every status it expects has settled.
      - a timing jump of 302 half symbols 300 symbols after the first swap. With ``cfg_lock_count`` at 2 the lock
        drops after two segments without segment sync, and the next field sync regains it (a relock) and is
        estimated
+   * - ``soft_reset``
+     - A: 0: 1.0. B: 0: 0.8
+     - 25, 25
+     - 3
+     - 27,288
+     - one static path in 14 segments, so that lock is regained after a soft reset in mid-traffic even when the
+       field sync after the restart is refused because the pairing has just slipped
    * - ``far_echo``
      - A: 0: 1.0, 60: 0.4. B: 0: 0.3
      - 25, 18
