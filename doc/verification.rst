@@ -426,8 +426,10 @@ the next field sync, which in a field of 313 segments is 24 ms later.
 A branch whose strongest path lies outside the common window contributes almost nothing (design review S2). No run
 covers it.
 
-Seven of sign-off's drawn mutants survive the bench (run real13, default draw), within the bars of 26 of 30 and
-14 of 20 but each still wanting a better test:
+Six of sign-off's drawn mutants survive the bench (``make ci-function`` on the bench with ``snr_step_slip``,
+default draw: 27 of 30 and 17 of 20 caught), within the bars of 26 of 30 and 14 of 20 but each still wanting a
+better test. Mutant 96 (``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0), a survivor on run
+real13, is caught by the ``snr_step`` run since it plays ``snr_step_slip``.
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +446,6 @@ Seven of sign-off's drawn mutants survive the bench (run real13, default draw), 
    * - 31 (all)
      - ``rtl/branch_combiner.sv:57``, ``u_relock`` never reset
      - a lost reset shows only where a reset comes while ``u_relock`` is 1; whether any run does so was not looked into
-   * - 96 (control)
-     - ``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0
-     - not analysed
    * - 107 (control)
      - ``rtl/sample_store.sv:162``, ``merge_pipe[2]`` stuck at 1 as a condition
      - not analysed
