@@ -221,6 +221,9 @@ listed symbols have arrived.
      - ``workload``
      - ``bist_done`` and no ``bist_fail``, then a core soft reset and bit-exact traffic
 
+The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
+soft symbols from their nearest level must stay under 40 (soft symbol units, a level step being 32).
+
 Resets
 ------
 
@@ -271,9 +274,6 @@ The first sample after a core soft reset alone is known only to within one sampl
 recovery of lock and not bit for bit. ``reset_soft`` uses ``soft_reset``, a single-path case with fields of three
 segments that is long enough to regain lock with either pairing of the resumed stream. With ``single_path``, a
 restart whose first pairing window slips could only lock at the field sync that the case corrupts on purpose.
-
-The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
-soft symbols from their nearest level must stay under 40 (soft symbol units, a level step being 32).
 
 Figures
 -------
