@@ -46,6 +46,7 @@ signoff: finish
 	$(MAKE) xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) em-check final-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) eye-check || status=1; \
 	exit $$status
 
 clean:

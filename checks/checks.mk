@@ -12,7 +12,8 @@ CHECKS_STUCK_BIT = coef_2.macro:2P:0xa5:13:0
 # the register behind bist_done, whose reset the bad netlist loses
 CHECKS_RESET_REGISTER = core.bist.bist_done$$_DFFE_PN0P_
 
-.PHONY: checks xstate-rtl xstate-netlist xstate-bad scan-shift scan-shift-bad bist-rtl bist-netlist bist-fault bist-bad
+.PHONY: checks xstate-rtl xstate-netlist xstate-bad scan-shift scan-shift-bad bist-rtl bist-netlist bist-fault bist-bad \
+  eye-check
 
 checks: xstate-rtl xstate-netlist xstate-bad scan-shift scan-shift-bad bist-rtl bist-netlist bist-fault bist-bad
 
@@ -57,3 +58,26 @@ bist-bad:
 	! $(CHECKS_SIMULATE) bist --netlist $(CHECKS_NETLIST) --stuck $(CHECKS_STUCK_BIT) \
 	  --out $(CHECKS_BUILD)/bist_bad > $(CHECKS_BUILD)/bist_bad.log 2>&1
 	grep -q "ERROR bist_done 1 bist_fail 1" $(CHECKS_BUILD)/bist_bad.log
+
+# far_echo's eye after the first training, the run's one listed miss (signoff/pending), outside the sign-off bench so
+# that the run's other checks and the mutants still count
+EYE_BUILD = $(CHECKS_BUILD)/eye
+EYE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+EYE_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+eye-check:
+	@mkdir -p $(EYE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 --Mdir $(EYE_BUILD) --top-module kencur_dfe_tb \
+	  -o bench -Irtl -Itb $(EYE_MODELS) $(EYE_SOURCES) > $(EYE_BUILD)/build.log 2>&1
+	$(EYE_BUILD)/bench +test=far_echo +judge_eye +period_ns=7.286 > $(EYE_BUILD)/far_echo.log 2>&1 || true
+	grep "after the first training" $(EYE_BUILD)/far_echo.log
+	grep -q "^BENCH PASS" $(EYE_BUILD)/far_echo.log
+	! grep -q "BENCH FAIL" $(EYE_BUILD)/far_echo.log

@@ -75,6 +75,32 @@ The three outputs come from registers clocked on the rising edge of ``adc_clk`` 
 
 ``sym_valid`` goes low as soon as either the core datapath or the capture domain enters reset, and stays low until both are out of reset and three further rising edges of ``adc_clk`` have passed. The symbol FIFO is emptied by that reset, so no symbol made before a reset appears after it. A symbol that the equalizer presents while the capture domain is in reset, or within four core clock cycles after its release, is dropped, and so is one presented within two core clock cycles after the core reset is released. The equalizer makes none in that time, because the clear sequence runs then.
 
+Valid soft symbols
+~~~~~~~~~~~~~~~~~~
+
+Symbols are sent from segment lock on, but the equalizer is trained only later, and the host must not decode the symbols before then. The field sync that brings lock, or a relock, is the acquisition. After it the equalizer passes through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - matched filters in service
+     - equalizer
+   * - symbol index 515 of the acquisition's field-sync segment, the first symbol sent
+     - after reset filter A with a unit tap and filter B with zero taps, after a relock those of the last estimate
+     - adapts from decisions
+   * - the first tap swap after the acquisition, at boundary SWAP_BOUNDARY after its field-sync segment
+     - both filters with the acquisition's estimate
+     - restarts from a unit main tap, then adapts from decisions and the segment syncs
+   * - the first predicted field-sync segment that starts with or after that swap, symbol indices 4 to 514
+     - the same
+     - trained on the PN511
+   * - symbol index 515 of that segment
+     - the same, and from the swap after it those of the new estimate
+     - adapts from decisions
+
+The soft symbols are valid from symbol index 515 of the first trained field-sync segment on. With FIELD_SEGMENTS at least SWAP_BOUNDARY this is the field sync that follows the acquisition's, so at the default of 313 segments the symbols are valid one field (24.2 ms) after lock. Before that the eye is open only on a channel without echoes, because on a channel whose echoes the equalizer must cancel the decisions after the restart are too often wrong to open it. The known PN511 opens it where the channel's paths lie inside the matched filters' window. An echo outside the window is left to the feedback filter, and one PN511 does not train it: with an echo of 0.4 at 30 symbols the slicer error after the first training is still above the testbench's bar for an open eye (``far_echo`` in doc/verification.rst). The sending of symbols does not depend on any of this, since ``sym_valid`` follows the segment lock alone.
+
 SPI port
 --------
 

@@ -69,6 +69,10 @@ FIRST_FIELD_SYNC = SEGMENT_PHASE + 2 * SEGMENT_SYMBOLS
 # adc lines after the last segment of a case, so that its first symbols reach the bus
 FLUSH_LINES = 64
 
+# Fields of three segments bring a trained field sync and a re-estimation in full-rate equalization into a short
+# case, with one segment of decisions between the restart at the first swap and the training, as in a full field.
+TRAINED_FIELD_SEGMENTS = 3
+
 # first symbol of the PN511 in a field-sync segment
 PN511_START = 4
 
@@ -113,21 +117,27 @@ def make_stimulus(segments, antennas, seed, phase, **settings):
                     carrier_phase=phase, timing_offset=TIMING_OFFSET, seed=seed, **settings)
 
 
-def workload():
+def workload(segments=6):
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(10, polar(0.25, 120))], snr_db=24)
     branch_b = Antenna([Path(-6, polar(0.15, -70)), Path(0, polar(0.8, 75))], snr_db=21)
+    fields = TRAINED_FIELD_SEGMENTS
     return Case(
-        make_stimulus(5, (branch_a, branch_b), 11, 0.6),
-        {},
-        "acquisition at the first field sync, its estimate in both branches during full-rate equalization, swap "
-        "at boundary 2, three segments after",
+        make_stimulus(segments, (branch_a, branch_b), 11, 0.6, field_segments=fields),
+        {"field_segments": fields},
+        "acquisition at the first field sync and the restart at its swap at boundary 2, then the second field sync "
+        "three segments after the first, which trains the equalizer, and its re-estimation in both branches during "
+        "full-rate equalization up to its swap at boundary 2",
     )
 
 
 def headroom():
     case = workload()
-    case.config = {"swap_boundary": 3}
-    case.description = "the workload stream, played with the ADC clock 6% fast, with the swap at boundary 3"
+
+    # half a segment more, for the second swap at boundary 3 but not the freeze of the third field sync
+    case.stimulus.lines += SEGMENT_SYMBOLS
+    case.config = dict(case.config, swap_boundary=3)
+    case.description = ("the workload stream with half a segment more, played with the ADC clock 6% fast, with the "
+                        "swaps at boundary 3")
     return case
 
 
@@ -184,10 +194,10 @@ def relock():
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(4, polar(0.1, -150))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.7, 45)), Path(4, polar(0.1, 10))], snr_db=23)
     case = Case(
-        make_stimulus(8, (branch_a, branch_b), 51, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
+        make_stimulus(13, (branch_a, branch_b), 51, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
         {"field_segments": segments, "lock_count": 2},
         "a timing jump of 151 symbols after the first swap, loss of lock, relock at the next field sync and its "
-        "swap",
+        "swap, then the field sync after it, which trains the equalizer",
     )
     case.stimulus.lines += jump
     return case
@@ -196,11 +206,12 @@ def relock():
 def far_echo():
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(60, polar(0.4, 70))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.3, -60))], snr_db=18)
+    fields = TRAINED_FIELD_SEGMENTS
     case = Case(
-        make_stimulus(4, (branch_a, branch_b), 61, 0.9),
-        {},
+        make_stimulus(5, (branch_a, branch_b), 61, 0.9, field_segments=fields),
+        {"field_segments": fields},
         "a strong echo 30 symbols after the main path of branch A, outside the window, and a weak single path on B, "
-        "then a carrier sweep that takes the carrier loop to its negative limit, and branch A samples that take "
+        "a second field sync three segments after the first, which trains the equalizer, then a carrier sweep that takes the carrier loop to its negative limit, and branch A samples that take "
         "the timing loop past its positive limit, so PWM_DUTY ends at full scale",
     )
     case.loop_limits = True
@@ -240,11 +251,13 @@ CASES = {
 
 def drive_loops(settings, samples):
     # The channel goes on from the flush lines of the case, swept in carrier frequency, then with branch A's data
-    # symbols replaced. Segment syncs stay, so segment lock holds throughout and every symbol is compared.
+    # symbols replaced. Segment syncs stay, so segment lock holds throughout and every symbol is compared. The
+    # continuation has no field sync, so that no re-estimation runs in the sweep.
     first = len(samples) - FLUSH_LINES
     drive = first + SWEEP_DOWN_LINES + SWEEP_BACK_LINES
     lines = drive + 2 * DRIVE_SLOTS + FLUSH_LINES
-    result = stimulus.generate(dataclasses.replace(settings, lines=lines))["samples"]
+    continuation = dataclasses.replace(settings, lines=lines, field_segments=stimulus.FIELD_SEGMENTS)
+    result = stimulus.generate(continuation)["samples"]
     result[:first] = samples[:first]
 
     # frequency over the lines from the first swept one, in cycles per sample

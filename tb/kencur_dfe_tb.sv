@@ -57,6 +57,10 @@ module kencur_dfe_tb;
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
 
+  // last PN511 index of a field-sync segment
+  localparam int PN511_LAST_INDEX = 514;
+  localparam int SYMBOLS_LIMIT = 65536;
+
   // pins
   logic       core_clk;
   logic       rst_n;
@@ -501,6 +505,66 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // a configuration register as setup.hex leaves it
+  function automatic int setup_setting(input logic [6:0] address, input logic [15:0] reset_value);
+    logic [15:0] value;
+    value = reset_value;
+    for (int index = 0; index < SETUP_MAX && setup[index] != 24'hffffff; index++) begin
+      if (setup[index][22:16] == address) begin
+        value = setup[index][15:0];
+      end
+    end
+    return int'(value);
+  endfunction
+
+  // Bus symbol of index 0 of the first field-sync segment that the equalizer trains on after its restart. The
+  // field sync of the last acquisition starts SEGMENT_SYMBOLS before symbols.lock_sync, the next ones follow every
+  // FIELD_SEGMENTS segments, and the restart is the first swap after that acquisition. Swaps are seen over SPI up to
+  // a frame pair late, so a field-sync segment that starts with the swap still counts.
+  function automatic int trained_segment_start();
+    int acquisition;
+    int fields;
+    int restart;
+    acquisition = symbols.lock_sync - SEGMENT_SYMBOLS;
+    fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
+    restart = -1;
+    foreach (swap_symbols[index]) begin
+      if (restart < 0 && swap_symbols[index] >= acquisition) begin
+        restart = swap_symbols[index];
+      end
+    end
+    if (symbols.lock_sync < 0 || restart < 0 || fields < 2) begin
+      return -1;
+    end
+    for (int start = acquisition + fields * SEGMENT_SYMBOLS; start < SYMBOLS_LIMIT; start += fields * SEGMENT_SYMBOLS) begin
+      if (start >= restart - SEGMENT_SYMBOLS / 2) begin
+        return start;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The soft symbols are valid from the symbol after the PN511 of the first trained field sync on, so the 832
+  // symbols from there must lie near the slicer levels.
+  task automatic check_slicer_after_training();
+    int  start;
+    int  first;
+    int  last;
+    real mean_square;
+    start = trained_segment_start();
+    first = start + PN511_LAST_INDEX + 1;
+    last = first + SEGMENT_SYMBOLS - 1;
+    if (start < 0 || last >= symbols.received) begin
+      check(1'b0, "no trained field-sync segment with a segment of symbols after it");
+    end else begin
+      mean_square = symbols.slicer_mean_square(first, last);
+      $display("symbols %0d to %0d after the first training: mean square slicer error %0.2f", first, last,
+               mean_square);
+      check(mean_square <= SLICER_MEAN_SQUARE_MAX, $sformatf("mean square slicer error %0.2f after the first training",
+                                                            mean_square));
+    end
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -536,6 +600,13 @@ module kencur_dfe_tb;
     end
     if (name == "far_echo") begin
       check_noise_estimate();
+    end
+
+    // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
+    // +judge_eye, which the own check eye-check gives, so that its miss leaves the other checks of the run in force.
+    if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
+        $test$plusargs("judge_eye")) begin
+      check_slicer_after_training();
     end
     expect_case_registers();
 

@@ -29,6 +29,9 @@ module symbol_checker (
   int          regular_run;
   int          irregular_spacings;
 
+  // first sym_sync after the last acquisition: the first one, or the one that ends an irregular spacing
+  int          lock_sync;
+
   // sym_valid must stay low while quiet is set
   bit          quiet;
   string       quiet_reason;
@@ -69,6 +72,7 @@ module symbol_checker (
     syncs = 0;
     regular_run = 0;
     irregular_spacings = 0;
+    lock_sync = -1;
   endtask
 
   always @(posedge adc_clk) begin
@@ -107,10 +111,12 @@ module symbol_checker (
           end else begin
             irregular_spacings++;
             regular_run = 0;
+            lock_sync = received;
             $display("sym_sync spacing %0d symbols at symbol %0d", received - last_sync, received);
           end
         end else begin
           first_sync = received;
+          lock_sync = received;
         end
         last_sync = received;
         syncs++;
