@@ -175,8 +175,9 @@ listed symbols have arrived.
      - checks beyond the symbols and end registers
    * - ``workload``
      - ``workload``
-     - one acquisition, two swaps, regular ``sym_sync``, slicer error after the first training; prints
-       ``msym_per_s`` and ``tap_swap_boundary``
+     - one acquisition, two swaps, regular ``sym_sync``, slicer error after the first training, the second
+       re-estimation at full rate; prints ``msym_per_s``, ``tap_swap_boundary``, ``peak_start_ns`` and
+       ``peak_end_ns``
    * - ``headroom``
      - ``headroom``
      - ``adc_clk`` 6% fast, no symbol lost, slicer error after the first training; prints
@@ -284,6 +285,20 @@ Figures
      - ``workload``
      - SWAP_BOUNDARY_WORST read at the end of the run
      - at most 3
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``workload``
+     - arrival on the bus of the symbol at the freeze index 643 - P/2 of the trained field-sync segment, and of the
+       first symbol of the segment at whose start the swap of that estimate took place
+     - none; sign-off's ``power`` takes its window from them
+
+Peak power is a field-sync re-estimation in both branches overlapping full-rate equalization. In the workload the
+second field sync is estimated while symbols flow at the full rate, and its re-estimation runs from the freeze to
+the swap two segments later. The two figures bound that span as the bus shows it: each end trails its event in the
+core by the pipeline's few slots, which is under 3 us of the 98 us window. The run checks that the symbols of the
+window arrive at one per two ``adc_clk`` cycles. ``[power]`` in ``signoff/kencur_dfe.toml`` takes ``from_ns`` and
+``to_ns`` from these figures, so ``power``, ``ir`` and ``make em-check`` (which reads the currents of ``ir``) all
+work at the peak. In the run on the RTL the window is 474,229.3 to 572,090.9 ns, symbols 2,592 to 3,645 in 2,106
+ADC cycles.
 
 The ADC delivers one symbol every two cycles of ``adc_clk``, so the bus carries 10.76 Msym/s at the nominal clock and
 11.41 Msym/s at 6% fast when no symbol is lost. The workload expects its swap at boundary 2. The headroom case moves

@@ -94,8 +94,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between a chain's last falling-edge flop and its scan output, open while core_clk is high, so that the scan output changes on the rising edge"
 
+# peak power: the window of the workload's second re-estimation, which overlaps full-rate equalization
 [power]
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # clock-domain crossings
 [[crossing]]

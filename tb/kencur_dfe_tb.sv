@@ -12,10 +12,12 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_CONTROL = 7'h01;
   localparam logic [6:0] REGISTER_STATUS = 7'h02;
   localparam logic [6:0] REGISTER_BIST_FAIL_MAP = 7'h03;
+  localparam logic [6:0] REGISTER_REFERENCE_LAG = 7'h10;
   localparam logic [6:0] REGISTER_FIELD_SEGMENTS = 7'h13;
   localparam logic [6:0] REGISTER_NOISE_MARGIN = 7'h1A;
   localparam logic [6:0] REGISTER_RELOCK_COUNT = 7'h20;
   localparam logic [6:0] REGISTER_SWAP_COUNT = 7'h22;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY_LAST = 7'h23;
   localparam logic [6:0] REGISTER_SWAP_BOUNDARY_WORST = 7'h24;
   localparam logic [6:0] REGISTER_PEAK_A_POWER = 7'h26;
   localparam logic [6:0] REGISTER_PEAK_B_POWER = 7'h27;
@@ -26,6 +28,7 @@ module kencur_dfe_tb;
   localparam logic [15:0] ID_VALUE = 16'hDFE1;
   localparam logic [15:0] CONTROL_RESET_VALUE = 16'h0018;
   localparam logic [15:0] FIELD_SEGMENTS_RESET_VALUE = 16'h0139;
+  localparam logic [15:0] REFERENCE_LAG_RESET_VALUE = 16'h0040;
   localparam int CONTROL_SOFT_RESET_CORE = 0;
   localparam int CONTROL_SOFT_RESET_CAPTURE = 1;
   localparam int CONTROL_FORCE_RELOCK = 2;
@@ -57,8 +60,9 @@ module kencur_dfe_tb;
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
 
-  // last PN511 index of a field-sync segment
+  // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
   localparam int PN511_LAST_INDEX = 514;
+  localparam int FREEZE_INDEX_BASE = 643;
   localparam int SYMBOLS_LIMIT = 65536;
 
   // pins
@@ -565,6 +569,35 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // Peak power: the re-estimation of the trained field sync in both branches, from its freeze to its swap, while
+  // the equalizer runs at full rate. Both ends are taken where the bus carries the symbol of that event, which
+  // trails it by the pipeline's few slots.
+  task automatic report_peak_window();
+    logic [15:0] boundary;
+    logic [15:0] count;
+    int          start;
+    int          freeze;
+    int          swap;
+    longint      cycles;
+    start = trained_segment_start();
+    read_register(REGISTER_SWAP_BOUNDARY_LAST, boundary);
+    read_register(REGISTER_SWAP_COUNT, count);
+    freeze = start + FREEZE_INDEX_BASE - setup_setting(REGISTER_REFERENCE_LAG, REFERENCE_LAG_RESET_VALUE) / 2;
+    swap = start + int'(boundary[2:0]) * SEGMENT_SYMBOLS;
+    if (start < 0 || count < 2 || boundary[2:0] == 0 || swap >= symbols.received) begin
+      check(1'b0, $sformatf("no re-estimation after the first one ends with its swap in the run (%0d swaps)", count));
+      return;
+    end
+
+    // full rate: one symbol in every second ADC cycle, up to the FIFO's jitter
+    cycles = symbols.arrival[swap] - symbols.arrival[freeze];
+    $display("re-estimation from symbol %0d to %0d, %0d ADC cycles", freeze, swap, cycles);
+    check(cycles <= 2 * (swap - freeze) + 4, $sformatf("%0d symbols of the re-estimation took %0d ADC cycles",
+                                                        swap - freeze, cycles));
+    $display("FIGURE peak_start_ns %0.1f", symbols.arrival_time[freeze] / 1.0ns);
+    $display("FIGURE peak_end_ns %0.1f", symbols.arrival_time[swap] / 1.0ns);
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -607,6 +640,9 @@ module kencur_dfe_tb;
     if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
         $test$plusargs("judge_eye")) begin
       check_slicer_after_training();
+    end
+    if (name == "workload") begin
+      report_peak_window();
     end
     expect_case_registers();
 

@@ -16,6 +16,7 @@ module symbol_checker (
   // symbols received since the last restart, with the ADC cycle of each
   logic [7:0]  soft_values [SYMBOLS_MAX];
   longint      arrival [SYMBOLS_MAX];
+  realtime     arrival_time [SYMBOLS_MAX];
   int          received;
   int          compared;
   int          mismatches;
@@ -93,6 +94,7 @@ module symbol_checker (
       if (received < SYMBOLS_MAX) begin
         soft_values[received] = sym_data;
         arrival[received] = cycle;
+        arrival_time[received] = $realtime;
       end
       if (compare_enable && received < expected_count) begin
         compared++;
