@@ -112,9 +112,9 @@ describes each case. The cases are described in the stimulus section.
      - 6,145
      - 2
    * - ``relock``
-     - 25,926
-     - 12,706
-     - 10,465
+     - 25,722
+     - 12,604
+     - 9,901
      - 3
    * - ``far_echo``
      - 67,312
@@ -184,7 +184,9 @@ listed symbols have arrived.
        ``headroom_msym_per_s``
    * - ``single_path``
      - ``single_path``
-     - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout
+     - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout;
+       the first swap at boundary 3, then SWAP_BOUNDARY set to 2, so SWAP_BOUNDARY_WORST (3) differs from
+       SWAP_BOUNDARY_LAST (2)
    * - ``snr_step``
      - ``snr_step``
      - slicer error in the segment after each swap
@@ -194,7 +196,8 @@ listed symbols have arrived.
    * - ``relock``
      - ``relock``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
-       the first training that follows the relock
+       the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
+       they wrap after word 319
    * - ``far_echo``
      - ``far_echo``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
@@ -245,13 +248,13 @@ every symbol is compared):
      - 34.81
    * - ``single_path``
      - 1,981
-     - 18.35
+     - 18.75
    * - ``fading``
      - 2,813
      - 33.13
    * - ``relock``
-     - 7,654
-     - 18.98
+     - 7,294
+     - 19.37
    * - ``far_echo`` (``make eye-check``)
      - 1,981
      - 57.01, a miss
@@ -345,7 +348,8 @@ and back, with a raised pilot that the carrier loop follows, so the loop's integ
 their negative limit. Branch A's samples then alternate so that the timing error is about +480 in every slot, and
 the timing integrator passes its positive limit some 770 slots before the end. Segment syncs stay in the stream,
 so lock holds and every symbol is compared. This catches the sign-off mutants that send a saturated loop to the
-wrong limit or change the limit, 27 of 30 over all modules (16 of 20 in control).
+wrong limit or change the limit. With every run, the bench catches 27 of 30 drawn mutants over all modules and 18
+of 20 in control (``make ci-function``, default draw).
 
 Own checks on netlists
 ----------------------
@@ -418,36 +422,71 @@ swap.
 A branch whose strongest path lies outside the common window contributes almost nothing (design review S2). No run
 covers it.
 
-Seven of sign-off's drawn mutants survive the bench (run real13, default draw), within the bars of 26 of 30 and
-14 of 20 but each still wanting a better test:
+Seven of sign-off's drawn mutants survived the bench of run real13 (default draw). Each was run against the new
+tests, with all twelve runs, from the mutated RTL that sign-off builds (``+signoff_mutant=N``), and the draw was then
+repeated by ``make ci-function``:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why the bench misses it
+     - outcome
    * - 11 (all)
      - ``rtl/slicer.sv:122``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
-     - not analysed
+     - equivalent, see below
    * - 15 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
-     - the bench never trains on a whole field sync (see above), so the end of the PN sequence is not reached
+     - equivalent, see below; it survives every run, although five runs now train on a whole PN511
    * - 31 (all)
      - ``rtl/branch_combiner.sv:57``, ``u_relock`` never reset
-     - a lost reset shows only where a reset comes while ``u_relock`` is 1; whether any run does so was not looked into
+     - equivalent, see below
    * - 96 (control)
      - ``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0
-     - not analysed
+     - caught by ``relock``, whose relock estimate starts its passes at store word 300, so that the passes from
+       lag 80 on wrap after word 319 (sync correlator section, Correlation); 4,505 of 9,901 symbols differ
    * - 107 (control)
      - ``rtl/sample_store.sv:162``, ``merge_pipe[2]`` stuck at 1 as a condition
-     - not analysed
+     - survives, see below
    * - 111 (control)
      - ``rtl/weight_generator.sv:237``, ``swap_boundary > swap_boundary_worst`` stuck at 1
-     - not analysed
+     - caught by ``single_path``, whose swaps at boundaries 3 and 2 leave SWAP_BOUNDARY_WORST at 3 (it reads 2)
    * - 112 (control)
      - ``rtl/sram_collar.sv:73``, ``~bist_mode`` stuck at 1
-     - not analysed
+     - survives, see below
 
-The reasons given are read from the RTL and from this document's account of the cases; none was confirmed
-by a run of its own.
+Mutant 11 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
+exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
+32,768 values were checked.
+
+Mutant 15 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
+symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
+into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
+index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
+can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
+
+Mutant 31 cannot change the output. ``u_relock`` is high for one slot after a relock, and a datapath reset that meets
+that slot leaves it high into the first slot after the reset. The equalizer then sets its pending restart, which the
+reset has set already, and disarms its hold for that slot instead of arming it. The hold acts only at an error power
+of 256 or more, and the error power stays zero until symbols are locked, which takes at least a segment after any
+reset, by which time the hold is armed in both designs. Training needs ``segment_locked``, which the reset clears in
+the same register line.
+
+Mutant 107 changes where a completed store word of correlator B is written when its write has to wait for the
+weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
+from one turn of the store earlier. The store overwrites them within 640 slots. A freeze sees them only if it is
+accepted within those 640 slots. The reads end about 880 slots after a freeze, and with a field sync found where
+the field count predicts it the next accepted freeze comes at least two segments (1,664 slots) after the last, so
+about 780 slots after the reads. Only a relock whose field sync is found soon after a swap brings a freeze early
+enough. A probe run of ``relock`` showed such a wait, two cycles at word
+301 after the relock's estimate, but no run yet has the relock that follows. The mutant is therefore not
+equivalent, and a case with a second timing jump just before a swap is still needed.
+
+Mutant 112 lets correlator A's span memory collar pass functional requests to the macro while ``bist_mode`` is high.
+The macro takes its BIST port then, so nothing is written, and the only change is the read data that the collar
+captures for the correlator during a test. The interface specification gives the SRAMs to the BIST while
+``bist_en`` is high and requires a core soft reset after every test, which clears what the correlator computed
+meanwhile. No test from the specification can see it, but the mutant is not equivalent in the strict sense.
+
+The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
+its time limit.

@@ -52,15 +52,18 @@ class Chip:
         self.slots = 0
         self.lines = 0
 
-    def run(self, samples):
+    def run(self, samples, after_first_swap=None):
         # Each unit sees during slot n what the unit before it presented for slot n, and returns what it presents
-        # for slot n + 1.
+        # for slot n + 1. after_first_swap holds configuration fields that the host writes once the first swap has
+        # happened and before the next freeze.
         self.lines = len(samples)
         branch_a, branch_b = sample_lists(samples)
         front_end_out = self.front_end.reset_outputs()
         branches_out = self.branches.reset_outputs()
         for front_end_next in self.front_end.slots(branch_a, branch_b):
             branches_next = self.branches.step(front_end_out)
+            if after_first_swap and self.branches.swap_count == 1:
+                self.branches.config.update(after_first_swap)
             for soft, sync in self.equalizer.step(branches_out):
                 self.symbols.append((int(sync), soft))
             front_end_out = front_end_next
@@ -76,7 +79,7 @@ class Chip:
         return result
 
 
-def run(samples, config=None):
+def run(samples, config=None, after_first_swap=None):
     chip = Chip(config)
-    chip.run(samples)
+    chip.run(samples, after_first_swap)
     return chip

@@ -101,6 +101,7 @@ class Case:
     status: tuple = ()
     inverted: tuple = ()
     loop_limits: bool = False
+    after_first_swap: dict = None
 
 
 def polar(magnitude, degrees):
@@ -147,10 +148,12 @@ def single_path():
     branch_b = Antenna([Path(0, polar(0.8, -110))], snr_db=25)
     case = Case(
         make_stimulus(9, (branch_a, branch_b), 21, -0.4, field_segments=segments),
-        {"field_segments": segments},
+        {"field_segments": segments, "swap_boundary": 3},
         "one static path on both antennas, three field syncs three segments apart and the start of a fourth, "
-        "the third with eight wrong chips in a row on branch A, which the field sync detector rejects",
+        "the third with eight wrong chips in a row on branch A, which the field sync detector rejects; the first "
+        "swap at boundary 3, after which the bench sets boundary 2 for the later ones",
     )
+    case.after_first_swap = {"swap_boundary": 2}
     case.stimulus.lines += 2 * 500
 
     # Eight wrong chips after a clean start bring the detector's mismatch count to its limit exactly.
@@ -190,13 +193,13 @@ def fading():
 def relock():
     segments = 5
     jump_line = 2 * (FIRST_FIELD_SYNC + 2 * SEGMENT_SYMBOLS + 300)
-    jump = 302
+    jump = 98
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(4, polar(0.1, -150))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.7, 45)), Path(4, polar(0.1, 10))], snr_db=23)
     case = Case(
         make_stimulus(13, (branch_a, branch_b), 51, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
         {"field_segments": segments, "lock_count": 2},
-        "a timing jump of 151 symbols after the first swap, loss of lock, relock at the next field sync and its "
+        "a timing jump of 49 symbols after the first swap, loss of lock, relock at the next field sync and its "
         "swap, then the field sync after it, which trains the equalizer",
     )
     case.stimulus.lines += jump
@@ -344,7 +347,7 @@ def build(name, out):
     if case.loop_limits:
         samples = drive_loops(case.stimulus, samples)
     start = time.time()
-    model = chip.run(samples, case.config)
+    model = chip.run(samples, case.config, case.after_first_swap)
     seconds = time.time() - start
 
     # The status expected at the end must not wait for an estimate that the stream leaves running.

@@ -13,6 +13,7 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_STATUS = 7'h02;
   localparam logic [6:0] REGISTER_BIST_FAIL_MAP = 7'h03;
   localparam logic [6:0] REGISTER_REFERENCE_LAG = 7'h10;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY = 7'h12;
   localparam logic [6:0] REGISTER_FIELD_SEGMENTS = 7'h13;
   localparam logic [6:0] REGISTER_NOISE_MARGIN = 7'h1A;
   localparam logic [6:0] REGISTER_RELOCK_COUNT = 7'h20;
@@ -138,6 +139,9 @@ module kencur_dfe_tb;
   string       first_failure;
   realtime     release_time;
   int          swap_symbols [$];
+
+  // SWAP_BOUNDARY written once the first swap is seen, or -1
+  int          boundary_after_first_swap = -1;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -437,6 +441,9 @@ module kencur_dfe_tb;
         swap_symbols.push_back(symbols.received);
         $display("swap count %0d at symbol %0d", value, symbols.received);
         swaps = value;
+        if (swap_symbols.size() == 1 && boundary_after_first_swap >= 0) begin
+          spi.write(REGISTER_SWAP_BOUNDARY, 16'(boundary_after_first_swap));
+        end
       end
       read_register(REGISTER_RELOCK_COUNT, value);
       if (value != relocks) begin
@@ -605,6 +612,9 @@ module kencur_dfe_tb;
     logic [15:0] value;
     logic [15:0] swaps;
     adc_period = name == "headroom" ? ADC_PERIOD / 1.06 : ADC_PERIOD;
+
+    // the first swap at boundary 3 and the later ones at 2, so that the worst boundary is not the last
+    boundary_after_first_swap = name == "single_path" ? 2 : -1;
     adc.period = adc_period;
     load_case(name);
     watchdog(adc_period * (adc.line_count + 4000));
