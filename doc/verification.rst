@@ -231,8 +231,8 @@ The slicer error after the first training is judged where the interface specific
 the same bar. The testbench finds that segment from the bus and the setup: the acquisition's field-sync segment
 starts 832 symbols before the first ``sym_sync`` after the last acquisition (the first one, or the one that ends an
 irregular spacing), field syncs follow every FIELD_SEGMENTS segments, and the first one that starts with or after
-the first swap after the acquisition is trained. Results, from the runs on the RTL (the model gives the same, since
-every symbol is compared):
+the first swap after the acquisition is trained. Results, from the bench on the RTL (``make ci-function``; the
+model gives the same, since every symbol is compared):
 
 .. list-table::
    :header-rows: 1

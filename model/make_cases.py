@@ -214,8 +214,9 @@ def far_echo():
         make_stimulus(5, (branch_a, branch_b), 61, 0.9, field_segments=fields),
         {"field_segments": fields},
         "a strong echo 30 symbols after the main path of branch A, outside the window, and a weak single path on B, "
-        "a second field sync three segments after the first, which trains the equalizer, then a carrier sweep that takes the carrier loop to its negative limit, and branch A samples that take "
-        "the timing loop past its positive limit, so PWM_DUTY ends at full scale",
+        "a second field sync three segments after the first, which trains the equalizer, then a carrier sweep "
+        "that takes the carrier loop to its negative limit, and branch A samples that take the timing loop past its "
+        "positive limit, so PWM_DUTY ends at full scale",
     )
     case.loop_limits = True
     return case

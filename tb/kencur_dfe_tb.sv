@@ -547,9 +547,9 @@ module kencur_dfe_tb;
     if (symbols.lock_sync < 0 || restart < 0 || fields < 2) begin
       return -1;
     end
-    for (int start = acquisition + fields * SEGMENT_SYMBOLS; start < SYMBOLS_LIMIT; start += fields * SEGMENT_SYMBOLS) begin
-      if (start >= restart - SEGMENT_SYMBOLS / 2) begin
-        return start;
+    for (int field = 1; acquisition + field * fields * SEGMENT_SYMBOLS < SYMBOLS_LIMIT; field++) begin
+      if (acquisition + field * fields * SEGMENT_SYMBOLS >= restart - SEGMENT_SYMBOLS / 2) begin
+        return acquisition + field * fields * SEGMENT_SYMBOLS;
       end
     end
     return -1;
@@ -848,7 +848,8 @@ module kencur_dfe_tb;
     wait_port_open();
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after rst_n");
 
-    // the noise margin is taken at a freeze, and the workload's only field sync has passed once symbols flow
+    // the noise margin is taken at a freeze: the workload's first field sync has passed once symbols flow, and these
+    // frames end long before the second
     wait_received(SPI_AFTER_SYMBOLS);
     read_register(REGISTER_NOISE_MARGIN, original);
 
