@@ -422,6 +422,14 @@ swap.
 A branch whose strongest path lies outside the common window contributes almost nothing (design review S2). No run
 covers it.
 
+A freeze can be accepted less than 640 slots after the last estimate completed. The store then still holds samples
+from before the last freeze, with the gap of the frozen time (9,076 to 9,112 core cycles) between them and the newer
+ones, and the estimate correlates across the gap. The acceptance rule (sync correlator section, Freeze) only asks
+for 1,280 samples since reset. It happens only when a relock finds a field sync soon after a swap. In the probe run
+described under mutant 107 the freeze came 500 slots after the estimate completed, 140 of the 640 stored pairs were
+older than the last freeze, and the slicer error in the segment after the following swap was 98.3. The model cannot
+give the symbols there, since it resumes its store at the freeze, so no bench run covers it.
+
 Seven of sign-off's drawn mutants survived the bench of run real13 (default draw). Each was run against the new
 tests, with all twelve runs, from the mutated RTL that sign-off builds (``+signoff_mutant=N``), and the draw was then
 repeated by ``make ci-function``:
@@ -478,9 +486,11 @@ from one turn of the store earlier. The store overwrites them within 640 slots. 
 accepted within those 640 slots. The reads end about 880 slots after a freeze, and with a field sync found where
 the field count predicts it the next accepted freeze comes at least two segments (1,664 slots) after the last, so
 about 780 slots after the reads. Only a relock whose field sync is found soon after a swap brings a freeze early
-enough. A probe run of ``relock`` showed such a wait, two cycles at word
-301 after the relock's estimate, but no run yet has the relock that follows. The mutant is therefore not
-equivalent, and a case with a second timing jump just before a swap is still needed.
+enough, so the mutant is not equivalent. A probe run with the kind of case that would catch it was made: ``relock``
+with a second timing jump of 2,949 symbols just before the swap of the relock's estimate, so that a field sync was
+found about 60 symbols after that swap and its freeze accepted 159 symbols after it. The wait occurred (two cycles at
+word 301), but the case cannot be a bench case, because the model lets the store resume at the freeze and cannot
+give the symbols after such an early freeze (see the store weakness above). The mutant stays a survivor.
 
 Mutant 112 lets correlator A's span memory collar pass functional requests to the macro while ``bist_mode`` is high.
 The macro takes its BIST port then, so nothing is written, and the only change is the read data that the collar
