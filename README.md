@@ -27,7 +27,7 @@ commit 197d51a, whose flow is the one committed now, then `signoff run signoff/k
 check, and the own checks on its final netlist and database. Run real14 tried the ECO on sign-off's scaled
 extraction and was taken out again (commit 56fe4fa); trial t1 tried synthesis without Booth encoding up to global
 route, and trial t2 showed that the core clock's branches that go round the SRAM rows cost about 0.2 ns of setup at
-global route. The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
+global route. Run p1 repeated `power` and `ir` on real13's database in the workload's peak window, a re-estimation at full rate (`runs/10_peak_power_window.rst`). The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (real13) | state |
 |---|---|---|---|
@@ -49,9 +49,9 @@ global route. The clock tree is the next step for setup. The design is one flat 
 | slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner | open, `signoff/pending` |
 | clock slew | 150 ps | met | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
-| power at the workload | reported | 131.8 mW (`power`) | reported |
-| static IR drop at peak | 1.6% per rail | VDD 0.82%, VSS 0.85% (`ir`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 34.5% (VDD Metal1), 3.0% per via cut (`make em-check`) | met |
+| power at peak | reported | 172.5 mW in the workload's peak window, 131.8 mW over real13's whole old workload (`power`, run p1 on real13's database, `runs/10_peak_power_window.rst`) | reported |
+| static IR drop at peak | 1.6% per rail | VDD 1.01%, VSS 1.07% in the peak window (`ir`, run p1) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 34.6% (VDD Metal1), vias 13.6% per cut (`make em-check` on run p1's currents) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | rule on all three trunk nets; on Metal4 and Metal5: pad-to-root net 42.0 of 1,301.1 um, first buffer net 495.1 of 511.8 um | open, `signoff/pending` |
 | LVS | pass | every pin and port on its net | met |
 | DRC, seal ring and fill | clean | no counted marker in the main, front-end, density, wells and extra decks 0 to 5 (`drc`, 88 minutes); 837 Pad.fR markers where the kit's bond pad meets its I/O cell, which sign-off notes and does not count | met |
