@@ -7,7 +7,7 @@ full-rate equalization. Until commit 5ed8441 the workload's only field sync pass
 second field sync is estimated while the equalizer runs at full rate. The bench prints ``peak_start_ns`` and
 ``peak_end_ns`` around that re-estimation, and ``[power]`` takes its window from them.
 
-Run p1 is ``signoff run signoff/kencur_dfe.toml --only power,ir -j 4`` at commit bca7275 on run real13's final
+Run p1 is ``signoff run signoff/kencur_dfe.toml --only power,ir -j 4`` at commit 8bb745e on run real13's final
 database and netlist (``-D flow`` and ``-D layout`` on real13's build folder), then ``make em-check`` on its
 currents. Only the workload and the window differ from real13's own ``power`` and ``ir``.
 
