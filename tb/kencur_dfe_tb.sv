@@ -12,10 +12,13 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_CONTROL = 7'h01;
   localparam logic [6:0] REGISTER_STATUS = 7'h02;
   localparam logic [6:0] REGISTER_BIST_FAIL_MAP = 7'h03;
+  localparam logic [6:0] REGISTER_REFERENCE_LAG = 7'h10;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY = 7'h12;
   localparam logic [6:0] REGISTER_FIELD_SEGMENTS = 7'h13;
   localparam logic [6:0] REGISTER_NOISE_MARGIN = 7'h1A;
   localparam logic [6:0] REGISTER_RELOCK_COUNT = 7'h20;
   localparam logic [6:0] REGISTER_SWAP_COUNT = 7'h22;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY_LAST = 7'h23;
   localparam logic [6:0] REGISTER_SWAP_BOUNDARY_WORST = 7'h24;
   localparam logic [6:0] REGISTER_PEAK_A_POWER = 7'h26;
   localparam logic [6:0] REGISTER_PEAK_B_POWER = 7'h27;
@@ -26,6 +29,7 @@ module kencur_dfe_tb;
   localparam logic [15:0] ID_VALUE = 16'hDFE1;
   localparam logic [15:0] CONTROL_RESET_VALUE = 16'h0018;
   localparam logic [15:0] FIELD_SEGMENTS_RESET_VALUE = 16'h0139;
+  localparam logic [15:0] REFERENCE_LAG_RESET_VALUE = 16'h0040;
   localparam int CONTROL_SOFT_RESET_CORE = 0;
   localparam int CONTROL_SOFT_RESET_CAPTURE = 1;
   localparam int CONTROL_FORCE_RELOCK = 2;
@@ -56,6 +60,11 @@ module kencur_dfe_tb;
 
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
+
+  // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
+  localparam int PN511_LAST_INDEX = 514;
+  localparam int FREEZE_INDEX_BASE = 643;
+  localparam int SYMBOLS_LIMIT = 65536;
 
   // pins
   logic       core_clk;
@@ -131,6 +140,9 @@ module kencur_dfe_tb;
   realtime     release_time;
   int          swap_symbols [$];
   int          watchdog_generation;
+
+  // SWAP_BOUNDARY written once the first swap is seen, or -1
+  int          boundary_after_first_swap = -1;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -447,6 +459,9 @@ module kencur_dfe_tb;
         swap_symbols.push_back(symbols.received);
         $display("swap count %0d at symbol %0d", value, symbols.received);
         swaps = value;
+        if (swap_symbols.size() == 1 && boundary_after_first_swap >= 0) begin
+          spi.write(REGISTER_SWAP_BOUNDARY, 16'(boundary_after_first_swap));
+        end
       end
       read_register(REGISTER_RELOCK_COUNT, value);
       if (value != relocks) begin
@@ -519,6 +534,95 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // a configuration register as setup.hex leaves it
+  function automatic int setup_setting(input logic [6:0] address, input logic [15:0] reset_value);
+    logic [15:0] value;
+    value = reset_value;
+    for (int index = 0; index < SETUP_MAX && setup[index] != 24'hffffff; index++) begin
+      if (setup[index][22:16] == address) begin
+        value = setup[index][15:0];
+      end
+    end
+    return int'(value);
+  endfunction
+
+  // Bus symbol of index 0 of the first field-sync segment that the equalizer trains on after its restart. The
+  // field sync of the last acquisition starts SEGMENT_SYMBOLS before symbols.lock_sync, the next ones follow every
+  // FIELD_SEGMENTS segments, and the restart is the first swap after that acquisition. Swaps are seen over SPI up to
+  // a frame pair late, so a field-sync segment that starts with the swap still counts.
+  function automatic int trained_segment_start();
+    int acquisition;
+    int fields;
+    int restart;
+    acquisition = symbols.lock_sync - SEGMENT_SYMBOLS;
+    fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
+    restart = -1;
+    foreach (swap_symbols[index]) begin
+      if (restart < 0 && swap_symbols[index] >= acquisition) begin
+        restart = swap_symbols[index];
+      end
+    end
+    if (symbols.lock_sync < 0 || restart < 0 || fields < 2) begin
+      return -1;
+    end
+    for (int field = 1; acquisition + field * fields * SEGMENT_SYMBOLS < SYMBOLS_LIMIT; field++) begin
+      if (acquisition + field * fields * SEGMENT_SYMBOLS >= restart - SEGMENT_SYMBOLS / 2) begin
+        return acquisition + field * fields * SEGMENT_SYMBOLS;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The soft symbols are valid from the symbol after the PN511 of the first trained field sync on, so the 832
+  // symbols from there must lie near the slicer levels.
+  task automatic check_slicer_after_training();
+    int  start;
+    int  first;
+    int  last;
+    real mean_square;
+    start = trained_segment_start();
+    first = start + PN511_LAST_INDEX + 1;
+    last = first + SEGMENT_SYMBOLS - 1;
+    if (start < 0 || last >= symbols.received) begin
+      check(1'b0, "no trained field-sync segment with a segment of symbols after it");
+    end else begin
+      mean_square = symbols.slicer_mean_square(first, last);
+      $display("symbols %0d to %0d after the first training: mean square slicer error %0.2f", first, last,
+               mean_square);
+      check(mean_square <= SLICER_MEAN_SQUARE_MAX, $sformatf("mean square slicer error %0.2f after the first training",
+                                                            mean_square));
+    end
+  endtask
+
+  // Peak power: the re-estimation of the trained field sync in both branches, from its freeze to its swap, while
+  // the equalizer runs at full rate. Both ends are taken where the bus carries the symbol of that event, which
+  // trails it by the pipeline's few slots.
+  task automatic report_peak_window();
+    logic [15:0] boundary;
+    logic [15:0] count;
+    int          start;
+    int          freeze;
+    int          swap;
+    longint      cycles;
+    start = trained_segment_start();
+    read_register(REGISTER_SWAP_BOUNDARY_LAST, boundary);
+    read_register(REGISTER_SWAP_COUNT, count);
+    freeze = start + FREEZE_INDEX_BASE - setup_setting(REGISTER_REFERENCE_LAG, REFERENCE_LAG_RESET_VALUE) / 2;
+    swap = start + int'(boundary[2:0]) * SEGMENT_SYMBOLS;
+    if (start < 0 || count < 2 || boundary[2:0] == 0 || swap >= symbols.received) begin
+      check(1'b0, $sformatf("no re-estimation after the first one ends with its swap in the run (%0d swaps)", count));
+      return;
+    end
+
+    // full rate: one symbol in every second ADC cycle, up to the FIFO's jitter
+    cycles = symbols.arrival[swap] - symbols.arrival[freeze];
+    $display("re-estimation from symbol %0d to %0d, %0d ADC cycles", freeze, swap, cycles);
+    check(cycles <= 2 * (swap - freeze) + 4, $sformatf("%0d symbols of the re-estimation took %0d ADC cycles",
+                                                        swap - freeze, cycles));
+    $display("FIGURE peak_start_ns %0.1f", symbols.arrival_time[freeze] / 1.0ns);
+    $display("FIGURE peak_end_ns %0.1f", symbols.arrival_time[swap] / 1.0ns);
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -526,6 +630,9 @@ module kencur_dfe_tb;
     logic [15:0] value;
     logic [15:0] swaps;
     adc_period = name == "headroom" ? ADC_PERIOD / 1.06 : ADC_PERIOD;
+
+    // the first swap at boundary 3 and the later ones at 2, so that the worst boundary is not the last
+    boundary_after_first_swap = name == "single_path" ? 2 : -1;
     adc.period = adc_period;
     load_case(name);
     watchdog(adc_period * (adc.line_count + 4000));
@@ -557,6 +664,16 @@ module kencur_dfe_tb;
     end
     if (name == "far_echo") begin
       check_noise_estimate();
+    end
+
+    // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
+    // +judge_eye, which the own check eye-check gives, so that its miss leaves the other checks of the run in force.
+    if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
+        $test$plusargs("judge_eye")) begin
+      check_slicer_after_training();
+    end
+    if (name == "workload") begin
+      report_peak_window();
     end
     expect_case_registers();
 
@@ -905,7 +1022,8 @@ module kencur_dfe_tb;
     wait_port_open();
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after rst_n");
 
-    // the noise margin is taken at a freeze, and the workload's only field sync has passed once symbols flow
+    // the noise margin is taken at a freeze: the workload's first field sync has passed once symbols flow, and these
+    // frames end long before the second
     wait_received(SPI_AFTER_SYMBOLS);
     read_register(REGISTER_NOISE_MARGIN, original);
 

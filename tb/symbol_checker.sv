@@ -16,6 +16,7 @@ module symbol_checker (
   // symbols received since the last restart, with the ADC cycle of each
   logic [7:0]  soft_values [SYMBOLS_MAX];
   longint      arrival [SYMBOLS_MAX];
+  realtime     arrival_time [SYMBOLS_MAX];
   int          received;
   int          compared;
   int          mismatches;
@@ -28,6 +29,9 @@ module symbol_checker (
   int          syncs;
   int          regular_run;
   int          irregular_spacings;
+
+  // first sym_sync after the last acquisition: the first one, or the one that ends an irregular spacing
+  int          lock_sync;
 
   // sym_valid must stay low while quiet is set
   bit          quiet;
@@ -69,6 +73,7 @@ module symbol_checker (
     syncs = 0;
     regular_run = 0;
     irregular_spacings = 0;
+    lock_sync = -1;
   endtask
 
   always @(posedge adc_clk) begin
@@ -89,6 +94,7 @@ module symbol_checker (
       if (received < SYMBOLS_MAX) begin
         soft_values[received] = sym_data;
         arrival[received] = cycle;
+        arrival_time[received] = $realtime;
       end
       if (compare_enable && received < expected_count) begin
         compared++;
@@ -107,10 +113,12 @@ module symbol_checker (
           end else begin
             irregular_spacings++;
             regular_run = 0;
+            lock_sync = received;
             $display("sym_sync spacing %0d symbols at symbol %0d", received - last_sync, received);
           end
         end else begin
           first_sync = received;
+          lock_sync = received;
         end
         last_sync = received;
         syncs++;
