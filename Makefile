@@ -20,7 +20,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-flow: place check_floorplan check_floorplan_bad
-	$(PYTHON) scripts/pad_sheet.py --check
+	openroad -python -no_init -exit scripts/pad_sheet.py --database $(FLOW_BUILD)/place.odb --check
 
 ci-checks: synth
 	$(MAKE) xstate-rtl xstate-netlist xstate-bad bist-rtl

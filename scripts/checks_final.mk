@@ -12,7 +12,7 @@ EM_BAD_ODB ?= build/flow/pdn.odb
 FINAL_BAD_SOURCE ?= build/flow/cts.odb
 FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
 
-.PHONY: em-check em-check-bad final-check final-check-bad
+.PHONY: em-check em-check-bad final-check final-check-bad pad-check pad-check-bad pad-sheet
 
 # electromigration on the core supplies, from the sign-off run's currents
 em-check:
@@ -38,3 +38,18 @@ final-check-bad:
 	! $(FINAL_OPENROAD) scripts/check_final.py $(FINAL_BAD_ODB) > $(FINAL_BUILD)/final_bad.log 2>&1
 	grep -q "FAIL trunk rule core.acquisition.clock: no non-default rule" $(FINAL_BUILD)/final_bad.log
 	rm -f $(FINAL_BAD_ODB)
+
+# the pad order sheet from flow/pad_order.csv and the placed pads
+pad-sheet:
+	$(FINAL_OPENROAD) scripts/pad_sheet.py --database $(FLOW_BUILD)/place.odb
+
+# pads of the routed database against the pad order sheet
+pad-check:
+	$(FINAL_OPENROAD) scripts/check_pads.py $(FINAL_ODB) doc/pad_order.rst
+
+pad-check-bad:
+	@mkdir -p $(FINAL_BUILD)
+	$(PYTHON) tests/cases/pad_bad/edit_sheet.py doc/pad_order.rst $(FINAL_BUILD)/pad_order_bad.rst
+	! $(FINAL_OPENROAD) scripts/check_pads.py $(FINAL_ODB) $(FINAL_BUILD)/pad_order_bad.rst > $(FINAL_BUILD)/pad_bad.log 2>&1
+	grep -q "FAIL order: 2 pads differ: pad_adc_b_data_8 4 in the database, 3 in the sheet" $(FINAL_BUILD)/pad_bad.log
+	grep -q "FAIL cell: 1 pads differ: pad_spi_miso sg13g2_IOPadOut16mA in the database, sg13g2_IOPadIn in the sheet" $(FINAL_BUILD)/pad_bad.log
