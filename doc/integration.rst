@@ -1,14 +1,17 @@
 Integration notes
 =================
 
-This note lists the views that the repository hands over with the chip, how each is made, and what an
-integrator has to know about them. The ports, registers and modes are specified in ``doc/interface.rst``, the pad
-order in ``doc/pad_order.rst``, and the floorplan, clocking and power grid in ``doc/floorplan.rst``.
+kencur-dfe is handed over as a finished die: one flat level with its own ring of 65 pads, seal ring and fill. Chip
+integration places it on the tuner module, bonds its pads, supplies its rails and times the board interface against
+its views. The ports, registers and modes are specified in ``doc/interface.rst``, the pads in ``doc/pad_order.rst``,
+the floorplan, clocking and power grid in ``doc/floorplan.rst``, and the supply analysis in
+``doc/power_integrity.rst``.
 
 Views
 -----
 
-``make finish`` and ``make views`` write them into ``build/flow`` from the routed database ``final.odb``.
+``make views`` writes every view into ``build/flow/views`` from the routed database ``final.odb`` and the sealed and
+filled GDS ``final.gds`` of ``make finish``.
 
 .. list-table::
    :header-rows: 1
@@ -16,36 +19,188 @@ Views
    * - view
      - file
      - made by
+     - use
    * - GDS with seal ring and fill
-     - ``final.gds``
+     - ``kencur_dfe.gds``
      - ``flow/stream.py``, the kit's ``sealring.py`` and ``filler.py`` (metal only), then ``flow/fill.py``
-   * - netlist of the routed chip
-     - ``final.v``, ``views/kencur_dfe.v``
-     - ``write_verilog`` of ``flow/finish.tcl`` and ``flow/views.tcl``, without the bond pad cells
+     - mask data, bond diagram
    * - abstract LEF
-     - ``views/kencur_dfe.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``: the die as one block with its 43 signal and 4 supply pins
+     - ``kencur_dfe.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - the die outline and the 43 signal and 4 supply pins on their bond pads, for a module or package tool
    * - Liberty timing models, slow, typical and fast
-     - ``views/kencur_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``write_timing_model``, each corner in a session of its own
-   * - SPEF
-     - ``views/kencur_dfe.spef``
-     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
-   * - SDC of the functional mode
-     - ``views/kencur_dfe_func.sdc``
-     - ``write_sdc`` after reading ``constraints/func.sdc``; the scan and BIST modes are ``constraints/scan.sdc`` and
-       ``constraints/bist.sdc``
+     - ``kencur_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, each corner in a session of its own, with that corner's SPEF
+     - board timing of the ports
+   * - netlist of the routed chip
+     - ``kencur_dfe.v``
+     - ``write_verilog``, without the bond pad cells
+     - gate-level simulation of the module with the kit's cell, pad and SRAM models
+   * - SPEF, slow, typical and fast
+     - ``kencur_dfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``; the capacitance unit is 1.12 pF at the slow
+       corner and 0.88 pF at the fast, as in sign-off
+     - timing of the netlist at sign-off's corners (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C)
+   * - SDC of each mode
+     - ``kencur_dfe_func.sdc``, ``_scan.sdc``, ``_bist.sdc``
+     - ``write_sdc`` after reading ``constraints/func.sdc``, ``scan.sdc`` or ``bist.sdc``
+     - timing of the netlist in functional use, scan shift and memory BIST
 
-Limits of the views
--------------------
+Supplies
+--------
 
-- The platform has one set of extraction rules, so the SPEF is the same for every corner. Sign-off extracts the
-  chip itself at each corner and does not read this file.
-- Each Liberty model is written with its corner alone loaded. With several corners loaded, a model can take another
-  corner's delays.
-- The chip is the top level with its own pad ring, so its timing models describe the package side of the pads:
-  setup and hold of the sample and SPI inputs, clock-to-output arcs of the symbol bus and ``spi_miso`` at
-  ``adc_clk`` and ``spi_sclk`` and of the status pins at ``core_clk``, and the clock tree latency of ``core_clk``.
-  The models serve board timing, not the placement of the chip as a block.
-- The bond pads (``bondpad_70x70``) have no logic and are left out of the netlists; they stand in the GDS and
-  the database.
+Core supply enters only at the six VDD and six VSS pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), and the I/O
+ring's at five IOVDD and five IOVSS pads. The core runs at 1.2 V (1.08 V at the slow corner) and the I/O ring at
+3.3 V (3.0 V at the slow corner). Every supply pad must be bonded.
+
+.. list-table:: Core supply pad currents, run real13, whole workload at the typical corner
+   :header-rows: 1
+
+   * - pads
+     - VDD (mA)
+     - VSS (mA)
+   * - south pair
+     - 31.0
+     - 23.9
+   * - north, three pairs
+     - 22.7, 24.0, 28.0
+     - 21.6, 21.7, 19.1
+   * - east pair
+     - 0.1
+     - 19.5
+   * - west pair
+     - 0.1
+     - 0.1
+   * - rail
+     - 105.9
+     - 105.9
+
+The currents are those of sign-off's static solution at 131.8 mW, the average of the workload; the peak window
+is not yet set in the run that made them (``doc/power_integrity.rst``). A pad's current at 1.25 times peak is 1.25
+times its figure. The pad ring's own supply (4.7 mW in the pad cells) was not analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin, edge
+     - source
+     - frequency
+   * - ``core_clk``
+     - ``core_clk``, north
+     - the module, at the pad
+     - 137.25 MHz; 25 MHz in scan shift
+   * - ``adc_clk``
+     - ``adc_clk``, south
+     - the ADC, forwarded with its data
+     - 21.52 MHz
+   * - ``spi_sclk``
+     - ``spi_sclk``, east
+     - the host's SPI master
+     - at most 20 MHz, low between frames
+
+The three clocks are asynchronous to one another. ``core_clk`` must run while ``rst_n`` is released and during
+the microsecond after it, because the register file leaves reset on it. The symbol bus is timed to ``adc_clk`` at the
+chip's pins, so the host samples it with the ADC's clock.
+
+Resets
+------
+
+``rst_n`` asserts every reset of the chip asynchronously. After it rises, the register file leaves reset on the
+second rising edge of ``core_clk``, the core datapath two edges later, and the capture domain on the second rising
+edge of ``adc_clk``. The SPI port is released by ``rst_n`` directly, so the host keeps ``spi_cs_n`` high and
+``spi_sclk`` low while ``rst_n`` is low and for 1 us after it rises. The sample port opens at the 514th rising edge of
+``adc_clk`` after the release. The two soft reset bits of CONTROL reset the core datapath or the capture domain
+alone (``doc/interface.rst``, Resets).
+
+.. list-table:: Power-up order
+   :header-rows: 1
+
+   * - step
+     - host action
+   * - 1
+     - supplies up, ``rst_n``, ``test_mode``, ``scan_en`` and ``bist_en`` low, ``spi_cs_n`` high
+   * - 2
+     - ``core_clk`` and ``adc_clk`` running
+   * - 3
+     - ``rst_n`` high; for an exact first sample, at least 5 ns clear of each rising edge of ``adc_clk``
+   * - 4
+     - after 1 us, SPI access; the sample port opens 514 ``adc_clk`` edges after step 3
+
+Test mode and BIST
+------------------
+
+Scan is entered with ``test_mode`` high, which puts every register on ``core_clk``, lets ``rst_n`` act on every
+register directly and masks the soft reset bits. The eight chains shift at 25 MHz while ``scan_en`` is high, from
+``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` to ``sym_data[7:0]``, 1,155 to 1,157 flops each. The tester drives the scan
+inputs and ``scan_en`` 0 to 10 ns after the rising edge of ``core_clk`` and ``rst_n`` 5 to 15 ns after it, and reads
+``sym_data`` from 21 ns after it. To leave scan, ``test_mode`` and ``scan_en`` go low with ``rst_n`` low, and the
+power-up order follows from step 3.
+
+Memory BIST runs in functional mode (``test_mode`` low) right after ``rst_n``, with the sample port idle. Raising
+``bist_en`` starts a March C- test of all 10 SRAMs at the core clock rate. ``bist_done`` rises about 2,570 core
+clock cycles (18.7 us) later, and ``bist_fail`` is valid while ``bist_done`` is high. BIST_FAIL_MAP over SPI names the
+failing macros. The test leaves every word at zero, so ``bist_en`` goes low and a core soft reset follows, whose clear
+sequence restores the SRAM contents.
+
+Port timing
+-----------
+
+The budgets are at the pins with 10 pF board loads. The Liberty models give the chip's own arcs at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget at the pin
+   * - ``adc_a_data[9:0]``, ``adc_b_data[9:0]``
+     - ``adc_clk``, both edges
+     - input settles 10 ns after each edge, hold 0 ns
+   * - ``sym_data[7:0]``, ``sym_valid``, ``sym_sync``
+     - ``adc_clk``, rising
+     - output settles within 21 ns, never before the edge
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk``, rising
+     - input settles 22 ns after the rising edge before the sampling edge
+   * - ``spi_miso``
+     - ``spi_sclk``, rising
+     - output settles within 25 ns
+   * - ``scan_en``, scan inputs (scan mode)
+     - ``core_clk`` at 40 ns
+     - 0 to 10 ns after the rising edge; scan outputs valid from 21 ns
+   * - ``rst_n`` (scan mode)
+     - ``core_clk`` at 40 ns
+     - 5 to 15 ns after the rising edge
+   * - ``rst_n``, ``bist_en``, ``test_mode`` (functional)
+     - none
+     - asynchronous or static
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - effect on integration
+   * - not signed off: setup -1.03 ns at the slow corner in func and bist, scan-mode hold -0.025 ns at the fast corner,
+       16 slew and 31 capacitance misses (run real13, ``signoff/pending``)
+     - internal paths miss setup at the slow corner by up to 1.03 ns
+   * - one extraction, scaled by 1.12 and 0.88 for the slow and fast SPEF
+     - the SPEF corners follow capacitance only, as sign-off's do
+   * - the Liberty models describe the package side of the pads
+     - board timing only, not placement of the die as a block
+   * - supply currents from the whole workload, not the peak window
+     - pad currents to be read again from the first run with the window set
+   * - west and east VDD pads and the west VSS pad carry no current in sign-off's solution
+     - the drop figures are those of a grid fed by four VDD and five VSS pads
+   * - the signal ports are the TopMetal2 openings of their bond pads
+     - the module sees every signal pin on TopMetal2
+   * - 837 Pad.fR markers where the kit's bond pad meets its I/O cell, noted by sign-off's DRC and not counted
+     - the kit's pad cells as they are
+   * - the bond pads are not in the netlists
+     - they stand in the GDS and the database

@@ -76,8 +76,9 @@ $(FLOW_BUILD)/eco_opens.txt: $(FLOW_BUILD)/eco.odb flow/route_opens.py
 	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/eco_opens.log
 
-# hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib)
+# hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode
+views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib) \
+  $(foreach mode,func scan bist,$(FLOW_BUILD)/views/kencur_dfe_$(mode).sdc) $(FLOW_BUILD)/views/kencur_dfe.gds
 
 $(FLOW_BUILD)/views/kencur_dfe_slow.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_SDC) $(FLOW_COMMON)
 $(FLOW_BUILD)/views/kencur_dfe_typ.lib: $(FLOW_BUILD)/views/kencur_dfe_slow.lib
@@ -86,6 +87,16 @@ $(FLOW_BUILD)/views/kencur_dfe_%.lib: flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_$*.log; exit 1)
 	tail -4 $(FLOW_BUILD)/views_$*.log
+
+$(FLOW_BUILD)/views/kencur_dfe_%.sdc: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/%.sdc constraints/interfaces.sdc \
+  constraints/crossings.sdc $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_MODE=$* openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/views_$*.log; exit 1)
+	tail -1 $(FLOW_BUILD)/views_$*.log
+
+$(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the opens check must fail on a routed database whose clock trunk has lost its wires
 route_opens_bad: $(FLOW_BUILD)/eco.odb
