@@ -37,15 +37,16 @@ units:
 	bash tests/unit/periph/run.sh
 
 # the chip from a clean checkout to GDS and the hand-off views, the whole sign-off run, and the project's own
-# checks on the routed chip
+# checks on the routed chip, each simulation with a result.txt in its folder under build/checks
 # Every part runs even when an earlier one fails, and the target fails if any of them did.
 signoff: finish
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) -k xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
-	$(MAKE) em-check final-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) -k em-check final-check pad-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) power-report FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status
 
 clean:

@@ -55,6 +55,7 @@ module bist_tb;
 
   initial begin
     expect_fail = $test$plusargs("expect_fail");
+    $display("core_clk at %0.3f ns, adc_clk at %0.3f ns", 2 * CORE_HALF, 2 * ADC_HALF);
 
     rst_n = 1'b0;
     repeat (64) @(posedge core_clk);

@@ -9,6 +9,12 @@ CHECKS_SIMULATE = $(PYTHON) checks/simulate.py
 # a stuck bit in one coefficient SRAM: instance, model, word, bit, value
 CHECKS_STUCK_BIT = coef_2.macro:2P:0xa5:13:0
 
+# a stuck bit in each of the ten SRAMs, each planted in a run of its own
+CHECKS_STUCK_BITS = corr_a_span.macro:1P:0xa5:13:0 corr_a_lag.macro:1P:0x5a:50:1 \
+  corr_b_span.macro:1P:0x01:0:1 corr_b_lag.macro:1P:0xff:63:0 \
+  taps_a.macro:1P:0x25:7:1 taps_b.macro:1P:0x3f:32:0 \
+  coef_0.macro:2P:0x00:31:1 coef_1.macro:2P:0x80:16:0 coef_2.macro:2P:0xa5:13:0 coef_3.macro:2P:0x7e:1:1
+
 # the register behind bist_done, whose reset the bad netlist loses
 CHECKS_RESET_REGISTER = core.bist.bist_done$$_DFFE_PN0P_
 
@@ -48,9 +54,21 @@ bist-rtl:
 bist-netlist:
 	$(CHECKS_SIMULATE) bist --netlist $(CHECKS_NETLIST) --out $(CHECKS_BUILD)/bist_netlist
 
+# The test must report each planted bit; result.txt gives one line a run.
 bist-fault:
-	$(CHECKS_SIMULATE) bist --netlist $(CHECKS_NETLIST) --stuck $(CHECKS_STUCK_BIT) --expect-fail \
-	  --out $(CHECKS_BUILD)/bist_fault
+	@rm -rf $(CHECKS_BUILD)/bist_fault
+	@mkdir -p $(CHECKS_BUILD)/bist_fault
+	status=0; \
+	for stuck in $(CHECKS_STUCK_BITS); do \
+	  name=$${stuck%%.macro*}; \
+	  $(CHECKS_SIMULATE) bist --netlist $(CHECKS_NETLIST) --stuck $$stuck --expect-fail \
+	    --out $(CHECKS_BUILD)/bist_fault/$$name || status=1; \
+	  echo "$$stuck $$(sed -n 's/^outcome //p' $(CHECKS_BUILD)/bist_fault/$$name/result.txt)" \
+	    "$$(grep -h '^bist_done\|^cycles' $(CHECKS_BUILD)/bist_fault/$$name/result.txt | tr '\n' ' ')" \
+	    >> $(CHECKS_BUILD)/bist_fault/result.txt; \
+	done; \
+	cat $(CHECKS_BUILD)/bist_fault/result.txt; \
+	exit $$status
 
 bist-bad:
 	@mkdir -p $(CHECKS_BUILD)

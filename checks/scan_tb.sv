@@ -86,6 +86,8 @@ module scan_tb;
       $display("SCAN FAIL chains longer than the bench holds");
       $finish;
     end
+    $display("shift %0d cycles of core_clk at %0.1f ns through %0d chains, from scan_en rising", cycles, 2 * SCAN_HALF,
+             CHAINS);
 
     // a pseudo-random pattern of its own on each chain, so that a crossed or inverted chain shows
     for (int cycle = 0; cycle <= cycles; cycle++) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -293,15 +294,32 @@ def simulate(name, bench, files, plusargs, out, timeout):
     seconds = time.time() - start
     lines = log.read_text().splitlines()
     verdicts = [line for line in lines if re.match(r"^\w+ (PASS|FAIL)", line)]
-    for line in lines:
-        if line.startswith(("FAIL", "ERROR", "FAULT", "chain", "bist", "output", "cycles")):
-            print(f"  {line}")
+    shown = [line for line in lines
+             if line.startswith(("FAIL", "ERROR", "FAULT", "chain", "bist", "output", "cycles", "shift", "core_clk", "reset"))]
+    for line in shown:
+        print(f"  {line}")
     if result.returncode != 0:
         raise CheckError(f"{name}: vvp exited with {result.returncode} (see {log})")
     if not verdicts:
         raise CheckError(f"{name}: the bench gave no verdict (see {log})")
     print(f"  {verdicts[-1]} ({seconds:.0f} s of simulation)")
-    return " PASS" in verdicts[-1]
+    return " PASS" in verdicts[-1], shown + [verdicts[-1]]
+
+
+def write_result(out, args, outcome, shown):
+    """A short result file that a run record can quote."""
+    netlist = args.netlist or "RTL of design.json"
+    if args.netlist and Path(args.netlist).is_file():
+        digest = hashlib.sha256(Path(args.netlist).read_bytes()).hexdigest()[:12]
+        netlist += f" (sha256 {digest})"
+    commit = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"], capture_output=True, text=True)
+    lines = [f"check {args.check}", f"outcome {outcome}", f"netlist {netlist}",
+             f"commit {commit.stdout.strip() or 'unknown'}"]
+    if args.chains:
+        lines.append(f"chains {args.chains}")
+    if args.stuck:
+        lines.append(f"planted {args.stuck}, the test must report it" if args.expect_fail else f"planted {args.stuck}")
+    (out / "result.txt").write_text("\n".join(lines + shown) + "\n")
 
 
 def main():
@@ -357,14 +375,16 @@ def main():
         print(f"{args.check}: {netlist or 'RTL of design.json'}")
 
         bench = need_file(CHECKS / f"{args.check}_tb.sv", "bench")
-        passed = simulate(args.check, bench, design_files(netlist) + models, plusargs, out, TIMEOUTS[args.check])
+        passed, shown = simulate(args.check, bench, design_files(netlist) + models, plusargs, out, TIMEOUTS[args.check])
         planted = (out / f"{args.check}.log").read_text().count("FAULT planted")
         if stuck and planted != 1:
             raise CheckError(f"the stuck bit went into {planted} SRAM instances, not one")
     except CheckError as error:
         print(f"FAIL {args.check}: {error}")
+        write_result(out, args, "FAIL", [f"FAIL {error}"])
         return 1
     print(f"{args.check}: {'passed' if passed else 'failed'} in {time.time() - started:.0f} s")
+    write_result(out, args, "PASS" if passed else "FAIL", shown)
     return 0 if passed else 1
 
 

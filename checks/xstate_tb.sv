@@ -79,6 +79,8 @@ module xstate_tb;
   end
 
   initial begin
+    $display("reset for %0d cycles, outputs watched for %0d cycles after it, core_clk at %0.3f ns", RESET_CYCLES,
+             RUN_CYCLES, 2 * CORE_HALF);
     repeat (16) @(posedge core_clk);
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge core_clk);
