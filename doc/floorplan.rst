@@ -165,8 +165,8 @@ Supply enters only at the six core VDD and VSS pads. Each of these pads has a 10
 core-side rail to its ring. A VDD strap runs on TopMetal2 and a VSS strap on TopMetal1 on the north
 and south edges, so that each passes the other net's ring on the other top metal. On the west and
 east edges both run on TopMetal2 and take TopVia2 arrays on the ring, and the VSS strap also on the
-pad's TopMetal1 rail. The strap and via sizes are placeholders until the static IR and EM analysis
-at peak power sets them.
+pad's TopMetal1 rail. ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
+straps and vias, and what sets each size.
 
 Scan chains
 -----------

@@ -12,7 +12,7 @@ EM_BAD_ODB ?= build/flow/pdn.odb
 FINAL_BAD_SOURCE ?= build/flow/cts.odb
 FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
 
-.PHONY: em-check em-check-bad final-check final-check-bad pad-check pad-check-bad pad-sheet
+.PHONY: em-check em-check-bad final-check final-check-bad pad-check pad-check-bad pad-sheet power-report power-report-bad
 
 # electromigration on the core supplies, from the sign-off run's currents
 em-check:
@@ -26,6 +26,19 @@ em-check-bad:
 	! $(FINAL_OPENROAD) scripts/em_check.py tests/cases/em_bad/malformed $(EM_BAD_ODB) $(EM_LEF) $(FINAL_BUILD)/em_malformed \
 	  > $(FINAL_BUILD)/em_malformed.log 2>&1
 	grep -q "FAIL VDD read: .* line 3: unparsed" $(FINAL_BUILD)/em_malformed.log
+
+# IR and EM figures at the peak window, from the sign-off run and em-check, with a drop map
+POWER_RUN ?= $(shell git rev-parse --short HEAD)
+power-report:
+	$(FINAL_OPENROAD) scripts/power_report.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_ODB) $(FINAL_BUILD)/em $(FINAL_BUILD)/power \
+	  $(POWER_RUN)
+
+power-report-bad:
+	$(PYTHON) tests/cases/power_bad/raise_drop.py $(SIGNOFF_OUT) $(FINAL_BUILD)/power_bad_signoff
+	! $(FINAL_OPENROAD) scripts/power_report.py $(FINAL_BUILD)/power_bad_signoff $(SIGNOFF_CONFIG) $(FINAL_ODB) \
+	  $(FINAL_BUILD)/em $(FINAL_BUILD)/power_bad $(POWER_RUN) > $(FINAL_BUILD)/power_bad.log 2>&1
+	grep -q "FAIL VDD drop: 2.5[0-9]*% at 1.25 times the window's power, limit 2%" $(FINAL_BUILD)/power_bad.log
+	grep -q "PASS VSS drop" $(FINAL_BUILD)/power_bad.log
 
 # floorplan, clock trunk and supply entry on the routed database
 final-check:

@@ -132,7 +132,7 @@ def read_segments(path):
     return rows
 
 
-def check_net(block, net, path, limits, microns, report, items):
+def check_net(block, net, path, limits, microns, report, items, layers):
     wires, vias, cells = net_shapes(block, net, microns)
     rows = read_segments(path)
     name = net.getName()
@@ -209,7 +209,8 @@ def check_net(block, net, path, limits, microns, report, items):
                              f"{width:g} um, {100 * share:.1f}% of {limits[layer]:g} mA/um"))
         items.writerow([name, layer, where, f"{1e3 * across:.4g}", f"{width:g} um", f"{100 * share:.2f}"])
         if share > worst.get(layer, (-1.0,))[0]:
-            worst[layer] = (share, where, "")
+            worst[layer] = (share, where, "", [name, layer, "wire", where, f"{1e3 * across:.4g}", f"{width:g} um",
+                                               f"{limits[layer]:g} mA/um", f"{100 * share:.2f}", ""])
 
     # vias: the array's current shared over its cuts, and over their area as a second reading
     for index, current in via_current.items():
@@ -227,7 +228,9 @@ def check_net(block, net, path, limits, microns, report, items):
                              f"{100 * share_area:.1f}% of {limits[layer]:g} mA/um2 over {area:.4g} um2 a cut"))
         items.writerow([name, layer, where, f"{1e3 * current:.4g}", f"{len(cuts)} cuts", f"{100 * share:.2f}", f"{100 * share_area:.2f}"])
         if share > worst.get(layer, (-1.0,))[0]:
-            worst[layer] = (share, where, f", {100 * share_area:.1f}% by area")
+            worst[layer] = (share, where, f", {100 * share_area:.1f}% by area",
+                            [name, layer, "via", where, f"{1e3 * current:.4g}", f"{len(cuts)} cuts of {area:.4g} um2",
+                             f"{limits[layer]:g} mA a cut", f"{100 * share:.2f}", f"{100 * share_area:.2f}"])
     record(f"{name} limits", not missing, f"{len(limits)} layers with a DC limit"
            + (f", none for {', '.join(sorted(missing))}" if missing else ""))
 
@@ -240,7 +243,8 @@ def check_net(block, net, path, limits, microns, report, items):
         report.write(f"worst {text}\n")
     print(f"{'net':5} {'layer':18} {'worst':>7}  place")
     for layer in sorted(worst):
-        share, where, extra = worst[layer]
+        share, where, extra, row = worst[layer]
+        layers.writerow(row)
         print(f"{name:5} {layer:18} {100 * share:6.1f}%  {where}{extra}")
         report.write(f"layer {name} {layer} {100 * share:.1f}% at {where}{extra}\n")
     record(f"{name} electromigration", bool(lines) and not over,
@@ -265,15 +269,19 @@ def main(signoff_folder, database_path, lef_path, out_folder):
             nets[net.getName()] = net
     record("core supplies", len(nets) >= 2, ", ".join(sorted(nets)))
 
-    # every segment and via in em_items.csv, the worst of them in em_report.txt
+    # every segment and via in em_items.csv, the worst of them in em_report.txt, the worst of each layer in em_layers.csv
     os.makedirs(out_folder, exist_ok=True)
-    with open(os.path.join(out_folder, "em_report.txt"), "w") as report, open(os.path.join(out_folder, "em_items.csv"), "w") as listing:
+    with open(os.path.join(out_folder, "em_report.txt"), "w") as report, \
+            open(os.path.join(out_folder, "em_items.csv"), "w") as listing, \
+            open(os.path.join(out_folder, "em_layers.csv"), "w") as worst_listing:
         items = csv.writer(listing)
         items.writerow(["net", "layer", "place", "current_ma", "width_or_cuts", "share_pct", "share_by_area_pct"])
+        layers = csv.writer(worst_listing)
+        layers.writerow(["net", "layer", "kind", "place", "current_ma", "size", "limit", "share_pct", "share_by_area_pct"])
         for name, net in sorted(nets.items()):
             path = os.path.join(signoff_folder, "ir", re.sub(r"[^\w.!-]", "_", name) + ".current.csv")
             try:
-                check_net(block, net, path, limits, microns, report, items)
+                check_net(block, net, path, limits, microns, report, items, layers)
             except Exception as error:
                 record(f"{name} read", False, f"{type(error).__name__}: {error}")
 

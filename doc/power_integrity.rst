@@ -1,0 +1,267 @@
+Power integrity
+===============
+
+The core runs from one supply pair, VDD and VSS at 1.2 V, which enters only at the six core VDD and six core VSS
+pads. Each pad feeds its ring through a 10 um strap, the ring feeds 6 um straps on TopMetal1 and TopMetal2 at a
+90 um pitch, and via stacks take the current down to the Metal1 rails of the cell rows and, through 2 um Metal5
+straps, to the SRAMs' Metal4 pins (``doc/floorplan.rst``, Power grid). The specification limits the static drop to
+2% of the supply on each rail at 1.25 times peak power, and the current of every core supply wire and via to 60%
+of the technology LEF's DC limit at peak power.
+
+Analysis
+--------
+
+Sign-off's ``power`` check finds the power of the final netlist with its extracted parasitics at the typical corner,
+from the activity of the workload run in the window that ``[power]`` of ``signoff/kencur_dfe.toml`` sets. Its ``ir``
+check solves the static drop of VDD and VSS at that power with the supply at the bond pads of the core supply pads,
+and writes the current of every grid segment and via. ``scripts/em_check.py`` (``make em-check``) divides each
+segment's current by its shape's width and each via array's current by its cuts, against the LEF's
+``DCCURRENTDENSITY AVERAGE``. ``scripts/power_report.py`` (``make power-report``) then gathers the figures below into
+``build/emcheck/power/power_integrity.txt`` with a drop map, and fails when the window is not set, when a rail's drop
+at 1.25 times the window's power reaches 2%, or when a layer's worst item reaches 60%. ``make signoff`` runs all
+three.
+
+Static drop is linear in the cell currents, so the drop at 1.25 times peak is 1.25 times the drop at peak.
+The limit of sign-off's drop at the window's power, ``ir_drop_pct`` in ``signoff/kencur_dfe.limits.toml``, is
+therefore 1.6%.
+
+Figures of run real13
+---------------------
+
+The figures below come from run real13 (``runs/09_clean_rebuild.rst``): its routed database and its sign-off
+output, with ``make em-check power-report POWER_RUN=real13`` and ``SIGNOFF_OUT`` and ``FINAL_ODB`` set to them. In run real13 the ``[power]`` table named the workload
+alone, with no window, so the figures are the average over the whole 674 us workload and not yet the peak of a
+field-sync re-estimation overlapping full-rate equalization. They must be read again from the first run with the
+window set.
+
+.. list-table:: Power by group, run real13, typical corner, whole workload
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - SRAMs
+     - 26.40
+     - 20.0%
+   * - clock network
+     - 42.43
+     - 32.2%
+   * - logic (registers 44.24, gates 13.99)
+     - 58.23
+     - 44.2%
+   * - pads
+     - 4.70
+     - 3.6%
+   * - total
+     - 131.76
+     -
+
+.. list-table:: Static drop, run real13
+   :header-rows: 1
+
+   * - rail
+     - at the window's power
+     - at 1.25 times
+     - limit
+     - worst place
+   * - VDD
+     - 0.822% (9.86 mV)
+     - 1.027% (12.32 mV)
+     - 2%
+     - clock buffer of the acquisition unit at (1477, 1010)
+   * - VSS
+     - 0.853% (10.20 mV)
+     - 1.066% (12.75 mV)
+     - 2%
+     - clock buffer of matched filter B at (801, 802)
+
+.. figure:: ../runs/ir_drop_real13.png
+
+   Static drop of run real13, VDD above VSS, at 10 um a pixel: the worst drop of the cell pins in each pixel, from
+   dark blue (0 mV) to red (10.24 mV). White squares are the bond pads that feed the rail, grey areas hold no cell
+   pin (the SRAM rows and the pad ring).
+
+.. list-table:: Current of each core supply pad, run real13
+   :header-rows: 1
+
+   * - pad
+     - at the window's power (mA)
+     - share of its rail
+     - at 1.25 times (mA)
+   * - ``pad_vdd_south``
+     - 31.04
+     - 29.3%
+     - 38.80
+   * - ``pad_vdd_north_0``
+     - 22.65
+     - 21.4%
+     - 28.31
+   * - ``pad_vdd_north_1``
+     - 23.97
+     - 22.6%
+     - 29.97
+   * - ``pad_vdd_north_2``
+     - 28.02
+     - 26.5%
+     - 35.02
+   * - ``pad_vdd_west``, ``pad_vdd_east``
+     - 0.11, 0.10
+     - 0.1% each
+     - 0.13, 0.12
+   * - ``pad_vss_south``
+     - 23.90
+     - 22.6%
+     - 29.87
+   * - ``pad_vss_north_0``
+     - 21.64
+     - 20.4%
+     - 27.05
+   * - ``pad_vss_north_1``
+     - 21.71
+     - 20.5%
+     - 27.14
+   * - ``pad_vss_north_2``
+     - 19.07
+     - 18.0%
+     - 23.84
+   * - ``pad_vss_east``
+     - 19.45
+     - 18.4%
+     - 24.31
+   * - ``pad_vss_west``
+     - 0.11
+     - 0.1%
+     - 0.13
+
+The south pair carries 29.3% of VDD and 22.6% of VSS, 31.0 mA and 23.9 mA. Each rail draws 105.9 mA.
+
+In sign-off's solution the west and east VDD pads and the west VSS pad deliver about 0.1 mA each. Their straps
+overlap the pads' rails in the layout, the grid check and LVS join them, and the VSS pad on the east edge, built the
+same way, carries 19.5 mA with a strap made as the west VSS pad's. In these three pads the solver passes no current from the bond pad to the pad's own rail,
+and why was not found. The drop above is therefore that of a grid fed by four VDD pads and five VSS pads, which is
+the pessimistic reading, and the drop map shows the worst of VSS in the west half. The pads' own current (the
+``pads`` group) is not in the solution.
+
+.. list-table:: Supply electromigration, run real13, worst item of each layer at the window's power
+   :header-rows: 1
+
+   * - layer
+     - VDD: current, size, share
+     - VSS: current, size, share
+     - LEF limit
+   * - Metal1
+     - 0.152 mA, 0.44 um, 34.5%
+     - 0.104 mA, 0.44 um, 23.6%
+     - 1 mA/um
+   * - Metal2
+     - 0.025 mA, 0.29 um, 4.3%
+     - 0.011 mA, 0.29 um, 1.8%
+     - 2 mA/um
+   * - Metal3
+     - 0.002 mA, 0.2 um, 0.4%
+     - 0.001 mA, 0.2 um, 0.3%
+     - 2 mA/um
+   * - Metal4
+     - 0.526 mA, 2.81 um, 9.4%
+     - 0.319 mA, 2.81 um, 5.7%
+     - 2 mA/um
+   * - Metal5
+     - 0.436 mA, 2 um, 10.9%
+     - 0.286 mA, 2 um, 7.1%
+     - 2 mA/um
+   * - TopMetal1
+     - 6.45 mA, 6 um, 7.2%
+     - 23.93 mA, 10 um, 15.9%
+     - 15 mA/um
+   * - TopMetal2
+     - 31.12 mA, 10 um, 19.4%
+     - 19.45 mA, 10 um, 12.2%
+     - 16 mA/um
+   * - Via1 to Via4
+     - 0.168 mA, 14 cuts, 3.0% (83.1% by area)
+     - 0.151 mA, 14 cuts, 2.7% (74.6% by area)
+     - 0.4 mA a cut
+   * - TopVia1
+     - 0.832 mA, 6 cuts, 9.9% (56.2% by area)
+     - 0.541 mA, 6 cuts, 6.4% (36.5% by area)
+     - 1.4 mA a cut
+   * - TopVia2
+     - 6.07 mA, 15 cuts, 4.0% (5.0% by area)
+     - 23.92 mA, 25 cuts, 9.6% (11.8% by area)
+     - 10 mA a cut
+
+The LEF gives each cut layer one ``DCCURRENTDENSITY AVERAGE`` figure without a unit. Sign-off's help reads it per
+cut, and the shares and the 60% judgement above use that reading: the worst via stands at 9.9% of its limit. Read
+per um² of cut instead (0.0361 um² for Via1 to Via4, 0.1764 um² for TopVia1, 0.81 um² for TopVia2), the Via1 to
+Via4 stacks that join the Metal1 rails to the TopMetal1 straps stand at 83.1% on VDD and 74.6% on VSS, over 60%,
+and the TopVia1 arrays on the SRAMs' Metal5 straps at 56.2%. The worst Metal1 and Via1 to Via4 items of VDD lie
+on the row at y = 1009 um, beside the worst drop.
+
+What EM and IR set
+------------------
+
+``flow/pdn.tcl`` builds the grid. The table gives each element's worst share at the window's power of run real13
+and the smallest size that keeps it under 60% at that power. The figures scale with the peak's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - as built
+     - worst share
+     - smallest under 60%
+     - what sets it
+   * - south VDD strap, TopMetal2
+     - 10 um
+     - 19.4% (31.1 mA)
+     - 3.3 um
+     - EM, the largest pad current; the strap is kept at the pad's 10 um width
+   * - south VSS strap, TopMetal1
+     - 10 um
+     - 15.9% (23.9 mA)
+     - 2.7 um
+     - EM
+   * - TopVia2 array of a VSS strap on the ring
+     - 5 x 5 cuts (``via6_7_10000_10000_5_5_1960_1960``)
+     - 9.6% a cut, 11.8% by area
+     - 4 cuts read per cut, 5 by area
+     - EM at the south VSS pad
+   * - core ring, TopMetal1 and TopMetal2
+     - 10 um a net
+     - under the south strap's 19.4%
+     - 3.3 um at most
+     - EM near the south pads; the ring carries at most its pad strap's current
+   * - straps, TopMetal1 and TopMetal2
+     - 6 um at a 90 um pitch
+     - 7.2%
+     - under 1 um
+     - IR: the drop of 0.85% at peak leaves 0.75% of the 1.6%
+   * - via stacks, Metal1 to TopMetal1
+     - 14 cuts a layer under each TopMetal1 strap
+     - 3.0% a cut, 83.1% by area
+     - 1 cut read per cut, 20 by area
+     - the 90 um strap pitch, which sets each stack's share of the rail current
+   * - Metal1 rails
+     - 0.44 um, the row's own rail
+     - 34.5%
+     - (fixed by the cell rows)
+     - the 90 um strap pitch: a rail carries the current of up to 45 um of row to its nearest stack
+   * - SRAM straps, Metal5
+     - 2 um at a 15 um pitch, TopVia1 6 cuts
+     - 10.9%, TopVia1 9.9% a cut, 56.2% by area
+     - 0.4 um
+     - the macros' pins, not EM
+
+The top-metal straps and the TopVia2 arrays have a margin of three or more at peak. The Metal1 rails and, read by area, the
+Via1 to Via4 stacks are the nearest to the limit, and both fall when the 90 um strap pitch is made smaller. A finer
+pitch also lowers the drop, which is the figure that the peak window is most likely to move.
+
+Not analysed
+------------
+
+- Dynamic drop: the analysis is static, at the window's average power, with ideal supplies at the bond pads and no
+  package or bond wire resistance.
+- Electromigration of signal and clock nets, and of the I/O supplies IOVDD and IOVSS, which feed no core cell.
+- The current inside the pad cells and the SRAMs, which their LEF views do not show.
+- The drop and EM at the peak window, until a run with the window set. The figures of run real13 are the whole
+  workload's average.
