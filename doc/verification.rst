@@ -304,16 +304,19 @@ any netlist (``make checks``). Each has a target with a planted fault that must 
        after exactly the length in ``build/flow/scan_chains.txt``, at 25 MHz in test mode
      - ``scan-shift-bad``: chain 3 skips one flop
    * - ``bist-netlist``, ``bist-fault``
-     - ``bist_done`` rises 2,560 to 2,580 cycles after ``bist_en`` with ``bist_fail`` low, and with a stuck bit in
-       ``coef_2`` ``bist_fail`` rises
+     - ``bist_done`` rises 2,560 to 2,580 cycles after ``bist_en`` with ``bist_fail`` low at 137.25 MHz, and with a
+       stuck bit in any one of the ten SRAMs, each in a run of its own, ``bist_fail`` rises
      - ``bist-bad``: the fault-free expectation on the faulted model
 
 CI runs the reset check on the RTL and the synthesized netlist and the BIST check on the RTL. The scan-shift and
 netlist BIST checks take about 5 minutes together and run with ``make checks``. ``make signoff`` runs the reset and
-BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. On the routed chip
-of run real9 all four passed (``runs/07_first_routed_chip.rst``).
+BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. Each simulation
+writes ``result.txt`` in its folder under ``build/checks`` (``bist_fault/result.txt`` has a line for each SRAM),
+with the netlist and its hash, the commit, the clocks, the chains and their lengths, the cycles and the outcome. On
+the final netlist and database of run real13 all of them passed: the scan shift of 1,413 cycles at 40 ns through
+chains of 1,155 to 1,157 flops, BIST in 2,571 cycles, and the stuck bit in each of the ten SRAMs reported.
 
-Two more own checks read the routed chip (``scripts/checks_final.mk``).
+Four more own checks read the routed chip (``scripts/checks_final.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +332,14 @@ Two more own checks read the routed chip (``scripts/checks_final.mk``).
      - utilization of cells and macros over the core, the non-default rule and the Metal4 and Metal5 wiring of the
        core clock's first two levels from its pad, and supply entry at the core supply pads only
      - ``final-check-bad``: the clock-tree database with the rule taken off the pad's net
+   * - ``pad-check``
+     - the pad cells of the routed database have the names, cells, edges, order, bond pad nets and bond pad centres of
+       ``doc/pad_order.rst``
+     - ``pad-check-bad``: the sheet with two pads in each other's place and ``pad_spi_miso`` on an input cell
+   * - ``power-report``
+     - the peak window is set, and at 1.25 times its power each rail's static drop stays under 2%; it also writes the
+       power by group, pad currents, worst EM item of each layer and a drop map (``doc/power_integrity.rst``)
+     - ``power-report-bad``: sign-off's VDD drop raised to 2.5 times
 
 ``fill_bad`` in ``flow/Makefile`` shows the Activ and GatPoly density check of ``flow/fill.py`` failing on the GDS
 without its own fill.

@@ -14,7 +14,8 @@ level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four 
 The chip builds from a clean checkout to a routed, filled and sealed GDS and its hand-off views in one pass of the
 committed flow (about two hours on 12 threads), and the whole `signoff run` and every own check have run on it. It is
 not signed off: setup at the slow corner, scan-mode hold at the fast corner, slew and capacitance, the ports' layer and the
-clock trunk's layers fail, as the table and `signoff/pending` give them. DRC (every deck of the kit, the extra ones
+clock trunk's layers fail, as the table and `signoff/pending` give them. The IR and EM figures stand at the
+workload's average power until the peak window is set in `signoff/kencur_dfe.toml`. DRC (every deck of the kit, the extra ones
 too), LVS, antennas, clocks, crossings, equivalence, gate-level simulation, IR drop and supply EM pass. Sign-off's
 verdict on real13 was SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc failed only on
 a row of `signoff/pending` that no longer had a fault under it; with that row gone, `signoff run --only drc` on the
@@ -50,12 +51,12 @@ global route. The clock tree is the next step for setup. The design is one flat 
 | clock slew | 150 ps | met | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
 | power at the workload | reported | 131.8 mW (`power`) | reported |
-| static IR drop at peak | 1.6% per rail | VDD 0.82%, VSS 0.85% (`ir`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 34.5% (VDD Metal1), 3.0% per via cut (`make em-check`) | met |
+| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.03%, VSS 1.07% at 1.25 times the whole workload's power (`ir`, `make power-report`); peak window not yet set | open, `signoff/pending` |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 34.5% (VDD Metal1), 9.9% per via cut, at the whole workload's power (`make em-check`); read per um2 of cut, Via1 to Via4 stand at 83.1% (`doc/power_integrity.rst`) | met per cut |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | rule on all three trunk nets; on Metal4 and Metal5: pad-to-root net 42.0 of 1,301.1 um, first buffer net 495.1 of 511.8 um | open, `signoff/pending` |
 | LVS | pass | every pin and port on its net | met |
 | DRC, seal ring and fill | clean | no counted marker in the main, front-end, density, wells and extra decks 0 to 5 (`drc`, 88 minutes); 837 Pad.fR markers where the kit's bond pad meets its I/O cell, which sign-off notes and does not count | met |
-| own checks on the routed chip | pass | reset, BIST, planted fault, scan shift through all eight chains (1,155 to 1,157 cells) | met |
+| own checks on the routed chip | pass | reset, BIST, a planted fault in each of the ten SRAMs, scan shift through all eight chains (1,155 to 1,157 cells), pads against the pad order sheet | met |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
@@ -74,7 +75,7 @@ the nearest value of the accepted range, and the specification's planned size fo
 | `constraints/` | SDC for the modes `func`, `scan` and `bist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile` |
 | `signoff/` | sign-off configuration, the specification's limits and `signoff/pending` |
-| `doc/` | specification, interface, pad order, floorplan, integration notes, design review and verification plan |
+| `doc/` | specification, interface, pad order, floorplan, power integrity, integration notes, design review and verification plan |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -92,7 +93,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make cases` | regenerates `tests/cases` from the model |
 | `make units` | unit checks of each unit's RTL against its model |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes and any open clock net again; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
-| `make views` | hand-off views of the routed chip into `build/flow/views`: abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the functional SDC (`doc/integration.rst`) |
+| `make views` | hand-off views of the routed chip into `build/flow/views`: the GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of the func, scan and bist modes (`doc/integration.rst`) |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
-| `make em-check`, `final-check` | supply EM from the sign-off run's currents, and utilization, clock trunk rule and supply entry on the final database; `em-check-bad`, `final-check-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
+| `make em-check`, `final-check`, `pad-check`, `power-report` | supply EM from the sign-off run's currents; utilization, clock trunk rule and supply entry on the final database; its pads against `doc/pad_order.rst`; IR and EM figures at the peak window with a drop map into `build/emcheck/power`; `em-check-bad`, `final-check-bad`, `pad-check-bad`, `power-report-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
+| `make pad-sheet` | regenerates `doc/pad_order.rst` from `flow/pad_order.csv` and the placed database |
 | `make signoff` | the chip from a clean checkout to GDS and the hand-off views, the full sign-off run into `build/signoff/kencur_dfe`, and every own check on the routed chip |
