@@ -179,6 +179,42 @@ The budgets are at the pins with 10 pF board loads. The Liberty models give the 
      - none
      - asynchronous or static
 
+The Liberty models of run real13's database, written by ``make views``, give these arcs at the pins. Setup and
+hold are the worst over the bits of a bus, and clock-to-output times are at 10 pF, between the models' 9 and 12 pF
+points. A negative hold figure means that the input may change that long before the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (ns)
+     - slow
+     - typical
+     - fast
+   * - ``adc_*_data`` setup to ``adc_clk`` rising, falling
+     - 4.60, 4.54
+     - 2.87, 2.77
+     - 1.95, 1.84
+   * - ``adc_*_data`` hold after ``adc_clk`` rising, falling
+     - -3.33, -3.56
+     - -2.08, -2.18
+     - -1.43, -1.46
+   * - ``adc_clk`` to ``sym_data``, ``sym_valid``, ``sym_sync``, latest and earliest
+     - 6.76, 6.19
+     - 4.16, 3.63
+     - 2.85, 2.41
+   * - ``spi_mosi``, ``spi_cs_n`` setup to ``spi_sclk`` rising
+     - 4.84, 5.25
+     - 2.90, 3.15
+     - 1.85, 2.00
+   * - ``spi_mosi``, ``spi_cs_n`` hold after ``spi_sclk`` rising
+     - -4.10, -3.98
+     - -2.45, -2.38
+     - -1.57, -1.52
+   * - ``spi_sclk`` to ``spi_miso``, latest and earliest
+     - 7.62, 7.19
+     - 4.66, 4.18
+     - 3.14, 2.73
+
 Known limits
 ------------
 
