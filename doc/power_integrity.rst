@@ -29,10 +29,10 @@ Figures of run real13
 ---------------------
 
 The figures below come from run real13 (``runs/09_clean_rebuild.rst``): its routed database and its sign-off
-output, with ``make em-check power-report POWER_RUN=real13`` and ``SIGNOFF_OUT`` and ``FINAL_ODB`` set to them. In run real13 the ``[power]`` table named the workload
-alone, with no window, so the figures are the average over the whole 674 us workload and not yet the peak of a
-field-sync re-estimation overlapping full-rate equalization. They must be read again from the first run with the
-window set.
+output, read by ``make em-check power-report POWER_RUN=real13`` with ``SIGNOFF_OUT`` and ``FINAL_ODB`` set to them.
+In run real13 the ``[power]`` table named the workload alone, with no window, so the figures are the average over
+the whole 674 us workload and not yet the peak of a field-sync re-estimation overlapping full-rate equalization.
+They must be read again from the first run with the window set.
 
 .. list-table:: Power by group, run real13, typical corner, whole workload
    :header-rows: 1
