@@ -146,48 +146,48 @@ the pessimistic reading, and the drop map shows the worst of VSS in the west hal
    :header-rows: 1
 
    * - layer
-     - VDD: current, size, share
-     - VSS: current, size, share
+     - VDD: current, size, share of the limit (ratio to 60%)
+     - VSS: current, size, share of the limit (ratio to 60%)
      - LEF limit
    * - Metal1
-     - 0.152 mA, 0.44 um, 34.5%
-     - 0.104 mA, 0.44 um, 23.6%
+     - 0.152 mA, 0.44 um, 34.5% (0.58 of 60%)
+     - 0.104 mA, 0.44 um, 23.6% (0.39 of 60%)
      - 1 mA/um
    * - Metal2
-     - 0.025 mA, 0.29 um, 4.3%
-     - 0.011 mA, 0.29 um, 1.8%
+     - 0.025 mA, 0.29 um, 4.3% (0.07 of 60%)
+     - 0.011 mA, 0.29 um, 1.8% (0.03 of 60%)
      - 2 mA/um
    * - Metal3
-     - 0.002 mA, 0.2 um, 0.4%
-     - 0.001 mA, 0.2 um, 0.3%
+     - 0.002 mA, 0.2 um, 0.4% (0.01 of 60%)
+     - 0.001 mA, 0.2 um, 0.3% (0.01 of 60%)
      - 2 mA/um
    * - Metal4
-     - 0.526 mA, 2.81 um, 9.4%
-     - 0.319 mA, 2.81 um, 5.7%
+     - 0.526 mA, 2.81 um, 9.4% (0.16 of 60%)
+     - 0.319 mA, 2.81 um, 5.7% (0.09 of 60%)
      - 2 mA/um
    * - Metal5
-     - 0.436 mA, 2 um, 10.9%
-     - 0.286 mA, 2 um, 7.1%
+     - 0.436 mA, 2 um, 10.9% (0.18 of 60%)
+     - 0.286 mA, 2 um, 7.1% (0.12 of 60%)
      - 2 mA/um
    * - TopMetal1
-     - 6.45 mA, 6 um, 7.2%
-     - 23.93 mA, 10 um, 15.9%
+     - 6.45 mA, 6 um, 7.2% (0.12 of 60%)
+     - 23.93 mA, 10 um, 15.9% (0.27 of 60%)
      - 15 mA/um
    * - TopMetal2
-     - 31.12 mA, 10 um, 19.4%
-     - 19.45 mA, 10 um, 12.2%
+     - 31.12 mA, 10 um, 19.4% (0.32 of 60%)
+     - 19.45 mA, 10 um, 12.2% (0.20 of 60%)
      - 16 mA/um
    * - Via1 to Via4
-     - 0.168 mA, 14 cuts, 3.0% (83.1% by area)
-     - 0.151 mA, 14 cuts, 2.7% (74.6% by area)
+     - 0.168 mA, 14 cuts, 3.0% (0.05 of 60%), 83.1% by area
+     - 0.151 mA, 14 cuts, 2.7% (0.04 of 60%), 74.6% by area
      - 0.4 mA a cut
    * - TopVia1
-     - 0.832 mA, 6 cuts, 9.9% (56.2% by area)
-     - 0.541 mA, 6 cuts, 6.4% (36.5% by area)
+     - 0.832 mA, 6 cuts, 9.9% (0.17 of 60%), 56.2% by area
+     - 0.541 mA, 6 cuts, 6.4% (0.11 of 60%), 36.5% by area
      - 1.4 mA a cut
    * - TopVia2
-     - 6.07 mA, 15 cuts, 4.0% (5.0% by area)
-     - 23.92 mA, 25 cuts, 9.6% (11.8% by area)
+     - 6.07 mA, 15 cuts, 4.0% (0.07 of 60%), 5.0% by area
+     - 23.92 mA, 25 cuts, 9.6% (0.16 of 60%), 11.8% by area
      - 10 mA a cut
 
 The LEF gives each cut layer one ``DCCURRENTDENSITY AVERAGE`` figure without a unit. Sign-off's help reads it per

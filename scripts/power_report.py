@@ -256,7 +256,7 @@ def main(signoff_folder, config_path, database_path, em_folder, out_folder, run)
     say()
     say(f"electromigration at peak, worst of each layer against {EM_SHARE_PCT:g}% of the LEF's DC limit; cut layers "
         "read per cut, with the reading per um2 of cut beside it")
-    say("  net layer      current     size                      limit            share   per um2  place")
+    say("  net layer      current     size                      limit            share  of 60%  per um2  place")
     rows = list(csv.DictReader(open(need(os.path.join(em_folder, "em_layers.csv")))))
     for net in ("VDD", "VSS"):
         found = {row["layer"]: row for row in rows if row["net"] == net}
@@ -267,7 +267,7 @@ def main(signoff_folder, config_path, database_path, em_folder, out_folder, run)
             row = found[layer]
             area = f"{float(row['share_by_area_pct']):6.1f}%" if row["share_by_area_pct"] else "       "
             say(f"  {net:3} {layer:10} {float(row['current_ma']):8.3f} mA {row['size']:25} {row['limit']:14} "
-                f"{float(row['share_pct']):6.1f}% {area}  {row['place']}")
+                f"{float(row['share_pct']):6.1f}% {float(row['share_pct']) / EM_SHARE_PCT:6.2f} {area}  {row['place']}")
         worst = max(found.values(), key=lambda row: float(row["share_pct"]))
         record(f"{net} electromigration", float(worst["share_pct"]) < EM_SHARE_PCT,
                f"worst {float(worst['share_pct']):.1f}% ({worst['layer']}), limit {EM_SHARE_PCT:g}%")
