@@ -47,24 +47,40 @@ module feedforward_filter (
   logic signed [15:0] coefficient_2;
   logic signed [21:0] term_high;
   logic signed [17:0] term_low;
-  logic signed [28:0] update_product;
+  logic signed [22:0] update_high;
+  logic signed [21:0] update_low;
   logic               rescale_2;
   logic               restart_2;
   logic               write_2;
   logic [4:0]         update_shift;
-  logic signed [29:0] update_scaled;
 
   logic               valid_3;
   logic [3:0]         tap_3;
   logic signed [15:0] coefficient_3;
-  logic signed [18:0] update;
+  logic signed [28:0] update_product;
   logic               rescale_3;
   logic               restart_3;
   logic               write_3;
+  logic [4:0]         shift_3;
   logic signed [25:0] sum;
   logic signed [25:0] sum_next;
+  logic signed [29:0] update_scaled;
+
+  logic               valid_4;
+  logic [3:0]         tap_4;
+  logic signed [15:0] coefficient_4;
+  logic signed [18:0] update;
+  logic               rescale_4;
+  logic               restart_4;
+  logic               write_4;
   logic signed [19:0] difference;
-  logic signed [19:0] result;
+  logic signed [19:0] saturated;
+
+  logic               valid_5;
+  logic [3:0]         tap_5;
+  logic               restart_5;
+  logic               write_5;
+  logic signed [15:0] result;
 
   // pilot removed as the running mean of u, since the data are zero-mean
   assign dc_mean = dc_sum[22:DC_SHIFT];
@@ -152,7 +168,8 @@ module feedforward_filter (
 
   // products
   // f x is formed as two halves, 64 f x_high + f x_low, so floor(f x / 32) = 2 f x_high + floor(f x_low / 32)
-  // and each half is a short multiply.
+  // and each half is a short multiply. The update product is split the same way and its halves added in the
+  // next stage.
   assign product_high = coefficient_1 * 6'(input_1 >>> 6);
   assign product_low = coefficient_1 * signed'({1'b0, input_1[5:0]});
 
@@ -163,7 +180,8 @@ module feedforward_filter (
       coefficient_2  <= '0;
       term_high      <= '0;
       term_low       <= '0;
-      update_product <= '0;
+      update_high    <= '0;
+      update_low     <= '0;
       rescale_2      <= 1'b0;
       restart_2      <= 1'b0;
       write_2        <= 1'b0;
@@ -174,7 +192,8 @@ module feedforward_filter (
       coefficient_2  <= coefficient_1;
       term_high      <= product_high;
       term_low       <= 18'(product_low >>> 5);
-      update_product <= operand_a * operand_b;
+      update_high    <= operand_a * 7'(operand_b >>> 6);
+      update_low     <= operand_a * signed'({1'b0, operand_b[5:0]});
       rescale_2      <= rescale_1;
       restart_2      <= restart_1;
       write_2        <= write_1;
@@ -186,26 +205,27 @@ module feedforward_filter (
   // As Q is taken the sum is loaded with 32 - b for the next slot, so Q needs no adder of its own. Reset loads 32
   // for the first slot.
   assign sum_next = sum + (26'(term_high) <<< 1) + 26'(term_low);
-  assign update_scaled = (30'(update_product) <<< 1) >>> update_shift;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       valid_3       <= 1'b0;
       tap_3         <= '0;
       coefficient_3 <= '0;
-      update        <= '0;
+      update_product <= '0;
       rescale_3     <= 1'b0;
       restart_3     <= 1'b0;
       write_3       <= 1'b0;
+      shift_3       <= '0;
       sum           <= 26'sd32;
     end else begin
       valid_3       <= valid_2;
       tap_3         <= tap_2;
       coefficient_3 <= coefficient_2;
-      update        <= 19'((update_scaled + 30'sd1) >>> 1);
+      update_product <= (29'(update_high) <<< 6) + 29'(update_low);
       rescale_3     <= rescale_2;
       restart_3     <= restart_2;
       write_3       <= write_2;
+      shift_3       <= update_shift;
       if (valid_2) begin
         sum <= (tap_2 == 4'd11) ? 26'sd32 - 26'(dc_trim) : sum_next;
       end
@@ -221,28 +241,68 @@ module feedforward_filter (
     end
   end
 
-  // coefficient write
-  assign difference = rescale_3 ? 20'(update) : 20'(coefficient_3) - 20'(update);
+  // rounded update
+  assign update_scaled = (30'(update_product) <<< 1) >>> shift_3;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_4       <= 1'b0;
+      tap_4         <= '0;
+      coefficient_4 <= '0;
+      update        <= '0;
+      rescale_4     <= 1'b0;
+      restart_4     <= 1'b0;
+      write_4       <= 1'b0;
+    end else begin
+      valid_4       <= valid_3;
+      tap_4         <= tap_3;
+      coefficient_4 <= coefficient_3;
+      update        <= 19'((update_scaled + 30'sd1) >>> 1);
+      rescale_4     <= rescale_3;
+      restart_4     <= restart_3;
+      write_4       <= write_3;
+    end
+  end
+
+  // new coefficient, registered before the write so that its adder does not also drive the 12 taps
+  assign difference = rescale_4 ? 20'(update) : 20'(coefficient_4) - 20'(update);
 
   always_comb begin
     if (difference > 20'sd32767) begin
-      result = 20'sd32767;
+      saturated = 20'sd32767;
     end else if (difference < -20'sd32768) begin
-      result = -20'sd32768;
+      saturated = -20'sd32768;
     end else begin
-      result = difference;
+      saturated = difference;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      valid_5   <= 1'b0;
+      tap_5     <= '0;
+      restart_5 <= 1'b0;
+      write_5   <= 1'b0;
+      result    <= '0;
+    end else begin
+      valid_5   <= valid_4;
+      tap_5     <= tap_4;
+      restart_5 <= restart_4;
+      write_5   <= write_4;
+      result    <= saturated[15:0];
+    end
+  end
+
+  // coefficient write
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       coefficients           <= '0;
       coefficients[MAIN_TAP] <= UNIT;
-    end else if (valid_3 && write_3) begin
-      if (restart_3) begin
-        coefficients[tap_3] <= (tap_3 == 4'(MAIN_TAP)) ? UNIT : '0;
+    end else if (valid_5 && write_5) begin
+      if (restart_5) begin
+        coefficients[tap_5] <= (tap_5 == 4'(MAIN_TAP)) ? UNIT : '0;
       end else begin
-        coefficients[tap_3] <= result[15:0];
+        coefficients[tap_5] <= result;
       end
     end
   end

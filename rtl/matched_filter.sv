@@ -82,14 +82,24 @@ module matched_filter #(
   logic        operands_first;
   logic        operands_last;
   logic        operands_swapped;
-  logic signed [25:0] product_re0;
-  logic signed [25:0] product_im0;
-  logic signed [25:0] product_re1;
-  logic signed [25:0] product_im1;
-  logic        products_valid;
-  logic        products_first;
-  logic        products_last;
-  logic        products_swapped;
+  logic signed [20:0] high_re0;
+  logic signed [20:0] high_im0;
+  logic signed [20:0] high_re1;
+  logic signed [20:0] high_im1;
+  logic signed [20:0] low_re0;
+  logic signed [20:0] low_im0;
+  logic signed [20:0] low_re1;
+  logic signed [20:0] low_im1;
+  logic        halves_valid;
+  logic        halves_first;
+  logic        halves_last;
+  logic        halves_swapped;
+  logic signed [26:0] term_0;
+  logic signed [26:0] term_1;
+  logic        terms_valid;
+  logic        terms_first;
+  logic        terms_last;
+  logic        terms_swapped;
   logic signed [30:0] accumulator;
   logic        sum_ready;
   logic        sum_swapped;
@@ -292,27 +302,57 @@ module matched_filter #(
     end
   end
 
-  // four real products of the word's two taps
+  // Each product w x is formed as two halves, 32 w x_high + w x_low, with x_high the upper five bits of the sample
+  // (signed) and x_low the lower five (unsigned). A full 16 x 10 multiply does not fit in one cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      product_re0 <= '0;
-      product_im0 <= '0;
-      product_re1 <= '0;
-      product_im1 <= '0;
-      products_valid <= 1'b0;
-      products_first <= 1'b0;
-      products_last <= 1'b0;
-      products_swapped <= 1'b0;
+      high_re0 <= '0;
+      high_im0 <= '0;
+      high_re1 <= '0;
+      high_im1 <= '0;
+      low_re0 <= '0;
+      low_im0 <= '0;
+      low_re1 <= '0;
+      low_im1 <= '0;
+      halves_valid <= 1'b0;
+      halves_first <= 1'b0;
+      halves_last <= 1'b0;
+      halves_swapped <= 1'b0;
     end else begin
-      products_valid <= operands_valid;
-      products_first <= operands_first;
-      products_last <= operands_last;
-      products_swapped <= operands_swapped;
+      halves_valid <= operands_valid;
+      halves_first <= operands_first;
+      halves_last <= operands_last;
+      halves_swapped <= operands_swapped;
       if (operands_valid) begin
-        product_re0 <= $signed(operand_taps[63:48]) * $signed(operand_samples[39:30]);
-        product_im0 <= $signed(operand_taps[47:32]) * $signed(operand_samples[29:20]);
-        product_re1 <= $signed(operand_taps[31:16]) * $signed(operand_samples[19:10]);
-        product_im1 <= $signed(operand_taps[15:0]) * $signed(operand_samples[9:0]);
+        high_re0 <= $signed(operand_taps[63:48]) * $signed(operand_samples[39:35]);
+        high_im0 <= $signed(operand_taps[47:32]) * $signed(operand_samples[29:25]);
+        high_re1 <= $signed(operand_taps[31:16]) * $signed(operand_samples[19:15]);
+        high_im1 <= $signed(operand_taps[15:0]) * $signed(operand_samples[9:5]);
+        low_re0 <= $signed(operand_taps[63:48]) * $signed({1'b0, operand_samples[34:30]});
+        low_im0 <= $signed(operand_taps[47:32]) * $signed({1'b0, operand_samples[24:20]});
+        low_re1 <= $signed(operand_taps[31:16]) * $signed({1'b0, operand_samples[14:10]});
+        low_im1 <= $signed(operand_taps[15:0]) * $signed({1'b0, operand_samples[4:0]});
+      end
+    end
+  end
+
+  // real part of each tap's product, Re w Re x - Im w Im x
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      term_0 <= '0;
+      term_1 <= '0;
+      terms_valid <= 1'b0;
+      terms_first <= 1'b0;
+      terms_last <= 1'b0;
+      terms_swapped <= 1'b0;
+    end else begin
+      terms_valid <= halves_valid;
+      terms_first <= halves_first;
+      terms_last <= halves_last;
+      terms_swapped <= halves_swapped;
+      if (halves_valid) begin
+        term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 5) + (27'(low_re0) - 27'(low_im0));
+        term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 5) + (27'(low_re1) - 27'(low_im1));
       end
     end
   end
@@ -324,11 +364,10 @@ module matched_filter #(
       sum_ready <= 1'b0;
       sum_swapped <= 1'b0;
     end else begin
-      sum_ready <= products_valid && products_last;
-      sum_swapped <= products_swapped;
-      if (products_valid) begin
-        accumulator <= (products_first ? 31'sd0 : accumulator)
-                     + (31'(product_re0) - 31'(product_im0)) + (31'(product_re1) - 31'(product_im1));
+      sum_ready <= terms_valid && terms_last;
+      sum_swapped <= terms_swapped;
+      if (terms_valid) begin
+        accumulator <= (terms_first ? 31'sd0 : accumulator) + 31'(term_0) + 31'(term_1);
       end
     end
   end

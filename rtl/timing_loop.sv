@@ -13,6 +13,8 @@ module timing_loop (
   localparam logic signed [23:0] LIMIT_HIGH = 24'sh7fffff;
   localparam logic signed [23:0] LIMIT_LOW = -24'sh800000;
 
+  logic signed [9:0]  on_time;
+  logic signed [9:0]  mid;
   logic signed [9:0]  previous_on_time;
   logic signed [9:0]  previous_mid;
   logic signed [10:0] difference;
@@ -27,10 +29,12 @@ module timing_loop (
   logic               cycle_2;
   logic               cycle_3;
   logic               cycle_4;
+  logic               cycle_5;
   logic               stage_1;
   logic               stage_2;
   logic               stage_3;
   logic               stage_4;
+  logic               stage_5;
 
   // Stage strobes are decoded from the slot cycle a cycle ahead, which keeps the sequencer's counter, far away
   // and heavily loaded, off the enables of the loop registers.
@@ -40,28 +44,42 @@ module timing_loop (
       cycle_2 <= 1'b0;
       cycle_3 <= 1'b0;
       cycle_4 <= 1'b0;
+      cycle_5 <= 1'b0;
     end else begin
       cycle_1 <= slot_active & (slot_cycle == 4'd0);
       cycle_2 <= slot_active & (slot_cycle == 4'd1);
       cycle_3 <= slot_active & (slot_cycle == 4'd2);
       cycle_4 <= slot_active & (slot_cycle == 4'd3);
+      cycle_5 <= slot_active & (slot_cycle == 4'd4);
     end
   end
 
   assign stage_1 = cycle_1;
-  assign stage_2 = cycle_2 & tag_segment_locked;
+  assign stage_2 = cycle_2;
   assign stage_3 = cycle_3 & tag_segment_locked;
   assign stage_4 = cycle_4 & tag_segment_locked;
+  assign stage_5 = cycle_5 & tag_segment_locked;
+
+  // The slot's samples are taken into the loop first, because the derotator is far away.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      on_time <= '0;
+      mid <= '0;
+    end else if (stage_1) begin
+      on_time <= derot_a_i0;
+      mid <= derot_a_i1;
+    end
+  end
 
   // sign gardner error: the mid sample weighted by the direction of the on-time step
-  assign difference = 11'($signed(derot_a_i0)) - 11'(previous_on_time);
+  assign difference = 11'(on_time) - 11'(previous_on_time);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       step <= '0;
       previous_on_time <= '0;
       previous_mid <= '0;
-    end else if (stage_1) begin
+    end else if (stage_2) begin
       if (difference > 11'sd0) begin
         step <= 11'(previous_mid);
       end else if (difference < 11'sd0) begin
@@ -69,8 +87,8 @@ module timing_loop (
       end else begin
         step <= '0;
       end
-      previous_on_time <= derot_a_i0;
-      previous_mid <= derot_a_i1;
+      previous_on_time <= on_time;
+      previous_mid <= mid;
     end
   end
 
@@ -81,7 +99,7 @@ module timing_loop (
     if (!reset_n) begin
       integrator <= '0;
       average <= '0;
-    end else if (stage_2) begin
+    end else if (stage_3) begin
       if (integrator_sum[24] == integrator_sum[23]) begin
         integrator <= integrator_sum[23:0];
       end else if (integrator_sum[24]) begin
@@ -96,7 +114,7 @@ module timing_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       control_sum <= '0;
-    end else if (stage_3) begin
+    end else if (stage_4) begin
       control_sum <= 25'(integrator) + (25'(average) <<< 4);
     end
   end
@@ -108,7 +126,7 @@ module timing_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       duty <= 12'd2048;
-    end else if (stage_4) begin
+    end else if (stage_5) begin
       if (duty_wide < 26'sd0) begin
         duty <= 12'd0;
       end else if (duty_wide > 26'sd4095) begin
