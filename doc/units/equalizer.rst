@@ -262,19 +262,19 @@ registered long enough before it, so idle cycles between slots never change a re
      - select f_c and x_c, and e and x_c+2 (or f_c and r)
    * - c + 1
      -
-     - product f_c x_c, update product
+     - product f_c x_c, halves of the update product
    * - c + 2
      -
-     - accumulate, round the update
+     - accumulate, update product
    * - c + 3
      - read data arrives in the wrapper's capture flops, lane registers it and selects the decisions
-     - write f_c
+     - round the update
    * - c + 4
      - product and updated word
-     -
+     - updated f_c
    * - c + 5
      - write request of the updated word, partial sums over the lanes
-     -
+     - write f_c
    * - c + 6
      - accumulate
      -
@@ -308,7 +308,10 @@ registered long enough before it, so idle cycles between slots never change a re
 
 As Q is taken in cycle 13, the feedforward sum is loaded with 32 - b for the next slot, so Q needs no adder of its
 own. The product f_c x_c is formed as two short products with x_c = 64 h + l, where h is signed and 0 <= l < 64,
-and the sum adds 2 f_c h + floor(f_c l / 32), which equals floor(f_c x_c / 32).
+and the sum adds 2 f_c h + floor(f_c l / 32), which equals floor(f_c x_c / 32). The update product is split in the
+same way, into two short products of e (or f_c) with the upper seven and the lower six bits of its other operand,
+which are added in the next cycle. The updated f_c is registered before it is written, so the write of f_c falls in
+cycle c + 5, well before its next read in cycle c + 12.
 
 The error power of slot n - 1 is complete at the end of its cycle 31, which is no later than cycle 19 of slot n, so
 the hold at the decision of slot n sees it whatever the idle cycles between the slots. The words are read from 11

@@ -19,8 +19,10 @@ Formats
      - 10-bit two's complement I and Q
    * - tap weight w
      - 16-bit two's complement real and imaginary part, 4,096 is a gain of 1
-   * - product
-     - 26-bit two's complement
+   * - product half
+     - 21-bit two's complement
+   * - real part of a tap's product
+     - 27-bit two's complement
    * - accumulator
      - 31-bit two's complement
    * - ``mf_out``
@@ -92,17 +94,21 @@ the next slot starts.
    * - k+3
      - the word read in cycle k and its sample pair are registered beside the multipliers
    * - k+4
-     - the four products Re w Re x and Im w Im x of that word are registered
+     - the halves of the four products Re w Re x and Im w Im x of that word are registered
    * - k+5
-     - the products are added to the accumulator, which the products of word 11 load
-   * - 17
+     - the real parts of the word's two tap products are registered
+   * - k+6
+     - the real parts are added to the accumulator, which those of word 11 load
+   * - 18
      - ``mf_out`` and ``taps_swapped`` take the result of slot n at the end of the cycle
 
 The operands have a register stage of their own because the read data comes from the capture flops at the
-memory's pins, too far from the multipliers for the multiply to follow in the same cycle. The next slot starts at
+memory's pins, too far from the multipliers for the multiply to follow in the same cycle. A 16 x 10 multiply does
+not fit in one cycle either, so each product w x is formed as 32 w x_h + w x_l, where x_h = floor(x / 32) is signed
+and 0 <= x_l < 32. The halves are registered, and the next cycle forms Re w Re x - Im w Im x of each tap from them. The next slot starts at
 cycle 12 at the earliest, so its cycle 3 is never before cycle 15 of slot n and the ring is never asked to do two
-things at once. ``mf_out`` of slot n is therefore valid from cycle 6 of slot n+1 at the latest (cycle 18 of slot n)
-to the end of cycle 5 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
+things at once. ``mf_out`` of slot n is therefore valid from cycle 7 of slot n+1 at the latest (cycle 19 of slot n)
+to the end of cycle 6 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
 
 The ring body and its last pair run on clocks gated by ``clock_gate``, open only in the cycles in which they move,
 so the 480 history flops need no hold multiplexers. Word 11 leaves the body still and loads only the last pair.
