@@ -12,8 +12,7 @@ module lag_accumulator (
 
   logic [8:0]  operand;
   logic [16:0] extended;
-  logic [16:0] first;
-  logic [16:0] next;
+  logic [16:0] base;
 
   // One-hot select of the sum, the difference or the single chip. No select gives a zero operand, which holds
   // the total.
@@ -24,16 +23,14 @@ module lag_accumulator (
   // subtraction as the inverted operand plus a carry in
   assign extended = {{8{operand[8] ^ negate}}, operand ^ {9{negate}}};
 
-  // Each lag starts at 1 so that the upper 16 bits round half up. Both sums are formed and clear picks one,
-  // because clear reaches all 16 accumulators and arrives late.
-  assign first = 17'd1 + extended + {16'd0, negate};
-  assign next = total + extended + {16'd0, negate};
+  // each lag starts at 1 so that the upper 16 bits round half up
+  assign base = clear ? 17'd1 : total;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
     end else begin
-      total <= clear ? first : next;
+      total <= base + extended + {16'd0, negate};
     end
   end
 
