@@ -82,14 +82,14 @@ module matched_filter #(
   logic        operands_first;
   logic        operands_last;
   logic        operands_swapped;
-  logic signed [20:0] high_re0;
-  logic signed [20:0] high_im0;
-  logic signed [20:0] high_re1;
-  logic signed [20:0] high_im1;
-  logic signed [20:0] low_re0;
-  logic signed [20:0] low_im0;
-  logic signed [20:0] low_re1;
-  logic signed [20:0] low_im1;
+  logic signed [17:0] high_re0;
+  logic signed [17:0] high_im0;
+  logic signed [17:0] high_re1;
+  logic signed [17:0] high_im1;
+  logic signed [17:0] low_re0;
+  logic signed [17:0] low_im0;
+  logic signed [17:0] low_re1;
+  logic signed [17:0] low_im1;
   logic        halves_valid;
   logic        halves_first;
   logic        halves_last;
@@ -302,8 +302,8 @@ module matched_filter #(
     end
   end
 
-  // Each product w x is formed as two halves, 32 w x_high + w x_low, with x_high the upper five bits of the sample
-  // (signed) and x_low the lower five (unsigned). A full 16 x 10 multiply does not fit in one cycle.
+  // Each product w x is formed as two halves, 256 w_high x + w_low x, with w_high the upper byte of the tap
+  // (signed) and w_low the lower byte (unsigned). A full 16 x 10 multiply does not fit in one cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       high_re0 <= '0;
@@ -324,14 +324,14 @@ module matched_filter #(
       halves_last <= operands_last;
       halves_swapped <= operands_swapped;
       if (operands_valid) begin
-        high_re0 <= $signed(operand_taps[63:48]) * $signed(operand_samples[39:35]);
-        high_im0 <= $signed(operand_taps[47:32]) * $signed(operand_samples[29:25]);
-        high_re1 <= $signed(operand_taps[31:16]) * $signed(operand_samples[19:15]);
-        high_im1 <= $signed(operand_taps[15:0]) * $signed(operand_samples[9:5]);
-        low_re0 <= $signed(operand_taps[63:48]) * $signed({1'b0, operand_samples[34:30]});
-        low_im0 <= $signed(operand_taps[47:32]) * $signed({1'b0, operand_samples[24:20]});
-        low_re1 <= $signed(operand_taps[31:16]) * $signed({1'b0, operand_samples[14:10]});
-        low_im1 <= $signed(operand_taps[15:0]) * $signed({1'b0, operand_samples[4:0]});
+        high_re0 <= $signed(operand_taps[63:56]) * $signed(operand_samples[39:30]);
+        high_im0 <= $signed(operand_taps[47:40]) * $signed(operand_samples[29:20]);
+        high_re1 <= $signed(operand_taps[31:24]) * $signed(operand_samples[19:10]);
+        high_im1 <= $signed(operand_taps[15:8]) * $signed(operand_samples[9:0]);
+        low_re0 <= $signed({1'b0, operand_taps[55:48]}) * $signed(operand_samples[39:30]);
+        low_im0 <= $signed({1'b0, operand_taps[39:32]}) * $signed(operand_samples[29:20]);
+        low_re1 <= $signed({1'b0, operand_taps[23:16]}) * $signed(operand_samples[19:10]);
+        low_im1 <= $signed({1'b0, operand_taps[7:0]}) * $signed(operand_samples[9:0]);
       end
     end
   end
@@ -351,8 +351,8 @@ module matched_filter #(
       terms_last <= halves_last;
       terms_swapped <= halves_swapped;
       if (halves_valid) begin
-        term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 5) + (27'(low_re0) - 27'(low_im0));
-        term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 5) + (27'(low_re1) - 27'(low_im1));
+        term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 8) + (27'(low_re0) - 27'(low_im0));
+        term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 8) + (27'(low_re1) - 27'(low_im1));
       end
     end
   end
