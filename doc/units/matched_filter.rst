@@ -102,13 +102,14 @@ the next slot starts.
    * - 18
      - ``mf_out`` and ``taps_swapped`` take the result of slot n at the end of the cycle
 
-The operands have a register stage of their own because the read data comes from the capture flops at the
-memory's pins, too far from the multipliers for the multiply to follow in the same cycle. A 16 x 10 multiply does
-not fit in one cycle either, so each product w x is formed as 256 w_h x + w_l x, where w_h = floor(w / 256) is
-signed and 0 <= w_l < 256. The halves are registered, and the next cycle forms Re w Re x - Im w Im x of each tap from them. The next slot starts at
-cycle 12 at the earliest, so its cycle 3 is never before cycle 15 of slot n and the ring is never asked to do two
-things at once. ``mf_out`` of slot n is therefore valid from cycle 7 of slot n+1 at the latest (cycle 19 of slot n)
-to the end of cycle 6 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
+The operands have a register stage of their own because the read data comes from the capture flops at the memory's pins,
+too far from the multipliers for the multiply to follow in the same cycle. A 16 x 10 multiply does not fit in one cycle
+either, so each product w x is formed as 256 w_h x + w_l x, where w_h = floor(w / 256) is signed and 0 <= w_l < 256. The
+halves are registered, and the next cycle forms Re w Re x - Im w Im x of each tap from them.
+
+The next slot starts at cycle 12 at the earliest, so its cycle 3 is never before cycle 15 of slot n and the ring is
+never asked to do two things at once. ``mf_out`` of slot n is therefore valid from cycle 7 of slot n+1 at the latest
+(cycle 19 of slot n) to the end of cycle 6 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
 
 The ring body and its last pair run on clocks gated by ``clock_gate``, open only in the cycles in which they move,
 so the 480 history flops need no hold multiplexers. Word 11 leaves the body still and loads only the last pair.
