@@ -47,8 +47,8 @@ module feedforward_filter (
   logic signed [15:0] coefficient_2;
   logic signed [21:0] term_high;
   logic signed [17:0] term_low;
-  logic signed [22:0] update_high;
-  logic signed [21:0] update_low;
+  logic signed [20:0] update_high;
+  logic signed [20:0] update_low;
   logic               rescale_2;
   logic               restart_2;
   logic               write_2;
@@ -168,8 +168,8 @@ module feedforward_filter (
 
   // products
   // f x is formed as two halves, 64 f x_high + f x_low, so floor(f x / 32) = 2 f x_high + floor(f x_low / 32)
-  // and each half is a short multiply. The update product is split the same way and its halves added in the
-  // next stage.
+  // and each half is a short multiply. The update product is split on the bytes of its first operand, and its
+  // halves are added in the next stage.
   assign product_high = coefficient_1 * 6'(input_1 >>> 6);
   assign product_low = coefficient_1 * signed'({1'b0, input_1[5:0]});
 
@@ -192,8 +192,8 @@ module feedforward_filter (
       coefficient_2  <= coefficient_1;
       term_high      <= product_high;
       term_low       <= 18'(product_low >>> 5);
-      update_high    <= operand_a * 7'(operand_b >>> 6);
-      update_low     <= operand_a * signed'({1'b0, operand_b[5:0]});
+      update_high    <= $signed(operand_a[15:8]) * operand_b;
+      update_low     <= $signed({1'b0, operand_a[7:0]}) * operand_b;
       rescale_2      <= rescale_1;
       restart_2      <= restart_1;
       write_2        <= write_1;
@@ -221,7 +221,7 @@ module feedforward_filter (
       valid_3       <= valid_2;
       tap_3         <= tap_2;
       coefficient_3 <= coefficient_2;
-      update_product <= (29'(update_high) <<< 6) + 29'(update_low);
+      update_product <= (29'(update_high) <<< 8) + 29'(update_low);
       rescale_3     <= rescale_2;
       restart_3     <= restart_2;
       write_3       <= write_2;

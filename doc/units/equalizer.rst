@@ -308,9 +308,9 @@ registered long enough before it, so idle cycles between slots never change a re
 
 As Q is taken in cycle 13, the feedforward sum is loaded with 32 - b for the next slot, so Q needs no adder of its
 own. The product f_c x_c is formed as two short products with x_c = 64 h + l, where h is signed and 0 <= l < 64,
-and the sum adds 2 f_c h + floor(f_c l / 32), which equals floor(f_c x_c / 32). The update product is split in the
-same way, into two short products of e (or f_c) with the upper seven and the lower six bits of its other operand,
-which are added in the next cycle. The updated f_c is registered before it is written, so the write of f_c falls in
+and the sum adds 2 f_c h + floor(f_c l / 32), which equals floor(f_c x_c / 32). The update product is split too, into the
+products of the upper byte (signed) and the lower byte (unsigned) of e (or f_c) with the other operand, which are
+added in the next cycle. The updated f_c is registered before it is written, so the write of f_c falls in
 cycle c + 5, well before its next read in cycle c + 12.
 
 The error power of slot n - 1 is complete at the end of its cycle 31, which is no later than cycle 19 of slot n, so
