@@ -304,6 +304,7 @@ module matched_filter #(
 
   // Each product w x is formed as two halves, 256 w_high x + w_low x, with w_high the upper byte of the tap
   // (signed) and w_low the lower byte (unsigned). A full 16 x 10 multiply does not fit in one cycle.
+  // The halves and the terms load in every cycle without an enable, since only those marked valid are used.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       high_re0 <= '0;
@@ -323,16 +324,14 @@ module matched_filter #(
       halves_first <= operands_first;
       halves_last <= operands_last;
       halves_swapped <= operands_swapped;
-      if (operands_valid) begin
-        high_re0 <= $signed(operand_taps[63:56]) * $signed(operand_samples[39:30]);
-        high_im0 <= $signed(operand_taps[47:40]) * $signed(operand_samples[29:20]);
-        high_re1 <= $signed(operand_taps[31:24]) * $signed(operand_samples[19:10]);
-        high_im1 <= $signed(operand_taps[15:8]) * $signed(operand_samples[9:0]);
-        low_re0 <= $signed({1'b0, operand_taps[55:48]}) * $signed(operand_samples[39:30]);
-        low_im0 <= $signed({1'b0, operand_taps[39:32]}) * $signed(operand_samples[29:20]);
-        low_re1 <= $signed({1'b0, operand_taps[23:16]}) * $signed(operand_samples[19:10]);
-        low_im1 <= $signed({1'b0, operand_taps[7:0]}) * $signed(operand_samples[9:0]);
-      end
+      high_re0 <= $signed(operand_taps[63:56]) * $signed(operand_samples[39:30]);
+      high_im0 <= $signed(operand_taps[47:40]) * $signed(operand_samples[29:20]);
+      high_re1 <= $signed(operand_taps[31:24]) * $signed(operand_samples[19:10]);
+      high_im1 <= $signed(operand_taps[15:8]) * $signed(operand_samples[9:0]);
+      low_re0 <= $signed({1'b0, operand_taps[55:48]}) * $signed(operand_samples[39:30]);
+      low_im0 <= $signed({1'b0, operand_taps[39:32]}) * $signed(operand_samples[29:20]);
+      low_re1 <= $signed({1'b0, operand_taps[23:16]}) * $signed(operand_samples[19:10]);
+      low_im1 <= $signed({1'b0, operand_taps[7:0]}) * $signed(operand_samples[9:0]);
     end
   end
 
@@ -350,10 +349,8 @@ module matched_filter #(
       terms_first <= halves_first;
       terms_last <= halves_last;
       terms_swapped <= halves_swapped;
-      if (halves_valid) begin
-        term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 8) + (27'(low_re0) - 27'(low_im0));
-        term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 8) + (27'(low_re1) - 27'(low_im1));
-      end
+      term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 8) + (27'(low_re0) - 27'(low_im0));
+      term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 8) + (27'(low_re1) - 27'(low_im1));
     end
   end
 
