@@ -18,7 +18,7 @@ module equalizer_lane #(
 
   logic [3:0]         word_q;
   logic [2:0]         compute_decision;
-  logic [3:0]         update_select;
+  logic [2:0]         update_decision;
   logic [2:0]         update_next;
   logic               negative;
   logic [1:0]         magnitude;
@@ -61,14 +61,12 @@ module equalizer_lane #(
       coefficient      <= '0;
       word_q           <= '0;
       compute_decision <= '0;
-      update_select    <= 4'b0001;
-      update_negative  <= 1'b0;
+      update_decision  <= '0;
     end else begin
       coefficient      <= read_data;
       word_q           <= word;
       compute_decision <= window[word];
-      update_select    <= 4'b0001 << update_next[1:0];
-      update_negative  <= update_next[2];
+      update_decision  <= update_next;
     end
   end
 
@@ -94,13 +92,8 @@ module equalizer_lane #(
   assign carry = base_negative && !(TAP_ONE && word_q == 4'd0);
 
   // coefficient update with the step magnitude of the decision two symbols back
-  // The magnitude of the decision is registered as a one-hot select, which keeps a decode off the update path.
-  always_comb begin
-    selected = '0;
-    for (int m = 0; m < 4; m++) begin
-      selected = selected | ({14{update_select[m]}} & magnitudes[m]);
-    end
-  end
+  assign update_negative = update_decision[2];
+  assign selected = magnitudes[update_decision[1:0]];
   assign step = {{3{selected[13] ^ update_negative}}, selected ^ {14{update_negative}}};
   assign updated = 17'(coefficient) + step + 17'(update_negative);
 
