@@ -39,14 +39,14 @@ module feedforward_filter (
   logic               write_1;
   logic signed [9:0]  update_error;
   logic               update_adapt;
-  logic signed [21:0] product_high;
-  logic signed [22:0] product_low;
+  logic signed [19:0] product_high;
+  logic signed [20:0] product_low;
 
   logic               valid_2;
   logic [3:0]         tap_2;
   logic signed [15:0] coefficient_2;
-  logic signed [21:0] term_high;
-  logic signed [17:0] term_low;
+  logic signed [19:0] term_high;
+  logic signed [15:0] term_low;
   logic signed [20:0] update_high;
   logic signed [20:0] update_low;
   logic               rescale_2;
@@ -167,11 +167,12 @@ module feedforward_filter (
   end
 
   // products
-  // f x is formed as two halves, 64 f x_high + f x_low, so floor(f x / 32) = 2 f x_high + floor(f x_low / 32)
-  // and each half is a short multiply. The update product is split on the bytes of its first operand, and its
-  // halves are added in the next stage.
-  assign product_high = coefficient_1 * 6'(input_1 >>> 6);
-  assign product_low = coefficient_1 * signed'({1'b0, input_1[5:0]});
+  // f x is formed as two halves, 256 f_high x + f_low x, with f_high the upper byte of f (signed) and f_low the
+  // lower byte (unsigned), so floor(f x / 32) = 8 f_high x + floor(f_low x / 32) and each half is a short
+  // multiply. The update product is split on the bytes of its first operand, and its halves are added in the
+  // next stage.
+  assign product_high = $signed(coefficient_1[15:8]) * input_1;
+  assign product_low = $signed({1'b0, coefficient_1[7:0]}) * input_1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -191,7 +192,7 @@ module feedforward_filter (
       tap_2          <= tap_1;
       coefficient_2  <= coefficient_1;
       term_high      <= product_high;
-      term_low       <= 18'(product_low >>> 5);
+      term_low       <= 16'(product_low >>> 5);
       update_high    <= $signed(operand_a[15:8]) * operand_b;
       update_low     <= $signed({1'b0, operand_a[7:0]}) * operand_b;
       rescale_2      <= rescale_1;
@@ -204,7 +205,7 @@ module feedforward_filter (
   // accumulate, and round the update as R(v, s) = ((2 v >> s) + 1) >> 1, which puts the shifter before the adder
   // As Q is taken the sum is loaded with 32 - b for the next slot, so Q needs no adder of its own. Reset loads 32
   // for the first slot.
-  assign sum_next = sum + (26'(term_high) <<< 1) + 26'(term_low);
+  assign sum_next = sum + (26'(term_high) <<< 3) + 26'(term_low);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
