@@ -308,8 +308,8 @@ registered long enough before it, so idle cycles between slots never change a re
 
 As Q is taken in cycle 13, the feedforward sum is loaded with 32 - b for the next slot, so Q needs no adder of its
 own. The product f_c x_c is formed as two short products with f_c = 256 h + l, where h is signed and 0 <= l < 256,
-and the sum adds 8 h x_c + floor(l x_c / 32), which equals floor(f_c x_c / 32). The update product is split too, into the
-products of the upper byte (signed) and the lower byte (unsigned) of e (or f_c) with the other operand, which are
+and the sum adds 8 h x_c + floor(l x_c / 32), which equals floor(f_c x_c / 32). The update product is split too, into
+the products of the upper byte (signed) and the lower byte (unsigned) of e (or f_c) with the other operand, which are
 added in the next cycle. The updated f_c is registered before it is written, so the write of f_c falls in
 cycle c + 5, well before its next read in cycle c + 12.
 
