@@ -218,3 +218,43 @@ decided something is in this folder.
      - not run
      - not read
      - 09_clean_rebuild.rst
+   * - pipe1, matched-filter samples split, feedforward update split
+     - d64d939
+     - placement
+     - -0.16
+     - -0.32
+     - not run
+     - not run
+     - not run
+     - not read
+     - 10_pipelined_products.rst
+   * - pipe2, matched-filter taps split into bytes
+     - c362e47
+     - placement
+     - -0.07
+     - -0.25
+     - not run
+     - not run
+     - not run
+     - not read
+     - 10_pipelined_products.rst
+   * - pipe3, lane select one-hot, no enables on the product halves
+     - b511287
+     - placement
+     - -0.48
+     - -0.66
+     - not run
+     - not run
+     - not run
+     - 967,226
+     - 10_pipelined_products.rst
+   * - pipe4, f x split on the bytes of f
+     - 37d8965
+     - placement
+     - -0.04
+     - -0.32
+     - not run
+     - not run
+     - not run
+     - 966,495
+     - 10_pipelined_products.rst
