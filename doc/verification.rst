@@ -91,45 +91,49 @@ describes each case. The cases are described in the stimulus section.
      - soft symbols
      - field syncs estimated
    * - ``workload``
-     - 12,312
-     - 5,899
-     - 3,642
-     - 1
+     - 13,976
+     - 6,731
+     - 4,490
+     - 2
    * - ``headroom``
-     - 12,312
-     - 5,899
-     - 3,642
-     - 1
+     - 14,808
+     - 7,147
+     - 4,906
+     - 2
    * - ``single_path``
      - 19,968
      - 9,727
-     - 7,470
+     - 7,486
      - 3
    * - ``snr_step``
      - 17,304
      - 8,395
-     - 6,138
+     - 6,154
      - 2
+   * - ``snr_step_slip``
+     - 23,960
+     - 11,723
+     - 6,154
+     - 2 (the first field sync is not accepted)
    * - ``fading``
      - 17,304
      - 8,395
-     - 6,138
+     - 6,145
      - 2
    * - ``relock``
-     - 17,606
-     - 8,546
-     - 6,289
-     - 2
-   * - ``far_echo``
-     - 65,648
-     - 32,567
-     - 30,310
-     - 1
-   * - ``short_fields``
-     - 43,928
-     - 21,707
-     - 19,450
+     - 25,722
+     - 12,604
+     - 10,363
      - 3
+     - 27,288
+     - 13,387
+     - 11,146
+     - 5
+   * - ``far_echo``
+     - 67,312
+     - 33,399
+     - 31,158
+     - 2
    * - ``split_paths``
      - 17,304
      - 8,395
@@ -145,7 +149,12 @@ describes each case. The cases are described in the stimulus section.
 the model and measures the slicer error after each swap as the testbench does. Branch B alone cannot be played,
 since the carrier and timing loops follow branch A, so branch A alone stands for the better branch.
 
-All cases together take 2.6 MB. Writing them takes about 24 s, of which the model takes about 22 s.
+All cases together take 2.8 MB. Writing them takes about 15 s, nearly all of it in the model.
+
+The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
+``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
+within a short run. Their first swap restarts the equalizer at boundary 2 (3 in headroom), and one segment of
+decisions separates it from the training, as in a field of 313 segments. The default of FIELD_SEGMENTS stays 313.
 
 Unit checks
 -----------
@@ -193,16 +202,21 @@ listed symbols have arrived.
      - checks beyond the symbols and end registers
    * - ``workload``
      - ``workload``
-     - one acquisition, one swap, regular ``sym_sync``; prints ``msym_per_s`` and ``tap_swap_boundary``
+     - one acquisition, two swaps, regular ``sym_sync``, slicer error after the first training, the second
+       re-estimation at full rate; prints ``msym_per_s``, ``tap_swap_boundary``, ``peak_start_ns`` and
+       ``peak_end_ns``
    * - ``headroom``
      - ``headroom``
-     - ``adc_clk`` 6% fast, no symbol lost; prints ``headroom_msym_per_s``
+     - ``adc_clk`` 6% fast, no symbol lost, slicer error after the first training; prints
+       ``headroom_msym_per_s``
    * - ``single_path``
      - ``single_path``
-     - slicer error in the segment after each swap, regular ``sym_sync`` throughout
+     - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout;
+       the first swap at boundary 3, then SWAP_BOUNDARY set to 2, so SWAP_BOUNDARY_WORST (3) differs from
+       SWAP_BOUNDARY_LAST (2)
    * - ``snr_step``
-     - ``snr_step``
-     - slicer error in the segment after each swap
+     - ``snr_step``, then ``snr_step_slip``
+     - slicer error in the segment after each swap, in both cases
    * - ``fading``
      - ``fading``, then ``split_paths``, then ``moving_paths``
      - slicer error in the segment after each swap of the first two; in ``split_paths`` also at least 1 dB below the
@@ -210,18 +224,22 @@ listed symbols have arrived.
        (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
    * - ``relock``
      - ``relock``
-     - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap
+     - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
+       the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
+       they wrap after word 319
    * - ``far_echo``
      - ``far_echo``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
-       and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale
+       and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale; the
+       slicer error after the first training only with ``+judge_eye`` (``make eye-check``, a listed miss)
    * - ``reset_pin``
      - ``workload``
-     - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact
+     - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the
+       middle of a write frame (see Resets)
    * - ``reset_soft``
-     - ``single_path``
-     - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic: no stale symbol,
-       registers kept, lock regained
+     - ``soft_reset``, then ``workload``
+     - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic, then the capture
+       soft reset released at a known edge (see Resets)
    * - ``short_fields``
      - ``short_fields``
      - fields of two segments, so predicted field syncs, PN511 training and successive re-estimations are reached;
@@ -229,14 +247,107 @@ listed symbols have arrived.
    * - ``spi``
      - ``workload``
      - a write before the core leaves reset (discarded, flagged), read-only and unlisted addresses, frames at the
-       timing limits and back to back, aborted frames, with the traffic bit exact
+       timing limits and back to back, aborted frames, with the traffic bit exact, then frames right after aborted
+       ones (see Resets)
    * - ``bist``
      - ``workload``
      - ``bist_done`` and no ``bist_fail``, then a core soft reset and bit-exact traffic
 
-The slicer error is judged on the 832 symbols that start 64 symbols after the swap: the mean square distance of the
-soft symbols from their nearest level must stay under 54 (soft symbol units, a level step being 32). The bench
-allows twelve runs, so the ``fading`` run plays three cases, each from its own ``rst_n``.
+The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
+distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
+so 54 is a slicer SNR of 20 dB and input without an eye gives about 85).
+
+The slicer error after the first training is judged where the interface specification makes the soft symbols valid
+(section Valid soft symbols), on the 832 symbols from symbol index 515 of the first trained field-sync segment, with
+the same bar. The testbench finds that segment from the bus and the setup: the acquisition's field-sync segment
+starts 832 symbols before the first ``sym_sync`` after the last acquisition (the first one, or the one that ends an
+irregular spacing), field syncs follow every FIELD_SEGMENTS segments, and the first one that starts with or after
+the first swap after the acquisition is trained. Results, from the bench on the RTL (``make ci-function``; the
+model gives the same, since every symbol is compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trained segment starts at symbol
+     - mean square slicer error
+   * - ``workload``
+     - 1,981
+     - 28.64
+   * - ``headroom``
+     - 1,981
+     - 34.81
+   * - ``single_path``
+     - 1,981
+     - 18.75
+   * - ``fading``
+     - 2,813
+     - 33.13
+   * - ``relock``
+     - 7,294
+     - 19.37
+   * - ``far_echo`` (``make eye-check``)
+     - 1,981
+     - 57.01, a miss
+
+Two multipath cases are not judged there. In ``snr_step`` the SNR of branch B falls by 10 dB in the segment before
+the training, so the taps in service weight it wrongly until the swap after the training (67.04 after the
+training, 44.6 after that swap, which is judged). ``short_fields`` uses the feedback step 2, far outside the steps
+that converge (equalizer section, Adaptation), to drive the coefficients to saturation, and its eye never opens
+(about 225).
+
+Resets
+------
+
+Each reset is applied alone in mid-traffic, after at least 1,000 symbols compared with the model, and the port
+behind it is used in the first cycle that the specification allows after it ends. Every check below passes
+(``make ci-function``, bench item of each run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - run
+     - while in reset
+     - first access after the end
+   * - ``rst_n``
+     - ``reset_pin``
+     - ``sym_valid`` low 1 ns after ``rst_n`` falls, and ``sym_data`` and ``sym_sync`` zero. A write frame cut by
+       ``rst_n`` after 12 edges is lost, and a read frame while ``rst_n`` is low returns zero with ``spi_miso`` low
+     - a write at 1 us after the release, read back; the sample at edge 514, so that the stream again is bit
+       exact from its first symbol; after the cut frame, FIELD_SEGMENTS at its reset value, ``write_discarded``
+       clear and ID in the first frames 1 us after the release
+   * - core soft reset
+     - ``reset_soft``
+     - ``sym_valid`` low 40 ns after the setting frame's last rising edge, ID and CONTROL read back, the live STATUS
+       bits and RELOCK_COUNT at zero, no symbol for two segments after the clear
+     - a write of NOISE_MARGIN in the frame right after the clearing frame (25 ns gap), read back, ``clear_done``
+       and ``port_open`` high, lock regained with regular ``sym_sync``
+   * - capture soft reset
+     - ``reset_soft``
+     - ``sym_valid`` low 40 ns after the setting frame's last rising edge, the live STATUS bits and RELOCK_COUNT
+       as before the reset, no symbol until the port opens again
+     - a write in the frame right after the clearing frame, read back. In the second part, with ``workload``, a
+       core soft reset is set and cleared inside the capture soft reset, and the capture reset is cleared by a
+       frame whose last rising edge comes 1 ns after a rising edge of ``adc_clk``. The bench starts the stream
+       again at the next edge, and the case is bit exact from its first symbol, so the sample at edge 514 is the
+       first taken and none before it
+   * - ``spi_cs_n`` high
+     - ``spi``
+     - frames aborted after 1 to 23 edges change nothing, in traffic
+     - a write and a read starting 25 ns after an aborted frame's ``spi_cs_n`` rises, their first edge 28 ns after
+       ``spi_cs_n`` falls, both taken
+   * - symbol side
+     - ``reset_pin``, ``reset_soft``
+     - ``sym_valid`` low under either reset, as above, and no symbol made before a reset sent after it
+     - the first symbol after ``rst_n`` and after the capture soft reset's known release, bit exact
+
+The first sample after a core soft reset alone is known only to within one sample, so that run is judged by the
+recovery of lock and not bit for bit. ``reset_soft`` uses ``soft_reset``, a single-path case with fields of three
+segments that is long enough to regain lock with either pairing of the resumed stream. With ``single_path``, a
+restart whose first pairing window slips could only lock at the field sync that the case corrupts on purpose.
+
+The bench allows twelve runs, so the ``fading`` run plays three cases, each from its own ``rst_n``.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 26.5 against 42.1 for branch A alone,
@@ -271,6 +382,20 @@ Figures
      - ``workload``
      - SWAP_BOUNDARY_WORST read at the end of the run
      - at most 3
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``workload``
+     - arrival on the bus of the symbol at the freeze index 643 - P/2 of the trained field-sync segment, and of the
+       first symbol of the segment at whose start the swap of that estimate took place
+     - none; sign-off's ``power`` takes its window from them
+
+Peak power is a field-sync re-estimation in both branches overlapping full-rate equalization. In the workload the
+second field sync is estimated while symbols flow at the full rate, and its re-estimation runs from the freeze to
+the swap two segments later. The two figures bound that span as the bus shows it: each end trails its event in the
+core by the pipeline's few slots, which is under 3 us of the 98 us window. The run checks that the symbols of the
+window arrive at one per two ``adc_clk`` cycles. ``[power]`` in ``signoff/kencur_dfe.toml`` takes ``from_ns`` and
+``to_ns`` from these figures, so ``power``, ``ir`` and ``make em-check`` (which reads the currents of ``ir``) all
+work at the peak. In the run on the RTL the window is 474,229.3 to 572,090.9 ns, symbols 2,592 to 3,645 in 2,106
+ADC cycles.
 
 The ADC delivers one symbol every two cycles of ``adc_clk``, so the bus carries 10.76 Msym/s at the nominal clock and
 11.41 Msym/s at 6% fast when no symbol is lost. The workload expects its swap at boundary 2. The headroom case moves
@@ -293,10 +418,10 @@ Design review findings
      - ``reset_soft`` and ``reset_pin`` (no stale symbol, regular ``sym_sync`` after), and the
        reset checks of ``tests/unit/periph``
    * - R3, the core soft reset cannot be cleared
-     - ``reset_soft`` (set and cleared over SPI, read back in the next frame)
+     - ``reset_soft`` (set and cleared over SPI, a write in the next frame, both read back)
    * - R4, the SPI frame reset races the write handshake
-     - ``spi`` (``spi_cs_n`` rising right after the last edge, back-to-back frames, aborted frames) and every run's
-       first frame right after ``rst_n``
+     - ``spi`` (``spi_cs_n`` rising right after the last edge, back-to-back frames, aborted frames and frames right
+       after them) and every run's first frame right after ``rst_n``
    * - R5, SRAM contents undefined after reset
      - every case run, whose first symbols pass through taps and coefficients that only the clear sequence has
        written, the same runs on the netlists, and ``bist`` (the clear after the core soft reset restores the taps
@@ -318,15 +443,16 @@ Design review findings
    * - R10, a gap in the correlation store
      - the correlator's unit check at lags near 255
 
-In ``far_echo`` the model's noise estimate of branch A is 185 with the echo and 136 for the same stream without it,
-while the mean over every lag outside the window would be 554.
+In ``far_echo`` the model's last noise estimate of branch A is 34 with the echo and 18 for the same stream without it,
+while the mean power over every lag outside the window is 545 with the echo and 127 without it.
 
 After its last segment ``far_echo`` sweeps the carrier down past the NCO's lowest frequency of -1/32 cycle per sample
 and back, with a raised pilot that the carrier loop follows, so the loop's integrator and frequency word reach
 their negative limit. Branch A's samples then alternate so that the timing error is about +480 in every slot, and
 the timing integrator passes its positive limit some 770 slots before the end. Segment syncs stay in the stream,
 so lock holds and every symbol is compared. This catches the sign-off mutants that send a saturated loop to the
-wrong limit or change the limit, 27 of 30 over all modules (16 of 20 in control).
+wrong limit or change the limit. With every run, the bench catches 27 of 30 drawn mutants over all modules and 18
+of 20 in control (``make ci-function``, default draw).
 
 Own checks on netlists
 ----------------------
@@ -349,16 +475,19 @@ any netlist (``make checks``). Each has a target with a planted fault that must 
        after exactly the length in ``build/flow/scan_chains.txt``, at 25 MHz in test mode
      - ``scan-shift-bad``: chain 3 skips one flop
    * - ``bist-netlist``, ``bist-fault``
-     - ``bist_done`` rises 2,560 to 2,580 cycles after ``bist_en`` with ``bist_fail`` low, and with a stuck bit in
-       ``coef_2`` ``bist_fail`` rises
+     - ``bist_done`` rises 2,560 to 2,580 cycles after ``bist_en`` with ``bist_fail`` low at 137.25 MHz, and with a
+       stuck bit in any one of the ten SRAMs, each in a run of its own, ``bist_fail`` rises
      - ``bist-bad``: the fault-free expectation on the faulted model
 
 CI runs the reset check on the RTL and the synthesized netlist and the BIST check on the RTL. The scan-shift and
 netlist BIST checks take about 5 minutes together and run with ``make checks``. ``make signoff`` runs the reset and
-BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. On the routed chip
-of run real9 all four passed (``runs/07_first_routed_chip.rst``).
+BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. Each simulation
+writes ``result.txt`` in its folder under ``build/checks`` (``bist_fault/result.txt`` has a line for each SRAM),
+with the netlist and its hash, the commit, the clocks, the chains and their lengths, the cycles and the outcome. On
+the final netlist and database of run real13 all of them passed: the scan shift of 1,413 cycles at 40 ns through
+chains of 1,155 to 1,157 flops, BIST in 2,571 cycles, and the stuck bit in each of the ten SRAMs reported.
 
-Two more own checks read the routed chip (``scripts/checks_final.mk``).
+Four more own checks read the routed chip (``scripts/checks_final.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +503,14 @@ Two more own checks read the routed chip (``scripts/checks_final.mk``).
      - utilization of cells and macros over the core, the non-default rule and the Metal4 and Metal5 wiring of the
        core clock's first two levels from its pad, and supply entry at the core supply pads only
      - ``final-check-bad``: the clock-tree database with the rule taken off the pad's net
+   * - ``pad-check``
+     - the pad cells of the routed database have the names, cells, edges, order, bond pad nets and bond pad centres of
+       ``doc/pad_order.rst``
+     - ``pad-check-bad``: the sheet with two pads in each other's place and ``pad_spi_miso`` on an input cell
+   * - ``power-report``
+     - the peak window is set, and at 1.25 times its power each rail's static drop stays under 2%; it also writes the
+       power by group, pad currents, worst EM item of each layer and a drop map (``doc/power_integrity.rst``)
+     - ``power-report-bad``: sign-off's VDD drop raised to 2.5 times
 
 ``fill_bad`` in ``flow/Makefile`` shows the Activ and GatPoly density check of ``flow/fill.py`` failing on the GDS
 without its own fill.
@@ -381,18 +518,31 @@ without its own fill.
 Known misses and weaknesses
 ---------------------------
 
-Every bench run passes. The bench judges the slicer error only after the second and later swaps. In the model, the
-``workload``, ``headroom`` and ``far_echo`` cases, whose two-path channels carry an echo of 0.25 and more, end their
-only swap without an open eye (mean square 82 to 90, where about 85 means no information). About 22% of decisions are
-wrong right after the restart at the first swap, and adapting from them does not open the eye, although the same
-equalizer reaches about 34 when given the right decisions. Training on a whole field sync needs a predicted
-field-sync segment, 313 segments after the first, which no bench run reaches. On the same channel with fields of four
-segments, the next field sync's training opens the eye (83 to 29). A blind start-up or training on the first field
-sync is needed to close this.
+Every bench run passes. ``make eye-check`` fails: it runs ``far_echo`` with ``+judge_eye``, and the slicer error
+after the first training is 57.01 against the bar of 54 (``signoff/pending``). Branch A of ``far_echo`` has an echo of
+0.4 30 symbols late, outside the window, which only the feedback filter can cancel, and branch B is weak (0.3 at
+18 dB). One PN511 does not train that echo. The figure depends on the noise and on the field length: in the model,
+the same channel gives 61.6 with fields of two segments, 85.9 with four and 57.6 with eight, and 64.1, 86.8 and 92.2
+with three segments and other noise seeds, and the swap after the training does not bring it under the bar either.
+The check stays outside the sign-off bench because sign-off's mutants check needs every run to pass without a
+mutant, so a failing ``far_echo`` run would leave the mutants unjudged. On the channels whose paths lie inside the
+window the eye opens at the first training, also with fields of four, six and ten segments in the model (37.1, 32.8
+and 36.9 for the workload's channel) and with other noise seeds (33.3 and 33.5).
 
-``snr_step`` passes with the bench's stimulus seed (44.6 against 54). With two of six other seeds it does not: the
-first estimate's peak lands one lag late, the noise reads several times too high, and no eye forms after the first
-swap.
+``snr_step`` failed with other stimulus seeds until the pairing detector was changed. The first pairing window ends
+while the carrier loop still pulls in, and with most seeds it keeps the wrong pairing by a small margin (D at 0.8 to
+1.5% of S in the seeds looked at, against the threshold of 1/64). The second window then slips the pairing inside the
+first field sync's PN511, and that field sync used to be accepted, so the store held samples of both pairings. The
+estimate then splits between lags 64 and 65 at nearly equal power, the peak power falls by a fifth, and the noise
+reads five to seven times too high (seed 2 with 12 segments, branch A: peak 954 against 1,176, noise 112 against 17).
+The RTL agreed with the model on every lag word of every estimate, so the fault was in the design. A slip now leaves
+the pairing unsettled until the next window keeps it. With the same channel and 12 segments, seeds 2, 4, 5, 6, 7, 33
+and 34 had this fault and now acquire at the second field sync. In the model their slicer mean square, taken over
+blocks of 832 symbols, is 31 to 40 from the fourth block after acquisition to the end of the stream. Seeds 1, 3, 8,
+31 and 32 slip in the first window and are unchanged. ``snr_step_slip`` keeps seed 2 as a case, with 12 segments so
+that a second swap can be judged (33.3 on the bench). The ``relock`` case had the same fault at its first field sync
+with seed 51, and uses seed 57 now, whose first window slips. Acquisition after a slip in the second window waits for
+the next field sync, which in a field of 313 segments is 24 ms later.
 
 The per-branch windows leave these weaknesses of the design review's W rows. After a relock the taps and delays in
 service keep the old frame until the swap of the relock's own field sync, about two segments (W3), and after a
@@ -401,39 +551,81 @@ pairing slip they are half a symbol off for as long (W7). The skirts of a path b
 of the field-sync segment, and LMS is not held during them (W5). A move needs fields of three segments or more,
 since the next freeze cancels it. Only the branch unit check moves a window with a rising delay or cancels a move.
 
-Seven of sign-off's drawn mutants survive the bench (default draw, on the per-branch windows of commit 796f59f: 27 of
-30 caught, 16 of 20 in control), within the bars of 26 of 30 and 14 of 20 but each still wanting a better test:
+A freeze can be accepted less than 640 slots after the last estimate completed. The store then still holds samples
+from before the last freeze, with the gap of the frozen time (9,215 to 9,251 core cycles) between them and the newer
+ones, and the estimate correlates across the gap. The acceptance rule (sync correlator section, Freeze) only asks
+for 1,280 samples since reset. It happens only when a relock finds a field sync soon after a swap. In the probe run
+described under mutant 107 the freeze came 500 slots after the estimate completed, 140 of the 640 stored pairs were
+older than the last freeze, and the slicer error in the segment after the following swap was 98.3. The model cannot
+give the symbols there, since it resumes its store at the freeze, so no bench run covers it.
+
+Seven of sign-off's drawn mutants survived the bench of run real13 (default draw). Each was run against the new
+tests, with all twelve runs, from the mutated RTL that sign-off builds (``+signoff_mutant=N``), and the draw was then
+repeated by ``make ci-function``:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why the bench misses it
+     - outcome
    * - 11 (all)
      - ``rtl/slicer.sv:122``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
-     - not analysed
+     - equivalent, see below
    * - 15 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
-     - the bench never trains on a whole field sync (see above), so the end of the PN sequence is not reached
-   * - 28 (all)
-     - ``rtl/branch_delay.sv:30``, bit 6 of stage 5 of branch A's delay line stuck at 1
-     - stage 5 is read only at a delay of 6 slots, and the cases use delays of 1, 16 and 18
-   * - 98 (control)
+     - equivalent, see below; it survives every run, although five runs now train on a whole PN511
+   * - 31 (all)
+     - ``rtl/branch_combiner.sv:57``, ``u_relock`` never reset
+     - equivalent, see below
+   * - 96 (control)
      - ``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0
-     - not analysed
-   * - 106 (control)
-     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in the condition that records an earlier path
-     - between two valid lag powers the test sees the last power with the next lag, which shows only when the last
-       power of the peak pass, at lag 255, lies above the window threshold and the first lag of the window pass more
-       than 18 lags ahead of the strongest; no case has a path at lag 255
+     - caught by ``relock``, whose relock estimate starts its passes at store word 300, so that the passes from
+       lag 80 on wrap after word 319 (sync correlator section, Correlation); its symbols then differ from the model's
    * - 107 (control)
-     - ``rtl/weight_generator.sv:257``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
-     - it clears ``reestimation_busy`` at the end of a move's switch as well, where it is already low, since a move
-       ends 33 slots after the start of a field-sync segment and the next freeze comes after symbol 515
+     - ``rtl/sample_store.sv:162``, ``merge_pipe[2]`` stuck at 1 as a condition
+     - survives, see below
    * - 111 (control)
-     - ``rtl/sample_store.sv:166``, ``merge_pipe[2]`` stuck at 1 as a condition
-     - not analysed
+     - ``rtl/weight_generator.sv:237``, ``swap_boundary > swap_boundary_worst`` stuck at 1
+     - caught by ``single_path``, whose swaps at boundaries 3 and 2 leave SWAP_BOUNDARY_WORST at 3 (it reads 2)
+   * - 112 (control)
+     - ``rtl/sram_collar.sv:73``, ``~bist_mode`` stuck at 1
+     - survives, see below
 
-The reasons given are read from the RTL and from this document's account of the cases; none was confirmed
-by a run of its own.
+Mutant 11 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
+exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
+32,768 values were checked.
+
+Mutant 15 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
+symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
+into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
+index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
+can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
+
+Mutant 31 cannot change the output. ``u_relock`` is high for one slot after a relock, and a datapath reset that meets
+that slot leaves it high into the first slot after the reset. The equalizer then sets its pending restart, which the
+reset has set already, and disarms its hold for that slot instead of arming it. The hold acts only at an error power
+of 256 or more, and the error power stays zero until symbols are locked, which takes at least a segment after any
+reset, by which time the hold is armed in both designs. Training needs ``segment_locked``, which the reset clears in
+the same register line.
+
+Mutant 107 changes where a completed store word of correlator B is written when its write has to wait for the
+weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
+from one turn of the store earlier. The store overwrites them within 640 slots. A freeze sees them only if it is
+accepted within those 640 slots. The reads end about 880 slots after a freeze, and with a field sync found where
+the field count predicts it the next accepted freeze comes at least two segments (1,664 slots) after the last, so
+about 780 slots after the reads. Only a relock whose field sync is found soon after a swap brings a freeze early
+enough, so the mutant is not equivalent. A probe run with the kind of case that would catch it was made: ``relock``
+with a second timing jump of 2,949 symbols just before the swap of the relock's estimate, so that a field sync was
+found about 60 symbols after that swap and its freeze accepted 159 symbols after it. The wait occurred (two cycles at
+word 301), but the case cannot be a bench case, because the model lets the store resume at the freeze and cannot
+give the symbols after such an early freeze (see the store weakness above). The mutant stays a survivor.
+
+Mutant 112 lets correlator A's span memory collar pass functional requests to the macro while ``bist_mode`` is high.
+The macro takes its BIST port then, so nothing is written, and the only change is the read data that the collar
+captures for the correlator during a test. The interface specification gives the SRAMs to the BIST while
+``bist_en`` is high and requires a core soft reset after every test, which clears what the correlator computed
+meanwhile. No test from the specification can see it, but the mutant is not equivalent in the strict sense.
+
+The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
+its time limit.

@@ -71,8 +71,13 @@ TIMING_OFFSET = 0.25
 SEGMENT_PHASE = 300
 FIRST_FIELD_SYNC = SEGMENT_PHASE + 2 * SEGMENT_SYMBOLS
 
-# adc lines after the last segment of a case, so that its first symbols reach the bus
-FLUSH_LINES = 64
+# adc lines after the last segment of a case, so that its first symbols reach the bus and a swap at the segment's
+# end has switched both branches (33 slots)
+FLUSH_LINES = 64 + 2 * 33
+
+# Fields of three segments bring a trained field sync and a re-estimation in full-rate equalization into a short
+# case, with one segment of decisions between the restart at the first swap and the training, as in a full field.
+TRAINED_FIELD_SEGMENTS = 3
 
 # first symbol of the PN511 in a field-sync segment
 PN511_START = 4
@@ -103,6 +108,7 @@ class Case:
     inverted: tuple = ()
     loop_limits: bool = False
     alone: bool = False
+    after_first_swap: dict = None
 
 
 def polar(magnitude, degrees):
@@ -119,21 +125,27 @@ def make_stimulus(segments, antennas, seed, phase, **settings):
                     carrier_phase=phase, timing_offset=TIMING_OFFSET, seed=seed, **settings)
 
 
-def workload():
+def workload(segments=6):
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(10, polar(0.25, 120))], snr_db=24)
     branch_b = Antenna([Path(-6, polar(0.15, -70)), Path(0, polar(0.8, 75))], snr_db=21)
+    fields = TRAINED_FIELD_SEGMENTS
     return Case(
-        make_stimulus(5, (branch_a, branch_b), 11, 0.6),
-        {},
-        "acquisition at the first field sync, its estimate in both branches during full-rate equalization, swap "
-        "at boundary 2, three segments after",
+        make_stimulus(segments, (branch_a, branch_b), 11, 0.6, field_segments=fields),
+        {"field_segments": fields},
+        "acquisition at the first field sync and the restart at its swap at boundary 2, then the second field sync "
+        "three segments after the first, which trains the equalizer, and its re-estimation in both branches during "
+        "full-rate equalization up to its swap at boundary 2",
     )
 
 
 def headroom():
     case = workload()
-    case.config = {"swap_boundary": 3}
-    case.description = "the workload stream, played with the ADC clock 6% fast, with the swap at boundary 3"
+
+    # half a segment more, for the second swap at boundary 3 but not the freeze of the third field sync
+    case.stimulus.lines += SEGMENT_SYMBOLS
+    case.config = dict(case.config, swap_boundary=3)
+    case.description = ("the workload stream with half a segment more, played with the ADC clock 6% fast, with the "
+                        "swaps at boundary 3")
     return case
 
 
@@ -143,10 +155,12 @@ def single_path():
     branch_b = Antenna([Path(0, polar(0.8, -110))], snr_db=25)
     case = Case(
         make_stimulus(9, (branch_a, branch_b), 21, -0.4, field_segments=segments),
-        {"field_segments": segments},
+        {"field_segments": segments, "swap_boundary": 3},
         "one static path on both antennas, three field syncs three segments apart and the start of a fourth, "
-        "the third with eight wrong chips in a row on branch A, which the field sync detector rejects",
+        "the third with eight wrong chips in a row on branch A, which the field sync detector rejects; the first "
+        "swap at boundary 3, after which the bench sets boundary 2 for the later ones",
     )
+    case.after_first_swap = {"swap_boundary": 2}
     case.stimulus.lines += 2 * 500
 
     # Eight wrong chips after a clean start bring the detector's mismatch count to its limit exactly.
@@ -155,16 +169,27 @@ def single_path():
     return case
 
 
-def snr_step():
+def snr_step(seed=31, length=8):
     segments = 4
     step = FIRST_FIELD_SYNC + (segments - 1) * SEGMENT_SYMBOLS + SEGMENT_SYMBOLS // 2
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(6, polar(0.1, -40))], snr_db=24)
     branch_b = Antenna([Path(0, polar(0.9, 160)), Path(6, polar(0.1, 30))], snr_db=24, snr_steps=((step, 14),))
     return Case(
-        make_stimulus(8, (branch_a, branch_b), 31, 1.1, field_segments=segments),
+        make_stimulus(length, (branch_a, branch_b), seed, 1.1, field_segments=segments),
         {"field_segments": segments},
         "branch B falls from 24 to 14 dB SNR in the segment before the second field sync",
     )
+
+
+def snr_step_slip():
+    # With this seed the first pairing window keeps the wrong pairing and the second slips it in the middle of the
+    # first field sync's PN511, so acquisition must wait for the second field sync.
+    case = snr_step(2, 12)
+    case.description = (
+        "the snr_step channel with another seed, whose pairing slips inside the first field sync, which is not "
+        "accepted, so acquisition and the first estimate come at the second field sync, after the step"
+    )
+    return case
 
 
 def fading():
@@ -186,28 +211,43 @@ def fading():
 def relock():
     segments = 5
     jump_line = 2 * (FIRST_FIELD_SYNC + 2 * SEGMENT_SYMBOLS + 300)
-    jump = 302
+    jump = 98
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(4, polar(0.1, -150))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.7, 45)), Path(4, polar(0.1, 10))], snr_db=23)
+    # a seed whose first pairing window slips, so that acquisition comes at the first field sync
     case = Case(
-        make_stimulus(8, (branch_a, branch_b), 51, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
+        make_stimulus(13, (branch_a, branch_b), 57, -1.3, field_segments=segments, jumps=((jump_line, jump),)),
         {"field_segments": segments, "lock_count": 2},
-        "a timing jump of 151 symbols after the first swap, loss of lock, relock at the next field sync and its "
-        "swap",
+        "a timing jump of 49 symbols after the first swap, loss of lock, relock at the next field sync and its "
+        "swap, then the field sync after it, which trains the equalizer",
     )
     case.stimulus.lines += jump
     return case
 
 
+def soft_reset():
+    segments = 3
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=25)
+    branch_b = Antenna([Path(0, polar(0.8, -110))], snr_db=25)
+    return Case(
+        make_stimulus(14, (branch_a, branch_b), 81, -0.4, field_segments=segments),
+        {"field_segments": segments},
+        "one static path on both antennas in fields of three segments, long enough that lock is regained after a "
+        "soft reset in mid-traffic with either pairing of the resumed stream",
+    )
+
+
 def far_echo():
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(60, polar(0.4, 70))], snr_db=25)
     branch_b = Antenna([Path(0, polar(0.3, -60))], snr_db=18)
+    fields = TRAINED_FIELD_SEGMENTS
     case = Case(
-        make_stimulus(4, (branch_a, branch_b), 61, 0.9),
-        {},
+        make_stimulus(5, (branch_a, branch_b), 61, 0.9, field_segments=fields),
+        {"field_segments": fields},
         "a strong echo 30 symbols after the main path of branch A, outside the window, and a weak single path on B, "
-        "then a carrier sweep that takes the carrier loop to its negative limit, and branch A samples that take "
-        "the timing loop past its positive limit, so PWM_DUTY ends at full scale",
+        "a second field sync three segments after the first, which trains the equalizer, then a carrier sweep "
+        "that takes the carrier loop to its negative limit, and branch A samples that take the timing loop past its "
+        "positive limit, so PWM_DUTY ends at full scale",
     )
     case.loop_limits = True
     return case
@@ -269,8 +309,10 @@ CASES = {
     "headroom": headroom,
     "single_path": single_path,
     "snr_step": snr_step,
+    "snr_step_slip": snr_step_slip,
     "fading": fading,
     "relock": relock,
+    "soft_reset": soft_reset,
     "far_echo": far_echo,
     "short_fields": short_fields,
     "split_paths": split_paths,
@@ -280,11 +322,13 @@ CASES = {
 
 def drive_loops(settings, samples):
     # The channel goes on from the flush lines of the case, swept in carrier frequency, then with branch A's data
-    # symbols replaced. Segment syncs stay, so segment lock holds throughout and every symbol is compared.
+    # symbols replaced. Segment syncs stay, so segment lock holds throughout and every symbol is compared. The
+    # continuation has no field sync, so that no re-estimation runs in the sweep.
     first = len(samples) - FLUSH_LINES
     drive = first + SWEEP_DOWN_LINES + SWEEP_BACK_LINES
     lines = drive + 2 * DRIVE_SLOTS + FLUSH_LINES
-    result = stimulus.generate(dataclasses.replace(settings, lines=lines))["samples"]
+    continuation = dataclasses.replace(settings, lines=lines, field_segments=stimulus.FIELD_SEGMENTS)
+    result = stimulus.generate(continuation)["samples"]
     result[:first] = samples[:first]
 
     # frequency over the lines from the first swept one, in cycles per sample
@@ -404,7 +448,7 @@ def build(name, out):
     if case.loop_limits:
         samples = drive_loops(case.stimulus, samples)
     start = time.time()
-    model = chip.run(samples, case.config)
+    model = chip.run(samples, case.config, case.after_first_swap)
     seconds = time.time() - start
 
     # The status expected at the end must not wait for an estimate that the stream leaves running.

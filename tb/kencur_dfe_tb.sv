@@ -12,10 +12,13 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_CONTROL = 7'h01;
   localparam logic [6:0] REGISTER_STATUS = 7'h02;
   localparam logic [6:0] REGISTER_BIST_FAIL_MAP = 7'h03;
+  localparam logic [6:0] REGISTER_REFERENCE_LAG = 7'h10;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY = 7'h12;
   localparam logic [6:0] REGISTER_FIELD_SEGMENTS = 7'h13;
   localparam logic [6:0] REGISTER_NOISE_MARGIN = 7'h1A;
   localparam logic [6:0] REGISTER_RELOCK_COUNT = 7'h20;
   localparam logic [6:0] REGISTER_SWAP_COUNT = 7'h22;
+  localparam logic [6:0] REGISTER_SWAP_BOUNDARY_LAST = 7'h23;
   localparam logic [6:0] REGISTER_SWAP_BOUNDARY_WORST = 7'h24;
   localparam logic [6:0] REGISTER_PEAK_A_POWER = 7'h26;
   localparam logic [6:0] REGISTER_PEAK_B_POWER = 7'h27;
@@ -26,6 +29,7 @@ module kencur_dfe_tb;
   localparam logic [15:0] ID_VALUE = 16'hDFE1;
   localparam logic [15:0] CONTROL_RESET_VALUE = 16'h0018;
   localparam logic [15:0] FIELD_SEGMENTS_RESET_VALUE = 16'h0139;
+  localparam logic [15:0] REFERENCE_LAG_RESET_VALUE = 16'h0040;
   localparam int CONTROL_SOFT_RESET_CORE = 0;
   localparam int CONTROL_SOFT_RESET_CAPTURE = 1;
   localparam int CONTROL_FORCE_RELOCK = 2;
@@ -61,6 +65,11 @@ module kencur_dfe_tb;
   // apart must beat branch A alone by this much. The common window gives about 0 dB, two equal branches 3 dB.
   localparam real DIVERSITY_GAIN_DB = 1.0;
   localparam int ALONE_MAX = 16;
+
+  // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
+  localparam int PN511_LAST_INDEX = 514;
+  localparam int FREEZE_INDEX_BASE = 643;
+  localparam int SYMBOLS_LIMIT = 65536;
 
   // pins
   logic       core_clk;
@@ -134,8 +143,11 @@ module kencur_dfe_tb;
   int          failures;
   string       first_failure;
   realtime     release_time;
-  realtime     watchdog_deadline;
   int          swap_symbols [$];
+  int          watchdog_generation;
+
+  // SWAP_BOUNDARY written once the first swap is seen, or -1
+  int          boundary_after_first_swap = -1;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -156,7 +168,6 @@ module kencur_dfe_tb;
     first_failure = "";
     pwm_check = 1'b0;
     pwm_period_violations = 0;
-    watchdog_deadline = 0;
     core_clock_running = 1'b1;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -185,8 +196,7 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "snr_step", "relock", "far_echo", "short_fields", "split_paths",
-      "moving_paths":
+      "workload", "headroom", "single_path", "relock", "far_echo", "short_fields", "split_paths", "moving_paths":
         run_case(test);
       // The bench has at most twelve runs, so the fading run also plays the case of design review S2 and a window
       // that moves.
@@ -195,12 +205,23 @@ module kencur_dfe_tb;
         run_case("split_paths");
         run_case("moving_paths");
       end
-      "reset_pin": run_reset_pin();
+      "snr_step": begin
+        run_case("snr_step");
+        run_case("snr_step_slip");
+      end
+      "reset_pin": begin
+        run_reset_pin();
+        run_reset_in_frame();
+      end
       "reset_soft": begin
         run_soft_reset(CONTROL_SOFT_RESET_CORE);
         run_soft_reset(CONTROL_SOFT_RESET_CAPTURE);
+        run_capture_release();
       end
-      "spi": run_spi();
+      "spi": begin
+        run_spi();
+        run_frame_reset();
+      end
       "bist": run_bist();
       default: fail($sformatf("unknown run %s", test));
     endcase
@@ -270,21 +291,19 @@ module kencur_dfe_tb;
     $finish;
   endtask
 
-  // a later call extends the deadline, so that a run may play two cases
+  // a new watchdog replaces the one before, for runs that play more than one case
   task automatic watchdog(input realtime limit);
-    bit started;
-    started = watchdog_deadline > 0;
-    watchdog_deadline = $realtime + limit;
-    if (!started) begin
-      fork
-        begin
-          while ($realtime < watchdog_deadline) begin
-            #(watchdog_deadline - $realtime);
-          end
-          fail($sformatf("watchdog: run %s not finished by %0.1f us", test, watchdog_deadline / 1.0us));
+    int generation;
+    watchdog_generation++;
+    generation = watchdog_generation;
+    fork
+      begin
+        #(limit);
+        if (generation == watchdog_generation) begin
+          fail($sformatf("watchdog: run %s not finished after %0.1f us", test, limit / 1.0us));
         end
-      join_none
-    end
+      end
+    join_none
   endtask
 
   // case files
@@ -452,6 +471,9 @@ module kencur_dfe_tb;
         swap_symbols.push_back(symbols.received);
         $display("swap count %0d at symbol %0d", value, symbols.received);
         swaps = value;
+        if (swap_symbols.size() == 1 && boundary_after_first_swap >= 0) begin
+          spi.write(REGISTER_SWAP_BOUNDARY, 16'(boundary_after_first_swap));
+        end
       end
       read_register(REGISTER_RELOCK_COUNT, value);
       if (value != relocks) begin
@@ -553,6 +575,95 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // a configuration register as setup.hex leaves it
+  function automatic int setup_setting(input logic [6:0] address, input logic [15:0] reset_value);
+    logic [15:0] value;
+    value = reset_value;
+    for (int index = 0; index < SETUP_MAX && setup[index] != 24'hffffff; index++) begin
+      if (setup[index][22:16] == address) begin
+        value = setup[index][15:0];
+      end
+    end
+    return int'(value);
+  endfunction
+
+  // Bus symbol of index 0 of the first field-sync segment that the equalizer trains on after its restart. The
+  // field sync of the last acquisition starts SEGMENT_SYMBOLS before symbols.lock_sync, the next ones follow every
+  // FIELD_SEGMENTS segments, and the restart is the first swap after that acquisition. Swaps are seen over SPI up to
+  // a frame pair late, so a field-sync segment that starts with the swap still counts.
+  function automatic int trained_segment_start();
+    int acquisition;
+    int fields;
+    int restart;
+    acquisition = symbols.lock_sync - SEGMENT_SYMBOLS;
+    fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
+    restart = -1;
+    foreach (swap_symbols[index]) begin
+      if (restart < 0 && swap_symbols[index] >= acquisition) begin
+        restart = swap_symbols[index];
+      end
+    end
+    if (symbols.lock_sync < 0 || restart < 0 || fields < 2) begin
+      return -1;
+    end
+    for (int field = 1; acquisition + field * fields * SEGMENT_SYMBOLS < SYMBOLS_LIMIT; field++) begin
+      if (acquisition + field * fields * SEGMENT_SYMBOLS >= restart - SEGMENT_SYMBOLS / 2) begin
+        return acquisition + field * fields * SEGMENT_SYMBOLS;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The soft symbols are valid from the symbol after the PN511 of the first trained field sync on, so the 832
+  // symbols from there must lie near the slicer levels.
+  task automatic check_slicer_after_training();
+    int  start;
+    int  first;
+    int  last;
+    real mean_square;
+    start = trained_segment_start();
+    first = start + PN511_LAST_INDEX + 1;
+    last = first + SEGMENT_SYMBOLS - 1;
+    if (start < 0 || last >= symbols.received) begin
+      check(1'b0, "no trained field-sync segment with a segment of symbols after it");
+    end else begin
+      mean_square = symbols.slicer_mean_square(first, last);
+      $display("symbols %0d to %0d after the first training: mean square slicer error %0.2f", first, last,
+               mean_square);
+      check(mean_square <= SLICER_MEAN_SQUARE_MAX, $sformatf("mean square slicer error %0.2f after the first training",
+                                                            mean_square));
+    end
+  endtask
+
+  // Peak power: the re-estimation of the trained field sync in both branches, from its freeze to its swap, while
+  // the equalizer runs at full rate. Both ends are taken where the bus carries the symbol of that event, which
+  // trails it by the pipeline's few slots.
+  task automatic report_peak_window();
+    logic [15:0] boundary;
+    logic [15:0] count;
+    int          start;
+    int          freeze;
+    int          swap;
+    longint      cycles;
+    start = trained_segment_start();
+    read_register(REGISTER_SWAP_BOUNDARY_LAST, boundary);
+    read_register(REGISTER_SWAP_COUNT, count);
+    freeze = start + FREEZE_INDEX_BASE - setup_setting(REGISTER_REFERENCE_LAG, REFERENCE_LAG_RESET_VALUE) / 2;
+    swap = start + int'(boundary[2:0]) * SEGMENT_SYMBOLS;
+    if (start < 0 || count < 2 || boundary[2:0] == 0 || swap >= symbols.received) begin
+      check(1'b0, $sformatf("no re-estimation after the first one ends with its swap in the run (%0d swaps)", count));
+      return;
+    end
+
+    // full rate: one symbol in every second ADC cycle, up to the FIFO's jitter
+    cycles = symbols.arrival[swap] - symbols.arrival[freeze];
+    $display("re-estimation from symbol %0d to %0d, %0d ADC cycles", freeze, swap, cycles);
+    check(cycles <= 2 * (swap - freeze) + 4, $sformatf("%0d symbols of the re-estimation took %0d ADC cycles",
+                                                        swap - freeze, cycles));
+    $display("FIGURE peak_start_ns %0.1f", symbols.arrival_time[freeze] / 1.0ns);
+    $display("FIGURE peak_end_ns %0.1f", symbols.arrival_time[swap] / 1.0ns);
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -560,6 +671,9 @@ module kencur_dfe_tb;
     logic [15:0] value;
     logic [15:0] swaps;
     adc_period = name == "headroom" ? ADC_PERIOD / 1.06 : ADC_PERIOD;
+
+    // the first swap at boundary 3 and the later ones at 2, so that the worst boundary is not the last
+    boundary_after_first_swap = name == "single_path" ? 2 : -1;
     adc.period = adc_period;
     load_case(name);
     watchdog(adc_period * (adc.line_count + 4000));
@@ -589,8 +703,22 @@ module kencur_dfe_tb;
     if (name == "split_paths") begin
       check_diversity_gain();
     end
+    if (name == "snr_step_slip") begin
+      check_slicer_after_swaps();
+    end
     if (name == "far_echo") begin
       check_noise_estimate();
+    end
+
+    // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
+    // +judge_eye, which the own check eye-check gives, so that its miss leaves the other checks of the run in force.
+    if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
+        name == "split_paths" ||
+        $test$plusargs("judge_eye")) begin
+      check_slicer_after_training();
+    end
+    if (name == "workload") begin
+      report_peak_window();
     end
     expect_case_registers();
 
@@ -688,6 +816,9 @@ module kencur_dfe_tb;
   task automatic run_soft_reset(input int control_bit);
     logic [15:0] control;
     logic [15:0] value;
+    logic [15:0] relocks;
+    logic [15:0] margin;
+    logic [15:0] status;
     longint      cleared_cycle;
     int          quiet_cycles;
     string       domain;
@@ -695,7 +826,7 @@ module kencur_dfe_tb;
 
     // lock is regained only at a field sync, so this run takes a case with short fields; one watchdog covers
     // both soft resets
-    load_case("single_path");
+    load_case("soft_reset");
     if (control_bit == CONTROL_SOFT_RESET_CORE) begin
       watchdog(2 * ADC_PERIOD * (adc.line_count + 4000));
     end
@@ -707,24 +838,27 @@ module kencur_dfe_tb;
     check_compared();
     symbols.compare_enable = 1'b0;
 
-    // set; the bus is low within 40 ns and two ADC edges
+    // set; the bus is low within 40 ns
     read_register(REGISTER_CONTROL, control);
-    spi.write(REGISTER_CONTROL, control | (16'h1 << control_bit));
-    wait_adc_cycles(3);
-    symbols.quiet = 1'b1;
-    symbols.quiet_reason = {domain, " is set"};
+    read_register(REGISTER_RELOCK_COUNT, relocks);
+    read_register(REGISTER_NOISE_MARGIN, margin);
+    read_register(REGISTER_STATUS, status);
+    write_soft_reset(control | (16'h1 << control_bit), domain);
 
     // the register file and the SPI port stay out of the soft reset
     expect_register(REGISTER_ID, 16'hffff, ID_VALUE, {"identification during the ", domain});
     expect_register(REGISTER_CONTROL, 16'hffff, control | (16'h1 << control_bit), {domain, " bit set"});
+    expect_soft_reset_status(control_bit, relocks, status);
     wait_adc_cycles(200);
 
-    // cleared, and read back in the very next frame
+    // cleared, a write in the very next frame, then both read back
     spi.deselect_gap = 25.0ns;
     spi.write(REGISTER_CONTROL, control);
     cleared_cycle = symbols.cycle;
+    spi.write(REGISTER_NOISE_MARGIN, margin ^ 16'h0001);
     expect_register(REGISTER_CONTROL, 16'hffff, control, {domain, " bit cleared"});
     spi.deselect_gap = 50.0ns;
+    expect_after_clear(control_bit, margin, domain);
 
     // No symbol may follow soon after the clear: nothing sent before the reset survives it, after a capture
     // reset no sample is taken before the port opens again, and after a core reset no symbol is sent
@@ -747,6 +881,153 @@ module kencur_dfe_tb;
     check_sync_spacing(2, 2);
     read_register(REGISTER_STATUS, value);
     check(value[STATUS_SEGMENT_LOCKED], {"segment lock not regained after the ", domain});
+  endtask
+
+  // resets of one domain in mid-traffic, and an access in the first cycle after each
+
+  localparam int STATUS_CLEAR_DONE = 2;
+  localparam int STATUS_PORT_OPEN = 3;
+  localparam logic [15:0] STATUS_LIVE_MASK = 16'h000f;
+  localparam logic [15:0] STATUS_CORE_READY = (16'h1 << STATUS_CLEAR_DONE) | (16'h1 << STATUS_PORT_OPEN);
+  localparam realtime SPI_PERIOD = 50.0ns;
+  localparam int WRITE_EDGES = 24;
+
+  // a CONTROL write that sets a soft reset, returning 40 ns after its last rising edge, by when the reset acts
+  task automatic write_soft_reset(input logic [15:0] value, input string domain);
+    realtime hold;
+    realtime gap;
+    hold = spi.select_hold;
+    gap = spi.deselect_gap;
+    spi.select_hold = 1.0ns;
+    spi.deselect_gap = 15.0ns;
+    spi.write(REGISTER_CONTROL, value);
+    spi.select_hold = hold;
+    spi.deselect_gap = gap;
+    check(sym_valid == 1'b0, {"sym_valid high 40 ns after the frame that set the ", domain});
+    symbols.quiet = 1'b1;
+    symbols.quiet_reason = {domain, " is set"};
+  endtask
+
+  // The core soft reset returns the units' status to its reset values. Under the capture soft reset the core keeps
+  // its state, as read just before it.
+  task automatic expect_soft_reset_status(input int control_bit, input logic [15:0] relocks,
+                                          input logic [15:0] status);
+    if (control_bit == CONTROL_SOFT_RESET_CORE) begin
+      expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, 16'h0000, "live STATUS bits during the core soft reset");
+      expect_register(REGISTER_RELOCK_COUNT, 16'hffff, 16'h0000, "RELOCK_COUNT during the core soft reset");
+    end else begin
+      expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, status, "live STATUS bits during the capture soft reset");
+      expect_register(REGISTER_RELOCK_COUNT, 16'hffff, relocks, "RELOCK_COUNT during the capture soft reset");
+    end
+  endtask
+
+  // the write of the first frame after the clear was taken, and the clear sequence has ended
+  task automatic expect_after_clear(input int control_bit, input logic [15:0] margin, input string domain);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, margin ^ 16'h0001,
+                    {"write in the first frame after the ", domain, " was cleared"});
+    spi.write(REGISTER_NOISE_MARGIN, margin);
+    expect_register(REGISTER_STATUS, STATUS_CORE_READY, STATUS_CORE_READY,
+                    {"clear_done and port_open after the ", domain});
+  endtask
+
+  // A capture soft reset alone in mid-traffic, then a core soft reset inside it, cleared first so that the core
+  // starts as after rst_n. The capture reset is cleared by a frame whose last rising edge comes 1 ns after a
+  // rising edge of adc_clk, so the next edge is edge 1 and the sample taken at edge 514 is line 513 of the case:
+  // the case is then bit exact from its first symbol.
+  task automatic run_capture_release();
+    logic [15:0] control;
+    logic [15:0] relocks;
+    logic [15:0] status;
+    realtime     frame_length;
+    realtime     release_edge;
+    int          cycles;
+    load_case("workload");
+    watchdog(ADC_PERIOD * (2 * adc.line_count + 8000));
+    start_chip();
+    configure(1'b0);
+    control = control_setting();
+    symbols.compare_enable = 1'b1;
+    wait_port_open();
+    wait_received(TRAFFIC_SYMBOLS);
+    check_compared();
+    symbols.compare_enable = 1'b0;
+
+    // capture alone
+    read_register(REGISTER_RELOCK_COUNT, relocks);
+    read_register(REGISTER_STATUS, status);
+    write_soft_reset(control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE), "capture soft reset");
+    adc.hold = 1'b1;
+    expect_soft_reset_status(CONTROL_SOFT_RESET_CAPTURE, relocks, status);
+
+    // core too, and the core released first
+    spi.write(REGISTER_CONTROL, control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE) | (16'h1 << CONTROL_SOFT_RESET_CORE));
+    expect_soft_reset_status(CONTROL_SOFT_RESET_CORE, relocks, status);
+    spi.write(REGISTER_CONTROL, control | (16'h1 << CONTROL_SOFT_RESET_CAPTURE));
+    expect_register(REGISTER_STATUS, STATUS_LIVE_MASK, STATUS_CORE_READY,
+                    "STATUS after the core soft reset, the capture side still in reset");
+
+    // capture released at a known edge, and the stream from line 0 there
+    frame_length = spi.select_lead + (WRITE_EDGES - 1) * SPI_PERIOD;
+    @(posedge adc_clk);
+    cycles = int'($ceil((frame_length + 100.0ns) / ADC_PERIOD));
+    release_edge = $realtime + cycles * ADC_PERIOD;
+    #(release_edge + 1.0ns - frame_length - $realtime);
+    fork
+      spi.write(REGISTER_CONTROL, control);
+      begin
+        #(release_edge + 0.5ns - $realtime);
+        adc.hold = 1'b0;
+        symbols.restart();
+        symbols.quiet_reason = "the sample port is closed after the capture soft reset";
+      end
+    join
+    $display("capture soft reset cleared 1 ns after the rising edge of adc_clk at %0.3f us", release_edge / 1.0us);
+    symbols.compare_enable = 1'b1;
+    wait_port_open();
+    play_stream();
+    drain();
+    check_symbols();
+    check_sync_spacing(0, 2);
+  endtask
+
+  // rst_n falls in the middle of a write frame in mid-traffic, and the frame is lost. A read while rst_n is low is
+  // ignored, with spi_miso low. The first frame 1 us after the release reads the reset values.
+  task automatic run_reset_in_frame();
+    logic [15:0] value;
+    fork
+      spi.write(REGISTER_FIELD_SEGMENTS, 16'h0155);
+      begin
+        repeat (WRITE_EDGES / 2) @(posedge spi_sclk);
+        #5ns;
+        assert_reset();
+      end
+    join
+    read_register(REGISTER_ID, value);
+    check(value == 16'h0000, $sformatf("a read while rst_n is low returned %04h", value));
+    wait_adc_cycles(4);
+    release_reset();
+    wait_spi_idle_time();
+    expect_register(REGISTER_FIELD_SEGMENTS, 16'hffff, FIELD_SEGMENTS_RESET_VALUE, "a write cut by rst_n");
+    expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after a frame cut by rst_n");
+    expect_register(REGISTER_ID, 16'hffff, ID_VALUE, "identification after rst_n");
+  endtask
+
+  // spi_cs_n high resets the frame, and the next frame after the shortest gap and lead is taken from its first edge
+  task automatic run_frame_reset();
+    logic [15:0] original;
+    read_register(REGISTER_NOISE_MARGIN, original);
+    spi.select_lead = 28.0ns;
+    spi.deselect_gap = 25.0ns;
+    spi.write_cut(REGISTER_NOISE_MARGIN, 16'h000a, WRITE_EDGES - 1);
+    spi.write(REGISTER_NOISE_MARGIN, 16'h0009);
+    spi.read_cut(REGISTER_NOISE_MARGIN, 12);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, 16'h0009, "write and read right after aborted frames");
+    spi.write_cut(REGISTER_NOISE_MARGIN, 16'h000a, 1);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, 16'h0009, "read right after a frame aborted at its first edge");
+    spi.select_lead = 30.0ns;
+    spi.deselect_gap = 50.0ns;
+    spi.write(REGISTER_NOISE_MARGIN, original);
+    expect_register(REGISTER_NOISE_MARGIN, 16'hffff, original, "restored noise margin");
   endtask
 
   // SPI frames at the specification's limits, in mid-traffic, with the symbols still bit exact
@@ -786,7 +1067,8 @@ module kencur_dfe_tb;
     wait_port_open();
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after rst_n");
 
-    // the noise margin is taken at a freeze, and the workload's only field sync has passed once symbols flow
+    // the noise margin is taken at a freeze: the workload's first field sync has passed once symbols flow, and these
+    // frames end long before the second
     wait_received(SPI_AFTER_SYMBOLS);
     read_register(REGISTER_NOISE_MARGIN, original);
 
