@@ -102,7 +102,8 @@ Symbol bus
 
 The chip sends one soft symbol in every ``adc_clk`` cycle in which ``sym_valid`` is high, and nothing in the other cycles. The soft symbol ``sym_data`` is an 8-bit two's complement number, the equalizer's slicer input scaled as the equalizer section defines. ``sym_sync`` is high with the first symbol of each 832-symbol segment, the first symbol of the segment sync. While ``sym_valid`` is low, ``sym_data`` and ``sym_sync`` are zero.
 
-The three outputs come from registers clocked on the rising edge of ``adc_clk`` and settle within 21 ns of it, so the host samples them at the next rising edge. Symbols cross from the core clock through a four-entry FIFO. The equalizer delivers at most one symbol per 12-cycle slot, so the bus carries 10.76 Msym/s on average, with ``sym_valid`` high in about every second cycle, and the FIFO cannot overflow. Only symbols for which segment timing is locked are sent.
+The three outputs come from registers clocked on the rising edge of ``adc_clk`` and settle within 21 ns of it, so the host samples them at the next rising edge. Symbols cross from the core clock through a four-entry FIFO. The equalizer delivers at most one symbol per 12-cycle slot, so the bus carries 10.76 Msym/s on average, with ``sym_valid`` high in about every second cycle, and the FIFO cannot overflow. Only symbols for which segment timing is locked are sent. A symbol is sent fewer than 48 symbol periods after its
+samples arrive, so when segment lock drops, the symbols already in the pipeline, at most 48, still follow.
 
 ``sym_valid`` goes low as soon as either the core datapath or the capture domain enters reset, and stays low until both are out of reset and three further rising edges of ``adc_clk`` have passed. The symbol FIFO is emptied by that reset, so no symbol made before a reset appears after it. A symbol that the equalizer presents while the capture domain is in reset, or within four core clock cycles after its release, is dropped, and so is one presented within two core clock cycles after the core reset is released. The equalizer makes none in that time, because the clear sequence runs then.
 

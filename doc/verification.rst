@@ -91,63 +91,70 @@ describes each case. The cases are described in the stimulus section.
      - soft symbols
      - field syncs estimated
    * - ``workload``
-     - 13,976
-     - 6,731
-     - 4,490
+     - 14,042
+     - 6,764
+     - 4,507
      - 2
    * - ``headroom``
-     - 14,808
-     - 7,147
-     - 4,906
+     - 14,874
+     - 7,180
+     - 4,923
      - 2
    * - ``single_path``
-     - 19,968
-     - 9,727
-     - 7,486
+     - 20,034
+     - 9,760
+     - 7,503
      - 3
    * - ``snr_step``
-     - 17,304
-     - 8,395
-     - 6,154
+     - 17,370
+     - 8,428
+     - 6,171
      - 2
    * - ``snr_step_slip``
-     - 23,960
-     - 11,723
-     - 6,154
+     - 24,026
+     - 11,756
+     - 6,171
      - 2 (the first field sync is not accepted)
    * - ``fading``
-     - 17,304
-     - 8,395
+     - 17,370
+     - 8,428
      - 6,145
      - 2
    * - ``relock``
-     - 25,722
-     - 12,604
-     - 10,363
+     - 25,788
+     - 12,637
+     - 9,918
      - 3
-     - 27,288
-     - 13,387
-     - 11,146
+   * - ``soft_reset``
+     - 27,354
+     - 13,420
+     - 11,163
      - 5
    * - ``far_echo``
-     - 67,312
-     - 33,399
-     - 31,158
+     - 67,378
+     - 33,432
+     - 31,175
      - 2
+   * - ``short_fields``
+     - 43,994
+     - 21,740
+     - 19,483
+     - 3
    * - ``split_paths``
-     - 17,304
-     - 8,395
-     - 6,138
+     - 17,370
+     - 8,428
+     - 6,171
      - 2
    * - ``moving_paths``
-     - 22,296
-     - 10,891
-     - 8,634
+     - 22,362
+     - 10,924
+     - 8,667
      - 3
 
 ``split_paths`` also has ``alone.hex``: ``make_cases.py`` plays the same stream with branch B's samples zero through
 the model and measures the slicer error after each swap as the testbench does. Branch B alone cannot be played,
-since the carrier and timing loops follow branch A, so branch A alone stands for the better branch.
+since the carrier and timing loops follow branch A, so branch A alone stands for the better branch. Every case ends
+at least 33 slots after the start of its last segment, so that a swap there has switched both branches.
 
 All cases together take 2.8 MB. Writing them takes about 15 s, nearly all of it in the model.
 
@@ -219,9 +226,9 @@ listed symbols have arrived.
      - slicer error in the segment after each swap, in both cases
    * - ``fading``
      - ``fading``, then ``split_paths``, then ``moving_paths``
-     - slicer error in the segment after each swap of the first two; in ``split_paths`` also at least 1 dB below the
-       error of branch A alone after every swap but the first (design review S2); in ``moving_paths`` one window move
-       (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
+     - slicer error in the segment after each swap of the first two, and after the first training in both; in
+       ``split_paths`` also at least 1 dB below the error of branch A alone after every swap but the first (design
+       review S2); in ``moving_paths`` one window move (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
    * - ``relock``
      - ``relock``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
@@ -255,7 +262,17 @@ listed symbols have arrived.
 
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
-so 54 is a slicer SNR of 20 dB and input without an eye gives about 85).
+so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
+``fading`` run plays three cases, each from its own ``rst_n``.
+
+In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
+1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is SPLIT_BOTH against SPLIT_ALONE for
+branch A alone, SPLIT_GAIN dB better. The same case on the common window (commit 3c5460d, its model and RTL, with
+this testbench, before the flush lines were lengthened) gives 41.1 against 41.2, 0.01 dB, and the run fails.
+
+In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
+then fades to 35 dB below, so the second estimate finds offset 30, enters service in the old windows, and B's
+window moves at the third field-sync segment. The slicer error of this case is printed but not judged.
 
 The slicer error after the first training is judged where the interface specification makes the soft symbols valid
 (section Valid soft symbols), on the 832 symbols from symbol index 515 of the first trained field-sync segment, with
@@ -347,18 +364,6 @@ recovery of lock and not bit for bit. ``reset_soft`` uses ``soft_reset``, a sing
 segments that is long enough to regain lock with either pairing of the resumed stream. With ``single_path``, a
 restart whose first pairing window slips could only lock at the field sync that the case corrupts on purpose.
 
-The bench allows twelve runs, so the ``fading`` run plays three cases, each from its own ``rst_n``.
-
-In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
-1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 26.5 against 42.1 for branch A alone,
-2.01 dB better. The same case on the common window (commit 3c5460d, its model and RTL, with this testbench) gives 41.1
-against 41.2, 0.01 dB, and the run fails.
-
-In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
-then fades to 35 dB below, so the second estimate finds offset 30, enters service in the old windows (slicer error
-44 in the model after the second swap), and B's window moves at the third field-sync segment (about 25 after it).
-The slicer error of this case is printed but not judged.
-
 Figures
 -------
 
@@ -432,7 +437,8 @@ Design review findings
    * - R9, noise computed before the window exists
      - ``far_echo``, ``split_paths`` and the correlator's unit check
    * - S2, a branch's strong path outside the common window
-     - ``split_paths`` within the ``fading`` run (2.01 dB better than branch A alone, 0.01 dB on the common window)
+     - ``split_paths`` within the ``fading`` run (SPLIT_GAIN dB better than branch A alone, 0.01 dB on the common
+       window)
    * - W1, W9, the window search, its threshold and its range
      - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
        peak outside the range counted, a later strongest path 29 lags after P with an earlier path kept

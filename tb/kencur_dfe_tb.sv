@@ -54,6 +54,9 @@ module kencur_dfe_tb;
   // symbols received before the SPI limits are tested
   localparam int SPI_AFTER_SYMBOLS = 400;
 
+  // symbols that the pipeline still sends after segment lock drops (interface specification, Symbol bus)
+  localparam int PIPELINE_SYMBOLS = 48;
+
   // Mean square distance from the nearest slicer level in the segment after a swap, in soft symbol units. The
   // levels' mean square is 5,376, so 54 is a slicer SNR of 20 dB, and input with no eye gives about 85.
   localparam real SLICER_MEAN_SQUARE_MAX = 54.0;
@@ -1114,6 +1117,7 @@ module kencur_dfe_tb;
     spi.write(REGISTER_CONTROL, control_setting() | (16'h1 << CONTROL_FORCE_RELOCK));
     expect_register(REGISTER_CONTROL, 16'hffff, control_setting(), "CONTROL after force_relock");
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_SEGMENT_LOCKED, 16'h0, "segment lock after force_relock");
+    wait_adc_cycles(2 * PIPELINE_SYMBOLS);
     symbols.quiet = 1'b1;
     symbols.quiet_reason = "segment lock is dropped by force_relock";
     wait_adc_cycles(2 * SEGMENT_SYMBOLS);
