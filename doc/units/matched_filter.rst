@@ -162,7 +162,9 @@ Delay lines
 Each ``branch_delay`` is a line of 32 stages of 14 bits in flops, clocked through one ``clock_gate`` that is open only
 in cycle 11 of a slot, when the line takes the filter output of the previous slot. Its output is the filter output
 itself for D = 0 and stage D-1 for D from 1 to 32, so it carries the filter output of D slots before.
-D = ``delay_a`` or ``delay_b`` of the weight generator, 16 after reset. Every stage is zero after reset.
+D = ``delay_a`` or ``delay_b`` of the weight generator, 16 after reset. The selected value is registered in every
+cycle, and the combiner takes the value registered in cycle 10, when the filter output, the line and D have held
+since cycle 7. Every stage and the output register are zero after reset.
 
 Branch combiner
 ---------------
