@@ -71,7 +71,7 @@ field-sync segment, store freeze, relock) travels with the data through every st
    * - ``branch_delay`` (x2)
      - 0 to 32 slots of one filter output, so that both windows deliver the same symbol
      -
-     - 1,096 each (added later)
+     - 1,110 each (added later)
    * - ``branch_combiner``
      - sum of the branches, tag alignment
      -
