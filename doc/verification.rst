@@ -238,7 +238,7 @@ listed symbols have arrived.
      - ``far_echo``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
        and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale; the
-       slicer error after the first training only with ``+judge_eye`` (``make eye-check``, a listed miss)
+       slicer error after the first training only with ``+judge_eye`` (``make eye-check``)
    * - ``reset_pin``
      - ``workload``
      - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the
@@ -266,8 +266,8 @@ so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The ben
 ``fading`` run plays three cases, each from its own ``rst_n``.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
-1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is SPLIT_BOTH against SPLIT_ALONE for
-branch A alone, SPLIT_GAIN dB better. The same case on the common window (commit 3c5460d, its model and RTL, with
+1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.7 against 41.6 for
+branch A alone, 2.08 dB better. The same case on the common window (commit 3c5460d, its model and RTL, with
 this testbench, before the flush lines were lengthened) gives 41.1 against 41.2, 0.01 dB, and the run fails.
 
 In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
@@ -279,8 +279,8 @@ The slicer error after the first training is judged where the interface specific
 the same bar. The testbench finds that segment from the bus and the setup: the acquisition's field-sync segment
 starts 832 symbols before the first ``sym_sync`` after the last acquisition (the first one, or the one that ends an
 irregular spacing), field syncs follow every FIELD_SEGMENTS segments, and the first one that starts with or after
-the first swap after the acquisition is trained. Results, from the bench on the RTL (``make ci-function``; the
-model gives the same, since every symbol is compared):
+the first swap after the acquisition is trained. Results, from the bench on the RTL with the per-branch windows
+(``signoff run --only bench``; the model gives the same, since every symbol is compared):
 
 .. list-table::
    :header-rows: 1
@@ -290,26 +290,30 @@ model gives the same, since every symbol is compared):
      - mean square slicer error
    * - ``workload``
      - 1,981
-     - 28.64
+     - 31.27
    * - ``headroom``
      - 1,981
-     - 34.81
+     - 32.69
    * - ``single_path``
      - 1,981
-     - 18.75
+     - 19.51
    * - ``fading``
      - 2,813
-     - 33.13
+     - 28.85
    * - ``relock``
      - 7,294
-     - 19.37
+     - 20.47
+   * - ``split_paths`` (in the ``fading`` run)
+     - 2,813
+     - 28.16
    * - ``far_echo`` (``make eye-check``)
      - 1,981
-     - 57.01, a miss
+     - 53.75
 
 Two multipath cases are not judged there. In ``snr_step`` the SNR of branch B falls by 10 dB in the segment before
 the training, so the taps in service weight it wrongly until the swap after the training (67.04 after the
-training, 44.6 after that swap, which is judged). ``short_fields`` uses the feedback step 2, far outside the steps
+training and 44.6 after that swap on the common window, 45.0 after the swap with the per-branch windows; the swap is
+judged). ``short_fields`` uses the feedback step 2, far outside the steps
 that converge (equalizer section, Adaptation), to drive the coefficients to saturation, and its eye never opens
 (about 225).
 
@@ -437,7 +441,7 @@ Design review findings
    * - R9, noise computed before the window exists
      - ``far_echo``, ``split_paths`` and the correlator's unit check
    * - S2, a branch's strong path outside the common window
-     - ``split_paths`` within the ``fading`` run (SPLIT_GAIN dB better than branch A alone, 0.01 dB on the common
+     - ``split_paths`` within the ``fading`` run (2.08 dB better than branch A alone, 0.01 dB on the common
        window)
    * - W1, W9, the window search, its threshold and its range
      - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
@@ -524,14 +528,15 @@ without its own fill.
 Known misses and weaknesses
 ---------------------------
 
-Every bench run passes. ``make eye-check`` fails: it runs ``far_echo`` with ``+judge_eye``, and the slicer error
-after the first training is 57.01 against the bar of 54 (``signoff/pending``). Branch A of ``far_echo`` has an echo of
+Every bench run passes, and so does ``make eye-check`` since the per-branch windows, by a small margin: it runs
+``far_echo`` with ``+judge_eye``, and the slicer error after the first training is 53.75 against the bar of 54,
+where it was 57.01 on the common window. Branch A of ``far_echo`` has an echo of
 0.4 30 symbols late, outside the window, which only the feedback filter can cancel, and branch B is weak (0.3 at
 18 dB). One PN511 does not train that echo. The figure depends on the noise and on the field length: in the model,
 the same channel gives 61.6 with fields of two segments, 85.9 with four and 57.6 with eight, and 64.1, 86.8 and 92.2
 with three segments and other noise seeds, and the swap after the training does not bring it under the bar either.
 The check stays outside the sign-off bench because sign-off's mutants check needs every run to pass without a
-mutant, so a failing ``far_echo`` run would leave the mutants unjudged. On the channels whose paths lie inside the
+mutant, and the margin is small enough that a change of the noise can make the ``far_echo`` run fail. On the channels whose paths lie inside the
 window the eye opens at the first training, also with fields of four, six and ten segments in the model (37.1, 32.8
 and 36.9 for the workload's channel) and with other noise seeds (33.3 and 33.5).
 
