@@ -640,3 +640,26 @@ meanwhile. No test from the specification can see it, but the mutant is not equi
 
 The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
 its time limit.
+
+The per-branch windows change the draw. ``signoff run --only lock,design,bench,coverage,mutants`` on them (after the
+merge with the pipelined products, default draw) catches 27 of 30 and 17 of 20 in control. Six survive: 11 and 15
+as above, 110 (the merge mutant 107 above, now at ``rtl/sample_store.sv:166``), and three in the new logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the bench misses it
+   * - 28 (all)
+     - ``rtl/branch_delay.sv:30``, bit 6 of stage 5 of branch A's delay line stuck at 1
+     - stage 5 is read only at a delay of 6 slots, and the cases use delays of 1, 16 and 18
+   * - 105 (control)
+     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in the condition that records an earlier path
+     - between two valid lag powers the test sees the last power with the next lag, which shows only when the last
+       power of the peak pass, at lag 255, lies above the window threshold and the first lag of the window pass more
+       than 18 lags ahead of the strongest; no case has a path at lag 255
+   * - 106 (control)
+     - ``rtl/weight_generator.sv:257``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+     - it clears ``reestimation_busy`` at the end of a move's switch as well, where it is already low, since a move
+       ends 33 slots after the start of a field-sync segment and the next freeze comes after symbol 515
