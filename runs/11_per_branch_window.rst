@@ -61,6 +61,10 @@ line's registered output included) it gives 68,621 cells and 10,818 flops, 5,458
      - 9,394
      - 10,818
 
+After the merge with the pipelined matched-filter and feedforward products, the same comparison gives 63,723 cells
+for main (commit 57ad579) and 69,184 with the per-branch windows, 5,461 more: correlators +1,128 and +569, weight
+generator +835, delay lines 1,110 each, combiner +600, register file +74.
+
 The delay lines take 2,220 cells with 924 flops, where W10 estimated about 1,400 (1,024 flops at 16 bits and 350
 cells of multiplexers), since the 33-way multiplexers came out larger. The correlators grow by about 1,000 cells
 each for 98 flops of the window search (the range's peak and its threshold, the chosen lag, the offset, the window

@@ -38,7 +38,7 @@ global route. Run p1 repeated `power` and `ir` on real13's database in the workl
 | new taps in service | by segment boundary 3 | boundary 2 (bench, RTL) | met |
 | bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` on the synthesized and final netlists | met |
 | coverage | 90% of lines and branches | passes (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`make ci-function` after real13's bench gained the eye and mutant tests); the five survivors are listed in `doc/verification.rst` | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with the per-branch windows (`signoff run --only mutants` after the merge with the pipelined products); the six survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`) | met |
 | die and core | south pad row, 52% utilization | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`) | met |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
