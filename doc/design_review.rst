@@ -114,7 +114,7 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        (W1, W9). A delay line of 0 to 32 slots behind each matched filter realigns the outputs, so the combined
        delay stays constant across swaps (R1).
      - ``split_paths`` (paths at 0 and 1.4 us, each strong on one antenna), judged on the slicer error against branch
-       A alone; correlator and branch unit checks
+       A alone: 2.08 dB better, where the common window gives 0.01 dB and fails; correlator and branch unit checks
    * - S3
      - A strong echo outside the window counts as noise, so the combiner weights the worse antenna about 110 times
        too heavily.
@@ -216,4 +216,5 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - The delay lines are their own unit, ``branch_delay``, one for each branch, 32 stages of 14 bits in flops (a
        latch array is not scanned) behind one clock gate each. They and the longer tag line of the combiner sit
        between the matched filters and the combiner. Placement is left to the placer without a region.
-     - cells by unit after synthesis, in the run record
+     - run w1 (``runs/11_per_branch_window.rst``): 2,220 cells in the delay lines and 5,458 in all, the core 87 um
+       higher, so the die misses the outline's area goal (``signoff/pending``)
