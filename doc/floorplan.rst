@@ -239,23 +239,130 @@ Clock trees
 design. Each falling-edge flop first gets a clock inverter of its own beside it, because the tree
 builder does not balance a shared inverter's branch against the rest of its tree. The 20 Q capture
 flops of the sample buses then arrive 1.1 ns after the other ``adc_clk`` registers, against 1.6 ns
-behind shared inverters. Leaves are clusters of at most 8 sinks within 60 um, because the kit's
-fanout limit of 8 applies to clock nets too, and long wires get a buffer every 200 um. After the
-tree is built, the constraints are read again with the tree marked as built, so that the port
-budgets count from the mean clock arrival at the registers. Setup and then hold are repaired with
-the slow and the fast corner loaded, hold with a margin of 0.05 ns. Chains of repair buffers are
-removed after setup repair as in placement. Legalizing the hold buffers moves cells by up to
-about 120 um, so setup paths are sized once more before the final legalization.
+behind shared inverters. After the tree is built, the constraints are read again with the tree
+marked as built, so that the port budgets count from the mean clock arrival at the registers. Setup
+and then hold are repaired with the slow and the fast corner loaded, hold with a margin of 0.05 ns.
+Chains of repair buffers are removed after setup repair as in placement. Legalizing the hold buffers
+moves cells by up to about 120 um, so setup paths are sized once more before the final legalization.
 
-The tree builder clocks the SRAMs from a separate, shorter tree, about 1.5 ns ahead of their collar
-flops. That is useful skew for the read path, whose data leaves the macro 5.3 ns after its clock at
-the slow corner, and it is paid by the address and write paths, which have about 5 ns to spare.
+Core clock
+~~~~~~~~~~
 
-The trunk of ``core_clk``, the net from its pad to the root buffer and the nets of the first
-buffer level, carries a non-default rule of double width and spacing on Metal4 and Metal5, and its
-global route lies on those layers. The detailed router is not held to a net's layers, and it routes
-most of the two longer trunk nets on Metal2 and Metal3, which ``make final-check`` reports. The rule
-is assigned after timing repair, which is known to stop with ODB-0445 on nets that carry a rule.
+The SRAM rows block Metal1 to Metal4, and Metal4 is the only vertical layer below Metal5 that a
+clock may use, so a clock net can pass an SRAM row only through a column gap or round the row. The
+stock tree builder places its buffers clear of the macros but joins them by the shortest route,
+and in run real13 one of its branch nets ran 1,642 um round the branch A row for 264 um in y. The
+trunk, branches and taps of ``core_clk`` are therefore placed by ``flow/clock_tree.tcl`` from the
+floorplan, and the tree builder only builds the leaf trees below the taps. The script finds every
+object by query, so it serves any netlist of this floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place
+   * - pad net
+     - ``sg13g2_IOPadIn``
+     - north edge, over the gap east of branch A
+   * - root
+     - ``sg13g2_buf_16``
+     - on the spine 15 um below the core's top edge
+   * - region buffers
+     - ``sg13g2_buf_16``
+     - one for each region, at the centre of what it drives
+   * - branch buffers
+     - ``sg13g2_buf_16``
+     - one for each group of at most four taps, at the group's centre
+   * - taps and clock gates
+     - ``sg13g2_buf_8``, ``sg13g2_slgcp_1``
+     - a tap at the centre of each zone's sinks
+   * - leaf trees
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
+     - built by ``clock_tree_synthesis -clk_nets`` below each tap and gate
+
+The spine is the column 10 um east of the halo of the branch column under the pad. Every sink on
+the pad's net goes to a zone by its position. Each channel between two facing macros is a zone:
+the two correlator channels and the two coefficient channels. The rest of the core is grouped by
+side of the spine and, below the macros, by macro column, so that the band under the coefficient
+stack stays apart from the open strip beside it. Each group is halved along the longer side of its
+sinks' box until a zone holds about 400 sinks. No zone's box reaches round the end of a macro, so
+the leaf tree that the tree builder spreads over it needs no wire round one. The SRAM clock pins
+are sinks of the zone that their pin edge faces.
+
+The taps fall into four regions that no clock net has to leave: the correlator channels west of
+the spine, which join through the 40 um gap between the branch columns; the band west of the spine
+below the macros; the coefficient channels; and the rest east of the spine, which is the strip
+between branch A and the coefficient stack and the band below the stack. Within a region the taps
+are joined by branch buffers in groups of four, and the region buffer drives the last level. A
+buffer position that falls into a macro or its halo is moved out on the spine's side, where every
+channel opens, or else to the nearest free point. The root drives the four region buffers.
+
+The clock gates of the correlators, the matched filters, the weight generator and the BIST
+controller hang on the branches beside the taps, because the tree below each gate is about as
+deep as a tap's tree. The tree builder also builds the trees behind the gates and behind the test
+clock multiplexers, whose output nets it is given by name. Leaves are clusters of at most 8 sinks
+within 60 um, because the kit's fanout limit of 8 applies to clock nets too, and long wires get a
+buffer every 200 um.
+
+The trees below the taps and gates differ in depth and in the wire between them and the pad. Each
+tree's mean arrival is taken over its flops with the wires estimated on Metal4, since the
+platform's estimate for a wire of no layer has about four times Metal4's resistance. A tree whose
+mean lies before the latest tree's gets a chain of ``sg13g2_buf_4`` ahead of it, one buffer for
+each 0.13 ns of the difference, rounded, and a second round mends what the first left. Both rounds
+aim at the latest mean of the first: each added buffer loads its neighbours' nets a little, so the
+latest tree moves too, and aiming at it again only adds stages. The means then lie within about
+0.07 ns.
+
+The SRAM clock pins hang on their zone's leaf tree with the flops, and the tree builder gives them
+a shorter tree of their own, so they are clocked 0.1 to 0.4 ns ahead of the flops of their unit.
+That is useful skew for the read path, whose data leaves the macro 5.3 ns after its clock at the
+slow corner, and it is paid by the address and write paths, which have about 5 ns to spare.
+
+Targets
+~~~~~~~
+
+The targets hold at the slow corner without derates, from the ``core_clk`` port, on sign-off's
+slow extraction of the final database. ``scripts/clock_skew.tcl`` measures them per unit (the
+first two parts of a register's name, such as ``core.equalizer``) and fails beyond them;
+``make clock-skew`` runs it on the final database, and ``make clock-skew-bad`` shows it failing on
+a copy of the tree's database in which one register flop is clocked through four delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - reason
+   * - skew between the flops of one unit
+     - at most 0.20 ns
+     - Most paths start and end in one unit, where the clock parts at a tap. The 5% derates then
+       cost 10% of the clock path below the tap, about 0.1 ns, and 0.20 ns of skew keeps the two
+       together near 4% of the 7.286 ns period. In run real13 the worst path lost 0.71 ns to skew.
+   * - skew over every flop
+     - at most 0.50 ns
+     - Paths between units part at the root and lose 10% of about 2 ns to the derates. They
+       cross the core over hundreds of microns and are fewer.
+   * - insertion delay, latest flop
+     - at most 2.60 ns
+     - The pad takes 0.42 ns, three ``buf_16`` stages on long wires about 0.6 ns, a tap and a
+       leaf tree of 400 sinks about 0.9 ns, and the balancing chains up to 0.6 ns for the trees
+       nearest the pad. Each 0.1 ns more widens the hold gap in scan mode, where ``adc_clk`` and
+       ``spi_sclk`` registers take ``core_clk`` through the short trees of the test clock
+       multiplexers.
+   * - SRAM clock lead
+     - 0 to 1.50 ns before the unit's earliest flop
+     - Early clocks help the read path. The address and write paths have about 5 ns to spare,
+       and 1.5 ns of lead leaves them 3.5 ns.
+
+Trunk
+~~~~~
+
+The trunk of ``core_clk``, the net from its pad to the root and the root's net to the region
+buffers, carries a non-default rule of double width and spacing on Metal4 and Metal5, and its
+global route lies on those layers. The rule is assigned after timing repair, which is known to stop
+with ODB-0445 on nets that carry a rule. The detailed router is not held to a net's layers, and it
+routes much of the trunk on Metal2 and Metal3, which ``make final-check`` reports.
 
 Routing
 -------

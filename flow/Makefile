@@ -20,7 +20,7 @@ inputs_scan = $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 inputs_pdn = $(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
 inputs_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order.csv flow/settings_part.py
-inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl $(FLOW_SDC) $(FLOW_COMMON)

@@ -17,12 +17,8 @@ estimate_parasitics -placement
 repair_clock_inverters
 
 # clock trees of core_clk, adc_clk and spi_sclk
-# The kit's fanout limit of 8 binds clock nets too, so leaves are clustered to 8 sinks.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size [dict get $cts cluster_size] \
-  -sink_clustering_max_diameter [dict get $cts cluster_diameter] \
-  -distance_between_buffers [dict get $cts buffer_distance] -apply_ndr none -repair_clock_nets
-step_time clock_tree_synthesis
+estimate_parasitics -placement
+source flow/clock_tree.tcl
 
 # The tree builder can give a root buffer more loads than the kit's fanout limit of 8 (the spi_sclk
 # root drove 16 leaf buffers). Such a net's loads are split by position into groups of at most 8,

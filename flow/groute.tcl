@@ -56,8 +56,8 @@ step_time repair_antennas
 write_db $build/groute.odb
 write_guides $build/groute.guide
 
-# reports
-estimate_parasitics -global_routing
+# reports, and the estimate's parasitics for the clock tree's check
+estimate_parasitics -global_routing -spef_file $build/groute.spef
 set report $build/groute_timing.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report
 report_checks -path_delay min -group_path_count 5 >> $report

@@ -218,3 +218,23 @@ decided something is in this folder.
      - not run
      - not read
      - 09_clean_rebuild.rst
+   * - t3, real13's placement with the core clock tree from the floorplan
+     - 3c5460d with the tree of ``flow/clock_tree.tcl`` (400-sink zones, one balancing round)
+     - clock tree, global route
+     - -1.11 (clock tree -0.31)
+     - -302.3 (clock tree -2.28)
+     - -0.15 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 10_clock_tree.rst
+   * - t4, t3 with a second balancing round
+     - as t3, two rounds against one target
+     - clock tree, global route
+     - -1.34 (clock tree -0.31)
+     - -306.1 (clock tree -2.24)
+     - -0.05 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 10_clock_tree.rst

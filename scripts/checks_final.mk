@@ -12,7 +12,10 @@ EM_BAD_ODB ?= build/flow/pdn.odb
 FINAL_BAD_SOURCE ?= build/flow/cts.odb
 FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
 
-.PHONY: em-check em-check-bad final-check final-check-bad
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_BAD_SOURCE ?= build/flow/cts.odb
+
+.PHONY: em-check em-check-bad final-check final-check-bad clock-skew clock-skew-bad
 
 # electromigration on the core supplies, from the sign-off run's currents
 em-check:
@@ -38,3 +41,16 @@ final-check-bad:
 	! $(FINAL_OPENROAD) scripts/check_final.py $(FINAL_BAD_ODB) > $(FINAL_BUILD)/final_bad.log 2>&1
 	grep -q "FAIL trunk rule core.acquisition.clock: no non-default rule" $(FINAL_BUILD)/final_bad.log
 	rm -f $(FINAL_BAD_ODB)
+
+# insertion delay and skew of core_clk per unit, on sign-off's slow extraction
+clock-skew:
+	CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_init -exit scripts/clock_skew.tcl
+
+# the check must fail on a tree with one flop clocked late
+clock-skew-bad:
+	@mkdir -p $(FINAL_BUILD)
+	CLOCK_BAD_SOURCE=$(CLOCK_BAD_SOURCE) CLOCK_BAD_ODB=$(FINAL_BUILD)/clock_skew_bad.odb \
+	  openroad -no_init -exit tests/cases/clock_skew_bad/late_flop.tcl > $(FINAL_BUILD)/clock_skew_bad_edit.log 2>&1
+	! CLOCK_DB=$(FINAL_BUILD)/clock_skew_bad.odb openroad -no_init -exit scripts/clock_skew.tcl > $(FINAL_BUILD)/clock_skew_bad.log 2>&1
+	grep -q "FAIL skew core.registers" $(FINAL_BUILD)/clock_skew_bad.log
+	rm -f $(FINAL_BUILD)/clock_skew_bad.odb

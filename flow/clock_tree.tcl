@@ -1,0 +1,407 @@
+# core_clk: trunk, branches and taps placed from the floorplan, leaf trees by the tree builder
+# The SRAM rows block Metal1 to Metal4, and the stock tree builder joins its buffers by wires round them. Every
+# zone of sinks here lies between the macros, and every buffer above the taps stands clear of them.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set tree [dict get $settings cts tree]
+set halo [ord::microns_to_dbu [dict get $settings floorplan halo]]
+set core [$block getCoreArea]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [$iterm getName]]
+}
+
+# a buffer ahead of the given loads of a net, found again from its first load, since insert_buffer may
+# change the names that it is given
+# The tree builder skips a net driven by one of its buffer cells that timing repair inserted, so the buffer
+# is marked as part of the netlist.
+proc add_buffer {cell net iterms x y name} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta_pin $iterm]
+  }
+  insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $pins \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+  set new_net [[lindex $iterms 0] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $inst setSourceType NETLIST
+      return $inst
+    }
+  }
+  error "no buffer found ahead of [[lindex $iterms 0] getName]"
+}
+
+# sinks on the pad's net
+set pad_net [[[$block findInst pad_core_clk.kit_cell] findITerm p2c] getNet]
+set sinks {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+puts "core_clk: [llength $sinks] sinks on [$pad_net getName]"
+
+# channels between facing macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set channels {}
+foreach lower $macros {
+  set best ""
+  foreach upper $macros {
+    if {[$upper xMin] >= [$lower xMax] || [$upper xMax] <= [$lower xMin] || [$upper yMin] < [$lower yMax]} {
+      continue
+    }
+    if {$best eq "" || [$upper yMin] < [$best yMin]} {
+      set best $upper
+    }
+  }
+  if {$best ne "" && [$best yMin] - [$lower yMax] > 3 * $halo} {
+    lappend channels [list [expr {[$lower xMin] - $halo}] [expr {[$lower yMax] - $halo}] \
+      [expr {[$lower xMax] + $halo}] [expr {[$best yMin] + $halo}]]
+  }
+}
+
+# zones: one for each channel, and zones of about equal sink count for the rest
+set zones {}
+set rest {}
+set gates {}
+foreach sink $sinks {
+  lassign $sink iterm x y
+  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $sink
+    continue
+  }
+  set inside -1
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set inside $index
+      break
+    }
+  }
+  if {$inside < 0} {
+    lappend rest $sink
+  } else {
+    dict lappend zones channel_$inside $sink
+  }
+}
+
+# spine below the pad
+# The spine runs down from the pad, just east of the halo of the branch column under it.
+lassign [[[$block findInst pad_core_clk.kit_cell] findITerm p2c] getAvgXY] found pad_x pad_y
+set spine_x $pad_x
+foreach box $macros {
+  if {$pad_x >= [$box xMin] - $halo && $pad_x <= [$box xMax] + $halo} {
+    set spine_x [expr {max($spine_x, [$box xMax] + $halo + [ord::microns_to_dbu 10])}]
+  }
+}
+
+# The rest is cut into zones of about equal sink count, on each side of the spine, by halving the longer
+# side of the sinks' box each time.
+proc split_zone {members parts} {
+  if {$parts <= 1 || [llength $members] < 2} {
+    return [list $members]
+  }
+  set xs [lsort -integer [lmap member $members {lindex $member 1}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set members [lsort -integer -index $axis $members]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round([llength $members] * $first / double($parts)))}]
+  return [concat [split_zone [lrange $members 0 [expr {$cut - 1}]] $first] \
+    [split_zone [lrange $members $cut end] [expr {$parts - $first}]]]
+}
+
+# A sink below or above a macro column is zoned apart from the open strip beside it, so that no zone's box, and
+# so no leaf tree, reaches round the end of a macro.
+set zone_size [dict get $tree zone_sinks]
+set column_edges [lsort -unique -integer [lmap box $macros {$box xMin}]]
+set sides {}
+foreach sink $rest {
+  lassign $sink iterm x y
+  set side [expr {$x < $spine_x ? "west" : "east"}]
+  foreach box $macros {
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo} {
+      append side [lsearch $column_edges [$box xMin]]
+      break
+    }
+  }
+  dict lappend sides $side $sink
+}
+dict for {side members} $sides {
+  set parts [expr {max(1, int(round([llength $members] / double($zone_size))))}]
+  set index 0
+  foreach zone [split_zone $members $parts] {
+    dict set zones ${side}_$index $zone
+    incr index
+  }
+}
+
+# tap buffers at the centre of their sinks
+set taps {}
+dict for {zone members} $zones {
+  if {[llength $members] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set tap [add_buffer [dict get $tree tap_cell] $pad_net [lmap member $members {lindex $member 0}] $x $y clock_tap_$zone]
+  lappend taps [list [$tap findITerm A] [string match channel_* $zone] $x $y]
+  puts [format "tap %s: %d sinks at (%.0f, %.0f)" [$tap getName] [llength $members] [microns $x] [microns $y]]
+}
+
+# Clock gates hang on the branches beside the taps, since the tree that each of them drives is as deep as a
+# tap's tree.
+foreach gate $gates {
+  lassign $gate iterm x y
+  set in_channel 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set in_channel 1
+    }
+  }
+  lappend taps [list $iterm $in_channel $x $y]
+}
+
+# buffers stay out of the macros and their halos
+# A point inside one moves out on the spine's side, where every channel opens, or else to the nearest free edge.
+proc free_point {x y} {
+  global macros halo core spine_x
+  set best ""
+  foreach box $macros {
+    if {$x <= [$box xMin] - $halo || $x >= [$box xMax] + $halo || $y <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} {
+      continue
+    }
+    set margin [ord::microns_to_dbu 2]
+    foreach candidate [list [list [expr {[$box xMin] - $halo - $margin}] $y] [list [expr {[$box xMax] + $halo + $margin}] $y] \
+        [list $x [expr {[$box yMin] - $halo - $margin}]] [list $x [expr {[$box yMax] + $halo + $margin}]]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} {
+        continue
+      }
+      set blocked 0
+      foreach other $macros {
+        if {$cx > [$other xMin] - $halo && $cx < [$other xMax] + $halo && $cy > [$other yMin] - $halo && $cy < [$other yMax] + $halo} {
+          set blocked 1
+        }
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$cy == $y && abs($cx - $spine_x) < abs($x - $spine_x)} {
+        set distance 0
+      }
+      if {!$blocked && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $cx $cy $distance]
+      }
+    }
+    return [lrange $best 0 1]
+  }
+  return [list $x $y]
+}
+
+# one buffer at the free point nearest the centre of its loads; items are {input x y}
+proc drive_items {items cell name} {
+  global pad_net
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+  lassign [free_point $x $y] x y
+  set buffer [add_buffer $cell $pad_net [lmap item $items {lindex $item 0}] $x $y $name]
+  puts [format "%s at (%.0f, %.0f): %s" [$buffer getName] [microns $x] [microns $y] \
+    [join [lmap item $items {[[lindex $item 0] getInst] getName}] {, }]]
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# regions: the channels west of the spine, those east of it, the band west of it and the rest east of it
+# Within a region the taps are joined in groups of at most branch_fanout by buffers at their centres, level by
+# level, and the last ones by the region's own buffer.
+set regions {}
+foreach tap $taps {
+  lassign $tap iterm in_channel x y
+  set region [expr {$x < $spine_x ? ($in_channel ? "channels_west" : "band_west") : ($in_channel ? "channels_east" : "east")}]
+  dict lappend regions $region [list $iterm $x $y]
+}
+set branch_fanout [dict get $tree branch_fanout]
+set region_buffers {}
+dict for {region items} $regions {
+  set level 0
+  while {[llength $items] > $branch_fanout} {
+    set next {}
+    set index 0
+    foreach group [split_zone $items [expr {int(ceil([llength $items] / double($branch_fanout)))}]] {
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+      } else {
+        lappend next [drive_items $group [dict get $tree branch_cell] clock_branch_${region}_${level}_$index]
+      }
+      incr index
+    }
+    set items $next
+    incr level
+  }
+  lappend region_buffers [drive_items $items [dict get $tree branch_cell] clock_region_$region]
+}
+if {[llength $region_buffers] > [dict get $settings cts cluster_size]} {
+  error "[llength $region_buffers] regions, more than the fanout limit"
+}
+
+# root below the pad
+set root_y [expr {[$core yMax] - [ord::microns_to_dbu 15]}]
+set root [add_buffer [dict get $tree root_cell] $pad_net [lmap item $region_buffers {lindex $item 0}] \
+  $spine_x $root_y clock_root]
+puts [format "root %s at (%.0f, %.0f) on %s" [$root getName] [microns $spine_x] [microns $root_y] [$pad_net getName]]
+
+# nets for the tree builder: the taps, the outputs of the clock gates and of the test clock multiplexers
+set leaf_nets {}
+foreach tap $taps {
+  set inst [[lindex $tap 0] getInst]
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend leaf_nets [[$inst findITerm X] getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp_* $master] || [string match *clock_mux.kit_cell [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend leaf_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set leaf_nets [lmap net $leaf_nets {$net getName}]
+
+# leaf trees
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size [dict get $settings cts cluster_size] \
+  -sink_clustering_max_diameter [dict get $settings cts cluster_diameter] \
+  -distance_between_buffers [dict get $settings cts buffer_distance] -apply_ndr none -repair_clock_nets \
+  -clk_nets $leaf_nets
+step_time clock_tree_synthesis
+
+# The tree builder's repair of long clock nets splits the root's net with a buffer, and the trunk would then end
+# short of the regions, so such buffers are taken out again.
+set region_names [lmap item $region_buffers {[[lindex $item 0] getInst] getName}]
+while 1 {
+  set extra {}
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $region_names [$inst getName]] < 0} {
+      lappend extra [$inst getName]
+    }
+  }
+  if {[llength $extra] == 0} {
+    break
+  }
+  puts "root net: buffers [join $extra {, }] taken out"
+  remove_buffers {*}$extra
+}
+
+# balance
+# The trees under the taps and clock gates differ in depth and wire. Each tree whose flops' mean arrival lies
+# more than half a buffer stage (balance_step) before the latest tree's gets a chain of buffers ahead of it, as
+# many as the difference holds stages, and the trees are measured again against the same target. The buffers
+# load their neighbours' nets a little, so the latest tree moves too, and chasing it would only add stages.
+proc tree_flops {iterm} {
+  set flops {}
+  set nets [list [[[$iterm getInst] getFirstOutput] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          set output [[$load getInst] getFirstOutput]
+          if {$output ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[string match sg13g2_*df* $master]} {
+          lappend flops [sta::find_pin [$load getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# Clock wires are routed on Metal4 and Metal5, with about a quarter of the resistance that the platform estimates
+# for a wire of no layer, so the trees are balanced with Metal4's figures, and the platform's are restored after.
+set_propagated_clock [get_clocks core_clk]
+set_wire_rc -signal -layer Metal4
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+set roots {}
+foreach tap $taps {
+  set iterm [lindex $tap 0]
+  set flops [tree_flops $iterm]
+  if {[llength $flops] > 0} {
+    lappend roots [list $iterm $flops]
+  }
+}
+set step [dict get $settings cts tree balance_step]
+set round 0
+while 1 {
+  set means [lmap root $roots {mean_arrival [lindex $root 1]}]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}$means]
+  }
+  set early {}
+  foreach root $roots mean $means {
+    set stages [expr {int(round(($latest - $mean) / $step))}]
+    if {$stages > 0} {
+      lappend early [lindex $root 0] $stages
+    }
+  }
+  puts [format "balance round %d: tree means %.3f to %.3f ns, %d trees early" $round \
+    [tcl::mathfunc::min {*}$means] $latest [expr {[llength $early] / 2}]]
+  if {[llength $early] == 0 || $round == [dict get $settings cts tree balance_rounds]} {
+    break
+  }
+  foreach {iterm stages} $early {
+    lassign [$iterm getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell [dict get $settings cts tree balance_cell] -net [sta::find_net [[$iterm getNet] getName]] \
+        -load_pins [sta::find_pin [$iterm getName]] -location [list [microns $x] [microns $y]] \
+        -buffer_name clock_delay -net_name clock_delay_net
+    }
+  }
+  estimate_parasitics -placement
+  incr round
+}
+foreach root $roots mean $means {
+  puts [format "tree %s: %d flops, mean arrival %.3f ns" [[[lindex $root 0] getInst] getName] \
+    [llength [lindex $root 1]] $mean]
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+step_time clock_balance
