@@ -92,7 +92,7 @@ route_opens_bad: $(FLOW_BUILD)/eco.odb
 	openroad -no_init -exit tests/cases/route_opens_bad/drop_trunk_wire.tcl > $(FLOW_BUILD)/route_opens_bad_edit.log 2>&1
 	! openroad -python -no_init -exit flow/route_opens.py $(FLOW_BUILD)/route_opens_bad.odb $(FLOW_BUILD)/route_opens_bad.txt \
 	  > $(FLOW_BUILD)/route_opens_bad.log 2>&1
-	grep -q "FAIL net clknet_0_core.acquisition.clock: no wires" $(FLOW_BUILD)/route_opens_bad.log
+	grep -q "FAIL net clock_root_net[0-9]*: no wires" $(FLOW_BUILD)/route_opens_bad.log
 	grep -q "FAIL clock net opens: 1 of" $(FLOW_BUILD)/route_opens_bad.log
 	rm -f $(FLOW_BUILD)/route_opens_bad.odb
 

@@ -94,5 +94,5 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes and any open clock net again; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
 | `make views` | hand-off views of the routed chip into `build/flow/views`: abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the functional SDC (`doc/integration.rst`) |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
-| `make em-check`, `final-check` | supply EM from the sign-off run's currents, and utilization, clock trunk rule and supply entry on the final database; `em-check-bad`, `final-check-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
+| `make em-check`, `final-check`, `clock-skew` | supply EM from the sign-off run's currents; utilization, clock trunk rule and supply entry on the final database; the core clock's insertion delay and skew per unit on sign-off's slow extraction; `em-check-bad`, `final-check-bad`, `clock-skew-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
 | `make signoff` | the chip from a clean checkout to GDS and the hand-off views, the full sign-off run into `build/signoff/kencur_dfe`, and every own check on the routed chip |
