@@ -20,7 +20,7 @@ inputs_scan = $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 inputs_pdn = $(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
 inputs_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order.csv flow/settings_part.py
-inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl $(FLOW_SDC) $(FLOW_COMMON)
@@ -103,7 +103,7 @@ route_opens_bad: $(FLOW_BUILD)/eco.odb
 	openroad -no_init -exit tests/cases/route_opens_bad/drop_trunk_wire.tcl > $(FLOW_BUILD)/route_opens_bad_edit.log 2>&1
 	! openroad -python -no_init -exit flow/route_opens.py $(FLOW_BUILD)/route_opens_bad.odb $(FLOW_BUILD)/route_opens_bad.txt \
 	  > $(FLOW_BUILD)/route_opens_bad.log 2>&1
-	grep -q "FAIL net clknet_0_core.acquisition.clock: no wires" $(FLOW_BUILD)/route_opens_bad.log
+	grep -q "FAIL net clock_root_net[0-9]*: no wires" $(FLOW_BUILD)/route_opens_bad.log
 	grep -q "FAIL clock net opens: 1 of" $(FLOW_BUILD)/route_opens_bad.log
 	rm -f $(FLOW_BUILD)/route_opens_bad.odb
 
