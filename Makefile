@@ -45,7 +45,7 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
-	$(MAKE) em-check final-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) em-check final-check layer-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status
 
 clean:

@@ -313,7 +313,7 @@ netlist BIST checks take about 5 minutes together and run with ``make checks``. 
 BIST checks on the final netlist ``build/flow/final.v`` and the scan shift on the final database. On the routed chip
 of run real9 all four passed (``runs/07_first_routed_chip.rst``).
 
-Two more own checks read the routed chip (``scripts/checks_final.mk``).
+Three more own checks read the routed chip (``scripts/checks_final.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +329,11 @@ Two more own checks read the routed chip (``scripts/checks_final.mk``).
      - utilization of cells and macros over the core, the non-default rule and the Metal4 and Metal5 wiring of the
        core clock's first two levels from its pad, and supply entry at the core supply pads only
      - ``final-check-bad``: the clock-tree database with the rule taken off the pad's net
+   * - ``layer-check``
+     - no wire or via of a signal or clock net (every net but the supplies, special wiring included) above Metal5,
+       the specification's top signal layer; it stands in for sign-off's ``routing`` item ``top_layer``, which counts
+       the ports on their bond pads' TopMetal2
+     - ``layer-check-bad``: a TopMetal1 via and wire added to the core clock's pad net, and a missing database
 
 ``fill_bad`` in ``flow/Makefile`` shows the Activ and GatPoly density check of ``flow/fill.py`` failing on the GDS
 without its own fill.

@@ -11,8 +11,10 @@ EM_BAD_ODB ?= build/flow/pdn.odb
 
 FINAL_BAD_SOURCE ?= build/flow/cts.odb
 FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
+LAYER_BAD_SOURCE ?= build/flow/eco.odb
+LAYER_BAD_ODB = $(FINAL_BUILD)/layer_bad.odb
 
-.PHONY: em-check em-check-bad final-check final-check-bad
+.PHONY: em-check em-check-bad final-check final-check-bad layer-check layer-check-bad
 
 # electromigration on the core supplies, from the sign-off run's currents
 em-check:
@@ -38,3 +40,20 @@ final-check-bad:
 	! $(FINAL_OPENROAD) scripts/check_final.py $(FINAL_BAD_ODB) > $(FINAL_BUILD)/final_bad.log 2>&1
 	grep -q "FAIL trunk rule core.acquisition.clock: no non-default rule" $(FINAL_BUILD)/final_bad.log
 	rm -f $(FINAL_BAD_ODB)
+
+# no signal or clock wire or via above the specification's Metal5 on the routed database, supplies left out
+# Sign-off's routing check counts the ports too, which a padded chip has on its bond pads' TopMetal2, so this check
+# stands in for the wiring.
+layer-check:
+	$(FINAL_OPENROAD) scripts/check_layers.py $(FINAL_ODB)
+
+layer-check-bad:
+	@mkdir -p $(FINAL_BUILD)
+	LAYER_BAD_SOURCE=$(LAYER_BAD_SOURCE) LAYER_BAD_ODB=$(LAYER_BAD_ODB) \
+	  $(FINAL_OPENROAD) tests/cases/layer_bad/add_top_wire.py > $(FINAL_BUILD)/layer_bad_edit.log 2>&1
+	! $(FINAL_OPENROAD) scripts/check_layers.py $(LAYER_BAD_ODB) > $(FINAL_BUILD)/layer_bad.log 2>&1
+	grep -q "FAIL signal layers up to Metal5: 1 signal or clock nets with a wire or via above Metal5; core.acquisition.clock: via" \
+	  $(FINAL_BUILD)/layer_bad.log
+	! $(FINAL_OPENROAD) scripts/check_layers.py $(FINAL_BUILD)/missing.odb > $(FINAL_BUILD)/layer_missing.log 2>&1
+	grep -q "FAIL read: FileNotFoundError" $(FINAL_BUILD)/layer_missing.log
+	rm -f $(LAYER_BAD_ODB)

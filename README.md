@@ -14,7 +14,9 @@ level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four 
 The chip builds from a clean checkout to a routed, filled and sealed GDS and its hand-off views in one pass of the
 committed flow (about two hours on 12 threads), and the whole `signoff run` and every own check have run on it. It is
 not signed off: setup at the slow corner, scan-mode hold at the fast corner, slew and capacitance, the ports' layer and the
-clock trunk's layers fail, as the table and `signoff/pending` give them. DRC (every deck of the kit, the extra ones
+clock trunk's layers fail, as the table and `signoff/pending` give them. Sign-off's signal layer item counts the ports,
+which are the TopMetal2 openings of the bond pads, so it cannot judge the wiring; the own check `make layer-check`
+(no signal or clock wire or via above Metal5) stands in for it. DRC (every deck of the kit, the extra ones
 too), LVS, antennas, clocks, crossings, equivalence, gate-level simulation, IR drop and supply EM pass. Sign-off's
 verdict on real13 was SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc failed only on
 a row of `signoff/pending` that no longer had a fault under it; with that row gone, `signoff run --only drc` on the
@@ -41,7 +43,7 @@ global route. The clock tree is the next step for setup. The design is one flat 
 | die and core | south pad row, 52% utilization | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`) | met |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
-| signal layers | Metal1 to Metal5 | wiring on Metal1 to Metal5; the 43 signal ports on their bond pads' TopMetal2 | open, limit |
+| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | none | met |
 | setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65 | open, `signoff/pending` |
 | hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file | open, `signoff/pending` |
@@ -94,5 +96,5 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes and any open clock net again; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
 | `make views` | hand-off views of the routed chip into `build/flow/views`: abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the functional SDC (`doc/integration.rst`) |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
-| `make em-check`, `final-check` | supply EM from the sign-off run's currents, and utilization, clock trunk rule and supply entry on the final database; `em-check-bad`, `final-check-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
+| `make em-check`, `final-check`, `layer-check` | supply EM from the sign-off run's currents; utilization, clock trunk rule and supply entry on the final database; no signal or clock wire or via above Metal5; `em-check-bad`, `final-check-bad`, `layer-check-bad`, `fill_bad` and `route_opens_bad` show each own check failing on a bad input |
 | `make signoff` | the chip from a clean checkout to GDS and the hand-off views, the full sign-off run into `build/signoff/kencur_dfe`, and every own check on the routed chip |
