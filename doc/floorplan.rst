@@ -286,7 +286,11 @@ ECO
 ---
 
 ``flow/eco.tcl`` repairs the routed database on the detailed route's extraction, with the slow and
-fast corners loaded. Nets that the repair changes or adds are estimated from their placement.
+fast corners loaded. It reads the extraction as sign-off does: the kit's rules give the nominal
+capacitance, which the slow corner takes 1.12 times and the fast corner 0.88 times (``eco.cap_factor``,
+by the SPEF's capacitance unit). On the nominal extraction the ECO of run real13 saw -0.78 ns where
+sign-off saw -1.027 ns on the same database. Nets that the repair changes or adds are estimated from
+their placement.
 
 - Every net with a slew or capacitance miss on the extracted wires gets a ``sg13g2_buf_8`` beside
   its driver that takes every load. Nets between the correlator channels and the rows below them
@@ -296,17 +300,21 @@ fast corners loaded. Nets that the repair changes or adds are estimated from the
 - A chain that ends on falling-edge flops gets a lockup latch (``sg13g2_dllrq_1``) before its scan
   output mux. The latch is clocked from the last flop's own inverted clock, so it is open while
   ``core_clk`` is high, and the scan output changes on the rising edge like every other chain's.
-- Two delay cells follow the ``scan_en`` pad, whose scan-mode hold at the scan flops fell 0.35 ns
-  short at the fast corner. ``scan_en`` is held low in functional mode.
+- Three delay cells follow the ``scan_en`` pad, whose scan-mode hold at the scan flops fell 0.35 ns
+  short at the fast corner; with two, real13 still missed by 0.025 ns at ``core.weights.count[3]``.
+  ``scan_en`` is held low in functional mode, and in scan mode it has 30 ns of its 40 ns period.
 - Three delay cells follow the ``spi_cs_n`` pad, which resets the SPI frame state. Left to hold
   repair, the delay that its scan-mode budget asks for went behind the gate that joins ``spi_cs_n``
   and ``rst_n`` (run real12), and ``rst_n`` then missed recovery at the SPI port by 0.33 ns.
   ``spi_cs_n`` has 22 ns of setup to spare.
 - A delay cell goes on the data input of each core register that captures an SPI or sample
-  register directly or through one gate. In scan mode those registers take ``core_clk`` through the
-  clock muxes and short trees, ahead of the core registers, and real12 missed scan-mode hold by
-  0.06 ns on three synchronizer inputs and nine held SPI words. Functional timing treats these
-  crossings as asynchronous and repairs no hold on them.
+  register directly or through one or two gates (``eco.crossing_levels``), unless the crossing's
+  bound leaves it less than 1.0 ns of setup (``eco.crossing_setup_slack``). In scan mode those
+  registers take ``core_clk`` through the clock muxes and short trees, ahead of the core registers,
+  and real12 missed scan-mode hold by 0.06 ns on three synchronizer inputs and nine held SPI words.
+  With one gate, real13 still missed by up to 14 ps on ``core.registers.write_data_held``, which
+  the SPI port's write data reach through two. Functional timing treats these crossings as
+  asynchronous and repairs no hold on them.
 - In scan mode the capture flops of the sample and SPI inputs are clocked through the clock muxes
   and the core clock's tree, later than by ``adc_clk`` and ``spi_sclk``, while the tester holds
   these pins to the same budget. Their hold is repaired against budgets 1.2 ns (samples) and 1.5 ns
@@ -325,9 +333,18 @@ fast corners loaded. Nets that the repair changes or adds are estimated from the
   436 fF with a 1.39 ns slew, and ran through a ``buf_2`` that drove 400 fF; neither misses a
   slew or capacitance limit, so ``repair_design`` leaves them.
 
-Unchanged cells are locked while the new and resized ones are legalized. The legalizer moved one cell by
-246.5 um in run real13 and by 296.3 um in run real14, where the moved flop then broke the clock slew limit
-(``runs/09_clean_rebuild.rst``); nothing bounds these moves yet. The wires of every net
+Unchanged cells are locked while the new and resized ones are legalized, within ``eco.max_move``
+(14 um across, 12 um, that is three rows, up or down) of where the repair put them. Unbounded, the
+legalizer moved one cell by 246.5 um in run real13 and by 296.3 um in run real14, where the moved flop
+then broke the clock slew limit (``runs/09_clean_rebuild.rst``). Resized cells go first, with the new
+ones held, then the new ones, with the resized ones held. Where a cell finds no room within the bound,
+the unchanged logic cells within 20 um of it (no register, latch, diode or clock cell) may give way
+within the same bound; one that then finds no room itself, or moves further than the bound over several
+passes, returns to its place. A resize that still finds no room is taken back, and the cell returns to
+its master and place. A new cell that still finds none is placed within twice and four times the bound,
+and only then without one; the stage's log counts these and gives the largest move. The legalizer
+names the cells that it could not place in its report file (``eco_legalization.json``), since its log
+stops naming them after 1,000 lines. The wires of every net
 that touches a changed cell, of every clock net that ``route_opens.py`` found open, and of the core
 clock's trunk nets are taken out, and those nets are routed again inside an incremental global route that follows a full
 global route of the chip. The trunk is routed again because the first detailed route left 985 of
@@ -335,7 +352,15 @@ the pad net's 1,009 um below Metal4 (real10), while a trunk net that the ECO rou
 wholly on Metal4 and Metal5. In run real13 the pad net, routed again this way, still had only 42.0 of its
 1,301.1 um on Metal4 and Metal5, so routing it again does not hold it to those layers. Without the full route first, the incremental route stopped twice with
 GRT-0228 on an edge whose usage count had gone below zero. Detailed routing and up to three
-antenna rounds follow, and ``route_opens.py`` must then find no open clock net.
+antenna rounds follow, and ``route_opens.py`` must then find no open clock net. The stage's last
+figures come from the extraction of the final wires, scaled as sign-off scales them.
+
+The nets that the ECO routes again take new detours, which its drive buffers, chosen on the first
+route's wires, do not see: after real13's ECO, sign-off found 16 slew and 31 capacitance misses on
+them (2.94 ns at ``core.weights.c2609/A1``, 454 fF at ``core.correlator_a.statistics.noise_power[1]``).
+A second round in the same session, on the extraction of the first round's wires, ended with a
+segmentation fault in its incremental global route (trial e1, ``runs/10_bounded_eco.rst``), so the
+stage has one round for now.
 
 Finishing
 ---------

@@ -1,5 +1,5 @@
-# ECO on the routed database: electrical, setup and hold repair on the extracted wires, and the clock nets
-# that the route left open routed again
+# ECO on the routed database: electrical, setup and hold repair on the extracted wires, and the clock nets that the
+# route left open routed again
 set corners {slow fast}
 source flow/setup.tcl
 read_db $build/droute.odb
@@ -46,12 +46,37 @@ if {$incremental} {
 }
 step_time global_route
 
+# Sign-off takes the kit's extraction rules as nominal and reads the slow corner with 1.12 times their capacitance
+# (max RC) and the fast corner with 0.88 times (min RC), by the SPEF's capacitance unit. The ECO reads the same
+# scaled copies of each extraction. With the nominal SPEF at both corners, the ECO of run real13 saw -0.78 ns and 50
+# failing endpoints where sign-off saw -1.03 ns and 404 on the same database.
+proc read_scaled_spef {spef} {
+  global corners eco
+  set in [open $spef]
+  set unit_line 0
+  for {set number 1} {$number <= 40 && [gets $in line] >= 0} {incr number} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set unit_line $number
+      break
+    }
+  }
+  close $in
+  if {$unit_line == 0 || $line ne "*C_UNIT 1 PF"} {
+    error "$spef: no '*C_UNIT 1 PF' line in its header"
+  }
+  foreach corner $corners {
+    set factor [dict get $eco cap_factor $corner]
+    set scaled "[file rootname $spef]_$corner.spef"
+    exec sed "${unit_line}s/.*/*C_UNIT $factor PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+    puts "$corner corner: [file tail $spef] with its capacitance times $factor"
+  }
+}
+
 # timing on the routed wires, from the detailed route's extraction
 # Nets that the repair changes or adds are estimated from their placement.
 estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/droute.spef
-}
+read_scaled_spef $build/droute.spef
 puts "before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -94,7 +119,12 @@ proc buffer_routed_violators {report cell} {
         lappend loads [sta::find_pin [$iterm getName]]
       }
     }
-    if {$driver eq "" || [llength $loads] == 0 || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    # a driver as strong as the buffer keeps its net
+    set master [[$driver getInst] getMaster]
+    if {[$master getType] ne "CORE" || [regexp {_(8|16)$} [$master getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found x y
@@ -306,11 +336,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan links between clock domains: $links, each behind a delay cell"
 
-# a delay cell on each core register that captures another clock domain's register directly or through one gate
+# a delay cell on each core register that captures another clock domain's register directly or through one or two
+# gates
 # In scan mode the SPI and sample flops take core_clk through the clock muxes and short trees, ahead of the core
 # registers at the ends of the core clock's tree. Their functional crossings to the core registers then need hold
 # in scan mode, while functional timing takes these crossings as asynchronous and repairs no hold on them. The
-# crossings are bounded by one core clock period in every mode, which leaves room for the delay.
+# crossings are bounded by one core clock period in every mode, which leaves room for the delay; a register whose
+# bound leaves less than eco.crossing_setup_slack keeps its path as it is. In run real13 the SPI port's write data
+# reached core.registers.write_data_held through two gates, missed by the one-gate search, and missed scan-mode
+# hold by up to 14 ps.
 proc crossing_source_domains {net levels} {
   set domains {}
   foreach iterm [$net getITerms] {
@@ -341,8 +375,13 @@ foreach inst [$block getInsts] {
   if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
     continue
   }
-  set sources [crossing_source_domains [$data_pin getNet] 1]
+  set sources [crossing_source_domains [$data_pin getNet] [dict get $eco crossing_levels]]
   if {"adc_clock" ni $sources && "spi_clock" ni $sources} {
+    continue
+  }
+  set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
+  if {[string is double -strict $slack] && $slack < [dict get $eco crossing_setup_slack]} {
+    puts "crossing into [$inst getName] left without a delay cell: setup slack $slack ns"
     continue
   }
   lassign [$data_pin getAvgXY] found x y
@@ -367,40 +406,295 @@ step_time repair_setup
 repair_timing -hold -hold_margin [dict get $cts hold_margin]
 step_time repair_hold
 
-# Unchanged cells are locked while the new and resized ones are legalized, so that only they move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# every core cell's master and location, so that the nets of moved, resized and new cells can be found
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
   }
+  return $state
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-step_time detailed_placement
 
-# the wires of every net that touches a changed cell, and of every clock net left open, are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} {
-    continue
+# one legalization, bounded or not; the cells that it could not place, empty when it placed all
+# The cells come from the legalizer's report file, since its log stops naming them after 1,000 lines.
+proc legalize {bound} {
+  global build
+  set report $build/eco_legalization.json
+  file delete $report
+  if {$bound eq ""} {
+    set failed [catch {detailed_placement -report_file_name $report} message]
+  } else {
+    set failed [catch {detailed_placement -max_displacement $bound -report_file_name $report} message]
   }
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  if {!$failed} {
+    return {}
+  }
+  if {![string match *DPL-0036* $message]} {
+    error "legalization: $message"
+  }
+  set file [open $report]
+  set failures [dict get [::json::json2dict [read $file]] DPL category Placement_failures violations]
+  close $file
+  set stuck {}
+  foreach failure $failures {
+    foreach source [dict get $failure sources] {
+      set inst [[ord::get_db_block] findInst [dict get $source name]]
+      if {$inst eq "NULL"} {
+        error "legalization: no instance [dict get $source name]"
+      }
+      lappend stuck $inst
+    }
+  }
+  if {[llength $stuck] == 0} {
+    error "legalization failed without naming a cell"
+  }
+  return $stuck
+}
+
+# unchanged cells within a distance (um) of the given ones
+proc cells_near {insts distance candidates} {
+  set reach [ord::microns_to_dbu $distance]
+  set bins {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
+  }
+  set found {}
+  foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $reach}]
+    set bin_y [expr {$y / $reach}]
+    foreach bin [list $bin_x,$bin_y [expr {$bin_x - 1}],$bin_y [expr {$bin_x + 1}],$bin_y $bin_x,[expr {$bin_y - 1}] \
+        $bin_x,[expr {$bin_y + 1}] [expr {$bin_x - 1}],[expr {$bin_y - 1}] [expr {$bin_x + 1}],[expr {$bin_y + 1}] \
+        [expr {$bin_x - 1}],[expr {$bin_y + 1}] [expr {$bin_x + 1}],[expr {$bin_y - 1}]] {
+      if {[dict exists $bins $bin]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# a cell that may give way: logic off the clock network, no register, latch or antenna diode
+proc may_yield {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(sdf|df|dl|antenna|lgcp|slgcp)} $master] || [regexp {^(clk|pad_)} [$inst getName]]} {
+    return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]])} {
+      return 0
     }
   }
+  return 1
 }
+
+# Legalization with room made: the unchanged logic cells within 20 um of a cell without room may give way, within
+# the same bound. One that then finds no room, or has moved further than the bound over several passes, returns to
+# where it stood and is held, and after 100 passes all of them do. Once no such cell returns, a resized cell still
+# without room is taken back: the cell returns to its master and place and is held. What is left without room is
+# returned. Every held cell stands where a legal placement had it, so held cells never overlap.
+proc legalize_with_room {stuck bound before start locked revertable yielding_name reverted_name} {
+  upvar $yielding_name yielding $reverted_name reverted
+  set home {}
+  foreach inst $locked {
+    dict set home [$inst getName] [$inst getLocation]
+  }
+  lassign [lmap limit $bound {ord::microns_to_dbu $limit}] reach_x reach_y
+  set freed 0
+  for {set round 0} {[llength $stuck] > 0} {incr round} {
+    if {!$freed} {
+      set freed [llength $yielding]
+      foreach inst [cells_near $stuck 20.0 $locked] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [may_yield $inst]} {
+          $inst setPlacementStatus PLACED
+          lappend yielding $inst
+        }
+      }
+      set freed [expr {[llength $yielding] - $freed + 1}]
+      puts "[llength $stuck] cells without room within the bound; [expr {$freed - 1}] unchanged cells near them free to give way"
+    } else {
+      set returned 0
+      foreach inst $yielding {
+        lassign [dict get $start [$inst getName]] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {[$inst getPlacementStatus] ne "LOCKED" && ($round >= 100 || $inst in $stuck || abs($x1 - $x0) > $reach_x
+            || abs($y1 - $y0) > $reach_y)} {
+          $inst setLocation {*}[dict get $home [$inst getName]]
+          $inst setPlacementStatus LOCKED
+          set yielding [lsearch -all -inline -not -exact $yielding $inst]
+          incr returned
+        }
+      }
+      if {$returned == 0} {
+        set left {}
+        foreach inst $stuck {
+          if {$inst ni $revertable} {
+            lappend left $inst
+            continue
+          }
+          set name [$inst getName]
+          lassign [dict get $before $name] master x y
+          puts "resize of $name to [[$inst getMaster] getName] taken back: no room within the bound"
+          replace_cell $name $master
+          $inst setLocation {*}[dict get $start $name]
+          $inst setPlacementStatus LOCKED
+          incr reverted
+        }
+        if {[llength $left] == [llength $stuck]} {
+          return $stuck
+        }
+      }
+    }
+    set stuck [legalize $bound]
+  }
+  return {}
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only they move, and no further
+# than eco.max_move (x and y, um) from where the repair put them. In runs real13 and real14 the unbounded
+# legalization moved a sized-up flop 246.5 and 296.3 um from its place; in real14 its clock pin then missed the
+# clock slew limit. Resized cells go first, with the new ones held where the repair put them, and then the new ones,
+# with the resized ones held; both with room made where needed. A new cell still without room is placed within
+# twice and four times the bound, with every other cell held, and only then without a bound, and counted.
+proc legalize_changed {before bound} {
+  set block [ord::get_db_block]
+  set locked {}
+  set resized {}
+  set new {}
+  set start {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    dict set start $name [$inst getLocation]
+    if {![dict exists $before $name]} {
+      lappend new $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set yielding {}
+  set reverted 0
+  set unchanged [lmap inst $locked {expr {[dict exists $before [$inst getName]] ? $inst : [continue]}}]
+  legalize_with_room [legalize $bound] $bound $before $start $unchanged $resized yielding reverted
+  foreach inst [concat $resized $yielding] {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $new {
+    $inst setPlacementStatus PLACED
+  }
+  set stuck [legalize_with_room [legalize $bound] $bound $before $start $unchanged {} yielding reverted]
+  foreach inst $yielding {
+    $inst setPlacementStatus LOCKED
+  }
+  set beyond [llength $stuck]
+  if {$beyond > 0} {
+    foreach inst $new {
+      if {$inst ni $stuck} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    foreach scale {2 4 0} {
+      if {$scale == 0} {
+        puts "[llength $stuck] new cells without room within 4 times the bound, placed without one"
+        set stuck [legalize ""]
+      } else {
+        puts "[llength $stuck] new cells without room within the bound, placed within $scale times it"
+        set stuck [legalize [lmap limit $bound {expr {$scale * $limit}}]]
+      }
+      if {[llength $stuck] == 0} {
+        break
+      }
+    }
+    if {[llength $stuck] > 0} {
+      error "legalization: [llength $stuck] new cells without room"
+    }
+  }
+  foreach inst [concat $locked $resized $new $yielding] {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  # the largest move, straight line, of a changed cell and of an unchanged one that gave way
+  foreach kind {changed yielding} cells [list [concat $resized $new] [lsort -unique $yielding]] {
+    set largest($kind) 0.0
+    set largest_name($kind) none
+    set moved($kind) 0
+    foreach inst $cells {
+      lassign [dict get $start [$inst getName]] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set move [expr {hypot([ord::dbu_to_microns [expr {$x1 - $x0}]], [ord::dbu_to_microns [expr {$y1 - $y0}]])}]
+      if {$move > 0} {
+        incr moved($kind)
+      }
+      if {$move > $largest($kind)} {
+        set largest($kind) $move
+        set largest_name($kind) [$inst getName]
+      }
+    }
+  }
+  puts [format "legalization: %d resized and %d new cells, largest move %.1f um (%s); %d resizes taken back, %d new cells placed beyond the bound; %d unchanged cells gave way, largest move %.1f um (%s)" \
+    [llength $resized] [llength $new] $largest(changed) $largest_name(changed) $reverted $beyond $moved(yielding) \
+    $largest(yielding) $largest_name(yielding)]
+}
+
+# nets of every cell that was resized, moved or added since the state given
+proc touched_nets {before} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# the given nets' wires taken out and routed again
+proc route_again {touched round} {
+  global build incremental
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$round round: [dict size $touched] nets routed again"
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  } else {
+    global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt
+  }
+  step_time "global_route $round round"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 10 -verbose 1
+  step_time "detailed_route $round round"
+}
+
+legalize_changed $before [dict get $eco max_move]
+step_time detailed_placement
+
+# the wires of every net that touches a changed cell, and of every clock net left open, are routed again
+set touched [touched_nets $before]
 # The trunk of core_clk, from its pad through the first levels of buffers, is routed again as a whole: the first
 # detailed route leaves most of the pad's net below Metal4, since the router is not held to a net's layers, while a
 # net that the ECO routes again lands on the trunk's layers.
@@ -427,25 +721,7 @@ while {[gets $opens name] >= 0} {
   dict set touched $name $net
 }
 close $opens
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $touched] nets routed again"
-if {$incremental} {
-  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-} else {
-  global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt
-}
-step_time global_route_incremental
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 10 -verbose 1
-step_time detailed_route
+route_again $touched first
 
 # antenna rounds on the changed nets, as in detailed routing
 # repair_antennas reports success whether or not it placed a diode, so the rounds stop when the count of diodes
@@ -487,12 +763,9 @@ close $drc
 puts "router violations $markers"
 
 # timing on the extracted wires
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
-}
+read_scaled_spef $build/eco.spef
 step_time extraction
 set report $build/eco_timing.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report
@@ -503,6 +776,15 @@ foreach corner $corners {
 }
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.txt
+set violators 0
+set file [open $build/eco_electrical.txt]
+while {[gets $file line] >= 0} {
+  if {[string match "*VIOLATED*" $line]} {
+    incr violators
+  }
+}
+close $file
+puts "slew, capacitance and fanout misses $violators"
 puts "after the repair"
 report_worst_slack -max
 report_worst_slack -min
