@@ -11,11 +11,13 @@ EM_BAD_ODB ?= build/flow/pdn.odb
 
 FINAL_BAD_SOURCE ?= build/flow/cts.odb
 FINAL_BAD_ODB = $(FINAL_BUILD)/final_bad.odb
+LAYER_BAD_SOURCE ?= build/flow/eco.odb
+LAYER_BAD_ODB = $(FINAL_BUILD)/layer_bad.odb
 
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CLOCK_BAD_SOURCE ?= build/flow/cts.odb
 
-.PHONY: em-check em-check-bad final-check final-check-bad pad-check pad-check-bad pad-sheet power-report power-report-bad clock-skew clock-skew-bad
+.PHONY: em-check em-check-bad final-check final-check-bad pad-check pad-check-bad pad-sheet power-report power-report-bad clock-skew clock-skew-bad layer-check layer-check-bad
 
 # electromigration on the core supplies, from the sign-off run's currents
 em-check:
@@ -82,3 +84,20 @@ clock-skew-bad:
 	! CLOCK_DB=$(FINAL_BUILD)/clock_skew_bad.odb openroad -no_init -exit scripts/clock_skew.tcl > $(FINAL_BUILD)/clock_skew_bad.log 2>&1
 	grep -q "FAIL skew core.registers" $(FINAL_BUILD)/clock_skew_bad.log
 	rm -f $(FINAL_BUILD)/clock_skew_bad.odb
+
+# no signal or clock wire or via above the specification's Metal5 on the routed database, supplies left out
+# Sign-off's routing check counts the ports too, which a padded chip has on its bond pads' TopMetal2, so this check
+# stands in for the wiring.
+layer-check:
+	$(FINAL_OPENROAD) scripts/check_layers.py $(FINAL_ODB)
+
+layer-check-bad:
+	@mkdir -p $(FINAL_BUILD)
+	LAYER_BAD_SOURCE=$(LAYER_BAD_SOURCE) LAYER_BAD_ODB=$(LAYER_BAD_ODB) \
+	  $(FINAL_OPENROAD) tests/cases/layer_bad/add_top_wire.py > $(FINAL_BUILD)/layer_bad_edit.log 2>&1
+	! $(FINAL_OPENROAD) scripts/check_layers.py $(LAYER_BAD_ODB) > $(FINAL_BUILD)/layer_bad.log 2>&1
+	grep -q "FAIL signal layers up to Metal5: 1 signal or clock nets with a wire or via above Metal5; core.acquisition.clock: via" \
+	  $(FINAL_BUILD)/layer_bad.log
+	! $(FINAL_OPENROAD) scripts/check_layers.py $(FINAL_BUILD)/missing.odb > $(FINAL_BUILD)/layer_missing.log 2>&1
+	grep -q "FAIL read: FileNotFoundError" $(FINAL_BUILD)/layer_missing.log
+	rm -f $(LAYER_BAD_ODB)
