@@ -497,7 +497,7 @@ with the netlist and its hash, the commit, the clocks, the chains and their leng
 the final netlist and database of run real13 all of them passed: the scan shift of 1,413 cycles at 40 ns through
 chains of 1,155 to 1,157 flops, BIST in 2,571 cycles, and the stuck bit in each of the ten SRAMs reported.
 
-Four more own checks read the routed chip (``scripts/checks_final.mk``).
+Five more own checks read the routed chip (``scripts/checks_final.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,11 @@ Four more own checks read the routed chip (``scripts/checks_final.mk``).
      - the peak window is set, and at 1.25 times its power each rail's static drop stays under 2%; it also writes the
        power by group, pad currents, worst EM item of each layer and a drop map (``doc/power_integrity.rst``)
      - ``power-report-bad``: sign-off's VDD drop raised to 2.5 times
+   * - ``layer-check``
+     - no wire or via of a signal or clock net (every net but the supplies, special wiring included) above Metal5,
+       the specification's top signal layer; it stands in for sign-off's ``routing`` item ``top_layer``, which counts
+       the ports on their bond pads' TopMetal2
+     - ``layer-check-bad``: a TopMetal1 via and wire added to the core clock's pad net, and a missing database
 
 ``fill_bad`` in ``flow/Makefile`` shows the Activ and GatPoly density check of ``flow/fill.py`` failing on the GDS
 without its own fill.
