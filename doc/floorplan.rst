@@ -468,7 +468,7 @@ The nets that the ECO routes again take new detours, which its drive buffers, ch
 route's wires, do not see: after real13's ECO, sign-off found 16 slew and 31 capacitance misses on
 them (2.94 ns at ``core.weights.c2609/A1``, 454 fF at ``core.correlator_a.statistics.noise_power[1]``).
 A second round in the same session, on the extraction of the first round's wires, ended with a
-segmentation fault in its incremental global route (trial e1, ``runs/10_bounded_eco.rst``), so the
+segmentation fault in its incremental global route (trial e1, ``runs/13_bounded_eco.rst``), so the
 stage has one round for now.
 
 Finishing

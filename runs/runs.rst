@@ -227,7 +227,7 @@ decided something is in this folder.
      - not run
      - not run
      - not read
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe2, matched-filter taps split into bytes
      - c362e47
      - placement
@@ -237,7 +237,7 @@ decided something is in this folder.
      - not run
      - not run
      - not read
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe3, lane select one-hot, no enables on the product halves
      - b511287
      - placement
@@ -247,7 +247,7 @@ decided something is in this folder.
      - not run
      - not run
      - 967,226
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe4, f x split on the bytes of f
      - 37d8965
      - placement
@@ -257,7 +257,7 @@ decided something is in this folder.
      - not run
      - not run
      - 966,495
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - t3, real13's placement with the core clock tree from the floorplan
      - 3c5460d with the tree of ``flow/clock_tree.tcl`` (400-sink zones, one balancing round)
      - clock tree, global route
@@ -267,7 +267,7 @@ decided something is in this folder.
      - 0
      - not run
      - not read
-     - 10_clock_tree.rst
+     - 12_clock_tree.rst
    * - t4, t3 with a second balancing round
      - as t3, two rounds against one target
      - clock tree, global route
@@ -277,7 +277,7 @@ decided something is in this folder.
      - 0
      - not run
      - not read
-     - 10_clock_tree.rst
+     - 12_clock_tree.rst
    * - w1, per-branch windows of design review S2
      - 25ab04b
      - global placement, repair_timing
@@ -287,7 +287,7 @@ decided something is in this folder.
      - not run
      - not run
      - 1,050,697 synthesized
-     - 11_per_branch_window.rst
+     - 14_per_branch_window.rst
    * - w1, the same with the delay line's output registered
      - 796f59f
      - global placement, repair_timing
@@ -297,4 +297,4 @@ decided something is in this folder.
      - not run
      - not run
      - 1,052,069 synthesized
-     - 11_per_branch_window.rst
+     - 14_per_branch_window.rst
