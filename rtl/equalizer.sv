@@ -342,14 +342,15 @@ module equalizer #(
   );
 
   feedback_step steps (
-    .clock       (clock),
-    .reset_n     (reset_n),
-    .error       (error),
-    .error_adapt (error_adapt),
-    .load        (step_load),
-    .cfg_fb_step (cfg_fb_step),
-    .magnitudes  (magnitudes),
-    .adapt       (step_adapt)
+    .clock           (clock),
+    .reset_n         (reset_n),
+    .error           (error),
+    .error_adapt     (error_adapt),
+    .load_magnitudes (history_shift),
+    .load            (step_load),
+    .cfg_fb_step     (cfg_fb_step),
+    .magnitudes      (magnitudes),
+    .adapt           (step_adapt)
   );
 
   feedback_sum #(

@@ -17,17 +17,20 @@ module equalizer_lane #(
 );
 
   logic [3:0]         word_q;
+  logic [2:0]         compute_next;
   logic [2:0]         compute_decision;
-  logic [2:0]         update_decision;
   logic [2:0]         update_next;
-  logic               negative;
-  logic [1:0]         magnitude;
-  logic signed [18:0] wide;
+  logic               next_negative;
+  logic [1:0]         next_magnitude;
+  logic signed [18:0] next_wide;
+  logic signed [18:0] next_shifted;
+  logic               next_base_negative;
   logic signed [18:0] shifted;
   logic signed [18:0] base;
+  logic               negative;
   logic               base_negative;
   logic signed [18:0] sum;
-  logic               update_negative;
+  logic               step_negative;
   logic [13:0]        selected;
   logic signed [16:0] step;
   logic signed [16:0] updated;
@@ -55,47 +58,55 @@ module equalizer_lane #(
     end
   end
 
-  // read data and decisions
+  // product c (2m + 1) with the sign of the level, operands taken with the read data
+  // The lane forms (a ^ s) + (b ^ t) + s. The missing carry t leaves as it is formed, so the sum over the lanes
+  // counts the carries while the products are registered.
+  assign compute_next = window[word];
+  assign next_negative = compute_next[2];
+  assign next_magnitude = compute_next[1:0];
+  assign next_wide = 19'(signed'(read_data));
+
+  always_comb begin
+    case (next_magnitude)
+      2'd0:    next_shifted = '0;
+      2'd1:    next_shifted = next_wide <<< 1;
+      2'd2:    next_shifted = next_wide <<< 2;
+      default: next_shifted = next_wide <<< 3;
+    endcase
+  end
+
+  assign next_base_negative = next_negative ^ (next_magnitude == 2'd3);
+
+  // step magnitude of the decision two symbols back, selected a cycle ahead of the update
+  assign selected = magnitudes[update_next[1:0]];
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       coefficient      <= '0;
       word_q           <= '0;
       compute_decision <= '0;
-      update_decision  <= '0;
+      shifted          <= '0;
+      base             <= '0;
+      step             <= '0;
+      step_negative    <= 1'b0;
     end else begin
       coefficient      <= read_data;
       word_q           <= word;
-      compute_decision <= window[word];
-      update_decision  <= update_next;
+      compute_decision <= compute_next;
+      shifted          <= next_negative ? ~next_shifted : next_shifted;
+      base             <= next_base_negative ? ~next_wide : next_wide;
+      step             <= {{3{selected[13] ^ update_next[2]}}, selected ^ {14{update_next[2]}}};
+      step_negative    <= update_next[2];
     end
   end
 
-  // product c (2m + 1) with the sign of the level
-  // The lane forms (a ^ s) + (b ^ t) + s. The missing carry t leaves as it is formed, so the sum over the lanes
-  // counts the carries while the products are registered.
   assign negative = compute_decision[2];
-  assign magnitude = compute_decision[1:0];
-  assign wide = 19'(coefficient);
-
-  always_comb begin
-    case (magnitude)
-      2'd0:    shifted = '0;
-      2'd1:    shifted = wide <<< 1;
-      2'd2:    shifted = wide <<< 2;
-      default: shifted = wide <<< 3;
-    endcase
-  end
-
-  assign base_negative = negative ^ (magnitude == 2'd3);
-  assign base = base_negative ? ~wide : wide;
-  assign sum = (negative ? ~shifted : shifted) + base + 19'(negative);
+  assign base_negative = negative ^ (compute_decision[1:0] == 2'd3);
+  assign sum = shifted + base + 19'(negative);
   assign carry = base_negative && !(TAP_ONE && word_q == 4'd0);
 
-  // coefficient update with the step magnitude of the decision two symbols back
-  assign update_negative = update_decision[2];
-  assign selected = magnitudes[update_decision[1:0]];
-  assign step = {{3{selected[13] ^ update_negative}}, selected ^ {14{update_negative}}};
-  assign updated = 17'(coefficient) + step + 17'(update_negative);
+  // coefficient update
+  assign updated = 17'(coefficient) + step + 17'(step_negative);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

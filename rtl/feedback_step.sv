@@ -3,6 +3,7 @@ module feedback_step (
   input  logic                    reset_n,
   input  logic signed [9:0]       error,
   input  logic                    error_adapt,
+  input  logic                    load_magnitudes,
   input  logic                    load,
   input  logic [3:0]              cfg_fb_step,
   output logic [3:0][13:0]        magnitudes,
@@ -28,6 +29,7 @@ module feedback_step (
   end
 
   // R(2 e (2m + 1), s) = ((4 e (2m + 1) >> s) + 1) >> 1, for the next slot's updates
+  // The lanes select their step a cycle before the update, so the magnitudes are loaded a cycle before the flag.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       scaled[m] = (16'(signed'(multiples[m])) <<< 2) >>> cfg_fb_step;
@@ -37,11 +39,17 @@ module feedback_step (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       magnitudes <= '0;
-      adapt      <= 1'b0;
-    end else if (load) begin
+    end else if (load_magnitudes) begin
       for (int m = 0; m < 4; m++) begin
         magnitudes[m] <= 14'((scaled[m] + 16'sd1) >>> 1);
       end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      adapt <= 1'b0;
+    end else if (load) begin
       adapt <= error_adapt;
     end
   end

@@ -18,6 +18,17 @@ module feedforward_filter (
   localparam logic [4:0] RESCALE_SHIFT = 5'd10;
   localparam int DC_SHIFT = 11;
 
+  // what the update stages carry along with their operands
+  typedef struct packed {
+    logic               valid;
+    logic [3:0]         tap;
+    logic signed [15:0] coefficient;
+    logic               rescale;
+    logic               restart;
+    logic               write;
+    logic [4:0]         shift;
+  } update_control_t;
+
   logic signed [22:0] dc_sum;
   logic signed [11:0] dc_trim;
   logic signed [12:0] dc_trim_next;
@@ -47,39 +58,25 @@ module feedforward_filter (
   logic signed [15:0] coefficient_2;
   logic signed [19:0] term_high;
   logic signed [15:0] term_low;
-  logic signed [20:0] update_high;
-  logic signed [20:0] update_low;
+  logic signed [17:0] update_part_3;
+  logic signed [17:0] update_part_2;
+  logic signed [17:0] update_part_1;
+  logic signed [17:0] update_part_0;
   logic               rescale_2;
   logic               restart_2;
   logic               write_2;
   logic [4:0]         update_shift;
-
-  logic               valid_3;
-  logic [3:0]         tap_3;
-  logic signed [15:0] coefficient_3;
-  logic signed [28:0] update_product;
-  logic               rescale_3;
-  logic               restart_3;
-  logic               write_3;
-  logic [4:0]         shift_3;
   logic signed [25:0] sum;
   logic signed [25:0] sum_next;
-  logic signed [29:0] update_scaled;
 
-  logic               valid_4;
-  logic [3:0]         tap_4;
-  logic signed [15:0] coefficient_4;
+  update_control_t [8:3] control;
+  logic signed [20:0] update_high;
+  logic signed [20:0] update_low;
+  logic signed [28:0] update_product;
+  logic signed [29:0] update_scaled;
   logic signed [18:0] update;
-  logic               rescale_4;
-  logic               restart_4;
-  logic               write_4;
   logic signed [19:0] difference;
   logic signed [19:0] saturated;
-
-  logic               valid_5;
-  logic [3:0]         tap_5;
-  logic               restart_5;
-  logic               write_5;
   logic signed [15:0] result;
 
   // pilot removed as the running mean of u, since the data are zero-mean
@@ -169,67 +166,53 @@ module feedforward_filter (
   // products
   // f x is formed as two halves, 256 f_high x + f_low x, with f_high the upper byte of f (signed) and f_low the
   // lower byte (unsigned), so floor(f x / 32) = 8 f_high x + floor(f_low x / 32) and each half is a short
-  // multiply. The update product is split on the bytes of its first operand, and its halves are added in the
-  // next stage.
+  // multiply. The update product is formed on the four nibbles of its first operand, and the parts are added in
+  // two further stages.
   assign product_high = $signed(coefficient_1[15:8]) * input_1;
   assign product_low = $signed({1'b0, coefficient_1[7:0]}) * input_1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_2        <= 1'b0;
-      tap_2          <= '0;
-      coefficient_2  <= '0;
-      term_high      <= '0;
-      term_low       <= '0;
-      update_high    <= '0;
-      update_low     <= '0;
-      rescale_2      <= 1'b0;
-      restart_2      <= 1'b0;
-      write_2        <= 1'b0;
-      update_shift   <= '0;
+      valid_2         <= 1'b0;
+      tap_2           <= '0;
+      coefficient_2   <= '0;
+      term_high       <= '0;
+      term_low        <= '0;
+      update_part_3   <= '0;
+      update_part_2   <= '0;
+      update_part_1   <= '0;
+      update_part_0   <= '0;
+      rescale_2       <= 1'b0;
+      restart_2       <= 1'b0;
+      write_2         <= 1'b0;
+      update_shift    <= '0;
     end else begin
-      valid_2        <= valid_1;
-      tap_2          <= tap_1;
-      coefficient_2  <= coefficient_1;
-      term_high      <= product_high;
-      term_low       <= 16'(product_low >>> 5);
-      update_high    <= $signed(operand_a[15:8]) * operand_b;
-      update_low     <= $signed({1'b0, operand_a[7:0]}) * operand_b;
-      rescale_2      <= rescale_1;
-      restart_2      <= restart_1;
-      write_2        <= write_1;
-      update_shift   <= rescale_1 ? RESCALE_SHIFT : 5'(cfg_ff_step) + 5'd2;
+      valid_2         <= valid_1;
+      tap_2           <= tap_1;
+      coefficient_2   <= coefficient_1;
+      term_high       <= product_high;
+      term_low        <= 16'(product_low >>> 5);
+      update_part_3   <= $signed(operand_a[15:12]) * operand_b;
+      update_part_2   <= $signed({1'b0, operand_a[11:8]}) * operand_b;
+      update_part_1   <= $signed({1'b0, operand_a[7:4]}) * operand_b;
+      update_part_0   <= $signed({1'b0, operand_a[3:0]}) * operand_b;
+      rescale_2       <= rescale_1;
+      restart_2       <= restart_1;
+      write_2         <= write_1;
+      update_shift    <= rescale_1 ? RESCALE_SHIFT : 5'(cfg_ff_step) + 5'd2;
     end
   end
 
-  // accumulate, and round the update as R(v, s) = ((2 v >> s) + 1) >> 1, which puts the shifter before the adder
+  // accumulate
   // As Q is taken the sum is loaded with 32 - b for the next slot, so Q needs no adder of its own. Reset loads 32
   // for the first slot.
   assign sum_next = sum + (26'(term_high) <<< 3) + 26'(term_low);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_3       <= 1'b0;
-      tap_3         <= '0;
-      coefficient_3 <= '0;
-      update_product <= '0;
-      rescale_3     <= 1'b0;
-      restart_3     <= 1'b0;
-      write_3       <= 1'b0;
-      shift_3       <= '0;
-      sum           <= 26'sd32;
-    end else begin
-      valid_3       <= valid_2;
-      tap_3         <= tap_2;
-      coefficient_3 <= coefficient_2;
-      update_product <= (29'(update_high) <<< 8) + 29'(update_low);
-      rescale_3     <= rescale_2;
-      restart_3     <= restart_2;
-      write_3       <= write_2;
-      shift_3       <= update_shift;
-      if (valid_2) begin
-        sum <= (tap_2 == 4'd11) ? 26'sd32 - 26'(dc_trim) : sum_next;
-      end
+      sum <= 26'sd32;
+    end else if (valid_2) begin
+      sum <= (tap_2 == 4'd11) ? 26'sd32 - 26'(dc_trim) : sum_next;
     end
   end
 
@@ -242,31 +225,55 @@ module feedforward_filter (
     end
   end
 
-  // rounded update
-  assign update_scaled = (30'(update_product) <<< 1) >>> shift_3;
-
+  // update stages
+  // Coefficient k is written eight cycles after it is read, before the next slot reads it 12 cycles after.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_4       <= 1'b0;
-      tap_4         <= '0;
-      coefficient_4 <= '0;
-      update        <= '0;
-      rescale_4     <= 1'b0;
-      restart_4     <= 1'b0;
-      write_4       <= 1'b0;
+      control <= '0;
     end else begin
-      valid_4       <= valid_3;
-      tap_4         <= tap_3;
-      coefficient_4 <= coefficient_3;
-      update        <= 19'((update_scaled + 30'sd1) >>> 1);
-      rescale_4     <= rescale_3;
-      restart_4     <= restart_3;
-      write_4       <= write_3;
+      control[3].valid       <= valid_2;
+      control[3].tap         <= tap_2;
+      control[3].coefficient <= coefficient_2;
+      control[3].rescale     <= rescale_2;
+      control[3].restart     <= restart_2;
+      control[3].write       <= write_2;
+      control[3].shift       <= update_shift;
+      control[8:4]           <= control[7:3];
     end
   end
 
-  // new coefficient, registered before the write so that its adder does not also drive the 12 taps
-  assign difference = rescale_4 ? 20'(update) : 20'(coefficient_4) - 20'(update);
+  // parts added in pairs, then the halves
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      update_high    <= '0;
+      update_low     <= '0;
+      update_product <= '0;
+    end else begin
+      update_high    <= (21'(update_part_3) <<< 4) + 21'(update_part_2);
+      update_low     <= (21'(update_part_1) <<< 4) + 21'(update_part_0);
+      update_product <= (29'(update_high) <<< 8) + 29'(update_low);
+    end
+  end
+
+  // round the update as R(v, s) = ((2 v >> s) + 1) >> 1, the shift and the addition in stages of their own
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      update_scaled <= '0;
+      update        <= '0;
+    end else begin
+      update_scaled <= (30'(update_product) <<< 1) >>> control[4].shift;
+      update        <= 19'((update_scaled + 30'sd1) >>> 1);
+    end
+  end
+
+  // new coefficient, saturated in a stage of its own
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      difference <= '0;
+    end else begin
+      difference <= control[6].rescale ? 20'(update) : 20'(control[6].coefficient) - 20'(update);
+    end
+  end
 
   always_comb begin
     if (difference > 20'sd32767) begin
@@ -280,17 +287,9 @@ module feedforward_filter (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_5   <= 1'b0;
-      tap_5     <= '0;
-      restart_5 <= 1'b0;
-      write_5   <= 1'b0;
-      result    <= '0;
+      result <= '0;
     end else begin
-      valid_5   <= valid_4;
-      tap_5     <= tap_4;
-      restart_5 <= restart_4;
-      write_5   <= write_4;
-      result    <= saturated[15:0];
+      result <= saturated[15:0];
     end
   end
 
@@ -299,11 +298,11 @@ module feedforward_filter (
     if (!reset_n) begin
       coefficients           <= '0;
       coefficients[MAIN_TAP] <= UNIT;
-    end else if (valid_5 && write_5) begin
-      if (restart_5) begin
-        coefficients[tap_5] <= (tap_5 == 4'(MAIN_TAP)) ? UNIT : '0;
+    end else if (control[8].valid && control[8].write) begin
+      if (control[8].restart) begin
+        coefficients[control[8].tap] <= (control[8].tap == 4'(MAIN_TAP)) ? UNIT : '0;
       end else begin
-        coefficients[tap_5] <= result;
+        coefficients[control[8].tap] <= result;
       end
     end
   end

@@ -124,7 +124,10 @@ module register_file (
   logic        write_discarded_status;
   logic        write_control;
   logic        write_status;
-  logic [15:0] read_value;
+  logic [63:0][15:0] read_values;
+  logic [63:0]       read_select;
+  logic              read_select_valid;
+  logic [15:0]       read_value;
 
   // handshake from the spi domain
   synchronizer write_synchronizer (
@@ -247,47 +250,66 @@ module register_file (
     end
   end
 
-  // read multiplexer
+  // read multiplexer, a registered one-hot select ahead of an and-or
+  // The registers lie across the chip, so the address is decoded in the cycle of the strobe and the data are taken
+  // one cycle later. The extra cycle leaves the read well inside the frame's turnaround.
   always_comb begin
-    case (read_address_held)
-      ID:                  read_value = CHIP_ID;
-      CONTROL:             read_value = {11'd0, cfg_adapt_enable, cfg_training_enable, 1'b0, soft_reset_capture,
-                                         soft_reset_core};
-      STATUS:              read_value = {7'd0, write_discarded_status, 2'd0, bist_fail, bist_done, port_open,
-                                         clear_done, field_locked, segment_locked};
-      BIST_FAIL_MAP:       read_value = {5'd0, bist_fail_map};
-      REFERENCE_LAG:       read_value = {8'd0, cfg_reference_lag};
-      WINDOW_LEAD:         read_value = {11'd0, cfg_window_lead};
-      SWAP_BOUNDARY:       read_value = {14'd0, cfg_swap_boundary};
-      FIELD_SEGMENTS:      read_value = {7'd0, cfg_field_segments};
-      SEGMENT_THRESHOLD:   read_value = cfg_segment_threshold;
-      FIELD_THRESHOLD:     read_value = cfg_field_threshold;
-      LOCK_COUNT:          read_value = {12'd0, cfg_lock_count};
-      LOOP_GAINS:          read_value = cfg_loop_gains;
-      FF_STEP:             read_value = {12'd0, cfg_ff_step};
-      FB_STEP:             read_value = {12'd0, cfg_fb_step};
-      NOISE_MARGIN:        read_value = {12'd0, cfg_noise_margin};
-      WINDOW_THRESHOLD:    read_value = {12'd0, cfg_window_threshold};
-      RELOCK_COUNT:        read_value = {8'd0, relock_count};
-      SKIPPED_FIELD_SYNCS: read_value = {8'd0, skipped_field_syncs};
-      SWAP_COUNT:          read_value = {8'd0, swap_count};
-      SWAP_BOUNDARY_LAST:  read_value = {13'd0, swap_boundary_last};
-      SWAP_BOUNDARY_WORST: read_value = {13'd0, swap_boundary_worst};
-      SWAP_LATE_COUNT:     read_value = {8'd0, swap_late_count};
-      PEAK_A_POWER:        read_value = peak_a_power;
-      PEAK_B_POWER:        read_value = peak_b_power;
-      NOISE_A_POWER:       read_value = noise_a_power;
-      NOISE_B_POWER:       read_value = noise_b_power;
-      PEAK_A_LAG:          read_value = {8'd0, peak_a_lag};
-      PEAK_B_LAG:          read_value = {8'd0, peak_b_lag};
-      ERROR_POWER:         read_value = error_power;
-      NCO_FREQUENCY:       read_value = nco_frequency;
-      PWM_DUTY:            read_value = pwm_duty;
-      WINDOW_OFFSETS:      read_value = window_offsets;
-      WINDOW_CLAMPS:       read_value = window_clamps;
-      WINDOW_MOVES:        read_value = {8'd0, window_moves};
-      default:             read_value = 16'h0000;
-    endcase
+    read_values = '0;
+    read_values[ID[5:0]]                  = CHIP_ID;
+    read_values[CONTROL[5:0]]             = {11'd0, cfg_adapt_enable, cfg_training_enable, 1'b0, soft_reset_capture,
+                                             soft_reset_core};
+    read_values[STATUS[5:0]]              = {7'd0, write_discarded_status, 2'd0, bist_fail, bist_done, port_open,
+                                             clear_done, field_locked, segment_locked};
+    read_values[BIST_FAIL_MAP[5:0]]       = {5'd0, bist_fail_map};
+    read_values[REFERENCE_LAG[5:0]]       = {8'd0, cfg_reference_lag};
+    read_values[WINDOW_LEAD[5:0]]         = {11'd0, cfg_window_lead};
+    read_values[SWAP_BOUNDARY[5:0]]       = {14'd0, cfg_swap_boundary};
+    read_values[FIELD_SEGMENTS[5:0]]      = {7'd0, cfg_field_segments};
+    read_values[SEGMENT_THRESHOLD[5:0]]   = cfg_segment_threshold;
+    read_values[FIELD_THRESHOLD[5:0]]     = cfg_field_threshold;
+    read_values[LOCK_COUNT[5:0]]          = {12'd0, cfg_lock_count};
+    read_values[LOOP_GAINS[5:0]]          = cfg_loop_gains;
+    read_values[FF_STEP[5:0]]             = {12'd0, cfg_ff_step};
+    read_values[FB_STEP[5:0]]             = {12'd0, cfg_fb_step};
+    read_values[NOISE_MARGIN[5:0]]        = {12'd0, cfg_noise_margin};
+    read_values[WINDOW_THRESHOLD[5:0]]    = {12'd0, cfg_window_threshold};
+    read_values[RELOCK_COUNT[5:0]]        = {8'd0, relock_count};
+    read_values[SKIPPED_FIELD_SYNCS[5:0]] = {8'd0, skipped_field_syncs};
+    read_values[SWAP_COUNT[5:0]]          = {8'd0, swap_count};
+    read_values[SWAP_BOUNDARY_LAST[5:0]]  = {13'd0, swap_boundary_last};
+    read_values[SWAP_BOUNDARY_WORST[5:0]] = {13'd0, swap_boundary_worst};
+    read_values[SWAP_LATE_COUNT[5:0]]     = {8'd0, swap_late_count};
+    read_values[PEAK_A_POWER[5:0]]        = peak_a_power;
+    read_values[PEAK_B_POWER[5:0]]        = peak_b_power;
+    read_values[NOISE_A_POWER[5:0]]       = noise_a_power;
+    read_values[NOISE_B_POWER[5:0]]       = noise_b_power;
+    read_values[PEAK_A_LAG[5:0]]          = {8'd0, peak_a_lag};
+    read_values[PEAK_B_LAG[5:0]]          = {8'd0, peak_b_lag};
+    read_values[ERROR_POWER[5:0]]         = error_power;
+    read_values[NCO_FREQUENCY[5:0]]       = nco_frequency;
+    read_values[PWM_DUTY[5:0]]            = pwm_duty;
+    read_values[WINDOW_OFFSETS[5:0]]      = window_offsets;
+    read_values[WINDOW_CLAMPS[5:0]]       = window_clamps;
+    read_values[WINDOW_MOVES[5:0]]        = {8'd0, window_moves};
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_select       <= '0;
+      read_select_valid <= 1'b0;
+    end else begin
+      read_select_valid <= read_strobe;
+      if (read_strobe) begin
+        read_select <= read_address_held[6] ? 64'd0 : 64'd1 << read_address_held[5:0];
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int address = 0; address < 64; address++) begin
+      read_value = read_value | (read_values[address] & {16{read_select[address]}});
+    end
   end
 
   // the acknowledge toggles with the data, and the spi side synchronizes it before use
@@ -295,7 +317,7 @@ module register_file (
     if (!reset_n) begin
       read_data        <= '0;
       read_acknowledge <= 1'b0;
-    end else if (read_strobe) begin
+    end else if (read_select_valid) begin
       read_data        <= read_value;
       read_acknowledge <= read_seen;
     end
