@@ -340,9 +340,11 @@ then broke the clock slew limit (``runs/09_clean_rebuild.rst``). Resized cells g
 ones held, then the new ones, with the resized ones held. Where a cell finds no room within the bound,
 the unchanged logic cells within 20 um of it (no register, latch, diode or clock cell) may give way
 within the same bound; one that then finds no room itself, or moves further than the bound over several
-passes, returns to its place. A resize that still finds no room is taken back, and the cell returns to
-its master and place. A new cell that still finds none is placed within twice and four times the bound,
-and only then without one; the stage's log counts these and gives the largest move. The legalizer
+passes, returns to its place. A resized or new cell that has found room is held there, and starts
+again from where the repair put it if a returning cell needs its place, so that its move stays within
+the bound. A resize that still finds no room is taken back, and the cell returns to its master and
+place. A new cell that still finds none is placed within twice and four times the bound, and only then
+without one; the stage's log counts these, the cells moved more than 20 um and the largest move. The legalizer
 names the cells that it could not place in its report file (``eco_legalization.json``), since its log
 stops naming them after 1,000 lines. The wires of every net
 that touches a changed cell, of every clock net that ``route_opens.py`` found open, and of the core
@@ -353,14 +355,16 @@ wholly on Metal4 and Metal5. In run real13 the pad net, routed again this way, s
 1,301.1 um on Metal4 and Metal5, so routing it again does not hold it to those layers. Without the full route first, the incremental route stopped twice with
 GRT-0228 on an edge whose usage count had gone below zero. Detailed routing and up to three
 antenna rounds follow, and ``route_opens.py`` must then find no open clock net. The stage's last
-figures come from the extraction of the final wires, scaled as sign-off scales them.
+figures come from the extraction of the final wires, scaled as sign-off scales them; on run e2 they
+equalled sign-off's (``runs/10_bounded_eco.rst``).
 
 The nets that the ECO routes again take new detours, which its drive buffers, chosen on the first
 route's wires, do not see: after real13's ECO, sign-off found 16 slew and 31 capacitance misses on
-them (2.94 ns at ``core.weights.c2609/A1``, 454 fF at ``core.correlator_a.statistics.noise_power[1]``).
-A second round in the same session, on the extraction of the first round's wires, ended with a
-segmentation fault in its incremental global route (trial e1, ``runs/10_bounded_eco.rst``), so the
-stage has one round for now.
+them (2.94 ns at ``core.weights.c2609/A1``, 454 fF at ``core.correlator_a.statistics.noise_power[1]``),
+and 1 and 19 after run e2's ECO. A second round in the same session, on the extraction of the first
+round's wires, ended with a segmentation fault in its incremental global route (trial e1). In a
+session of its own (trial e3) it ran through and left 2 and 11, but the core clock's first trunk net
+was open after its antenna rounds, so the stage keeps one round for now.
 
 Finishing
 ---------

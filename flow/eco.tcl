@@ -493,12 +493,27 @@ proc may_yield {inst} {
   return 1
 }
 
+# cells of the group held where another cell has returned to its own place start again from where the repair put
+# them, so that their move stays within the bound
+# Cells that return stand where a legal placement had them, so they never overlap each other.
+proc free_overlaps {inst group start} {
+  set box [$inst getBBox]
+  foreach other $group {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other getPlacementStatus] eq "LOCKED" && [$other_box yMin] == [$box yMin]
+        && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+      $other setPlacementStatus PLACED
+      $other setLocation {*}[dict get $start [$other getName]]
+    }
+  }
+}
+
 # Legalization with room made: the unchanged logic cells within 20 um of a cell without room may give way, within
 # the same bound. One that then finds no room, or has moved further than the bound over several passes, returns to
 # where it stood and is held, and after 100 passes all of them do. Once no such cell returns, a resized cell still
 # without room is taken back: the cell returns to its master and place and is held. What is left without room is
 # returned. Every held cell stands where a legal placement had it, so held cells never overlap.
-proc legalize_with_room {stuck bound before start locked revertable yielding_name reverted_name} {
+proc legalize_with_room {group stuck bound before start locked revertable yielding_name reverted_name} {
   upvar $yielding_name yielding $reverted_name reverted
   set home {}
   foreach inst $locked {
@@ -507,6 +522,12 @@ proc legalize_with_room {stuck bound before start locked revertable yielding_nam
   lassign [lmap limit $bound {ord::microns_to_dbu $limit}] reach_x reach_y
   set freed 0
   for {set round 0} {[llength $stuck] > 0} {incr round} {
+    # cells of the group that found room are held there, so that later passes do not carry them further
+    foreach inst $group {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $stuck} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
     if {!$freed} {
       set freed [llength $yielding]
       foreach inst [cells_near $stuck 20.0 $locked] {
@@ -526,6 +547,7 @@ proc legalize_with_room {stuck bound before start locked revertable yielding_nam
             || abs($y1 - $y0) > $reach_y)} {
           $inst setLocation {*}[dict get $home [$inst getName]]
           $inst setPlacementStatus LOCKED
+          free_overlaps $inst $group $start
           set yielding [lsearch -all -inline -not -exact $yielding $inst]
           incr returned
         }
@@ -544,6 +566,7 @@ proc legalize_with_room {stuck bound before start locked revertable yielding_nam
           $inst setLocation {*}[dict get $start $name]
           $inst setPlacementStatus LOCKED
           incr reverted
+          free_overlaps $inst $group $start
         }
         if {[llength $left] == [llength $stuck]} {
           return $stuck
@@ -585,14 +608,14 @@ proc legalize_changed {before bound} {
   set yielding {}
   set reverted 0
   set unchanged [lmap inst $locked {expr {[dict exists $before [$inst getName]] ? $inst : [continue]}}]
-  legalize_with_room [legalize $bound] $bound $before $start $unchanged $resized yielding reverted
+  legalize_with_room $resized [legalize $bound] $bound $before $start $unchanged $resized yielding reverted
   foreach inst [concat $resized $yielding] {
     $inst setPlacementStatus LOCKED
   }
   foreach inst $new {
     $inst setPlacementStatus PLACED
   }
-  set stuck [legalize_with_room [legalize $bound] $bound $before $start $unchanged {} yielding reverted]
+  set stuck [legalize_with_room $new [legalize $bound] $bound $before $start $unchanged {} yielding reverted]
   foreach inst $yielding {
     $inst setPlacementStatus LOCKED
   }
@@ -628,6 +651,7 @@ proc legalize_changed {before bound} {
     set largest($kind) 0.0
     set largest_name($kind) none
     set moved($kind) 0
+    set far($kind) 0
     foreach inst $cells {
       lassign [dict get $start [$inst getName]] x0 y0
       lassign [$inst getLocation] x1 y1
@@ -635,15 +659,18 @@ proc legalize_changed {before bound} {
       if {$move > 0} {
         incr moved($kind)
       }
+      if {$move > 20.0} {
+        incr far($kind)
+      }
       if {$move > $largest($kind)} {
         set largest($kind) $move
         set largest_name($kind) [$inst getName]
       }
     }
   }
-  puts [format "legalization: %d resized and %d new cells, largest move %.1f um (%s); %d resizes taken back, %d new cells placed beyond the bound; %d unchanged cells gave way, largest move %.1f um (%s)" \
-    [llength $resized] [llength $new] $largest(changed) $largest_name(changed) $reverted $beyond $moved(yielding) \
-    $largest(yielding) $largest_name(yielding)]
+  puts [format "legalization: %d resized and %d new cells, largest move %.1f um (%s), %d moved over 20 um; %d resizes taken back, %d new cells placed beyond the bound; %d unchanged cells gave way, largest move %.1f um (%s)" \
+    [llength $resized] [llength $new] $largest(changed) $largest_name(changed) $far(changed) $reverted $beyond \
+    $moved(yielding) $largest(yielding) $largest_name(yielding)]
 }
 
 # nets of every cell that was resized, moved or added since the state given

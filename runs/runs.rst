@@ -218,3 +218,33 @@ decided something is in this folder.
      - not run
      - not read
      - 09_clean_rebuild.rst
+   * - e1, real13's ECO in two rounds in one session
+     - 751951e with a second round
+     - ECO, stopped by a segmentation fault in the second round's global route
+     - -1.32 after the first round
+     - -59.9
+     - -0.19
+     - 0
+     - not run
+     - not read
+     - 10_bounded_eco.rst
+   * - e2, real13's ECO with sign-off's extraction and bounded moves
+     - 751951e
+     - ECO, sign-off's slack, electrical and clocks
+     - -1.12 (sign-off -1.121)
+     - -52.08 (sign-off -52.08)
+     - scan met (sign-off)
+     - 0
+     - 0 router
+     - not read
+     - 10_bounded_eco.rst
+   * - e3, e2 with a second round in a session of its own
+     - 751951e with ``flow/eco_second.tcl``, not committed
+     - ECO, sign-off's slack, electrical and clocks; one clock net open
+     - -1.13 (sign-off -1.126)
+     - -23.23 (sign-off -23.23)
+     - scan met (sign-off)
+     - 0
+     - 0 router
+     - not read
+     - 10_bounded_eco.rst

@@ -29,7 +29,9 @@ commit 197d51a, whose flow is the one committed now, then `signoff run signoff/k
 check, and the own checks on its final netlist and database. Run real14 tried the ECO on sign-off's scaled
 extraction and was taken out again (commit 56fe4fa); trial t1 tried synthesis without Booth encoding up to global
 route, and trial t2 showed that the core clock's branches that go round the SRAM rows cost about 0.2 ns of setup at
-global route. The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
+global route. Runs e1 to e3 (`runs/10_bounded_eco.rst`) took real13's routed database through the ECO with
+sign-off's scaled extraction and bounded legalization: the stage's last figures now equal sign-off's, scan-mode hold
+is met, and the slew and capacitance misses fell to 1 and 19. The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (real13) | state |
 |---|---|---|---|
@@ -45,10 +47,10 @@ global route. The clock tree is the next step for setup. The design is one flat 
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | none | met |
-| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65 | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file | open, `signoff/pending` |
+| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65; the ECO of commit 751951e on the same routed database (run e2): -1.121 ns, 277 endpoints, -52.1 ns | open, `signoff/pending` |
+| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file; run e2: met in every mode (+0.038 ns) | met in run e2 |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner | open, `signoff/pending` |
+| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner; run e2: 1 and 19 | open, `signoff/pending` |
 | clock slew | 150 ps | met | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
 | power at the workload | reported | 131.8 mW (`power`) | reported |
