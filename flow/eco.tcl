@@ -406,17 +406,6 @@ step_time repair_setup
 repair_timing -hold -hold_margin [dict get $cts hold_margin]
 step_time repair_hold
 
-# every core cell's master and location, so that the nets of moved, resized and new cells can be found
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isCore]} {
-      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-  }
-  return $state
-}
-
 # one legalization, bounded or not; the cells that it could not place, empty when it placed all
 # The cells come from the legalizer's report file, since its log stops naming them after 1,000 lines.
 proc legalize {bound} {
