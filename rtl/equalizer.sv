@@ -74,7 +74,10 @@ module equalizer #(
   logic [LANES-1:0]              lane_carry;
   logic [3:0][13:0]              magnitudes;
   logic                          step_adapt;
-  logic signed [26:0]            feedback_total;
+  logic [13:0]                   difference_upper_sum;
+  logic [13:0]                   difference_upper_carry;
+  logic [13:0]                   difference_lower;
+  logic                          difference_lower_carry;
   logic signed [26:0]            partial;
 
   logic                          train_in;
@@ -356,13 +359,18 @@ module equalizer #(
   feedback_sum #(
     .LANES (LANES)
   ) feedback (
-    .clock      (clock),
-    .reset_n    (reset_n),
-    .products   (lane_product),
-    .carries    (lane_carry),
-    .accumulate (token_valid[6]),
-    .first      (token_word[6] == 4'd11),
-    .sum        (feedback_total)
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .products    (lane_product),
+    .carries     (lane_carry),
+    .partial     (partial),
+    .accumulate  (token_valid[6]),
+    .first       (token_word[6] == 4'd11),
+    .last        (token_word[6] == 4'd0),
+    .upper_sum   (difference_upper_sum),
+    .upper_carry (difference_upper_carry),
+    .lower       (difference_lower),
+    .lower_carry (difference_lower_carry)
   );
 
   feedforward_filter feedforward (
@@ -439,8 +447,10 @@ module equalizer #(
     .load_multiples   (step_load),
     .coefficient_one  (tap_one),
     .load_partial     (tail[7]),
-    .partial          (partial),
-    .feedback_sum     (feedback_total),
+    .upper_sum        (difference_upper_sum),
+    .upper_carry      (difference_upper_carry),
+    .lower            (difference_lower),
+    .lower_carry      (difference_lower_carry),
     .load_input       (tail[8]),
     .decide           (tail[9]),
     .symbol_locked    (tag_main.locked),

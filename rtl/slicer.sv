@@ -4,8 +4,10 @@ module slicer (
   input  logic               load_multiples,
   input  logic signed [15:0] coefficient_one,
   input  logic               load_partial,
-  input  logic signed [26:0] partial,
-  input  logic signed [26:0] feedback_sum,
+  input  logic [13:0]        upper_sum,
+  input  logic [13:0]        upper_carry,
+  input  logic [13:0]        lower,
+  input  logic               lower_carry,
   input  logic               load_input,
   input  logic               decide,
   input  logic               symbol_locked,
@@ -55,9 +57,9 @@ module slicer (
   end
 
   // P = sat21(Q - S), and tap 1's multiple for the newest decision
-  // The decision register already holds d of the last slot as P is taken, so the multiple is selected then and
-  // the cycle of y holds only the subtraction.
-  assign difference = 28'(partial) - 28'(feedback_sum);
+  // Q - S arrives in carry-save form above bit 14, so P needs a 14-bit adder. The decision register already holds d
+  // of the last slot as P is taken, so the multiple is selected then and the cycle of y holds only the subtraction.
+  assign difference = {upper_sum + upper_carry + 14'(lower_carry), lower};
   assign multiple = multiples[decision[1:0]];
 
   always_ff @(posedge clock or negedge reset_n) begin
