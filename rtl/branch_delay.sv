@@ -50,7 +50,7 @@ module branch_delay (
   end
 
   // The selection is registered in every cycle, so that the combiner's sum starts from a flop. The filter output,
-  // the line and the delay all hold from cycle 7 to cycle 11 of a slot, so the value taken in cycle 10 is the one
+  // the line and the delay all hold from cycle 9 to cycle 11 of a slot, so the value taken in cycle 10 is the one
   // the combiner reads at the end of cycle 11.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -82,14 +82,13 @@ module matched_filter #(
   logic        operands_first;
   logic        operands_last;
   logic        operands_swapped;
-  logic signed [17:0] high_re0;
-  logic signed [17:0] high_im0;
-  logic signed [17:0] high_re1;
-  logic signed [17:0] high_im1;
-  logic signed [17:0] low_re0;
-  logic signed [17:0] low_im0;
-  logic signed [17:0] low_re1;
-  logic signed [17:0] low_im1;
+  logic signed [13:0] quarters [4][4];
+  logic        quarters_valid;
+  logic        quarters_first;
+  logic        quarters_last;
+  logic        quarters_swapped;
+  logic signed [17:0] high [4];
+  logic signed [17:0] low [4];
   logic        halves_valid;
   logic        halves_first;
   logic        halves_last;
@@ -100,6 +99,11 @@ module matched_filter #(
   logic        terms_first;
   logic        terms_last;
   logic        terms_swapped;
+  logic signed [30:0] pair;
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic        pair_swapped;
   logic signed [30:0] accumulator;
   logic        sum_ready;
   logic        sum_swapped;
@@ -302,36 +306,56 @@ module matched_filter #(
     end
   end
 
-  // Each product w x is formed as two halves, 256 w_high x + w_low x, with w_high the upper byte of the tap
-  // (signed) and w_low the lower byte (unsigned). A full 16 x 10 multiply does not fit in one cycle.
-  // The halves and the terms load in every cycle without an enable, since only those marked valid are used.
+  // Each product w x is formed from the four nibbles of the tap, the upper one signed, and the nibble products are
+  // added into two halves, 256 w_high x + w_low x, in the next stage. Neither a 16 x 10 nor an 8 x 10 multiply
+  // fits in one cycle on the routed chip. The products and sums load in every cycle without an enable, since only
+  // those marked valid are used.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      high_re0 <= '0;
-      high_im0 <= '0;
-      high_re1 <= '0;
-      high_im1 <= '0;
-      low_re0 <= '0;
-      low_im0 <= '0;
-      low_re1 <= '0;
-      low_im1 <= '0;
+      for (int component = 0; component < 4; component++) begin
+        for (int nibble = 0; nibble < 4; nibble++) begin
+          quarters[component][nibble] <= '0;
+        end
+      end
+      quarters_valid <= 1'b0;
+      quarters_first <= 1'b0;
+      quarters_last <= 1'b0;
+      quarters_swapped <= 1'b0;
+    end else begin
+      quarters_valid <= operands_valid;
+      quarters_first <= operands_first;
+      quarters_last <= operands_last;
+      quarters_swapped <= operands_swapped;
+      for (int component = 0; component < 4; component++) begin
+        quarters[component][3] <= $signed(operand_taps[16 * (3 - component) + 12 +: 4]) *
+                                  $signed(operand_samples[10 * (3 - component) +: 10]);
+        for (int nibble = 0; nibble < 3; nibble++) begin
+          quarters[component][nibble] <= $signed({1'b0, operand_taps[16 * (3 - component) + 4 * nibble +: 4]}) *
+                                         $signed(operand_samples[10 * (3 - component) +: 10]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int component = 0; component < 4; component++) begin
+        high[component] <= '0;
+        low[component] <= '0;
+      end
       halves_valid <= 1'b0;
       halves_first <= 1'b0;
       halves_last <= 1'b0;
       halves_swapped <= 1'b0;
     end else begin
-      halves_valid <= operands_valid;
-      halves_first <= operands_first;
-      halves_last <= operands_last;
-      halves_swapped <= operands_swapped;
-      high_re0 <= $signed(operand_taps[63:56]) * $signed(operand_samples[39:30]);
-      high_im0 <= $signed(operand_taps[47:40]) * $signed(operand_samples[29:20]);
-      high_re1 <= $signed(operand_taps[31:24]) * $signed(operand_samples[19:10]);
-      high_im1 <= $signed(operand_taps[15:8]) * $signed(operand_samples[9:0]);
-      low_re0 <= $signed({1'b0, operand_taps[55:48]}) * $signed(operand_samples[39:30]);
-      low_im0 <= $signed({1'b0, operand_taps[39:32]}) * $signed(operand_samples[29:20]);
-      low_re1 <= $signed({1'b0, operand_taps[23:16]}) * $signed(operand_samples[19:10]);
-      low_im1 <= $signed({1'b0, operand_taps[7:0]}) * $signed(operand_samples[9:0]);
+      halves_valid <= quarters_valid;
+      halves_first <= quarters_first;
+      halves_last <= quarters_last;
+      halves_swapped <= quarters_swapped;
+      for (int component = 0; component < 4; component++) begin
+        high[component] <= (18'(quarters[component][3]) <<< 4) + 18'(quarters[component][2]);
+        low[component] <= (18'(quarters[component][1]) <<< 4) + 18'(quarters[component][0]);
+      end
     end
   end
 
@@ -349,22 +373,38 @@ module matched_filter #(
       terms_first <= halves_first;
       terms_last <= halves_last;
       terms_swapped <= halves_swapped;
-      term_0 <= ((27'(high_re0) - 27'(high_im0)) <<< 8) + (27'(low_re0) - 27'(low_im0));
-      term_1 <= ((27'(high_re1) - 27'(high_im1)) <<< 8) + (27'(low_re1) - 27'(low_im1));
+      term_0 <= ((27'(high[0]) - 27'(high[1])) <<< 8) + (27'(low[0]) - 27'(low[1]));
+      term_1 <= ((27'(high[2]) - 27'(high[3])) <<< 8) + (27'(low[2]) - 27'(low[3]));
     end
   end
 
-  // accumulation over the slot's 12 words
+  // the two taps of a word, then the accumulation over the slot's 12 words
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pair <= '0;
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_swapped <= 1'b0;
+    end else begin
+      pair <= 31'(term_0) + 31'(term_1);
+      pair_valid <= terms_valid;
+      pair_first <= terms_first;
+      pair_last <= terms_last;
+      pair_swapped <= terms_swapped;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       accumulator <= '0;
       sum_ready <= 1'b0;
       sum_swapped <= 1'b0;
     end else begin
-      sum_ready <= terms_valid && terms_last;
-      sum_swapped <= terms_swapped;
-      if (terms_valid) begin
-        accumulator <= (terms_first ? 31'sd0 : accumulator) + 31'(term_0) + 31'(term_1);
+      sum_ready <= pair_valid && pair_last;
+      sum_swapped <= pair_swapped;
+      if (pair_valid) begin
+        accumulator <= (pair_first ? 31'sd0 : accumulator) + pair;
       end
     end
   end
