@@ -17,14 +17,19 @@ module segment_sync_monitor (
 
   logic signed [13:0] averages [4];
   logic signed [13:0] average;
+  logic signed [13:0] leaked;
   logic signed [13:0] base;
   logic signed [13:0] updated;
   logic signed [13:0] last_updated;
   logic signed [9:0]  value;
+  logic signed [13:0] scaled;
   logic signed [13:0] term;
   logic [1:0]         part;
   logic [13:0]        magnitude;
+  logic               magnitude_negative;
   logic [15:0]        total;
+  logic               total_cycle;
+  logic               total_first;
   logic [3:0]         low_segments;
   logic [3:0]         low_next;
   logic               low;
@@ -32,6 +37,7 @@ module segment_sync_monitor (
   logic               sync_symbol;
   logic               last_sync_symbol;
   logic               negative;
+  logic               symbol_zero;
   logic               update_cycle;
   logic               update_stage;
   logic               total_stage;
@@ -39,23 +45,41 @@ module segment_sync_monitor (
   logic               count_stage;
   logic               slot_ending;
 
-  assign sync_symbol = tag_segment_locked & (tag_symbol_index < 10'd4);
-  assign last_sync_symbol = tag_segment_locked & (tag_symbol_index == 10'd3);
-  assign negative = (tag_symbol_index == 10'd1) | (tag_symbol_index == 10'd2);
+  // symbol of the slot, decoded a cycle after the tag changes at the end of cycle 11
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_symbol <= 1'b0;
+      last_sync_symbol <= 1'b0;
+      negative <= 1'b0;
+      symbol_zero <= 1'b0;
+    end else begin
+      sync_symbol <= tag_segment_locked & (tag_symbol_index < 10'd4);
+      last_sync_symbol <= tag_segment_locked & (tag_symbol_index == 10'd3);
+      negative <= (tag_symbol_index == 10'd1) | (tag_symbol_index == 10'd2);
+      symbol_zero <= tag_symbol_index == 10'd0;
+    end
+  end
 
   // the four parts in cycles 1 to 4, their magnitudes summed in cycles 2 to 5
-  // The part, its sample and its average are taken a cycle ahead, which keeps the sequencer's counter and the
-  // derotators' distant outputs off the update. The average read ahead is never the one written in that cycle.
+  // The part, its sample and its average, leaked and not, are taken a cycle ahead, which keeps the sequencer's
+  // counter and the derotators' distant outputs off the update. The average read ahead is never the one written in
+  // that cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       update_cycle <= 1'b0;
+      total_cycle <= 1'b0;
+      total_first <= 1'b0;
       part <= '0;
       value <= '0;
       average <= '0;
+      leaked <= '0;
     end else begin
       update_cycle <= slot_active & (slot_cycle <= 4'd3);
+      total_cycle <= slot_active & (slot_cycle >= 4'd1) & (slot_cycle <= 4'd4);
+      total_first <= slot_cycle == 4'd1;
       part <= slot_cycle[1:0];
       average <= averages[slot_cycle[1:0]];
+      leaked <= averages[slot_cycle[1:0]] - (averages[slot_cycle[1:0]] >>> 2);
       case (slot_cycle[1:0])
         2'd0: value <= derot_a_i0;
         2'd1: value <= derot_a_q0;
@@ -66,7 +90,7 @@ module segment_sync_monitor (
   end
 
   assign update_stage = update_cycle & sync_symbol;
-  assign total_stage = slot_active & last_sync_symbol & (slot_cycle >= 4'd2) & (slot_cycle <= 4'd5);
+  assign total_stage = total_cycle & last_sync_symbol;
   assign compare_stage = slot_active & (slot_cycle == 4'd6);
   assign count_stage = slot_active & (slot_cycle == 4'd7);
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
@@ -74,20 +98,21 @@ module segment_sync_monitor (
   // Each symbol of the sync adds its sample to the average, and symbol 0 also applies the leak, which gives
   // avg + (s0 - s1 - s2 + s3) - avg / 4 at symbol 3. After a relock symbol 0 discards the old average and the
   // samples count four times, which loads four times the sum.
-  assign term = fresh ? (negative ? -(14'(value) <<< 2) : 14'(value) <<< 2)
-                      : (negative ? -14'(value) : 14'(value));
+  // A negative term is added as ~t + 1, with the 1 as the adder's carry.
+  assign scaled = fresh ? 14'(value) <<< 2 : 14'(value);
+  assign term = negative ? ~scaled : scaled;
 
   always_comb begin
-    if (tag_symbol_index != 10'd0) begin
+    if (!symbol_zero) begin
       base = average;
     end else if (fresh) begin
       base = '0;
     end else begin
-      base = average - (average >>> 2);
+      base = leaked;
     end
   end
 
-  assign updated = base + term;
+  assign updated = base + term + 14'(negative);
 
   for (genvar index = 0; index < 4; index++) begin : parts
     always_ff @(posedge clock or negedge reset_n) begin
@@ -108,13 +133,15 @@ module segment_sync_monitor (
     end
   end
 
-  assign magnitude = last_updated[13] ? 14'(-last_updated) : last_updated;
+  // |x| added as ~x + 1 for a negative x, the same way
+  assign magnitude_negative = last_updated[13];
+  assign magnitude = magnitude_negative ? ~last_updated : last_updated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
     end else if (total_stage) begin
-      total <= ((slot_cycle == 4'd2) ? 16'd0 : total) + {2'b0, magnitude};
+      total <= (total_first ? 16'd0 : total) + {2'b0, magnitude} + 16'(magnitude_negative);
     end
   end
 
