@@ -21,6 +21,9 @@ module derotator (
   logic               select_i1;
   logic               select_q1;
   logic [9:0]         operand;
+  logic [9:0]         operand_held;
+  logic [8:0]         magnitude_held;
+  logic               negative_held;
   logic signed [18:0] product_next;
   logic signed [18:0] product;
   logic               product_subtract;
@@ -38,7 +41,6 @@ module derotator (
   logic [9:0]         real_0;
   logic [9:0]         imag_0;
   logic [9:0]         real_1;
-  logic [9:0]         imag_1;
   logic               multiply;
   logic               subtract_term;
 
@@ -52,9 +54,9 @@ module derotator (
     end
   end
 
-  // products in cycles 1 to 8: i0 c0, q0 c0, q0 s0, i0 s0, i1 c1, q1 c1, q1 s1, i1 s1
-  // The operand select is decoded a cycle ahead into one flop for each sample, so the multiplier waits only for
-  // an and-or of the four samples.
+  // operands in cycles 1 to 8: i0 c0, q0 c0, q0 s0, i0 s0, i1 c1, q1 c1, q1 s1, i1 s1
+  // The operand select is decoded a cycle ahead into one flop for each sample. The operand and the NCO's sine or
+  // cosine are registered before the multiply, which keeps the samples' and the NCO's distant outputs off it.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       select_i0 <= 1'b0;
@@ -74,9 +76,22 @@ module derotator (
                  | ({10{select_i1}} & raw_i1)
                  | ({10{select_q1}} & raw_q1);
 
-  assign multiply = (cycle >= 4'd1) & (cycle <= 4'd8);
-  assign subtract_term = (cycle == 4'd4) | (cycle == 4'd8);
-  assign product_next = $signed(operand) * $signed({1'b0, trig_magnitude});
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      operand_held <= '0;
+      magnitude_held <= '0;
+      negative_held <= 1'b0;
+    end else begin
+      operand_held <= operand;
+      magnitude_held <= trig_magnitude;
+      negative_held <= trig_negative;
+    end
+  end
+
+  // products in cycles 2 to 9
+  assign multiply = (cycle >= 4'd2) & (cycle <= 4'd9);
+  assign subtract_term = (cycle == 4'd5) | (cycle == 4'd9);
+  assign product_next = $signed(operand_held) * $signed({1'b0, magnitude_held});
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -84,14 +99,14 @@ module derotator (
       product_subtract <= 1'b0;
     end else if (multiply) begin
       product <= product_next;
-      product_subtract <= trig_negative ^ subtract_term;
+      product_subtract <= negative_held ^ subtract_term;
     end
   end
 
-  // accumulation in cycles 2 to 9 on one adder, real parts in even cycles and imaginary parts in odd cycles
-  assign accumulate = (cycle >= 4'd2) & (cycle <= 4'd9);
-  assign load = (cycle == 4'd2) | (cycle == 4'd3) | (cycle == 4'd6) | (cycle == 4'd7);
-  assign base = load ? 20'sd0 : (cycle[0] ? imag_sum : real_sum);
+  // accumulation in cycles 3 to 10 on one adder, real parts in odd cycles and imaginary parts in even cycles
+  assign accumulate = (cycle >= 4'd3) & (cycle <= 4'd10);
+  assign load = (cycle == 4'd3) | (cycle == 4'd4) | (cycle == 4'd7) | (cycle == 4'd8);
+  assign base = load ? 20'sd0 : (cycle[0] ? real_sum : imag_sum);
   assign addend = 20'(product) ^ {20{product_subtract}};
   assign accumulated = base + addend + 20'(product_subtract);
 
@@ -99,15 +114,15 @@ module derotator (
     if (!reset_n) begin
       real_sum <= '0;
       imag_sum <= '0;
-    end else if (accumulate && !cycle[0]) begin
-      real_sum <= accumulated;
     end else if (accumulate && cycle[0]) begin
+      real_sum <= accumulated;
+    end else if (accumulate && !cycle[0]) begin
       imag_sum <= accumulated;
     end
   end
 
-  // rounding and saturation: real sums in cycles 5 and 9, imaginary sums in cycles 6 and 10
-  assign rounding_input = cycle[0] ? real_sum : imag_sum;
+  // rounding and saturation: real sums in cycles 6 and 10, imaginary sums in cycles 7 and 11
+  assign rounding_input = cycle[0] ? imag_sum : real_sum;
   assign rounded = rounding_input + 20'sd256;
   assign shifted = rounded[19:9];
 
@@ -126,19 +141,16 @@ module derotator (
       real_0 <= '0;
       imag_0 <= '0;
       real_1 <= '0;
-      imag_1 <= '0;
-    end else if (cycle == 4'd5) begin
-      real_0 <= saturated;
     end else if (cycle == 4'd6) begin
+      real_0 <= saturated;
+    end else if (cycle == 4'd7) begin
       imag_0 <= saturated;
-    end else if (cycle == 4'd9) begin
-      real_1 <= saturated;
     end else if (cycle == 4'd10) begin
-      imag_1 <= saturated;
+      real_1 <= saturated;
     end
   end
 
-  // outputs for the next slot
+  // outputs for the next slot, the last imaginary sum straight from its rounding
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       derot_i0 <= '0;
@@ -149,7 +161,7 @@ module derotator (
       derot_i0 <= real_0;
       derot_q0 <= imag_0;
       derot_i1 <= real_1;
-      derot_q1 <= imag_1;
+      derot_q1 <= saturated;
     end
   end
 
