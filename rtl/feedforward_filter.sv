@@ -50,14 +50,14 @@ module feedforward_filter (
   logic               write_1;
   logic signed [9:0]  update_error;
   logic               update_adapt;
-  logic signed [19:0] product_high;
-  logic signed [20:0] product_low;
 
   logic               valid_2;
   logic [3:0]         tap_2;
   logic signed [15:0] coefficient_2;
-  logic signed [19:0] term_high;
-  logic signed [15:0] term_low;
+  logic signed [16:0] term_part_3;
+  logic signed [16:0] term_part_2;
+  logic signed [16:0] term_part_1;
+  logic signed [16:0] term_part_0;
   logic signed [17:0] update_part_3;
   logic signed [17:0] update_part_2;
   logic signed [17:0] update_part_1;
@@ -66,6 +66,10 @@ module feedforward_filter (
   logic               restart_2;
   logic               write_2;
   logic [4:0]         update_shift;
+  logic               valid_3;
+  logic [3:0]         tap_3;
+  logic signed [19:0] term_high;
+  logic signed [20:0] term_low;
   logic signed [25:0] sum;
   logic signed [25:0] sum_next;
 
@@ -165,19 +169,19 @@ module feedforward_filter (
 
   // products
   // f x is formed as two halves, 256 f_high x + f_low x, with f_high the upper byte of f (signed) and f_low the
-  // lower byte (unsigned), so floor(f x / 32) = 8 f_high x + floor(f_low x / 32) and each half is a short
-  // multiply. The update product is formed on the four nibbles of its first operand, and the parts are added in
-  // two further stages.
-  assign product_high = $signed(coefficient_1[15:8]) * input_1;
-  assign product_low = $signed({1'b0, coefficient_1[7:0]}) * input_1;
+  // lower byte (unsigned), so floor(f x / 32) = 8 f_high x + floor(f_low x / 32). Each half is summed from the
+  // products of two nibbles in the stage after them, because a byte multiply does not fit in one cycle on the
+  // routed chip. The update product is formed on the four nibbles of its first operand in the same way.
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       valid_2         <= 1'b0;
       tap_2           <= '0;
       coefficient_2   <= '0;
-      term_high       <= '0;
-      term_low        <= '0;
+      term_part_3     <= '0;
+      term_part_2     <= '0;
+      term_part_1     <= '0;
+      term_part_0     <= '0;
       update_part_3   <= '0;
       update_part_2   <= '0;
       update_part_1   <= '0;
@@ -190,8 +194,10 @@ module feedforward_filter (
       valid_2         <= valid_1;
       tap_2           <= tap_1;
       coefficient_2   <= coefficient_1;
-      term_high       <= product_high;
-      term_low        <= 16'(product_low >>> 5);
+      term_part_3     <= $signed(coefficient_1[15:12]) * input_1;
+      term_part_2     <= $signed({1'b0, coefficient_1[11:8]}) * input_1;
+      term_part_1     <= $signed({1'b0, coefficient_1[7:4]}) * input_1;
+      term_part_0     <= $signed({1'b0, coefficient_1[3:0]}) * input_1;
       update_part_3   <= $signed(operand_a[15:12]) * operand_b;
       update_part_2   <= $signed({1'b0, operand_a[11:8]}) * operand_b;
       update_part_1   <= $signed({1'b0, operand_a[7:4]}) * operand_b;
@@ -203,16 +209,30 @@ module feedforward_filter (
     end
   end
 
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_3   <= 1'b0;
+      tap_3     <= '0;
+      term_high <= '0;
+      term_low  <= '0;
+    end else begin
+      valid_3   <= valid_2;
+      tap_3     <= tap_2;
+      term_high <= (20'(term_part_3) <<< 4) + 20'(term_part_2);
+      term_low  <= (21'(term_part_1) <<< 4) + 21'(term_part_0);
+    end
+  end
+
   // accumulate
   // As Q is taken the sum is loaded with 32 - b for the next slot, so Q needs no adder of its own. Reset loads 32
   // for the first slot.
-  assign sum_next = sum + (26'(term_high) <<< 3) + 26'(term_low);
+  assign sum_next = sum + (26'(term_high) <<< 3) + 26'(term_low >>> 5);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sum <= 26'sd32;
-    end else if (valid_2) begin
-      sum <= (tap_2 == 4'd11) ? 26'sd32 - 26'(dc_trim) : sum_next;
+    end else if (valid_3) begin
+      sum <= (tap_3 == 4'd11) ? 26'sd32 - 26'(dc_trim) : sum_next;
     end
   end
 
@@ -220,7 +240,7 @@ module feedforward_filter (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       partial <= '0;
-    end else if (valid_2 && tap_2 == 4'd11) begin
+    end else if (valid_3 && tap_3 == 4'd11) begin
       partial <= 27'(sum_next);
     end
   end
