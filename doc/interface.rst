@@ -182,7 +182,7 @@ edge
 ``spi_sclk`` low while ``spi_cs_n`` falls            required
 ===================================================  ==========================================
 
-``spi_cs_n`` may rise as early as the last rising edge of the frame. The write request and the address and data it carries are held in registers that ``spi_cs_n`` does not reset, and the core takes them within 40 ns. Frames may follow each other back to back with the minimum gap, because the earliest next write comes 24 edges later. A read returns the register's value about 40 ns after its eighth rising edge, so it sees every write of earlier frames.
+``spi_cs_n`` may rise as early as the last rising edge of the frame. The write request and the address and data it carries are held in registers that ``spi_cs_n`` does not reset, and the core takes them within 40 ns. Frames may follow each other back to back with the minimum gap, because the earliest next write comes 24 edges later. A read returns the register's value within 45 ns of its eighth rising edge, so it sees every write of earlier frames.
 
 A frame that ends before its 24th (write) or 32nd (read) rising edge is aborted. An aborted write changes nothing. A read aborted after its eighth edge has still been carried out in the core, which has no effect because no register changes when it is read.
 

@@ -262,36 +262,43 @@ registered long enough before it, so idle cycles between slots never change a re
      - select f_c and x_c, and e and x_c+2 (or f_c and r)
    * - c + 1
      -
-     - product f_c x_c, halves of the update product
+     - nibble products of f_c x_c and of the update product
    * - c + 2
      -
-     - accumulate, update product
+     - halves of both products
    * - c + 3
-     - read data arrives in the wrapper's capture flops, lane registers it and selects the decisions
-     - round the update
+     - read data arrives in the wrapper's capture flops, lane registers it with its shifted and inverted operands and
+       the step of its update
+     - accumulate, update product
    * - c + 4
      - product and updated word
-     - updated f_c
+     - shift of the update
    * - c + 5
      - write request of the updated word, partial sums over the lanes
-     - write f_c
+     - rounded update
    * - c + 6
-     - accumulate
+     - accumulate Q - S in carry-save form
+     - updated f_c
+   * - c + 7
      -
+     - saturated f_c
+   * - c + 8
+     -
+     - write f_c
    * - 3
      - restart of the feedback words taken for cycles 4 to 15
      -
    * - 11
      -
      - error for the next slot's feedforward update (that of slot n - 1), DC sum, DC trim and input line
-   * - 13
-     -
-     - Q, and 32 - b into the sum for the next slot
    * - 14
-     - decision history takes d of slot n - 1
-     -
+     - decision history takes d of slot n - 1, step magnitudes for the next slot (from e of slot n - 1)
+     - Q, and 32 - b into the sum for the next slot
    * - 15
-     - step magnitudes for the next slot (from e of slot n - 1), multiples of c_1
+     - adaptation flag for the next slot, multiples of c_1
+     -
+   * - 17
+     - Q added with word 0, the lower 14 bits of Q - S resolved
      -
    * - 18
      -
@@ -306,12 +313,14 @@ registered long enough before it, so idle cycles between slots never change a re
      -
      - error power
 
-As Q is taken in cycle 13, the feedforward sum is loaded with 32 - b for the next slot, so Q needs no adder of its
+As Q is taken in cycle 14, the feedforward sum is loaded with 32 - b for the next slot, so Q needs no adder of its
 own. The product f_c x_c is formed as two short products with f_c = 256 h + l, where h is signed and 0 <= l < 256,
-and the sum adds 8 h x_c + floor(l x_c / 32), which equals floor(f_c x_c / 32). The update product is split too, into
-the products of the upper byte (signed) and the lower byte (unsigned) of e (or f_c) with the other operand, which are
-added in the next cycle. The updated f_c is registered before it is written, so the write of f_c falls in
-cycle c + 5, well before its next read in cycle c + 12.
+and the sum adds 8 h x_c + floor(l x_c / 32), which equals floor(f_c x_c / 32). Each half is in turn the sum of two
+nibble products, 16 h_1 x_c + h_0 x_c, formed in cycle c + 1 and added in cycle c + 2, because a byte multiply does
+not fit in one cycle on the routed chip. The update product is formed on the four nibbles of e (or f_c), the upper
+one signed, and its parts are added in pairs and then as halves. The shift and the rounding of the update, the
+subtraction and the saturation each take a cycle of their own, so the write of f_c falls in cycle c + 8, before its
+next read in cycle c + 12.
 
 The error power of slot n - 1 is complete at the end of its cycle 31, which is no later than cycle 19 of slot n, so
 the hold at the decision of slot n sees it whatever the idle cycles between the slots. The words are read from 11
@@ -323,7 +332,10 @@ Tap 1 and the loop
 
 The feedback through tap 1 is the one path that must close within a slot. The lanes add taps 2 to N for symbol n
 during slot n, which needs decisions up to d_{n-2} only, and Q - S is registered as P. The multiples of c_1 are
-registered before P. Slot n starts no earlier than cycle 12 of slot n - 1, so the decision register holds d_{n-1}
+registered before P. The lanes' sum is accumulated as Q - S in carry-save form, the groups of lanes subtracted from
+the first word on and Q added with the last, and only its lower 14 bits are resolved in the accumulating cycle, with
+their carry kept. P is then taken from one 14-bit adder, so no carry chain on the way to P or y is longer than
+14 bits. Slot n starts no earlier than cycle 12 of slot n - 1, so the decision register holds d_{n-1}
 from cycle 9 of slot n at the latest. In cycle 18 its code selects one multiple and its sign, which are registered
 beside P. In cycle 19 the multiple is subtracted from P and saturated into y, and the slicer forms d_n and e from y in
 cycle 20. One subtractor and the saturation are all that lie on the cycle of y.
@@ -351,9 +363,12 @@ with zero.
 Port A reads one word per cycle and port B writes the updated word back two cycles after its read data arrived. The
 next read of a word is requested 12 or more cycles after its first read, which is seven cycles after the write.
 
-A lane multiplies the read coefficient by the level of its decision with shifts, one adder and an inversion. The sum
-over the lanes is pipelined over two cycles. The sign corrections of the inversions are counted while the lanes
-register their products and are added in the first of those cycles. Lane 0 leaves tap 1 out of the sum.
+A lane multiplies the read coefficient by the level of its decision with shifts, one adder and an inversion. The
+shift and the inversion are applied as the read data is registered, so the cycle of the product holds the adder
+alone. The step of the update is selected in the same cycle, from the magnitudes loaded a cycle ahead of the
+adaptation flag. The sum over the lanes is pipelined over two cycles. The sign corrections of the inversions are
+counted while the lanes register their products and are added in the first of those cycles. Lane 0 leaves tap 1 out
+of the sum.
 
 The decision history holds the fed-back levels d_{n-2} to d_{n-2-N} during slot n. Its newest entry is taken from the
 decision register at the end of cycle 14, when the last read of the slot has selected its decisions.
@@ -378,7 +393,8 @@ serial square of e:
    A \leftarrow A - \lfloor A / 256 \rfloor + e^2
 
 and ``error_power`` = floor(A / 4096), the mean square error in units of u squared averaged over about 256 symbols.
-It is zero after reset.
+It is zero after reset. The square is formed by shift and add in two 13-bit halves with the carry between them
+registered, and the leak is added the same way as the first step, so no adder in the unit is wider than 13 bits.
 
 Ports
 -----

@@ -129,7 +129,8 @@ Each derotator forms y = x e^(-jθ) with c = cos(p) and s = sin(p):
 
 with an arithmetic shift, each then saturated to -512..511. The gain is 511/512. A derotator has one 10 x 9 bit
 multiplier. The NCO sends the table magnitude and sign separately, and the sign decides whether a product is added
-or subtracted.
+or subtracted. The sample and the table output are registered beside the multiplier, so each product is formed in the
+cycle after the table output that it uses, and the last imaginary sum is rounded straight into its output register.
 
 .. list-table::
    :header-rows: 1
@@ -144,48 +145,48 @@ or subtracted.
      -
    * - 1
      - cos φ0
-     - ``I0 |c0|``
+     -
      -
    * - 2
      - cos φ0, sin φ0 looked up
-     - ``Q0 |c0|``
-     - ``re = ±I0 |c0|``
+     - ``I0 |c0|``
+     -
    * - 3
      - sin φ0
-     - ``Q0 |s0|``
-     - ``im = ±Q0 |c0|``
+     - ``Q0 |c0|``
+     - ``re = ±I0 |c0|``
    * - 4
      - sin φ0, cos φ1 looked up
-     - ``I0 |s0|``
-     - ``re ±= Q0 |s0|``
+     - ``Q0 |s0|``
+     - ``im = ±Q0 |c0|``
    * - 5
      - cos φ1
-     - ``I1 |c1|``
-     - ``im ∓= I0 |s0|``, re0 rounded
+     - ``I0 |s0|``
+     - ``re ±= Q0 |s0|``
    * - 6
      - cos φ1, sin φ1 looked up
+     - ``I1 |c1|``
+     - ``im ∓= I0 |s0|``, re0 rounded
+   * - 7
+     - sin φ1
      - ``Q1 |c1|``
      - ``re = ±I1 |c1|``, im0 rounded
-   * - 7
+   * - 8
      - sin φ1
      - ``Q1 |s1|``
      - ``im = ±Q1 |c1|``
-   * - 8
-     - sin φ1
-     - ``I1 |s1|``
-     - ``re ±= Q1 |s1|``
    * - 9
      -
-     -
-     - ``im ∓= I1 |s1|``, re1 rounded
+     - ``I1 |s1|``
+     - ``re ±= Q1 |s1|``
    * - 10
      -
      -
-     - im1 rounded
+     - ``im ∓= I1 |s1|``, re1 rounded
    * - 11
      -
      -
-     - outputs load
+     - im1 rounded, outputs load
 
 The derotated pair of the samples taken in slot n is on ``derot_*`` from cycle 0 to cycle 11 of slot n + 1.
 

@@ -95,22 +95,29 @@ the next slot starts.
    * - k+3
      - the word read in cycle k and its sample pair are registered beside the multipliers
    * - k+4
-     - the halves of the four products Re w Re x and Im w Im x of that word are registered
+     - the nibble products of the four products Re w Re x and Im w Im x of that word are registered
    * - k+5
-     - the real parts of the word's two tap products are registered
+     - the halves of the four products are registered
    * - k+6
-     - the real parts are added to the accumulator, which those of word 11 load
-   * - 18
+     - the real parts of the word's two tap products are registered
+   * - k+7
+     - the sum of the two real parts is registered
+   * - k+8
+     - the sum is added to the accumulator, which that of word 11 loads
+   * - 20
      - ``mf_out`` and ``taps_swapped`` take the result of slot n at the end of the cycle
 
 The operands have a register stage of their own because the read data comes from the capture flops at the memory's pins,
 too far from the multipliers for the multiply to follow in the same cycle. A 16 x 10 multiply does not fit in one cycle
-either, so each product w x is formed as 256 w_h x + w_l x, where w_h = floor(w / 256) is signed and 0 <= w_l < 256. The
-halves are registered, and the next cycle forms Re w Re x - Im w Im x of each tap from them.
+either, so each product w x is formed as 256 w_h x + w_l x, where w_h = floor(w / 256) is signed and 0 <= w_l < 256.
+On the routed chip an 8 x 10 multiply does not fit in one cycle either, so each half is in turn formed from the
+products of its two nibbles (the upper nibble of w_h signed), which are registered and added in the next cycle. The
+cycle after the halves forms Re w Re x - Im w Im x of each tap, and the two taps of a word are added in a cycle of
+their own ahead of the accumulator, whose adder then takes two operands.
 
 The next slot starts at cycle 12 at the earliest, so its cycle 3 is never before cycle 15 of slot n and the ring is
-never asked to do two things at once. ``mf_out`` of slot n is therefore valid from cycle 7 of slot n+1 at the latest
-(cycle 19 of slot n) to the end of cycle 6 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
+never asked to do two things at once. ``mf_out`` of slot n is therefore valid from cycle 9 of slot n+1 at the latest
+(cycle 21 of slot n) to the end of cycle 8 of slot n+2, and the combiner reads it in cycle 11 of slot n+1.
 
 The ring body and its last pair run on clocks gated by ``clock_gate``, open only in the cycles in which they move,
 so the 480 history flops need no hold multiplexers. Word 11 leaves the body still and loads only the last pair.
@@ -163,8 +170,8 @@ Each ``branch_delay`` is a line of 32 stages of 14 bits in flops, clocked throug
 in cycle 11 of a slot, when the line takes the filter output of the previous slot. Its output is the filter output
 itself for D = 0 and stage D-1 for D from 1 to 32, so it carries the filter output of D slots before.
 D = ``delay_a`` or ``delay_b`` of the weight generator, 16 after reset. The selected value is registered in every
-cycle, and the combiner takes the value registered in cycle 10, when the filter output, the line and D have held
-since cycle 7. Every stage and the output register are zero after reset.
+cycle, and the combiner takes the value registered in cycle 10, when the filter output has held since cycle 9 and
+the line and D since cycle 7. Every stage and the output register are zero after reset.
 
 Branch combiner
 ---------------
