@@ -39,6 +39,7 @@ module memory_bist (
   logic [7:0] address;
   logic       second_operation;
   logic [2:0] drain_count;
+  logic       drain_end;
   logic       descending;
   logic       two_operations;
   logic       operation_write;
@@ -155,6 +156,15 @@ module memory_bist (
     end
   end
 
+  // the last drain cycle, known a cycle ahead so that the results' load waits only for the pin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_end <= 1'b0;
+    end else begin
+      drain_end <= bist_en_sync && state == DRAIN && drain_count == DRAIN_CYCLES - 3'd1;
+    end
+  end
+
   // results stay until the next start or core reset
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -165,7 +175,7 @@ module memory_bist (
       bist_done     <= 1'b0;
       bist_fail     <= 1'b0;
       bist_fail_map <= '0;
-    end else if (state == DRAIN && drain_count == DRAIN_CYCLES && bist_en_sync) begin
+    end else if (drain_end && bist_en_sync) begin
       bist_done     <= 1'b1;
       bist_fail     <= |sram_fail;
       bist_fail_map <= sram_fail;
