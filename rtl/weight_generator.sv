@@ -154,7 +154,11 @@ module weight_generator (
   logic        switch_end;
   logic        switched_a;
   logic        switched_b;
-  logic [7:0]  branch_offset;
+  logic        windows_chosen;
+  logic [7:0]  start_target_a;
+  logic [7:0]  start_target_b;
+  logic [7:0]  start_service_a;
+  logic [7:0]  start_service_b;
 
   // estimate pairs and operand selection
   logic [7:0]  window_start;
@@ -395,8 +399,9 @@ module weight_generator (
         IDLE: begin
         end
 
+        // one cycle after the windows are chosen, when their starts are registered
         WAIT: begin
-          if (ready_a_seen && ready_b_seen) begin
+          if (ready_a_seen && ready_b_seen && windows_chosen) begin
             state <= ENERGY;
             step <= '0;
             word <= '0;
@@ -537,10 +542,7 @@ module weight_generator (
         SWAP: begin
           if (switch_end) begin
             if (!second && move_pending) begin
-              state <= ENERGY;
-              step <= '0;
-              word <= '0;
-              branch_a <= 1'b0;
+              state <= WAIT;
             end else begin
               state <= IDLE;
             end
@@ -580,7 +582,7 @@ module weight_generator (
       if (accept) begin
         free_run <= free;
         second <= 1'b0;
-      end else if (state == WAIT && ready_a_seen && ready_b_seen) begin
+      end else if (state == WAIT && ready_a_seen && ready_b_seen && !second) begin
         if (free_run) begin
           target_a <= window_offset_a;
           target_b <= window_offset_b;
@@ -609,9 +611,33 @@ module weight_generator (
   assign tap_write_data_b = word_b;
 
   // estimate reads: two words for the pair of taps 2k and 2k+1
-  assign branch_offset = (state == OLD_GAIN) ? (branch_a ? offset_service_a : offset_service_b)
-                                             : (branch_a ? target_a : target_b);
-  assign window_start = cfg_reference_lag - {3'b0, cfg_window_lead} + branch_offset;
+  // The window starts are registered, which keeps their adders off the read address. The sequencer waits a cycle in
+  // WAIT for them after the windows of a run are chosen, and the starts in service change only at a switch's end,
+  // long before an old-gain step reads them.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      windows_chosen <= 1'b0;
+      start_target_a <= '0;
+      start_target_b <= '0;
+      start_service_a <= '0;
+      start_service_b <= '0;
+    end else begin
+      windows_chosen <= (state == WAIT) && ready_a_seen && ready_b_seen && !accept;
+      start_target_a <= cfg_reference_lag - {3'b0, cfg_window_lead} + target_a;
+      start_target_b <= cfg_reference_lag - {3'b0, cfg_window_lead} + target_b;
+      start_service_a <= cfg_reference_lag - {3'b0, cfg_window_lead} + offset_service_a;
+      start_service_b <= cfg_reference_lag - {3'b0, cfg_window_lead} + offset_service_b;
+    end
+  end
+
+  always_comb begin
+    if (state == OLD_GAIN) begin
+      window_start = branch_a ? start_service_a : start_service_b;
+    end else begin
+      window_start = branch_a ? start_target_a : start_target_b;
+    end
+  end
+
   assign first_lag = window_start + {3'b0, word, 1'b0};
   assign second_word = first_lag[7:1] + {6'd0, first_lag[0]};
   // no read in the cycle of an accepted freeze, so that the correlators' estimate time stays fixed
