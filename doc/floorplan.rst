@@ -52,8 +52,8 @@ equivalent in the kit) and by 6% for the buffers and resizing of electrical repa
 rounded up to whole 3.78 um rows. At the planned 32,000 to 35,000 cells of about 24.4 um\ :sup:`2`
 after scan and repair this is 1,140 to 1,190 um, and the die is then about 1,900 um high. The
 netlist at 96 feedback taps holds 63,163 cells (run real6), which gives a core 1,323.00 um high and a die of 3,638 × 2,046 um.
-With the per-branch matched-filter windows it holds 68,621 cells, which gives a core 1,409.94 um high and a die of
-3,638 × 2,133 um (run w1), 4.2% over the outline fixed at RTL freeze.
+With the per-branch matched-filter windows and the pipelined products it holds 69,536 cells, which gives a core
+1,432.62 um high and a die of 3,638 × 2,156 um (run w2), 5.3% over the outline fixed at RTL freeze.
 
 The core is never made shorter than the coefficient SRAM stack plus its top halo and one coefficient
 channel below it, so that the wrappers of the lowest coefficient SRAM keep their room while the

@@ -95,7 +95,7 @@ field-sync segment, store freeze, relock) travels with the data through every st
 
 The cell counts are from the first synthesis of the whole chip (commit ab2e052, ``build/flow/cells_by_unit.txt``),
 65,707 cells with 8,668 flops and 11 macros. The per-branch windows of design review S2 added the delay lines later
-and grew the correlators, the weight generator and the combiner, 5,458 cells in all at 96 feedback taps
+and grew the correlators, the weight generator and the combiner, 5,813 cells in all at 96 feedback taps after the pipelined products (69,536 against 63,723)
 (``runs/11_per_branch_window.rst``).
 
 Sizing

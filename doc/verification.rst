@@ -665,6 +665,6 @@ as above, 110 (the merge mutant 107 above, now at ``rtl/sample_store.sv:166``), 
        power of the peak pass, at lag 255, lies above the window threshold and the first lag of the window pass more
        than 18 lags ahead of the strongest; no case has a path at lag 255
    * - 106 (control)
-     - ``rtl/weight_generator.sv:257``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+     - ``rtl/weight_generator.sv:261``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
      - it clears ``reestimation_busy`` at the end of a move's switch as well, where it is already low, since a move
        ends 33 slots after the start of a field-sync segment and the next freeze comes after symbol 515

@@ -125,3 +125,45 @@ matched filter's multiplier again, and no path of the delay lines, the combiner 
 
 The writes into the correlators' span and lag memories show -0.69 ns at placement, as in real13, with ideal clocks
 before the tree taps the memory clocks early.
+
+After the merge
+---------------
+
+Run w2 repeats synthesis and placement after the merge with the pipelined products and the new clock tree flow, with
+the window starts of the weight generator registered (commit of this record). Placement at w1's merge had shown
+-0.09 ns from the weight generator's state through the window start's adders to the correlators' read address;
+the starts are now registered and the sequencer waits one cycle for them.
+
+.. code-block:: text
+
+   standard cells 69536
+   die 3638.00 x 2156.00 um
+   core 2917.92 x 1432.62 um at (360.00, 362.88), 379 rows
+   standard cells 1075513 um2, scan growth 159754 um2 over 11006 flops, at placement 1309383 um2
+   worst slack max -0.05
+   tns max -0.18
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - main, 57ad579
+     - per-branch windows, w2
+   * - ``sync_correlator`` A, B
+     - 7,520, 7,875
+     - 8,703, 8,690
+   * - ``weight_generator``
+     - 5,643
+     - 6,591
+   * - ``branch_delay`` A, B
+     - 0
+     - 1,110 each
+   * - ``branch_combiner``
+     - 938
+     - 1,538
+   * - total
+     - 63,723
+     - 69,536
+
+The worst paths at placement lie in the equalizer's lanes and the matched filter (-0.05 ns and less), none in the
+per-branch logic. The die is 3,638 x 2,156 um, 7,843,528 um\ :sup:`2`, 5.3% over the outline at RTL freeze.

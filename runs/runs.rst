@@ -298,3 +298,13 @@ decided something is in this folder.
      - not run
      - 1,052,069 synthesized
      - 11_per_branch_window.rst
+   * - w2, per-branch windows after the merge, window starts registered
+     - after 826fc85
+     - global placement, repair_timing
+     - -0.05
+     - -0.18
+     - not run
+     - not run
+     - not run
+     - 1,075,513 synthesized
+     - 11_per_branch_window.rst

@@ -23,7 +23,7 @@ a row of `signoff/pending` that no longer had a fault under it; with that row go
 same GDS passes (3 of 3 items, 98 minutes). The RTL was frozen at commit ecded69, and after freeze
 an RTL change needs a reason from a report, a review finding or a failing test. The per-branch matched-filter
 windows of design review S2 (findings W1 to W10 in `doc/design_review.rst`) changed it since, so the figures of run
-real13 below describe the chip before that change, which adds 5,458 cells (`runs/11_per_branch_window.rst`). Coverage (90% of lines and branches) and mutants run in CI.
+real13 below describe the chip before that change, which adds about 5,800 cells (69,536 against 63,723, `runs/11_per_branch_window.rst`). Coverage (90% of lines and branches) and mutants run in CI.
 
 The figures come from run real13 (`runs/09_clean_rebuild.rst`): `make finish views` from an empty build folder on
 commit 197d51a, whose flow is the one committed now, then `signoff run signoff/kencur_dfe.toml --record` with every
