@@ -216,5 +216,6 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - The delay lines are their own unit, ``branch_delay``, one for each branch, 32 stages of 14 bits in flops (a
        latch array is not scanned) behind one clock gate each. They and the longer tag line of the combiner sit
        between the matched filters and the combiner. Placement is left to the placer without a region.
-     - runs w1 and w2 (``runs/11_per_branch_window.rst``): 2,220 cells in the delay lines and 5,813 in all, the
-       core 110 um higher, so the die misses the outline's area goal (``signoff/pending``)
+     - runs w1 and w2 (``runs/11_per_branch_window.rst``): 2,220 cells in the delay lines and 5,813 in all, a
+       core of 1,432.6 um against real13's 1,323.0 (with the pipelined products), so the die misses the outline's
+       area goal (``signoff/pending``)
