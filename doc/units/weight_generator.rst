@@ -50,7 +50,7 @@ correlators' estimate time stays fixed.
      - action
    * - wait
      - until ``estimate_ready`` of both correlators has risen since the freeze, then the windows of the run and of a
-       move are chosen
+       move are chosen, and a cycle later their starts are registered
    * - energy
      - window energy of branch B, then of branch A, each reduced to a mantissa and an exponent
    * - scale
@@ -75,8 +75,8 @@ Estimate pairs
 --------------
 
 The taps 2k and 2k+1 are lags L0 = W_b + 2k and L1 = L0 + 1, modulo 256. The energy and weight steps use the
-windows of the run, and the old-gain step uses the windows in service, where the taps in service sit. The generator reads lag-memory words
-64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W_b is even, and from the
+windows of the run, and the old-gain step uses the windows in service, where the taps in service sit. The generator
+reads lag-memory words 64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W_b is even, and from the
 lower half of the first word and the upper half of the second when W_b is odd. c[L] is the 16-bit complex estimate
 as the correlator stores it. Its components lie within ±32,704, so their negation never overflows.
 
