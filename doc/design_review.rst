@@ -114,7 +114,7 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        (W1, W9). A delay line of 0 to 32 slots behind each matched filter realigns the outputs, so the combined
        delay stays constant across swaps (R1).
      - ``split_paths`` (paths at 0 and 1.4 us, each strong on one antenna), judged on the slicer error against branch
-       A alone: 2.08 dB better, where the common window gives 0.01 dB and fails; correlator and branch unit checks
+       A alone: 2.08 dB better, where the common window gives -0.06 dB and fails; correlator and branch unit checks
    * - S3
      - A strong echo outside the window counts as noise, so the combiner weights the worse antenna about 110 times
        too heavily.

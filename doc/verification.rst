@@ -267,8 +267,8 @@ so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The ben
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.7 against 41.6 for
-branch A alone, 2.08 dB better. The same case on the common window (commit 3c5460d, its model and RTL, with
-this testbench, before the flush lines were lengthened) gives 41.1 against 41.2, 0.01 dB, and the run fails.
+branch A alone, 2.08 dB better. The same case on the common window (commit 9cea2e9, its model and RTL, with this
+testbench) gives 42.9 against 42.3, -0.06 dB, and the run fails.
 
 In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
 then fades to 35 dB below, so the second estimate finds offset 30, enters service in the old windows, and B's
@@ -441,7 +441,7 @@ Design review findings
    * - R9, noise computed before the window exists
      - ``far_echo``, ``split_paths`` and the correlator's unit check
    * - S2, a branch's strong path outside the common window
-     - ``split_paths`` within the ``fading`` run (2.08 dB better than branch A alone, 0.01 dB on the common
+     - ``split_paths`` within the ``fading`` run (2.08 dB better than branch A alone, -0.06 dB on the common
        window)
    * - W1, W9, the window search, its threshold and its range
      - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
