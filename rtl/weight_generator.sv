@@ -560,8 +560,10 @@ module weight_generator (
   // found. Otherwise the windows in service, followed by a second run for the windows that have to move.
   assign offset_step_a = window_offset_a - offset_service_a;
   assign offset_step_b = window_offset_b - offset_service_b;
-  assign moves_a = ($signed(offset_step_a) > $signed(MOVE_TOLERANCE)) || ($signed(offset_step_a) < -$signed(MOVE_TOLERANCE));
-  assign moves_b = ($signed(offset_step_b) > $signed(MOVE_TOLERANCE)) || ($signed(offset_step_b) < -$signed(MOVE_TOLERANCE));
+  assign moves_a = ($signed(offset_step_a) > $signed(MOVE_TOLERANCE)) ||
+    ($signed(offset_step_a) < -$signed(MOVE_TOLERANCE));
+  assign moves_b = ($signed(offset_step_b) > $signed(MOVE_TOLERANCE)) ||
+    ($signed(offset_step_b) < -$signed(MOVE_TOLERANCE));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
