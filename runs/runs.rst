@@ -227,7 +227,7 @@ decided something is in this folder.
      - not run
      - not run
      - not read
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe2, matched-filter taps split into bytes
      - c362e47
      - placement
@@ -237,7 +237,7 @@ decided something is in this folder.
      - not run
      - not run
      - not read
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe3, lane select one-hot, no enables on the product halves
      - b511287
      - placement
@@ -247,7 +247,7 @@ decided something is in this folder.
      - not run
      - not run
      - 967,226
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - pipe4, f x split on the bytes of f
      - 37d8965
      - placement
@@ -257,7 +257,7 @@ decided something is in this folder.
      - not run
      - not run
      - 966,495
-     - 10_pipelined_products.rst
+     - 11_pipelined_products.rst
    * - t3, real13's placement with the core clock tree from the floorplan
      - 3c5460d with the tree of ``flow/clock_tree.tcl`` (400-sink zones, one balancing round)
      - clock tree, global route
@@ -267,7 +267,7 @@ decided something is in this folder.
      - 0
      - not run
      - not read
-     - 10_clock_tree.rst
+     - 12_clock_tree.rst
    * - t4, t3 with a second balancing round
      - as t3, two rounds against one target
      - clock tree, global route
@@ -277,7 +277,7 @@ decided something is in this folder.
      - 0
      - not run
      - not read
-     - 10_clock_tree.rst
+     - 12_clock_tree.rst
    * - w1, per-branch windows of design review S2
      - 25ab04b
      - global placement, repair_timing
@@ -287,7 +287,7 @@ decided something is in this folder.
      - not run
      - not run
      - 1,050,697 synthesized
-     - 11_per_branch_window.rst
+     - 14_per_branch_window.rst
    * - w1, the same with the delay line's output registered
      - 796f59f
      - global placement, repair_timing
@@ -297,7 +297,37 @@ decided something is in this folder.
      - not run
      - not run
      - 1,052,069 synthesized
-     - 11_per_branch_window.rst
+     - 14_per_branch_window.rst
+   * - e1, real13's ECO in two rounds in one session
+     - 751951e with a second round
+     - ECO, stopped by a segmentation fault in the second round's global route
+     - -1.32 after the first round
+     - -59.9
+     - -0.19
+     - 0
+     - not run
+     - not read
+     - 13_bounded_eco.rst
+   * - e2, real13's ECO with sign-off's extraction and bounded moves
+     - 751951e
+     - ECO, sign-off's slack, electrical and clocks
+     - -1.12 (sign-off -1.121)
+     - -52.08 (sign-off -52.08)
+     - scan met (sign-off)
+     - 0
+     - 0 router
+     - not read
+     - 13_bounded_eco.rst
+   * - e3, e2 with a second round in a session of its own
+     - 751951e with ``flow/eco_second.tcl``, not committed
+     - ECO, sign-off's slack, electrical and clocks; one clock net open
+     - -1.13 (sign-off -1.126)
+     - -23.23 (sign-off -23.23)
+     - scan met (sign-off)
+     - 0
+     - 0 router
+     - not read
+     - 13_bounded_eco.rst
    * - w2, per-branch windows after the merge, window starts registered
      - after 826fc85
      - global placement, repair_timing
@@ -307,4 +337,4 @@ decided something is in this folder.
      - not run
      - not run
      - 1,075,513 synthesized
-     - 11_per_branch_window.rst
+     - 14_per_branch_window.rst

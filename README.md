@@ -23,14 +23,17 @@ a row of `signoff/pending` that no longer had a fault under it; with that row go
 same GDS passes (3 of 3 items, 98 minutes). The RTL was frozen at commit ecded69, and after freeze
 an RTL change needs a reason from a report, a review finding or a failing test. The per-branch matched-filter
 windows of design review S2 (findings W1 to W10 in `doc/design_review.rst`) changed it since, so the figures of run
-real13 below describe the chip before that change, which adds about 5,800 cells (69,536 against 63,723, `runs/11_per_branch_window.rst`). Coverage (90% of lines and branches) and mutants run in CI.
+real13 below describe the chip before that change, which adds about 5,800 cells (69,536 against 63,723, `runs/14_per_branch_window.rst`). Coverage (90% of lines and branches) and mutants run in CI.
 
 The figures come from run real13 (`runs/09_clean_rebuild.rst`): `make finish views` from an empty build folder on
 commit 197d51a, whose flow is the one committed now, then `signoff run signoff/kencur_dfe.toml --record` with every
 check, and the own checks on its final netlist and database. Run real14 tried the ECO on sign-off's scaled
 extraction and was taken out again (commit 56fe4fa); trial t1 tried synthesis without Booth encoding up to global
 route, and trial t2 showed that the core clock's branches that go round the SRAM rows cost about 0.2 ns of setup at
-global route. Run p1 repeated `power` and `ir` on real13's database in the workload's peak window, a re-estimation at full rate (`runs/10_peak_power_window.rst`). The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
+global route. Run p1 repeated `power` and `ir` on real13's database in the workload's peak window, a re-estimation at full rate (`runs/10_peak_power_window.rst`). The design is one flat level, so its flat timing is its own sign-off timing.
+Runs e1 to e3 (`runs/13_bounded_eco.rst`) took real13's routed database through the ECO with
+sign-off's scaled extraction and bounded legalization: the stage's last figures now equal sign-off's, scan-mode hold
+is met, and the slew and capacitance misses fell to 1 and 19. The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (real13) | state |
 |---|---|---|---|
@@ -46,10 +49,10 @@ global route. Run p1 repeated `power` and `ir` on real13's database in the workl
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | none | met |
-| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65 | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file | open, `signoff/pending` |
+| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65; the ECO of commit 751951e on the same routed database (run e2): -1.121 ns, 277 endpoints, -52.1 ns | open, `signoff/pending` |
+| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file; run e2: met in every mode (+0.038 ns) | met in run e2 |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner | open, `signoff/pending` |
+| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner; run e2: 1 and 19 | open, `signoff/pending` |
 | clock slew | 150 ps | met | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
 | power at peak | reported | 172.5 mW in the workload's peak window, 131.8 mW over real13's whole old workload (`power`, run p1 on real13's database, `runs/10_peak_power_window.rst`) | reported |
