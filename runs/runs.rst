@@ -328,3 +328,33 @@ decided something is in this folder.
      - 0 router
      - not read
      - 13_bounded_eco.rst
+   * - c0, pipelined products with the stock clock tree
+     - 57ad579
+     - global route
+     - -0.91
+     - -211.5
+     - -0.15
+     - 0
+     - not run
+     - 1,171,091
+     - 15_adder_mapping.rst
+   * - x3, synthesis without the generic ABC pass
+     - 57ad579 with ``synth -noabc``, not committed
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.05
+     - not run
+     - not run
+     - 1,249,045
+     - 15_adder_mapping.rst
+   * - x4, as x3 with the final ABC pass mapped for half the period
+     - 57ad579 with ``synth -noabc`` and a delay target of 0.5 periods, not committed
+     - global route, stopped in its repair
+     - -1.92 before repair
+     - not read
+     - -0.41 before repair
+     - 0
+     - not run
+     - 1,250,637
+     - 15_adder_mapping.rst
