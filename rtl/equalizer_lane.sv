@@ -33,6 +33,11 @@ module equalizer_lane #(
   logic               step_negative;
   logic [13:0]        selected;
   logic signed [16:0] step;
+  logic [8:0]         lower_sum;
+  logic [8:0]         upper_coefficient;
+  logic [8:0]         upper_step;
+  logic [8:0]         upper_sum;
+  logic [8:0]         upper_sum_carry;
   logic signed [16:0] updated;
 
   // the update of word w uses the decision that word w + LEAD computed with, selected LEAD cycles earlier
@@ -105,8 +110,15 @@ module equalizer_lane #(
   assign sum = shifted + base + 19'(negative);
   assign carry = base_negative && !(TAP_ONE && word_q == 4'd0);
 
-  // coefficient update
-  assign updated = 17'(coefficient) + step + 17'(step_negative);
+  // coefficient update, a carry select at bit 8
+  // The upper sum with a carry in is formed as ~(~a + ~b), which equals a + b + 1, so that synthesis keeps the two
+  // upper adders apart instead of sharing one adder behind the carry.
+  assign lower_sum = 9'(coefficient[7:0]) + 9'(step[7:0]) + 9'(step_negative);
+  assign upper_coefficient = {coefficient[15], coefficient[15:8]};
+  assign upper_step = step[16:8];
+  assign upper_sum = upper_coefficient + upper_step;
+  assign upper_sum_carry = ~(~upper_coefficient + ~upper_step);
+  assign updated = {lower_sum[8] ? upper_sum_carry : upper_sum, lower_sum[7:0]};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

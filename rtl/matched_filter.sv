@@ -104,6 +104,10 @@ module matched_filter #(
   logic        pair_first;
   logic        pair_last;
   logic        pair_swapped;
+  logic [15:0] accumulator_low;
+  logic        accumulator_carry;
+  logic [14:0] accumulator_high;
+  logic [16:0] low_next;
   logic signed [30:0] accumulator;
   logic        sum_ready;
   logic        sum_swapped;
@@ -395,19 +399,33 @@ module matched_filter #(
     end
   end
 
+  // The accumulator is kept as two halves with the carry between them registered, and the output stage adds the
+  // last carry.
+  assign low_next = (pair_first ? 17'd0 : 17'(accumulator_low)) + 17'(pair[15:0]);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      accumulator <= '0;
+      accumulator_low <= '0;
+      accumulator_carry <= 1'b0;
+      accumulator_high <= '0;
       sum_ready <= 1'b0;
       sum_swapped <= 1'b0;
     end else begin
       sum_ready <= pair_valid && pair_last;
       sum_swapped <= pair_swapped;
       if (pair_valid) begin
-        accumulator <= (pair_first ? 31'sd0 : accumulator) + pair;
+        accumulator_low <= low_next[15:0];
+        accumulator_carry <= low_next[16];
+        if (pair_first) begin
+          accumulator_high <= pair[30:16];
+        end else begin
+          accumulator_high <= accumulator_high + pair[30:16] + 15'(accumulator_carry);
+        end
       end
     end
   end
+
+  assign accumulator = {accumulator_high + 15'(accumulator_carry), accumulator_low};
 
   // output of the slot: round and saturate to 14 bits
   assign rounded = (accumulator + 31'sd1024) >>> 11;

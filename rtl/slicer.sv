@@ -31,6 +31,11 @@ module slicer (
   logic signed [18:0]      multiple;
   logic signed [18:0]      operand;
   logic                    operand_carry;
+  logic [11:0]             feedback_lower;
+  logic [10:0]             total_upper;
+  logic [10:0]             operand_upper;
+  logic [10:0]             feedback_upper;
+  logic [10:0]             feedback_upper_carry;
   logic signed [21:0]      feedback;
   logic signed [15:0]      scaled;
   logic signed [13:0]      slicer_input;
@@ -80,8 +85,15 @@ module slicer (
     end
   end
 
-  // y = sat14(floor((P - c1 d) / 64))
-  assign feedback = 22'(total) + 22'(operand) + 22'(operand_carry);
+  // y = sat14(floor((P - c1 d) / 64)), the sum a carry select at bit 11
+  // The upper sum with a carry in is formed as ~(~a + ~b), which equals a + b + 1, so that synthesis keeps the two
+  // upper adders apart instead of sharing one adder behind the carry.
+  assign feedback_lower = 12'(total[10:0]) + 12'(operand[10:0]) + 12'(operand_carry);
+  assign total_upper = {total[20], total[20:11]};
+  assign operand_upper = {{3{operand[18]}}, operand[18:11]};
+  assign feedback_upper = total_upper + operand_upper;
+  assign feedback_upper_carry = ~(~total_upper + ~operand_upper);
+  assign feedback = {feedback_lower[11] ? feedback_upper_carry : feedback_upper, feedback_lower[10:0]};
   assign scaled = 16'(feedback >>> 6);
 
   always_ff @(posedge clock or negedge reset_n) begin
