@@ -338,7 +338,8 @@ their carry kept. P is then taken from one 14-bit adder, so no carry chain on th
 14 bits. Slot n starts no earlier than cycle 12 of slot n - 1, so the decision register holds d_{n-1}
 from cycle 9 of slot n at the latest. In cycle 18 its code selects one multiple and its sign, which are registered
 beside P. In cycle 19 the multiple is subtracted from P and saturated into y, and the slicer forms d_n and e from y in
-cycle 20. One subtractor and the saturation are all that lie on the cycle of y.
+cycle 20. One subtractor and the saturation are all that lie on the cycle of y, and the subtractor is a carry select
+at bit 11.
 
 Feedback lanes
 --------------
@@ -366,7 +367,7 @@ next read of a word is requested 12 or more cycles after its first read, which i
 A lane multiplies the read coefficient by the level of its decision with shifts, one adder and an inversion. The
 shift and the inversion are applied as the read data is registered, so the cycle of the product holds the adder
 alone. The step of the update is selected in the same cycle, from the magnitudes loaded a cycle ahead of the
-adaptation flag. The sum over the lanes is pipelined over two cycles. The sign corrections of the inversions are
+adaptation flag, and the update's adder is a carry select at bit 8. The sum over the lanes is pipelined over two cycles. The sign corrections of the inversions are
 counted while the lanes register their products and are added in the first of those cycles. Lane 0 leaves tap 1 out
 of the sum.
 
@@ -394,7 +395,9 @@ serial square of e:
 
 and ``error_power`` = floor(A / 4096), the mean square error in units of u squared averaged over about 256 symbols.
 It is zero after reset. The square is formed by shift and add in two 13-bit halves with the carry between them
-registered, and the leak is added the same way as the first step, so no adder in the unit is wider than 13 bits.
+registered, so no adder in the unit is wider than 13 bits. The leak is added the same way in every idle cycle, and
+because a square takes 10 cycles and symbols come a slot apart, the cycle before each start is idle and the start
+only loads the operands.
 
 Ports
 -----

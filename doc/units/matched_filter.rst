@@ -113,7 +113,8 @@ either, so each product w x is formed as 256 w_h x + w_l x, where w_h = floor(w 
 On the routed chip an 8 x 10 multiply does not fit in one cycle either, so each half is in turn formed from the
 products of its two nibbles (the upper nibble of w_h signed), which are registered and added in the next cycle. The
 cycle after the halves forms Re w Re x - Im w Im x of each tap, and the two taps of a word are added in a cycle of
-their own ahead of the accumulator, whose adder then takes two operands.
+their own ahead of the accumulator. The accumulator is kept as a lower half of 16 bits and an upper half of 15 bits
+with the carry between them registered, and the output stage adds the last carry as it rounds.
 
 The next slot starts at cycle 12 at the earliest, so its cycle 3 is never before cycle 15 of slot n and the ring is
 never asked to do two things at once. ``mf_out`` of slot n is therefore valid from cycle 9 of slot n+1 at the latest
