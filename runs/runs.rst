@@ -368,3 +368,33 @@ decided something is in this folder.
      - not run
      - 1,075,513 synthesized
      - 14_per_branch_window.rst
+   * - cc1, register read, lanes, feedforward update and error power in more stages
+     - 1708679
+     - global route
+     - -2.87
+     - -149.8
+     - -0.12
+     - 0
+     - not run
+     - 70,490 cells synthesized
+     - 16_carry_chains.rst
+   * - cc2, cc1 with the feedback sum in carry-save form, nibble products, derotators and segment sync
+     - 4b29f24
+     - global route
+     - -1.70
+     - -149.4
+     - -0.20
+     - 0
+     - not run
+     - 74,253 cells synthesized
+     - 16_carry_chains.rst
+   * - cc3, cc2 with carry selects, accumulator halves, BIST load and the merged weight generator
+     - fa875cd
+     - global route
+     - -1.74
+     - -99.8
+     - -0.03
+     - 0
+     - not run
+     - 74,625 cells synthesized
+     - 16_carry_chains.rst
