@@ -238,3 +238,23 @@ decided something is in this folder.
      - not run
      - not read
      - 10_clock_tree.rst
+   * - t5, t4 with the band under the coefficient stack zoned apart from the strip
+     - as t4
+     - clock tree, global route
+     - -1.45 (clock tree -0.31)
+     - -328.2 (clock tree -2.97)
+     - -0.19 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 10_clock_tree.rst
+   * - t6, the committed core clock tree on real13's placement
+     - 183c4dd
+     - clock tree, global route
+     - -1.14 (clock tree -0.31)
+     - -310.5 (clock tree -3.23)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 10_clock_tree.rst
