@@ -359,10 +359,24 @@ Trunk
 ~~~~~
 
 The trunk of ``core_clk``, the net from its pad to the root and the root's net to the region
-buffers, carries a non-default rule of double width and spacing on Metal4 and Metal5, and its
-global route lies on those layers. The rule is assigned after timing repair, which is known to stop
-with ODB-0445 on nets that carry a rule. The detailed router is not held to a net's layers, and it
-routes much of the trunk on Metal2 and Metal3, which ``make final-check`` reports.
+buffers, carries a non-default rule of double width and spacing on Metal4 and Metal5. The rule is
+assigned after timing repair, which is known to stop with ODB-0445 on nets that carry a rule. The
+detailed router is not held to a net's layers: in run real13 it left 1,259 of the pad net's
+1,301 um below Metal4, and neither a FIXED wire type nor ``dont_touch`` keeps it from moving a
+wire.
+
+``flow/trunk.tcl`` therefore wires the trunk itself before detailed routing. Each trunk net rises
+from its driver's pin through a via stack to Metal5, runs on Metal5 to a Metal4 column of its own,
+down that column past every load, and on Metal5 again to each load, where a via stack drops to the
+load's pin. A column keeps 5 um clear of the power grid's via stacks under the TopMetal1 straps and
+of the other trunk column. The first via of each stack has the long landing that Metal2 needs for
+its minimum area, and so does the next one on Metal3. While the rest of the chip is routed, the
+trunk nets are special nets with these shapes as special wires, which the detailed router leaves
+alone, and each Metal4 and Metal5 wire is covered by a blockage that asks for the rule's double
+spacing. The router reads a special net's guides too, so the trunk's guides are dropped. After the
+antenna rounds the blockages are removed and the trunk nets become ordinary nets again, with the
+same wiring under the non-default rule, so that extraction, the opens check and ``make
+final-check`` read them as routed nets. The ECO holds the trunk the same way while it routes.
 
 Routing
 -------
@@ -377,9 +391,9 @@ global route's parasitics, then hold with the slow and fast corners loaded, and 
 routed globally again. Setup is not repaired there: with incremental routing the repair did not
 converge, and in a trial it stopped with GRT-0228.
 
-Detailed routing (``flow/droute.tcl``) first fills the rows with the kit's plain fill cells, without
-decap cells, which break the kit's Metal1 spacing rule beside some cells. It then routes Metal1 to
-Metal5. Up to three antenna rounds follow, each taking the fill out, placing diodes by the nets at
+Detailed routing (``flow/droute.tcl``) first wires and holds the core clock's trunk (see "Clock
+trees") and fills the rows with the kit's plain fill cells, without decap cells, which break the
+kit's Metal1 spacing rule beside some cells. It then routes Metal1 to Metal5. Up to three antenna rounds follow, each taking the fill out, placing diodes by the nets at
 fault, filling again and routing the changed nets. The stage writes its remaining violations to
 ``build/flow/droute_drc.rpt`` and extracts the wires.
 
@@ -435,14 +449,12 @@ fast corners loaded. Nets that the repair changes or adds are estimated from the
 Unchanged cells are locked while the new and resized ones are legalized. The legalizer moved one cell by
 246.5 um in run real13 and by 296.3 um in run real14, where the moved flop then broke the clock slew limit
 (``runs/09_clean_rebuild.rst``); nothing bounds these moves yet. The wires of every net
-that touches a changed cell, of every clock net that ``route_opens.py`` found open, and of the core
-clock's trunk nets are taken out, and those nets are routed again inside an incremental global route that follows a full
-global route of the chip. The trunk is routed again because the first detailed route left 985 of
-the pad net's 1,009 um below Metal4 (real10), while a trunk net that the ECO routed again lay
-wholly on Metal4 and Metal5. In run real13 the pad net, routed again this way, still had only 42.0 of its
-1,301.1 um on Metal4 and Metal5, so routing it again does not hold it to those layers. Without the full route first, the incremental route stopped twice with
-GRT-0228 on an edge whose usage count had gone below zero. Detailed routing and up to three
-antenna rounds follow, and ``route_opens.py`` must then find no open clock net.
+that touches a changed cell and of every clock net that ``route_opens.py`` found open are taken out,
+and those nets are routed again inside an incremental global route that follows a full global route
+of the chip. Without the full route first, the incremental route stopped twice with GRT-0228 on an
+edge whose usage count had gone below zero. The core clock's trunk is wired again from its cells'
+places and held as in detailed routing. Detailed routing and up to three antenna rounds follow, and
+``route_opens.py`` must then find no open clock net.
 
 Finishing
 ---------

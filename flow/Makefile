@@ -22,8 +22,8 @@ inputs_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/bu
 inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order.csv flow/settings_part.py
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_finish = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad check_floorplan check_floorplan_bad flow_clean FORCE

@@ -9,6 +9,10 @@ set route [dict get $settings route]
 set signal_layers [dict get $route signal_layers]
 set_routing_layers -signal [join $signal_layers -] -clock [join [dict get $route clock_layers] -]
 
+# core_clk trunk wired on Metal4 and Metal5 and held while the rest is routed
+source flow/trunk.tcl
+hold_trunk
+
 # filler cells before routing, so that the router sees the rows full
 # Decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill only.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -48,6 +52,7 @@ for {set round 0} {$round < 3} {incr round} {
   step_time "antenna round [expr {$round + 1}]"
 }
 
+release_trunk
 check_antennas -report_file $build/droute_antennas.txt
 write_db $build/droute.odb
 

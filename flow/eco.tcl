@@ -401,23 +401,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The trunk of core_clk, from its pad through the first levels of buffers, is routed again as a whole: the first
-# detailed route leaves most of the pad's net below Metal4, since the router is not held to a net's layers, while a
-# net that the ECO routes again lands on the trunk's layers.
-set level_nets [list [[[$block findInst pad_core_clk.kit_cell] findITerm p2c] getNet]]
-for {set level 0} {$level < [dict get $cts trunk_levels]} {incr level} {
-  set next_nets {}
-  foreach net $level_nets {
-    dict set touched [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-        lappend next_nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  set level_nets $next_nets
-}
 set opens [open $build/droute_opens.txt]
 while {[gets $opens name] >= 0} {
   set net [$block findNet $name]
@@ -440,6 +423,10 @@ if {$incremental} {
   global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt
 }
 step_time global_route_incremental
+
+# core_clk trunk held on Metal4 and Metal5, as in detailed routing
+source flow/trunk.tcl
+hold_trunk
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -472,6 +459,7 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "antenna round [expr {$round + 1}]"
 }
+release_trunk
 check_antennas -report_file $build/eco_antennas.txt
 write_db $build/eco.odb
 

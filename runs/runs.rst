@@ -258,3 +258,13 @@ decided something is in this folder.
      - not run
      - not read
      - 10_clock_tree.rst
+   * - t3d, t3 routed with the core clock trunk held on Metal4 and Metal5
+     - 330af44 with ``flow/trunk.tcl``
+     - detailed route, ECO
+     - -0.20 (detailed route -2.29)
+     - -5.54 (detailed route -69.1)
+     - -0.18 (detailed route -0.04)
+     - 0
+     - 0 router, 0 antenna; not run
+     - not read
+     - 11_clock_trunk_wiring.rst
