@@ -148,6 +148,13 @@ route lays no clock guide beside an outer end of a row, but t5's took a net of t
 (``clknet_4_7_0``, 630 um in half perimeter, 2,254 um of guides) down the west edge of branch B, because the
 column gaps are full of signal wires. Which way such a net goes is left to the global route.
 
+Trial t7 gave each clock gate a copy, with the same inputs, for the flops that stand in another part of the core
+between the macro rows (16 BIST, 27 weight generator and 1 matched filter flop in channel A), so that no gate tree
+spans a row. It left no clock net with pins on both sides of a macro and reached -1.18 ns, -309.6 ns, hold +0.02 ns
+and overflow 0 at global route, but the copies changed the branches' groups, and on the global route's estimate
+matched filter A's flops lay 0.335 ns apart, the equalizer's 0.270, matched filter B's 0.238 and derotator B's
+0.226. The flow keeps one gate each.
+
 The core clock's tree in t3 has 1,859 ``sg13g2_buf_16``, 106 ``sg13g2_buf_8`` (11 of them taps) and 80
 ``sg13g2_buf_4`` (balancing), against 1,715 ``sg13g2_buf_16`` in real13, and its flops lie 10 to 14 stages from
 the pad, against 8 to 13. The pad's net is 70 um long, and the root's net 1,595 um in half perimeter, of which

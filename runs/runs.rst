@@ -268,3 +268,13 @@ decided something is in this folder.
      - 0 router, 0 antenna; not run
      - not read
      - 11_clock_trunk_wiring.rst
+   * - t7, t6 with a copy of each clock gate for its flops across a macro row
+     - 330af44 with gate copies in ``flow/clock_tree.tcl``
+     - clock tree, global route
+     - -1.18 (clock tree -0.33)
+     - -309.6 (clock tree -3.43)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 10_clock_tree.rst
