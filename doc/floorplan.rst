@@ -296,7 +296,9 @@ below the macros; the coefficient channels; and the rest east of the spine, whic
 between branch A and the coefficient stack and the band below the stack. Within a region the taps
 are joined by branch buffers in groups of four, and the region buffer drives the last level. A
 buffer position that falls into a macro or its halo is moved out on the spine's side, where every
-channel opens, or else to the nearest free point. The root drives the four region buffers.
+channel opens, or else to the nearest free point. The root drives the four region buffers. The
+tree builder's repair of long clock nets puts a buffer on the root's net, which is taken out again so
+that the trunk reaches every region.
 
 The clock gates of the correlators, the matched filters, the weight generator and the BIST
 controller hang on the branches beside the taps, because the tree below each gate is about as
