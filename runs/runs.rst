@@ -368,3 +368,44 @@ decided something is in this folder.
      - not run
      - 1,075,513 synthesized
      - 14_per_branch_window.rst
+     - 12_clock_tree.rst
+   * - t5, t4 with the band under the coefficient stack zoned apart from the strip
+     - as t4
+     - clock tree, global route
+     - -1.45 (clock tree -0.31)
+     - -328.2 (clock tree -2.97)
+     - -0.19 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
+   * - t6, the committed core clock tree on real13's placement
+     - 183c4dd
+     - clock tree, global route
+     - -1.14 (clock tree -0.31)
+     - -310.5 (clock tree -3.23)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
+   * - t3d, t3 routed with the core clock trunk held on Metal4 and Metal5
+     - 330af44 with ``flow/trunk.tcl``
+     - detailed route, ECO
+     - -0.20 (detailed route -2.29)
+     - -5.54 (detailed route -69.1)
+     - -0.18 (detailed route -0.04)
+     - 0
+     - 0 router, 0 antenna; not run
+     - not read
+     - 16_clock_trunk_wiring.rst
+   * - t7, t6 with a copy of each clock gate for its flops across a macro row
+     - 330af44 with gate copies in ``flow/clock_tree.tcl``
+     - clock tree, global route
+     - -1.18 (clock tree -0.33)
+     - -309.6 (clock tree -3.43)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
