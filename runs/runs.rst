@@ -409,3 +409,13 @@ decided something is in this folder.
      - not run
      - not read
      - 12_clock_tree.rst
+   * - real15, the changed RTL and the core clock tree, from an empty build folder
+     - 2be3ea5
+     - detailed route; the ECO stopped (GRT-0703, then DRT-1231 with a full global route)
+     - -3.09 (global route -1.07)
+     - -75.6 (global route -227.2)
+     - +0.02
+     - 0
+     - 0 router
+     - not read
+     - 17_closure_run_real15.rst
