@@ -86,7 +86,7 @@ The stage stopped in its first setup repair, which sizes cells inside an increme
   Error: eco.tcl, 403 GRT-0703
 
 Run again with a full global route in place of the incremental one (``ECO_GROUTE=full``), it repaired, legalized
-within its bound (195 cells without room at first, 9,886 unchanged cells near them free to give way, eight resizes
+within its bound (195 cells without room at first, 9,886 unchanged cells near them free to give way, 61 resizes
 taken back), routed 7,720 nets again, and then stopped in detailed routing on two cells of the correlator that had
 given way:
 
