@@ -11,31 +11,36 @@ level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four 
 
 ## Status
 
-The chip builds from a clean checkout to a routed, filled and sealed GDS and its hand-off views in one pass of the
-committed flow (about two hours on 12 threads), and the whole `signoff run` and every own check have run on it. It is
-not signed off: setup at the slow corner, scan-mode hold at the fast corner, slew and capacitance, the ports' layer and the
-clock trunk's layers fail, as the table and `signoff/pending` give them. Sign-off's signal layer item counts the ports,
-which are the TopMetal2 openings of the bond pads, so it cannot judge the wiring; the own check `make layer-check`
-(no signal or clock wire or via above Metal5) stands in for it. DRC (every deck of the kit, the extra ones
-too), LVS, antennas, clocks, crossings, equivalence, gate-level simulation, IR drop and supply EM pass. Sign-off's
-verdict on real13 was SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc failed only on
-a row of `signoff/pending` that no longer had a fault under it; with that row gone, `signoff run --only drc` on the
-same GDS passes (3 of 3 items, 98 minutes). The RTL was frozen at commit ecded69, and after freeze
-an RTL change needs a reason from a report, a review finding or a failing test. The per-branch matched-filter
-windows of design review S2 (findings W1 to W10 in `doc/design_review.rst`) changed it since, so the figures of run
-real13 below describe the chip before that change, which adds about 5,800 cells (69,536 against 63,723, `runs/14_per_branch_window.rst`). Coverage (90% of lines and branches) and mutants run in CI.
+The chip is not signed off. The last full sign-off run is run real13 (commit 197d51a, `runs/09_clean_rebuild.rst`):
+SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc clean once a stale pending row was
+removed. Its figures fill the table below unless a row names another run.
 
-The figures come from run real13 (`runs/09_clean_rebuild.rst`): `make finish views` from an empty build folder on
-commit 197d51a, whose flow is the one committed now, then `signoff run signoff/kencur_dfe.toml --record` with every
-check, and the own checks on its final netlist and database. Run real14 tried the ECO on sign-off's scaled
-extraction and was taken out again (commit 56fe4fa); trial t1 tried synthesis without Booth encoding up to global
-route, and trial t2 showed that the core clock's branches that go round the SRAM rows cost about 0.2 ns of setup at
-global route. Run p1 repeated `power` and `ir` on real13's database in the workload's peak window, a re-estimation at full rate (`runs/10_peak_power_window.rst`). The design is one flat level, so its flat timing is its own sign-off timing.
-Runs e1 to e3 (`runs/13_bounded_eco.rst`) took real13's routed database through the ECO with
-sign-off's scaled extraction and bounded legalization: the stage's last figures now equal sign-off's, scan-mode hold
-is met, and the slew and capacitance misses fell to 1 and 19. The clock tree is the next step for setup. The design is one flat level, so its flat timing is its own sign-off timing.
+Since real13 the RTL has changed for three reasons, each with its record: the matched-filter and feedforward products
+are pipelined for logic depth (`runs/11_pipelined_products.rst`), each branch has its own matched-filter window with
+a delay line behind it (design review S2 and findings W1 to W10 in `doc/design_review.rst`,
+`runs/14_per_branch_window.rst`), the pairing detector no longer accepts a field sync right after a pairing slip
+(`doc/verification.rst`). The synthesized netlist grew from 63,163
+to 69,536 cells, and at 52% utilization the die from 3,638 x 2,046 to 3,638 x 2,156 um, over the outline goal
+(`signoff/pending`).
 
-| target | specification | measured (real13) | state |
+The flow changed too: the core clock tree is built from the floorplan (`flow/clock_tree.tcl`,
+`runs/12_clock_tree.rst`), its trunk is wired on Metal4 and Metal5 and held through detailed routing
+(`flow/trunk.tcl`, `runs/16_clock_trunk_wiring.rst`), and the ECO repairs on sign-off's scaled extraction with
+bounded legalization and scan-mode hold delays (`runs/13_bounded_eco.rst`). Run real15 built commit 2be3ea5 from an
+empty build folder to detailed route (`runs/17_closure_run_real15.rst`): global route -1.07 ns, and on sign-off's
+slow extraction the core clock reaches every flop 2.21 to 2.74 ns after the pad (real13: 2.15 to 3.50), with skew
+inside a unit up to 0.49 ns against 0.95. Its ECO stopped twice in the router (GRT-0703 in the incremental route,
+DRT-1231 with a full one), so the changed design has no final database, GDS or sign-off run yet. The worst paths at
+global route are carry chains of 30 to 40 cells and the register file's read multiplexer, 0.8 to 1.1 ns short.
+
+Closed since real13, each on its own run: scan-mode hold (run e2, +0.038 ns), the trunk's layers (`make final-check`
+passes on trial t3d's routed database), the peak power window (run p1, 172.5 mW, IR drop 1.01% and 1.07%), and the
+signal-layer item, which the own check `make layer-check` judges because sign-off counts the ports, the TopMetal2
+openings of the bond pads, as signal wiring (`signoff/pending`, reason 'tool:'). Open: setup at the slow corner,
+slew and capacitance, the clock tree's skew targets, the ECO's two router stops, and the die-area goal. Coverage
+and mutants run in CI. The design is one flat level, so its flat timing is its own sign-off timing.
+
+| target | specification | measured (real13 unless named) | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (bench, RTL) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (bench, RTL) | met |
@@ -43,8 +48,8 @@ is met, and the slew and capacitance misses fell to 1 and 19. The clock tree is 
 | bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` on the synthesized and final netlists | met |
 | coverage | 90% of lines and branches | passes (`coverage`) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with the per-branch windows (`signoff run --only mutants` after the merge with the pipelined products); the six survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`) | met |
-| die and core | south pad row, 52% utilization | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`) | met |
+| cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`); 69,184 in run real15 | met |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`); with the per-branch windows 3,638 x 2,156 um (7,843,528 um2, CI's placement of the current commit) | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
@@ -58,7 +63,7 @@ is met, and the slew and capacitance misses fell to 1 and 19. The clock tree is 
 | power at peak | reported | 172.5 mW in the workload's peak window, 131.8 mW over real13's whole old workload (`power`, run p1 on real13's database, `runs/10_peak_power_window.rst`) | reported |
 | static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.01%, VSS 1.07% in the peak window, 1.26% and 1.34% at 1.25 times (`ir`, run p1) | met |
 | supply EM at peak | under 60% of the LEF's DC limit | worst 34.6% (VDD Metal1), vias 13.6% per cut (`make em-check` on run p1's currents); read per um2 of cut, Via1 to Via4 of the whole workload stand at 83.1% (`doc/power_integrity.rst`) | met per cut |
-| core clock trunk | double width and spacing on Metal4 and Metal5 | rule on all three trunk nets; on Metal4 and Metal5: pad-to-root net 42.0 of 1,301.1 um, first buffer net 495.1 of 511.8 um | open, `signoff/pending` |
+| core clock trunk | double width and spacing on Metal4 and Metal5 | real13: pad-to-root net 42.0 of 1,301.1 um on Metal4 and Metal5; trial t3d with `flow/trunk.tcl` (real13's placement, the new tree, routed and through the ECO): pad net 64.7 of 64.7 um, root net 1,981.3 of 1,981.3 um, `make final-check` passes | met on trial t3d, not yet on a rebuild, `signoff/pending` |
 | LVS | pass | every pin and port on its net | met |
 | DRC, seal ring and fill | clean | no counted marker in the main, front-end, density, wells and extra decks 0 to 5 (`drc`, 88 minutes); 837 Pad.fR markers where the kit's bond pad meets its I/O cell, which sign-off notes and does not count | met |
 | own checks on the routed chip | pass | reset, BIST, a planted fault in each of the ten SRAMs, scan shift through all eight chains (1,155 to 1,157 cells), pads against the pad order sheet | met |
