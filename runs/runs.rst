@@ -368,6 +368,57 @@ decided something is in this folder.
      - not run
      - 1,075,513 synthesized
      - 14_per_branch_window.rst
+     - 12_clock_tree.rst
+   * - t5, t4 with the band under the coefficient stack zoned apart from the strip
+     - as t4
+     - clock tree, global route
+     - -1.45 (clock tree -0.31)
+     - -328.2 (clock tree -2.97)
+     - -0.19 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
+   * - t6, the committed core clock tree on real13's placement
+     - 183c4dd
+     - clock tree, global route
+     - -1.14 (clock tree -0.31)
+     - -310.5 (clock tree -3.23)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
+   * - t3d, t3 routed with the core clock trunk held on Metal4 and Metal5
+     - 330af44 with ``flow/trunk.tcl``
+     - detailed route, ECO
+     - -0.20 (detailed route -2.29)
+     - -5.54 (detailed route -69.1)
+     - -0.18 (detailed route -0.04)
+     - 0
+     - 0 router, 0 antenna; not run
+     - not read
+     - 16_clock_trunk_wiring.rst
+   * - t7, t6 with a copy of each clock gate for its flops across a macro row
+     - 330af44 with gate copies in ``flow/clock_tree.tcl``
+     - clock tree, global route
+     - -1.18 (clock tree -0.33)
+     - -309.6 (clock tree -3.43)
+     - +0.02 (clock tree +0.05)
+     - 0
+     - not run
+     - not read
+     - 12_clock_tree.rst
+   * - real15, the changed RTL and the core clock tree, from an empty build folder
+     - 2be3ea5
+     - detailed route; the ECO stopped (GRT-0703, then DRT-1231 with a full global route)
+     - -3.09 (global route -1.07)
+     - -75.6 (global route -227.2)
+     - +0.02
+     - 0
+     - 0 router
+     - not read
+     - 17_closure_run_real15.rst
    * - cc1, register read, lanes, feedforward update and error power in more stages
      - 1708679
      - global route
@@ -377,7 +428,7 @@ decided something is in this folder.
      - 0
      - not run
      - 70,490 cells synthesized
-     - 16_carry_chains.rst
+     - 18_carry_chains.rst
    * - cc2, cc1 with the feedback sum in carry-save form, nibble products, derotators and segment sync
      - 4b29f24
      - global route
@@ -387,7 +438,7 @@ decided something is in this folder.
      - 0
      - not run
      - 74,253 cells synthesized
-     - 16_carry_chains.rst
+     - 18_carry_chains.rst
    * - cc3, cc2 with carry selects, accumulator halves, BIST load and the merged weight generator
      - fa875cd
      - global route
@@ -397,4 +448,4 @@ decided something is in this folder.
      - 0
      - not run
      - 74,625 cells synthesized
-     - 16_carry_chains.rst
+     - 18_carry_chains.rst
