@@ -15,13 +15,16 @@ The chip is not signed off. The last full sign-off run is run real13 (commit 197
 SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc clean once a stale pending row was
 removed. Its figures fill the table below unless a row names another run.
 
-Since real13 the RTL has changed for three reasons, each with its record: the matched-filter and feedforward products
-are pipelined for logic depth (`runs/11_pipelined_products.rst`), each branch has its own matched-filter window with
+Since real13 the RTL has changed for four reasons, each with its record: the matched-filter and feedforward products
+are pipelined for logic depth (`runs/11_pipelined_products.rst`), the remaining carry chains of the equalizer,
+matched filters, derotators and error power are cut and the register read is registered (`runs/18_carry_chains.rst`), each branch has its own matched-filter window with
 a delay line behind it (design review S2 and findings W1 to W10 in `doc/design_review.rst`,
 `runs/14_per_branch_window.rst`), the pairing detector no longer accepts a field sync right after a pairing slip
 (`doc/verification.rst`). The synthesized netlist grew from 63,163
-to 69,536 cells, and at 52% utilization the die from 3,638 x 2,046 to 3,638 x 2,156 um, over the outline goal
-(`signoff/pending`).
+to 74,625 cells, and at 52% utilization the die from 3,638 x 2,046 to 3,638 x 2,235 um, over the outline goal
+(`signoff/pending`). Run cc3 took that RTL to global route at -1.74/-99.8 ns, where run real15 (before the
+carry chains were cut) read -1.07/-227.2: the total fell by half, and the worst path moved to wires in the weight
+generator's control.
 
 The flow changed too: the core clock tree is built from the floorplan (`flow/clock_tree.tcl`,
 `runs/12_clock_tree.rst`), its trunk is wired on Metal4 and Metal5 and held through detailed routing
@@ -48,8 +51,8 @@ and mutants run in CI. The design is one flat level, so its flat timing is its o
 | bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` on the synthesized and final netlists | met |
 | coverage | 90% of lines and branches | passes (`coverage`) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with the per-branch windows (`signoff run --only mutants` after the merge with the pipelined products); the six survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`); 69,184 in run real15 | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`); with the per-branch windows 3,638 x 2,156 um (7,843,528 um2, CI's placement of the current commit) | 52% met, outline goal open, `signoff/pending` |
+| cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`); 74,625 in run cc3 | met |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`); with the per-branch windows and the cut carry chains 3,638 x 2,235 um (8,130,930 um2, run cc3) | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
