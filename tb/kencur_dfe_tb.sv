@@ -15,6 +15,7 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_REFERENCE_LAG = 7'h10;
   localparam logic [6:0] REGISTER_SWAP_BOUNDARY = 7'h12;
   localparam logic [6:0] REGISTER_FIELD_SEGMENTS = 7'h13;
+  localparam logic [6:0] REGISTER_FIELD_THRESHOLD = 7'h15;
   localparam logic [6:0] REGISTER_NOISE_MARGIN = 7'h1A;
   localparam logic [6:0] REGISTER_RELOCK_COUNT = 7'h20;
   localparam logic [6:0] REGISTER_SWAP_COUNT = 7'h22;
@@ -1062,6 +1063,12 @@ module kencur_dfe_tb;
     spi.write(REGISTER_CONTROL, control_setting());
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after taken writes");
     expect_register(REGISTER_ID, 16'hffff, ID_VALUE, "identification");
+
+    // a configuration register holds every bit written, before any stream starts
+    spi.write(REGISTER_FIELD_THRESHOLD, 16'h5a5a);
+    expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'h5a5a, "field threshold written and read back");
+    spi.write(REGISTER_FIELD_THRESHOLD, 16'ha5a5);
+    expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'ha5a5, "field threshold's other bits");
 
     // rst_n returns the registers to their reset values, then the case starts as usual
     start_chip();
