@@ -399,8 +399,9 @@ repair_design -slew_margin [dict get $eco slew_margin] -cap_margin [dict get $ec
 set_case_analysis 0 $test_pins
 step_time repair_design
 # Setup repair here sizes and swaps only. With buffering it strung 435 of its 508 buffers into chains, one of
-# 30 buffers on a single path, and removing them is not possible inside the incremental global route.
-repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffering
+# 30 buffers on a single path, and removing them is not possible inside the incremental global route. Taking a
+# buffer out there stopped run real15 with GRT-0703, so buffers stay.
+repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffering -skip_buffer_removal
 step_time repair_setup
 
 repair_timing -hold -hold_margin [dict get $cts hold_margin]

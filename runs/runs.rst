@@ -410,11 +410,11 @@ decided something is in this folder.
      - not read
      - 12_clock_tree.rst
    * - real15, the changed RTL and the core clock tree, from an empty build folder
-     - 2be3ea5
-     - detailed route; the ECO stopped (GRT-0703, then DRT-1231 with a full global route)
-     - -3.09 (global route -1.07)
-     - -75.6 (global route -227.2)
-     - +0.02
+     - 2be3ea5; the ECO's setup repair with ``-skip_buffer_removal``, committed after the run
+     - ECO, after two stops (GRT-0703, DRT-1231); sign-off's slack, electrical and clocks
+     - -0.78 (sign-off -0.777; global route -1.07)
+     - -12.5 (sign-off -12.51; global route -227.2)
+     - scan -0.111 at fast (sign-off)
      - 0
      - 0 router
      - not read
