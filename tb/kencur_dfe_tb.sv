@@ -1064,11 +1064,16 @@ module kencur_dfe_tb;
     expect_register(REGISTER_STATUS, 16'h1 << STATUS_WRITE_DISCARDED, 16'h0, "write_discarded after taken writes");
     expect_register(REGISTER_ID, 16'hffff, ID_VALUE, "identification");
 
-    // a configuration register holds every bit written, before any stream starts
+    // a configuration register holds every bit written, and keeps it while another register is written, before any
+    // stream starts
     spi.write(REGISTER_FIELD_THRESHOLD, 16'h5a5a);
     expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'h5a5a, "field threshold written and read back");
+    spi.write(REGISTER_NOISE_MARGIN, 16'h000f);
+    expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'h5a5a, "field threshold after a write elsewhere");
     spi.write(REGISTER_FIELD_THRESHOLD, 16'ha5a5);
     expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'ha5a5, "field threshold's other bits");
+    spi.write(REGISTER_NOISE_MARGIN, 16'h000f);
+    expect_register(REGISTER_FIELD_THRESHOLD, 16'hffff, 16'ha5a5, "field threshold's other bits after a write elsewhere");
 
     // rst_n returns the registers to their reset values, then the case starts as usual
     start_chip();
