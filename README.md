@@ -30,17 +30,20 @@ The flow changed too: the core clock tree is built from the floorplan (`flow/clo
 `runs/12_clock_tree.rst`), its trunk is wired on Metal4 and Metal5 and held through detailed routing
 (`flow/trunk.tcl`, `runs/16_clock_trunk_wiring.rst`), and the ECO repairs on sign-off's scaled extraction with
 bounded legalization and scan-mode hold delays (`runs/13_bounded_eco.rst`). Run real15 built commit 2be3ea5 from an
-empty build folder to detailed route (`runs/17_closure_run_real15.rst`): global route -1.07 ns, and on sign-off's
-slow extraction the core clock reaches every flop 2.21 to 2.74 ns after the pad (real13: 2.15 to 3.50), with skew
-inside a unit up to 0.49 ns against 0.95. Its ECO stopped twice in the router (GRT-0703 in the incremental route,
-DRT-1231 with a full one), so the changed design has no final database, GDS or sign-off run yet. The worst paths at
-global route are carry chains of 30 to 40 cells and the register file's read multiplexer, 0.8 to 1.1 ns short.
+empty build folder through the ECO (`runs/17_closure_run_real15.rst`). Its ECO stopped twice in the router; the
+third attempt, with the setup repair keeping its buffers (taken into the flow since), ran through, and sign-off's
+slack, electrical and clocks items read its database: setup at the slow corner -0.777 ns on 68 endpoints, -12.51 ns
+in all (real13: -1.027 ns, 404, -57.46), the worst path being one that a later commit registers; scan-mode hold
+-0.111 ns on 14 Gray pointer synchronizers; 15 slew and 23 capacitance misses; a clock slew miss on the BIST's gated
+tree. On sign-off's slow extraction the core clock reaches every flop 2.21 to 2.79 ns after the pad (real13: 2.15
+to 3.50), with skew inside a unit up to 0.50 ns against 0.95. The changed design has no GDS or full sign-off run
+yet.
 
-Closed since real13, each on its own run: scan-mode hold (run e2, +0.038 ns), the trunk's layers (`make final-check`
+Closed since real13, each on its own run: the trunk's layers (`make final-check`
 passes on trial t3d's routed database), the peak power window (run p1, 172.5 mW, IR drop 1.01% and 1.07%), and the
 signal-layer item, which the own check `make layer-check` judges because sign-off counts the ports, the TopMetal2
 openings of the bond pads, as signal wiring (`signoff/pending`, reason 'tool:'). Open: setup at the slow corner,
-slew and capacitance, the clock tree's skew targets, the ECO's two router stops, and the die-area goal. Coverage
+scan-mode hold, clock slew, slew and capacitance, the clock tree's skew targets and the die-area goal. Coverage
 and mutants run in CI. The design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (real13 unless named) | state |
@@ -57,11 +60,11 @@ and mutants run in CI. The design is one flat level, so its flat timing is its o
 | routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | none | met |
-| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65; the ECO of commit 751951e on the same routed database (run e2): -1.121 ns, 277 endpoints, -52.1 ns | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast); scan -0.025 ns at fast, 8 endpoints: SCE pins fed by `scan_en` and the SPI write data into the register file; run e2: met in every mode (+0.038 ns) | met in run e2 |
+| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65; run real15 (changed RTL, new clock tree, through the ECO): -0.777 ns, 68 endpoints, -12.51 ns, typical +2.34 | open, `signoff/pending` |
+| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast; real15 +0.037); scan -0.025 ns at fast, 8 endpoints, met in run e2 (+0.038 ns); run real15: scan -0.111 ns at fast, 14 endpoints, the Gray pointers into their synchronizers | open, `signoff/pending` |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner; run e2: 1 and 19 | open, `signoff/pending` |
-| clock slew | 150 ps | met | met |
+| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner; run e2: 1 and 19; run real15: 15 and 23 | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | met; run real15: 484 ps at 5 pins of the BIST's gated tree at the typical corner, scan port register skew 1.226 ns | open in real15, `signoff/pending` |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
 | power at peak | reported | 172.5 mW in the workload's peak window, 131.8 mW over real13's whole old workload (`power`, run p1 on real13's database, `runs/10_peak_power_window.rst`) | reported |
 | static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.01%, VSS 1.07% in the peak window, 1.26% and 1.34% at 1.25 times (`ir`, run p1) | met |
