@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG := signoff/kencur_dfe.toml
 PYTHON ?= python3
+# cores that the whole sign-off run of `make signoff` takes (its own default is every thread it can start)
+SIGNOFF_JOBS ?= 14
 
 include flow/Makefile
 include checks/checks.mk
@@ -42,7 +44,7 @@ units:
 signoff: finish
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) -k em-check final-check pad-check clock-skew layer-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
