@@ -336,7 +336,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan links between clock domains: $links, each behind a delay cell"
 
-# a delay cell on each core register that captures another clock domain's register directly or through one or two
+# a delay cell on each register that captures another clock domain's register directly or through one or two
 # gates
 # In scan mode the SPI and sample flops take core_clk through the clock muxes and short trees, ahead of the core
 # registers at the ends of the core clock's tree. Their functional crossings to the core registers then need hold
@@ -344,7 +344,10 @@ puts "scan links between clock domains: $links, each behind a delay cell"
 # crossings are bounded by one core clock period in every mode, which leaves room for the delay; a register whose
 # bound leaves less than eco.crossing_setup_slack keeps its path as it is. In run real13 the SPI port's write data
 # reached core.registers.write_data_held through two gates, missed by the one-gate search, and missed scan-mode
-# hold by up to 14 ps.
+# hold by up to 14 ps. The other direction needs it too: in run real15 the core-side read pointers of the capture
+# FIFOs (core.capture_a.sample_fifo.read_gray) missed scan-mode hold by 0.111 ns at the fast corner and 0.184 ns at
+# the slow corner at the first stage of their synchronizers into the adc_clk domain, on 14 endpoints, so every
+# register whose data comes from a register of another domain gets the delay, whichever domain captures.
 proc crossing_source_domains {net levels} {
   set domains {}
   foreach iterm [$net getITerms] {
@@ -368,15 +371,24 @@ proc crossing_source_domains {net levels} {
 set crossings 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {!([string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master]) || [clock_domain $inst] ne "core_clock"} {
+  if {!([string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master])} {
+    continue
+  }
+  set capture [clock_domain $inst]
+  if {$capture eq "unknown"} {
     continue
   }
   set data_pin [$inst findITerm D]
   if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
     continue
   }
-  set sources [crossing_source_domains [$data_pin getNet] [dict get $eco crossing_levels]]
-  if {"adc_clock" ni $sources && "spi_clock" ni $sources} {
+  set foreign 0
+  foreach source [crossing_source_domains [$data_pin getNet] [dict get $eco crossing_levels]] {
+    if {$source ne "unknown" && $source ne $capture} {
+      set foreign 1
+    }
+  }
+  if {!$foreign} {
     continue
   }
   set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
@@ -390,7 +402,84 @@ foreach inst [$block getInsts] {
     -buffer_name "crossing_delay_$crossings" -net_name "crossing_delay_${crossings}_net"
   incr crossings
 }
-puts "core registers that capture another clock domain: $crossings, each behind a delay cell"
+puts "registers that capture another clock domain: $crossings, each behind a delay cell"
+
+# clock pins whose routed slew misses
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. In run real15 the tree under one
+# of the BIST controller's clock gates reached five flops on both sides of a macro row, 484 ps at the typical corner
+# (core.bist.drain_count[0]/CLK): the tree builder sized it from placement, and the router's detour round the row is
+# longer. Each clock net with a register clock pin over eco.clock_slew_slow_ns at the slow corner, on the detailed
+# route's wires, gets a stronger driver: a smaller clock buffer is raised to eco.clock_drive_buffer, and any other
+# driver (a clock gate, a clock multiplexer, a buffer already as strong) gets that buffer beside the pins that miss,
+# at their centre, driving them alone.
+proc repair_clock_slew {limit cell} {
+  set block [ord::get_db_block]
+  set misses {}
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend misses [[$iterm getNet] getName] $iterm
+  }
+  puts [format "clock pins: worst slew %.3f ns at the slow corner, %d nets with pins over %.3f ns" $worst [dict size $misses] $limit]
+  set strength [string range $cell [expr {[string last _ $cell] + 1}] end]
+  set raised 0
+  set added 0
+  dict for {net_name iterms} $misses {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "clock net $net_name: no driving cell, left as it is"
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^sg13g2_buf_(\d+)$} [$master getName] -> size] && $size < $strength} {
+      puts "clock net $net_name: [[$driver getInst] getName] raised from [$master getName] to $cell, [llength $iterms] pins over the limit"
+      replace_cell [[$driver getInst] getName] $cell
+      incr raised
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
+    puts "clock net $net_name: $cell at ($x, $y) ahead of [llength $iterms] pins, driver [[$driver getInst] getName] ([$master getName])"
+    insert_buffer -buffer_cell $cell -net [sta::find_net $net_name] -load_pins $pins -location [list $x $y] \
+      -buffer_name "eco_clock_$added" -net_name "eco_clock_${added}_net"
+    set new_net [[lindex $iterms 0] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setSourceType NETLIST
+      }
+    }
+    incr added
+  }
+  puts "clock nets: $raised drivers raised, $added buffers added"
+}
+repair_clock_slew [dict get $eco clock_slew_slow_ns] [dict get $eco clock_drive_buffer]
+step_time clock_slew
 
 # electrical, setup and hold repair
 set test_pins [get_ports {test_mode scan_en bist_en}]
