@@ -304,6 +304,37 @@ def moving_paths():
     )
 
 
+def early_lock():
+    # Branch A's field-sync detector sets the reference and follows branch A's strongest path, so a window starts
+    # after the reference only when the estimate's strongest path lies later than the path that the detector took.
+    # A path 10 symbols ahead of the main path rises over the last 200 chips of the first PN511 while the main path
+    # dips. The detector locks on it, and the main path still holds more energy over the whole PN511.
+    segments = 3
+    main_end = FIRST_FIELD_SYNC + PN511_START + 510
+    early_end = main_end - 10
+    rise = early_end - 200
+    early = ((rise - 10, 0.03), (rise, 0.8), (early_end + 4, 0.8), (early_end + 14, 0.03))
+    dip = ((rise - 10, 1.0), (rise, 0.1), (main_end + 2, 0.1), (main_end + 12, 1.0))
+    branch_a = Antenna([Path(-20, polar(1.0, 0), early), Path(0, polar(1.0, 0), dip)], snr_db=23)
+    branch_b = Antenna([Path(-20, polar(0.05, -40)), Path(0, polar(1.0, 100))], snr_db=23)
+
+    # P = 234 puts the main path at lag 254, so that lag 255, the last lag of the correlator's peak pass, holds a
+    # power above the window threshold. A threshold shift of 1 lets an earlier path set a window only within 3 dB
+    # of the strongest.
+    case = Case(
+        make_stimulus(9, (branch_a, branch_b), 91, 0.3, field_segments=segments),
+        {"field_segments": segments, "reference_lag": 234, "window_threshold": 1},
+        "a short-lived path 10 symbols ahead of the main path on branch A, on which the first field sync locks, so "
+        "that both windows start 20 lags after the reference (delays of 6 slots) with the main path at lag 254, "
+        "then a relock on the main path at the second field sync",
+    )
+    case.alone = True
+
+    # 200 symbols more, so that the segment after the third swap is on the bus before the fourth field sync
+    case.stimulus.lines += 2 * 200
+    return case
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -317,6 +348,7 @@ CASES = {
     "short_fields": short_fields,
     "split_paths": split_paths,
     "moving_paths": moving_paths,
+    "early_lock": early_lock,
 }
 
 

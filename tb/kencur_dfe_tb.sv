@@ -26,6 +26,7 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_NOISE_A_POWER = 7'h28;
   localparam logic [6:0] REGISTER_NOISE_B_POWER = 7'h29;
   localparam logic [6:0] REGISTER_PWM_DUTY = 7'h2E;
+  localparam logic [6:0] REGISTER_WINDOW_OFFSETS = 7'h2F;
   localparam logic [6:0] REGISTER_UNUSED = 7'h7F;
   localparam logic [15:0] ID_VALUE = 16'hDFE1;
   localparam logic [15:0] CONTROL_RESET_VALUE = 16'h0018;
@@ -69,6 +70,9 @@ module kencur_dfe_tb;
   // apart must beat branch A alone by this much. The common window gives about 0 dB, two equal branches 3 dB.
   localparam real DIVERSITY_GAIN_DB = 1.0;
   localparam int ALONE_MAX = 16;
+
+  // early_lock: both windows at offset 20 after the first swap, so both delay lines at 6 slots
+  localparam logic [15:0] EARLY_LOCK_OFFSETS = 16'h1414;
 
   // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
   localparam int PN511_LAST_INDEX = 514;
@@ -153,6 +157,9 @@ module kencur_dfe_tb;
   // SWAP_BOUNDARY written once the first swap is seen, or -1
   int          boundary_after_first_swap = -1;
 
+  // WINDOW_OFFSETS once the first swap has switched both branches, or -1
+  int          offsets_after_first_swap;
+
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
   longint      pwm_cycle;
@@ -200,7 +207,7 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "relock", "far_echo", "short_fields", "split_paths", "moving_paths":
+      "workload", "headroom", "single_path", "far_echo", "short_fields", "split_paths", "moving_paths", "early_lock":
         run_case(test);
       // The bench has at most twelve runs, so the fading run also plays the case of design review S2 and a window
       // that moves.
@@ -212,6 +219,10 @@ module kencur_dfe_tb;
       "snr_step": begin
         run_case("snr_step");
         run_case("snr_step_slip");
+      end
+      "relock": begin
+        run_case("relock");
+        run_case("early_lock");
       end
       "reset_pin": begin
         run_reset_pin();
@@ -467,6 +478,7 @@ module kencur_dfe_tb;
     logic [15:0] relocks;
     logic [15:0] value;
     swap_symbols.delete();
+    offsets_after_first_swap = -1;
     read_register(REGISTER_SWAP_COUNT, swaps);
     read_register(REGISTER_RELOCK_COUNT, relocks);
     while (!adc.stream_done()) begin
@@ -478,6 +490,11 @@ module kencur_dfe_tb;
         if (swap_symbols.size() == 1 && boundary_after_first_swap >= 0) begin
           spi.write(REGISTER_SWAP_BOUNDARY, 16'(boundary_after_first_swap));
         end
+      end
+      if (swap_symbols.size() != 0 && offsets_after_first_swap < 0 &&
+          symbols.received >= swap_symbols[0] + SWAP_SETTLE_SYMBOLS) begin
+        read_register(REGISTER_WINDOW_OFFSETS, value);
+        offsets_after_first_swap = int'(value);
       end
       read_register(REGISTER_RELOCK_COUNT, value);
       if (value != relocks) begin
@@ -697,14 +714,21 @@ module kencur_dfe_tb;
     if (name == "relock") begin
       check(value >= 2, $sformatf("relock count %0d, no relock after the first acquisition", value));
       check_sync_spacing(2, 2);
+    end else if (name == "early_lock") begin
+      check(value == 2, $sformatf("relock count %0d, not one relock on the main path", value));
+      check_sync_spacing(1, 2);
+      check(offsets_after_first_swap == int'(EARLY_LOCK_OFFSETS),
+            $sformatf("WINDOW_OFFSETS %04h after the first swap, expected %04h", offsets_after_first_swap,
+                      EARLY_LOCK_OFFSETS));
     end else begin
       check(value == 1, $sformatf("relock count %0d in a case with one acquisition", value));
       check_sync_spacing(0, 2);
     end
-    if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock" || name == "split_paths") begin
+    if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock" || name == "split_paths" ||
+        name == "early_lock") begin
       check_slicer_after_swaps();
     end
-    if (name == "split_paths") begin
+    if (name == "split_paths" || name == "early_lock") begin
       check_diversity_gain();
     end
     if (name == "snr_step_slip") begin
@@ -717,7 +741,7 @@ module kencur_dfe_tb;
     // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
     // +judge_eye, which the own check eye-check gives, so that its miss leaves the other checks of the run in force.
     if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
-        name == "split_paths" ||
+        name == "split_paths" || name == "early_lock" ||
         $test$plusargs("judge_eye")) begin
       check_slicer_after_training();
     end
