@@ -335,6 +335,26 @@ def early_lock():
     return case
 
 
+def pre_echo():
+    # Branch A's pre-echo lies 15 dB below its main path, so its lags from -22 on are above the window threshold
+    # and A's window starts at offset -22, with a delay of 27 slots. The window then leaves A's main path out, which
+    # reaches the combiner as an echo 10 symbols late. Branch A's low SNR keeps that echo's share small.
+    segments = 3
+    branch_a = Antenna([Path(-20, polar(0.18, 140)), Path(0, polar(1.0, 0))], snr_db=17)
+    branch_b = Antenna([Path(-20, polar(0.03, -80)), Path(0, polar(0.8, 60))], snr_db=26)
+    case = Case(
+        make_stimulus(6, (branch_a, branch_b), 93, -0.8, field_segments=segments),
+        {"field_segments": segments},
+        "a pre-echo 10 symbols ahead of the main path on branch A, 15 dB below it, which places A's window 22 lags "
+        "before the reference (a delay of 27 slots), while branch B's window stays on its main path",
+    )
+    case.alone = True
+
+    # 200 symbols more, so that the segment after the second swap is on the bus before the third freeze
+    case.stimulus.lines += 2 * 200
+    return case
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -349,6 +369,7 @@ CASES = {
     "split_paths": split_paths,
     "moving_paths": moving_paths,
     "early_lock": early_lock,
+    "pre_echo": pre_echo,
 }
 
 

@@ -71,8 +71,10 @@ module kencur_dfe_tb;
   localparam real DIVERSITY_GAIN_DB = 1.0;
   localparam int ALONE_MAX = 16;
 
-  // early_lock: both windows at offset 20 after the first swap, so both delay lines at 6 slots
+  // WINDOW_OFFSETS after the first swap: early_lock both windows at offset 20 (delays of 6 slots), pre_echo
+  // branch A's window at offset -22 (a delay of 27 slots) and branch B's at 0
   localparam logic [15:0] EARLY_LOCK_OFFSETS = 16'h1414;
+  localparam logic [15:0] PRE_ECHO_OFFSETS = 16'h00EA;
 
   // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
   localparam int PN511_LAST_INDEX = 514;
@@ -207,7 +209,7 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "far_echo", "short_fields", "split_paths", "moving_paths", "early_lock":
+      "workload", "headroom", "single_path", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo":
         run_case(test);
       // The bench has at most twelve runs, so the fading run also plays the case of design review S2 and a window
       // that moves.
@@ -223,6 +225,10 @@ module kencur_dfe_tb;
       "relock": begin
         run_case("relock");
         run_case("early_lock");
+      end
+      "far_echo": begin
+        run_case("far_echo");
+        run_case("pre_echo");
       end
       "reset_pin": begin
         run_reset_pin();
@@ -596,6 +602,11 @@ module kencur_dfe_tb;
     end
   endtask
 
+  task automatic check_offsets_after_first_swap(input logic [15:0] expected);
+    check(offsets_after_first_swap == int'(expected),
+          $sformatf("WINDOW_OFFSETS %04h after the first swap, expected %04h", offsets_after_first_swap, expected));
+  endtask
+
   // a configuration register as setup.hex leaves it
   function automatic int setup_setting(input logic [6:0] address, input logic [15:0] reset_value);
     logic [15:0] value;
@@ -717,18 +728,19 @@ module kencur_dfe_tb;
     end else if (name == "early_lock") begin
       check(value == 2, $sformatf("relock count %0d, not one relock on the main path", value));
       check_sync_spacing(1, 2);
-      check(offsets_after_first_swap == int'(EARLY_LOCK_OFFSETS),
-            $sformatf("WINDOW_OFFSETS %04h after the first swap, expected %04h", offsets_after_first_swap,
-                      EARLY_LOCK_OFFSETS));
+      check_offsets_after_first_swap(EARLY_LOCK_OFFSETS);
     end else begin
       check(value == 1, $sformatf("relock count %0d in a case with one acquisition", value));
       check_sync_spacing(0, 2);
     end
     if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock" || name == "split_paths" ||
-        name == "early_lock") begin
+        name == "early_lock" || name == "pre_echo") begin
       check_slicer_after_swaps();
     end
-    if (name == "split_paths" || name == "early_lock") begin
+    if (name == "pre_echo") begin
+      check_offsets_after_first_swap(PRE_ECHO_OFFSETS);
+    end
+    if (name == "split_paths" || name == "early_lock" || name == "pre_echo") begin
       check_diversity_gain();
     end
     if (name == "snr_step_slip") begin
@@ -741,7 +753,7 @@ module kencur_dfe_tb;
     // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
     // +judge_eye, which the own check eye-check gives, so that its miss leaves the other checks of the run in force.
     if (name == "workload" || name == "headroom" || name == "single_path" || name == "fading" || name == "relock" ||
-        name == "split_paths" || name == "early_lock" ||
+        name == "split_paths" || name == "early_lock" || name == "pre_echo" ||
         $test$plusargs("judge_eye")) begin
       check_slicer_after_training();
     end
