@@ -67,7 +67,7 @@ line that names its generator.
      - line 0 the number of ADC lines, line 1 the number of soft symbols, then ``AAVVVV`` for each register that
        must read ``VVVV`` at the end of the case, ended by ``ffffff``
    * - ``alone.hex``
-     - swap, in ``split_paths`` only
+     - swap, in ``split_paths``, ``early_lock`` and ``pre_echo`` only
      - 8 hex digits: the mean square slicer error of branch A alone after that swap, in hundredths
 
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
@@ -150,13 +150,24 @@ describes each case. The cases are described in the stimulus section.
      - 10,924
      - 8,667
      - 3
+   * - ``early_lock``
+     - 19,434
+     - 9,460
+     - 7,213
+     - 3
+   * - ``pre_echo``
+     - 14,442
+     - 6,964
+     - 4,707
+     - 2
 
-``split_paths`` also has ``alone.hex``: ``make_cases.py`` plays the same stream with branch B's samples zero through
-the model and measures the slicer error after each swap as the testbench does. Branch B alone cannot be played,
-since the carrier and timing loops follow branch A, so branch A alone stands for the better branch. Every case ends
-at least 33 slots after the start of its last segment, so that a swap there has switched both branches.
+``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
+with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
+Branch B alone cannot be played, since the carrier and timing loops follow branch A, so branch A alone stands for
+the better branch. Every case ends at least 33 slots after the start of its last segment, so that a swap there has
+switched both branches.
 
-All cases together take 2.8 MB. Writing them takes about 15 s, nearly all of it in the model.
+All cases together take 4.2 MB. Writing them takes about 15 s, nearly all of it in the model.
 
 The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
 ``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
@@ -230,15 +241,20 @@ listed symbols have arrived.
        ``split_paths`` also at least 1 dB below the error of branch A alone after every swap but the first (design
        review S2); in ``moving_paths`` one window move (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
    * - ``relock``
-     - ``relock``
+     - ``relock``, then ``early_lock``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
        the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
-       they wrap after word 319
+       they wrap after word 319. In ``early_lock`` also WINDOW_OFFSETS 0x1414 after the first swap (both windows
+       at offset 20, both delays 6 slots), exactly one relock, and the slicer error at least 1 dB below that of
+       branch A alone after every swap but the first
    * - ``far_echo``
-     - ``far_echo``
+     - ``far_echo``, then ``pre_echo``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
        and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale; the
-       slicer error after the first training only with ``+judge_eye`` (``make eye-check``)
+       slicer error after the first training only with ``+judge_eye`` (``make eye-check``). In ``pre_echo``
+       WINDOW_OFFSETS 0x00EA after the first swap (branch A's window at offset -22, a delay of 27 slots), the
+       slicer error after the second swap and after the first training, and at least 1 dB below that of branch A
+       alone after the second swap
    * - ``reset_pin``
      - ``workload``
      - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the
@@ -263,7 +279,7 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``fading`` run plays three cases, each from its own ``rst_n``.
+``fading`` run plays three cases and the ``relock`` and ``far_echo`` runs two, each from its own ``rst_n``.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.7 against 41.6 for
@@ -273,6 +289,25 @@ testbench) gives 42.9 against 42.3, -0.06 dB, and the run fails.
 In ``moving_paths`` branch B's earlier path, 10 dB below its later one, places B's first window at offset -4. It
 then fades to 35 dB below, so the second estimate finds offset 30, enters service in the old windows, and B's
 window moves at the third field-sync segment. The slicer error of this case is printed but not judged.
+
+In ``early_lock`` a window starts after the reference. Branch A's field-sync detector sets the reference and follows
+the strongest path of branch A, so this needs an estimate whose strongest path lies later than the path that the
+detector locked on. Both antennas have their main path at delay 0 and a path 20 half-symbols earlier (0.03 on A,
+0.05 on B), at 23 dB SNR each. On branch A the earlier path rises to 0.8 over the last 200 chips of the first field
+sync's PN511 while the main path dips to 0.1, so the detector locks on the earlier path, but over the whole PN511 the
+main path still has 3.8 times its lag power. WINDOW_THRESHOLD is 1, so the earlier path does not place the window,
+and the first estimate puts both windows at offset 20 with delays of 6 slots. P is 234, which puts the main path at
+lag 254 and its skirt at lag 255, the last lag of the peak pass, at 0.71 of the strongest power on branch B, above
+the window threshold. The second field sync relocks on the main path, and the relock's free re-estimation brings
+both windows back to offset 0. After the second and third swaps the slicer error is 34.3 and 23.4 against 85.8 and
+43.2 for branch A alone, 3.98 and 2.66 dB better.
+
+In ``pre_echo`` a window starts before the reference. Branch A has a pre-echo 20 half-symbols ahead of its main
+path and 15 dB below it, at 17 dB SNR, and branch B has its main path alone at 26 dB (its pre-echo lies 28 dB
+down). The lags of A's pre-echo from -22 on lie above the window threshold of 1/128, so A's window starts at offset
+-22, with a delay of 27 slots, and B's stays at 0. A's window leaves A's main path out, and that path reaches the
+combiner as an echo 10 symbols late, which the feedback filter cancels. Branch A's low SNR keeps its share of the
+combination small. After the second swap the slicer error is 37.7 against 89.8 for branch A alone, 3.77 dB better.
 
 The slicer error after the first training is judged where the interface specification makes the soft symbols valid
 (section Valid soft symbols), on the 832 symbols from symbol index 515 of the first trained field-sync segment, with
@@ -306,6 +341,12 @@ the first swap after the acquisition is trained. Results, from the bench on the 
    * - ``split_paths`` (in the ``fading`` run)
      - 2,813
      - 28.16
+   * - ``early_lock`` (in the ``relock`` run)
+     - 4,487
+     - 25.88
+   * - ``pre_echo`` (in the ``far_echo`` run)
+     - 1,981
+     - 39.86
    * - ``far_echo`` (``make eye-check``)
      - 1,981
      - 53.75
@@ -445,7 +486,9 @@ Design review findings
        window)
    * - W1, W9, the window search, its threshold and its range
      - the correlator's unit check: an earlier path 30 lags ahead taken, one below a threshold of 1/8 left out, a
-       peak outside the range counted, a later strongest path 29 lags after P with an earlier path kept
+       peak outside the range counted, a later strongest path 29 lags after P with an earlier path kept; in the
+       bench ``pre_echo`` (an earlier path taken, offset -22) and ``early_lock`` (offset 20 in both branches, the
+       strongest lag next to lag 255)
    * - W2, W5, W6, W8, windows moving at a field-sync segment, per-branch swap slots, reset state
      - ``moving_paths`` (one move with a falling delay, bit exact); the branch unit check: a free placement, a move
        cancelled by the next freeze, moves with a rising and a falling delay, a relock before a free placement, every
@@ -571,13 +614,32 @@ A freeze can be accepted less than 640 slots after the last estimate completed. 
 from before the last freeze, with the gap of the frozen time (9,215 to 9,251 core cycles) between them and the newer
 ones, and the estimate correlates across the gap. The acceptance rule (sync correlator section, Freeze) only asks
 for 1,280 samples since reset. It happens only when a relock finds a field sync soon after a swap. In the probe run
-described under mutant 107 the freeze came 500 slots after the estimate completed, 140 of the 640 stored pairs were
+described under mutant 109 the freeze came 500 slots after the estimate completed, 140 of the 640 stored pairs were
 older than the last freeze, and the slicer error in the segment after the following swap was 98.3. The model cannot
 give the symbols there, since it resumes its store at the freeze, so no bench run covers it.
 
-Seven of sign-off's drawn mutants survived the bench of run real13 (default draw). Each was run against the new
-tests, with all twelve runs, from the mutated RTL that sign-off builds (``+signoff_mutant=N``), and the draw was then
-repeated by ``make ci-function``:
+``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw) catches 27 of 30
+drawn mutants over all modules and 18 of 20 in control. Two of them are caught only by cases added for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 27 (all)
+     - ``rtl/branch_delay.sv:30``, ``line[76]`` of branch A's delay line stuck at 1
+     - ``pre_echo`` in the ``far_echo`` run. The flattened array holds stage 0 in its top bits, so ``line[76]`` is
+       bit 6 of stage 26 (in sign-off's mutated netlist the register has 26 stages before it and 5 after). Stage 26
+       is read only at a delay of 27 slots, a window offset of -22, which no other case gives
+   * - 104 (control)
+     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in ``s3_valid && (state == WINDOW)`` of
+       correlator B
+     - ``early_lock`` in the ``relock`` run. Between two valid lag powers the test then sees the last power of the
+       peak pass, at lag 255, with the first lag of the window pass. With P at 234 branch B's main path lies at lag
+       254 and its skirt at lag 255 above the window threshold, so B's window goes to offset -32 and the symbols differ
+
+Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
 
 .. list-table::
    :header-rows: 1
@@ -585,47 +647,43 @@ repeated by ``make ci-function``:
    * - mutant
      - change
      - outcome
-   * - 11 (all)
-     - ``rtl/slicer.sv:122``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
+   * - 10 (all)
+     - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
-   * - 15 (all)
+   * - 14 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
-     - equivalent, see below; it survives every run, although five runs now train on a whole PN511
-   * - 31 (all)
-     - ``rtl/branch_combiner.sv:57``, ``u_relock`` never reset
+     - equivalent, see below; it survives every run, although five runs train on a whole PN511
+   * - 32 (all)
+     - ``rtl/branch_combiner.sv:59``, ``u_relock`` never reset
      - equivalent, see below
-   * - 96 (control)
-     - ``rtl/correlation_engine.sv:92``, ``pass_start >= 9'd318`` stuck at 0
-     - caught by ``relock``, whose relock estimate starts its passes at store word 300, so that the passes from
-       lag 80 on wrap after word 319 (sync correlator section, Correlation); its symbols then differ from the model's
-   * - 107 (control)
-     - ``rtl/sample_store.sv:162``, ``merge_pipe[2]`` stuck at 1 as a condition
-     - survives, see below
-   * - 111 (control)
-     - ``rtl/weight_generator.sv:237``, ``swap_boundary > swap_boundary_worst`` stuck at 1
-     - caught by ``single_path``, whose swaps at boundaries 3 and 2 leave SWAP_BOUNDARY_WORST at 3 (it reads 2)
-   * - 112 (control)
-     - ``rtl/sram_collar.sv:73``, ``~bist_mode`` stuck at 1
+   * - 105 (control)
+     - ``rtl/weight_generator.sv:261``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+     - equivalent in effect: it clears ``reestimation_busy`` at the end of a move's switch as well, where it is
+       already low, since a move ends 33 slots after the start of a field-sync segment and the next freeze comes
+       after symbol 515
+   * - 109 (control)
+     - ``rtl/sample_store.sv:166``, ``merge_pipe[2]`` stuck at 1 as the condition of the merged write in
+       correlator B's store
      - survives, see below
 
-Mutant 11 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
+Mutant 10 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
 exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
 32,768 values were checked.
 
-Mutant 15 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
+Mutant 14 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
 symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
 into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
 index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
 can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
 
-Mutant 31 cannot change the output. ``u_relock`` is high for one slot after a relock, and a datapath reset that meets
+Mutant 32 cannot change the output. ``u_relock`` is high for one slot after a relock, and a datapath reset that meets
 that slot leaves it high into the first slot after the reset. The equalizer then sets its pending restart, which the
 reset has set already, and disarms its hold for that slot instead of arming it. The hold acts only at an error power
 of 256 or more, and the error power stays zero until symbols are locked, which takes at least a segment after any
 reset, by which time the hold is armed in both designs. Training needs ``segment_locked``, which the reset clears in
 the same register line.
 
-Mutant 107 changes where a completed store word of correlator B is written when its write has to wait for the
+Mutant 109 changes where a completed store word of correlator B is written when its write has to wait for the
 weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
 from one turn of the store earlier. The store overwrites them within 640 slots. A freeze sees them only if it is
 accepted within those 640 slots. The reads end about 880 slots after a freeze, and with a field sync found where
@@ -637,34 +695,5 @@ found about 60 symbols after that swap and its freeze accepted 159 symbols after
 word 301), but the case cannot be a bench case, because the model lets the store resume at the freeze and cannot
 give the symbols after such an early freeze (see the store weakness above). The mutant stays a survivor.
 
-Mutant 112 lets correlator A's span memory collar pass functional requests to the macro while ``bist_mode`` is high.
-The macro takes its BIST port then, so nothing is written, and the only change is the read data that the collar
-captures for the correlator during a test. The interface specification gives the SRAMs to the BIST while
-``bist_en`` is high and requires a core soft reset after every test, which clears what the correlator computed
-meanwhile. No test from the specification can see it, but the mutant is not equivalent in the strict sense.
-
 The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
 its time limit.
-
-The per-branch windows change the draw. ``signoff run --only lock,design,bench,coverage,mutants`` on them (after the
-merge with the pipelined products, default draw) catches 27 of 30 and 17 of 20 in control. Six survive: 11 and 15
-as above, 110 (the merge mutant 107 above, now at ``rtl/sample_store.sv:166``), and three in the new logic:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - why the bench misses it
-   * - 28 (all)
-     - ``rtl/branch_delay.sv:30``, bit 6 of stage 5 of branch A's delay line stuck at 1
-     - stage 5 is read only at a delay of 6 slots, and the cases use delays of 1, 16 and 18
-   * - 105 (control)
-     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in the condition that records an earlier path
-     - between two valid lag powers the test sees the last power with the next lag, which shows only when the last
-       power of the peak pass, at lag 255, lies above the window threshold and the first lag of the window pass more
-       than 18 lags ahead of the strongest; no case has a path at lag 255
-   * - 106 (control)
-     - ``rtl/weight_generator.sv:261``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
-     - it clears ``reestimation_busy`` at the end of a move's switch as well, where it is already low, since a move
-       ends 33 slots after the start of a field-sync segment and the next freeze comes after symbol 515

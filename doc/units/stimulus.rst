@@ -146,6 +146,21 @@ during a re-estimation, so that every status it expects has settled.
        it out. After the last segment the carrier is swept below the NCO's lowest frequency and back, with a stronger
        pilot, so that the carrier loop rests at its negative limit, and branch A's samples then alternate so that the
        timing loop passes its positive limit
+   * - ``early_lock``
+     - A: -20: 0.03, 0: 1.0. B: -20: 0.05, 0: 1.0. Over the last 200 chips of the first PN511 branch A's earlier
+       path rises to 0.8 and its main path dips to 0.1
+     - 23, 23
+     - 3
+     - 19,434
+     - the first field sync locks on the earlier path, so both windows start 20 lags after the reference (delays of
+       6 slots), with P at 234 and the main path at lag 254, until the second field sync relocks on the main path
+   * - ``pre_echo``
+     - A: -20: 0.18, 0: 1.0. B: -20: 0.03, 0: 0.8
+     - 17, 26
+     - 3
+     - 14,442
+     - branch A's pre-echo lies above the window threshold, so A's window starts 22 lags before the reference (a
+       delay of 27 slots), and A's main path reaches the combiner as an echo 10 symbols late
 
 The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case uses a carrier offset of
 3 x 10^-5 cycles per symbol (about 320 Hz). Echo delays are even, because an echo at an odd half-symbol delay can

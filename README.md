@@ -53,7 +53,7 @@ and mutants run in CI. The design is one flat level, so its flat timing is its o
 | new taps in service | by segment boundary 3 | boundary 2 (bench, RTL) | met |
 | bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` on the synthesized and final netlists | met |
 | coverage | 90% of lines and branches | passes (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 with the per-branch windows (`signoff run --only mutants` after the merge with the pipelined products); the six survivors are listed in `doc/verification.rst` | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`signoff run --only lock,design,bench,coverage,mutants`, default draw); the five survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`); 74,625 in run cc3 | met |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`); with the per-branch windows and the cut carry chains 3,638 x 2,235 um (8,130,930 um2, run cc3) | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
