@@ -23,10 +23,10 @@ inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_finish = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -161,3 +161,9 @@ check_floorplan_bad: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan.odb
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)
+
+# the ECO's row-orientation check, shown failing on the placed chip with one cell flipped against its row
+row_orientation_bad: $(FLOW_BUILD)/place.odb
+	ORIENTATION_ODB=$< openroad -no_init -exit tests/cases/row_orientation_bad.tcl > $(FLOW_BUILD)/row_orientation_bad.log 2>&1
+	grep -q "ROW ORIENTATION BAD INPUT CAUGHT" $(FLOW_BUILD)/row_orientation_bad.log
+	grep -q "row orientation: 1 cells against their row" $(FLOW_BUILD)/row_orientation_bad.log

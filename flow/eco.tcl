@@ -268,6 +268,7 @@ while {[llength $nets] > 0} {
 puts "datapath reset tree: $resized buffers raised to $reset_cell"
 
 source flow/lockup.tcl
+source flow/row_orientation.tcl
 insert_lockup_latches [dict get $settings scan chains]
 
 # a delay cell on each scan link between clock domains
@@ -582,9 +583,24 @@ proc free_overlaps {inst group start} {
     if {$other ne $inst && [$other getPlacementStatus] eq "LOCKED" && [$other_box yMin] == [$box yMin]
         && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
       $other setPlacementStatus PLACED
-      $other setLocation {*}[dict get $start [$other getName]]
+      put_back $other [dict get $start [$other getName]]
     }
   }
+}
+
+# A cell's place is its location and its orientation. detailed_placement flips a cell that it moves into a row of
+# the other orientation, so a cell sent back to an earlier place takes that place's orientation with it; run rc2
+# sent cells back by location alone and left 377 of them flipped against their rows, with their VDD pins on the
+# VSS rails (sign-off's grid, lvs and drc items).
+proc place_of {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc put_back {inst place} {
+  lassign $place x y orient
+  # setOrient keeps the cell's origin and so moves its lower-left corner: the orientation first, then the location
+  $inst setOrient $orient
+  $inst setLocation $x $y
 }
 
 # Legalization with room made: the unchanged logic cells within 20 um of a cell without room may give way, within
@@ -596,7 +612,7 @@ proc legalize_with_room {group stuck bound before start locked revertable yieldi
   upvar $yielding_name yielding $reverted_name reverted
   set home {}
   foreach inst $locked {
-    dict set home [$inst getName] [$inst getLocation]
+    dict set home [$inst getName] [place_of $inst]
   }
   lassign [lmap limit $bound {ord::microns_to_dbu $limit}] reach_x reach_y
   set freed 0
@@ -624,7 +640,7 @@ proc legalize_with_room {group stuck bound before start locked revertable yieldi
         lassign [$inst getLocation] x1 y1
         if {[$inst getPlacementStatus] ne "LOCKED" && ($round >= 100 || $inst in $stuck || abs($x1 - $x0) > $reach_x
             || abs($y1 - $y0) > $reach_y)} {
-          $inst setLocation {*}[dict get $home [$inst getName]]
+          put_back $inst [dict get $home [$inst getName]]
           $inst setPlacementStatus LOCKED
           free_overlaps $inst $group $start
           set yielding [lsearch -all -inline -not -exact $yielding $inst]
@@ -642,7 +658,7 @@ proc legalize_with_room {group stuck bound before start locked revertable yieldi
           lassign [dict get $before $name] master x y
           puts "resize of $name to [[$inst getMaster] getName] taken back: no room within the bound"
           replace_cell $name $master
-          $inst setLocation {*}[dict get $start $name]
+          put_back $inst [dict get $start $name]
           $inst setPlacementStatus LOCKED
           incr reverted
           free_overlaps $inst $group $start
@@ -674,7 +690,7 @@ proc legalize_changed {before bound} {
       continue
     }
     set name [$inst getName]
-    dict set start $name [$inst getLocation]
+    dict set start $name [place_of $inst]
     if {![dict exists $before $name]} {
       lappend new $inst
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
@@ -725,6 +741,9 @@ proc legalize_changed {before bound} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  if {[check_row_orientation] > 0} {
+    error "legalization left cells against their row's orientation"
+  }
   # the largest move, straight line, of a changed cell and of an unchanged one that gave way
   foreach kind {changed yielding} cells [list [concat $resized $new] [lsort -unique $yielding]] {
     set largest($kind) 0.0
