@@ -449,3 +449,13 @@ decided something is in this folder.
      - not run
      - 74,625 cells synthesized
      - 18_carry_chains.rst
+   * - rc2, whole chip and whole sign-off from an empty build folder (SIGNOFF FAIL)
+     - 47d3510
+     - ECO, GDS, views, sign-off
+     - -5.158
+     - -66.58
+     - -0.012
+     - 0
+     - 15,890 (377 cells flipped by the ECO)
+     - 1,598,207 (74,366 cells synthesized)
+     - 19_release_candidate_rc2.rst

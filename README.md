@@ -7,72 +7,63 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run real13](runs/final.png)
+![routed layout of run rc2](runs/final.png)
 
 ## Status
 
-The chip is not signed off. The last full sign-off run is run real13 (commit 197d51a, `runs/09_clean_rebuild.rst`):
-SIGNOFF FAIL with 25 checks passed, slack, electrical and routing open, and drc clean once a stale pending row was
-removed. Its figures fill the table below unless a row names another run.
+The chip is not signed off, and release 1.0 is not made. The last full sign-off run is run rc2: commit 47d3510
+built from an empty build folder with `make signoff` (`runs/19_release_candidate_rc2.rst`). Its verdict is
+SIGNOFF FAIL: 18 checks passed; grid, routing, ir, drc, lvs, parasitics and record failed; slack, clocks,
+electrical and goals are open (`signoff/pending`). Its figures fill the table below unless a row names another run.
 
-Since real13 the RTL has changed for four reasons, each with its record: the matched-filter and feedforward products
-are pipelined for logic depth (`runs/11_pipelined_products.rst`), the remaining carry chains of the equalizer,
-matched filters, derotators and error power are cut and the register read is registered (`runs/18_carry_chains.rst`), each branch has its own matched-filter window with
-a delay line behind it (design review S2 and findings W1 to W10 in `doc/design_review.rst`,
-`runs/14_per_branch_window.rst`), the pairing detector no longer accepts a field sync right after a pairing slip
-(`doc/verification.rst`). The synthesized netlist grew from 63,163
-to 74,625 cells, and at 52% utilization the die from 3,638 x 2,046 to 3,638 x 2,235 um, over the outline goal
-(`signoff/pending`). Run cc3 took that RTL to global route at -1.74/-99.8 ns, where run real15 (before the
-carry chains were cut) read -1.07/-227.2: the total fell by half, and the worst path moved to wires in the weight
-generator's control.
+Most of rc2's failures have one cause in the flow: the ECO's bounded legalization sent cells that had given way back
+to their earlier places by location alone, and left 377 cells flipped against their rows, with their VDD pins on the
+VSS rails. That cut 1,377 supply pins off the grid, shorted VDD to VSS in `lvs` and `routing`, stopped `ir` and the
+EM and power-report checks, and gave 15,890 well and implant markers in `drc`. Commit 70e2cb7 mends the ECO and
+stops the stage if any cell stands against its row (`make row_orientation_bad` shows the check failing); it has
+not yet been run through a sign-off. Setup at the slow corner reads -5.158 ns because the ECO's reroute gave 13
+nets detours of 1.4 to 2.2 mm; before the ECO the detailed route read -3.73 ns, and the ECO's repair, before its
+reroute, -0.635 ns on the scaled extraction. Still open beside these: a Via2 cut short and two Metal5 minimum-area
+markers at the core clock trunk's pad end, one TopMetal2 spacing marker on the west pad row, one net with partial
+parasitics, scan-mode hold on the capture FIFO's scan path, the clock tree's skew targets, and the die-area goal.
 
-The flow changed too: the core clock tree is built from the floorplan (`flow/clock_tree.tcl`,
-`runs/12_clock_tree.rst`), its trunk is wired on Metal4 and Metal5 and held through detailed routing
-(`flow/trunk.tcl`, `runs/16_clock_trunk_wiring.rst`), and the ECO repairs on sign-off's scaled extraction with
-bounded legalization and scan-mode hold delays (`runs/13_bounded_eco.rst`). Run real15 built commit 2be3ea5 from an
-empty build folder through the ECO (`runs/17_closure_run_real15.rst`). Its ECO stopped twice in the router; the
-third attempt, with the setup repair keeping its buffers (taken into the flow since), ran through, and sign-off's
-slack, electrical and clocks items read its database: setup at the slow corner -0.777 ns on 68 endpoints, -12.51 ns
-in all (real13: -1.027 ns, 404, -57.46), the worst path being one that a later commit registers; scan-mode hold
--0.111 ns on 14 Gray pointer synchronizers; 15 slew and 23 capacitance misses; a clock slew miss on the BIST's gated
-tree. On sign-off's slow extraction the core clock reaches every flop 2.21 to 2.79 ns after the pad (real13: 2.15
-to 3.50), with skew inside a unit up to 0.50 ns against 0.95. The changed design has no GDS or full sign-off run
-yet.
+Run rc2's earlier figures, real13's (commit 197d51a, `runs/09_clean_rebuild.rst`) and real15's
+(`runs/17_closure_run_real15.rst`) stand in the table where rc2 could not measure. Since real13 the RTL has changed
+for the reasons in `runs/11_pipelined_products.rst`, `runs/14_per_branch_window.rst` and `runs/18_carry_chains.rst`
+(design review S2 and findings W1 to W10 in `doc/design_review.rst`), and the flow builds the core clock tree from
+the floorplan (`flow/clock_tree.tcl`), wires its trunk on Metal4 and Metal5 (`flow/trunk.tcl`) and repairs on
+sign-off's scaled extraction in a bounded ECO (`flow/eco.tcl`). The design is one flat level, so its flat timing
+is its own sign-off timing.
 
-Closed since real13, each on its own run: the trunk's layers (`make final-check`
-passes on trial t3d's routed database), the peak power window (run p1, 172.5 mW, IR drop 1.01% and 1.07%), and the
-signal-layer item, which the own check `make layer-check` judges because sign-off counts the ports, the TopMetal2
-openings of the bond pads, as signal wiring (`signoff/pending`, reason 'tool:'). Open: setup at the slow corner,
-scan-mode hold, clock slew, slew and capacitance, the clock tree's skew targets and the die-area goal. Coverage
-and mutants run in CI. The design is one flat level, so its flat timing is its own sign-off timing.
-
-| target | specification | measured (real13 unless named) | state |
+| target | specification | measured (run rc2, commit 47d3510, unless named) | state |
 |---|---|---|---|
-| throughput, workload | 10.76 Msym/s | 10.76 (bench, RTL) | met |
-| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (bench, RTL) | met |
-| new taps in service | by segment boundary 3 | boundary 2 (bench, RTL) | met |
-| bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` on the synthesized and final netlists | met |
-| coverage | 90% of lines and branches | passes (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`signoff run --only lock,design,bench,coverage,mutants`, default draw); the five survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 62,917 at 96 taps (`size`); 74,625 in run cc3 | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3638 x 2046 um, core 2917.92 x 1323.00 um; 52.0% at placement, 55.6% routed (`make final-check`); with the per-branch windows and the cut carry chains 3,638 x 2,235 um (8,130,930 um2, run cc3) | 52% met, outline goal open, `signoff/pending` |
+| throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
+| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
+| new taps in service | by segment boundary 3 | boundary 2 (`bench`, RTL) | met |
+| bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on the synthesized and final netlists | met |
+| coverage | 90% of lines and branches | lines 98.0%, branches 97.2% (`coverage`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw); the five survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 74,366 (`size`) | met |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.7% routed | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
-| routing | no open, short or rule fault | 0 router violations, no open net (`routing`, `lvs`, `flow/route_opens.py`) | met |
-| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
+| supply grid | every supply pin connected | 1,377 VDD and 1,377 VSS pins cut off by 377 cells that the ECO left flipped against their rows (`grid`); real13 met | failed; ECO mended in 70e2cb7, not yet rerun |
+| routing | no open, short or rule fault | one VDD-to-VSS short on Metal1 (a flipped cell), one Via2 cut short and two Metal5 minimum-area markers at the core clock trunk's pad end (`routing`); one net with partial parasitics (`parasitics`); real13 met | failed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,094 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | none | met |
-| setup, slow corner | 0 ns | func and bist -1.027 ns, 404 endpoints, -57.5 ns in all; typical +2.00, fast +3.74; scan +3.65; run real15 (changed RTL, new clock tree, through the ECO): -0.777 ns, 68 endpoints, -12.51 ns, typical +2.34 | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.039 ns at fast; real15 +0.037); scan -0.025 ns at fast, 8 endpoints, met in run e2 (+0.038 ns); run real15: scan -0.111 ns at fast, 14 endpoints, the Gray pointers into their synchronizers | open, `signoff/pending` |
+| setup, slow corner | 0 ns | func and bist -5.158 ns, 114 endpoints, -66.58 ns in all, on nets that the ECO's reroute detoured (detailed route -3.73 ns); typical +0.413, fast +3.013; scan +3.013; real15 -0.777, real13 -1.027 | open, `signoff/pending` |
+| hold | 0 ns | func and bist met at every corner (+0.030 ns at fast); scan -0.012 ns at fast, 4 endpoints, the capture FIFO's Gray pointer into its synchronizer's scan input | open, `signoff/pending` |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 16 slew and 31 capacitance misses at the slow corner; run e2: 1 and 19; run real15: 15 and 23 | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | met; run real15: 484 ps at 5 pins of the BIST's gated tree at the typical corner, scan port register skew 1.226 ns | open in real15, `signoff/pending` |
-| constraints and clocks (`sdc`, `constrained`, `exceptions`, `clocks`) | pass | pass | met |
-| power at peak | reported | 172.5 mW in the workload's peak window, 131.8 mW over real13's whole old workload (`power`, run p1 on real13's database, `runs/10_peak_power_window.rst`) | reported |
-| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.01%, VSS 1.07% in the peak window, 1.26% and 1.34% at 1.25 times (`ir`, run p1) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 34.6% (VDD Metal1), vias 13.6% per cut (`make em-check` on run p1's currents); read per um2 of cut, Via1 to Via4 of the whole workload stand at 83.1% (`doc/power_integrity.rst`) | met per cut |
-| core clock trunk | double width and spacing on Metal4 and Metal5 | real13: pad-to-root net 42.0 of 1,301.1 um on Metal4 and Metal5; trial t3d with `flow/trunk.tcl` (real13's placement, the new tree, routed and through the ECO): pad net 64.7 of 64.7 um, root net 1,981.3 of 1,981.3 um, `make final-check` passes | met on trial t3d, not yet on a rebuild, `signoff/pending` |
-| LVS | pass | every pin and port on its net | met |
-| DRC, seal ring and fill | clean | no counted marker in the main, front-end, density, wells and extra decks 0 to 5 (`drc`, 88 minutes); 837 Pad.fR markers where the kit's bond pad meets its I/O cell, which sign-off notes and does not count | met |
-| own checks on the routed chip | pass | reset, BIST, a planted fault in each of the ten SRAMs, scan shift through all eight chains (1,155 to 1,157 cells), pads against the pad order sheet | met |
+| slew and capacitance | Liberty and SDC limits | 54 slew and 30 capacitance misses at the slow corner, on the detoured nets; real15 15 and 23 | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 105.7 ps; scan-mode port register skew 1.323 ns | skew open, `signoff/pending` |
+| constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
+| power at peak | reported | 208.7 mW in the workload's peak window at the typical corner (SRAMs 43.0, clock 64.4, pads 6.7 mW) (`power`) | reported |
+| static IR drop at peak | 2% per rail at 1.25 times peak | not measured in rc2 (`ir` stopped: VDD not in one piece); run p1 on real13's database: VDD 1.01%, VSS 1.07%, 1.26% and 1.34% at 1.25 times | open in rc2 |
+| supply EM at peak | under 60% of the LEF's DC limit | not measured in rc2 (no currents); run p1: worst 34.6% (VDD Metal1), vias 13.6% per cut (`doc/power_integrity.rst`) | open in rc2 |
+| core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 64.7 of 64.7 um and root net 3,594.0 of 3,594.0 um on Metal4 and Metal5 (`make final-check`, 7 of 7) | met |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | 2.243 to 2.867 ns, chip skew 0.624 ns, six units over 0.20 ns (`core.weights` 0.587) (`make clock-skew`) | open, `signoff/pending` |
+| LVS | pass | one VDD-to-VSS short at a flipped cell; every other pin and port on its net | failed |
+| DRC, seal ring and fill | clean | 15,890 markers, nearly all well and implant rules at the flipped cells, plus M5.d at the trunk's pad end and one TM2.b on the west pad row (`drc`, 101 minutes); real13 clean | failed |
+| own checks on the routed chip | pass | reset, BIST, a planted fault in each of the ten SRAMs, scan shift through all eight chains, pads against the pad order sheet, trunk and supply entry | met |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
