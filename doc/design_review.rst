@@ -92,13 +92,17 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - Peak SRAM power is 62 mW from the Liberty access energies, not 50.
      - minor
      - Peak estimate 120 to 145 mW, and the grid is sized from the sign-off power of the peak workload.
-     - sign-off power and IR on the ``workload`` run (not yet run)
+     - sign-off ``power`` and ``ir`` in the workload's peak window: run p1 on run real13's database, 172.5 mW, VDD
+       1.01% and VSS 1.07% (1.26% and 1.34% at 1.25 times peak, ``runs/10_peak_power_window.rst``); run rc2,
+       208.7 mW at the typical corner, SRAMs 43.0 mW, with ``ir`` stopped by its supply pins cut off
+       (``runs/19_release_candidate_rc2.rst``)
    * - R12
      - EM is limited by the Via4 cuts between the Metal5 straps and each SRAM's Metal4 pins, not by the top-metal
        straps.
      - minor
      - Straps are sized from IR, via counts from the cut-layer limits read per cut.
-     - the EM script on the sign-off current report (not yet run)
+     - ``make em-check`` on run p1's currents: worst 34.6% (VDD Metal1), vias 13.6% per cut
+       (``doc/power_integrity.rst``); not measured on run rc2, whose ``ir`` wrote no currents
    * - S1
      - A path fading from 1.0 to 0.7 during a field leaves the feedforward filter trained to a gain of 1.43. New taps
        restore the combined gain to one at the swap, and half the decisions are then wrong.
