@@ -35,9 +35,8 @@ that window: SRAMs 43.0 mW, clock 64.4 mW, pads 6.7 mW, the rest logic (internal
 pins off the grid, ``ir`` stopped with "VDD is not in one piece", and ``make em-check`` and ``make power-report``
 found no currents to read. The drop, pad current and EM tables below therefore stay those of run real13's database
 (and of run p1 for the peak window) until a run with the mended ECO reaches ``ir``. rc2's peak power is 21% above
-run p1's 172.5 mW on real13's older netlist, so the drop at peak scales to about 1.22% and 1.30% and at 1.25 times
-peak to about 1.53% and 1.62%: an estimate by linear scaling, not a measurement, and the VSS figure then sits at the
-1.6% limit.
+run p1's 172.5 mW on real13's older netlist, so the drop at peak scales to about 1.22% and 1.29% (limit 1.6%)
+and at 1.25 times peak to about 1.53% and 1.62% (limit 2%): an estimate by linear scaling, not a measurement.
 
 Figures of run real13
 ---------------------
