@@ -30,8 +30,8 @@ Run rc2
 
 Run rc2 (commit 47d3510, ``runs/19_release_candidate_rc2.rst``) is the first whole sign-off run with the peak
 window set (475,716.2 to 573,577.9 ns of the workload). Its ``power`` item reads 208.7 mW at the typical corner in
-that window: SRAMs 43.0 mW, clock 64.4 mW, pads 6.7 mW, the rest logic (internal 161.3, switching 47.4, leakage
-0.02 mW). Its drop and EM were not measured: 377 cells that the ECO left flipped against their rows cut 1,377 supply
+that window: SRAMs 43.0 mW, clock 64.4 mW, pads 6.7 mW and logic the rest; by kind, internal 161.3, switching
+47.4 and leakage 0.02 mW. Its drop and EM were not measured: 377 cells that the ECO left flipped against their rows cut 1,377 supply
 pins off the grid, ``ir`` stopped with "VDD is not in one piece", and ``make em-check`` and ``make power-report``
 found no currents to read. The drop, pad current and EM tables below therefore stay those of run real13's database
 (and of run p1 for the peak window) until a run with the mended ECO reaches ``ir``. rc2's peak power is 21% above
