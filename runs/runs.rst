@@ -459,3 +459,13 @@ decided something is in this folder.
      - 15,890 (377 cells flipped by the ECO)
      - 1,598,207 (74,366 cells synthesized)
      - 19_release_candidate_rc2.rst
+   * - rc3, rc2's detailed route through the ECO that keeps each returned cell's orientation
+     - 70e2cb7
+     - ECO, sign-off of grid, ir, timing and routing
+     - -4.135
+     - -83.6
+     - -0.012
+     - 0
+     - not run (0 cells against their rows)
+     -
+     - 20_eco_row_orientation_rc3.rst
