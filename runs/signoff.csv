@@ -1,6 +1,8 @@
 name,figure,value
 kencur_dfe,bench_headroom_msym_per_s,11.4057
 kencur_dfe,bench_msym_per_s,10.7601
+kencur_dfe,bench_peak_end_ns,573578
+kencur_dfe,bench_peak_start_ns,475716
 kencur_dfe,bench_tap_swap_boundary,2
 kencur_dfe,cell_area_um2,1.59844e+06
 kencur_dfe,core_area_um2,4.4119e+06
