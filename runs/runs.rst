@@ -469,3 +469,13 @@ decided something is in this folder.
      - not run (0 cells against their rows)
      -
      - 20_eco_row_orientation_rc3.rst
+   * - rc4, whole chip and whole sign-off from an empty build folder (SIGNOFF FAIL); release 1.0 built from it
+     - df14509
+     - ECO, GDS, views, sign-off
+     - -0.926
+     - -7.29
+     - -0.012
+     - 0
+     - 3 (two M5.d and one TM2.b)
+     - 1,598,439 (74,366 cells synthesized)
+     - 21_release_candidate_rc4.rst
