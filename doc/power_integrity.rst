@@ -25,18 +25,158 @@ Static drop is linear in the cell currents, so the drop at 1.25 times peak is 1.
 The limit of sign-off's drop at the window's power, ``ir_drop_pct`` in ``signoff/kencur_dfe.limits.toml``, is
 therefore 1.6%.
 
-Run rc2
--------
+Run rc4: the figures of release 1.0
+-----------------------------------
 
-Run rc2 (commit 47d3510, ``runs/19_release_candidate_rc2.rst``) is the first whole sign-off run with the peak
-window set (475,716.2 to 573,577.9 ns of the workload). Its ``power`` item reads 208.7 mW at the typical corner in
-that window: SRAMs 43.0 mW, clock 64.4 mW, pads 6.7 mW and logic the rest; by kind, internal 161.3, switching
-47.4 and leakage 0.02 mW. Its drop and EM were not measured: 377 cells that the ECO left flipped against their rows cut 1,377 supply
-pins off the grid, ``ir`` stopped with "VDD is not in one piece", and ``make em-check`` and ``make power-report``
-found no currents to read. The drop, pad current and EM tables below therefore stay those of run real13's database
-(and of run p1 for the peak window) until a run with the mended ECO reaches ``ir``. rc2's peak power is 21% above
-run p1's 172.5 mW on real13's older netlist, so the drop at peak scales to about 1.22% and 1.29% (limit 1.6%)
-and at 1.25 times peak to about 1.53% and 1.62% (limit 2%): an estimate by linear scaling, not a measurement.
+Run rc4 (commit df14509 built from an empty build folder with ``make signoff``, ``runs/21_release_candidate_rc4.rst``)
+is the run of release 1.0. ``make em-check power-report`` read its sign-off output and final database; the tables
+below are ``build/emcheck/power/power_integrity.txt`` of that run. The window is the workload's peak, 475,716 to
+573,578 ns, where a field-sync re-estimation in both branches overlaps full-rate equalization
+(``bench_peak_start_ns`` and ``bench_peak_end_ns``).
+
+.. list-table:: Power by group, run rc4, typical corner, peak window
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - SRAMs
+     - 42.96
+     - 20.6%
+   * - clock network
+     - 64.41
+     - 30.9%
+   * - logic (registers 71.22, gates 23.38)
+     - 94.60
+     - 45.3%
+   * - pads
+     - 6.72
+     - 3.2%
+   * - total (internal 161.26, switching 47.41, leakage 0.024)
+     - 208.69
+     -
+
+.. list-table:: Static drop, run rc4
+   :header-rows: 1
+
+   * - rail
+     - at peak (limit 1.6%)
+     - at 1.25 times peak (limit 2%)
+     - worst place
+   * - VDD
+     - 1.358% (16.30 mV)
+     - 1.698% (20.38 mV)
+     - ``clock_delay10137`` at (745.9, 570.3) um
+   * - VSS
+     - 1.377% (16.50 mV)
+     - 1.722% (20.62 mV)
+     - ``clkbuf_leaf_13_clock_tap_west0_0_net10073`` at (719.8, 702.7) um
+
+.. figure:: ../runs/ir_drop_rc4.png
+
+   Static drop of run rc4 at peak, VDD above VSS, at 10 um a pixel: the worst drop of the cell pins in each pixel,
+   from dark blue (0 mV) to red (16.53 mV). White squares are the bond pads that feed the rail.
+
+.. list-table:: Current of each core supply pad at peak, run rc4
+   :header-rows: 1
+
+   * - pad
+     - current (mA)
+     - share of its rail
+     - at 1.25 times peak (mA)
+   * - ``pad_vdd_south``
+     - 49.62
+     - 29.5%
+     - 62.02
+   * - ``pad_vdd_north_2``
+     - 43.83
+     - 26.0%
+     - 54.79
+   * - ``pad_vdd_north_1``
+     - 38.96
+     - 23.1%
+     - 48.70
+   * - ``pad_vdd_north_0``
+     - 35.59
+     - 21.1%
+     - 44.49
+   * - ``pad_vdd_east``, ``pad_vdd_west``
+     - 0.15 each
+     - 0.1% each
+     - 0.18, 0.19
+   * - ``pad_vss_south``
+     - 37.71
+     - 22.4%
+     - 47.14
+   * - ``pad_vss_north_0``, ``_1``, ``_2``
+     - 35.05, 34.10, 30.48
+     - 20.8%, 20.3%, 18.1%
+     - 43.81, 42.62, 38.09
+   * - ``pad_vss_east``
+     - 30.81
+     - 18.3%
+     - 38.51
+   * - ``pad_vss_west``
+     - 0.16
+     - 0.1%
+     - 0.20
+
+Each rail carries 168.31 mA at peak. The south pair carries 29.5% of VDD and 22.4% of VSS. The east and west VDD
+pads and the west VSS pad carry under 1% each in the solution: their straps meet the ring far from the cell rows'
+load, where the TopMetal2 grid (VDD) and TopMetal1 (VSS) give the current a lower path from the north and south
+pads. This is a reading of the static solution, not yet analysed further.
+
+.. list-table:: Supply EM at peak, run rc4, worst item of each layer (limit 60% of the LEF's DC limit)
+   :header-rows: 1
+
+   * - net and layer
+     - current, size
+     - share of the limit
+     - place
+   * - VDD TopMetal2
+     - 49.74 mA, 10 um strap
+     - 31.1%
+     - south VDD strap at (2143, 326.5) um
+   * - VSS Metal1
+     - 0.169 mA, 0.44 um rail
+     - 38.5%
+     - (2002.3, 483.8) um
+   * - VDD Metal1
+     - 0.136 mA, 0.44 um rail
+     - 30.8%
+     - (1859.5, 464.9) um
+   * - VSS TopMetal2, TopMetal1
+     - 25.02 mA, 6 um; 37.76 mA, 10 um
+     - 26.1%, 25.2%
+     - east ring corner; south VSS strap
+   * - Metal5 (SRAM straps), Metal4 (SRAM pins)
+     - 0.616 mA, 2 um; 0.839 mA, 2.81 um
+     - 15.4%, 14.9%
+     - VDD
+   * - VSS TopVia2
+     - 37.75 mA, 25 cuts
+     - 15.1% a cut (18.6% by area)
+     - south VSS strap on the ring
+   * - VDD TopVia1
+     - 1.165 mA, 6 cuts
+     - 13.9% a cut (78.6% by area)
+     - SRAM strap at (435, 1821.9) um
+   * - VDD Via4
+     - 0.347 mA, 24 cuts
+     - 3.6% a cut (100.0% by area)
+     - SRAM pin at (1603.85, 1806.86) um
+   * - VSS Via1 to Via4
+     - 0.129 mA, 14 cuts a layer
+     - 2.3% a cut (63.7% by area)
+     - stack at (2460, 1194.5) um
+
+Read per cut, as sign-off's help gives the LEF's cut-layer figure and as the judgement above uses, every via stands
+under 16% at peak. Read per um² of cut, VDD's Via4 at an SRAM pin reaches 100.0%, VDD's TopVia1 78.6%, and the
+Via1 to Via4 stacks 56.8% (VDD) and 63.7% (VSS), at or over 60% (the section on the cut layers' reading below).
+
+Run rc2 (commit 47d3510, ``runs/19_release_candidate_rc2.rst``) had the same netlist and peak window (208.7 mW),
+but its ECO left 377 cells flipped against their rows, ``ir`` stopped with "VDD is not in one piece", and its drop
+and EM were not measured.
 
 Figures of run real13
 ---------------------
@@ -44,8 +184,9 @@ Figures of run real13
 The figures below come from run real13 (``runs/09_clean_rebuild.rst``): its routed database and its sign-off
 output, read by ``make em-check power-report POWER_RUN=real13`` with ``SIGNOFF_OUT`` and ``FINAL_ODB`` set to them.
 In run real13 the ``[power]`` table named the workload alone, with no window, so the figures are the average over
-the whole 674 us workload and not yet the peak of a field-sync re-estimation overlapping full-rate equalization.
-They must be read again from the first run with the window set.
+the whole 674 us workload and not the peak of a field-sync re-estimation overlapping full-rate equalization. They
+stand here as the earlier netlist's average, beside run rc4's peak figures above; the sizing table below is read
+from them.
 
 .. list-table:: Power by group, run real13, typical corner, whole workload
    :header-rows: 1
@@ -214,7 +355,9 @@ What EM and IR set
 ------------------
 
 ``flow/pdn.tcl`` builds the grid. The table gives each element's worst share at the window's power of run real13
-and the smallest size that keeps it under 60% at that power. The figures scale with the peak's power.
+and the smallest size that keeps it under 60% at that power. The figures scale with the peak's power: at run rc4's
+peak (208.7 mW, 1.58 times real13's average) the worst shares are 31.1% (south VDD strap) and 38.5% (a Metal1 rail),
+so every element keeps a margin under 60% read per cut.
 
 .. list-table::
    :header-rows: 1
@@ -276,5 +419,4 @@ Not analysed
   package or bond wire resistance.
 - Electromigration of signal and clock nets, and of the I/O supplies IOVDD and IOVSS, which feed no core cell.
 - The current inside the pad cells and the SRAMs, which their LEF views do not show.
-- The drop and EM at the peak window, until a run with the window set. The figures of run real13 are the whole
-  workload's average.
+- The power pads' own current. The east and west pads' small shares (above) are read from the static solution only.
