@@ -38,6 +38,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the length of each signal net's global route guides, to find the nets that the reroute lengthens
+# a length in database units, as a wide integer, in um (ord::dbu_to_microns takes only a 32-bit integer)
+proc microns {length} {
+  return [expr {double($length) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+  }
+  return $length
+}
+# nets whose guides have grown by over 500 um since the detailed route, in the log
+proc report_guide_growth {label} {
+  global guided_length
+  set block [ord::get_db_block]
+  set grown 0
+  set worst {none 0 0}
+  dict for {name length} $guided_length {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set before [microns $length]
+    set after [microns [guide_length $net]]
+    if {$after - $before > 500.0} {
+      incr grown
+    }
+    if {$after - $before > [lindex $worst 2] - [lindex $worst 1]} {
+      set worst [list $name $before $after]
+    }
+  }
+  puts [format "guides after the %s: %d nets grown by over 500 um; most %s, %.1f -> %.1f um" $label $grown {*}$worst]
+}
+set guided_length {}
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    dict set guided_length [$net getName] [guide_length $net]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $guides
+  }
+}
+
+# A rerouted net whose pins all still lie in the guides that it was routed on keeps those guides, where the new
+# ones are eco.guide_growth_um or more longer. The incremental global route of the changed nets, with the rest of
+# the chip's demand fixed, sends some of them round the SRAM rows: run rc4's ECO brought seven nets out 1.4 to 1.8 mm
+# longer, and on rc4's detailed route at 6 threads 26 nets' guides grew by over 500 um (core.cfg_window_threshold[1]
+# from 958 to 3,305 um). Their earlier guides were routed without a violation, and a cell that gave way moved at
+# most 18 um. On rc4's detailed route this kept the guides of 8 nets; 44 more had a new or moved pin outside them.
+proc pins_in_guides {net guides} {
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set inside 0
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      if {[$pin xMin] <= $x1 && [$pin xMax] >= $x0 && [$pin yMin] <= $y1 && [$pin yMax] >= $y0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc keep_earlier_guides {touched growth} {
+  global saved_guides
+  set kept 0
+  set moved 0
+  foreach {name net} $touched {
+    if {![dict exists $saved_guides $name]} {
+      continue
+    }
+    set guides [dict get $saved_guides $name]
+    set before 0
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      incr before [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+    if {[microns [expr {[guide_length $net] - $before}]] < $growth} {
+      continue
+    }
+    if {![pins_in_guides $net $guides]} {
+      incr moved
+      continue
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $created setIsConnectedToTerm $term
+    }
+    incr kept
+  }
+  puts "nets routed again on their earlier guides: $kept; $moved more with a pin outside them keep the new ones"
+}
+
 remove_fillers
 global_route -congestion_iterations 100
 set incremental [expr {![info exists ::env(ECO_GROUTE)] || $::env(ECO_GROUTE) eq "incremental"}]
@@ -330,12 +438,16 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$scan_pin getAvgXY] found x y
-  insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$scan_pin getNet] getName]] \
-    -load_pins [list [sta::find_pin [$scan_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name "scan_link_delay_$links" -net_name "scan_link_delay_${links}_net"
+  # Run rc4 left the link from a capture FIFO's Gray read pointer into its synchronizer's first stage 12 ps short
+  # of hold in scan mode at the fast corner behind one delay cell, so each link gets eco.scan_link_delay_cells.
+  for {set stage 0} {$stage < [dict get $eco scan_link_delay_cells]} {incr stage} {
+    insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$scan_pin getNet] getName]] \
+      -load_pins [list [sta::find_pin [$scan_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "scan_link_delay_${links}_$stage" -net_name "scan_link_delay_${links}_${stage}_net"
+  }
   incr links
 }
-puts "scan links between clock domains: $links, each behind a delay cell"
+puts "scan links between clock domains: $links, each behind [dict get $eco scan_link_delay_cells] delay cells"
 
 # a delay cell on each register that captures another clock domain's register directly or through one or two
 # gates
@@ -811,6 +923,9 @@ proc route_again {touched round} {
     global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt
   }
   step_time "global_route $round round"
+  report_guide_growth "$round round's global route"
+  keep_earlier_guides $touched [dict get $::eco guide_growth_um]
+  report_guide_growth "$round round's guides kept"
   hold_trunk
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -837,7 +952,8 @@ route_again $touched first
 
 # antenna rounds on the changed nets, as in detailed routing
 # repair_antennas reports success whether or not it placed a diode, so the rounds stop when the count of diodes
-# stays the same
+# stays the same. Run rc4's ECO stopped after three rounds with one net left over the ratio (net11816, 211 against
+# 200, sign-off's antenna item), so the ECO allows five.
 proc count_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -848,10 +964,12 @@ proc count_diodes {} {
   return $count
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   remove_fillers
   set diodes [count_diodes]
+  report_guide_growth "antenna round [expr {$round + 1}]'s detailed route"
   repair_antennas sg13g2_antennanp -ratio_margin 30
+  report_guide_growth "antenna round [expr {$round + 1}]'s diodes"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   if {[count_diodes] == $diodes} {
@@ -863,6 +981,7 @@ for {set round 0} {$round < 3} {incr round} {
 release_trunk
 check_antennas -report_file $build/eco_antennas.txt
 write_db $build/eco.odb
+
 
 # violations left by the router
 set markers 0

@@ -68,6 +68,38 @@ proc rail_via {wire via x y} {
   }
   odb::dbSBox_create $wire $via $x $y STRIPE
 }
+# A strap that runs beside a grid stripe of its own net on the same layer, closer than the layer's spacing, leaves a
+# notch: run rc4's west VDD strap ended 1.88 um below a TopMetal2 stripe (TM2.b, 2.0 um, at (335.00, 883.94) um). The
+# strap is then widened to meet the stripe.
+proc strap_create {wire layer x0 y0 x1 y1} {
+  set space [$layer getSpacing]
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $layer} {
+      continue
+    }
+    if {$x1 - $x0 > $y1 - $y0} {
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        if {[$box yMin] >= $y1 && [$box yMin] - $y1 < $space} {
+          puts "strap widened by [expr {([$box yMin] - $y1) / 1000.0}] um to meet a stripe at y [expr {[$box yMin] / 1000.0}] um"
+          set y1 [$box yMin]
+        } elseif {[$box yMax] <= $y0 && $y0 - [$box yMax] < $space} {
+          puts "strap widened by [expr {($y0 - [$box yMax]) / 1000.0}] um to meet a stripe at y [expr {[$box yMax] / 1000.0}] um"
+          set y0 [$box yMax]
+        }
+      }
+    } elseif {[$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {[$box xMin] >= $x1 && [$box xMin] - $x1 < $space} {
+        puts "strap widened by [expr {([$box xMin] - $x1) / 1000.0}] um to meet a stripe at x [expr {[$box xMin] / 1000.0}] um"
+        set x1 [$box xMin]
+      } elseif {[$box xMax] <= $x0 && $x0 - [$box xMax] < $space} {
+        puts "strap widened by [expr {($x0 - [$box xMax]) / 1000.0}] um to meet a stripe at x [expr {[$box xMax] / 1000.0}] um"
+        set x0 [$box xMax]
+      }
+    }
+  }
+  odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
@@ -97,23 +129,23 @@ foreach inst [$block getInsts] {
   set reach [expr {$net_name eq "VDD" ? 38500 : 20000}]
   set layer [expr {$net_name eq "VDD" ? $top2 : $top1}]
   if {[$pad yMax] <= [$die yMin] + 320000} {
-    odb::dbSBox_create $wire $layer [expr {$center_x - $half}] [expr {[$pad yMax] - $reach}] [expr {$center_x + $half}] $south_y1 STRIPE
+    strap_create $wire $layer [expr {$center_x - $half}] [expr {[$pad yMax] - $reach}] [expr {$center_x + $half}] $south_y1
     if {$net_name eq "VSS"} {
       rail_via $wire $rail_via $center_x [expr {($south_y0 + $south_y1) / 2}]
     }
   } elseif {[$pad yMin] >= [$die yMax] - 320000} {
-    odb::dbSBox_create $wire $layer [expr {$center_x - $half}] $north_y0 [expr {$center_x + $half}] [expr {[$pad yMin] + $reach}] STRIPE
+    strap_create $wire $layer [expr {$center_x - $half}] $north_y0 [expr {$center_x + $half}] [expr {[$pad yMin] + $reach}]
     if {$net_name eq "VSS"} {
       rail_via $wire $rail_via $center_x [expr {($north_y0 + $north_y1) / 2}]
     }
   } elseif {[$pad xMax] <= [$die xMin] + 320000} {
-    odb::dbSBox_create $wire $top2 [expr {[$pad xMax] - $reach}] [expr {$center_y - $half}] $west_x1 [expr {$center_y + $half}] STRIPE
+    strap_create $wire $top2 [expr {[$pad xMax] - $reach}] [expr {$center_y - $half}] $west_x1 [expr {$center_y + $half}]
     rail_via $wire $rail_via [expr {($west_x0 + $west_x1) / 2}] $center_y
     if {$net_name eq "VSS"} {
       rail_via $wire $rail_via [expr {[$pad xMax] - $reach / 2 - 1000}] $center_y
     }
   } else {
-    odb::dbSBox_create $wire $top2 $east_x0 [expr {$center_y - $half}] [expr {[$pad xMin] + $reach}] [expr {$center_y + $half}] STRIPE
+    strap_create $wire $top2 $east_x0 [expr {$center_y - $half}] [expr {[$pad xMin] + $reach}] [expr {$center_y + $half}]
     rail_via $wire $rail_via [expr {($east_x0 + $east_x1) / 2}] $center_y
     if {$net_name eq "VSS"} {
       rail_via $wire $rail_via [expr {[$pad xMin] + $reach / 2 + 1000}] $center_y

@@ -144,7 +144,15 @@ proc trunk_shapes {net columns taken} {
     error "trunk net [$net getName] has no driver or no load"
   }
   set shapes {}
-  lassign [pin_point $driver] layer x y tall
+  if {[string match PAD* [[[$driver getInst] getMaster] getType]]} {
+    # A pad's core-side pin lies inside the pad's Metal2 and Via2 obstruction, which covers the whole cell: a via
+    # there cut-shorts with the pad's own shapes (run rc2, Via2 at the core clock pad). The pin's Metal2 is carried
+    # out across the pad's edge, and the vias stand outside the pad.
+    lassign [pad_exit $driver] layer x y tall edge_x edge_y
+    lappend shapes [list wire Metal2 $edge_x $edge_y $x $y]
+  } else {
+    lassign [pin_point $driver] layer x y tall
+  }
   set column [free_column $x $columns $taken_columns 5000]
   lappend taken_columns $column
   foreach via [stack_vias $layer $tall] {
@@ -176,7 +184,61 @@ proc trunk_shapes {net columns taken} {
       lappend unique $shape
     }
   }
-  return $unique
+  # no Via4 where no Metal5 wire starts or ends: where the Metal4 column stands on a pin's own x, the pin's stack
+  # meets the column on Metal4, and a Via4 there would leave a Metal5 landing under the minimum area (run rc2: M5.d
+  # at the core clock pad's stack and at the root buffer's)
+  set ends {}
+  foreach shape $unique {
+    if {[lindex $shape 0] eq "wire" && [lindex $shape 1] eq "Metal5"} {
+      lassign $shape kind layer x0 y0 x1 y1
+      lappend ends "$x0,$y0" "$x1,$y1"
+    }
+  }
+  set kept {}
+  foreach shape $unique {
+    if {[lindex $shape 0] eq "via" && [lindex $shape 1] eq "Via4_YX" && "[lindex $shape 2],[lindex $shape 3]" ni $ends} {
+      continue
+    }
+    lappend kept $shape
+  }
+  return $kept
+}
+
+# where a trunk leaves a pad: the pin's Metal2 runs out across the pad's core-side edge to a point 1 um outside it
+# returns the point's layer, x and y, its shape (tall or wide) and the point on the pad's edge
+proc pad_exit {iterm} {
+  set cell [[$iterm getInst] getBBox]
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer box
+    if {[$layer getName] ne "Metal2"} {
+      continue
+    }
+    set x [snap [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set y [snap [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[$box yMin] == [$cell yMin]} {
+      return [list Metal2 $x [expr {[$cell yMin] - 1000}] 1 $x [$cell yMin]]
+    }
+    if {[$box yMax] == [$cell yMax]} {
+      return [list Metal2 $x [expr {[$cell yMax] + 1000}] 1 $x [$cell yMax]]
+    }
+    if {[$box xMin] == [$cell xMin]} {
+      return [list Metal2 [expr {[$cell xMin] - 1000}] $y 0 [$cell xMin] $y]
+    }
+    if {[$box xMax] == [$cell xMax]} {
+      return [list Metal2 [expr {[$cell xMax] + 1000}] $y 0 [$cell xMax] $y]
+    }
+  }
+  error "no Metal2 pin shape on the edge of [[$iterm getInst] getName] for [$iterm getName]"
+}
+
+# a layer's width and spacing in the trunk's non-default rule, or the layer's own where the rule has none
+# (Metal2, at a pad's exit)
+proc trunk_layer_rule {rule layer} {
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return [list [$layer getWidth] [$layer getSpacing]]
+  }
+  return [list [$layer_rule getWidth] [$layer_rule getSpacing]]
 }
 
 # the trunk as special nets, with spacing blockages
@@ -207,12 +269,13 @@ proc hold_trunk {} {
       }
       lassign $shape kind layer_name x0 y0 x1 y1
       set layer [$tech findLayer $layer_name]
-      set half [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+      lassign [trunk_layer_rule $rule $layer] width spacing
+      set half [expr {$width / 2}]
       set box [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
         [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
       odb::dbSBox_create $swire $layer {*}$box NONE
       set blockage [odb::dbObstruction_create $block $layer {*}$box]
-      $blockage setMinSpacing [[$rule getLayerRule $layer] getSpacing]
+      $blockage setMinSpacing $spacing
       lappend blockages $blockage
     }
     # The router reads a special net's guides too, and stops on guides that no longer reach a pin.
@@ -258,7 +321,11 @@ proc release_trunk {} {
       }
       lassign $shape kind layer_name x0 y0 x1 y1
       set layer [$tech findLayer $layer_name]
-      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      if {[$rule getLayerRule $layer] eq "NULL"} {
+        $encoder newPath $layer ROUTED
+      } else {
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      }
       $encoder addPoint $x0 $y0
       $encoder addPoint $x1 $y1
     }
