@@ -139,6 +139,10 @@ metals, Metal1 rails on every row, and via stacks from Metal1 to TopMetal1. Over
 Metal5 straps at a 15 um pitch cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
 and join the TopMetal1 straps above.
 
+Each core supply pad joins its ring by a 10 um strap (VDD on TopMetal2, VSS on TopMetal1 past the VDD ring). A strap
+that would end closer to a stripe of its own net on the same layer than the layer's spacing is widened to meet it:
+in run rc4 the west VDD strap ended 1.88 um below a TopMetal2 stripe, a TM2.b marker (2.0 um).
+
 The ``VDD!`` pins of each SRAM cover only the part of the macro next to its pin edge, and the
 ``VDDARRAY!`` pins the rest, with a gap of about 6.4 um between them. The VDD straps lie 10 um above
 the macro's lower edge and every 15 um after, and the VSS straps midway between them. With this
@@ -374,7 +378,11 @@ from its driver's pin through a via stack to Metal5, runs on Metal5 to a Metal4 
 down that column past every load, and on Metal5 again to each load, where a via stack drops to the
 load's pin. A column keeps 5 um clear of the power grid's via stacks under the TopMetal1 straps and
 of the other trunk column. The first via of each stack has the long landing that Metal2 needs for
-its minimum area, and so does the next one on Metal3. While the rest of the chip is routed, the
+its minimum area, and so does the next one on Metal3. The core clock pad's pin lies inside the pad's Metal2 and
+Via2 obstruction, which covers the whole cell, so the pin's Metal2 is carried 1 um out across the pad's edge and the
+via stack stands there (in run rc4, a stack on the pin inside the pad cut-shorted with the pad's shapes). Where a
+column stands on a pin's own x, the pin's stack meets it on Metal4 and has no Via4, which would leave a Metal5
+landing under the minimum area (rc4's M5.d markers). While the rest of the chip is routed, the
 trunk nets are special nets with these shapes as special wires, which the detailed router leaves
 alone, and each Metal4 and Metal5 wire is covered by a blockage that asks for the rule's double
 spacing. The router reads a special net's guides too, so the trunk's guides are dropped. After the
@@ -432,6 +440,11 @@ their placement.
   repair, the delay that its scan-mode budget asks for went behind the gate that joins ``spi_cs_n``
   and ``rst_n`` (run real12), and ``rst_n`` then missed recovery at the SPI port by 0.33 ns.
   ``spi_cs_n`` has 22 ns of setup to spare.
+- Each scan link between clock domains (a scan data pin fed by a flop of another domain) gets
+  ``eco.scan_link_delay_cells`` delay cells, two since run rc4: in scan mode the ``adc_clk`` and
+  ``spi_sclk`` flops shift on ``core_clk`` through the clock muxes, earlier than the core registers,
+  and with one cell rc4 missed hold by 0.012 ns at the fast corner on the capture FIFO's Gray read
+  pointer into its synchronizer's first stage.
 - A delay cell goes on the data input of each core register that captures an SPI or sample
   register directly or through one or two gates (``eco.crossing_levels``), unless the crossing's
   bound leaves it less than 1.0 ns of setup (``eco.crossing_setup_slack``). In scan mode those
@@ -474,9 +487,15 @@ names the cells that it could not place in its report file (``eco_legalization.j
 stops naming them after 1,000 lines. The wires of every net that touches a changed cell and of every clock net that ``route_opens.py``
 found open are taken out, and those nets are routed again inside an incremental global route that
 follows a full global route of the chip. Without the full route first, the incremental route stopped
-twice with GRT-0228 on an edge whose usage count had gone below zero. The core clock's trunk is wired
-again from its cells' places and held as in detailed routing (``flow/trunk.tcl``). Detailed routing and up to three
-antenna rounds follow, and ``route_opens.py`` must then find no open clock net. The stage's last
+twice with GRT-0228 on an edge whose usage count had gone below zero. The incremental route, with the rest of the
+chip's demand fixed, sends some of the changed nets round the SRAM rows (run rc4: seven nets 1.4 to 1.8 mm longer
+after the ECO). The stage logs every net whose guides grew by over 500 um, and a net whose pins all still lie in the
+guides it was routed on keeps those guides where the new ones are ``eco.guide_growth_um`` (200 um) longer; on rc4's
+detailed route that kept 8 nets, while 44 had a new or moved pin outside their old guides
+(``runs/21_release_candidate_rc4.rst``). The core clock's trunk is wired
+again from its cells' places and held as in detailed routing (``flow/trunk.tcl``). Detailed routing and up to five
+antenna rounds follow (three until run rc4, whose third and last round left one net at ratio 211 against 200),
+and ``route_opens.py`` must then find no open clock net. The stage's last
 figures come from the extraction of the final wires, scaled as sign-off scales them; on run e2 they
 equalled sign-off's (``runs/13_bounded_eco.rst``).
 

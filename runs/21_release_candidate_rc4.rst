@@ -71,7 +71,8 @@ Run rc2 reached -5.158 ns on the same detailed route (its figures are equal to r
 The difference is in the ECO's reroute. In rc4 seven nets came out of the ECO 1.39 to 1.81 mm longer than detailed
 route had them (``core.window_b_offset[0]`` 492 to 2,301 um), none on the worst paths, where rc2's 13 detours
 (``net9912`` 623 to 2,692 um) lay on them. The incremental global route of the ECO gives these detours, and which
-nets take them changes from run to run (see below).
+nets take them changes from run to run (see below). Trial rc3 ran the ECO of this same commit on rc2's detailed route
+at 8 threads and read -4.14 ns: the stages up to detailed route repeat their figures, the ECO's reroute does not.
 
 What failed, and why
 --------------------

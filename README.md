@@ -7,35 +7,38 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc2](runs/final.png)
+![routed layout of run rc4](runs/final.png)
 
 ## Status
 
-The chip is not signed off, and release 1.0 is not made. The last full sign-off run is run rc2: commit 47d3510
-built from an empty build folder with `make signoff` (`runs/19_release_candidate_rc2.rst`). Its verdict is
-SIGNOFF FAIL: 18 checks passed; grid, routing, ir, drc, lvs, parasitics and record failed; slack, clocks,
-electrical and goals are open (`signoff/pending`). Its figures fill the table below unless a row names another run.
+The chip is not signed off. Release 1.0 is commit 9f038a2 (tag `v1.0`), whose flow inputs are those of commit
+df14509: run rc4 built df14509 from an empty build folder with `make signoff` (`runs/21_release_candidate_rc4.rst`),
+and the release run, `signoff run signoff/kencur_dfe.toml --release`, ran on a clean checkout of 9f038a2 on rc4's
+build (`runs/22_release_1_0.rst`, `doc/release_notes.rst`). rc4's own sign-off verdict is SIGNOFF FAIL: 20 checks
+passed; routing, antenna, drc, parasitics and record failed; slack, clocks, electrical and goals are open
+(`signoff/pending`). The record was renewed from rc4 after that run (commits a1b66f1 and 9f038a2). rc4's figures
+fill the table below.
 
-Most of rc2's failures have one cause in the flow: the ECO's bounded legalization sent cells that had given way back
-to their earlier places by location alone, and left 377 cells flipped against their rows, with their VDD pins on the
-VSS rails. That cut 1,377 supply pins off the grid, shorted VDD to VSS in `lvs` and `routing`, stopped `ir` and the
-EM and power-report checks, and gave 15,890 well and implant markers in `drc`. Commit 70e2cb7 mends the ECO and
-stops the stage if any cell stands against its row (`make row_orientation_bad` shows the check failing); it has
-not yet been run through a sign-off. Setup at the slow corner reads -5.158 ns because the ECO's reroute gave 13
-nets detours of 1.4 to 2.2 mm; before the ECO the detailed route read -3.73 ns, and the ECO's repair, before its
-reroute, -0.635 ns on the scaled extraction. Still open beside these: a Via2 cut short and two Metal5 minimum-area
-markers at the core clock trunk's pad end, one TopMetal2 spacing marker on the west pad row, one net with partial
-parasitics, scan-mode hold on the capture FIFO's scan path, the clock tree's skew targets, and the die-area goal.
+Closed on rc4: the supply grid, lvs (0 opens, 0 shorts), static drop (1.358% and 1.377% at peak, limit 1.6%) and
+supply EM at peak (worst 38.5% of the DC limit, limit 60%), the core clock trunk on Metal4 and Metal5, clock slew,
+and every logic, bench, coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
 
-Run rc2's earlier figures, real13's (commit 197d51a, `runs/09_clean_rebuild.rst`) and real15's
-(`runs/17_closure_run_real15.rst`) stand in the table where rc2 could not measure. Since real13 the RTL has changed
-for the reasons in `runs/11_pipelined_products.rst`, `runs/14_per_branch_window.rst` and `runs/18_carry_chains.rst`
-(design review S2 and findings W1 to W10 in `doc/design_review.rst`), and the flow builds the core clock tree from
-the floorplan (`flow/clock_tree.tcl`), wires its trunk on Metal4 and Metal5 (`flow/trunk.tcl`) and repairs on
-sign-off's scaled extraction in a bounded ECO (`flow/eco.tcl`). The design is one flat level, so its flat timing
-is its own sign-off timing.
+- setup at the slow corner, -0.926 ns on 57 endpoints inside the weight generator, whose cells lie on both sides of
+  a macro row; the ECO's incremental reroute also gives some nets detours of 1.4 to 1.8 mm, which set rc2's
+  -5.158 ns on the same detailed route;
+- scan-mode hold, -0.012 ns on 4 scan links into the capture FIFO's synchronizers;
+- 32 slew and 21 capacitance misses; scan-mode port register skew 1.323 ns (limit 1.2); the clock tree's skew
+  targets (chip skew 0.614 ns, six units over 0.20 ns inside);
+- two Metal5 minimum-area markers and one Via2 cut short at the core clock trunk's pad end, one TopMetal2 spacing
+  marker at the west VDD pad's strap, one net over the antenna ratio (211 against 200), one net extracted in two
+  pieces;
+- the outline goal (8,130,930 um2 against 7,450,000).
 
-| target | specification | measured (run rc2, commit 47d3510, unless named) | state |
+Commit 4597db6, after the release, changes the flow for the trunk's pad end, the pad strap, the antenna rounds and the
+scan links' hold; it has not yet been through a whole run. The design is one flat level, so its flat timing is its
+own sign-off timing.
+
+| target | specification | measured (run rc4, commit df14509, unless named) | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
@@ -46,24 +49,24 @@ is its own sign-off timing.
 | cells after synthesis | at most 96,000 | 74,366 (`size`) | met |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.7% routed | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
-| supply grid | every supply pin connected | 1,377 VDD and 1,377 VSS pins cut off by 377 cells that the ECO left flipped against their rows (`grid`); real13 met | failed; ECO mended in 70e2cb7, not yet rerun |
-| routing | no open, short or rule fault | one VDD-to-VSS short on Metal1 (a flipped cell), one Via2 cut short and two Metal5 minimum-area markers at the core clock trunk's pad end (`routing`); one net with partial parasitics (`parasitics`); real13 met | failed |
+| supply grid | every supply pin connected | 0 VDD and 0 VSS pins cut off (`grid`) | met |
+| routing | no open, short or rule fault | one Via2 cut short and two Metal5 minimum-area markers at the core clock trunk's pad end (`routing`); one net extracted in two pieces (`parasitics`) | failed; flow changed in 4597db6, not yet rerun |
 | signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,094 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
-| antennas | no violation | none | met |
-| setup, slow corner | 0 ns | func and bist -5.158 ns, 114 endpoints, -66.58 ns in all, on nets that the ECO's reroute detoured (detailed route -3.73 ns); typical +0.413, fast +3.013; scan +3.013; real15 -0.777, real13 -1.027 | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.030 ns at fast); scan -0.012 ns at fast, 4 endpoints, the capture FIFO's Gray pointer into its synchronizer's scan input | open, `signoff/pending` |
+| antennas | no violation | net11816 at ratio 211.37 against 200 (`antenna`) | failed; five ECO rounds in 4597db6, not yet rerun |
+| setup, slow corner | 0 ns | func and bist -0.926 ns, 57 endpoints, -7.29 ns in all (the weight generator); typical +2.302, fast +4.095; scan +3.044 | open, `signoff/pending` |
+| hold | 0 ns | func and bist met at every corner (+0.016 ns at fast); scan -0.012 ns at fast, 4 endpoints, the capture FIFO's Gray pointer into its synchronizer's scan input | open, `signoff/pending` |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 54 slew and 30 capacitance misses at the slow corner, on the detoured nets; real15 15 and 23 | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 105.7 ps; scan-mode port register skew 1.323 ns | skew open, `signoff/pending` |
+| slew and capacitance | Liberty and SDC limits | 32 slew and 21 capacitance misses at the slow corner | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 111.8 ps; scan-mode port register skew 1.323 ns at the slow corner | skew open, `signoff/pending` |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
-| power at peak | reported | 208.7 mW in the workload's peak window at the typical corner (SRAMs 43.0, clock 64.4, pads 6.7 mW) (`power`) | reported |
-| static IR drop at peak | 2% per rail at 1.25 times peak | not measured in rc2 (`ir` stopped: VDD not in one piece); run p1 on real13's database: VDD 1.01%, VSS 1.07%, 1.26% and 1.34% at 1.25 times | open in rc2 |
-| supply EM at peak | under 60% of the LEF's DC limit | not measured in rc2 (no currents); run p1: worst 34.6% (VDD Metal1), vias 13.6% per cut (`doc/power_integrity.rst`) | open in rc2 |
+| power at peak | reported | 208.7 mW in the workload's peak window at the typical corner (SRAMs 43.0, clock 64.4, logic 94.6, pads 6.7 mW) (`power`) | reported |
+| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.358%, VSS 1.377% at peak (`ir`, limit 1.6%); 1.698% and 1.722% at 1.25 times (`make power-report`) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 38.5% (VSS Metal1 rail), 31.1% (south VDD strap); vias at most 15.1% per cut (`make em-check`, `doc/power_integrity.rst`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 64.7 of 64.7 um and root net 3,594.0 of 3,594.0 um on Metal4 and Metal5 (`make final-check`, 7 of 7) | met |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | 2.243 to 2.867 ns, chip skew 0.624 ns, six units over 0.20 ns (`core.weights` 0.587) (`make clock-skew`) | open, `signoff/pending` |
-| LVS | pass | one VDD-to-VSS short at a flipped cell; every other pin and port on its net | failed |
-| DRC, seal ring and fill | clean | 15,890 markers, nearly all well and implant rules at the flipped cells, plus M5.d at the trunk's pad end and one TM2.b on the west pad row (`drc`, 101 minutes); real13 clean | failed |
-| own checks on the routed chip | pass | reset, BIST, a planted fault in each of the ten SRAMs, scan shift through all eight chains, pads against the pad order sheet, trunk and supply entry | met |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.847 ns, chip skew 0.614 ns, six units over 0.20 ns (`core.weights` 0.580) (`make clock-skew`) | open, `signoff/pending` |
+| LVS | pass | 26 of 26 items: 241,452 instances, 90,026 nets and 47 ports compared, 0 opens, 0 shorts | met |
+| DRC, seal ring and fill | clean | 3 markers: M5.d twice at the trunk's pad end, TM2.b once at the west VDD pad's strap (`drc`, 6,407 s) | failed; flow changed in 4597db6, not yet rerun |
+| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry | met |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
