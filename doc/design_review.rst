@@ -93,16 +93,17 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - minor
      - Peak estimate 120 to 145 mW, and the grid is sized from the sign-off power of the peak workload.
      - sign-off ``power`` and ``ir`` in the workload's peak window: run p1 on run real13's database, 172.5 mW, VDD
-       1.01% and VSS 1.07% (1.26% and 1.34% at 1.25 times peak, ``runs/10_peak_power_window.rst``); run rc2,
-       208.7 mW at the typical corner, SRAMs 43.0 mW, with ``ir`` stopped by its supply pins cut off
-       (``runs/19_release_candidate_rc2.rst``)
+       1.01% and VSS 1.07% (1.26% and 1.34% at 1.25 times peak, ``runs/10_peak_power_window.rst``); run rc4
+       (release 1.0), 208.7 mW at the typical corner, SRAMs 42.96 mW, VDD 1.358% and VSS 1.377% at peak, 1.698%
+       and 1.722% at 1.25 times peak, limit 2% (``runs/21_release_candidate_rc4.rst``)
    * - R12
      - EM is limited by the Via4 cuts between the Metal5 straps and each SRAM's Metal4 pins, not by the top-metal
        straps.
      - minor
      - Straps are sized from IR, via counts from the cut-layer limits read per cut.
-     - ``make em-check`` on run p1's currents: worst 34.6% (VDD Metal1), vias 13.6% per cut
-       (``doc/power_integrity.rst``); not measured on run rc2, whose ``ir`` wrote no currents
+     - ``make em-check`` on run rc4's currents at peak: worst 38.5% (VSS Metal1), vias 15.1% per cut (VSS TopVia2);
+       the SRAM pins' Via4 arrays 3.6% per cut and 100.0% read per um2 of cut (``doc/power_integrity.rst``); run
+       p1 before it: worst 34.6%
    * - S1
      - A path fading from 1.0 to 0.7 during a field leaves the feedforward filter trained to a gain of 1.43. New taps
        restore the combined gain to one at the swap, and half the decisions are then wrong.
