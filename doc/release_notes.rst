@@ -5,7 +5,9 @@ Release 1.0
 -----------
 
 Release 1.0 is commit 9f038a2, tagged ``v1.0``. It is not signed off: the release run's verdict is
-RELEASE_VERDICT.
+SIGNOFF FAIL, with 21 checks passed and routing, antenna, drc, parasitics, slack, clocks, electrical and goals
+failed (``runs/22_release_1_0.rst``). Its figures equal those of run rc4's own sign-off run, except that ``record``
+passes and ``drc`` counts one marker (TM2.b) where rc4's run, with the kit's extra rules, counted three.
 
 How it was built:
 
@@ -75,7 +77,8 @@ Each open item with its best figure and its cause (``signoff/pending`` holds the
      - the same in rc2
      - the weight generator's gated flops on both sides of a macro row; the tree's balance
    * - routing and drc
-     - Via2 cut short and two M5.d at the trunk's pad end; one TM2.b at the west VDD pad's strap
+     - Via2 cut short and two Metal5 minimum-area markers at the trunk's pad end (routing; drc's M5.d in rc4's run
+       with the extra rules); one TM2.b at the west VDD pad's strap
      - real13 clean
      - the trunk's via stack inside the pad's obstruction and lone Via4 landings; a strap 1.88 um from a stripe
    * - antenna

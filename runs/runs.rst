@@ -479,3 +479,13 @@ decided something is in this folder.
      - 3 (two M5.d and one TM2.b)
      - 1,598,439 (74,366 cells synthesized)
      - 21_release_candidate_rc4.rst
+   * - release 1.0: ``signoff run --release`` on a clean checkout of 9f038a2 with rc4's build (SIGNOFF FAIL)
+     - 9f038a2
+     - sign-off at the release's bars
+     - -0.926
+     - -7.29
+     - -0.012
+     - 0
+     - 1 (TM2.b; extra rules left out)
+     - 1,598,439
+     - 22_release_1_0.rst

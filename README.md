@@ -14,7 +14,10 @@ level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four 
 The chip is not signed off. Release 1.0 is commit 9f038a2 (tag `v1.0`), whose flow inputs are those of commit
 df14509: run rc4 built df14509 from an empty build folder with `make signoff` (`runs/21_release_candidate_rc4.rst`),
 and the release run, `signoff run signoff/kencur_dfe.toml --release`, ran on a clean checkout of 9f038a2 on rc4's
-build (`runs/22_release_1_0.rst`, `doc/release_notes.rst`). rc4's own sign-off verdict is SIGNOFF FAIL: 20 checks
+build (`runs/22_release_1_0.rst`, `doc/release_notes.rst`). The release run's verdict is SIGNOFF FAIL: 21 checks
+passed; routing, antenna, drc, parasitics, slack, clocks, electrical and goals failed, with the same figures as
+rc4's own run (its drc, without the kit's extra rules, counts one marker of rc4's three, and its record passes).
+rc4's own sign-off verdict is SIGNOFF FAIL: 20 checks
 passed; routing, antenna, drc, parasitics and record failed; slack, clocks, electrical and goals are open
 (`signoff/pending`). The record was renewed from rc4 after that run (commits a1b66f1 and 9f038a2). rc4's figures
 fill the table below.
