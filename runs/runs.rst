@@ -489,3 +489,13 @@ decided something is in this folder.
      - 1 (TM2.b; extra rules left out)
      - 1,598,439
      - 22_release_1_0.rst
+   * - t3, rc4's detailed route (trunk of 4597db6) through the ECO of 4597db6; sign-off routing, antenna, slack, parasitics
+     - 4597db6
+     - ECO
+     - -3.707
+     - -67.80
+     - -0.011
+     - 0
+     - routing: only the 43 bond pads (tool)
+     -
+     - 23_eco_trial_t3.rst
