@@ -103,4 +103,7 @@ After 1.0
 
 Commit 4597db6 changes the flow for the trunk's pad end (``flow/trunk.tcl``), the pad strap (``flow/pdn.tcl``), and
 in the ECO two delay cells per scan link, five antenna rounds and the earlier guides kept for nets whose pins allow.
-It has not yet been through a whole run; the pdn stage alone on rc4's database widened the west VDD strap by 1.88 um.
+It has not yet been through a whole run; the pdn stage alone on rc4's database widened the west VDD strap by 1.88 um,
+and trial t3 (``runs/23_eco_trial_t3.rst``) ran its ECO on a detailed route of rc4: the trunk's routing markers
+and the antenna net are gone, scan-mode hold moved to -0.011 ns on the crossing's data pin, and setup read -3.707 ns
+from the reroute's detours.

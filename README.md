@@ -38,7 +38,9 @@ and every logic, bench, coverage and mutant check. Open, each with its figure an
 - the outline goal (8,130,930 um2 against 7,450,000).
 
 Commit 4597db6, after the release, changes the flow for the trunk's pad end, the pad strap, the antenna rounds and the
-scan links' hold; it has not yet been through a whole run. The design is one flat level, so its flat timing is its
+scan links' hold. It has not yet been through a whole run; trial t3 ran its ECO on a detailed route of rc4
+(`runs/23_eco_trial_t3.rst`): the trunk's routing markers and the antenna net are gone, but the ECO's reroute
+detoured 11 nets by over 1 mm and setup read -3.707 ns, so the ECO's result still varies from run to run. The design is one flat level, so its flat timing is its
 own sign-off timing.
 
 | target | specification | measured (run rc4, commit df14509, unless named) | state |
