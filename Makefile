@@ -24,7 +24,7 @@ ci-function:
 ci-flow: place check_floorplan check_floorplan_bad
 	openroad -python -no_init -exit scripts/pad_sheet.py --database $(FLOW_BUILD)/place.odb --check
 
-ci-checks: synth
+ci-checks: synth spef_pieces_bad
 	$(MAKE) xstate-rtl xstate-netlist xstate-bad bist-rtl
 
 ci-early: place
@@ -48,6 +48,7 @@ signoff: finish
 	$(MAKE) -k xstate-netlist bist-netlist bist-fault CHECKS_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift CHECKS_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) -k em-check final-check pad-check clock-skew layer-check FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) spef_pieces || status=1; \
 	$(MAKE) power-report FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) eye-check || status=1; \
 	exit $$status

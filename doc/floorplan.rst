@@ -415,6 +415,13 @@ joins each clock net's wires, vias and pin shapes where they touch on one layer 
 clock net whose pins are not on one piece. ``make route_opens_bad`` shows it failing on a database
 whose trunk net has lost its wires.
 
+Nor does a net joined only in the layout. Run rc4's detailed route left ``net5172`` with one wire path that met the
+driver's only by coordinates at (3066.24, 480.90) um: lvs found it whole, while the extraction (the flow's and
+sign-off's) read the driver apart from its eight loads. ``flow/spef_pieces.py`` joins each net's pins and nodes
+by the resistors of an extraction and lists every net that they leave in more than one piece; ``droute_opens.txt``
+gives the ECO both lists, and ``make spef_pieces`` must find none in the ECO's extraction. ``make spef_pieces_bad``
+shows it failing on ``tests/cases/spef_pieces_bad.spef``, a net whose driver reaches none of its loads' nodes.
+
 ECO
 ---
 
@@ -445,9 +452,11 @@ their placement.
   ``spi_sclk`` flops shift on ``core_clk`` through the clock muxes, earlier than the core registers,
   and with one cell rc4 missed hold by 0.012 ns at the fast corner on the capture FIFO's Gray read
   pointer into its synchronizer's first stage.
-- A delay cell goes on the data input of each core register that captures an SPI or sample
-  register directly or through one or two gates (``eco.crossing_levels``), unless the crossing's
-  bound leaves it less than 1.0 ns of setup (``eco.crossing_setup_slack``). In scan mode those
+- Delay cells go on the data input of each register that captures a register of another clock domain
+  directly or through one or two gates (``eco.crossing_levels``): up to ``eco.crossing_delay_cells`` (two since
+  trial t4), each only while the crossing's bound leaves the pin 1.0 ns of setup or more
+  (``eco.crossing_setup_slack``). With one, trial t3 missed scan-mode hold by 0.011 ns at the fast corner on the
+  ``D`` pin of the capture FIFO's Gray read pointer synchronizer. In scan mode those
   registers take ``core_clk`` through the clock muxes and short trees, ahead of the core registers,
   and real12 missed scan-mode hold by 0.06 ns on three synchronizer inputs and nine held SPI words.
   With one gate, real13 still missed by up to 14 ps on ``core.registers.write_data_held``, which

@@ -26,7 +26,7 @@ inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_S
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_finish = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -67,10 +67,14 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.inputs
 	openroad -no_init -exit flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || (tail -30 $(FLOW_BUILD)/$*.log; exit 1)
 	tail -12 $(FLOW_BUILD)/$*.log
 
-# clock nets that the detailed route left open, routed again by the ECO stage, which must leave none
-$(FLOW_BUILD)/droute_opens.txt: $(FLOW_BUILD)/droute.odb flow/route_opens.py
-	openroad -python -no_init -exit flow/route_opens.py --list $< $@ > $(FLOW_BUILD)/droute_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/droute_opens.log; exit 1)
+# clock nets that the detailed route left open, and nets that its extraction gives in pieces, routed again by the
+# ECO stage, which must leave none
+$(FLOW_BUILD)/droute_opens.txt: $(FLOW_BUILD)/droute.odb flow/route_opens.py flow/spef_pieces.py
+	openroad -python -no_init -exit flow/route_opens.py --list $< $(FLOW_BUILD)/droute_clock_opens.txt > $(FLOW_BUILD)/droute_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/droute_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/droute_opens.log
+	python3 flow/spef_pieces.py --list $(FLOW_BUILD)/droute.spef $(FLOW_BUILD)/droute_pieces.txt > $(FLOW_BUILD)/droute_pieces.log 2>&1 || (tail -5 $(FLOW_BUILD)/droute_pieces.log; exit 1)
+	tail -1 $(FLOW_BUILD)/droute_pieces.log
+	cat $(FLOW_BUILD)/droute_clock_opens.txt $(FLOW_BUILD)/droute_pieces.txt > $@
 
 $(FLOW_BUILD)/eco_opens.txt: $(FLOW_BUILD)/eco.odb flow/route_opens.py
 	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_opens.log; exit 1)
@@ -97,6 +101,18 @@ $(FLOW_BUILD)/views/kencur_dfe_%.sdc: $(FLOW_BUILD)/final.odb flow/views.tcl con
 $(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# no net of the ECO's extraction in pieces
+spef_pieces: $(FLOW_BUILD)/eco.odb
+	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_pieces.txt
+
+# the pieces check must fail on a net whose driver reaches none of its loads' nodes
+spef_pieces_bad:
+	@mkdir -p $(FLOW_BUILD)
+	! python3 flow/spef_pieces.py tests/cases/spef_pieces_bad.spef $(FLOW_BUILD)/spef_pieces_bad.txt > $(FLOW_BUILD)/spef_pieces_bad.log 2>&1
+	grep -q "FAIL net split: 2 pieces" $(FLOW_BUILD)/spef_pieces_bad.log
+	grep -q "FAIL nets in pieces: 1 of 2" $(FLOW_BUILD)/spef_pieces_bad.log
+	! grep -q "net whole" $(FLOW_BUILD)/spef_pieces_bad.log
 
 # the opens check must fail on a routed database whose clock trunk has lost its wires
 route_opens_bad: $(FLOW_BUILD)/eco.odb

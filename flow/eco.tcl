@@ -75,6 +75,8 @@ proc report_guide_growth {label} {
 }
 set guided_length {}
 set saved_guides {}
+# the signal net that each cell pin was on at the detailed route, by instance and pin name
+set earlier_net {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     dict set guided_length [$net getName] [guide_length $net]
@@ -85,65 +87,132 @@ foreach net [$block getNets] {
         [$guide isCongested] [$guide isConnectedToTerm]]
     }
     dict set saved_guides [$net getName] $guides
+    foreach iterm [$net getITerms] {
+      dict set earlier_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
   }
 }
 
-# A rerouted net whose pins all still lie in the guides that it was routed on keeps those guides, where the new
-# ones are eco.guide_growth_um or more longer. The incremental global route of the changed nets, with the rest of
-# the chip's demand fixed, sends some of them round the SRAM rows: run rc4's ECO brought seven nets out 1.4 to 1.8 mm
-# longer, and on rc4's detailed route at 6 threads 26 nets' guides grew by over 500 um (core.cfg_window_threshold[1]
-# from 958 to 3,305 um). Their earlier guides were routed without a violation, and a cell that gave way moved at
-# most 18 um. On rc4's detailed route this kept the guides of 8 nets; 44 more had a new or moved pin outside them.
-proc pins_in_guides {net guides} {
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set inside 0
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1
-      if {[$pin xMin] <= $x1 && [$pin xMax] >= $x0 && [$pin yMin] <= $y1 && [$pin yMax] >= $y0} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
+# A rerouted net takes the guides that its pins' nets were routed on at the detailed route, where its new ones are
+# eco.guide_growth_um or more longer. The incremental global route of the changed nets, with the rest of the chip's
+# demand fixed, sends some of them round the SRAM rows: across runs rc2, rc3, rc4 and trial t3 the same ECO on equal
+# detailed routes read -5.16 to -0.93 ns of setup, as 7 to 20 nets came out 1 to 2 mm longer (t3:
+# core.noise_a_power[14] from 886 to 3,110 um of guides, 587 to 2,638 um routed). The earlier guides were routed
+# without a violation, and the net's own wires, taken out, free their room. A net's earlier guides are those of
+# every net that its pins were on, so that a net split by a new buffer, or joined where one was taken out, also
+# finds them. Most such nets have a pin that moved (a cell gave way by at most 18 um, or was resized or placed) or
+# is new, outside those guides: each gets a patch from the pin to the nearest point of the earlier Metal2 or Metal3
+# guides, on Metal1 to Metal3 with the vias between them. A pin farther than eco.guide_reach_um from them leaves
+# the net on its new guides.
+proc pin_outside {pin guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if {[$pin xMin] <= $x1 && [$pin xMax] >= $x0 && [$pin yMin] <= $y1 && [$pin yMax] >= $y0} {
       return 0
     }
   }
   return 1
 }
 
-proc keep_earlier_guides {touched growth} {
-  global saved_guides
-  set kept 0
-  set moved 0
-  foreach {name net} $touched {
-    if {![dict exists $saved_guides $name]} {
+# the point of the earlier Metal2 and Metal3 guides nearest to a pin's centre, and its distance, in database units
+proc nearest_guide_point {pin guides} {
+  set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if {[$layer getName] ni {Metal2 Metal3}} {
       continue
     }
-    set guides [dict get $saved_guides $name]
+    set px [expr {min(max($cx, $x0), $x1)}]
+    set py [expr {min(max($cy, $y0), $y1)}]
+    set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return $best
+}
+
+proc create_guide {net layer via_layer x0 y0 x1 y1 congested term} {
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $created setIsConnectedToTerm $term
+}
+
+proc keep_earlier_guides {touched growth reach} {
+  global saved_guides earlier_net
+  set tech [[ord::get_db] getTech]
+  set metal1 [$tech findLayer Metal1]
+  set metal2 [$tech findLayer Metal2]
+  set metal3 [$tech findLayer Metal3]
+  set reach [expr {round($reach * [$tech getDbUnitsPerMicron])}]
+  set kept 0
+  set patched 0
+  set far 0
+  foreach {name net} $touched {
+    set sources {}
+    foreach iterm [$net getITerms] {
+      set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $earlier_net $key] && [dict get $earlier_net $key] ni $sources} {
+        lappend sources [dict get $earlier_net $key]
+      }
+    }
+    if {![llength $sources]} {
+      continue
+    }
+    set guides {}
+    foreach source $sources {
+      lappend guides {*}[dict get $saved_guides $source]
+    }
     set before 0
+    set gcell {}
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1
       incr before [expr {max($x1 - $x0, $y1 - $y0)}]
+      if {$gcell eq {} || min($x1 - $x0, $y1 - $y0) < $gcell} {
+        set gcell [expr {min($x1 - $x0, $y1 - $y0)}]
+      }
     }
     if {[microns [expr {[guide_length $net] - $before}]] < $growth} {
       continue
     }
-    if {![pins_in_guides $net $guides]} {
-      incr moved
+    # a patch for each pin outside the earlier guides
+    set patches {}
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {![pin_outside $pin $guides]} {
+        continue
+      }
+      set nearest [nearest_guide_point $pin $guides]
+      if {$nearest eq {} || [lindex $nearest 0] > $reach} {
+        set patches far
+        break
+      }
+      lassign $nearest distance px py
+      set half [expr {$gcell / 2}]
+      lappend patches [list [expr {min([$pin xMin], $px) - $half}] [expr {min([$pin yMin], $py) - $half}] \
+        [expr {max([$pin xMax], $px) + $half}] [expr {max([$pin yMax], $py) + $half}]]
+    }
+    if {$patches eq "far"} {
+      incr far
       continue
     }
     $net clearGuides
     foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested term
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $created setIsConnectedToTerm $term
+      create_guide $net {*}$guide
+    }
+    foreach patch $patches {
+      create_guide $net $metal1 $metal2 {*}$patch 0 1
+      create_guide $net $metal2 $metal2 {*}$patch 0 0
+      create_guide $net $metal2 $metal3 {*}$patch 0 0
+      create_guide $net $metal3 $metal3 {*}$patch 0 0
     }
     incr kept
+    incr patched [llength $patches]
   }
-  puts "nets routed again on their earlier guides: $kept; $moved more with a pin outside them keep the new ones"
+  puts "nets routed again on their earlier guides: $kept, with $patched patches to pins outside them; $far more with a pin beyond reach keep the new ones"
 }
 
 remove_fillers
@@ -482,6 +551,7 @@ proc crossing_source_domains {net levels} {
   return $domains
 }
 set crossings 0
+set crossing_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {!([string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master])} {
@@ -504,18 +574,28 @@ foreach inst [$block getInsts] {
   if {!$foreign} {
     continue
   }
-  set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
-  if {[string is double -strict $slack] && $slack < [dict get $eco crossing_setup_slack]} {
-    puts "crossing into [$inst getName] left without a delay cell: setup slack $slack ns"
-    continue
+  # Trial t3 left the capture FIFO's Gray read pointer 11 ps short of hold in scan mode at the fast corner at its
+  # synchronizer's first stage behind one delay cell, so each crossing gets up to eco.crossing_delay_cells, each
+  # only while the setup slack at the pin is still eco.crossing_setup_slack or more.
+  set cells 0
+  for {set stage 0} {$stage < [dict get $eco crossing_delay_cells]} {incr stage} {
+    set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
+    if {[string is double -strict $slack] && $slack < [dict get $eco crossing_setup_slack]} {
+      puts "crossing into [$inst getName] left with $stage delay cells: setup slack $slack ns"
+      break
+    }
+    lassign [$data_pin getAvgXY] found x y
+    insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$data_pin getNet] getName]] \
+      -load_pins [list [sta::find_pin [$data_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "crossing_delay_${crossings}_$stage" -net_name "crossing_delay_${crossings}_${stage}_net"
+    incr cells
   }
-  lassign [$data_pin getAvgXY] found x y
-  insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$data_pin getNet] getName]] \
-    -load_pins [list [sta::find_pin [$data_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name "crossing_delay_$crossings" -net_name "crossing_delay_${crossings}_net"
-  incr crossings
+  if {$cells > 0} {
+    incr crossings
+    incr crossing_cells $cells
+  }
 }
-puts "registers that capture another clock domain: $crossings, each behind a delay cell"
+puts "registers that capture another clock domain: $crossings, behind $crossing_cells delay cells"
 
 # clock pins whose routed slew misses
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. In run real15 the tree under one
@@ -924,7 +1004,7 @@ proc route_again {touched round} {
   }
   step_time "global_route $round round"
   report_guide_growth "$round round's global route"
-  keep_earlier_guides $touched [dict get $::eco guide_growth_um]
+  keep_earlier_guides $touched [dict get $::eco guide_growth_um] [dict get $::eco guide_reach_um]
   report_guide_growth "$round round's guides kept"
   hold_trunk
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -937,7 +1017,8 @@ proc route_again {touched round} {
 legalize_changed $before [dict get $eco max_move]
 step_time detailed_placement
 
-# the wires of every net that touches a changed cell, and of every clock net left open, are routed again
+# the wires of every net that touches a changed cell, of every clock net left open, and of every net that the
+# detailed route's extraction gives in pieces (droute_opens.txt; flow/spef_pieces.py) are routed again
 set touched [touched_nets $before]
 set opens [open $build/droute_opens.txt]
 while {[gets $opens name] >= 0} {
