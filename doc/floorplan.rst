@@ -493,15 +493,23 @@ the bound. A resize that still finds no room is taken back, and the cell returns
 place. A new cell that still finds none is placed within twice and four times the bound, and only then
 without one; the stage's log counts these, the cells moved more than 20 um and the largest move. The legalizer
 names the cells that it could not place in its report file (``eco_legalization.json``), since its log
-stops naming them after 1,000 lines. The wires of every net that touches a changed cell and of every clock net that ``route_opens.py``
-found open are taken out, and those nets are routed again inside an incremental global route that
+stops naming them after 1,000 lines. The driver of each net that ``spef_pieces.py`` found in pieces is raised to its next size, since
+routed again from the same pin such a net came out the same (``net5172`` in trial t4), and the next size has other
+pin shapes. The wires of every net that touches a changed cell, of every clock net that ``route_opens.py``
+found open and of every net in pieces are taken out, and those nets are routed again inside an incremental global route that
 follows a full global route of the chip. Without the full route first, the incremental route stopped
 twice with GRT-0228 on an edge whose usage count had gone below zero. The incremental route, with the rest of the
-chip's demand fixed, sends some of the changed nets round the SRAM rows (run rc4: seven nets 1.4 to 1.8 mm longer
-after the ECO). The stage logs every net whose guides grew by over 500 um, and a net whose pins all still lie in the
-guides it was routed on keeps those guides where the new ones are ``eco.guide_growth_um`` (200 um) longer; on rc4's
-detailed route that kept 8 nets, while 44 had a new or moved pin outside their old guides
-(``runs/21_release_candidate_rc4.rst``). The core clock's trunk is wired
+chip's demand fixed, sends some of the changed nets round the SRAM rows: across runs rc2, rc3, rc4 and trial t3 the
+same ECO on equal detailed routes read -5.16, -4.14, -0.93 and -3.71 ns of setup, as 7 to 20 nets came out 1 to 2
+mm longer. The stage logs every net whose guides grew by over 500 um. A net whose new guides are
+``eco.guide_growth_um`` (200 um) longer than its earlier ones takes the guides that its pins' nets were routed on at
+the detailed route, which were routed without a violation and whose room its own wires, taken out, free. A net
+split by a new buffer, or joined where one was taken out, finds them through its pins. Each pin outside them (a
+cell that gave way, was resized or is new) gets a patch to the nearest point of the earlier Metal2 or Metal3
+guides, on Metal1 to Metal3 with the vias between; a pin farther than ``eco.guide_reach_um`` (100 um) leaves the
+net on its new guides. On rc4's detailed route (trial t4, ``runs/24_eco_guide_patch_t4.rst``) this gave 69 nets
+their earlier guides with 66 patches, left one net on its new guides, routed with no violation, and the ECO read
+-0.74 ns where t3 read -3.71. The core clock's trunk is wired
 again from its cells' places and held as in detailed routing (``flow/trunk.tcl``). Detailed routing and up to five
 antenna rounds follow (three until run rc4, whose third and last round left one net at ratio 211 against 200),
 and ``route_opens.py`` must then find no open clock net. The stage's last
@@ -514,7 +522,18 @@ them (2.94 ns at ``core.weights.c2609/A1``, 454 fF at ``core.correlator_a.statis
 and 1 and 19 after run e2's ECO. A second round in the same session, on the extraction of the first
 round's wires, ended with a segmentation fault in its incremental global route (trial e1, ``runs/13_bounded_eco.rst``). In a
 session of its own (trial e3) it ran through and left 2 and 11, but the core clock's first trunk net
-was open after its antenna rounds, so the stage keeps one round for now.
+was open after its antenna rounds, so the stage kept one round
+until trial t5.
+
+The stage ``eco2`` is that second round, in a session of its own: ``flow/eco.tcl`` with ``ECO_ROUND=2`` reads the
+first round's database and extraction, repeats its repairs without the one-time insertions (the delay cells behind
+``scan_en`` and ``spi_cs_n``, the reset tree, the lockup latches, and the delay cells on scan links and crossings
+between clock domains), and routes its changes on the same guides, with the open clock nets and nets in pieces of
+the first round (``eco_reroute.txt``). On trial t4's ECO (trial t5, ``runs/25_second_eco_round_t5.rst``) it took
+setup from -0.74 to -0.60 ns and the total from -6.05 to -2.18 ns, and the core's slew, capacitance and fanout
+misses from 41 to 16 in the flow's count. The finish stage reads ``eco2.odb``, and ``route_opens.py`` must find no
+open clock net in it. Neither round's repairs take ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``eco.weak_buffers``): in
+t5 the second round's fanout buffers of ``sg13g2_buf_1`` drove 0.3 pF of routed wire on its worst path.
 
 Finishing
 ---------

@@ -24,9 +24,10 @@ inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffe
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt flow/finish.tcl $(FLOW_COMMON)
+inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_finish = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -37,7 +38,8 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute_congestion.png
 droute: $(FLOW_BUILD)/droute.odb
-eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt
+eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
+eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -57,7 +59,8 @@ $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_opens.txt
+$(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -76,9 +79,23 @@ $(FLOW_BUILD)/droute_opens.txt: $(FLOW_BUILD)/droute.odb flow/route_opens.py flo
 	tail -1 $(FLOW_BUILD)/droute_pieces.log
 	cat $(FLOW_BUILD)/droute_clock_opens.txt $(FLOW_BUILD)/droute_pieces.txt > $@
 
-$(FLOW_BUILD)/eco_opens.txt: $(FLOW_BUILD)/eco.odb flow/route_opens.py
-	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_opens.log; exit 1)
+# the same lists after the first ECO round, for the second
+$(FLOW_BUILD)/eco_reroute.txt: $(FLOW_BUILD)/eco.odb flow/route_opens.py flow/spef_pieces.py
+	openroad -python -no_init -exit flow/route_opens.py --list $< $(FLOW_BUILD)/eco_clock_opens.txt > $(FLOW_BUILD)/eco_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/eco_opens.log
+	python3 flow/spef_pieces.py --list $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_pieces.txt > $(FLOW_BUILD)/eco_pieces.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_pieces.log; exit 1)
+	tail -1 $(FLOW_BUILD)/eco_pieces.log
+	cat $(FLOW_BUILD)/eco_clock_opens.txt $(FLOW_BUILD)/eco_pieces.txt > $@
+
+# the second ECO round, on the first round's extraction
+$(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco2.inputs
+	ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco2.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco2.log; exit 1)
+	tail -12 $(FLOW_BUILD)/eco2.log
+
+# the second round must leave no clock net open
+$(FLOW_BUILD)/eco2_opens.txt: $(FLOW_BUILD)/eco2.odb flow/route_opens.py
+	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco2_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco2_opens.log; exit 1)
+	tail -1 $(FLOW_BUILD)/eco2_opens.log
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode
 views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib) \
@@ -102,9 +119,9 @@ $(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# no net of the ECO's extraction in pieces
-spef_pieces: $(FLOW_BUILD)/eco.odb
-	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_pieces.txt
+# no net of the last ECO round's extraction in pieces
+spef_pieces: $(FLOW_BUILD)/eco2.odb
+	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/eco2_pieces.txt
 
 # the pieces check must fail on a net whose driver reaches none of its loads' nodes
 spef_pieces_bad:

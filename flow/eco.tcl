@@ -1,8 +1,19 @@
 # ECO on the routed database: electrical, setup and hold repair on the extracted wires, and the clock nets that the
 # route left open routed again
+# The first round (ECO_ROUND unset or 1) repairs the detailed route (droute.odb) into eco.odb. A second round
+# (ECO_ROUND=2) repairs the first round's database on its own extraction into eco2.odb: the first round's buffers
+# and resizes were chosen on placement estimates of the nets that it changed, which it then routed.
 set corners {slow fast}
 source flow/setup.tcl
-read_db $build/droute.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round ni {1 2}} {
+  error "ECO_ROUND must be 1 or 2, not $round"
+}
+set source [expr {$round == 1 ? "droute" : "eco"}]
+set target [expr {$round == 1 ? "eco" : "eco$round"}]
+set reroute_list [expr {$round == 1 ? "droute_opens.txt" : "eco_reroute.txt"}]
+puts "ECO round $round: $source.odb into $target.odb"
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -24,6 +35,11 @@ set route [dict get $settings route]
 set signal_layers [dict get $route signal_layers]
 set_routing_layers -signal [join $signal_layers -] -clock [join [dict get $route clock_layers] -]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The repair sizes the nets that it changes or adds on placement estimates, and the router then takes some of them
+# round the SRAM rows. In trial t5 the second round's repair_design put fanout buffers of sg13g2_buf_1 on the BIST
+# address, which then drove 0.34 and 0.29 pF of routed wire with slews of 2.1 and 1.8 ns on the worst path (-0.60
+# ns). The ECO's repairs take none of eco.weak_buffers.
+set_dont_use [dict get $eco weak_buffers]
 dict for {layer adjustment} [dict get $route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -253,7 +269,7 @@ proc read_scaled_spef {spef} {
 # timing on the routed wires, from the detailed route's extraction
 # Nets that the repair changes or adds are estimated from their placement.
 estimate_parasitics -placement
-read_scaled_spef $build/droute.spef
+read_scaled_spef $build/$source.spef
 puts "before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -307,13 +323,13 @@ proc buffer_routed_violators {report cell} {
     lassign [$driver getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $loads \
-      -location $location -buffer_name "eco_drive_$count" -net_name "eco_drive_${count}_net"
+      -location $location -buffer_name "${::target}_drive_$count" -net_name "${::target}_drive_${count}_net"
     incr count
   }
   puts "strong buffers behind $count routed nets with slew or capacitance misses"
   return $count
 }
-buffer_routed_violators $build/eco_violators.txt [dict get $eco drive_buffer]
+buffer_routed_violators $build/${::target}_violators.txt [dict get $eco drive_buffer]
 
 # a strong buffer beside the driver of each heavily loaded net on a failing path
 # The worst paths run through drivers too weak for their routed wire: in run real12 a configuration register's
@@ -369,7 +385,7 @@ proc buffer_critical_nets {cell min_capacitance max_paths} {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell $cell -net $sta_net -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name "eco_critical_$count" -net_name "eco_critical_${count}_net"
+      -buffer_name "${::target}_critical_$count" -net_name "${::target}_critical_${count}_net"
     incr count
   }
   puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths"
@@ -378,224 +394,274 @@ proc buffer_critical_nets {cell min_capacitance max_paths} {
 buffer_critical_nets [dict get $eco drive_buffer] [dict get $eco critical_net_pf] [dict get $eco critical_paths]
 step_time critical_nets
 
-# delay cells behind the scan_en and spi_cs_n pads
-# In scan mode scan_en reaches every scan flop, and the tester drives it to the budget of the other inputs, up to
-# 0.35 ns before the core clock reaches those flops at the fast corner. In functional mode scan_en is held low.
-# spi_cs_n resets the SPI frame state, whose flops take the core clock in scan mode, and the hold budget above
-# then asks for about 1 ns more at its flops. Left to hold repair, that delay went behind the gate that joins
-# spi_cs_n and rst_n, where it made rst_n miss recovery at the SPI port by 0.33 ns; spi_cs_n has 22 ns of setup
-# to spare.
-# rst_n needs no delay: in functional mode it releases the SPI port within one core clock period, which leaves no
-# room for one, and in scan mode the tester releases it 5 to 15 ns after the core clock's edge.
-dict for {port cells} [dict get $eco test_input_delay_cells] {
-  set pad_pin [[$block findInst pad_${port}.kit_cell] findITerm p2c]
-  set net [$pad_pin getNet]
-  lassign [$pad_pin getAvgXY] found x y
-  for {set stage 0} {$stage < $cells} {incr stage} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [sta::find_pin [$iterm getName]]
+# One-time insertions of the first round, which a second round, on the first round's routed wires, leaves as
+# they are.
+if {$round == 1} {
+  # delay cells behind the scan_en and spi_cs_n pads
+  # In scan mode scan_en reaches every scan flop, and the tester drives it to the budget of the other inputs, up to
+  # 0.35 ns before the core clock reaches those flops at the fast corner. In functional mode scan_en is held low.
+  # spi_cs_n resets the SPI frame state, whose flops take the core clock in scan mode, and the hold budget above
+  # then asks for about 1 ns more at its flops. Left to hold repair, that delay went behind the gate that joins
+  # spi_cs_n and rst_n, where it made rst_n miss recovery at the SPI port by 0.33 ns; spi_cs_n has 22 ns of setup
+  # to spare.
+  # rst_n needs no delay: in functional mode it releases the SPI port within one core clock period, which leaves no
+  # room for one, and in scan mode the tester releases it 5 to 15 ns after the core clock's edge.
+  dict for {port cells} [dict get $eco test_input_delay_cells] {
+    set pad_pin [[$block findInst pad_${port}.kit_cell] findITerm p2c]
+    set net [$pad_pin getNet]
+    lassign [$pad_pin getAvgXY] found x y
+    for {set stage 0} {$stage < $cells} {incr stage} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin [$iterm getName]]
+        }
+      }
+      set name "${port}_delay_$stage"
+      insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [$net getName]] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name "${name}_net"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+          break
+        }
       }
     }
-    set name "${port}_delay_$stage"
-    insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [$net getName]] -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name "${name}_net"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [[[$iterm getInst] findITerm X] getNet]
+  }
+
+  # the datapath reset tree at full strength
+  # Placement's fanout repair built the tree from sg13g2_buf_1 and buf_2, which drive up to 0.26 pF each with slews
+  # of 1.5 ns, and recovery at the slow corner misses by 0.5 ns. Removal at the fast corner has 0.87 ns to spare.
+  set reset_cell [dict get $eco reset_tree_buffer]
+  set strength [string range $reset_cell [expr {[string last _ $reset_cell] + 1}] end]
+  set nets [list [[[$block findInst {core.clock_reset.datapath_reset.stage\[1\]$_DFF_PN0_}] findITerm Q] getNet]]
+  set resized 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|o21ai)_(\d+)$} $master -> kind size]} {
+          continue
+        }
+        if {$kind eq "buf" && $size < $strength} {
+          replace_cell [$inst getName] $reset_cell
+          incr resized
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "datapath reset tree: $resized buffers raised to $reset_cell"
+}
+source flow/lockup.tcl
+source flow/row_orientation.tcl
+if {$round == 1} {
+  insert_lockup_latches [dict get $settings scan chains]
+
+  # a delay cell on each scan link between clock domains
+  # In scan mode every flop shifts on core_clk, and the flops of the adc_clk and spi_sclk domains receive it
+  # through the clock muxes, later than the core registers. Where a chain passes between domains, the shift path
+  # then needs more hold than functional timing, which does not see these links, can repair.
+  proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      foreach domain {adc_clock spi_clock} {
+        if {[string match "*$domain*" [$net getName]]} {
+          return $domain
+        }
+      }
+      if {[string match clknet_* [$net getName]]} {
+        return core_clock
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return unknown
+  }
+  set links 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set scan_pin [$inst findITerm SCD]
+    set net [$scan_pin getNet]
+    set source ""
+    while {$net ne "NULL" && $source eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        set source $driver
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
         break
       }
     }
-  }
-}
-
-# the datapath reset tree at full strength
-# Placement's fanout repair built the tree from sg13g2_buf_1 and buf_2, which drive up to 0.26 pF each with slews
-# of 1.5 ns, and recovery at the slow corner misses by 0.5 ns. Removal at the fast corner has 0.87 ns to spare.
-set reset_cell [dict get $eco reset_tree_buffer]
-set strength [string range $reset_cell [expr {[string last _ $reset_cell] + 1}] end]
-set nets [list [[[$block findInst {core.clock_reset.datapath_reset.stage\[1\]$_DFF_PN0_}] findITerm Q] getNet]]
-set resized 0
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv|o21ai)_(\d+)$} $master -> kind size]} {
-        continue
-      }
-      if {$kind eq "buf" && $size < $strength} {
-        replace_cell [$inst getName] $reset_cell
-        incr resized
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set nets $next
-}
-puts "datapath reset tree: $resized buffers raised to $reset_cell"
-
-source flow/lockup.tcl
-source flow/row_orientation.tcl
-insert_lockup_latches [dict get $settings scan chains]
-
-# a delay cell on each scan link between clock domains
-# In scan mode every flop shifts on core_clk, and the flops of the adc_clk and spi_sclk domains receive it
-# through the clock muxes, later than the core registers. Where a chain passes between domains, the shift path
-# then needs more hold than functional timing, which does not see these links, can repair.
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-    foreach domain {adc_clock spi_clock} {
-      if {[string match "*$domain*" [$net getName]]} {
-        return $domain
-      }
-    }
-    if {[string match clknet_* [$net getName]]} {
-      return core_clock
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return unknown
-}
-set links 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set scan_pin [$inst findITerm SCD]
-  set net [$scan_pin getNet]
-  set source ""
-  while {$net ne "NULL" && $source eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-      set source $driver
-    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  if {$source eq "" || [clock_domain $source] eq [clock_domain $inst]} {
-    continue
-  }
-  lassign [$scan_pin getAvgXY] found x y
-  # Run rc4 left the link from a capture FIFO's Gray read pointer into its synchronizer's first stage 12 ps short
-  # of hold in scan mode at the fast corner behind one delay cell, so each link gets eco.scan_link_delay_cells.
-  for {set stage 0} {$stage < [dict get $eco scan_link_delay_cells]} {incr stage} {
-    insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$scan_pin getNet] getName]] \
-      -load_pins [list [sta::find_pin [$scan_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name "scan_link_delay_${links}_$stage" -net_name "scan_link_delay_${links}_${stage}_net"
-  }
-  incr links
-}
-puts "scan links between clock domains: $links, each behind [dict get $eco scan_link_delay_cells] delay cells"
-
-# a delay cell on each register that captures another clock domain's register directly or through one or two
-# gates
-# In scan mode the SPI and sample flops take core_clk through the clock muxes and short trees, ahead of the core
-# registers at the ends of the core clock's tree. Their functional crossings to the core registers then need hold
-# in scan mode, while functional timing takes these crossings as asynchronous and repairs no hold on them. The
-# crossings are bounded by one core clock period in every mode, which leaves room for the delay; a register whose
-# bound leaves less than eco.crossing_setup_slack keeps its path as it is. In run real13 the SPI port's write data
-# reached core.registers.write_data_held through two gates, missed by the one-gate search, and missed scan-mode
-# hold by up to 14 ps. The other direction needs it too: in run real15 the core-side read pointers of the capture
-# FIFOs (core.capture_a.sample_fifo.read_gray) missed scan-mode hold by 0.111 ns at the fast corner and 0.184 ns at
-# the slow corner at the first stage of their synchronizers into the adc_clk domain, on 14 endpoints, so every
-# register whose data comes from a register of another domain gets the delay, whichever domain captures.
-proc crossing_source_domains {net levels} {
-  set domains {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {$source eq "" || [clock_domain $source] eq [clock_domain $inst]} {
       continue
     }
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master]} {
-      lappend domains [clock_domain $driver]
-    } elseif {$levels > 0 && [[$driver getMaster] getType] eq "CORE"} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend domains {*}[crossing_source_domains [$input getNet] [expr {$levels - 1}]]
+    lassign [$scan_pin getAvgXY] found x y
+    # Run rc4 left the link from a capture FIFO's Gray read pointer into its synchronizer's first stage 12 ps short
+    # of hold in scan mode at the fast corner behind one delay cell, so each link gets eco.scan_link_delay_cells.
+    for {set stage 0} {$stage < [dict get $eco scan_link_delay_cells]} {incr stage} {
+      insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$scan_pin getNet] getName]] \
+        -load_pins [list [sta::find_pin [$scan_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "scan_link_delay_${links}_$stage" -net_name "scan_link_delay_${links}_${stage}_net"
+    }
+    incr links
+  }
+  puts "scan links between clock domains: $links, each behind [dict get $eco scan_link_delay_cells] delay cells"
+
+  # a delay cell on each register that captures another clock domain's register directly or through one or two
+  # gates
+  # In scan mode the SPI and sample flops take core_clk through the clock muxes and short trees, ahead of the core
+  # registers at the ends of the core clock's tree. Their functional crossings to the core registers then need hold
+  # in scan mode, while functional timing takes these crossings as asynchronous and repairs no hold on them. The
+  # crossings are bounded by one core clock period in every mode, which leaves room for the delay; a register whose
+  # bound leaves less than eco.crossing_setup_slack keeps its path as it is. In run real13 the SPI port's write data
+  # reached core.registers.write_data_held through two gates, missed by the one-gate search, and missed scan-mode
+  # hold by up to 14 ps. The other direction needs it too: in run real15 the core-side read pointers of the capture
+  # FIFOs (core.capture_a.sample_fifo.read_gray) missed scan-mode hold by 0.111 ns at the fast corner and 0.184 ns at
+  # the slow corner at the first stage of their synchronizers into the adc_clk domain, on 14 endpoints, so every
+  # register whose data comes from a register of another domain gets the delay, whichever domain captures.
+  proc crossing_source_domains {net levels} {
+    set domains {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master]} {
+        lappend domains [clock_domain $driver]
+      } elseif {$levels > 0 && [[$driver getMaster] getType] eq "CORE"} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend domains {*}[crossing_source_domains [$input getNet] [expr {$levels - 1}]]
+          }
         }
       }
     }
+    return $domains
   }
-  return $domains
-}
-set crossings 0
-set crossing_cells 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {!([string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master])} {
-    continue
-  }
-  set capture [clock_domain $inst]
-  if {$capture eq "unknown"} {
-    continue
-  }
-  set data_pin [$inst findITerm D]
-  if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
-    continue
-  }
-  set foreign 0
-  foreach source [crossing_source_domains [$data_pin getNet] [dict get $eco crossing_levels]] {
-    if {$source ne "unknown" && $source ne $capture} {
-      set foreign 1
+  set crossings 0
+  set crossing_cells 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {!([string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master])} {
+      continue
+    }
+    set capture [clock_domain $inst]
+    if {$capture eq "unknown"} {
+      continue
+    }
+    set data_pin [$inst findITerm D]
+    if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
+      continue
+    }
+    set foreign 0
+    foreach source [crossing_source_domains [$data_pin getNet] [dict get $eco crossing_levels]] {
+      if {$source ne "unknown" && $source ne $capture} {
+        set foreign 1
+      }
+    }
+    if {!$foreign} {
+      continue
+    }
+    # Trial t3 left the capture FIFO's Gray read pointer 11 ps short of hold in scan mode at the fast corner at its
+    # synchronizer's first stage behind one delay cell, so each crossing gets up to eco.crossing_delay_cells, each
+    # only while the setup slack at the pin is still eco.crossing_setup_slack or more.
+    set cells 0
+    for {set stage 0} {$stage < [dict get $eco crossing_delay_cells]} {incr stage} {
+      set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
+      if {[string is double -strict $slack] && $slack < [dict get $eco crossing_setup_slack]} {
+        puts "crossing into [$inst getName] left with $stage delay cells: setup slack $slack ns"
+        break
+      }
+      lassign [$data_pin getAvgXY] found x y
+      insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$data_pin getNet] getName]] \
+        -load_pins [list [sta::find_pin [$data_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "crossing_delay_${crossings}_$stage" -net_name "crossing_delay_${crossings}_${stage}_net"
+      incr cells
+    }
+    if {$cells > 0} {
+      incr crossings
+      incr crossing_cells $cells
     }
   }
-  if {!$foreign} {
+  puts "registers that capture another clock domain: $crossings, behind $crossing_cells delay cells"
+}
+
+# a stronger driver for each net that the extraction gives in pieces
+# Run rc4's detailed route left net5172 with its driver apart from its eight loads in the extraction, while lvs
+# found it whole; routed again from the same pin (trial t4) it came out the same. The driver's next size has
+# other pin shapes, and so other access points and another first wire. flow/spef_pieces.py lists such nets.
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp {^(.*_)(\d+)$} [$candidate getName] -> other other_size] && $other eq $stem && $other_size > $size
+          && ($best eq "" || $other_size < [lindex $best 0])} {
+        set best [list $other_size [$candidate getName]]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+set pieces_file $build/${source}_pieces.txt
+if {![file exists $pieces_file]} {
+  error "$pieces_file is missing"
+}
+set pieces [open $pieces_file]
+while {[gets $pieces name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name in $pieces_file is not in the database"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [next_size [$driver getMaster]] eq ""} {
+    puts "net $name in pieces: no driver with a next size, routed again as it is"
     continue
   }
-  # Trial t3 left the capture FIFO's Gray read pointer 11 ps short of hold in scan mode at the fast corner at its
-  # synchronizer's first stage behind one delay cell, so each crossing gets up to eco.crossing_delay_cells, each
-  # only while the setup slack at the pin is still eco.crossing_setup_slack or more.
-  set cells 0
-  for {set stage 0} {$stage < [dict get $eco crossing_delay_cells]} {incr stage} {
-    set slack [get_property [sta::find_pin [$data_pin getName]] slack_max]
-    if {[string is double -strict $slack] && $slack < [dict get $eco crossing_setup_slack]} {
-      puts "crossing into [$inst getName] left with $stage delay cells: setup slack $slack ns"
-      break
-    }
-    lassign [$data_pin getAvgXY] found x y
-    insert_buffer -buffer_cell [dict get $eco delay_cell] -net [sta::find_net [[$data_pin getNet] getName]] \
-      -load_pins [list [sta::find_pin [$data_pin getName]]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name "crossing_delay_${crossings}_$stage" -net_name "crossing_delay_${crossings}_${stage}_net"
-    incr cells
-  }
-  if {$cells > 0} {
-    incr crossings
-    incr crossing_cells $cells
-  }
+  set larger [next_size [$driver getMaster]]
+  puts "net $name in pieces: driver [$driver getName] from [[$driver getMaster] getName] to $larger"
+  replace_cell [$driver getName] $larger
 }
-puts "registers that capture another clock domain: $crossings, behind $crossing_cells delay cells"
+close $pieces
 
 # clock pins whose routed slew misses
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. In run real15 the tree under one
@@ -660,7 +726,7 @@ proc repair_clock_slew {limit cell} {
     set y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
     puts "clock net $net_name: $cell at ($x, $y) ahead of [llength $iterms] pins, driver [[$driver getInst] getName] ([$master getName])"
     insert_buffer -buffer_cell $cell -net [sta::find_net $net_name] -load_pins $pins -location [list $x $y] \
-      -buffer_name "eco_clock_$added" -net_name "eco_clock_${added}_net"
+      -buffer_name "${::target}_clock_$added" -net_name "${::target}_clock_${added}_net"
     set new_net [[lindex $iterms 0] getNet]
     foreach iterm [$new_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -693,7 +759,7 @@ step_time repair_hold
 # The cells come from the legalizer's report file, since its log stops naming them after 1,000 lines.
 proc legalize {bound} {
   global build
-  set report $build/eco_legalization.json
+  set report $build/${::target}_legalization.json
   file delete $report
   if {$bound eq ""} {
     set failed [catch {detailed_placement -report_file_name $report} message]
@@ -998,9 +1064,9 @@ proc route_again {touched round} {
   }
   puts "$round round: [dict size $touched] nets routed again"
   if {$incremental} {
-    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/${::target}_congestion.rpt
   } else {
-    global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt
+    global_route -congestion_iterations 100 -congestion_report_file $build/${::target}_congestion.rpt
   }
   step_time "global_route $round round"
   report_guide_growth "$round round's global route"
@@ -1010,7 +1076,7 @@ proc route_again {touched round} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "detailed_route $round round"
 }
 
@@ -1020,7 +1086,7 @@ step_time detailed_placement
 # the wires of every net that touches a changed cell, of every clock net left open, and of every net that the
 # detailed route's extraction gives in pieces (droute_opens.txt; flow/spef_pieces.py) are routed again
 set touched [touched_nets $before]
-set opens [open $build/droute_opens.txt]
+set opens [open $build/$reroute_list]
 while {[gets $opens name] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -1056,17 +1122,17 @@ for {set round 0} {$round < 5} {incr round} {
   if {[count_diodes] == $diodes} {
     break
   }
-  detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "antenna round [expr {$round + 1}]"
 }
 release_trunk
-check_antennas -report_file $build/eco_antennas.txt
-write_db $build/eco.odb
+check_antennas -report_file $build/${::target}_antennas.txt
+write_db $build/$target.odb
 
 
 # violations left by the router
 set markers 0
-set drc [open $build/eco_drc.rpt]
+set drc [open $build/${::target}_drc.rpt]
 while {[gets $drc line] >= 0} {
   if {[string match "violation type:*" $line]} {
     incr markers
@@ -1077,10 +1143,10 @@ puts "router violations $markers"
 
 # timing on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_scaled_spef $build/eco.spef
+write_spef $build/$target.spef
+read_scaled_spef $build/$target.spef
 step_time extraction
-set report $build/eco_timing.txt
+set report $build/${::target}_timing.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report
 report_checks -path_delay min -group_path_count 5 >> $report
 foreach corner $corners {
@@ -1088,9 +1154,9 @@ foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -format slack_only
 }
 report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${::target}_electrical.txt
 set violators 0
-set file [open $build/eco_electrical.txt]
+set file [open $build/${::target}_electrical.txt]
 while {[gets $file line] >= 0} {
   if {[string match "*VIOLATED*" $line]} {
     incr violators

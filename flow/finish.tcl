@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/eco.odb
+read_db $build/eco2.odb
 
 global_connect
 check_placement

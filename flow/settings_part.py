@@ -18,6 +18,7 @@ SECTIONS = {
     "groute": ["cts", "route"],
     "droute": ["route"],
     "eco": ["cts", "eco", "route", "scan"],
+    "eco2": ["cts", "eco", "route", "scan"],
     "finish": [],
 }
 

@@ -499,3 +499,23 @@ decided something is in this folder.
      - routing: only the 43 bond pads (tool)
      -
      - 23_eco_trial_t3.rst
+   * - t4, t3's detailed route through the ECO of ac6fdcb (earlier guides with patches); sign-off routing, antenna, slack, parasitics
+     - ac6fdcb
+     - ECO
+     - -0.743
+     - -6.05
+     - +0.031
+     - 0
+     - routing: only the 43 bond pads (tool)
+     -
+     - 24_eco_guide_patch_t4.rst
+   * - t5, a second ECO round (``ECO_ROUND=2``) on t4's ECO; the flow's own figures
+     - after ac6fdcb
+     - second ECO round
+     - -0.60
+     - -2.18
+     -
+     - 0
+     - 0 router violations
+     -
+     - 25_second_eco_round_t5.rst
