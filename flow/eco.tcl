@@ -38,7 +38,9 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # The repair sizes the nets that it changes or adds on placement estimates, and the router then takes some of them
 # round the SRAM rows. In trial t5 the second round's repair_design put fanout buffers of sg13g2_buf_1 on the BIST
 # address, which then drove 0.34 and 0.29 pF of routed wire with slews of 2.1 and 1.8 ns on the worst path (-0.60
-# ns). The ECO's repairs take none of eco.weak_buffers.
+# ns). The ECO's repairs take none of eco.weak_buffers. With only those barred (trial t6), repair_design took
+# sg13g2_dlygate4sd3_1 for the same fanout buffers, which drove 0.26 pF with 1.6 ns slews (-1.05 ns), so the delay
+# cells are barred too while the electrical and setup repairs run, and freed again for hold repair.
 set_dont_use [dict get $eco weak_buffers]
 dict for {layer adjustment} [dict get $route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -743,6 +745,7 @@ step_time clock_slew
 # electrical, setup and hold repair
 set test_pins [get_ports {test_mode scan_en bist_en}]
 unset_case_analysis $test_pins
+set_dont_use {sg13g2_dlygate*}
 repair_design -slew_margin [dict get $eco slew_margin] -cap_margin [dict get $eco cap_margin]
 set_case_analysis 0 $test_pins
 step_time repair_design
@@ -752,6 +755,7 @@ step_time repair_design
 repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffering -skip_buffer_removal
 step_time repair_setup
 
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin [dict get $cts hold_margin]
 step_time repair_hold
 

@@ -519,3 +519,13 @@ decided something is in this folder.
      - 0 router violations
      -
      - 25_second_eco_round_t5.rst
+   * - t6, t5 with sg13g2_buf_1 and buf_2 barred from the ECO's repairs; the flow's own figures
+     - a4a79a4
+     - second ECO round
+     - -1.05
+     - -3.21
+     -
+     - 0
+     - 0 router violations
+     -
+     - 26_weak_buffers_t6.rst
