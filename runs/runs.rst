@@ -529,3 +529,13 @@ decided something is in this folder.
      - 0 router violations
      -
      - 26_weak_buffers_t6.rst
+   * - rc5: commit ac6fdcb from an empty build folder, ``make signoff`` (SIGNOFF FAIL; routing, antenna and drc only on stale pending rows)
+     - ac6fdcb
+     - sign-off
+     - -0.777
+     - -11.52
+     - +0.019
+     - 0
+     - 0 (routing: only the 43 bond pads, tool)
+     - 1,602,429 (74,366 cells synthesized)
+     - 27_clean_run_rc5.rst

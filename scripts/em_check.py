@@ -148,6 +148,13 @@ def check_net(block, net, path, limits, microns, report, items, layers):
         if layer0 == layer1:
             along_x = abs(x1 - x0) >= abs(y1 - y0)
             found = wires.holding(layer0, points)
+            if not found:
+                # A segment between two shapes of the net that meet (a pad strap widened to meet a stripe, in run
+                # rc5) lies in no one shape: it takes the narrower of the shapes that hold its ends.
+                ends = [wires.holding(layer0, [point]) for point in points]
+                if all(ends):
+                    found = [min(ends[0] + ends[1], key=lambda index: wires.boxes[index][1][3] - wires.boxes[index][1][1]
+                                 if along_x else wires.boxes[index][1][2] - wires.boxes[index][1][0])]
             if not found and all(cells.holding("cell", [point]) for point in points):
                 in_cells += 1
                 continue

@@ -7,71 +7,63 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc4](runs/final.png)
+![routed layout of run rc5](runs/final.png)
 
 ## Status
 
-The chip is not signed off. Release 1.0 is commit 9f038a2 (tag `v1.0`), whose flow inputs are those of commit
-df14509: run rc4 built df14509 from an empty build folder with `make signoff` (`runs/21_release_candidate_rc4.rst`),
-and the release run, `signoff run signoff/kencur_dfe.toml --release`, ran on a clean checkout of 9f038a2 on rc4's
-build (`runs/22_release_1_0.rst`, `doc/release_notes.rst`). The release run's verdict is SIGNOFF FAIL: 21 checks
-passed; routing, antenna, drc, parasitics, slack, clocks, electrical and goals failed, with the same figures as
-rc4's own run (its drc, without the kit's extra rules, counts one marker of rc4's three, and its record passes).
-rc4's own sign-off verdict is SIGNOFF FAIL: 20 checks
-passed; routing, antenna, drc, parasitics and record failed; slack, clocks, electrical and goals are open
-(`signoff/pending`). The record was renewed from rc4 after that run (commits a1b66f1 and 9f038a2). rc4's figures
-fill the table below.
+The chip is not signed off. The figures below come from run rc5 (`runs/27_clean_run_rc5.rst`): commit ac6fdcb built
+from an empty build folder with `make signoff`, the whole sign-off and every own check. Its verdict is SIGNOFF FAIL:
+20 checks passed; routing, antenna and drc failed only on pending rows that no longer fail (now removed), and the
+record on figures that rc5 improved (renewed from rc5); parasitics, slack, clocks, electrical and goals are open
+(`signoff/pending`). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
 
-Closed on rc4: the supply grid, lvs (0 opens, 0 shorts), static drop (1.358% and 1.377% at peak, limit 1.6%) and
-supply EM at peak (worst 38.5% of the DC limit, limit 60%), the core clock trunk on Metal4 and Metal5, clock slew,
-and every logic, bench, coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
+Closed on rc5: routing rules, drc (0 markers) and antennas; hold in every mode and corner (+0.019 ns at fast); the
+supply grid, lvs (0 opens, 0 shorts), static drop (VDD 1.114%, VSS 1.377% at peak, limit 1.6%) and supply EM at
+peak (worst 50.3% of the DC limit, limit 60%), the core clock trunk on Metal4 and Metal5, clock slew, and every
+logic, bench, coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
 
-- setup at the slow corner, -0.926 ns on 57 endpoints inside the weight generator, whose cells lie on both sides of
-  a macro row; the ECO's incremental reroute also gives some nets detours of 1.4 to 1.8 mm, which set rc2's
-  -5.158 ns on the same detailed route;
-- scan-mode hold, -0.012 ns on 4 scan links into the capture FIFO's synchronizers;
-- 32 slew and 21 capacitance misses; scan-mode port register skew 1.323 ns (limit 1.2); the clock tree's skew
-  targets (chip skew 0.614 ns, six units over 0.20 ns inside);
-- two Metal5 minimum-area markers and one Via2 cut short at the core clock trunk's pad end, one TopMetal2 spacing
-  marker at the west VDD pad's strap, one net over the antenna ratio (211 against 200), one net extracted in two
-  pieces;
+- setup at the slow corner, -0.777 ns on 48 endpoints (-11.52 ns in all), inside the weight generator, whose cells
+  lie on both sides of a macro row, and on nets that the ECO's repairs sized on placement estimates;
+- 22 slew and 15 capacitance misses; scan-mode port register skew 1.326 ns (limit 1.2); the clock tree's skew
+  targets (latest flop 2.834 ns, chip skew 0.602 ns, six units over 0.20 ns inside);
+- one net extracted in two pieces (`net5172`);
 - the outline goal (8,130,930 um2 against 7,450,000).
 
-Commit 4597db6, after the release, changes the flow for the trunk's pad end, the pad strap, the antenna rounds and the
-scan links' hold. It has not yet been through a whole run; trial t3 ran its ECO on a detailed route of rc4
-(`runs/23_eco_trial_t3.rst`): the trunk's routing markers and the antenna net are gone, but the ECO's reroute
-detoured 11 nets by over 1 mm and setup read -3.707 ns, so the ECO's result still varies from run to run. The design is one flat level, so its flat timing is its
-own sign-off timing.
+Commits after ac6fdcb change the flow from the ECO on and have not yet been through a whole run: a4a79a4 adds a
+second ECO round on the first round's extraction (stage `eco2`) and raises the driver of a net in pieces, 2bcebef
+keeps weak buffers and delay cells out of the ECO's electrical and setup repairs. Trials on rc4's detailed route
+(`runs/25_second_eco_round_t5.rst` and after) measure them; their figures are the flow's own, not sign-off's. The
+design is one flat level, so its flat timing is its own sign-off timing.
 
-| target | specification | measured (run rc4, commit df14509, unless named) | state |
+| target | specification | measured (run rc5, commit ac6fdcb, unless named) | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`, RTL) | met |
 | bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on the synthesized and final netlists | met |
 | coverage | 90% of lines and branches | lines 98.0%, branches 97.2% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw); the five survivors are listed in `doc/verification.rst` | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 74,366 (`size`) | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.7% routed | 52% met, outline goal open, `signoff/pending` |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.8% routed | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | supply grid | every supply pin connected | 0 VDD and 0 VSS pins cut off (`grid`) | met |
-| routing | no open, short or rule fault | one Via2 cut short and two Metal5 minimum-area markers at the core clock trunk's pad end (`routing`); one net extracted in two pieces (`parasitics`) | failed; flow changed in 4597db6, not yet rerun |
-| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,094 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
-| antennas | no violation | net11816 at ratio 211.37 against 200 (`antenna`) | failed; five ECO rounds in 4597db6, not yet rerun |
-| setup, slow corner | 0 ns | func and bist -0.926 ns, 57 endpoints, -7.29 ns in all (the weight generator); typical +2.302, fast +4.095; scan +3.044 | open, `signoff/pending` |
-| hold | 0 ns | func and bist met at every corner (+0.016 ns at fast); scan -0.012 ns at fast, 4 endpoints, the capture FIFO's Gray pointer into its synchronizer's scan input | open, `signoff/pending` |
+| routing | no open, short or rule fault | rules clean, 0 router violations (`routing`); one net extracted in two pieces (`parasitics`, `make spef_pieces`) | rules met; pieces open, `signoff/pending` |
+| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,348 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
+| antennas | no violation | no net over the ratio (`antenna`) | met |
+| setup, slow corner | 0 ns | func and bist -0.777 ns, 48 endpoints, -11.52 ns in all (the weight generator); typical +2.408, fast +4.102; scan +3.038 | open, `signoff/pending` |
+| hold | 0 ns | met in every mode and corner: +0.033 ns slow, +0.051 typical, +0.019 fast | met |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 32 slew and 21 capacitance misses at the slow corner | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 111.8 ps; scan-mode port register skew 1.323 ns at the slow corner | skew open, `signoff/pending` |
+| slew and capacitance | Liberty and SDC limits | 22 slew and 15 capacitance misses at the slow corner | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 106.3 ps; scan-mode port register skew 1.326 ns at the slow corner | skew open, `signoff/pending` |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
 | power at peak | reported | 208.7 mW in the workload's peak window at the typical corner (SRAMs 43.0, clock 64.4, logic 94.6, pads 6.7 mW) (`power`) | reported |
-| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.358%, VSS 1.377% at peak (`ir`, limit 1.6%); 1.698% and 1.722% at 1.25 times (`make power-report`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 38.5% (VSS Metal1 rail), 31.1% (south VDD strap); vias at most 15.1% per cut (`make em-check`, `doc/power_integrity.rst`) | met |
-| core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 64.7 of 64.7 um and root net 3,594.0 of 3,594.0 um on Metal4 and Metal5 (`make final-check`, 7 of 7) | met |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.847 ns, chip skew 0.614 ns, six units over 0.20 ns (`core.weights` 0.580) (`make clock-skew`) | open, `signoff/pending` |
-| LVS | pass | 26 of 26 items: 241,452 instances, 90,026 nets and 47 ports compared, 0 opens, 0 shorts | met |
-| DRC, seal ring and fill | clean | 3 markers: M5.d twice at the trunk's pad end, TM2.b once at the west VDD pad's strap (`drc`, 6,407 s) | failed; flow changed in 4597db6, not yet rerun |
-| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry | met |
+| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.114%, VSS 1.377% at peak (`ir`, limit 1.6%); 1.393% and 1.722% at 1.25 times (`make power-report`) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 50.3% (VDD Metal1 rail by the west VDD pad), VSS 38.4% (`make em-check`, `doc/power_integrity.rst`) | met |
+| core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 63.4 of 64.4 um on Metal4 and Metal5 (1 um of Metal2 out of the pad's pin), root net 3,594.0 of 3,594.0 um (`make final-check`, 7 of 7) | met |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.834 ns, chip skew 0.602 ns, six units over 0.20 ns (`core.weights` 0.565) (`make clock-skew`) | open, `signoff/pending` |
+| LVS | pass | 26 of 26 items, 0 opens, 0 shorts | met |
+| DRC, seal ring and fill | clean | 0 markers (`drc`, 5,532 s) | met |
+| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers; `clock-skew` and `spef_pieces` fail as above | open where named |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
