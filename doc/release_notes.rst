@@ -107,3 +107,10 @@ It has not yet been through a whole run; the pdn stage alone on rc4's database w
 and trial t3 (``runs/23_eco_trial_t3.rst``) ran its ECO on a detailed route of rc4: the trunk's routing markers
 and the antenna net are gone, scan-mode hold moved to -0.011 ns on the crossing's data pin, and setup read -3.707 ns
 from the reroute's detours.
+
+Run rc5 (``runs/27_clean_run_rc5.rst``) built commit ac6fdcb, which adds to 4597db6 the ECO's reroute on the guides
+that its nets were routed on and two delay cells per crossing, from an empty build folder and ran the whole
+sign-off: routing rules, drc and antenna clean, hold met in every mode and corner, setup -0.777 ns on 48 endpoints,
+22 slew and 15 capacitance misses, and ``net5172`` still in two pieces. It is not a release: no release run was made
+on it. Commits a4a79a4 and 2bcebef add a second ECO round and keep weak buffers and delay cells out of the ECO's
+electrical and setup repairs, measured so far only in trials on rc4's detailed route.
