@@ -533,7 +533,10 @@ the first round (``eco_reroute.txt``). On trial t4's ECO (trial t5, ``runs/25_se
 setup from -0.74 to -0.60 ns and the total from -6.05 to -2.18 ns, and the core's slew, capacitance and fanout
 misses from 41 to 16 in the flow's count. The finish stage reads ``eco2.odb``, and ``route_opens.py`` must find no
 open clock net in it. Neither round's repairs take ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``eco.weak_buffers``): in
-t5 the second round's fanout buffers of ``sg13g2_buf_1`` drove 0.3 pF of routed wire on its worst path.
+t5 the second round's fanout buffers of ``sg13g2_buf_1`` drove 0.3 pF of routed wire on its worst path. Barred alone,
+they were replaced by delay cells (trial t6, -1.05 ns), so the delay cells are barred too while the electrical and
+setup repairs run, and freed for hold repair; trial t7 (``runs/28_repair_cells_t7.rst``) then read -0.556 ns on 4
+endpoints on sign-off, with no slew miss.
 
 Finishing
 ---------

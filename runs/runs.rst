@@ -539,3 +539,13 @@ decided something is in this folder.
      - 0 (routing: only the 43 bond pads, tool)
      - 1,602,429 (74,366 cells synthesized)
      - 27_clean_run_rc5.rst
+   * - t7, t6 with delay cells also barred from the ECO's electrical and setup repairs; sign-off routing, antenna, slack, parasitics, electrical
+     - 2bcebef
+     - second ECO round
+     - -0.556
+     - -0.98
+     - +0.030
+     - 0
+     - routing: only the 43 bond pads (tool)
+     -
+     - 28_repair_cells_t7.rst

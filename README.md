@@ -32,7 +32,10 @@ logic, bench, coverage and mutant check. Open, each with its figure and cause in
 Commits after ac6fdcb change the flow from the ECO on and have not yet been through a whole run: a4a79a4 adds a
 second ECO round on the first round's extraction (stage `eco2`) and raises the driver of a net in pieces, 2bcebef
 keeps weak buffers and delay cells out of the ECO's electrical and setup repairs. Trials on rc4's detailed route
-(`runs/25_second_eco_round_t5.rst` and after) measure them; their figures are the flow's own, not sign-off's. The
+(`runs/25_second_eco_round_t5.rst` to `runs/28_repair_cells_t7.rst`) measure them: on trial t7, sign-off's slack,
+electrical, parasitics, routing and antenna items read setup -0.556 ns on 4 endpoints (-0.98 ns in all), hold met,
+no slew miss and 5 capacitance misses, every net whole, and one BIST address net at antenna ratio 366 (limit 200).
+These are trial figures on one database, not a whole run. The
 design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (run rc5, commit ac6fdcb, unless named) | state |
