@@ -29,6 +29,10 @@ logic, bench, coverage and mutant check. Open, each with its figure and cause in
 - one net extracted in two pieces (`net5172`);
 - the outline goal (8,130,930 um2 against 7,450,000).
 
+Of the own checks on rc5, `clock-skew` and `spef_pieces` fail (above); `em-check` failed on its own reading of a
+segment between a strap and its widening piece, and passed when run again on rc5 after that was mended in
+`scripts/em_check.py`; every other own check passed.
+
 Commits after ac6fdcb change the flow from the ECO on and have not yet been through a whole run: a4a79a4 adds a
 second ECO round on the first round's extraction (stage `eco2`) and raises the driver of a net in pieces, 2bcebef
 keeps weak buffers and delay cells out of the ECO's electrical and setup repairs. Trials on rc4's detailed route
