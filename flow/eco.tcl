@@ -281,17 +281,29 @@ report_tns
 # Nets between the correlator channels and the rows below them are routed round the SRAM rows: one o21ai_1 of
 # the weight generator drives 1.7 mm for an HPWL of 332 um, with a 6 ns slew. repair_design sizes such a net by
 # its Steiner tree and does not see the detour, so a buffer beside the driver takes every load.
+# The report names instances as the timing graph prints them, core.derotator_a.derot_q1[9]$_DFFE_PN0P_, while the
+# database keeps the brackets escaped: until trial t8 the ECO found 9 of the 54 nets that trial t7's second round
+# reported, and left the registers' nets with capacitance misses as they were.
+proc find_reported_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
+  return $inst
+}
 proc buffer_routed_violators {report cell} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set block [ord::get_db_block]
   set nets {}
+  set lost {}
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {![string match "*VIOLATED*" $line] || ![regexp {^\s*(\S+)/(\w+)\s} $line -> inst_name pin_name]} {
       continue
     }
-    set inst [$block findInst $inst_name]
+    set inst [find_reported_inst $block $inst_name]
     if {$inst eq "NULL"} {
+      lappend lost $inst_name
       continue
     }
     set net [[$inst findITerm $pin_name] getNet]
@@ -300,6 +312,9 @@ proc buffer_routed_violators {report cell} {
     }
   }
   close $file
+  if {[llength $lost] > 0} {
+    error "[llength $lost] reported instances not in the database: [lrange $lost 0 4]"
+  }
   set count 0
   foreach net [dict values $nets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
@@ -348,7 +363,10 @@ proc net_capacitance {net} {
   }
   return [expr {$high eq "" ? $low : max($low, $high)}]
 }
-proc buffer_critical_nets {cell min_capacitance max_paths} {
+# A driver of the smallest size takes the buffer from a lower load, eco.critical_weak_net_pf: in trial t7 an
+# sg13g2_a221oi_1 of the weight generator drove 93 fF with a 1.84 ns slew, and an o21ai_1 77 fF with 1.17 ns, on
+# the worst path (-0.556 ns), both under eco.critical_net_pf.
+proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
   set block [ord::get_db_block]
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0.0] {
@@ -356,8 +374,8 @@ proc buffer_critical_nets {cell min_capacitance max_paths} {
       if {[sta::pin_direction $pin] ne "output"} {
         continue
       }
-      set iterm [$block findITerm [get_full_name $pin]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
         continue
       }
       set net [$iterm getNet]
@@ -374,7 +392,8 @@ proc buffer_critical_nets {cell min_capacitance max_paths} {
   dict for {net_name driver} $candidates {
     # the timing graph's net, whose name is not escaped as the database's can be
     set sta_net [get_nets -of_objects [sta::find_pin [$driver getName]]]
-    if {[net_capacitance $sta_net] < $min_capacitance} {
+    set limit [expr {[regexp {_1$} [[[$driver getInst] getMaster] getName]] ? $weak_capacitance : $min_capacitance}]
+    if {[net_capacitance $sta_net] < $limit} {
       continue
     }
     set net [$driver getNet]
@@ -393,7 +412,8 @@ proc buffer_critical_nets {cell min_capacitance max_paths} {
   puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths"
   return $count
 }
-buffer_critical_nets [dict get $eco drive_buffer] [dict get $eco critical_net_pf] [dict get $eco critical_paths]
+buffer_critical_nets [dict get $eco drive_buffer] [dict get $eco critical_net_pf] [dict get $eco critical_weak_net_pf] \
+  [dict get $eco critical_paths]
 step_time critical_nets
 
 # One-time insertions of the first round, which a second round, on the first round's routed wires, leaves as
