@@ -402,6 +402,86 @@ foreach root $roots mean $means {
   puts [format "tree %s: %d flops, mean arrival %.3f ns" [[[lindex $root 0] getInst] getName] \
     [llength [lindex $root 1]] $mean]
 }
+
+# the test input of each clock multiplexer ahead of the taps' balancing
+# In scan mode the adc_clk and spi_sclk trees take core_clk through their clock multiplexers, whose test input
+# (A1) the tree builder hangs on a leaf of the nearest tap, behind the balancing buffers ahead of that tap. In run
+# rc5 the sample capture registers then took core_clk at 3.807 ns at the slow corner in scan mode, against a mean
+# of 2.481 ns over the port registers: 1.326 ns of port register skew, where sign-off allows 1.2. Each test input
+# is taken instead from the branch net ahead of the tap and its balancing buffers, by a buffer of its own beside
+# the branch's driver, and the leaf buffers that then drive nothing are taken out.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set test_buffers {}
+set multiplexers {}
+foreach inst [$block getInsts] {
+  if {[string match *clock_mux.kit_cell [$inst getName]]} {
+    lappend multiplexers $inst
+  }
+}
+foreach inst $multiplexers {
+  set test_input [$inst findITerm A1]
+  set leaf_chain {}
+  set driver [net_driver [$test_input getNet]]
+  while {$driver ne "" && ![string match clock_tap_* [$driver getName]]} {
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "[$inst getName]/A1: [$driver getName] on the way to a tap is no buffer"
+    }
+    lappend leaf_chain $driver
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq ""} {
+    error "[$inst getName]/A1 reaches no clock tap"
+  }
+  set tap $driver
+  set branch_net [[$tap findITerm A] getNet]
+  set driver [net_driver $branch_net]
+  while {$driver ne "" && [string match clock_delay* [$driver getName]]} {
+    set branch_net [[$driver findITerm A] getNet]
+    set driver [net_driver $branch_net]
+  }
+  if {$driver eq ""} {
+    error "no driver ahead of [$tap getName]'s balancing buffers"
+  }
+  set name clock_test_[llength $test_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tree tap_cell]] $name]
+  set test_net [odb::dbNet_create $block ${name}_net]
+  $test_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm X] connect $test_net
+  $test_input disconnect
+  $test_input connect $test_net
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType NETLIST
+  lappend test_buffers $name
+  set removed {}
+  foreach leaf $leaf_chain {
+    set output [[$leaf findITerm X] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    lappend removed [$leaf getName]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $output
+  }
+  puts [format "%s/A1 from %s ahead of %s, by %s; leaf buffers taken out: %s" [$inst getName] \
+    [$branch_net getName] [$tap getName] [$buffer getName] [expr {[llength $removed] ? [join $removed {, }] : "none"}]]
+}
+
 source $platform/setRC.tcl
 estimate_parasitics -placement
 step_time clock_balance
