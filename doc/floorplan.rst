@@ -322,6 +322,15 @@ aim at the latest mean of the first: each added buffer loads its neighbours' net
 latest tree moves too, and aiming at it again only adds stages. The means then lie within about
 0.07 ns.
 
+The tree builder hangs the test input of each clock multiplexer on a leaf of the nearest tap, which
+in scan mode puts the ``adc_clk`` and ``spi_sclk`` trees behind that tap's balancing chain as well.
+In run rc5 the sample capture registers then took ``core_clk`` at 3.807 ns in scan mode, against a
+mean of 2.481 ns over the port registers, and missed sign-off's port register skew of 1.2 ns by
+0.126 ns. Once the trees are balanced, each test input is fed instead by a ``buf_8`` beside the
+branch driver ahead of the tap and its chain, and the leaf buffers that are left without loads are
+removed. On the placement of run rc6 that moved the scan-mode clock of the sample capture registers
+0.485 ns earlier at the slow corner (placement estimates).
+
 The SRAM clock pins hang on their zone's leaf tree with the flops, and the tree builder gives them
 a shorter tree of their own, so they are clocked 0.1 to 0.4 ns ahead of the flops of their unit.
 That is useful skew for the read path, whose data leaves the macro 5.3 ns after its clock at the
@@ -436,7 +445,9 @@ their placement.
   its driver that takes every load. Nets between the correlator channels and the rows below them
   are routed round the SRAM rows (one of the weight generator's nets runs 1.7 mm for a half
   perimeter of 332 um), and ``repair_design`` sizes a net by its Steiner tree, which does not see
-  the detour.
+  the detour. The report prints register names with plain brackets, which the database keeps
+  escaped, so each name is looked up in both forms, and a name found in neither stops the stage.
+  Up to trial t7 the registers were passed over, and their nets kept their capacitance misses.
 - A chain that ends on falling-edge flops gets a lockup latch (``sg13g2_dllrq_1``) before its scan
   output mux. The latch is clocked from the last flop's own inverted clock, so it is open while
   ``core_clk`` is high, and the scan output changes on the rising edge like every other chain's.
@@ -478,7 +489,9 @@ their placement.
   driver is weaker than ``sg13g2_buf_8`` gets a ``buf_8`` beside that driver, and sizing runs
   again. In real12 the worst path started at a configuration register whose ``sdfrbpq_2`` drove
   436 fF with a 1.39 ns slew, and ran through a ``buf_2`` that drove 400 fF; neither misses a
-  slew or capacitance limit, so ``repair_design`` leaves them.
+  slew or capacitance limit, so ``repair_design`` leaves them. A driver of the smallest size
+  (``*_1``) gets the buffer from 0.05 pF (``eco.critical_weak_net_pf``). In trial t7 the worst path
+  ran through an ``a221oi_1`` on 93 fF with a 1.84 ns slew and an ``o21ai_1`` on 77 fF.
 
 Unchanged cells are locked while the new and resized ones are legalized, within ``eco.max_move``
 (14 um across, 12 um, that is three rows, up or down) of where the repair put them. Unbounded, the
