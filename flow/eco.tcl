@@ -1123,8 +1123,8 @@ route_again $touched first
 
 # antenna rounds on the changed nets, as in detailed routing
 # repair_antennas reports success whether or not it placed a diode, so the rounds stop when the count of diodes
-# stays the same. Run rc4's ECO stopped after three rounds with one net left over the ratio (net11816, 211 against
-# 200, sign-off's antenna item), so the ECO allows five.
+# stays the same, or after eco.antenna_diode_rounds. In trial t7 rounds three to five placed one or two diodes
+# each and left one violation.
 proc count_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -1135,7 +1135,7 @@ proc count_diodes {} {
   return $count
 }
 
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < [dict get $eco antenna_diode_rounds]} {incr round} {
   remove_fillers
   set diodes [count_diodes]
   report_guide_growth "antenna round [expr {$round + 1}]'s detailed route"
@@ -1148,6 +1148,79 @@ for {set round 0} {$round < 5} {incr round} {
   }
   detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "antenna round [expr {$round + 1}]"
+}
+
+# a buffer beside each gate that the diodes leave over the ratio
+# Sign-off credits a diode only where it joins the gate's wire below the layer in question, and the router joined
+# some through Metal4: in trial t7 the BIST address into one collar stayed at ratio 366 on Metal3 (limit 200)
+# through five rounds. A buf_8 beside such a gate ends the long wire on its own input, whose gate area is 3.2 times
+# that of a register's data input (0.7254 against 0.2262 um2).
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$pin eq ""} {
+        error "$report: a violation outside a pin's entry"
+      }
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  return [dict keys $pins]
+}
+proc report_iterm {block name} {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "antenna report: no instance for $name"
+  }
+  set pin [string range $name [expr {$slash + 1}] end]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "antenna report: no pin $name"
+  }
+  return $iterm
+}
+set left [antenna_violations $build/${::target}_antennas_diodes.txt]
+if {[llength $left] > 0} {
+  remove_fillers
+  if {$incremental} {
+    global_route -start_incremental
+  }
+  set before_buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict set before_buffers [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  # the timing graph's parasitics no longer match the routed nets, and insert_buffer needs them to
+  estimate_parasitics -placement
+  set count 0
+  foreach name $left {
+    set iterm [report_iterm $block $name]
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
+      puts "antenna: $name left as it is, on a [[$iterm getNet] getSigType] net"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [dict get $eco drive_buffer] -net [sta::find_net [[$iterm getNet] getName]] \
+      -load_pins [sta::find_pin [$iterm getName]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "${::target}_antenna_$count" -net_name "${::target}_antenna_${count}_net"
+    incr count
+  }
+  puts "antenna: buffers beside $count of [llength $left] gates that the diodes left over the ratio"
+  legalize_changed $before_buffers [dict get $eco max_move]
+  route_again [touched_nets $before_buffers] antenna
 }
 release_trunk
 check_antennas -report_file $build/${::target}_antennas.txt
