@@ -549,3 +549,33 @@ decided something is in this folder.
      - routing: only the 43 bond pads (tool)
      -
      - 28_repair_cells_t7.rst
+   * - t8, second ECO round of 75be26e on t4's ECO (stopped in its first detailed route)
+     - 75be26e
+     - second ECO round, repairs
+     - -0.160 (repair estimate)
+     -
+     -
+     -
+     -
+     -
+     - 29_weak_drivers_t8.rst
+   * - t9, clock tree stage of 04699d9 on rc6's placement
+     - 04699d9
+     - clock tree
+     - -0.18
+     - -0.47
+     - +0.04
+     -
+     -
+     -
+     - 30_test_clock_feed_t9.rst
+   * - t10, the antenna step of 00d9fa6 alone on t7's second-round database
+     - 00d9fa6
+     - second ECO round, antenna step
+     - -0.56
+     - -0.98
+     -
+     - 0
+     - 0 router violations
+     -
+     - 31_antenna_buffers_t10.rst
