@@ -9,11 +9,11 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round ni {1 2}} {
   error "ECO_ROUND must be 1 or 2, not $round"
 }
-set source [expr {$round == 1 ? "droute" : "eco"}]
+set source_stage [expr {$round == 1 ? "droute" : "eco"}]
 set target [expr {$round == 1 ? "eco" : "eco$round"}]
 set reroute_list [expr {$round == 1 ? "droute_opens.txt" : "eco_reroute.txt"}]
-puts "ECO round $round: $source.odb into $target.odb"
-read_db $build/$source.odb
+puts "ECO round $round: $source_stage.odb into $target.odb"
+read_db $build/$source_stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -271,7 +271,7 @@ proc read_scaled_spef {spef} {
 # timing on the routed wires, from the detailed route's extraction
 # Nets that the repair changes or adds are estimated from their placement.
 estimate_parasitics -placement
-read_scaled_spef $build/$source.spef
+read_scaled_spef $build/$source_stage.spef
 puts "before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -659,7 +659,7 @@ proc next_size {master} {
   }
   return [lindex $best 1]
 }
-set pieces_file $build/${source}_pieces.txt
+set pieces_file $build/${source_stage}_pieces.txt
 if {![file exists $pieces_file]} {
   error "$pieces_file is missing"
 }
