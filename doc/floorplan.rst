@@ -523,9 +523,12 @@ guides, on Metal1 to Metal3 with the vias between; a pin farther than ``eco.guid
 net on its new guides. On rc4's detailed route (trial t4, ``runs/24_eco_guide_patch_t4.rst``) this gave 69 nets
 their earlier guides with 66 patches, left one net on its new guides, routed with no violation, and the ECO read
 -0.74 ns where t3 read -3.71. The core clock's trunk is wired
-again from its cells' places and held as in detailed routing (``flow/trunk.tcl``). Detailed routing and up to five
-antenna rounds follow (three until run rc4, whose third and last round left one net at ratio 211 against 200),
-and ``route_opens.py`` must then find no open clock net. The stage's last
+again from its cells' places and held as in detailed routing (``flow/trunk.tcl``). Detailed routing and up to three
+diode rounds follow (``eco.antenna_diode_rounds``). A gate still over the ratio after them gets an
+``sg13g2_buf_8`` beside it that takes that gate alone, and its nets are routed again. Sign-off credits a diode
+only where it joins the gate's wire below the layer in question, and in trial t7 five diode rounds left a BIST
+address net at ratio 366 on Metal3 (limit 200); the buffer's input has 3.2 times the gate area of a register's
+data input (``runs/31_antenna_buffers_t10.rst``). ``route_opens.py`` must then find no open clock net. The stage's last
 figures come from the extraction of the final wires, scaled as sign-off scales them; on run e2 they
 equalled sign-off's (``runs/13_bounded_eco.rst``).
 
