@@ -1,6 +1,17 @@
 source flow/setup.tcl
 read_db $build/eco2.odb
 
+# no routing blockage may outlive the stage that set it
+set stray 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[$obstruction getInstance] eq "NULL"} {
+    incr stray
+  }
+}
+if {$stray > 0} {
+  error "$stray routing obstructions left in eco2.odb"
+}
+
 global_connect
 check_placement
 

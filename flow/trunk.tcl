@@ -242,8 +242,14 @@ proc trunk_layer_rule {rule layer} {
 }
 
 # the trunk as special nets, with spacing blockages
+# A second call while the trunk is held does nothing. In run rc7 the ECO's antenna step held it again, and the
+# first set of blockages, no longer listed, stayed in the database as 8 obstructions that the trunk's rewired
+# shapes then crossed (9 shorts in sign-off's routing item).
 proc hold_trunk {} {
   global held_trunk
+  if {[info exists held_trunk] && [llength $held_trunk] > 0} {
+    return
+  }
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set columns [grid_columns]
