@@ -316,6 +316,7 @@ proc buffer_routed_violators {report cell} {
     error "[llength $lost] reported instances not in the database: [lrange $lost 0 4]"
   }
   set count 0
+  set raised 0
   foreach net [dict values $nets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -337,13 +338,18 @@ proc buffer_routed_violators {report cell} {
     if {[$master getType] ne "CORE" || [regexp {_(8|16)$} [$master getName]]} {
       continue
     }
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $cell]
+      incr raised
+      continue
+    }
     lassign [$driver getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $loads \
       -location $location -buffer_name "${::target}_drive_$count" -net_name "${::target}_drive_${count}_net"
     incr count
   }
-  puts "strong buffers behind $count routed nets with slew or capacitance misses"
+  puts "strong buffers behind $count routed nets with slew or capacitance misses, $raised buffers raised to $cell"
   return $count
 }
 buffer_routed_violators $build/${::target}_violators.txt [dict get $eco drive_buffer]
@@ -363,6 +369,9 @@ proc net_capacitance {net} {
   }
   return [expr {$high eq "" ? $low : max($low, $high)}]
 }
+# A buffer is raised to the drive buffer's size in place, since a buffer behind it only lengthens the chain: in
+# run rc7's second round the worst path ran through 23 buffers of one fanout tree, seven of them added by the
+# two rounds behind fanout buffers of sg13g2_buf_1 to buf_4 (-0.36 ns).
 # A driver of the smallest size takes the buffer from a lower load, eco.critical_weak_net_pf: in trial t7 an
 # sg13g2_a221oi_1 of the weight generator drove 93 fF with a 1.84 ns slew, and an o21ai_1 77 fF with 1.17 ns, on
 # the worst path (-0.556 ns), both under eco.critical_net_pf.
@@ -389,6 +398,7 @@ proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
     }
   }
   set count 0
+  set raised 0
   dict for {net_name driver} $candidates {
     # the timing graph's net, whose name is not escaped as the database's can be
     set sta_net [get_nets -of_objects [sta::find_pin [$driver getName]]]
@@ -403,13 +413,18 @@ proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
         lappend loads [sta::find_pin [$iterm getName]]
       }
     }
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $cell]
+      incr raised
+      continue
+    }
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell $cell -net $sta_net -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name "${::target}_critical_$count" -net_name "${::target}_critical_${count}_net"
     incr count
   }
-  puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths"
+  puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths, $raised buffers raised to $cell"
   return $count
 }
 buffer_critical_nets [dict get $eco drive_buffer] [dict get $eco critical_net_pf] [dict get $eco critical_weak_net_pf] \
@@ -1221,6 +1236,17 @@ if {[llength $left] > 0} {
   puts "antenna: buffers beside $count of [llength $left] gates that the diodes left over the ratio"
   legalize_changed $before_buffers [dict get $eco max_move]
   route_again [touched_nets $before_buffers] antenna
+
+  # one more diode round for the nets that the buffers' reroute took over the ratio
+  # In run rc7's first round the buffer's neighbours gave way, and one of their nets came back at ratio 258.
+  if {[llength [antenna_violations $build/${::target}_antennas_buffers.txt]] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
+    step_time "antenna round after the buffers"
+  }
 }
 release_trunk
 check_antennas -report_file $build/${::target}_antennas.txt
