@@ -25,6 +25,21 @@ Static drop is linear in the cell currents, so the drop at 1.25 times peak is 1.
 The limit of sign-off's drop at the window's power, ``ir_drop_pct`` in ``signoff/kencur_dfe.limits.toml``, is
 therefore 1.6%.
 
+Run rc7
+-------
+
+Run rc7 (commit 762f963 built from an empty build folder with ``make signoff``, ``runs/32_clean_run_rc7.rst``) has
+rc5's grid and netlist, the same peak window and 208.88 mW in it (SRAMs 42.96, clock 64.37, logic 94.84, pads
+6.72 mW). ``make power-report`` reads a static drop at peak of 1.115% (13.40 mV) on VDD and 1.378% (16.50 mV) on VSS,
+1.394% and 1.723% at 1.25 times peak, at the same places as in rc5. The west VDD pad delivers 32.20 mA and the south
+VDD pad 40.92 mA (24.3% of the rail). Supply EM (``make em-check``): VDD worst 50.4% of the DC limit on Metal1, VSS
+38.6%, limit 60%.
+
+.. figure:: ../runs/ir_drop_rc7.png
+
+   Static drop of run rc7 at peak, VDD above VSS, at 10 um a pixel, from dark blue (0 mV) to red (16.54 mV). White
+   squares are the bond pads that feed the rail.
+
 Run rc5: the widened west VDD strap
 -----------------------------------
 

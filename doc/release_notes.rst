@@ -114,3 +114,12 @@ sign-off: routing rules, drc and antenna clean, hold met in every mode and corne
 22 slew and 15 capacitance misses, and ``net5172`` still in two pieces. It is not a release: no release run was made
 on it. Commits a4a79a4 and 2bcebef add a second ECO round and keep weak buffers and delay cells out of the ECO's
 electrical and setup repairs, measured so far only in trials on rc4's detailed route.
+
+Run rc7 (``runs/32_clean_run_rc7.rst``) built commit 762f963 from an empty build folder and ran the whole sign-off:
+the second ECO round, the test clock multiplexers fed ahead of the taps' balancing, the ECO's buffers behind
+registers and weak drivers, and a buffer beside each gate that the diodes leave over the antenna ratio. Against rc5,
+setup went from -0.777 to -0.361 ns (44 endpoints), the slew and capacitance misses from 37 to 1, scan-mode port
+register skew from 1.326 to 0.856 ns, and no net is in pieces; antenna, drc and lvs stay clean. Hold misses by
+0.008 ns at the fast corner on one SRAM data input, and the routing item finds 9 shorts between the clock trunk and
+blockages that the first ECO round left in the database. It is not a release: no release run was made on it.
+Commits aed68ae and 9b681e4 mend those two ECO faults and are measured so far only in trial t12 on rc7's first round.

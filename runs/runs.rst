@@ -579,3 +579,43 @@ decided something is in this folder.
      - 0 router violations
      -
      - 31_antenna_buffers_t10.rst
+   * - rc6: commit 75be26e from an empty build folder (stopped in the first ECO round, a variable of the stage overwritten)
+     - 75be26e
+     - detailed route
+     - -3.73
+     - -44.23
+     - -0.08
+     - 0
+     - 0 router violations
+     -
+     - 32_clean_run_rc7.rst
+   * - t11, first ECO round of 762f963 on rc6's detailed route (stopped after it)
+     - 762f963
+     - first ECO round
+     - -0.20
+     - -2.09
+     -
+     - 0
+     - 0 router violations
+     -
+     - 32_clean_run_rc7.rst
+   * - rc7: commit 762f963 from an empty build folder, ``make signoff`` (SIGNOFF FAIL; routing on 9 shorts against leftover trunk blockages)
+     - 762f963
+     - sign-off
+     - -0.361
+     - -5.345
+     - -0.008
+     - 0
+     - 0 (routing: 9 shorts against obstructions, and the 43 bond pads, tool)
+     - 1,608,246 (74,366 cells synthesized)
+     - 32_clean_run_rc7.rst
+   * - t12, second ECO round of 9b681e4 on rc7's first round; sign-off routing, antenna, slack, parasitics, electrical
+     - 9b681e4
+     - second ECO round
+     - -0.176
+     - -0.528
+     - -0.0176
+     - 0
+     - routing: rc7's 9 shorts against obstructions, and the 43 bond pads (tool)
+     -
+     - 33_fanout_buffers_t12.rst

@@ -7,42 +7,40 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc5](runs/final.png)
+![routed layout of run rc7](runs/final.png)
 
 ## Status
 
-The chip is not signed off. The figures below come from run rc5 (`runs/27_clean_run_rc5.rst`): commit ac6fdcb built
+The chip is not signed off. The figures below come from run rc7 (`runs/32_clean_run_rc7.rst`): commit 762f963 built
 from an empty build folder with `make signoff`, the whole sign-off and every own check. Its verdict is SIGNOFF FAIL:
-20 checks passed; routing, antenna and drc failed only on pending rows that no longer fail (now removed), and the
-record on figures that rc5 improved (renewed from rc5); parasitics, slack, clocks, electrical and goals are open
-(`signoff/pending`). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
+22 checks passed; clocks and parasitics failed only on pending rows that no longer fail (now removed), and the record
+on figures that rc7 improved (renewed from rc7); routing, slack, electrical and goals are open (`signoff/pending`).
+Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
 
-Closed on rc5: routing rules, drc (0 markers) and antennas; hold in every mode and corner (+0.019 ns at fast); the
-supply grid, lvs (0 opens, 0 shorts), static drop (VDD 1.114%, VSS 1.377% at peak, limit 1.6%) and supply EM at
-peak (worst 50.3% of the DC limit, limit 60%), the core clock trunk on Metal4 and Metal5, clock slew, and every
-logic, bench, coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
+Closed on rc7: clocks (scan-mode port register skew 0.856 ns, limit 1.2; clock slew 105.5 ps), every net whole in
+the extraction, antennas, drc (0 markers) and lvs (0 opens, 0 shorts); slew (no miss); the supply grid, static drop
+(VDD 1.115%, VSS 1.378% at peak, limit 1.6%) and supply EM at peak (worst 50.4% of the DC limit, limit 60%), the
+core clock trunk on Metal4 and Metal5, and every logic, bench, coverage and mutant check. Open, each with its figure
+and cause in `signoff/pending`:
 
-- setup at the slow corner, -0.777 ns on 48 endpoints (-11.52 ns in all), inside the weight generator, whose cells
-  lie on both sides of a macro row, and on nets that the ECO's repairs sized on placement estimates;
-- 22 slew and 15 capacitance misses; scan-mode port register skew 1.326 ns (limit 1.2); the clock tree's skew
-  targets (latest flop 2.834 ns, chip skew 0.602 ns, six units over 0.20 ns inside);
-- one net extracted in two pieces (`net5172`);
-- the outline goal (8,130,930 um2 against 7,450,000).
+- setup at the slow corner, -0.361 ns on 44 endpoints (-5.345 ns in all), through a fanout tree that the ECO's
+  buffers lengthened by seven stages; hold -0.008 ns at the fast corner on one SRAM data input;
+- one capacitance miss, an SRAM output at 70.9 fF against its 64 fF limit;
+- routing: 9 shorts between the clock trunk and routing blockages that the first ECO round left in the database
+  (not in the GDS, which drc and lvs read clean);
+- the clock tree's skew targets (latest flop 2.859 ns, chip skew 0.636 ns, six units over 0.20 ns inside);
+- the outline goal (8,130,930 um2 against 7,450,000), which the specification's 52% utilization and the grown
+  netlist rule out.
 
-Of the own checks on rc5, `clock-skew` and `spef_pieces` fail (above); `em-check` failed on its own reading of a
-segment between a strap and its widening piece, and passed when run again on rc5 after that was mended in
-`scripts/em_check.py`; every other own check passed.
+Of the own checks on rc7, only `clock-skew` fails (above). Commits after 762f963 have not been through a whole run:
+aed68ae holds the clock trunk once at a time and makes the finish stage stop on a leftover blockage, and 9b681e4
+raises a fanout buffer on a failing path in place rather than buffering behind it. On rc7's first ECO round, trial
+t12 (`runs/33_fanout_buffers_t12.rst`) ran 9b681e4's second round and sign-off read setup -0.176 ns on 6 endpoints
+(-0.528 ns in all), hold -0.0176 ns on the same SRAM input, 2 capacitance misses, antennas clean and every net whole.
+These are trial figures on one database, not a whole run. The design is one flat level, so its flat timing is its
+own sign-off timing.
 
-Commits after ac6fdcb change the flow from the ECO on and have not yet been through a whole run: a4a79a4 adds a
-second ECO round on the first round's extraction (stage `eco2`) and raises the driver of a net in pieces, 2bcebef
-keeps weak buffers and delay cells out of the ECO's electrical and setup repairs. Trials on rc4's detailed route
-(`runs/25_second_eco_round_t5.rst` to `runs/28_repair_cells_t7.rst`) measure them: on trial t7, sign-off's slack,
-electrical, parasitics, routing and antenna items read setup -0.556 ns on 4 endpoints (-0.98 ns in all), hold met,
-no slew miss and 5 capacitance misses, every net whole, and one BIST address net at antenna ratio 366 (limit 200).
-These are trial figures on one database, not a whole run. The
-design is one flat level, so its flat timing is its own sign-off timing.
-
-| target | specification | measured (run rc5, commit ac6fdcb, unless named) | state |
+| target | specification | measured (run rc7, commit 762f963, unless named) | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
@@ -51,26 +49,26 @@ design is one flat level, so its flat timing is its own sign-off timing.
 | coverage | 90% of lines and branches | lines 98.0%, branches 97.2% (`coverage`) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 74,366 (`size`) | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.8% routed | 52% met, outline goal open, `signoff/pending` |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.9% routed | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | supply grid | every supply pin connected | 0 VDD and 0 VSS pins cut off (`grid`) | met |
-| routing | no open, short or rule fault | rules clean, 0 router violations (`routing`); one net extracted in two pieces (`parasitics`, `make spef_pieces`) | rules met; pieces open, `signoff/pending` |
-| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,348 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
+| routing | no open, short or rule fault | 9 shorts between the clock trunk and 8 routing blockages left by the ECO (`routing`), none in the GDS (`drc`, `lvs`); every net whole in the extraction (`parasitics`, `make spef_pieces`) | shorts open, `signoff/pending`; nets whole met |
+| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,569 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | no net over the ratio (`antenna`) | met |
-| setup, slow corner | 0 ns | func and bist -0.777 ns, 48 endpoints, -11.52 ns in all (the weight generator); typical +2.408, fast +4.102; scan +3.038 | open, `signoff/pending` |
-| hold | 0 ns | met in every mode and corner: +0.033 ns slow, +0.051 typical, +0.019 fast | met |
+| setup, slow corner | 0 ns | func and bist -0.361 ns, 44 endpoints, -5.345 ns in all (a fanout tree from `core.slots`); typical +2.675, fast +4.229; scan +3.189 | open, `signoff/pending` |
+| hold | 0 ns | -0.008 ns at fast on one endpoint (an SRAM data input of `taps_a`); +0.0056 slow, +0.016 typical | open, `signoff/pending` |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 22 slew and 15 capacitance misses at the slow corner | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 106.3 ps; scan-mode port register skew 1.326 ns at the slow corner | skew open, `signoff/pending` |
+| slew and capacitance | Liberty and SDC limits | no slew miss; one capacitance miss at the slow corner (`coef_0` SRAM `A_DOUT[29]`, 70.9 fF against 64) | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 105.5 ps; scan-mode port register skew 0.856 ns at the slow corner | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
-| power at peak | reported | 208.7 mW in the workload's peak window at the typical corner (SRAMs 43.0, clock 64.4, logic 94.6, pads 6.7 mW) (`power`) | reported |
-| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.114%, VSS 1.377% at peak (`ir`, limit 1.6%); 1.393% and 1.722% at 1.25 times (`make power-report`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 50.3% (VDD Metal1 rail by the west VDD pad), VSS 38.4% (`make em-check`, `doc/power_integrity.rst`) | met |
+| power at peak | reported | 208.9 mW in the workload's peak window at the typical corner (`power`) | reported |
+| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.115%, VSS 1.378% at peak (`ir`, limit 1.6%); 1.394% and 1.723% at 1.25 times (`make power-report`) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 50.4% (VDD Metal1), VSS 38.6% (`make em-check`, `doc/power_integrity.rst`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 63.4 of 64.4 um on Metal4 and Metal5 (1 um of Metal2 out of the pad's pin), root net 3,594.0 of 3,594.0 um (`make final-check`, 7 of 7) | met |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.834 ns, chip skew 0.602 ns, six units over 0.20 ns (`core.weights` 0.565) (`make clock-skew`) | open, `signoff/pending` |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.859 ns, chip skew 0.636 ns, six units over 0.20 ns (`core.weights` 0.582) (`make clock-skew`) | open, `signoff/pending` |
 | LVS | pass | 26 of 26 items, 0 opens, 0 shorts | met |
-| DRC, seal ring and fill | clean | 0 markers (`drc`, 5,532 s) | met |
-| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers; `clock-skew` and `spef_pieces` fail as above | open where named |
+| DRC, seal ring and fill | clean | 0 markers (`drc`, 5,331 s) | met |
+| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces; `clock-skew` fails as above | open where named |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
