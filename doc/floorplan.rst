@@ -491,7 +491,10 @@ their placement.
   436 fF with a 1.39 ns slew, and ran through a ``buf_2`` that drove 400 fF; neither misses a
   slew or capacitance limit, so ``repair_design`` leaves them. A driver of the smallest size
   (``*_1``) gets the buffer from 0.05 pF (``eco.critical_weak_net_pf``). In trial t7 the worst path
-  ran through an ``a221oi_1`` on 93 fF with a 1.84 ns slew and an ``o21ai_1`` on 77 fF.
+  ran through an ``a221oi_1`` on 93 fF with a 1.84 ns slew and an ``o21ai_1`` on 77 fF. A driver
+  that is itself a buffer is raised to ``buf_8`` in place instead, because a buffer behind it adds a
+  stage to every path through its fanout tree: in run rc7 the worst path ran through 23 buffers of
+  one tree, seven of them the two rounds' own (``runs/33_fanout_buffers_t12.rst``).
 
 Unchanged cells are locked while the new and resized ones are legalized, within ``eco.max_move``
 (14 um across, 12 um, that is three rows, up or down) of where the repair put them. Unbounded, the
@@ -528,7 +531,11 @@ diode rounds follow (``eco.antenna_diode_rounds``). A gate still over the ratio 
 ``sg13g2_buf_8`` beside it that takes that gate alone, and its nets are routed again. Sign-off credits a diode
 only where it joins the gate's wire below the layer in question, and in trial t7 five diode rounds left a BIST
 address net at ratio 366 on Metal3 (limit 200); the buffer's input has 3.2 times the gate area of a register's
-data input (``runs/31_antenna_buffers_t10.rst``). ``route_opens.py`` must then find no open clock net. The stage's last
+data input (``runs/31_antenna_buffers_t10.rst``). One more diode round follows if the buffers' reroute
+leaves a pin over the ratio. The trunk stays held through every reroute of the stage and is released once at
+its end: in run rc7 a second hold left 8 of its spacing blockages in the database, which the routing check then
+read as shorts, and the finish stage now stops on any obstruction that belongs to no instance.
+``route_opens.py`` must then find no open clock net. The stage's last
 figures come from the extraction of the final wires, scaled as sign-off scales them; on run e2 they
 equalled sign-off's (``runs/13_bounded_eco.rst``).
 
