@@ -448,6 +448,14 @@ their placement.
   the detour. The report prints register names with plain brackets, which the database keeps
   escaped, so each name is looked up in both forms, and a name found in neither stops the stage.
   Up to trial t7 the registers were passed over, and their nets kept their capacitance misses.
+  The nets are found on the extraction read with 5% more capacitance (``eco.violator_cap_margin``)
+  and buffered on the plain one: in trial t12 sign-off gave a collar's read data net 303.6 fF
+  against its driver's limit of 300 fF, where the ECO's own reading stayed under it. A probe net's
+  wire capacitance, read after each of the three readings, must follow the scale, or the stage
+  stops. A macro's output is buffered like any other driver, with the buffer placed one micron
+  outside the macro's halo on the side nearest the pin: up to run rc7 the report's pin names were
+  read as word characters only, which left ``A_DOUT[29]`` of the coefficient SRAM ``coef_0`` at
+  70.9 fF against its 64 fF limit at sign-off.
 - A chain that ends on falling-edge flops gets a lockup latch (``sg13g2_dllrq_1``) before its scan
   output mux. The latch is clocked from the last flop's own inverted clock, so it is open while
   ``core_clk`` is high, and the scan output changes on the rising edge like every other chain's.
@@ -485,6 +493,13 @@ their placement.
   hold repair with 0.05 ns. With buffering, setup repair strung 435 of its 508 buffers into chains,
   one of 30 buffers on a single path, and buffers cannot be removed inside the incremental global
   route (GRT-0703).
+- After hold repair, each SRAM input with less than 0.1 ns of hold slack (``eco.macro_hold_margin``)
+  and at least 1.0 ns of setup slack gets an ``sg13g2_dlygate4sd1_1`` ahead of it, beside the macro
+  (about 0.08 to 0.12 ns at the fast corner, 0.18 to 0.28 ns at the slow one, by the kit's tables).
+  In run rc7 the flow's last extraction gave the ``taps_a`` SRAM's ``A_DIN[23]`` +0.05 ns of hold at
+  the fast corner and sign-off -0.008 ns, and trial t12 -0.018 ns at the same pin; register-to-register
+  checks at the same margin passed at sign-off. On rc8's clock tree database with placement
+  parasitics, 87 SRAM inputs lay under 0.08 ns and 218 under 0.12 ns.
 - After the first sizing, every net on a failing path that carries at least 0.12 pF and whose
   driver is weaker than ``sg13g2_buf_8`` gets a ``buf_8`` beside that driver, and sizing runs
   again. In real12 the worst path started at a configuration register whose ``sdfrbpq_2`` drove

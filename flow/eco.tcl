@@ -20,6 +20,7 @@ source $platform/setRC.tcl
 
 set cts [dict get $settings cts]
 set eco [dict get $settings eco]
+set floorplan [dict get $settings floorplan]
 
 # hold budgets of the sample and SPI inputs in scan mode
 # In scan mode the capture flops of these inputs are clocked through the clock muxes and the core clock's tree,
@@ -245,7 +246,8 @@ step_time global_route
 # (max RC) and the fast corner with 0.88 times (min RC), by the SPEF's capacitance unit. The ECO reads the same
 # scaled copies of each extraction. With the nominal SPEF at both corners, the ECO of run real13 saw -0.78 ns and 50
 # failing endpoints where sign-off saw -1.03 ns and 404 on the same database.
-proc read_scaled_spef {spef} {
+# With a scale, each corner's factor is multiplied by it.
+proc read_scaled_spef {spef {scale 1.0}} {
   global corners eco
   set in [open $spef]
   set unit_line 0
@@ -260,7 +262,7 @@ proc read_scaled_spef {spef} {
     error "$spef: no '*C_UNIT 1 PF' line in its header"
   }
   foreach corner $corners {
-    set factor [dict get $eco cap_factor $corner]
+    set factor [format %.4f [expr {[dict get $eco cap_factor $corner] * $scale}]]
     set scaled "[file rootname $spef]_$corner.spef"
     exec sed "${unit_line}s/.*/*C_UNIT $factor PF/" $spef > $scaled
     read_spef -corner $corner $scaled
@@ -291,14 +293,43 @@ proc find_reported_inst {block name} {
   }
   return $inst
 }
+# a point for a new cell beside a pin: the pin itself, or for a macro's pin the point just outside the macro's halo
+# on the side nearest the pin, since no row runs under a macro or its halo
+proc beside_pin {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set gap [expr {[dict get $::floorplan halo] + 1.0}]
+  set sides [list \
+    [expr {$x - [ord::dbu_to_microns [$box xMin]]}] [list [expr {[ord::dbu_to_microns [$box xMin]] - $gap}] $y] \
+    [expr {[ord::dbu_to_microns [$box xMax]] - $x}] [list [expr {[ord::dbu_to_microns [$box xMax]] + $gap}] $y] \
+    [expr {$y - [ord::dbu_to_microns [$box yMin]]}] [list $x [expr {[ord::dbu_to_microns [$box yMin]] - $gap}]] \
+    [expr {[ord::dbu_to_microns [$box yMax]] - $y}] [list $x [expr {[ord::dbu_to_microns [$box yMax]] + $gap}]]]
+  set best ""
+  foreach {distance point} $sides {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set location $point
+    }
+  }
+  return $location
+}
+# The report names a macro's pins with their bus index, core.taps_a.collar.macro/A_DOUT[29], so the pin's name is
+# taken up to the first blank: until run rc7 the ECO read only word characters there and left the SRAM output
+# that missed its capacitance limit at sign-off (70.9 fF against 64 fF) as it was. A macro's output takes a buffer
+# beside the macro like any weak driver.
 proc buffer_routed_violators {report cell} {
-  report_check_types -max_slew -max_capacitance -violators > $report
   set block [ord::get_db_block]
   set nets {}
   set lost {}
   set file [open $report]
   while {[gets $file line] >= 0} {
-    if {![string match "*VIOLATED*" $line] || ![regexp {^\s*(\S+)/(\w+)\s} $line -> inst_name pin_name]} {
+    if {![string match "*VIOLATED*" $line] || ![regexp {^\s*(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
       continue
     }
     set inst [find_reported_inst $block $inst_name]
@@ -306,7 +337,15 @@ proc buffer_routed_violators {report cell} {
       lappend lost $inst_name
       continue
     }
-    set net [[$inst findITerm $pin_name] getNet]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+      lappend lost "$inst_name/$pin_name"
+      continue
+    }
+    set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net
     }
@@ -335,7 +374,7 @@ proc buffer_routed_violators {report cell} {
     }
     # a driver as strong as the buffer keeps its net
     set master [[$driver getInst] getMaster]
-    if {[$master getType] ne "CORE" || [regexp {_(8|16)$} [$master getName]]} {
+    if {[$master getType] ni {CORE BLOCK} || [regexp {_(8|16)$} [$master getName]]} {
       continue
     }
     if {[string match sg13g2_buf_* [$master getName]]} {
@@ -343,14 +382,57 @@ proc buffer_routed_violators {report cell} {
       incr raised
       continue
     }
-    lassign [$driver getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set location [beside_pin $driver]
     insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $loads \
       -location $location -buffer_name "${::target}_drive_$count" -net_name "${::target}_drive_${count}_net"
     incr count
   }
   puts "strong buffers behind $count routed nets with slew or capacitance misses, $raised buffers raised to $cell"
   return $count
+}
+# The nets are found on the extraction with eco.violator_cap_margin more capacitance, and buffered on the plain one:
+# in trial t12 sign-off's extraction gave a collar's read data net 303.6 fF against its driver's limit of 300 fF,
+# where the ECO's own read under the limit. repair_design, which follows, sizes by the Steiner tree and misses such
+# a net too.
+# The wire capacitance of a probe net, the longest of the first 300 driven signal nets (or more, until one has 5 fF),
+# shows that each read replaces the one before.
+proc wire_capacitance {net} {
+  with_output_to_variable report [list report_net -digits 6 [get_full_name $net]]
+  if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+    error "no wire capacitance in report_net of [get_full_name $net]"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+set probe_net ""
+set probe_plain 0.0
+set looked 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set sta_net [get_nets -of_objects [sta::find_pin [[lindex [$net getITerms] 0] getName]]]
+  set capacitance [wire_capacitance $sta_net]
+  if {$capacitance > $probe_plain} {
+    set probe_net $sta_net
+    set probe_plain $capacitance
+  }
+  if {[incr looked] >= 5000 || ($looked >= 300 && $probe_plain >= 0.005)} {
+    break
+  }
+}
+if {$probe_net eq "" || $probe_plain < 0.005} {
+  error "no probe net with 5 fF of wire among the first $looked signal nets"
+}
+set scale [expr {1.0 + [dict get $eco violator_cap_margin]}]
+read_scaled_spef $build/$source_stage.spef $scale
+set probe_scaled [wire_capacitance $probe_net]
+report_check_types -max_slew -max_capacitance -violators > $build/${::target}_violators.txt
+read_scaled_spef $build/$source_stage.spef
+set probe_again [wire_capacitance $probe_net]
+puts [format "probe net %s: %.6f pF of wire, %.6f pF with the margin, %.6f pF again" [get_full_name $probe_net] \
+  $probe_plain $probe_scaled $probe_again]
+if {abs($probe_scaled / $probe_plain - $scale) > 0.01 || abs($probe_again / $probe_plain - 1.0) > 0.001} {
+  error "the extraction's capacitance did not follow its scale on the probe net"
 }
 buffer_routed_violators $build/${::target}_violators.txt [dict get $eco drive_buffer]
 
@@ -793,6 +875,42 @@ step_time repair_setup
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin [dict get $cts hold_margin]
 step_time repair_hold
+
+# a delay cell ahead of each macro input with less hold slack than eco.macro_hold_margin
+# In run rc7 the flow's last extraction gave the taps_a SRAM's A_DIN[23] +0.05 ns of hold at the fast corner and
+# sign-off's -0.008 ns; trial t12 read -0.018 ns there, while register-to-register checks repaired to the same
+# cts.hold_margin passed at sign-off. The cause of the difference at the macro pins is not settled. The delay cell
+# (eco.macro_hold_cell) adds 0.08 to 0.12 ns at the fast corner, and goes in only where the pin's setup slack is
+# eco.macro_hold_setup_slack or more.
+proc delay_macro_inputs {cell margin setup_room max_paths} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $max_paths -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path_end pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] getType] ne "BLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set pins [$iterm getName] $iterm
+  }
+  set count 0
+  set short 0
+  dict for {name iterm} $pins {
+    set sta_pin [sta::find_pin $name]
+    set setup [get_property $sta_pin slack_max]
+    if {![string is double -strict $setup] || $setup < $setup_room} {
+      puts "macro input $name left without a delay cell: setup slack $setup ns"
+      incr short
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $sta_pin] \
+      -location [beside_pin $iterm] -buffer_name "${::target}_macro_hold_$count" -net_name "${::target}_macro_hold_${count}_net"
+    incr count
+  }
+  puts "macro inputs under [format %.3f $margin] ns of hold slack: [dict size $pins], $count behind a delay cell, $short without setup room"
+  return $count
+}
+delay_macro_inputs [dict get $eco macro_hold_cell] [dict get $eco macro_hold_margin] [dict get $eco macro_hold_setup_slack] 2000
+step_time macro_hold
 
 # one legalization, bounded or not; the cells that it could not place, empty when it placed all
 # The cells come from the legalizer's report file, since its log stops naming them after 1,000 lines.
