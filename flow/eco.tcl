@@ -279,6 +279,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The resizer takes its parasitics in hand at its first command. A cell raised in place (odb swapMaster or
+# replace_cell alike) before that leaves the estimator's parasitics invalid, and the next insert_buffer stops with
+# EST-0104: run rc8's second round stopped so, where its first round had inserted a buffer before its first raise.
+# A hold repair to -100 ns changes nothing and opens that state.
+repair_timing -hold -hold_margin -100
+
 # a strong buffer beside each weak driver of a long routed net
 # Nets between the correlator channels and the rows below them are routed round the SRAM rows: one o21ai_1 of
 # the weight generator drives 1.7 mm for an HPWL of 332 um, with a 6 ns slew. repair_design sizes such a net by
@@ -378,7 +384,7 @@ proc buffer_routed_violators {report cell} {
       continue
     }
     if {[string match sg13g2_buf_* [$master getName]]} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $cell]
+      replace_cell [[$driver getInst] getName] $cell
       incr raised
       continue
     }
@@ -496,7 +502,7 @@ proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
       }
     }
     if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $cell]
+      replace_cell [[$driver getInst] getName] $cell
       incr raised
       continue
     }
