@@ -279,11 +279,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The resizer takes its parasitics in hand at its first command. A cell raised in place (odb swapMaster or
-# replace_cell alike) before that leaves the estimator's parasitics invalid, and the next insert_buffer stops with
-# EST-0104: run rc8's second round stopped so, where its first round had inserted a buffer before its first raise.
-# A hold repair to -100 ns changes nothing and opens that state.
-repair_timing -hold -hold_margin -100
+# Buffers that the two steps below raise in place wait until repair_design has run. A cell raised (odb swapMaster or
+# replace_cell alike) before the stage's first resizer command leaves the estimator's parasitics invalid, and the next
+# insert_buffer stops with EST-0104: run rc8's second round stopped so, where its first round had inserted a buffer
+# before its first raise. A hold repair to -100 ns ahead of them, which changes nothing, then stopped repair_design
+# with RSZ-0074 on a net whose global route it could not follow.
+set deferred_raises {}
 
 # a strong buffer beside each weak driver of a long routed net
 # Nets between the correlator channels and the rows below them are routed round the SRAM rows: one o21ai_1 of
@@ -384,7 +385,7 @@ proc buffer_routed_violators {report cell} {
       continue
     }
     if {[string match sg13g2_buf_* [$master getName]]} {
-      replace_cell [[$driver getInst] getName] $cell
+      lappend ::deferred_raises [[$driver getInst] getName]
       incr raised
       continue
     }
@@ -393,7 +394,7 @@ proc buffer_routed_violators {report cell} {
       -location $location -buffer_name "${::target}_drive_$count" -net_name "${::target}_drive_${count}_net"
     incr count
   }
-  puts "strong buffers behind $count routed nets with slew or capacitance misses, $raised buffers raised to $cell"
+  puts "strong buffers behind $count routed nets with slew or capacitance misses, $raised buffers to be raised to $cell"
   return $count
 }
 # The nets are found on the extraction with eco.violator_cap_margin more capacitance, and buffered on the plain one:
@@ -502,7 +503,7 @@ proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
       }
     }
     if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      replace_cell [[$driver getInst] getName] $cell
+      lappend ::deferred_raises [[$driver getInst] getName]
       incr raised
       continue
     }
@@ -512,7 +513,7 @@ proc buffer_critical_nets {cell min_capacitance weak_capacitance max_paths} {
       -buffer_name "${::target}_critical_$count" -net_name "${::target}_critical_${count}_net"
     incr count
   }
-  puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths, $raised buffers raised to $cell"
+  puts "strong buffers behind $count of [dict size $candidates] driven nets on failing paths, $raised buffers to be raised to $cell"
   return $count
 }
 buffer_critical_nets [dict get $eco drive_buffer] [dict get $eco critical_net_pf] [dict get $eco critical_weak_net_pf] \
@@ -872,6 +873,13 @@ set_dont_use {sg13g2_dlygate*}
 repair_design -slew_margin [dict get $eco slew_margin] -cap_margin [dict get $eco cap_margin]
 set_case_analysis 0 $test_pins
 step_time repair_design
+foreach name [lsort -unique $deferred_raises] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "buffer $name, to be raised, is gone after repair_design"
+  }
+  replace_cell $name [dict get $eco drive_buffer]
+}
+puts "buffers raised to [dict get $eco drive_buffer] after repair_design: [llength [lsort -unique $deferred_raises]]"
 # Setup repair here sizes and swaps only. With buffering it strung 435 of its 508 buffers into chains, one of
 # 30 buffers on a single path, and removing them is not possible inside the incremental global route. Taking a
 # buffer out there stopped run real15 with GRT-0703, so buffers stay.
