@@ -509,7 +509,12 @@ their placement.
   ran through an ``a221oi_1`` on 93 fF with a 1.84 ns slew and an ``o21ai_1`` on 77 fF. A driver
   that is itself a buffer is raised to ``buf_8`` in place instead, because a buffer behind it adds a
   stage to every path through its fanout tree: in run rc7 the worst path ran through 23 buffers of
-  one tree, seven of them the two rounds' own (``runs/33_fanout_buffers_t12.rst``).
+  one tree, seven of them the two rounds' own (``runs/33_fanout_buffers_t12.rst``). The raises, of
+  this step and of the one before, wait until ``repair_design`` has run: a cell raised in place
+  before the stage's first resizer command leaves the estimator's parasitics invalid, and run rc8's
+  second round stopped with EST-0104 at the next ``insert_buffer``; a hold repair to -100 ns ahead of
+  the raises, which changes nothing, then stopped ``repair_design`` with RSZ-0074
+  (``runs/34_clean_run_rc8.rst``).
 
 Unchanged cells are locked while the new and resized ones are legalized, within ``eco.max_move``
 (14 um across, 12 um, that is three rows, up or down) of where the repair put them. Unbounded, the

@@ -619,3 +619,33 @@ decided something is in this folder.
      - routing: rc7's 9 shorts against obstructions, and the 43 bond pads (tool)
      -
      - 33_fanout_buffers_t12.rst
+   * - rc8, first attempt at 609a741: second ECO round stopped with EST-0104 (a buffer raised before the stage's first insertion)
+     - 609a741
+     - first ECO round
+     - -0.19
+     - -0.71
+     -
+     - 0
+     - 0 router violations
+     -
+     - 34_clean_run_rc8.rst
+   * - rc8, second attempt at 6b090d0: first ECO round stopped with RSZ-0074 in repair_design
+     - 6b090d0
+     - detailed route
+     - -1.29
+     - -18.77
+     -
+     - 0
+     - 0 router violations
+     -
+     - 34_clean_run_rc8.rst
+   * - t13, second ECO round of 2ac12d6 on rc8's first attempt; sign-off routing, antenna, slack, parasitics, electrical
+     - 2ac12d6
+     - second ECO round
+     - -0.126
+     - -0.158
+     - +0.0555
+     - 0
+     - 0 rule violations (routing: the 43 bond pads, tool)
+     -
+     - 34_clean_run_rc8.rst
