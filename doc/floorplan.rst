@@ -514,7 +514,10 @@ their placement.
   before the stage's first resizer command leaves the estimator's parasitics invalid, and run rc8's
   second round stopped with EST-0104 at the next ``insert_buffer``; a hold repair to -100 ns ahead of
   the raises, which changes nothing, then stopped ``repair_design`` with RSZ-0074
-  (``runs/34_clean_run_rc8.rst``).
+  (``runs/34_clean_run_rc8.rst``). A raise that the legalization takes back for want of room
+  leaves the weak buffer on its routed load (``fanout5965``, a ``buf_1`` at 345.9 fF against
+  300 fF in run rc8), so such a buffer then gets a ``buf_8`` beside it that takes every load
+  (trial t14: no capacitance miss).
 
 Unchanged cells are locked while the new and resized ones are legalized, within ``eco.max_move``
 (14 um across, 12 um, that is three rows, up or down) of where the repair put them. Unbounded, the

@@ -1254,6 +1254,55 @@ proc route_again {touched round} {
 legalize_changed $before [dict get $eco max_move]
 step_time detailed_placement
 
+# a drive buffer beside each raised buffer whose raise the legalization took back
+# Such a buffer keeps its master and its routed load: in trial t13 fanout5965, an sg13g2_buf_1 marked to be raised,
+# stayed so with 349.2 fF against the 300 fF default limit at sign-off. The new buffer takes every load; the
+# placement estimate stands in for the parasitics, since the cells have moved since the extraction was read.
+set drive [dict get $eco drive_buffer]
+set taken_back {}
+foreach name [lsort -unique $deferred_raises] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![regexp {_(8|16)$} [[$inst getMaster] getName]]} {
+    lappend taken_back $inst
+  }
+}
+if {[llength $taken_back] > 0} {
+  estimate_parasitics -placement
+  set before_beside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict set before_beside [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  set count 0
+  foreach inst $taken_back {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin [$iterm getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    insert_buffer -buffer_cell $drive -net [sta::find_net [[$output getNet] getName]] -load_pins $loads \
+      -location [beside_pin $output] -buffer_name "${::target}_beside_$count" -net_name "${::target}_beside_${count}_net"
+    incr count
+  }
+  puts "raises taken back: [llength $taken_back], a $drive beside $count of them"
+  legalize_changed $before_beside [dict get $eco max_move]
+  step_time beside_taken_back
+}
+
 # the wires of every net that touches a changed cell, of every clock net left open, and of every net that the
 # detailed route's extraction gives in pieces (droute_opens.txt; flow/spef_pieces.py) are routed again
 set touched [touched_nets $before]

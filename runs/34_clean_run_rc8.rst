@@ -63,6 +63,23 @@ items on it (``-D layout=.../eco2``, 5 minutes):
   TopMetal2 (``top_layer``, a 'tool:' row);
 - antenna clean; every net whole.
 
+Trial t14
+---------
+
+Trial t14 ran the second round of the commit after 2ac12d6 on the same input as t13: a buffer whose raise the
+legalization takes back gets an ``sg13g2_buf_8`` beside it that takes every load. Three raises were taken back
+(``fanout5965``, ``fanout5854``, ``fanout5852``), and each took a buffer. Sign-off's routing, antenna, slack,
+parasitics and electrical items on its ``eco2``:
+
+- electrical: no slew and no capacitance miss in any mode or corner (t13: ``fanout5965/X`` at 349.2 fF);
+- setup -0.17877 ns at the slow corner in func and bist on 3 endpoints (-0.3252 ns in all), worst
+  ``core.correlator_a.engine.word[2]`` to an accumulator of the correlator engine; scan +4.702 ns at slow;
+- hold met: +0.0559 ns at fast, +0.1162 typical;
+- routing rules clean, antenna clean, every net whole.
+
+The flow's own extraction read -0.18 ns and -0.33 ns in all (t13: -0.13 and -0.16). The three new buffers sit on
+nets away from the failing paths; the 0.05 ns between t13 and t14 is the spread of the second round's reroute.
+
 Sign-off
 --------
 

@@ -649,3 +649,13 @@ decided something is in this folder.
      - 0 rule violations (routing: the 43 bond pads, tool)
      -
      - 34_clean_run_rc8.rst
+   * - t14, t13 with a drive buffer beside each buffer whose raise was taken back; sign-off routing, antenna, slack, parasitics, electrical
+     - see record
+     - second ECO round
+     - -0.179
+     - -0.325
+     - +0.0559
+     - 0
+     - 0 rule violations (routing: the 43 bond pads, tool)
+     -
+     - 34_clean_run_rc8.rst
