@@ -25,6 +25,19 @@ Static drop is linear in the cell currents, so the drop at 1.25 times peak is 1.
 The limit of sign-off's drop at the window's power, ``ir_drop_pct`` in ``signoff/kencur_dfe.limits.toml``, is
 therefore 1.6%.
 
+Run rc8
+-------
+
+Run rc8 (commit 2ac12d6 built from an empty build folder with ``make signoff``, ``runs/34_clean_run_rc8.rst``) has
+rc7's grid and netlist and 208.90 mW in the peak window. ``make power-report`` reads 1.394% on VDD and 1.723% on VSS
+at 1.25 times peak (limit 2%); sign-off's ``ir`` reads 1.115% and 1.378% at peak (limit 1.6%). Supply EM
+(``make em-check``): VDD worst 50.4% of the DC limit on Metal1, VSS 38.5%, limit 60%.
+
+.. figure:: ../runs/ir_drop_rc8.png
+
+   Static drop of run rc8 at peak, VDD above VSS, at 10 um a pixel, from dark blue (0 mV) to red. White squares are
+   the bond pads that feed the rail.
+
 Run rc7
 -------
 

@@ -123,3 +123,11 @@ register skew from 1.326 to 0.856 ns, and no net is in pieces; antenna, drc and 
 0.008 ns at the fast corner on one SRAM data input, and the routing item finds 9 shorts between the clock trunk and
 blockages that the first ECO round left in the database. It is not a release: no release run was made on it.
 Commits aed68ae and 9b681e4 mend those two ECO faults and are measured so far only in trial t12 on rc7's first round.
+
+Run rc8 (``runs/34_clean_run_rc8.rst``) built commit 2ac12d6 from an empty build folder and ran the whole sign-off:
+the trunk held once, fanout buffers raised in place after ``repair_design``, routed violators found with a 5%
+capacitance margin, SRAM outputs buffered beside the macro and a delay cell ahead of each SRAM input short of 0.1 ns
+of hold. Against rc7, setup went from -0.361 ns on 44 endpoints to -0.228 ns on 3, hold is met in every mode and
+corner, and the routing rules are clean; one capacitance miss stays, on a buffer whose raise the legalization took
+back. It is not a release: no release run was made on it. Commit 8f5c7ed buffers beside such a buffer and is
+measured so far only in trial t14.

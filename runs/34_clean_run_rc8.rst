@@ -83,5 +83,76 @@ nets away from the failing paths; the 0.05 ns between t13 and t14 is the spread 
 Sign-off
 --------
 
-The whole sign-off of rc8 was running when this record was written; its figures follow in the next revision of this
-record.
+Verdict SIGNOFF FAIL: 25 checks passed; routing failed; slack, electrical and goals open. The sign-off ran at 10
+jobs; drc took 6,015 s.
+
+- ``routing``: 0 opens, 0 shorts, 0 rule violations. The item failed on its pending row for rc7's shorts, which no
+  longer occur (row removed), and on ``top_layer``, which counts the 43 bond pads (a 'tool:' row).
+- ``slack``: setup -0.22804 ns at the slow corner in func and bist, 3 of 25,708 endpoints, -0.3701 ns in all: worst
+  ``core.derotator_a.derot_i0[9]`` to ``core.acquisition.pairing.difference[9]``, then
+  ``core.correlator_a.engine.word[2]`` to an accumulator of the correlator engine (-0.1283) and
+  ``difference[8]`` (-0.0138); typical +2.673, fast +4.229, scan +3.267 at slow. Hold met in every mode and corner:
+  +0.0459 ns at fast (``taps_a`` collar read data into ``core.weights``), +0.1173 typical, +0.1762 slow, where the
+  worst is now a ``taps_b`` SRAM data input behind its delay cell.
+- ``electrical``: no slew miss; one capacitance miss at the slow and typical corners in each mode,
+  ``fanout5965/X`` (``sg13g2_buf_1``) at 345.9 and 310.8 fF against the kit's default limit of 300 fF: the second
+  round's raise of this buffer was taken back by the legalization, as in trial t13. The SRAM output of rc7
+  (``coef_0`` ``A_DOUT[29]``) now has a buffer beside the macro.
+- ``clocks``: scan-mode port register skew 0.848 ns (limit 1.2; rc7 0.856), clock slew 105.5 ps (limit 150).
+- ``antenna``, ``parasitics`` (every net whole), ``drc`` (0 markers), ``lvs`` (26 of 26) pass.
+- ``ir``: VDD 1.115%, VSS 1.378% at peak (limit 1.6%). ``power``: 208.9 mW in the peak window.
+- ``record``: 20 of 20 items within their tolerances of rc7's record; the record was renewed from rc8 with
+  ``--record --only exceptions,slack``.
+- ``goals``: die 8,130,930 um2 against 7,450,000 (pending, unchanged).
+- Placed cells 90,198, standard-cell area 1,609,215 um2, 55.9% of the core routed.
+
+Own checks
+----------
+
+Reset (every control output known after reset), BIST of all ten SRAMs with a planted fault in each (2,571 cycles),
+scan shift through the eight chains (1,783 cycles at 40 ns), em-check (VDD 50.4%, VSS 38.5% of the DC limit),
+final-check (trunk 63.4 of 64.4 um and 3,594.0 of 3,594.0 um on Metal4 and Metal5, supply entry), pad-check,
+layer-check (no signal or clock wire or via above Metal5 on 89,556 routed nets), spef_pieces (no net of the second
+round's extraction in pieces), power-report (1.394% and 1.723% at 1.25 times peak) and the far-echo eye on the final
+netlist pass. ``clock-skew`` fails: latest flop 2.863 ns (limit 2.60), chip skew 0.632 ns (0.50), and five units over
+0.20 ns inside (``core.weights`` 0.570, ``core.matched_filter_a`` 0.336, ``core.delay_line_b`` 0.335,
+``core.equalizer`` 0.276, ``core.matched_filter_b`` 0.229); ``core.acquisition`` is now at 0.196.
+
+.. list-table:: rc7 against rc8, sign-off unless named
+   :header-rows: 1
+
+   * - figure
+     - rc7 (762f963)
+     - rc8 (2ac12d6)
+   * - setup, slow corner (ns)
+     - -0.361, 44 endpoints, -5.345 in all
+     - -0.228, 3 endpoints, -0.370 in all
+   * - hold, worst (ns)
+     - -0.008 (fast, 1 endpoint)
+     - +0.046 (fast)
+   * - slew and capacitance misses, slow corner
+     - 0 and 1
+     - 0 and 1
+   * - routing rule markers
+     - 9 (trunk against leftover obstructions)
+     - 0
+   * - scan-mode port register skew (ns)
+     - 0.856
+     - 0.848
+   * - antenna, drc, lvs, nets whole
+     - clean
+     - clean
+   * - static drop at peak, VDD and VSS
+     - 1.115%, 1.378%
+     - 1.115%, 1.378%
+
+What it decided
+---------------
+
+The SRAM input delay cells close hold, the held-once trunk closes routing, and the SRAM output buffer and the 5%
+capacitance margin leave one capacitance miss, on a buffer whose raise was taken back. Commit 8f5c7ed gives such a
+buffer a drive buffer beside it (trial t14: no miss). Setup misses on three endpoints by up to 0.23 ns, and the
+second round's figure moves by 0.05 to 0.1 ns with the first round's routing (t13 -0.126, t14 -0.179, rc8 -0.228 on
+the same script). The clock tree's skew targets are unchanged, since the clock tree stage is rc7's. Next: a whole run
+of 8f5c7ed, and the paths from ``core.derotator_a`` into ``core.acquisition.pairing`` and inside the correlator engine
+at the detailed route, where the last setup misses start.

@@ -650,7 +650,7 @@ decided something is in this folder.
      -
      - 34_clean_run_rc8.rst
    * - t14, t13 with a drive buffer beside each buffer whose raise was taken back; sign-off routing, antenna, slack, parasitics, electrical
-     - see record
+     - 8f5c7ed
      - second ECO round
      - -0.179
      - -0.325
@@ -658,4 +658,14 @@ decided something is in this folder.
      - 0
      - 0 rule violations (routing: the 43 bond pads, tool)
      -
+     - 34_clean_run_rc8.rst
+   * - rc8: commit 2ac12d6 from an empty build folder, ``make signoff`` (SIGNOFF FAIL; routing only on a stale pending row and the bond pads)
+     - 2ac12d6
+     - sign-off
+     - -0.228
+     - -0.370
+     - +0.046
+     - 0
+     - 0 (routing: the 43 bond pads, tool)
+     - 1,609,215 (74,366 cells synthesized)
      - 34_clean_run_rc8.rst

@@ -7,40 +7,37 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc7](runs/final.png)
+![routed layout of run rc8](runs/final.png)
 
 ## Status
 
-The chip is not signed off. The figures below come from run rc7 (`runs/32_clean_run_rc7.rst`): commit 762f963 built
+The chip is not signed off. The figures below come from run rc8 (`runs/34_clean_run_rc8.rst`): commit 2ac12d6 built
 from an empty build folder with `make signoff`, the whole sign-off and every own check. Its verdict is SIGNOFF FAIL:
-22 checks passed; clocks and parasitics failed only on pending rows that no longer fail (now removed), and the record
-on figures that rc7 improved (renewed from rc7); routing, slack, electrical and goals are open (`signoff/pending`).
-Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
+25 checks passed; routing failed only on a pending row for shorts that no longer occur (now removed) and on its
+'tool:' row; slack, electrical and goals are open (`signoff/pending`). Release 1.0 (tag `v1.0`, commit 9f038a2, run
+rc4) is described in `doc/release_notes.rst`.
 
-Closed on rc7: clocks (scan-mode port register skew 0.856 ns, limit 1.2; clock slew 105.5 ps), every net whole in
-the extraction, antennas, drc (0 markers) and lvs (0 opens, 0 shorts); slew (no miss); the supply grid, static drop
-(VDD 1.115%, VSS 1.378% at peak, limit 1.6%) and supply EM at peak (worst 50.4% of the DC limit, limit 60%), the
-core clock trunk on Metal4 and Metal5, and every logic, bench, coverage and mutant check. Open, each with its figure
-and cause in `signoff/pending`:
+Closed on rc8: hold in every mode and corner (worst +0.046 ns at the fast corner; the SRAM data input that missed by
+0.008 ns in rc7 now has a delay cell ahead of it), routing rules (0 violations; rc7's 9 shorts against leftover
+blockages are gone), clocks (scan-mode port register skew 0.848 ns, limit 1.2), every net whole in the extraction,
+antennas, drc (0 markers) and lvs (0 opens, 0 shorts); slew (no miss); the supply grid, static drop (VDD 1.115%, VSS
+1.378% at peak, limit 1.6%) and supply EM at peak, the core clock trunk on Metal4 and Metal5, and every logic, bench,
+coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
 
-- setup at the slow corner, -0.361 ns on 44 endpoints (-5.345 ns in all), through a fanout tree that the ECO's
-  buffers lengthened by seven stages; hold -0.008 ns at the fast corner on one SRAM data input;
-- one capacitance miss, an SRAM output at 70.9 fF against its 64 fF limit;
-- routing: 9 shorts between the clock trunk and routing blockages that the first ECO round left in the database
-  (not in the GDS, which drc and lvs read clean);
-- the clock tree's skew targets (latest flop 2.859 ns, chip skew 0.636 ns, six units over 0.20 ns inside);
+- setup at the slow corner in func and bist, -0.228 ns on 3 of 25,708 endpoints (-0.370 ns in all; rc7 -0.361 ns on
+  44), on paths from `core.derotator_a` into `core.acquisition.pairing` and inside the correlator engine;
+- one capacitance miss, `fanout5965/X`, an `sg13g2_buf_1` at 345.9 fF against 300 fF, whose raise to `buf_8` the
+  ECO's legalization took back for want of room;
+- the clock tree's skew targets (own check `clock-skew`, see the table);
 - the outline goal (8,130,930 um2 against 7,450,000), which the specification's 52% utilization and the grown
   netlist rule out.
 
-Of the own checks on rc7, only `clock-skew` fails (above). Commits after 762f963 have not been through a whole run:
-aed68ae holds the clock trunk once at a time and makes the finish stage stop on a leftover blockage, and 9b681e4
-raises a fanout buffer on a failing path in place rather than buffering behind it. On rc7's first ECO round, trial
-t12 (`runs/33_fanout_buffers_t12.rst`) ran 9b681e4's second round and sign-off read setup -0.176 ns on 6 endpoints
-(-0.528 ns in all), hold -0.0176 ns on the same SRAM input, 2 capacitance misses, antennas clean and every net whole.
-These are trial figures on one database, not a whole run. The design is one flat level, so its flat timing is its
-own sign-off timing.
+Commit 8f5c7ed, after rc8, puts a drive buffer beside any buffer whose raise is taken back. It has been through a
+trial only: trial t14 ran its second ECO round on another first round and sign-off read no slew or capacitance miss,
+setup -0.179 ns on 3 endpoints and hold met (`runs/34_clean_run_rc8.rst`). These are trial figures on one database,
+not a whole run. The design is one flat level, so its flat timing is its own sign-off timing.
 
-| target | specification | measured (run rc7, commit 762f963, unless named) | state |
+| target | specification | measured (run rc8, commit 2ac12d6, unless named) | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
@@ -52,23 +49,23 @@ own sign-off timing.
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.9% routed | 52% met, outline goal open, `signoff/pending` |
 | logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
 | supply grid | every supply pin connected | 0 VDD and 0 VSS pins cut off (`grid`) | met |
-| routing | no open, short or rule fault | 9 shorts between the clock trunk and 8 routing blockages left by the ECO (`routing`), none in the GDS (`drc`, `lvs`); every net whole in the extraction (`parasitics`, `make spef_pieces`) | shorts open, `signoff/pending`; nets whole met |
-| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,569 nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
+| routing | no open, short or rule fault | 0 opens, 0 shorts, 0 rule violations (`routing`); every net whole in the extraction (`parasitics`, `make spef_pieces`) | met |
+| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,556 routed nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
 | antennas | no violation | no net over the ratio (`antenna`) | met |
-| setup, slow corner | 0 ns | func and bist -0.361 ns, 44 endpoints, -5.345 ns in all (a fanout tree from `core.slots`); typical +2.675, fast +4.229; scan +3.189 | open, `signoff/pending` |
-| hold | 0 ns | -0.008 ns at fast on one endpoint (an SRAM data input of `taps_a`); +0.0056 slow, +0.016 typical | open, `signoff/pending` |
+| setup, slow corner | 0 ns | func and bist -0.228 ns, 3 endpoints, -0.370 ns in all (`core.derotator_a` to `core.acquisition.pairing`, and the correlator engine); typical +2.673, fast +4.229; scan +3.267 | open, `signoff/pending` |
+| hold | 0 ns | met in every mode and corner: +0.046 ns at fast, +0.117 typical, +0.176 slow | met |
 | recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | no slew miss; one capacitance miss at the slow corner (`coef_0` SRAM `A_DOUT[29]`, 70.9 fF against 64) | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 105.5 ps; scan-mode port register skew 0.856 ns at the slow corner | met |
+| slew and capacitance | Liberty and SDC limits | no slew miss; one capacitance miss at the slow and typical corners (`fanout5965/X`, a `buf_1`, 345.9 fF against 300) | open, `signoff/pending` |
+| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 105.5 ps; scan-mode port register skew 0.848 ns at the slow corner | met |
 | constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
 | power at peak | reported | 208.9 mW in the workload's peak window at the typical corner (`power`) | reported |
 | static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.115%, VSS 1.378% at peak (`ir`, limit 1.6%); 1.394% and 1.723% at 1.25 times (`make power-report`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 50.4% (VDD Metal1), VSS 38.6% (`make em-check`, `doc/power_integrity.rst`) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 50.4% (VDD Metal1), VSS 38.5% (`make em-check`, `doc/power_integrity.rst`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | pad net 63.4 of 64.4 um on Metal4 and Metal5 (1 um of Metal2 out of the pad's pin), root net 3,594.0 of 3,594.0 um (`make final-check`, 7 of 7) | met |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.859 ns, chip skew 0.636 ns, six units over 0.20 ns (`core.weights` 0.582) (`make clock-skew`) | open, `signoff/pending` |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.863 ns, chip skew 0.632 ns, five units over 0.20 ns (`core.weights` 0.570, `core.matched_filter_a` 0.336, `core.delay_line_b` 0.335, `core.equalizer` 0.276, `core.matched_filter_b` 0.229) (`make clock-skew`) | open, `signoff/pending` |
 | LVS | pass | 26 of 26 items, 0 opens, 0 shorts | met |
-| DRC, seal ring and fill | clean | 0 markers (`drc`, 5,331 s) | met |
-| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces; `clock-skew` fails as above | open where named |
+| DRC, seal ring and fill | clean | 0 markers (`drc`, 6,015 s) | met |
+| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces, the far-echo eye on the final netlist; `clock-skew` fails as above | open where named |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
