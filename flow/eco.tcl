@@ -883,7 +883,17 @@ puts "buffers raised to [dict get $eco drive_buffer] after repair_design: [lleng
 # Setup repair here sizes and swaps only. With buffering it strung 435 of its 508 buffers into chains, one of
 # 30 buffers on a single path, and removing them is not possible inside the incremental global route. Taking a
 # buffer out there stopped run real15 with GRT-0703, so buffers stay.
-repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffering -skip_buffer_removal
+# The margin is set per round (eco.setup_margin). In run rc8 the two rounds' repairs ended on the
+# flow's view (+0.003 and +0.103 ns) and the rerouted, re-extracted database then read -0.14 and -0.23 ns: the
+# legalization of the resized cells and the reroute of their nets and neighbours cost 0.14 to 0.33 ns. Trial t15
+# repeated trial t14's second round with a margin of 0.35 ns: 210 cells raised where t14 raised 20, and sign-off's
+# setup went from -0.179 to +0.130 ns with hold at +0.052 ns.
+set setup_margin [lindex [dict get $eco setup_margin] [expr {$round - 1}]]
+if {![string is double -strict $setup_margin]} {
+  error "eco.setup_margin has no margin for round $round"
+}
+puts "setup repair margin for round $round: $setup_margin ns"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 step_time repair_setup
 
 unset_dont_use {sg13g2_dlygate*}
