@@ -408,9 +408,14 @@ to Metal5 and clocks on Metal4 and Metal5. Antenna violations are repaired with 
 ``sg13g2_antennanp`` diode after global routing. ``build/flow/groute_congestion.png`` shows the
 routing demand from the global route's guides against the track capacity in 20 um bins, with the
 macros' Metal1 to Metal4 taken out. After global routing, slews and capacitances are repaired on the
-global route's parasitics, then hold with the slow and fast corners loaded, and the whole chip is
-routed globally again. Setup is not repaired there: with incremental routing the repair did not
-converge, and in a trial it stopped with GRT-0228.
+global route's parasitics. Setup follows on the same parasitics by sizing and pin swaps alone, with a
+margin of 0.1 ns (``groute.setup_margin``), and without incremental routing: with it the repair did
+not converge, and in a trial it stopped with GRT-0228. Sizing moves no wire, so the global route stays
+valid for the repair. Hold is then repaired with the slow and fast corners loaded, and after
+legalization the whole chip is routed globally again. Before this repair, the clock tree stage ended
+at -0.18 ns on placement estimates and the global route read -2.06 ns, and the detailed route began
+at -1.29 ns; with it, trial t16 ended the global route at -0.45 ns and the detailed route at -0.51 ns
+(``runs/36_groute_setup_t16.rst``).
 
 Detailed routing (``flow/droute.tcl``) first wires and holds the core clock's trunk (see "Clock
 trees") and fills the rows with the kit's plain fill cells, without decap cells, which break the
@@ -489,8 +494,12 @@ their placement.
   repair built the tree from ``buf_1`` and ``buf_2``, which drive up to 0.26 pF each with slews of
   1.5 ns, and recovery at the slow corner missed by 0.5 ns, while removal at the fast corner had
   0.87 ns to spare.
-- ``repair_design``, then setup repair with a margin of 0.1 ns by sizing and pin swaps only, and
-  hold repair with 0.05 ns. With buffering, setup repair strung 435 of its 508 buffers into chains,
+- ``repair_design``, then setup repair by sizing and pin swaps only, with a margin of 0.1 ns in
+  the first round and 0.35 ns in the second (``eco.setup_margin``), and hold repair with 0.05 ns.
+  The reroute after the repair costs 0.14 to 0.33 ns: in run rc8 the rounds ended their repair at
+  +0.003 and +0.103 ns on the flow's view and read -0.14 and -0.23 ns once routed and extracted
+  again. With 0.35 ns in the second round, trial t15 read +0.130 ns at sign-off where the same
+  input with 0.1 ns (trial t14) read -0.179 ns (``runs/35_eco_margin_t15.rst``). With buffering, setup repair strung 435 of its 508 buffers into chains,
   one of 30 buffers on a single path, and buffers cannot be removed inside the incremental global
   route (GRT-0703).
 - After hold repair, each SRAM input with less than 0.1 ns of hold slack (``eco.macro_hold_margin``)

@@ -33,6 +33,17 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_pins
 step_time repair_design
 
+# setup on the global route's parasitics, by sizing and pin swaps alone
+# Up to the clock tree, setup is repaired on placement estimates. In run rc8 the clock tree stage ended at -0.18 ns
+# and the first reading on the global route at -2.06 ns, with fanout buffers of sg13g2_buf_1 driving 0.28 pF of
+# routed wire on the worst paths; nothing repaired setup again before the detailed route (-1.29 ns). Without new
+# buffers the global route stays valid for the repair; the legalization and the second global route below take
+# the new sizes.
+set groute [dict get $settings groute]
+repair_timing -setup -setup_margin [dict get $groute setup_margin] -repair_tns 100 -skip_buffering -skip_buffer_removal
+report_worst_slack -max
+step_time repair_setup
+
 # hold on the global route's parasitics, the shift paths into the scan data pins included
 # The tree's wires lengthen once routed, and hold at the fast corner fell from +0.04 ns after the tree to
 # -0.34 ns here, mostly between neighbours of a scan chain.
