@@ -96,7 +96,11 @@ Each channel is a placement region for global placement. The correlator channel 
 every cell of that branch's correlator, and a coefficient channel the collars of its two SRAMs, and
 no other cell may enter. Without the regions the placer filled the correlator channels with weight
 generator logic, whose nets then crossed the SRAM rows through the 40 um column gaps and missed
-timing by 6 ns at global route (``runs/05_global_route.rst``). The regions are removed once global
+timing by 6 ns at global route (``runs/05_global_route.rst``). The two correlator channels face
+each other across the 40 um gap between the branch columns, and each region reaches to the middle of
+that gap. With the regions ending at their macros' edges, the gap was the only free ground between
+the channels, and in run rc8 the placer put 184 weight generator cells there, on the far side of
+the SRAM rows from the rest of the unit (``runs/38_clean_run_rc9.rst``). The regions are removed once global
 placement has run, so that repair and clock buffers go where their nets need them. Each cell's name
 begins with its unit's instance path, because synthesis names the cells before it flattens the
 units.

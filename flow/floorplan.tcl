@@ -261,8 +261,39 @@ proc wrapper_of {inst} {
 proc unit_of {inst} {
   return [join [lrange [split [$inst getName] .] 0 1] .]
 }
+# Two channels side by side, across the gap between their columns, share that gap: each region reaches to its
+# middle. Left open, the gap was the only free ground between the correlator channels, and in run rc8 global
+# placement put 184 cells of core.weights there (with 59 fanout buffers and 86 correlator cells), 200 to 300 um
+# above the rest of the unit, on the far side of the SRAM rows. Nets between them crossed the rows through the gap
+# or round its ends: rc9's second ECO round ended at -0.66 ns on such a net (0.55 pF behind a buf_16), and 40 of
+# the unit's flops there spread its clock tree over both sides of the rows.
+proc channel_box {channel} {
+  global halo
+  lassign $channel column upper lower
+  set upper_box [$upper getBBox]
+  set lower_box [$lower getBBox]
+  return [list [expr {max([$upper_box xMin], [$lower_box xMin])}] \
+    [expr {[$lower_box yMax] + [ord::microns_to_dbu $halo]}] \
+    [expr {min([$upper_box xMax], [$lower_box xMax])}] \
+    [expr {[$upper_box yMin] - [ord::microns_to_dbu $halo]}]]
+}
+set channel_boxes [lmap channel $channels {channel_box $channel}]
+set gap_limit [ord::microns_to_dbu [expr {[dict get $floorplan column_gap] + 1.0}]]
+for {set left 0} {$left < [llength $channel_boxes]} {incr left} {
+  for {set right 0} {$right < [llength $channel_boxes]} {incr right} {
+    lassign [lindex $channel_boxes $left] lx0 ly0 lx1 ly1
+    lassign [lindex $channel_boxes $right] rx0 ry0 rx1 ry1
+    if {$ly0 != $ry0 || $ly1 != $ry1 || $rx0 < $lx1 || $rx0 - $lx1 > $gap_limit} {
+      continue
+    }
+    set middle [expr {($lx1 + $rx0) / 2}]
+    lset channel_boxes $left 2 $middle
+    lset channel_boxes $right 0 $middle
+    puts [format "channels %d and %d share the gap from %.2f to %.2f um" $left $right [microns $lx1] [microns $rx0]]
+  }
+}
 set region_report {}
-foreach channel $channels {
+foreach channel $channels box $channel_boxes {
   lassign $channel column upper lower
   set members [dict get $floorplan channels $column]
   if {$members eq "unit"} {
@@ -274,12 +305,7 @@ foreach channel $channels {
   } else {
     error "channel members of column $column must be unit or collars, not $members"
   }
-  set upper_box [$upper getBBox]
-  set lower_box [$lower getBBox]
-  set x0 [expr {max([$upper_box xMin], [$lower_box xMin])}]
-  set x1 [expr {min([$upper_box xMax], [$lower_box xMax])}]
-  set y0 [expr {[$lower_box yMax] + [ord::microns_to_dbu $halo]}]
-  set y1 [expr {[$upper_box yMin] - [ord::microns_to_dbu $halo]}]
+  lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $block "channel_$name"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1

@@ -669,3 +669,63 @@ decided something is in this folder.
      - 0 (routing: the 43 bond pads, tool)
      - 1,609,215 (74,366 cells synthesized)
      - 34_clean_run_rc8.rst
+   * - t15, t14's second ECO round with a setup margin of 0.35 ns; sign-off routing, antenna, slack, parasitics, electrical
+     - d1c0a3c
+     - second ECO round
+     - +0.130
+     - 0
+     - +0.052
+     - 0
+     - 0 rule violations (routing: the 43 bond pads, tool)
+     -
+     - 35_eco_margin_t15.rst
+   * - t16, setup repair at the global route, on rc8's clock tree
+     - db0ba2c
+     - detailed route (ECO rounds running)
+     - -0.51 (global route -0.45)
+     - -8.55 (global route -4.22)
+     - -0.08
+     - 0
+     - not read
+     - 2,434,573 at the global route
+     - 36_groute_setup_t16.rst
+   * - t17, zone taps behind the clock gates, on rc8's placement; judged at the global route
+     - not kept
+     - global route
+     - -0.76
+     -
+     - -0.03
+     - 0
+     - not run
+     -
+     - 37_gate_zones_t17.rst
+   * - t18, t17 balanced on a global route, on rc8's placement; judged at the global route
+     - not kept
+     - global route
+     - -0.68
+     -
+     - -0.05
+     - 0
+     - not run
+     -
+     - 37_gate_zones_t17.rst
+   * - rc9: commit d1c0a3c from an empty build folder, stopped when a second make began the first ECO round again; sign-off routing, antenna, slack, parasitics, electrical on its second round
+     - d1c0a3c
+     - second ECO round
+     - -0.663
+     - -2.126
+     - +0.045
+     - 0
+     - 0 (routing: the 43 bond pads, tool)
+     -
+     - 38_clean_run_rc9.rst
+   * - t19, correlator channel regions reaching into the gap between them, on rc8's netlist; judged at the global route
+     - db0ba2c with flow/floorplan.tcl of the next commit
+     - global route
+     - -0.71
+     - -4.41
+     - +0.05
+     - 0
+     - not run
+     - 2,428,941 at the global route
+     - 39_channel_gap_t19.rst

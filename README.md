@@ -32,10 +32,23 @@ coverage and mutant check. Open, each with its figure and cause in `signoff/pend
 - the outline goal (8,130,930 um2 against 7,450,000), which the specification's 52% utilization and the grown
   netlist rule out.
 
-Commit 8f5c7ed, after rc8, puts a drive buffer beside any buffer whose raise is taken back. It has been through a
-trial only: trial t14 ran its second ECO round on another first round and sign-off read no slew or capacitance miss,
-setup -0.179 ns on 3 endpoints and hold met (`runs/34_clean_run_rc8.rst`). These are trial figures on one database,
-not a whole run. The design is one flat level, so its flat timing is its own sign-off timing.
+After rc8, run rc9 built commit d1c0a3c from an empty build folder through both ECO rounds and was stopped before
+the whole sign-off, when a second make inside `make signoff` began the first ECO round again
+(`runs/38_clean_run_rc9.rst`). Sign-off's routing, antenna, slack, parasitics and electrical items on its second
+round read no slew, capacitance or fanout miss (the drive buffer of 8f5c7ed beside a buffer whose raise is taken
+back), hold +0.045 ns, and setup -0.663 ns on 6 endpoints, on nets between `core.weights` cells that global placement
+had put in the gap between the two correlator channels and the rest of the unit below the SRAM rows. Changes since,
+each through a trial only, not a whole run:
+
+- the second ECO round's setup margin is 0.35 ns (d1c0a3c; trial t15 on rc8's first round read +0.130 ns at
+  sign-off, `runs/35_eco_margin_t15.rst`);
+- setup is repaired by sizing on the global route's parasitics (db0ba2c; trial t16: global route -1.45 -> -0.45 ns,
+  detailed route -1.29 -> -0.51 ns, `runs/36_groute_setup_t16.rst`);
+- the correlator channel regions reach into the gap between them, so that no logic of the units below the rows is
+  placed there (trial t19, `runs/39_channel_gap_t19.rst`).
+
+Zone taps behind the clock gates (trials t17 and t18) missed the clock targets and were not kept
+(`runs/37_gate_zones_t17.rst`). The design is one flat level, so its flat timing is its own sign-off timing.
 
 | target | specification | measured (run rc8, commit 2ac12d6, unless named) | state |
 |---|---|---|---|
