@@ -60,5 +60,12 @@ Result after the detailed route and the ECO
 --------------------------------------------
 
 The detailed route (4 threads, 5,588 s) ended at -0.51 ns setup, TNS -8.55 ns, hold -0.08 ns on the flow's
-extraction, where rc8's read -1.29 ns, TNS -18.77 ns, hold -0.08 ns. Both ECO rounds of commit d1c0a3c and the
-sign-off subset follow on this database; their figures were pending when this record was written.
+extraction, where rc8's read -1.29 ns, TNS -18.77 ns, hold -0.08 ns.
+
+The first ECO round of commit d1c0a3c (4 threads, 6,455 s) read -0.97 ns, TNS -98.48 ns and hold -1.03 ns at its
+start, on the extraction with 5% more capacitance and the scan-mode input budgets (rc8: -1.82, -125.41 and -1.06).
+Its setup repair ended at -0.039 ns on one endpoint; 2,068 cells resized and 920 added (most of them for hold), 8,418
+nets routed again; then -0.24 ns, TNS -2.81 ns, hold -0.27 ns on its own extraction (rc8's first round: -0.14,
+-0.90, -0.21; rc9's: -0.14, -0.43, -0.21). The better start did not carry through the first round: the round's hold
+repair and its reroute of 8,418 nets, about the same work as in rc8, set where it ends. The worst path after it
+lies inside ``core.correlator_a.statistics``, through two fanout buffers of ``sg13g2_buf_1``.

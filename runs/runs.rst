@@ -681,10 +681,10 @@ decided something is in this folder.
      - 35_eco_margin_t15.rst
    * - t16, setup repair at the global route, on rc8's clock tree
      - db0ba2c
-     - detailed route (ECO rounds running)
-     - -0.51 (global route -0.45)
-     - -8.55 (global route -4.22)
-     - -0.08
+     - first ECO round (second running)
+     - -0.24 (global route -0.45, detailed route -0.51)
+     - -2.81 (global route -4.22, detailed route -8.55)
+     - -0.27
      - 0
      - not read
      - 2,434,573 at the global route
