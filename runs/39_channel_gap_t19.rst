@@ -78,9 +78,19 @@ an ``sg13g2_a22oi_1`` (the kit's only size) that drives 0.20 pF at a slew of 2.6
 the first ECO round buffers such nets on failing paths. The other failing paths are inside
 ``core.equalizer``, ``core.matched_filter_b`` and the ``core.weights`` multiplier, as in t16.
 
+The detailed route followed at 8 threads (2,980 s): -2.97 ns, TNS -20.43 ns, hold -0.09 ns on its own
+extraction (rc8 -1.29 ns, t16 -0.51 ns). The worst path is the same ``sg13g2_a22oi_1``, ``core.weights.c5134``,
+now driving 0.42 pF at a slew of 5.43 ns: it stands at (1159.7, 1459.1) um, in the correlator B channel, with its
+load ``core.weights.c5135`` at (1152.0, 1164.2) um below the rows. It is one of the 15 ``core.weights`` cells that
+are in the channels after placement: the regions bind global placement only, and the repair and legalization after
+it moved them in. The next paths read -1.28 and -1.24 ns (``core.weights.step[0]`` to ``pair[41]`` and
+``pair[34]``). The ECO and sign-off were not run on t19.
+
 What it decided
 ---------------
 
-The change is kept: it removes the nets across the rows at their cause and halves ``core.weights``' skew, and it
-leaves setup at the global route within the spread of the single nets that the ECO buffers. What was not run:
-the detailed route, the ECO and sign-off on t19's database; a whole run of the commit that carries it.
+The change is kept: it removes most of the nets across the rows at their cause and halves ``core.weights``'
+skew. It is not enough alone: the few cells that placement's repair moves into a channel afterwards still make
+such nets, and the detailed route reads worse than t16 on one of them. The next step is to keep the regions, or a
+check of them, until the clock tree, so that no cell of another unit ends in a channel. What was not run: the
+ECO and sign-off on t19's database, and a whole run of the commit that carries it.

@@ -721,10 +721,10 @@ decided something is in this folder.
      - 38_clean_run_rc9.rst
    * - t19, correlator channel regions reaching into the gap between them, on rc8's netlist; judged at the global route
      - db0ba2c with flow/floorplan.tcl of the next commit
-     - global route
-     - -0.71
-     - -4.41
-     - +0.05
+     - detailed route
+     - -2.97 (global route -0.71)
+     - -20.43 (global route -4.41)
+     - -0.09
      - 0
      - not run
      - 2,428,941 at the global route

@@ -44,8 +44,10 @@ each through a trial only, not a whole run:
   sign-off, `runs/35_eco_margin_t15.rst`);
 - setup is repaired by sizing on the global route's parasitics (db0ba2c; trial t16: global route -1.45 -> -0.45 ns,
   detailed route -1.29 -> -0.51 ns, `runs/36_groute_setup_t16.rst`);
-- the correlator channel regions reach into the gap between them, so that no logic of the units below the rows is
-  placed there (trial t19, `runs/39_channel_gap_t19.rst`).
+- the correlator channel regions reach into the gap between them, so that global placement puts no logic of the
+  units below the rows there (trial t19: 184 `core.weights` cells in the gap became 15, and the unit's clock skew at
+  the global route 0.342 -> 0.181 ns; but one of the 15 left in a channel after repair gave -2.97 ns at t19's
+  detailed route, `runs/39_channel_gap_t19.rst`).
 
 Zone taps behind the clock gates (trials t17 and t18) missed the clock targets and were not kept
 (`runs/37_gate_zones_t17.rst`). The design is one flat level, so its flat timing is its own sign-off timing.
