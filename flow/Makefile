@@ -18,7 +18,7 @@ inputs_synth = $(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl flow/cells_by_unit.py
 inputs_floorplan = $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pad_order.csv $(FLOW_COMMON)
 inputs_scan = $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 inputs_pdn = $(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
-inputs_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/channels.tcl flow/scan_stitch.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order.csv flow/settings_part.py
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)

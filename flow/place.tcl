@@ -17,29 +17,11 @@ set timing_driven [expr {[dict get $place timing_driven] ? "-timing_driven" : ""
 global_placement -density [dict get $place density] -skip_io {*}$timing_driven
 step_time global_placement
 
-# The channel regions of the floorplan have served global placement. Each member must lie inside its
-# region; then the regions go, so that repair and the tree place buffers where their nets need them.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  set outside 0
-  set members 0
-  foreach box [$region getBoundaries] {
-    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set inst_box [$inst getBBox]
-      lassign $bounds x0 y0 x1 y1
-      if {[$inst_box xMin] < $x0 || [$inst_box xMax] > $x1 || [$inst_box yMin] < $y0 || [$inst_box yMax] > $y1} {
-        incr outside
-      }
-    }
-    odb::dbGroup_destroy $group
-  }
-  puts [format "region %s: %d cells, %d outside" [$region getName] $members $outside]
-  odb::dbRegion_destroy $region
-}
+# The channel regions of the floorplan have served global placement; their members are kept to their
+# channels, and other cells out of them, before each legalization (flow/channels.tcl).
+source flow/channels.tcl
+channel_take_regions
+channel_report global_placement
 
 source flow/scan_stitch.tcl
 step_time scan_stitch
@@ -53,7 +35,7 @@ unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
 step_time repair_design
-detailed_placement
+channel_legalize repair_design
 estimate_parasitics -placement
 
 # setup repair at the slow corner, with the constraints' derates and uncertainty
@@ -71,7 +53,9 @@ unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
 step_time repair_design_again
-detailed_placement
+if {[channel_legalize repair_design_again] > 0} {
+  error "cells of other units lie inside a channel after detailed placement"
+}
 check_placement -verbose
 estimate_parasitics -placement
 
