@@ -27,7 +27,7 @@ inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tc
 inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_finish = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -194,6 +194,13 @@ check_floorplan_bad: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan.odb
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)
+
+# placement's channel check, shown failing on the chip before placement with one core.weights cell put in a
+# correlator channel
+channels_bad: $(FLOW_BUILD)/pdn.odb
+	CHANNELS_ODB=$< openroad -no_init -exit tests/cases/channels_bad.tcl > $(FLOW_BUILD)/channels_bad.log 2>&1
+	grep -q "CHANNELS BAD INPUT CAUGHT" $(FLOW_BUILD)/channels_bad.log
+	grep -q "channel intruder channel_correlator_.*: .* 1 other cells inside core.weights 1" $(FLOW_BUILD)/channels_bad.log
 
 # the ECO's row-orientation check, shown failing on the placed chip with one cell flipped against its row
 row_orientation_bad: $(FLOW_BUILD)/place.odb
