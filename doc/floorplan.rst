@@ -100,8 +100,31 @@ timing by 6 ns at global route (``runs/05_global_route.rst``). The two correlato
 each other across the 40 um gap between the branch columns, and each region reaches to the middle of
 that gap. With the regions ending at their macros' edges, the gap was the only free ground between
 the channels, and in run rc8 the placer put 184 weight generator cells there, on the far side of
-the SRAM rows from the rest of the unit (``runs/38_clean_run_rc9.rst``). The regions are removed once global
-placement has run, so that repair and clock buffers go where their nets need them. Each cell's name
+the SRAM rows from the rest of the unit (``runs/38_clean_run_rc9.rst``).
+
+The regions bind global placement only, and even there some cells of other units stay inside (153
+``core.weights`` cells in the correlator channels after global placement in trial t20). Repair and
+legalization afterwards put more there: 211 ``core.weights`` cells in run rc10's placement, and in trial
+t19 one of them, left in the correlator B channel, drove 0.42 pF to its load below the rows
+(``runs/39_channel_gap_t19.rst``). The detailed placer's own region handling stopped with DPL-0017 on
+such cells. So ``flow/channels.tcl`` takes the regions off after global placement, keeps the boxes and
+members of the two correlator channels (the channels that hold a whole unit), and stands in for each of
+placement's legalizations:
+
+- a cell that placement added (scan lockups, fanout and repair buffers) joins the channel that holds most of
+  its neighbours, if more of them are in it than outside every channel; a tree of buffers joins from its
+  leaves up, over repeated passes;
+- a member outside its channel moves to the channel's nearest point; any other cell in a channel moves to
+  the free row site nearest to the centre of its neighbours outside the channels, and a cell that repair put
+  on a macro or its halo to the nearest free row site;
+- the detailed placer legalizes the other cells with hard placement blockages over the channels and the
+  members held, then the members with the other cells held;
+- placement fails if any other cell stands in a channel at the end (``make channels_bad`` shows the count
+  on a bad input).
+
+The coefficient channels hold only part of the equalizer, whose other cells stand around the stack, and are
+released after global placement as before. After placement the correlator channels carry no region, so
+that the clock tree and later repairs place their buffers where their nets need them. Each cell's name
 begins with its unit's instance path, because synthesis names the cells before it flattens the
 units.
 
