@@ -80,3 +80,39 @@ the ``core.weights`` multiplier, ``core.slots`` to ``core.weights``), none acros
 rc10's first ECO round took 48 minutes, three antenna rounds among them, and ended at -0.93 ns, TNS -8.90 ns,
 hold -0.34 ns on its own extraction. rc10 was stopped at the start of its second round, so that rc11 had the
 machine's cores.
+
+rc11's ECO rounds
+-----------------
+
+- Round 1 (60 minutes, three antenna rounds among them): from -0.98 ns, hold -1.37 ns, TNS -67.55 ns on the
+  detailed route's extraction; 2,100 cells resized and 856 added, largest move 148.2 um (``wire11969``, 51 new
+  cells placed beyond the bound), 1,906 unchanged cells gave way by at most 18.0 um; it ended at -0.33 ns, TNS
+  -2.38 ns, hold -0.34 ns on its own extraction (rc10: -0.93, -8.90, -0.34). The worst path left lies inside
+  ``core.correlator_a`` (``engine.single_first`` to an accumulator, then the lag store's read data into
+  ``statistics.s1_magnitude``); the hold miss is the SPI chip select into ``core.spi.transmit_shift``.
+- Round 2 (31 minutes, margin 0.35 ns): 87 cells resized and 48 added, largest move 84.1 um; it ended at +0.13 ns,
+  TNS 0.00, hold +0.05 ns on its own extraction.
+
+Sign-off's extraction of rc10's first round (``signoff run --only parasitics`` on ``eco.odb``) gave a SPEF of
+the flow's size to within three bytes, and ``scripts/clock_skew.tcl`` read the same arrivals on both (latest
+2.454 ns, chip skew 0.344 ns): the flow's extraction and sign-off's agree on the routed database.
+
+Clock after rc11's second round (``scripts/clock_skew.tcl`` on ``eco2.odb`` with ``eco2_slow.spef``)
+--------------------------------------------------------------------------------------------------------
+
+Latest flop 2.489 ns (target 2.60), chip skew 0.384 ns (0.50); two units over 0.20 ns: ``core.equalizer`` 0.296
+and ``core.matched_filter_a`` 0.311. Arrivals by tap, read on the first round's database:
+
+- ``core.equalizer``'s 2,953 flops hang on twelve taps. The tap means lie between 2.24 ns (``clock_tap_east_0``,
+  one balancing buffer) and 2.45 ns (``clock_tap_east2_0`` and ``east_3``, four each), and the spread under one
+  tap reaches 0.15 ns (``east2_2`` 2.167 to 2.310, ``east_4`` 2.299 to 2.448). The tree stage balances the taps
+  to within 0.07 ns on placement estimates with Metal4's figures, in steps of one ``sg13g2_buf_4`` (0.13 ns);
+  on the routes they part by 0.2 ns.
+- ``core.matched_filter_a``: the 440 flops behind its ring clock gate (``ring_gate``, five ``buf_16`` levels
+  below the gate) arrive at 2.27 to 2.42 ns; the 332 flops under ``clock_tap_west1_1`` (one balancing buffer, four
+  levels) at 2.11 to 2.26 ns.
+
+Both come from balancing on estimates rather than routes. The next attempt is to measure the trees on the global
+route's or the detailed route's extraction and add the balancing stages there, in finer steps than a
+``buf_4``; trial t18 balanced on a global route in the tree stage and was not kept
+(``runs/37_gate_zones_t17.rst``), and ``insert_buffer`` after ``global_route`` crashed there.
