@@ -14,11 +14,11 @@ SECTIONS = {
     "pdn": [],
     "place": ["place", "route"],
     "check": ["floorplan", "route", "scan"],
-    "cts": ["cts", "route"],
-    "groute": ["cts", "route"],
-    "droute": ["route"],
-    "eco": ["cts", "eco", "route", "scan"],
-    "eco2": ["cts", "eco", "route", "scan"],
+    "cts": ["cts", "floorplan", "route"],
+    "groute": ["cts", "groute", "route"],
+    "droute": ["cts", "route"],
+    "eco": ["cts", "eco", "floorplan", "route", "scan"],
+    "eco2": ["cts", "eco", "floorplan", "route", "scan"],
     "finish": [],
 }
 
