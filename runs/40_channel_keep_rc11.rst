@@ -116,3 +116,19 @@ Both come from balancing on estimates rather than routes. The next attempt is to
 route's or the detailed route's extraction and add the balancing stages there, in finer steps than a
 ``buf_4``; trial t18 balanced on a global route in the tree stage and was not kept
 (``runs/37_gate_zones_t17.rst``), and ``insert_buffer`` after ``global_route`` crashed there.
+
+Trial t21: the balance trimmed on the global route, not kept
+------------------------------------------------------------
+
+Trial t21 ran the global route stage on rc11's ``cts.odb`` at 4 threads, with a step after the first global
+route that measured the 29 trees behind clock_delay chains on the global route's parasitics and resized one
+delay buffer a round in each tree that was early or late against the 75th percentile of the tree means
+(``sg13g2_buf_1`` to ``sg13g2_buf_16``, four rounds). The tree means went from 2.231 to 2.513 ns (0.282 ns apart)
+to 2.199 to 2.416 ns (0.217 ns apart). The early trees moved less than their own steps promised: a smaller delay
+buffer also unloads the branch net that its neighbours share, and those trees get earlier. Two early trees that the
+equalizer and ``core.matched_filter_a`` need slowed (``clock_tap_east_0`` at 2.243 ns, ``clock_tap_west1_1`` at
+2.278 ns) have one delay buffer each, already down to ``sg13g2_buf_1``. The stage then stopped twice in ``repair_design`` with EST-0104 (inconsistent parasitics
+state) after ``replace_cell``, once straight after the step and once after a legalization, a fresh global route and
+a fresh estimate; setup at that point read -3.20 ns against -3.09 and hold -0.18 ns against -0.10. The step was
+taken out again. The spread it left (0.217 ns between tree means) would still be over 0.20 ns inside the
+equalizer, so balancing on routed parasitics needs buffers added or taken out, not resizing alone.
