@@ -132,3 +132,57 @@ state) after ``replace_cell``, once straight after the step and once after a leg
 a fresh estimate; setup at that point read -3.20 ns against -3.09 and hold -0.18 ns against -0.10. The step was
 taken out again. The spread it left (0.217 ns between tree means) would still be over 0.20 ns inside the
 equalizer, so balancing on routed parasitics needs buffers added or taken out, not resizing alone.
+
+rc11's sign-off (``make signoff``, ``build/signoff/kencur_dfe/report.json``)
+---------------------------------------------------------------------------
+
+Verdict SIGNOFF FAIL: 24 checks passed; ``slack`` failed only on its pending row, which the commit after the run
+removes; ``record`` failed on the figures recorded from rc8 (``runs/signoff.csv`` now comes from rc11);
+``routing`` is open on its 'tool:' row; ``electrical`` and ``goals`` are open.
+
+- ``slack``: setup +0.134 ns at the slow corner in func and bist (``core.correlator_a.engine.word[0]`` to an
+  accumulator of the engine), typical +2.728, fast +4.199; scan +2.890 at the slow corner. Hold +0.055 ns at the
+  fast corner (``core.matched_filter_a.newest[15]`` into the scan data pin of ``ring[55]``), +0.102 typical,
+  +0.186 slow. Met in every mode and corner, for the first time on a whole run (rc8 -0.228 ns).
+- ``electrical``: 10 SRAM BIST data inputs over the pin limit at the slow corner (worst
+  ``corr_b_lag.macro/A_BIST_DIN[53]`` 0.6349 ns against 0.5952, behind ``wire10096``, a ``buf_8`` on 1,615 um to
+  9 pins; the flow's own report shows it after the second ECO round, 0.63 against 0.60, and the round did not
+  repair it), and two flop outputs over the capacitance limit that sign-off applies where the Liberty gives none
+  (``corr_a_lag.collar.read_data[38]``, ``sg13g2_sdfrbpq_2``, 706.8 fF against 600 on 3,678 um of wire to
+  ``core.weights`` below the rows; ``core.derotator_b.derot_i1[2]``, 348.4 fF against 300 on 2,205 um). The
+  flow's own report does not carry those two limits. Both kinds are nets that now cross the SRAM rows, since the
+  ``core.weights`` cells that read the correlators' estimates stand below the rows instead of in the channels.
+- ``routing``: 0 opens, 0 shorts, 0 rule violations; ``top_layer`` counts the 43 bond pads (tool row).
+- ``drc`` 0 markers (6,333 s), ``lvs`` 26 of 26, ``antenna``, ``parasitics``, ``grid``, ``ir`` (1.374% drop),
+  ``power`` (207.5 mW in the peak window at the typical corner), ``gatesim`` 24 of 24, ``bench``, ``coverage``,
+  ``mutants``, ``equiv``, ``rtl``, ``crossings``, ``clocks`` (clock slew 110.5 ps), ``sdc``, ``constrained``,
+  ``exceptions``, ``macros``, ``placement``, ``size``, ``structure``, ``design`` and ``corners`` pass.
+- ``goals``: ``die_area_um2`` 8,130,930 against 7,450,000 (pending row, unchanged outline).
+
+rc11's own checks (``make signoff``, after the sign-off run)
+------------------------------------------------------------
+
+Reset (four-state) and BIST on the final netlist pass, with a planted stuck bit caught in each of the ten SRAMs;
+scan shift through all eight chains (1,783 cycles at 40 ns) passes; ``em-check`` worst 47.1% (VDD Metal1) and 34.9%
+(VSS) of the DC limit, against 60%; ``final-check`` 7 of 7 (utilization 0.558 routed; pad net 63.4 of 64.4 um and
+root net 3,520.9 of 3,520.9 um on Metal4 and Metal5); ``pad-check`` 7 of 7; ``layer-check`` 2 of 2 (no signal or
+clock wire or via above Metal5 on 89,355 routed nets); no net in pieces in the second round's extraction;
+``power-report``: 207.51 mW (SRAMs 42.96, clock 62.66, logic 95.17, pads 6.72), static drop VDD 1.098% and VSS
+1.373% at peak, 1.372% and 1.717% at 1.25 times (limit 2%); the far-echo eye on the final netlist passes (mean square
+slicer error 53.75 and 39.86 after the first training).
+
+``clock-skew`` fails on two units: latest flop 2.489 ns (target 2.60), chip skew 0.384 ns (0.50), ``core.equalizer``
+0.296 ns and ``core.matched_filter_a`` 0.311 ns (0.20); every other unit is under 0.20 ns (``core.matched_filter_b``
+0.190). The arrivals equal those on the flow's own extraction of the second round. rc8's 2.863 ns and 0.632 ns are
+gone.
+
+What it decided
+---------------
+
+Keeping the correlator channels closed through placement is kept: it removed the nets across the SRAM rows that
+made rc9 and rc10 miss, and rc11 meets setup and hold at sign-off on a whole run (+0.134 ns, +0.055 ns). Still
+open: the two electrical kinds above (the next step is to give the flow's repairs sign-off's capacitance limits and
+to have the ECO repair the SRAM pins' slew that its own report shows), the skew inside the equalizer and
+``core.matched_filter_a``, the outline goal and the tool row. Run time: 291 minutes for ``make signoff`` beside
+rc10's flow for the first 80 minutes and a trial later (flow 2 h 50 min including the hand-off views, sign-off 106 min with drc 6,333 s, own
+checks 16 min).

@@ -729,3 +729,43 @@ decided something is in this folder.
      - not run
      - 2,428,941 at the global route
      - 39_channel_gap_t19.rst
+   * - rc10: commit bad0c5e from an empty build folder, stopped at the start of the second ECO round
+     - bad0c5e
+     - first ECO round
+     - -0.93 (detailed route -2.97)
+     - -8.90
+     - -0.34
+     - 0
+     - not run
+     - 2,428,941 at the global route
+     - 40_channel_keep_rc11.rst
+   * - t20, the correlator channels kept closed through placement, on rc10's grid; judged at placement
+     - df60f96 (before its commit)
+     - placement
+     - -0.13
+     - -0.38
+     - not read
+     - not run
+     - not run
+     - 2,286,074 at placement
+     - 40_channel_keep_rc11.rst
+   * - rc11: commit df60f96 from an empty build folder, whole sign-off and own checks
+     - df60f96
+     - sign-off
+     - +0.134
+     - 0
+     - +0.055
+     - 0
+     - 0 (routing: the 43 bond pads, tool)
+     - 1,605,272 (sign-off)
+     - 40_channel_keep_rc11.rst
+   * - t21, the clock balance trimmed by resizing on the global route, on rc11's tree; not kept
+     - not kept
+     - global route, stopped (EST-0104)
+     - -3.20 (first reading)
+     -
+     - -0.18
+     - not read
+     - not run
+     -
+     - 40_channel_keep_rc11.rst
