@@ -150,8 +150,9 @@ removes; ``record`` failed on the figures recorded from rc8 (``runs/signoff.csv`
   repair it), and two flop outputs over the capacitance limit that sign-off applies where the Liberty gives none
   (``corr_a_lag.collar.read_data[38]``, ``sg13g2_sdfrbpq_2``, 706.8 fF against 600 on 3,678 um of wire to
   ``core.weights`` below the rows; ``core.derotator_b.derot_i1[2]``, 348.4 fF against 300 on 2,205 um). The
-  flow's own report does not carry those two limits. Both kinds are nets that now cross the SRAM rows, since the
-  ``core.weights`` cells that read the correlators' estimates stand below the rows instead of in the channels.
+  flow's own report does not carry those two limits. All are long nets into or out of the correlator columns; the
+  estimate net got long because the ``core.weights`` cells that read it now stand below the rows instead of in the
+  channel.
 - ``routing``: 0 opens, 0 shorts, 0 rule violations; ``top_layer`` counts the 43 bond pads (tool row).
 - ``drc`` 0 markers (6,333 s), ``lvs`` 26 of 26, ``antenna``, ``parasitics``, ``grid``, ``ir`` (1.374% drop),
   ``power`` (207.5 mW in the peak window at the typical corner), ``gatesim`` 24 of 24, ``bench``, ``coverage``,

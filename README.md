@@ -20,14 +20,15 @@ holds rc11's); routing is open only on its 'tool:' row; electrical and goals are
 
 Closed on rc11: setup and hold in every mode and corner (setup +0.134 ns at the slow corner in func and bist, the
 first whole run to meet it; rc8 -0.228 ns; hold +0.055 ns at the fast corner), routing rules (0 violations), drc (0
-markers), lvs, antennas, every net whole in the extraction, clocks (clock slew 110.5 ps, scan-mode port register
+markers), lvs, antennas, every net whole in the extraction, clocks (clock slew 110.5 ps, port register
 skew 0.974 ns, limit 1.2), the supply grid, static drop and supply EM at peak, the core clock trunk, the clock
 tree's insertion delay and chip skew, and every logic, bench, coverage and mutant check. Open, each with its figure
 and cause in `signoff/pending`:
 
 - slew on 10 SRAM BIST data inputs at the slow corner (worst 0.635 ns against the pin's 0.595) and capacitance on two
-  flop outputs (706.8 fF against 600, 348.4 fF against 300), all on nets that now cross the SRAM rows from the
-  correlator channels to `core.weights`; the flow's reports do not carry sign-off's default capacitance limits, and
+  flop outputs (706.8 fF against 600, 348.4 fF against 300), all on nets of 1.6 to 3.7 mm into or out of the
+  correlator columns (BIST data into the correlator B lag store, a correlator A estimate to `core.weights`, a
+  derotator B output); the flow's reports do not carry sign-off's default capacitance limits, and
   the second ECO round left the slew misses that its own report shows;
 - the clock tree's skew inside two units (own check `clock-skew`: `core.equalizer` 0.296 ns, `core.matched_filter_a`
   0.311 ns, target 0.20), from balancing the trees on placement estimates (`runs/40_channel_keep_rc11.rst`);
