@@ -25,9 +25,10 @@ inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt flow/finish.tcl $(FLOW_COMMON)
+inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_finish = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -39,7 +40,8 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute_congestion.png
 droute: $(FLOW_BUILD)/droute.odb
 eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
-eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt
+eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
+eco3: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -60,7 +62,8 @@ $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt
 $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_opens.txt
+$(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -92,10 +95,23 @@ $(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco2.inputs
 	ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco2.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco2.log; exit 1)
 	tail -12 $(FLOW_BUILD)/eco2.log
 
-# the second round must leave no clock net open
-$(FLOW_BUILD)/eco2_opens.txt: $(FLOW_BUILD)/eco2.odb flow/route_opens.py
-	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco2_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco2_opens.log; exit 1)
+# the same lists after the second round, for the third
+$(FLOW_BUILD)/eco2_reroute.txt: $(FLOW_BUILD)/eco2.odb flow/route_opens.py flow/spef_pieces.py
+	openroad -python -no_init -exit flow/route_opens.py --list $< $(FLOW_BUILD)/eco2_clock_opens.txt > $(FLOW_BUILD)/eco2_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco2_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/eco2_opens.log
+	python3 flow/spef_pieces.py --list $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/eco2_pieces.txt > $(FLOW_BUILD)/eco2_pieces.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco2_pieces.log; exit 1)
+	tail -1 $(FLOW_BUILD)/eco2_pieces.log
+	cat $(FLOW_BUILD)/eco2_clock_opens.txt $(FLOW_BUILD)/eco2_pieces.txt > $@
+
+# the third ECO round, on the second round's extraction, for the electrical misses that the second reroute leaves
+$(FLOW_BUILD)/eco3.odb: $(FLOW_BUILD)/eco3.inputs
+	ECO_ROUND=3 openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco3.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco3.log; exit 1)
+	tail -12 $(FLOW_BUILD)/eco3.log
+
+# the last round must leave no clock net open
+$(FLOW_BUILD)/eco3_opens.txt: $(FLOW_BUILD)/eco3.odb flow/route_opens.py
+	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco3_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco3_opens.log; exit 1)
+	tail -1 $(FLOW_BUILD)/eco3_opens.log
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode
 views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib) \
@@ -120,8 +136,8 @@ $(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
 	cp $< $@
 
 # no net of the last ECO round's extraction in pieces
-spef_pieces: $(FLOW_BUILD)/eco2.odb
-	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco2.spef $(FLOW_BUILD)/eco2_pieces.txt
+spef_pieces: $(FLOW_BUILD)/eco3.odb
+	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco3.spef $(FLOW_BUILD)/eco3_pieces.txt
 
 # the pieces check must fail on a net whose driver reaches none of its loads' nodes
 spef_pieces_bad:

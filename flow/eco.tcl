@@ -2,16 +2,18 @@
 # route left open routed again
 # The first round (ECO_ROUND unset or 1) repairs the detailed route (droute.odb) into eco.odb. A second round
 # (ECO_ROUND=2) repairs the first round's database on its own extraction into eco2.odb: the first round's buffers
-# and resizes were chosen on placement estimates of the nets that it changed, which it then routed.
+# and resizes were chosen on placement estimates of the nets that it changed, which it then routed. A third round
+# (ECO_ROUND=3) repairs the second round's database into eco3.odb, for the electrical misses that the second
+# round's reroute leaves: its setup margin is nil, so that it changes little more than the nets that miss.
 set corners {slow fast}
 source flow/setup.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$round ni {1 2}} {
-  error "ECO_ROUND must be 1 or 2, not $round"
+if {$round ni {1 2 3}} {
+  error "ECO_ROUND must be 1, 2 or 3, not $round"
 }
-set source_stage [expr {$round == 1 ? "droute" : "eco"}]
-set target [expr {$round == 1 ? "eco" : "eco$round"}]
-set reroute_list [expr {$round == 1 ? "droute_opens.txt" : "eco_reroute.txt"}]
+set source_stage [dict get {1 droute 2 eco 3 eco2} $round]
+set target [dict get {1 eco 2 eco2 3 eco3} $round]
+set reroute_list [dict get {1 droute_opens.txt 2 eco_reroute.txt 3 eco2_reroute.txt} $round]
 puts "ECO round $round: $source_stage.odb into $target.odb"
 read_db $build/$source_stage.odb
 set ::clock_tree_built 1
@@ -330,9 +332,15 @@ proc beside_pin {iterm} {
 # taken up to the first blank: until run rc7 the ECO read only word characters there and left the SRAM output
 # that missed its capacitance limit at sign-off (70.9 fF against 64 fF) as it was. A macro's output takes a buffer
 # beside the macro like any weak driver.
+# A driver as strong as the buffer keeps its net, since a buffer beside it only adds a stage. Where such a net's
+# loads miss the slew limit, the wire's own resistance is the cause: in run rc11 a repeater (sg13g2_buf_8) drove
+# 1,615 um to nine BIST data inputs of two correlator SRAMs, 0.635 ns against their limit of 0.595 ns at sign-off,
+# and no round changed it. In the rounds named in eco.load_buffer_rounds, each instance's missing inputs on such a
+# net take a buffer of their own beside them (for an SRAM, just outside its halo), which the long wire then drives.
 proc buffer_routed_violators {report cell} {
   set block [ord::get_db_block]
   set nets {}
+  set missing_loads {}
   set lost {}
   set file [open $report]
   while {[gets $file line] >= 0} {
@@ -355,6 +363,9 @@ proc buffer_routed_violators {report cell} {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net
+      if {[$iterm isInputSignal]} {
+        dict lappend missing_loads [$net getName] $iterm
+      }
     }
   }
   close $file
@@ -363,6 +374,9 @@ proc buffer_routed_violators {report cell} {
   }
   set count 0
   set raised 0
+  set load_side 0
+  set load_side_nets 0
+  set load_rounds [dict get $::eco load_buffer_rounds]
   foreach net [dict values $nets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -379,9 +393,33 @@ proc buffer_routed_violators {report cell} {
     if {$driver eq "" || [llength $loads] == 0} {
       continue
     }
-    # a driver as strong as the buffer keeps its net
+    # a driver as strong as the buffer keeps its net; missing loads take a buffer beside them
     set master [[$driver getInst] getMaster]
     if {[$master getType] ni {CORE BLOCK} || [regexp {_(8|16)$} [$master getName]]} {
+      if {$::round ni $load_rounds || ![dict exists $missing_loads [$net getName]]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [dict get $missing_loads [$net getName]] {
+        dict lappend groups [[$iterm getInst] getName] $iterm
+      }
+      dict for {inst_name iterms} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach iterm [lsort -unique $iterms] {
+          lassign [beside_pin $iterm] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [sta::find_pin [$iterm getName]]
+        }
+        set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $pins \
+          -location $location -buffer_name "${::target}_load_$load_side" -net_name "${::target}_load_${load_side}_net"
+        puts "buffer ${::target}_load_$load_side beside [llength $pins] inputs of $inst_name on [$net getName]"
+        incr load_side
+      }
+      incr load_side_nets
       continue
     }
     if {[string match sg13g2_buf_* [$master getName]]} {
@@ -395,6 +433,7 @@ proc buffer_routed_violators {report cell} {
     incr count
   }
   puts "strong buffers behind $count routed nets with slew or capacitance misses, $raised buffers to be raised to $cell"
+  puts "buffers beside the missing loads of strong drivers: $load_side on $load_side_nets nets"
   return $count
 }
 # The nets are found on the extraction with eco.violator_cap_margin more capacitance, and buffered on the plain one:

@@ -19,6 +19,7 @@ SECTIONS = {
     "droute": ["cts", "route"],
     "eco": ["cts", "eco", "floorplan", "route", "scan"],
     "eco2": ["cts", "eco", "floorplan", "route", "scan"],
+    "eco3": ["cts", "eco", "floorplan", "route", "scan"],
     "finish": [],
 }
 
