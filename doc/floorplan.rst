@@ -399,6 +399,23 @@ a copy of the tree's database in which one register flop is clocked through four
      - Early clocks help the read path. The address and write paths have about 5 ns to spare,
        and 1.5 ns of lead leaves them 3.5 ns.
 
+The trees are balanced on placement estimates, and on the routes they part: on rc11's final database
+``core.equalizer`` had 0.296 ns of skew (its twelve taps' means between 2.24 and 2.45 ns) and
+``core.matched_filter_a`` 0.311 ns (its plain tap 0.15 ns ahead of its gated ring tree). Resizing the balancing
+buffers on the global route (trial t21) took the tree means from 0.282 to 0.217 ns apart and then stopped the stage.
+The third ECO round therefore trims the skew on the second round's extraction (``flow/clock_trim.tcl``,
+``eco.clock_trim_rounds``). For every unit whose flops spread over more than ``eco.clock_trim_limit``, the early
+flops (before the unit's latest less that limit) are lifted into the band: the largest subtree of flops alone (the
+tree builder's dummy loads aside) above them takes a delay cell ahead of its root buffer (``sg13g2_buf_1``, about
+0.15 ns at the slow corner, or one of the kit's delay cells), chosen so that every flop under it, of whatever unit,
+stays at or below its own unit's latest less ``eco.clock_trim_margin``; early flops left on a leaf net whose other
+flops leave no room get a ``buf_1`` of their own on that net. A cell ahead of one subtree unloads the net that its
+siblings share, which then arrive earlier, so passes follow until one inserts nothing (``eco.clock_trim_passes``).
+The arrivals are read without the derates, as the targets are. On rc11's second round (trial t25, limit 0.19 ns,
+three passes, 75 cells) ``make clock-skew`` on the third round's extraction read ``core.equalizer`` 0.167 ns,
+``core.matched_filter_a`` 0.219 ns, ``core.slots`` 0.202 ns and every other unit at most 0.200 ns, latest flop
+2.490 ns and chip skew 0.325 ns; setup on the flow's extraction went from +0.13 to +0.08 ns.
+
 Trunk
 ~~~~~
 
@@ -613,12 +630,37 @@ first round's database and extraction, repeats its repairs without the one-time 
 between clock domains), and routes its changes on the same guides, with the open clock nets and nets in pieces of
 the first round (``eco_reroute.txt``). On trial t4's ECO (trial t5, ``runs/25_second_eco_round_t5.rst``) it took
 setup from -0.74 to -0.60 ns and the total from -6.05 to -2.18 ns, and the core's slew, capacitance and fanout
-misses from 41 to 16 in the flow's count. The finish stage reads ``eco2.odb``, and ``route_opens.py`` must find no
-open clock net in it. Neither round's repairs take ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``eco.weak_buffers``): in
+misses from 41 to 16 in the flow's count. Its open clock nets and nets in pieces go to the third round
+(``eco2_reroute.txt``, below), and ``route_opens.py`` must find no open clock net in the third round's database. Neither round's repairs take ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``eco.weak_buffers``): in
 t5 the second round's fanout buffers of ``sg13g2_buf_1`` drove 0.3 pF of routed wire on its worst path. Barred alone,
 they were replaced by delay cells (trial t6, -1.05 ns), so the delay cells are barred too while the electrical and
 setup repairs run, and freed for hold repair; trial t7 (``runs/28_repair_cells_t7.rst``) then read -0.556 ns on 4
 endpoints on sign-off, with no slew miss.
+
+The stage ``eco3`` is a third round (``ECO_ROUND=3``) on the second round's database and extraction, with a setup
+margin of 0 ns, so that it changes little beyond the nets that miss; the finish stage reads ``eco3.odb``. Run rc11,
+with two rounds, ended with two capacitance misses and ten slew misses at sign-off. The capacitance misses were on
+nets that the second round had routed again longer: ``core.estimate_a_data[38]`` carried 0.52 pF on ``eco.odb`` and
+0.71 pF on ``eco2.odb``, against its driver's 0.60 pF. The slew misses were at BIST data inputs of two correlator
+SRAMs behind one repeater (``sg13g2_buf_8``, 1,615 um of wire), which no round changed, since a driver as strong as
+the drive buffer keeps its net. In the rounds that ``eco.load_buffer_rounds`` names (the third), each instance's
+missing inputs on such a net take a ``buf_8`` of their own beside them, for an SRAM just outside its halo. On rc11's
+second round (trial t22, ``runs/41_third_eco_round.rst``) the third round placed 2 such buffers and 3 drive
+buffers; all twelve misses went, and one new one came: ``core.estimate_b_data[48]``, which none of the repairs
+touched, was routed again from 724 um to 3,048 um of wire, and its driver (``sg13g2_sdfrbpq_1``) carried 0.53 pF
+against 0.30 pF.
+
+The global route at each round's start routes every net afresh, blind to the wires already there, and sends some
+nets round the SRAM rows. ``core.estimate_b_data[48]`` had 4,824 um of guides for its 724 um of wire; the detailed
+router ripped it up while it repaired its neighbours, although none of its pins had changed, and followed those
+guides. At the start of each reroute of the ECO, while the wires are still there, and again before each detailed
+route, every net whose guides are ``eco.stale_guide_ratio`` (2) times its wire and ``eco.stale_guide_um`` (500 um)
+longer therefore gets guides on its own wire: a box one global-routing cell wide round each segment on the
+segment's layer, and one on each layer of each via (``follow_wires`` in ``flow/eco.tcl``). A net routed again whose
+pins did not change is not routed afresh by the incremental global route, so it needs the first call: in trial t24,
+with the second call alone, ``core.estimate_b_data[48]`` was routed again along its old guides. On rc11's second
+round 29 to 30 nets took such guides, 53 to 55 mm of guides fewer; with both calls, trial t27 gave the figures in
+``runs/41_third_eco_round.rst``.
 
 Finishing
 ---------

@@ -23,9 +23,9 @@ inputs_check = $(FLOW_BUILD)/place.odb scripts/check_floorplan.py flow/pad_order
 inputs_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/buffer_chains.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_finish = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
 .PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE

@@ -236,6 +236,130 @@ proc keep_earlier_guides {touched growth reach} {
   puts "nets routed again on their earlier guides: $kept, with $patched patches to pins outside them; $far more with a pin beyond reach keep the new ones"
 }
 
+# guides that follow a net's routed wire, where the chip-wide global route gives it a detour
+# The global route at each round's start routes every net afresh, blind to the wires already routed, and sends some
+# nets round the SRAM rows. A net whose wire the detailed router then rips up and routes again, though none of its
+# pins changed, follows that detour: in trial t22 the third round took core.estimate_b_data[48], 724 um routed, along
+# its 4,824 um of guides to 3,048 um, and its driver (sg13g2_sdfrbpq_1) missed its capacitance limit by 0.23 pF.
+# Each net whose guides are eco.stale_guide_ratio times its wire and eco.stale_guide_um longer gets guides on its
+# own wire instead: a box one global-routing cell wide round each segment on the segment's layer, and one on each
+# layer of each via.
+# the wire's length in database units, and its guide boxes
+proc wire_guides {net half} {
+  set tech [[ord::get_db] getTech]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set boxes {}
+  set length 0
+  set layer ""
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {$previous eq ""} {
+        error "wire of [$net getName]: a via without a point before it"
+      }
+      set lower $layer
+      set layer [$decoder getLayer]
+      lassign $previous x y
+      set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      # the layer below carries the via to the one above
+      set bottom [expr {[$lower getRoutingLevel] < [$layer getRoutingLevel] ? $lower : $layer}]
+      set top [expr {$bottom eq $lower ? $layer : $lower}]
+      lappend boxes [list $bottom $top {*}$box] [list $top $top {*}$box]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      set start [expr {$previous eq "" ? [list $x $y] : $previous}]
+      lassign $start x0 y0
+      incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend boxes [list $layer $layer [expr {min($x0, $x) - $half}] [expr {min($y0, $y) - $half}] \
+        [expr {max($x0, $x) + $half}] [expr {max($y0, $y) + $half}]]
+      set previous [list $x $y]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+      set start [expr {$previous eq "" ? [list $x $y] : $previous}]
+      lassign $start x0 y0
+      incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend boxes [list $layer $layer [expr {min($x0, $x) - $half}] [expr {min($y0, $y) - $half}] \
+        [expr {max($x0, $x) + $half}] [expr {max($y0, $y) + $half}]]
+      set previous [list $x $y]
+    }
+  }
+  return [list $length $boxes]
+}
+proc follow_wires {ratio extra} {
+  global saved_guides guided_length
+  set block [ord::get_db_block]
+  # half a global-routing cell: the narrower side of the guides, at its most common
+  set sides {}
+  set looked 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict incr sides [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+      incr looked
+    }
+    if {$looked > 5000} {
+      break
+    }
+  }
+  if {$looked == 0} {
+    error "no guides to take the global-routing cell from"
+  }
+  set side [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+  set half [expr {$side / 2}]
+  set extra [expr {round($extra * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set count 0
+  set saved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guided [guide_length $net]
+    if {$guided <= $extra} {
+      continue
+    }
+    lassign [wire_guides $net $half] wire boxes
+    if {$guided <= $ratio * $wire + $extra} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    set guides {}
+    foreach box $boxes {
+      lassign $box layer via_layer x0 y0 x1 y1
+      set term 0
+      foreach pin $pins {
+        if {[$pin xMin] <= $x1 && [$pin xMax] >= $x0 && [$pin yMin] <= $y1 && [$pin yMax] >= $y0} {
+          set term 1
+          break
+        }
+      }
+      lappend guides [list $layer $via_layer $x0 $y0 $x1 $y1 0 $term]
+    }
+    $net clearGuides
+    foreach guide $guides {
+      create_guide $net {*}$guide
+    }
+    # and for the rest of the round, as its guides before the repair
+    dict set saved_guides [$net getName] $guides
+    dict set guided_length [$net getName] [guide_length $net]
+    incr saved [expr {$guided - [guide_length $net]}]
+    incr count
+  }
+  puts [format "guides on the routed wire for %d nets whose guides were over %s times their wire and %.0f um more, %.0f um of guides fewer" \
+    $count $ratio [microns $extra] [microns $saved]]
+}
+
 remove_fillers
 global_route -congestion_iterations 100
 set incremental [expr {![info exists ::env(ECO_GROUTE)] || $::env(ECO_GROUTE) eq "incremental"}]
@@ -919,6 +1043,15 @@ foreach name [lsort -unique $deferred_raises] {
   replace_cell $name [dict get $eco drive_buffer]
 }
 puts "buffers raised to [dict get $eco drive_buffer] after repair_design: [llength [lsort -unique $deferred_raises]]"
+# core_clk skew inside units, trimmed on this round's extraction (flow/clock_trim.tcl)
+if {$round in [dict get $eco clock_trim_rounds]} {
+  source flow/clock_trim.tcl
+  unset_dont_use {sg13g2_dlygate*}
+  clock_trim [dict get $eco clock_trim_limit] [dict get $eco clock_trim_margin] [dict get $eco clock_trim_cells] \
+    [dict get $eco clock_trim_leaf_cell] [dict get $eco clock_trim_passes]
+  set_dont_use {sg13g2_dlygate*}
+  step_time clock_trim
+}
 # Setup repair here sizes and swaps only. With buffering it strung 435 of its 508 buffers into chains, one of
 # 30 buffers on a single path, and removing them is not possible inside the incremental global route. Taking a
 # buffer out there stopped run real15 with GRT-0703, so buffers stay.
@@ -1276,6 +1409,10 @@ source flow/trunk.tcl
 
 proc route_again {touched round} {
   global build incremental
+  # while the wires are still there: a net routed again, whose pins the repair did not change, is not routed afresh
+  # by the incremental global route and keeps its guides from the round's start (trial t24 routed
+  # core.estimate_b_data[48] along them again, though its wire had taken guides of its own in trial t25)
+  follow_wires [dict get $::eco stale_guide_ratio] [dict get $::eco stale_guide_um]
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -1296,6 +1433,7 @@ proc route_again {touched round} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
+  follow_wires [dict get $::eco stale_guide_ratio] [dict get $::eco stale_guide_um]
   detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "detailed_route $round round"
 }
@@ -1391,6 +1529,7 @@ for {set round 0} {$round < [dict get $eco antenna_diode_rounds]} {incr round} {
   if {[count_diodes] == $diodes} {
     break
   }
+  follow_wires [dict get $::eco stale_guide_ratio] [dict get $::eco stale_guide_um]
   detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
   step_time "antenna round [expr {$round + 1}]"
 }
@@ -1474,6 +1613,7 @@ if {[llength $left] > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    follow_wires [dict get $::eco stale_guide_ratio] [dict get $::eco stale_guide_um]
     detailed_route -output_drc $build/${::target}_drc.rpt -output_maze $build/${::target}_maze.log -drc_report_iter_step 10 -verbose 1
     step_time "antenna round after the buffers"
   }
