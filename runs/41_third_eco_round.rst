@@ -1,5 +1,5 @@
 Run rc12 and trials t22 to t27: a third ECO round, guides on the routed wire, the clock trimmed inside units
-===========================================================================================================
+============================================================================================================
 
 Run rc12 is a fresh clone of commit 98e61e5 (the third ECO round) with an empty build folder under
 ``/var/cache``, started with ``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10``. No clone was brought forward
@@ -45,7 +45,7 @@ route (``follow_wires``, ``eco.stale_guide_ratio``, ``eco.stale_guide_um``). On 
   change. ``follow_wires`` now runs at the start of each reroute as well, while the wires are still there.
 - t25 (4 threads, with the clock trim below): no slew or capacitance miss in a fresh reading of its extraction;
   ``read_data[48]`` kept its 724 um wire.
-- t27 (8 threads, both calls, the clock trim as in t25, commit 2 after 98e61e5): 32 nets took guides on their
+- t27 (8 threads, both calls, the clock trim as in t25, commit 52c8757): 32 nets took guides on their
   wire at the first reroute; setup +0.05 ns and hold +0.05 ns on the flow's extraction, 0 router violations, and no
   slew or capacitance miss in a fresh reading of its extraction (both corners loaded, as the flow reads them). Clock on that extraction: equalizer 0.168 ns, matched_filter_a 0.219 ns, slots 0.200 ns, combiner
   0.200 ns, latest flop 2.490 ns, chip skew 0.325 ns.
@@ -72,3 +72,55 @@ a delay cell ahead of the largest subtree of flops alone, or a buffer on a leaf 
 The matched_filter_a miss is the flops of its plain tap against its gated ring tree: a ``buf_1`` ahead of a leaf
 is the smallest step (about 0.15 to 0.2 ns at the slow corner), which is as wide as the band, and a cell that
 lands later than its estimate raises the unit's latest flop.
+
+Run rc12 (commit 98e61e5: the third round without guides on the wire or the clock trim)
+---------------------------------------------------------------------------------------
+
+rc12 did not repeat rc11 exactly: their first ECO rounds differ from the first legalization on (rc11 18 resizes
+taken back and 51 new cells beyond the bound, rc12 20 and 54), and rc12's first round ended at -0.24 ns against
+rc11's -0.33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction unless named)
+     - rc11 (df60f96)
+     - rc12 (98e61e5)
+   * - detailed route setup / TNS (ns)
+     - -0.49 / -12.98
+     - same stages, same inputs
+   * - ECO round 1: setup, TNS, hold (ns)
+     - -0.33, -2.38, -0.34
+     - -0.24, -1.45, not read
+   * - ECO round 2: setup, hold (ns)
+     - +0.13, +0.05
+     - +0.17, +0.04
+   * - ECO round 3: setup, hold (ns); buffers
+     - (none)
+     - +0.11, +0.04; 2 beside the BIST inputs, 2 drive buffers
+   * - sign-off setup, slow corner, func and bist (ns)
+     - +0.134
+     - +0.112 (typical +2.737, fast +4.198; scan +2.875)
+   * - sign-off hold, fast corner (ns)
+     - +0.055
+     - +0.056 (typical +0.104, slow +0.183)
+   * - sign-off electrical
+     - 10 slew (SRAM BIST inputs), 2 capacitance
+     - 19 slew (worst ``ANTENNA_208/A`` 3.36 ns against 2.507), 4 capacitance (worst
+       ``core.correlator_b.statistics.peak_lag[6]`` 507.6 fF against 300)
+   * - ``make clock-skew``: latest, chip skew, units over 0.20 ns
+     - 2.489, 0.384; equalizer 0.296, matched_filter_a 0.311
+     - 2.492, 0.381; equalizer 0.296, matched_filter_a 0.313
+   * - drc, lvs, routing rules, IR at peak, EM
+     - 0, 26 of 26, 0, 1.374%, 47.1%
+     - 0 (6,260 s), 26 of 26, 0, 1.373%, 47.1%
+   * - power at peak (typical), cell area
+     - 207.5 mW, 1,605,272 um2
+     - 207.5 mW, 1,606,198 um2
+
+Verdict: SIGNOFF OPEN (not signed off), 26 passed; open: routing (the 'tool:' row), electrical and goals. Own
+checks: all pass but ``clock-skew``. The whole run took 349 minutes.
+
+rc12's new misses are t22's in kind: ``core.peak_b_lag[6]`` had 620 um of wire on ``eco2.odb`` and 2,870 um on
+``eco3.odb``, along 3,485 um of guides from the round's global route. Commit 52c8757 (guides on the wire, both calls,
+and the clock trim) is what t27 measured; it has not had a whole run.

@@ -368,7 +368,6 @@ decided something is in this folder.
      - not run
      - 1,075,513 synthesized
      - 14_per_branch_window.rst
-     - 12_clock_tree.rst
    * - t5, t4 with the band under the coefficient stack zoned apart from the strip
      - as t4
      - clock tree, global route
@@ -769,3 +768,33 @@ decided something is in this folder.
      - not run
      -
      - 40_channel_keep_rc11.rst
+   * - t22, a third ECO round on rc11's second round
+     - 98e61e5
+     - third ECO round
+     - +0.14
+     - 0
+     - +0.05
+     - 0
+     - 0 (flow)
+     -
+     - 41_third_eco_round.rst
+   * - t24, t25, t27: the third round with guides on the routed wire; t25 and t27 with the clock trim
+     - 52c8757 (t27; t24 and t25 before its last change)
+     - third ECO round
+     - +0.14, +0.08, +0.05
+     - 0
+     - +0.05
+     - 0
+     - 0 (flow)
+     -
+     - 41_third_eco_round.rst
+   * - rc12: commit 98e61e5 from an empty build folder, whole sign-off and own checks
+     - 98e61e5
+     - sign-off
+     - +0.112
+     - 0
+     - +0.056
+     - 0
+     - 0 (routing: the 43 bond pads, tool)
+     - 1,606,198 (sign-off)
+     - 41_third_eco_round.rst
