@@ -9,11 +9,11 @@ kencur_dfe,core_area_um2,4.4119e+06
 kencur_dfe,die_area_um2,8.13093e+06
 kencur_dfe,excepted_endpoints,2090
 kencur_dfe,exceptions,18
-kencur_dfe,hold_slack_ns,0.055156
+kencur_dfe,hold_slack_ns,0.055694
 kencur_dfe,max_delays_ns,21.858
 kencur_dfe,period_ns,7.286
 kencur_dfe,power_mw,207.509
-kencur_dfe,setup_slack_ns,0.133908
+kencur_dfe,setup_slack_ns,0.11229
 kencur_dfe,synth_cells,74366
 kencur_dfe,timed_endpoints,126039
 kencur_dfe,wire_length_um,5.32124e+06
