@@ -198,7 +198,10 @@ Supply enters only at the six core VDD and VSS pads. Each of these pads has a 10
 core-side rail to its ring. A VDD strap runs on TopMetal2 and a VSS strap on TopMetal1 on the north
 and south edges, so that each passes the other net's ring on the other top metal. On the west and
 east edges both run on TopMetal2 and take TopVia2 arrays on the ring, and the VSS strap also on the
-pad's TopMetal1 rail. ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
+pad's TopMetal1 rail. A rail via is left out only where the grid already has a TopVia2 of the same net at the
+crossing, whose cuts it would overlap at an offset (TV2.a, TV2.b). The via stacks of the follow-pin rails, which end
+on TopMetal1 under the west and east ring sides, do not count, and ``scripts/check_floorplan.py`` checks that every
+strap is joined to its ring. ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
 straps and vias, and what sets each size.
 
 Scan chains

@@ -18,8 +18,25 @@ and writes the current of every grid segment and via. ``scripts/em_check.py`` (`
 segment's current by its shape's width and each via array's current by its cuts, against the LEF's
 ``DCCURRENTDENSITY AVERAGE``. ``scripts/power_report.py`` (``make power-report``) then gathers the figures below into
 ``build/emcheck/power/power_integrity.txt`` with a drop map, and fails when the window is not set, when a rail's drop
-at 1.25 times the window's power reaches 2%, or when a layer's worst item reaches 60%. ``make signoff`` runs all
-three.
+at 1.25 times the window's power reaches 2%, when a core supply pad carries under 1% of its rail, or when a layer's
+worst item reaches 60%. ``make signoff`` runs all three.
+
+Supply pads
+-----------
+
+Each core supply pad's strap must join its own ring. A VDD strap from a south or north pad meets the outer ring on
+TopMetal2, and every other strap crosses its ring on the other top metal and joins it through a TopVia2 array at the
+crossing. The power-grid stage leaves that via out only where the grid already has a TopVia2 of the same net there
+(on the east VSS pad a TopMetal2 stripe crosses the ring at the pad's height). The floorplan check
+(``scripts/check_floorplan.py``, item ``supply pad``) fails when a strap is joined to its ring neither on one layer
+nor through a via of the two layers, and ``make power-report`` fails when a pad carries under 1% of its rail.
+
+Every run listed below was built before the power-grid stage told vias apart by layer. It took the follow-pin via
+stacks, which end on TopMetal1 under the west and east ring sides, for a TopVia2 already in place and left out the
+rail via of the west VDD, east VDD and west VSS pads. Those straps reached the grid only where they overlapped a
+TopMetal2 stripe of their own net, so the east VDD and west VSS pads carried almost no current in the static
+solution, and the west VDD pad carried its share only from rc5 on, since its strap was widened onto a stripe. The
+drop and EM figures below are therefore those of a grid fed by five VDD and five VSS pads (four and five before rc5).
 
 Static drop is linear in the cell currents, so the drop at 1.25 times peak is 1.25 times the drop at peak.
 The limit of sign-off's drop at the window's power, ``ir_drop_pct`` in ``signoff/kencur_dfe.limits.toml``, is
@@ -84,7 +101,8 @@ rc4). Figures from ``make power-report`` and ``make em-check`` on rc5's sign-off
 
 The west VDD pad, which delivered 0.15 mA in rc4's solution, delivers 32.18 mA (19.1% of VDD) in rc5's; the south
 VDD pad's share fell from 29.5% to 24.3% (40.88 mA), and the VDD drop at peak from 1.358% to 1.114%. The east VDD
-pad (0.12 mA) and the west VSS pad (0.16 mA) still deliver almost nothing; VSS is as in rc4. Supply EM: VDD worst
+pad (0.12 mA) and the west VSS pad (0.16 mA) still deliver almost nothing, since their straps have no via to the
+ring (see Supply pads); VSS is as in rc4. Supply EM: VDD worst
 50.3% of the DC limit on the Metal1 rail at (442.5, 850.5) um, beside the west pad that now feeds it (rc4 38.5%
 worst of both rails), VSS 38.4%, limit 60%. ``em-check`` first failed on rc5 on its own reading, with a solver
 segment that runs from the strap onto its widening piece; such a segment now takes the narrower of the two shapes.
@@ -186,9 +204,8 @@ below are ``build/emcheck/power/power_integrity.txt`` of that run. The window is
      - 0.20
 
 Each rail carries 168.31 mA at peak. The south pair carries 29.5% of VDD and 22.4% of VSS. The east and west VDD
-pads and the west VSS pad carry under 1% each in the solution: their straps meet the ring far from the cell rows'
-load, where the TopMetal2 grid (VDD) and TopMetal1 (VSS) give the current a lower path from the north and south
-pads. This is a reading of the static solution, not yet analysed further.
+pads and the west VSS pad carry under 1% each in the solution, because their straps have no via to the ring (see
+Supply pads).
 
 .. list-table:: Supply EM at peak, run rc4, worst item of each layer (limit 60% of the LEF's DC limit)
    :header-rows: 1
@@ -353,11 +370,10 @@ from them.
 
 The south pair carries 29.3% of VDD and 22.6% of VSS, 31.0 mA and 23.9 mA. Each rail draws 105.9 mA.
 
-In sign-off's solution the west and east VDD pads and the west VSS pad deliver about 0.1 mA each. Their straps
-overlap the pads' rails in the layout, the grid check and LVS join them, and the VSS pad on the east edge, built the
-same way, carries 19.5 mA with a strap made as the west VSS pad's. In these three pads the solver passes no current from the bond pad to the pad's own rail,
-and why was not found. The drop above is therefore that of a grid fed by four VDD pads and five VSS pads, which is
-the pessimistic reading, and the drop map shows the worst of VSS in the west half. The pads' own current (the
+In sign-off's solution the west and east VDD pads and the west VSS pad deliver about 0.1 mA each, because their
+straps have no via to the ring (see Supply pads). The east VSS pad, whose strap meets a TopVia2 of the grid at the
+crossing, carries 19.5 mA. The drop above is therefore that of a grid fed by four VDD pads and five VSS pads, and the
+drop map shows the worst of VSS in the west half. The pads' own current (the
 ``pads`` group) is not in the solution.
 
 .. list-table:: Supply electromigration, run real13, worst item of each layer at the window's power

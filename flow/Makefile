@@ -200,13 +200,17 @@ $(FLOW_BUILD)/check.done: $(FLOW_BUILD)/check.inputs
 	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb flow/settings.json flow/pad_order.csv
 	touch $@
 
-# the check must fail on a settings file that breaks the plan, and on macros without the power grid
+# the check must fail on a settings file that breaks the plan, on macros without the power grid, and on a supply
+# pad whose strap has lost its via to the ring
 check_floorplan_bad: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan.odb
 	! openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb tests/cases/floorplan_bad/settings.json flow/pad_order.csv > $(FLOW_BUILD)/check_bad.log 2>&1
 	grep -q "FAIL signal layers" $(FLOW_BUILD)/check_bad.log
 	grep -q "FAIL macro coef_1" $(FLOW_BUILD)/check_bad.log
 	! openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_BUILD)/scan.odb flow/settings.json flow/pad_order.csv > $(FLOW_BUILD)/check_bad_supply.log 2>&1
 	grep -q "FAIL macro supply" $(FLOW_BUILD)/check_bad_supply.log
+	openroad -python -no_init -exit tests/cases/supply_pad_bad.py $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/supply_pad_bad.odb > $(FLOW_BUILD)/check_bad_pad.log 2>&1
+	! openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_BUILD)/supply_pad_bad.odb flow/settings.json flow/pad_order.csv >> $(FLOW_BUILD)/check_bad_pad.log 2>&1
+	grep -q "FAIL supply pad pad_vdd_west" $(FLOW_BUILD)/check_bad_pad.log
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)

@@ -55,18 +55,28 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# A rail via where the grid already has one (a TopMetal2 stripe crossing the ring at the pad's
+# A rail via where the grid already has a TopVia2 (a TopMetal2 stripe crossing the ring at the pad's
 # height) would overlap its cuts at an offset, which breaks TopVia2 width and space (TV2.a, TV2.b).
+# Only vias of the same cut layer count: the follow-pin stacks under the side rings end on TopMetal1.
 proc rail_via {wire via x y} {
   set half 5000
   foreach box [$wire getWires] {
-    if {[$box isVia] && [$box xMax] > $x - $half && [$box xMin] < $x + $half
-        && [$box yMax] > $y - $half && [$box yMin] < $y + $half} {
-      puts "rail via at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um: the grid's via is there already"
+    if {![$box isVia] || [$box xMax] <= $x - $half || [$box xMin] >= $x + $half
+        || [$box yMax] <= $y - $half || [$box yMin] >= $y + $half} {
+      continue
+    }
+    set other [$box getBlockVia]
+    if {$other eq "NULL" || $other eq ""} {
+      set other [$box getTechVia]
+    }
+    if {[[$other getTopLayer] getName] eq [[$via getTopLayer] getName]
+        && [[$other getBottomLayer] getName] eq [[$via getBottomLayer] getName]} {
+      puts "rail via at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um: the grid's [$other getName] is there already"
       return
     }
   }
   odb::dbSBox_create $wire $via $x $y STRIPE
+  puts "rail via at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
 }
 # A strap that runs beside a grid stripe of its own net on the same layer, closer than the layer's spacing, leaves a
 # notch: run rc4's west VDD strap ended 1.88 um below a TopMetal2 stripe (TM2.b, 2.0 um, at (335.00, 883.94) um). The

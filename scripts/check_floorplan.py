@@ -220,6 +220,49 @@ def main(database_path, settings_path, pad_order_path):
                f"{pins} Metal4 supply pin shapes, {len(unreached)} without a via to the grid"
                + (f", first on {unreached[0]}" if unreached else ""))
 
+    # every core supply pad joined to its own ring, on one layer or through a via of the two layers
+    rings = {}
+    straps = {}
+    supply_vias = {}
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        for wire in net.getSWires() if net else []:
+            for shape in wire.getWires():
+                if shape.isVia():
+                    via = shape.getBlockVia() or shape.getTechVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                    supply_vias.setdefault(net_name, []).append((layers, box_of(shape)))
+                elif shape.getWireShapeType() == "RING":
+                    rings.setdefault(net_name, []).append((shape.getTechLayer().getName(), box_of(shape)))
+                elif shape.getWireShapeType() == "STRIPE":
+                    straps.setdefault(net_name, []).append((shape.getTechLayer().getName(), box_of(shape)))
+    supply_pads = [inst for inst in pads if inst.getMaster().getName() in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss")]
+    for inst in sorted(supply_pads, key=lambda inst: inst.getName()):
+        net_name = "VDD" if inst.getMaster().getName() == "sg13g2_IOPadVdd" else "VSS"
+        pad = box_of(inst.getBBox())
+        horizontal = [ring for ring in rings.get(net_name, []) if ring[1][2] - ring[1][0] > ring[1][3] - ring[1][1]]
+        vertical = [ring for ring in rings.get(net_name, []) if ring not in horizontal]
+        if pad[3] <= core[1]:
+            side = min(horizontal, key=lambda ring: ring[1][1], default=None)
+        elif pad[1] >= core[3]:
+            side = max(horizontal, key=lambda ring: ring[1][3], default=None)
+        elif pad[2] <= core[0]:
+            side = min(vertical, key=lambda ring: ring[1][0], default=None)
+        else:
+            side = max(vertical, key=lambda ring: ring[1][2], default=None)
+        pad_straps = [strap for strap in straps.get(net_name, []) if overlaps(strap[1], pad)]
+        joins = []
+        if side is not None:
+            for layer, strap in pad_straps:
+                if layer == side[0] and overlaps(strap, side[1]):
+                    joins.append(f"on {layer}")
+                for layers, via in supply_vias.get(net_name, []):
+                    if layers == {layer, side[0]} and overlaps(via, strap) and overlaps(via, side[1]):
+                        joins.append(f"via at ({(via[0] + via[2]) / 2 / microns:.2f}, {(via[1] + via[3]) / 2 / microns:.2f}) um")
+        record(f"supply pad {inst.getName()}", bool(joins),
+               f"{net_name}, {len(pad_straps)} strap shapes, "
+               + (f"joined to its {side[0]} ring {joins[0]}" if joins else "not joined to its ring"))
+
     # keep-outs around macros
     keep_outs = [grow(box_of(inst.getBBox()), halo) for inst in macros]
     intruders = [inst.getName() for inst in cells

@@ -44,6 +44,11 @@ power-report-bad:
 	  $(FINAL_BUILD)/em $(FINAL_BUILD)/power_bad $(POWER_RUN) > $(FINAL_BUILD)/power_bad.log 2>&1
 	grep -q "FAIL VDD drop: 2.5[0-9]*% at 1.25 times the window's power, limit 2%" $(FINAL_BUILD)/power_bad.log
 	grep -q "PASS VSS drop" $(FINAL_BUILD)/power_bad.log
+	$(PYTHON) tests/cases/power_bad/idle_pad.py $(SIGNOFF_OUT) $(FINAL_BUILD)/power_idle_signoff
+	! $(FINAL_OPENROAD) scripts/power_report.py $(FINAL_BUILD)/power_idle_signoff $(SIGNOFF_CONFIG) $(FINAL_ODB) \
+	  $(FINAL_BUILD)/em $(FINAL_BUILD)/power_idle $(POWER_RUN) > $(FINAL_BUILD)/power_idle.log 2>&1
+	grep -q "FAIL VDD supply pads: 6 pads, under 1% of the rail each" $(FINAL_BUILD)/power_idle.log
+	grep -q "PASS VSS supply pads" $(FINAL_BUILD)/power_idle.log
 
 # floorplan, clock trunk and supply entry on the routed database
 final-check:

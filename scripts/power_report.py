@@ -249,8 +249,9 @@ def main(signoff_folder, config_path, database_path, em_folder, out_folder, run)
             raise ValueError(f"{net}: {len(south)} south pads among the feed points")
         say(f"  the south pair's {net} pad carries {100 * south[0] / rail_total:.1f}% of the rail")
         idle = [pad for rail, pad, box, current in feeds if rail == net and current < 0.01 * rail_total]
-        if idle:
-            say(f"  under 1% of the rail each in the solution: {', '.join(sorted(idle))}")
+        record(f"{net} supply pads", not idle and len([feed for feed in feeds if feed[0] == net]) == 6,
+               f"{len([feed for feed in feeds if feed[0] == net])} pads, "
+               + (f"under 1% of the rail each: {', '.join(sorted(idle))}" if idle else "each carries 1% or more of the rail"))
 
     # electromigration by layer
     say()
