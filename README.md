@@ -70,7 +70,7 @@ its flat timing is its own sign-off timing.
 | clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.492 ns, chip skew 0.381 ns; two units over 0.20 ns (`core.equalizer` 0.296, `core.matched_filter_a` 0.313) (`make clock-skew` on sign-off's slow extraction); trial t27 with the clock trim: 0.168 and 0.219 ns | latest and chip skew met; skew inside a unit open, `signoff/pending` |
 | LVS | pass | 26 of 26 items, 0 opens, 0 shorts | met |
 | DRC, seal ring and fill | clean | 0 markers (`drc`, 6,260 s) | met |
-| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces, the far-echo eye on the final netlist; `clock-skew` fails as above | open where named |
+| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces, the far-echo eye (`make eye-check`, on the RTL with one stimulus seed); `clock-skew` fails as above | open where named |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
