@@ -300,9 +300,9 @@ The detector is searching or tracking.
   score of 0.
 * Tracking: the local register predicts the next chip, p = L[1] ^ L[2] ^ L[4] ^ L[5] ^ L[7] ^ L[8], and shifts it in,
   L_new = {L[7:0], p}. The 6-bit mismatch score adds 4 when p differs from b and subtracts 1 otherwise, limited to
-  0..63. At 32 the detector returns to searching with score 0. Otherwise, when L_new equals the last nine chips of
-  the PN511 (bit i is chip 510 - i, the value 0x00E), the slot's pair is the on-time sample of symbol 514 and the
-  detector declares the field sync. It then returns to searching with score 0.
+  0..63. At 32 or more the detector returns to searching with score 0. Otherwise, when L_new equals the last nine
+  chips of the PN511 (bit i is chip 510 - i, the value 0x00E), the slot's pair is the on-time sample of symbol 514
+  and the detector declares the field sync. It then returns to searching with score 0.
 
 At a clean signal the score reaches 48 about 30 chips into the PN511.
 
@@ -391,9 +391,9 @@ The capture domain and the core datapath each have a reset of their own. Both re
   clock edges after ``port_open`` rises at the end of the clear sequence. Acquisition starts from the beginning.
 * ``rst_n`` does both.
 
-A slot starts only when both FIFOs show two samples, so no slot starts on a FIFO in reset. A capture reset that is
-asserted between the two reads of a running slot empties the FIFO under it, and that slot's second sample reads as
-zero. The slot still runs, and acquisition treats the pair as data.
+A slot starts only when both FIFOs show two samples, so no slot starts on a FIFO in reset. A capture reset that
+empties the FIFOs after a slot has started makes every sample that the slot has not yet taken read as zero. The slot
+still runs, and acquisition treats the pair as data.
 
 Model
 -----
