@@ -77,7 +77,7 @@ sym_valid               low                 low                 low             
 sym_data, sym_sync      zero                zero                zero                no effect
 spi_mosi, spi_miso      frames ignored,     frames served       frames served       frame ended,
                         miso low                                                    miso low
-registers 0x00 to 0x1A  reset values        kept, writes taken  kept, writes taken  no effect
+registers 0x00 to 0x1B  reset values        kept, writes taken  kept, writes taken  no effect
 status registers        reset values        reset values        kept                no effect
 bist_done, bist_fail    low                 kept                kept                no effect
 vcxo_pwm                half duty after     half duty after     duty kept           no effect
@@ -103,7 +103,9 @@ Symbol bus
 The chip sends one soft symbol in every ``adc_clk`` cycle in which ``sym_valid`` is high, and nothing in the other cycles. The soft symbol ``sym_data`` is an 8-bit two's complement number, the equalizer's slicer input scaled as the equalizer section defines. ``sym_sync`` is high with the first symbol of each 832-symbol segment, the first symbol of the segment sync. While ``sym_valid`` is low, ``sym_data`` and ``sym_sync`` are zero.
 
 The three outputs come from registers clocked on the rising edge of ``adc_clk`` and settle within 21 ns of it, so the host samples them at the next rising edge. Symbols cross from the core clock through a four-entry FIFO. The equalizer delivers at most one symbol per 12-cycle slot, so the bus carries 10.76 Msym/s on average, with ``sym_valid`` high in about every second cycle, and the FIFO cannot overflow. Only symbols for which segment timing is locked are sent. A symbol is sent fewer than 48 symbol periods after its
-samples arrive, so when segment lock drops, the symbols already in the pipeline, at most 48, still follow.
+samples arrive, so when segment lock drops, the symbols already in the pipeline, at most 48, still follow. The
+exception is the symbols whose samples were in the pipeline when a capture soft reset was asserted, which follow the
+first samples after its release and are not meant to be decoded.
 
 ``sym_valid`` goes low as soon as either the core datapath or the capture domain enters reset, and stays low until both are out of reset and three further rising edges of ``adc_clk`` have passed. The symbol FIFO is emptied by that reset, so no symbol made before a reset appears after it. A symbol that the equalizer presents while the capture domain is in reset, or within four core clock cycles after its release, is dropped, and so is one presented within two core clock cycles after the core reset is released. The equalizer makes none in that time, because the clear sequence runs then.
 
@@ -186,12 +188,12 @@ edge
 
 A frame that ends before its 24th (write) or 32nd (read) rising edge is aborted. An aborted write changes nothing. A read aborted after its eighth edge has still been carried out in the core, which has no effect because no register changes when it is read.
 
-Requests from the SPI side cross to the core with a toggle handshake. A write is discarded when the core has not left its reset by the 22nd rising edge of the frame, which can only happen when the host does not wait the microsecond after ``rst_n`` or when ``core_clk`` is stopped. The sticky bit ``write_discarded`` of the STATUS register is then set once the core is running. A read that the core does not answer by the 14th rising edge returns zero.
+Requests from the SPI side cross to the core with a toggle handshake. A write is discarded when the core has not left its reset by the 22nd rising edge of the frame, which can only happen when the host does not wait the microsecond after ``rst_n`` or when ``core_clk`` is stopped through the release of ``rst_n``. The sticky bit ``write_discarded`` of the STATUS register is then set once the core is running. A single write made while ``core_clk`` is stopped later is taken when the clock runs again. Of several writes in that time, only the last is taken when their number is odd, and none when it is even. A read that the core does not answer by the 14th rising edge returns zero.
 
 Register map
 ------------
 
-Registers are 16 bits wide at 7-bit addresses. Bits not listed read as zero and ignore writes. Addresses not listed read as zero and ignore writes, and so do writes to read-only registers. Access is RW (read and write), R (read only) or W1C (write 1 to clear, writing 0 has no effect).
+Registers are 16 bits wide at 7-bit addresses. Bits not listed read as zero and ignore writes. Addresses not listed read as zero and ignore writes, and so do writes to read-only registers. Access is RW (read and write), R (read only) or W1C (write 1 to clear, writing 0 has no effect). A write to registers 0x10 to 0x1B or to CONTROL bits 3 and 4 acts from the first slot that starts after it reaches the register, and in the slot that runs when it arrives a unit may use the old value for some steps and the new one for the rest.
 
 =======  ===================  ===========  ======  ===============================================================
 Address  Name                 Reset value  Access  Bits
@@ -212,7 +214,7 @@ Address  Name                 Reset value  Access  Bits
 0x15     FIELD_THRESHOLD      0x0030       RW      [15:0] PN score needed to start field sync tracking
 0x16     LOCK_COUNT           0x0004       RW      [3:0] misses before a loss of lock, at least 1
 0x17     LOOP_GAINS           0x86F4       RW      [15:0] loop shifts, pilot average [2:0], Kp [7:4], Ki [11:8],
-                                                   Kt [15:12]
+                                                   Kt [15:12], bit 3 stored, no function
 0x18     FF_STEP              0x0008       RW      [3:0] feedforward LMS step, as a shift
 0x19     FB_STEP              0x0008       RW      [3:0] feedback LMS step, as a shift
 0x1A     NOISE_MARGIN         0x0005       RW      [3:0] peak-to-noise margin of the noise estimate, as a shift
