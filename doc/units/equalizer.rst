@@ -117,7 +117,7 @@ The coefficients of slot n are updated with the error of slot n - 2 and with the
 to it, because the error of slot n - 1 is formed during slot n. An error takes part only when its symbol's tag had
 ``segment_locked`` = 1 and ``cfg_adapt_enable`` was 1 at its decision, and when its symbol was trained or the
 adaptation was not held (see the adaptation hold below). Otherwise the coefficients and the DC trim keep their
-values.
+values, apart from the rescale or restart at a swap, which take place whatever ``cfg_adapt_enable``.
 With R(v, s) = floor((floor(2v / 2^s) + 1) / 2), which rounds v / 2^s half up and is v for s = 0, and with e and d of
 slot n - 2:
 

@@ -180,8 +180,10 @@ Tap writes and swap
 
 Each tap word of both branches is written in the same idle cycle when both filters are ready, to address
 32 x (1 - ``tap_bank_active``) + k of each filter. Boundary 1 is the first slot after the field-sync segment whose
-tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. After the 12th word the
-generator waits for a boundary slot T in which it commits the swap, in cycle 0:
+tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. Boundaries are counted
+from the field-sync segment of the freeze. A relock after the freeze does not restart the count, which goes on in the
+new segment timing. After the 12th word the generator waits for a boundary slot T in which it commits the swap, in
+cycle 0:
 
 - the swap of a new estimate at the first boundary at or after ``cfg_swap_boundary`` (a value of 0 counts as 1),
 - the swap of a move at the first boundary whose tag has ``field_sync_segment`` = 1.
@@ -204,7 +206,8 @@ idle cycles take about 300 symbols, the writes end after boundary 2, and the tap
 (``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written
 in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a setting below 2, and it takes a move's taps as
 written by the next field-sync segment. A late swap therefore shows as a difference from the model as well as in
-``swap_late_count``. ``swap_count`` and the boundary records count the swaps of new estimates, and
+``swap_late_count``. With a setting below 2 the design swaps at boundary 1 when a relock after the freeze puts
+boundary 1 after the writes. ``swap_count`` and the boundary records count the swaps of new estimates, and
 ``window_moves`` the moves.
 
 .. list-table:: Status
