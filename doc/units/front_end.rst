@@ -275,9 +275,12 @@ made over samples of two pairings. While locked, windows end without a decision.
 half-symbol delay fills the blend with its own symbols and can hide the difference. The pairing then stays as it is,
 and the field-sync detector may lock on the sample between symbols.
 
-While locked the pairing is not checked. A timing jump by an odd number of samples is recovered when the segment-sync
-monitor drops the lock, after which the next window slips the pairing and a field sync relocks. In the model this
-takes four to six segments and then the wait for the next field sync.
+While locked the pairing is not checked. A timing jump of one sample keeps the lock, now on the sample between
+symbols, and only the timing loop, through the VCXO, can move the sampling back. A jump by a larger odd number of
+samples is recovered when the segment-sync monitor drops the lock, after which the next window slips the pairing and
+a field sync relocks. In the model, after jumps of three to nine samples, the lock dropped within four to ten
+segments in most runs, and the wait for the next field sync followed. In the other runs it held, as after a jump of
+one sample.
 
 Field-sync detector
 ~~~~~~~~~~~~~~~~~~~
@@ -351,7 +354,8 @@ the sample of symbol 0, which gives the same averages at i = 3. A relock always 
 part-way by a loss of lock never reach the metric. A metric below ``cfg_segment_threshold`` raises a 4-bit count of low
 segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A metric at or above the
 threshold clears the count. A relock also clears it. With the default level the metric is 700 to 950 on a locked signal
-and 200 to 400 on data. After a timing jump it falls below 400 within about four segments.
+and 200 to 400 on data. After a timing jump of one sample it stays near 600 or above, so the lock holds. After
+jumps of three samples or more it mostly falls below 400 within about four segments.
 
 Timing loop
 ~~~~~~~~~~~
