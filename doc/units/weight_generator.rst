@@ -203,12 +203,14 @@ time and otherwise at the first boundary after them. The estimate alone takes ab
 so boundary 1 is never met. At the nominal rate the taps are written about 10,750 cycles after a freeze at symbol
 612 (P = 64), about 840 symbols later and well before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12
 idle cycles take about 300 symbols, the writes end after boundary 2, and the taps enter service at boundary 3
-(``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written
-in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a setting below 2, and it takes a move's taps as
-written by the next field-sync segment. A late swap therefore shows as a difference from the model as well as in
-``swap_late_count``. With a setting below 2 the design swaps at boundary 1 when a relock after the freeze puts
-boundary 1 after the writes. ``swap_count`` and the boundary records count the swaps of new estimates, and
-``window_moves`` the moves.
+(``cfg_swap_boundary`` = 3 avoids a late count). Depending on the estimate and on the phase of the slots, the last tap
+write ends 1,350 to 1,620 cycles after ``estimate_ready`` at the nominal rate and 4,780 to 5,340 cycles with the ADC
+clock 6% fast, and a boundary that falls between the earliest and the latest end may or may not be met. The reference
+model has no cycles, so it takes the taps as written in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a
+setting below 2, and it takes a move's taps as written by the next field-sync segment. A late swap therefore shows as a
+difference from the model as well as in ``swap_late_count``. With a setting below 2 the design swaps at boundary 1 when
+a relock after the freeze puts boundary 1 after the writes. ``swap_count`` and the boundary records count the swaps of
+new estimates, and ``window_moves`` the moves.
 
 .. list-table:: Status
    :header-rows: 1
