@@ -180,8 +180,10 @@ Tap writes and swap
 
 Each tap word of both branches is written in the same idle cycle when both filters are ready, to address
 32 x (1 - ``tap_bank_active``) + k of each filter. Boundary 1 is the first slot after the field-sync segment whose
-tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. After the 12th word the
-generator waits for a boundary slot T in which it commits the swap, in cycle 0:
+tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. Boundaries are counted
+from the field-sync segment of the freeze. A relock after the freeze does not restart the count, which goes on in the
+new segment timing. After the 12th word the generator waits for a boundary slot T in which it commits the swap, in
+cycle 0:
 
 - the swap of a new estimate at the first boundary at or after ``cfg_swap_boundary`` (a value of 0 counts as 1),
 - the swap of a move at the first boundary whose tag has ``field_sync_segment`` = 1.
@@ -201,11 +203,14 @@ time and otherwise at the first boundary after them. The estimate alone takes ab
 so boundary 1 is never met. At the nominal rate the taps are written about 10,750 cycles after a freeze at symbol
 612 (P = 64), about 840 symbols later and well before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12
 idle cycles take about 300 symbols, the writes end after boundary 2, and the taps enter service at boundary 3
-(``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written
-in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a setting below 2, and it takes a move's taps as
-written by the next field-sync segment. A late swap therefore shows as a difference from the model as well as in
-``swap_late_count``. ``swap_count`` and the boundary records count the swaps of new estimates, and
-``window_moves`` the moves.
+(``cfg_swap_boundary`` = 3 avoids a late count). Depending on the estimate and on the phase of the slots, the last tap
+write ends 1,350 to 1,620 cycles after ``estimate_ready`` at the nominal rate and 4,780 to 5,340 cycles with the ADC
+clock 6% fast, and a boundary that falls between the earliest and the latest end may or may not be met. The reference
+model has no cycles, so it takes the taps as written in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a
+setting below 2, and it takes a move's taps as written by the next field-sync segment. A late swap therefore shows as a
+difference from the model as well as in ``swap_late_count``. With a setting below 2 the design swaps at boundary 1 when
+a relock after the freeze puts boundary 1 after the writes. ``swap_count`` and the boundary records count the swaps of
+new estimates, and ``window_moves`` the moves.
 
 .. list-table:: Status
    :header-rows: 1
