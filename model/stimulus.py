@@ -14,6 +14,9 @@ ADC_BITS = 10
 # pulse span each side of its centre, in symbols
 PULSE_SPAN = 32
 
+# PN511 chips copied into a data segment for a false field sync
+FALSE_SYNC_CHIPS = 64
+
 PN511_FIRST = 4
 PN63_FIRST = PN511_FIRST + len(PN511_LEVELS)
 MODE_FIRST = PN63_FIRST + 3 * len(PN63_LEVELS)
@@ -34,6 +37,7 @@ class Antenna:
     paths: list
     snr_db: float = None
     snr_steps: tuple = ()
+    noise_reference: list = None
 
 
 @dataclass
@@ -49,6 +53,7 @@ class Stimulus:
     jumps: tuple = ()
     seed: int = 1
     field_parity: int = 0
+    false_syncs: tuple = ()
 
 
 def root_raised_cosine(u, alpha):
@@ -109,6 +114,9 @@ def symbol_stream(stimulus, first, count, rng):
         else:
             data = DATA_LEVELS[rng.integers(0, 8, SEGMENT_SYMBOLS)].astype(float)
             data[0:4] = SEGMENT_SYNC
+            for number, last in stimulus.false_syncs:
+                if segment == number:
+                    data[last + 1 - FALSE_SYNC_CHIPS:last + 1] = PN511_LEVELS[-FALSE_SYNC_CHIPS:]
             segments.append(data)
 
     # the first segment starts at or before the first symbol wanted
@@ -173,6 +181,9 @@ def generate(stimulus):
     for branch, antenna in enumerate(stimulus.antennas):
         clean = received(stimulus, antenna, symbols, -PULSE_SPAN)[index] * rotation
         power = np.mean(np.abs(clean) ** 2)
+        if antenna.noise_reference is not None:
+            reference = Antenna(antenna.noise_reference)
+            power = np.mean(np.abs(received(stimulus, reference, symbols, -PULSE_SPAN)[index]) ** 2)
 
         # The SNR is taken in the signal's band of half the symbol rate against the mean signal power of the case,
         # while the noise is white over the sample rate of twice the symbol rate, so its power is four times the

@@ -32,6 +32,11 @@ The transmitter sends 8-VSB segments of 832 symbols. Symbols 0 to 3 of every seg
 
 The pilot adds 1.25 to every symbol before pulse shaping, as in ATSC A/53 Part 2, section 5.
 
+A stimulus may place a false field sync in a data segment, given by the segment's number after the first field
+sync and the last symbol. The 64 symbols up to that one are replaced by the last 64 chips of the PN511 at ±5, so
+that the field-sync detector's score passes its threshold of 48 after 34 of them and its tracking ends on the
+PN511's last nine chips at the given symbol (front-end section, Field-sync detector).
+
 The pulse is a root raised cosine with roll-off 0.1152 at half the symbol rate, shifted up by a quarter of the symbol
 rate, so that the complex baseband spectrum runs from the pilot at 0 Hz to half the symbol rate. Through a filter
 matched to it the pulse becomes a raised cosine whose real part is free of intersymbol interference at the on-time
@@ -55,7 +60,9 @@ A timing jump moves the sampling instant by a number of half symbols from a give
 clock against the transmitter would. The carrier keeps its phase across the jump.
 
 White complex Gaussian noise is added per branch. Its power is set from the SNR in the signal's band (half the
-symbol rate) against the mean power of that branch's clean signal over the whole case. The noise is white over
+symbol rate) against the mean power of that branch's clean signal over the whole case. An antenna may instead take
+the power of a reference list of paths, so that two antennas with different channels get the same noise, or an
+antenna without paths gets the noise that a channel would bring with it (noise only). The noise is white over
 the sample rate, four times that band, so its total power is four times the in-band figure. The SNR of a branch
 may step at given stream symbols.
 
