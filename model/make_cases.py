@@ -82,6 +82,20 @@ TRAINED_FIELD_SEGMENTS = 3
 # first symbol of the PN511 in a field-sync segment
 PN511_START = 4
 
+# a false field sync ends on this symbol of a data segment
+FALSE_SYNC_LAST = 491
+
+# On odd lines on time the sample port opens on the on-time sample of stream symbol 256. The early field sync
+# follows it by 700 symbols.
+PORT_OPEN_SYMBOL = 256
+EARLY_SYNC_SYMBOLS = 700
+
+# freeze index 643 - P/2 at the default P; a slip this many symbols after it, and a field-sync segment this many
+# symbols after the slip
+FREEZE_INDEX = 611
+EARLY_FREEZE_SLIP = 300
+EARLY_FREEZE_LEAD = 250
+
 # A carrier sweep in cycles per sample, down past the NCO's lowest frequency of -1/32 and back inside it, with a
 # raised pilot that the carrier loop can follow that fast.
 SWEEP_LOWEST = -0.0316
@@ -355,6 +369,127 @@ def pre_echo():
     return case
 
 
+def false_sync():
+    # A data segment after the training copies the last 64 chips of the PN511 at +-5 into its symbols 428 to 491.
+    # The detector's score passes the field threshold of 48 after 34 of them, and its tracking then ends on the
+    # PN511's last nine chips at symbol 491, where the locked timing predicts no field sync.
+    segments = 4
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=36)
+    branch_b = Antenna([Path(0, polar(0.8, 50))], snr_db=36)
+    return Case(
+        make_stimulus(8, (branch_a, branch_b), 101, 0.5, field_segments=segments,
+                      false_syncs=((segments + 1, FALSE_SYNC_LAST),)),
+        {"field_segments": segments},
+        "one path on each antenna at 36 dB and a false field sync built on purpose: symbols 428 to 491 of the data "
+        "segment after the training carry the last 64 chips of the PN511 at +-5, so the field-sync detector's score "
+        "reaches 48 after 34 of them and its tracking declares a field sync at symbol 491 of a locked data segment",
+    )
+
+
+def early_sync():
+    # The odd lines are on time, so the first accepted sample (line 513) is the on-time sample of stream symbol 256,
+    # and the first field-sync segment starts 700 symbols later, just after the first pairing window has settled.
+    # No carrier offset, so branch A's carrier stands at 170 degrees from the NCO's reset phase throughout.
+    segments = 4
+    first = PORT_OPEN_SYMBOL + EARLY_SYNC_SYMBOLS
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=41)
+    branch_b = Antenna([Path(0, polar(0.8, 0))], snr_db=41)
+    lines = 2 * (first + 8 * SEGMENT_SYMBOLS) + FLUSH_LINES
+    stream = Stimulus(lines, (branch_a, branch_b), first, field_segments=segments, level=LEVEL, carrier_offset=0.0,
+                      carrier_phase=np.radians(170.0), timing_offset=TIMING_OFFSET - 1.0, seed=103)
+    return Case(
+        stream,
+        {"field_segments": segments},
+        "one clean path on each antenna at 41 dB, no carrier offset and the carrier at 170 degrees from the NCO's "
+        "reset phase; the odd lines are on time (sampling phase -0.75 half symbols), so the first accepted sample "
+        "is on time, and the first field-sync segment is placed 700 symbols after it, just after the first pairing "
+        "window has settled",
+    )
+
+
+def lost_antenna(signal):
+    # One antenna receives the channel and the other only the noise that it would have with the same channel.
+    segments = 4
+    paths = [Path(-4, polar(0.19, 0)), Path(-1, polar(0.15, 180)), Path(0, polar(1.0, 0))]
+    live = Antenna(paths, snr_db=38)
+    lost = Antenna([], snr_db=38, noise_reference=paths)
+    antennas = (lost, live) if signal == "b" else (live, lost)
+    return Case(
+        make_stimulus(10, antennas, 105 if signal == "b" else 107, 0.3, field_segments=segments),
+        {"field_segments": segments},
+        "branch {} receives noise only, as much as the channel of branch {} would bring at 38 dB, and branch {} a "
+        "path of 1.0 with earlier paths of 0.19 at 2 symbols in its phase and 0.15 at half a symbol in opposite "
+        "phase, at 38 dB".format(*(("A", "B", "B") if signal == "b" else ("B", "A", "A"))),
+    )
+
+
+def lost_a():
+    return lost_antenna("b")
+
+
+def lost_b():
+    return lost_antenna("a")
+
+
+def precursor(delay, gain, seed, description):
+    # an earlier path in the main path's phase on both antennas
+    segments = 4
+    branch_a = Antenna([Path(-delay, polar(gain, 0)), Path(0, polar(1.0, 0))], snr_db=38)
+    branch_b = Antenna([Path(-delay, polar(0.8 * gain, 40)), Path(0, polar(0.8, 40))], snr_db=38)
+    return Case(
+        make_stimulus(7, (branch_a, branch_b), seed, -0.6, field_segments=segments),
+        {"field_segments": segments},
+        description,
+    )
+
+
+def far_precursor():
+    return precursor(24, 0.1, 109, "main paths of 1.0 on branch A and 0.8 on B, each with an earlier path 20 dB "
+                                   "below it 12 symbols ahead in the same phase, at 38 dB")
+
+
+def near_precursor():
+    return precursor(10, 0.3, 119, "main paths of 1.0 on branch A and 0.8 on B, each with an earlier path 10.5 dB "
+                                   "below it 5 symbols ahead in the same phase, at 38 dB")
+
+
+def early_freeze():
+    # The stream slips forward 300 symbols after the first accepted freeze, while the store is still frozen for that
+    # estimate, by as much as puts a field-sync segment 250 symbols after the slip. The relock there arms a freeze
+    # about 400 slots after the store resumed.
+    segments = 4
+    slip = FIRST_FIELD_SYNC + FREEZE_INDEX + EARLY_FREEZE_SLIP
+    skipped = segments * SEGMENT_SYMBOLS - EARLY_FREEZE_LEAD - (slip - FIRST_FIELD_SYNC)
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=38)
+    branch_b = Antenna([Path(0, polar(0.8, -70))], snr_db=38)
+    case = Case(
+        make_stimulus(3 * segments + 2, (branch_a, branch_b), 113, 0.8, field_segments=segments,
+                      jumps=((2 * slip, 2 * skipped),)),
+        {"field_segments": segments},
+        "one path on each antenna at 38 dB and a forward slip of the stream by {} symbols, 300 symbols after the "
+        "first accepted freeze, built so that a field-sync segment starts 250 symbols after the slip and its relock "
+        "arms a freeze about 400 slots after the store resumed, with some 240 of the 640 stored pairs from before "
+        "the first freeze".format(skipped),
+    )
+    case.stimulus.lines -= 2 * skipped
+    return case
+
+
+def echo_noise():
+    # Both antennas get the noise of a single path of 1.0 at 22 dB, so their thermal noise is the same.
+    segments = 4
+    unit = [Path(0, polar(1.0, 0))]
+    branch_a = Antenna([Path(0, polar(1.0, 0)), Path(80, cmath.rect(0.707, 0.9))], snr_db=22, noise_reference=unit)
+    branch_b = Antenna([Path(0, polar(1.0, -50))], snr_db=22)
+    return Case(
+        make_stimulus(7, (branch_a, branch_b), 115, 1.2, field_segments=segments),
+        {"field_segments": segments},
+        "the same thermal noise on both antennas, built by giving branch A the noise of a single path of 1.0 at "
+        "22 dB, and on branch A a path of 1.0 with an echo of 0.707 40 symbols later at 0.9 rad, on branch B one "
+        "path of 1.0 at 22 dB",
+    )
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -370,6 +505,14 @@ CASES = {
     "moving_paths": moving_paths,
     "early_lock": early_lock,
     "pre_echo": pre_echo,
+    "false_sync": false_sync,
+    "early_sync": early_sync,
+    "lost_a": lost_a,
+    "lost_b": lost_b,
+    "far_precursor": far_precursor,
+    "near_precursor": near_precursor,
+    "early_freeze": early_freeze,
+    "echo_noise": echo_noise,
 }
 
 
@@ -553,7 +696,7 @@ def main():
             sys.exit("unknown case {}".format(name))
     if arguments.list:
         for name in names:
-            print("{:12s} {}".format(name, CASES[name]().description))
+            print("{:14s} {}".format(name, CASES[name]().description))
         return
 
     out = pathlib.Path(arguments.out)
@@ -563,7 +706,7 @@ def main():
         for name in names:
             model, seconds = build(name, target)
             status = model.status()
-            print("{:12s} {:6d} lines {:6d} slots {:6d} symbols, relocks {} swaps {} at boundary {}, model {:.1f} s"
+            print("{:14s} {:6d} lines {:6d} slots {:6d} symbols, relocks {} swaps {} at boundary {}, model {:.1f} s"
                   .format(name, model.lines, model.slots, len(model.symbols), status["relock_count"],
                           status["swap_count"], status["swap_boundary_worst"], seconds))
             if arguments.check:

@@ -46,7 +46,8 @@ suit). After a matched filter the pilot shows as a DC offset of about 0.6 to 1 s
 depending on the channel.
 
 The ADC takes two samples per symbol. Line 2n of a stream samples stream symbol n on time for a path of delay 0,
-offset by the sampling phase ``timing_offset`` (half symbols, 0.25 in every case).
+offset by the sampling phase ``timing_offset`` (half symbols, 0.25 in every case but ``early_sync``). A sampling
+phase of -0.75 puts the on-time samples on the odd lines, line 2n + 1 sampling stream symbol n.
 
 Channel
 -------
@@ -72,9 +73,11 @@ for I and Q separately. No case clips.
 Cases
 -----
 
-Every case places segment starts at stream symbol 300 + 832 k and its first field sync at stream symbol 1,964. The
-sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing once and locks at
-the first field sync (about stream symbol 2,480), except in ``snr_step_slip``. The first pairing window ends while
+Every case but ``early_sync`` places segment starts at stream symbol 300 + 832 k and its first field sync at stream
+symbol 1,964. The sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing
+once and locks at the first field sync (about stream symbol 2,480), except in ``snr_step_slip``, ``lost_a``, where
+branch A carries no signal, and ``early_sync``. In ``early_sync`` the odd lines are on time, so line 513 is the
+on-time sample of stream symbol 256, and the first field sync starts 700 symbols later, at stream symbol 956. The first pairing window ends while
 the carrier loop still pulls in, and with many seeds it keeps the wrong pairing, so the slip comes at the end of the
 second window, inside the first field sync's PN511, and acquisition waits for the second field sync. The seeds of the
 other cases give the slip in the first window. A case ends 64 lines after the end of its last segment, and never
@@ -168,7 +171,61 @@ during a re-estimation, so that every status it expects has settled.
      - 14,442
      - branch A's pre-echo lies above the window threshold, so A's window starts 22 lags before the reference (a
        delay of 27 slots), and A's main path reaches the combiner as an echo 10 symbols late
+   * - ``false_sync``
+     - A: 0: 1.0. B: 0: 0.8
+     - 36, 36
+     - 4
+     - 17,370
+     - symbols 428 to 491 of the data segment after the training (the fifth after the first field sync) carry a
+       false field sync, which the detector declares at symbol 491 of a locked data segment
+   * - ``early_sync``
+     - A: 0: 1.0. B: 0: 0.8
+     - 41, 41
+     - 4
+     - 15,354
+     - the first accepted sample on time and the first field sync 700 symbols after it, just after the first pairing
+       window has settled, with the carrier at 170 degrees from the NCO's reset phase and no carrier offset
+   * - ``lost_a``
+     - A: noise only. B: -4: 0.19, -1: 0.15, 0: 1.0
+     - noise, 38
+     - 4
+     - 20,698
+     - branch A receives only the noise that B's channel would bring at 38 dB
+   * - ``lost_b``
+     - A: -4: 0.19, -1: 0.15, 0: 1.0. B: noise only
+     - 38, noise
+     - 4
+     - 20,698
+     - branch B receives only noise, and the segment-sync metric of branch A alone lies below the threshold of 400
+   * - ``far_precursor``
+     - A: -24: 0.1, 0: 1.0. B: -24: 0.08, 0: 0.8
+     - 38, 38
+     - 4
+     - 15,706
+     - an earlier path 20 dB below the main path and 12 symbols ahead of it on both antennas, in its phase
+   * - ``near_precursor``
+     - A: -10: 0.3, 0: 1.0. B: -10: 0.24, 0: 0.8
+     - 38, 38
+     - 4
+     - 15,706
+     - an earlier path 10.5 dB below the main path and 5 symbols ahead of it on both antennas, in its phase
+   * - ``early_freeze``
+     - A: 0: 1.0. B: 0: 0.8
+     - 38, 38
+     - 4
+     - 23,020
+     - a timing jump of 4,334 half symbols (2,167 symbols) 300 symbols after the first freeze, so that a field-sync
+       segment starts 250 symbols after it. The relock there arms a freeze about 400 slots after the store resumed
+       from the first estimate
+   * - ``echo_noise``
+     - A: 0: 1.0, 80: 0.707. B: 0: 1.0
+     - 23.9, 22 (the same noise)
+     - 4
+     - 15,706
+     - branch A's echo 3 dB below its main path lies 40 symbols late, outside the window, and both antennas get the
+       noise of a single path of 1.0 at 22 dB
 
-The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case uses a carrier offset of
-3 x 10^-5 cycles per symbol (about 320 Hz). Echo delays are even, because an echo at an odd half-symbol delay can
-hide the difference that the pairing detector looks for.
+The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync`` uses a
+carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). ``early_sync`` has none, so its carrier phase of 170
+degrees holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
+difference that the pairing detector looks for, except the path half a symbol early in ``lost_a`` and ``lost_b``.
