@@ -160,6 +160,46 @@ describes each case. The cases are described in the stimulus section.
      - 6,964
      - 4,707
      - 2
+   * - ``false_sync``
+     - 17,370
+     - 8,428
+     - 6,171
+     - 2 (a relock at the false field sync, whose freeze is skipped)
+   * - ``early_sync``
+     - 15,354
+     - 7,420
+     - 6,170
+     - 2
+   * - ``lost_a``
+     - 20,698
+     - 10,092
+     - 0
+     - 0 (no lock)
+   * - ``lost_b``
+     - 20,698
+     - 10,092
+     - 4,828
+     - 2
+   * - ``far_precursor``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 2
+   * - ``near_precursor``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 2
+   * - ``early_freeze``
+     - 23,020
+     - 11,253
+     - 8,996
+     - 4
+   * - ``echo_noise``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 1 (the detector misses the second field sync on branch A's echo)
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
@@ -167,7 +207,7 @@ Branch B alone cannot be played, since the carrier and timing loops follow branc
 the better branch. Every case ends at least 33 slots after the start of its last segment, so that a swap there has
 switched both branches.
 
-All cases together take 4.2 MB. Writing them takes about 15 s, nearly all of it in the model.
+All cases together take 6.3 MB. Writing them takes about 25 s, nearly all of it in the model.
 
 The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
 ``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
@@ -228,33 +268,40 @@ listed symbols have arrived.
      - ``adc_clk`` 6% fast, no symbol lost, slicer error after the first training; prints
        ``headroom_msym_per_s``
    * - ``single_path``
-     - ``single_path``
+     - ``single_path``, then ``early_sync``
      - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout;
        the first swap at boundary 3, then SWAP_BOUNDARY set to 2, so SWAP_BOUNDARY_WORST (3) differs from
-       SWAP_BOUNDARY_LAST (2)
+       SWAP_BOUNDARY_LAST (2). In ``early_sync`` the slicer error of every segment of valid symbols
    * - ``snr_step``
-     - ``snr_step``, then ``snr_step_slip``
-     - slicer error in the segment after each swap, in both cases
+     - ``snr_step``, then ``snr_step_slip``, ``lost_a`` and ``lost_b``
+     - slicer error in the segment after each swap, in the first two cases. In ``lost_a`` and ``lost_b`` one
+       acquisition, regular ``sym_sync``, segment lock at the end and the slicer error of every segment of valid
+       symbols, with either antenna alone
    * - ``fading``
-     - ``fading``, then ``split_paths``, then ``moving_paths``
+     - ``fading``, then ``split_paths``, ``moving_paths``, ``far_precursor`` and ``near_precursor``
      - slicer error in the segment after each swap of the first two, and after the first training in both; in
        ``split_paths`` also at least 1 dB below the error of branch A alone after every swap but the first (design
-       review S2); in ``moving_paths`` one window move (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS)
+       review S2); in ``moving_paths`` one window move (WINDOW_MOVES) and the offsets after it (WINDOW_OFFSETS);
+       in ``far_precursor`` and ``near_precursor`` the slicer error of every segment of valid symbols
    * - ``relock``
-     - ``relock``, then ``early_lock``
+     - ``relock``, then ``early_lock``, ``false_sync`` and ``early_freeze``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
        the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
        they wrap after word 319. In ``early_lock`` also WINDOW_OFFSETS 0x1414 after the first swap (both windows
        at offset 20, both delays 6 slots), exactly one relock, and the slicer error at least 1 dB below that of
-       branch A alone after every swap but the first
+       branch A alone after every swap but the first. In ``false_sync`` RELOCK_COUNT 1, ``sym_sync`` regular
+       throughout, segment lock at the end and the slicer error of every segment of valid symbols. In
+       ``early_freeze`` RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, and the slicer error of every segment of
+       valid symbols after the relock
    * - ``far_echo``
-     - ``far_echo``, then ``pre_echo``
+     - ``far_echo``, then ``pre_echo`` and ``echo_noise``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
        and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale; the
        slicer error after the first training only with ``+judge_eye`` (``make eye-check``). In ``pre_echo``
        WINDOW_OFFSETS 0x00EA after the first swap (branch A's window at offset -22, a delay of 27 slots), the
        slicer error after the second swap and after the first training, and at least 1 dB below that of branch A
-       alone after the second swap
+       alone after the second swap. In ``echo_noise`` NOISE_A_POWER and NOISE_B_POWER within a factor of 1.5 of
+       each other
    * - ``reset_pin``
      - ``workload``
      - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the
@@ -279,7 +326,8 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``fading`` run plays three cases and the ``relock`` and ``far_echo`` runs two, each from its own ``rst_n``.
+``fading`` run plays five cases, the ``relock`` and ``snr_step`` runs four, the ``far_echo`` run three and the
+``single_path`` run two, each from its own ``rst_n``.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.7 against 41.6 for
@@ -357,6 +405,53 @@ training and 44.6 after that swap on the common window, 45.0 after the swap with
 judged). ``short_fields`` uses the feedback step 2, far outside the steps
 that converge (equalizer section, Adaptation), to drive the coefficients to saturation, and its eye never opens
 (about 225).
+
+Valid symbols to the end of a case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``false_sync``, ``early_sync``, ``lost_a``, ``lost_b``, ``far_precursor``, ``near_precursor`` and
+``early_freeze`` every whole segment of 832 symbols from symbol index 515 of the first trained field-sync segment
+after the last acquisition (found as above) up to the last symbol of ``symbols.hex`` is judged with the same bar of
+54, and at least one whole segment must be there. The interface specification makes the symbols valid from that
+point on, so a channel that the design must serve may not open errors later. Symbols that the zeros after the
+stream bring are not judged.
+
+``false_sync`` carries a false field sync built on purpose into the data segment after the training. Its symbols
+428 to 491 are the last 64 chips of the PN511 at ±5, so the field-sync detector, which also searches on data,
+reaches its threshold of 48 within them and declares a field sync at symbol 491, where the locked timing predicts
+none. Segment lock holds and every real field sync arrives where it is predicted, so the run requires RELOCK_COUNT
+1, a regular ``sym_sync`` throughout, segment lock at the end and every valid segment under the bar.
+
+In ``early_sync`` the first accepted sample is on time, so the first pairing window keeps and settles the pairing,
+and the first field sync, 700 symbols after that sample, comes while the carrier loop still pulls the NCO from 170
+degrees. The stream has no carrier offset. In the model the same stream one segment longer with the carrier at 0
+degrees gives 3.6 to 4.2 in every valid segment.
+
+``lost_a`` and ``lost_b`` give one antenna noise only, as much as the other antenna's channel brings at 38 dB, and
+the other a path of 1.0 with earlier paths of 0.19 two symbols ahead in its phase and 0.15 half a symbol ahead in
+opposite phase. The receiver must go on when either antenna fades, so each case requires one acquisition, a regular
+``sym_sync``, segment lock at the end and every valid segment under the bar.
+
+``far_precursor`` and ``near_precursor`` put an earlier path in the main path's phase on both antennas, 0.1 at 12
+symbols and 0.3 at 5 symbols ahead, which the windows must serve.
+
+``early_freeze`` slips the stream forward by 2,167 symbols 300 symbols after the first accepted freeze, while the
+store is still frozen for that estimate, so that a field-sync segment starts 250 symbols after the slip.
+Acquisition relocks there, and by the sync correlator section's timing (an estimate of 9,215 cycles, 768 slots)
+the relock's freeze comes about 390 slots after the store resumed, when about 250 of the 640 stored pairs are still
+from before the first freeze. The run requires exactly one relock, one irregular ``sym_sync`` spacing and every
+valid segment after the relock under the bar. The model resumes its store at the freeze, so its estimate is made
+over 640 pairs of the current stream, and the case's ``symbols.hex`` and end registers are those of such an
+estimate. The case therefore also waits for a model whose store behaves as the RTL's (see Known misses).
+
+``echo_noise`` gives both antennas the same thermal noise, that of a single path of 1.0 at 22 dB, and branch A an
+echo of 0.707 40 symbols after its main path, outside the window. The noise estimates must follow the thermal
+noise, so NOISE_A_POWER and NOISE_B_POWER must agree within a factor of 1.5. Each estimate is the mean of about 230
+lag powers (226 and 232 noise lags in the model), whose thermal parts are independent, so each has a relative spread
+of about 1/√230 = 6.6% and their ratio one of about 9%, and 1.5 lies more than four of those away. In the model the
+same stream without the echo gives 17 and 18, and 17 and 18, 18 and 18, and 18 and 17 with seeds 1 to 3. Branch A's
+echo corrupts the chips of the second field sync, which the detector misses, so the registers hold the first
+estimate.
 
 Resets
 ------
@@ -493,6 +588,9 @@ Design review findings
      - ``moving_paths`` (one move with a falling delay, bit exact); the branch unit check: a free placement, a move
        cancelled by the next freeze, moves with a rising and a falling delay, a relock before a free placement, every
        combined sample and the status compared with the model; ``reset_soft`` and ``reset_pin`` for the reset state
+   * - W4, the skirts of a path below the noise margin counted as noise
+     - ``echo_noise`` in the ``far_echo`` run (both noise estimates within a factor of 1.5 for equal thermal
+       noise), which fails on the present design
    * - R10, a gap in the correlation store
      - the correlator's unit check at lags near 255
 
@@ -576,7 +674,38 @@ without its own fill.
 Known misses and weaknesses
 ---------------------------
 
-Every bench run passes, and so does ``make eye-check`` since the per-branch windows, by a small margin: it runs
+The cases ``false_sync``, ``early_sync``, ``lost_a``, ``lost_b``, ``far_precursor``, ``near_precursor``,
+``early_freeze`` and ``echo_noise`` fail on the present RTL and model, so the ``single_path``, ``snr_step``,
+``fading``, ``relock`` and ``far_echo`` runs fail. Every other case in those runs passes. The figures come from the
+bench on the RTL (``signoff run signoff/kencur_dfe.toml --only lock,design,bench``), where every symbol of the other
+new cases matched the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - failing checks
+   * - ``false_sync`` (``relock``)
+     - a relock at symbol 4,138, so RELOCK_COUNT 2 and one irregular ``sym_sync`` spacing, and no whole segment of
+       valid symbols after the relock
+   * - ``early_sync`` (``single_path``)
+     - valid segments 26.59, 63.36 and 84.12, two of three above 54
+   * - ``lost_a`` (``snr_step``)
+     - no lock, no symbol and no swap, RELOCK_COUNT 0
+   * - ``lost_b`` (``snr_step``)
+     - segment lock lost and regained at symbol 3,662, so RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, and
+       no whole segment of valid symbols after the relock
+   * - ``far_precursor`` (``fading``)
+     - valid segments 131.60 and 132.46
+   * - ``near_precursor`` (``fading``)
+     - valid segments 75.28 and 70.92
+   * - ``early_freeze`` (``relock``)
+     - 6,666 of 8,996 symbols differ from the model from symbol 2,310 on, valid segments 181.96, 198.96, 207.54,
+       163.95 and 95.35, and WINDOW_MOVES 1 against the model's 0
+   * - ``echo_noise`` (``far_echo``)
+     - NOISE_A_POWER 79 and NOISE_B_POWER 18, a factor of 4.39
+
+Every other bench run passes, and so does ``make eye-check`` since the per-branch windows, by a small margin: it runs
 ``far_echo`` with ``+judge_eye``, and the slicer error after the first training is 53.75 against the bar of 54,
 where it was 57.01 on the common window. Branch A of ``far_echo`` has an echo of
 0.4 30 symbols late, outside the window, which only the feedback filter can cancel, and branch B is weak (0.3 at
@@ -606,17 +735,19 @@ the next field sync, which in a field of 313 segments is 24 ms later.
 The per-branch windows leave these weaknesses of the design review's W rows. After a relock the taps and delays in
 service keep the old frame until the swap of the relock's own field sync, about two segments (W3), and after a
 pairing slip they are half a symbol off for as long (W7). The skirts of a path below the noise margin count as noise
-(W4). A delay that rises at a move leaves up to 32 combined samples with old taps read at the new delay at the start
-of the field-sync segment, and LMS is not held during them (W5). A move needs fields of three segments or more,
-since the next freeze cancels it. Only the branch unit check moves a window with a rising delay or cancels a move.
+(W4), which ``echo_noise`` shows. A delay that rises at a move leaves up to 32 combined samples with old taps read
+at the new delay at the start of the field-sync segment, and LMS is not held during them (W5). A move needs fields
+of three segments or more, since the next freeze cancels it. Only the branch unit check moves a window with a rising
+delay or cancels a move.
 
 A freeze can be accepted less than 640 slots after the last estimate completed. The store then still holds samples
 from before the last freeze, with the gap of the frozen time (9,215 to 9,251 core cycles) between them and the newer
 ones, and the estimate correlates across the gap. The acceptance rule (sync correlator section, Freeze) only asks
 for 1,280 samples since reset. It happens only when a relock finds a field sync soon after a swap. In the probe run
 described under mutant 109 the freeze came 500 slots after the estimate completed, 140 of the 640 stored pairs were
-older than the last freeze, and the slicer error in the segment after the following swap was 98.3. The model cannot
-give the symbols there, since it resumes its store at the freeze, so no bench run covers it.
+older than the last freeze, and the slicer error in the segment after the following swap was 98.3. ``early_freeze``
+covers it and fails. The model cannot give the symbols there, since it resumes its store at the freeze, so that
+case's symbol comparison fails as well until the freeze is refused or the model stores as the RTL does.
 
 ``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw) catches 27 of 30
 drawn mutants over all modules and 18 of 20 in control. Two of them are caught only by cases added for them:

@@ -76,6 +76,11 @@ module kencur_dfe_tb;
   localparam logic [15:0] EARLY_LOCK_OFFSETS = 16'h1414;
   localparam logic [15:0] PRE_ECHO_OFFSETS = 16'h00EA;
 
+  // Both antennas of echo_noise carry the same thermal noise, so both noise estimates must agree within this
+  // factor. Each averages over about 230 independent noise lags, so the ratio of two spreads by about 9%, and 1.5
+  // lies more than four times that away.
+  localparam real NOISE_RATIO_MAX = 1.5;
+
   // field-sync segment: last PN511 index, and the freeze at index 643 - P/2 for a reference lag P
   localparam int PN511_LAST_INDEX = 514;
   localparam int FREEZE_INDEX_BASE = 643;
@@ -209,26 +214,38 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "single_path", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo":
+      "workload", "headroom", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo", "snr_step_slip",
+      "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
         run_case(test);
-      // The bench has at most twelve runs, so the fading run also plays the case of design review S2 and a window
-      // that moves.
+      "single_path": begin
+        run_case("single_path");
+        run_case("early_sync");
+      end
+      // The bench has at most twelve runs, so several runs play further cases of their theme, each from its own
+      // rst_n.
       "fading": begin
         run_case("fading");
         run_case("split_paths");
         run_case("moving_paths");
+        run_case("far_precursor");
+        run_case("near_precursor");
       end
       "snr_step": begin
         run_case("snr_step");
         run_case("snr_step_slip");
+        run_case("lost_a");
+        run_case("lost_b");
       end
       "relock": begin
         run_case("relock");
         run_case("early_lock");
+        run_case("false_sync");
+        run_case("early_freeze");
       end
       "far_echo": begin
         run_case("far_echo");
         run_case("pre_echo");
+        run_case("echo_noise");
       end
       "reset_pin": begin
         run_reset_pin();
@@ -696,6 +713,40 @@ module kencur_dfe_tb;
     $display("FIGURE peak_end_ns %0.1f", symbols.arrival_time[swap] / 1.0ns);
   endtask
 
+  // Every whole segment of symbols from the point of validity to the last symbol of the case must lie near the
+  // slicer levels, with the bar of one segment after the first training. Symbols after the case's last one come
+  // from the zeros that the bench plays and are not judged.
+  task automatic check_valid_symbols();
+    int  start;
+    int  last;
+    int  segments;
+    int  over;
+    real worst;
+    real mean_square;
+    start = trained_segment_start();
+    last = symbols.received < symbols.expected_count ? symbols.received : symbols.expected_count;
+    segments = 0;
+    over = 0;
+    worst = 0.0;
+    if (start >= 0) begin
+      for (int first = start + PN511_LAST_INDEX + 1; first + SEGMENT_SYMBOLS <= last; first += SEGMENT_SYMBOLS) begin
+        mean_square = symbols.slicer_mean_square(first, first + SEGMENT_SYMBOLS - 1);
+        $display("valid symbols %0d to %0d: mean square slicer error %0.2f", first, first + SEGMENT_SYMBOLS - 1,
+                 mean_square);
+        segments++;
+        if (mean_square > SLICER_MEAN_SQUARE_MAX) begin
+          over++;
+        end
+        if (mean_square > worst) begin
+          worst = mean_square;
+        end
+      end
+    end
+    check(segments > 0, "no whole segment of valid symbols in the case");
+    check(over == 0, $sformatf("%0d of %0d valid segments with a mean square slicer error above %0.0f, worst %0.2f",
+                               over, segments, SLICER_MEAN_SQUARE_MAX, worst));
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -722,9 +773,13 @@ module kencur_dfe_tb;
     read_register(REGISTER_SWAP_COUNT, swaps);
     check(swaps != 0 && swap_symbols.size() != 0, "no tap swap");
     read_register(REGISTER_RELOCK_COUNT, value);
+    $display("relock count %0d at the end of %s", value, name);
     if (name == "relock") begin
       check(value >= 2, $sformatf("relock count %0d, no relock after the first acquisition", value));
       check_sync_spacing(2, 2);
+    end else if (name == "early_freeze") begin
+      check(value == 2, $sformatf("relock count %0d, not one relock after the slip", value));
+      check_sync_spacing(1, 2);
     end else if (name == "early_lock") begin
       check(value == 2, $sformatf("relock count %0d, not one relock on the main path", value));
       check_sync_spacing(1, 2);
@@ -748,6 +803,21 @@ module kencur_dfe_tb;
     end
     if (name == "far_echo") begin
       check_noise_estimate();
+    end
+    if (name == "echo_noise") begin
+      check_noise_balance();
+    end
+
+    // segment lock held to the end, on either antenna alone too
+    if (name == "false_sync" || name == "lost_a" || name == "lost_b") begin
+      expect_register(REGISTER_STATUS, 16'h1 << STATUS_SEGMENT_LOCKED, 16'h1 << STATUS_SEGMENT_LOCKED,
+                      {"segment lock at the end of ", name});
+    end
+
+    // every segment of valid symbols up to the end of the case
+    if (name == "false_sync" || name == "early_sync" || name == "lost_a" || name == "lost_b" ||
+        name == "far_precursor" || name == "near_precursor" || name == "early_freeze") begin
+      check_valid_symbols();
     end
 
     // The eye where the specification makes the soft symbols valid. far_echo misses it and is judged only with
@@ -819,6 +889,22 @@ module kencur_dfe_tb;
     check(case_expects(REGISTER_NOISE_A_POWER) && case_expects(REGISTER_NOISE_B_POWER),
           {folder, "/counts.hex gives no noise power to compare"});
     check(noise_a != 16'hffff && noise_b != 16'hffff, "a noise estimate found no noise lag");
+  endtask
+
+  // The same thermal noise on both antennas, and an echo outside the window on branch A, which is no noise.
+  task automatic check_noise_balance();
+    logic [15:0] noise_a;
+    logic [15:0] noise_b;
+    real         ratio;
+    read_register(REGISTER_NOISE_A_POWER, noise_a);
+    read_register(REGISTER_NOISE_B_POWER, noise_b);
+    ratio = noise_a > noise_b ? real'(noise_a) / real'(noise_b == 0 ? 1 : noise_b) :
+                                real'(noise_b) / real'(noise_a == 0 ? 1 : noise_a);
+    $display("noise power: branch a %0d, branch b %0d, ratio %0.2f", noise_a, noise_b, ratio);
+    check(noise_a != 16'h0000 && noise_b != 16'h0000 && noise_a != 16'hffff && noise_b != 16'hffff,
+          "a noise estimate is missing or found no noise lag");
+    check(ratio <= NOISE_RATIO_MAX, $sformatf("noise powers %0d and %0d differ by a factor of %0.2f for equal noise",
+                                              noise_a, noise_b, ratio));
   endtask
 
   // rst_n in mid-traffic, then the same stream again from its first line, bit exact

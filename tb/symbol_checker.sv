@@ -60,7 +60,9 @@ module symbol_checker (
       $display("BENCH FAIL %s holds %0d symbols, more than the bench's %0d", folder, count, SYMBOLS_MAX);
       $error("too many symbols");
     end
-    $readmemh({folder, "/symbols.hex"}, expected, 0, count - 1);
+    if (count > 0) begin
+      $readmemh({folder, "/symbols.hex"}, expected, 0, count - 1);
+    end
     expected_count = count;
   endtask
 
