@@ -39,6 +39,13 @@ FREEZE_SYMBOL = 643
 
 SEGMENT_AVERAGE_SHIFT = 2
 
+# carrier lock: windows of 256 slots, a mean phase error within about 7 degrees in three windows in a row to lock,
+# and one beyond about 14 degrees to unlock
+CARRIER_WINDOW = 256
+CARRIER_LOCK_SHIFT = 2
+CARRIER_HOLD_SHIFT = 1
+CARRIER_LOCK_WINDOWS = 3
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -111,12 +118,21 @@ class FrontEnd:
         self.integral_shift = (gains >> 8) & 15
         self.timing_shift = (gains >> 12) & 15
 
-        # carrier
+        # carrier, with the pilot averages of the acquisition branch and of the other branch
         self.phase = 0
         self.frequency = 0
         self.integrator = 0
         self.pilot_re = 0
         self.pilot_im = 0
+        self.other_re = 0
+        self.other_im = 0
+        self.error_sum = 0
+        self.level_sum = 0
+        self.carrier_windows = 0
+        self.carrier_locked = 0
+
+        # acquisition branch, 0 for a and 1 for b
+        self.branch = 0
 
         # pairing
         self.pairing_difference = 0
@@ -139,10 +155,13 @@ class FrontEnd:
         self.field_seen = 0
         self.freeze_armed = 0
         self.relock_count = 0
+        self.candidate_valid = 0
+        self.candidate_index = 0
+        self.candidate_segment = 0
         self.low_segments = 0
         self.segment_fresh = 0
-        self.segment_sums = [0, 0, 0, 0]
-        self.segment_average = [0, 0, 0, 0]
+        self.segment_sum = 0
+        self.segment_average = 0
 
         # timing loop
         self.previous_on_time = 0
@@ -163,6 +182,8 @@ class FrontEnd:
             "relock_count": self.relock_count,
             "nco_frequency": (self.integrator >> 12) & 0xFFFF,
             "pwm_duty": self.duty,
+            "carrier_locked": self.carrier_locked,
+            "acquisition_branch": self.branch,
         }
 
     def slots(self, branch_a, branch_b, force_relock=()):
@@ -198,39 +219,62 @@ class FrontEnd:
                 following["derot_{}_i{}".format(branch, index)] = real
                 following["derot_{}_q{}".format(branch, index)] = imag
 
-        a_i0 = presented["derot_a_i0"]
-        a_q0 = presented["derot_a_q0"]
-        a_i1 = presented["derot_a_i1"]
-        a_q1 = presented["derot_a_q1"]
-        b_i0 = presented["derot_b_i0"]
-        b_q0 = presented["derot_b_q0"]
+        # the loops and detectors take the acquisition branch, the pilot average also the other branch
+        chosen, other = ("b", "a") if self.branch else ("a", "b")
+        c_i0, c_q0, c_i1, c_q1 = (presented["derot_{}_{}".format(chosen, name)] for name in ("i0", "q0", "i1", "q1"))
+        o_i0, o_q0, o_i1, o_q1 = (presented["derot_{}_{}".format(other, name)] for name in ("i0", "q0", "i1", "q1"))
+
+        # the other branch's pilot twice as strong, from the averages at the start of the slot
+        other_stronger = magnitude(self.other_re, self.other_im) > 2 * magnitude(self.pilot_re, self.pilot_im)
 
         # carrier loop
         pilot_shift = self.pilot_shift
         error = self.pilot_im >> pilot_shift
         pilot_level = self.pilot_re >> (pilot_shift + 1)
-        self.pilot_re = self.pilot_re + a_i0 + a_i1 - (self.pilot_re >> pilot_shift)
-        self.pilot_im = self.pilot_im + a_q0 + a_q1 - (self.pilot_im >> pilot_shift)
+        self.pilot_re = self.pilot_re + c_i0 + c_i1 - (self.pilot_re >> pilot_shift)
+        self.pilot_im = self.pilot_im + c_q0 + c_q1 - (self.pilot_im >> pilot_shift)
+        self.other_re = self.other_re + o_i0 + o_i1 - (self.other_re >> pilot_shift)
+        self.other_im = self.other_im + o_q0 + o_q1 - (self.other_im >> pilot_shift)
         self.phase = (self.phase + 2 * self.frequency) & 0xFFFFFFFF
         self.integrator = saturate(self.integrator + (error << self.integral_shift), INTEGRATOR_BITS)
         self.frequency = saturate(self.integrator + (error << self.proportional_shift), FREQUENCY_BITS)
 
-        # pairing decision
+        # carrier lock from the mean phase error over a window against the mean pilot level
+        first = (self.pairing_count % CARRIER_WINDOW) == 0
+        self.error_sum = (0 if first else self.error_sum) + error
+        self.level_sum = (0 if first else self.level_sum) + pilot_level
+        if self.pairing_count % CARRIER_WINDOW == CARRIER_WINDOW - 1:
+            positive = self.level_sum > 0
+            close = positive and abs(self.error_sum) <= (self.level_sum >> CARRIER_LOCK_SHIFT)
+            near = positive and abs(self.error_sum) <= (self.level_sum >> CARRIER_HOLD_SHIFT)
+            if self.carrier_locked:
+                if not near:
+                    self.carrier_locked = 0
+                    self.carrier_windows = 0
+            else:
+                self.carrier_windows = self.carrier_windows + 1 if close else 0
+                if self.carrier_windows == CARRIER_LOCK_WINDOWS:
+                    self.carrier_locked = 1
+                    self.carrier_windows = 0
+
+        # pairing decision, and the choice of branch while unlocked
         slip = 0
-        self.pairing_difference += abs(a_i1) - abs(a_i0)
-        self.pairing_sum += abs(a_i0) + abs(a_i1)
+        switch = 0
+        self.pairing_difference += abs(c_i1) - abs(c_i0)
+        self.pairing_sum += abs(c_i0) + abs(c_i1)
         if self.pairing_count == PAIRING_WINDOW - 1:
             if not self.locked:
-                slip = int(self.pairing_difference > (self.pairing_sum >> 6))
-                self.pairing_settled = 1 - slip
+                switch = int(other_stronger)
+                slip = int(self.pairing_difference > (self.pairing_sum >> 6)) & (1 - switch)
+                self.pairing_settled = int(not slip and not switch)
             self.pairing_difference = 0
             self.pairing_sum = 0
             self.pairing_count = 0
         else:
             self.pairing_count += 1
 
-        # field sync detector on the on-time real part of branch a
-        chip = int(a_i0 - pilot_level >= 0)
+        # field sync detector on the on-time real part of the acquisition branch
+        chip = int(c_i0 - pilot_level >= 0)
         self.pn_history = ((self.pn_history << 1) | chip) & 0x3FF
         declared = 0
         if self.pn_tracking:
@@ -257,25 +301,21 @@ class FrontEnd:
                 self.pn_local = self.pn_history & 0x1FF
                 self.pn_mismatch = 0
 
-        # segment sync at symbols 0 to 3 of the locked timing
+        # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
         locked = self.locked
         index = presented["symbol_index"]
         if presented["segment_locked"] and index < 4:
             sign = 1 if index in (0, 3) else -1
-            values = (a_i0, a_q0, b_i0, b_q0)
-            for part in range(4):
-                start = 0 if index == 0 else self.segment_sums[part]
-                self.segment_sums[part] = start + sign * values[part]
+            start = 0 if index == 0 else self.segment_sum
+            self.segment_sum = start + sign * c_i0
             if index == 3:
-                for part in range(4):
-                    if self.segment_fresh:
-                        self.segment_average[part] = self.segment_sums[part] << SEGMENT_AVERAGE_SHIFT
-                    else:
-                        average = self.segment_average[part]
-                        self.segment_average[part] = average + self.segment_sums[part] - (
-                            average >> SEGMENT_AVERAGE_SHIFT)
+                if self.segment_fresh:
+                    self.segment_average = self.segment_sum << SEGMENT_AVERAGE_SHIFT
+                else:
+                    average = self.segment_average
+                    self.segment_average = average + self.segment_sum - (average >> SEGMENT_AVERAGE_SHIFT)
                 self.segment_fresh = 0
-                metric = sum(abs(value) for value in self.segment_average) >> SEGMENT_AVERAGE_SHIFT
+                metric = abs(self.segment_average) >> 1
                 if metric < self.segment_threshold:
                     self.low_segments = min(self.low_segments + 1, 15)
                     if self.low_segments >= self.lock_count:
@@ -283,28 +323,45 @@ class FrontEnd:
                 else:
                     self.low_segments = 0
 
-        # timing loop on branch a
+        # timing loop on the acquisition branch
         if presented["segment_locked"]:
-            difference = a_i0 - self.previous_on_time
+            difference = c_i0 - self.previous_on_time
             step = self.previous_mid if difference > 0 else -self.previous_mid if difference < 0 else 0
             self.timing_integrator = saturate(self.timing_integrator + step, TIMING_BITS)
             self.timing_average = self.timing_average + step - (self.timing_average >> 6)
             control = (self.timing_integrator + (self.timing_average << 4)) >> self.timing_shift
             self.duty = max(0, min(4095, 2048 + control))
-        self.previous_on_time = a_i0
-        self.previous_mid = a_i1
+        self.previous_on_time = c_i0
+        self.previous_mid = c_i1
 
         # lock and tag of the next pair
         relock = 0
         if slip or force_relock:
             locked = 0
+        if slip or force_relock or switch:
             self.pn_tracking = 0
             self.pn_score = 0
         if not locked:
             self.field_locked = 0
-        consistent = locked and presented["segment_locked"] and index == PN_END_SYMBOL
-        accepted = declared and self.pairing_settled and not slip and not force_relock
+
+        # A declaration off the current timing replaces a held lock only when the field syncs have stopped, when
+        # the predicted one was missed in its segment, or when one field earlier a declaration came at the same
+        # position.
+        predicted = presented["field_sync_segment"]
+        consistent = (locked and presented["segment_locked"] and index == PN_END_SYMBOL and
+                      (predicted or not self.field_locked))
+        overdue = predicted and not self.field_seen and index > PN_END_SYMBOL
+        confirmed = (self.candidate_valid and self.candidate_index == index and
+                     self.candidate_segment == self.field_counter)
+        replace = not locked or not self.field_locked or overdue or confirmed
+        valid = declared and self.pairing_settled and self.carrier_locked and not slip and not force_relock
+        accepted = valid and (consistent or replace)
+        if valid and not accepted:
+            self.candidate_valid = 1
+            self.candidate_index = index
+            self.candidate_segment = self.field_counter
         if accepted:
+            self.candidate_valid = 0
             if not consistent:
                 relock = 1
                 self.relock_count = min(self.relock_count + 1, 255)
@@ -346,7 +403,19 @@ class FrontEnd:
             following["store_freeze"] = freeze
             following["relock"] = relock
         following["pairing_slip"] = slip
+
+        # a new acquisition branch takes over the pilot averages and locks the carrier again
+        if switch:
+            self.branch ^= 1
+            self.pilot_re, self.other_re = self.other_re, self.pilot_re
+            self.pilot_im, self.other_im = self.other_im, self.pilot_im
+            self.carrier_locked = 0
+            self.carrier_windows = 0
         return following
+
+
+def magnitude(real, imag):
+    return abs(real) + abs(imag)
 
 
 def as_pair(value):

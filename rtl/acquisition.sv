@@ -9,6 +9,8 @@ module acquisition (
   input  logic [9:0]  derot_a_q1,
   input  logic [9:0]  derot_b_i0,
   input  logic [9:0]  derot_b_q0,
+  input  logic [9:0]  derot_b_i1,
+  input  logic [9:0]  derot_b_q1,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [8:0]  cfg_field_segments,
   input  logic [15:0] cfg_segment_threshold,
@@ -26,6 +28,8 @@ module acquisition (
   output logic        segment_locked,
   output logic        field_locked,
   output logic [7:0]  relock_count,
+  output logic        carrier_locked,
+  output logic        acquisition_branch,
   output logic [15:0] nco_frequency,
   output logic [15:0] pwm_duty,
   output logic        vcxo_pwm
@@ -39,22 +43,49 @@ module acquisition (
   logic               restart_detector;
   logic               restart_monitor;
   logic [11:0]        duty;
+  logic               other_stronger;
+  logic               branch_switch;
+  logic [9:0]         main_i0;
+  logic [9:0]         main_q0;
+  logic [9:0]         main_i1;
+  logic [9:0]         main_q1;
+  logic [9:0]         other_i0;
+  logic [9:0]         other_q0;
+  logic [9:0]         other_i1;
+  logic [9:0]         other_q1;
+
+  // the acquisition branch feeds the loops and detectors, and the other branch only the pilot average
+  assign main_i0 = acquisition_branch ? derot_b_i0 : derot_a_i0;
+  assign main_q0 = acquisition_branch ? derot_b_q0 : derot_a_q0;
+  assign main_i1 = acquisition_branch ? derot_b_i1 : derot_a_i1;
+  assign main_q1 = acquisition_branch ? derot_b_q1 : derot_a_q1;
+  assign other_i0 = acquisition_branch ? derot_a_i0 : derot_b_i0;
+  assign other_q0 = acquisition_branch ? derot_a_q0 : derot_b_q0;
+  assign other_i1 = acquisition_branch ? derot_a_i1 : derot_b_i1;
+  assign other_q1 = acquisition_branch ? derot_a_q1 : derot_b_q1;
 
   pilot_loop carrier_loop (
     .clock              (clock),
     .reset_n            (reset_n),
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
-    .derot_a_i0         (derot_a_i0),
-    .derot_a_q0         (derot_a_q0),
-    .derot_a_i1         (derot_a_i1),
-    .derot_a_q1         (derot_a_q1),
+    .main_i0            (main_i0),
+    .main_q0            (main_q0),
+    .main_i1            (main_i1),
+    .main_q1            (main_q1),
+    .other_i0           (other_i0),
+    .other_q0           (other_q0),
+    .other_i1           (other_i1),
+    .other_q1           (other_q1),
     .pilot_shift        (cfg_loop_gains[2:0]),
     .proportional_shift (cfg_loop_gains[7:4]),
     .integral_shift     (cfg_loop_gains[11:8]),
+    .branch_switch      (branch_switch),
     .frequency          (frequency),
     .frequency_estimate (frequency_estimate),
-    .pilot_level        (pilot_level)
+    .pilot_level        (pilot_level),
+    .carrier_locked     (carrier_locked),
+    .other_stronger     (other_stronger)
   );
 
   pairing_detector pairing (
@@ -62,11 +93,14 @@ module acquisition (
     .reset_n         (reset_n),
     .slot_active     (slot_active),
     .slot_cycle      (slot_cycle),
-    .derot_a_i0      (derot_a_i0),
-    .derot_a_i1      (derot_a_i1),
+    .main_i0         (main_i0),
+    .main_i1         (main_i1),
     .locked          (segment_locked),
+    .other_stronger  (other_stronger),
     .pairing_slip    (pairing_slip),
-    .pairing_settled (pairing_settled)
+    .pairing_settled (pairing_settled),
+    .branch_switch   (branch_switch),
+    .branch          (acquisition_branch)
   );
 
   field_sync_detector field_sync (
@@ -74,7 +108,7 @@ module acquisition (
     .reset_n     (reset_n),
     .slot_active (slot_active),
     .slot_cycle  (slot_cycle),
-    .derot_a_i0  (derot_a_i0),
+    .main_i0     (main_i0),
     .pilot_level (pilot_level),
     .threshold   (cfg_field_threshold),
     .restart     (restart_detector),
@@ -88,10 +122,7 @@ module acquisition (
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
     .tag_symbol_index   (tag_symbol_index),
-    .derot_a_i0         (derot_a_i0),
-    .derot_a_q0         (derot_a_q0),
-    .derot_b_i0         (derot_b_i0),
-    .derot_b_q0         (derot_b_q0),
+    .main_i0            (main_i0),
     .threshold          (cfg_segment_threshold),
     .lock_count         (cfg_lock_count),
     .restart            (restart_monitor),
@@ -106,6 +137,8 @@ module acquisition (
     .declared               (declared),
     .pairing_slip           (pairing_slip),
     .pairing_settled        (pairing_settled),
+    .carrier_locked         (carrier_locked),
+    .branch_switch          (branch_switch),
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
     .cfg_field_segments     (cfg_field_segments),
@@ -129,8 +162,8 @@ module acquisition (
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
-    .derot_a_i0         (derot_a_i0),
-    .derot_a_i1         (derot_a_i1),
+    .main_i0            (main_i0),
+    .main_i1            (main_i1),
     .timing_shift       (cfg_loop_gains[15:12]),
     .duty               (duty)
   );

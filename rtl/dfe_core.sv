@@ -107,6 +107,8 @@ module dfe_core #(
   logic        segment_locked;
   logic        field_locked;
   logic [7:0]  relock_count;
+  logic        carrier_locked;
+  logic        acquisition_branch;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        pwm_out;
@@ -275,6 +277,8 @@ module dfe_core #(
     .cfg_window_threshold  (cfg_window_threshold),
     .segment_locked        (segment_locked),
     .field_locked          (field_locked),
+    .carrier_locked        (carrier_locked),
+    .acquisition_branch    (acquisition_branch),
     .clear_done            (clear_done),
     .port_open             (port_open),
     .bist_done             (bist_done_out),
@@ -413,6 +417,8 @@ module dfe_core #(
     .derot_a_q1             (derot_a_q1),
     .derot_b_i0             (derot_b_i0),
     .derot_b_q0             (derot_b_q0),
+    .derot_b_i1             (derot_b_i1),
+    .derot_b_q1             (derot_b_q1),
     .cfg_reference_lag      (cfg_reference_lag),
     .cfg_field_segments     (cfg_field_segments),
     .cfg_segment_threshold  (cfg_segment_threshold),
@@ -430,6 +436,8 @@ module dfe_core #(
     .segment_locked         (segment_locked),
     .field_locked           (field_locked),
     .relock_count           (relock_count),
+    .carrier_locked         (carrier_locked),
+    .acquisition_branch     (acquisition_branch),
     .nco_frequency          (nco_frequency),
     .pwm_duty               (pwm_duty),
     .vcxo_pwm               (pwm_out)

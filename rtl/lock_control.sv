@@ -6,6 +6,8 @@ module lock_control (
   input  logic       declared,
   input  logic       pairing_slip,
   input  logic       pairing_settled,
+  input  logic       carrier_locked,
+  input  logic       branch_switch,
   input  logic       segment_lost,
   input  logic       force_relock,
   input  logic [8:0] cfg_field_segments,
@@ -40,6 +42,14 @@ module lock_control (
   logic       freeze_armed;
   logic       locked_kept;
   logic       consistent;
+  logic       valid;
+  logic       overdue;
+  logic       confirmed;
+  logic       replace;
+  logic       rejected;
+  logic       candidate_valid;
+  logic [9:0] candidate_index;
+  logic [8:0] candidate_segment;
   logic       accepted;
   logic       relock;
   logic       locked_next;
@@ -78,13 +88,22 @@ module lock_control (
     end
   end
 
-  // a pairing change also restarts the field-sync detector, whose chips move to the other sample
-  assign restart_detector = commit & (force_taken | pairing_slip);
+  // a pairing or branch change also restarts the field-sync detector, whose chips move to another sample
+  assign restart_detector = commit & (force_taken | pairing_slip | branch_switch);
 
   // lock decision
   assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken;
-  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == END_SYMBOL);
-  assign accepted = declared & pairing_settled & ~pairing_slip & ~force_taken;
+  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == END_SYMBOL)
+                    & (tag_field_sync_segment | ~field_locked);
+  assign valid = declared & pairing_settled & carrier_locked & ~pairing_slip & ~force_taken;
+
+  // A declaration off the current timing replaces a held lock only when the field syncs have stopped, when the
+  // predicted one was missed in its segment, or when one field earlier a declaration came at the same position.
+  assign overdue = tag_field_sync_segment & ~field_seen & (tag_symbol_index > END_SYMBOL);
+  assign confirmed = candidate_valid & (candidate_index == tag_symbol_index) & (candidate_segment == field_counter);
+  assign replace = ~locked_kept | ~field_locked | overdue | confirmed;
+  assign accepted = valid & (consistent | replace);
+  assign rejected = valid & ~consistent & ~replace;
   assign relock = accepted & ~consistent;
   assign locked_next = locked_kept | accepted;
   assign restart_monitor = commit & relock;
@@ -162,6 +181,23 @@ module lock_control (
         end
       end else if (locked_next && freeze_next) begin
         freeze_armed <= 1'b0;
+      end
+    end
+  end
+
+  // position of the last declaration that was not taken
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      candidate_valid <= 1'b0;
+      candidate_index <= '0;
+      candidate_segment <= '0;
+    end else if (commit) begin
+      if (accepted) begin
+        candidate_valid <= 1'b0;
+      end else if (rejected) begin
+        candidate_valid <= 1'b1;
+        candidate_index <= tag_symbol_index;
+        candidate_segment <= field_counter;
       end
     end
   end

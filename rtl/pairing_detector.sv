@@ -3,11 +3,14 @@ module pairing_detector (
   input  logic       reset_n,
   input  logic       slot_active,
   input  logic [3:0] slot_cycle,
-  input  logic [9:0] derot_a_i0,
-  input  logic [9:0] derot_a_i1,
+  input  logic [9:0] main_i0,
+  input  logic [9:0] main_i1,
   input  logic       locked,
+  input  logic       other_stronger,
   output logic       pairing_slip,
-  output logic       pairing_settled
+  output logic       pairing_settled,
+  output logic       branch_switch,
+  output logic       branch
 );
 
   logic [9:0]         magnitude_0;
@@ -40,8 +43,8 @@ module pairing_detector (
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
 
   // on-time magnitudes of the real part
-  assign magnitude_0 = derot_a_i0[9] ? 10'(-derot_a_i0) : derot_a_i0;
-  assign magnitude_1 = derot_a_i1[9] ? 10'(-derot_a_i1) : derot_a_i1;
+  assign magnitude_0 = main_i0[9] ? 10'(-main_i0) : main_i0;
+  assign magnitude_1 = main_i1[9] ? 10'(-main_i1) : main_i1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -78,23 +81,36 @@ module pairing_detector (
     end
   end
 
-  // Decision while unlocked. A slip leaves the pairing unsettled until a whole window keeps it, so that no field
-  // sync is accepted while the correlator store still holds samples of the old pairing.
+  // Decisions while unlocked. A slip leaves the pairing unsettled until a whole window keeps it, so that no field
+  // sync is accepted while the correlator store still holds samples of the old pairing. A change of branch
+  // leaves it unsettled too, and the new branch's next window decides its pairing.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pairing_settled <= 1'b0;
     end else if (stage_3 && window_end && !locked) begin
-      pairing_settled <= ~second_ahead;
+      pairing_settled <= ~second_ahead & ~other_stronger;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pairing_slip <= 1'b0;
+      branch_switch <= 1'b0;
     end else if (stage_3 && window_end && !locked) begin
-      pairing_slip <= second_ahead;
+      pairing_slip <= second_ahead & ~other_stronger;
+      branch_switch <= other_stronger;
     end else if (slot_ending) begin
       pairing_slip <= 1'b0;
+      branch_switch <= 1'b0;
+    end
+  end
+
+  // acquisition branch, 0 for a and 1 for b
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      branch <= 1'b0;
+    end else if (slot_ending && branch_switch) begin
+      branch <= ~branch;
     end
   end
 

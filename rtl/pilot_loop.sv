@@ -3,16 +3,23 @@ module pilot_loop (
   input  logic               reset_n,
   input  logic               slot_active,
   input  logic [3:0]         slot_cycle,
-  input  logic [9:0]         derot_a_i0,
-  input  logic [9:0]         derot_a_q0,
-  input  logic [9:0]         derot_a_i1,
-  input  logic [9:0]         derot_a_q1,
+  input  logic [9:0]         main_i0,
+  input  logic [9:0]         main_q0,
+  input  logic [9:0]         main_i1,
+  input  logic [9:0]         main_q1,
+  input  logic [9:0]         other_i0,
+  input  logic [9:0]         other_q0,
+  input  logic [9:0]         other_i1,
+  input  logic [9:0]         other_q1,
   input  logic [2:0]         pilot_shift,
   input  logic [3:0]         proportional_shift,
   input  logic [3:0]         integral_shift,
+  input  logic               branch_switch,
   output logic [27:0]        frequency,
   output logic [27:0]        frequency_estimate,
-  output logic signed [10:0] pilot_level
+  output logic signed [10:0] pilot_level,
+  output logic               carrier_locked,
+  output logic               other_stronger
 );
 
   localparam logic signed [27:0] LIMIT_HIGH = 28'sh7ffffff;
@@ -20,8 +27,11 @@ module pilot_loop (
 
   logic signed [17:0] pilot_real;
   logic signed [17:0] pilot_imag;
+  logic signed [17:0] other_real;
+  logic signed [17:0] other_imag;
   logic signed [17:0] leak;
   logic signed [17:0] leak_source;
+  logic signed [17:0] average_base;
   logic [9:0]         pair_first;
   logic [9:0]         pair_second;
   logic signed [10:0] pair_sum;
@@ -31,50 +41,105 @@ module pilot_loop (
   logic signed [25:0] step;
   logic signed [28:0] loop_sum;
   logic signed [27:0] loop_saturated;
+  logic signed [18:0] error_sum;
+  logic signed [18:0] level_sum;
+  logic signed [19:0] error_wide;
+  logic [19:0]        error_magnitude;
+  logic               level_positive;
+  logic               window_close;
+  logic               window_near;
+  logic [7:0]         window_slot;
+  logic [1:0]         close_windows;
+  logic signed [18:0] main_real_wide;
+  logic signed [18:0] main_imag_wide;
+  logic signed [18:0] other_real_wide;
+  logic signed [18:0] other_imag_wide;
+  logic [18:0]        main_magnitude;
+  logic [18:0]        other_magnitude;
   logic               cycle_1;
   logic               cycle_2;
   logic               cycle_3;
   logic               cycle_4;
+  logic               cycle_5;
+  logic               cycle_6;
+  logic               slot_ending;
 
-  // cycle 0 takes the imaginary leak and pair, cycle 1 updates the imaginary average and takes the real ones,
-  // cycle 2 updates the real average and shifts the error, cycle 3 updates the integrator and cycle 4 the
-  // frequency word
+  // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
+  // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
+  // cycle 3 and the frequency word in cycle 4.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       cycle_1 <= 1'b0;
       cycle_2 <= 1'b0;
       cycle_3 <= 1'b0;
       cycle_4 <= 1'b0;
+      cycle_5 <= 1'b0;
+      cycle_6 <= 1'b0;
     end else begin
       cycle_1 <= slot_active & (slot_cycle == 4'd0);
       cycle_2 <= cycle_1;
       cycle_3 <= cycle_2;
       cycle_4 <= cycle_3;
+      cycle_5 <= cycle_4;
+      cycle_6 <= cycle_5;
     end
   end
 
-  // leak of the old average and the pair of branch a, imaginary in cycle 0 and real in cycle 1
-  assign leak_source = cycle_1 ? pilot_real : pilot_imag;
-  assign pair_first = cycle_1 ? derot_a_i0 : derot_a_q0;
-  assign pair_second = cycle_1 ? derot_a_i1 : derot_a_q1;
+  assign slot_ending = slot_active & (slot_cycle == 4'd11);
+
+  // leak and pair of each average in turn
+  always_comb begin
+    if (cycle_1) begin
+      leak_source = pilot_real;
+      pair_first = main_i0;
+      pair_second = main_i1;
+    end else if (cycle_2) begin
+      leak_source = other_imag;
+      pair_first = other_q0;
+      pair_second = other_q1;
+    end else if (cycle_3) begin
+      leak_source = other_real;
+      pair_first = other_i0;
+      pair_second = other_i1;
+    end else begin
+      leak_source = pilot_imag;
+      pair_first = main_q0;
+      pair_second = main_q1;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       leak <= '0;
       pair_sum <= '0;
-    end else if ((slot_active && slot_cycle == 4'd0) || cycle_1) begin
+    end else if ((slot_active && slot_cycle == 4'd0) || cycle_1 || cycle_2 || cycle_3) begin
       leak <= leak_source >>> pilot_shift;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end
   end
 
   // the imaginary leak is the phase error, and half the real leak is the slicing level
-  assign average_next = (cycle_2 ? pilot_real : pilot_imag) + 18'(pair_sum) - leak;
+  always_comb begin
+    if (cycle_2) begin
+      average_base = pilot_real;
+    end else if (cycle_3) begin
+      average_base = other_imag;
+    end else if (cycle_4) begin
+      average_base = other_real;
+    end else begin
+      average_base = pilot_imag;
+    end
+  end
 
+  assign average_next = average_base + 18'(pair_sum) - leak;
+
+  // A new acquisition branch brings its own averages along, so they swap at the end of the slot.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pilot_imag <= '0;
       error <= '0;
+    end else if (slot_ending && branch_switch) begin
+      pilot_imag <= other_imag;
     end else if (cycle_1) begin
       pilot_imag <= average_next;
       error <= leak[10:0];
@@ -85,9 +150,31 @@ module pilot_loop (
     if (!reset_n) begin
       pilot_real <= '0;
       pilot_level <= '0;
+    end else if (slot_ending && branch_switch) begin
+      pilot_real <= other_real;
     end else if (cycle_2) begin
       pilot_real <= average_next;
       pilot_level <= leak[11:1];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_imag <= '0;
+    end else if (slot_ending && branch_switch) begin
+      other_imag <= pilot_imag;
+    end else if (cycle_3) begin
+      other_imag <= average_next;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_real <= '0;
+    end else if (slot_ending && branch_switch) begin
+      other_real <= pilot_real;
+    end else if (cycle_4) begin
+      other_real <= average_next;
     end
   end
 
@@ -130,5 +217,91 @@ module pilot_loop (
   end
 
   assign frequency_estimate = integrator;
+
+  // carrier lock: error and level summed over windows of 256 slots
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_sum <= '0;
+      level_sum <= '0;
+    end else if (cycle_3) begin
+      error_sum <= (window_slot == 8'd0 ? 19'sd0 : error_sum) + 19'(error);
+      level_sum <= (window_slot == 8'd0 ? 19'sd0 : level_sum) + 19'(pilot_level);
+    end
+  end
+
+  assign error_wide = 20'(error_sum);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_magnitude <= '0;
+      level_positive <= 1'b0;
+    end else if (cycle_4) begin
+      error_magnitude <= error_wide[19] ? 20'(-error_wide) : 20'(error_wide);
+      level_positive <= level_sum > 19'sd0;
+    end
+  end
+
+  // mean error within a quarter of the level (about 7 degrees) or within a half (about 14 degrees)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_close <= 1'b0;
+      window_near <= 1'b0;
+    end else if (cycle_5) begin
+      window_close <= level_positive & (error_magnitude <= 20'(level_sum >>> 2));
+      window_near <= level_positive & (error_magnitude <= 20'(level_sum >>> 1));
+    end
+  end
+
+  // three close windows in a row lock, and one that is not near unlocks
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_slot <= '0;
+      close_windows <= '0;
+      carrier_locked <= 1'b0;
+    end else if (slot_ending && branch_switch) begin
+      close_windows <= '0;
+      carrier_locked <= 1'b0;
+    end else if (cycle_6) begin
+      window_slot <= window_slot + 1'b1;
+      if (window_slot == 8'd255) begin
+        if (carrier_locked) begin
+          carrier_locked <= window_near;
+        end else if (!window_close) begin
+          close_windows <= '0;
+        end else if (close_windows == 2'd2) begin
+          close_windows <= '0;
+          carrier_locked <= 1'b1;
+        end else begin
+          close_windows <= close_windows + 1'b1;
+        end
+      end
+    end
+  end
+
+  // pilot magnitudes for the choice of branch, from the averages after their update
+  assign main_real_wide = 19'(pilot_real);
+  assign main_imag_wide = 19'(pilot_imag);
+  assign other_real_wide = 19'(other_real);
+  assign other_imag_wide = 19'(other_imag);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      main_magnitude <= '0;
+      other_magnitude <= '0;
+    end else if (cycle_5) begin
+      main_magnitude <= (pilot_real[17] ? 19'(-main_real_wide) : 19'(main_real_wide))
+                      + (pilot_imag[17] ? 19'(-main_imag_wide) : 19'(main_imag_wide));
+      other_magnitude <= (other_real[17] ? 19'(-other_real_wide) : 19'(other_real_wide))
+                       + (other_imag[17] ? 19'(-other_imag_wide) : 19'(other_imag_wide));
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_stronger <= 1'b0;
+    end else if (cycle_6) begin
+      other_stronger <= {1'b0, other_magnitude} > {main_magnitude, 1'b0};
+    end
+  end
 
 endmodule

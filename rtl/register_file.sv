@@ -32,6 +32,8 @@ module register_file (
 
   input  logic        segment_locked,
   input  logic        field_locked,
+  input  logic        carrier_locked,
+  input  logic        acquisition_branch,
   input  logic        clear_done,
   input  logic        port_open,
   input  logic        bist_done,
@@ -258,8 +260,9 @@ module register_file (
     read_values[ID[5:0]]                  = CHIP_ID;
     read_values[CONTROL[5:0]]             = {11'd0, cfg_adapt_enable, cfg_training_enable, 1'b0, soft_reset_capture,
                                              soft_reset_core};
-    read_values[STATUS[5:0]]              = {7'd0, write_discarded_status, 2'd0, bist_fail, bist_done, port_open,
-                                             clear_done, field_locked, segment_locked};
+    read_values[STATUS[5:0]]              = {7'd0, write_discarded_status, acquisition_branch, carrier_locked,
+                                             bist_fail, bist_done, port_open, clear_done, field_locked,
+                                             segment_locked};
     read_values[BIST_FAIL_MAP[5:0]]       = {5'd0, bist_fail_map};
     read_values[REFERENCE_LAG[5:0]]       = {8'd0, cfg_reference_lag};
     read_values[WINDOW_LEAD[5:0]]         = {11'd0, cfg_window_lead};

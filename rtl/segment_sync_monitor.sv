@@ -5,31 +5,22 @@ module segment_sync_monitor (
   input  logic [3:0]  slot_cycle,
   input  logic        tag_segment_locked,
   input  logic [9:0]  tag_symbol_index,
-  input  logic [9:0]  derot_a_i0,
-  input  logic [9:0]  derot_a_q0,
-  input  logic [9:0]  derot_b_i0,
-  input  logic [9:0]  derot_b_q0,
+  input  logic [9:0]  main_i0,
   input  logic [15:0] threshold,
   input  logic [3:0]  lock_count,
   input  logic        restart,
   output logic        segment_lost
 );
 
-  logic signed [13:0] averages [4];
   logic signed [13:0] average;
   logic signed [13:0] leaked;
   logic signed [13:0] base;
   logic signed [13:0] updated;
-  logic signed [13:0] last_updated;
   logic signed [9:0]  value;
   logic signed [13:0] scaled;
   logic signed [13:0] term;
-  logic [1:0]         part;
   logic [13:0]        magnitude;
-  logic               magnitude_negative;
-  logic [15:0]        total;
-  logic               total_cycle;
-  logic               total_first;
+  logic [13:0]        metric;
   logic [3:0]         low_segments;
   logic [3:0]         low_next;
   logic               low;
@@ -38,9 +29,8 @@ module segment_sync_monitor (
   logic               last_sync_symbol;
   logic               negative;
   logic               symbol_zero;
-  logic               update_cycle;
   logic               update_stage;
-  logic               total_stage;
+  logic               metric_stage;
   logic               compare_stage;
   logic               count_stage;
   logic               slot_ending;
@@ -60,37 +50,19 @@ module segment_sync_monitor (
     end
   end
 
-  // the four parts in cycles 1 to 4, their magnitudes summed in cycles 2 to 5
-  // The part, its sample and its average, leaked and not, are taken a cycle ahead, which keeps the sequencer's
-  // counter and the derotators' distant outputs off the update. The average read ahead is never the one written in
-  // that cycle.
+  // The sample is taken in cycle 1, which keeps the derotators' distant outputs off the update.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      update_cycle <= 1'b0;
-      total_cycle <= 1'b0;
-      total_first <= 1'b0;
-      part <= '0;
       value <= '0;
-      average <= '0;
       leaked <= '0;
-    end else begin
-      update_cycle <= slot_active & (slot_cycle <= 4'd3);
-      total_cycle <= slot_active & (slot_cycle >= 4'd1) & (slot_cycle <= 4'd4);
-      total_first <= slot_cycle == 4'd1;
-      part <= slot_cycle[1:0];
-      average <= averages[slot_cycle[1:0]];
-      leaked <= averages[slot_cycle[1:0]] - (averages[slot_cycle[1:0]] >>> 2);
-      case (slot_cycle[1:0])
-        2'd0: value <= derot_a_i0;
-        2'd1: value <= derot_a_q0;
-        2'd2: value <= derot_b_i0;
-        default: value <= derot_b_q0;
-      endcase
+    end else if (slot_active && slot_cycle == 4'd1) begin
+      value <= main_i0;
+      leaked <= average - (average >>> 2);
     end
   end
 
-  assign update_stage = update_cycle & sync_symbol;
-  assign total_stage = total_cycle & last_sync_symbol;
+  assign update_stage = slot_active & (slot_cycle == 4'd2) & sync_symbol;
+  assign metric_stage = slot_active & (slot_cycle == 4'd3) & last_sync_symbol;
   assign compare_stage = slot_active & (slot_cycle == 4'd6);
   assign count_stage = slot_active & (slot_cycle == 4'd7);
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
@@ -114,34 +86,22 @@ module segment_sync_monitor (
 
   assign updated = base + term + 14'(negative);
 
-  for (genvar index = 0; index < 4; index++) begin : parts
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        averages[index] <= '0;
-      end else if (update_stage && part == index) begin
-        averages[index] <= updated;
-      end
-    end
-  end
-
-  // metric over both branches
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      last_updated <= '0;
+      average <= '0;
     end else if (update_stage) begin
-      last_updated <= updated;
+      average <= updated;
     end
   end
 
-  // |x| added as ~x + 1 for a negative x, the same way
-  assign magnitude_negative = last_updated[13];
-  assign magnitude = magnitude_negative ? ~last_updated : last_updated;
+  // half the magnitude of the real average, |x| taken as ~x + 1 for a negative x
+  assign magnitude = average[13] ? ~average : average;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      total <= '0;
-    end else if (total_stage) begin
-      total <= (total_first ? 16'd0 : total) + {2'b0, magnitude} + 16'(magnitude_negative);
+      metric <= '0;
+    end else if (metric_stage) begin
+      metric <= magnitude + 14'(average[13]);
     end
   end
 
@@ -149,7 +109,7 @@ module segment_sync_monitor (
     if (!reset_n) begin
       low <= 1'b0;
     end else if (compare_stage) begin
-      low <= {2'b0, total[15:2]} < threshold;
+      low <= {3'b0, metric[13:1]} < threshold;
     end
   end
 

@@ -4,8 +4,8 @@ module timing_loop (
   input  logic        slot_active,
   input  logic [3:0]  slot_cycle,
   input  logic        tag_segment_locked,
-  input  logic [9:0]  derot_a_i0,
-  input  logic [9:0]  derot_a_i1,
+  input  logic [9:0]  main_i0,
+  input  logic [9:0]  main_i1,
   input  logic [3:0]  timing_shift,
   output logic [11:0] duty
 );
@@ -66,8 +66,8 @@ module timing_loop (
       on_time <= '0;
       mid <= '0;
     end else if (stage_1) begin
-      on_time <= derot_a_i0;
-      mid <= derot_a_i1;
+      on_time <= main_i0;
+      mid <= main_i1;
     end
   end
 

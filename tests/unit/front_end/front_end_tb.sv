@@ -3,7 +3,7 @@
 module front_end_tb;
 
   localparam int CORE_PERIOD = 7286;
-  localparam int MAX_LINES = 40000;
+  localparam int MAX_LINES = 48000;
 
   logic        core_clk;
   logic        adc_clk;
@@ -58,6 +58,8 @@ module front_end_tb;
   logic        segment_locked;
   logic        field_locked;
   logic [7:0]  relock_count;
+  logic        carrier_locked;
+  logic        acquisition_branch;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        vcxo_pwm;
@@ -210,6 +212,8 @@ module front_end_tb;
     .derot_a_q1             (derot_a_q1),
     .derot_b_i0             (derot_b_i0),
     .derot_b_q0             (derot_b_q0),
+    .derot_b_i1             (derot_b_i1),
+    .derot_b_q1             (derot_b_q1),
     .cfg_reference_lag      (cfg_reference_lag),
     .cfg_field_segments     (cfg_field_segments),
     .cfg_segment_threshold  (cfg_segment_threshold),
@@ -227,6 +231,8 @@ module front_end_tb;
     .segment_locked         (segment_locked),
     .field_locked           (field_locked),
     .relock_count           (relock_count),
+    .carrier_locked         (carrier_locked),
+    .acquisition_branch     (acquisition_branch),
     .nco_frequency          (nco_frequency),
     .pwm_duty               (pwm_duty),
     .vcxo_pwm               (vcxo_pwm)
@@ -338,8 +344,8 @@ module front_end_tb;
     // run until every line is in and the last slots are out
     wait (!adc_running);
     repeat (200) @(posedge core_clk);
-    $fwrite(log_file, "status %0d %0d %0d %0d %0d %0d %0d\n", segment_locked, field_locked, relock_count,
-            nco_frequency, pwm_duty, pwm_high, pwm_cycles);
+    $fwrite(log_file, "status %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", segment_locked, field_locked, relock_count,
+            nco_frequency, pwm_duty, carrier_locked, acquisition_branch, pwm_high, pwm_cycles);
     $fclose(log_file);
     $finish;
   end

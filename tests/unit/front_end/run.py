@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import dataclasses
 import math
 import os
 import pathlib
@@ -10,6 +11,8 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
+
+import numpy as np
 
 import stimulus
 from front_end import FrontEnd
@@ -41,7 +44,8 @@ LEVEL = 20.0
 TAG_FIELDS = ("segment_locked", "symbol_index", "field_sync_segment", "store_freeze", "relock")
 SAMPLE_FIELDS = ("derot_a_i0", "derot_a_q0", "derot_a_i1", "derot_a_q1",
                  "derot_b_i0", "derot_b_q0", "derot_b_i1", "derot_b_q1")
-STATUS_FIELDS = ("segment_locked", "field_locked", "relock_count", "nco_frequency", "pwm_duty")
+STATUS_FIELDS = ("segment_locked", "field_locked", "relock_count", "nco_frequency", "pwm_duty", "carrier_locked",
+                 "acquisition_branch")
 
 
 def polar(magnitude, degrees):
@@ -49,12 +53,81 @@ def polar(magnitude, degrees):
 
 
 class Check:
-    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None):
+    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None):
         self.name = name
         self.stimulus = stimulus_plan
         self.config = config
         self.force_slot = force_slot
         self.adc_period = adc_period
+        # functions that change the generated samples in place, and a judgement of the model's lock events
+        self.edits = edits
+        self.expect = expect
+
+
+def plant_field_sync_end(plan, segment, offset):
+    # The last 136 chips of a PN511 in another stream, whose first field sync lies in the given segment of this one
+    # and offset symbols later, over the same symbols of this one. The detector declares at symbol offset + 514.
+    def edit(samples):
+        moved = plan.first_field_sync + segment * SEGMENT_SYMBOLS + offset
+        shifted = dataclasses.replace(plan, first_field_sync=moved)
+        other = stimulus.generate(shifted)["samples"]
+        start = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS + offset + 380)
+        end = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS + offset + 516)
+        samples[start:end] = other[start:end]
+    return edit
+
+
+def miss_field_sync(plan, segment):
+    # eight chips near the end of the PN511 of branch a inverted, which makes the detector give up
+    def edit(samples):
+        start = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS + 4 + 495) + 1
+        samples[start:start + 16, 0:2] = -samples[start:start + 16, 0:2]
+    return edit
+
+
+def noise_only(columns, sigma, seed):
+    def edit(samples):
+        rng = np.random.default_rng(seed)
+        noise = np.round(rng.standard_normal((len(samples), 2)) * sigma).astype(samples.dtype)
+        samples[:, columns] = noise
+    return edit
+
+
+def segment_number(plan, slot):
+    # segment of the stream, counted from the first field sync, in which a slot's pair lies
+    return (slot + PORT_OPEN_LINE // 2 + 1 - plan.first_field_sync) // SEGMENT_SYMBOLS
+
+
+def relock_segments(expected_segments):
+    def judge(plan, events, status):
+        found = [segment_number(plan, slot) for kind, slot in events if kind == "relock"]
+        if found != expected_segments:
+            return ["relocks in segments {}, expected {}".format(found, expected_segments)]
+        return []
+    return judge
+
+
+def first_relock_segment(expected_segment):
+    def judge(plan, events, status):
+        found = [segment_number(plan, slot) for kind, slot in events if kind == "relock"]
+        if not found or found[0] != expected_segment:
+            return ["first relock in segment {}, expected {}".format(found[:1], expected_segment)]
+        return []
+    return judge
+
+
+def one_branch(branch, drops):
+    def judge(plan, events, status):
+        errors = []
+        kinds = [kind for kind, slot in events]
+        if "relock" not in kinds or not status["segment_locked"]:
+            errors.append("no segment lock at the end")
+        if kinds.count("drop") != drops:
+            errors.append("{} losses of lock, expected {}".format(kinds.count("drop"), drops))
+        if status.get("acquisition_branch") != branch:
+            errors.append("acquisition branch {}, expected {}".format(status.get("acquisition_branch"), branch))
+        return errors
+    return judge
 
 
 def checks():
@@ -75,6 +148,46 @@ def checks():
          Antenna([Path(2, polar(0.7, 45))], snr_db=23)),
         first_sync, field_segments=4, level=LEVEL, carrier_offset=-3.0e-5, carrier_phase=-1.3, timing_offset=0.25,
         jumps=((2 * (first_sync + 5 * SEGMENT_SYMBOLS), 301),), seed=7)
+    # PN511 ends planted in data: one in a data segment, which must not relock, then the same position one field
+    # later after a missed field sync, which confirms it
+    first_sync = 300 + 3 * SEGMENT_SYMBOLS
+    planted = Stimulus(
+        2 * (first_sync + 8 * SEGMENT_SYMBOLS),
+        (Antenna([Path(0, polar(1.0, 0))], snr_db=30),
+         Antenna([Path(0, polar(0.8, 60))], snr_db=28)),
+        first_sync, field_segments=4, level=LEVEL, carrier_offset=2.0e-5, carrier_phase=0.3, timing_offset=0.25,
+        seed=9)
+    confirm_edits = (plant_field_sync_end(planted, 1, 300), miss_field_sync(planted, 4),
+                     plant_field_sync_end(planted, 5, 300))
+
+    # a PN511 end 60 symbols late in a predicted field-sync segment, over the end of the real one
+    overdue_edits = (plant_field_sync_end(planted, 4, 60),)
+
+    # the first field sync 700 symbols after the first accepted sample, with the carrier 170 degrees off
+    pulling = Stimulus(
+        2 * (957 + 10 * SEGMENT_SYMBOLS),
+        (Antenna([Path(0, polar(1.0, 0))], snr_db=41),
+         Antenna([Path(0, polar(0.8, 40))], snr_db=41)),
+        957, field_segments=4, level=LEVEL, carrier_phase=math.radians(170), seed=3)
+
+    # one antenna with noise only, the other with paths 2 symbols and half a symbol ahead of the main path
+    first_sync = 300 + 3 * SEGMENT_SYMBOLS
+    paths = [Path(-4, polar(0.19, 90)), Path(-1, polar(0.15, 90)), Path(0, polar(1.0, 0))]
+    alone_a = Stimulus(
+        2 * (first_sync + 16 * SEGMENT_SYMBOLS), (Antenna(paths, snr_db=38), Antenna([Path(0, 0.0)])),
+        first_sync, field_segments=4, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25,
+        seed=13)
+    alone_b = dataclasses.replace(alone_a, antennas=(Antenna([Path(0, 0.0)]), Antenna(paths, snr_db=38)))
+
+    # branch a fades out six segments after lock, and branch b takes over
+    fade = ((first_sync + 6 * SEGMENT_SYMBOLS, 1.0), (first_sync + 6 * SEGMENT_SYMBOLS + 50, 0.0))
+    fading = Stimulus(
+        2 * (first_sync + 24 * SEGMENT_SYMBOLS),
+        (Antenna([Path(0, polar(1.0, 0), fade)], snr_db=38),
+         Antenna([Path(0, polar(0.7, 100))], snr_db=30)),
+        first_sync, field_segments=4, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25,
+        seed=13)
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -82,6 +195,14 @@ def checks():
         Check("jump", jump, {"field_segments": 4, "reference_lag": 100}),
         Check("headroom", acquire, {"field_segments": 3}, adc_period=43838),
         Check("fields", acquire, {"field_segments": 2, "lock_count": 1, "loop_gains": 0x75E3}),
+        Check("confirm", planted, {"field_segments": 4}, edits=confirm_edits, expect=relock_segments([0, 5])),
+        Check("overdue", planted, {"field_segments": 4}, edits=overdue_edits, expect=relock_segments([0, 4])),
+        Check("pulling", pulling, {"field_segments": 4}, expect=first_relock_segment(4)),
+        Check("alone_a", alone_a, {"field_segments": 4}, edits=(noise_only([2, 3], 2.0, 3),),
+              expect=one_branch(0, 0)),
+        Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
+              expect=one_branch(1, 0)),
+        Check("fade", fading, {"field_segments": 4}, expect=one_branch(1, 1)),
     ]
 
 
@@ -112,9 +233,9 @@ def read_log(path):
         elif fields[0] == "slip":
             slips[int(fields[1])] = int(fields[2])
         elif fields[0] == "status":
-            status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:6]]))
-            status["pwm_high"] = int(fields[6])
-            status["pwm_cycles"] = int(fields[7])
+            status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:8]]))
+            status["pwm_high"] = int(fields[8])
+            status["pwm_cycles"] = int(fields[9])
     return presented, slips, status
 
 
@@ -135,6 +256,8 @@ def build(folder):
 def run_check(check, binary, folder, corrupt):
     generated = stimulus.generate(check.stimulus)
     samples = generated["samples"]
+    for edit in check.edits:
+        edit(samples)
     case_folder = folder / check.name
     case_folder.mkdir(parents=True, exist_ok=True)
     adc_path = case_folder / "adc.hex"
@@ -198,12 +321,23 @@ def run_check(check, binary, folder, corrupt):
                 errors.append("{}: status {} rtl {} model {}".format(check.name, name, status[name],
                                                                       model_status[name]))
 
+    # lock events of the model, judged against what the check was made for
+    events = []
+    for slot in range(1, len(expected)):
+        if expected[slot]["relock"]:
+            events.append(("relock", slot))
+        if expected[slot - 1]["segment_locked"] and not expected[slot]["segment_locked"]:
+            events.append(("drop", slot))
+    if check.expect is not None:
+        errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
+
     tags = [slot for slot in range(1, len(expected)) if expected[slot]["relock"] or expected[slot]["store_freeze"]]
-    events = ["{}{}".format("relock " if expected[slot]["relock"] else "freeze ", slot) for slot in tags]
+    marks = ["{}{}".format("relock " if expected[slot]["relock"] else "freeze ", slot) for slot in tags]
+    marks += ["drop {}".format(slot) for kind, slot in events if kind == "drop"]
     duty = status["pwm_high"] / max(status["pwm_cycles"], 1) * 4096 if status else 0
-    print("{:8s} {:6d} lines {:6d} slots {:5.1f} s  {}  relocks {} duty {} (pin {:.0f})".format(
-        check.name, len(samples), rtl_slots, seconds, " ".join(events), model_status["relock_count"],
-        model_status["pwm_duty"], duty))
+    print("{:8s} {:6d} lines {:6d} slots {:5.1f} s  {}  relocks {} branch {} duty {} (pin {:.0f})".format(
+        check.name, len(samples), rtl_slots, seconds, " ".join(marks), model_status["relock_count"],
+        model_status["acquisition_branch"], model_status["pwm_duty"], duty))
     return errors
 
 
