@@ -131,8 +131,10 @@ class FrontEnd:
         self.carrier_windows = 0
         self.carrier_locked = 0
 
-        # acquisition branch, 0 for a and 1 for b
+        # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
+        self.main_strength = 0
+        self.other_strength = 0
 
         # pairing
         self.pairing_difference = 0
@@ -224,13 +226,18 @@ class FrontEnd:
         c_i0, c_q0, c_i1, c_q1 = (presented["derot_{}_{}".format(chosen, name)] for name in ("i0", "q0", "i1", "q1"))
         o_i0, o_q0, o_i1, o_q1 = (presented["derot_{}_{}".format(other, name)] for name in ("i0", "q0", "i1", "q1"))
 
-        # the other branch's pilot twice as strong, from the averages at the start of the slot
-        other_stronger = magnitude(self.other_re, self.other_im) > 2 * magnitude(self.pilot_re, self.pilot_im)
-
         # carrier loop
         pilot_shift = self.pilot_shift
         error = self.pilot_im >> pilot_shift
         pilot_level = self.pilot_re >> (pilot_shift + 1)
+
+        # pilot magnitudes of both branches summed over the pairing window
+        restart = self.pairing_count == 0
+        self.main_strength = (0 if restart else self.main_strength) + magnitude(
+            self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
+        self.other_strength = (0 if restart else self.other_strength) + magnitude(
+            self.other_re >> pilot_shift, self.other_im >> pilot_shift)
+
         self.pilot_re = self.pilot_re + c_i0 + c_i1 - (self.pilot_re >> pilot_shift)
         self.pilot_im = self.pilot_im + c_q0 + c_q1 - (self.pilot_im >> pilot_shift)
         self.other_re = self.other_re + o_i0 + o_i1 - (self.other_re >> pilot_shift)
@@ -264,7 +271,7 @@ class FrontEnd:
         self.pairing_sum += abs(c_i0) + abs(c_i1)
         if self.pairing_count == PAIRING_WINDOW - 1:
             if not self.locked:
-                switch = int(other_stronger)
+                switch = int(self.other_strength > 2 * self.main_strength)
                 slip = int(self.pairing_difference > (self.pairing_sum >> 6)) & (1 - switch)
                 self.pairing_settled = int(not slip and not switch)
             self.pairing_difference = 0

@@ -25,6 +25,10 @@ module pairing_detector (
   logic               stage_1;
   logic               stage_2;
   logic               stage_3;
+  logic               stage_6;
+  logic               closing;
+  logic               ahead;
+  logic               decide;
   logic               slot_ending;
 
   // stage strobes decoded a cycle ahead, off the sequencer's counter
@@ -33,10 +37,12 @@ module pairing_detector (
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
       stage_3 <= 1'b0;
+      stage_6 <= 1'b0;
     end else begin
       stage_1 <= slot_active & (slot_cycle == 4'd0);
       stage_2 <= slot_active & (slot_cycle == 4'd1);
       stage_3 <= slot_active & (slot_cycle == 4'd2);
+      stage_6 <= slot_active & (slot_cycle == 4'd5);
     end
   end
 
@@ -81,14 +87,27 @@ module pairing_detector (
     end
   end
 
+  // The window's last slot decides in cycle 6, once the pilot magnitudes of the window are compared.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      closing <= 1'b0;
+      ahead <= 1'b0;
+    end else if (stage_3) begin
+      closing <= window_end & ~locked;
+      ahead <= second_ahead;
+    end
+  end
+
+  assign decide = stage_6 & closing;
+
   // Decisions while unlocked. A slip leaves the pairing unsettled until a whole window keeps it, so that no field
   // sync is accepted while the correlator store still holds samples of the old pairing. A change of branch
   // leaves it unsettled too, and the new branch's next window decides its pairing.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pairing_settled <= 1'b0;
-    end else if (stage_3 && window_end && !locked) begin
-      pairing_settled <= ~second_ahead & ~other_stronger;
+    end else if (decide) begin
+      pairing_settled <= ~ahead & ~other_stronger;
     end
   end
 
@@ -96,8 +115,8 @@ module pairing_detector (
     if (!reset_n) begin
       pairing_slip <= 1'b0;
       branch_switch <= 1'b0;
-    end else if (stage_3 && window_end && !locked) begin
-      pairing_slip <= second_ahead & ~other_stronger;
+    end else if (decide) begin
+      pairing_slip <= ahead & ~other_stronger;
       branch_switch <= other_stronger;
     end else if (slot_ending) begin
       pairing_slip <= 1'b0;

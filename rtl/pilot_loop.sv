@@ -48,14 +48,12 @@ module pilot_loop (
   logic               level_positive;
   logic               window_close;
   logic               window_near;
-  logic [7:0]         window_slot;
+  logic [9:0]         window_slot;
   logic [1:0]         close_windows;
-  logic signed [18:0] main_real_wide;
-  logic signed [18:0] main_imag_wide;
-  logic signed [18:0] other_real_wide;
-  logic signed [18:0] other_imag_wide;
-  logic [18:0]        main_magnitude;
-  logic [18:0]        other_magnitude;
+  logic signed [18:0] leak_wide;
+  logic [18:0]        leak_magnitude;
+  logic [23:0]        main_strength;
+  logic [23:0]        other_strength;
   logic               cycle_1;
   logic               cycle_2;
   logic               cycle_3;
@@ -218,14 +216,14 @@ module pilot_loop (
 
   assign frequency_estimate = integrator;
 
-  // carrier lock: error and level summed over windows of 256 slots
+  // carrier lock: error and level summed over windows of 256 slots, four to a pairing window
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       error_sum <= '0;
       level_sum <= '0;
     end else if (cycle_3) begin
-      error_sum <= (window_slot == 8'd0 ? 19'sd0 : error_sum) + 19'(error);
-      level_sum <= (window_slot == 8'd0 ? 19'sd0 : level_sum) + 19'(pilot_level);
+      error_sum <= (window_slot[7:0] == 8'd0 ? 19'sd0 : error_sum) + 19'(error);
+      level_sum <= (window_slot[7:0] == 8'd0 ? 19'sd0 : level_sum) + 19'(pilot_level);
     end
   end
 
@@ -263,7 +261,7 @@ module pilot_loop (
       carrier_locked <= 1'b0;
     end else if (cycle_6) begin
       window_slot <= window_slot + 1'b1;
-      if (window_slot == 8'd255) begin
+      if (window_slot[7:0] == 8'd255) begin
         if (carrier_locked) begin
           carrier_locked <= window_near;
         end else if (!window_close) begin
@@ -278,29 +276,35 @@ module pilot_loop (
     end
   end
 
-  // pilot magnitudes for the choice of branch, from the averages after their update
-  assign main_real_wide = 19'(pilot_real);
-  assign main_imag_wide = 19'(pilot_imag);
-  assign other_real_wide = 19'(other_real);
-  assign other_imag_wide = 19'(other_imag);
+  // pilot magnitudes of both branches summed over the pairing window, from the leaks of cycles 1 to 4
+  assign leak_wide = 19'(leak);
+  assign leak_magnitude = leak[17] ? 19'(-leak_wide) : 19'(leak_wide);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      main_magnitude <= '0;
-      other_magnitude <= '0;
-    end else if (cycle_5) begin
-      main_magnitude <= (pilot_real[17] ? 19'(-main_real_wide) : 19'(main_real_wide))
-                      + (pilot_imag[17] ? 19'(-main_imag_wide) : 19'(main_imag_wide));
-      other_magnitude <= (other_real[17] ? 19'(-other_real_wide) : 19'(other_real_wide))
-                       + (other_imag[17] ? 19'(-other_imag_wide) : 19'(other_imag_wide));
+      main_strength <= '0;
+    end else if (cycle_1) begin
+      main_strength <= (window_slot == 10'd0 ? 24'd0 : main_strength) + 24'(leak_magnitude);
+    end else if (cycle_2) begin
+      main_strength <= main_strength + 24'(leak_magnitude);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_strength <= '0;
+    end else if (cycle_3) begin
+      other_strength <= (window_slot == 10'd0 ? 24'd0 : other_strength) + 24'(leak_magnitude);
+    end else if (cycle_4) begin
+      other_strength <= other_strength + 24'(leak_magnitude);
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       other_stronger <= 1'b0;
-    end else if (cycle_6) begin
-      other_stronger <= {1'b0, other_magnitude} > {main_magnitude, 1'b0};
+    end else if (cycle_5) begin
+      other_stronger <= {1'b0, other_strength} > {main_strength, 1'b0};
     end
   end
 

@@ -179,6 +179,14 @@ def checks():
         seed=13)
     alone_b = dataclasses.replace(alone_a, antennas=(Antenna([Path(0, 0.0)]), Antenna(paths, snr_db=38)))
 
+    # both antennas alike, whose pilot magnitudes over a window stay within a factor of 2
+    alike = Stimulus(
+        2 * (first_sync + 8 * SEGMENT_SYMBOLS),
+        (Antenna([Path(0, polar(1.0, 0)), Path(7, polar(0.5, 60))], snr_db=20),
+         Antenna([Path(0, polar(1.0, 90)), Path(-3, polar(0.6, 10))], snr_db=20)),
+        first_sync, field_segments=4, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25,
+        seed=21)
+
     # branch a fades out six segments after lock, and branch b takes over
     fade = ((first_sync + 6 * SEGMENT_SYMBOLS, 1.0), (first_sync + 6 * SEGMENT_SYMBOLS + 50, 0.0))
     fading = Stimulus(
@@ -202,6 +210,7 @@ def checks():
               expect=one_branch(0, 0)),
         Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
               expect=one_branch(1, 0)),
+        Check("alike", alike, {"field_segments": 4}, expect=one_branch(0, 0)),
         Check("fade", fading, {"field_segments": 4}, expect=one_branch(1, 1)),
     ]
 
