@@ -98,12 +98,17 @@ def segment_number(plan, slot):
     return (slot + PORT_OPEN_LINE // 2 + 1 - plan.first_field_sync) // SEGMENT_SYMBOLS
 
 
-def relock_segments(expected_segments):
+def relock_segments(expected_segments, quiet=()):
+    # relocks exactly in the given segments, and neither a relock nor a freeze in the quiet ones
     def judge(plan, events, status):
+        errors = []
         found = [segment_number(plan, slot) for kind, slot in events if kind == "relock"]
         if found != expected_segments:
-            return ["relocks in segments {}, expected {}".format(found, expected_segments)]
-        return []
+            errors.append("relocks in segments {}, expected {}".format(found, expected_segments))
+        frozen = [segment_number(plan, slot) for kind, slot in events if kind == "freeze"]
+        if any(segment in quiet for segment in frozen):
+            errors.append("freezes in segments {}, none expected in {}".format(frozen, list(quiet)))
+        return errors
     return judge
 
 
@@ -116,7 +121,7 @@ def first_relock_segment(expected_segment):
     return judge
 
 
-def one_branch(branch, drops):
+def one_branch(branch, drops, changes):
     def judge(plan, events, status):
         errors = []
         kinds = [kind for kind, slot in events]
@@ -124,10 +129,17 @@ def one_branch(branch, drops):
             errors.append("no segment lock at the end")
         if kinds.count("drop") != drops:
             errors.append("{} losses of lock, expected {}".format(kinds.count("drop"), drops))
+        if kinds.count("branch") != changes:
+            errors.append("{} changes of branch, expected {}".format(kinds.count("branch"), changes))
         if status.get("acquisition_branch") != branch:
             errors.append("acquisition branch {}, expected {}".format(status.get("acquisition_branch"), branch))
         return errors
     return judge
+
+
+def no_branch_change(plan, events, status):
+    changes = [slot for kind, slot in events if kind == "branch"]
+    return ["acquisition branch changed in slots {}".format(changes)] if changes else []
 
 
 def checks():
@@ -148,17 +160,19 @@ def checks():
          Antenna([Path(2, polar(0.7, 45))], snr_db=23)),
         first_sync, field_segments=4, level=LEVEL, carrier_offset=-3.0e-5, carrier_phase=-1.3, timing_offset=0.25,
         jumps=((2 * (first_sync + 5 * SEGMENT_SYMBOLS), 301),), seed=7)
-    # PN511 ends planted in data: one in a data segment, which must not relock, then the same position one field
-    # later after a missed field sync, which confirms it
+    # PN511 ends planted in data segments, none of which may relock or freeze: at symbol 814 of segment 1, at symbol
+    # 514 of segment 2, which is not predicted, and at symbol 814 of segment 3. After the field sync of segment 4 is
+    # missed, the same position one field later, in segment 7, confirms the one of segment 3.
     first_sync = 300 + 3 * SEGMENT_SYMBOLS
     planted = Stimulus(
-        2 * (first_sync + 8 * SEGMENT_SYMBOLS),
+        2 * (first_sync + 9 * SEGMENT_SYMBOLS),
         (Antenna([Path(0, polar(1.0, 0))], snr_db=30),
          Antenna([Path(0, polar(0.8, 60))], snr_db=28)),
         first_sync, field_segments=4, level=LEVEL, carrier_offset=2.0e-5, carrier_phase=0.3, timing_offset=0.25,
         seed=9)
-    confirm_edits = (plant_field_sync_end(planted, 1, 300), miss_field_sync(planted, 4),
-                     plant_field_sync_end(planted, 5, 300))
+    confirm_edits = (plant_field_sync_end(planted, 1, 300), plant_field_sync_end(planted, 2, 0),
+                     plant_field_sync_end(planted, 3, 300), miss_field_sync(planted, 4),
+                     plant_field_sync_end(planted, 7, 300))
 
     # a PN511 end 60 symbols late in a predicted field-sync segment, over the end of the real one
     overdue_edits = (plant_field_sync_end(planted, 4, 60),)
@@ -179,13 +193,13 @@ def checks():
         seed=13)
     alone_b = dataclasses.replace(alone_a, antennas=(Antenna([Path(0, 0.0)]), Antenna(paths, snr_db=38)))
 
-    # both antennas alike, whose pilot magnitudes over a window stay within a factor of 2
+    # both antennas alike and no field sync, so 22 pairing windows end unlocked, none of which may change the branch
+    # (a comparison of the 16-slot averages alone changes it at slot 7,167)
     alike = Stimulus(
-        2 * (first_sync + 8 * SEGMENT_SYMBOLS),
-        (Antenna([Path(0, polar(1.0, 0)), Path(7, polar(0.5, 60))], snr_db=20),
-         Antenna([Path(0, polar(1.0, 90)), Path(-3, polar(0.6, 10))], snr_db=20)),
-        first_sync, field_segments=4, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25,
-        seed=21)
+        46000,
+        (Antenna([Path(0, polar(1.0, 0)), Path(7, polar(0.5, 60))], snr_db=24),
+         Antenna([Path(0, polar(1.0, 90)), Path(-3, polar(0.6, 10))], snr_db=24)),
+        1000000, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25, seed=21)
 
     # branch a fades out six segments after lock, and branch b takes over
     fade = ((first_sync + 6 * SEGMENT_SYMBOLS, 1.0), (first_sync + 6 * SEGMENT_SYMBOLS + 50, 0.0))
@@ -203,15 +217,16 @@ def checks():
         Check("jump", jump, {"field_segments": 4, "reference_lag": 100}),
         Check("headroom", acquire, {"field_segments": 3}, adc_period=43838),
         Check("fields", acquire, {"field_segments": 2, "lock_count": 1, "loop_gains": 0x75E3}),
-        Check("confirm", planted, {"field_segments": 4}, edits=confirm_edits, expect=relock_segments([0, 5])),
+        Check("confirm", planted, {"field_segments": 4}, edits=confirm_edits,
+              expect=relock_segments([0, 7], quiet=range(1, 7))),
         Check("overdue", planted, {"field_segments": 4}, edits=overdue_edits, expect=relock_segments([0, 4])),
         Check("pulling", pulling, {"field_segments": 4}, expect=first_relock_segment(4)),
         Check("alone_a", alone_a, {"field_segments": 4}, edits=(noise_only([2, 3], 2.0, 3),),
-              expect=one_branch(0, 0)),
+              expect=one_branch(0, 0, 0)),
         Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
-              expect=one_branch(1, 0)),
-        Check("alike", alike, {"field_segments": 4}, expect=one_branch(0, 0)),
-        Check("fade", fading, {"field_segments": 4}, expect=one_branch(1, 1)),
+              expect=one_branch(1, 0, 1)),
+        Check("alike", alike, {}, expect=no_branch_change),
+        Check("fade", fading, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
     ]
 
 
@@ -303,8 +318,10 @@ def run_check(check, binary, folder, corrupt):
     front_end = FrontEnd(check.config)
     forced = [check.force_slot] if check.force_slot is not None else []
     expected = [front_end.reset_outputs()]
+    branches = [0]
     for outputs in front_end.slots(branch_a, branch_b, force_relock=forced):
         expected.append(outputs)
+        branches.append(front_end.status().get("acquisition_branch", 0))
     model_status = front_end.status()
 
     errors = []
@@ -335,8 +352,12 @@ def run_check(check, binary, folder, corrupt):
     for slot in range(1, len(expected)):
         if expected[slot]["relock"]:
             events.append(("relock", slot))
+        if expected[slot]["store_freeze"]:
+            events.append(("freeze", slot))
         if expected[slot - 1]["segment_locked"] and not expected[slot]["segment_locked"]:
             events.append(("drop", slot))
+        if branches[slot] != branches[slot - 1]:
+            events.append(("branch", slot))
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
