@@ -84,7 +84,7 @@ vcxo_pwm                half duty after     half duty after     duty kept       
                         release             release
 ======================  ==================  ==================  ==================  ==============
 
-The status registers are those at 0x20 and above and the STATUS bits ``segment_locked``, ``field_locked``, ``clear_done`` and ``port_open``. Under a capture soft reset alone the core runs no slot and its status holds. Its lock and symbol count are kept, so after the release symbols resume with the old segment timing, and ``sym_sync`` moves once when the segment-sync monitor drops the lock or the next field sync relocks.
+The status registers are those at 0x20 and above and the STATUS bits ``segment_locked``, ``field_locked``, ``clear_done``, ``port_open``, ``carrier_locked`` and ``acquisition_branch``. Under a capture soft reset alone the core runs no slot and its status holds. Its lock and symbol count are kept, so after the release symbols resume with the old segment timing, and ``sym_sync`` moves once when the segment-sync monitor drops the lock or the next field sync relocks.
 
 After the core soft reset or ``rst_n`` is released, both window offsets are 0, both branch delays 16 slots and the
 delay lines zero, and the first estimate places the windows afresh, as it does after every relock. Each unit with
@@ -201,6 +201,7 @@ Address  Name                 Reset value  Access  Bits
                                                    [3] training_enable, [4] adapt_enable
 0x02     STATUS               see text     R, W1C  [0] segment_locked, [1] field_locked, [2] clear_done,
                                                    [3] port_open, [4] bist_done, [5] bist_fail,
+                                                   [6] carrier_locked, [7] acquisition_branch,
                                                    [8] write_discarded (W1C)
 0x03     BIST_FAIL_MAP        0x0000       R       [10:0] one bit for each SRAM that failed the last BIST
 0x10     REFERENCE_LAG        0x0040       RW      [7:0] lag P of the reference path in the frozen store, even
@@ -242,7 +243,7 @@ Address  Name                 Reset value  Access  Bits
 
 The reset values of the status registers at 0x20 and above, and of the live STATUS bits, are those of the units that drive them, and the formats of the status and tuning fields are given in the sections of those units. STATUS reads 0x0000 at reset, until the clear sequence sets ``clear_done``.
 
-CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
+CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``carrier_locked`` is set while the carrier loop holds the NCO on the pilot, and no field sync brings lock without it. ``acquisition_branch`` is the antenna whose pilot, segment sync and field sync acquisition follows, 0 for ``adc_a_data`` and 1 for ``adc_b_data``. It changes only while segment lock is off, when the other antenna's pilot is more than twice as strong. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
 
 Bits 0 to 10 of BIST_FAIL_MAP stand for the SRAM instances in this order: ``corr_a_span``, ``corr_a_lag``, ``corr_b_span``, ``corr_b_lag``, ``taps_a``, ``taps_b``, ``coef_0``, ``coef_1``, ``coef_2``, ``coef_3``. Bit 10 belongs to a fifth coefficient SRAM, which exists only with more than 96 feedback taps, and reads as zero.
 

@@ -7,14 +7,22 @@ a tag that places it in the segment and field. It contains two ``adc_capture`` u
 runs on ``core_clk`` and is reset by the datapath reset. ``model/front_end.py`` (class ``FrontEnd``) is the bit-exact
 reference at the slot level.
 
-Acquisition locks carrier, pairing, segment and field timing in this order:
+Acquisition works on one branch, the acquisition branch, and locks carrier, pairing, segment and field timing in
+this order:
 
-1. The carrier loop locks the NCO to the pilot of branch A from the first slot.
+1. The carrier loop locks the NCO to the pilot of the acquisition branch from the first slot and reports carrier
+   lock once its mean phase error has stayed small.
 2. The pairing detector decides which sample of a pair is on time and slips the pairing by one sample if needed.
-3. The field-sync detector recognizes the PN511 of branch A and marks its last chip. That mark gives the symbol
-   index, the segment and the field at once, so the field sync that brings lock is already captured for estimation.
-4. The segment-sync monitor and the field-sync detector keep the lock, and a field sync found at another position
-   relocks.
+   While unlocked it also changes the acquisition branch when the other antenna's pilot is more than twice as
+   strong.
+3. With the carrier locked and the pairing settled, the field-sync detector recognizes the PN511 of the acquisition
+   branch and marks its last chip. That mark gives the symbol index, the segment and the field at once, so the field
+   sync that brings lock is already captured for estimation.
+4. The segment-sync monitor and the field-sync detector keep the lock. A field sync found at another position
+   replaces a held lock only when it is confirmed.
+
+The acquisition branch is branch A after reset. It changes only while segment lock is off, because the NCO follows
+its pilot and a change turns the phase of every estimate made before it.
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -240,40 +248,82 @@ The default thresholds suit a signal in which the symbol level 1 is about 20 ADC
 Carrier loop
 ~~~~~~~~~~~~
 
-The pilot is the DC component of branch A after derotation. Two 18-bit registers average it:
+The pilot is the DC component of a branch after derotation. Two 18-bit registers average it for the acquisition
+branch (samples c) and two more for the other branch (samples o):
 
 .. code-block:: text
 
-   Pre_new = Pre + (a_i0 + a_i1) - (Pre >> A)
-   Pim_new = Pim + (a_q0 + a_q1) - (Pim >> A)
+   Pre_new = Pre + (c_i0 + c_i1) - (Pre >> A)
+   Pim_new = Pim + (c_q0 + c_q1) - (Pim >> A)
+   Ore_new = Ore + (o_i0 + o_i1) - (Ore >> A)
+   Oim_new = Oim + (o_q0 + o_q1) - (Oim >> A)
    e = Pim >> A                                   (11 bits)
    R_new = sat28(R + (e << Ki))
    F_new = sat28(R_new + (e << Kp))
 
 R is the loop integrator, the frequency estimate. With the defaults and a pilot of about 30 counts per sample, the
-loop has a natural frequency of about 6 kHz and a damping of about 0.85. In the model it holds the NCO within
-0.03 rad rms of the carrier at 24 dB SNR, locks at once to offsets up to 5 kHz and within about five segments to
-offsets up to 20 kHz. Larger offsets must be removed by the tuner. ``nco_frequency`` is R[27:12], 20.5 Hz per step.
+loop has a natural frequency of about 6 kHz and a damping of about 0.85. In the model it holds the NCO within 0.03
+rad rms of the carrier at 24 dB SNR, locks at once to offsets up to 5 kHz and within about five segments to offsets
+up to 20 kHz. Larger offsets must be removed by the tuner. ``nco_frequency`` is R[27:12], 20.5 Hz per step. When the
+acquisition branch changes, the two pairs of averages swap at the end of the slot, so the loop goes on from the new
+branch's own pilot.
 
-Pairing detector
-~~~~~~~~~~~~~~~~
-
-Sampled at the right phase, the real part of the on-time sample takes the 8 data levels, while the sample between
-symbols is a blend of two. The on-time sample therefore has the larger mean magnitude. Over windows of 1,024 slots:
+Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each
+slot adds e and the slicing level l = Pre >> (A + 1) of the slot to two sums, E and L, which restart with the
+window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean phase error of the window.
+At the window's last slot:
 
 .. code-block:: text
 
-   D = sum(|a_i1| - |a_i0|)        (21 bits, signed)
-   S = sum(|a_i0| + |a_i1|)        (21 bits)
+   close = L > 0 and |E| <= L >> 2               (|θ| within about 7 degrees)
+   near  = L > 0 and |E| <= L >> 1               (|θ| within about 14 degrees)
+
+Three close windows in a row set ``carrier_locked``, and a window that is not near clears it. A change of the
+acquisition branch also clears it and restarts the count. A field sync is accepted only while ``carrier_locked`` is
+set (see Lock and tag), so the estimate is not taken while the loop still pulls the NCO. Lock comes at slot 767 at
+the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's unstable point slowly and locks
+later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is then refused. The unlock
+bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
+
+Pairing detector and acquisition branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sampled at the right phase, the real part of the on-time sample takes the 8 data levels, while the sample between
+symbols is a blend of two. The on-time sample therefore has the larger mean magnitude. Over windows of 1,024 slots,
+on the acquisition branch:
+
+.. code-block:: text
+
+   D = sum(|c_i1| - |c_i0|)        (21 bits, signed)
+   S = sum(|c_i0| + |c_i1|)        (21 bits)
+
+The same window sums the pilot magnitudes of both branches, from the averages at the start of each slot:
+
+.. code-block:: text
+
+   Mc = sum(|Pre >> A| + |Pim >> A|)     (24 bits)
+   Mo = sum(|Ore >> A| + |Oim >> A|)     (24 bits)
 
 A window ends in the slot in which the window counter (10 bits, counting every slot from reset) is 1,023, after that
-slot's pair is added, and both sums restart. If the segment was not locked at the start of that slot, the window
-decides: ``pairing_slip`` is set when D > S >> 6. A window that keeps the pairing settles it, and one that slips it
-leaves it unsettled until the next window keeps it. A field sync is therefore accepted only when the pairing has not
-changed for at least 1,024 slots, longer than the 640 slots that the correlator store holds, so that no estimate is
-made over samples of two pairings. While locked, windows end without a decision. The difference is 3 to 5% of S for a single path. An echo of a third of the main path at an odd
-half-symbol delay fills the blend with its own symbols and can hide the difference. The pairing then stays as it is,
-and the field-sync detector may lock on the sample between symbols.
+slot's pair is added, and all four sums restart. If the segment was not locked at the start of that slot, the
+window decides:
+
+* When Mo > 2 Mc, the acquisition branch changes at the end of the slot. The pairing is left unsettled and not
+  slipped, the field-sync detector returns to searching with score 0, and the carrier lock restarts.
+* Otherwise ``pairing_slip`` is set when D > S >> 6. A window that keeps the pairing settles it, and one that slips
+  it leaves it unsettled until the next window keeps it.
+
+A field sync is therefore accepted only when the pairing has not changed for at least 1,024 slots, longer than the
+640 slots that the correlator store holds, so that no estimate is made over samples of two pairings. While locked,
+windows end without a decision. The difference is 3 to 5% of S for a single path. An echo of a third of the main
+path at an odd half-symbol delay fills the blend with its own symbols and can hide the difference. The pairing then
+stays as it is, and the field-sync detector may lock on the sample between symbols.
+
+A single 16-slot average is too noisy for the choice, while the window sums of two antennas with alike channels
+stay close, so such antennas keep branch A. In the unit check ``alike`` a comparison of single averages changes the
+branch at slot 7,168, and the window sums never do. An antenna with noise only gives a sum near zero and is left at
+the first window end (``alone_b``). A branch change costs at least a pairing window before a field sync can be
+accepted.
 
 While locked the pairing is not checked. A timing jump by an odd number of samples is recovered when the segment-sync
 monitor drops the lock, after which the next window slips the pairing and a field sync relocks. In the model this
@@ -282,11 +332,12 @@ takes four to six segments and then the wait for the next field sync.
 Field-sync detector
 ~~~~~~~~~~~~~~~~~~~
 
-The detector slices the on-time real part of branch A against the pilot level into one chip bit per slot,
+The detector slices the on-time real part of the acquisition branch against its pilot level into one chip bit per
+slot,
 
 .. code-block:: text
 
-   b = (a_i0 - (Pre >> (A + 1)) >= 0)
+   b = (c_i0 - (Pre >> (A + 1)) >= 0)
 
 and keeps the last ten bits, h[0] being the newest. Inside the PN511 the bits satisfy the generator's recurrence
 c[n] = c[n-2] ^ c[n-3] ^ c[n-5] ^ c[n-6] ^ c[n-8] ^ c[n-9], while random data satisfies it half the time. The PN511
@@ -314,12 +365,25 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 
 1. The lock drops when the pairing detector slips or on ``force_relock``, both of which also return the field-sync
    detector to searching with score 0, or when the segment-sync monitor reports ``cfg_lock_count`` low segments in a
-   row. A drop of the segment lock also drops the field lock.
-2. A declared field sync is accepted when the pairing is settled (counting a window that ends in this slot), no slip
-   is set and no ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current
-   pair is locked and i is 514. An accepted field sync sets the segment lock and the field lock, clears the field
-   counter and the missed-field count, and arms the freeze. One that is not consistent is a relock: ``relock`` is set in
-   the next tag, ``relock_count`` rises by one (saturating at 255) and the segment-sync monitor restarts.
+   row. A drop of the segment lock also drops the field lock. A change of the acquisition branch also returns the
+   detector to searching, and happens only while unlocked.
+2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
+   ends in this slot), no slip is set and no ``force_relock`` is taken in the slot. It is consistent when the segment
+   is still locked, the current pair is locked, i is 514, and the current pair's segment is predicted or the field
+   lock is off. A valid field sync that is not consistent replaces the timing only when one of these holds:
+
+   * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
+     arriving where predicted,
+   * the current pair lies in a predicted segment after i = 514 and no field sync was accepted in that segment, so
+     the predicted one was missed,
+   * it confirms the last rejected field sync: that one had the same i and the same field counter, so it came one
+     or more whole fields earlier, and no field sync was accepted since.
+
+   A valid field sync that is consistent or replaces the timing is accepted. It sets the segment lock and the field
+   lock, clears the field counter and the missed-field count, arms the freeze and forgets the rejected one. One that
+   is not consistent is a relock: ``relock`` is set in the next tag, ``relock_count`` rises by one (saturating at 255)
+   and the segment-sync monitor restarts. A valid field sync that is neither is rejected, and its i and field counter
+   are kept for a confirmation.
 3. While locked, the next index is 515 after an accepted field sync and (i + 1) mod 832 otherwise.
 4. When the next index is 0 (a new segment), the field logic runs once. If the ending segment was predicted
    (``field_sync_segment`` of the current pair) and no field sync was accepted in it, the missed-field count rises,
@@ -334,34 +398,45 @@ While not locked the whole tag is 0. With the freeze on symbol 643 - P/2, the la
 reference path starts exactly P samples after the oldest stored sample. The freeze index is at least 516, so it
 follows the declaration (next index 515) for every P up to 254.
 
+The detector also declares field syncs on random data, at random positions. Such a declaration never moves the
+timing of a chip whose field syncs arrive where predicted, since it would need a missed field sync in the same
+segment or a second declaration at the same position after a missed one. A real change of timing relocks at the same
+field sync when the new reference path comes later than the old one within the predicted segment, since the
+predicted field sync is then missed before the new one arrives. It relocks one field later when the new path comes
+earlier, and at the latest once the field lock has dropped after ``cfg_lock_count`` missed field syncs or the
+segment-sync monitor has dropped the lock.
+
 Segment-sync monitor
 ~~~~~~~~~~~~~~~~~~~~
 
-On locked pairs with i from 0 to 3, four sums collect ±(a_i0, a_q0, b_i0, b_q0) with the signs + - - + of the
-segment sync (each sum restarts at i = 0). At i = 3 the four 14-bit averages are updated,
+On locked pairs with i from 0 to 3, a sum collects ±c_i0, the on-time real part of the acquisition branch, with the
+signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-bit average is updated,
 
 .. code-block:: text
 
    avg_new = (sum << 2)                      first segment after a relock
    avg_new = avg + sum - (avg >> 2)          otherwise
-   metric = (|avg_a_re| + |avg_a_im| + |avg_b_re| + |avg_b_im|) >> 2
+   metric = |avg_new| >> 1
 
-using the new averages. The hardware adds each symbol's sample to the average as it arrives and applies the leak with
-the sample of symbol 0, which gives the same averages at i = 3. A relock always precedes the next use, so averages left
-part-way by a loss of lock never reach the metric. A metric below ``cfg_segment_threshold`` raises a 4-bit count of low
-segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A metric at or above the
-threshold clears the count. A relock also clears it. With the default level the metric is 700 to 950 on a locked signal
-and 200 to 400 on data. After a timing jump it falls below 400 within about four segments.
+The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary
+part would only add data. The hardware adds each symbol's sample to the average as it arrives and applies the leak
+with the sample of symbol 0, which gives the same average at i = 3. A relock always precedes the next use, so an
+average left part-way by a loss of lock never reaches the metric. A metric below ``cfg_segment_threshold`` raises a
+4-bit count of low segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A
+metric at or above the threshold clears the count. A relock also clears it. With the default level the metric of a
+branch whose main path is 1.0 is 700 to 950 on a locked signal, whichever antenna carries it. In the ``relock`` case
+it is 720 to 850 while locked and 150 to 390 after the timing jump, where it is below 400 from the first segment
+sync after the jump.
 
 Timing loop
 ~~~~~~~~~~~
 
-On locked pairs the loop forms a sign-Gardner error from the real parts of branch A,
+On locked pairs the loop forms a sign-Gardner error from the real parts of the acquisition branch,
 
 .. code-block:: text
 
-   d = a_i0 - a_i0_previous
-   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = a_i1_previous
+   d = c_i0 - c_i0_previous
+   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = c_i1_previous
    T_new = sat24(T + u)
    V_new = V + u - (V >> 6)                         (18 bits)
    duty = clamp(2048 + ((T_new + (V_new << 4)) >> Kt), 0, 4095)
@@ -403,7 +478,8 @@ above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' s
 each an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers
 present in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
-and ``status()`` the status after the last slot. The model stops when fewer than two samples remain.
+and ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``. The model
+stops when fewer than two samples remain.
 
 Ports
 -----
@@ -516,10 +592,10 @@ Ports
      - in
      - 1, 1, 1, 4
      - ``core_clk``, datapath reset, slot timing
-   * - ``derot_a_i0``, ``derot_a_q0``, ``derot_a_i1``, ``derot_a_q1``, ``derot_b_i0``, ``derot_b_q0``
+   * - ``derot_a_i0`` ... ``derot_b_q1``
      - in
      - 10 each
-     - derotated pair of the slot
+     - derotated pairs of the slot
    * - ``cfg_reference_lag``, ``cfg_field_segments``, ``cfg_segment_threshold``, ``cfg_field_threshold``,
        ``cfg_lock_count``, ``cfg_loop_gains``
      - in
@@ -542,16 +618,17 @@ Ports
      - out
      - 1, 10, 1, 1, 1
      - tag of the pair on ``derot_*``
-   * - ``segment_locked``, ``field_locked``, ``relock_count``, ``nco_frequency``, ``pwm_duty``
+   * - ``segment_locked``, ``field_locked``, ``relock_count``, ``carrier_locked``, ``acquisition_branch``,
+       ``nco_frequency``, ``pwm_duty``
      - out
-     - 1, 1, 8, 16, 16
-     - status
+     - 1, 1, 8, 1, 1, 16, 16
+     - status, ``acquisition_branch`` 0 for A and 1 for B
    * - ``vcxo_pwm``
      - out
      - 1
      - VCXO control pin
 
-``pairing_slip`` is high from cycle 4 to cycle 11 of the slot that decides it. The tag
+``pairing_slip`` is high from cycle 7 to cycle 11 of the slot that decides it. The tag
 registers follow the stage convention and load at the end of cycle 11 together with the derotator outputs.
 ``segment_locked`` in the status is the lock state after the last slot.
 
