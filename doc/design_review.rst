@@ -4,6 +4,8 @@ Design review
 The plan was reviewed twice before the RTL by readers who had only the requirements and the plan, each working
 concrete cases through it. The first review gave R1 to R12, the second S1 to S3. The per-branch window that closes
 S2 changed the architecture after the RTL, and the changed plan had the same kind of review, which gave W1 to W10.
+Acquisition on either antenna changed the architecture again, and the same working of concrete cases through it gave
+A1 to A7, whose slot numbers are those of the front-end unit check (``tests/unit/front_end/run.py``).
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -224,3 +226,76 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - runs w1 and w2 (``runs/14_per_branch_window.rst``): 2,220 cells in the delay lines and 5,813 in all, a
        core of 1,432.6 um against real13's 1,323.0 (with the pipelined products), so the die misses the outline's
        area goal (``signoff/pending``)
+   * - A1
+     - The acquisition antenna fades while locked. In ``fade`` branch A (1.0) falls to zero over 50 symbols six
+       segments after lock (slot 7,531) while branch B (0.7) stays. A's segment-sync average decays by a quarter
+       a segment, so the lock drops five segments later (slot 11,696), the branch changes at the next window end
+       (12,287), and the field sync of segment 16 relocks on B (16,367): 10.6 segments without lock in fields of
+       four. In fields of 313 segments the relock waits up to a field (24.2 ms) and the symbols are valid a field
+       after it. Meanwhile the carrier and timing loops run on A's noise, and the carrier lock drops 400 slots
+       after the fade (slot 7,935), so no field sync is accepted on that noise.
+     - major
+     - Not changed. A change of branch while locked turns the shared NCO (A3) and leaves every tap in service
+       wrong, which costs as much as the relock it would save. Listed as a weakness.
+     - ``fade``
+   * - A2
+     - A change of branch at relock. The NCO turns to the new pilot and the pairing may differ on the new antenna,
+       so a field sync soon after the change would be estimated while the NCO still turns, or over samples of two
+       pairings. In ``fade`` the field sync of segment 12 (slot 13,037) comes 750 slots after the change, before
+       the new branch's first pairing window ends (13,311) and before the NCO has turned to B's pilot, 100 degrees
+       from A's (carrier lock at 14,335).
+     - medium
+     - The change leaves the pairing unsettled and clears the carrier lock, so a field sync is accepted only after
+       a whole pairing window on the new branch and three close carrier windows. The segment 12 field sync is
+       refused and segment 16 relocks. A branch taken after a fade is kept while it holds the lock, also when the
+       first antenna returns stronger, since both branches are combined in any case.
+     - ``fade``, ``alone_b``
+   * - A3
+     - The shared NCO's phase when the branch changes. In ``fade`` the pilots of A and B lie 100 degrees apart. A
+       change while locked turns the NCO and both branches' samples by 100 degrees within the loop's pull-in, the
+       taps in service were made on the old phase, and since the equalizer is real the combined output then has the
+       wrong sign, so every decision is wrong until the next swap, up to a field later.
+     - high
+     - The branch changes only while segment lock is off. The relock's own field sync is accepted after carrier
+       lock on the new pilot, so its estimate is made on the new phase (R6), and its swap replaces the taps. Between
+       the relock and that swap the taps in service are turned by the pilots' phase difference, as in W3, before
+       the point where the symbols are valid.
+     - ``fade`` (freezes at slots 16,463 and 19,791 after the relock on B)
+   * - A4
+     - Both antennas alike. Compared at a window end, the two 16-slot pilot averages of alike antennas (1.0 each,
+       90 degrees apart, 24 dB) change the branch at slot 7,168 of a stream without field syncs, which restarts the
+       carrier lock and the pairing each time. The second antenna adds nothing to the loops in either case.
+     - medium
+     - The choice compares the pilot magnitudes summed over the pairing window and changes the branch only when the
+       other sum is more than twice as large. Combining the branches for the loops would need their relative
+       phase, which only an estimate gives, so the loops keep one antenna.
+     - ``alike`` (no change in 22 unlocked windows), ``alone_a``, ``alone_b``
+   * - A5
+     - One branch's segment-sync metric on data. Taken as (\|re\| + \|im\|) / 2 of the acquisition branch, the
+       metric of the ``relock`` case's branch A reads 251 to 497 after the timing jump, above the threshold of 400
+       in five of seven segments, so the lock holds on data until a field sync one field later confirms the new
+       timing.
+     - high
+     - The metric is half the magnitude of the real average alone: the NCO is locked to that branch's pilot, so the
+       segment sync lies on the real axis. It reads 724 to 848 locked and 157 to 385 after the jump in the
+       ``relock`` case, where the lock drops in the same slot as with the metric over both branches, and a path of
+       1.0 alone holds the lock at the default threshold.
+     - ``relock``, ``alone_a``, ``alone_b``
+   * - A6
+     - A new reference path earlier than the old one. A path that takes over 10 symbols ahead of the old reference
+       ends its PN511 at i = 504 of the predicted segment, before the predicted position, so the declaration is
+       rejected, and the old one at 514 is then missed.
+     - low
+     - The new timing is confirmed by the next field's declaration at the same position, or the field lock drops
+       after LOCK_COUNT missed field syncs, so the move takes one field longer than a move to a later path.
+       Accepting a declaration before i = 514 of a predicted segment would let a false one in the first 510
+       symbols replace a good lock before the real field sync arrives.
+     - ``confirm`` (a confirmation one field later), ``overdue`` (a later position in a predicted segment)
+   * - A7
+     - A carrier that starts near 180 degrees from the NCO. The loop leaves its unstable point slowly, and in
+       ``pulling`` (170 degrees, the first field sync 700 symbols after the first sample) the NCO is still about
+       13 degrees off at the first field sync, and an estimate taken there differs in phase from all later ones.
+     - low
+     - That field sync is refused, since the carrier is not yet locked, and the next one brings lock, one field
+       later (24.2 ms in fields of 313 segments).
+     - ``pulling``

@@ -425,7 +425,7 @@ average left part-way by a loss of lock never reaches the metric. A metric below
 4-bit count of low segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A
 metric at or above the threshold clears the count. A relock also clears it. With the default level the metric of a
 branch whose main path is 1.0 is 700 to 950 on a locked signal, whichever antenna carries it. In the ``relock`` case
-it is 720 to 850 while locked and 150 to 390 after the timing jump, where it is below 400 from the first segment
+it is 724 to 848 while locked and 157 to 385 after the timing jump, where it is below 400 from the first segment
 sync after the jump.
 
 Timing loop
