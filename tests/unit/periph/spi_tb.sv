@@ -137,6 +137,8 @@ module spi_tb;
     .port_open             (status_word[0][3]),
     .bist_done             (status_word[0][4]),
     .bist_fail             (status_word[0][5]),
+    .carrier_locked        (status_word[0][6]),
+    .acquisition_branch    (status_word[0][7]),
     .bist_fail_map         (status_word[14][10:0]),
     .relock_count          (status_word[1][7:0]),
     .skipped_field_syncs   (status_word[2][7:0]),
@@ -256,7 +258,7 @@ module spi_tb;
     for (int index = 0; index < 18; index++) begin
       status_word[index] = 16'h1111 * index + 16'h0f0f;
     end
-    status_word[0] = 16'h002b;
+    status_word[0] = 16'h00eb;
 
     // an edge on every reset at the start, so the asynchronous resets act
     #(1.0);
@@ -274,7 +276,7 @@ module spi_tb;
     // identity and reset values
     expect_register(7'h00, 16'hdfe1, "id");
     expect_register(7'h01, 16'h0018, "control reset value");
-    expect_register(7'h02, 16'h002b, "status");
+    expect_register(7'h02, 16'h00eb, "status");
     for (int index = 0; index < 12; index++) begin
       expect_register(config_address[index], config_reset[index], "configuration reset value");
     end
@@ -415,11 +417,11 @@ module spi_tb;
     #(100.0);
     expect_register(7'h10, 16'd64, "discarded write");
     expect_register(7'h11, 16'd8, "discarded write");
-    expect_register(7'h02, 16'h012b, "discarded write flag");
+    expect_register(7'h02, 16'h01eb, "discarded write flag");
     write_register(7'h02, 16'h00ff);
-    expect_register(7'h02, 16'h012b, "flag ignores a write of zero");
+    expect_register(7'h02, 16'h01eb, "flag ignores a write of zero");
     write_register(7'h02, 16'h0100);
-    expect_register(7'h02, 16'h002b, "flag cleared by writing one");
+    expect_register(7'h02, 16'h00eb, "flag cleared by writing one");
     write_register(7'h10, 16'h0044);
     expect_register(7'h10, 16'h0044, "write after the flag");
 
