@@ -25,7 +25,7 @@ module pairing_detector (
   logic               stage_1;
   logic               stage_2;
   logic               stage_3;
-  logic               stage_6;
+  logic               stage_7;
   logic               closing;
   logic               ahead;
   logic               decide;
@@ -37,12 +37,12 @@ module pairing_detector (
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
       stage_3 <= 1'b0;
-      stage_6 <= 1'b0;
+      stage_7 <= 1'b0;
     end else begin
       stage_1 <= slot_active & (slot_cycle == 4'd0);
       stage_2 <= slot_active & (slot_cycle == 4'd1);
       stage_3 <= slot_active & (slot_cycle == 4'd2);
-      stage_6 <= slot_active & (slot_cycle == 4'd5);
+      stage_7 <= slot_active & (slot_cycle == 4'd6);
     end
   end
 
@@ -87,7 +87,7 @@ module pairing_detector (
     end
   end
 
-  // The window's last slot decides in cycle 6, once the pilot magnitudes of the window are compared.
+  // The window's last slot decides in cycle 7, once the pilot magnitudes of the window are compared.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       closing <= 1'b0;
@@ -98,7 +98,7 @@ module pairing_detector (
     end
   end
 
-  assign decide = stage_6 & closing;
+  assign decide = stage_7 & closing;
 
   // Decisions while unlocked. A slip leaves the pairing unsettled until a whole window keeps it, so that no field
   // sync is accepted while the correlator store still holds samples of the old pairing. A change of branch

@@ -49,6 +49,8 @@ module pilot_loop (
   logic               window_close;
   logic               window_near;
   logic [9:0]         window_slot;
+  logic               window_first;
+  logic               carrier_first;
   logic [1:0]         close_windows;
   logic signed [18:0] leak_wide;
   logic [18:0]        leak_magnitude;
@@ -58,8 +60,12 @@ module pilot_loop (
   logic               cycle_2;
   logic               cycle_3;
   logic               cycle_4;
-  logic               cycle_5;
-  logic               cycle_6;
+  logic               measure_2;
+  logic               measure_3;
+  logic               measure_4;
+  logic               measure_5;
+  logic               measure_6;
+  logic               measure_7;
   logic               slot_ending;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
@@ -71,15 +77,11 @@ module pilot_loop (
       cycle_2 <= 1'b0;
       cycle_3 <= 1'b0;
       cycle_4 <= 1'b0;
-      cycle_5 <= 1'b0;
-      cycle_6 <= 1'b0;
     end else begin
       cycle_1 <= slot_active & (slot_cycle == 4'd0);
       cycle_2 <= cycle_1;
       cycle_3 <= cycle_2;
       cycle_4 <= cycle_3;
-      cycle_5 <= cycle_4;
-      cycle_6 <= cycle_5;
     end
   end
 
@@ -106,29 +108,20 @@ module pilot_loop (
     end
   end
 
+  // The average itself is taken along with its leak, since it does not change before its update in the next cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       leak <= '0;
+      average_base <= '0;
       pair_sum <= '0;
     end else if ((slot_active && slot_cycle == 4'd0) || cycle_1 || cycle_2 || cycle_3) begin
       leak <= leak_source >>> pilot_shift;
+      average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end
   end
 
   // the imaginary leak is the phase error, and half the real leak is the slicing level
-  always_comb begin
-    if (cycle_2) begin
-      average_base = pilot_real;
-    end else if (cycle_3) begin
-      average_base = other_imag;
-    end else if (cycle_4) begin
-      average_base = other_real;
-    end else begin
-      average_base = pilot_imag;
-    end
-  end
-
   assign average_next = average_base + 18'(pair_sum) - leak;
 
   // A new acquisition branch brings its own averages along, so they swap at the end of the slot.
@@ -216,14 +209,47 @@ module pilot_loop (
 
   assign frequency_estimate = integrator;
 
+  // The measurements below run on strobes of their own, decoded from the slot cycle, which keeps them off the
+  // heavily loaded strobes of the loop.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      measure_2 <= 1'b0;
+      measure_3 <= 1'b0;
+      measure_4 <= 1'b0;
+      measure_5 <= 1'b0;
+      measure_6 <= 1'b0;
+      measure_7 <= 1'b0;
+    end else begin
+      measure_2 <= slot_active & (slot_cycle == 4'd1);
+      measure_3 <= slot_active & (slot_cycle == 4'd2);
+      measure_4 <= slot_active & (slot_cycle == 4'd3);
+      measure_5 <= slot_active & (slot_cycle == 4'd4);
+      measure_6 <= slot_active & (slot_cycle == 4'd5);
+      measure_7 <= slot_active & (slot_cycle == 4'd6);
+    end
+  end
+
+  // slot within the pairing window, with its first slots flagged ahead
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_slot <= '0;
+      window_first <= 1'b1;
+      carrier_first <= 1'b1;
+    end else if (measure_7) begin
+      window_slot <= window_slot + 1'b1;
+      window_first <= window_slot == 10'd1023;
+      carrier_first <= window_slot[7:0] == 8'd255;
+    end
+  end
+
   // carrier lock: error and level summed over windows of 256 slots, four to a pairing window
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       error_sum <= '0;
       level_sum <= '0;
-    end else if (cycle_3) begin
-      error_sum <= (window_slot[7:0] == 8'd0 ? 19'sd0 : error_sum) + 19'(error);
-      level_sum <= (window_slot[7:0] == 8'd0 ? 19'sd0 : level_sum) + 19'(pilot_level);
+    end else if (measure_3) begin
+      error_sum <= (carrier_first ? 19'sd0 : error_sum) + 19'(error);
+      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(pilot_level);
     end
   end
 
@@ -233,7 +259,7 @@ module pilot_loop (
     if (!reset_n) begin
       error_magnitude <= '0;
       level_positive <= 1'b0;
-    end else if (cycle_4) begin
+    end else if (measure_4) begin
       error_magnitude <= error_wide[19] ? 20'(-error_wide) : 20'(error_wide);
       level_positive <= level_sum > 19'sd0;
     end
@@ -244,7 +270,7 @@ module pilot_loop (
     if (!reset_n) begin
       window_close <= 1'b0;
       window_near <= 1'b0;
-    end else if (cycle_5) begin
+    end else if (measure_5) begin
       window_close <= level_positive & (error_magnitude <= 20'(level_sum >>> 2));
       window_near <= level_positive & (error_magnitude <= 20'(level_sum >>> 1));
     end
@@ -253,39 +279,42 @@ module pilot_loop (
   // three close windows in a row lock, and one that is not near unlocks
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      window_slot <= '0;
       close_windows <= '0;
       carrier_locked <= 1'b0;
     end else if (slot_ending && branch_switch) begin
       close_windows <= '0;
       carrier_locked <= 1'b0;
-    end else if (cycle_6) begin
-      window_slot <= window_slot + 1'b1;
-      if (window_slot[7:0] == 8'd255) begin
-        if (carrier_locked) begin
-          carrier_locked <= window_near;
-        end else if (!window_close) begin
-          close_windows <= '0;
-        end else if (close_windows == 2'd2) begin
-          close_windows <= '0;
-          carrier_locked <= 1'b1;
-        end else begin
-          close_windows <= close_windows + 1'b1;
-        end
+    end else if (measure_6 && window_slot[7:0] == 8'd255) begin
+      if (carrier_locked) begin
+        carrier_locked <= window_near;
+      end else if (!window_close) begin
+        close_windows <= '0;
+      end else if (close_windows == 2'd2) begin
+        close_windows <= '0;
+        carrier_locked <= 1'b1;
+      end else begin
+        close_windows <= close_windows + 1'b1;
       end
     end
   end
 
   // pilot magnitudes of both branches summed over the pairing window, from the leaks of cycles 1 to 4
   assign leak_wide = 19'(leak);
-  assign leak_magnitude = leak[17] ? 19'(-leak_wide) : 19'(leak_wide);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      leak_magnitude <= '0;
+    end else begin
+      leak_magnitude <= leak[17] ? 19'(-leak_wide) : 19'(leak_wide);
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       main_strength <= '0;
-    end else if (cycle_1) begin
-      main_strength <= (window_slot == 10'd0 ? 24'd0 : main_strength) + 24'(leak_magnitude);
-    end else if (cycle_2) begin
+    end else if (measure_2) begin
+      main_strength <= (window_first ? 24'd0 : main_strength) + 24'(leak_magnitude);
+    end else if (measure_3) begin
       main_strength <= main_strength + 24'(leak_magnitude);
     end
   end
@@ -293,9 +322,9 @@ module pilot_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       other_strength <= '0;
-    end else if (cycle_3) begin
-      other_strength <= (window_slot == 10'd0 ? 24'd0 : other_strength) + 24'(leak_magnitude);
-    end else if (cycle_4) begin
+    end else if (measure_4) begin
+      other_strength <= (window_first ? 24'd0 : other_strength) + 24'(leak_magnitude);
+    end else if (measure_5) begin
       other_strength <= other_strength + 24'(leak_magnitude);
     end
   end
@@ -303,7 +332,7 @@ module pilot_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       other_stronger <= 1'b0;
-    end else if (cycle_5) begin
+    end else if (measure_6) begin
       other_stronger <= {1'b0, other_strength} > {main_strength, 1'b0};
     end
   end

@@ -628,7 +628,7 @@ Ports
      - 1
      - VCXO control pin
 
-``pairing_slip`` is high from cycle 7 to cycle 11 of the slot that decides it. The tag
+``pairing_slip`` is high from cycle 8 to cycle 11 of the slot that decides it. The tag
 registers follow the stage convention and load at the end of cycle 11 together with the derotator outputs.
 ``segment_locked`` in the status is the lock state after the last slot.
 
