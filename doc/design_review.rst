@@ -230,13 +230,13 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - The acquisition antenna fades while locked. In ``fade`` branch A (1.0) falls to zero over 50 symbols six
        segments after lock (slot 7,531) while branch B (0.7) stays. A's segment-sync average decays by a quarter
        a segment, so the lock drops five segments later (slot 11,696), the branch changes at the next window end
-       (12,287), and the field sync of segment 16 relocks on B (16,367): 10.6 segments without lock in fields of
+       (12,287), and the field sync of segment 16 relocks on B (16,367), 10.6 segments after the fade in fields of
        four. In fields of 313 segments the relock waits up to a field (24.2 ms) and the symbols are valid a field
        after it. Meanwhile the carrier and timing loops run on A's noise, and the carrier lock drops 400 slots
        after the fade (slot 7,935), so no field sync is accepted on that noise.
      - major
      - Not changed. A change of branch while locked turns the shared NCO (A3) and leaves every tap in service
-       wrong, which costs as much as the relock it would save. Listed as a weakness.
+       wrong, which costs as much as the relock it would save. Listed as open.
      - ``fade``
    * - A2
      - A change of branch at relock. The NCO turns to the new pilot and the pairing may differ on the new antenna,
