@@ -3,16 +3,23 @@ module pilot_loop (
   input  logic               reset_n,
   input  logic               slot_active,
   input  logic [3:0]         slot_cycle,
-  input  logic [9:0]         derot_a_i0,
-  input  logic [9:0]         derot_a_q0,
-  input  logic [9:0]         derot_a_i1,
-  input  logic [9:0]         derot_a_q1,
+  input  logic [9:0]         main_i0,
+  input  logic [9:0]         main_q0,
+  input  logic [9:0]         main_i1,
+  input  logic [9:0]         main_q1,
+  input  logic [9:0]         other_i0,
+  input  logic [9:0]         other_q0,
+  input  logic [9:0]         other_i1,
+  input  logic [9:0]         other_q1,
   input  logic [2:0]         pilot_shift,
   input  logic [3:0]         proportional_shift,
   input  logic [3:0]         integral_shift,
+  input  logic               branch_switch,
   output logic [27:0]        frequency,
   output logic [27:0]        frequency_estimate,
-  output logic signed [10:0] pilot_level
+  output logic signed [10:0] pilot_level,
+  output logic               carrier_locked,
+  output logic               other_stronger
 );
 
   localparam logic signed [27:0] LIMIT_HIGH = 28'sh7ffffff;
@@ -20,8 +27,11 @@ module pilot_loop (
 
   logic signed [17:0] pilot_real;
   logic signed [17:0] pilot_imag;
+  logic signed [17:0] other_real;
+  logic signed [17:0] other_imag;
   logic signed [17:0] leak;
   logic signed [17:0] leak_source;
+  logic signed [17:0] average_base;
   logic [9:0]         pair_first;
   logic [9:0]         pair_second;
   logic signed [10:0] pair_sum;
@@ -31,14 +41,36 @@ module pilot_loop (
   logic signed [25:0] step;
   logic signed [28:0] loop_sum;
   logic signed [27:0] loop_saturated;
+  logic signed [18:0] error_sum;
+  logic signed [18:0] level_sum;
+  logic signed [19:0] error_wide;
+  logic [19:0]        error_magnitude;
+  logic               level_positive;
+  logic               window_close;
+  logic               window_near;
+  logic [9:0]         window_slot;
+  logic               window_first;
+  logic               carrier_first;
+  logic [1:0]         close_windows;
+  logic signed [18:0] leak_wide;
+  logic [18:0]        leak_magnitude;
+  logic [23:0]        main_strength;
+  logic [23:0]        other_strength;
   logic               cycle_1;
   logic               cycle_2;
   logic               cycle_3;
   logic               cycle_4;
+  logic               measure_2;
+  logic               measure_3;
+  logic               measure_4;
+  logic               measure_5;
+  logic               measure_6;
+  logic               measure_7;
+  logic               slot_ending;
 
-  // cycle 0 takes the imaginary leak and pair, cycle 1 updates the imaginary average and takes the real ones,
-  // cycle 2 updates the real average and shifts the error, cycle 3 updates the integrator and cycle 4 the
-  // frequency word
+  // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
+  // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
+  // cycle 3 and the frequency word in cycle 4.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       cycle_1 <= 1'b0;
@@ -53,28 +85,52 @@ module pilot_loop (
     end
   end
 
-  // leak of the old average and the pair of branch a, imaginary in cycle 0 and real in cycle 1
-  assign leak_source = cycle_1 ? pilot_real : pilot_imag;
-  assign pair_first = cycle_1 ? derot_a_i0 : derot_a_q0;
-  assign pair_second = cycle_1 ? derot_a_i1 : derot_a_q1;
+  assign slot_ending = slot_active & (slot_cycle == 4'd11);
 
+  // leak and pair of each average in turn
+  always_comb begin
+    if (cycle_1) begin
+      leak_source = pilot_real;
+      pair_first = main_i0;
+      pair_second = main_i1;
+    end else if (cycle_2) begin
+      leak_source = other_imag;
+      pair_first = other_q0;
+      pair_second = other_q1;
+    end else if (cycle_3) begin
+      leak_source = other_real;
+      pair_first = other_i0;
+      pair_second = other_i1;
+    end else begin
+      leak_source = pilot_imag;
+      pair_first = main_q0;
+      pair_second = main_q1;
+    end
+  end
+
+  // The average itself is taken along with its leak, since it does not change before its update in the next cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       leak <= '0;
+      average_base <= '0;
       pair_sum <= '0;
-    end else if ((slot_active && slot_cycle == 4'd0) || cycle_1) begin
+    end else if ((slot_active && slot_cycle == 4'd0) || cycle_1 || cycle_2 || cycle_3) begin
       leak <= leak_source >>> pilot_shift;
+      average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end
   end
 
   // the imaginary leak is the phase error, and half the real leak is the slicing level
-  assign average_next = (cycle_2 ? pilot_real : pilot_imag) + 18'(pair_sum) - leak;
+  assign average_next = average_base + 18'(pair_sum) - leak;
 
+  // A new acquisition branch brings its own averages along, so they swap at the end of the slot.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pilot_imag <= '0;
       error <= '0;
+    end else if (slot_ending && branch_switch) begin
+      pilot_imag <= other_imag;
     end else if (cycle_1) begin
       pilot_imag <= average_next;
       error <= leak[10:0];
@@ -85,9 +141,31 @@ module pilot_loop (
     if (!reset_n) begin
       pilot_real <= '0;
       pilot_level <= '0;
+    end else if (slot_ending && branch_switch) begin
+      pilot_real <= other_real;
     end else if (cycle_2) begin
       pilot_real <= average_next;
       pilot_level <= leak[11:1];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_imag <= '0;
+    end else if (slot_ending && branch_switch) begin
+      other_imag <= pilot_imag;
+    end else if (cycle_3) begin
+      other_imag <= average_next;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_real <= '0;
+    end else if (slot_ending && branch_switch) begin
+      other_real <= pilot_real;
+    end else if (cycle_4) begin
+      other_real <= average_next;
     end
   end
 
@@ -130,5 +208,133 @@ module pilot_loop (
   end
 
   assign frequency_estimate = integrator;
+
+  // The measurements below run on strobes of their own, decoded from the slot cycle, which keeps them off the
+  // heavily loaded strobes of the loop.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      measure_2 <= 1'b0;
+      measure_3 <= 1'b0;
+      measure_4 <= 1'b0;
+      measure_5 <= 1'b0;
+      measure_6 <= 1'b0;
+      measure_7 <= 1'b0;
+    end else begin
+      measure_2 <= slot_active & (slot_cycle == 4'd1);
+      measure_3 <= slot_active & (slot_cycle == 4'd2);
+      measure_4 <= slot_active & (slot_cycle == 4'd3);
+      measure_5 <= slot_active & (slot_cycle == 4'd4);
+      measure_6 <= slot_active & (slot_cycle == 4'd5);
+      measure_7 <= slot_active & (slot_cycle == 4'd6);
+    end
+  end
+
+  // slot within the pairing window, with its first slots flagged ahead
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_slot <= '0;
+      window_first <= 1'b1;
+      carrier_first <= 1'b1;
+    end else if (measure_7) begin
+      window_slot <= window_slot + 1'b1;
+      window_first <= window_slot == 10'd1023;
+      carrier_first <= window_slot[7:0] == 8'd255;
+    end
+  end
+
+  // carrier lock: error and level summed over windows of 256 slots, four to a pairing window
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_sum <= '0;
+      level_sum <= '0;
+    end else if (measure_3) begin
+      error_sum <= (carrier_first ? 19'sd0 : error_sum) + 19'(error);
+      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(pilot_level);
+    end
+  end
+
+  assign error_wide = 20'(error_sum);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_magnitude <= '0;
+      level_positive <= 1'b0;
+    end else if (measure_4) begin
+      error_magnitude <= error_wide[19] ? 20'(-error_wide) : 20'(error_wide);
+      level_positive <= level_sum > 19'sd0;
+    end
+  end
+
+  // mean error within a quarter of the level (about 7 degrees) or within a half (about 14 degrees)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_close <= 1'b0;
+      window_near <= 1'b0;
+    end else if (measure_5) begin
+      window_close <= level_positive & (error_magnitude <= 20'(level_sum >>> 2));
+      window_near <= level_positive & (error_magnitude <= 20'(level_sum >>> 1));
+    end
+  end
+
+  // three close windows in a row lock, and one that is not near unlocks
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      close_windows <= '0;
+      carrier_locked <= 1'b0;
+    end else if (slot_ending && branch_switch) begin
+      close_windows <= '0;
+      carrier_locked <= 1'b0;
+    end else if (measure_6 && window_slot[7:0] == 8'd255) begin
+      if (carrier_locked) begin
+        carrier_locked <= window_near;
+      end else if (!window_close) begin
+        close_windows <= '0;
+      end else if (close_windows == 2'd2) begin
+        close_windows <= '0;
+        carrier_locked <= 1'b1;
+      end else begin
+        close_windows <= close_windows + 1'b1;
+      end
+    end
+  end
+
+  // pilot magnitudes of both branches summed over the pairing window, from the leaks of cycles 1 to 4
+  assign leak_wide = 19'(leak);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      leak_magnitude <= '0;
+    end else begin
+      leak_magnitude <= leak[17] ? 19'(-leak_wide) : 19'(leak_wide);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      main_strength <= '0;
+    end else if (measure_2) begin
+      main_strength <= (window_first ? 24'd0 : main_strength) + 24'(leak_magnitude);
+    end else if (measure_3) begin
+      main_strength <= main_strength + 24'(leak_magnitude);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_strength <= '0;
+    end else if (measure_4) begin
+      other_strength <= (window_first ? 24'd0 : other_strength) + 24'(leak_magnitude);
+    end else if (measure_5) begin
+      other_strength <= other_strength + 24'(leak_magnitude);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_stronger <= 1'b0;
+    end else if (measure_6) begin
+      other_stronger <= {1'b0, other_strength} > {main_strength, 1'b0};
+    end
+  end
 
 endmodule
