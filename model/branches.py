@@ -340,7 +340,7 @@ class Branches:
         outputs.update(self.tags[tag_delay(self.config["window_lead"]) - 1])
 
         # busy, boundary count, switch and relock change at the end of the slot
-        if freeze and self.busy:
+        if freeze and not accepted:
             self.skipped_field_syncs = min(self.skipped_field_syncs + 1, COUNT_LIMIT)
         release = False
         self.swapped = 0
@@ -397,8 +397,9 @@ class Branches:
     def reestimation(self):
         # The whole re-estimation is done at the freeze because nothing it reads changes before the swap: the
         # estimates are fixed, and the taps in service stay until the swap that ends it. The stores resume at once,
-        # while the hardware's stay frozen for about 760 slots; both hold the same samples again 640 slots later,
-        # long before the next field sync of a field of two or more segments.
+        # while the hardware's stay frozen for up to FROZEN_SLOTS slots. A freeze is accepted only REFILL_SLOTS
+        # slots after the last one, when both stores hold the same 640 pairs again, so only the store positions
+        # differ, which the estimate does not depend on.
         c_a, c_b, noise_a, noise_b, found, config = self.estimates_at_freeze()
         self.estimate = (c_a, c_b, noise_a, noise_b, config)
         if self.free:

@@ -21,7 +21,7 @@ DEFAULT_CONFIG = {
     "adapt_enable": 1,
     "training_enable": 1,
     "noise_margin": 5,
-    "window_threshold": 7,
+    "window_threshold": 5,
 }
 
 

@@ -9,21 +9,31 @@ RESULT_FIRST_WORD = 64
 SUMMARY_WORD = 192
 NOISE_SATURATION = 65535
 DEFAULT_NOISE_MARGIN = 5
-DEFAULT_WINDOW_THRESHOLD = 7
+DEFAULT_WINDOW_THRESHOLD = 5
 
 # the window search covers exactly P-32 to P+32
 WINDOW_RANGE = 32
 
-# An earlier path moves the window only when it lies more than 18 lags ahead of the strongest one, beyond the nine
-# feedforward taps ahead of the equalizer's main tap, and beyond the VSB pulse's own sidelobes.
-PRECURSOR_LAGS = 18
+# lags from a path's peak to the first null of its main lobe, kept inside the window after the strongest path and
+# before an earlier path that the window takes in
+PATH_MARGIN = 4
 
-# PN sidelobe power per noise lag as 2^-12 - 2^-15 of the path energy, and the noise floor at 2^-15 of it
-SIDELOBE_SHIFTS = (12, 15)
+# lags on each side of a path lag that never count as noise, since the pulse's skirts lie there
+NOISE_GUARD = 8
+
+# PN sidelobe power per noise lag as 2^-12 - 2^-14 of the path energy, and the noise floor at 2^-15 of it
+SIDELOBE_SHIFTS = (12, 14)
 FLOOR_SHIFT = 15
 
 # cycles from the accepted pair to estimate_ready, indexed by delta // 2
-ESTIMATE_CYCLES = (9215, 9251)
+ESTIMATE_CYCLES = (9759, 9795)
+
+# A slot lasts 12 cycles or more, so an estimate spans at most FROZEN_SLOTS slot ends after its accepted slot. A
+# freeze needs REFILL_SLOTS slot ends since the last accepted one, so that 640 pairs have been stored since the store
+# resumed, or 640 since reset.
+FROZEN_SLOTS = (max(ESTIMATE_CYCLES) + 11) // 12 - 1
+REFILL_SLOTS = FROZEN_SLOTS + STORE_SAMPLES // 2 - 1
+RESET_SLOTS = REFILL_SLOTS - STORE_SAMPLES // 2
 
 
 def round_sample(value):
@@ -77,11 +87,15 @@ def signed_lag(value):
     return value - LAGS if value >= LAGS // 2 else value
 
 
+def even(value):
+    return value - (value % 2)
+
+
 def window_offset(powers, peak_lag, config):
-    # (offset, clamped) of the branch's window: the strongest lag P + k in the range, or the earliest lag more than
-    # PRECURSOR_LAGS ahead of it above the range's peak shifted right by the threshold; the offset is k rounded down
-    # to even
+    # (offset, clamped) of the branch's window, placed on the strongest lag P + k in the range unless an earlier lag
+    # above the range's peak shifted right by the threshold can join it
     reference = config["reference_lag"] % LAGS
+    lead = config["window_lead"]
     in_range = [(lag - reference + WINDOW_RANGE) % LAGS <= 2 * WINDOW_RANGE for lag in range(LAGS)]
     range_peak = 0
     range_lag = reference
@@ -91,12 +105,16 @@ def window_offset(powers, peak_lag, config):
             range_lag = lag
     level = range_peak >> config.get("window_threshold", DEFAULT_WINDOW_THRESHOLD)
     strongest = signed_lag(range_lag - reference)
-    chosen = strongest
-    for k in range(-WINDOW_RANGE, strongest - PRECURSOR_LAGS):
-        if powers[(reference + k) % LAGS] > level:
-            chosen = k
+    offset = even(strongest)
+
+    # the earliest lag ahead of that window whose own margin still leaves the strongest lag its margin
+    lowest = strongest + lead + PATH_MARGIN - (WINDOW_TAPS - 1)
+    for k in range(-WINDOW_RANGE, offset - lead):
+        candidate = even(k + lead - PATH_MARGIN)
+        if candidate >= lowest and powers[(reference + k) % LAGS] > level:
+            offset = max(candidate, -WINDOW_RANGE)
             break
-    return chosen - (chosen % 2), not in_range[peak_lag]
+    return offset, not in_range[peak_lag]
 
 
 def window_start(config, offset=0):
@@ -117,12 +135,14 @@ def estimate(samples, config):
     offset, clamped = window_offset(powers, peak_lag, config)
     threshold = peak >> config.get("noise_margin", DEFAULT_NOISE_MARGIN)
     first = window_start(config, offset)
+    paths = [power >= threshold for power in powers]
     total = 0
     count = 0
     energy = 0
     for lag in range(LAGS):
         inside = (lag - first) % LAGS < WINDOW_TAPS
-        if not inside and powers[lag] < threshold:
+        near = any(paths[(lag + distance) % LAGS] for distance in range(-NOISE_GUARD, NOISE_GUARD + 1))
+        if not inside and not near:
             total += powers[lag]
             count += 1
         else:
@@ -159,25 +179,27 @@ class SampleStore:
     def __init__(self):
         self.samples = [(0, 0)] * STORE_SAMPLES
         self.position = 0
-        self.pairs = 0
+        self.slots = RESET_SLOTS
         self.frozen = False
         self.oldest = 0
         self.config = None
 
     def capture(self, pair, store_freeze, reestimation_busy, config):
-        # pair is ((i0, q0), (i1, q1)) of 10-bit integers; returns True when a freeze is accepted
+        # called for every slot, frozen or not; pair is ((i0, q0), (i1, q1)) of 10-bit integers; returns True when a
+        # freeze is accepted
+        refilled = self.slots == REFILL_SLOTS
+        self.slots = min(self.slots + 1, REFILL_SLOTS)
         if self.frozen:
             return False
-        filled = self.pairs >= STORE_SAMPLES // 2
         for offset in range(2):
             sample = pair[offset]
             self.samples[self.position + offset] = (round_sample(sample[0]), round_sample(sample[1]))
         self.position = (self.position + 2) % STORE_SAMPLES
-        self.pairs += 1
-        if store_freeze and not reestimation_busy and filled:
+        if store_freeze and not reestimation_busy and refilled:
             self.frozen = True
             self.oldest = self.position
             self.config = dict(config)
+            self.slots = 0
             return True
         return False
 

@@ -34,8 +34,14 @@ module estimate_statistics (
   localparam logic [7:0] RANGE_HALF = 8'd32;
   localparam logic [7:0] RANGE_LAGS = 8'd64;
   localparam logic [7:0] RANGE_WORDS = 8'd33;
-  // an earlier path counts only more than 18 lags ahead of the strongest one
-  localparam logic signed [7:0] PRECURSOR_LAGS = 8'sd18;
+  // lags from a path to the first null of its main lobe, kept after the strongest path and before an earlier one
+  localparam logic [7:0] PATH_MARGIN = 8'd4;
+  localparam logic [7:0] LAST_TAP = 8'd23;
+
+  // The noise pass reads each result word twice, once four words ahead to mark path lags and once to sum it, so
+  // that every lag within 8 of a path lag is known before the lag is summed.
+  localparam logic [6:0] GUARD_WORDS = 7'd4;
+  localparam logic [7:0] PRIMING_WORDS = 8'd8;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -56,6 +62,11 @@ module estimate_statistics (
   logic [1:0]  spacing;
   logic        issue;
   logic [1:0]  issue_pipe;
+  logic        priming;
+  logic        probe_turn;
+  logic        issue_probe;
+  logic [1:0]  probe_pipe;
+  logic        component_probe;
   logic        component_active;
   logic [1:0]  component;
   logic [15:0] component_value;
@@ -64,14 +75,17 @@ module estimate_statistics (
   logic        in_flight;
 
   logic        s1_valid;
+  logic        s1_probe;
   logic        s1_imaginary;
   logic [10:0] s1_magnitude;
   logic [21:0] square;
   logic        s2_valid;
+  logic        s2_probe;
   logic        s2_imaginary;
   logic [21:0] s2_square;
   logic [21:0] partial;
   logic        s3_valid;
+  logic        s3_probe;
   logic [22:0] s3_power;
   logic [7:0]  lag;
 
@@ -80,6 +94,8 @@ module estimate_statistics (
   logic [22:0] threshold;
   logic [7:0]  window_start;
   logic [7:0]  window_position;
+  logic [17:0] path_flags;
+  logic        near_path;
   logic        noise_lag;
   logic [30:0] total;
   logic [7:0]  count;
@@ -101,10 +117,18 @@ module estimate_statistics (
   logic [22:0] window_level;
   logic [6:0]  range_first_word;
   logic        window_pass_end;
-  logic signed [7:0] lags_ahead;
+  logic [7:0]  strongest_k;
+  logic [7:0]  strongest_offset;
+  logic [7:0]  lowest_offset;
+  logic [7:0]  fit_sum;
+  logic [7:0]  fit_position;
+  logic [7:0]  end_sum;
+  logic [7:0]  end_position;
   logic        earlier_path;
   logic        earlier_found;
   logic [7:0]  earlier_lag;
+  logic [7:0]  earlier_sum;
+  logic [7:0]  earlier_offset;
   logic [7:0]  chosen_offset;
   logic [7:0]  offset_work;
   logic [7:0]  peak_position;
@@ -114,7 +138,9 @@ module estimate_statistics (
   assign issue = (spacing == 2'd0) && (
     ((state == PEAK) && (next_word < result_words) && (lag_free_ahead || finished)) ||
     ((state == WINDOW) && (next_word < RANGE_WORDS)) ||
-    ((state == NOISE) && (next_word < ALL_WORDS)));
+    ((state == NOISE) && (priming || (next_word < ALL_WORDS))));
+
+  assign issue_probe = (state == NOISE) && (priming || probe_turn);
 
   assign window_pass_end = (state == WINDOW) && (next_word == RANGE_WORDS) && !in_flight;
 
@@ -127,12 +153,32 @@ module estimate_statistics (
       spacing <= '0;
       divide_step <= '0;
       shift_step <= '0;
+      priming <= 1'b0;
+      probe_turn <= 1'b0;
     end else begin
       if (issue) begin
-        next_word <= next_word + 8'd1;
         spacing <= 2'd3;
       end else if (spacing != 2'd0) begin
         spacing <= spacing - 2'd1;
+      end
+      // the noise pass primes on the words from 124 to 3, then alternates a probe four words ahead and a sum
+      if (issue && (state == NOISE)) begin
+        if (priming) begin
+          if (next_word == PRIMING_WORDS - 8'd1) begin
+            priming <= 1'b0;
+            probe_turn <= 1'b1;
+            next_word <= '0;
+          end else begin
+            next_word <= next_word + 8'd1;
+          end
+        end else if (probe_turn) begin
+          probe_turn <= 1'b0;
+        end else begin
+          probe_turn <= 1'b1;
+          next_word <= next_word + 8'd1;
+        end
+      end else if (issue) begin
+        next_word <= next_word + 8'd1;
       end
       case (state)
         IDLE: begin
@@ -159,17 +205,18 @@ module estimate_statistics (
           if (window_pass_end) begin
             state <= NOISE;
             next_word <= '0;
+            priming <= 1'b1;
           end
         end
         NOISE: begin
-          if ((next_word == ALL_WORDS) && !in_flight) begin
+          if ((next_word == ALL_WORDS) && !priming && !in_flight) begin
             state <= DIVIDE;
             divide_step <= '0;
           end
         end
         DIVIDE: begin
           divide_step <= divide_step + 5'd1;
-          if ((count == 8'd0) || (divide_step == DIVIDE_STEPS - 5'd1)) begin
+          if (divide_step == DIVIDE_STEPS - 5'd1) begin
             state <= SUBTRACT;
           end
         end
@@ -196,12 +243,16 @@ module estimate_statistics (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       issue_pipe <= '0;
+      probe_pipe <= '0;
       component_active <= 1'b0;
+      component_probe <= 1'b0;
       component <= '0;
     end else begin
       issue_pipe <= {issue_pipe[0], issue};
+      probe_pipe <= {probe_pipe[0], issue && issue_probe};
       if (issue_pipe[1]) begin
         component_active <= 1'b1;
+        component_probe <= probe_pipe[1];
         component <= '0;
       end else if (component_active) begin
         component <= component + 2'd1;
@@ -240,25 +291,31 @@ module estimate_statistics (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       s1_valid <= 1'b0;
+      s1_probe <= 1'b0;
       s1_imaginary <= 1'b0;
       s1_magnitude <= '0;
       s2_valid <= 1'b0;
+      s2_probe <= 1'b0;
       s2_imaginary <= 1'b0;
       s2_square <= '0;
       partial <= '0;
       s3_valid <= 1'b0;
+      s3_probe <= 1'b0;
       s3_power <= '0;
     end else begin
       s1_valid <= component_active;
+      s1_probe <= component_probe;
       s1_imaginary <= component[0];
       s1_magnitude <= magnitude;
       s2_valid <= s1_valid;
+      s2_probe <= s1_probe;
       s2_imaginary <= s1_imaginary;
       s2_square <= square;
       if (s2_valid && !s2_imaginary) begin
         partial <= s2_square;
       end
       s3_valid <= s2_valid && s2_imaginary;
+      s3_probe <= s2_probe;
       s3_power <= {1'b0, partial} + {1'b0, s2_square};
     end
   end
@@ -273,20 +330,44 @@ module estimate_statistics (
       lag <= '0;
     end else if (state == THRESHOLD) begin
       lag <= {range_first_word, 1'b0};
-    end else if (s3_valid) begin
+    end else if (s3_valid && !s3_probe) begin
       lag <= lag + 8'd1;
     end
   end
 
-  // window search: the strongest lag in P-32 to P+32, or the earliest lag more than 18 ahead of it above the
-  // range's peak shifted right by the threshold
+  // Window search: the strongest lag in P-32 to P+32, or the earliest lag ahead of its window that can join it.
+  // Such a lag puts the window start 4 lags before it, and may do so while the strongest lag keeps 4 lags after it.
   assign range_position = lag - reference_lag + RANGE_HALF;
   assign in_range = range_position <= RANGE_LAGS;
-  assign lags_ahead = $signed(range_lag - lag);
-  assign earlier_path = in_range && (lags_ahead > PRECURSOR_LAGS) && (s3_power > window_level);
-  assign chosen_offset = (earlier_found ? earlier_lag : range_lag) - reference_lag;
+  assign earlier_path = (range_position >= fit_position) && (range_position < end_position) &&
+    (s3_power > window_level);
+  assign earlier_sum = earlier_lag - reference_lag + {3'd0, window_lead} - PATH_MARGIN;
+  assign earlier_offset = ($signed(earlier_sum) < -$signed(RANGE_HALF)) ? -RANGE_HALF : {earlier_sum[7:1], 1'b0};
+  assign chosen_offset = earlier_found ? earlier_offset : strongest_offset;
   assign peak_position = peak_lag_work - reference_lag + RANGE_HALF;
   assign clamped = peak_position > RANGE_LAGS;
+
+  // range positions of the earliest lag whose window keeps the strongest lag's margin, and of the first lag of the
+  // strongest lag's own window, settled during the threshold state
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      strongest_k <= '0;
+      strongest_offset <= '0;
+      lowest_offset <= '0;
+      fit_sum <= '0;
+      fit_position <= '0;
+      end_sum <= '0;
+      end_position <= '0;
+    end else if (state == THRESHOLD) begin
+      strongest_k <= range_lag - reference_lag;
+      strongest_offset <= {strongest_k[7:1], 1'b0};
+      lowest_offset <= strongest_k + {3'd0, window_lead} + PATH_MARGIN - LAST_TAP;
+      fit_sum <= ((lowest_offset + 8'd1) & 8'hfe) - {3'd0, window_lead} + PATH_MARGIN + RANGE_HALF;
+      fit_position <= fit_sum[7] ? 8'd0 : fit_sum;
+      end_sum <= strongest_offset - {3'd0, window_lead} + RANGE_HALF;
+      end_position <= end_sum[7] ? 8'd0 : end_sum;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -315,17 +396,29 @@ module estimate_statistics (
         earlier_found <= 1'b1;
         earlier_lag <= lag;
       end
-      // offsets are rounded down to even, so that every window start keeps the parity of P - lead
+      // offsets are even, so that every window start keeps the parity of P - lead
       if (window_pass_end) begin
-        offset_work <= {chosen_offset[7:1], 1'b0};
-        window_start <= reference_lag - {3'd0, window_lead} + {chosen_offset[7:1], 1'b0};
+        offset_work <= chosen_offset;
+      end
+      if (state == NOISE) begin
+        window_start <= reference_lag - {3'd0, window_lead} + offset_work;
       end
     end
   end
 
-  // noise lags lie outside the branch's own window and below the threshold
+  // A lag at or above the threshold holds a path. Noise lags lie outside the branch's own window and more than 8
+  // lags from any path lag. The flags hold lags 2n-8 to 2n+9 while word n is summed.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      path_flags <= '0;
+    end else if (s3_valid && s3_probe) begin
+      path_flags <= {path_flags[16:0], !(s3_power < threshold)};
+    end
+  end
+
+  assign near_path = lag[0] ? (path_flags[16:0] != 17'd0) : (path_flags[17:1] != 17'd0);
   assign window_position = lag - window_start;
-  assign noise_lag = (window_position >= WINDOW_TAPS) && (s3_power < threshold);
+  assign noise_lag = (window_position >= WINDOW_TAPS) && !near_path;
 
   assign shifted = {remainder, total[30]};
   assign trial = {1'b0, shifted} - {2'd0, count};
@@ -357,7 +450,7 @@ module estimate_statistics (
           peak <= s3_power;
           peak_lag_work <= lag;
         end
-      end else if (s3_valid && (state == NOISE)) begin
+      end else if (s3_valid && !s3_probe && (state == NOISE)) begin
         if (noise_lag) begin
           total <= total + {8'd0, s3_power};
           count <= count + 8'd1;
@@ -377,7 +470,7 @@ module estimate_statistics (
     end
   end
 
-  // The sidelobe power floor(E / 2^12) - floor(E / 2^15) is taken off the mean in two steps, so that it needs no
+  // The sidelobe power floor(E / 2^12) - floor(E / 2^14) is taken off the mean in two steps, so that it needs no
   // register of its own. The quotient lies below 2^23 because every noise lag lies below the peak.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -385,7 +478,7 @@ module estimate_statistics (
     end else if (state == SUBTRACT) begin
       difference <= {1'b0, total[22:0]} - {5'd0, energy[30:12]};
     end else if (state == ADD_BACK) begin
-      difference <= difference + {8'd0, energy[30:15]};
+      difference <= difference + {7'd0, energy[30:14]};
     end
   end
 
@@ -412,6 +505,10 @@ module estimate_statistics (
       address = SUMMARY_WORD;
     end else if (state == WINDOW) begin
       address = 8'd64 + {1'b0, range_first_word + next_word[6:0]};
+    end else if ((state == NOISE) && priming) begin
+      address = 8'd64 + {1'b0, next_word[6:0] - GUARD_WORDS};
+    end else if ((state == NOISE) && probe_turn) begin
+      address = 8'd64 + {1'b0, next_word[6:0] + GUARD_WORDS};
     end else begin
       address = 8'd64 + next_word;
     end

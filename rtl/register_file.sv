@@ -107,7 +107,7 @@ module register_file (
   localparam logic [3:0]  FF_STEP_RESET           = 4'd8;
   localparam logic [3:0]  FB_STEP_RESET           = 4'd8;
   localparam logic [3:0]  NOISE_MARGIN_RESET      = 4'd5;
-  localparam logic [3:0]  WINDOW_THRESHOLD_RESET  = 4'd7;
+  localparam logic [3:0]  WINDOW_THRESHOLD_RESET  = 4'd5;
 
   logic        write_toggle_sync;
   logic        write_seen;

@@ -39,6 +39,11 @@ module sample_store (
 
   localparam logic [8:0] LAST_WORD = 9'd319;
 
+  // An estimate spans at most 816 slot ends after its accepted slot, so 1,455 slot ends since then leave 640 pairs
+  // stored since the store resumed. After reset 640 slot ends fill the store.
+  localparam logic [10:0] REFILL_SLOTS = 11'd1455;
+  localparam logic [10:0] RESET_SLOTS = 11'd815;
+
   logic        slot_ending;
   logic        capture;
   logic        accept;
@@ -47,7 +52,8 @@ module sample_store (
   logic [63:0] store_word;
   logic [8:0]  word_pointer;
   logic        half;
-  logic        store_filled;
+  logic [10:0] refill_count;
+  logic        refilled;
   logic        write_pending;
   logic [8:0]  write_word;
   logic        write_in_lag;
@@ -79,7 +85,19 @@ module sample_store (
   end
 
   assign capture = slot_ending && !frozen;
-  assign accept = capture && store_freeze && !reestimation_busy && store_filled;
+  assign refilled = (refill_count == REFILL_SLOTS);
+  assign accept = capture && store_freeze && !reestimation_busy && refilled;
+
+  // slot ends since the last accepted freeze, frozen or not
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      refill_count <= RESET_SLOTS;
+    end else if (accept) begin
+      refill_count <= '0;
+    end else if (slot_ending && !refilled) begin
+      refill_count <= refill_count + 11'd1;
+    end
+  end
 
   assign rounded_pair = {
     round_sample(derot_i0),
@@ -96,7 +114,6 @@ module sample_store (
       first_pair <= '0;
       word_pointer <= '0;
       half <= 1'b0;
-      store_filled <= 1'b0;
     end else if (capture) begin
       if (!half) begin
         first_pair <= rounded_pair;
@@ -105,7 +122,6 @@ module sample_store (
       if (half) begin
         if (word_pointer == LAST_WORD) begin
           word_pointer <= '0;
-          store_filled <= 1'b1;
         end else begin
           word_pointer <= word_pointer + 9'd1;
         end

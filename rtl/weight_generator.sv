@@ -84,7 +84,9 @@ module weight_generator (
   localparam logic [15:0] RECIPROCAL_NUMERATOR = 16'd20440;
   localparam logic signed [7:0] SHIFT_OFFSET = 8'sd25;
   localparam logic [15:0] RESCALE_FACTOR = 16'd26266;
-  localparam logic [9:0] WARM_SLOTS = 10'd640;
+  // the correlators' refill rule, slot ends since the last accepted freeze, 640 after reset
+  localparam logic [10:0] REFILL_SLOTS = 11'd1455;
+  localparam logic [10:0] RESET_SLOTS = 11'd815;
 
   // A branch's output waits D = 16 - o/2 slots. After the boundary slot T of a swap, filter b changes bank in slot
   // T + 32 - min(D_old, D_new), and both delays change for the combined output of slot T + 33.
@@ -109,7 +111,7 @@ module weight_generator (
   logic        slot_end;
   logic        boundary;
   logic        accept;
-  logic [9:0]  warm_count;
+  logic [10:0] refill_count;
   logic [2:0]  boundaries;
   logic [1:0]  target_boundary;
   logic [3:0]  next_boundary;
@@ -235,8 +237,8 @@ module weight_generator (
   assign slot_first = slot_active && (slot_cycle == 4'd0);
   assign slot_end = slot_active && (slot_cycle == 4'd11);
   assign boundary = segment_locked && (symbol_index == 10'd0);
-  // the correlators take a freeze only once their stores are full, and the two rules must agree
-  assign accept = slot_end && store_freeze && !reestimation_busy && (warm_count == WARM_SLOTS);
+  // the correlators take a freeze only once their stores have refilled, and the two rules must agree
+  assign accept = slot_end && store_freeze && !reestimation_busy && (refill_count == REFILL_SLOTS);
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
@@ -244,15 +246,17 @@ module weight_generator (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      warm_count <= '0;
+      refill_count <= RESET_SLOTS;
       reestimation_busy <= 1'b0;
       boundaries <= '0;
       skipped_field_syncs <= '0;
     end else if (slot_end) begin
-      if (warm_count != WARM_SLOTS) begin
-        warm_count <= warm_count + 10'd1;
+      if (accept) begin
+        refill_count <= '0;
+      end else if (refill_count != REFILL_SLOTS) begin
+        refill_count <= refill_count + 11'd1;
       end
-      if (store_freeze && reestimation_busy && skipped_field_syncs != 8'd255) begin
+      if (store_freeze && !accept && skipped_field_syncs != 8'd255) begin
         skipped_field_syncs <= skipped_field_syncs + 8'd1;
       end
       if (accept) begin
