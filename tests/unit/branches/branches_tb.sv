@@ -3,7 +3,7 @@
 module branches_tb;
 
   localparam real CORE_HALF = 3.643;
-  localparam int MAX_SLOTS = 8192;
+  localparam int MAX_SLOTS = 16384;
   localparam int MAX_ESTIMATES = 8;
 
   logic        clock = 1'b0;
@@ -303,7 +303,10 @@ module branches_tb;
 
   // The correlators are replaced by a stand-in with their acceptance rule, a short fixed estimate time and their read
   // port, which serves the estimates of the vector files four cycles after each request.
-  int          slots_done = 0;
+  // slot ends since the last accepted freeze, at most the refill count of the correlators' stores
+  localparam int REFILL_SLOTS = 1455;
+  localparam int RESET_SLOTS = 815;
+  int          slots_done = RESET_SLOTS;
   int          estimate_next = 0;
   int          estimate_base = 0;
   int          latency_left = 0;
@@ -314,10 +317,12 @@ module branches_tb;
   logic        accept_standin;
 
   assign accept_standin = slot_active && slot_cycle == 4'd11 && store_freeze && !reestimation_busy
-                          && slots_done >= 640;
+                          && slots_done == REFILL_SLOTS;
 
   always @(posedge clock) begin
-    if (slot_active && slot_cycle == 4'd11) begin
+    if (accept_standin) begin
+      slots_done <= 0;
+    end else if (slot_active && slot_cycle == 4'd11 && slots_done != REFILL_SLOTS) begin
       slots_done <= slots_done + 1;
     end
     if (accept_standin) begin

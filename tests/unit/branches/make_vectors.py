@@ -7,41 +7,43 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 from branches import Branches, LAGS, NOMINAL_GAIN, combined_gain  # noqa: E402
+from correlator import REFILL_SLOTS, RESET_SLOTS  # noqa: E402
 
-WARM_SLOTS = 640
 ESTIMATE_LATENCY = 300
 
 # A run: configuration, segment length in test slots, slots with a relock tag, and re-estimations as (freeze slot,
 # boundary of the swap, estimate maker, window offsets found, starve) where starve leaves no idle cycle from the freeze
 # until that boundary. Every fourth segment is a field-sync segment. In even_window the first estimate places both
-# windows, the second asks for a move that the third freeze cancels, the fourth and fifth move A (its delay rising)
-# and B (falling) at field-sync segments, and after a relock the sixth places both windows again.
+# windows, the second, exactly when the correlators' stores have refilled, asks for a move that the third freeze
+# cancels, the fourth and fifth move A (its delay rising) and B (falling) at field-sync segments, and after a relock
+# the sixth places both windows again. The extra freezes are refused: before the stores are full, while a
+# re-estimation runs, and one slot before the stores have refilled.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
-        "segment": 240,
-        "extra_freezes": (600, 1000),
-        "relocks": (4400,),
+        "segment": 480,
+        "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS),
+        "relocks": (9400,),
         "reestimations": (
-            (840, 2, "paths", (0, 6), False),
-            (1560, 2, "faded", (8, 6), False),
-            (2040, 3, "weak", (2, 6), True),
-            (2760, 2, "strong", (-12, 6), False),
-            (3700, 2, "inverted", (-12, 30), False),
-            (4650, 2, "boosted", (-4, 20), False),
+            (1680, 2, "paths", (0, 6), False),
+            (1681 + REFILL_SLOTS, 2, "faded", (8, 6), False),
+            (4700, 3, "weak", (2, 6), True),
+            (6200, 2, "strong", (-12, 6), False),
+            (7700, 2, "inverted", (-12, 30), False),
+            (9650, 2, "boosted", (-4, 20), False),
         ),
-        "slots": 5300,
+        "slots": 10800,
     },
     "odd_window": {
         "config": {"reference_lag": 4, "window_lead": 9, "swap_boundary": 3},
         "segment": 200,
-        "extra_freezes": (1050,),
+        "extra_freezes": (1050, 1800),
         "relocks": (),
         "reestimations": (
             (900, 3, "paths", (0, -8), False),
-            (1700, 4, "extremes", (-32, 32), True),
+            (2500, 4, "extremes", (-32, 32), True),
         ),
-        "slots": 3100,
+        "slots": 3700,
     },
 }
 
@@ -99,13 +101,21 @@ class InjectedBranches(Branches):
     # them directly instead of correlating.
     def __init__(self, config, injected, boundaries):
         super().__init__(config, clear_lead=config["window_lead"])
+        self.refill = RESET_SLOTS
+        self.refill_slots = REFILL_SLOTS
         self.injected = list(injected)
         self.boundaries_planned = list(boundaries)
         self.current = None
         self.gains = []
 
     def capture(self, pair_a, pair_b, freeze):
-        return bool(freeze) and not self.busy and self.slots >= WARM_SLOTS
+        # the correlators' rule: slot ends since the last accepted freeze
+        refilled = self.refill == self.refill_slots
+        self.refill = min(self.refill + 1, self.refill_slots)
+        if freeze and not self.busy and refilled:
+            self.refill = 0
+            return True
+        return False
 
     def estimates_at_freeze(self):
         c_a, c_b, noise_a, noise_b, offsets = self.injected.pop(0)
@@ -149,7 +159,7 @@ def hex_value(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def make(run_name, out_dir):
+def make(run_name, out_dir, planted=False):
     run = RUNS[run_name]
     rng = random.Random(run_name)
     config = dict(run["config"])
@@ -170,6 +180,9 @@ def make(run_name, out_dir):
             starved.append((freeze_slot, first_boundary + (boundary - 2) * segment))
 
     model = InjectedBranches(config, injected, planned)
+    if planted:
+        # a freeze one slot before the stores have refilled accepted, which the RTL must refuse
+        model.refill_slots = REFILL_SLOTS - 1
     slot_lines = []
     expect_lines = []
     for slot in range(total):
@@ -256,6 +269,6 @@ def make(run_name, out_dir):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3 or sys.argv[1] not in RUNS:
-        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR")
-    make(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in ([], ["early_refill"]):
+        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill]")
+    make(sys.argv[1], sys.argv[2], sys.argv[3:] == ["early_refill"])

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit check of the matched filters, the weight generator and the combiner against model/branches.py.
-# Each run must print its PASS line; the run marked bad plants a fault in the expected values and must print FAIL.
+# Each run must print its PASS line; the runs marked bad plant a fault in the expected values and must print FAIL.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -58,6 +58,12 @@ for vectors in even_window odd_window; do
   run "$vectors" "$vectors" PASS
 done
 run even_window_corrupt even_window FAIL +corrupt
+if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_early_refill" early_refill; then
+  run even_window_early_refill even_window_early_refill FAIL
+else
+  echo "FAIL even_window_early_refill: vectors not made"
+  failed=$((failed + 1))
+fi
 
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

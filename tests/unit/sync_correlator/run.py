@@ -48,23 +48,35 @@ class Plan:
         self.full_scale = full_scale
 
 
+DEFAULT = {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 5}
+ECHOES = [(0, 1.0, 0.0), (6, 0.3, -0.2), (150, 0.35, 0.25), (40, 0.05, 0.0)]
+
 PLANS = [
-    Plan("echoes", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
-         [(0, 1.0, 0.0), (6, 0.3, -0.2), (150, 0.35, 0.25), (40, 0.05, 0.0)], 0.08),
+    Plan("echoes", DEFAULT, ECHOES, 0.08),
     Plan("early", {"reference_lag": 100, "window_lead": 20, "noise_margin": 2, "window_threshold": 7},
          [(0, 0.8, 0.5), (-30, 0.2, 0.0), (9, -0.25, 0.3)], 0.15),
     Plan("wrapped_window", {"reference_lag": 10, "window_lead": 20, "noise_margin": 15, "window_threshold": 7},
          [(0, 0.0, 1.1), (3, 0.4, 0.0)], 0.05),
     Plan("full_scale", {"reference_lag": 64, "window_lead": 8, "noise_margin": 0, "window_threshold": 0}, [], 0.0,
          full_scale=True),
-    Plan("noisy", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
-         [(0, 1.0, 0.0), (6, 0.3, -0.2), (150, 0.35, 0.25), (40, 0.05, 0.0)], 0.3),
+    Plan("noisy", DEFAULT, ECHOES, 0.3),
     # the overall peak outside P-32 to P+32, and an earlier path 24 lags ahead that a threshold of 1/8 leaves out
     Plan("clamped", {"reference_lag": 128, "window_lead": 8, "noise_margin": 5, "window_threshold": 3},
          [(0, 0.4, 0.3), (-24, 0.0, 0.15), (40, -1.0, 0.2)], 0.08),
-    # the strongest path 29 lags after P and an earlier one at P that the default threshold keeps
-    Plan("later_strongest", {"reference_lag": 64, "window_lead": 8, "noise_margin": 5, "window_threshold": 7},
-         [(0, 0.12, 0.0), (29, 0.2, -0.9)], 0.08),
+    # the strongest path 29 lags after P and an earlier one at P, too far ahead to join its window
+    Plan("later_strongest", DEFAULT, [(0, 0.12, 0.0), (29, 0.2, -0.9)], 0.08),
+    # an earlier path 12 lags ahead that joins the strongest path's window, and one 20 ahead that cannot
+    Plan("earlier_joins", DEFAULT, [(0, 1.0, 0.0), (-12, 0.3, 0.1)], 0.08),
+    Plan("earlier_too_far", DEFAULT, [(0, 1.0, 0.0), (-20, 0.3, 0.1)], 0.08),
+    # the strongest path at P+32, the end of the range, with an earlier path 12 lags ahead of it
+    Plan("range_end", DEFAULT, [(32, 0.0, 1.0), (20, 0.3, 0.0), (-30, 0.2, 0.0)], 0.08),
+    # Two equal paths 14 lags apart, and a path 248 lags late at lag 254, which the range P-32 to P+32 reaches as
+    # k = -8, so that the window wraps over lag 0 and the path's guard wraps to lag 6.
+    Plan("equal_paths", {"reference_lag": 6, "window_lead": 8, "noise_margin": 5, "window_threshold": 5},
+         [(0, 0.7, 0.0), (14, 0.0, 0.7), (248, 0.4, 0.0)], 0.08),
+    # paths every 16 lags, whose guards leave no noise lag, then every 24 lags, which leave a few
+    Plan("crowded", DEFAULT, [(16 * k - 64, 0.5 + 0.03 * k, 0.1) for k in range(16)], 0.08),
+    Plan("sparse_noise", DEFAULT, [(24 * k - 64, 0.5 + 0.03 * k, 0.1) for k in range(10)], 0.08),
 ]
 
 # The noise estimate must follow the thermal noise within this ratio once it lies above the PN sidelobes.
@@ -127,10 +139,21 @@ def build_stream(rng, symbols, field_syncs):
 def build_slots(seed):
     rng = random.Random(seed)
 
-    # reference path PN starts, spaced so that each freeze follows the previous estimate by a few hundred slots
-    pn_starts = [1500, 2901, 4250, 5700, 7100, 8500, 9900]
+    # Reference path PN starts, spaced so that each freeze comes a few dozen slots after the store has refilled,
+    # except the one that comes exactly when it has.
+    pn_starts = []
+    previous = None
+    for plan in PLANS:
+        if previous is None:
+            start = 1500
+        elif plan.name == "noisy":
+            start = previous[0] + correlator.REFILL_SLOTS + 1 + (plan.config["reference_lag"] - previous[1]) // 2
+        else:
+            start = previous[0] + 1540
+        pn_starts.append(start)
+        previous = (start, plan.config["reference_lag"])
     field_syncs = list(zip(pn_starts, PLANS))
-    symbols = 11600
+    symbols = pn_starts[-1] + 2000
     samples = build_stream(rng, symbols, field_syncs)
 
     freeze = {}
@@ -138,6 +161,16 @@ def build_slots(seed):
         # the oldest stored sample is P samples before the PN start
         last_sample = 2 * start - plan.config["reference_lag"] + correlator.STORE_SAMPLES - 1
         freeze[(last_sample - 1) // 2] = plan
+    order = sorted(freeze)
+    noisy = [plan.name for plan in PLANS].index("noisy")
+    refused = [
+        # before the store is full, during the first estimate, one slot before the store has refilled, and after
+        # it has refilled while the weight generator is busy
+        200,
+        order[0] + 100,
+        order[noisy - 1] + correlator.REFILL_SLOTS,
+        order[0] + correlator.REFILL_SLOTS + 10,
+    ]
     slots = []
     config = dict(PLANS[0].config)
     for index in range(symbols):
@@ -145,12 +178,9 @@ def build_slots(seed):
         if index in freeze:
             config = dict(freeze[index].config)
             flags["freeze"] = True
-        # ignored freezes: before the store is full, while the weight generator is busy, during an estimate
-        if index in (200, 2600):
+        if index in refused:
             flags["freeze"] = True
-            flags["busy"] = index == 2600
-        if index == min(freeze) + 100:
-            flags["freeze"] = True
+            flags["busy"] = index == refused[-1]
         idle = rng.choice((0, 0, 1, 1, 2, 3))
         slots.append((samples[2 * index], samples[2 * index + 1], flags, idle, dict(config)))
     return slots
@@ -324,6 +354,37 @@ def check(events, readies, busies, reads, finished):
     return failures
 
 
+# Each planted fault changes one rule of the model by one step, and the comparison with the RTL must fail.
+PLANTED = (
+    ("REFILL_SLOTS", -1),
+    ("NOISE_GUARD", -1),
+    ("PATH_MARGIN", -1),
+)
+
+
+def check_planted(slots, outputs):
+    failures = []
+    for name, change in PLANTED:
+        value = getattr(correlator, name)
+        setattr(correlator, name, value + change)
+        try:
+            planted = expected_events(slots)
+            with open(os.devnull, "w") as quiet:
+                standard = sys.stdout
+                sys.stdout = quiet
+                try:
+                    found = check(planted, *outputs)
+                finally:
+                    sys.stdout = standard
+        finally:
+            setattr(correlator, name, value)
+        if found:
+            print(f"planted {name} {value + change}: reported, {found[0]}")
+        else:
+            failures.append(f"planted {name} {value + change} not reported")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build/unit/sync_correlator"))
@@ -345,6 +406,7 @@ def main():
     failures = check_pn(build, arguments.threads)
     failures += check(events, *parse(output_path))
     failures += check_noise(events)
+    failures += check_planted(slots, parse(output_path))
 
     for failure in failures:
         print("FAIL", failure)

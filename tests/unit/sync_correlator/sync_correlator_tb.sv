@@ -1,6 +1,6 @@
 module sync_correlator_tb;
 
-  localparam int MAX_SLOTS = 16384;
+  localparam int MAX_SLOTS = 32768;
 
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
