@@ -216,10 +216,11 @@ Address  Name                 Reset value  Access  Bits
 0x18     FF_STEP              0x0008       RW      [3:0] feedforward LMS step, as a shift
 0x19     FB_STEP              0x0008       RW      [3:0] feedback LMS step, as a shift
 0x1A     NOISE_MARGIN         0x0005       RW      [3:0] peak-to-noise margin of the noise estimate, as a shift
-0x1B     WINDOW_THRESHOLD     0x0007       RW      [3:0] level of an earlier path that places a window, below
+0x1B     WINDOW_THRESHOLD     0x0005       RW      [3:0] level of an earlier path that joins a window, below
                                                    the strongest path, as a shift
 0x20     RELOCK_COUNT         0x0000       R       [7:0] reference path acquisitions and relocks
 0x21     SKIPPED_FIELD_SYNCS  0x0000       R       [7:0] field syncs skipped because a re-estimation was running
+                                                   or the correlation stores had not refilled
 0x22     SWAP_COUNT           0x0000       R       [7:0] tap swaps
 0x23     SWAP_BOUNDARY_LAST   0x0000       R       [2:0] segment boundary of the last tap swap
 0x24     SWAP_BOUNDARY_WORST  0x0000       R       [2:0] latest segment boundary of any tap swap
@@ -300,7 +301,9 @@ Field sync during a running re-estimation              The running re-estimation
                                                        while a re-estimation runs (from the accepted freeze to
                                                        the end of its swap, 33 slots after the swap boundary)
                                                        is ignored by both correlators and counted in
-                                                       SKIPPED_FIELD_SYNCS.
+                                                       SKIPPED_FIELD_SYNCS, and so is one that arrives before
+                                                       the correlation stores have refilled, 1,455 slots after
+                                                       the last accepted freeze.
 Field sync during a pending window move                The field sync wins. Its freeze is accepted, the move
                                                        is dropped and the new estimate decides again.
 BIST and functional access                             BIST wins. The SRAMs ignore their functional ports from

@@ -91,7 +91,11 @@ Freeze
 ------
 
 A freeze is accepted when the pair that carries ``store_freeze`` is taken, ``reestimation_busy`` is low, no estimate
-is running and 1,280 samples have been written since reset. The accepted pair is the last one stored. Its
+is running and the store has refilled, which means that at least 1,455 slots have ended since the slot of the last
+accepted freeze, or 640 since the datapath reset. An estimate takes at most 9,795 cycles and a slot at least 12, so
+the store is frozen for at most 816 of those slots, and the 640 pairs that it holds at an accepted freeze were all
+written after it resumed. The rule counts slots rather than stored pairs, so that the reference model, which has no
+cycles, decides every freeze as the correlator does. The accepted pair is the last one stored. Its
 ``cfg_reference_lag``, ``cfg_window_lead`` and ``cfg_noise_margin`` are held for the whole estimate, and
 ``estimate_ready`` falls. A freeze that is not accepted has no effect.
 
@@ -161,34 +165,49 @@ Both powers are built from the lag power
 so r is at most 2,044 in size and Q fits 23 bits. The peak is the lowest lag with the largest Q. It is reported as
 ``peak_lag`` and ``peak_power`` = floor(Q[peak] / 128).
 
-The window search covers exactly the lags P+k, k from -32 to +32, modulo 256. Its strongest lag P+k_s is the lowest
-lag with the largest Q in that range, and k_s = 0 when every Q there is zero. An earlier path moves the window only
-when it lies more than 18 lags ahead, beyond the nine feedforward taps ahead of the equalizer's main tap and beyond
-the VSB pulse's own sidelobes, which reach -18.5 dB ten lags ahead of a path. The chosen lag P+k is therefore the
-lowest lag of the range with k <= k_s - 19 and Q[P+k] > floor(Q[P+k_s] / 2^t), t = ``cfg_window_threshold``, or
-P+k_s when there is none. The default t = 7 keeps an earlier path down to 21 dB below the strongest one, so a path
-left out causes at most about -21 dB of pre-cursor. The window offset is k rounded down to even,
-o = 2 floor(k/2), from -32 to +32, and the branch's matched-filter window is the 24 lags W, W+1, ..., W+23 modulo
-256, with W = P - ``cfg_window_lead`` + o modulo 256. An estimate whose peak lies outside the range counts in
-``window_clamps``. Lags are counted modulo 256, so no setting of P or of the lead makes the weight generator read a
-store or summary word as an estimate.
+The window search covers exactly the lags P+k, k from -32 to +32, modulo 256. Its strongest lag P+k_s has the
+largest Q in that range, and k_s = 0 when every Q there is zero. Of equal powers the peak pass keeps the one with
+the lowest lag number, which is not the lowest k when P < 32 or P > 223 and the range wraps past lag 0. The lags on
+the far side of the wrap then hold paths about 220 lags late (P < 32) or early (P > 223) rather than the near ones
+that k suggests. The branch's matched-filter window is the 24 lags W, W+1, ..., W+23 modulo 256, with W = P -
+``cfg_window_lead`` + o modulo 256 for an even window offset o from -32 to +32. Without an earlier path the window
+starts ``cfg_window_lead`` lags before the strongest lag, at o_s = 2 floor(k_s/2).
 
-A lag counts as noise when it lies outside the branch's own window and Q[L] < floor(Q[peak] / 2^m),
-m = ``cfg_noise_margin``.
-Lags at or above that threshold hold a path, even outside the window, and are left out so that echoes which the
-equalizer cancels are not counted as noise. The register default m = 5 puts the threshold 15 dB below the peak,
-which removes echoes down to that level and keeps nearly every lag that holds only noise and PN sidelobes.
+An earlier path joins the window when both fit in it. The window start then moves to 4 lags before the earlier path,
+the first null of its main lobe, as long as the strongest lag keeps 4 lags after it in the window for the same
+reason. With the default lead of 8 the earliest lag that can join lies 14 lags (7 symbols) ahead of the strongest
+lag, or 15 when k_s is odd. The offset for a lag P+k is
 
-The off-path lags carry two kinds of power. Thermal noise adds 511 σ²/1,024 to Q at every lag, where σ² is the noise
-variance of a stored complex sample. The correlation of the PN511 with the rest of the stored span (the field-sync
-symbols after the PN and the data before it, through the VSB pulse at T/2 spacing) leaves sidelobes whose power
-follows the branch's own path energy. At the default window and margin they average 2.0 x 10^-4 to 2.3 x 10^-4 of
-the path energy per noise lag, measured over the bench cases' channels. At 24 dB SNR they are 11 dB above the
-thermal noise, so a mean of Q alone reports the signal level of a branch, not its noise, and a fall in SNR hardly
-changes it. The estimate therefore takes the expected sidelobe power off the mean.
+.. math::
 
-With N noise lags, E the sum of Q over every other lag (the window and the paths above the threshold), and the
-sidelobe power S = floor(E / 2^12) - floor(E / 2^15), about 2.14 x 10^-4 of E,
+   o(k) = 2 \lfloor (k + \mathrm{lead} - 4) / 2 \rfloor
+
+and the chosen lag is the lag with the lowest k in the range that lies ahead of the strongest lag's window
+(k < o_s - lead), has Q[P+k] > floor(Q[P+k_s] / 2^t), t = ``cfg_window_threshold``, and keeps the strongest lag's
+margin, o(k) >= k_s + lead + 4 - 23. The offset is then max(o(k), -32), or o_s when no lag qualifies. A path further
+ahead is left to the equalizer. The default t = 5 puts the level 15 dB below the strongest path. The strongest path's
+own skirts lie 18 dB or more below it from 9 lags ahead on (a single path in the model), so they never move the
+window. An estimate whose peak lies outside the range counts in ``window_clamps``. Lags are counted modulo 256, so no
+setting of P or of the lead makes the weight generator read a store or summary word as an estimate.
+
+A lag L holds a path when Q[L] >= floor(Q[peak] / 2^m), m = ``cfg_noise_margin``, even outside the window. A lag
+counts as noise when it lies outside the branch's own window and more than 8 lags, modulo 256, from every path lag.
+The guard keeps the skirts of each path out of the noise, since the pulse's sidelobes fall slowly, from -13.6 dB 6
+lags off a path to -18 dB at 10 lags and -22 dB at 14 (a single path in the model). The register default m = 5 puts
+the threshold 15 dB below the peak, which removes echoes down to that level with their skirts and keeps the lags
+that hold only noise and PN sidelobes.
+
+The off-path lags carry two kinds of power. Thermal noise adds 511 σ²/1,024 to Q at every lag, where σ² is the
+noise variance of a stored complex sample. The correlation of the PN511 with the rest of the stored span (the
+field-sync symbols after the PN and the data before it, through the VSB pulse at T/2 spacing) leaves sidelobes
+whose power follows the branch's own path energy. At the default window, margin and guard they average 1.7 x 10^-4
+of the path energy per noise lag, from 1.3 x 10^-4 to 2.1 x 10^-4, measured with the model on the channels of ten
+bench cases without noise. At 24 dB SNR they are about 10 dB above the thermal noise, so a mean of Q alone reports
+the signal level of a branch, not its noise, and a fall in SNR hardly changes it. The estimate therefore takes the
+expected sidelobe power off the mean.
+
+With N noise lags, E the sum of Q over every other lag (the window, the path lags and their guards), and the
+sidelobe power S = floor(E / 2^12) - floor(E / 2^14), about 1.83 x 10^-4 of E,
 
 .. math::
 
@@ -199,7 +218,7 @@ equals the thermal noise at about 22 dB SNR, so the difference follows the therm
 uncertain above it. The lower bound E / 2^15 is the thermal noise of a branch at about 21 dB SNR, just above that
 uncertainty. It caps the SNR that the weight generator can see, so two branches above it are weighted as two
 branches of equal SNR rather than by the residue of the subtraction. In the bench cases the estimate of a branch at
-14 dB SNR is 54 against a thermal noise of 70, where the mean alone gives 155.
+14 dB SNR is 60 against a thermal noise of 70, where the mean alone gives 147 (``snr_step`` in the model).
 
 The noise power is in the units of Q and the peak power in units of 128 Q, so the peak-to-noise ratio of a branch
 is 128 x ``peak_power`` / ``noise_power``. A unit path at u = 6 gives Q of about 229,000 and a peak power of about
@@ -207,10 +226,14 @@ is 128 x ``peak_power`` / ``noise_power``. A unit path at u = 6 gives Q of about
 
 The peak search runs alongside the correlation. While pass n+1 reads the span memory, the 4 result words of pass n
 are read back from the lag memory and their Q values compared, one component a cycle, for the peak and for the
-strongest lag of the window range. Both thresholds are then formed by single-bit shifts in a fixed 16 cycles. A
-window pass reads the 33 result words from the one that holds lag P-32 (or P-33) and finds the chosen lag. The noise
-pass over the 128 result words then sums Q into the noise total or into E, lag by lag. A 31-step restoring division gives the mean, and two more cycles subtract floor(E / 2^12) and
-add back floor(E / 2^15). Word 192 is written last.
+strongest lag of the window range. Both thresholds are then formed by single-bit shifts in a fixed 16 cycles, and
+the bounds of the window search alongside. A window pass reads the 33 result words from the one that holds lag P-32
+(or P-33) and finds the chosen lag. The noise pass reads every result word twice. A probe read four words ahead
+marks the path lags, and the second read sums each lag's Q into the noise total or into E, once the marks of the 8
+lags on either side are known. The pass opens with probes of words 124 to 127 and 0 to 3, for the lags around lag 0,
+and its last probes read words 0 to 3 again. A 31-step restoring division gives the mean, also when N is 0, so that
+the time stays fixed, and two more cycles subtract floor(E / 2^12) and add back floor(E / 2^14). Word 192 is written
+last.
 
 Timing
 ------
@@ -224,11 +247,11 @@ the summary outputs updated, after a fixed number of cycles that depends only on
    * - δ
      - cycles from the accepted pair to ``estimate_ready``
    * - 0
-     - 9,215
+     - 9,759
    * - 2
-     - 9,251
+     - 9,795
 
-The correlation passes take 32 x (265 + δ/2) cycles of this, the window pass 139 and the noise pass 512. The
+The correlation passes take 32 x (265 + δ/2) cycles of this, the window pass 139 and the noise pass 1,056. The
 remaining 84 cycles, or 88 when the freeze word is merged, are the store flush, the peak search of the last pass,
 which has no following pass to hide in, the thresholds, the division, the sidelobe subtraction and the summary write.
 A read on the read port requested in the cycle of the accepted pair delays a flush into ``corr_X_lag`` by one

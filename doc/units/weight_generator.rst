@@ -36,12 +36,13 @@ The tolerance of 4 keeps a window still while the strongest lag moves within one
 Sequence
 --------
 
-A field sync starts a re-estimation when its ``store_freeze`` tag meets ``reestimation_busy`` low and at least 640
-slots have passed since the datapath reset, the same rule by which the correlators accept the freeze. At the end of
-that slot ``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and
-stays low during the second run of a move. A freeze that arrives while it is high is ignored by the correlators and
-counted in ``skipped_field_syncs``. The generator never reads an estimate in the cycle of an accepted freeze, so the
-correlators' estimate time stays fixed.
+A field sync starts a re-estimation when its ``store_freeze`` tag meets ``reestimation_busy`` low and the
+correlators' stores have refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
+datapath reset), the same rule by which the correlators accept the freeze. At the end of that slot
+``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and stays low
+during the second run of a move. A freeze that arrives while it is high, or before the stores have refilled, is
+ignored by the correlators and counted in ``skipped_field_syncs``. The generator never reads an estimate in the
+cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +198,9 @@ old taps read at the new delay. Only a move or a free re-estimation changes a de
 sync and PN511 of a field-sync segment, or at the equalizer's restart.
 
 The taps of a new estimate enter service exactly at boundary ``cfg_swap_boundary`` when the writes are done in
-time and otherwise at the first boundary after them. The estimate alone takes about 9,200 cycles after the freeze,
-so boundary 1 is never met. At the nominal rate the taps are written about 10,750 cycles after a freeze at symbol
-612 (P = 64), about 840 symbols later and well before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12
+time and otherwise at the first boundary after them. The estimate alone takes about 9,800 cycles after the freeze,
+so boundary 1 is never met. At the nominal rate the taps are written about 11,300 cycles after a freeze at symbol
+612 (P = 64), about 890 symbols later and well before boundary 2 at symbol 1,664. With the ADC clock 6% fast the 12
 idle cycles take about 300 symbols, the writes end after boundary 2, and the taps enter service at boundary 3
 (``cfg_swap_boundary`` = 3 avoids a late count). The reference model has no cycles, so it takes the taps as written
 in time and swaps at boundary ``cfg_swap_boundary``, or 2 for a setting below 2, and it takes a move's taps as
@@ -230,7 +231,7 @@ written by the next field-sync segment. A late swap therefore shows as a differe
      - largest boundary of any swap since reset
    * - ``skipped_field_syncs``
      - 8
-     - freezes that arrived while busy, stops at 255
+     - freezes not accepted, while busy or before the stores had refilled, stops at 255
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
