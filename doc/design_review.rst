@@ -4,12 +4,15 @@ Design review
 The plan was reviewed twice before the RTL by readers who had only the requirements and the plan, each working
 concrete cases through it. The first review gave R1 to R12, the second S1 to S3. The per-branch window that closes
 S2 changed the architecture after the RTL, and the changed plan had the same kind of review, which gave W1 to W10.
+The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
+Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
 
-In the W rows lags are in half-symbols, P = 64 and the window lead is 8. A branch's window offset o is its start
-less P - lead, and its output delay is D = 16 - o/2 slots.
+In the W and V rows lags are in half-symbols, P = 64 and the window lead is 8. A branch's window offset o is its
+start less P - lead, and its output delay is D = 16 - o/2 slots. Error counts in the V rows are wrong symbols after
+the point of validity in the model, over two stimulus seeds, with fields of four segments.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +127,8 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - A strong echo outside the window counts as noise, so the combiner weights the worse antenna about 110 times
        too heavily.
      - major
-     - The noise power is the mean of \|c\|\ :sup:`2` over lags outside the window whose power is below the peak
-       scaled down by ``cfg_noise_margin``, so paths are excluded. The expected PN and data sidelobe power, a measured
+     - The noise power is the mean of \|c\|\ :sup:`2` over lags outside the window and more than 8 lags from any
+       lag whose power reaches the peak scaled down by ``cfg_noise_margin``, so paths are excluded (V7). The expected PN and data sidelobe power, a measured
        fraction of the paths' energy, is then taken off, so the estimate follows the thermal noise.
      - ``far_echo``; correlator unit check
    * - W1
@@ -133,12 +136,12 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
        feedforward filter. Paths 1.0 and 0.5 at lags P and P+30 on A, 0.5 and 1.0 on B: 11.7 dB SINR against
        21.0 dB with B's window on the earlier path.
      - high
-     - The window is placed at the strongest lag s in the range, unless a lag more than 18 half-symbols earlier (the
-       nine feedforward taps ahead of the main tap) has a power above the range's peak shifted right by
-       ``WINDOW_THRESHOLD`` (default 7, -21 dB). Then the earliest such lag is taken. The 18-lag guard is added to
-       the proposal because the VSB pulse's own sidelobes reach -18.5 dB ten lags ahead of a path, and a plain
-       threshold search would put every window ten lags early.
-     - correlator unit check (an earlier path above and below the threshold); ``split_paths``, ``moving_paths``
+     - Open again since V1. The window keeps the strongest lag and takes in an earlier path only up to 14 lags
+       ahead, so B's window is placed on its later path and the earlier one, 30 lags ahead, is left to the
+       equalizer: 65% of symbols wrong at 30 dB SNR, against 49% when B's window started on the earlier path. The
+       channel is beyond both placements, since either leaves a path of half the strongest one 15 symbols from
+       the window.
+     - correlator unit check (``later_strongest``, ``earlier_too_far``)
    * - W2
      - A window move at a data-segment swap changes the combined ISI profile, while the S1 rescale corrects only the
        gain. A feedback tap trained at 1.0 is needed at 0.25, the SIR falls to 2 dB, and decision-directed LMS does
@@ -166,10 +169,10 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - B's other strong path, outside B's own window, counts as noise. B's noise reads 109 times too high, its
        weight drops to 3%, and the combination loses 2.8 dB.
      - high
-     - Each correlator leaves out of its noise its own window and every lag above its peak shifted right by
-       ``NOISE_MARGIN`` (S3), wherever that lag lies, so the other strong path is not counted. The 12-lag guard
-       around each path and the exclusion of the other branch's window are not added: a path's skirts below the
-       margin still count, as in ``far_echo`` (A's noise 185 with its echo, 136 without). Listed as a weakness.
+     - Each correlator leaves out of its noise its own window, every lag at or above its peak shifted right by
+       ``NOISE_MARGIN`` wherever that lag lies, and every lag within 8 of such a lag (V7), so neither the other
+       strong path nor its skirts count. The other branch's window is not excluded, since its paths are excluded
+       where they are strong.
      - ``far_echo``, ``split_paths``; correlator unit check
    * - W5
      - A delay change at a swap reads outputs of the old window at the new delay. D from 1 to 16 replays B's
@@ -224,3 +227,89 @@ less P - lead, and its output delay is D = 16 - o/2 slots.
      - runs w1 and w2 (``runs/14_per_branch_window.rst``): 2,220 cells in the delay lines and 5,813 in all, a
        core of 1,432.6 um against real13's 1,323.0 (with the pipelined products), so the die misses the outline's
        area goal (``signoff/pending``)
+   * - V1
+     - An earlier path more than 18 lags ahead and above 2^-7 of the strongest one takes the window start, and the
+       24 taps end before the strongest path. A path of 0.1 24 lags ahead on both antennas, 38 dB: offsets -26, 86%
+       of symbols wrong. A path of 0.3 16 or 18 lags ahead: offsets -22, 84% wrong.
+     - blocker
+     - The window keeps the strongest lag. An earlier lag above 2^-``WINDOW_THRESHOLD`` of it moves the window start
+       to 4 lags before that lag only while the strongest lag keeps 4 lags after it, the first nulls of the main
+       lobes, so at lead 8 a path up to 14 lags ahead (15 for an odd k_s) joins. A path further ahead is left to
+       the equalizer. The cases give offset 0 and 17%, 1.5% and 4.4% wrong. WINDOW_THRESHOLD resets to 5 (-15 dB),
+       since the pulse's own skirts reach -18 dB 10 lags ahead and would place every window at -21 dB. A path of
+       0.2 or more beyond reach stays a miss: 31% to 70% wrong at 20 to 24 lags and 30 dB, against 48% to 86%
+       before.
+     - correlator unit check (``earlier_joins``, ``earlier_too_far``, ``clamped``); ``pre_echo`` must change,
+       since its pre-echo 20 lags ahead no longer places A's window
+   * - V2
+     - An earlier path 9 to 18 lags ahead stays outside the window, which starts 8 lags before the strongest one,
+       and the feedforward filter does not converge on it. A path of 0.3 10, 12 or 14 lags ahead: offset 0, 19%,
+       5.5% and 5.3% wrong.
+     - high
+     - The path joins the window (V1): offsets -8, -10 and -10, 9.1%, 2.3% and 2.3% wrong. The rest is not from
+       the window, since the matched filter gives a joined path the same precursor distance and the feedforward
+       filter's nine taps ahead leave its square at twice that distance. Listed as open.
+     - correlator unit check (``earlier_joins``)
+   * - V3
+     - Two paths of equal power. The peak pass keeps the lower lag number, so the earlier path wins unless the
+       range wraps past lag 0. Paths 14 lags apart give offset 0 with the later path at tap 22, or offset 4 with
+       both inside when noise lets the later one win. At 16 to 23 lags apart the later path's window leaves the
+       earlier as a precursor of equal size 8 to 11.5 symbols ahead, beyond the feedforward filter.
+     - high
+     - Offsets 0 and 4 differ by no more than the move tolerance, so no window moves between them. The far pair
+       cannot be equalized in either placement (a path of 0.8 20 lags ahead: 69% wrong). Listed as open.
+     - correlator unit check (``equal_paths``)
+   * - V4
+     - The strongest lag at the ends of the range. At P+32 the offset is 32 and D = 0. An earlier lag from P+18 on
+       joins (P+20 gives offset 24). At P-32 nothing lies ahead inside the range. A lead below 4 can ask for an
+       offset below -32.
+     - low
+     - The offset is limited to -32, and such a window keeps less than 4 lags before the earlier path.
+     - correlator unit check (``range_end``, ``wrapped_window``)
+   * - V5
+     - With P below 32 or above 223 the range wraps past lag 0. The lags on the far side of the wrap hold paths
+       about 220 lags late (P < 32) or early (P > 223), which the search takes for paths near P. A path 248 lags
+       late at lag 254 with P = 6 joins the window as an earlier path at offset -6.
+     - low
+     - Not changed. The range and the guard count lags modulo 256 as before (W9), and the host keeps P from 32 to
+       223 where late paths matter. The default is 64.
+     - correlator unit check (``equal_paths``, guard wrapping from lag 254 to lag 6)
+   * - V6
+     - A path exactly at a level. Q = floor(Q[P+k_s] / 2^t) does not move the window, and Q = floor(Q[peak] /
+       2^m) is a path lag. A path within a fraction of a dB of the window level joins in some fields only, and
+       its offset then changes by up to 10.
+     - low
+     - Not changed. A change beyond the tolerance of 4 is a move at a field-sync segment (W2), where the equalizer
+       trains. No hysteresis is added.
+     - correlator unit check (comparisons against the model at every lag)
+   * - V7
+     - The noise pass leaves out only lags at or above Q[peak] / 2^m, so the skirts of an echo below that level
+       count as noise. Branch A with an echo of 0.707 40 symbols late, B without, equal thermal noise: NOISE_A 106
+       against NOISE_B 31 at 22 dB.
+     - high
+     - Lags within 8 of a path lag are left out, which covers the skirts from -13.6 dB at 6 lags to -18 dB at 10.
+       The noise pass reads every result word twice, a probe four words ahead and the summing read (544 cycles
+       more). The sidelobe term is floor(E / 2^12) - floor(E / 2^14) for the sidelobes left with the guard. The
+       case gives 27 against 18 at 22 dB (both at their floors E / 2^15) and 59 against 56 at 17 dB, where the
+       thermal noise is 45.
+     - correlator unit check (``echoes``, ``noisy``, a planted guard of 7 reported); ``far_echo``
+   * - V8
+     - The noise count becomes small. A path with its skirts above the margin covers about 12 lags and its guard
+       adds 16, so about eight strong paths spread over all 256 lags leave few noise lags, and paths every 16 lags
+       leave none. With N = 0 the division stopped at once and the estimate ended 30 cycles early.
+     - low
+     - The division runs its 31 steps for every N, so the estimate time stays fixed. N = 0 gives 65,535 as before,
+       and the division is exact for N from 1 to 232. A small N only widens the spread of the estimate.
+     - correlator unit check (``crowded`` with N = 0, ``sparse_noise`` with N = 62)
+   * - V9
+     - A freeze is accepted once 640 pairs have been stored since reset, not since the store resumed. A timing jump
+       300 slots after an accepted freeze, with a field sync 250 symbols after the jump, brings a relock whose
+       freeze comes about 1,160 slots after the last one, when some 240 of the 640 stored pairs predate that
+       freeze, and its estimate correlates across the gap.
+     - major
+     - A freeze needs 1,455 slot ends since the last accepted one (640 after reset). An estimate spans at most 816,
+       so every accepted freeze correlates 640 pairs stored after the store resumed. The rule counts slots, so the
+       model decides every freeze as the chip does. Refused freezes count in SKIPPED_FIELD_SYNCS. The case's freeze
+       is refused, the next field sync is estimated, and no valid symbol is wrong.
+     - correlator unit check (a freeze refused one slot before the refill and one accepted at it, a planted refill
+       one slot early reported); branch unit check (the same rule in the weight generator)
