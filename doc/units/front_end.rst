@@ -325,12 +325,16 @@ branch at slot 7,168, and the window sums never do. An antenna with noise only g
 the first window end (``alone_b``). A branch change costs at least a pairing window before a field sync can be
 accepted.
 
-While locked the pairing is not checked. A timing jump of one sample keeps the lock, now on the sample between
-symbols, and only the timing loop, through the VCXO, can move the sampling back. A jump by a larger odd number of
-samples is recovered when the segment-sync monitor drops the lock, after which the next window slips the pairing and
-a field sync relocks. In the model, after jumps of three to nine samples, the lock dropped within four to ten
-segments in most runs, and the wait for the next field sync followed. In the other runs it held, as after a jump of
-one sample.
+While locked the pairing is not checked. A timing jump of one sample moves the sampling to the sample between
+symbols, where the segment-sync metric falls toward the threshold, so the lock can hold or drop. Only the timing
+loop, through the VCXO, can move the sampling back. A jump by a larger odd number of samples is recovered when the
+segment-sync monitor drops the lock, after which the next window slips the pairing and a field sync relocks. In the
+model, on four channels with up to five seeds each and the lock on the on-time sample before the jump, the lock
+dropped after 29 of 60 jumps of one sample, at the 5th to 29th segment sync after the jump, and held for the 32
+segments of the run after the other 31. After 180 odd jumps of three to nine samples it dropped at the 4th to 6th
+segment sync in 139 runs and at the 7th to 23rd in 40, and held in one. Each drop was followed by a slip and, where
+the run went on long enough, a relock, except one in which the window kept the pairing and the lock returned on the
+sample between symbols.
 
 Field-sync detector
 ~~~~~~~~~~~~~~~~~~~
@@ -426,10 +430,13 @@ part would only add data. The hardware adds each symbol's sample to the average 
 with the sample of symbol 0, which gives the same average at i = 3. A relock always precedes the next use, so an
 average left part-way by a loss of lock never reaches the metric. A metric below ``cfg_segment_threshold`` raises a
 4-bit count of low segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A
-metric at or above the threshold clears the count. A relock also clears it. With the default level the metric of a
-branch whose main path is 1.0 is 700 to 950 on a locked signal, whichever antenna carries it. In the ``relock`` case
-it is 724 to 848 while locked and 157 to 385 after the timing jump, where it is below 400 from the first segment
-sync after the jump.
+metric at or above the threshold clears the count. A relock also clears it. In the model, on four channels with up to
+five seeds each and the default level, the metric of a branch whose main path is 1.0 is 558 to 1,020 on a locked
+signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1. On data (a jump of 49
+symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump. After a jump of
+one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock`` case it is
+754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of which
+drops the lock.
 
 Timing loop
 ~~~~~~~~~~~
