@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL by readers who had only the requireme
 concrete cases through it. The first review gave R1 to R12, the second S1 to S3. The per-branch window that closes
 S2 changed the architecture after the RTL, and the changed plan had the same kind of review, which gave W1 to W10.
 Acquisition on either antenna changed the architecture again, and the same working of concrete cases through it gave
-A1 to A7, whose slot numbers are those of the front-end unit check (``tests/unit/front_end/run.py``).
+A1 to A8, whose slot numbers are those of the front-end unit check (``tests/unit/front_end/run.py``).
 The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
 Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
@@ -280,8 +280,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        timing.
      - high
      - The metric is half the magnitude of the real average alone: the NCO is locked to that branch's pilot, so the
-       segment sync lies on the real axis. It reads 724 to 848 locked and 157 to 385 after the jump in the
-       ``relock`` case, where the lock drops in the same slot as with the metric over both branches, and a path of
+       segment sync lies on the real axis. In the ``relock`` case it reads 754 to 848 locked and 731, 385 and 353 at
+       the three segment syncs after the jump, where the lock drops in the same slot as with the metric over both
+       branches, and a path of
        1.0 alone holds the lock at the default threshold.
      - ``relock``, ``alone_a``, ``alone_b``
    * - A6
@@ -302,6 +303,18 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - That field sync is refused, since the carrier is not yet locked, and the next one brings lock, one field
        later (24.2 ms in fields of 313 segments).
      - ``pulling``
+   * - A8
+     - A pairing window that ends while the carrier still pulls in. After a change to branch B on a channel with
+       0.3 on A and 1.0 on B, the window that ends at slot 2,047 with the carrier not yet locked keeps the pairing
+       and settles it in two of five stimulus seeds (7 and 41), and the field sync at slot 3,054 is accepted on the
+       sample between symbols (a locked metric of 420 to 705). The real parts that the window compares still turn
+       with the carrier, the same cause as A7.
+     - major
+     - Open. A window that ends before carrier lock should decide nothing. Made so in the model and the RTL, it moves
+       acquisition one field later in most bench cases, since the carrier locks after the second window end, and the
+       workload then loses its second re-estimation, so the cases must be rebuilt with it. Left for the next
+       freeze. Only the lock on the sample between symbols would be corrected, by the timing loop through the VCXO.
+     - none yet (a model probe with the seeds above)
    * - V1
      - An earlier path more than 18 lags ahead and above 2^-7 of the strongest one takes the window start, and the
        24 taps end before the strongest path. A path of 0.1 24 lags ahead on both antennas, 38 dB: offsets -26, 86%
