@@ -313,7 +313,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - Open. A window that ends before carrier lock should decide nothing. Made so in the model and the RTL, it moves
        acquisition one field later in most bench cases, since the carrier locks after the second window end, and the
        workload then loses its second re-estimation, so the cases must be rebuilt with it. Left for the next
-       freeze. Only the lock on the sample between symbols would be corrected, by the timing loop through the VCXO.
+       freeze.
      - none yet (a model probe with the seeds above)
    * - V1
      - An earlier path more than 18 lags ahead and above 2^-7 of the strongest one takes the window start, and the
