@@ -1344,6 +1344,25 @@ proc legalize_changed {before bound} {
         break
       }
     }
+    # Still without room: the unchanged cells within 20 um that may move give way, as last resort.
+    if {[llength $stuck] > 0} {
+      foreach inst $stuck {
+        puts "without room: [$inst getName] ([[$inst getMaster] getName]) at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] um"
+      }
+      set freed 0
+      foreach inst [cells_near $stuck 20.0 $unchanged] {
+        if {[may_yield $inst]} {
+          $inst setPlacementStatus PLACED
+          lappend yielding $inst
+          incr freed
+        }
+      }
+      puts "[llength $stuck] new cells without room; $freed unchanged cells near them free to give way"
+      set stuck [legalize $bound]
+      if {[llength $stuck] > 0} {
+        set stuck [legalize [lmap limit $bound {expr {4 * $limit}}]]
+      }
+    }
     if {[llength $stuck] > 0} {
       error "legalization: [llength $stuck] new cells without room"
     }
