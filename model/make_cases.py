@@ -394,7 +394,9 @@ def early_sync():
     first = PORT_OPEN_SYMBOL + EARLY_SYNC_SYMBOLS
     branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=41)
     branch_b = Antenna([Path(0, polar(0.8, 0))], snr_db=41)
-    lines = 2 * (first + 8 * SEGMENT_SYMBOLS) + FLUSH_LINES
+    # Acquisition waits for carrier lock and comes at the second field sync, so the stream runs to three segments
+    # after the trained one, two whole segments past the point of validity.
+    lines = 2 * (first + 11 * SEGMENT_SYMBOLS) + FLUSH_LINES
     stream = Stimulus(lines, (branch_a, branch_b), first, field_segments=segments, level=LEVEL, carrier_offset=0.0,
                       carrier_phase=np.radians(170.0), timing_offset=TIMING_OFFSET - 1.0, seed=103)
     return Case(

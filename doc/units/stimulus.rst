@@ -182,9 +182,11 @@ during a re-estimation, so that every status it expects has settled.
      - A: 0: 1.0. B: 0: 0.8
      - 41, 41
      - 4
-     - 15,354
+     - 20,346
      - the first accepted sample on time and the first field sync 700 symbols after it, just after the first pairing
-       window has settled, with the carrier at 170 degrees from the NCO's reset phase and no carrier offset
+       window has settled, with the carrier at 170 degrees from the NCO's reset phase and no carrier offset. The
+       first field sync comes before carrier lock and is not accepted, so acquisition comes at the second, and the
+       stream runs three segments past the trained field sync
    * - ``lost_a``
      - A: noise only. B: -4: 0.19, -1: 0.15, 0: 1.0
      - noise, 38
