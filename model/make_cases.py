@@ -303,18 +303,19 @@ def split_paths():
 
 
 def moving_paths():
-    # Branch B's earlier path places its first window, then fades below the window threshold, so the next estimate
-    # enters service in the old windows and B's window moves to its later path at the field-sync segment after.
+    # Branch B's earlier path, 7 symbols ahead of its strongest, joins its first window, then fades below the window
+    # threshold, so the next estimate enters service in the old windows and B's window moves onto its strongest path
+    # at the field-sync segment after.
     segments = 4
     fade = ((FIRST_FIELD_SYNC + SEGMENT_SYMBOLS + 400, 1.0), (FIRST_FIELD_SYNC + 2 * SEGMENT_SYMBOLS, 0.06))
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(30, polar(0.05, -60))], snr_db=23)
-    branch_b = Antenna([Path(0, polar(0.3, 20), fade), Path(30, polar(1.0, -100))], snr_db=23)
+    branch_b = Antenna([Path(0, polar(0.3, 20), fade), Path(14, polar(1.0, -100))], snr_db=23)
     return Case(
         make_stimulus(11, (branch_a, branch_b), 83, -0.5, field_segments=segments),
         {"field_segments": segments},
-        "paths at 0 and 1.4 us, branch B's earlier path 10 dB below its later one at the first field sync, which "
-        "places B's window on the earlier path, and faded to 35 dB below it by the second, so B's window moves at "
-        "the third",
+        "branch B's paths at 0 and 7 symbols, the earlier one 10 dB below the later at the first field sync, which "
+        "places B's window at offset 4 to take in both, and faded to 35 dB below it by the second, so B's window "
+        "moves to offset 14 at the third",
     )
 
 
@@ -350,19 +351,38 @@ def early_lock():
 
 
 def pre_echo():
-    # Branch A's pre-echo lies 15 dB below its main path, so its lags from -22 on are above the window threshold
-    # and A's window starts at offset -22, with a delay of 27 slots. The window then leaves A's main path out, which
-    # reaches the combiner as an echo 10 symbols late. Branch A's low SNR keeps that echo's share small.
+    # Branch A's pre-echo lies 15 dB below its main path and 12 lags ahead, close enough to join the window with
+    # both path margins, so A's window starts at offset -8 (a delay of 20 slots). Branch B's pre-echo lies below
+    # the window threshold.
     segments = 3
-    branch_a = Antenna([Path(-20, polar(0.18, 140)), Path(0, polar(1.0, 0))], snr_db=17)
-    branch_b = Antenna([Path(-20, polar(0.03, -80)), Path(0, polar(0.8, 60))], snr_db=26)
+    branch_a = Antenna([Path(-12, polar(0.18, 140)), Path(0, polar(1.0, 0))], snr_db=17)
+    branch_b = Antenna([Path(-12, polar(0.03, -80)), Path(0, polar(0.8, 60))], snr_db=26)
     case = Case(
         make_stimulus(6, (branch_a, branch_b), 93, -0.8, field_segments=segments),
         {"field_segments": segments},
-        "a pre-echo 10 symbols ahead of the main path on branch A, 15 dB below it, which places A's window 22 lags "
-        "before the reference (a delay of 27 slots), while branch B's window stays on its main path",
+        "a pre-echo 6 symbols ahead of the main path on branch A, 15 dB below it, which places A's window 8 lags "
+        "before the reference (a delay of 20 slots) with both paths inside, while branch B's window stays on its "
+        "main path",
     )
     case.alone = True
+
+    # 200 symbols more, so that the segment after the second swap is on the bus before the third freeze
+    case.stimulus.lines += 2 * 200
+    return case
+
+
+def early_branch():
+    # Branch B's pilot is the stronger, so acquisition follows B and the reference lag holds B's path. Branch A's
+    # only path lies 22 lags ahead of it, so A's window starts at offset -22, a delay of 27 slots.
+    segments = 3
+    branch_a = Antenna([Path(0, polar(0.5, 30))], snr_db=24)
+    branch_b = Antenna([Path(22, polar(1.0, -50))], snr_db=24)
+    case = Case(
+        make_stimulus(9, (branch_a, branch_b), 93, -0.8, field_segments=segments),
+        {"field_segments": segments},
+        "one path on each antenna, B's of 1.0 11 symbols after A's of 0.5, so acquisition follows branch B and A's "
+        "window starts 22 lags before the reference (a delay of 27 slots)",
+    )
 
     # 200 symbols more, so that the segment after the second swap is on the bus before the third freeze
     case.stimulus.lines += 2 * 200
@@ -507,6 +527,7 @@ CASES = {
     "moving_paths": moving_paths,
     "early_lock": early_lock,
     "pre_echo": pre_echo,
+    "early_branch": early_branch,
     "false_sync": false_sync,
     "early_sync": early_sync,
     "lost_a": lost_a,

@@ -27,6 +27,7 @@ module kencur_dfe_tb;
   localparam logic [6:0] REGISTER_NOISE_B_POWER = 7'h29;
   localparam logic [6:0] REGISTER_PWM_DUTY = 7'h2E;
   localparam logic [6:0] REGISTER_WINDOW_OFFSETS = 7'h2F;
+  localparam logic [6:0] REGISTER_WINDOW_MOVES = 7'h31;
   localparam logic [6:0] REGISTER_UNUSED = 7'h7F;
   localparam logic [15:0] ID_VALUE = 16'hDFE1;
   localparam logic [15:0] CONTROL_RESET_VALUE = 16'h0018;
@@ -72,9 +73,17 @@ module kencur_dfe_tb;
   localparam int ALONE_MAX = 16;
 
   // WINDOW_OFFSETS after the first swap: early_lock both windows at offset 20 (delays of 6 slots), pre_echo
-  // branch A's window at offset -22 (a delay of 27 slots) and branch B's at 0
+  // branch A's window at offset -8 (a delay of 20 slots) and branch B's at 0
   localparam logic [15:0] EARLY_LOCK_OFFSETS = 16'h1414;
-  localparam logic [15:0] PRE_ECHO_OFFSETS = 16'h00EA;
+  localparam logic [15:0] PRE_ECHO_OFFSETS = 16'h00F8;
+
+  // early_branch: acquisition on branch B, and branch A's window at offset -22, a delay of 27 slots
+  localparam logic [15:0] EARLY_BRANCH_OFFSETS = 16'h00EA;
+  localparam int STATUS_ACQUISITION_BRANCH = 7;
+
+  // moving_paths: branch B's window at offset 4 after the first swap, then one move to offset 14
+  localparam logic [15:0] MOVING_PATHS_OFFSETS = 16'h0400;
+  localparam logic [15:0] MOVING_PATHS_FINAL_OFFSETS = 16'h0E00;
 
   // Both antennas of echo_noise carry the same thermal noise, so both noise estimates must agree within this
   // factor. Each averages over about 230 independent noise lags, so the ratio of two spreads by about 9%, and 1.5
@@ -214,8 +223,8 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo", "snr_step_slip",
-      "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
+      "workload", "headroom", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
+      "snr_step_slip", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
         run_case(test);
       "single_path": begin
         run_case("single_path");
@@ -245,6 +254,7 @@ module kencur_dfe_tb;
       "far_echo": begin
         run_case("far_echo");
         run_case("pre_echo");
+        run_case("early_branch");
         run_case("echo_noise");
       end
       "reset_pin": begin
@@ -789,11 +799,21 @@ module kencur_dfe_tb;
       check_sync_spacing(0, 2);
     end
     if (name == "single_path" || name == "snr_step" || name == "fading" || name == "relock" || name == "split_paths" ||
-        name == "early_lock" || name == "pre_echo") begin
+        name == "early_lock" || name == "pre_echo" || name == "early_branch") begin
       check_slicer_after_swaps();
+    end
+    if (name == "early_branch") begin
+      check_offsets_after_first_swap(EARLY_BRANCH_OFFSETS);
+      expect_register(REGISTER_STATUS, 16'h1 << STATUS_ACQUISITION_BRANCH, 16'h1 << STATUS_ACQUISITION_BRANCH,
+                      "acquisition on branch B in early_branch");
     end
     if (name == "pre_echo") begin
       check_offsets_after_first_swap(PRE_ECHO_OFFSETS);
+    end
+    if (name == "moving_paths") begin
+      check_offsets_after_first_swap(MOVING_PATHS_OFFSETS);
+      expect_register(REGISTER_WINDOW_MOVES, 16'hffff, 16'h0001, "one window move in moving_paths");
+      expect_register(REGISTER_WINDOW_OFFSETS, 16'hffff, MOVING_PATHS_FINAL_OFFSETS, "offsets after the move");
     end
     if (name == "split_paths" || name == "early_lock" || name == "pre_echo") begin
       check_diversity_gain();

@@ -76,7 +76,7 @@ Cases
 Every case but ``early_sync`` places segment starts at stream symbol 300 + 832 k and its first field sync at stream
 symbol 1,964. The sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing
 once and locks at the first field sync (about stream symbol 2,480), except in ``snr_step_slip``, ``lost_a``, where
-branch A carries no signal, and ``early_sync``. In ``early_sync`` the odd lines are on time, so line 513 is the
+branch A carries no signal, ``early_branch``, where branch B carries the stronger signal, and ``early_sync``. In ``early_sync`` the odd lines are on time, so line 513 is the
 on-time sample of stream symbol 256, and the first field sync starts 700 symbols later, at stream symbol 956. The first pairing window ends while
 the carrier loop still pulls in, and with many seeds it keeps the wrong pairing, so the slip comes at the end of the
 second window, inside the first field sync's PN511, and acquisition waits for the second field sync. The seeds of the
@@ -165,12 +165,19 @@ during a re-estimation, so that every status it expects has settled.
      - the first field sync locks on the earlier path, so both windows start 20 lags after the reference (delays of
        6 slots), with P at 234 and the main path at lag 254, until the second field sync relocks on the main path
    * - ``pre_echo``
-     - A: -20: 0.18, 0: 1.0. B: -20: 0.03, 0: 0.8
+     - A: -12: 0.18, 0: 1.0. B: -12: 0.03, 0: 0.8
      - 17, 26
      - 3
      - 14,442
-     - branch A's pre-echo lies above the window threshold, so A's window starts 22 lags before the reference (a
-       delay of 27 slots), and A's main path reaches the combiner as an echo 10 symbols late
+     - branch A's pre-echo lies above the window threshold and close enough to join the window, so A's window
+       starts 8 lags before the reference (a delay of 20 slots) with both paths inside
+   * - ``early_branch``
+     - A: 0: 0.5. B: 22: 1.0
+     - 24, 24
+     - 3
+     - 19,434
+     - branch B's pilot is the stronger, so acquisition follows B, and A's path lies 22 lags ahead of the reference,
+       so A's window starts at offset -22 (a delay of 27 slots)
    * - ``false_sync``
      - A: 0: 1.0. B: 0: 0.8
      - 36, 36
