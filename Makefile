@@ -51,6 +51,7 @@ signoff: finish
 	$(MAKE) spef_pieces || status=1; \
 	$(MAKE) power-report FINAL_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) eye-check || status=1; \
+	$(MAKE) precursor-check || status=1; \
 	exit $$status
 
 clean:

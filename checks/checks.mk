@@ -19,7 +19,7 @@ CHECKS_STUCK_BITS = corr_a_span.macro:1P:0xa5:13:0 corr_a_lag.macro:1P:0x5a:50:1
 CHECKS_RESET_REGISTER = core.bist.bist_done$$_DFFE_PN0P_
 
 .PHONY: checks xstate-rtl xstate-netlist xstate-bad scan-shift scan-shift-bad bist-rtl bist-netlist bist-fault bist-bad \
-  eye-check
+  bench-binary eye-check precursor-check
 
 checks: xstate-rtl xstate-netlist xstate-bad scan-shift scan-shift-bad bist-rtl bist-netlist bist-fault bist-bad
 
@@ -77,10 +77,14 @@ bist-bad:
 	  --out $(CHECKS_BUILD)/bist_bad > $(CHECKS_BUILD)/bist_bad.log 2>&1
 	grep -q "ERROR bist_done 1 bist_fail 1" $(CHECKS_BUILD)/bist_bad.log
 
-# far_echo's eye after the first training, the run's one listed miss (signoff/pending), outside the sign-off bench so
-# that the run's other checks and the mutants still count
+# bench checks kept outside the sign-off bench, so that their runs' other checks and the mutants still count:
+# far_echo's eye after the first training, whose margin is small, and the valid segments of the two precursor
+# cases, a listed miss (signoff/pending)
+BENCH_BUILD = $(CHECKS_BUILD)/bench
 EYE_BUILD = $(CHECKS_BUILD)/eye
-EYE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+PRECURSOR_BUILD = $(CHECKS_BUILD)/precursor
+BENCH_JOBS ?= 2
+BENCH_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -88,14 +92,25 @@ EYE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-EYE_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-eye-check:
-	@mkdir -p $(EYE_BUILD)
+bench-binary:
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 --Mdir $(EYE_BUILD) --top-module kencur_dfe_tb \
-	  -o bench -Irtl -Itb $(EYE_MODELS) $(EYE_SOURCES) > $(EYE_BUILD)/build.log 2>&1
-	$(EYE_BUILD)/bench +test=far_echo +judge_eye +period_ns=7.286 > $(EYE_BUILD)/far_echo.log 2>&1 || true
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j $(BENCH_JOBS) --Mdir $(BENCH_BUILD) \
+	  --top-module kencur_dfe_tb -o bench -Irtl -Itb $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1
+
+eye-check: bench-binary
+	@mkdir -p $(EYE_BUILD)
+	$(BENCH_BUILD)/bench +test=far_echo +judge_eye +period_ns=7.286 > $(EYE_BUILD)/far_echo.log 2>&1 || true
 	grep "after the first training" $(EYE_BUILD)/far_echo.log
 	grep -q "^BENCH PASS" $(EYE_BUILD)/far_echo.log
 	! grep -q "BENCH FAIL" $(EYE_BUILD)/far_echo.log
+
+# every valid segment of far_precursor and near_precursor under the bar, in the fading run
+precursor-check: bench-binary
+	@mkdir -p $(PRECURSOR_BUILD)
+	$(BENCH_BUILD)/bench +test=fading +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/fading.log 2>&1 || true
+	grep "^case \|^valid symbols\|^BENCH" $(PRECURSOR_BUILD)/fading.log || true
+	grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/fading.log
+	! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/fading.log
