@@ -214,9 +214,9 @@ def fading():
     case = Case(
         make_stimulus(8, (branch_a, branch_b), 41, 0.2, field_segments=segments),
         {"field_segments": segments, "segment_threshold": 600, "lock_count": 1},
-        "the main path of branch A falls from 1.0 to 0.7 after the first swap, the second swap rescales the "
-        "feedforward taps, and segment lock is lost at the last segment, whose sync metric of 596 falls below the "
-        "threshold of 600",
+        "the main path of branch A falls from 1.0 to 0.7 after the first swap and the second swap rescales the "
+        "feedforward taps; the segment sync metric falls from 774 to 614 and ends at 620, above the case's "
+        "threshold of 600 with a lock count of 1, so segment and field lock hold to the end",
     )
     case.status = STATUS_BITS
     return case
@@ -477,8 +477,8 @@ def near_precursor():
 
 def early_freeze():
     # The stream slips forward 300 symbols after the first accepted freeze, while the store is still frozen for that
-    # estimate, by as much as puts a field-sync segment 250 symbols after the slip. The relock there arms a freeze
-    # about 400 slots after the store resumed.
+    # estimate, by as much as puts a field-sync segment 250 symbols after the slip. That field sync is off the locked
+    # timing and does not replace the lock, which still holds, so the relock comes at the next field sync.
     segments = 4
     slip = FIRST_FIELD_SYNC + FREEZE_INDEX + EARLY_FREEZE_SLIP
     skipped = segments * SEGMENT_SYMBOLS - EARLY_FREEZE_LEAD - (slip - FIRST_FIELD_SYNC)
@@ -489,9 +489,10 @@ def early_freeze():
                       jumps=((2 * slip, 2 * skipped),)),
         {"field_segments": segments},
         "one path on each antenna at 38 dB and a forward slip of the stream by {} symbols, 300 symbols after the "
-        "first accepted freeze, built so that a field-sync segment starts 250 symbols after the slip and its relock "
-        "arms a freeze about 400 slots after the store resumed, with some 240 of the 640 stored pairs from before "
-        "the first freeze".format(skipped),
+        "first accepted freeze, so that a field-sync segment starts 250 symbols after the slip; that field sync is "
+        "off the locked timing and does not replace the held lock, so the relock comes a field later at the next "
+        "field sync, whose freeze is accepted 4,489 slots after the first"
+        .format(skipped),
     )
     case.stimulus.lines -= 2 * skipped
     return case

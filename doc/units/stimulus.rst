@@ -131,7 +131,8 @@ during a re-estimation, so that every status it expects has settled.
      - 4
      - 17,304
      - the main path of branch A falls linearly over the third segment after the first field sync, and the second
-       swap rescales the feedforward taps (``ff_rescale``)
+       swap rescales the feedforward taps (``ff_rescale``). With SEGMENT_THRESHOLD 600 and LOCK_COUNT 1 the
+       segment sync metric falls from 774 to 614 and ends at 620, so both locks hold to the end
    * - ``relock``
      - A: 0: 1.0, 4: 0.1. B: 0: 0.7, 4: 0.1
      - 25, 23
@@ -224,8 +225,8 @@ during a re-estimation, so that every status it expects has settled.
      - 4
      - 23,020
      - a timing jump of 4,334 half symbols (2,167 symbols) 300 symbols after the first freeze, so that a field-sync
-       segment starts 250 symbols after it. The relock there arms a freeze about 400 slots after the store resumed
-       from the first estimate
+       segment starts 250 symbols after it. That field sync lies off the held lock's timing and does not replace
+       it, so the relock comes at the next field sync, a field later
    * - ``echo_noise``
      - A: 0: 1.0, 80: 0.707. B: 0: 1.0
      - 23.9, 22 (the same noise)
