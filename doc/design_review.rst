@@ -314,8 +314,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        since the pulse's own skirts reach -18 dB 10 lags ahead and would place every window at -21 dB. A path of
        0.2 or more beyond reach stays a miss: 31% to 70% wrong at 20 to 24 lags and 30 dB, against 48% to 86%
        before.
-     - correlator unit check (``earlier_joins``, ``earlier_too_far``, ``clamped``); ``pre_echo`` must change,
-       since its pre-echo 20 lags ahead no longer places A's window
+     - correlator unit check (``earlier_joins``, ``earlier_too_far``, ``clamped``); ``pre_echo`` (a pre-echo 12
+       lags ahead joins A's window at offset -8) and ``early_branch`` (A's window at offset -22) in the
+       ``far_echo`` run
    * - V2
      - An earlier path 9 to 18 lags ahead stays outside the window, which starts 8 lags before the strongest one,
        and the feedforward filter does not converge on it. A path of 0.3 10, 12 or 14 lags ahead: offset 0, 19%,
@@ -384,7 +385,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - major
      - A freeze needs 1,455 slot ends since the last accepted one (640 after reset). An estimate spans at most 816,
        so every accepted freeze correlates 640 pairs stored after the store resumed. The rule counts slots, so the
-       model decides every freeze as the chip does. Refused freezes count in SKIPPED_FIELD_SYNCS. The case's freeze
-       is refused, the next field sync is estimated, and no valid symbol is wrong.
+       model decides every freeze as the chip does. Refused freezes count in SKIPPED_FIELD_SYNCS. With the
+       acquisition rules (A rows) the field sync after the jump no longer replaces the held lock, so the relock
+       and its freeze come a field later (4,489 slots after the last freeze in ``early_freeze``, model), and the
+       valid segment after it reads 4.40 on the bench. No bench case reaches the refill wait.
      - correlator unit check (a freeze refused one slot before the refill and one accepted at it, a planted refill
        one slot early reported); branch unit check (the same rule in the weight generator)
