@@ -475,6 +475,21 @@ def near_precursor():
                                    "below it 5 symbols ahead in the same phase, at 38 dB")
 
 
+def weak_precursor():
+    # Branch B's earlier path 10 lags ahead lies just below the window level: its two strongest lags reach 0.68 and
+    # 0.65 of it, so B's window stays at offset 0, while their squared real parts together lie above the level. A
+    # window test that reads the power pipeline between two lag powers would take the path in.
+    segments = 4
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=30)
+    branch_b = Antenna([Path(-10, polar(0.16, 90)), Path(0, polar(0.8, 40))], snr_db=30)
+    return Case(
+        make_stimulus(7, (branch_a, branch_b), 121, -0.6, field_segments=segments),
+        {"field_segments": segments},
+        "one path on branch A and on branch B a main path of 0.8 with an earlier path of 0.16 5 symbols ahead, whose "
+        "lag powers lie just below B's window level, so that both windows stay at offset 0, at 30 dB",
+    )
+
+
 def early_freeze():
     # The stream slips forward 300 symbols after the first accepted freeze, while the store is still frozen for that
     # estimate, by as much as puts a field-sync segment 250 symbols after the slip. That field sync is off the locked
@@ -535,6 +550,7 @@ CASES = {
     "lost_b": lost_b,
     "far_precursor": far_precursor,
     "near_precursor": near_precursor,
+    "weak_precursor": weak_precursor,
     "early_freeze": early_freeze,
     "echo_noise": echo_noise,
 }

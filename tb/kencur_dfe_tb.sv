@@ -81,6 +81,9 @@ module kencur_dfe_tb;
   localparam logic [15:0] EARLY_BRANCH_OFFSETS = 16'h00EA;
   localparam int STATUS_ACQUISITION_BRANCH = 7;
 
+  // weak_precursor: branch B's earlier path just below the window level leaves both windows at offset 0
+  localparam logic [15:0] WEAK_PRECURSOR_OFFSETS = 16'h0000;
+
   // moving_paths: branch B's window at offset 4 after the first swap, then one move to offset 14
   localparam logic [15:0] MOVING_PATHS_OFFSETS = 16'h0400;
   localparam logic [15:0] MOVING_PATHS_FINAL_OFFSETS = 16'h0E00;
@@ -224,7 +227,7 @@ module kencur_dfe_tb;
 
     case (test)
       "workload", "headroom", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
-      "snr_step_slip", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
+      "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
         run_case(test);
       "single_path": begin
         run_case("single_path");
@@ -244,6 +247,7 @@ module kencur_dfe_tb;
         run_case("snr_step_slip");
         run_case("lost_a");
         run_case("lost_b");
+        run_case("weak_precursor");
       end
       "relock": begin
         run_case("relock");
@@ -815,6 +819,9 @@ module kencur_dfe_tb;
     if (name == "pre_echo") begin
       check_offsets_after_first_swap(PRE_ECHO_OFFSETS);
     end
+    if (name == "weak_precursor") begin
+      check_offsets_after_first_swap(WEAK_PRECURSOR_OFFSETS);
+    end
     if (name == "moving_paths") begin
       check_offsets_after_first_swap(MOVING_PATHS_OFFSETS);
       expect_register(REGISTER_WINDOW_MOVES, 16'hffff, 16'h0001, "one window move in moving_paths");
@@ -842,7 +849,7 @@ module kencur_dfe_tb;
     // Every segment of valid symbols up to the end of the case. The precursor cases miss the bar, so they are
     // judged on it only with +judge_precursors, which the own check precursor-check gives.
     if (name == "false_sync" || name == "early_sync" || name == "lost_a" || name == "lost_b" ||
-        name == "early_freeze") begin
+        name == "early_freeze" || name == "weak_precursor") begin
       check_valid_symbols(1'b1);
     end
     if (name == "far_precursor" || name == "near_precursor") begin

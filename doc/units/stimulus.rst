@@ -219,6 +219,12 @@ during a re-estimation, so that every status it expects has settled.
      - 4
      - 15,706
      - an earlier path 10.5 dB below the main path and 5 symbols ahead of it on both antennas, in its phase
+   * - ``weak_precursor``
+     - A: 0: 1.0. B: -10: 0.16, 0: 0.8
+     - 30, 30
+     - 4
+     - 15,706
+     - branch B's earlier path lies just below B's window level, so both windows stay at offset 0
    * - ``early_freeze``
      - A: 0: 1.0. B: 0: 0.8
      - 38, 38
