@@ -195,6 +195,11 @@ describes each case. The cases are described in the stimulus section.
      - 7,596
      - 5,339
      - 2
+   * - ``weak_precursor``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 2
    * - ``early_freeze``
      - 23,020
      - 11,253
@@ -278,7 +283,7 @@ listed symbols have arrived.
        SWAP_BOUNDARY_LAST (2). In ``early_sync`` the slicer error of every segment of valid symbols, two whole
        segments of them
    * - ``snr_step``
-     - ``snr_step``, then ``snr_step_slip``, ``lost_a`` and ``lost_b``
+     - ``snr_step``, then ``snr_step_slip``, ``lost_a``, ``lost_b`` and ``weak_precursor``
      - slicer error in the segment after each swap, in the first two cases. In ``lost_a`` and ``lost_b`` one
        acquisition, regular ``sym_sync``, segment lock at the end and the slicer error of every segment of valid
        symbols, with either antenna alone
@@ -335,8 +340,9 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``fading`` run plays five cases, the ``relock``, ``snr_step`` and ``far_echo`` runs four and the ``single_path``
-run two, each from its own ``rst_n``.
+``fading`` and ``snr_step`` runs play five cases, the ``relock`` and ``far_echo`` runs four and the ``single_path``
+run two, each from its own ``rst_n``. The twelve runs take 24.9 s of simulation together (``rtl_simulation_s`` of
+``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants``), under the bench's 40 s.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.8 against 41.6 for
@@ -370,8 +376,8 @@ gives 40.2 against 86.5, measured from the swap in the model rather than from th
 
 In ``early_branch`` a window starts at offset -22. Branch B carries one path of 1.0 and branch A one of 0.5, 22
 half-symbols earlier, both at 24 dB. B's pilot is the stronger, so acquisition follows B and the reference lag
-holds B's path, and A's window starts at A's own path, offset -22 with a delay of 27 slots. This is the only
-case in which branch A's delay line is read at its stage 26.
+holds B's path, and A's window starts at A's own path, offset -22 with a delay of 27 slots, the only case with
+that delay on branch A (``lost_a`` reaches 29 on A, and ``lost_b`` 27 on B).
 
 The slicer error after the first training is judged where the interface specification makes the soft symbols valid
 (section Valid soft symbols), on the 832 symbols from symbol index 515 of the first trained field-sync segment, with
@@ -428,8 +434,8 @@ that converge (equalizer section, Adaptation), to drive the coefficients to satu
 Valid symbols to the end of a case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``false_sync``, ``early_sync``, ``lost_a``, ``lost_b``, ``far_precursor``, ``near_precursor`` and
-``early_freeze`` every whole segment of 832 symbols from symbol index 515 of the first trained field-sync segment
+In ``false_sync``, ``early_sync``, ``lost_a``, ``lost_b``, ``far_precursor``, ``near_precursor``,
+``weak_precursor`` and ``early_freeze`` every whole segment of 832 symbols from symbol index 515 of the first trained field-sync segment
 after the last acquisition (found as above) up to the last symbol of ``symbols.hex`` is judged with the same bar of
 54, and at least one whole segment must be there. The interface specification makes the symbols valid from that
 point on, so a channel that the design must serve may not open errors later. Symbols that the zeros after the
@@ -458,6 +464,12 @@ opposite phase. The receiver must go on when either antenna fades, so each case 
 ``far_precursor`` and ``near_precursor`` put an earlier path in the main path's phase on both antennas, 0.1 at 12
 symbols and 0.3 at 5 symbols ahead, which the windows must serve. Both miss the bar (see Known misses), so their
 valid segments are printed in the ``fading`` run and judged only with ``+judge_precursors``.
+
+``weak_precursor`` gives branch B an earlier path of 0.16 10 lags ahead of its main path of 0.8, at 30 dB, whose
+two strongest lags reach 0.68 and 0.65 of B's window level (model), so B's window stays at offset 0. The squared real
+parts of the two lags together lie above the level, so a window test that reads the power pipeline between two lag
+powers takes the path in and moves the window to -10. The run requires WINDOW_OFFSETS 0x0000 after the
+first swap and every valid segment under the bar.
 
 ``early_freeze`` slips the stream forward by 2,167 symbols 300 symbols after the first accepted freeze, while the
 store is still frozen for that estimate, so that a field-sync segment starts 250 symbols after the slip. That field
@@ -627,8 +639,7 @@ and back, with a raised pilot that the carrier loop follows, so the loop's integ
 their negative limit. Branch A's samples then alternate so that the timing error is about +480 in every slot, and
 the timing integrator passes its positive limit some 770 slots before the end. Segment syncs stay in the stream,
 so lock holds and every symbol is compared. This catches the sign-off mutants that send a saturated loop to the
-wrong limit or change the limit. With every run, the bench catches 27 of 30 drawn mutants over all modules and 18
-of 20 in control (``make ci-function``, default draw).
+wrong limit or change the limit.
 
 Own checks on netlists
 ----------------------
@@ -772,8 +783,10 @@ REFERENCE_LAG and WINDOW_LEAD live, so a write in between places the taps with s
 estimate. No case writes them then: ``single_path`` writes SWAP_BOUNDARY after its first swap, before the next
 freeze.
 
-``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw) catches 27 of 30
-drawn mutants over all modules and 18 of 20 in control. Two of them are caught only by cases added for them:
+``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw) catches 28 of 30
+drawn mutants over all modules and 18 of 20 in control. Sign-off proves mutants 5 and 24 (all) and 100 and 102
+(control) equivalent, and sets mutant 13 aside by its rule. Coverage reaches 98.3% of lines and 97.5% of
+branches. Two mutants are caught by cases added for them:
 
 .. list-table::
    :header-rows: 1
@@ -781,20 +794,20 @@ drawn mutants over all modules and 18 of 20 in control. Two of them are caught o
    * - mutant
      - change
      - caught by
-   * - 27 (all)
+   * - 29 (all)
      - ``rtl/branch_delay.sv:30``, ``line[76]`` of branch A's delay line stuck at 1
-     - ``early_branch`` in the ``far_echo`` run. The flattened array holds stage 0 in its top bits, so
-       ``line[76]`` is bit 6 of stage 26 (in sign-off's mutated netlist the register has 26 stages before it and 5
-       after). Stage 26 is read only at a delay of 27 slots, a window offset of -22, which no other case gives on
-       branch A (``lost_a`` reaches 29 on A and ``lost_b`` 27 on B)
-   * - 104 (control)
-     - ``rtl/estimate_statistics.sv:314``, ``s3_valid`` stuck at 1 in ``s3_valid && (state == WINDOW)`` of
-       correlator B
-     - ``early_lock`` in the ``relock`` run. Between two valid lag powers the test then sees the last power of the
-       peak pass, at lag 255, with the first lag of the window pass. With P at 234 branch B's main path lies at lag
-       254 and its skirt at lag 255 above the window threshold, so B's window goes to offset -32 and the symbols differ
+     - ``lost_a`` in the ``snr_step`` run, and ``early_branch`` in the ``far_echo`` run (3,443 of 4,696 symbols
+       differ with ``+signoff_mutant=29``). The flattened array holds stage 0 in its top bits, so ``line[76]`` is
+       bit 6 of stage 26, which every delay of 27 slots or more reads through. Branch A reaches such delays only in
+       ``lost_a`` (29 slots, on its noise) and ``early_branch`` (27 slots)
+   * - 105 (control)
+     - ``rtl/estimate_statistics.sv:395``, ``s3_valid`` stuck at 1 in ``s3_valid && (state == WINDOW)`` of
+       correlator B, which sets ``earlier_found``
+     - ``weak_precursor`` in the ``snr_step`` run. Between two lag powers the test then reads the power pipeline's
+       sum of the previous lag's and the current lag's squared real parts, which for B's earlier path lies above
+       the window level, so B's window goes to offset -10 and 3,428 of 5,339 symbols differ
 
-Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
+Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
 
 .. list-table::
    :header-rows: 1
@@ -802,43 +815,33 @@ Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutan
    * - mutant
      - change
      - outcome
-   * - 10 (all)
+   * - 12 (all)
      - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
-   * - 14 (all)
+   * - 16 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
      - equivalent, see below; it survives every run, although five runs train on a whole PN511
-   * - 32 (all)
-     - ``rtl/branch_combiner.sv:59``, ``u_relock`` never reset
-     - equivalent, see below
-   * - 105 (control)
-     - ``rtl/weight_generator.sv:261``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+   * - 106 (control)
+     - ``rtl/weight_generator.sv:265``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
      - equivalent in effect: it clears ``reestimation_busy`` at the end of a move's switch as well, where it is
        already low, since a move ends 33 slots after the start of a field-sync segment and the next freeze comes
        after symbol 515
-   * - 109 (control)
-     - ``rtl/sample_store.sv:166``, ``merge_pipe[2]`` stuck at 1 as the condition of the merged write in
+   * - 110 (control)
+     - ``rtl/sample_store.sv:182``, ``merge_pipe[2]`` stuck at 1 as the condition of the merged write in
        correlator B's store
      - survives, see below
 
-Mutant 10 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
+Mutant 12 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
 exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
 32,768 values were checked.
 
-Mutant 14 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
+Mutant 16 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
 symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
 into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
 index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
 can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
 
-Mutant 32 cannot change the output. ``u_relock`` is high for one slot after a relock, and a datapath reset that meets
-that slot leaves it high into the first slot after the reset. The equalizer then sets its pending restart, which the
-reset has set already, and disarms its hold for that slot instead of arming it. The hold acts only at an error power
-of 256 or more, and the error power stays zero until symbols are locked, which takes at least a segment after any
-reset, by which time the hold is armed in both designs. Training needs ``segment_locked``, which the reset clears in
-the same register line.
-
-Mutant 109 changes where a completed store word of correlator B is written when its write has to wait for the
+Mutant 110 changes where a completed store word of correlator B is written when its write has to wait for the
 weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
 from one turn of the store earlier. The reads end about 880 slots after a freeze, and the store overwrites such a
 word within one turn after that. The refill rule refuses every freeze up to 1,455 slots after the last accepted
