@@ -214,9 +214,9 @@ def fading():
     case = Case(
         make_stimulus(8, (branch_a, branch_b), 41, 0.2, field_segments=segments),
         {"field_segments": segments, "segment_threshold": 600, "lock_count": 1},
-        "the main path of branch A falls from 1.0 to 0.7 after the first swap, the second swap rescales the "
-        "feedforward taps, and segment lock is lost at the last segment, whose sync metric of 596 falls below the "
-        "threshold of 600",
+        "the main path of branch A falls from 1.0 to 0.7 after the first swap and the second swap rescales the "
+        "feedforward taps; the segment sync metric falls from 774 to 614 and ends at 620, above the case's "
+        "threshold of 600 with a lock count of 1, so segment and field lock hold to the end",
     )
     case.status = STATUS_BITS
     return case
@@ -303,18 +303,19 @@ def split_paths():
 
 
 def moving_paths():
-    # Branch B's earlier path places its first window, then fades below the window threshold, so the next estimate
-    # enters service in the old windows and B's window moves to its later path at the field-sync segment after.
+    # Branch B's earlier path, 7 symbols ahead of its strongest, joins its first window, then fades below the window
+    # threshold, so the next estimate enters service in the old windows and B's window moves onto its strongest path
+    # at the field-sync segment after.
     segments = 4
     fade = ((FIRST_FIELD_SYNC + SEGMENT_SYMBOLS + 400, 1.0), (FIRST_FIELD_SYNC + 2 * SEGMENT_SYMBOLS, 0.06))
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(30, polar(0.05, -60))], snr_db=23)
-    branch_b = Antenna([Path(0, polar(0.3, 20), fade), Path(30, polar(1.0, -100))], snr_db=23)
+    branch_b = Antenna([Path(0, polar(0.3, 20), fade), Path(14, polar(1.0, -100))], snr_db=23)
     return Case(
         make_stimulus(11, (branch_a, branch_b), 83, -0.5, field_segments=segments),
         {"field_segments": segments},
-        "paths at 0 and 1.4 us, branch B's earlier path 10 dB below its later one at the first field sync, which "
-        "places B's window on the earlier path, and faded to 35 dB below it by the second, so B's window moves at "
-        "the third",
+        "branch B's paths at 0 and 7 symbols, the earlier one 10 dB below the later at the first field sync, which "
+        "places B's window at offset 4 to take in both, and faded to 35 dB below it by the second, so B's window "
+        "moves to offset 14 at the third",
     )
 
 
@@ -350,19 +351,38 @@ def early_lock():
 
 
 def pre_echo():
-    # Branch A's pre-echo lies 15 dB below its main path, so its lags from -22 on are above the window threshold
-    # and A's window starts at offset -22, with a delay of 27 slots. The window then leaves A's main path out, which
-    # reaches the combiner as an echo 10 symbols late. Branch A's low SNR keeps that echo's share small.
+    # Branch A's pre-echo lies 15 dB below its main path and 12 lags ahead, close enough to join the window with
+    # both path margins, so A's window starts at offset -8 (a delay of 20 slots). Branch B's pre-echo lies below
+    # the window threshold.
     segments = 3
-    branch_a = Antenna([Path(-20, polar(0.18, 140)), Path(0, polar(1.0, 0))], snr_db=17)
-    branch_b = Antenna([Path(-20, polar(0.03, -80)), Path(0, polar(0.8, 60))], snr_db=26)
+    branch_a = Antenna([Path(-12, polar(0.18, 140)), Path(0, polar(1.0, 0))], snr_db=17)
+    branch_b = Antenna([Path(-12, polar(0.03, -80)), Path(0, polar(0.8, 60))], snr_db=26)
     case = Case(
         make_stimulus(6, (branch_a, branch_b), 93, -0.8, field_segments=segments),
         {"field_segments": segments},
-        "a pre-echo 10 symbols ahead of the main path on branch A, 15 dB below it, which places A's window 22 lags "
-        "before the reference (a delay of 27 slots), while branch B's window stays on its main path",
+        "a pre-echo 6 symbols ahead of the main path on branch A, 15 dB below it, which places A's window 8 lags "
+        "before the reference (a delay of 20 slots) with both paths inside, while branch B's window stays on its "
+        "main path",
     )
     case.alone = True
+
+    # 200 symbols more, so that the segment after the second swap is on the bus before the third freeze
+    case.stimulus.lines += 2 * 200
+    return case
+
+
+def early_branch():
+    # Branch B's pilot is the stronger, so acquisition follows B and the reference lag holds B's path. Branch A's
+    # only path lies 22 lags ahead of it, so A's window starts at offset -22, a delay of 27 slots.
+    segments = 3
+    branch_a = Antenna([Path(0, polar(0.5, 30))], snr_db=24)
+    branch_b = Antenna([Path(22, polar(1.0, -50))], snr_db=24)
+    case = Case(
+        make_stimulus(9, (branch_a, branch_b), 93, -0.8, field_segments=segments),
+        {"field_segments": segments},
+        "one path on each antenna, B's of 1.0 11 symbols after A's of 0.5, so acquisition follows branch B and A's "
+        "window starts 22 lags before the reference (a delay of 27 slots)",
+    )
 
     # 200 symbols more, so that the segment after the second swap is on the bus before the third freeze
     case.stimulus.lines += 2 * 200
@@ -394,7 +414,9 @@ def early_sync():
     first = PORT_OPEN_SYMBOL + EARLY_SYNC_SYMBOLS
     branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=41)
     branch_b = Antenna([Path(0, polar(0.8, 0))], snr_db=41)
-    lines = 2 * (first + 8 * SEGMENT_SYMBOLS) + FLUSH_LINES
+    # Acquisition waits for carrier lock and comes at the second field sync, so the stream runs to three segments
+    # after the trained one, two whole segments past the point of validity.
+    lines = 2 * (first + 11 * SEGMENT_SYMBOLS) + FLUSH_LINES
     stream = Stimulus(lines, (branch_a, branch_b), first, field_segments=segments, level=LEVEL, carrier_offset=0.0,
                       carrier_phase=np.radians(170.0), timing_offset=TIMING_OFFSET - 1.0, seed=103)
     return Case(
@@ -453,10 +475,25 @@ def near_precursor():
                                    "below it 5 symbols ahead in the same phase, at 38 dB")
 
 
+def weak_precursor():
+    # Branch B's earlier path 10 lags ahead lies just below the window level: its two strongest lags reach 0.68 and
+    # 0.65 of it, so B's window stays at offset 0, while their squared real parts together lie above the level. A
+    # window test that reads the power pipeline between two lag powers would take the path in.
+    segments = 4
+    branch_a = Antenna([Path(0, polar(1.0, 0))], snr_db=30)
+    branch_b = Antenna([Path(-10, polar(0.16, 90)), Path(0, polar(0.8, 40))], snr_db=30)
+    return Case(
+        make_stimulus(7, (branch_a, branch_b), 121, -0.6, field_segments=segments),
+        {"field_segments": segments},
+        "one path on branch A and on branch B a main path of 0.8 with an earlier path of 0.16 5 symbols ahead, whose "
+        "lag powers lie just below B's window level, so that both windows stay at offset 0, at 30 dB",
+    )
+
+
 def early_freeze():
     # The stream slips forward 300 symbols after the first accepted freeze, while the store is still frozen for that
-    # estimate, by as much as puts a field-sync segment 250 symbols after the slip. The relock there arms a freeze
-    # about 400 slots after the store resumed.
+    # estimate, by as much as puts a field-sync segment 250 symbols after the slip. That field sync is off the locked
+    # timing and does not replace the lock, which still holds, so the relock comes at the next field sync.
     segments = 4
     slip = FIRST_FIELD_SYNC + FREEZE_INDEX + EARLY_FREEZE_SLIP
     skipped = segments * SEGMENT_SYMBOLS - EARLY_FREEZE_LEAD - (slip - FIRST_FIELD_SYNC)
@@ -467,9 +504,10 @@ def early_freeze():
                       jumps=((2 * slip, 2 * skipped),)),
         {"field_segments": segments},
         "one path on each antenna at 38 dB and a forward slip of the stream by {} symbols, 300 symbols after the "
-        "first accepted freeze, built so that a field-sync segment starts 250 symbols after the slip and its relock "
-        "arms a freeze about 400 slots after the store resumed, with some 240 of the 640 stored pairs from before "
-        "the first freeze".format(skipped),
+        "first accepted freeze, so that a field-sync segment starts 250 symbols after the slip; that field sync is "
+        "off the locked timing and does not replace the held lock, so the relock comes a field later at the next "
+        "field sync, whose freeze is accepted 4,489 slots after the first"
+        .format(skipped),
     )
     case.stimulus.lines -= 2 * skipped
     return case
@@ -505,12 +543,14 @@ CASES = {
     "moving_paths": moving_paths,
     "early_lock": early_lock,
     "pre_echo": pre_echo,
+    "early_branch": early_branch,
     "false_sync": false_sync,
     "early_sync": early_sync,
     "lost_a": lost_a,
     "lost_b": lost_b,
     "far_precursor": far_precursor,
     "near_precursor": near_precursor,
+    "weak_precursor": weak_precursor,
     "early_freeze": early_freeze,
     "echo_noise": echo_noise,
 }

@@ -76,7 +76,7 @@ Cases
 Every case but ``early_sync`` places segment starts at stream symbol 300 + 832 k and its first field sync at stream
 symbol 1,964. The sample port opens at line 513, on a sample between two symbols, so acquisition slips the pairing
 once and locks at the first field sync (about stream symbol 2,480), except in ``snr_step_slip``, ``lost_a``, where
-branch A carries no signal, and ``early_sync``. In ``early_sync`` the odd lines are on time, so line 513 is the
+branch A carries no signal, ``early_branch``, where branch B carries the stronger signal, and ``early_sync``. In ``early_sync`` the odd lines are on time, so line 513 is the
 on-time sample of stream symbol 256, and the first field sync starts 700 symbols later, at stream symbol 956. The first pairing window ends while
 the carrier loop still pulls in, and with many seeds it keeps the wrong pairing, so the slip comes at the end of the
 second window, inside the first field sync's PN511, and acquisition waits for the second field sync. The seeds of the
@@ -131,7 +131,8 @@ during a re-estimation, so that every status it expects has settled.
      - 4
      - 17,304
      - the main path of branch A falls linearly over the third segment after the first field sync, and the second
-       swap rescales the feedforward taps (``ff_rescale``)
+       swap rescales the feedforward taps (``ff_rescale``). With SEGMENT_THRESHOLD 600 and LOCK_COUNT 1 the
+       segment sync metric falls from 774 to 614 and ends at 620, so both locks hold to the end
    * - ``relock``
      - A: 0: 1.0, 4: 0.1. B: 0: 0.7, 4: 0.1
      - 25, 23
@@ -165,12 +166,19 @@ during a re-estimation, so that every status it expects has settled.
      - the first field sync locks on the earlier path, so both windows start 20 lags after the reference (delays of
        6 slots), with P at 234 and the main path at lag 254, until the second field sync relocks on the main path
    * - ``pre_echo``
-     - A: -20: 0.18, 0: 1.0. B: -20: 0.03, 0: 0.8
+     - A: -12: 0.18, 0: 1.0. B: -12: 0.03, 0: 0.8
      - 17, 26
      - 3
      - 14,442
-     - branch A's pre-echo lies above the window threshold, so A's window starts 22 lags before the reference (a
-       delay of 27 slots), and A's main path reaches the combiner as an echo 10 symbols late
+     - branch A's pre-echo lies above the window threshold and close enough to join the window, so A's window
+       starts 8 lags before the reference (a delay of 20 slots) with both paths inside
+   * - ``early_branch``
+     - A: 0: 0.5. B: 22: 1.0
+     - 24, 24
+     - 3
+     - 19,434
+     - branch B's pilot is the stronger, so acquisition follows B, and A's path lies 22 lags ahead of the reference,
+       so A's window starts at offset -22 (a delay of 27 slots)
    * - ``false_sync``
      - A: 0: 1.0. B: 0: 0.8
      - 36, 36
@@ -182,9 +190,11 @@ during a re-estimation, so that every status it expects has settled.
      - A: 0: 1.0. B: 0: 0.8
      - 41, 41
      - 4
-     - 15,354
+     - 20,346
      - the first accepted sample on time and the first field sync 700 symbols after it, just after the first pairing
-       window has settled, with the carrier at 170 degrees from the NCO's reset phase and no carrier offset
+       window has settled, with the carrier at 170 degrees from the NCO's reset phase and no carrier offset. The
+       first field sync comes before carrier lock and is not accepted, so acquisition comes at the second, and the
+       stream runs three segments past the trained field sync
    * - ``lost_a``
      - A: noise only. B: -4: 0.19, -1: 0.15, 0: 1.0
      - noise, 38
@@ -209,14 +219,20 @@ during a re-estimation, so that every status it expects has settled.
      - 4
      - 15,706
      - an earlier path 10.5 dB below the main path and 5 symbols ahead of it on both antennas, in its phase
+   * - ``weak_precursor``
+     - A: 0: 1.0. B: -10: 0.16, 0: 0.8
+     - 30, 30
+     - 4
+     - 15,706
+     - branch B's earlier path lies just below B's window level, so both windows stay at offset 0
    * - ``early_freeze``
      - A: 0: 1.0. B: 0: 0.8
      - 38, 38
      - 4
      - 23,020
      - a timing jump of 4,334 half symbols (2,167 symbols) 300 symbols after the first freeze, so that a field-sync
-       segment starts 250 symbols after it. The relock there arms a freeze about 400 slots after the store resumed
-       from the first estimate
+       segment starts 250 symbols after it. That field sync lies off the held lock's timing and does not replace
+       it, so the relock comes at the next field sync, a field later
    * - ``echo_noise``
      - A: 0: 1.0, 80: 0.707. B: 0: 1.0
      - 23.9, 22 (the same noise)
