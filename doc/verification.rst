@@ -695,9 +695,11 @@ Five more own checks read the routed chip (``scripts/checks_final.mk``).
        ``doc/pad_order.rst``
      - ``pad-check-bad``: the sheet with two pads in each other's place and ``pad_spi_miso`` on an input cell
    * - ``power-report``
-     - the peak window is set, and at 1.25 times its power each rail's static drop stays under 2%; it also writes the
-       power by group, pad currents, worst EM item of each layer and a drop map (``doc/power_integrity.rst``)
-     - ``power-report-bad``: sign-off's VDD drop raised to 2.5 times
+     - the peak window is set, at 1.25 times its power each rail's static drop stays under 2%, and each of the six
+       core supply pads of a rail carries 1% or more of it; it also writes the power by group, pad currents, worst
+       EM item of each layer and a drop map (``doc/power_integrity.rst``)
+     - ``power-report-bad``: sign-off's VDD drop raised to 2.5 times, and sign-off's currents with none through the
+       first VDD feed point
    * - ``layer-check``
      - no wire or via of a signal or clock net (every net but the supplies, special wiring included) above Metal5,
        the specification's top signal layer; it stands in for sign-off's ``routing`` item ``top_layer``, which counts
@@ -776,6 +778,11 @@ The acquisition antenna can fade while the chip is locked (design review A1, ope
 acquisition branch changes at the next pairing window end, and the next field sync relocks on the other antenna,
 10.6 segments after the fade in fields of four, and up to a field later in fields of 313 segments. Only the
 front-end unit check (``fade``) covers it. No bench case fades the acquisition antenna while locked.
+
+A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
+In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed
+to branch B, settled the pairing at the window end of slot 2,047 with the carrier not yet locked, and locked at the
+field sync of slot 3,054 on the sample between symbols. No bench case or unit check covers it.
 
 REFERENCE_LAG, WINDOW_LEAD and SWAP_BOUNDARY must not change while a re-estimation runs (from the accepted freeze to
 the end of its swap). The correlators hold their settings from the freeze, while the weight generator reads
