@@ -1,0 +1,146 @@
+Run rc14, trial t28 and the bench on the mended design
+======================================================
+
+The design was changed for seven defects found at the pins: a false field sync in a data segment relocked a locked
+chip, a field sync taken while the carrier loop still pulled the NCO left wrong symbols after the point of
+validity, acquisition worked only from branch A, the window search could leave the strongest path out of the
+window, a freeze could be accepted before the correlation store had refilled, the skirts of an echo counted as
+noise, and two of the twelve core supply pads were not joined to the core ring. The mends of the first six are in
+the model, the RTL and the specification, with rows A1 to A8 and V1 to V9 of ``doc/design_review.rst``. The seventh
+is in the power-grid stage.
+
+Bench before and after
+----------------------
+
+Each new case was first run on the design before the mends (commit 2181247 with the new cases), then on the mended
+design (``signoff run signoff/kencur_dfe.toml --only lock,design,bench``). Every case compares each soft symbol with
+its model, so the figures below are the model's as well. "Valid segments" are the mean square slicer error of each
+832-symbol block from the point of validity to the end of the case, against the bar of 54.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - check
+     - before the mends
+     - mended design
+   * - ``false_sync`` (relock)
+     - RELOCK_COUNT 1, regular ``sym_sync``, valid segments
+     - relock at symbol 4,138, RELOCK_COUNT 2, no valid segment after it
+     - RELOCK_COUNT 1, every segment valid
+   * - ``early_sync`` (single_path)
+     - valid segments
+     - 26.78, 65.30, 87.44, 54.33, 4.59, 3.01
+     - 3.97, 2.95 (acquisition a field later, the first field sync refused before carrier lock)
+   * - ``lost_a``, ``lost_b`` (snr_step)
+     - one acquisition, lock held, valid segments
+     - ``lost_a`` no lock and no symbol; ``lost_b`` lock lost and regained, RELOCK_COUNT 2
+     - pass
+   * - ``far_precursor``, ``near_precursor`` (fading, judged by ``make precursor-check``)
+     - valid segments
+     - 131.60, 132.46; 75.28, 70.92
+     - 68.84, 76.98; 61.12, 48.63 (open, ``signoff/pending``)
+   * - ``early_freeze`` (relock)
+     - valid segments after the relock
+     - 181.96 to 95.35, WINDOW_MOVES 1
+     - every segment valid (4.40 to 5.57)
+   * - ``echo_noise`` (far_echo)
+     - NOISE_A_POWER and NOISE_B_POWER within a factor of 1.5
+     - 79 and 18, 4.39
+     - 27 and 18, 1.50
+
+Case 4's mend moves the windows of the older cases: ``pre_echo`` was rebuilt with its pre-echo 12 lags ahead
+(offset -8), ``moving_paths`` with branch B's paths at 0 and +14 (one move), and ``early_branch`` keeps a window at
+offset -22. ``make ci-function`` on the mended design: bench 17 of 17 items in 24.9 s of simulation, coverage 98.3%
+of lines and 97.5% of branches, mutants 28 of 30 and 18 of 20 (default draw).
+
+Trial t28: the power-grid stage alone
+-------------------------------------
+
+The stage skipped a side pad's TopVia2 rail via wherever any via of the net lay within 5 um, and the follow-pin via
+stacks that end on TopMetal1 under the west and east ring sides always gave one. Only a via of the same two layers
+now counts. t28 ran ``flow/pdn.tcl`` of the mended flow on run rc13's ``scan.odb`` (the previous freeze, whose run
+was stopped in detailed routing when the design changed), then placement and ``make ci-flow`` with 4 threads.
+
+.. code-block:: text
+
+   rail via at (3302.92, 940.0) um
+   rail via at (335.0, 878.0) um
+   rail via at (3288.92, 1118.0) um: the grid's via6_7_10000_6000_3_5_1960_1960 is there already
+   rail via at (349.0, 1038.0) um
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply pad item of ``scripts/check_floorplan.py``
+     - rc13's ``pdn.odb`` (old stage)
+     - t28's ``pdn.odb`` and ``place.odb``
+   * - ``pad_vdd_east``, ``pad_vdd_west``, ``pad_vss_west``
+     - FAIL, not joined to its ring
+     - PASS, joined to the TopMetal1 ring by a via
+   * - the other nine pads
+     - PASS
+     - PASS
+
+``check_floorplan_bad`` then took the west VDD rail via out of t28's placed chip and saw the item fail. The IR
+solution with all twelve pads joined waits for the mended design's sign-off. ``make power-report`` now fails when a
+pad carries under 1% of its rail; its planted fault (``idle_pad.py`` in ``power-report-bad``) needs a sign-off
+output and has not yet been run.
+
+Run rc14: the first layout of the mended design
+-----------------------------------------------
+
+Run rc14 is a fresh clone of commit 2511cca with an empty build folder, started with ``make finish
+FLOW_THREADS=8``. Its first ECO round stopped in legalization:
+
+.. code-block:: text
+
+   93 new cells without room within 4 times the bound, placed without one
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   Error: eco.tcl, 1441 legalization: 1 new cells without room
+
+The round had placed 1,047 new cells and resized 2,225 with every unchanged cell held. Commit 3fd8f74 names such a
+cell and lets the unchanged cells within 20 um of it give way before the stage stops. The clone was brought forward
+to 3fd8f74 (only ``flow/eco.tcl`` changed among the flow's inputs), and the round ran again from ``droute.odb``;
+this time every cell found room before the new step, with the largest move 317.7 um (``wire12933``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - other
+   * - synthesis
+     -
+     -
+     -
+     - 78,484 cells (74,625 before the mends)
+   * - floorplan
+     -
+     -
+     -
+     - die 3,638 x 2,269 um, core height 1,542.4 um from the 52% utilization
+   * - placement
+     - -0.03
+     - -0.10
+     -
+     - 2,485,857 um2 of cells and macros, 55%
+   * - clock tree
+     - -0.10
+     - -0.11
+     - +0.05
+     -
+   * - global route
+     - -0.58
+     - -9.53
+     - -0.30
+     - overflow 0
+   * - detailed route
+     - -1.88
+     - -56.70
+     - -0.54
+     - 0 router violations; the worst path starts at ``core.derotator_b.derot_i0[2]``, whose Q drives 0.52 pF
+       with a 3.27 ns slew
+RC14_ROWS

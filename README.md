@@ -7,70 +7,56 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc12](runs/final.png)
+![routed layout of run rc12, the previous freeze](runs/final.png)
 
 ## Status
 
-The chip is not signed off. The figures below come from run rc12 (`runs/41_third_eco_round.rst`): commit 98e61e5
-built from an empty build folder with `make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10` (349 min), the whole sign-off and
-every own check. Its verdict is SIGNOFF OPEN (not signed off): 26 checks passed; routing is open only on its 'tool:'
-row, and electrical and goals are open (`signoff/pending`). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is
-described in `doc/release_notes.rst`.
+The chip is not signed off. The design was changed after run rc12 for seven defects found at the pins
+(`runs/42_mended_design.rst`): acquisition works from either antenna and takes a field sync only once the carrier is
+locked, a field sync off the held timing must be confirmed before it relocks, the window placement keeps each
+branch's strongest path, the noise estimate leaves out the skirts of every path, a freeze waits until the
+correlation store has refilled, and the power-grid stage joins every core supply pad to its ring. The mended design
+has passed its RTL checks (below) and has not yet had a whole sign-off: its first layout, run rc14 (commit 2511cca
+with the ECO legalization of 3fd8f74), RUN_RC14_STATE. The layout rows below are therefore run rc12's, of the previous
+freeze (commit 98e61e5, `runs/41_third_eco_round.rst`), and stay open until the mended design is signed off. Its
+verdict was SIGNOFF OPEN: 26 checks passed; routing was open only on its 'tool:' row, and electrical and goals were
+open. Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
 
-Closed on rc12: setup and hold in every mode and corner (setup +0.112 ns at the slow corner in func and bist, hold
-+0.056 ns at the fast corner), routing rules (0 violations), drc (0 markers), lvs, antennas, every net whole in the
-extraction, clocks (clock slew 102.9 ps, port register skew 0.972 ns, limit 1.2), the supply grid, static drop and
-supply EM at peak, the core clock trunk, the clock tree's insertion delay and chip skew, and every logic, bench,
-coverage and mutant check. Open, each with its figure and cause in `signoff/pending`:
+Open items, each with its figure and cause in `signoff/pending` and `doc/verification.rst`:
 
-- slew on 19 pins (worst 3.36 ns against the Liberty's 2.507 at the slow corner) and capacitance on 4 flop outputs
-  (worst `core.correlator_b.statistics.peak_lag[6]`, 507.6 fF against 300). The third ECO round of 98e61e5 cleared
-  rc11's twelve misses, and its reroute made these: the global route at each round's start gives some nets detour
-  guides that their wires do not take, and the detailed router follows them when it rips such a net up
-  (`core.peak_b_lag[6]`: 620 um of wire before the round, 2,870 um after). Commit 52c8757 gives such nets guides on
-  their own wire; trial t27 (the third round on rc11's second round) then left no slew or capacitance miss. It has
-  not yet had a whole run.
-- the clock tree's skew inside two units (own check `clock-skew`: `core.equalizer` 0.296 ns, `core.matched_filter_a`
-  0.313 ns, target 0.20), from balancing the trees on placement estimates. Commit 52c8757 trims it in the third ECO
-  round; trial t27 read 0.168 and 0.219 ns (no whole run yet), so matched_filter_a stays over with three attempts
-  recorded (`runs/41_third_eco_round.rst`).
-- the outline goal (8,130,930 um2 against 7,450,000), which the specification's 52% utilization and the grown
-  netlist rule out.
+- every layout figure of the mended design (run rc14 has not reached sign-off);
+- on rc12: slew on 19 pins and capacitance on 4 flop outputs, from the third ECO round's reroute along detour guides,
+  which commit 52c8757 addresses (trial t27: none); skew inside `core.equalizer` and `core.matched_filter_a` (0.296
+  and 0.313 ns, target 0.20; three attempts recorded); the outline goal (8,130,930 um2 against 7,450,000);
+- `make precursor-check`: a strong earlier path that the mended window takes in, or that lies beyond it, still
+  leaves valid segments over the bar of 54 (`far_precursor` 68.84 and 76.98, `near_precursor` 61.12 and 48.63);
+- design review A1 (a fade of the acquisition antenna while locked relocks 10.6 segments later on the other one) and
+  A8 (a pairing window that ends before carrier lock can settle the wrong pairing after a change of branch), both
+  open in `doc/design_review.rst`.
 
-What changed since rc11: a third ECO round (`eco3`, 98e61e5) with a setup margin of 0 and a buffer beside the
-missing loads of a strong driver; then (52c8757, measured in trials t22 to t27 only) guides on the routed wire and
-the clock trim. HEAD carries 52c8757; the table's figures are rc12's, at 98e61e5. The design is one flat level, so
-its flat timing is its own sign-off timing.
-
-| target | specification | measured (run rc12, commit 98e61e5, unless named) | state |
+| target | specification | measured | state |
 |---|---|---|---|
-| throughput, workload | 10.76 Msym/s | 10.7601 (`bench`, RTL) | met |
-| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.4057 (`bench`, RTL) | met |
-| new taps in service | by segment boundary 3 | boundary 2 (`bench`, RTL) | met |
-| bench runs, RTL and gate level | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on the synthesized and final netlists | met |
-| coverage | 90% of lines and branches | lines 98.0%, branches 97.2% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 74,366 (`size`) | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,235 um (8,130,930 um2), core 2,917.92 x 1,512.00 um; 52% at placement, 55.8% routed (rc11) | 52% met, outline goal open, `signoff/pending` |
-| logic checks: equivalence, RTL match, structure, crossings | pass | pass | met |
-| supply grid | every supply pin connected | 0 VDD and 0 VSS pins cut off (`grid`) | met |
-| routing | no open, short or rule fault | 0 opens, 0 shorts, 0 rule violations (`routing`); every net whole in the extraction (`parasitics`, `make spef_pieces`) | met |
-| signal layers | Metal1 to Metal5 | no signal or clock wire or via above Metal5 on 89,386 routed nets (`make layer-check`); sign-off's item counts the 43 signal ports on their bond pads' TopMetal2 | met by the own check, `signoff/pending` (tool) |
-| antennas | no violation | no net over the ratio (`antenna`) | met |
-| setup, slow corner | 0 ns | func and bist +0.112 ns; typical +2.737, fast +4.198; scan +2.875 | met |
-| hold | 0 ns | met in every mode and corner: +0.056 ns at fast, +0.104 typical, +0.183 slow | met |
-| recovery and removal | 0 ns | met in every mode and corner | met |
-| slew and capacitance | Liberty and SDC limits | 19 pins over the 2.507 ns slew limit at the slow corner (worst `ANTENNA_208/A`, `core.registers.c586/A` 3.36 ns); 4 flop outputs over the capacitance limit (worst `core.correlator_b.statistics.peak_lag[6]` 507.6 fF against 300); all on nets that the third ECO round routed again along detour guides; trial t27 with 52c8757: none | open, `signoff/pending` |
-| clock slew and port register skew | 150 ps; 1.2 ns | clock slew 102.9 ps; port register skew 0.972 ns | met |
-| constraints and clocks (`sdc`, `constrained`, `exceptions`) | pass | pass | met |
-| power at peak | reported | 207.5 mW in the workload's peak window at the typical corner (`power`) | reported |
-| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.098%, VSS 1.373% at peak (`ir`: 1.374%, limit 1.6%); 1.372% and 1.717% at 1.25 times (`make power-report`) | met |
-| supply EM at peak | under 60% of the LEF's DC limit | worst 47.1% (VDD Metal1), VSS 34.9% (`make em-check`, `doc/power_integrity.rst`) | met |
-| core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes (rc11: pad net 63.4 of 64.4 um on Metal4 and Metal5, 1 um of Metal2 out of the pad's pin; root net 3,520.9 of 3,520.9 um) | met |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.492 ns, chip skew 0.381 ns; two units over 0.20 ns (`core.equalizer` 0.296, `core.matched_filter_a` 0.313) (`make clock-skew` on sign-off's slow extraction); trial t27 with the clock trim: 0.168 and 0.219 ns | latest and chip skew met; skew inside a unit open, `signoff/pending` |
-| LVS | pass | 26 of 26 items, 0 opens, 0 shorts | met |
-| DRC, seal ring and fill | clean | 0 markers (`drc`, 6,260 s) | met |
-| own checks on the routed chip | pass | reset, BIST of all ten SRAMs and a planted fault in each, scan shift through all eight chains (1,783 cycles at 40 ns), pads against the pad order sheet, trunk and supply entry, signal layers, no net in pieces, the far-echo eye (`make eye-check`, on the RTL with one stimulus seed); `clock-skew` fails as above | open where named |
+| throughput, workload | 10.76 Msym/s | 10.76 (`bench`, RTL of the mended design) | met |
+| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`, RTL of the mended design) | met |
+| new taps in service | by segment boundary 3 | boundary 2 (`bench`, RTL of the mended design) | met |
+| bench runs on the RTL | all pass | 17 of 17 bench items, 24.9 s of simulation (`make ci-function`, mended design); gate level not yet run on its netlists | met on the RTL |
+| coverage | 90% of lines and branches | lines 98.3%, branches 97.5% (`coverage`, mended design) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw, mended design); the survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 78,484 (synthesis of the mended design, run rc14) | met |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | mended design: die 3,638 x 2,269 um (8,254,622 um2) at rc14's floorplan; rc12: 3,638 x 2,235 um, 52% at placement | 52% met, outline goal open |
+| logic checks: equivalence, RTL match, structure, crossings | pass | rc12 pass; mended design not yet run | open |
+| supply pads | six core VDD and six core VSS pads joined to the ring | mended flow: all twelve straps joined (`scripts/check_floorplan.py` on rc14's placement); rc12: the east VDD and west VSS pads without a via to the ring | met by the floorplan check; currents at sign-off pending |
+| setup, slow corner | 0 ns | rc12: func and bist +0.112 ns; typical +2.737, fast +4.198; scan +2.875 | open for the mended design |
+| hold | 0 ns | rc12: +0.056 ns at fast, +0.104 typical, +0.183 slow | open for the mended design |
+| slew and capacitance | Liberty and SDC limits | rc12: 19 slew and 4 capacitance misses | open |
+| routing, antennas, LVS, DRC with seal ring and fill | clean | rc12: 0 rule violations, no antenna over the ratio, 26 of 26 LVS items, 0 DRC markers (6,260 s); signal layers met by `make layer-check` (sign-off's `top_layer` counts the 43 bond pads, tool) | open for the mended design |
+| clock slew and port register skew | 150 ps; 1.2 ns | rc12: 102.9 ps; 0.972 ns | open for the mended design |
+| power at peak | reported | rc12: 207.5 mW in the workload's peak window at the typical corner (`power`) | reported for rc12 |
+| static IR drop at peak | 2% per rail at 1.25 times peak | rc12: 1.372% VDD and 1.717% VSS at 1.25 times (`make power-report`), with two pads not joined | open for the mended design |
+| supply EM at peak | under 60% of the LEF's DC limit | rc12: worst 47.1% (VDD Metal1), VSS 34.9% (`make em-check`) | open for the mended design |
+| core clock trunk | double width and spacing on Metal4 and Metal5 | rc12: `make final-check` passes | open for the mended design |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | rc12: latest 2.492 ns, chip skew 0.381 ns; `core.equalizer` 0.296 and `core.matched_filter_a` 0.313 ns | open |
+| own checks on the routed chip | pass | rc12: reset, BIST, scan shift, pads, trunk and supply entry, signal layers, no net in pieces passed; `clock-skew` failed; the far-echo eye (`make eye-check`, on the RTL with one stimulus seed) passes at 50.20 on the mended design | open for the mended design |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
@@ -106,6 +92,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make ci` | sign-off lock, design, bench, coverage and mutants; the flow through placement with the floorplan check and the channel check on its bad input; `signoff run --early` on the placed database; the reset and BIST checks; the extraction pieces check on its bad input |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make units` | unit checks of each unit's RTL against its model |
+| `make eye-check`, `make precursor-check` | the bench's `far_echo` eye and the valid segments of the precursor cases, judged on the RTL outside the sign-off bench |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `eco3`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes, any open clock net and any net that the extraction gives in pieces again, and `eco2` does so once more on the first round's extraction; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
 | `make views` | hand-off views of the routed chip into `build/flow/views`: the GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of the func, scan and bist modes (`doc/integration.rst`) |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
