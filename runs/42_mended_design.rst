@@ -143,4 +143,25 @@ this time every cell found room before the new step, with the largest move 317.7
      - -0.54
      - 0 router violations; the worst path starts at ``core.derotator_b.derot_i0[2]``, whose Q drives 0.52 pF
        with a 3.27 ns slew
-RC14_ROWS
+   * - first ECO round (before its repair)
+     - -2.68
+     -
+     - -1.45
+     - the round's own reading on the global route's parasitics
+
+The second attempt of the round then stopped in its reroute of 12,537 nets:
+
+.. code-block:: text
+
+   first round: 12537 nets routed again
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: eco.tcl, 1524 GRT-0232
+
+Diagnosis so far. Acquisition now reads both branches, so the samples of ``core.derotator_b`` (placed at about
+(1,000, 580) um) run to ``core.correlator_b`` (about (790, 1,610) um) and to ``core.acquisition`` (about (1,850,
+900) um). The worst path at the detailed route starts on such a net, and the round's repair added 1,047 cells and
+resized 2,225, far more than in rc11 or rc12, so the incremental global route of the changed nets met local
+overflow. The detailed route was 0.43 ns worse in hold and 1.39 ns worse in setup than rc11's at the same stage.
+Trial t29 runs the round again from rc14's ``droute.odb`` with ``-allow_congestion`` on the incremental global
+route, which lets it finish and leaves the overflow to the detailed router. The floorplan of the derotators and of
+acquisition has not yet been changed for the new traffic.

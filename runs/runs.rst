@@ -798,3 +798,33 @@ decided something is in this folder.
      - 0 (routing: the 43 bond pads, tool)
      - 1,606,198 (sign-off)
      - 41_third_eco_round.rst
+   * - rc13: commit 2181247 from an empty build folder, stopped in detailed routing when the design was mended
+     - 2181247
+     - detailed route (stopped)
+     - -0.48 (global route)
+     - -3.94
+     -
+     - 0
+     -
+     -
+     - 42_mended_design.rst
+   * - t28: the mended power-grid stage on rc13's scan database, then placement and ``make ci-flow``
+     - dfaf2bc
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 42_mended_design.rst
+   * - rc14: the mended design (commit 2511cca, ECO legalization of 3fd8f74) from an empty build folder
+     - 3fd8f74
+     - first ECO round, stopped (GRT-0232)
+     - -1.88 (detailed route)
+     - -56.70
+     - -0.54
+     - 0 (global route)
+     - 0 (detailed route)
+     - 1,215,784 (synthesis)
+     - 42_mended_design.rst
