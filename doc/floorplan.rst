@@ -88,7 +88,8 @@ placed, and the rows are cut by that halo.
 
 All SRAM pins lie on the lower edge of the macro in R0, so an R0 macro above an MX macro face each
 other across a channel, and an MX macro above an R0 macro stand back to back. A correlator channel is
-310 um wide, which holds the correlator and both SRAM wrappers at about 70% of its rows. A coefficient
+330 um wide, which holds the correlator and both SRAM wrappers at about 64% of its rows before scan. At 310 um the
+mended correlator filled 68% (run rc14), and the first ECO round then found no room there for some of its buffers. A coefficient
 channel is 100 um wide and holds only the SRAM wrappers and the BIST collars. Back-to-back macros
 stand 20 um apart.
 
