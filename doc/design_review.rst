@@ -74,7 +74,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - A 100 um lane channel holds 144% of its cells, and a 150 um correlator channel 109%.
      - major
      - Coefficient channels hold only the SRAM wrappers, the lane arithmetic sits in the strip west of the stack,
-       and correlator channels are 310 um, each a placement region that only its correlator may enter.
+       and correlator channels are 330 um, each a placement region that only its correlator may enter.
      - placement and global route of the full chip, with the congestion map in the run record
    * - R8
      - The units sum to 22% over the planned 32,000 cells.
