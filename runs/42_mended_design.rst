@@ -157,11 +157,29 @@ The second attempt of the round then stopped in its reroute of 12,537 nets:
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
    Error: eco.tcl, 1524 GRT-0232
 
-Diagnosis so far. Acquisition now reads both branches, so the samples of ``core.derotator_b`` (placed at about
-(1,000, 580) um) run to ``core.correlator_b`` (about (790, 1,610) um) and to ``core.acquisition`` (about (1,850,
-900) um). The worst path at the detailed route starts on such a net, and the round's repair added 1,047 cells and
-resized 2,225, far more than in rc11 or rc12, so the incremental global route of the changed nets met local
-overflow. The detailed route was 0.43 ns worse in hold and 1.39 ns worse in setup than rc11's at the same stage.
-Trial t29 runs the round again from rc14's ``droute.odb`` with ``-allow_congestion`` on the incremental global
-route, which lets it finish and leaves the overflow to the detailed router. The floorplan of the derotators and of
-acquisition has not yet been changed for the new traffic.
+Diagnosis. Acquisition now reads both branches, so the samples of ``core.derotator_b`` (placed at about (1,000,
+580) um) run to ``core.correlator_b`` (about (790, 1,610) um) and to ``core.acquisition`` (about (1,850, 900) um).
+Of the 307 endpoints that miss setup on the detailed route's extraction, 141 lie inside the two correlators and 52
+on paths from the derotators into them or into acquisition; the worst start on SRAM-wrapper read-data flops and
+derotator flops (``sg13g2_sdfrbpq_1``) that drive 0.5 to 0.6 pF at slews of 3.3 to 3.8 ns. The 30 hold misses all
+end in ``core.bist``. The mended correlator filled its channel to 68% before scan, against 63% and 64% in rc13:
+
+.. code-block:: text
+
+   rc13  region channel_correlator_b 804.6 x 270.0 um, 9086 cells, 135864 um2 (63% before scan)
+   rc14  region channel_correlator_b 804.6 x 270.0 um, 10433 cells, 148481 um2 (68% before scan)
+
+So the first round's repair put many of its 1,047 buffers into an overfull channel. Trial t29 ran the round again
+on rc14's ``droute.odb`` with ``-allow_congestion`` on the incremental global route, and stopped before the reroute
+(stopped, not kept):
+
+.. code-block:: text
+
+   without room: load_slew12931 (sg13g2_buf_16) at 894.281 1717.638 um
+   2 new cells without room; 200 unchanged cells near them free to give way
+   Error: eco.tcl, 1460 legalization: 1 new cells without room
+
+The fix that followed widens the correlator channels from 310 to 330 um (``floorplan.correlator_channel``). Trial
+t30, the floorplan stage alone on rc14's netlist, gives 64% and 63% with the same die. Run rc15 (commit 27ce27c,
+``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`` from an empty build folder) builds the mended design on that
+floorplan.

@@ -828,3 +828,23 @@ decided something is in this folder.
      - 0 (detailed route)
      - 1,215,784 (synthesis)
      - 42_mended_design.rst
+   * - t29: rc14's first ECO round again with ``-allow_congestion``; not kept
+     - 3fd8f74
+     - first ECO round, stopped (no room for one buffer)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 42_mended_design.rst
+   * - t30: the floorplan stage alone with 330 um correlator channels
+     - 27ce27c
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - 42_mended_design.rst
