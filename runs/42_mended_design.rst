@@ -159,7 +159,7 @@ The second attempt of the round then stopped in its reroute of 12,537 nets:
 
 Diagnosis. Acquisition now reads both branches, so the samples of ``core.derotator_b`` (placed at about (1,000,
 580) um) run to ``core.correlator_b`` (about (790, 1,610) um) and to ``core.acquisition`` (about (1,850, 900) um).
-Of the 307 endpoints that miss setup on the detailed route's extraction, 141 lie inside the two correlators and 52
+Of the 310 endpoints that miss setup on the detailed route's extraction, 141 lie inside the two correlators and 63
 on paths from the derotators into them or into acquisition; the worst start on SRAM-wrapper read-data flops and
 derotator flops (``sg13g2_sdfrbpq_1``) that drive 0.5 to 0.6 pF at slews of 3.3 to 3.8 ns. The 30 hold misses all
 end in ``core.bist``. The mended correlator filled its channel to 68% before scan, against 63% and 64% in rc13:
