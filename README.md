@@ -17,7 +17,10 @@ locked, a field sync off the held timing must be confirmed before it relocks, th
 branch's strongest path, the noise estimate leaves out the skirts of every path, a freeze waits until the
 correlation store has refilled, and the power-grid stage joins every core supply pad to its ring. The mended design
 has passed its RTL checks (below) and has not yet had a whole sign-off: its first layout, run rc14 (commit 2511cca
-with the ECO legalization of 3fd8f74), reached the first ECO round, whose reroute stopped on global-route congestion after a repair of 1,047 new and 2,225 resized cells (`runs/42_mended_design.rst`). The layout rows below are therefore run rc12's, of the previous
+with the ECO legalization of 3fd8f74), stopped in the first ECO round, because the mended correlator filled its
+placement channel to 68% and the round's buffers found no room or met global-route congestion there
+(`runs/42_mended_design.rst`). The correlator channels are now 330 um wide (64%), and run rc15 of commit 27ce27c
+builds the chip on them; it had reached global routing when this was written. The layout rows below are therefore run rc12's, of the previous
 freeze (commit 98e61e5, `runs/41_third_eco_round.rst`), and stay open until the mended design is signed off. Its
 verdict was SIGNOFF OPEN: 26 checks passed; routing was open only on its 'tool:' row, and electrical and goals were
 open. Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
