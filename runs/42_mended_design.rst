@@ -183,3 +183,39 @@ The fix that followed widens the correlator channels from 310 to 330 um (``floor
 t30, the floorplan stage alone on rc14's netlist, gives 64% and 63% with the same die. Run rc15 (commit 27ce27c,
 ``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`` from an empty build folder) builds the mended design on that
 floorplan.
+
+.. list-table:: Runs rc14 (310 um correlator channels) and rc15 (330 um), the flow's own readings
+   :header-rows: 1
+
+   * - stage
+     - rc14 setup / TNS / hold (ns)
+     - rc15 setup / TNS / hold (ns)
+   * - placement
+     - -0.03 / -0.10 /
+     - -0.07 / -0.25 /
+   * - clock tree
+     - -0.10 / -0.11 / +0.05
+     - -0.04 / -0.07 / +0.05
+   * - global route (overflow 0 in both)
+     - -0.58 / -9.53 / -0.30
+     - -0.39 / -4.48 / 0.00
+   * - detailed route (0 router violations in both)
+     - -1.88 / -56.70 / -0.54
+     - -1.40 / -27.18 / -0.09
+   * - slew, capacitance and fanout misses on the detailed route's extraction (pads included)
+     - 267
+     - 251
+
+On rc15 the first ECO round read -2.06 ns setup and -1.23 ns hold before its repair. It resized 2,154 cells and
+added 978; every cell found room (largest move 156.9 um against rc14's 317.7 um). It routed 9,200 nets again, and
+the incremental global route finished without congestion. Its detailed route ended with 0 violations after 1,120 s.
+At the time of this record the round was in its antenna rounds, so its timing after repair, the later rounds and
+sign-off are not yet known.
+
+.. code-block:: text
+
+   legalization: 2154 resized and 978 new cells, largest move 156.9 um (eco_drive_4112126), 121 moved over 20 um
+   first round: 9200 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   time detailed_route first round 1120 s
+

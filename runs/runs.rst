@@ -848,3 +848,13 @@ decided something is in this folder.
      -
      -
      - 42_mended_design.rst
+   * - rc15: the mended design with 330 um correlator channels, from an empty build folder (running)
+     - 27ce27c
+     - first ECO round (running)
+     - -1.40 (detailed route)
+     - -27.18
+     - -0.09
+     - 0 (global route)
+     - 0 (detailed route)
+     - 1,215,784 (synthesis)
+     - 42_mended_design.rst

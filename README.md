@@ -20,7 +20,9 @@ has passed its RTL checks (below) and has not yet had a whole sign-off: its firs
 with the ECO legalization of 3fd8f74), stopped in the first ECO round, because the mended correlator filled its
 placement channel to 68% and the round's buffers found no room or met global-route congestion there
 (`runs/42_mended_design.rst`). The correlator channels are now 330 um wide (64%), and run rc15 of commit 27ce27c
-builds the chip on them; it had reached global routing when this was written. The layout rows below are therefore run rc12's, of the previous
+builds the chip on them. At the time of this commit rc15 had passed detailed routing (setup -1.40 ns, hold
+-0.09 ns, 0 router violations, against rc14's -1.88 and -0.54 ns), and its first ECO round had placed its 978 new
+cells and routed 9,200 nets again with 0 violations. The layout rows below are therefore run rc12's, of the previous
 freeze (commit 98e61e5, `runs/41_third_eco_round.rst`), and stay open until the mended design is signed off. Its
 verdict was SIGNOFF OPEN: 26 checks passed; routing was open only on its 'tool:' row, and electrical and goals were
 open. Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
