@@ -29,7 +29,7 @@ open. Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/rel
 
 Open items, each with its figure and cause in `signoff/pending` and `doc/verification.rst`:
 
-- every layout figure of the mended design (run rc14 has not reached sign-off);
+- every layout figure of the mended design (run rc15 has not yet reached sign-off);
 - on rc12: slew on 19 pins and capacitance on 4 flop outputs, from the third ECO round's reroute along detour guides,
   which commit 52c8757 addresses (trial t27: none); skew inside `core.equalizer` and `core.matched_filter_a` (0.296
   and 0.313 ns, target 0.20; three attempts recorded); the outline goal (8,130,930 um2 against 7,450,000);
