@@ -16,7 +16,7 @@ The chip is not signed off. The design was changed after run rc12 for seven defe
 locked, a field sync off the held timing must be confirmed before it relocks, the window placement keeps each
 branch's strongest path, the noise estimate leaves out the skirts of every path, a freeze waits until the
 correlation store has refilled, and the power-grid stage joins every core supply pad to its ring. The mended design
-has passed its RTL checks (below) and has not yet had a whole sign-off: its first layout, run rc14 (commit 2511cca
+has passed its RTL checks (below; `.ci/run` on a clean clone of commit 8971e5b, 22 min) and has not yet had a whole sign-off: its first layout, run rc14 (commit 2511cca
 with the ECO legalization of 3fd8f74), stopped in the first ECO round, because the mended correlator filled its
 placement channel to 68% and the round's buffers found no room or met global-route congestion there
 (`runs/42_mended_design.rst`). The correlator channels are now 330 um wide (64%), and run rc15 of commit 27ce27c
