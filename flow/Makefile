@@ -26,9 +26,10 @@ inputs_droute = $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunk.tcl $(FLOW_S
 inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/finish.tcl $(FLOW_COMMON)
+inputs_patch = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/patch.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_finish = $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 patch finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -42,6 +43,7 @@ droute: $(FLOW_BUILD)/droute.odb
 eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
 eco3: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
+patch: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -63,7 +65,12 @@ $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt
 $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 $(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
+
+# The setup patch reads the ECO rounds' sections of flow/settings.json, so its stamp takes the third round's part.
+$(FLOW_BUILD)/patch.inputs: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt FORCE
+	@(sha256sum $(inputs_patch); echo $(FLOW_KIT); python3 flow/settings_part.py eco3) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
@@ -113,6 +120,11 @@ $(FLOW_BUILD)/eco3_opens.txt: $(FLOW_BUILD)/eco3.odb flow/route_opens.py
 	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/eco3_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco3_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/eco3_opens.log
 
+# the setup patch on the third round's database (flow/patch.tcl), which must leave no clock net open either
+$(FLOW_BUILD)/patch_opens.txt: $(FLOW_BUILD)/patch.odb flow/route_opens.py
+	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/patch_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/patch_opens.log; exit 1)
+	tail -1 $(FLOW_BUILD)/patch_opens.log
+
 # hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode
 views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib) \
   $(foreach mode,func scan bist,$(FLOW_BUILD)/views/kencur_dfe_$(mode).sdc) $(FLOW_BUILD)/views/kencur_dfe.gds
@@ -135,9 +147,9 @@ $(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# no net of the last ECO round's extraction in pieces
-spef_pieces: $(FLOW_BUILD)/eco3.odb
-	python3 flow/spef_pieces.py $(FLOW_BUILD)/eco3.spef $(FLOW_BUILD)/eco3_pieces.txt
+# no net of the last extraction, the setup patch's, in pieces
+spef_pieces: $(FLOW_BUILD)/patch.odb
+	python3 flow/spef_pieces.py $(FLOW_BUILD)/patch.spef $(FLOW_BUILD)/patch_pieces.txt
 
 # the pieces check must fail on a net whose driver reaches none of its loads' nodes
 spef_pieces_bad:

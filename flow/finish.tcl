@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/eco3.odb
+read_db $build/patch.odb
 
 # no routing blockage may outlive the stage that set it
 set stray 0
@@ -9,7 +9,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 if {$stray > 0} {
-  error "$stray routing obstructions left in eco3.odb"
+  error "$stray routing obstructions left in patch.odb"
 }
 
 global_connect
