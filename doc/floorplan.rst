@@ -642,7 +642,7 @@ setup repairs run, and freed for hold repair; trial t7 (``runs/28_repair_cells_t
 endpoints on sign-off, with no slew miss.
 
 The stage ``eco3`` is a third round (``ECO_ROUND=3``) on the second round's database and extraction, with a setup
-margin of 0 ns, so that it changes little beyond the nets that miss; the finish stage reads ``eco3.odb``. Run rc11,
+margin of 0 ns, so that it changes little beyond the nets that miss. Run rc11,
 with two rounds, ended with two capacitance misses and ten slew misses at sign-off. The capacitance misses were on
 nets that the second round had routed again longer: ``core.estimate_a_data[38]`` carried 0.52 pF on ``eco.odb`` and
 0.71 pF on ``eco2.odb``, against its driver's 0.60 pF. The slew misses were at BIST data inputs of two correlator
@@ -665,6 +665,21 @@ pins did not change is not routed afresh by the incremental global route, so it 
 with the second call alone, ``core.estimate_b_data[48]`` was routed again along its old guides. On rc11's second
 round 29 to 30 nets took such guides, 53 to 55 mm of guides fewer; with both calls, trial t27 gave the figures in
 ``runs/41_third_eco_round.rst``.
+
+The stage ``patch`` (``flow/patch.tcl``) is the last change to the routed database, and the finish stage reads its
+``patch.odb``. Each round chooses its resizes on placement estimates of the nets that it changes, and its reroute
+then decides their wires: in run rc15 the third round's setup repair ended at +0.120 ns on its own view, and its
+extraction read -0.08 ns on 2 endpoints (``core.derotator_a.derot_q1[1]`` into ``core.correlator_a.store``, where an
+``sg13g2_nand2_1`` at the far end of a 0.46 pF wire switched in 1.06 ns), which sign-off read as -0.077 ns. The
+patch reads the third round's extraction, scaled as sign-off scales it, and lets ``repair_timing`` only size cells
+up, to a margin of 0.10 ns: no buffer, clone, pin swap or size-down. A resize keeps every net's wires, so the
+extraction still holds for it, and only the pin capacitance changes, which the Liberty gives. A larger cell without
+room takes it from the unchanged logic cells within 10 um and then 20 um that may give way (no register, latch,
+clock gate, diode or cell on a clock net), within ``eco.max_move`` and then twice and four times it; the nets of
+every changed or moved cell are routed again with the core clock's trunk held, and the stage stops on an antenna
+or router violation, since it places no diode. With no endpoint under the margin it changes nothing. On rc15's
+``eco3.odb`` it raised that gate to ``sg13g2_nand2_2``, moved 8 neighbours (largest move 34.1 um), routed 18 nets
+again with 0 violations and read +0.11 ns setup and +0.05 ns hold (``runs/42_mended_design.rst``).
 
 Finishing
 ---------
