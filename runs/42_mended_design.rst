@@ -209,8 +209,84 @@ floorplan.
 On rc15 the first ECO round read -2.06 ns setup and -1.23 ns hold before its repair. It resized 2,154 cells and
 added 978; every cell found room (largest move 156.9 um against rc14's 317.7 um). It routed 9,200 nets again, and
 the incremental global route finished without congestion. Its detailed route ended with 0 violations after 1,120 s.
-At the time of this record the round was in its antenna rounds, so its timing after repair, the later rounds and
-sign-off are not yet known.
+Its antenna rounds ended with 0 violations. Each later round reads the one before on that round's own
+extraction, scaled as sign-off scales it:
+
+.. list-table:: Run rc15's ECO rounds, the flow's own readings (slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - round
+     - before its repair: setup / hold / TNS (ns)
+     - repair
+     - cells changed, nets routed again
+     - after its reroute: setup / hold / TNS (ns)
+   * - first (``eco``)
+     - -2.06 / -1.23 /
+     - electrical, setup to a 0.10 ns margin, hold
+     - 2,154 resized and 978 new; 9,200 nets
+     - -0.37 / -0.28 / -3.78
+   * - second (``eco2``)
+     - -0.37 / -0.28 / -3.78
+     - 201 setup endpoints to a 0.35 ns margin (103 resized, 74 pin swaps); 41 hold endpoints (3 buffers)
+     - 126 resized and 65 new; 1,553 nets
+     - -0.05 / -0.07 / -0.08
+   * - third (``eco3``)
+     - -0.05 / -0.07 / -0.08
+     - clock trim (217 tree buffers above early flops); 2 setup endpoints from -0.105 to +0.120 ns on its view;
+       4 hold buffers
+     - 2 resized and 60 new; 254 nets
+     - -0.08 / +0.05 / -0.09
+
+After the second round the flow counted 33 slew, capacitance and fanout misses: the 14 output pads' own pins,
+each at slew and capacitance (the load that the board puts on them, which sign-off holds to their delay tables'
+range), and 5 fanout misses inside ``core.correlator_a``; after the third, the 28 pad entries alone.
+
+The third round's reroute left 2 endpoints under 0 ns: ``core.derotator_a.derot_q1[1]`` into
+``core.correlator_a.store.store_word[2]`` and ``first_pair[2]``. On that path an ``sg13g2_nand2_1``
+(``core.correlator_a.c5612``) at the far end of a 0.46 pF wire switched in 1.06 ns, and the round's clock trim had
+put 0.19 ns of delay ahead of the launching flop's subtree:
+
+.. code-block:: text
+
+     2    0.46    0.27    0.26    3.41 ^ wire11972/X (sg13g2_buf_8)
+     3    0.04    0.50    1.06    4.47 v core.correlator_a.c5612/Y (sg13g2_nand2_1)
+   ...
+                                  -0.08   slack (VIOLATED)
+
+Sign-off (``make signoff`` resumed in the same build folder at commit d078f14, whose changes after 27ce27c are
+documents only) read the same path: ``slack`` failed with -0.077 ns in func and bist at the slow corner, 2 of
+26,337 endpoints, 0.091 ns in all. Every other item that ran before the setup patch below passed, except the
+routing item's ``top_layer`` ('tool:' row in ``signoff/pending``) and the electrical item, which failed only on its
+stale pending row ("nothing fails under the pending row kencur_dfe:electrical: remove the row"): no slew or
+capacitance miss remained.
+
+.. code-block:: text
+
+   FAIL  slack        61 of 63 items passed, 1994 s
+         fail setup/func/slow_1p08V_125C: -0.077259 ns (at least 0), core.derotator_a.derot_q1[1]$_DFFE_PN0P_/Q to
+         core.correlator_a.store.store_word[2]$_DFFE_PN0P_/D; 2 of 26337 endpoints miss, by 0.0906 ns in all
+   PASS  lvs          26 of 26 items passed, 2280 s
+   PASS  ir           2 of 2 items passed, 3170 s
+   PASS  gatesim      24 of 24 items passed, 3346 s
+
+The setup patch (``flow/patch.tcl``, commit b4f8909; ``doc/floorplan.rst``, section on the ECO) was written for
+this: it only sizes cells up on the third round's extraction. In a copy of rc15's build folder it ran at
+``FLOW_THREADS=6`` (the flow's other stages ran at 8). Its first two versions stopped at the legalization: the
+larger gate found no room with every other cell held, nor with its neighbours within 20 um free to give way within
+``eco.max_move``; with twice and four times that bound it did:
+
+.. code-block:: text
+
+   resized: core.correlator_a.c5612 sg13g2_nand2_1 -> sg13g2_nand2_2
+   patch: 60 unchanged cells within 20 um free to give way, within 56 48 um
+   moved: core.correlator_a.g_branch_a.corr_a_lag.collar.c103 (sg13g2_nand2_1) 34.05 um
+   patch: 18 nets routed again
+   router violations 0
+   slew, capacitance and fanout misses 28
+   after the patch
+   worst slack max 0.11
+   worst slack min 0.05
+   tns max 0.00
 
 .. code-block:: text
 
