@@ -209,6 +209,14 @@ floorplan.
 On rc15 the first ECO round read -2.06 ns setup and -1.23 ns hold before its repair. It resized 2,154 cells and
 added 978; every cell found room (largest move 156.9 um against rc14's 317.7 um). It routed 9,200 nets again, and
 the incremental global route finished without congestion. Its detailed route ended with 0 violations after 1,120 s.
+
+.. code-block:: text
+
+   legalization: 2154 resized and 978 new cells, largest move 156.9 um (eco_drive_4112126), 121 moved over 20 um
+   first round: 9200 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   time detailed_route first round 1120 s
+
 Its antenna rounds ended with 0 violations. Each later round reads the one before on that round's own
 extraction, scaled as sign-off scales it:
 
@@ -288,10 +296,62 @@ larger gate found no room with every other cell held, nor with its neighbours wi
    worst slack min 0.05
    tns max 0.00
 
+Whole sign-off of rc15 with the patch
+-------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`` at commit b4f8909 in the copied build folder ran the finish stage on
+``patch.odb``, the hand-off views, the whole sign-off and the project's own checks on the routed chip. Sign-off's
+figures, with the figures of ``runs/signoff.csv`` rewritten from the same database by ``signoff run --record``:
+
 .. code-block:: text
 
-   legalization: 2154 resized and 978 new cells, largest move 156.9 um (eco_drive_4112126), 121 moved over 20 um
-   first round: 9200 nets routed again
-   [INFO DRT-0199]   Number of violations = 0.
-   time detailed_route first round 1120 s
+   PASS  slack        63 of 63 items passed
+         setup/func/slow_1p08V_125C 0.10679 ns, core.correlator_a.engine.accumulate_first to
+         core.correlator_a.engine.g_lag_pair[0].g_parity[0].accumulator_q.total[16]
+         hold/func/fast_1p32V_m40C 0.052819 ns, core.symbols.symbol_fifo.entries[33] to core.delay_line_a.line[293]/SCD
+   FAIL  electrical   28 of 29 items passed
+         fail pending/*: nothing fails under the pending row kencur_dfe:electrical: remove the row
+   OPEN  routing      5 of 6 items passed  (top_layer, the 'tool:' row)
+   PASS  lvs          26 of 26 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   figures: synth_cells=78225 die_area_um2=8.2546e+06 core_area_um2=4.5112e+06 cell_area_um2=1.6738e+06
+            wire_length_um=5.7799e+06 power_mw=214.95 setup_slack_ns=0.10679 hold_slack_ns=0.052806
+            timed_endpoints=1.2919e+05 excepted_endpoints=2162
 
+The verdict was SIGNOFF FAIL: 25 checks passed (among them ``slack``, ``lvs``, ``drc`` in 8,977 s, ``ir``, ``gatesim``,
+``equiv`` and ``rtl``); ``electrical`` failed only on its stale pending row and ``record`` on rc12's figures, both
+settled by commit c034f8b without a change to the chip (the row removed; the figures rewritten by
+``signoff run --record --only size,placement,exceptions,slack,routing,power`` and ``--only constrained`` on the same
+database); ``routing`` was open on its 'tool:' row and ``goals`` on the outline (8,254,622 um2 against 7,450,000).
+
+The project's own checks on the routed chip, in the same ``make signoff``:
+
+.. code-block:: text
+
+   XSTATE PASS (8 s of simulation)                    final.v, every control output known after reset
+   bist_done 1 bist_fail 0 on fault-free memories     and bist_fail 1 with a stuck bit in each of the ten SRAMs
+   SCAN PASS (161 s of simulation)
+   PASS VDD electromigration: 0 of 567033 wire segments and vias at or over 60% of the DC limit, worst 37.4%
+   PASS VSS electromigration: ... worst 32.0%
+   PASS supply entry VDD: 6 pins on 6 of 6 sg13g2_IOPadVdd pads, 0 elsewhere
+   PASS signal layers up to Metal5: 0 signal or clock nets with a wire or via above Metal5, supply nets left out
+   nets in pieces: 0 of 94276
+   PASS VDD drop: 1.106% at 1.25 times the window's power, limit 2%
+   PASS VSS drop: 1.389% at 1.25 times the window's power, limit 2%
+   PASS VDD supply pads: 6 pads, each carries 1% or more of the rail      (13.9% to 19.9% per pad over both rails)
+   FAIL skew core.equalizer: 0.201 ns, limit 0.20
+   PASS insertion delay: latest flop 2.554 ns, limit 2.60
+   PASS chip skew: 0.405 ns over every flop, limit 0.50
+
+All twelve core supply pads carry their share in sign-off's static solution: 24.05 to 33.76 mA per VDD pad and
+24.82 to 34.50 mA per VSS pad at peak, where rc12's east VDD and west VSS pads carried 0.12 and 0.16 mA. On this
+sign-off output ``make power-report-bad`` ran both of its planted faults: the drop raised 2.5 times (2.765%) fails,
+and the west VDD feed point cut (``tests/cases/power_bad/idle_pad.py``) fails with "FAIL VDD supply pads: 6 pads,
+under 1% of the rail each: pad_vdd_west" while VSS passes.
+
+The only miss of the chip's own clock targets is ``core.equalizer``, 0.001 ns over 0.20 ns: the third round's clock
+trim left it at 0.185 ns on the round's reading of the second round's extraction. The next freeze's trim band
+would have to leave that much more room; this run does not change it. At the time of this record the eye and
+precursor judgements of the same ``make signoff`` (RTL, unchanged since commit 8971e5b) were still running; their
+figures in the README come from that RTL.

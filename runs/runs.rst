@@ -848,13 +848,23 @@ decided something is in this folder.
      -
      -
      - 42_mended_design.rst
-   * - rc15: the mended design with 330 um correlator channels, from an empty build folder (running)
+   * - rc15: the mended design with 330 um correlator channels, from an empty build folder, three ECO rounds
      - 27ce27c
-     - first ECO round (running)
-     - -1.40 (detailed route)
-     - -27.18
+     - whole sign-off (resumed at d078f14)
+     - -0.077 (sign-off)
      - -0.09
+     - +0.053 (sign-off)
      - 0 (global route)
-     - 0 (detailed route)
-     - 1,215,784 (synthesis)
+     - 0 router violations, 0 DRC markers
+     - 1,673,750 (routed)
+     - 42_mended_design.rst
+   * - rc15 with the setup patch: the same build folder, copied, from the third round's database
+     - b4f8909
+     - whole sign-off
+     - +0.107 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0 (global route)
+     - 0 router violations; DRC in the whole sign-off
+     - 1,673,750 (routed)
      - 42_mended_design.rst

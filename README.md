@@ -7,7 +7,7 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc12, the previous freeze](runs/final.png)
+![routed layout of run rc15, the mended design](runs/final.png)
 
 ## Status
 
@@ -15,53 +15,53 @@ The chip is not signed off. The design was changed after run rc12 for seven defe
 (`runs/42_mended_design.rst`): acquisition works from either antenna and takes a field sync only once the carrier is
 locked, a field sync off the held timing must be confirmed before it relocks, the window placement keeps each
 branch's strongest path, the noise estimate leaves out the skirts of every path, a freeze waits until the
-correlation store has refilled, and the power-grid stage joins every core supply pad to its ring. The mended design
-has passed its RTL checks (below; `.ci/run` on a clean clone of commit 8971e5b, 22 min) and has not yet had a whole sign-off: its first layout, run rc14 (commit 2511cca
-with the ECO legalization of 3fd8f74), stopped in the first ECO round, because the mended correlator filled its
-placement channel to 68% and the round's buffers found no room or met global-route congestion there
-(`runs/42_mended_design.rst`). The correlator channels are now 330 um wide (64%), and run rc15 of commit 27ce27c
-builds the chip on them. At the time of this commit rc15 had passed detailed routing (setup -1.40 ns, hold
--0.09 ns, 0 router violations, against rc14's -1.88 and -0.54 ns), and its first ECO round had placed its 978 new
-cells and routed 9,200 nets again with 0 violations. The layout rows below are therefore run rc12's, of the previous
-freeze (commit 98e61e5, `runs/41_third_eco_round.rst`), and stay open until the mended design is signed off. Its
-verdict was SIGNOFF OPEN: 26 checks passed; routing was open only on its 'tool:' row, and electrical and goals were
-open. Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
+correlation store has refilled, and the power-grid stage joins every core supply pad to its ring.
+
+The layout figures below come from run rc15: commit 27ce27c from an empty build folder through three ECO rounds,
+then the setup patch of commit b4f8909 on the third round's database, and a whole sign-off of the result
+(`make signoff` at commit b4f8909, `runs/42_mended_design.rst`). Its verdict was SIGNOFF FAIL (25 checks passed), on two items
+that the commits after it settle without changing the chip: `electrical` failed only because its pending row had
+nothing left to hold (no slew or capacitance miss remained; the row is gone in commit c034f8b), and `record`
+compared the figures with rc12's, which `signoff run --record` then rewrote from the same database (commit
+c034f8b). Routing was open only on its 'tool:' row and goals on the outline; every other check passed. Timing,
+IR drop and supply EM are met at the specification's targets. `.ci/run` passed on a clean clone of commit b4f8909
+(28 min, with a sign-off running beside it), and again on commit c034f8b (25 min). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in
+`doc/release_notes.rst`.
 
 Open items, each with its figure and cause in `signoff/pending` and `doc/verification.rst`:
 
-- every layout figure of the mended design (run rc15 has not yet reached sign-off);
-- on rc12: slew on 19 pins and capacitance on 4 flop outputs, from the third ECO round's reroute along detour guides,
-  which commit 52c8757 addresses (trial t27: none); skew inside `core.equalizer` and `core.matched_filter_a` (0.296
-  and 0.313 ns, target 0.20; three attempts recorded); the outline goal (8,130,930 um2 against 7,450,000);
+- the outline goal (8,254,622 um2 against 7,450,000), set by the south pad row and the 52% utilization;
+- `make clock-skew`: `core.equalizer` has 0.201 ns of skew against the 0.20 ns target inside a unit; latest flop and
+  chip skew are met;
 - `make precursor-check`: a strong earlier path that the mended window takes in, or that lies beyond it, still
   leaves valid segments over the bar of 54 (`far_precursor` 68.84 and 76.98, `near_precursor` 61.12 and 48.63);
 - design review A1 (a fade of the acquisition antenna while locked relocks 10.6 segments later on the other one) and
   A8 (a pairing window that ends before carrier lock can settle the wrong pairing after a change of branch), both
   open in `doc/design_review.rst`.
 
-| target | specification | measured | state |
+| target | specification | measured (run rc15 with its setup patch unless named) | state |
 |---|---|---|---|
-| throughput, workload | 10.76 Msym/s | 10.76 (`bench`, RTL of the mended design) | met |
-| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`, RTL of the mended design) | met |
-| new taps in service | by segment boundary 3 | boundary 2 (`bench`, RTL of the mended design) | met |
-| bench runs on the RTL | all pass | 17 of 17 bench items, 24.9 s of simulation (`make ci-function`, mended design); gate level not yet run on its netlists | met on the RTL |
-| coverage | 90% of lines and branches | lines 98.3%, branches 97.5% (`coverage`, mended design) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw, mended design); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 78,484 (synthesis of the mended design, run rc14) | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | mended design: die 3,638 x 2,269 um (8,254,622 um2) at rc14's floorplan; rc12: 3,638 x 2,235 um, 52% at placement | 52% met, outline goal open |
-| logic checks: equivalence, RTL match, structure, crossings | pass | rc12 pass; mended design not yet run | open |
-| supply pads | six core VDD and six core VSS pads joined to the ring | mended flow: all twelve straps joined (`scripts/check_floorplan.py` on rc14's placement); rc12: the east VDD and west VSS pads without a via to the ring | met by the floorplan check; currents at sign-off pending |
-| setup, slow corner | 0 ns | rc12: func and bist +0.112 ns; typical +2.737, fast +4.198; scan +2.875 | open for the mended design |
-| hold | 0 ns | rc12: +0.056 ns at fast, +0.104 typical, +0.183 slow | open for the mended design |
-| slew and capacitance | Liberty and SDC limits | rc12: 19 slew and 4 capacitance misses | open |
-| routing, antennas, LVS, DRC with seal ring and fill | clean | rc12: 0 rule violations, no antenna over the ratio, 26 of 26 LVS items, 0 DRC markers (6,260 s); signal layers met by `make layer-check` (sign-off's `top_layer` counts the 43 bond pads, tool) | open for the mended design |
-| clock slew and port register skew | 150 ps; 1.2 ns | rc12: 102.9 ps; 0.972 ns | open for the mended design |
-| power at peak | reported | rc12: 207.5 mW in the workload's peak window at the typical corner (`power`) | reported for rc12 |
-| static IR drop at peak | 2% per rail at 1.25 times peak | rc12: 1.372% VDD and 1.717% VSS at 1.25 times (`make power-report`), with two pads not joined | open for the mended design |
-| supply EM at peak | under 60% of the LEF's DC limit | rc12: worst 47.1% (VDD Metal1), VSS 34.9% (`make em-check`) | open for the mended design |
-| core clock trunk | double width and spacing on Metal4 and Metal5 | rc12: `make final-check` passes | open for the mended design |
-| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | rc12: latest 2.492 ns, chip skew 0.381 ns; `core.equalizer` 0.296 and `core.matched_filter_a` 0.313 ns | open |
-| own checks on the routed chip | pass | rc12: reset, BIST, scan shift, pads, trunk and supply entry, signal layers, no net in pieces passed; `clock-skew` failed; the far-echo eye (`make eye-check`, on the RTL with one stimulus seed) passes at 50.20 on the mended design | open for the mended design |
+| throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
+| throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
+| new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
+| bench runs | all pass | 17 of 17 bench items on the RTL; 24 of 24 `gatesim` items on the netlists | met |
+| coverage | 90% of lines and branches | lines 98.3%, branches 97.5% (`coverage`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 78,225 (76,550 without buffers and ties, `size`) | met |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,269 um (8,254,622 um2), core 4,511,163 um2, 52% at placement, 56.1% after routing | 52% met, outline goal open |
+| logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
+| supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 13.9% to 19.9% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
+| setup, slow corner | 0 ns | func and bist +0.107 ns; typical +2.793, fast +4.300; scan +4.376 | met |
+| hold | 0 ns | +0.053 ns at fast, +0.118 typical, +0.170 slow | met |
+| slew and capacitance | Liberty and SDC limits | no miss (`electrical`; the 14 output pads' board-side pins are held to their tables' range) | met |
+| routing, antennas, LVS, DRC with seal ring and fill | clean | 0 rule violations, no antenna over the ratio, 26 of 26 LVS items, 0 DRC markers (`drc` 3 of 3, 8,977 s); signal layers met by `make layer-check` (sign-off's `top_layer` counts the 43 bond pads, tool) | met; `top_layer` open (tool) |
+| clock slew and port register skew | 150 ps; 1.2 ns | 130.1 ps at the typical corner (`clocks`); 0.870 ns (`core_clk` in scan), 0.752 ns (`adc_clk`) | met |
+| power at peak | reported | 214.9 mW in the workload's peak window at the typical corner (`power`) | reported |
+| static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.106% and VSS 1.389% at 1.25 times (`make power-report`) | met |
+| supply EM at peak | under 60% of the LEF's DC limit | worst 37.4% (VDD Metal1), VSS 32.0% (`make em-check`) | met |
+| core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes | met |
+| clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.554 ns, chip skew 0.405 ns; `core.equalizer` 0.201 ns, the other 20 units 0.001 to 0.189 ns | open inside one unit |
+| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, signal layers and no net in pieces pass; `clock-skew` fails on `core.equalizer` (0.201 ns); on the RTL, the far-echo eye (`make eye-check`) passes at 50.20 and `make precursor-check` fails (below) | open on `clock-skew` and `precursor-check` |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
