@@ -31,7 +31,13 @@ crossing. The power-grid stage leaves that via out only where the grid already h
 (``scripts/check_floorplan.py``, item ``supply pad``) fails when a strap is joined to its ring neither on one layer
 nor through a via of the two layers, and ``make power-report`` fails when a pad carries under 1% of its rail.
 
-Every run listed below was built before the power-grid stage told vias apart by layer. It took the follow-pin via
+Run rc15, with its setup patch (``runs/42_mended_design.rst``), is the first whole sign-off built after the
+power-grid stage told vias apart by layer. All twelve core supply pads carry their share: 24.05 to 33.76 mA per VDD
+pad and 24.82 to 34.50 mA per VSS pad at peak, 13.9% to 19.9% of their rail, in the peak window's 214.95 mW.
+``make power-report`` reads 1.106% on VDD and 1.389% on VSS at 1.25 times peak (limit 2%), and ``make em-check``
+VDD worst 37.4% of the DC limit on Metal1 and VSS 32.0%, limit 60%.
+
+Every run listed after this one was built before the power-grid stage told vias apart by layer. It took the follow-pin via
 stacks, which end on TopMetal1 under the west and east ring sides, for a TopVia2 already in place and left out the
 rail via of the west VDD, east VDD and west VSS pads. Those straps reached the grid only where they overlapped a
 TopMetal2 stripe of their own net, so the east VDD and west VSS pads carried almost no current in the static
