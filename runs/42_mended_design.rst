@@ -325,6 +325,11 @@ settled by commit c034f8b without a change to the chip (the row removed; the fig
 ``signoff run --record --only size,placement,exceptions,slack,routing,power`` and ``--only constrained`` on the same
 database); ``routing`` was open on its 'tool:' row and ``goals`` on the outline (8,254,622 um2 against 7,450,000).
 
+Two partial runs at commit 1971b0e on the same database then read the settled items: ``--only electrical,slack,record``
+gave ``electrical`` 28 of 28 and ``record`` 4 of 4, and ``--only size,placement,exceptions,constrained,record`` gave
+``record`` 9 of 9 (wire length and power, from ``routing`` and ``power``, were not compared again). No whole sign-off
+has been run after commit b4f8909.
+
 The project's own checks on the routed chip, in the same ``make signoff``:
 
 .. code-block:: text

@@ -23,7 +23,7 @@ then the setup patch of commit b4f8909 on the third round's database, and a whol
 that the commits after it settle without changing the chip: `electrical` failed only because its pending row had
 nothing left to hold (no slew or capacitance miss remained; the row is gone in commit c034f8b), and `record`
 compared the figures with rc12's, which `signoff run --record` then rewrote from the same database (commit
-c034f8b). Routing was open only on its 'tool:' row and goals on the outline; every other check passed. Timing,
+c034f8b). Partial runs at commit 1971b0e on the same database (`--only electrical,slack,record` and `--only size,placement,exceptions,constrained,record`) then passed `electrical` (28 of 28) and `record` (4 of 4 and 9 of 9 figures; wire length and power, from `routing` and `power`, were not compared again). Routing was open only on its 'tool:' row and goals on the outline; every other check passed. No whole sign-off has yet been run after commit b4f8909. Timing,
 IR drop and supply EM are met at the specification's targets. `.ci/run` passed on a clean clone of commit b4f8909
 (28 min, with a sign-off running beside it), and again on commit c034f8b (25 min). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in
 `doc/release_notes.rst`.
