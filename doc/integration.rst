@@ -232,10 +232,6 @@ Known limits
      - board timing only, not placement of the die as a block
    * - supply currents from the whole workload, not the peak window
      - pad currents to be read again from the first run with the window set
-   * - in the layouts up to run rc13 the east VDD and west VSS pad straps have no via to their ring, and the west VDD
-       strap reaches the grid only through a TopMetal2 stripe (``doc/power_integrity.rst``, Supply pads)
-     - those two pads carry almost no current, and the drop figures are those of a grid fed by five VDD and five VSS
-       pads; the power-grid stage now places every rail via, from the next layout on
    * - the signal ports are the TopMetal2 openings of their bond pads
      - the module sees every signal pin on TopMetal2
    * - 837 Pad.fR markers where the kit's bond pad meets its I/O cell, noted by sign-off's DRC and not counted
