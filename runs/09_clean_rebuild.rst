@@ -126,6 +126,235 @@ fault check (``bist_fail`` raised for a stuck bit in ``coef_2``) and the scan sh
 (1,155 to 1,157 cells each) passed on real13's final netlist and database, and ``flow/route_opens.py`` found no open
 clock net after the detailed route and after the ECO.
 
+Power integrity of real13
+-------------------------
+
+``make em-check power-report POWER_RUN=real13``, with ``SIGNOFF_OUT`` and ``FINAL_ODB`` set to real13's sign-off
+output and routed database, gave the figures below. In run real13 the ``[power]`` table named the workload alone,
+with no window, so the figures are the average over the whole 674 us workload and not the peak of a field-sync
+re-estimation overlapping full-rate equalization. The peak figures of the later runs are in their own records
+(run rc4 in ``runs/21_release_candidate_rc4.rst``).
+
+.. list-table:: Power by group, typical corner, whole workload
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - SRAMs
+     - 26.40
+     - 20.0%
+   * - clock network
+     - 42.43
+     - 32.2%
+   * - logic (registers 44.24, gates 13.99)
+     - 58.23
+     - 44.2%
+   * - pads
+     - 4.70
+     - 3.6%
+   * - total
+     - 131.76
+     -
+
+.. list-table:: Static drop, whole workload
+   :header-rows: 1
+
+   * - rail
+     - at the window's power
+     - at 1.25 times
+     - limit
+     - worst place
+   * - VDD
+     - 0.822% (9.86 mV)
+     - 1.027% (12.32 mV)
+     - 2%
+     - clock buffer of the acquisition unit at (1477, 1010)
+   * - VSS
+     - 0.853% (10.20 mV)
+     - 1.066% (12.75 mV)
+     - 2%
+     - clock buffer of matched filter B at (801, 802)
+
+.. figure:: ir_drop_real13.png
+
+   Static drop of run real13, VDD above VSS, at 10 um a pixel: the worst drop of the cell pins in each pixel, from
+   dark blue (0 mV) to red (10.24 mV). White squares are the bond pads that feed the rail, grey areas hold no cell
+   pin (the SRAM rows and the pad ring).
+
+.. list-table:: Current of each core supply pad, whole workload
+   :header-rows: 1
+
+   * - pad
+     - at the window's power (mA)
+     - share of its rail
+     - at 1.25 times (mA)
+   * - ``pad_vdd_south``
+     - 31.04
+     - 29.3%
+     - 38.80
+   * - ``pad_vdd_north_0``
+     - 22.65
+     - 21.4%
+     - 28.31
+   * - ``pad_vdd_north_1``
+     - 23.97
+     - 22.6%
+     - 29.97
+   * - ``pad_vdd_north_2``
+     - 28.02
+     - 26.5%
+     - 35.02
+   * - ``pad_vdd_west``, ``pad_vdd_east``
+     - 0.11, 0.10
+     - 0.1% each
+     - 0.13, 0.12
+   * - ``pad_vss_south``
+     - 23.90
+     - 22.6%
+     - 29.87
+   * - ``pad_vss_north_0``
+     - 21.64
+     - 20.4%
+     - 27.05
+   * - ``pad_vss_north_1``
+     - 21.71
+     - 20.5%
+     - 27.14
+   * - ``pad_vss_north_2``
+     - 19.07
+     - 18.0%
+     - 23.84
+   * - ``pad_vss_east``
+     - 19.45
+     - 18.4%
+     - 24.31
+   * - ``pad_vss_west``
+     - 0.11
+     - 0.1%
+     - 0.13
+
+The south pair carries 29.3% of VDD and 22.6% of VSS, 31.0 mA and 23.9 mA. Each rail draws 105.9 mA.
+
+In sign-off's solution the west and east VDD pads and the west VSS pad deliver about 0.1 mA each, because the
+power-grid stage of this run left out their straps' rail vias (mended in trial t28, ``runs/42_mended_design.rst``).
+The east VSS pad, whose strap meets a TopVia2 of the grid at the crossing, carries 19.5 mA. The drop above is
+therefore that of a grid fed by four VDD pads and five VSS pads, and the drop map shows the worst of VSS in the west
+half. The pads' own current (the ``pads`` group) is not in the solution.
+
+.. list-table:: Supply electromigration, worst item of each layer at the window's power
+   :header-rows: 1
+
+   * - layer
+     - VDD: current, size, share of the limit (ratio to 60%)
+     - VSS: current, size, share of the limit (ratio to 60%)
+     - LEF limit
+   * - Metal1
+     - 0.152 mA, 0.44 um, 34.5% (0.58 of 60%)
+     - 0.104 mA, 0.44 um, 23.6% (0.39 of 60%)
+     - 1 mA/um
+   * - Metal2
+     - 0.025 mA, 0.29 um, 4.3% (0.07 of 60%)
+     - 0.011 mA, 0.29 um, 1.8% (0.03 of 60%)
+     - 2 mA/um
+   * - Metal3
+     - 0.002 mA, 0.2 um, 0.4% (0.01 of 60%)
+     - 0.001 mA, 0.2 um, 0.3% (0.01 of 60%)
+     - 2 mA/um
+   * - Metal4
+     - 0.526 mA, 2.81 um, 9.4% (0.16 of 60%)
+     - 0.319 mA, 2.81 um, 5.7% (0.09 of 60%)
+     - 2 mA/um
+   * - Metal5
+     - 0.436 mA, 2 um, 10.9% (0.18 of 60%)
+     - 0.286 mA, 2 um, 7.1% (0.12 of 60%)
+     - 2 mA/um
+   * - TopMetal1
+     - 6.45 mA, 6 um, 7.2% (0.12 of 60%)
+     - 23.93 mA, 10 um, 15.9% (0.27 of 60%)
+     - 15 mA/um
+   * - TopMetal2
+     - 31.12 mA, 10 um, 19.4% (0.32 of 60%)
+     - 19.45 mA, 10 um, 12.2% (0.20 of 60%)
+     - 16 mA/um
+   * - Via1 to Via4
+     - 0.168 mA, 14 cuts, 3.0% (0.05 of 60%), 83.1% by area
+     - 0.151 mA, 14 cuts, 2.7% (0.04 of 60%), 74.6% by area
+     - 0.4 mA a cut
+   * - TopVia1
+     - 0.832 mA, 6 cuts, 9.9% (0.17 of 60%), 56.2% by area
+     - 0.541 mA, 6 cuts, 6.4% (0.11 of 60%), 36.5% by area
+     - 1.4 mA a cut
+   * - TopVia2
+     - 6.07 mA, 15 cuts, 4.0% (0.07 of 60%), 5.0% by area
+     - 23.92 mA, 25 cuts, 9.6% (0.16 of 60%), 11.8% by area
+     - 10 mA a cut
+
+The LEF gives each cut layer one ``DCCURRENTDENSITY AVERAGE`` figure without a unit. Sign-off's help reads it per
+cut, and the shares and the 60% judgement above use that reading: the worst via stands at 9.9% of its limit. Read
+per um² of cut instead (0.0361 um² for Via1 to Via4, 0.1764 um² for TopVia1, 0.81 um² for TopVia2), the Via1 to
+Via4 stacks that join the Metal1 rails to the TopMetal1 straps stand at 83.1% on VDD and 74.6% on VSS, over 60%,
+and the TopVia1 arrays on the SRAMs' Metal5 straps at 56.2%. The worst Metal1 and Via1 to Via4 items of VDD lie
+on the row at y = 1009 um, beside the worst drop.
+
+The sizes of the grid were first derived from these figures. The table gives each element's worst share at the
+window's power of run real13 and the smallest size that keeps it under 60% at that power. The figures scale with the
+peak's power: at run rc4's peak (208.7 mW, 1.58 times real13's average) the worst shares are 31.1% (south VDD strap)
+and 38.5% (a Metal1 rail), so every element keeps a margin under 60% read per cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - as built
+     - worst share
+     - smallest under 60%
+     - what sets it
+   * - south VDD strap, TopMetal2
+     - 10 um
+     - 19.4% (31.1 mA)
+     - 3.3 um
+     - EM, the largest pad current; the strap is kept at the pad's 10 um width
+   * - south VSS strap, TopMetal1
+     - 10 um
+     - 15.9% (23.9 mA)
+     - 2.7 um
+     - EM
+   * - TopVia2 array of a VSS strap on the ring
+     - 5 x 5 cuts (``via6_7_10000_10000_5_5_1960_1960``)
+     - 9.6% a cut, 11.8% by area
+     - 4 cuts read per cut, 5 by area
+     - EM at the south VSS pad
+   * - core ring, TopMetal1 and TopMetal2
+     - 10 um a net
+     - under the south strap's 19.4%
+     - 3.3 um at most
+     - EM near the south pads; the ring carries at most its pad strap's current
+   * - straps, TopMetal1 and TopMetal2
+     - 6 um at a 90 um pitch
+     - 7.2%
+     - under 1 um
+     - IR: the drop of 0.85% at peak leaves 0.75% of the 1.6%
+   * - via stacks, Metal1 to TopMetal1
+     - 14 cuts a layer under each TopMetal1 strap
+     - 3.0% a cut, 83.1% by area
+     - 1 cut read per cut, 20 by area
+     - the 90 um strap pitch, which sets each stack's share of the rail current
+   * - Metal1 rails
+     - 0.44 um, the row's own rail
+     - 34.5%
+     - (fixed by the cell rows)
+     - the 90 um strap pitch: a rail carries the current of up to 45 um of row to its nearest stack
+   * - SRAM straps, Metal5
+     - 2 um at a 15 um pitch, TopVia1 6 cuts
+     - 10.9%, TopVia1 9.9% a cut, 56.2% by area
+     - 0.4 um
+     - the macros' pins, not EM
+
+On these figures the top-metal straps and the TopVia2 arrays have a margin of three or more at peak. The Metal1 rails
+and, read by area, the Via1 to Via4 stacks are the nearest to the limit, and both fall when the 90 um strap pitch is
+made smaller.
+
 Where setup is lost
 -------------------
 

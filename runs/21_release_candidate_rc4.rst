@@ -134,6 +134,156 @@ ports compared, 0 opens, 0 shorts), corners, sdc, constrained, exceptions.
   (``final-check``: pad net 64.7 of 64.7 um and root net 3,594.0 of 3,594.0 um on Metal4 and Metal5); signal
   layers (``layer-check``: no signal or clock wire or via above Metal5 on 89,094 nets).
 
+Power integrity at the peak window
+----------------------------------
+
+``make em-check power-report`` read rc4's sign-off output and final database. The tables below are
+``build/emcheck/power/power_integrity.txt`` of that run. The window is the workload's peak, 475,716 to 573,578 ns,
+where a field-sync re-estimation in both branches overlaps full-rate equalization (``bench_peak_start_ns`` and
+``bench_peak_end_ns``).
+
+.. list-table:: Power by group, typical corner, peak window
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - SRAMs
+     - 42.96
+     - 20.6%
+   * - clock network
+     - 64.41
+     - 30.9%
+   * - logic (registers 71.22, gates 23.38)
+     - 94.60
+     - 45.3%
+   * - pads
+     - 6.72
+     - 3.2%
+   * - total (internal 161.26, switching 47.41, leakage 0.024)
+     - 208.69
+     -
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - rail
+     - at peak (limit 1.6%)
+     - at 1.25 times peak (limit 2%)
+     - worst place
+   * - VDD
+     - 1.358% (16.30 mV)
+     - 1.698% (20.38 mV)
+     - ``clock_delay10137`` at (745.9, 570.3) um
+   * - VSS
+     - 1.377% (16.50 mV)
+     - 1.722% (20.62 mV)
+     - ``clkbuf_leaf_13_clock_tap_west0_0_net10073`` at (719.8, 702.7) um
+
+.. figure:: ir_drop_rc4.png
+
+   Static drop of run rc4 at peak, VDD above VSS, at 10 um a pixel: the worst drop of the cell pins in each pixel,
+   from dark blue (0 mV) to red (16.53 mV). White squares are the bond pads that feed the rail.
+
+.. list-table:: Current of each core supply pad at peak
+   :header-rows: 1
+
+   * - pad
+     - current (mA)
+     - share of its rail
+     - at 1.25 times peak (mA)
+   * - ``pad_vdd_south``
+     - 49.62
+     - 29.5%
+     - 62.02
+   * - ``pad_vdd_north_2``
+     - 43.83
+     - 26.0%
+     - 54.79
+   * - ``pad_vdd_north_1``
+     - 38.96
+     - 23.1%
+     - 48.70
+   * - ``pad_vdd_north_0``
+     - 35.59
+     - 21.1%
+     - 44.49
+   * - ``pad_vdd_east``, ``pad_vdd_west``
+     - 0.15 each
+     - 0.1% each
+     - 0.18, 0.19
+   * - ``pad_vss_south``
+     - 37.71
+     - 22.4%
+     - 47.14
+   * - ``pad_vss_north_0``, ``_1``, ``_2``
+     - 35.05, 34.10, 30.48
+     - 20.8%, 20.3%, 18.1%
+     - 43.81, 42.62, 38.09
+   * - ``pad_vss_east``
+     - 30.81
+     - 18.3%
+     - 38.51
+   * - ``pad_vss_west``
+     - 0.16
+     - 0.1%
+     - 0.20
+
+Each rail carries 168.31 mA at peak. The south pair carries 29.5% of VDD and 22.4% of VSS. The east and west VDD
+pads and the west VSS pad carry under 1% each in the solution. The power-grid stage of this run left out the rail via
+of the west VDD, east VDD and west VSS pads, because it took the follow-pin via stacks under the west and east ring
+sides for a TopVia2 already in place (mended in trial t28, ``runs/42_mended_design.rst``), and the west VDD strap
+ended 1.88 um short of its TopMetal2 stripe (drc TM2.b above). The drop and EM figures of this run are therefore
+those of a grid fed by four VDD and five VSS pads.
+
+.. list-table:: Supply EM at peak, worst item of each layer (limit 60% of the LEF's DC limit)
+   :header-rows: 1
+
+   * - net and layer
+     - current, size
+     - share of the limit
+     - place
+   * - VDD TopMetal2
+     - 49.74 mA, 10 um strap
+     - 31.1%
+     - south VDD strap at (2143, 326.5) um
+   * - VSS Metal1
+     - 0.169 mA, 0.44 um rail
+     - 38.5%
+     - (2002.3, 483.8) um
+   * - VDD Metal1
+     - 0.136 mA, 0.44 um rail
+     - 30.8%
+     - (1859.5, 464.9) um
+   * - VSS TopMetal2, TopMetal1
+     - 25.02 mA, 6 um; 37.76 mA, 10 um
+     - 26.1%, 25.2%
+     - east ring corner; south VSS strap
+   * - Metal5 (SRAM straps), Metal4 (SRAM pins)
+     - 0.616 mA, 2 um; 0.839 mA, 2.81 um
+     - 15.4%, 14.9%
+     - VDD
+   * - VSS TopVia2
+     - 37.75 mA, 25 cuts
+     - 15.1% a cut (18.6% by area)
+     - south VSS strap on the ring
+   * - VDD TopVia1
+     - 1.165 mA, 6 cuts
+     - 13.9% a cut (78.6% by area)
+     - SRAM strap at (435, 1821.9) um
+   * - VDD Via4
+     - 0.347 mA, 24 cuts
+     - 3.6% a cut (100.0% by area)
+     - SRAM pin at (1603.85, 1806.86) um
+   * - VSS Via1 to Via4
+     - 0.129 mA, 14 cuts a layer
+     - 2.3% a cut (63.7% by area)
+     - stack at (2460, 1194.5) um
+
+Read per cut, as sign-off's help gives the LEF's cut-layer figure and as the judgement above uses, every via stands
+under 16% at peak. Read per um² of cut, VDD's Via4 at an SRAM pin reaches 100.0%, VDD's TopVia1 78.6%, and the
+Via1 to Via4 stacks 56.8% (VDD) and 63.7% (VSS).
+
 The ECO's reroute
 -----------------
 

@@ -65,6 +65,42 @@ Own checks
   pad, now feeding), VSS 38.4%, limit 60%. Its bad-input cases named a Metal5 stripe of an older grid and no longer
   failed on the expected line; they now name a stripe of the current grid, and ``make em-check-bad`` passes.
 
+Power integrity
+---------------
+
+rc5 has rc4's netlist up to the ECO, the same peak window and 208.69 mW in it (SRAMs 42.96, clock 64.40, logic
+94.61, pads 6.72 mW). Its pdn stage widened the west VDD pad's TopMetal2 strap by 1.88 um to meet its stripe (the
+TM2.b marker of rc4). Figures from ``make power-report`` and ``make em-check`` on rc5's sign-off output:
+
+.. list-table:: Static drop at peak
+   :header-rows: 1
+
+   * - rail
+     - at peak (limit 1.6%)
+     - at 1.25 times peak (limit 2%)
+     - worst place
+   * - VDD
+     - 1.114% (13.40 mV)
+     - 1.393% (16.75 mV)
+     - ``clkbuf_0_clock_tap_east2_1_net10082`` at (2992.1, 495.7) um
+   * - VSS
+     - 1.377% (16.50 mV)
+     - 1.722% (20.62 mV)
+     - ``clkbuf_leaf_13_clock_tap_west0_0_net10073`` at (719.8, 702.7) um
+
+.. figure:: ir_drop_rc5.png
+
+   Static drop of run rc5 at peak, VDD above VSS, at 10 um a pixel, from dark blue (0 mV) to red (16.53 mV). White
+   squares are the bond pads that feed the rail.
+
+The west VDD pad, which delivered 0.15 mA in rc4's solution, delivers 32.18 mA (19.1% of VDD) in rc5's. The south VDD
+pad's share fell from 29.5% to 24.3% (40.88 mA), and the VDD drop at peak from 1.358% to 1.114%. The east VDD pad
+(0.12 mA) and the west VSS pad (0.16 mA) still deliver almost nothing, and VSS is as in rc4. The worst VDD EM item,
+50.3% of the DC limit, is the Metal1 rail at (442.5, 850.5) um, beside the west pad that now feeds it (rc4 38.5% worst
+of both rails). The power-grid stage of this run left out the rail via of the west VDD, east VDD and west VSS pads
+(mended in trial t28, ``runs/42_mended_design.rst``). The widened west VDD strap reached the grid through its stripe,
+so the drop and EM figures of this run are those of a grid fed by five VDD and five VSS pads.
+
 What it decided
 ---------------
 

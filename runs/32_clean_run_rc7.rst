@@ -99,6 +99,21 @@ chip skew 0.636 ns (0.50), and six units over 0.20 ns inside (``core.weights`` 0
      - 1.114%, 1.377%
      - 1.115%, 1.378%
 
+Power integrity
+---------------
+
+rc7 has rc5's grid and netlist, the same peak window and 208.88 mW in it (SRAMs 42.96, clock 64.37, logic 94.84, pads
+6.72 mW). ``make power-report`` reads a static drop at peak of 1.115% (13.40 mV) on VDD and 1.378% (16.50 mV) on VSS,
+at the same places as in rc5. The west VDD pad delivers 32.20 mA and the south VDD pad 40.92 mA (24.3% of the rail).
+The power-grid stage of this run left out the rail via of the west VDD, east VDD and west VSS pads (mended in trial
+t28, ``runs/42_mended_design.rst``). The widened west VDD strap reached the grid through its stripe, so the drop and
+EM figures of this run are those of a grid fed by five VDD and five VSS pads.
+
+.. figure:: ir_drop_rc7.png
+
+   Static drop of run rc7 at peak, VDD above VSS, at 10 um a pixel, from dark blue (0 mV) to red (16.54 mV). White
+   squares are the bond pads that feed the rail.
+
 What it decided
 ---------------
 

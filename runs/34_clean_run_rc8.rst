@@ -146,6 +146,19 @@ netlist pass. ``clock-skew`` fails: latest flop 2.863 ns (limit 2.60), chip skew
      - 1.115%, 1.378%
      - 1.115%, 1.378%
 
+Power integrity
+---------------
+
+rc8 has rc7's grid and netlist and 208.90 mW in the peak window. The power-grid stage of this run left out the rail
+via of the west VDD, east VDD and west VSS pads (mended in trial t28, ``runs/42_mended_design.rst``). The widened west
+VDD strap reached the grid through its stripe, so the drop and EM figures of this run are those of a grid fed by five
+VDD and five VSS pads.
+
+.. figure:: ir_drop_rc8.png
+
+   Static drop of run rc8 at peak, VDD above VSS, at 10 um a pixel, from dark blue (0 mV) to red. White squares are
+   the bond pads that feed the rail.
+
 What it decided
 ---------------
 

@@ -82,6 +82,12 @@ was stopped in detailed routing when the design changed), then placement and ``m
      - PASS
      - PASS
 
+Every layout before t28 was built with the old stage. In those layouts the straps of the west VDD, east VDD and west
+VSS pads reached the grid only where they overlapped a TopMetal2 stripe of their own net, so the east VDD and west
+VSS pads carried almost no current in the static solution, and the west VDD pad carried its share only from run rc5
+on, whose power-grid stage widened its strap onto a stripe. The drop and EM figures of those runs, given in their own
+records, are therefore those of a grid fed by five VDD and five VSS pads, and by four and five before rc5.
+
 ``check_floorplan_bad`` then took the west VDD rail via out of t28's placed chip and saw the item fail. The IR
 solution with all twelve pads joined waits for the mended design's sign-off. ``make power-report`` now fails when a
 pad carries under 1% of its rail; its planted fault (``idle_pad.py`` in ``power-report-bad``) needs a sign-off
