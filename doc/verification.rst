@@ -725,10 +725,8 @@ unjudged, and the same build with ``+judge_precursors``).
 eye-check``), because its margin is small. It reads 50.20 against the bar of 54 (the bench's build with
 ``+test=far_echo +judge_eye``). Branch A of ``far_echo`` has an echo of 0.4 30 symbols late, outside the window,
 which only the feedback filter can cancel, and branch B is weak (0.3 at 18 dB). One PN511 does not train that echo.
-The figure depends on the noise and on the field length: before the correlator's window and noise rules changed,
-the model gave 61.6 for the same channel with fields of two segments, 85.9 with four and 57.6 with eight, and
-64.1, 86.8 and 92.2 with three segments and other noise seeds. ``echo_noise``, whose echo of 0.707 lies 40 symbols
-late, also outside the window, reads 61.31 after its first training in the same run and is not judged there. On
+The figure comes from one noise seed and fields of three segments. ``echo_noise``, whose echo of 0.707 lies 40
+symbols late, also outside the window, reads 61.31 after its first training in the same run and is not judged there. On
 the channels whose paths lie inside the window the eye opens at the first training.
 
 The precursor cases put an earlier path in the main path's phase on both antennas, 0.1 (-20 dB) 24 lags ahead in
@@ -739,20 +737,12 @@ and the matched filter then gives it the same precursor distance, which the feed
 also leave uncancelled. This is a limit of the 24-tap window and the feedforward filter's reach, and the model
 gives 2% to 17% wrong symbols on such precursors (design review, V1 and V2, listed as open).
 
-``snr_step`` failed with other stimulus seeds until the pairing detector was changed. The first pairing window ends
-while the carrier loop still pulls in, and with most seeds it keeps the wrong pairing by a small margin (D at 0.8 to
-1.5% of S in the seeds looked at, against the threshold of 1/64). The second window then slips the pairing inside the
-first field sync's PN511, and that field sync used to be accepted, so the store held samples of both pairings. The
-estimate then splits between lags 64 and 65 at nearly equal power, the peak power falls by a fifth, and the noise
-reads five to seven times too high (seed 2 with 12 segments, branch A: peak 954 against 1,176, noise 112 against 17).
-The RTL agreed with the model on every lag word of every estimate, so the fault was in the design. A slip now leaves
-the pairing unsettled until the next window keeps it. With the same channel and 12 segments, seeds 2, 4, 5, 6, 7, 33
-and 34 had this fault and now acquire at the second field sync. In the model their slicer mean square, taken over
-blocks of 832 symbols, is 31 to 40 from the fourth block after acquisition to the end of the stream. Seeds 1, 3, 8,
-31 and 32 slip in the first window and are unchanged. ``snr_step_slip`` keeps seed 2 as a case, with 12 segments so
-that a second swap can be judged (33.5 on the bench). The ``relock`` case had the same fault at its first field sync
-with seed 51, and uses seed 57 now, whose first window slips. Acquisition after a slip in the second window waits for
-the next field sync, which in a field of 313 segments is 24 ms later.
+The first pairing window ends while the carrier loop still pulls in, and it can keep the wrong pairing by a small
+margin. The second window then slips the pairing inside the first field sync's PN511. A slip leaves the pairing
+unsettled until the next window keeps it, so that field sync is not accepted, and acquisition waits for the next
+one, which in a field of 313 segments is 24 ms later. ``snr_step_slip`` is the ``snr_step`` channel with seed 2,
+whose pairing slips in the second window. Its first estimate is made at the second field sync, and its 12 segments
+let a second swap be judged (33.5 on the bench). The ``relock`` case uses seed 57, whose first window slips.
 
 The per-branch windows leave these weaknesses of the design review's W rows. After a relock the taps and delays in
 service keep the old frame until the swap of the relock's own field sync, about two segments (W3), and after a

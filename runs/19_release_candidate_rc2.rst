@@ -131,3 +131,23 @@ nets). ``eye-check``: far_echo's slicer error after the first training is 53.75,
 latest flop 2.867 ns (limit 2.60), and skew inside a unit over 0.20 ns in six units: ``core.weights`` 0.587,
 ``core.delay_line_b`` 0.356, ``core.matched_filter_a`` 0.303, ``core.equalizer`` 0.270, ``core.matched_filter_b``
 0.241, ``core.combiner`` 0.200.
+
+The pairing detector in this run's RTL
+--------------------------------------
+
+rc2 is the first run through the whole sign-off whose RTL carries the pairing detector of commit c31e4c1 and whose
+bench plays the ``snr_step_slip`` case of commit 753a85f. Before that change ``snr_step`` failed with other stimulus
+seeds. The first pairing window ends while the carrier loop still pulls in, and with most seeds it kept the wrong
+pairing by a small margin (D at 0.8 to 1.5% of S in the seeds looked at, against the threshold of 1/64). The second
+window then slipped the pairing inside the first field sync's PN511, and that field sync was accepted, so the store
+held samples of both pairings. The estimate split between lags 64 and 65 at nearly equal power, the peak power fell
+by a fifth, and the noise read five to seven times too high (seed 2 with 12 segments, branch A: peak 954 against
+1,176, noise 112 against 17). The RTL agreed with the model on every lag word of every estimate, so the fault was in
+the design.
+
+Since c31e4c1 a slip leaves the pairing unsettled until the next window keeps it. With the same channel and 12
+segments, seeds 2, 4, 5, 6, 7, 33 and 34 had this fault and then acquired at the second field sync. In the model
+their slicer mean square, taken over blocks of 832 symbols, was 31 to 40 from the fourth block after acquisition to
+the end of the stream. Seeds 1, 3, 8, 31 and 32 slip in the first window and were unchanged. ``snr_step_slip`` keeps
+seed 2 as a case (33.3 on the bench at 753a85f). The ``relock`` case had the same fault at its first field sync with
+seed 51 and was moved to seed 57, whose first window slips.

@@ -54,6 +54,13 @@ Case 4's mend moves the windows of the older cases: ``pre_echo`` was rebuilt wit
 offset -22. ``make ci-function`` on the mended design: bench 17 of 17 items in 24.9 s of simulation, coverage 98.3%
 of lines and 97.5% of branches, mutants 28 of 30 and 18 of 20 (default draw).
 
+The ``far_echo`` eye after the first training, judged only by ``make eye-check``, has moved with the correlator's
+window and noise rules. It read 57.01 on the bench when it was first judged (commit ec92ed3, one window common to
+both branches), 53.75 with the per-branch windows (run rc2, ``runs/19_release_candidate_rc2.rst``), and reads 50.20
+on the mended design. With the rules of ec92ed3 the model gave 61.6 for the same channel with fields of two
+segments, 85.9 with four and 57.6 with eight, and 64.1, 86.8 and 92.2 with three segments and other noise seeds.
+These were not measured again on the mended design.
+
 Trial t28: the power-grid stage alone
 -------------------------------------
 
