@@ -107,8 +107,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - minor
      - Straps are sized from IR, via counts from the cut-layer limits read per cut.
      - ``make em-check`` on run rc4's currents at peak: worst 38.5% (VSS Metal1), vias 15.1% per cut (VSS TopVia2);
-       the SRAM pins' Via4 arrays 3.6% per cut and 100.0% read per um2 of cut (``doc/power_integrity.rst``); run
-       p1 before it: worst 34.6%
+       the SRAM pins' Via4 arrays 3.6% per cut and 100.0% read per um2 of cut
+       (``runs/21_release_candidate_rc4.rst``); run p1 before it: worst 34.6%
    * - S1
      - A path fading from 1.0 to 0.7 during a field leaves the feedforward filter trained to a gain of 1.43. New taps
        restore the combined gain to one at the swap, and half the decisions are then wrong.
