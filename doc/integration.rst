@@ -53,31 +53,31 @@ Core supply enters only at the six VDD and six VSS pads (``sg13g2_IOPadVdd``, ``
 ring's at five IOVDD and five IOVSS pads. The core runs at 1.2 V (1.08 V at the slow corner) and the I/O ring at
 3.3 V (3.0 V at the slow corner). Every supply pad must be bonded.
 
-.. list-table:: Core supply pad currents, run real13, whole workload at the typical corner
+.. list-table:: Core supply pad currents at peak, typical corner, run rc15 with its setup patch
    :header-rows: 1
 
    * - pads
      - VDD (mA)
      - VSS (mA)
    * - south pair
-     - 31.0
-     - 23.9
+     - 33.76
+     - 34.50
    * - north, three pairs
-     - 22.7, 24.0, 28.0
-     - 21.6, 21.7, 19.1
+     - 24.05, 27.67, 31.67
+     - 28.06, 30.04, 29.22
    * - east pair
-     - 0.1
-     - 19.5
+     - 26.65
+     - 24.82
    * - west pair
-     - 0.1
-     - 0.1
+     - 29.73
+     - 26.87
    * - rail
-     - 105.9
-     - 105.9
+     - 173.52
+     - 173.52
 
-The currents are those of sign-off's static solution at 131.8 mW, the average of the workload; the peak window
-is not yet set in the run that made them (``doc/power_integrity.rst``). A pad's current at 1.25 times peak is 1.25
-times its figure. The pad ring's own supply (4.7 mW in the pad cells) was not analysed.
+The currents are those of sign-off's static solution at the workload's peak, 214.95 mW
+(``doc/power_integrity.rst``). A pad's current at 1.25 times peak is 1.25 times its figure. The pad ring's own
+supply (6.72 mW in the pad cells) was not analysed.
 
 Clocks
 ------
@@ -135,9 +135,9 @@ Test mode and BIST
 
 Scan is entered with ``test_mode`` high, which puts every register on ``core_clk``, lets ``rst_n`` act on every
 register directly and masks the soft reset bits. The eight chains shift at 25 MHz while ``scan_en`` is high, from
-``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` to ``sym_data[7:0]``, 1,155 to 1,157 flops each. The tester drives the scan
-inputs and ``scan_en`` 0 to 10 ns after the rising edge of ``core_clk`` and ``rst_n`` 5 to 15 ns after it, and reads
-``sym_data`` from 21 ns after it. To leave scan, ``test_mode`` and ``scan_en`` go low with ``rst_n`` low, and the
+``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` to ``sym_data[7:0]``, 1,563 to 1,567 flops each in run rc15. The tester
+drives the scan inputs and ``scan_en`` 0 to 10 ns after the rising edge of ``core_clk`` and ``rst_n`` 5 to 15 ns after
+it, and reads ``sym_data`` from 21 ns after it. To leave scan, ``test_mode`` and ``scan_en`` go low with ``rst_n`` low, and the
 power-up order follows from step 3.
 
 Memory BIST runs in functional mode (``test_mode`` low) right after ``rst_n``, with the sample port idle. Raising
@@ -179,7 +179,7 @@ The budgets are at the pins with 10 pF board loads. The Liberty models give the 
      - none
      - asynchronous or static
 
-The Liberty models of run real13's database, written by ``make views``, give these arcs at the pins. Setup and
+The Liberty models of run rc15's final database (with its setup patch), written by ``make views``, give these arcs at the pins. Setup and
 hold are the worst over the bits of a bus, and clock-to-output times are at 10 pF, between the models' 9 and 12 pF
 points. A negative hold figure means that the input may change that long before the edge.
 
@@ -191,29 +191,29 @@ points. A negative hold figure means that the input may change that long before 
      - typical
      - fast
    * - ``adc_*_data`` setup to ``adc_clk`` rising, falling
-     - 4.60, 4.54
-     - 2.87, 2.77
-     - 1.95, 1.84
+     - 5.66, 4.93
+     - 3.49, 3.01
+     - 2.30, 1.99
    * - ``adc_*_data`` hold after ``adc_clk`` rising, falling
-     - -3.33, -3.56
-     - -2.08, -2.18
-     - -1.43, -1.46
+     - -4.16, -3.41
+     - -2.61, -2.13
+     - -1.79, -1.48
    * - ``adc_clk`` to ``sym_data``, ``sym_valid``, ``sym_sync``, latest and earliest
-     - 6.76, 6.19
-     - 4.16, 3.63
-     - 2.85, 2.41
+     - 7.11, 6.31
+     - 4.36, 3.70
+     - 2.97, 2.45
    * - ``spi_mosi``, ``spi_cs_n`` setup to ``spi_sclk`` rising
-     - 4.84, 5.25
-     - 2.90, 3.15
-     - 1.85, 2.00
+     - 6.23, 5.89
+     - 3.72, 3.63
+     - 2.39, 2.36
    * - ``spi_mosi``, ``spi_cs_n`` hold after ``spi_sclk`` rising
-     - -4.10, -3.98
-     - -2.45, -2.38
-     - -1.57, -1.52
+     - -4.93, -4.80
+     - -2.94, -2.97
+     - -1.87, -1.95
    * - ``spi_sclk`` to ``spi_miso``, latest and earliest
-     - 7.62, 7.19
-     - 4.66, 4.18
-     - 3.14, 2.73
+     - 7.34, 6.95
+     - 4.54, 4.09
+     - 3.13, 2.72
 
 Known limits
 ------------
@@ -223,15 +223,13 @@ Known limits
 
    * - limit
      - effect on integration
-   * - not signed off: setup -1.03 ns at the slow corner in func and bist, scan-mode hold -0.025 ns at the fast corner,
-       16 slew and 31 capacitance misses (run real13, ``signoff/pending``)
-     - internal paths miss setup at the slow corner by up to 1.03 ns
+   * - not signed off: the die is 8,254,622 um\ :sup:`2`, over the outline goal of 7,450,000 um\ :sup:`2`, and sign-off's
+       routing-layer item counts the bond pads (run rc15 with its setup patch, ``signoff/pending``)
+     - a larger die than the outline; timing, drop, EM, DRC and LVS pass on that run
    * - one extraction, scaled by 1.12 and 0.88 for the slow and fast SPEF
      - the SPEF corners follow capacitance only, as sign-off's do
    * - the Liberty models describe the package side of the pads
      - board timing only, not placement of the die as a block
-   * - supply currents from the whole workload, not the peak window
-     - pad currents to be read again from the first run with the window set
    * - the signal ports are the TopMetal2 openings of their bond pads
      - the module sees every signal pin on TopMetal2
    * - 837 Pad.fR markers where the kit's bond pad meets its I/O cell, noted by sign-off's DRC and not counted
