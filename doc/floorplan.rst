@@ -415,10 +415,10 @@ tree builder's dummy loads aside) above them takes a delay cell ahead of its roo
 stays at or below its own unit's latest less ``eco.clock_trim_margin``; early flops left on a leaf net whose other
 flops leave no room get a ``buf_1`` of their own on that net. A cell ahead of one subtree unloads the net that its
 siblings share, which then arrive earlier, so passes follow until one inserts nothing (``eco.clock_trim_passes``).
-The arrivals are read without the derates, as the targets are. On rc11's second round (trial t25, limit 0.19 ns,
-three passes, 75 cells) ``make clock-skew`` on the third round's extraction read ``core.equalizer`` 0.167 ns,
-``core.matched_filter_a`` 0.219 ns, ``core.slots`` 0.202 ns and every other unit at most 0.200 ns, latest flop
-2.490 ns and chip skew 0.325 ns; setup on the flow's extraction went from +0.13 to +0.08 ns.
+The arrivals are read without the derates, as the targets are. The limit is 0.17 ns, 0.03 ns inside the 0.20 ns
+that ``make clock-skew`` allows a unit, because the third round's and the patch's reroutes and sign-off's extraction
+read the spread about 0.02 ns wider than the round does: on run rc15, trimmed to 0.185 ns at a limit of 0.19 ns,
+``core.equalizer`` read 0.201 ns at sign-off (``runs/42_mended_design.rst``).
 
 Trunk
 ~~~~~
