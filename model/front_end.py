@@ -25,8 +25,8 @@ PAIRING_WINDOW = 1024
 PN_CHECK_TAPS = (0, 2, 3, 5, 6, 8, 9)
 PN_PREDICT_TAPS = (1, 2, 4, 5, 7, 8)
 PN_SCORE_LIMIT = 255
-PN_PASS_STEP = 2
-PN_FAIL_STEP = 3
+PN_AGREE_STEP = 2
+PN_DIFFER_STEP = 3
 PN_MISMATCH_STEP = 4
 PN_MATCH_STEP = 1
 PN_MISMATCH_LIMIT = 32
@@ -142,12 +142,7 @@ class FrontEnd:
         self.pairing_count = 0
         self.pairing_settled = 0
 
-        # field sync detector
-        self.pn_history = 0
-        self.pn_score = 0
-        self.pn_tracking = 0
-        self.pn_local = 0
-        self.pn_mismatch = 0
+        self.field_sync = FieldSyncDetector(self.field_threshold)
 
         # lock
         self.locked = 0
@@ -281,32 +276,7 @@ class FrontEnd:
             self.pairing_count += 1
 
         # field sync detector on the on-time real part of the acquisition branch
-        chip = int(c_i0 - pilot_level >= 0)
-        self.pn_history = ((self.pn_history << 1) | chip) & 0x3FF
-        declared = 0
-        if self.pn_tracking:
-            predicted = parity(self.pn_local, PN_PREDICT_TAPS)
-            self.pn_local = ((self.pn_local << 1) | predicted) & 0x1FF
-            if predicted != chip:
-                self.pn_mismatch = min(self.pn_mismatch + PN_MISMATCH_STEP, 63)
-            else:
-                self.pn_mismatch = max(self.pn_mismatch - PN_MATCH_STEP, 0)
-            if self.pn_mismatch >= PN_MISMATCH_LIMIT:
-                self.pn_tracking = 0
-                self.pn_score = 0
-            elif self.pn_local == PN_END_PATTERN:
-                declared = 1
-                self.pn_tracking = 0
-                self.pn_score = 0
-        else:
-            if parity(self.pn_history, PN_CHECK_TAPS) == 0:
-                self.pn_score = min(self.pn_score + PN_PASS_STEP, PN_SCORE_LIMIT)
-            else:
-                self.pn_score = max(self.pn_score - PN_FAIL_STEP, 0)
-            if self.pn_score >= self.field_threshold:
-                self.pn_tracking = 1
-                self.pn_local = self.pn_history & 0x1FF
-                self.pn_mismatch = 0
+        declared = self.field_sync.step(c_i0, pilot_level)
 
         # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
         locked = self.locked
@@ -346,8 +316,7 @@ class FrontEnd:
         if slip or force_relock:
             locked = 0
         if slip or force_relock or switch:
-            self.pn_tracking = 0
-            self.pn_score = 0
+            self.field_sync.restart()
         if not locked:
             self.field_locked = 0
 
@@ -419,6 +388,50 @@ class FrontEnd:
             self.carrier_locked = 0
             self.carrier_windows = 0
         return following
+
+
+class FieldSyncDetector:
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.history = 0
+        self.tracking = 0
+        self.local = 0
+        self.mismatch = 0
+        self.score = 0
+
+    def restart(self):
+        self.tracking = 0
+        self.score = 0
+
+    def step(self, on_time, pilot_level):
+        # one chip a slot, sliced against the pilot level; 1 when it is the last chip of a PN511
+        chip = int(on_time - pilot_level >= 0)
+        self.history = ((self.history << 1) | chip) & 0x3FF
+        if not self.tracking:
+            # A check spans seven chips and fails almost as often inside a PN511 with a tenth of its chips wrong as
+            # on data, so any passing one loads the tracker, and the score counts the tracked chips instead.
+            if parity(self.history, PN_CHECK_TAPS) == 0:
+                self.tracking = 1
+                self.local = self.history & 0x1FF
+                self.mismatch = 0
+            return 0
+
+        predicted = parity(self.local, PN_PREDICT_TAPS)
+        self.local = ((self.local << 1) | predicted) & 0x1FF
+        if predicted != chip:
+            self.mismatch = min(self.mismatch + PN_MISMATCH_STEP, 63)
+            self.score = max(self.score - PN_DIFFER_STEP, 0)
+        else:
+            self.mismatch = max(self.mismatch - PN_MATCH_STEP, 0)
+            self.score = min(self.score + PN_AGREE_STEP, PN_SCORE_LIMIT)
+        if self.mismatch >= PN_MISMATCH_LIMIT:
+            self.restart()
+            return 0
+        if self.local == PN_END_PATTERN:
+            declared = int(self.score >= self.threshold)
+            self.restart()
+            return declared
+        return 0
 
 
 def magnitude(real, imag):

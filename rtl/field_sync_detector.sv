@@ -28,6 +28,7 @@ module field_sync_detector (
   logic               predicted;
   logic               start_tracking;
   logic               abort;
+  logic               ending;
   logic               found;
   logic               slice_stage;
   logic               update_stage;
@@ -48,20 +49,11 @@ module field_sync_detector (
     end
   end
 
-  // searching: recurrence check score
+  // searching: a passing recurrence check loads the tracker
   assign history_next = {history[8:0], chip};
   assign check = history_next[0] ^ history_next[2] ^ history_next[3] ^ history_next[5] ^ history_next[6]
                ^ history_next[8] ^ history_next[9];
-
-  always_comb begin
-    if (!check) begin
-      score_next = (score > 8'd253) ? 8'd255 : score + 8'd2;
-    end else begin
-      score_next = (score < 8'd3) ? 8'd0 : score - 8'd3;
-    end
-  end
-
-  assign start_tracking = ~tracking & ({8'b0, score_next} >= threshold);
+  assign start_tracking = ~tracking & ~check;
 
   // tracking: local generator against the received chips
   assign predicted = local_chips[1] ^ local_chips[2] ^ local_chips[4] ^ local_chips[5] ^ local_chips[7]
@@ -71,13 +63,16 @@ module field_sync_detector (
   always_comb begin
     if (predicted != chip) begin
       mismatch_next = (mismatch > 6'd59) ? 6'd63 : mismatch + 6'd4;
+      score_next = (score < 8'd3) ? 8'd0 : score - 8'd3;
     end else begin
       mismatch_next = (mismatch == 6'd0) ? 6'd0 : mismatch - 6'd1;
+      score_next = (score > 8'd253) ? 8'd255 : score + 8'd2;
     end
   end
 
   assign abort = tracking & (mismatch_next >= 6'd32);
-  assign found = tracking & ~abort & (local_next == END_PATTERN);
+  assign ending = tracking & ~abort & (local_next == END_PATTERN);
+  assign found = ending & ({8'b0, score_next} >= threshold);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -96,17 +91,15 @@ module field_sync_detector (
       if (tracking) begin
         local_chips <= local_next;
         mismatch <= mismatch_next;
-        if (abort || found) begin
+        score <= score_next;
+        if (abort || ending) begin
           tracking <= 1'b0;
           score <= '0;
         end
-      end else begin
-        score <= score_next;
-        if (start_tracking) begin
-          tracking <= 1'b1;
-          local_chips <= history_next[8:0];
-          mismatch <= '0;
-        end
+      end else if (start_tracking) begin
+        tracking <= 1'b1;
+        local_chips <= history_next[8:0];
+        mismatch <= '0;
       end
     end
   end
