@@ -33,6 +33,7 @@ ci-early: place
 # unit checks of each unit's RTL against its model
 units:
 	$(PYTHON) tests/unit/front_end/run.py
+	$(PYTHON) tests/unit/front_end/field_sync_check.py
 	$(PYTHON) tests/unit/sync_correlator/run.py
 	bash tests/unit/branches/run.sh
 	bash tests/unit/equalizer/run.sh
