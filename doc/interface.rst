@@ -212,7 +212,8 @@ Address  Name                 Reset value  Access  Bits
 0x12     SWAP_BOUNDARY        0x0002       RW      [1:0] segment boundary at which new taps enter service
 0x13     FIELD_SEGMENTS       0x0139       RW      [8:0] segments from one field sync to the next (313)
 0x14     SEGMENT_THRESHOLD    0x0190       RW      [15:0] lowest segment sync metric that counts as present
-0x15     FIELD_THRESHOLD      0x0030       RW      [15:0] PN score needed to start field sync tracking
+0x15     FIELD_THRESHOLD      0x0030       RW      [15:0] score of the tracked PN511 chips needed to declare
+                                                   a field sync
 0x16     LOCK_COUNT           0x0004       RW      [3:0] misses before a loss of lock, at least 1
 0x17     LOOP_GAINS           0x86F4       RW      [15:0] loop shifts, pilot average [2:0], Kp [7:4], Ki [11:8],
                                                    Kt [15:12], bit 3 stored, no function

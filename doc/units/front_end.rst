@@ -223,7 +223,7 @@ Configuration fields used here:
      - 0x86F4
    * - ``cfg_field_threshold``
      - [15:0]
-     - PN score needed to start tracking
+     - score of the tracked chips needed to declare a field sync
      - 48
    * - ``cfg_segment_threshold``
      - [15:0]
@@ -346,23 +346,54 @@ slot,
 
    b = (c_i0 - (Pre >> (A + 1)) >= 0)
 
-and keeps the last ten bits, h[0] being the newest. Inside the PN511 the bits satisfy the generator's recurrence
-c[n] = c[n-2] ^ c[n-3] ^ c[n-5] ^ c[n-6] ^ c[n-8] ^ c[n-9], while random data satisfies it half the time. The PN511
-is that of ATSC A/53 Part 2, section 5.3.2, as ``model/pn.py`` and ``pn_sequence`` generate it.
+and keeps the last ten bits, h[0] being the newest. Inside the PN511 the bits follow the generator's recurrence
+c[n] = c[n-2] ^ c[n-3] ^ c[n-5] ^ c[n-6] ^ c[n-8] ^ c[n-9]. The PN511 is that of ATSC A/53 Part 2, section 5.3.2, as
+``model/pn.py`` and ``pn_sequence`` generate it.
 
-The detector is searching or tracking.
+The detector is searching or tracking. Its 8-bit score is 0 while it searches.
 
-* Searching: the check h[0] ^ h[2] ^ h[3] ^ h[5] ^ h[6] ^ h[8] ^ h[9] adds 2 to an 8-bit score when 0 and subtracts
-  3 when 1, limited to 0..255. Data drives the score down by 0.5 a symbol on average. When the new score reaches
-  ``cfg_field_threshold``, the detector loads its local register L with h[8:0] and starts tracking with a mismatch
-  score of 0.
+* Searching: when the check h[0] ^ h[2] ^ h[3] ^ h[5] ^ h[6] ^ h[8] ^ h[9] is 0, the detector loads its local
+  register L with h[8:0] and starts tracking with a mismatch count of 0.
 * Tracking: the local register predicts the next chip, p = L[1] ^ L[2] ^ L[4] ^ L[5] ^ L[7] ^ L[8], and shifts it in,
-  L_new = {L[7:0], p}. The 6-bit mismatch score adds 4 when p differs from b and subtracts 1 otherwise, limited to
-  0..63. At 32 or more the detector returns to searching with score 0. Otherwise, when L_new equals the last nine
-  chips of the PN511 (bit i is chip 510 - i, the value 0x00E), the slot's pair is the on-time sample of symbol 514
-  and the detector declares the field sync. It then returns to searching with score 0.
+  L_new = {L[7:0], p}. When p equals b the score adds 2 and the 6-bit mismatch count subtracts 1. Otherwise the
+  score subtracts 3 and the mismatch count adds 4. The score is limited to 0..255 and the count to 0..63. At a
+  count of 32 or more the detector returns to searching with score 0. Otherwise, when L_new equals the last nine
+  chips of the PN511 (bit i is chip 510 - i, the value 0x00E), the slot's pair is the on-time sample of symbol 514.
+  The detector then declares the field sync if the new score is at least ``cfg_field_threshold``, and returns to
+  searching with score 0 in either case.
 
-At a clean signal the score reaches 48 about 30 chips into the PN511.
+The score counts the tracked chips rather than the checks, because a check involves seven chips. With a fraction e of
+the chips wrong a check passes with probability (1 + (1 - 2e)^7) / 2, which is 0.56 at e = 0.13 against 0.5 on
+data, so a count of checks cannot tell a PN511 from data once about a tenth of the chips are wrong. A tracker
+loaded with nine right chips predicts every later one, and its score rises by 2 - 5e a chip on average (1.35 at
+e = 0.13), while on data it falls by 0.5 a chip. A wrong load, on data or inside the PN511, agrees with half of
+the chips, so the mismatch count ends it after about 21 chips on average and the next passing check loads again.
+At the default threshold of 48 a right load must come at least 24 chips before the end of a clean PN511, or about
+36 at e = 0.13. Eight wrong chips in a row take the mismatch count from 0 to 32 and always end the tracking. The
+check reaches back ten chips, so a new load needs ten right chips and then 24 more, and a PN511 in which such a run
+ends at chip 477 or later is not declared.
+
+On data a declaration needs a wrong load whose score reaches the threshold and holds it until the load's own end
+pattern, which lies at a random point of the sequence. The unit check ``tests/unit/front_end/field_sync_check.py``
+drives the detector alone and compares it with the model slot by slot. Its streams and results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - declared
+   * - chips that the front end's model slices on two streams of branch A with an echo of 0.4 30 symbols after its
+       path at -78 degrees, at 36 dB, sampling phase -0.75 half symbols (13.1% and 13.3% of the PN511 chips wrong,
+       the same ones in every field)
+     - each of the 16 field syncs at symbol 514, and once in a data segment
+   * - clean field syncs, one of them with chips 495 to 502 of its PN511 inverted
+     - every field sync except that one
+   * - the last 64 chips of a PN511 at symbols 428 to 491 of a data segment
+     - at symbol 491
+   * - restarts that leave a tracker 24 chips and 23 chips before the end of a clean PN511
+     - the first only
+   * - 2,000 segments of random data
+     - once
 
 Lock and tag
 ~~~~~~~~~~~~
