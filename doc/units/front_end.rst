@@ -371,7 +371,9 @@ the chips, so the mismatch count ends it after about 21 chips on average and the
 At the default threshold of 48 a right load must come at least 24 chips before the end of a clean PN511, or about
 36 at e = 0.13. Eight wrong chips in a row take the mismatch count from 0 to 32 and always end the tracking. The
 check reaches back ten chips, so a new load needs ten right chips and then 24 more, and a PN511 in which such a run
-ends at chip 477 or later is not declared.
+ends at chip 477 or later is not declared. The same rule bounds the error rate that the detector tolerates. On a
+right load the mismatch count changes by 5e - 1 a chip on average, -0.35 at e = 0.13 but 0 at e = 0.2, where a
+right load seldom lasts to the end of a PN511 and field syncs are missed.
 
 On data a declaration needs a wrong load whose score reaches the threshold and holds it until the load's own end
 pattern, which lies at a random point of the sequence. The unit check ``tests/unit/front_end/field_sync_check.py``
