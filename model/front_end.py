@@ -46,6 +46,19 @@ CARRIER_LOCK_SHIFT = 2
 CARRIER_HOLD_SHIFT = 1
 CARRIER_LOCK_WINDOWS = 3
 
+# The reference of the other branch's pilot averages it over 2^REFERENCE_SHIFT slots and is scaled to 8 bits for
+# the loop. A locked slot in which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the
+# reference's counts the fade count up, and any other slot counts it down. The acquisition branch is faded from a
+# count of FADE_COUNT while the carrier is locked, and field syncs are refused from FADE_GUARD, which a fade leaves
+# for longer than the correlator store's 640 slots.
+REFERENCE_SHIFT = 8
+REFERENCE_BITS = 8
+ERROR_BITS = 11
+FADE_SHIFT = 3
+FADE_LIMIT = 1023
+FADE_COUNT = 64
+FADE_GUARD = 16
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -131,6 +144,11 @@ class FrontEnd:
         self.carrier_windows = 0
         self.carrier_locked = 0
 
+        # the other branch's pilot averaged over 2^REFERENCE_SHIFT slots, and the fade of the acquisition branch
+        self.reference = (0, 0)
+        self.fade_count = 0
+        self.faded = 0
+
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
         self.main_strength = 0
@@ -164,6 +182,7 @@ class FrontEnd:
         self.segment_fresh = 0
         self.segment_sum = 0
         self.segment_average = 0
+        self.segment_hold = 0
 
         # timing loop
         self.previous_on_time = 0
@@ -187,6 +206,15 @@ class FrontEnd:
             "carrier_locked": self.carrier_locked,
             "acquisition_branch": self.branch,
         }
+
+    def fallback_error(self, other):
+        # phase error and slicing level of the other branch's pilot against its reference, which is scaled so
+        # that its larger part lies in [64, 128)
+        length = max(ones_magnitude(value) for value in self.reference).bit_length()
+        real_ref, imag_ref = ((value << REFERENCE_BITS - 1) >> length for value in self.reference)
+        imag = other[1] * real_ref - other[0] * imag_ref
+        real = other[0] * real_ref + other[1] * imag_ref
+        return saturate(imag >> (REFERENCE_BITS - 1), ERROR_BITS), saturate(real >> REFERENCE_BITS, ERROR_BITS)
 
     def slots(self, branch_a, branch_b, force_relock=()):
         # branch_a, branch_b: samples from the first accepted one, each (i, q) or complex; force_relock: slot numbers
@@ -226,17 +254,31 @@ class FrontEnd:
         c_i0, c_q0, c_i1, c_q1 = (presented["derot_{}_{}".format(chosen, name)] for name in ("i0", "q0", "i1", "q1"))
         o_i0, o_q0, o_i1, o_q1 = (presented["derot_{}_{}".format(other, name)] for name in ("i0", "q0", "i1", "q1"))
 
-        # carrier loop
+        # Carrier loop. While the acquisition branch is faded, the loop follows the other branch's pilot against
+        # its reference, which keeps the NCO in the phase frame of the estimates in service.
         pilot_shift = self.pilot_shift
-        error = self.pilot_im >> pilot_shift
+        pilot = (self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
+        other = (self.other_re >> pilot_shift, self.other_im >> pilot_shift)
         pilot_level = self.pilot_re >> (pilot_shift + 1)
+        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT)
+        if faded:
+            error, loop_level = self.fallback_error(other)
+        else:
+            error, loop_level = pilot[1], pilot_level
+        self.faded = faded
+
+        # the other branch's reference follows its pilot while the acquisition branch is not faded
+        reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
+        low = self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level
+        guarded = self.fade_count >= FADE_GUARD
+        if not faded:
+            self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
+                                   for value, part in zip(self.reference, other))
 
         # pilot magnitudes of both branches summed over the pairing window
         restart = self.pairing_count == 0
-        self.main_strength = (0 if restart else self.main_strength) + magnitude(
-            self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
-        self.other_strength = (0 if restart else self.other_strength) + magnitude(
-            self.other_re >> pilot_shift, self.other_im >> pilot_shift)
+        self.main_strength = (0 if restart else self.main_strength) + magnitude(*pilot)
+        self.other_strength = (0 if restart else self.other_strength) + magnitude(*other)
 
         self.pilot_re = self.pilot_re + c_i0 + c_i1 - (self.pilot_re >> pilot_shift)
         self.pilot_im = self.pilot_im + c_q0 + c_q1 - (self.pilot_im >> pilot_shift)
@@ -249,7 +291,7 @@ class FrontEnd:
         # carrier lock from the mean phase error over a window against the mean pilot level
         first = (self.pairing_count % CARRIER_WINDOW) == 0
         self.error_sum = (0 if first else self.error_sum) + error
-        self.level_sum = (0 if first else self.level_sum) + pilot_level
+        self.level_sum = (0 if first else self.level_sum) + loop_level
         if self.pairing_count % CARRIER_WINDOW == CARRIER_WINDOW - 1:
             positive = self.level_sum > 0
             close = positive and abs(self.error_sum) <= (self.level_sum >> CARRIER_LOCK_SHIFT)
@@ -311,7 +353,9 @@ class FrontEnd:
         # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
         locked = self.locked
         index = presented["symbol_index"]
-        if presented["segment_locked"] and index < 4:
+        if presented["segment_locked"] and index == 0:
+            self.segment_hold = faded
+        if presented["segment_locked"] and index < 4 and not self.segment_hold:
             sign = 1 if index in (0, 3) else -1
             start = 0 if index == 0 else self.segment_sum
             self.segment_sum = start + sign * c_i0
@@ -330,8 +374,8 @@ class FrontEnd:
                 else:
                     self.low_segments = 0
 
-        # timing loop on the acquisition branch
-        if presented["segment_locked"]:
+        # timing loop on the acquisition branch, held while it is faded
+        if presented["segment_locked"] and not faded:
             difference = c_i0 - self.previous_on_time
             step = self.previous_mid if difference > 0 else -self.previous_mid if difference < 0 else 0
             self.timing_integrator = saturate(self.timing_integrator + step, TIMING_BITS)
@@ -343,7 +387,8 @@ class FrontEnd:
 
         # lock and tag of the next pair
         relock = 0
-        if slip or force_relock:
+        # a faded branch whose field syncs have stopped is lost, and acquisition starts again
+        if slip or force_relock or (faded and not self.field_locked):
             locked = 0
         if slip or force_relock or switch:
             self.pn_tracking = 0
@@ -361,7 +406,8 @@ class FrontEnd:
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
-        valid = declared and self.pairing_settled and self.carrier_locked and not slip and not force_relock
+        valid = (declared and self.pairing_settled and self.carrier_locked and not guarded and not slip and
+                 not force_relock)
         accepted = valid and (consistent or replace)
         if valid and not accepted:
             self.candidate_valid = 1
@@ -411,6 +457,8 @@ class FrontEnd:
             following["relock"] = relock
         following["pairing_slip"] = slip
 
+        self.fade_count = min(self.fade_count + 1, FADE_LIMIT) if low else max(self.fade_count - 1, 0)
+
         # a new acquisition branch takes over the pilot averages and locks the carrier again
         if switch:
             self.branch ^= 1
@@ -423,6 +471,11 @@ class FrontEnd:
 
 def magnitude(real, imag):
     return abs(real) + abs(imag)
+
+
+def ones_magnitude(value):
+    # the magnitude as the hardware takes it, one less for a negative value
+    return value if value >= 0 else ~value
 
 
 def as_pair(value):

@@ -45,6 +45,8 @@ module acquisition (
   logic [11:0]        duty;
   logic               other_stronger;
   logic               branch_switch;
+  logic               faded;
+  logic               fade_guard;
   logic [9:0]         main_i0;
   logic [9:0]         main_q0;
   logic [9:0]         main_i1;
@@ -54,7 +56,8 @@ module acquisition (
   logic [9:0]         other_i1;
   logic [9:0]         other_q1;
 
-  // the acquisition branch feeds the loops and detectors, and the other branch only the pilot average
+  // The acquisition branch feeds the loops and detectors. The other branch feeds the pilot averages, and the
+  // carrier loop while the acquisition branch is faded.
   assign main_i0 = acquisition_branch ? derot_b_i0 : derot_a_i0;
   assign main_q0 = acquisition_branch ? derot_b_q0 : derot_a_q0;
   assign main_i1 = acquisition_branch ? derot_b_i1 : derot_a_i1;
@@ -81,11 +84,14 @@ module acquisition (
     .proportional_shift (cfg_loop_gains[7:4]),
     .integral_shift     (cfg_loop_gains[11:8]),
     .branch_switch      (branch_switch),
+    .segment_locked     (segment_locked),
     .frequency          (frequency),
     .frequency_estimate (frequency_estimate),
     .pilot_level        (pilot_level),
     .carrier_locked     (carrier_locked),
-    .other_stronger     (other_stronger)
+    .other_stronger     (other_stronger),
+    .faded              (faded),
+    .fade_guard         (fade_guard)
   );
 
   pairing_detector pairing (
@@ -123,6 +129,7 @@ module acquisition (
     .tag_segment_locked (tag_segment_locked),
     .tag_symbol_index   (tag_symbol_index),
     .main_i0            (main_i0),
+    .faded              (faded),
     .threshold          (cfg_segment_threshold),
     .lock_count         (cfg_lock_count),
     .restart            (restart_monitor),
@@ -138,6 +145,8 @@ module acquisition (
     .pairing_slip           (pairing_slip),
     .pairing_settled        (pairing_settled),
     .carrier_locked         (carrier_locked),
+    .faded                  (faded),
+    .fade_guard             (fade_guard),
     .branch_switch          (branch_switch),
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
@@ -164,6 +173,7 @@ module acquisition (
     .tag_segment_locked (tag_segment_locked),
     .main_i0            (main_i0),
     .main_i1            (main_i1),
+    .faded              (faded),
     .timing_shift       (cfg_loop_gains[15:12]),
     .duty               (duty)
   );

@@ -7,6 +7,8 @@ module lock_control (
   input  logic       pairing_slip,
   input  logic       pairing_settled,
   input  logic       carrier_locked,
+  input  logic       faded,
+  input  logic       fade_guard,
   input  logic       branch_switch,
   input  logic       segment_lost,
   input  logic       force_relock,
@@ -92,10 +94,11 @@ module lock_control (
   assign restart_detector = commit & (force_taken | pairing_slip | branch_switch);
 
   // lock decision
-  assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken;
+  // a faded branch whose field syncs have stopped is lost
+  assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken & ~(faded & ~field_locked);
   assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == END_SYMBOL)
                     & (tag_field_sync_segment | ~field_locked);
-  assign valid = declared & pairing_settled & carrier_locked & ~pairing_slip & ~force_taken;
+  assign valid = declared & pairing_settled & carrier_locked & ~fade_guard & ~pairing_slip & ~force_taken;
 
   // A declaration off the current timing replaces a held lock only when the field syncs have stopped, when the
   // predicted one was missed in its segment, or when one field earlier a declaration came at the same position.

@@ -15,11 +15,14 @@ module pilot_loop (
   input  logic [3:0]         proportional_shift,
   input  logic [3:0]         integral_shift,
   input  logic               branch_switch,
+  input  logic               segment_locked,
   output logic [27:0]        frequency,
   output logic [27:0]        frequency_estimate,
   output logic signed [10:0] pilot_level,
   output logic               carrier_locked,
-  output logic               other_stronger
+  output logic               other_stronger,
+  output logic               faded,
+  output logic               fade_guard
 );
 
   localparam logic signed [27:0] LIMIT_HIGH = 28'sh7ffffff;
@@ -67,6 +70,46 @@ module pilot_loop (
   logic               measure_6;
   logic               measure_7;
   logic               slot_ending;
+  logic signed [18:0] reference_real;
+  logic signed [18:0] reference_imag;
+  logic [18:0]        reference_real_magnitude;
+  logic [18:0]        reference_imag_magnitude;
+  logic [18:0]        reference_largest;
+  logic [4:0]         reference_length;
+  logic [4:0]         reference_length_next;
+  logic signed [25:0] reference_source;
+  logic signed [7:0]  reference_scaled;
+  logic signed [7:0]  scaled_real;
+  logic signed [7:0]  scaled_imag;
+  logic signed [10:0] reference_leak_real;
+  logic signed [10:0] reference_leak_imag;
+  logic [10:0]        reference_level_real;
+  logic [10:0]        reference_level_imag;
+  logic [11:0]        reference_level;
+  logic [11:0]        main_magnitude;
+  logic               fade_low;
+  logic [9:0]         fade_count;
+  logic signed [10:0] part;
+  logic signed [7:0]  part_reference;
+  logic signed [18:0] product;
+  logic signed [18:0] reference_operand;
+  logic signed [18:0] reference_next;
+  logic signed [19:0] accumulator;
+  logic signed [19:0] accumulated;
+  logic signed [19:0] fallback_imag;
+  logic signed [19:0] fallback_real;
+  logic signed [12:0] fallback_imag_shifted;
+  logic signed [11:0] fallback_real_shifted;
+  logic signed [10:0] fallback_error;
+  logic signed [10:0] fallback_level;
+  logic signed [10:0] loop_level;
+  logic               fallback_5;
+  logic               fallback_6;
+  logic               fallback_7;
+  logic               fallback_8;
+  logic               fallback_9;
+  logic               fallback_10;
+  logic               fallback_11;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
   // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
@@ -118,6 +161,10 @@ module pilot_loop (
       leak <= leak_source >>> pilot_shift;
       average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
+    end else if (fallback_6 || fallback_9) begin
+      leak <= other_imag >>> pilot_shift;
+    end else if (fallback_7 || fallback_8) begin
+      leak <= other_real >>> pilot_shift;
     end
   end
 
@@ -133,7 +180,7 @@ module pilot_loop (
       pilot_imag <= other_imag;
     end else if (cycle_1) begin
       pilot_imag <= average_next;
-      error <= leak[10:0];
+      error <= faded ? fallback_error : leak[10:0];
     end
   end
 
@@ -249,7 +296,7 @@ module pilot_loop (
       level_sum <= '0;
     end else if (measure_3) begin
       error_sum <= (carrier_first ? 19'sd0 : error_sum) + 19'(error);
-      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(pilot_level);
+      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(loop_level);
     end
   end
 
@@ -336,5 +383,187 @@ module pilot_loop (
       other_stronger <= {1'b0, other_strength} > {main_strength, 1'b0};
     end
   end
+
+  // fallback strobes for cycles 5 to 11
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fallback_5 <= 1'b0;
+      fallback_6 <= 1'b0;
+      fallback_7 <= 1'b0;
+      fallback_8 <= 1'b0;
+      fallback_9 <= 1'b0;
+      fallback_10 <= 1'b0;
+      fallback_11 <= 1'b0;
+    end else begin
+      fallback_5 <= slot_active & (slot_cycle == 4'd4);
+      fallback_6 <= slot_active & (slot_cycle == 4'd5);
+      fallback_7 <= slot_active & (slot_cycle == 4'd6);
+      fallback_8 <= slot_active & (slot_cycle == 4'd7);
+      fallback_9 <= slot_active & (slot_cycle == 4'd8);
+      fallback_10 <= slot_active & (slot_cycle == 4'd9);
+      fallback_11 <= slot_active & (slot_cycle == 4'd10);
+    end
+  end
+
+  // The acquisition branch is faded from the count of 64 while the segment and carrier are locked, from the
+  // start of the slot on.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      faded <= 1'b0;
+    end else if (slot_active && slot_cycle == 4'd0) begin
+      faded <= segment_locked & carrier_locked & (fade_count >= 10'd64);
+    end
+  end
+
+  assign fade_guard = fade_count >= 10'd16;
+
+  // reference of the other branch's pilot, averaged over 256 slots while the acquisition branch is not faded,
+  // from the start-of-slot parts in the leak, imaginary part in cycle 3 and real part in cycle 4
+  assign reference_leak_real = 11'(reference_real >>> 8);
+  assign reference_leak_imag = 11'(reference_imag >>> 8);
+  assign reference_operand = cycle_3 ? reference_imag : reference_real;
+  assign reference_next = reference_operand + 19'(leak) - 19'(reference_operand >>> 8);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_imag <= '0;
+      reference_real <= '0;
+    end else if (cycle_3 && !faded) begin
+      reference_imag <= reference_next;
+    end else if (cycle_4 && !faded) begin
+      reference_real <= reference_next;
+    end
+  end
+
+  // fade test on the start-of-slot values: the acquisition branch's pilot magnitude against an eighth of the
+  // reference's
+  assign reference_level_real = reference_leak_real ^ {11{reference_leak_real[10]}};
+  assign reference_level_imag = reference_leak_imag ^ {11{reference_leak_imag[10]}};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_level <= '0;
+      main_magnitude <= '0;
+    end else if (measure_2) begin
+      reference_level <= {1'b0, reference_level_real} + {1'b0, reference_level_imag};
+      main_magnitude <= 12'(leak_magnitude);
+    end else if (measure_3) begin
+      main_magnitude <= main_magnitude + 12'(leak_magnitude);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fade_low <= 1'b0;
+    end else if (measure_4) begin
+      fade_low <= segment_locked & ({main_magnitude, 3'b0} < {3'b0, reference_level});
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fade_count <= '0;
+    end else if (slot_ending) begin
+      if (fade_low) begin
+        fade_count <= (fade_count == 10'd1023) ? fade_count : fade_count + 1'b1;
+      end else if (fade_count != 10'd0) begin
+        fade_count <= fade_count - 1'b1;
+      end
+    end
+  end
+
+  // The fallback error of the next slot is formed from this slot's final averages and reference: the reference
+  // scaled so that its larger part lies in [64, 128) in cycles 5 and 6, then four products in cycles 7 to 10.
+  assign reference_real_magnitude = reference_real ^ {19{reference_real[18]}};
+  assign reference_imag_magnitude = reference_imag ^ {19{reference_imag[18]}};
+  assign reference_largest = reference_real_magnitude | reference_imag_magnitude;
+
+  always_comb begin
+    reference_length_next = '0;
+    for (int bit_index = 0; bit_index < 19; bit_index++) begin
+      if (reference_largest[bit_index]) begin
+        reference_length_next = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_length <= '0;
+    end else if (fallback_5) begin
+      reference_length <= reference_length_next;
+    end
+  end
+
+  assign reference_source = fallback_6 ? 26'(reference_real) <<< 7 : 26'(reference_imag) <<< 7;
+  assign reference_scaled = 8'(reference_source >>> reference_length);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scaled_real <= '0;
+      scaled_imag <= '0;
+    end else if (fallback_6) begin
+      scaled_real <= reference_scaled;
+    end else if (fallback_7) begin
+      scaled_imag <= reference_scaled;
+    end
+  end
+
+  // products of the other branch's final parts, in the leak, with the scaled reference
+  assign part = leak[10:0];
+  assign part_reference = (fallback_7 || fallback_9) ? scaled_real : scaled_imag;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      product <= '0;
+    end else if (fallback_7 || fallback_8 || fallback_9 || fallback_10) begin
+      product <= 19'(part) * 19'(part_reference);
+    end
+  end
+
+  // Im and Re of the part times the conjugate reference, on one adder
+  assign accumulator = fallback_9 ? fallback_imag : fallback_real;
+  assign accumulated = fallback_9 ? accumulator - 20'(product) : accumulator + 20'(product);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fallback_imag <= '0;
+      fallback_real <= '0;
+    end else if (fallback_8) begin
+      fallback_imag <= 20'(product);
+    end else if (fallback_9) begin
+      fallback_imag <= accumulated;
+    end else if (fallback_10) begin
+      fallback_real <= 20'(product);
+    end else if (fallback_11) begin
+      fallback_real <= accumulated;
+    end
+  end
+
+  // the reference's scale of 2^7 taken out, saturated to the error's width
+  assign fallback_imag_shifted = 13'(fallback_imag >>> 7);
+  assign fallback_real_shifted = 12'(fallback_real >>> 8);
+
+  always_comb begin
+    if (fallback_imag_shifted > 13'sd1023) begin
+      fallback_error = 11'sd1023;
+    end else if (fallback_imag_shifted < -13'sd1024) begin
+      fallback_error = -11'sd1024;
+    end else begin
+      fallback_error = fallback_imag_shifted[10:0];
+    end
+  end
+
+  always_comb begin
+    if (fallback_real_shifted > 12'sd1023) begin
+      fallback_level = 11'sd1023;
+    end else if (fallback_real_shifted < -12'sd1024) begin
+      fallback_level = -11'sd1024;
+    end else begin
+      fallback_level = fallback_real_shifted[10:0];
+    end
+  end
+
+  assign loop_level = faded ? fallback_level : pilot_level;
 
 endmodule

@@ -6,6 +6,7 @@ module segment_sync_monitor (
   input  logic        tag_segment_locked,
   input  logic [9:0]  tag_symbol_index,
   input  logic [9:0]  main_i0,
+  input  logic        faded,
   input  logic [15:0] threshold,
   input  logic [3:0]  lock_count,
   input  logic        restart,
@@ -34,6 +35,7 @@ module segment_sync_monitor (
   logic               compare_stage;
   logic               count_stage;
   logic               slot_ending;
+  logic               hold;
 
   // symbol of the slot, decoded a cycle after the tag changes at the end of cycle 11
   always_ff @(posedge clock or negedge reset_n) begin
@@ -61,8 +63,17 @@ module segment_sync_monitor (
     end
   end
 
-  assign update_stage = slot_active & (slot_cycle == 4'd2) & sync_symbol;
-  assign metric_stage = slot_active & (slot_cycle == 4'd3) & last_sync_symbol;
+  // a sync whose symbol 0 comes while the acquisition branch is faded is left out
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hold <= 1'b0;
+    end else if (slot_active && slot_cycle == 4'd1 && sync_symbol && symbol_zero) begin
+      hold <= faded;
+    end
+  end
+
+  assign update_stage = slot_active & (slot_cycle == 4'd2) & sync_symbol & ~hold;
+  assign metric_stage = slot_active & (slot_cycle == 4'd3) & last_sync_symbol & ~hold;
   assign compare_stage = slot_active & (slot_cycle == 4'd6);
   assign count_stage = slot_active & (slot_cycle == 4'd7);
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
@@ -123,8 +134,8 @@ module segment_sync_monitor (
     end else if (slot_ending && restart) begin
       low_segments <= '0;
     end else if (count_stage) begin
-      segment_lost <= last_sync_symbol & low & (low_next >= lock_count);
-      if (last_sync_symbol) begin
+      segment_lost <= last_sync_symbol & ~hold & low & (low_next >= lock_count);
+      if (last_sync_symbol && !hold) begin
         low_segments <= low ? low_next : 4'd0;
       end
     end
@@ -135,7 +146,7 @@ module segment_sync_monitor (
       fresh <= 1'b0;
     end else if (slot_ending && restart) begin
       fresh <= 1'b1;
-    end else if (slot_ending && last_sync_symbol) begin
+    end else if (slot_ending && last_sync_symbol && !hold) begin
       fresh <= 1'b0;
     end
   end

@@ -6,6 +6,7 @@ module timing_loop (
   input  logic        tag_segment_locked,
   input  logic [9:0]  main_i0,
   input  logic [9:0]  main_i1,
+  input  logic        faded,
   input  logic [3:0]  timing_shift,
   output logic [11:0] duty
 );
@@ -56,9 +57,10 @@ module timing_loop (
 
   assign stage_1 = cycle_1;
   assign stage_2 = cycle_2;
-  assign stage_3 = cycle_3 & tag_segment_locked;
-  assign stage_4 = cycle_4 & tag_segment_locked;
-  assign stage_5 = cycle_5 & tag_segment_locked;
+  // held while the acquisition branch is faded
+  assign stage_3 = cycle_3 & tag_segment_locked & ~faded;
+  assign stage_4 = cycle_4 & tag_segment_locked & ~faded;
+  assign stage_5 = cycle_5 & tag_segment_locked & ~faded;
 
   // The slot's samples are taken into the loop first, because the derotator is far away.
   always_ff @(posedge clock or negedge reset_n) begin

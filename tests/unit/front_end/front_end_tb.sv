@@ -3,7 +3,7 @@
 module front_end_tb;
 
   localparam int CORE_PERIOD = 7286;
-  localparam int MAX_LINES = 48000;
+  localparam int MAX_LINES = 50000;
 
   logic        core_clk;
   logic        adc_clk;

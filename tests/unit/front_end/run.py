@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import numpy as np
 
 import stimulus
+import front_end
 from front_end import FrontEnd
 from stimulus import Antenna, Path, Stimulus, SEGMENT_SYMBOLS
 
@@ -137,6 +138,33 @@ def one_branch(branch, drops, changes):
     return judge
 
 
+def held_through_fade(fades, quiet):
+    # the lock held with one relock, the fade taken and released the given number of times, and no freeze in the
+    # quiet segments
+    def judge(plan, events, status):
+        errors = relock_segments([0], quiet=quiet)(plan, events, status)
+        kinds = [kind for kind, slot in events]
+        for kind in ("drop", "branch"):
+            if kind in kinds:
+                errors.append("{} in slots {}".format(kind, [slot for name, slot in events if name == kind]))
+        for kind in ("fade", "clear"):
+            if kinds.count(kind) != fades:
+                errors.append("{} {} events, expected {}".format(kinds.count(kind), kind, fades))
+        return errors
+    return judge
+
+
+def lost_and_found(plan, events, status):
+    # both antennas lost: the lock drops, and returns with them
+    kinds = [kind for kind, slot in events]
+    errors = []
+    if kinds.count("drop") != 1 or kinds.count("relock") != 2:
+        errors.append("{} drops and {} relocks, expected 1 and 2".format(kinds.count("drop"), kinds.count("relock")))
+    if not status["segment_locked"]:
+        errors.append("no segment lock at the end")
+    return errors
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -201,14 +229,33 @@ def checks():
          Antenna([Path(0, polar(1.0, 90)), Path(-3, polar(0.6, 10))], snr_db=24)),
         1000000, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25, seed=21)
 
-    # branch a fades out six segments after lock, and branch b takes over
+    # branch a fades out six segments after lock and stays lost, and branch b takes over
     fade = ((first_sync + 6 * SEGMENT_SYMBOLS, 1.0), (first_sync + 6 * SEGMENT_SYMBOLS + 50, 0.0))
-    fading = Stimulus(
-        2 * (first_sync + 24 * SEGMENT_SYMBOLS),
+    lost = Stimulus(
+        2 * (first_sync + 26 * SEGMENT_SYMBOLS),
         (Antenna([Path(0, polar(1.0, 0), fade)], snr_db=38),
          Antenna([Path(0, polar(0.7, 100))], snr_db=30)),
         first_sync, field_segments=4, level=LEVEL, carrier_offset=3.0e-5, carrier_phase=0.5, timing_offset=0.25,
         seed=13)
+
+    # Two fields after lock, from symbol 300 of segment 8, one antenna's signal is replaced by its noise for eight
+    # segments. The return falls inside the PN511 of segment 16, whose field sync is refused.
+    start = first_sync + 8 * SEGMENT_SYMBOLS + 300
+    end = start + 8 * SEGMENT_SYMBOLS
+    gap = ((start - 0.5, 1.0), (start, 0.0), (end - 0.5, 0.0), (end, 1.0))
+    clean = (Path(0, polar(1.0, 0)), Path(0, polar(0.8, 100)))
+    fading = Stimulus(
+        2 * (first_sync + 20 * SEGMENT_SYMBOLS),
+        (Antenna([Path(0, polar(1.0, 0), gap)], snr_db=36, noise_reference=[clean[0]]),
+         Antenna([clean[1]], snr_db=36)),
+        first_sync, field_segments=4, level=LEVEL, carrier_phase=0.3, timing_offset=0.25, seed=17)
+    fading_b = dataclasses.replace(
+        fading, antennas=(Antenna([clean[0]], snr_db=36),
+                          Antenna([Path(0, polar(0.8, 100), gap)], snr_db=36, noise_reference=[clean[1]])),
+        carrier_offset=3.0e-5)
+    gone = dataclasses.replace(
+        fading, lines=2 * (first_sync + 26 * SEGMENT_SYMBOLS), antennas=(Antenna([Path(0, polar(1.0, 0), gap)], snr_db=36, noise_reference=[clean[0]]),
+                          Antenna([Path(0, polar(0.8, 100), gap)], snr_db=36, noise_reference=[clean[1]])))
 
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
@@ -226,7 +273,10 @@ def checks():
         Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
               expect=one_branch(1, 0, 1)),
         Check("alike", alike, {}, expect=no_branch_change),
-        Check("fade", fading, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
+        Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
+        Check("fade", fading, {"field_segments": 4}, expect=held_through_fade(1, quiet=(8, 12, 16))),
+        Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(0, quiet=())),
+        Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
     ]
 
 
@@ -315,14 +365,16 @@ def run_check(check, binary, folder, corrupt):
         # a one-count error in one sample of branch b, to show that the comparison catches it
         index = len(branch_b) // 2
         branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
-    front_end = FrontEnd(check.config)
+    model = FrontEnd(check.config)
     forced = [check.force_slot] if check.force_slot is not None else []
-    expected = [front_end.reset_outputs()]
+    expected = [model.reset_outputs()]
     branches = [0]
-    for outputs in front_end.slots(branch_a, branch_b, force_relock=forced):
+    faded = [0]
+    for outputs in model.slots(branch_a, branch_b, force_relock=forced):
         expected.append(outputs)
-        branches.append(front_end.status().get("acquisition_branch", 0))
-    model_status = front_end.status()
+        branches.append(model.status().get("acquisition_branch", 0))
+        faded.append(model.faded)
+    model_status = model.status()
 
     errors = []
     model_slots = len(expected) - 1
@@ -358,12 +410,14 @@ def run_check(check, binary, folder, corrupt):
             events.append(("drop", slot))
         if branches[slot] != branches[slot - 1]:
             events.append(("branch", slot))
+        if faded[slot] != faded[slot - 1]:
+            events.append(("fade" if faded[slot] else "clear", slot))
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
     tags = [slot for slot in range(1, len(expected)) if expected[slot]["relock"] or expected[slot]["store_freeze"]]
     marks = ["{}{}".format("relock " if expected[slot]["relock"] else "freeze ", slot) for slot in tags]
-    marks += ["drop {}".format(slot) for kind, slot in events if kind == "drop"]
+    marks += ["{} {}".format(kind, slot) for kind, slot in events if kind in ("drop", "fade", "clear")]
     duty = status["pwm_high"] / max(status["pwm_cycles"], 1) * 4096 if status else 0
     print("{:8s} {:6d} lines {:6d} slots {:5.1f} s  {}  relocks {} branch {} duty {} (pin {:.0f})".format(
         check.name, len(samples), rtl_slots, seconds, " ".join(marks), model_status["relock_count"],
@@ -393,6 +447,21 @@ def fifo_check(folder):
     return errors
 
 
+def planted_check(binary, folder):
+    # The fade case again, against a model whose fade takes one slot less to be declared. The comparison must
+    # report it.
+    fade = [check for check in checks() if check.name == "fade"][0]
+    fade.name = "planted"
+    kept = front_end.FADE_COUNT
+    front_end.FADE_COUNT = kept - 1
+    try:
+        found = run_check(fade, binary, folder, False)
+    finally:
+        front_end.FADE_COUNT = kept
+    print("planted  fade count {} in the model: {} mismatches".format(kept - 1, len(found)))
+    return [] if found else ["planted: a fade count of {} was not reported".format(kept - 1)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="front end rtl against model/front_end.py, slot by slot")
     parser.add_argument("--build", default=str(ROOT / "build" / "fe" / "unit"))
@@ -408,6 +477,7 @@ def main():
     errors = fifo_check(folder)
     for check in checks():
         errors += run_check(check, binary, folder, arguments.corrupt)
+    errors += planted_check(binary, folder)
     for error in errors[:40]:
         print(error)
     if errors:
