@@ -7,7 +7,9 @@ S2 changed the architecture after the RTL, and the changed plan had the same kin
 Acquisition on either antenna changed the architecture again, and the same working of concrete cases through it gave
 A1 to A8, whose slot numbers are those of the front-end unit check (``tests/unit/front_end/run.py``).
 The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
-Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9.
+Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9. Holding the lock
+and the NCO's phase frame through a fade of the acquisition antenna changed acquisition again, and the cases worked
+through that change gave F1 to F7, whose slot numbers are again those of the front-end unit check.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -230,7 +232,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        core of 1,432.6 um against real13's 1,323.0 (with the pipelined products), so the die misses the outline's
        area goal (``signoff/pending``)
    * - A1
-     - The acquisition antenna fades while locked. In ``fade`` branch A (1.0) falls to zero over 50 symbols six
+     - The acquisition antenna fades while locked. In the stream of ``lost`` branch A (1.0) falls to zero over 50 symbols six
        segments after lock (slot 7,531) while branch B (0.7) stays. A's segment-sync average decays by a quarter
        a segment, so the lock drops five segments later (slot 11,696), the branch changes at the next window end
        (12,287), and the field sync of segment 16 relocks on B (16,367), 10.6 segments after the fade in fields of
@@ -238,13 +240,14 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        after it. Meanwhile the carrier and timing loops run on A's noise, and the carrier lock drops 400 slots
        after the fade (slot 7,935), so no field sync is accepted on that noise.
      - major
-     - Not changed. A change of branch while locked turns the shared NCO (A3) and leaves every tap in service
-       wrong, which costs as much as the relock it would save. Listed as open.
-     - ``fade``
+     - The branch still changes only while unlocked (A3), but the loops no longer follow a faded acquisition
+       branch (F1), so the lock holds while the other antenna carries the signal. A lasting loss ends in a change
+       of branch after ``cfg_lock_count`` missed field syncs (F4).
+     - ``fade``, ``lost``
    * - A2
      - A change of branch at relock. The NCO turns to the new pilot and the pairing may differ on the new antenna,
        so a field sync soon after the change would be estimated while the NCO still turns, or over samples of two
-       pairings. In ``fade`` the field sync of segment 12 (slot 13,037) comes 750 slots after the change, before
+       pairings. In the A1 stream the field sync of segment 12 (slot 13,037) comes 750 slots after the change, before
        the new branch's first pairing window ends (13,311) and before the NCO has turned to B's pilot, 100 degrees
        from A's (carrier lock at 14,335).
      - medium
@@ -252,9 +255,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        a whole pairing window on the new branch and three close carrier windows. The segment 12 field sync is
        refused and segment 16 relocks. A branch taken after a fade is kept while it holds the lock, also when the
        first antenna returns stronger, since both branches are combined in any case.
-     - ``fade``, ``alone_b``
+     - ``lost`` (change at slot 20,480, relock on B at 23,023), ``alone_b``
    * - A3
-     - The shared NCO's phase when the branch changes. In ``fade`` the pilots of A and B lie 100 degrees apart. A
+     - The shared NCO's phase when the branch changes. In the A1 stream the pilots of A and B lie 100 degrees apart. A
        change while locked turns the NCO and both branches' samples by 100 degrees within the loop's pull-in, the
        taps in service were made on the old phase, and since the equalizer is real the combined output then has the
        wrong sign, so every decision is wrong until the next swap, up to a field later.
@@ -262,8 +265,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - The branch changes only while segment lock is off. The relock's own field sync is accepted after carrier
        lock on the new pilot, so its estimate is made on the new phase (R6), and its swap replaces the taps. Between
        the relock and that swap the taps in service are turned by the pilots' phase difference, as in W3, before
-       the point where the symbols are valid.
-     - ``fade`` (freezes at slots 16,463 and 19,791 after the relock on B)
+       the point where the symbols are valid. While locked, a faded acquisition branch hands the carrier loop to the
+       other pilot against a reference in the same frame (F1), so the NCO does not turn.
+     - ``lost`` (freeze at slot 23,119 after the relock on B), ``fade``
    * - A4
      - Both antennas alike. Compared at a window end, the two 16-slot pilot averages of alike antennas (1.0 each,
        90 degrees apart, 24 dB) change the branch at slot 7,168 of a stream without field syncs, which restarts the
@@ -404,3 +408,74 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        valid segment after it reads 4.40 on the bench. No bench case reaches the refill wait.
      - correlator unit check (a freeze refused one slot before the refill and one accepted at it, a planted refill
        one slot early reported); branch unit check (the same rule in the weight generator)
+   * - F1
+     - The acquisition antenna fades while locked and the other carries a clean signal. One path on each antenna
+       (A 1.0, B 0.8 at 0 or 100 degrees), 36 dB, fields of four, A's signal replaced by its noise for eight
+       segments two fields after lock. The loops follow A's noise: the carrier lock drops at the first window of
+       the fade, the NCO turns, the lock drops 4,200 to 4,700 slots in and the chip relocks on B about 7,200 slots
+       after the fade began (RELOCK_COUNT 2). In the chip model 5,412 to 5,944 of the 9,568 symbols from 1.5
+       segments before the fade to 2 segments after it are valid (two seeds, both phases, the fade starting at
+       symbol 0 or 300).
+     - major
+     - The carrier loop keeps a 256-slot reference of the other branch's pilot in the NCO frame. A fade count
+       declares the acquisition branch faded when its pilot stays below an eighth of the reference's (64 slots at
+       least), and the loop then follows Im(o conj g) of the other pilot against the held reference, on one
+       11 x 8 bit multiplier, so the NCO keeps the frame of the estimates in service. The timing loop holds and the
+       segment-sync monitor leaves the syncs out while faded. In the same streams the lock holds (RELOCK_COUNT 1),
+       all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.1 to 19.8 degrees while faded, against
+       15.2 to 20.1 before the fade.
+     - ``fade``
+   * - F2
+     - The combined gain in F1. Both branches' taps are scaled to a combined gain of one, and with equal SNR each
+       carries half of it, so while A is faded the equalizer sees half the level. Its decisions then pull the
+       gain further down, and only the PN511 training of a predicted field-sync segment restores it. In the F1
+       streams 600 to 1,959 of the 9,568 symbols are wrong, nearly all of them while A is out and just after it
+       returns.
+     - major
+     - Open. The front end cannot restore the gain. A correction of the combiner or of the feedforward gain by the
+       faded branch's share of the estimate in service, applied as the fade is declared, brings the same streams
+       to 91 to 139 wrong symbols, all at the start of the fade (a model probe, not in the design). It needs each
+       branch's share from the weight generator and the fade flag beside the combiner.
+     - none yet (the chip model on the F1 streams)
+   * - F3
+     - The estimate across a fade's end. In ``fade`` A returns at symbol 300 of segment 16, inside its PN511, and
+       the detector declares that field sync, whose store holds A's signal for only its last part. The estimate
+       gives A a fraction of its weight and the swap's rescale is taken from it. In the chip model (an F1 stream
+       with the gain of F2 corrected by the probe) 156 symbols were wrong in the segment after that swap.
+     - medium
+     - Field syncs are refused while the fade count is 16 or more. A fade of 656 slots or more leaves it there for
+       640 slots after its end, the store's span. After a shorter fade the store can hold part of the fade. A fade
+       of the other branch is not counted, and an estimate across its end is taken (``fade_b``).
+     - ``fade`` (no field sync accepted in segments 8, 12 and 16), ``fade_b``
+   * - F4
+     - The acquisition antenna is lost for good. Held on the other pilot, the lock would last without field syncs
+       and so without estimates.
+     - medium
+     - The lock drops when the branch is faded and the field lock is off, that is after ``cfg_lock_count`` missed
+       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,352 slots
+       through four missed field syncs and relocks on B at slot 23,023. In fields of 313 segments this is about
+       100 ms of symbols from B alone before the relock, against a relock about a field after the fade before.
+     - ``lost``
+   * - F5
+     - Both antennas alike, and the pilot averages' swings. The 16-slot averages swing on the PN511 and PN63
+       symbols, and a single low slot in them would hold the loops or refuse a field sync.
+     - low
+     - A slot counts only toward the fade count, which must reach 64 to fade and 16 to refuse. On a steady signal
+       the unit checks' counts stay at 6 or less, and the bench cases are unchanged bit for bit.
+     - ``alike``, ``acquire``, ``confirm``, ``fade_b``
+   * - F6
+     - Both antennas lost, and a timing jump. With the loop held on the other pilot and the monitor waiting, a
+       lock that is really lost could be kept.
+     - medium
+     - While faded the carrier lock is judged on the other pilot, so it drops when both antennas go, the fade ends
+       with it and the monitor drops the lock (``gone``: carrier lock off 376 slots after the fade, lock off at the
+       sync of segment 14, relock at the field sync of segment 20 after the return). A timing jump moves no pilot,
+       so it is found as before (``jump``). One during a fade is found once the branch returns or the field lock
+       drops.
+     - ``gone``, ``jump``; bench ``relock``
+   * - F7
+     - First lock on either antenna and a relock. The fade rules must not change acquisition.
+     - low
+     - The fade test needs segment lock, so acquisition and the branch choice are as before. ``alone_a``,
+       ``alone_b``, ``pulling`` and every bench case give the same outputs as before.
+     - ``alone_a``, ``alone_b``, ``pulling``; every bench case

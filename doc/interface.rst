@@ -246,7 +246,7 @@ Address  Name                 Reset value  Access  Bits
 
 The reset values of the status registers at 0x20 and above, and of the live STATUS bits, are those of the units that drive them, and the formats of the status and tuning fields are given in the sections of those units. STATUS reads 0x0000 at reset, until the clear sequence sets ``clear_done``.
 
-CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``carrier_locked`` is set while the carrier loop holds the NCO on the pilot, and no field sync brings lock without it. ``acquisition_branch`` is the antenna whose pilot, segment sync and field sync acquisition follows, 0 for ``adc_a_data`` and 1 for ``adc_b_data``. It changes only while segment lock is off, when the other antenna's pilot is more than twice as strong. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
+CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``carrier_locked`` is set while the carrier loop holds the NCO on the pilot (the other antenna's while the acquisition antenna is faded), and no field sync brings lock without it. ``acquisition_branch`` is the antenna whose pilot, segment sync and field sync acquisition follows, 0 for ``adc_a_data`` and 1 for ``adc_b_data``. It changes only while segment lock is off, when the other antenna's pilot is more than twice as strong. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
 
 Bits 0 to 10 of BIST_FAIL_MAP stand for the SRAM instances in this order: ``corr_a_span``, ``corr_a_lag``, ``corr_b_span``, ``corr_b_lag``, ``taps_a``, ``taps_b``, ``coef_0``, ``coef_1``, ``coef_2``, ``coef_3``. Bit 10 belongs to a fifth coefficient SRAM, which exists only with more than 96 feedback taps, and reads as zero.
 

@@ -87,6 +87,7 @@ module pilot_loop (
   logic [10:0]        reference_level_imag;
   logic [11:0]        reference_level;
   logic [11:0]        main_magnitude;
+  logic [11:0]        main_level;
   logic               fade_low;
   logic [9:0]         fade_count;
   logic signed [10:0] part;
@@ -94,10 +95,8 @@ module pilot_loop (
   logic signed [18:0] product;
   logic signed [18:0] reference_operand;
   logic signed [18:0] reference_next;
-  logic signed [19:0] accumulator;
   logic signed [19:0] accumulated;
-  logic signed [19:0] fallback_imag;
-  logic signed [19:0] fallback_real;
+  logic signed [19:0] fallback_sum;
   logic signed [12:0] fallback_imag_shifted;
   logic signed [11:0] fallback_real_shifted;
   logic signed [10:0] fallback_error;
@@ -162,9 +161,9 @@ module pilot_loop (
       average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end else if (fallback_6 || fallback_9) begin
-      leak <= other_imag >>> pilot_shift;
-    end else if (fallback_7 || fallback_8) begin
       leak <= other_real >>> pilot_shift;
+    end else if (fallback_7 || fallback_8) begin
+      leak <= other_imag >>> pilot_shift;
     end
   end
 
@@ -440,23 +439,22 @@ module pilot_loop (
   assign reference_level_real = reference_leak_real ^ {11{reference_leak_real[10]}};
   assign reference_level_imag = reference_leak_imag ^ {11{reference_leak_imag[10]}};
 
+  assign reference_level = {1'b0, reference_level_real} + {1'b0, reference_level_imag};
+  assign main_level = main_magnitude + 12'(leak_magnitude);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      reference_level <= '0;
       main_magnitude <= '0;
     end else if (measure_2) begin
-      reference_level <= {1'b0, reference_level_real} + {1'b0, reference_level_imag};
       main_magnitude <= 12'(leak_magnitude);
-    end else if (measure_3) begin
-      main_magnitude <= main_magnitude + 12'(leak_magnitude);
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fade_low <= 1'b0;
-    end else if (measure_4) begin
-      fade_low <= segment_locked & ({main_magnitude, 3'b0} < {3'b0, reference_level});
+    end else if (measure_3) begin
+      fade_low <= segment_locked & ({main_level, 3'b0} < {3'b0, reference_level});
     end
   end
 
@@ -472,8 +470,9 @@ module pilot_loop (
     end
   end
 
-  // The fallback error of the next slot is formed from this slot's final averages and reference: the reference
-  // scaled so that its larger part lies in [64, 128) in cycles 5 and 6, then four products in cycles 7 to 10.
+  // The fallback error and level of the next slot are formed from this slot's final averages and reference: the
+  // reference scaled so that its larger part lies in [64, 128) in cycles 5 to 7, then four products in cycles 7 to
+  // 10, Re summed in cycles 8 and 9 and Im in cycles 10 and 11.
   assign reference_real_magnitude = reference_real ^ {19{reference_real[18]}};
   assign reference_imag_magnitude = reference_imag ^ {19{reference_imag[18]}};
   assign reference_largest = reference_real_magnitude | reference_imag_magnitude;
@@ -521,28 +520,23 @@ module pilot_loop (
     end
   end
 
-  // Im and Re of the part times the conjugate reference, on one adder
-  assign accumulator = fallback_9 ? fallback_imag : fallback_real;
-  assign accumulated = fallback_9 ? accumulator - 20'(product) : accumulator + 20'(product);
+  // Re, then Im, of the part times the conjugate reference. Im stays in the accumulator until cycle 8 of the next
+  // slot, and the level is kept from Re.
+  assign accumulated = fallback_11 ? fallback_sum - 20'(product) : fallback_sum + 20'(product);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fallback_imag <= '0;
-      fallback_real <= '0;
-    end else if (fallback_8) begin
-      fallback_imag <= 20'(product);
-    end else if (fallback_9) begin
-      fallback_imag <= accumulated;
-    end else if (fallback_10) begin
-      fallback_real <= 20'(product);
-    end else if (fallback_11) begin
-      fallback_real <= accumulated;
+      fallback_sum <= '0;
+    end else if (fallback_8 || fallback_10) begin
+      fallback_sum <= 20'(product);
+    end else if (fallback_9 || fallback_11) begin
+      fallback_sum <= accumulated;
     end
   end
 
   // the reference's scale of 2^7 taken out, saturated to the error's width
-  assign fallback_imag_shifted = 13'(fallback_imag >>> 7);
-  assign fallback_real_shifted = 12'(fallback_real >>> 8);
+  assign fallback_imag_shifted = 13'(fallback_sum >>> 7);
+  assign fallback_real_shifted = 12'(fallback_sum >>> 8);
 
   always_comb begin
     if (fallback_imag_shifted > 13'sd1023) begin
@@ -554,13 +548,17 @@ module pilot_loop (
     end
   end
 
-  always_comb begin
-    if (fallback_real_shifted > 12'sd1023) begin
-      fallback_level = 11'sd1023;
-    end else if (fallback_real_shifted < -12'sd1024) begin
-      fallback_level = -11'sd1024;
-    end else begin
-      fallback_level = fallback_real_shifted[10:0];
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fallback_level <= '0;
+    end else if (fallback_10) begin
+      if (fallback_real_shifted > 12'sd1023) begin
+        fallback_level <= 11'sd1023;
+      end else if (fallback_real_shifted < -12'sd1024) begin
+        fallback_level <= -11'sd1024;
+      end else begin
+        fallback_level <= fallback_real_shifted[10:0];
+      end
     end
   end
 

@@ -19,10 +19,13 @@ this order:
    branch and marks its last chip. That mark gives the symbol index, the segment and the field at once, so the field
    sync that brings lock is already captured for estimation.
 4. The segment-sync monitor and the field-sync detector keep the lock. A field sync found at another position
-   replaces a held lock only when it is confirmed.
+   replaces a held lock only when it is confirmed. While the acquisition branch is faded, the other branch keeps
+   the carrier.
 
 The acquisition branch is branch A after reset. It changes only while segment lock is off, because the NCO follows
-its pilot and a change turns the phase of every estimate made before it.
+its pilot and a change turns the phase of every estimate made before it. When the acquisition branch fades while
+locked, the carrier loop follows the other branch's pilot against a reference taken in the same phase frame, and
+the timing loop and the segment-sync monitor wait for the branch to return (see Fade of the acquisition branch).
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -257,7 +260,7 @@ branch (samples c) and two more for the other branch (samples o):
    Pim_new = Pim + (c_q0 + c_q1) - (Pim >> A)
    Ore_new = Ore + (o_i0 + o_i1) - (Ore >> A)
    Oim_new = Oim + (o_q0 + o_q1) - (Oim >> A)
-   e = Pim >> A                                   (11 bits)
+   e = Pim >> A                                   (11 bits, another e while faded)
    R_new = sat28(R + (e << Ki))
    F_new = sat28(R_new + (e << Kp))
 
@@ -269,8 +272,8 @@ acquisition branch changes, the two pairs of averages swap at the end of the slo
 branch's own pilot.
 
 Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each
-slot adds e and the slicing level l = Pre >> (A + 1) of the slot to two sums, E and L, which restart with the
-window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean phase error of the window.
+slot adds e and the slicing level l = Pre >> (A + 1) of the slot (while faded, the e and l of the other branch) to
+two sums, E and L, which restart with the window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean phase error of the window.
 At the window's last slot:
 
 .. code-block:: text
@@ -284,6 +287,81 @@ set (see Lock and tag), so the estimate is not taken while the loop still pulls 
 the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's unstable point slowly and locks
 later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is then refused. The unlock
 bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
+
+Fade of the acquisition branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One NCO derotates both branches, and each estimate in service was taken in the NCO's phase frame of its freeze. The
+frame must therefore hold when the acquisition branch fades while the other branch still carries the signal. For
+this the loop keeps a reference Q of the other branch's pilot, two 19-bit registers that average its pilot over 256
+slots in the frame that the acquisition branch's pilot sets:
+
+.. code-block:: text
+
+   o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
+   Q_new = Q + o - (Q >> 8)                        (each part, only in slots that are not faded)
+
+A slot is low when segment lock is on and the acquisition branch's pilot magnitude is below an eighth of the
+reference's,
+
+.. code-block:: text
+
+   low = locked and 8 (|Pre >> A| + |Pim >> A|) < m(Qre >> 8) + m(Qim >> 8)
+   m(x) = x for x >= 0, -x - 1 for x < 0
+
+and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The
+acquisition branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set
+and the count is at least 64. The count needs at least 64 low slots to reach that, more than the swings of the
+16-slot pilot averages on the PN511 and PN63 symbols last (on a steady signal the unit checks' counts stay at 6 or
+less), and after a fade of more than 1,023 slots it falls back below 64 about 1,000 slots after the fade ends.
+
+While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
+those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
+[64, 128):
+
+.. code-block:: text
+
+   n     = bit length of max(m(Qre), m(Qim))
+   g     = ((Qre << 7) >> n, (Qim << 7) >> n)      (8 bits each)
+   e     = sat11((o_im g_re - o_re g_im) >> 7)
+   l     = sat11((o_re g_re + o_im g_im) >> 8)
+
+The other pilot is then held at the reference's phase, so the NCO keeps the frame in which the reference was taken,
+which is the frame of the estimates in service. Since the reference is held while faded, a fade of any length keeps
+the frame, and e and l have the scale of a single pilot of 64 to 127 counts, within a factor of two of the loop on
+the acquisition branch. When the branch returns, its pilot is still in that frame and the loop goes back to it
+without a phase step. A fade of the other branch changes nothing but the reference, which follows that branch down
+and up again.
+
+While faded:
+
+* the timing loop holds, because the Gardner error of a branch with noise only is noise,
+* the segment-sync monitor leaves out every sync whose symbol 0 falls in a faded slot (see Segment-sync monitor),
+* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does, and drops when
+  both antennas are lost,
+* the lock drops when the field lock is off, since the field syncs of the acquisition branch have then stopped for
+  ``cfg_lock_count`` fields (see Lock and tag). A lost antenna thus ends in a relock on the other one.
+
+Field syncs are refused while the fade count is 16 or more. A fade of 656 slots or more leaves the count there for
+at least 640 slots after it ends, the span of the correlator store, so no estimate is made over samples of the
+fade's end. After a shorter fade the store can still hold part of it.
+
+In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the
+start-of-slot parts in the leak register, and the low test is made in cycle 3. The fallback e and l of the next
+slot are formed in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four
+products on one 11 x 8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum
+stays in the accumulator for e. The fade count changes at the end of the slot, and the faded flag is registered in
+cycle 0.
+
+In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's
+signal replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync),
+the branch is faded 108 slots after the fade begins and again not faded about 1,000 slots after it ends. The lock
+holds with a relock count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade
+on branch B leaves the loops on A. In ``gone`` both antennas fade: the carrier lock drops 376 slots after the fade
+is declared, the lock drops at the segment sync of segment 14, and the chip relocks at the field sync of segment
+20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds through four
+missed field syncs (12,352 slots), then drops, the branch changes to B at the next window end and the chip relocks
+on B at the field sync of segment 24.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,10 +450,12 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 
 1. The lock drops when the pairing detector slips or on ``force_relock``, both of which also return the field-sync
    detector to searching with score 0, or when the segment-sync monitor reports ``cfg_lock_count`` low segments in a
-   row. A drop of the segment lock also drops the field lock. A change of the acquisition branch also returns the
+   row, or when the slot is faded while the field lock is off. A drop of the segment lock also drops the field
+   lock. A change of the acquisition branch also returns the
    detector to searching, and happens only while unlocked.
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
-   ends in this slot), no slip is set and no ``force_relock`` is taken in the slot. It is consistent when the segment
+   ends in this slot), the fade count is below 16 at the start of the slot, no slip is set and no ``force_relock``
+   is taken in the slot. It is consistent when the segment
    is still locked, the current pair is locked, i is 514, and the current pair's segment is predicted or the field
    lock is off. A valid field sync that is not consistent replaces the timing only when one of these holds:
 
@@ -426,7 +506,8 @@ signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-b
    metric = |avg_new| >> 1
 
 The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary
-part would only add data. The hardware adds each symbol's sample to the average as it arrives and applies the leak
+part would only add data. A sync whose symbol 0 comes in a faded slot (see Fade of the acquisition branch) is left
+out: its symbols add nothing, and the average, the metric and the count of low segments stay as they were. The hardware adds each symbol's sample to the average as it arrives and applies the leak
 with the sample of symbol 0, which gives the same average at i = 3. A relock always precedes the next use, so an
 average left part-way by a loss of lock never reaches the metric. A metric below ``cfg_segment_threshold`` raises a
 4-bit count of low segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A
@@ -441,7 +522,8 @@ drops the lock.
 Timing loop
 ~~~~~~~~~~~
 
-On locked pairs the loop forms a sign-Gardner error from the real parts of the acquisition branch,
+On locked pairs in slots that are not faded, the loop forms a sign-Gardner error from the real parts of the
+acquisition branch,
 
 .. code-block:: text
 
@@ -452,7 +534,7 @@ On locked pairs the loop forms a sign-Gardner error from the real parts of the a
    duty = clamp(2048 + ((T_new + (V_new << 4)) >> Kt), 0, 4095)
 
 where the previous values come from the pair before (registered on every slot, locked or not). ``duty`` starts at
-2,048 and holds while unlocked. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
+2,048 and holds while unlocked or faded. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
 duty. The duty is taken over when the counter wraps, so each 4,096-cycle period (33.5 kHz) has one duty.
 ``pwm_duty`` is the duty in bits 11 to 0.
 
@@ -488,7 +570,8 @@ above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' s
 each an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers
 present in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
-and ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``. The model
+``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and ``faded``
+whether the last slot was faded. The model
 stops when fewer than two samples remain.
 
 Ports
