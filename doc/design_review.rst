@@ -452,7 +452,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        and so without estimates.
      - medium
      - The lock drops when the branch is faded and the field lock is off, that is after ``cfg_lock_count`` missed
-       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,352 slots
+       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,346 slots
        through four missed field syncs and relocks on B at slot 23,023. In fields of 313 segments this is about
        100 ms of symbols from B alone before the relock, against a relock about a field after the fade before.
      - ``lost``
@@ -465,14 +465,16 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - ``alike``, ``acquire``, ``confirm``, ``fade_b``
    * - F6
      - Both antennas lost, and a timing jump. With the loop held on the other pilot and the monitor waiting, a
-       lock that is really lost could be kept.
+       lock that is really lost could be kept. The other way round, a fade declared on the silence of both
+       antennas drops at once the lock of a chip whose field lock is off: the bench's ADC lines are zero after a
+       case's stream, and ``short_fields`` (field lock off at its end) would read its segment lock off.
      - medium
-     - While faded the carrier lock is judged on the other pilot, so it drops when both antennas go, the fade ends
-       with it and the monitor drops the lock (``gone``: carrier lock off 376 slots after the fade, lock off at the
-       sync of segment 14, relock at the field sync of segment 20 after the return). A timing jump moves no pilot,
+     - A slot counts toward a fade only while the other branch's pilot is at least half of its reference, so when
+       both antennas go no fade is declared and the lock is lost as before (``gone``: the lock drops at the sync
+       of segment 14 and relocks at the field sync of segment 20 after the return). A timing jump moves no pilot,
        so it is found as before (``jump``). One during a fade is found once the branch returns or the field lock
        drops.
-     - ``gone``, ``jump``; bench ``relock``
+     - ``gone``, ``jump``; bench ``short_fields``, ``relock``
    * - F7
      - First lock on either antenna and a relock. The fade rules must not change acquisition.
      - low

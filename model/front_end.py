@@ -48,7 +48,8 @@ CARRIER_LOCK_WINDOWS = 3
 
 # The reference of the other branch's pilot averages it over 2^REFERENCE_SHIFT slots and is scaled to 8 bits for
 # the loop. A locked slot in which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the
-# reference's counts the fade count up, and any other slot counts it down. The acquisition branch is faded from a
+# reference's, while the other branch's is at least half of it, counts the fade count up, and any other slot counts
+# it down. The acquisition branch is faded from a
 # count of FADE_COUNT while the carrier is locked, and field syncs are refused from FADE_GUARD, which a fade leaves
 # for longer than the correlator store's 640 slots.
 REFERENCE_SHIFT = 8
@@ -269,7 +270,8 @@ class FrontEnd:
 
         # the other branch's reference follows its pilot while the acquisition branch is not faded
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
-        low = self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level
+        low = (self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level and
+               (magnitude(*other) << 1) >= reference_level)
         guarded = self.fade_count >= FADE_GUARD
         if not faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)

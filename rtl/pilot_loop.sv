@@ -86,8 +86,10 @@ module pilot_loop (
   logic [10:0]        reference_level_real;
   logic [10:0]        reference_level_imag;
   logic [11:0]        reference_level;
-  logic [11:0]        main_magnitude;
-  logic [11:0]        main_level;
+  logic [11:0]        pilot_magnitude;
+  logic [11:0]        pilot_level_sum;
+  logic [11:0]        reference_kept;
+  logic               main_low;
   logic               fade_low;
   logic [9:0]         fade_count;
   logic signed [10:0] part;
@@ -434,27 +436,38 @@ module pilot_loop (
     end
   end
 
-  // fade test on the start-of-slot values: the acquisition branch's pilot magnitude against an eighth of the
-  // reference's
+  // fade test on the start-of-slot values
   assign reference_level_real = reference_leak_real ^ {11{reference_leak_real[10]}};
   assign reference_level_imag = reference_leak_imag ^ {11{reference_leak_imag[10]}};
 
   assign reference_level = {1'b0, reference_level_real} + {1'b0, reference_level_imag};
-  assign main_level = main_magnitude + 12'(leak_magnitude);
+  assign pilot_level_sum = pilot_magnitude + 12'(leak_magnitude);
 
+  // each branch's pilot magnitude in turn, from the leak magnitudes of cycles 2 to 5
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      main_magnitude <= '0;
-    end else if (measure_2) begin
-      main_magnitude <= 12'(leak_magnitude);
+      pilot_magnitude <= '0;
+    end else if (measure_2 || measure_4) begin
+      pilot_magnitude <= 12'(leak_magnitude);
+    end
+  end
+
+  // low: the acquisition branch's pilot below an eighth of the reference's, and the other's at least half of it
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      main_low <= 1'b0;
+      reference_kept <= '0;
+    end else if (measure_3) begin
+      main_low <= segment_locked & ({pilot_level_sum, 3'b0} < {3'b0, reference_level});
+      reference_kept <= reference_level;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fade_low <= 1'b0;
-    end else if (measure_3) begin
-      fade_low <= segment_locked & ({main_level, 3'b0} < {3'b0, reference_level});
+    end else if (measure_5) begin
+      fade_low <= main_low & ({pilot_level_sum, 1'b0} >= {1'b0, reference_kept});
     end
   end
 

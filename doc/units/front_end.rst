@@ -301,17 +301,18 @@ slots in the frame that the acquisition branch's pilot sets:
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, only in slots that are not faded)
 
-A slot is low when segment lock is on and the acquisition branch's pilot magnitude is below an eighth of the
-reference's,
+A slot is low when segment lock is on, the acquisition branch's pilot magnitude is below an eighth of the
+reference's and the other branch's is at least half of it,
 
 .. code-block:: text
 
-   low = locked and 8 (|Pre >> A| + |Pim >> A|) < m(Qre >> 8) + m(Qim >> 8)
-   m(x) = x for x >= 0, -x - 1 for x < 0
+   r   = m(Qre >> 8) + m(Qim >> 8)                 m(x) = x for x >= 0, -x - 1 for x < 0
+   low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
 
 and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The
 acquisition branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set
-and the count is at least 64. The count needs at least 64 low slots to reach that, more than the swings of the
+and the count is at least 64. When both antennas are lost, no slot is low, and the lock is lost as before the fade
+rules. The count needs at least 64 low slots to reach that, more than the swings of the
 16-slot pilot averages on the PN511 and PN63 symbols last (on a steady signal the unit checks' counts stay at 6 or
 less), and after a fade of more than 1,023 slots it falls back below 64 about 1,000 slots after the fade ends.
 
@@ -337,8 +338,7 @@ While faded:
 
 * the timing loop holds, because the Gardner error of a branch with noise only is noise,
 * the segment-sync monitor leaves out every sync whose symbol 0 falls in a faded slot (see Segment-sync monitor),
-* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does, and drops when
-  both antennas are lost,
+* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does,
 * the lock drops when the field lock is off, since the field syncs of the acquisition branch have then stopped for
   ``cfg_lock_count`` fields (see Lock and tag). A lost antenna thus ends in a relock on the other one.
 
@@ -347,7 +347,7 @@ at least 640 slots after it ends, the span of the correlator store, so no estima
 fade's end. After a shorter fade the store can still hold part of it.
 
 In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the
-start-of-slot parts in the leak register, and the low test is made in cycle 3. The fallback e and l of the next
+start-of-slot parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next
 slot are formed in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four
 products on one 11 x 8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum
 stays in the accumulator for e. The fade count changes at the end of the slot, and the faded flag is registered in
@@ -355,12 +355,12 @@ cycle 0.
 
 In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's
 signal replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync),
-the branch is faded 108 slots after the fade begins and again not faded about 1,000 slots after it ends. The lock
+the branch is faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock
 holds with a relock count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade
-on branch B leaves the loops on A. In ``gone`` both antennas fade: the carrier lock drops 376 slots after the fade
-is declared, the lock drops at the segment sync of segment 14, and the chip relocks at the field sync of segment
-20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds through four
-missed field syncs (12,352 slots), then drops, the branch changes to B at the next window end and the chip relocks
+on branch B leaves the loops on A. In ``gone`` both antennas fade and no fade is declared. The lock drops at
+the segment sync of segment 14, and the chip relocks at the field sync of segment 20, the first whole one after the
+antennas return. In ``lost`` branch A fades for good: the lock holds through four
+missed field syncs (12,346 slots), then drops, the branch changes to B at the next window end and the chip relocks
 on B at the field sync of segment 24.
 
 Pairing detector and acquisition branch
