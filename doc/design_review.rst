@@ -434,8 +434,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - major
      - Open. The front end cannot restore the gain. A correction of the combiner or of the feedforward gain by the
        faded branch's share of the estimate in service, applied as the fade is declared, brings the same streams
-       to 91 to 139 wrong symbols, all at the start of the fade (a model probe, not in the design). It needs each
-       branch's share from the weight generator and the fade flag beside the combiner.
+       to 95 to 139 wrong symbols, nearly all in the first segment of the fade (a model probe, not in the
+       design). It needs each branch's share from the weight generator and the fade flag beside the combiner.
      - none yet (the chip model on the F1 streams)
    * - F3
      - The estimate across a fade's end. In ``fade`` A returns at symbol 300 of segment 16, inside its PN511, and
