@@ -271,10 +271,10 @@ up to 20 kHz. Larger offsets must be removed by the tuner. ``nco_frequency`` is 
 acquisition branch changes, the two pairs of averages swap at the end of the slot, so the loop goes on from the new
 branch's own pilot.
 
-Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each
-slot adds e and the slicing level l = Pre >> (A + 1) of the slot (while faded, the e and l of the other branch) to
-two sums, E and L, which restart with the window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean phase error of the window.
-At the window's last slot:
+Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each slot
+adds e and the slicing level l = Pre >> (A + 1) of the slot (while faded, the e and l of the other branch) to two sums,
+E and L, which restart with the window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean
+phase error of the window. At the window's last slot:
 
 .. code-block:: text
 
@@ -309,12 +309,12 @@ reference's and the other branch's is at least half of it,
    r   = m(Qre >> 8) + m(Qim >> 8)                 m(x) = x for x >= 0, -x - 1 for x < 0
    low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
 
-and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The
-acquisition branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set
-and the count is at least 64. When both antennas are lost, no slot is low, and the lock is lost as before the fade
-rules. The count needs at least 64 low slots to reach that, more than the swings of the
-16-slot pilot averages on the PN511 and PN63 symbols last (on a steady signal the unit checks' counts stay at 6 or
-less), and after a fade of more than 1,023 slots it falls back below 64 about 1,000 slots after the fade ends.
+and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
+branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set and the count is
+at least 64. When both antennas are lost, no slot is low, and the segment-sync monitor drops the lock. The count needs
+at least 64 low slots to reach that, more than the swings of the 16-slot pilot averages on the PN511 and PN63 symbols
+last (on a steady signal the unit checks' counts stay at 6 or less), and after a fade of more than 1,023 slots it falls
+back below 64 about 960 slots after the fade ends.
 
 While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
 those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
@@ -346,22 +346,20 @@ Field syncs are refused while the fade count is 16 or more. A fade of 656 slots 
 at least 640 slots after it ends, the span of the correlator store, so no estimate is made over samples of the
 fade's end. After a shorter fade the store can still hold part of it.
 
-In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the
-start-of-slot parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next
-slot are formed in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four
-products on one 11 x 8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum
-stays in the accumulator for e. The fade count changes at the end of the slot, and the faded flag is registered in
-cycle 0.
+In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the start-of-slot
+parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next slot are formed
+in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four products on one 11 x
+8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator
+for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0.
 
-In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's
-signal replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync),
-the branch is faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock
-holds with a relock count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade
-on branch B leaves the loops on A. In ``gone`` both antennas fade and no fade is declared. The lock drops at
-the segment sync of segment 14, and the chip relocks at the field sync of segment 20, the first whole one after the
-antennas return. In ``lost`` branch A fades for good: the lock holds through four
-missed field syncs (12,346 slots), then drops, the branch changes to B at the next window end and the chip relocks
-on B at the field sync of segment 24.
+In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
+replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
+faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock holds with a relock
+count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the
+loops on A. In ``gone`` both antennas fade and no fade is declared. The lock drops at the segment sync of segment 14,
+and the chip relocks at the field sync of segment 20, the first whole one after the antennas return. In ``lost`` branch
+A fades for good: the lock holds through four missed field syncs (12,346 slots), then drops, the branch changes to B at
+the next window end and the chip relocks on B at the field sync of segment 24.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,14 +448,13 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 
 1. The lock drops when the pairing detector slips or on ``force_relock``, both of which also return the field-sync
    detector to searching with score 0, or when the segment-sync monitor reports ``cfg_lock_count`` low segments in a
-   row, or when the slot is faded while the field lock is off. A drop of the segment lock also drops the field
-   lock. A change of the acquisition branch also returns the
-   detector to searching, and happens only while unlocked.
+   row, or when the slot is faded while the field lock is off. A drop of the segment lock also drops the field lock. A
+   change of the acquisition branch also returns the detector to searching, and happens only while unlocked.
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
-   ends in this slot), the fade count is below 16 at the start of the slot, no slip is set and no ``force_relock``
-   is taken in the slot. It is consistent when the segment
-   is still locked, the current pair is locked, i is 514, and the current pair's segment is predicted or the field
-   lock is off. A valid field sync that is not consistent replaces the timing only when one of these holds:
+   ends in this slot), the fade count is below 16 at the start of the slot, no slip is set and no ``force_relock`` is
+   taken in the slot. It is consistent when the segment is still locked, the current pair is locked, i is 514, and the
+   current pair's segment is predicted or the field lock is off. A valid field sync that is not consistent replaces the
+   timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
      arriving where predicted,
@@ -505,19 +502,19 @@ signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-b
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
-The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary
-part would only add data. A sync whose symbol 0 comes in a faded slot (see Fade of the acquisition branch) is left
-out: its symbols add nothing, and the average, the metric and the count of low segments stay as they were. The hardware adds each symbol's sample to the average as it arrives and applies the leak
-with the sample of symbol 0, which gives the same average at i = 3. A relock always precedes the next use, so an
-average left part-way by a loss of lock never reaches the metric. A metric below ``cfg_segment_threshold`` raises a
-4-bit count of low segments (saturating at 15), which is compared with ``cfg_lock_count`` after the increment. A
-metric at or above the threshold clears the count. A relock also clears it. In the model, on four channels with up to
-five seeds each and the default level, the metric of a branch whose main path is 1.0 is 558 to 1,020 on a locked
-signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1. On data (a jump of 49
-symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump. After a jump of
-one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock`` case it is
-754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of which
-drops the lock.
+The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary part
+would only add data. A sync whose symbol 0 comes in a faded slot (see Fade of the acquisition branch) is left out: its
+symbols add nothing, and the average, the metric and the count of low segments stay as they were. The hardware adds each
+symbol's sample to the average as it arrives and applies the leak with the sample of symbol 0, which gives the same
+average at i = 3. A relock always precedes the next use, so an average left part-way by a loss of lock never reaches the
+metric. A metric below ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is
+compared with ``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock also
+clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch whose
+main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is
+stronger than 0.1. On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment
+sync after the jump. After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the
+eighth. In the ``relock`` case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the
+timing jump, the last of which drops the lock.
 
 Timing loop
 ~~~~~~~~~~~
@@ -533,10 +530,10 @@ acquisition branch,
    V_new = V + u - (V >> 6)                         (18 bits)
    duty = clamp(2048 + ((T_new + (V_new << 4)) >> Kt), 0, 4095)
 
-where the previous values come from the pair before (registered on every slot, locked or not). ``duty`` starts at
-2,048 and holds while unlocked or faded. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
-duty. The duty is taken over when the counter wraps, so each 4,096-cycle period (33.5 kHz) has one duty.
-``pwm_duty`` is the duty in bits 11 to 0.
+where the previous values come from the pair before (registered on every slot, locked or not). ``duty`` starts at 2,048
+and holds while unlocked or faded. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
+duty. The duty is taken over when the counter wraps, so each 4,096-cycle period (33.5 kHz) has one duty. ``pwm_duty`` is
+the duty in bits 11 to 0.
 
 Force relock
 ~~~~~~~~~~~~
@@ -566,13 +563,12 @@ Model
 -----
 
 ``FrontEnd(config)`` takes the configuration dictionary (keys without the ``cfg_`` prefix, defaults as in the table
-above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' samples from the first accepted one,
-each an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers
-present in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
+above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' samples from the first accepted one, each
+an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
+in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
-``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and ``faded``
-whether the last slot was faded. The model
-stops when fewer than two samples remain.
+``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
+``faded`` whether the last slot was faded. The model stops when fewer than two samples remain.
 
 Ports
 -----
