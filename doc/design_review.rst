@@ -232,13 +232,13 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        core of 1,432.6 um against real13's 1,323.0 (with the pipelined products), so the die misses the outline's
        area goal (``signoff/pending``)
    * - A1
-     - The acquisition antenna fades while locked. In the stream of ``lost`` branch A (1.0) falls to zero over 50 symbols six
-       segments after lock (slot 7,531) while branch B (0.7) stays. A's segment-sync average decays by a quarter
-       a segment, so the lock drops five segments later (slot 11,696), the branch changes at the next window end
-       (12,287), and the field sync of segment 16 relocks on B (16,367), 10.6 segments after the fade in fields of
-       four. In fields of 313 segments the relock waits up to a field (24.2 ms) and the symbols are valid a field
-       after it. Meanwhile the carrier and timing loops run on A's noise, and the carrier lock drops 400 slots
-       after the fade (slot 7,935), so no field sync is accepted on that noise.
+     - The acquisition antenna fades while locked. In the stream of ``lost`` branch A (1.0) falls to zero over 50
+       symbols six segments after lock (slot 7,531) while branch B (0.7) stays. A's segment-sync average decays by a
+       quarter a segment, so the lock drops five segments later (slot 11,696), the branch changes at the next window end
+       (12,287), and the field sync of segment 16 relocks on B (16,367), 10.6 segments after the fade in fields of four.
+       In fields of 313 segments the relock waits up to a field (24.2 ms) and the symbols are valid a field after it.
+       Meanwhile the carrier and timing loops run on A's noise, and the carrier lock drops 400 slots after the fade
+       (slot 7,935), so no field sync is accepted on that noise.
      - major
      - The branch still changes only while unlocked (A3), but the loops no longer follow a faded acquisition
        branch (F1), so the lock holds while the other antenna carries the signal. A lasting loss ends in a change
@@ -258,9 +258,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - ``lost`` (change at slot 20,480, relock on B at 23,023), ``alone_b``
    * - A3
      - The shared NCO's phase when the branch changes. In the A1 stream the pilots of A and B lie 100 degrees apart. A
-       change while locked turns the NCO and both branches' samples by 100 degrees within the loop's pull-in, the
-       taps in service were made on the old phase, and since the equalizer is real the combined output then has the
-       wrong sign, so every decision is wrong until the next swap, up to a field later.
+       change while locked turns the NCO and both branches' samples by 100 degrees within the loop's pull-in, the taps
+       in service were made on the old phase, and since the equalizer is real the combined output then has the wrong
+       sign, so every decision is wrong until the next swap, up to a field later.
      - high
      - The branch changes only while segment lock is off. The relock's own field sync is accepted after carrier
        lock on the new pilot, so its estimate is made on the new phase (R6), and its swap replaces the taps. Between
