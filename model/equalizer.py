@@ -16,6 +16,11 @@ HOLD_RELEASE = 128
 HOLD_POWER = 256
 PN_FIRST = 4
 PN_LAST = PN_FIRST + len(PN511_BITS) - 1
+# step fields: tracking [3:0], initial [7:4]
+STEP_FIELD = 4
+STEP_MASK = 0xF
+FF_STEP_RESET = 0x8A
+FB_STEP_RESET = 0x8A
 
 
 def saturate(value, bits):
@@ -43,8 +48,8 @@ def feedback_delta(error, level, shift):
 class Equalizer:
     def __init__(self, config, feedback_taps=96):
         self.feedback_taps = feedback_taps
-        self.ff_step = config.get("ff_step", 8)
-        self.fb_step = config.get("fb_step", 8)
+        self.ff_steps = config.get("ff_step", FF_STEP_RESET)
+        self.fb_steps = config.get("fb_step", FB_STEP_RESET)
         self.adapt_enable = config.get("adapt_enable", 1)
         self.training_enable = config.get("training_enable", 1)
         self.reset()
@@ -57,6 +62,7 @@ class Equalizer:
         self.dc_sum = 0
         self.dc_trim = 0
         self.restart_armed = True
+        self.initial_steps = True
         self.hold_armed = False
         self.feedback = [0] * (taps + 1)
         # history[i] is the decision i + 2 symbols before the one being summed
@@ -88,6 +94,11 @@ class Equalizer:
                                  (self.pn_chain and not relock and PN_FIRST <= index < PN_LAST))
         self.pn_chain = chain_next
 
+    def steps(self):
+        # (feedforward, feedback) step shifts of this slot's updates
+        field = STEP_FIELD if self.initial_steps else 0
+        return (self.ff_steps >> field) & STEP_MASK, (self.fb_steps >> field) & STEP_MASK
+
     def step(self, slot):
         u = slot["u"]
         locked = bool(slot["segment_locked"])
@@ -101,6 +112,7 @@ class Equalizer:
         # the first swap after a reset or a relock restarts the coefficients instead of rescaling them
         restart = swapped and self.restart_armed
         self.restart_armed = (self.restart_armed and not swapped) or relock
+        ff_step, fb_step = self.steps()
 
         # pilot removed as the running mean of u, since the data are zero-mean
         centred = u - (self.dc_sum >> DC_SHIFT)
@@ -113,7 +125,7 @@ class Equalizer:
         for k in range(FEEDFORWARD_TAPS):
             feedforward_sum += (self.feedforward[k] * x[k]) >> FEEDFORWARD_SHIFT
         partial = feedforward_sum + 32 - self.dc_trim
-        shift = self.ff_step + FEEDFORWARD_STEP_OFFSET
+        shift = ff_step + FEEDFORWARD_STEP_OFFSET
         for k in range(FEEDFORWARD_TAPS):
             if restart:
                 self.feedforward[k] = FEEDFORWARD_UNIT if k == MAIN_TAP else 0
@@ -138,7 +150,7 @@ class Equalizer:
             self.feedback = [0] * (taps + 1)
         elif self.error_older_adapt:
             for j in range(1, taps + 1):
-                delta = feedback_delta(self.error_older, self.history[j], self.fb_step)
+                delta = feedback_delta(self.error_older, self.history[j], fb_step)
                 self.feedback[j] = saturate(self.feedback[j] + delta, 16)
         self.history = [self.newest] + self.history[:-1]
 
@@ -170,6 +182,10 @@ class Equalizer:
         # input side: known symbols, delay lines
         train_in, known_in = self.known_symbol(locked, index, field_sync, relock)
         self.advance_pn(locked, index, relock)
+
+        # initial steps up to the first training after a restart
+        last_chip = train_in and index == PN_LAST
+        self.initial_steps = self.restart_armed or (self.initial_steps and not last_chip)
         self.tags = [(locked, locked and index == 0, train_in, known_in)] + self.tags[:-1]
         self.inputs = [centred] + self.inputs[:-1]
         return emitted

@@ -46,8 +46,8 @@ module dfe_core #(
   logic [15:0] cfg_field_threshold;
   logic [3:0]  cfg_lock_count;
   logic [15:0] cfg_loop_gains;
-  logic [3:0]  cfg_ff_step;
-  logic [3:0]  cfg_fb_step;
+  logic [7:0]  cfg_ff_step;
+  logic [7:0]  cfg_fb_step;
   logic [3:0]  cfg_noise_margin;
   logic [3:0]  cfg_window_threshold;
 

@@ -16,8 +16,8 @@ module equalizer #(
   input  logic                u_taps_swapped,
   input  logic [15:0]         ff_rescale,
 
-  input  logic [3:0]          cfg_ff_step,
-  input  logic [3:0]          cfg_fb_step,
+  input  logic [7:0]          cfg_ff_step,
+  input  logic [7:0]          cfg_fb_step,
   input  logic                cfg_adapt_enable,
   input  logic                cfg_training_enable,
 
@@ -60,7 +60,11 @@ module equalizer #(
   logic                          clear_active;
 
   logic                          restart_armed;
+  logic                          restart_armed_next;
   logic                          restart;
+  logic                          initial_steps;
+  logic                          last_chip;
+  logic [3:0]                    fb_step;
   logic                          feedback_restart;
 
   logic [MEMORIES-1:0][31:0]     memory_read_data;
@@ -128,15 +132,31 @@ module equalizer #(
 
   // The first swap after a reset or a relock follows a closed eye, so it restarts the coefficients from a unit
   // main tap instead of rescaling what the equalizer learned before.
+  assign restart_armed_next = (restart_armed && !u_taps_swapped) || u_relock;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       restart_armed <= 1'b1;
     end else if (slot_end) begin
-      restart_armed <= (restart_armed && !u_taps_swapped) || u_relock;
+      restart_armed <= restart_armed_next;
     end
   end
 
   assign restart = restart_armed && u_taps_swapped;
+
+  // initial or tracking steps
+  // The flag changes as the slot ends, so all updates of a slot use one pair of steps.
+  assign last_chip = train_in && u_symbol_index == 10'd514;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      initial_steps <= 1'b1;
+    end else if (slot_end) begin
+      initial_steps <= restart_armed_next || (initial_steps && !last_chip);
+    end
+  end
+
+  assign fb_step = initial_steps ? cfg_fb_step[7:4] : cfg_fb_step[3:0];
 
   // the lanes write zero over the words of the restarting slot, from cycle 4 to 15
   always_ff @(posedge clock or negedge reset_n) begin
@@ -351,7 +371,7 @@ module equalizer #(
     .error_adapt     (error_adapt),
     .load_magnitudes (history_shift),
     .load            (step_load),
-    .cfg_fb_step     (cfg_fb_step),
+    .cfg_fb_step     (fb_step),
     .magnitudes      (magnitudes),
     .adapt           (step_adapt)
   );
@@ -384,6 +404,7 @@ module equalizer #(
     .ff_rescale   (ff_rescale),
     .error        (error),
     .error_adapt  (error_adapt),
+    .initial_steps(initial_steps),
     .cfg_ff_step  (cfg_ff_step),
     .partial      (partial)
   );

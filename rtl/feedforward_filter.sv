@@ -9,7 +9,8 @@ module feedforward_filter (
   input  logic [15:0]        ff_rescale,
   input  logic signed [9:0]  error,
   input  logic               error_adapt,
-  input  logic [3:0]         cfg_ff_step,
+  input  logic               initial_steps,
+  input  logic [7:0]         cfg_ff_step,
   output logic signed [26:0] partial
 );
 
@@ -48,6 +49,7 @@ module feedforward_filter (
   logic               rescale_1;
   logic               restart_1;
   logic               write_1;
+  logic               initial_1;
   logic signed [9:0]  update_error;
   logic               update_adapt;
 
@@ -143,6 +145,7 @@ module feedforward_filter (
       rescale_1     <= 1'b0;
       restart_1     <= 1'b0;
       write_1       <= 1'b0;
+      initial_1     <= 1'b0;
     end else begin
       valid_1       <= slot_active;
       tap_1         <= slot_cycle;
@@ -153,6 +156,7 @@ module feedforward_filter (
       rescale_1     <= taps_swapped;
       restart_1     <= restart;
       write_1       <= slot_active && (taps_swapped || update_adapt);
+      initial_1     <= initial_steps;
     end
   end
 
@@ -205,7 +209,7 @@ module feedforward_filter (
       rescale_2       <= rescale_1;
       restart_2       <= restart_1;
       write_2         <= write_1;
-      update_shift    <= rescale_1 ? RESCALE_SHIFT : 5'(cfg_ff_step) + 5'd2;
+      update_shift    <= rescale_1 ? RESCALE_SHIFT : 5'(initial_1 ? cfg_ff_step[7:4] : cfg_ff_step[3:0]) + 5'd2;
     end
   end
 

@@ -25,8 +25,8 @@ module register_file (
   output logic [15:0] cfg_field_threshold,
   output logic [3:0]  cfg_lock_count,
   output logic [15:0] cfg_loop_gains,
-  output logic [3:0]  cfg_ff_step,
-  output logic [3:0]  cfg_fb_step,
+  output logic [7:0]  cfg_ff_step,
+  output logic [7:0]  cfg_fb_step,
   output logic [3:0]  cfg_noise_margin,
   output logic [3:0]  cfg_window_threshold,
 
@@ -106,8 +106,8 @@ module register_file (
   localparam logic [15:0] FIELD_THRESHOLD_RESET   = 16'd48;
   localparam logic [3:0]  LOCK_COUNT_RESET        = 4'd4;
   localparam logic [15:0] LOOP_GAINS_RESET        = 16'h86F4;
-  localparam logic [3:0]  FF_STEP_RESET           = 4'd8;
-  localparam logic [3:0]  FB_STEP_RESET           = 4'd8;
+  localparam logic [7:0]  FF_STEP_RESET           = 8'h8A;
+  localparam logic [7:0]  FB_STEP_RESET           = 8'h8A;
   localparam logic [3:0]  NOISE_MARGIN_RESET      = 4'd5;
   localparam logic [3:0]  WINDOW_THRESHOLD_RESET  = 4'd5;
 
@@ -243,8 +243,8 @@ module register_file (
         FIELD_THRESHOLD:   cfg_field_threshold   <= write_data_held;
         LOCK_COUNT:        cfg_lock_count        <= write_data_held[3:0];
         LOOP_GAINS:        cfg_loop_gains        <= write_data_held;
-        FF_STEP:           cfg_ff_step           <= write_data_held[3:0];
-        FB_STEP:           cfg_fb_step           <= write_data_held[3:0];
+        FF_STEP:           cfg_ff_step           <= write_data_held[7:0];
+        FB_STEP:           cfg_fb_step           <= write_data_held[7:0];
         NOISE_MARGIN:      cfg_noise_margin      <= write_data_held[3:0];
         WINDOW_THRESHOLD:  cfg_window_threshold  <= write_data_held[3:0];
         default:           ;
@@ -272,8 +272,8 @@ module register_file (
     read_values[FIELD_THRESHOLD[5:0]]     = cfg_field_threshold;
     read_values[LOCK_COUNT[5:0]]          = {12'd0, cfg_lock_count};
     read_values[LOOP_GAINS[5:0]]          = cfg_loop_gains;
-    read_values[FF_STEP[5:0]]             = {12'd0, cfg_ff_step};
-    read_values[FB_STEP[5:0]]             = {12'd0, cfg_fb_step};
+    read_values[FF_STEP[5:0]]             = {8'd0, cfg_ff_step};
+    read_values[FB_STEP[5:0]]             = {8'd0, cfg_fb_step};
     read_values[NOISE_MARGIN[5:0]]        = {12'd0, cfg_noise_margin};
     read_values[WINDOW_THRESHOLD[5:0]]    = {12'd0, cfg_window_threshold};
     read_values[RELOCK_COUNT[5:0]]        = {8'd0, relock_count};

@@ -25,7 +25,7 @@ module equalizer_tb #(
 
   logic [51:0] slots [MAX_SLOTS];
   logic [24:0] symbols [MAX_SLOTS];
-  logic [31:0] counts [3];
+  logic [31:0] counts [4];
   string       folder;
   int          received = 0;
   int          mismatches = 0;
@@ -47,8 +47,8 @@ module equalizer_tb #(
     .u_relock             (u_relock),
     .u_taps_swapped       (u_taps_swapped),
     .ff_rescale           (ff_rescale),
-    .cfg_ff_step          (4'd8),
-    .cfg_fb_step          (4'd8),
+    .cfg_ff_step          (counts[3][15:8]),
+    .cfg_fb_step          (counts[3][7:0]),
     .cfg_adapt_enable     (1'b1),
     .cfg_training_enable  (1'b1),
     .symbol_strobe        (symbol_strobe),

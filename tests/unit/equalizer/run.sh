@@ -15,7 +15,8 @@ sources="tests/unit/equalizer/equalizer_tb.sv rtl/equalizer.sv rtl/equalizer_lan
 passed=0
 failed=0
 
-# a run expects PASS on the model's vectors and FAIL on vectors with one soft symbol flipped
+# a run expects PASS on the model's vectors, and FAIL on vectors with one soft symbol flipped and on those of a
+# model that keeps the initial steps
 check() {
   local taps=$1
   local vectors=$2
@@ -38,7 +39,8 @@ check() {
 for run in taps_120 taps_108; do
   taps=${run#taps_}
   if ! python3 tests/unit/equalizer/vectors.py "$run" "$build/$run" > "$build/$run.model.log" 2>&1 ||
-     ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_corrupt" --corrupt > /dev/null 2>&1; then
+     ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_corrupt" --corrupt > /dev/null 2>&1 ||
+     ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_fixed" --fixed-steps > /dev/null 2>&1; then
     cat "$build/$run.model.log"
     echo "FAIL $run: model vectors not generated"
     failed=$((failed + 1))
@@ -54,7 +56,8 @@ for run in taps_120 taps_108; do
   fi
   check "$taps" "$build/$run" PASS
   check "$taps" "$build/${run}_corrupt" FAIL
+  check "$taps" "$build/${run}_fixed" FAIL
 done
 
 echo "$passed passed, $failed failed"
-[[ $failed -eq 0 && $passed -eq 4 ]]
+[[ $failed -eq 0 && $passed -eq 6 ]]

@@ -20,12 +20,16 @@ RUNS = {
         "slots": 16000,
         "channel": {0: 1.0, -3: 0.25, 3: 0.25, 2: -0.15, -1: 0.1, 40: 0.3, 90: -0.12},
         "seed": 1,
+        "ff_step": 0x8A,
+        "fb_step": 0x8A,
     },
     "taps_108": {
         "taps": 108,
         "slots": 6000,
         "channel": {0: 1.0, -1: 0.1, 1: 0.1, 100: 0.25, 107: -0.1},
         "seed": 2,
+        "ff_step": 0x79,
+        "fb_step": 0x98,
     },
 }
 
@@ -52,7 +56,7 @@ def symbols(count, field_every, rng):
     return levels[:count], indices[:count], field_sync[:count]
 
 
-def build(run, corrupt=False):
+def build(run, corrupt=False, fixed_steps=False):
     rng = random.Random(run["seed"])
     count = run["slots"]
     levels, indices, field_sync = symbols(count, 2, rng)
@@ -84,18 +88,26 @@ def build(run, corrupt=False):
             "reset": int(n == reset_slot),
         })
 
-    config = {"ff_step": 8, "fb_step": 8, "adapt_enable": 1, "training_enable": 1}
+    config = {"ff_step": run["ff_step"], "fb_step": run["fb_step"], "adapt_enable": 1, "training_enable": 1}
     equalizer = Equalizer(config, feedback_taps=run["taps"])
     expected = []
     power = 0
     errors = 0
     checked = 0
+    switches = 0
+    initial = equalizer.initial_steps
     for n, slot in enumerate(slots):
         if slot["reset"]:
             before_reset = equalizer.feedback[40], equalizer.feedback[100]
             equalizer.reset()
             power = 0
-        for soft, sync in equalizer.step(slot):
+        emitted = equalizer.step(slot)
+        if fixed_steps:
+            # a model that never leaves the initial steps, which the RTL must not match
+            equalizer.initial_steps = True
+        switches += equalizer.initial_steps != initial
+        initial = equalizer.initial_steps
+        for soft, sync in emitted:
             expected.append((power, sync, soft & 0xFF))
             power = equalizer.error_power()
             if swap <= n < reset_slot:
@@ -112,6 +124,7 @@ def build(run, corrupt=False):
         "last_symbol_errors": "%d/%d" % (errors, checked),
         "feedback_40_100_before_reset": before_reset,
         "feedforward": ",".join(str(value) for value in equalizer.feedforward),
+        "step_changes": switches,
     }
     return slots, expected, equalizer.error_power(), summary
 
@@ -128,9 +141,11 @@ def main():
     parser.add_argument("run", choices=sorted(RUNS))
     parser.add_argument("out")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected soft symbol")
+    parser.add_argument("--fixed-steps", action="store_true", help="a model that keeps the initial steps")
     arguments = parser.parse_args()
 
-    slots, expected, power, summary = build(RUNS[arguments.run], arguments.corrupt)
+    run = RUNS[arguments.run]
+    slots, expected, power, summary = build(run, arguments.corrupt, arguments.fixed_steps)
     os.makedirs(arguments.out, exist_ok=True)
 
     # slot word: reset, gap, u, locked, index, field sync, relock, swapped, rescale
@@ -149,7 +164,9 @@ def main():
     write(os.path.join(arguments.out, "slots.hex"), lines)
     write(os.path.join(arguments.out, "symbols.hex"),
           ["%07x" % ((power_before << 9) | (sync << 8) | soft) for power_before, sync, soft in expected])
-    write(os.path.join(arguments.out, "counts.hex"), ["%08x" % len(slots), "%08x" % len(expected), "%08x" % power])
+    steps = (run["ff_step"] << 8) | run["fb_step"]
+    write(os.path.join(arguments.out, "counts.hex"),
+          ["%08x" % len(slots), "%08x" % len(expected), "%08x" % power, "%08x" % steps])
     print(" ".join("%s=%s" % item for item in summary.items()))
 
 

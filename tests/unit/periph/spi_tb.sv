@@ -50,8 +50,8 @@ module spi_tb;
   logic [15:0] cfg_field_threshold;
   logic [3:0]  cfg_lock_count;
   logic [15:0] cfg_loop_gains;
-  logic [3:0]  cfg_ff_step;
-  logic [3:0]  cfg_fb_step;
+  logic [7:0]  cfg_ff_step;
+  logic [7:0]  cfg_fb_step;
   logic [3:0]  cfg_noise_margin;
   logic [3:0]  cfg_window_threshold;
 
@@ -251,9 +251,9 @@ module spi_tb;
     corrupt_bit = corrupt ? 16'h0004 : 16'h0000;
 
     config_address = '{7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18, 7'h19, 7'h1A, 7'h1B};
-    config_reset   = '{16'd64, 16'd8, 16'd2, 16'd313, 16'd400, 16'd48, 16'd4, 16'h86f4, 16'd8, 16'd8, 16'd5, 16'd5};
-    config_mask    = '{16'h00ff, 16'h001f, 16'h0003, 16'h01ff, 16'hffff, 16'hffff, 16'h000f, 16'hffff, 16'h000f,
-                       16'h000f, 16'h000f, 16'h000f};
+    config_reset   = '{16'd64, 16'd8, 16'd2, 16'd313, 16'd400, 16'd48, 16'd4, 16'h86f4, 16'h008a, 16'h008a, 16'd5, 16'd5};
+    config_mask    = '{16'h00ff, 16'h001f, 16'h0003, 16'h01ff, 16'hffff, 16'hffff, 16'h000f, 16'hffff, 16'h00ff,
+                       16'h00ff, 16'h000f, 16'h000f};
 
     for (int index = 0; index < 18; index++) begin
       status_word[index] = 16'h1111 * index + 16'h0f0f;
