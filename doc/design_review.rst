@@ -8,6 +8,8 @@ Acquisition on either antenna changed the architecture again, and the same worki
 A1 to A8, whose slot numbers are those of the front-end unit check (``tests/unit/front_end/run.py``).
 The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
 Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9.
+The step schedule of the equalizer's Step schedule section changed the adaptation, and working the precursor cases
+through it gave E1 to E3.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -404,3 +406,42 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        valid segment after it reads 4.40 on the bench. No bench case reaches the refill wait.
      - correlator unit check (a freeze refused one slot before the refill and one accepted at it, a planted refill
        one slot early reported); branch unit check (the same rule in the weight generator)
+   * - E1
+     - An earlier path in the main path's phase on both antennas, 38 dB, fields of four segments: 0.3 five symbols
+       ahead, or 0.1 twelve symbols ahead, on both antennas or with 0.24 and 0.08 on B. At FF_STEP and FB_STEP 8 the
+       LMS leaves 16% to 26% of the valid symbols wrong on the first two and 1.7% to 9.6% on the others, while a
+       least-squares fit of the same 12 and 96 taps, run on its own decisions, leaves 0.1% to 0.8%. With every
+       decision right the steps of 8 still leave 3% to 5%, and steps of 10 throughout do not converge within one
+       PN511 (21% and 14% on the five-symbol channels). The window and the feedforward filter's reach (V2) are not
+       the limit.
+     - high
+     - Initial steps of 8 from a reset or a relock through the restart to the end of the first PN511 training after
+       it, tracking steps of 10 after it, both in FF_STEP and FB_STEP (reset 0x008A). The four channels give 2.8% to
+       3.0%, 0.4% to 0.5%, 3.1% to 3.3% and 0.6% to 0.7% (model, two seeds each, 21 valid segments). With the
+       schedule, updates stopped while the slicer error is half a level or more gave 5.5%, 1.0%, 4.4% and 2.0%, and
+       no decided updates before the first training 2.9%, 0.4%, 3.3% and 0.7% (one seed each). Feedforward updates
+       from known symbols alone, at steps of 10, gave 16%, 9.2%, 2.6% and 0.6%. None of these was taken. The
+       schedule adds two flops and the register bits.
+     - equalizer unit check (both step pairs, and a model that keeps the initial steps reported); ``far_precursor``
+       and ``near_precursor`` in the ``fading`` run, unjudged
+   * - E2
+     - The first valid segment on the same channels. One PN511 is too short for the LMS to reach the fitted
+       solution: with every decision right and the best steps the mean square error after 511 symbols is 0.40
+       level^2 against 0.20 for the fit (0.3 five symbols ahead). The first valid segment keeps 8.3% and 11.1%
+       wrong symbols on that channel (model, two seeds).
+     - high
+     - Open. Training on the first and third PN63 as well gives 2.5% over the segments and 7.7% to 8.7% in the
+       worst one, against 2.9% to 3.4% and 7.5% to 12.9% without it (a model probe, two seeds). It is not in the
+       design, since the training stages of the interface specification end at index 514.
+     - none yet (a model probe)
+   * - E3
+     - The tracking steps converge more slowly after the training. Clean channels settle later, and after the SNR
+       step of ``snr_step`` the equalizer follows the changed noise more slowly. A feedforward tracking step of 11
+       takes ``snr_step`` after its second swap to 56.2 (model), over the bar of 54, and a feedback tracking step of
+       9 leaves more errors on the E1 channels (5.5% on the 0.1 twelve-symbol channel, model).
+     - low
+     - Tracking steps of 10 and 10. Against steps of 8 throughout, the bench gives 52.9 against 45.1 for ``snr_step``
+       after its second swap, 13.34 against 9.75 and 10.57 against 6.53 in the first valid segments of ``lost_a``
+       and ``lost_b``, 32.53 against 31.27 for ``workload`` and 50.95 against 50.20 for the ``far_echo`` eye after
+       the first training, all under the bar of 54.
+     - ``snr_step`` run; ``make eye-check``

@@ -123,17 +123,69 @@ slot n - 2:
 
 .. math::
 
-   f_k \leftarrow \mathrm{sat}_{16}(f_k - R(e \, x_{k+2}, \mathtt{cfg\_ff\_step} + 2))
+   f_k \leftarrow \mathrm{sat}_{16}(f_k - R(e \, x_{k+2}, s_f + 2))
 
-   c_j \leftarrow \mathrm{sat}_{16}(c_j + \mathrm{sign}(d_{n-2-j}) \, R(2 e \, |d_{n-2-j}|, \mathtt{cfg\_fb\_step}))
+   c_j \leftarrow \mathrm{sat}_{16}(c_j + \mathrm{sign}(d_{n-2-j}) \, R(2 e \, |d_{n-2-j}|, s_b))
 
-x_{k+2} of slot n is x_k of slot n - 2. The feedback step rounds the magnitude and then applies the sign of the
-decision, so the four magnitudes are formed once per slot. The sums of slot n use the coefficients before the update
-of slot n.
+where s_f and s_b are the feedforward and feedback steps of slot n (see the step schedule below). x_{k+2} of slot n
+is x_k of slot n - 2. The feedback step rounds the magnitude and then applies the sign of the decision, so the four
+magnitudes are formed once per slot. The sums of slot n use the coefficients before the update of slot n.
 
-In units of u the steps are 2^-(s+13) for f with s = ``cfg_ff_step`` and 2^-(s+7) per level step for c with s =
-``cfg_fb_step``. Smaller values adapt faster. With 144 taps on the unit check's channel, which has
-precursors and long echoes, the reset value 8 of both steps converges and so does 7, while 6 diverges.
+In units of u the steps are 2^-(s+13) for f with s = s_f and 2^-(s+7) per level step for c with s = s_b. Smaller
+values adapt faster. With 144 taps on the unit check's channel, which has precursors and long echoes, a step of 8 for
+both converges and so does 7, while 6 diverges.
+
+Step schedule
+-------------
+
+``cfg_ff_step`` and ``cfg_fb_step`` each hold two steps, the initial step in bits [7:4] and the tracking step in bits
+[3:0]. After reset the initial steps are 8 and the tracking steps 10. The initial steps are in use from reset, and
+again from every slot whose tag has ``relock`` = 1, through the restart up to the end of the first PN511 training
+after it. The tracking steps are in use from then until the next relock or reset.
+
+At the end of slot n the equalizer selects the initial steps when a restart is pending after that slot (see Restart)
+or when they were selected and the tag of slot n is not a trained PN511 chip at ``symbol_index`` 514, and the
+tracking steps otherwise. Every update of slot n + 1 uses the steps selected at the end of slot n. Because an error
+is used 11 slots after its symbol's tag, the errors of the last 11 chips of that PN511 already update with the
+tracking steps.
+
+After a restart the equalizer has a single PN511 to converge before its symbols become valid, so it needs the
+largest steps that stay stable. Those steps also leave a large misadjustment, and on a channel with precursors the
+wrong decisions that it causes drive the coefficients further from the solution. Channels with an earlier path in
+the main path's phase on both antennas (main paths 1.0 and 0.8, fields of four segments, 38 dB) give these wrong
+decisions among the valid symbols over 21 segments in the model, with stimulus seeds 119 and 7 for the path five
+symbols ahead and 109 and 7 for the path 12 symbols ahead. The fixed equalizer is fitted by least squares to the
+equalizer's own inputs over the same symbols and run on its own decisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - earlier path (A, B), symbols ahead
+     - steps 8 and 8 throughout
+     - initial 8 and 8, tracking 10 and 10
+     - least-squares fit
+   * - 0.3, 0.3, 5
+     - 16.4%, 22.5%
+     - 2.8%, 3.0%
+     - 0.8%, 0.8%
+   * - 0.3, 0.24, 5
+     - 1.7%, 1.9%
+     - 0.4%, 0.5%
+     - 0.1%, 0.1%
+   * - 0.1, 0.1, 12
+     - 26.4%, 22.4%
+     - 3.1%, 3.3%
+     - 0.4%, 0.5%
+   * - 0.1, 0.08, 12
+     - 8.7%, 9.6%
+     - 0.6%, 0.7%
+     - 0.1%, 0.1%
+
+The tracking steps are a compromise. A tracking step of 11 for f leaves the equalizer too slow after a change of
+the combined SNR, and 9 for c gives more wrong decisions on the channels above. With the tracking steps the
+clean channels converge more slowly after the training, so a few more segments pass before their slicer error
+settles. The first segment after the training keeps most of the remaining errors, because one PN511 is too short
+for the LMS to reach the fitted solution at any step.
 
 Adaptation hold
 ---------------
@@ -259,7 +311,7 @@ registered long enough before it, so idle cycles between slots never change a re
      - feedforward filter and slicer
    * - c = 0 to 11
      - read request for word 11 - c of every coefficient memory
-     - select f_c and x_c, and e and x_c+2 (or f_c and r)
+     - select f_c and x_c, and e and x_c+2 (or f_c and r), and the step pair in use
    * - c + 1
      -
      - nibble products of f_c x_c and of the update product
@@ -380,8 +432,8 @@ Clear sequence
 After every datapath reset the equalizer writes zero into words 0 to 11 of every coefficient memory, one word per
 cycle on port B, and raises ``clear_done`` four cycles after the last write request, when the last write has reached
 the macro. Reset sets f_9 to 8,192 and every other feedforward coefficient, the DC sum, the DC trim, the decision
-history (to code 0), the errors and the error power to zero, leaves a restart pending and disarms the hold. The
-slot sequencer starts no slot before ``clear_done``.
+history (to code 0), the errors and the error power to zero, leaves a restart pending, selects the initial steps
+and disarms the hold. The slot sequencer starts no slot before ``clear_done``.
 
 Error power
 -----------
@@ -429,8 +481,8 @@ All signals are on ``core_clk``, and the unit is reset by the datapath reset.
      - feedforward rescale at a tap swap
    * - ``cfg_ff_step``, ``cfg_fb_step``
      - in
-     - 4, 4
-     - LMS step shifts
+     - 8, 8
+     - LMS step shifts, initial [7:4] and tracking [3:0]
    * - ``cfg_adapt_enable``, ``cfg_training_enable``
      - in
      - 1, 1
@@ -467,5 +519,8 @@ channels have precursors, echoes 40, 90, 100 and 107 symbols late that only the 
 and noise. The runs include unlocked slots, field-sync training, a relock inside a PN511, a first tap swap after it
 that restarts the coefficients, a second swap with ``ff_rescale`` at 1.25, a datapath reset with the clear sequence
 and irregular idle cycles between slots. Their channels close the eye for long stretches, so both runs hold the
-adaptation and drive the DC trim to both ends of its range. Each run is repeated with one expected soft symbol
-changed and must then fail.
+adaptation, and the 120-tap run drives the DC trim to both ends of its range. The 120-tap run uses the reset steps,
+and the 108-tap run initial steps of 7 and 9 and tracking steps of 9 and 8. Both pass from the initial to the
+tracking steps at the first training after the restart, and back at the datapath reset. Each run is repeated with
+one expected soft symbol changed, and with the soft symbols of a model that keeps the initial steps, and must fail
+both times.
