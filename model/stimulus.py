@@ -38,6 +38,7 @@ class Antenna:
     snr_db: float = None
     snr_steps: tuple = ()
     noise_reference: list = None
+    outages: tuple = ()
 
 
 @dataclass
@@ -197,6 +198,11 @@ def generate(stimulus):
             for start, value in steps:
                 snr[start:] = value
             sigma = np.sqrt(4.0 * power / 10 ** (snr / 10.0) / 2.0)
+
+        # an outage leaves the antenna its own noise alone, at the level that the signal set
+        for first, end in antenna.outages:
+            position = (index - guard) / 2.0
+            clean[(position >= first) & (position < end)] = 0.0
         noisy = clean + sigma * (noise[0] + 1j * noise[1])
 
         scaled = noisy * stimulus.level
