@@ -64,6 +64,14 @@ module kencur_dfe_tb;
   // levels' mean square is 5,376, so 54 is a slicer SNR of 20 dB, and input with no eye gives about 85.
   localparam real SLICER_MEAN_SQUARE_MAX = 54.0;
 
+  // Wrong decisions in a segment of valid symbols. The host's trellis and Reed-Solomon decoders reach the threshold
+  // of visibility at a slicer SNR of about 15 dB in white noise, where about 18% of the decisions are wrong. The bar
+  // keeps the 5 dB margin of SLICER_MEAN_SQUARE_MAX: white noise at 20 dB leaves 2.5% wrong.
+  localparam int WRONG_DECISIONS_MAX = 20;
+
+  // field syncs that field_syncs.hex may list
+  localparam int FIELD_SYNCS_MAX = 16;
+
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
 
@@ -170,6 +178,7 @@ module kencur_dfe_tb;
   int          failures;
   string       first_failure;
   realtime     release_time;
+  longint      release_cycle;
   int          swap_symbols [$];
   int          watchdog_generation;
 
@@ -226,8 +235,9 @@ module kencur_dfe_tb;
     #(4 * ADC_PERIOD);
 
     case (test)
-      "workload", "headroom", "short_fields", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
-      "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise":
+      "workload", "headroom", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
+      "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise",
+      "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync":
         run_case(test);
       "single_path": begin
         run_case("single_path");
@@ -248,6 +258,9 @@ module kencur_dfe_tb;
         run_case("lost_a");
         run_case("lost_b");
         run_case("weak_precursor");
+        run_case("fade_a");
+        run_case("equal_near_precursor");
+        run_case("equal_far_precursor");
       end
       "relock": begin
         run_case("relock");
@@ -260,6 +273,10 @@ module kencur_dfe_tb;
         run_case("pre_echo");
         run_case("early_branch");
         run_case("echo_noise");
+      end
+      "short_fields": begin
+        run_case("short_fields");
+        run_case("echo_sync");
       end
       "reset_pin": begin
         run_reset_pin();
@@ -395,6 +412,7 @@ module kencur_dfe_tb;
     #1ns;
     rst_n = 1'b1;
     release_time = $realtime;
+    release_cycle = symbols.cycle;
     symbols.restart();
     symbols.quiet_reason = "the sample port is closed";
   endtask
@@ -655,10 +673,15 @@ module kencur_dfe_tb;
   // FIELD_SEGMENTS segments, and the restart is the first swap after that acquisition. Swaps are seen over SPI up to
   // a frame pair late, so a field-sync segment that starts with the swap still counts.
   function automatic int trained_segment_start();
+    return trained_segment_after(symbols.lock_sync);
+  endfunction
+
+  // the same for the acquisition whose first sym_sync is lock_sync
+  function automatic int trained_segment_after(input int lock_sync);
     int acquisition;
     int fields;
     int restart;
-    acquisition = symbols.lock_sync - SEGMENT_SYMBOLS;
+    acquisition = lock_sync - SEGMENT_SYMBOLS;
     fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
     restart = -1;
     foreach (swap_symbols[index]) begin
@@ -666,7 +689,7 @@ module kencur_dfe_tb;
         restart = swap_symbols[index];
       end
     end
-    if (symbols.lock_sync < 0 || restart < 0 || fields < 2) begin
+    if (lock_sync < 0 || restart < 0 || fields < 2) begin
       return -1;
     end
     for (int field = 1; acquisition + field * fields * SEGMENT_SYMBOLS < SYMBOLS_LIMIT; field++) begin
@@ -766,18 +789,93 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // Every whole segment of symbols from the point of validity of the first acquisition to the last symbol of the
+  // case against the transmitted levels of levels.hex. The case allows one acquisition, so a relock does not move
+  // the point of validity.
+  task automatic check_wrong_decisions();
+    int start;
+    int last;
+    int segments;
+    int over;
+    int worst;
+    int total;
+    int wrong;
+    start = trained_segment_after(symbols.first_sync);
+    last = symbols.received < symbols.expected_count ? symbols.received : symbols.expected_count;
+    segments = 0;
+    over = 0;
+    worst = 0;
+    total = 0;
+    if (start >= 0) begin
+      for (int first = start + PN511_LAST_INDEX + 1; first + SEGMENT_SYMBOLS <= last; first += SEGMENT_SYMBOLS) begin
+        wrong = symbols.wrong_decisions(first, first + SEGMENT_SYMBOLS - 1);
+        $display("valid symbols %0d to %0d: %0d wrong decisions", first, first + SEGMENT_SYMBOLS - 1, wrong);
+        segments++;
+        total += wrong;
+        if (wrong > WRONG_DECISIONS_MAX) begin
+          over++;
+        end
+        if (wrong > worst) begin
+          worst = wrong;
+        end
+      end
+    end
+    $display("wrong decisions: %0d of %0d valid symbols, worst segment %0d", total, segments * SEGMENT_SYMBOLS, worst);
+    check(segments > 0, "no whole segment of valid symbols in the case");
+    check(over == 0, $sformatf("%0d of %0d valid segments with more than %0d wrong decisions, worst %0d", over,
+                               segments, WRONG_DECISIONS_MAX, worst));
+  endtask
+
+  // Lock at the first field sync of the stream and every later one estimated. field_syncs.hex gives the ADC line at
+  // which each field-sync segment starts, and every one of them ends in time for its swap.
+  task automatic check_field_syncs(input logic [15:0] swaps);
+    logic [31:0] lines [FIELD_SYNCS_MAX];
+    int          count;
+    int          spacing;
+    longint      first_line;
+    for (int index = 0; index < FIELD_SYNCS_MAX; index++) begin
+      lines[index] = '1;
+    end
+    $readmemh({folder, "/field_syncs.hex"}, lines);
+    count = 0;
+    while (count < FIELD_SYNCS_MAX && lines[count] !== '1 && lines[count] !== 'x) begin
+      count++;
+    end
+    if (count < 2 || symbols.received == 0) begin
+      check(1'b0, $sformatf("%0d field syncs listed and %0d symbols received", count, symbols.received));
+      return;
+    end
+    first_line = symbols.arrival[0] - release_cycle - 1;
+    $display("first symbol at ADC line %0d, field syncs from line %0d every %0d lines, %0d swaps for %0d field syncs",
+             first_line, lines[0], lines[1] - lines[0], swaps, count);
+    check(first_line < longint'(lines[1]), $sformatf("first symbol at ADC line %0d, after the second field sync at %0d",
+                                                    first_line, lines[1]));
+    check(int'(swaps) == count, $sformatf("SWAP_COUNT %0d for %0d field syncs", swaps, count));
+    for (int index = 1; index < swap_symbols.size(); index++) begin
+      spacing = swap_symbols[index] - swap_symbols[index - 1];
+      check(spacing >= (lines[1] - lines[0]) / 2 - SWAP_SETTLE_SYMBOLS &&
+            spacing <= (lines[1] - lines[0]) / 2 + SWAP_SETTLE_SYMBOLS,
+            $sformatf("swaps %0d and %0d %0d symbols apart", index, index + 1, spacing));
+    end
+  endtask
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
     realtime adc_period;
     logic [15:0] value;
     logic [15:0] swaps;
+    int failures_before;
     adc_period = name == "headroom" ? ADC_PERIOD / 1.06 : ADC_PERIOD;
+    failures_before = failures;
 
     // the first swap at boundary 3 and the later ones at 2, so that the worst boundary is not the last
     boundary_after_first_swap = name == "single_path" ? 2 : -1;
     adc.period = adc_period;
     load_case(name);
+    if (name == "fade_a" || name == "equal_near_precursor" || name == "equal_far_precursor") begin
+      symbols.load_levels(folder);
+    end
     watchdog(adc_period * (adc.line_count + 4000));
     start_chip();
     pwm_check = 1'b1;
@@ -840,8 +938,8 @@ module kencur_dfe_tb;
       check_noise_balance();
     end
 
-    // segment lock held to the end, on either antenna alone too
-    if (name == "false_sync" || name == "lost_a" || name == "lost_b") begin
+    // segment lock held to the end, on either antenna alone too, and through a fade of either
+    if (name == "false_sync" || name == "lost_a" || name == "lost_b" || name == "fade_a") begin
       expect_register(REGISTER_STATUS, 16'h1 << STATUS_SEGMENT_LOCKED, 16'h1 << STATUS_SEGMENT_LOCKED,
                       {"segment lock at the end of ", name});
     end
@@ -854,6 +952,16 @@ module kencur_dfe_tb;
     end
     if (name == "far_precursor" || name == "near_precursor") begin
       check_valid_symbols($test$plusargs("judge_precursors"));
+    end
+
+    // valid symbols decided right, through a fade of the acquisition antenna and on precursors in both branches
+    if (name == "fade_a" || name == "equal_near_precursor" || name == "equal_far_precursor") begin
+      check_wrong_decisions();
+    end
+
+    // a field sync found in every field under an echo on the acquisition branch
+    if (name == "echo_sync") begin
+      check_field_syncs(swaps);
     end
 
     // The eye where the specification makes the soft symbols valid. far_echo's margin is small, so it is judged only
@@ -882,6 +990,7 @@ module kencur_dfe_tb;
     if (name == "headroom" && symbols.mismatches == 0 && symbols.received >= symbols.expected_count) begin
       $display("FIGURE headroom_msym_per_s %0.4f", symbol_rate(adc_period));
     end
+    $display("result of %s: %0d checks failed", name, failures - failures_before);
   endtask
 
   // Every vcxo_pwm period lasts 4,096 core clock cycles, the first one after rst_n at half duty since the timing

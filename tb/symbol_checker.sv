@@ -38,6 +38,10 @@ module symbol_checker (
   string       quiet_reason;
   int          quiet_violations;
 
+  // transmitted level of each expected symbol, coded 0 to 7 for -7 to +7, or LEVEL_UNKNOWN
+  localparam logic [3:0] LEVEL_UNKNOWN = 4'hf;
+  logic [3:0]  levels [SYMBOLS_MAX];
+
   // sym_data and sym_sync are zero while sym_valid is low, judged once reset has acted
   bit          idle_check;
   int          idle_violations;
@@ -64,6 +68,15 @@ module symbol_checker (
       $readmemh({folder, "/symbols.hex"}, expected, 0, count - 1);
     end
     expected_count = count;
+  endtask
+
+  task automatic load_levels(input string folder);
+    for (int index = 0; index < SYMBOLS_MAX; index++) begin
+      levels[index] = LEVEL_UNKNOWN;
+    end
+    if (expected_count > 0) begin
+      $readmemh({folder, "/levels.hex"}, levels, 0, expected_count - 1);
+    end
   endtask
 
   task automatic restart();
@@ -162,6 +175,27 @@ module symbol_checker (
     magnitude = $signed(value) < 0 ? -int'($signed(value)) : int'($signed(value));
     level = magnitude >= 96 ? 112 : magnitude >= 64 ? 80 : magnitude >= 32 ? 48 : 16;
     return magnitude - level;
+  endfunction
+
+  // nearest slicer level of a soft symbol, coded as the levels
+  function automatic logic [3:0] decision(input logic [7:0] value);
+    int magnitude;
+    int level;
+    magnitude = $signed(value) < 0 ? -int'($signed(value)) : int'($signed(value));
+    level = magnitude >= 96 ? 7 : magnitude >= 64 ? 5 : magnitude >= 32 ? 3 : 1;
+    return 4'($signed(value) < 0 ? (7 - level) / 2 : (7 + level) / 2);
+  endfunction
+
+  // symbols in [first, last] decided on another level than the one sent; a symbol with no known level counts
+  function automatic int wrong_decisions(input int first, input int last);
+    int count;
+    count = 0;
+    for (int number = first; number <= last; number++) begin
+      if (levels[number] == LEVEL_UNKNOWN || decision(soft_values[number]) != levels[number]) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // mean square distance of the symbols in [first, last] from their nearest slicer levels
