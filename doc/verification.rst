@@ -69,6 +69,12 @@ line that names its generator.
    * - ``alone.hex``
      - swap, in ``split_paths``, ``early_lock`` and ``pre_echo`` only
      - 8 hex digits: the mean square slicer error of branch A alone after that swap, in hundredths
+   * - ``levels.hex``
+     - soft symbol on the bus, in ``fade_a``, ``equal_near_precursor`` and ``equal_far_precursor`` only
+     - 1 hex digit: the level sent for that symbol, 0 to 7 for -7 to +7, or ``f`` where none is known
+   * - ``field_syncs.hex``
+     - field-sync segment of the stream whose PN511 ends in the stream, in ``echo_sync`` only
+     - 8 hex digits: the ADC line at which the segment starts on a path of delay 0
 
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
 The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B) and WINDOW_OFFSETS to WINDOW_MOVES
@@ -210,13 +216,39 @@ describes each case. The cases are described in the stimulus section.
      - 7,596
      - 5,339
      - 1 (no later field sync is found)
+   * - ``equal_near_precursor``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 2
+   * - ``equal_far_precursor``
+     - 15,706
+     - 7,596
+     - 5,339
+     - 2
+   * - ``fade_a``
+     - 37,338
+     - 18,412
+     - 13,148
+     - 3 (the fade drops the lock, and the field sync after it relocks on branch B)
+   * - ``echo_sync``
+     - 43,994
+     - 21,740
+     - 19,483
+     - 3 (three of the six field syncs are found)
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
 Branch A alone stands for a single antenna. Every case ends at least 33 slots after the start of its last
 segment, so that a swap there has switched both branches.
 
-All cases together take 6.7 MB. Writing them takes about 35 s, nearly all of it in the model.
+``make_cases.py`` writes ``levels.hex`` from the stream's own symbols and the model's soft symbols. The symbols of
+one lock follow consecutive stream symbols, starting 317 symbols before the lock's first ``sym_sync`` (at symbol
+index 515 of its field-sync segment). That ``sym_sync`` marks symbol index 0 and so fixes the stream position
+modulo a segment, and the segment is the one whose levels agree best with the decisions. A new lock starts at every
+``sym_sync`` spacing other than 832. Symbols of a lock that has no ``sym_sync`` get ``f``.
+
+All cases together take 8.1 MB. Writing them takes about 40 s, nearly all of it in the model.
 
 The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
 ``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
@@ -283,10 +315,13 @@ listed symbols have arrived.
        SWAP_BOUNDARY_LAST (2). In ``early_sync`` the slicer error of every segment of valid symbols, two whole
        segments of them
    * - ``snr_step``
-     - ``snr_step``, then ``snr_step_slip``, ``lost_a``, ``lost_b`` and ``weak_precursor``
+     - ``snr_step``, then ``snr_step_slip``, ``lost_a``, ``lost_b``, ``weak_precursor``, ``fade_a``,
+       ``equal_near_precursor`` and ``equal_far_precursor``
      - slicer error in the segment after each swap, in the first two cases. In ``lost_a`` and ``lost_b`` one
        acquisition, regular ``sym_sync``, segment lock at the end and the slicer error of every segment of valid
-       symbols, with either antenna alone
+       symbols, with either antenna alone. In ``fade_a`` one acquisition, regular ``sym_sync`` and segment lock at
+       the end through a fade of the acquisition antenna, and in these three cases the wrong decisions of every
+       segment of valid symbols (see Wrong decisions)
    * - ``fading``
      - ``fading``, then ``split_paths``, ``moving_paths``, ``far_precursor`` and ``near_precursor``
      - slicer error in the segment after each swap of the first two, and after the first training in both; in
@@ -325,9 +360,11 @@ listed symbols have arrived.
      - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic, then the capture
        soft reset released at a known edge (see Resets)
    * - ``short_fields``
-     - ``short_fields``
+     - ``short_fields``, then ``echo_sync``
      - fields of two segments, so predicted field syncs, PN511 training and successive re-estimations are reached;
-       then a stream without field syncs, so field lock drops while segment lock holds
+       then a stream without field syncs, so field lock drops while segment lock holds. In ``echo_sync`` one
+       acquisition at the first field sync, a swap for every field sync of the stream, and the swaps one field apart
+       (see Field syncs under an echo)
    * - ``spi``
      - ``workload``
      - a write before the core leaves reset (discarded, flagged), read-only and unlisted addresses, frames at the
@@ -340,9 +377,11 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``fading`` and ``snr_step`` runs play five cases, the ``relock`` and ``far_echo`` runs four and the ``single_path``
-run two, each from its own ``rst_n``. The twelve runs take 24.9 s of simulation together (``rtl_simulation_s`` of
-``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants``), under the bench's 40 s.
+``snr_step`` run plays eight cases, the ``fading`` run five, the ``relock`` and ``far_echo`` runs four and the
+``single_path`` and ``short_fields`` runs two, each from its own ``rst_n``. The twelve runs take 22.4 s of
+simulation together, under the bench's 40 s: 14.6 s for the ten runs that pass (``rtl_simulation_s`` of ``signoff
+run signoff/kencur_dfe.toml --only lock,design,bench``, which counts only the runs that end normally), and 5.0 s
+and 2.7 s of user time for the ``snr_step`` and ``short_fields`` runs, each played alone with the same build.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.8 against 41.6 for
@@ -487,6 +526,57 @@ path's energy. In the model the same stream gives 27 and 18 with seeds 1 to 3 as
 echo with seed 115 and seeds 1 to 3. The ratio is therefore set by the floors, not by the spread of the noise, and
 the check has no margin (see Known misses). Branch A's echo corrupts the chips of the second field sync, which
 the detector misses, so the registers hold the first estimate.
+
+Wrong decisions
+~~~~~~~~~~~~~~~
+
+The host decodes the valid soft symbols with its trellis and Reed-Solomon decoders, so ``fade_a``,
+``equal_near_precursor`` and ``equal_far_precursor`` are judged on wrong decisions. A symbol is wrong when its nearest
+slicer level differs from the level sent, which ``levels.hex`` gives, and a symbol whose level is not known counts
+as wrong. Every whole segment of 832 symbols from symbol index 515 of the first trained field-sync segment after the
+first acquisition (found as above from the first ``sym_sync``) to the last symbol of the case may hold at most 20
+wrong decisions, and at least one whole segment must be there. Each case allows one acquisition, so a relock does
+not move the point of validity.
+
+The bar follows from the decoders. They reach the threshold of visibility at a slicer SNR of about 15 dB in white
+noise, where about 18% of the decisions are wrong. The bar of 54 on the mean square slicer error is a slicer SNR of
+20 dB, 5 dB above that threshold, and white noise at 20 dB leaves 2.5% of the decisions wrong. 20 of 832 (2.4%)
+keeps that margin on the decisions themselves, which the decoders see, whatever the distribution of the error.
+
+``fade_a`` gives one path on each antenna, 1.0 on A and 0.8 on B, at 36 dB with no carrier offset, in fields of four
+segments. The chip acquires on branch A at the first field sync. Two fields later, from the start of the field-sync
+segment, antenna A receives only its own noise for eight segments, which hold two field syncs, and then its signal
+again, while antenna B stays clean. The receiver must go on when either antenna fades, so the run requires
+RELOCK_COUNT 1, a regular ``sym_sync``, segment lock at the end and every valid segment within the bar, from symbol
+index 515 of the field-sync segment one field before the fade to four segments after the fade.
+
+``equal_near_precursor`` and ``equal_far_precursor`` play the streams of ``near_precursor`` and ``far_precursor``,
+with their seeds, but with branch B's earlier path as strong as A's: 0.3 5 symbols ahead and 0.1 12 symbols ahead
+of main paths of 1.0 on A and 0.8 on B, in their phase, at 38 dB. Each requires one acquisition, a regular
+``sym_sync`` and every valid segment within the bar. ``near_precursor`` and ``far_precursor`` keep their mean square
+judgement under ``+judge_precursors``. In the model on the present design, with their levels found as for
+``levels.hex``, they give 36 and 17 wrong decisions in their two valid segments (``near_precursor``) and 61 and 108
+(``far_precursor``), against 148 and 209 (``equal_near_precursor``) and 80 and 107 (``equal_far_precursor``). The
+equal cases are the harder form of the same channels, and they replace neither.
+
+Field syncs under an echo
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``echo_sync`` gives branch A a path of 1.0 and an echo of 0.6 (-4.4 dB) 30 symbols later at -78 degrees against
+it, at 36 dB, and branch B a path of 0.3 at 24 dB, in fields of four segments with no carrier offset, over six field
+syncs. The echo's quadrature part leaks into the on-time real part of branch A that the field-sync detector slices,
+and 10.7% of the detector's PN511 chips are wrong in the field-sync segments while locked (model). Every field must
+be estimated, so the run requires one acquisition, at the first field sync (the first symbol arrives before the ADC
+line at which the second field-sync segment of ``field_syncs.hex`` starts), SWAP_COUNT equal to the number of field
+syncs in ``field_syncs.hex``, and successive swaps 3,328 symbols apart within 64 symbols, the resolution of the
+bench's SPI polls. The same stream without the echo locks at the first field sync and estimates all six (model).
+
+With an echo of 0.4 at the same delay and phase the model gives 6.1% wrong chips, and in 30 streams of eight fields
+(seeds 140 to 169) it locks at the first field sync and estimates every one, so the case uses 0.6, at which three of
+six streams (seeds 131, 132 and 136) lock at the first field sync and miss later ones, two lock at the second and one
+at the fourth. The detector's search score rises by 2 for each chip at which the PN511 recurrence holds and falls by
+3 where it fails, and the recurrence checks seven chips, so above about a tenth of wrong chips the score falls on
+average and seldom reaches FIELD_THRESHOLD.
 
 Resets
 ------
@@ -712,11 +802,35 @@ without its own fill.
 Known misses and weaknesses
 ---------------------------
 
-Every case of the sign-off bench passes on the present RTL and model, with every symbol matching the model
-(``signoff run signoff/kencur_dfe.toml --only lock,design,bench``). The valid segments of ``far_precursor`` and
-``near_precursor`` miss their bar, and are judged only with ``+judge_precursors``, which only ``make
-precursor-check`` gives, so that the other checks of the ``fading`` run stay in force and sign-off's mutants check,
-which needs every run to pass without a mutant, still counts. The miss is listed in ``signoff/pending`` under
+Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
+signoff/kencur_dfe.toml --only lock,design,bench``). The properties of four cases fail,
+so the ``snr_step`` and ``short_fields`` runs fail, and each is listed in ``signoff/pending``. Every other check of
+those two runs passes (each case prints ``result of`` and its count of failed checks), and the other ten runs pass.
+While the two runs fail, sign-off's mutants check, which needs every run to pass without a mutant, cannot count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - checks that fail
+     - figure on the present design
+   * - ``fade_a`` (``snr_step``)
+     - one acquisition, a regular ``sym_sync``, wrong decisions
+     - RELOCK_COUNT 2, one ``sym_sync`` spacing of 321 symbols, 8 of 11 valid segments above 20 wrong decisions
+       (worst 490, 1,598 of 9,152 in all)
+   * - ``equal_near_precursor`` (``snr_step``)
+     - wrong decisions
+     - 148 and 209 wrong decisions in the two valid segments
+   * - ``equal_far_precursor`` (``snr_step``)
+     - wrong decisions
+     - 80 and 107
+   * - ``echo_sync`` (``short_fields``)
+     - a swap for every field sync, the swaps one field apart
+     - SWAP_COUNT 3 for 6 field syncs, swaps 2 and 3 9,978 symbols apart
+
+The valid segments of ``far_precursor`` and ``near_precursor`` miss their bar, and are judged only with
+``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of the ``fading`` run stay
+in force and the run passes. The miss is listed in ``signoff/pending`` under
 ``precursor-check``, and the target fails while it stands: ``far_precursor`` gives 68.84 and 76.98,
 ``near_precursor`` 61.12 and 48.63, three of four segments above 54 (the bench's ``fading`` run, which prints them
 unjudged, and the same build with ``+judge_precursors``).
@@ -776,8 +890,9 @@ it).
 
 The acquisition antenna can fade while the chip is locked (design review A1, open). Segment lock then drops, the
 acquisition branch changes at the next pairing window end, and the next field sync relocks on the other antenna,
-10.6 segments after the fade in fields of four, and up to a field later in fields of 313 segments. Only the
-front-end unit check (``fade``) covers it. No bench case fades the acquisition antenna while locked.
+10.6 segments after the fade in fields of four, and up to a field later in fields of 313 segments. The front-end
+unit check (``fade``) covers the unit, and ``fade_a`` in the ``snr_step`` run covers the chip at its pins and fails
+(see above).
 
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed

@@ -65,7 +65,8 @@ symbol rate) against the mean power of that branch's clean signal over the whole
 the power of a reference list of paths, so that two antennas with different channels get the same noise, or an
 antenna without paths gets the noise that a channel would bring with it (noise only). The noise is white over
 the sample rate, four times that band, so its total power is four times the in-band figure. The SNR of a branch
-may step at given stream symbols.
+may step at given stream symbols. An antenna may also lose its signal over an interval of stream symbols and keep
+only its noise there, at the power that its signal sets.
 
 Each sample is scaled by ``level``, rounded to the nearest integer and clipped to the 10-bit range -512 to 511,
 for I and Q separately. No case clips.
@@ -240,8 +241,34 @@ during a re-estimation, so that every status it expects has settled.
      - 15,706
      - branch A's echo 3 dB below its main path lies 40 symbols late, outside the window, and both antennas get the
        noise of a single path of 1.0 at 22 dB
+   * - ``equal_near_precursor``
+     - A: -10: 0.3, 0: 1.0. B: -10: 0.3, 0: 0.8
+     - 38, 38
+     - 4
+     - 15,706
+     - the stream of ``near_precursor`` with branch B's earlier path as strong as A's
+   * - ``equal_far_precursor``
+     - A: -24: 0.1, 0: 1.0. B: -24: 0.1, 0: 0.8
+     - 38, 38
+     - 4
+     - 15,706
+     - the stream of ``far_precursor`` with branch B's earlier path as strong as A's
+   * - ``fade_a``
+     - A: 0: 1.0. B: 0: 0.8
+     - 36, 36
+     - 4
+     - 37,338
+     - two fields after the first field sync, from the start of a field-sync segment, antenna A receives only its
+       own noise for eight segments, then its signal again, while antenna B stays clean
+   * - ``echo_sync``
+     - A: 0: 1.0, 60: 0.6. B: 0: 0.3
+     - 36, 24
+     - 4
+     - 43,994
+     - branch A's echo lies 30 symbols late at -78 degrees against the main path, so that its quadrature part
+       corrupts the chips that the field-sync detector slices, over six field syncs
 
-The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync`` uses a
-carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). ``early_sync`` has none, so its carrier phase of 170
-degrees holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
+The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync``,
+``fade_a`` and ``echo_sync`` uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These three have
+none, so the carrier phase of ``early_sync``, 170 degrees, holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
 difference that the pairing detector looks for, except the path half a symbol early in ``lost_a`` and ``lost_b``.
