@@ -574,8 +574,9 @@ def fade_a(seed=130):
 
 
 def echo_sync(seed=131):
-    # far_echo's channel on branch A with the echo at -78 degrees, whose quadrature part leaks into the on-time
-    # real part that the field-sync detector slices
+    # An echo 30 symbols late on branch A, as in far_echo, but of 0.6 at -78 degrees, so that its quadrature part
+    # turns about a tenth of the chips that the field-sync detector slices from the on-time real part. At 0.4 only
+    # 6% turn, and the detector finds every field sync.
     segments = 4
     branch_a = Antenna([Path(0, polar(1.0, 0)), Path(60, polar(0.6, -78))], snr_db=36)
     branch_b = Antenna([Path(0, polar(0.3, -60))], snr_db=24)
