@@ -107,10 +107,14 @@ eye-check: bench-binary
 	grep -q "^BENCH PASS" $(EYE_BUILD)/far_echo.log
 	! grep -q "BENCH FAIL" $(EYE_BUILD)/far_echo.log
 
-# every valid segment of far_precursor and near_precursor under the bar, in the fading run
+# every valid segment of far_precursor and near_precursor under the bar, in the fading run, and of the equal
+# precursor cases under the bar on wrong decisions, in the snr_step run
 precursor-check: bench-binary
 	@mkdir -p $(PRECURSOR_BUILD)
 	$(BENCH_BUILD)/bench +test=fading +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/fading.log 2>&1 || true
-	grep "^case \|^valid symbols\|^BENCH" $(PRECURSOR_BUILD)/fading.log || true
+	$(BENCH_BUILD)/bench +test=snr_step +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/snr_step.log 2>&1 || true
+	grep "^case \|^valid symbols\|^wrong decisions\|^BENCH" $(PRECURSOR_BUILD)/fading.log $(PRECURSOR_BUILD)/snr_step.log || true
 	grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/fading.log
 	! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/fading.log
+	grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/snr_step.log
+	! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/snr_step.log
