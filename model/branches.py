@@ -11,6 +11,11 @@ RESCALE_SHIFT = 13
 RESCALE_FACTOR = 26266
 RESCALE_UNIT = 1 << 14
 
+# a branch's factor N / N_b, unsigned Q4.6, taken for N_b = r 2^(36 - t) with t = j + s_b + h_b
+FACTOR_UNIT = 64
+FACTOR_LIMIT = 1023
+FACTOR_SHIFT = 34
+
 # Each branch's filter output is delayed by D = 16 - o/2 slots for a window offset o of -32 to +32, so the
 # combined output always lags 16 slots more than a window at offset 0 alone would.
 DELAY_STAGES = 32
@@ -111,17 +116,34 @@ def branch_scales(window_a, window_b, noise_a, noise_b):
         exponent = exponent_b
     total, shifts = normalize(total, 30, 30)
     shifts += exponent
-    mantissa = total >> 15
-    if mantissa == 0:
-        reciprocal = (1 << 15) - 1
-    else:
-        reciprocal = (RECIPROCAL_NUMERATOR << 15) // mantissa
+    reciprocal = divide(total >> 15)
     scales = []
     for other in scaled_b, scaled_a:
         product, extra = normalize(reciprocal * other, 29, 29)
         shift = min(max(SHIFT_OFFSET + extra - shifts, 0), 31)
         scales.append((product >> 15, shift))
-    return scales
+    factors = tuple(branch_factor(mantissa, exponent, *scale)
+                    for mantissa, exponent, scale in ((energy_a, exponent_a, scales[0]), (energy_b, exponent_b, scales[1])))
+    return scales, factors
+
+
+def divide(denominator):
+    # the weight generator's reciprocal, by a 15-step restoring division
+    if denominator == 0:
+        return (1 << 15) - 1
+    return (RECIPROCAL_NUMERATOR << 15) // denominator
+
+
+def branch_factor(energy, exponent, scale, shift):
+    # The branch's share of the combined gain is N_b = sum Re(w c) ~ e g 2^(21 - s - h), e and s the window energy's
+    # mantissa and exponent. With e g normalized to bit 30 by j shifts and d its bits [30:15], N / N_b is
+    # divide(d) 2^(t - 40) for t = j + s + h, which is returned as Q4.6, saturated.
+    product, shifts = normalize((energy >> 21) * scale, 30, 30)
+    reciprocal = divide(product >> 15)
+    total = shifts + exponent + shift
+    if total >= FACTOR_SHIFT:
+        return FACTOR_LIMIT
+    return min(reciprocal >> (FACTOR_SHIFT - total), FACTOR_LIMIT)
 
 
 def branch_weights(estimate, scale, shift):
@@ -144,17 +166,29 @@ def rescale(gain):
     return min(0xFFFF, (coarse * RESCALE_FACTOR) >> RESCALE_SHIFT)
 
 
-def reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config, offsets=(0, 0), served=(0, 0)):
+def faded_rescale(value, factor):
+    # ff_rescale of the branch kept while the other is faded, times its factor in service
+    if value == 0 or value == 0xFFFF:
+        return value
+    return min(0xFFFF, ((value >> 1) * factor) >> 5)
+
+
+def reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config, offsets=(0, 0), served=(0, 0), faded=(0, 0),
+               factors=(FACTOR_UNIT, FACTOR_UNIT)):
     # new taps of both branches in the windows at offsets, and ff_rescale from the taps in service, whose windows
-    # are at the offsets served
+    # are at the offsets served. While one branch was faded at the freeze, the combiner passes the other alone,
+    # scaled by its factor, so the old gain is that branch's times its factor.
     window_a = window(c_a, window_start(config, offsets[0]))
     window_b = window(c_b, window_start(config, offsets[1]))
-    scale_a, scale_b = branch_scales(window_a, window_b, noise_a, noise_b)
+    (scale_a, scale_b), new_factors = branch_scales(window_a, window_b, noise_a, noise_b)
     weights_a = branch_weights(window_a, *scale_a)
     weights_b = branch_weights(window_b, *scale_b)
-    gain = old_gain(taps_a, window(c_a, window_start(config, served[0])))
-    gain += old_gain(taps_b, window(c_b, window_start(config, served[1])))
-    return weights_a, weights_b, rescale(gain)
+    gains = (old_gain(taps_a, window(c_a, window_start(config, served[0]))),
+             old_gain(taps_b, window(c_b, window_start(config, served[1]))))
+    if faded[0] != faded[1]:
+        kept = 1 if faded[0] else 0
+        return weights_a, weights_b, faded_rescale(rescale(gains[kept]), factors[kept]), new_factors
+    return weights_a, weights_b, rescale(gains[0] + gains[1]), new_factors
 
 
 def combined_gain(weights_a, weights_b, c_a, c_b, config, offsets=(0, 0)):
@@ -190,7 +224,12 @@ class MatchedFilter:
         return saturate((total + 1024) >> 11, 14)
 
 
-def combine(mf_a, mf_b):
+def combine(mf_a, mf_b, faded=(0, 0), factors=(FACTOR_UNIT, FACTOR_UNIT)):
+    # half the sum, or while one branch is faded the other alone, scaled by its factor to the combined gain
+    if faded[0] != faded[1]:
+        kept = 1 if faded[0] else 0
+        value = (mf_a, mf_b)[kept] * factors[kept]
+        return saturate((value + FACTOR_UNIT) >> 7, 12)
     return saturate((mf_a + mf_b + 1) >> 1, 12)
 
 
@@ -231,6 +270,10 @@ class Branches:
         self.move_ready = False
         self.move_rescale = RESCALE_UNIT
         self.switch = None
+        # each branch's factor for the taps in service, and for the taps of the last run
+        self.factors = (FACTOR_UNIT, FACTOR_UNIT)
+        self.pending_factors = (FACTOR_UNIT, FACTOR_UNIT)
+        self.freeze_faded = (0, 0)
         self.estimate = None
 
         # registers between the stages
@@ -270,6 +313,8 @@ class Branches:
             "window_offsets": (self.offsets[0] & 0xFF) | ((self.offsets[1] & 0xFF) << 8),
             "window_clamps": self.correlator_a.clamp_count | (self.correlator_b.clamp_count << 8),
             "window_moves": self.window_moves,
+            "factor_a": self.factors[0],
+            "factor_b": self.factors[1],
         }
 
     @staticmethod
@@ -281,7 +326,7 @@ class Branches:
         delays = tuple(branch_delay(offset) for offset in offsets)
         points = tuple(SWITCH_SLOTS - min(old, new) for old, new in zip(self.delays, delays))
         self.switch = {"count": 0, "points": points, "done": [False, False], "delays": delays, "offsets": offsets,
-                       "move": move}
+                       "move": move, "factors": self.pending_factors}
 
     def step(self, slot):
         # slot: the front end's outputs presented during this slot; returns what the combiner presents next slot
@@ -325,6 +370,7 @@ class Branches:
         # correlator stores take the pair in cycle 11
         accepted = self.capture(pairs[0], pairs[1], freeze)
         if accepted:
+            self.freeze_faded = (slot["faded_a"], slot["faded_b"])
             self.move = None
             self.move_ready = False
             self.reestimation()
@@ -333,7 +379,7 @@ class Branches:
         delayed = [self.mf[branch] if self.delays[branch] == 0 else self.lines[branch][self.delays[branch] - 1]
                    for branch in range(2)]
         outputs = {
-            "u": combine(delayed[0], delayed[1]),
+            "u": combine(delayed[0], delayed[1], (slot["faded_a"], slot["faded_b"]), self.factors),
             "taps_swapped": self.swapped,
             "ff_rescale": self.ff_rescale,
         }
@@ -348,6 +394,7 @@ class Branches:
             if self.switch["count"] == SWITCH_SLOTS:
                 self.offsets = self.switch["offsets"]
                 self.delays = self.switch["delays"]
+                self.factors = self.switch["factors"]
                 self.swapped = 1
                 release = not self.switch["move"]
                 self.switch = None
@@ -388,8 +435,9 @@ class Branches:
     def load(self, offsets):
         # returns ff_rescale of the new taps
         c_a, c_b, noise_a, noise_b, config = self.estimate
-        weights_a, weights_b, ff_rescale = reestimate(
-            c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config, offsets, self.offsets)
+        weights_a, weights_b, ff_rescale, self.pending_factors = reestimate(
+            c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config, offsets, self.offsets,
+            self.freeze_faded, self.factors)
         self.filter_a.load_idle(weights_a)
         self.filter_b.load_idle(weights_b)
         return ff_rescale

@@ -51,7 +51,9 @@ CARRIER_LOCK_WINDOWS = 3
 # reference's, while the other branch's is at least half of it, counts the fade count up, and any other slot counts
 # it down. The acquisition branch is faded from a
 # count of FADE_COUNT while the carrier is locked, and field syncs are refused from FADE_GUARD, which a fade leaves
-# for longer than the correlator store's 640 slots.
+# for longer than the correlator store's 640 slots. The other branch is faded from an other-fade count of FADE_COUNT,
+# which counts locked slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition
+# branch's not. While either branch is faded the reference holds.
 REFERENCE_SHIFT = 8
 REFERENCE_BITS = 8
 ERROR_BITS = 11
@@ -59,6 +61,7 @@ FADE_SHIFT = 3
 FADE_LIMIT = 1023
 FADE_COUNT = 64
 FADE_GUARD = 16
+OTHER_FADE_LIMIT = 127
 
 
 def saturate(value, bits):
@@ -113,6 +116,8 @@ def empty_outputs():
         "derot_b_i0", "derot_b_q0", "derot_b_i1", "derot_b_q1")}
     outputs.update(empty_tag())
     outputs["pairing_slip"] = 0
+    outputs["faded_a"] = 0
+    outputs["faded_b"] = 0
     return outputs
 
 
@@ -149,6 +154,8 @@ class FrontEnd:
         self.reference = (0, 0)
         self.fade_count = 0
         self.faded = 0
+        self.other_fade_count = 0
+        self.other_faded = 0
 
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
@@ -203,6 +210,13 @@ class FrontEnd:
             "acquisition_branch": self.branch,
         }
 
+    def fades(self):
+        # fade flags of the acquisition branch and of the other branch, registered at the start of a slot
+        other_faded = int(bool(self.locked) and bool(self.carrier_locked) and self.other_fade_count >= FADE_COUNT)
+        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT and
+                    not other_faded)
+        return faded, other_faded
+
     def fallback_error(self, other):
         # phase error and slicing level of the other branch's pilot against its reference, which is scaled so
         # that its larger part lies in [64, 128)
@@ -256,19 +270,22 @@ class FrontEnd:
         pilot = (self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
         other = (self.other_re >> pilot_shift, self.other_im >> pilot_shift)
         pilot_level = self.pilot_re >> (pilot_shift + 1)
-        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT)
+        faded, other_faded = self.fades()
         if faded:
             error, loop_level = self.fallback_error(other)
         else:
             error, loop_level = pilot[1], pilot_level
         self.faded = faded
+        self.other_faded = other_faded
 
-        # the other branch's reference follows its pilot while the acquisition branch is not faded
+        # the other branch's reference follows its pilot while neither branch is faded
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
         low = (self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level and
                (magnitude(*other) << 1) >= reference_level)
+        other_low = (self.locked and (magnitude(*other) << FADE_SHIFT) < reference_level and
+                     (magnitude(*pilot) << FADE_SHIFT) >= reference_level)
         guarded = self.fade_count >= FADE_GUARD
-        if not faded:
+        if not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                    for value, part in zip(self.reference, other))
 
@@ -429,6 +446,10 @@ class FrontEnd:
         following["pairing_slip"] = slip
 
         self.fade_count = min(self.fade_count + 1, FADE_LIMIT) if low else max(self.fade_count - 1, 0)
+        if other_low:
+            self.other_fade_count = min(self.other_fade_count + 1, OTHER_FADE_LIMIT)
+        else:
+            self.other_fade_count = max(self.other_fade_count - 1, 0)
 
         # a new acquisition branch takes over the pilot averages and locks the carrier again
         if switch:
@@ -437,6 +458,11 @@ class FrontEnd:
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
             self.carrier_locked = 0
             self.carrier_windows = 0
+
+        # the fade flags of the next slot go with its pair to the combiner
+        faded, other_faded = self.fades()
+        following["faded_b" if self.branch else "faded_a"] = faded
+        following["faded_a" if self.branch else "faded_b"] = other_faded
         return following
 
 

@@ -30,6 +30,8 @@ module acquisition (
   output logic [7:0]  relock_count,
   output logic        carrier_locked,
   output logic        acquisition_branch,
+  output logic        faded_a,
+  output logic        faded_b,
   output logic [15:0] nco_frequency,
   output logic [15:0] pwm_duty,
   output logic        vcxo_pwm
@@ -46,6 +48,7 @@ module acquisition (
   logic               other_stronger;
   logic               branch_switch;
   logic               faded;
+  logic               other_faded;
   logic               fade_guard;
   logic [9:0]         main_i0;
   logic [9:0]         main_q0;
@@ -91,8 +94,13 @@ module acquisition (
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
     .faded              (faded),
+    .other_faded        (other_faded),
     .fade_guard         (fade_guard)
   );
+
+  // fade flags by antenna, for the combiner
+  assign faded_a = acquisition_branch ? other_faded : faded;
+  assign faded_b = acquisition_branch ? faded : other_faded;
 
   pairing_detector pairing (
     .clock           (clock),

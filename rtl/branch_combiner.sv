@@ -12,6 +12,10 @@ module branch_combiner (
   input  logic signed [13:0] mf_a_out,
   input  logic signed [13:0] mf_b_out,
   input  logic              taps_swapped,
+  input  logic              faded_a,
+  input  logic              faded_b,
+  input  logic [9:0]        factor_a,
+  input  logic [9:0]        factor_b,
 
   output logic signed [11:0] u,
   output logic              u_segment_locked,
@@ -39,12 +43,36 @@ module branch_combiner (
   tag_t              tag_out;
   logic signed [14:0] sum;
   logic signed [14:0] halved;
+  logic              single;
+  logic signed [13:0] kept;
+  logic [9:0]        factor;
+  logic signed [23:0] product;
+  logic signed [23:0] product_rounded;
+  logic signed [16:0] scaled;
+  logic signed [16:0] combined;
 
   assign slot_end = slot_active && (slot_cycle == 4'd11);
 
   // half of the sum, rounded half up
   assign sum = mf_a_out + mf_b_out + 15'sd1;
   assign halved = sum >>> 1;
+
+  // While one branch is faded the other passes alone, scaled by its factor (Q4.6) and halved like the sum. The
+  // product is taken in cycle 10, when the delayed outputs are already valid.
+  assign single = faded_a ^ faded_b;
+  assign kept = faded_a ? mf_b_out : mf_a_out;
+  assign factor = faded_a ? factor_b : factor_a;
+  assign product_rounded = product + 24'sd64;
+  assign scaled = 17'(product_rounded >>> 7);
+  assign combined = single ? scaled : 17'(halved);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      product <= '0;
+    end else if (slot_active && slot_cycle == 4'd10) begin
+      product <= kept * $signed({1'b0, factor});
+    end
+  end
 
   // The delayed filter outputs of a slot carry the symbol whose pair came (22 - lead) / 2 + 16 slots earlier, so the
   // tag waits that long on top of the filter's own slot. A lead above 22 adds nothing to the 16.
@@ -68,12 +96,12 @@ module branch_combiner (
     end else if (slot_end) begin
       tag_line <= {tag_line[DEPTH-2:0], tag_in};
 
-      if (halved > 15'sd2047) begin
+      if (combined > 17'sd2047) begin
         u <= 12'sd2047;
-      end else if (halved < -15'sd2048) begin
+      end else if (combined < -17'sd2048) begin
         u <= -12'sd2048;
       end else begin
-        u <= halved[11:0];
+        u <= combined[11:0];
       end
       u_segment_locked <= tag_out.segment_locked;
       u_symbol_index <= tag_out.symbol_index;

@@ -109,6 +109,8 @@ module dfe_core #(
   logic [7:0]  relock_count;
   logic        carrier_locked;
   logic        acquisition_branch;
+  logic        faded_a;
+  logic        faded_b;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        pwm_out;
@@ -157,6 +159,8 @@ module dfe_core #(
   logic [5:0]  delay_a;
   logic [5:0]  delay_b;
   logic        taps_switched;
+  logic [9:0]  factor_a;
+  logic [9:0]  factor_b;
   logic [7:0]  window_a_offset;
   logic [7:0]  window_b_offset;
   logic [7:0]  window_a_clamps;
@@ -438,6 +442,8 @@ module dfe_core #(
     .relock_count           (relock_count),
     .carrier_locked         (carrier_locked),
     .acquisition_branch     (acquisition_branch),
+    .faded_a                (faded_a),
+    .faded_b                (faded_b),
     .nco_frequency          (nco_frequency),
     .pwm_duty               (pwm_duty),
     .vcxo_pwm               (pwm_out)
@@ -545,6 +551,8 @@ module dfe_core #(
     .field_sync_segment  (tag_field_sync_segment),
     .store_freeze        (tag_store_freeze),
     .relock              (tag_relock),
+    .faded_a             (faded_a),
+    .faded_b             (faded_b),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -584,6 +592,8 @@ module dfe_core #(
     .delay_a             (delay_a),
     .delay_b             (delay_b),
     .taps_switched       (taps_switched),
+    .factor_a            (factor_a),
+    .factor_b            (factor_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -714,6 +724,10 @@ module dfe_core #(
     .mf_a_out             (mf_a_delayed),
     .mf_b_out             (mf_b_delayed),
     .taps_swapped         (taps_switched),
+    .faded_a              (faded_a),
+    .faded_b              (faded_b),
+    .factor_a             (factor_a),
+    .factor_b             (factor_b),
     .u                    (u),
     .u_segment_locked     (u_segment_locked),
     .u_symbol_index       (u_symbol_index),

@@ -22,6 +22,7 @@ module pilot_loop (
   output logic               carrier_locked,
   output logic               other_stronger,
   output logic               faded,
+  output logic               other_faded,
   output logic               fade_guard
 );
 
@@ -92,6 +93,9 @@ module pilot_loop (
   logic               main_low;
   logic               fade_low;
   logic [9:0]         fade_count;
+  logic               main_present;
+  logic               other_low;
+  logic [6:0]         other_count;
   logic signed [10:0] part;
   logic signed [7:0]  part_reference;
   logic signed [18:0] product;
@@ -406,20 +410,23 @@ module pilot_loop (
     end
   end
 
-  // The acquisition branch is faded from the count of 64 while the segment and carrier are locked, from the
-  // start of the slot on.
+  // A branch is faded from its count of 64 while the segment and carrier are locked, from the start of the slot
+  // on. Only the other branch's count rises while the acquisition branch is present, so when both counts are high
+  // the acquisition branch has returned and the other one is faded.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       faded <= 1'b0;
+      other_faded <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
-      faded <= segment_locked & carrier_locked & (fade_count >= 10'd64);
+      faded <= segment_locked & carrier_locked & (fade_count >= 10'd64) & !other_count[6];
+      other_faded <= segment_locked & carrier_locked & other_count[6];
     end
   end
 
   assign fade_guard = fade_count >= 10'd16;
 
-  // reference of the other branch's pilot, averaged over 256 slots while the acquisition branch is not faded,
-  // from the start-of-slot parts in the leak, imaginary part in cycle 3 and real part in cycle 4
+  // reference of the other branch's pilot, averaged over 256 slots while neither branch is faded, from the
+  // start-of-slot parts in the leak, imaginary part in cycle 3 and real part in cycle 4
   assign reference_leak_real = 11'(reference_real >>> 8);
   assign reference_leak_imag = 11'(reference_imag >>> 8);
   assign reference_operand = cycle_3 ? reference_imag : reference_real;
@@ -429,9 +436,9 @@ module pilot_loop (
     if (!reset_n) begin
       reference_imag <= '0;
       reference_real <= '0;
-    end else if (cycle_3 && !faded) begin
+    end else if (cycle_3 && !faded && !other_faded) begin
       reference_imag <= reference_next;
-    end else if (cycle_4 && !faded) begin
+    end else if (cycle_4 && !faded && !other_faded) begin
       reference_real <= reference_next;
     end
   end
@@ -456,9 +463,11 @@ module pilot_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       main_low <= 1'b0;
+      main_present <= 1'b0;
       reference_kept <= '0;
     end else if (measure_3) begin
       main_low <= segment_locked & ({pilot_level_sum, 3'b0} < {3'b0, reference_level});
+      main_present <= segment_locked & ({pilot_level_sum, 3'b0} >= {3'b0, reference_level});
       reference_kept <= reference_level;
     end
   end
@@ -466,8 +475,10 @@ module pilot_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fade_low <= 1'b0;
+      other_low <= 1'b0;
     end else if (measure_5) begin
       fade_low <= main_low & ({pilot_level_sum, 1'b0} >= {1'b0, reference_kept});
+      other_low <= main_present & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
     end
   end
 
@@ -479,6 +490,19 @@ module pilot_loop (
         fade_count <= (fade_count == 10'd1023) ? fade_count : fade_count + 1'b1;
       end else if (fade_count != 10'd0) begin
         fade_count <= fade_count - 1'b1;
+      end
+    end
+  end
+
+  // the other branch's count, limited to 127
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_count <= '0;
+    end else if (slot_ending) begin
+      if (other_low) begin
+        other_count <= (other_count == 7'd127) ? other_count : other_count + 1'b1;
+      end else if (other_count != 7'd0) begin
+        other_count <= other_count - 1'b1;
       end
     end
   end

@@ -10,6 +10,8 @@ module weight_generator (
   input  logic        field_sync_segment,
   input  logic        store_freeze,
   input  logic        relock,
+  input  logic        faded_a,
+  input  logic        faded_b,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -51,6 +53,8 @@ module weight_generator (
   output logic [5:0]  delay_a,
   output logic [5:0]  delay_b,
   output logic        taps_switched,
+  output logic [9:0]  factor_a,
+  output logic [9:0]  factor_b,
 
   output logic        reestimation_busy,
   output logic [15:0] ff_rescale,
@@ -84,6 +88,8 @@ module weight_generator (
   localparam logic [15:0] RECIPROCAL_NUMERATOR = 16'd20440;
   localparam logic signed [7:0] SHIFT_OFFSET = 8'sd25;
   localparam logic [15:0] RESCALE_FACTOR = 16'd26266;
+  localparam logic [9:0] FACTOR_UNIT = 10'd64;
+  localparam logic [6:0] FACTOR_SHIFT = 7'd34;
   // the correlators' refill rule, slot ends since the last accepted freeze, 640 after reset
   localparam logic [10:0] REFILL_SLOTS = 11'd1455;
   localparam logic [10:0] RESET_SLOTS = 11'd815;
@@ -132,6 +138,17 @@ module weight_generator (
   logic        free;
   logic        free_run;
   logic        second;
+  logic        share;
+  logic        freeze_faded_a;
+  logic        freeze_faded_b;
+  logic        freeze_single;
+  logic        old_gain_kept;
+  logic [9:0]  factor_kept;
+  logic [6:0]  factor_shift;
+  logic [14:0] factor_wide;
+  logic [9:0]  factor_value;
+  logic [9:0]  factor_new_a;
+  logic [9:0]  factor_new_b;
   logic        move_pending;
   logic [7:0]  offset_service_a;
   logic [7:0]  offset_service_b;
@@ -289,6 +306,8 @@ module weight_generator (
       offset_service_b <= '0;
       delay_a <= DELAY_CENTRE;
       delay_b <= DELAY_CENTRE;
+      factor_a <= FACTOR_UNIT;
+      factor_b <= FACTOR_UNIT;
       swap_count <= '0;
       swap_late_count <= '0;
       swap_boundary_last <= '0;
@@ -332,6 +351,8 @@ module weight_generator (
         offset_service_b <= target_b;
         delay_a <= delay_target_a;
         delay_b <= delay_target_b;
+        factor_a <= factor_new_a;
+        factor_b <= factor_new_b;
       end else if (committed && slot_end) begin
         switch_count <= switch_count + 6'd1;
       end
@@ -391,6 +412,7 @@ module weight_generator (
       snoop_b_done <= 1'b0;
       write_a_done <= 1'b0;
       write_b_done <= 1'b0;
+      share <= 1'b0;
     end else begin
       if (job && !job_end) begin
         step <= step + 4'd1;
@@ -399,6 +421,7 @@ module weight_generator (
       // an accepted freeze starts a run, and cancels a window move that waits for its field-sync segment
       if (accept) begin
         state <= WAIT;
+        share <= 1'b0;
       end else case (state)
         IDLE: begin
         end
@@ -444,7 +467,10 @@ module weight_generator (
 
         ALIGN: begin
           count <= count + 6'd1;
-          if (count == 6'd3) begin
+          if (count == 6'd3 && share) begin
+            state <= NORMALIZE;
+            count <= '0;
+          end else if (count == 6'd3) begin
             state <= SHIFT;
             count <= exponent_gap;
           end
@@ -470,19 +496,30 @@ module weight_generator (
           if (count == 6'd14) begin
             state <= SCALE;
             count <= '0;
-            branch_a <= 1'b0;
+            branch_a <= share && branch_a;
           end
         end
 
+        // after both scales, each branch's factor: its e g normalized, divided and shifted, branch B first
         SCALE: begin
           count <= count + 6'd1;
-          if (count >= 6'd4 && (accumulator[29] || count == 6'd33)) begin
+          if (share) begin
             count <= '0;
             branch_a <= 1'b1;
+            state <= ALIGN;
             if (branch_a) begin
               state <= SNOOP;
               word <= '0;
               branch_a <= 1'b0;
+              share <= 1'b0;
+            end
+          end else if (count >= 6'd4 && (accumulator[29] || count == 6'd33)) begin
+            count <= '0;
+            branch_a <= 1'b1;
+            if (branch_a) begin
+              state <= ALIGN;
+              branch_a <= 1'b0;
+              share <= 1'b1;
             end
           end
         end
@@ -514,7 +551,7 @@ module weight_generator (
 
         RESCALE: begin
           count <= count + 6'd1;
-          if (count == 6'd3) begin
+          if (count == (freeze_single ? 6'd7 : 6'd3)) begin
             state <= WEIGHT;
             step <= '0;
             word <= '0;
@@ -708,7 +745,10 @@ module weight_generator (
         end
         ALIGN, SHIFT: begin
           // the shifted term first, then the whole one, which the product register holds until the sum
-          if ((state == ALIGN && count == 6'd0) != larger_a) begin
+          if (share) begin
+            operand_x <= {1'b0, branch_a ? mantissa_a : mantissa_b};
+            operand_y <= {1'b0, branch_a ? scale_a : scale_b};
+          end else if ((state == ALIGN && count == 6'd0) != larger_a) begin
             operand_x <= {1'b0, mantissa_a};
             operand_y <= {1'b0, noise_b_scaled};
           end else begin
@@ -725,8 +765,13 @@ module weight_generator (
           operand_y <= estimate_conjugate;
         end
         RESCALE: begin
-          operand_x <= {1'b0, accumulator[27:13]};
-          operand_y <= RESCALE_FACTOR;
+          if (count >= 6'd4) begin
+            operand_x <= {1'b0, ff_rescale[15:1]};
+            operand_y <= {6'd0, factor_kept};
+          end else begin
+            operand_x <= {1'b0, accumulator[27:13]};
+            operand_y <= RESCALE_FACTOR;
+          end
         end
         default: begin
           operand_x <= estimate_conjugate;
@@ -769,7 +814,7 @@ module weight_generator (
         end
       end
       OLD_GAIN: begin
-        accumulate = step >= 4'd9 && step <= 4'd12;
+        accumulate = step >= 4'd9 && step <= 4'd12 && old_gain_kept;
         add_product = 1'b1;
       end
       EXPONENT: begin
@@ -777,7 +822,10 @@ module weight_generator (
         shift_left = 1'b1;
       end
       ALIGN, SCALE: begin
-        if (count == 6'd3) begin
+        if (state == SCALE && share) begin
+          accumulate = 1'b1;
+          clear = 1'b1;
+        end else if (count == 6'd3) begin
           accumulate = 1'b1;
           clear = 1'b1;
           add_product = 1'b1;
@@ -903,6 +951,28 @@ module weight_generator (
     end
   end
 
+  // A branch's factor N / N_b is the reciprocal of its normalized e g, shifted by its normalization, energy and
+  // weight shifts, and saturated, in Q4.6.
+  assign factor_shift = FACTOR_SHIFT - denominator_shifts;
+  assign factor_wide = reciprocal >> factor_shift;
+  assign factor_value = (denominator_shifts >= FACTOR_SHIFT || factor_wide > 15'd1023) ? 10'd1023 : factor_wide[9:0];
+
+  // While one branch was faded at the freeze, the combiner passes the other alone, scaled by its factor, so the
+  // old gain is taken from that branch only and the rescale is multiplied by its factor.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      freeze_faded_a <= 1'b0;
+      freeze_faded_b <= 1'b0;
+    end else if (accept) begin
+      freeze_faded_a <= faded_a;
+      freeze_faded_b <= faded_b;
+    end
+  end
+
+  assign freeze_single = freeze_faded_a ^ freeze_faded_b;
+  assign old_gain_kept = !freeze_single || (branch_a ? freeze_faded_b : freeze_faded_a);
+  assign factor_kept = freeze_faded_a ? factor_b : factor_a;
+
   // noise normalization, division, branch scales, rescale
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -918,6 +988,8 @@ module weight_generator (
       rescale_zero <= 1'b0;
       rescale_full <= 1'b0;
       ff_rescale <= 16'd16384;
+      factor_new_a <= FACTOR_UNIT;
+      factor_new_b <= FACTOR_UNIT;
     end else begin
       case (state)
         NOISE: begin
@@ -935,7 +1007,11 @@ module weight_generator (
           end
         end
         ALIGN: begin
-          denominator_shifts <= {1'b0, larger_a ? exponent_a : exponent_b};
+          if (share) begin
+            denominator_shifts <= 7'(branch_a ? exponent_a : exponent_b) + 7'(branch_a ? shift_a : shift_b);
+          end else begin
+            denominator_shifts <= {1'b0, larger_a ? exponent_a : exponent_b};
+          end
         end
         NORMALIZE: begin
           remainder <= RECIPROCAL_NUMERATOR;
@@ -953,7 +1029,13 @@ module weight_generator (
           end
         end
         SCALE: begin
-          if (count >= 6'd4 && (accumulator[29] || count == 6'd33)) begin
+          if (share) begin
+            if (branch_a) begin
+              factor_new_a <= factor_value;
+            end else begin
+              factor_new_b <= factor_value;
+            end
+          end else if (count >= 6'd4 && (accumulator[29] || count == 6'd33)) begin
             if (branch_a) begin
               scale_a <= accumulator[29:15];
               shift_a <= scale_shift_clamped;
@@ -974,6 +1056,12 @@ module weight_generator (
               ff_rescale <= 16'hFFFF;
             end else begin
               ff_rescale <= product[28:13];
+            end
+          end else if (count == 6'd7 && ff_rescale != 16'd0 && ff_rescale != 16'hFFFF) begin
+            if (product[31:21] != 11'd0) begin
+              ff_rescale <= 16'hFFFF;
+            end else begin
+              ff_rescale <= product[20:5];
             end
           end
         end

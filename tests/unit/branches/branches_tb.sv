@@ -9,12 +9,12 @@ module branches_tb;
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
 
-  logic [101:0] slot_vectors [MAX_SLOTS];
+  logic [103:0] slot_vectors [MAX_SLOTS];
   logic [42:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
   logic [47:0]  noise [MAX_ESTIMATES];
-  logic [31:0]  settings [12];
+  logic [31:0]  settings [13];
   string        directory;
 
   int          total_slots;
@@ -41,6 +41,8 @@ module branches_tb;
   logic        field_sync_segment = 1'b0;
   logic        store_freeze = 1'b0;
   logic        relock = 1'b0;
+  logic        faded_a = 1'b0;
+  logic        faded_b = 1'b0;
   int          current_slot = -1;
   int          next_slot = 0;
   int          idle_count = 0;
@@ -94,6 +96,8 @@ module branches_tb;
   logic [13:0] mf_b_delayed;
   logic [15:0] window_offsets;
   logic [7:0]  window_moves;
+  logic [9:0]  factor_a;
+  logic [9:0]  factor_b;
   logic [13:0] mf_a_out;
   logic [13:0] mf_b_out;
   logic        taps_swapped_a;
@@ -205,6 +209,8 @@ module branches_tb;
     .field_sync_segment  (field_sync_segment),
     .store_freeze        (store_freeze),
     .relock              (relock),
+    .faded_a             (faded_a),
+    .faded_b             (faded_b),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -244,6 +250,8 @@ module branches_tb;
     .delay_a             (delay_a),
     .delay_b             (delay_b),
     .taps_switched       (taps_switched),
+    .factor_a            (factor_a),
+    .factor_b            (factor_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -293,6 +301,10 @@ module branches_tb;
     .mf_a_out             (mf_a_delayed),
     .mf_b_out             (mf_b_delayed),
     .taps_swapped         (taps_switched),
+    .faded_a              (faded_a),
+    .faded_b              (faded_b),
+    .factor_a             (factor_a),
+    .factor_b             (factor_b),
     .u                    (u),
     .u_segment_locked     (u_segment_locked),
     .u_symbol_index       (u_symbol_index),
@@ -386,6 +398,7 @@ module branches_tb;
         {derot_a_i0, derot_a_q0, derot_a_i1, derot_a_q1} <= slot_vectors[next_slot][93:54];
         {derot_b_i0, derot_b_q0, derot_b_i1, derot_b_q1} <= slot_vectors[next_slot][53:14];
         {segment_locked, symbol_index, field_sync_segment, store_freeze, relock} <= slot_vectors[next_slot][13:0];
+        {faded_a, faded_b} <= slot_vectors[next_slot][103:102];
       end
     end
   end
@@ -457,12 +470,12 @@ module branches_tb;
     if (swap_count != settings[5][7:0] || swap_late_count != settings[6][7:0]
         || swap_boundary_last != settings[7][2:0] || swap_boundary_worst != settings[8][2:0]
         || skipped_field_syncs != settings[9][7:0] || window_offsets != settings[10][15:0]
-        || window_moves != settings[11][7:0]) begin
+        || window_moves != settings[11][7:0] || {factor_a, factor_b} != settings[12][19:0]) begin
       errors = errors + 1;
-      $display("ERROR status: swaps %0d late %0d last %0d worst %0d skipped %0d offsets %04h moves %0d, model %0d %0d %0d %0d %0d %04h %0d",
+      $display("ERROR status: swaps %0d late %0d last %0d worst %0d skipped %0d offsets %04h moves %0d factors %0d %0d, model %0d %0d %0d %0d %0d %04h %0d %0d %0d",
                swap_count, swap_late_count, swap_boundary_last, swap_boundary_worst, skipped_field_syncs,
-               window_offsets, window_moves, settings[5], settings[6], settings[7], settings[8], settings[9],
-               settings[10][15:0], settings[11]);
+               window_offsets, window_moves, factor_a, factor_b, settings[5], settings[6], settings[7], settings[8],
+               settings[9], settings[10][15:0], settings[11], settings[12][19:10], settings[12][9:0]);
     end
     if (swaps_seen == 0 || checked < total_slots - 1) begin
       errors = errors + 1;

@@ -17,13 +17,15 @@ ESTIMATE_LATENCY = 300
 # windows, the second, exactly when the correlators' stores have refilled, asks for a move that the third freeze
 # cancels, the fourth and fifth move A (its delay rising) and B (falling) at field-sync segments, and after a relock
 # the sixth places both windows again. The extra freezes are refused: before the stores are full, while a
-# re-estimation runs, and one slot before the stores have refilled.
+# re-estimation runs, and one slot before the stores have refilled. Fades flag a branch over slot ranges: across a
+# freeze and its swap, within a field, both branches at once, and the other branch straight after.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 480,
         "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS),
         "relocks": (9400,),
+        "fades": ((1500, 2600, "b"), (3300, 3900, "a"), (6100, 6500, "a"), (8000, 8100, "ab"), (8100, 8300, "b")),
         "reestimations": (
             (1680, 2, "paths", (0, 6), False),
             (1681 + REFILL_SLOTS, 2, "faded", (8, 6), False),
@@ -39,6 +41,7 @@ RUNS = {
         "segment": 200,
         "extra_freezes": (1050, 1800),
         "relocks": (),
+        "fades": ((850, 1300, "a"), (2400, 3000, "b")),
         "reestimations": (
             (900, 3, "paths", (0, -8), False),
             (2500, 4, "extremes", (-32, 32), True),
@@ -159,7 +162,16 @@ def hex_value(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def make(run_name, out_dir, planted=False):
+def fade_flags(run, slot):
+    flags = [0, 0]
+    for first, last, branches in run["fades"]:
+        if first <= slot < last:
+            for branch in branches:
+                flags["ab".index(branch)] = 1
+    return flags
+
+
+def make(run_name, out_dir, planted=None):
     run = RUNS[run_name]
     rng = random.Random(run_name)
     config = dict(run["config"])
@@ -180,7 +192,7 @@ def make(run_name, out_dir, planted=False):
             starved.append((freeze_slot, first_boundary + (boundary - 2) * segment))
 
     model = InjectedBranches(config, injected, planned)
-    if planted:
+    if planted == "early_refill":
         # a freeze one slot before the stores have refilled accepted, which the RTL must refuse
         model.refill_slots = REFILL_SLOTS - 1
     slot_lines = []
@@ -204,13 +216,18 @@ def make(run_name, out_dir, planted=False):
         inputs = dict(zip(("derot_a_i0", "derot_a_q0", "derot_a_i1", "derot_a_q1",
                            "derot_b_i0", "derot_b_q0", "derot_b_i1", "derot_b_q1"), values))
         inputs.update(tag)
+        faded = fade_flags(run, slot)
+        inputs["faded_a"], inputs["faded_b"] = faded
+        if planted == "swapped_fade":
+            # the model keeps the faded branch, which the RTL must not
+            inputs["faded_a"], inputs["faded_b"] = faded[1], faded[0]
 
         if any(first <= slot <= last for first, last in starved):
             idle = 0
         else:
             idle = 0 if rng.random() < 0.5 else rng.randrange(1, 4)
 
-        word = idle
+        word = (faded[0] << 1 | faded[1]) << 8 | idle
         for value in values:
             word = (word << 10) | hex_value(value, 10)
         for name, bits in (("segment_locked", 1), ("symbol_index", 10), ("field_sync_segment", 1),
@@ -260,15 +277,18 @@ def make(run_name, out_dir, planted=False):
         f"{status['swap_count']:08x}", f"{status['swap_late_count']:08x}", f"{status['swap_boundary_last']:08x}",
         f"{status['swap_boundary_worst']:08x}", f"{status['skipped_field_syncs']:08x}",
         f"{status['window_offsets']:08x}", f"{status['window_moves']:08x}",
+        f"{status['factor_a'] << 10 | status['factor_b']:08x}",
     ])
     swaps = sum(1 for line in expect_lines if (int(line, 16) >> 17) & 1)
     print(f"{run_name}: {total} slots, {swaps} swaps, status {status['swap_count']} swaps, "
           f"{status['swap_late_count']} late, worst boundary {status['swap_boundary_worst']}, "
           f"{status['skipped_field_syncs']} skipped, {status['window_moves']} moves, offsets "
-          f"{status['window_offsets']:04x}, gains {' '.join(model.gains)}")
+          f"{status['window_offsets']:04x}, factors {status['factor_a']} {status['factor_b']}, gains "
+          f"{' '.join(model.gains)}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in ([], ["early_refill"]):
-        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill]")
-    make(sys.argv[1], sys.argv[2], sys.argv[3:] == ["early_refill"])
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in ([], ["early_refill"],
+                                                                                      ["swapped_fade"]):
+        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill|swapped_fade]")
+    make(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)

@@ -65,5 +65,12 @@ else
   failed=$((failed + 1))
 fi
 
+if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_swapped_fade" swapped_fade; then
+  run even_window_swapped_fade even_window_swapped_fade FAIL
+else
+  echo "FAIL even_window_swapped_fade: vectors not made"
+  failed=$((failed + 1))
+fi
+
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -60,6 +60,8 @@ module front_end_tb;
   logic [7:0]  relock_count;
   logic        carrier_locked;
   logic        acquisition_branch;
+  logic        faded_a;
+  logic        faded_b;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        vcxo_pwm;
@@ -233,6 +235,8 @@ module front_end_tb;
     .relock_count           (relock_count),
     .carrier_locked         (carrier_locked),
     .acquisition_branch     (acquisition_branch),
+    .faded_a                (faded_a),
+    .faded_b                (faded_b),
     .nco_frequency          (nco_frequency),
     .pwm_duty               (pwm_duty),
     .vcxo_pwm               (vcxo_pwm)
@@ -284,7 +288,7 @@ module front_end_tb;
               tag_segment_locked, tag_symbol_index, tag_field_sync_segment, tag_store_freeze, tag_relock);
     end
     if (slot_active && slot_cycle == 4'd11) begin
-      $fwrite(log_file, "slip %0d %0d\n", slot_number, pairing_slip);
+      $fwrite(log_file, "slip %0d %0d %0d %0d\n", slot_number, pairing_slip, faded_a, faded_b);
       slot_number <= slot_number + 1;
     end
     if (slot_active && slot_cycle == 4'd5 && slot_number == force_slot) begin

@@ -275,7 +275,7 @@ def checks():
         Check("alike", alike, {}, expect=no_branch_change),
         Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
         Check("fade", fading, {"field_segments": 4}, expect=held_through_fade(1, quiet=(8, 12, 16))),
-        Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(0, quiet=())),
+        Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(1, quiet=())),
         Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
     ]
 
@@ -296,6 +296,7 @@ def signed10(text):
 def read_log(path):
     presented = {}
     slips = {}
+    fades = {}
     status = None
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -306,11 +307,12 @@ def read_log(path):
             presented[slot] = dict(zip(SAMPLE_FIELDS + TAG_FIELDS, samples + tag))
         elif fields[0] == "slip":
             slips[int(fields[1])] = int(fields[2])
+            fades[int(fields[1])] = (int(fields[3]), int(fields[4]))
         elif fields[0] == "status":
             status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:8]]))
             status["pwm_high"] = int(fields[8])
             status["pwm_cycles"] = int(fields[9])
-    return presented, slips, status
+    return presented, slips, fades, status
 
 
 def build(folder):
@@ -355,7 +357,7 @@ def run_check(check, binary, folder, corrupt):
     if result.returncode != 0 or not log_path.exists():
         print(result.stdout[-2000:], result.stderr[-2000:])
         return ["simulation of {} failed".format(check.name)]
-    presented, slips, status = read_log(log_path)
+    presented, slips, fades, status = read_log(log_path)
 
     # reference
     model_samples = samples[PORT_OPEN_LINE:]
@@ -369,11 +371,9 @@ def run_check(check, binary, folder, corrupt):
     forced = [check.force_slot] if check.force_slot is not None else []
     expected = [model.reset_outputs()]
     branches = [0]
-    faded = [0]
     for outputs in model.slots(branch_a, branch_b, force_relock=forced):
         expected.append(outputs)
         branches.append(model.status().get("acquisition_branch", 0))
-        faded.append(model.faded)
     model_status = model.status()
 
     errors = []
@@ -389,6 +389,9 @@ def run_check(check, binary, folder, corrupt):
         if slips[slot] != expected[slot + 1]["pairing_slip"]:
             errors.append("{}: slot {} pairing_slip rtl {} model {}".format(
                 check.name, slot, slips[slot], expected[slot + 1]["pairing_slip"]))
+        if fades[slot] != (expected[slot]["faded_a"], expected[slot]["faded_b"]):
+            errors.append("{}: slot {} faded_a, faded_b rtl {} model {}".format(
+                check.name, slot, fades[slot], (expected[slot]["faded_a"], expected[slot]["faded_b"])))
         if len(errors) > 20:
             break
     if status is None:
@@ -410,8 +413,9 @@ def run_check(check, binary, folder, corrupt):
             events.append(("drop", slot))
         if branches[slot] != branches[slot - 1]:
             events.append(("branch", slot))
-        if faded[slot] != faded[slot - 1]:
-            events.append(("fade" if faded[slot] else "clear", slot))
+        for name in ("faded_a", "faded_b"):
+            if expected[slot][name] != expected[slot - 1][name]:
+                events.append(("fade" if expected[slot][name] else "clear", slot))
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
