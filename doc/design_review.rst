@@ -9,7 +9,9 @@ A1 to A8, whose slot numbers are those of the front-end unit check (``tests/unit
 The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
 Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9. Holding the lock
 and the NCO's phase frame through a fade of the acquisition antenna changed acquisition again, and the cases worked
-through that change gave F1 to F7, whose slot numbers are again those of the front-end unit check.
+through that change gave F1 to F7, whose slot numbers are again those of the front-end unit check. Keeping the
+combined gain through a fade of either antenna (F2) changed the weight generator and the combiner, and the cases
+worked through it gave F8 to F12.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -432,11 +434,14 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        streams 600 to 1,959 of the 9,568 symbols are wrong, nearly all of them while A is out and just after it
        returns.
      - major
-     - Open. The front end cannot restore the gain. A correction of the combiner or of the feedforward gain by the
-       faded branch's share of the estimate in service, applied as the fade is declared, brings the same streams
-       to 95 to 139 wrong symbols, nearly all in the first segment of the fade (a model probe, not in the
-       design). It needs each branch's share from the weight generator and the fade flag beside the combiner.
-     - none yet (the chip model on the F1 streams)
+     - The weight generator forms each branch's factor N / N_b of the taps it writes and puts it in service at the
+       swap. The front end flags a fade of either antenna (F8) to the combiner, which then drops the faded branch
+       and multiplies the other by its factor, so u keeps its level. In the same streams 94 to 139 symbols are
+       wrong, nearly all between the fade's start and its flag (F12), and RELOCK_COUNT stays 1. Cost in a generic
+       synthesis of each unit alone: the combiner's 14 x 11 bit multiplier and 18 flops (829 to 1,776 cells), 43
+       flops in the weight generator (5,933 to 6,496 cells), 10 in acquisition (6,668 to 6,753 cells).
+     - branch unit check (fade flags over freezes and swaps, factors, a planted exchange of the flags reported);
+       front-end ``fade``; the chip model on the F1 streams
    * - F3
      - The estimate across a fade's end. In ``fade`` A returns at symbol 300 of segment 16, inside its PN511, and
        the detector declares that field sync, whose store holds A's signal for only its last part. The estimate
@@ -481,3 +486,56 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - The fade test needs segment lock, so acquisition and the branch choice are as before. ``alone_a``,
        ``alone_b``, ``pulling`` and every bench case give the same outputs as before.
      - ``alone_a``, ``alone_b``, ``pulling``; every bench case
+   * - F8
+     - A fade of the other antenna. The front end flagged only the acquisition branch, and the reference of the
+       other pilot followed that branch down. In the F1 streams with B faded instead of A, 595 to 917 of the 9,568
+       symbols are wrong.
+     - major
+     - The other branch has its own fade count, which rises while its pilot is below an eighth of the reference
+       and the acquisition branch's is not. The reference holds while either branch is faded. The flag goes only
+       to the combiner, so the loops, the monitor and the field syncs are as before. In the same streams 90 to 153
+       symbols are wrong, RELOCK_COUNT 1. In ``fade_b`` B is flagged from slot 9,598 to 16,217. A branch that
+       comes back below an eighth of its level before the fade stays flagged, since the held reference does not
+       follow it. It is then left out of the combination, where its share would be small.
+     - ``fade_b``; the chip model on the F1 streams with B faded
+   * - F9
+     - An estimate while one branch is faded. The F8 streams estimate two field syncs while B is out. B's share of
+       the new taps is near zero, but the old gain of the taps in service on that estimate is A's share alone,
+       about half of N there, so ``ff_rescale`` halved the equalizer's gain while the combiner already held u at its
+       level. With the factors alone, 1,426 symbols were wrong (seed 1, fade at symbol 0).
+     - major
+     - The weight generator takes the flags in the slot of the accepted freeze. With one branch faded there, the
+       old gain is the kept branch's and the rescale is multiplied by its factor in service. A fade that starts
+       after the freeze leaves the rescale of the whole old gain, which is right because the combiner holds the
+       level on both sides of the swap. A fade that ends between the freeze and the swap leaves the faded branch a
+       small share until the next estimate. An estimate over a store that holds part of a fade gives that branch
+       too small a share, which costs SNR but not gain, because the taps still add to N. The acquisition branch's
+       case is refused (F3). The factors change at the end of the swap with the delays, so the first output with
+       new taps has the new factor.
+     - branch unit check (freezes at slots 1,680 and 6,200 with B and A faded); the chip model on the F8 streams
+   * - F10
+     - Both antennas faded. Two flags would leave the combiner without a branch.
+     - low
+     - Each count rises only while the other branch's pilot is present, so neither branch is flagged and the lock
+       is lost as in F6. In ``gone`` the counts reach 8 and 12 and no fade is flagged. The combiner sums both
+       branches when both flags or neither are set.
+     - ``gone``
+   * - F11
+     - A short fade. A fade is flagged only after 64 low slots, and one that ends soon after is unflagged while its
+       pairs are still in the filters and delay lines (up to 44 slots).
+     - medium
+     - None. A fade of up to 100 symbols is never flagged, and the equalizer sees the branch's share of the gain
+       while it lasts, as before. In the chip model (F1 stream, seed 1, fade from symbol 300) fades of A of 40,
+       100, 200 and 400 symbols give 56, 205, 132 and 128 wrong symbols, against 56, 205, 1,028 and 1,183 before the
+       change, and fades of B give 64, 202, 203 and 133 against 64, 202, 865 and 898.
+     - the chip model (short fades)
+   * - F12
+     - The delay of the flag. Until the count reaches 64 (108 slots after the fade begins in ``fade``), the
+       equalizer sees the faded level, and its adaptation pulls its gain up, which the factor then overshoots.
+     - low
+     - Kept at 64. With a count of 32 the model gives 37 to 72 wrong symbols on the F1 and F8 streams (seeds 1
+       and 2, B at 100 degrees), against 90 to 136 with 64. On streams without a fade the acquisition branch's count
+       reaches 4 at most over every bench case and unit check, but the other branch's reaches 20 in
+       ``echo_noise``, 14 in ``early_branch`` and 12 while both antennas go in ``gone``, less than a factor of two
+       below 32, and a false fade of the acquisition branch hands over the carrier loop.
+     - the chip model on every bench case and front-end unit check stream (largest counts)

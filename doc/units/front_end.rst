@@ -26,6 +26,8 @@ The acquisition branch is branch A after reset. It changes only while segment lo
 its pilot and a change turns the phase of every estimate made before it. When the acquisition branch fades while
 locked, the carrier loop follows the other branch's pilot against a reference taken in the same phase frame, and
 the timing loop and the segment-sync monitor wait for the branch to return (see Fade of the acquisition branch).
+A fade of either branch is flagged to the branch combiner, which then passes the other branch alone at the nominal
+gain.
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -299,7 +301,7 @@ slots in the frame that the acquisition branch's pilot sets:
 .. code-block:: text
 
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
-   Q_new = Q + o - (Q >> 8)                        (each part, only in slots that are not faded)
+   Q_new = Q + o - (Q >> 8)                        (each part, only in slots in which neither branch is faded)
 
 A slot is low when segment lock is on, the acquisition branch's pilot magnitude is below an eighth of the
 reference's and the other branch's is at least half of it,
@@ -311,7 +313,7 @@ reference's and the other branch's is at least half of it,
 
 and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
 branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set and the count is
-at least 64. When both antennas are lost, no slot is low, and the segment-sync monitor drops the lock. The count needs
+at least 64 while the other branch is not faded (see below). When both antennas are lost, no slot is low, and the segment-sync monitor drops the lock. The count needs
 at least 64 low slots to reach that, more than the swings of the 16-slot pilot averages on the PN511 and PN63 symbols
 last (on a steady signal the unit checks' counts stay at 6 or less), and after a fade of more than 1,023 slots it falls
 back below 64 about 960 slots after the fade ends.
@@ -331,8 +333,27 @@ The other pilot is then held at the reference's phase, so the NCO keeps the fram
 which is the frame of the estimates in service. Since the reference is held while faded, a fade of any length keeps
 the frame, and e and l have the scale of a single pilot of 64 to 127 counts, within a factor of two of the loop on
 the acquisition branch. When the branch returns, its pilot is still in that frame and the loop goes back to it
-without a phase step. A fade of the other branch changes nothing but the reference, which follows that branch down
-and up again.
+without a phase step.
+
+The other branch has a fade count of its own, 7 bits wide (0..127). A slot is low for it when segment lock is on, the
+other branch's pilot magnitude is below an eighth of the reference's and the acquisition branch's is not:
+
+.. code-block:: text
+
+   other_low = locked and 8 (|Ore >> A| + |Oim >> A|) < r and 8 (|Pre >> A| + |Pim >> A|) >= r
+
+The count rises by one in such a slot and falls by one in any other. The other branch is faded in a slot when, at the
+start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 64. The reference holds
+meanwhile, so the test keeps the level from before the fade, and after a fade of 127 slots or more the flag clears 64
+slots after the fade ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its
+count rises only while the acquisition branch's pilot is present, so when both counts are at 64 or more, the
+acquisition branch has returned and is only counting down. The acquisition branch is then not faded, and the loops
+go back to it.
+
+The two flags go to the branch combiner as ``faded_a`` and ``faded_b`` (by antenna, after the acquisition branch's
+choice), without the tag's delay. A combined output is formed from pairs that came at most 44 slots earlier (12
+pairs in the filter and a delay of up to 32 slots). A fade is flagged at least 64 slots after it begins, so the
+combiner never drops a branch whose pairs in that output are not yet faded.
 
 While faded:
 
@@ -350,13 +371,15 @@ In the RTL the reference's imaginary part is updated in cycle 3 and its real par
 parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next slot are formed
 in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four products on one 11 x
 8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator
-for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0.
+for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0. The other
+branch's low test is made in cycle 5 against the reference level kept in cycle 3, and its count and flag change with
+the acquisition branch's.
 
 In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
 replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
 faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock holds with a relock
 count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the
-loops on A. In ``gone`` both antennas fade and no fade is declared. The lock drops at the segment sync of segment 14,
+loops on A, and B is flagged faded from slot 9,598 to slot 16,217, 66 slots after the fade ends. In ``gone`` both antennas fade and no fade is declared. The lock drops at the segment sync of segment 14,
 and the chip relocks at the field sync of segment 20, the first whole one after the antennas return. In ``lost`` branch
 A fades for good: the lock holds through four missed field syncs (12,346 slots), then drops, the branch changes to B at
 the next window end and the chip relocks on B at the field sync of segment 24.

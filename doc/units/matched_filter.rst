@@ -189,7 +189,21 @@ slot n+1 it registers
    u = \mathrm{sat}_{12}\left( \lfloor (d_A + d_B + 1) / 2 \rfloor \right)
 
 where d_A and d_B are the delayed filter outputs, with the tag of slot n - D and the weight generator's
-``taps_switched``, and presents them to the equalizer during slot n+2. The tag fields passed on are
+``taps_switched``, and presents them to the equalizer during slot n+2.
+
+While exactly one of the front end's flags ``faded_a`` and ``faded_b`` is set in slot n+1, the faded branch is
+dropped and the other one, branch k, passes alone, multiplied by its factor F_k (``factor_a`` or ``factor_b`` of the
+weight generator, N / N_k in unsigned Q4.6, see the weight generator's Branch factors):
+
+.. math::
+
+   u = \mathrm{sat}_{12}\left( \lfloor (d_k F_k + 64) / 128 \rfloor \right)
+
+The taps scale the combined gain, not each branch's, to one symbol level, so a branch alone carries only its share
+N_k / N of it, about half with equal SNR. The factor restores the nominal level, and the equalizer's slicer levels
+stay valid through the fade. The product is registered at the end of cycle 10 on one 14 x 11 bit multiplier, and u
+at the end of cycle 11. With both flags set, or neither, u is the sum above. The factors change only at a swap's
+end, with the delays. The tag fields passed on are
 ``segment_locked``, ``symbol_index``, ``field_sync_segment`` and ``relock``. They wait in a line of 28 slots, so D
 runs from 16 at a lead of 22 to 27 at a lead of 0, which is 23 at the reset value 8.
 
@@ -292,6 +306,14 @@ All signals are on ``core_clk``, and both units are reset by the datapath reset.
      - in
      - 14, 14, 1
      - delayed filter outputs, first output with new taps
+   * - ``faded_a``, ``faded_b``
+     - in
+     - 1, 1
+     - fade flags of the slot from the front end
+   * - ``factor_a``, ``factor_b``
+     - in
+     - 10, 10
+     - branch factors of the taps in service, unsigned Q4.6
    * - ``u``
      - out
      - 12

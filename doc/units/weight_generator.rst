@@ -6,8 +6,9 @@ branch's taps are the conjugates of its own estimate in its own window, weighted
 so the combination is a maximum-ratio combination. Both branches are then scaled together so that the combined gain
 on the reference path is one symbol level of u per symbol level, which keeps the slicer levels valid when the new
 taps go into service. The taps are written into the idle bank of each tap memory, and the swap takes place at a
-fixed segment boundary after the field-sync segment. The generator also holds each branch's window offset and
-output delay in service.
+fixed segment boundary after the field-sync segment. The generator also holds each branch's window offset, output
+delay and factor in service. The factor restores the nominal gain when the combiner passes that branch alone while
+the other is faded.
 
 Windows and delays
 ------------------
@@ -56,6 +57,8 @@ cycle of an accepted freeze, so the correlators' estimate time stays fixed.
      - window energy of branch B, then of branch A, each reduced to a mantissa and an exponent
    * - scale
      - noise normalization, denominator, its normalization, reciprocal, scale of each branch
+   * - factors
+     - factor of branch B, then of branch A, each on the normalization and division of the scale step
    * - old gain
      - gain of the taps in service on the new estimate, branch B then A for each tap word, then ``ff_rescale``
    * - weights
@@ -68,7 +71,8 @@ cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 The estimate is read through each correlator's read port, two reads for each pair of taps, with the data taken four
 cycles after each read. The weight generator never reads in more than two cycles in a row. The steps up to the
 weights take about 860 cycles after the estimates are ready, of which the old gain takes about 450 because each of
-its tap words waits for the filters to read it. The 12 tap-word writes need 12 idle cycles, which come every few
+its tap words waits for the filters to read it. The factors add 21 to 23 cycles for each branch (the product, up
+to three normalizing shifts, 15 division steps and the result). The 12 tap-word writes need 12 idle cycles, which come every few
 slots at the nominal rate and about every 300 cycles with the ADC clock 6% fast, so the taps are written about 1,500
 cycles after the estimates at the nominal rate.
 
@@ -150,6 +154,24 @@ weights adds an error that grows as the weights get smaller, about 0.15% at twic
 that saturate, which happens only for a signal far below the nominal level, give a smaller gain, and a branch whose
 shift h_b reaches 31 gets weights of 0 or ±1.
 
+Branch factors
+--------------
+
+Branch b's share of the combined gain is N_b = Σ_t Re(w_b[t] c_b[t]), about e_b g_b 2^(21-s_b-h_b). Its factor
+F_b = N / N_b, in unsigned Q4.6, is what the combiner multiplies branch b by while the other branch is faded. After
+both scales, for branch B and then A, the product e_b g_b (below 2^30) is shifted left j times until bit 30 is set,
+at most 30 times, and its bits [30:15] d_b are divided as in the reciprocal, r_b = ⌊20,440 · 2^15 / d_b⌋ (32,767 for
+d_b = 0). With t = j + s_b + h_b,
+
+.. math::
+
+   F_b = \begin{cases} 1{,}023 & t \ge 34 \\ \min(1{,}023, r_b \gg (34 - t)) & \text{otherwise} \end{cases}
+
+which is N / N_b 2^6 rounded down, from N_b ≈ d_b 2^(36-j-s_b-h_b). F_b is below 64 only by the truncations, and
+1,023 stands for a share of 1/16 or less. The factors of a run go into service at the end of its swap (slot T + 32),
+with the delays, and are 64 after reset, when filter B's taps are zero. Where weights saturate or round to a few
+counts, which happens only for a signal far below the nominal level, the factor follows the unrounded weights.
+
 Old gain and ``ff_rescale``
 ---------------------------
 
@@ -175,6 +197,17 @@ clear sequence (a unit tap in filter A and zero taps in filter B). Then ``ff_res
 path gain of 1 whose path has faded to 0.7 give G = 0.7 N, the equalizer has raised its feedforward gain to about
 1.43, and the rescale of 0.7 returns it to 1 as the new taps restore the nominal gain. ``ff_rescale`` is 16,384 after
 reset and changes only in the old-gain step, which ends before the swap.
+
+While one branch is faded, the combiner passes the other one, k, alone at its factor in service F_k, so the gain in
+service is that branch's old gain times F_k / 64. When exactly one of ``faded_a`` and ``faded_b`` was set in the slot
+of the accepted freeze, the old-gain step therefore adds only the products of branch k, and the value above is
+multiplied by F_k in a second pass of the multiplier:
+
+.. math::
+
+   \mathtt{ff\_rescale} \leftarrow \min(65{,}535, ((\mathtt{ff\_rescale} \gg 1) \cdot F_k) \gg 5)
+
+which leaves 0 and 65,535 as they are. A move's second run uses the flags of the same freeze.
 
 Tap writes and swap
 -------------------
@@ -249,6 +282,9 @@ new estimates, and ``window_moves`` the moves.
    * - ``delay_a``, ``delay_b``
      - 6 each
      - delays in service, 0 to 32 slots
+   * - ``factor_a``, ``factor_b``
+     - 10 each
+     - branch factors in service, unsigned Q4.6, 64 after reset
 
 All counts are cleared by the datapath reset. After it the offsets in service are 0, both delays 16, no swap or move
 is pending and the next re-estimation is free, which matches the clear sequence's unit tap at window position
@@ -282,6 +318,10 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - in
      - 1, 10, 1, 1, 1
      - tag fields of the slot
+   * - ``faded_a``, ``faded_b``
+     - in
+     - 1, 1
+     - fade flags of the slot from the front end, taken at an accepted freeze
    * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_swap_boundary``
      - in
      - 8, 5, 2
@@ -330,6 +370,10 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 6, 6, 1
      - delays in service for the ``branch_delay`` lines, first combined output with new taps
+   * - ``factor_a``, ``factor_b``
+     - out
+     - 10, 10
+     - branch factors in service, for the combiner
    * - ``test_enable``
      - in
      - 1
