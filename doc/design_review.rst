@@ -420,11 +420,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        symbol 0 or 300).
      - major
      - The carrier loop keeps a 256-slot reference of the other branch's pilot in the NCO frame. A fade count
-       declares the acquisition branch faded when its pilot stays below an eighth of the reference's (64 slots at
+       declares the acquisition branch faded when its pilot stays below an eighth of the reference's (32 slots at
        least), and the loop then follows Im(o conj g) of the other pilot against the held reference, on one
        11 x 8 bit multiplier, so the NCO keeps the frame of the estimates in service. The timing loop holds and the
        segment-sync monitor leaves the syncs out while faded. In the same streams the lock holds (RELOCK_COUNT 1),
-       all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.1 to 19.8 degrees while faded, against
+       all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.4 to 20.4 degrees while faded, against
        15.2 to 20.1 before the fade.
      - ``fade``
    * - F2
@@ -436,7 +436,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - major
      - The weight generator forms each branch's factor N / N_b of the taps it writes and puts it in service at the
        swap. The front end flags a fade of either antenna (F8) to the combiner, which then drops the faded branch
-       and multiplies the other by its factor, so u keeps its level. In the same streams 94 to 139 symbols are
+       and multiplies the other by its factor, so u keeps its level. In the same streams 46 to 67 symbols are
        wrong, nearly all between the fade's start and its flag (F12), and RELOCK_COUNT stays 1. Cost in a generic
        synthesis of each unit alone: the combiner's 14 x 11 bit multiplier and 18 flops (829 to 1,776 cells), 43
        flops in the weight generator (5,933 to 6,496 cells), 10 in acquisition (6,668 to 6,753 cells).
@@ -457,7 +457,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        and so without estimates.
      - medium
      - The lock drops when the branch is faded and the field lock is off, that is after ``cfg_lock_count`` missed
-       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,346 slots
+       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,383 slots
        through four missed field syncs and relocks on B at slot 23,023. In fields of 313 segments this is about
        100 ms of symbols from B alone before the relock, against a relock about a field after the fade before.
      - ``lost``
@@ -465,8 +465,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - Both antennas alike, and the pilot averages' swings. The 16-slot averages swing on the PN511 and PN63
        symbols, and a single low slot in them would hold the loops or refuse a field sync.
      - low
-     - A slot counts only toward the fade count, which must reach 64 to fade and 16 to refuse. On a steady signal
-       the unit checks' counts stay at 6 or less, and the bench cases are unchanged bit for bit.
+     - A slot counts only toward the fade count, which must reach 32 to fade and 16 to refuse. On a steady signal
+       the count stays at 4 or less in the unit checks and bench cases, and the bench cases are unchanged bit for
+       bit.
      - ``alike``, ``acquire``, ``confirm``, ``fade_b``
    * - F6
      - Both antennas lost, and a timing jump. With the loop held on the other pilot and the monitor waiting, a
@@ -493,8 +494,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - major
      - The other branch has its own fade count, which rises while its pilot is below an eighth of the reference
        and the acquisition branch's is not. The reference holds while either branch is faded. The flag goes only
-       to the combiner, so the loops, the monitor and the field syncs are as before. In the same streams 90 to 153
-       symbols are wrong, RELOCK_COUNT 1. In ``fade_b`` B is flagged from slot 9,598 to 16,217. A branch that
+       to the combiner, so the loops, the monitor and the field syncs are as before. In the same streams 37 to 84
+       symbols are wrong, RELOCK_COUNT 1. In ``fade_b`` B is flagged from slot 9,566 to 16,251. A branch that
        comes back below an eighth of its level before the fade stays flagged, since the held reference does not
        follow it. It is then left out of the combination, where its share would be small.
      - ``fade_b``; the chip model on the F1 streams with B faded
@@ -502,7 +503,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - An estimate while one branch is faded. The F8 streams estimate two field syncs while B is out. B's share of
        the new taps is near zero, but the old gain of the taps in service on that estimate is A's share alone,
        about half of N there, so ``ff_rescale`` halved the equalizer's gain while the combiner already held u at its
-       level. With the factors alone, 1,426 symbols were wrong (seed 1, fade at symbol 0).
+       level. With the factors alone, 1,426 symbols were wrong (seed 1, fade at symbol 0, count of 64).
      - major
      - The weight generator takes the flags in the slot of the accepted freeze. With one branch faded there, the
        old gain is the kept branch's and the rescale is multiplied by its factor in service. A fade that starts
@@ -521,21 +522,23 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        branches when both flags or neither are set.
      - ``gone``
    * - F11
-     - A short fade. A fade is flagged only after 64 low slots, and one that ends soon after is unflagged while its
+     - A short fade. A fade is flagged only after 32 low slots, and one that ends soon after is unflagged while its
        pairs are still in the filters and delay lines (up to 44 slots).
      - medium
-     - None. A fade of up to 100 symbols is never flagged, and the equalizer sees the branch's share of the gain
-       while it lasts, as before. In the chip model (F1 stream, seed 1, fade from symbol 300) fades of A of 40,
-       100, 200 and 400 symbols give 56, 205, 132 and 128 wrong symbols, against 56, 205, 1,028 and 1,183 before the
-       change, and fades of B give 64, 202, 203 and 133 against 64, 202, 865 and 898.
+     - None. A fade shorter than about 75 symbols is never flagged, and the equalizer sees the branch's share of
+       the gain while it lasts, as before. In the chip model (F1 stream, seed 1, B at 100 degrees, fade from symbol
+       300) fades of A of 40, 100, 200 and 400 symbols give 56, 71, 71 and 70 wrong symbols, against 56, 205, 1,028
+       and 1,183 before the change, and fades of B give 64, 68, 153 and 70 against 64, 202, 865 and 898.
      - the chip model (short fades)
    * - F12
-     - The delay of the flag. Until the count reaches 64 (108 slots after the fade begins in ``fade``), the
-       equalizer sees the faded level, and its adaptation pulls its gain up, which the factor then overshoots.
-     - low
-     - Kept at 64. With a count of 32 the model gives 37 to 72 wrong symbols on the F1 and F8 streams (seeds 1
-       and 2, B at 100 degrees), against 90 to 136 with 64. On streams without a fade the acquisition branch's count
-       reaches 4 at most over every bench case and unit check, but the other branch's reaches 20 in
-       ``echo_noise``, 14 in ``early_branch`` and 12 while both antennas go in ``gone``, less than a factor of two
-       below 32, and a false fade of the acquisition branch hands over the carrier loop.
-     - the chip model on every bench case and front-end unit check stream (largest counts)
+     - The delay of the flag. Until the count is reached, the equalizer sees the faded level and its adaptation
+       pulls its gain up, which the factor then overshoots. With a count of 64, as for the loops' fade before
+       (flag 108 slots after the fade begins in ``fade``), 90 to 153 symbols of the F1 and F8 streams are wrong.
+     - medium
+     - The count is 32 for both branches (flag 76 slots after the fade begins in ``fade``). On streams without a
+       fade the acquisition branch's count reaches 4 at most over every bench case and front-end unit check, and
+       8 while both antennas go in ``gone``, so a false fade that hands over the carrier loop keeps a margin of
+       four. The other branch's count reaches 20 in ``echo_noise``, 14 in ``early_branch`` and 12 in ``gone``. A
+       false flag of that branch only leaves it out of the combination for a while. No bench case is flagged,
+       and the bench's zero lines after a stream are both antennas lost (F10).
+     - the chip model on every bench case and front-end unit check stream (largest counts); ``fade``

@@ -410,7 +410,7 @@ module pilot_loop (
     end
   end
 
-  // A branch is faded from its count of 64 while the segment and carrier are locked, from the start of the slot
+  // A branch is faded from its count of 32 while the segment and carrier are locked, from the start of the slot
   // on. Only the other branch's count rises while the acquisition branch is present, so when both counts are high
   // the acquisition branch has returned and the other one is faded.
   always_ff @(posedge clock or negedge reset_n) begin
@@ -418,8 +418,8 @@ module pilot_loop (
       faded <= 1'b0;
       other_faded <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
-      faded <= segment_locked & carrier_locked & (fade_count >= 10'd64) & !other_count[6];
-      other_faded <= segment_locked & carrier_locked & other_count[6];
+      faded <= segment_locked & carrier_locked & (fade_count >= 10'd32) & (other_count < 7'd32);
+      other_faded <= segment_locked & carrier_locked & (other_count >= 7'd32);
     end
   end
 

@@ -312,11 +312,12 @@ reference's and the other branch's is at least half of it,
    low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
 
 and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
-branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set and the count is
-at least 64 while the other branch is not faded (see below). When both antennas are lost, no slot is low, and the segment-sync monitor drops the lock. The count needs
-at least 64 low slots to reach that, more than the swings of the 16-slot pilot averages on the PN511 and PN63 symbols
-last (on a steady signal the unit checks' counts stay at 6 or less), and after a fade of more than 1,023 slots it falls
-back below 64 about 960 slots after the fade ends.
+branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set, the count is
+at least 32 and the other branch is not faded (see below). When both antennas are lost, no slot is low, and the
+segment-sync monitor drops the lock. The count needs at least 32 low slots to reach that, more than the swings of the
+16-slot pilot averages on the PN511 and PN63 symbols last. On a steady signal the count stays at 4 or less in the
+unit checks and the bench cases. After a fade of more than 1,023 slots it falls back below 32 about 990 slots after
+the fade ends.
 
 While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
 those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
@@ -343,17 +344,18 @@ other branch's pilot magnitude is below an eighth of the reference's and the acq
    other_low = locked and 8 (|Ore >> A| + |Oim >> A|) < r and 8 (|Pre >> A| + |Pim >> A|) >= r
 
 The count rises by one in such a slot and falls by one in any other. The other branch is faded in a slot when, at the
-start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 64. The reference holds
-meanwhile, so the test keeps the level from before the fade, and after a fade of 127 slots or more the flag clears 64
-slots after the fade ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its
-count rises only while the acquisition branch's pilot is present, so when both counts are at 64 or more, the
-acquisition branch has returned and is only counting down. The acquisition branch is then not faded, and the loops
-go back to it.
+start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 32. On a steady signal this
+count reaches 20 at most in the bench cases (``echo_noise``). The reference holds meanwhile, so the test keeps the
+level from before the fade, and after a fade of 127 slots or more the flag clears about 100 slots after the fade
+ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its count rises only while
+the acquisition branch's pilot is present, so when both counts are at 32 or more, the acquisition branch has
+returned and is only counting down. The acquisition branch is then not faded, and the loops go back to it.
 
 The two flags go to the branch combiner as ``faded_a`` and ``faded_b`` (by antenna, after the acquisition branch's
 choice), without the tag's delay. A combined output is formed from pairs that came at most 44 slots earlier (12
-pairs in the filter and a delay of up to 32 slots). A fade is flagged at least 64 slots after it begins, so the
-combiner never drops a branch whose pairs in that output are not yet faded.
+pairs in the filter and a delay of up to 32 slots). A fade is flagged about 75 slots after it begins, since the
+16-slot pilot average takes about 33 slots to fall below an eighth before the 32 low slots are counted, so the
+combiner does not drop a branch whose pairs in that output are not yet faded.
 
 While faded:
 
@@ -377,11 +379,12 @@ the acquisition branch's.
 
 In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
 replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
-faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock holds with a relock
-count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the
-loops on A, and B is flagged faded from slot 9,598 to slot 16,217, 66 slots after the fade ends. In ``gone`` both antennas fade and no fade is declared. The lock drops at the segment sync of segment 14,
-and the chip relocks at the field sync of segment 20, the first whole one after the antennas return. In ``lost`` branch
-A fades for good: the lock holds through four missed field syncs (12,346 slots), then drops, the branch changes to B at
+faded 76 slots after the fade begins and again not faded 994 slots after it ends. The lock holds with a relock count of
+1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the loops on
+A, and B is flagged faded from slot 9,566 to slot 16,251, 100 slots after the fade ends. In ``gone`` both antennas
+fade and no fade is declared. The lock drops at the segment sync of segment 14, and the chip relocks at the field sync
+of segment 20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds
+through four missed field syncs (12,383 slots), then drops, the branch changes to B at
 the next window end and the chip relocks on B at the field sync of segment 24.
 
 Pairing detector and acquisition branch

@@ -71,10 +71,10 @@ cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 The estimate is read through each correlator's read port, two reads for each pair of taps, with the data taken four
 cycles after each read. The weight generator never reads in more than two cycles in a row. The steps up to the
 weights take about 860 cycles after the estimates are ready, of which the old gain takes about 450 because each of
-its tap words waits for the filters to read it. The factors add 21 to 23 cycles for each branch (the product, up
-to three normalizing shifts, 15 division steps and the result). The 12 tap-word writes need 12 idle cycles, which come every few
-slots at the nominal rate and about every 300 cycles with the ADC clock 6% fast, so the taps are written about 1,500
-cycles after the estimates at the nominal rate.
+its tap words waits for the filters to read it. The factors add 21 to 23 cycles for each branch (the product, up to
+three normalizing shifts, 15 division steps and the result). The 12 tap-word writes need 12 idle cycles, which come
+every few slots at the nominal rate and about every 300 cycles with the ADC clock 6% fast, so the taps are written
+about 1,500 cycles after the estimates at the nominal rate.
 
 Estimate pairs
 --------------
