@@ -135,6 +135,8 @@ Symbols are sent from segment lock on, but the equalizer is trained only later, 
 
 The soft symbols are valid from symbol index 515 of the first trained field-sync segment on. With FIELD_SEGMENTS at least SWAP_BOUNDARY this is the field sync that follows the acquisition's, so at the default of 313 segments the symbols are valid one field (24.2 ms) after lock. Before that the eye is open only on a channel without echoes, because on a channel whose echoes the equalizer must cancel the decisions after the restart are too often wrong to open it. The known PN511 opens it where the channel's paths lie inside the matched filters' window. An echo outside the window is left to the feedback filter, and one PN511 does not train it: with an echo of 0.4 at 30 symbols the slicer error after the first training is still above the testbench's bar for an open eye (``far_echo`` in doc/verification.rst). The sending of symbols does not depend on any of this, since ``sym_valid`` follows the segment lock alone.
 
+A fade of either antenna while the chip is locked does not end the validity. The segment lock and the symbol timing hold, and once the front end flags the fade, about 75 symbols after it begins, the combiner passes the other antenna alone at the nominal level. Until the flag the symbols come at that antenna's share of the level, so some of them and of the symbols just after the flag decide wrong (design review F2 and F12). A fade of both antennas, or of the acquisition antenna through LOCK_COUNT field syncs, ends in a loss of lock.
+
 SPI port
 --------
 

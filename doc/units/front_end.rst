@@ -624,10 +624,11 @@ Model
 ``FrontEnd(config)`` takes the configuration dictionary (keys without the ``cfg_`` prefix, defaults as in the table
 above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' samples from the first accepted one, each
 an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
-in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
+in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip`` and the fade flags ``faded_a`` and
+``faded_b`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
-``faded`` whether the last slot was faded. The model stops when fewer than two samples remain.
+``faded`` whether the acquisition branch was faded in the last slot (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
 
 Ports
 -----
@@ -771,6 +772,11 @@ Ports
      - out
      - 1, 1, 8, 1, 1, 16, 16
      - status, ``acquisition_branch`` 0 for A and 1 for B
+   * - ``faded_a``, ``faded_b``
+     - out
+     - 1, 1
+     - fade flags of antennas A and B in this slot, to the combiner and the weight generator, change at the end of
+       cycle 0
    * - ``vcxo_pwm``
      - out
      - 1
