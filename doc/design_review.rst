@@ -439,7 +439,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        and multiplies the other by its factor, so u keeps its level. In the same streams 46 to 67 symbols are
        wrong, nearly all between the fade's start and its flag (F12), and RELOCK_COUNT stays 1. Cost in a generic
        synthesis of each unit alone: the combiner's 14 x 11 bit multiplier and 18 flops (829 to 1,776 cells), 43
-       flops in the weight generator (5,933 to 6,496 cells), 10 in acquisition (6,668 to 6,753 cells).
+       flops in the weight generator (5,933 to 6,496 cells), 10 in acquisition (6,668 to 6,752 cells).
      - branch unit check (fade flags over freezes and swaps, factors, a planted exchange of the flags reported);
        front-end ``fade``; the chip model on the F1 streams
    * - F3
