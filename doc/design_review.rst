@@ -9,7 +9,9 @@ A1 to A8, whose slot numbers are those of the front-end unit check (``tests/unit
 The window placement and the noise guard of the correlator's Peak and noise section, and the refill rule of its
 Freeze section, changed it again, and the same kind of case-by-case review of them gave V1 to V9. Holding the lock
 and the NCO's phase frame through a fade of the acquisition antenna changed acquisition again, and the cases worked
-through that change gave F1 to F7, whose slot numbers are again those of the front-end unit check.
+through that change gave F1 to F7, whose slot numbers are again those of the front-end unit check. Keeping the
+combined gain through a fade of either antenna (F2) changed the weight generator and the combiner, and the cases
+worked through it gave F8 to F12.
 The step schedule of the equalizer's Step schedule section changed the adaptation, and working the precursor cases
 through it gave E1 to E3.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
@@ -420,11 +422,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        symbol 0 or 300).
      - major
      - The carrier loop keeps a 256-slot reference of the other branch's pilot in the NCO frame. A fade count
-       declares the acquisition branch faded when its pilot stays below an eighth of the reference's (64 slots at
+       declares the acquisition branch faded when its pilot stays below an eighth of the reference's (32 slots at
        least), and the loop then follows Im(o conj g) of the other pilot against the held reference, on one
        11 x 8 bit multiplier, so the NCO keeps the frame of the estimates in service. The timing loop holds and the
        segment-sync monitor leaves the syncs out while faded. In the same streams the lock holds (RELOCK_COUNT 1),
-       all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.1 to 19.8 degrees while faded, against
+       all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.4 to 20.4 degrees while faded, against
        15.2 to 20.1 before the fade.
      - ``fade``
    * - F2
@@ -434,11 +436,14 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        streams 600 to 1,959 of the 9,568 symbols are wrong, nearly all of them while A is out and just after it
        returns.
      - major
-     - Open. The front end cannot restore the gain. A correction of the combiner or of the feedforward gain by the
-       faded branch's share of the estimate in service, applied as the fade is declared, brings the same streams
-       to 95 to 139 wrong symbols, nearly all in the first segment of the fade (a model probe, not in the
-       design). It needs each branch's share from the weight generator and the fade flag beside the combiner.
-     - none yet (the chip model on the F1 streams)
+     - The weight generator forms each branch's factor N / N_b of the taps it writes and puts it in service at the
+       swap. The front end flags a fade of either antenna (F8) to the combiner, which then drops the faded branch
+       and multiplies the other by its factor, so u keeps its level. In the same streams 46 to 67 symbols are
+       wrong, nearly all between the fade's start and its flag (F12), and RELOCK_COUNT stays 1. Cost in a generic
+       synthesis of each unit alone: the combiner's 14 x 11 bit multiplier and 18 flops (829 to 1,776 cells), 43
+       flops in the weight generator (5,933 to 6,496 cells), 10 in acquisition (6,668 to 6,752 cells).
+     - branch unit check (fade flags over freezes and swaps, factors, a planted exchange of the flags reported);
+       front-end ``fade``; the chip model on the F1 streams
    * - F3
      - The estimate across a fade's end. In ``fade`` A returns at symbol 300 of segment 16, inside its PN511, and
        the detector declares that field sync, whose store holds A's signal for only its last part. The estimate
@@ -454,7 +459,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        and so without estimates.
      - medium
      - The lock drops when the branch is faded and the field lock is off, that is after ``cfg_lock_count`` missed
-       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,346 slots
+       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,383 slots
        through four missed field syncs and relocks on B at slot 23,023. In fields of 313 segments this is about
        100 ms of symbols from B alone before the relock, against a relock about a field after the fade before.
      - ``lost``
@@ -462,8 +467,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - Both antennas alike, and the pilot averages' swings. The 16-slot averages swing on the PN511 and PN63
        symbols, and a single low slot in them would hold the loops or refuse a field sync.
      - low
-     - A slot counts only toward the fade count, which must reach 64 to fade and 16 to refuse. On a steady signal
-       the unit checks' counts stay at 6 or less, and the bench cases are unchanged bit for bit.
+     - A slot counts only toward the fade count, which must reach 32 to fade and 16 to refuse. On a steady signal
+       the count stays at 4 or less in the unit checks and bench cases, and the bench cases are unchanged bit for
+       bit.
      - ``alike``, ``acquire``, ``confirm``, ``fade_b``
    * - F6
      - Both antennas lost, and a timing jump. With the loop held on the other pilot and the monitor waiting, a
@@ -483,6 +489,61 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - The fade test needs segment lock, so acquisition and the branch choice are as before. ``alone_a``,
        ``alone_b``, ``pulling`` and every bench case give the same outputs as before.
      - ``alone_a``, ``alone_b``, ``pulling``; every bench case
+   * - F8
+     - A fade of the other antenna. The front end flagged only the acquisition branch, and the reference of the
+       other pilot followed that branch down. In the F1 streams with B faded instead of A, 595 to 917 of the 9,568
+       symbols are wrong.
+     - major
+     - The other branch has its own fade count, which rises while its pilot is below an eighth of the reference
+       and the acquisition branch's is not. The reference holds while either branch is faded. The flag goes only
+       to the combiner, so the loops, the monitor and the field syncs are as before. In the same streams 37 to 84
+       symbols are wrong, RELOCK_COUNT 1. In ``fade_b`` B is flagged from slot 9,566 to 16,251. A branch that
+       comes back below an eighth of its level before the fade stays flagged, since the held reference does not
+       follow it. It is then left out of the combination, where its share would be small.
+     - ``fade_b``; the chip model on the F1 streams with B faded
+   * - F9
+     - An estimate while one branch is faded. The F8 streams estimate two field syncs while B is out. B's share of
+       the new taps is near zero, but the old gain of the taps in service on that estimate is A's share alone,
+       about half of N there, so ``ff_rescale`` halved the equalizer's gain while the combiner already held u at its
+       level. With the factors alone, 1,426 symbols were wrong (seed 1, fade at symbol 0, count of 64).
+     - major
+     - The weight generator takes the flags in the slot of the accepted freeze. With one branch faded there, the
+       old gain is the kept branch's and the rescale is multiplied by its factor in service. A fade that starts
+       after the freeze leaves the rescale of the whole old gain, which is right because the combiner holds the
+       level on both sides of the swap. A fade that ends between the freeze and the swap leaves the faded branch a
+       small share until the next estimate. An estimate over a store that holds part of a fade gives that branch
+       too small a share, which costs SNR but not gain, because the taps still add to N. The acquisition branch's
+       case is refused (F3). The factors change at the end of the swap with the delays, so the first output with
+       new taps has the new factor.
+     - branch unit check (freezes at slots 1,680 and 6,200 with B and A faded); the chip model on the F8 streams
+   * - F10
+     - Both antennas faded. Two flags would leave the combiner without a branch.
+     - low
+     - Each count rises only while the other branch's pilot is present, so neither branch is flagged and the lock
+       is lost as in F6. In ``gone`` the counts reach 8 and 12 and no fade is flagged. The combiner sums both
+       branches when both flags or neither are set.
+     - ``gone``
+   * - F11
+     - A short fade. A fade is flagged only after 32 low slots, and one that ends soon after is unflagged while its
+       pairs are still in the filters and delay lines (up to 44 slots).
+     - medium
+     - None. A fade shorter than about 75 symbols is never flagged, and the equalizer sees the branch's share of
+       the gain while it lasts, as before. In the chip model (F1 stream, seed 1, B at 100 degrees, fade from symbol
+       300) fades of A of 40, 100, 200 and 400 symbols give 56, 71, 71 and 70 wrong symbols, against 56, 205, 1,028
+       and 1,183 before the change, and fades of B give 64, 68, 153 and 70 against 64, 202, 865 and 898.
+     - the chip model (short fades)
+   * - F12
+     - The delay of the flag. Until the count is reached, the equalizer sees the faded level and its adaptation
+       pulls its gain up, which the factor then overshoots. With a count of 64, as for the loops' fade before
+       (flag 108 slots after the fade begins in ``fade``), 90 to 153 symbols of the F1 and F8 streams are wrong.
+     - medium
+     - The count is 32 for both branches (flag 76 slots after the fade begins in ``fade``). On streams without a
+       fade the acquisition branch's count reaches 4 at most over every bench case and front-end unit check, and
+       8 while both antennas go in ``gone``, so a false fade that hands over the carrier loop keeps a margin of
+       four. The other branch's count reaches 20 in ``echo_noise``, 14 in ``early_branch`` and 12 in ``gone``. A
+       false flag of that branch only leaves it out of the combination for a while. No bench case is flagged,
+       and the bench's zero lines after a stream are both antennas lost (F10).
+     - the chip model on every bench case and front-end unit check stream (largest counts); ``fade``
    * - E1
      - An earlier path in the main path's phase on both antennas, 38 dB, fields of four segments: 0.3 five symbols
        ahead, or 0.1 twelve symbols ahead, on both antennas or with 0.24 and 0.08 on B. At FF_STEP and FB_STEP 8 the

@@ -26,6 +26,8 @@ The acquisition branch is branch A after reset. It changes only while segment lo
 its pilot and a change turns the phase of every estimate made before it. When the acquisition branch fades while
 locked, the carrier loop follows the other branch's pilot against a reference taken in the same phase frame, and
 the timing loop and the segment-sync monitor wait for the branch to return (see Fade of the acquisition branch).
+A fade of either branch is flagged to the branch combiner, which then passes the other branch alone at the nominal
+gain.
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -299,7 +301,7 @@ slots in the frame that the acquisition branch's pilot sets:
 .. code-block:: text
 
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
-   Q_new = Q + o - (Q >> 8)                        (each part, only in slots that are not faded)
+   Q_new = Q + o - (Q >> 8)                        (each part, only in slots in which neither branch is faded)
 
 A slot is low when segment lock is on, the acquisition branch's pilot magnitude is below an eighth of the
 reference's and the other branch's is at least half of it,
@@ -310,11 +312,12 @@ reference's and the other branch's is at least half of it,
    low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
 
 and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
-branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set and the count is
-at least 64. When both antennas are lost, no slot is low, and the segment-sync monitor drops the lock. The count needs
-at least 64 low slots to reach that, more than the swings of the 16-slot pilot averages on the PN511 and PN63 symbols
-last (on a steady signal the unit checks' counts stay at 6 or less), and after a fade of more than 1,023 slots it falls
-back below 64 about 960 slots after the fade ends.
+branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set, the count is
+at least 32 and the other branch is not faded (see below). When both antennas are lost, no slot is low, and the
+segment-sync monitor drops the lock. The count needs at least 32 low slots to reach that, more than the swings of the
+16-slot pilot averages on the PN511 and PN63 symbols last. On a steady signal the count stays at 4 or less in the
+unit checks and the bench cases. After a fade of more than 1,023 slots it falls back below 32 about 990 slots after
+the fade ends.
 
 While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
 those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
@@ -331,8 +334,28 @@ The other pilot is then held at the reference's phase, so the NCO keeps the fram
 which is the frame of the estimates in service. Since the reference is held while faded, a fade of any length keeps
 the frame, and e and l have the scale of a single pilot of 64 to 127 counts, within a factor of two of the loop on
 the acquisition branch. When the branch returns, its pilot is still in that frame and the loop goes back to it
-without a phase step. A fade of the other branch changes nothing but the reference, which follows that branch down
-and up again.
+without a phase step.
+
+The other branch has a fade count of its own, 7 bits wide (0..127). A slot is low for it when segment lock is on, the
+other branch's pilot magnitude is below an eighth of the reference's and the acquisition branch's is not:
+
+.. code-block:: text
+
+   other_low = locked and 8 (|Ore >> A| + |Oim >> A|) < r and 8 (|Pre >> A| + |Pim >> A|) >= r
+
+The count rises by one in such a slot and falls by one in any other. The other branch is faded in a slot when, at the
+start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 32. On a steady signal this
+count reaches 20 at most in the bench cases (``echo_noise``). The reference holds meanwhile, so the test keeps the
+level from before the fade, and after a fade of 127 slots or more the flag clears about 100 slots after the fade
+ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its count rises only while
+the acquisition branch's pilot is present, so when both counts are at 32 or more, the acquisition branch has
+returned and is only counting down. The acquisition branch is then not faded, and the loops go back to it.
+
+The two flags go to the branch combiner as ``faded_a`` and ``faded_b`` (by antenna, after the acquisition branch's
+choice), without the tag's delay. A combined output is formed from pairs that came at most 44 slots earlier (12
+pairs in the filter and a delay of up to 32 slots). A fade is flagged about 75 slots after it begins, since the
+16-slot pilot average takes about 33 slots to fall below an eighth before the 32 low slots are counted, so the
+combiner does not drop a branch whose pairs in that output are not yet faded.
 
 While faded:
 
@@ -350,15 +373,18 @@ In the RTL the reference's imaginary part is updated in cycle 3 and its real par
 parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next slot are formed
 in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four products on one 11 x
 8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator
-for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0.
+for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0. The other
+branch's low test is made in cycle 5 against the reference level kept in cycle 3, and its count and flag change with
+the acquisition branch's.
 
 In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
 replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
-faded 108 slots after the fade begins and again not faded about 960 slots after it ends. The lock holds with a relock
-count of 1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the
-loops on A. In ``gone`` both antennas fade and no fade is declared. The lock drops at the segment sync of segment 14,
-and the chip relocks at the field sync of segment 20, the first whole one after the antennas return. In ``lost`` branch
-A fades for good: the lock holds through four missed field syncs (12,346 slots), then drops, the branch changes to B at
+faded 76 slots after the fade begins and again not faded 994 slots after it ends. The lock holds with a relock count of
+1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the loops on
+A, and B is flagged faded from slot 9,566 to slot 16,251, 100 slots after the fade ends. In ``gone`` both antennas
+fade and no fade is declared. The lock drops at the segment sync of segment 14, and the chip relocks at the field sync
+of segment 20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds
+through four missed field syncs (12,383 slots), then drops, the branch changes to B at
 the next window end and the chip relocks on B at the field sync of segment 24.
 
 Pairing detector and acquisition branch
@@ -598,10 +624,11 @@ Model
 ``FrontEnd(config)`` takes the configuration dictionary (keys without the ``cfg_`` prefix, defaults as in the table
 above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' samples from the first accepted one, each
 an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
-in the next slot: the eight ``derot_*`` values, the five tag fields and ``pairing_slip``. A slot number in
+in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip`` and the fade flags ``faded_a`` and
+``faded_b`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
-``faded`` whether the last slot was faded. The model stops when fewer than two samples remain.
+``faded`` whether the acquisition branch was faded in the last slot (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
 
 Ports
 -----
@@ -745,6 +772,11 @@ Ports
      - out
      - 1, 1, 8, 1, 1, 16, 16
      - status, ``acquisition_branch`` 0 for A and 1 for B
+   * - ``faded_a``, ``faded_b``
+     - out
+     - 1, 1
+     - fade flags of antennas A and B in this slot, to the combiner and the weight generator, change at the end of
+       cycle 0
    * - ``vcxo_pwm``
      - out
      - 1
