@@ -43,6 +43,8 @@ module branch_combiner (
   tag_t              tag_out;
   logic signed [14:0] sum;
   logic signed [14:0] halved;
+  logic              faded_a_q;
+  logic              faded_b_q;
   logic              single;
   logic signed [13:0] kept;
   logic [9:0]        factor;
@@ -58,10 +60,23 @@ module branch_combiner (
   assign halved = sum >>> 1;
 
   // While one branch is faded the other passes alone, scaled by its factor (Q4.6) and halved like the sum. The
-  // product is taken in cycle 10, when the delayed outputs are already valid.
-  assign single = faded_a ^ faded_b;
-  assign kept = faded_a ? mf_b_out : mf_a_out;
-  assign factor = faded_a ? factor_b : factor_a;
+  // product is taken in cycle 10, when the delayed outputs are already valid. The fade flags come from the front
+  // end across the die and change only at the end of cycle 0, and the factors only at a slot's end, so both are
+  // registered here ahead of the multiplier, which sees the same values in cycle 10.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      faded_a_q <= 1'b0;
+      faded_b_q <= 1'b0;
+      factor <= '0;
+    end else begin
+      faded_a_q <= faded_a;
+      faded_b_q <= faded_b;
+      factor <= faded_a_q ? factor_b : factor_a;
+    end
+  end
+
+  assign single = faded_a_q ^ faded_b_q;
+  assign kept = faded_a_q ? mf_b_out : mf_a_out;
   assign product_rounded = product + 24'sd64;
   assign scaled = 17'(product_rounded >>> 7);
   assign combined = single ? scaled : 17'(halved);
