@@ -14,6 +14,8 @@ combined gain through a fade of either antenna (F2) changed the weight generator
 worked through it gave F8 to F12.
 The step schedule of the equalizer's Step schedule section changed the adaptation, and working the precursor cases
 through it gave E1 to E3.
+The fade of either antenna, the combiner's single-branch output, the field-sync detector's tracked-chip score and
+the step schedule were then reviewed together by working their cases through the chip model, which gave G1 to G6.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -583,3 +585,92 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        and ``lost_b``, 32.53 against 31.27 for ``workload`` and 50.95 against 50.20 for the ``far_echo`` eye after
        the first training, all under the bar of 54.
      - ``snr_step`` run; ``make eye-check``
+   * - G1
+     - The acquisition antenna comes back from a fade at another phase. A path that fades deeply comes back, in
+       general, at another phase against the other antenna's path. When A's flag clears, the loop goes back to A's
+       pilot and turns the NCO by that change, so B's taps in service are turned against B's signal by it too. One
+       path on each antenna (A 1.0, B 0.8 at 50 degrees), 36 dB, fields of eight segments, A's signal replaced by
+       its noise for two segments from symbol 300 of segment 19 after lock and then back at 90 or 180 degrees from
+       its old phase. In the chip model 276 to 830 of the 832 symbols of every segment are wrong from the flag's
+       clearing to the end of the run, ten segments (5,872 at 90 degrees and 7,034 at 180 with seed 130, 4,822 at
+       90 with seed 7, each over segments 18 to 31), against 79 when A comes back at its old phase, all at the
+       fade's start. The next field sync does not end it, because the old gain of its swap takes B at the turned
+       phase and gives an ``ff_rescale`` of 7,714 against 16,400. In a longer run of the 90-degree stream the
+       errors end at the training of the second field sync after the return (segment 32), so in fields of 313
+       segments they last one to two fields, and the symbols are sent as valid.
+     - major
+     - Open. After a fade of either branch ends, the combiner passes the acquisition branch alone at its factor
+       until the next swap, whose estimate is made in the frame of that time. This costs one flop and the
+       diversity gain until that swap. In a model probe that holds ``faded_b`` so, the same streams give 434 (seed
+       130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the fade's start.
+     - none yet (a model probe)
+   * - G2
+     - The other antenna comes back from a fade at another phase. Its flag clears on the pilot's magnitude alone,
+       about 100 slots after the return, and the combiner adds B again through taps made at its old phase. The G1
+       streams with B faded instead, from symbol 300 of segment 19 for two segments, and back at 90 or 180
+       degrees, give 353 to 830 wrong symbols in every segment from the flag's clearing to the end of the run,
+       eleven segments (6,458 at 90 degrees with seed 7, 7,830 at 180 with seed 130), against 45 in all when B
+       comes back at its old phase, every one of them at the fade's start (F12). As in G1 the errors end at the
+       training of the second field sync after the return.
+     - major
+     - Open. The hold of G1 covers it, and gives 59 to 73 wrong symbols over those segments in the same probe. A
+       variant for this branch clears its flag only when its pilot also lies within the near bound of the held
+       reference, which the fallback e and l already measure, and otherwise at the next swap, so that a branch
+       that comes back at its old phase rejoins at once.
+     - none yet (a model probe)
+   * - G3
+     - A host written for the previous register map. FF_STEP and FB_STEP held one 4-bit shift with a reset value of
+       0x0008. A host that still writes 0x0008 (or 0x000A) now sets an initial step of 0, and the ID register
+       still reads 0xDFE1, so the host cannot tell. One path on each antenna (A 1.0, B 0.8 at 50 degrees), 36 dB,
+       fields of eight segments, seed 130: with 0x0008 or 0x000A in both registers 711 to 825 of 832 symbols are
+       wrong in every one of the 23 segments after lock, against none from the third segment with 0x008A or
+       0x0088. The equalizer diverges at the restart and does not recover within the run.
+     - major
+     - Open. An initial step field of 0 selects the tracking step, so that a value written for the previous map
+       acts as one step throughout, as it did. This is a 4-bit compare and adds no flop. Otherwise the ID must
+       change with the map.
+     - none yet (a model probe)
+   * - G4
+     - A timing jump while the acquisition antenna is lost. While A is faded the segment-sync monitor leaves every
+       sync out and the timing loop holds, so nothing checks the timing of the symbols that B carries. A at 1.0
+       lost for good from symbol 300 of segment 10 after lock, B at 0.8, 36 dB, fields of eight segments, and a
+       jump of 98 samples at symbol 400 of segment 14. The lock holds until the field lock drops after four
+       missed field syncs, at segment 41, and 715 to 832 of 832 symbols are wrong in each of the 26 segments sent
+       as valid meanwhile (chip model). Without the fade the same jump drops the lock at segment 20. In fields of
+       313 segments up to about 100 ms of wrong symbols are sent. F6 leaves this case to the return of the branch
+       or the field lock.
+     - major
+     - Open. While the acquisition branch is faded, the segment-sync monitor takes the other branch's on-time
+       sample projected on the held reference, Re(o conj g), which needs two products in each of the four sync
+       slots of a segment on the fallback multiplier, so that a lost timing drops the lock as it does on the
+       acquisition branch.
+     - none yet (a model probe)
+   * - G5
+     - E1's figures come from fields of four segments, where a PN511 trains every fourth segment. Counted the same
+       way over the 21 segments from index 515 of the first trained field-sync segment, the E1 channels with both
+       earlier paths alike give 2.6% and 2.8% (0.3 five symbols ahead, seeds 119 and 7) and 2.9% and 2.8% (0.1
+       twelve symbols ahead, seeds 109 and 7) at four segments, but 5.4% and 5.9%, and 5.0% and 10.4%, at 313
+       segments, where the only training in that span is the first one. The initial steps stay in use for the
+       whole first field, whose symbols are 79% wrong and not valid.
+     - medium
+     - Open. The schedule stays, since at 313 segments it still does best. On the first channel (seed 119), in the
+       segments after the trained field-sync segment, steps of 8 throughout give 220 rising to 594 wrong symbols a
+       segment, steps of 10 throughout 320 to 464, and the schedule 116 falling to between 5 and 19. The Step
+       schedule table should give the figures at 313 segments as well.
+     - none yet (a model probe)
+   * - G6
+     - A carrier step while the acquisition antenna is faded. The fade flag needs ``carrier_locked``, which is then
+       judged on the other pilot's e and l. A step that the loop rides through on the acquisition branch unlocks
+       it on the fallback, the flag clears with A still absent, and the loop follows A's noise until A returns. The
+       G1 stream (seed 130) with A out for four segments from symbol 300 of segment 19 and the carrier stepped at
+       the start of segment 20: at 3 kHz the carrier lock and the flag drop 0.7 segments after the step, 2,185
+       symbols are wrong before A's return and 54 after it. At 4 kHz 2,630 are wrong before the return and 108 to
+       187 in each segment after it to the end of the run, since the NCO comes back in another frame (G1). Without
+       the fade the 4 kHz step gives 165 wrong symbols and the carrier lock holds, and a 5 kHz step drops it for
+       1.2 segments with 213 wrong.
+     - medium
+     - Open. The carrier lock is needed to declare a fade but not to keep it, so a flag that is set holds while the
+       count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs until it returns. This
+       adds a gate and no flop. In a model probe with this rule the same streams give 219 (3 kHz) and 321 (4 kHz)
+       wrong symbols after the step, and the carrier lock returns 1.2 and 1.8 segments after it dropped.
+     - none yet (a model probe)
