@@ -641,9 +641,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        or the field lock.
      - major
      - Open. While the acquisition branch is faded, the segment-sync monitor takes the other branch's on-time
-       sample projected on the held reference, Re(o conj g), which needs two products in each of the four sync
-       slots of a segment on the fallback multiplier, so that a lost timing drops the lock as it does on the
-       acquisition branch.
+       sample projected on the held reference, Re(o conj g), so that a lost timing drops the lock as it does on
+       the acquisition branch. The two products fit on the fallback multiplier before cycle 7, where it is idle,
+       with a sum register of their own.
      - none yet (a model probe)
    * - G5
      - E1's figures come from fields of four segments, where a PN511 trains every fourth segment. Counted the same
