@@ -15,7 +15,7 @@ worked through it gave F8 to F12.
 The step schedule of the equalizer's Step schedule section changed the adaptation, and working the precursor cases
 through it gave E1 to E3.
 The fade of either antenna, the combiner's single-branch output, the field-sync detector's tracked-chip score and
-the step schedule were then reviewed together by working their cases through the chip model, which gave G1 to G6.
+the step schedule were then reviewed together by working their cases through the chip model, which gave G1 to G7.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -673,4 +673,22 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs until it returns. This
        adds a gate and no flop. In a model probe with this rule the same streams give 219 (3 kHz) and 321 (4 kHz)
        wrong symbols after the step, and the carrier lock returns 1.2 and 1.8 segments after it dropped.
+     - none yet (a model probe)
+   * - G7
+     - An estimate over the end of a fade of the other antenna. When B comes back within the store's span before
+       the freeze, its flag has cleared at the freeze, so the old-gain step adds B's taps in service against an
+       estimate in which B is mostly absent. G is then about A's share of N, while the combiner had both branches
+       at full gain, and ``ff_rescale`` cuts the feedforward gain by that share. F9 takes such an estimate to cost
+       SNR but not gain, which holds for the new taps but not for the rescale. One path on each antenna (A 1.0, B
+       0.8 at 50 degrees), 36 dB, fields of eight segments, B's signal replaced by its noise for two segments up
+       to symbol 466 of the field-sync segment 24 after lock: ``ff_rescale`` is 8,794 (seed 130) and 8,766 (seed
+       7) at the swap of segment 26, and 595 to 649 of 832 symbols are wrong in every segment from that swap to the
+       training of the next field sync (3,801 and 3,832 over segments 18 to 31). With B back at symbol 250 the
+       rescale is 12,401 and 359 to 404 a segment are wrong. With B back at symbol 83, or before the field-sync
+       segment, no symbol after the swap is wrong. In fields of 313 segments the errors last about one field.
+     - major
+     - Open. The re-estimation is skipped, and counted in ``skipped_field_syncs``, when either fade flag was set in
+       the 640 slots before the freeze, so the estimate never spans a fade's end. This takes a 10-bit count of
+       slots since the last flag. In a model probe that drops such a freeze the seed 130 stream gives 26 wrong
+       symbols over segments 18 to 31, all at the fade's start, and the taps of the field before stay in service.
      - none yet (a model probe)
