@@ -663,9 +663,9 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        judged on the other pilot's e and l. A step that the loop rides through on the acquisition branch unlocks
        it on the fallback, the flag clears with A still absent, and the loop follows A's noise until A returns. The
        G1 stream (seed 130) with A out for four segments from symbol 300 of segment 19 and the carrier stepped at
-       the start of segment 20: at 3 kHz the carrier lock and the flag drop 0.7 segments after the step, 2,185
-       symbols are wrong before A's return and 54 after it. At 4 kHz 2,630 are wrong before the return and 108 to
-       187 in each segment after it to the end of the run, since the NCO comes back in another frame (G1). Without
+       the start of segment 20. At 3 kHz the carrier lock and the flag drop 0.7 segments after the step, and 2,185
+       symbols are wrong in segments 20 to 23 and 54 in segment 24, after A's return. At 4 kHz 2,630 are wrong in
+       segments 20 to 23 and 108 to 187 in each segment after them to the end of the run, as in G1. Without
        the fade the 4 kHz step gives 165 wrong symbols and the carrier lock holds, and a 5 kHz step drops it for
        1.2 segments with 213 wrong.
      - medium
