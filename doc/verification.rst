@@ -803,53 +803,69 @@ Known misses and weaknesses
 ---------------------------
 
 Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
-signoff/kencur_dfe.toml --only lock,design,bench``). The properties of four cases fail,
-so the ``snr_step`` and ``short_fields`` runs fail, and each is listed in ``signoff/pending``. Every other check of
-those two runs passes (each case prints ``result of`` and its count of failed checks), and the other ten runs pass.
-While the two runs fail, sign-off's mutants check, which needs every run to pass without a mutant, cannot count.
+signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes. The precursor cases miss their bars and
+are judged only under ``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of
+the ``fading`` and ``snr_step`` runs stay in force. The miss is listed in ``signoff/pending`` under
+``precursor-check``, and the target fails while it stands (the bench's build at commit 5d7eeb1, which prints the
+figures unjudged, with ``+judge_precursors``):
 
 .. list-table::
    :header-rows: 1
 
    * - case (run)
-     - checks that fail
+     - bar
      - figure on the present design
-   * - ``fade_a`` (``snr_step``)
-     - one acquisition, a regular ``sym_sync``, wrong decisions
-     - RELOCK_COUNT 2, one ``sym_sync`` spacing of 321 symbols, 8 of 11 valid segments above 20 wrong decisions
-       (worst 490, 1,598 of 9,152 in all)
-   * - ``equal_near_precursor`` (``snr_step``)
-     - wrong decisions
-     - 148 and 209 wrong decisions in the two valid segments
+   * - ``far_precursor`` (``fading``)
+     - mean square slicer error 54 in each valid segment
+     - 56.40 and 55.47
+   * - ``near_precursor`` (``fading``)
+     - the same
+     - 53.64 and 44.62
    * - ``equal_far_precursor`` (``snr_step``)
-     - wrong decisions
-     - 80 and 107
-   * - ``echo_sync`` (``short_fields``)
-     - a swap for every field sync, the swaps one field apart
-     - SWAP_COUNT 3 for 6 field syncs, swaps 2 and 3 9,978 symbols apart
+     - 20 wrong decisions in each valid segment
+     - 31 and 40
+   * - ``equal_near_precursor`` (``snr_step``)
+     - the same
+     - 72 and 74
 
-The valid segments of ``far_precursor`` and ``near_precursor`` miss their bar, and are judged only with
-``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of the ``fading`` run stay
-in force and the run passes. The miss is listed in ``signoff/pending`` under
-``precursor-check``, and the target fails while it stands: ``far_precursor`` gives 68.84 and 76.98,
-``near_precursor`` 61.12 and 48.63, three of four segments above 54 (the bench's ``fading`` run, which prints them
-unjudged, and the same build with ``+judge_precursors``).
+The precursor cases put an earlier path in the main path's phase on both antennas, at 38 dB. The limit is the
+equalizer's adaptation, not the window or the feedforward filter's reach: a least-squares fit of the same 12
+feedforward and 96 feedback taps, run on its own decisions, leaves 0.1% to 0.8% of the valid symbols wrong on these
+channels (model). The step schedule brings the LMS from 16% to 26% wrong to about 3% over 21 segments with the
+earlier path equal on both antennas, but one PN511 is too short for it, and the first valid segment keeps 8% to 11%
+wrong (design review E1 and E2, E2 open). In fields of 313 segments the schedule gives 5.0% to 10.4% (G5).
 
 ``far_echo``'s eye after the first training is judged in the same way, only with ``+judge_eye`` (``make
-eye-check``), because its margin is small. It reads 50.20 against the bar of 54 (the bench's build with
-``+test=far_echo +judge_eye``). Branch A of ``far_echo`` has an echo of 0.4 30 symbols late, outside the window,
-which only the feedback filter can cancel, and branch B is weak (0.3 at 18 dB). One PN511 does not train that echo.
-The figure comes from one noise seed and fields of three segments. ``echo_noise``, whose echo of 0.707 lies 40
-symbols late, also outside the window, reads 61.31 after its first training in the same run and is not judged there. On
-the channels whose paths lie inside the window the eye opens at the first training.
+eye-check``), because its margin is small. It reads 50.95 against the bar of 54 (the bench's build at commit
+5d7eeb1 with ``+test=far_echo +judge_eye``). Branch A of ``far_echo`` has an echo of 0.4 30 symbols late, outside
+the window, which only the feedback filter can cancel, and branch B is weak (0.3 at 18 dB). One PN511 does not train
+that echo. The figure comes from one noise seed and fields of three segments. ``echo_noise``, whose echo of 0.707
+lies 40 symbols late, also outside the window, is not judged on its eye. On the channels whose paths lie inside the
+window the eye opens at the first training.
 
-The precursor cases put an earlier path in the main path's phase on both antennas, 0.1 (-20 dB) 24 lags ahead in
-``far_precursor`` and 0.3 (-10.5 dB) 10 lags ahead in ``near_precursor``, at 38 dB. The far path lies beyond the
-14 lags at which an earlier path can join the window, so both windows stay at offset 0 and the path is left to the
-feedforward filter, whose nine taps ahead do not converge on it. The near path joins both windows (offsets -8),
-and the matched filter then gives it the same precursor distance, which the feedforward filter's nine taps ahead
-also leave uncancelled. This is a limit of the 24-tap window and the feedforward filter's reach, and the model
-gives 2% to 17% wrong symbols on such precursors (design review, V1 and V2, listed as open).
+A fade of one antenna while locked is flagged only after a count of 32 slots, about 75 slots into the fade, so the
+symbols at a fade's start are decided on the combined output with the faded branch's share missing: ``fade_a``
+has 16 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
+symbols is never flagged (design review F11 and F12). The review of the fade rules found these cases open: an
+antenna that returns from a fade at another phase turns the NCO or rejoins through stale taps, and leaves most
+symbols of one to two fields wrong (G1, G2); a timing jump while one antenna is faded is not noticed until it
+returns (G4); a carrier step while faded can clear the fade flag (G6); and a fade that ends inside the PN511 before
+a freeze halves the gain correction of the next swap (G7). No bench case covers them; each was shown by a model
+probe.
+
+FF_STEP and FB_STEP carry the initial step in bits 7 to 4, so a host that writes the former single-field values
+(0x0008) sets an initial step of 0, and the equalizer diverges until the first PN511 after a restart has been
+trained (G3, open). ``short_fields`` writes 0x0002 to FB_STEP, an initial feedback step of 0 and a tracking step of
+2, to drive the coefficients to saturation.
+
+The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
+channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip
+error rate: with errors at random it finds 99% of the field syncs at 13% wrong chips, 92% at 16% and about 55% at
+20% (a model probe). On random data it declares about one field sync in 10,000 segments at the
+default threshold, which lock control refuses while the field lock holds. ``echo_sync`` uses an echo of 0.6 at the
+stimulus's sampling phase, which gives 10.7% wrong chips. The echo of 0.4 at -78 degrees gives about 13% only at a
+sampling phase of -0.75 half symbols, and at the stimulus's phase about 6%, where the former detector already found
+every field sync.
 
 The first pairing window ends while the carrier loop still pulls in, and it can keep the wrong pairing by a small
 margin. The second window then slips the pairing inside the first field sync's PN511. A slip leaves the pairing
@@ -877,12 +893,6 @@ does not reach that wait: in ``early_freeze`` the field sync after the slip does
 relock comes a field later, and its freeze is accepted 4,489 slots after the last one (model). The refill rule is
 covered by the correlator and branch unit checks (a freeze refused one slot before the refill and one accepted at
 it).
-
-The acquisition antenna can fade while the chip is locked (design review A1, open). Segment lock then drops, the
-acquisition branch changes at the next pairing window end, and the next field sync relocks on the other antenna,
-10.6 segments after the fade in fields of four, and up to a field later in fields of 313 segments. The front-end
-unit check (``fade``) covers the unit, and ``fade_a`` in the ``snr_step`` run covers the chip at its pins and fails
-(see above).
 
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed
