@@ -423,7 +423,7 @@ The slicer error after the first training is judged where the interface specific
 the same bar. The testbench finds that segment from the bus and the setup: the acquisition's field-sync segment
 starts 832 symbols before the first ``sym_sync`` after the last acquisition (the first one, or the one that ends an
 irregular spacing), field syncs follow every FIELD_SEGMENTS segments, and the first one that starts with or after
-the first swap after the acquisition is trained. Results, from the bench on the RTL with the per-branch windows
+the first swap after the acquisition is trained. Results, from the bench on the RTL at commit 04b1c8a
 (``signoff run --only bench``; the model gives the same, since every symbol is compared):
 
 .. list-table::
@@ -434,41 +434,40 @@ the first swap after the acquisition is trained. Results, from the bench on the 
      - mean square slicer error
    * - ``workload``
      - 1,981
-     - 31.27
+     - 32.53
    * - ``headroom``
      - 1,981
-     - 32.69
+     - 32.68
    * - ``single_path``
      - 1,981
-     - 19.44
+     - 18.25
    * - ``fading``
      - 2,813
-     - 28.85
+     - 30.12
    * - ``relock``
      - 7,294
-     - 19.64
+     - 18.78
    * - ``split_paths`` (in the ``fading`` run)
      - 2,813
-     - 28.68
+     - 26.31
    * - ``early_lock`` (in the ``relock`` run)
      - 4,487
-     - 26.19
+     - 25.05
    * - ``pre_echo`` (in the ``far_echo`` run)
      - 1,981
-     - 35.56
+     - 35.43
    * - ``early_branch`` (in the ``far_echo`` run)
      - 1,981
-     - 26.64
+     - 25.93
    * - ``far_echo`` (``make eye-check``)
      - 1,981
-     - 50.20
+     - 50.95
 
 Two multipath cases are not judged there. In ``snr_step`` the SNR of branch B falls by 10 dB in the segment before
-the training, so the taps in service weight it wrongly until the swap after the training (67.04 after the
-training and 44.6 after that swap on the common window, 45.1 after the swap on the present design; the swap is
-judged). ``short_fields`` uses the feedback step 2, far outside the steps
-that converge (equalizer section, Adaptation), to drive the coefficients to saturation, and its eye never opens
-(about 225).
+the training, so the taps in service weight it wrongly until the swap after the training (52.9 after that swap on
+the present design; the swap is judged). ``short_fields`` writes 0x0002 to FB_STEP, an initial feedback step of 0
+and a tracking step of 2, far outside the steps that converge (equalizer section, Adaptation), to drive the
+coefficients to saturation, and its eye never opens (about 225).
 
 Valid symbols to the end of a case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
