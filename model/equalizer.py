@@ -96,8 +96,14 @@ class Equalizer:
 
     def steps(self):
         # (feedforward, feedback) step shifts of this slot's updates
-        field = STEP_FIELD if self.initial_steps else 0
-        return (self.ff_steps >> field) & STEP_MASK, (self.fb_steps >> field) & STEP_MASK
+        return self.select_step(self.ff_steps), self.select_step(self.fb_steps)
+
+    def select_step(self, steps):
+        # an initial step of 0 selects the tracking step, as a value written for the single-field map
+        initial = (steps >> STEP_FIELD) & STEP_MASK
+        if self.initial_steps and initial != 0:
+            return initial
+        return steps & STEP_MASK
 
     def step(self, slot):
         u = slot["u"]

@@ -64,6 +64,7 @@ module equalizer #(
   logic                          restart;
   logic                          initial_steps;
   logic                          last_chip;
+  logic                          fb_initial;
   logic [3:0]                    fb_step;
   logic                          feedback_restart;
 
@@ -156,7 +157,9 @@ module equalizer #(
     end
   end
 
-  assign fb_step = initial_steps ? cfg_fb_step[7:4] : cfg_fb_step[3:0];
+  // An initial step of 0 selects the tracking step, so that one 4-bit value gives a single step throughout.
+  assign fb_initial = initial_steps && cfg_fb_step[7:4] != 4'd0;
+  assign fb_step = fb_initial ? cfg_fb_step[7:4] : cfg_fb_step[3:0];
 
   // the lanes write zero over the words of the restarting slot, from cycle 4 to 15
   always_ff @(posedge clock or negedge reset_n) begin

@@ -50,6 +50,7 @@ module feedforward_filter (
   logic               restart_1;
   logic               write_1;
   logic               initial_1;
+  logic [3:0]         step_selected;
   logic signed [9:0]  update_error;
   logic               update_adapt;
 
@@ -171,6 +172,9 @@ module feedforward_filter (
     end
   end
 
+  // step in use, tracking when the initial field is 0
+  assign step_selected = initial_1 && cfg_ff_step[7:4] != 4'd0 ? cfg_ff_step[7:4] : cfg_ff_step[3:0];
+
   // products
   // f x is formed as two halves, 256 f_high x + f_low x, with f_high the upper byte of f (signed) and f_low the
   // lower byte (unsigned), so floor(f x / 32) = 8 f_high x + floor(f_low x / 32). Each half is summed from the
@@ -209,7 +213,7 @@ module feedforward_filter (
       rescale_2       <= rescale_1;
       restart_2       <= restart_1;
       write_2         <= write_1;
-      update_shift    <= rescale_1 ? RESCALE_SHIFT : 5'(initial_1 ? cfg_ff_step[7:4] : cfg_ff_step[3:0]) + 5'd2;
+      update_shift    <= rescale_1 ? RESCALE_SHIFT : 5'(step_selected) + 5'd2;
     end
   end
 
