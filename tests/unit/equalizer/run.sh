@@ -14,9 +14,11 @@ sources="tests/unit/equalizer/equalizer_tb.sv rtl/equalizer.sv rtl/equalizer_lan
 
 passed=0
 failed=0
+built=" "
 
 # a run expects PASS on the model's vectors, and FAIL on vectors with one soft symbol flipped and on those of a
-# model that keeps the initial steps
+# model with a planted fault: one that keeps the initial steps, or for old_map (0x0008 in both step registers) one
+# that takes an initial step of 0 as a shift of 0
 check() {
   local taps=$1
   local vectors=$2
@@ -36,28 +38,34 @@ check() {
   fi
 }
 
-for run in taps_120 taps_108; do
-  taps=${run#taps_}
+for run in taps_120 taps_108 old_map; do
+  case $run in
+    old_map) taps=120; fault=literal-steps ;;
+    *) taps=${run#taps_}; fault=fixed-steps ;;
+  esac
   if ! python3 tests/unit/equalizer/vectors.py "$run" "$build/$run" > "$build/$run.model.log" 2>&1 ||
      ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_corrupt" --corrupt > /dev/null 2>&1 ||
-     ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_fixed" --fixed-steps > /dev/null 2>&1; then
+     ! python3 tests/unit/equalizer/vectors.py "$run" "$build/${run}_fault" --$fault > /dev/null 2>&1; then
     cat "$build/$run.model.log"
     echo "FAIL $run: model vectors not generated"
     failed=$((failed + 1))
     continue
   fi
   echo "model $run: $(cat "$build/$run.model.log")"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module equalizer_tb \
+  # old_map uses the 120-tap build
+  if [[ $built != *" $taps "* ]] &&
+     ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module equalizer_tb \
       -GFEEDBACK_TAPS="$taps" -Mdir "$build/obj_$taps" -o sim $sources > "$build/obj_$taps.log" 2>&1; then
     tail -20 "$build/obj_$taps.log"
     echo "FAIL $run: does not compile"
     failed=$((failed + 1))
     continue
   fi
+  built="$built$taps "
   check "$taps" "$build/$run" PASS
   check "$taps" "$build/${run}_corrupt" FAIL
-  check "$taps" "$build/${run}_fixed" FAIL
+  check "$taps" "$build/${run}_fault" FAIL
 done
 
 echo "$passed passed, $failed failed"
-[[ $failed -eq 0 && $passed -eq 6 ]]
+[[ $failed -eq 0 && $passed -eq 9 ]]

@@ -7,7 +7,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pn import PN511_LEVELS, SEGMENT_SYNC  # noqa: E402
-from equalizer import Equalizer, MAIN_TAP  # noqa: E402
+from equalizer import Equalizer, MAIN_TAP, STEP_FIELD, STEP_MASK  # noqa: E402
 
 SEGMENT_SYMBOLS = 832
 DATA_LEVELS = (-7, -5, -3, -1, 1, 3, 5, 7)
@@ -31,7 +31,22 @@ RUNS = {
         "ff_step": 0x79,
         "fb_step": 0x98,
     },
+    "old_map": {
+        "taps": 120,
+        "slots": 8000,
+        "channel": {0: 1.0, -3: 0.25, 3: 0.25, 2: -0.15, -1: 0.1, 40: 0.3, 90: -0.12},
+        "seed": 3,
+        "ff_step": 0x08,
+        "fb_step": 0x08,
+    },
 }
+
+
+class LiteralSteps(Equalizer):
+    # a model that takes an initial step of 0 as a shift of 0, which the RTL must not match
+    def select_step(self, steps):
+        field = STEP_FIELD if self.initial_steps else 0
+        return (steps >> field) & STEP_MASK
 
 
 def symbols(count, field_every, rng):
@@ -56,7 +71,7 @@ def symbols(count, field_every, rng):
     return levels[:count], indices[:count], field_sync[:count]
 
 
-def build(run, corrupt=False, fixed_steps=False):
+def build(run, corrupt=False, fixed_steps=False, literal_steps=False):
     rng = random.Random(run["seed"])
     count = run["slots"]
     levels, indices, field_sync = symbols(count, 2, rng)
@@ -89,7 +104,8 @@ def build(run, corrupt=False, fixed_steps=False):
         })
 
     config = {"ff_step": run["ff_step"], "fb_step": run["fb_step"], "adapt_enable": 1, "training_enable": 1}
-    equalizer = Equalizer(config, feedback_taps=run["taps"])
+    model = LiteralSteps if literal_steps else Equalizer
+    equalizer = model(config, feedback_taps=run["taps"])
     expected = []
     power = 0
     errors = 0
@@ -142,10 +158,11 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected soft symbol")
     parser.add_argument("--fixed-steps", action="store_true", help="a model that keeps the initial steps")
+    parser.add_argument("--literal-steps", action="store_true", help="a model that takes an initial step of 0 as 0")
     arguments = parser.parse_args()
 
     run = RUNS[arguments.run]
-    slots, expected, power, summary = build(run, arguments.corrupt, arguments.fixed_steps)
+    slots, expected, power, summary = build(run, arguments.corrupt, arguments.fixed_steps, arguments.literal_steps)
     os.makedirs(arguments.out, exist_ok=True)
 
     # slot word: reset, gap, u, locked, index, field sync, relock, swapped, rescale
