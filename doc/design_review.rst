@@ -620,16 +620,21 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - none yet (a model probe)
    * - G3
      - A host written for the previous register map. FF_STEP and FB_STEP held one 4-bit shift with a reset value of
-       0x0008. A host that still writes 0x0008 (or 0x000A) now sets an initial step of 0, and the ID register
+       0x0008. A host that still wrote 0x0008 (or 0x000A) set an initial step of 0, and the ID register
        still reads 0xDFE1, so the host cannot tell. One path on each antenna (A 1.0, B 0.8 at 50 degrees), 36 dB,
        fields of eight segments, seed 130: with 0x0008 or 0x000A in both registers 711 to 825 of 832 symbols are
        wrong in every one of the 23 segments after lock, against none from the third segment with 0x008A or
-       0x0088. The equalizer diverges at the restart and does not recover within the run.
+       0x0088. The equalizer diverged at the restart and did not recover within the run.
      - major
-     - Open. An initial step field of 0 selects the tracking step, so that a value written for the previous map
-       acts as one step throughout, as it did. This is a 4-bit compare and adds no flop. Otherwise the ID must
-       change with the map.
-     - none yet (a model probe)
+     - An initial step field of 0 selects the tracking step, in the equalizer model and in the RTL at both step
+       muxes, so that a value written for the previous map acts as one step throughout, as it did. This is a 4-bit
+       compare for each register and adds no flop. In a chip-model probe of the same channel, over a stream of 32
+       segments counted from the first ``sym_sync``, 0x0008 gives the symbols of 0x0088, with 567 and 10 wrong
+       symbols in the first two segments and none after them (seed 130, and 582 and 9 with seed 7), and 0x000A
+       gives 570 and 7 and none after them. The same probe with an initial step of 0 taken as a shift of 0 gives
+       667 to 829 wrong symbols in every full segment.
+     - equalizer unit check (``old_map``, 0x0008 in both registers, and a model that takes the initial step of 0
+       as a shift of 0 reported); ``short_fields`` (0x0002 in FB_STEP)
    * - G4
      - A timing jump while the acquisition antenna is lost. While A is faded the segment-sync monitor leaves every
        sync out and the timing loop holds, so nothing checks the timing of the symbols that B carries. A at 1.0

@@ -220,9 +220,9 @@ Address  Name                 Reset value  Access  Bits
 0x17     LOOP_GAINS           0x86F4       RW      [15:0] loop shifts, pilot average [2:0], Kp [7:4], Ki [11:8],
                                                    Kt [15:12], bit 3 stored, no function
 0x18     FF_STEP              0x008A       RW      [3:0] feedforward LMS tracking step, [7:4] initial step,
-                                                   as shifts
+                                                   as shifts, an initial step of 0 uses the tracking step
 0x19     FB_STEP              0x008A       RW      [3:0] feedback LMS tracking step, [7:4] initial step,
-                                                   as shifts
+                                                   as shifts, an initial step of 0 uses the tracking step
 0x1A     NOISE_MARGIN         0x0005       RW      [3:0] peak-to-noise margin of the noise estimate, as a shift
 0x1B     WINDOW_THRESHOLD     0x0005       RW      [3:0] level of an earlier path that joins a window, below
                                                    the strongest path, as a shift

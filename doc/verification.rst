@@ -853,11 +853,6 @@ returns (G4); a carrier step while faded can clear the fade flag (G6); and a fad
 a freeze halves the gain correction of the next swap (G7). No bench case covers them; each was shown by a model
 probe.
 
-FF_STEP and FB_STEP carry the initial step in bits 7 to 4, so a host that writes the former single-field values
-(0x0008) sets an initial step of 0, and the equalizer diverges until the first PN511 after a restart has been
-trained (G3, open). ``short_fields`` writes 0x0002 to FB_STEP, an initial feedback step of 0 and a tracking step of
-2, to drive the coefficients to saturation.
-
 The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
 channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip
 error rate: with errors at random it finds 99% of the field syncs at 13% wrong chips, 92% at 16% and about 55% at

@@ -141,7 +141,9 @@ Step schedule
 ``cfg_ff_step`` and ``cfg_fb_step`` each hold two steps, the initial step in bits [7:4] and the tracking step in bits
 [3:0]. After reset the initial steps are 8 and the tracking steps 10. The initial steps are in use from reset, and
 again from every slot whose tag has ``relock`` = 1, through the restart up to the end of the first PN511 training
-after it. The tracking steps are in use from then until the next relock or reset.
+after it. The tracking steps are in use from then until the next relock or reset. An initial step of 0 selects the
+tracking step in its place, so a register that holds a step in bits [3:0] alone (0x08, for example) gives that step
+throughout.
 
 At the end of slot n the equalizer selects the initial steps when a restart is pending after that slot (see Restart)
 or when they were selected and the tag of slot n is not a trained PN511 chip at ``symbol_index`` 514, and the
@@ -521,6 +523,8 @@ that restarts the coefficients, a second swap with ``ff_rescale`` at 1.25, a dat
 and irregular idle cycles between slots. Their channels close the eye for long stretches, so both runs hold the
 adaptation, and the 120-tap run drives the DC trim to both ends of its range. The 120-tap run uses the reset steps,
 and the 108-tap run initial steps of 7 and 9 and tracking steps of 9 and 8. Both pass from the initial to the
-tracking steps at the first training after the restart, and back at the datapath reset. Each run is repeated with
-one expected soft symbol changed, and with the soft symbols of a model that keeps the initial steps, and must fail
-both times.
+tracking steps at the first training after the restart, and back at the datapath reset. A third run, ``old_map``,
+plays the 120-tap channel with other symbols and noise for 8,000 slots with 0x08 in both step registers, so that a
+step of 8 is used throughout. Each run is repeated with one expected soft symbol changed, and with the soft symbols
+of a model with a planted fault, and must fail both times. The fault is a model that keeps the initial steps, and
+for ``old_map`` a model that takes an initial step of 0 as a shift of 0.
