@@ -99,7 +99,7 @@ class Equalizer:
         return self.select_step(self.ff_steps), self.select_step(self.fb_steps)
 
     def select_step(self, steps):
-        # an initial step of 0 selects the tracking step, as a value written for the single-field map
+        # an initial step of 0 selects the tracking step
         initial = (steps >> STEP_FIELD) & STEP_MASK
         if self.initial_steps and initial != 0:
             return initial
