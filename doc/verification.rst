@@ -465,9 +465,9 @@ the first swap after the acquisition is trained. Results, from the bench on the 
 
 Two multipath cases are not judged there. In ``snr_step`` the SNR of branch B falls by 10 dB in the segment before
 the training, so the taps in service weight it wrongly until the swap after the training (52.9 after that swap on
-the present design; the swap is judged). ``short_fields`` writes 0x0002 to FB_STEP, an initial feedback step of 0
-and a tracking step of 2, far outside the steps that converge (equalizer section, Adaptation), to drive the
-coefficients to saturation, and its eye never opens (about 225).
+the present design; the swap is judged). ``short_fields`` writes 0x0002 to FB_STEP, a feedback step of 2 throughout, far outside the
+steps that converge (equalizer section, Adaptation), to drive the coefficients to saturation, and its eye never opens
+(207 to 231 a segment).
 
 Valid symbols to the end of a case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
