@@ -378,10 +378,9 @@ The slicer error after a swap is judged on the 832 symbols that start 64 symbols
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
 ``snr_step`` run plays eight cases, the ``fading`` run five, the ``relock`` and ``far_echo`` runs four and the
-``single_path`` and ``short_fields`` runs two, each from its own ``rst_n``. The twelve runs take 22.4 s of
-simulation together, under the bench's 40 s: 14.6 s for the ten runs that pass (``rtl_simulation_s`` of ``signoff
-run signoff/kencur_dfe.toml --only lock,design,bench``, which counts only the runs that end normally), and 5.0 s
-and 2.7 s of user time for the ``snr_step`` and ``short_fields`` runs, each played alone with the same build.
+``single_path`` and ``short_fields`` runs two, each from its own ``rst_n``. The twelve runs take 18.2 s of
+simulation together (``rtl_simulation_s`` of ``signoff run signoff/kencur_dfe.toml --only lock,design,bench`` at
+commit 825e27b), under the bench's 40 s.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.8 against 41.6 for
