@@ -383,9 +383,8 @@ simulation together (``rtl_simulation_s`` of ``signoff run signoff/kencur_dfe.to
 commit 825e27b), under the bench's 40 s.
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
-1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 25.8 against 41.6 for
-branch A alone, 2.07 dB better. The same case on the common window (commit 9cea2e9, its model and RTL, with this
-testbench) gives 42.9 against 42.3, -0.06 dB, and the run fails.
+1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 22.4 against 38.7 for
+branch A alone, 2.37 dB better (the bench at commit 04b1c8a).
 
 In ``moving_paths`` branch B has paths at 0 and 14 half-symbols, the earlier one 10 dB below the later. The
 earlier path lies close enough ahead to join B's first window, which starts at offset 4 with both paths inside.
