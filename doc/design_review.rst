@@ -669,11 +669,13 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        the fade the 4 kHz step gives 165 wrong symbols and the carrier lock holds, and a 5 kHz step drops it for
        1.2 segments with 213 wrong.
      - medium
-     - Open. The carrier lock is needed to declare a fade but not to keep it, so a flag that is set holds while the
-       count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs until it returns. This
-       adds a gate and no flop. In a model probe with this rule the same streams give 219 (3 kHz) and 321 (4 kHz)
-       wrong symbols after the step, and the carrier lock returns 1.2 and 1.8 segments after it dropped.
-     - none yet (a model probe)
+     - The carrier lock is needed to declare a fade of the acquisition branch but not to keep it, so a flag that is
+       set holds while the count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs
+       until it returns. This adds a gate and no flop. In the chip model the same streams give 219 (3 kHz) and 321
+       (4 kHz) wrong symbols after the step, none after segment 21, and the carrier lock returns 1.2 and 1.8
+       segments after it dropped. The flag clears at A's return, at segment 24.6.
+     - front-end ``fade_step`` (a 4 kHz step during ``fade``, the flag held once, one relock), and a planted model
+       that needs the carrier lock to keep the flag, which the check reports; the chip model on the G6 streams
    * - G7
      - An estimate over the end of a fade of the other antenna. When B comes back within the store's span before
        the freeze, its flag has cleared at the freeze, so the old-gain step adds B's taps in service against an

@@ -49,8 +49,8 @@ CARRIER_LOCK_WINDOWS = 3
 # The reference of the other branch's pilot averages it over 2^REFERENCE_SHIFT slots and is scaled to 8 bits for
 # the loop. A locked slot in which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the
 # reference's, while the other branch's is at least half of it, counts the fade count up, and any other slot counts
-# it down. The acquisition branch is faded from a
-# count of FADE_COUNT while the carrier is locked, and field syncs are refused from FADE_GUARD, which a fade leaves
+# it down. The acquisition branch is declared faded at a count of FADE_COUNT while the carrier is locked, and stays
+# faded while the count stays there, locked or not, and field syncs are refused from FADE_GUARD, which a fade leaves
 # for longer than the correlator store's 640 slots. The other branch is faded from an other-fade count of FADE_COUNT,
 # which counts locked slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition
 # branch's not. While either branch is faded the reference holds.
@@ -213,8 +213,8 @@ class FrontEnd:
     def fades(self):
         # fade flags of the acquisition branch and of the other branch, registered at the start of a slot
         other_faded = int(bool(self.locked) and bool(self.carrier_locked) and self.other_fade_count >= FADE_COUNT)
-        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT and
-                    not other_faded)
+        faded = int(bool(self.locked) and (bool(self.carrier_locked) or bool(self.faded)) and
+                    self.fade_count >= FADE_COUNT and not other_faded)
         return faded, other_faded
 
     def fallback_error(self, other):

@@ -411,14 +411,15 @@ module pilot_loop (
   end
 
   // A branch is faded from its count of 32 while the segment and carrier are locked, from the start of the slot
-  // on. Only the other branch's count rises while the acquisition branch is present, so when both counts are high
+  // on. The acquisition branch's flag then holds while its count stays at 32, even if the carrier lock is lost on
+  // the fallback loop, because clearing it would hand the loop back to that branch's noise. Only the other branch's count rises while the acquisition branch is present, so when both counts are high
   // the acquisition branch has returned and the other one is faded.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       faded <= 1'b0;
       other_faded <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
-      faded <= segment_locked & carrier_locked & (fade_count >= 10'd32) & (other_count < 7'd32);
+      faded <= segment_locked & (carrier_locked | faded) & (fade_count >= 10'd32) & (other_count < 7'd32);
       other_faded <= segment_locked & carrier_locked & (other_count >= 7'd32);
     end
   end

@@ -312,8 +312,11 @@ reference's and the other branch's is at least half of it,
    low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
 
 and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
-branch is faded in a slot when, at the start of the slot, segment lock is on, ``carrier_locked`` is set, the count is
-at least 32 and the other branch is not faded (see below). When both antennas are lost, no slot is low, and the
+branch is faded in a slot when, at the start of the slot, segment lock is on, the count is at least 32, the other
+branch is not faded (see below), and either ``carrier_locked`` is set or the branch was faded in the slot before. The
+carrier lock is thus needed to declare a fade but not to keep it. A carrier step that the fallback loop does not ride
+through clears ``carrier_locked`` while the flag stays set, so the loop stays on the other pilot and the lost carrier
+lock only refuses field syncs until it returns. When both antennas are lost, no slot is low, and the
 segment-sync monitor drops the lock. The count needs at least 32 low slots to reach that, more than the swings of the
 16-slot pilot averages on the PN511 and PN63 symbols last. On a steady signal the count stays at 4 or less in the
 unit checks and the bench cases. After a fade of more than 1,023 slots it falls back below 32 about 990 slots after
@@ -361,7 +364,8 @@ While faded:
 
 * the timing loop holds, because the Gardner error of a branch with noise only is noise,
 * the segment-sync monitor leaves out every sync whose symbol 0 falls in a faded slot (see Segment-sync monitor),
-* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does,
+* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does, and its loss does
+  not end the fade,
 * the lock drops when the field lock is off, since the field syncs of the acquisition branch have then stopped for
   ``cfg_lock_count`` fields (see Lock and tag). A lost antenna thus ends in a relock on the other one.
 
@@ -385,7 +389,9 @@ A, and B is flagged faded from slot 9,566 to slot 16,251, 100 slots after the fa
 fade and no fade is declared. The lock drops at the segment sync of segment 14, and the chip relocks at the field sync
 of segment 20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds
 through four missed field syncs (12,383 slots), then drops, the branch changes to B at
-the next window end and the chip relocks on B at the field sync of segment 24.
+the next window end and the chip relocks on B at the field sync of segment 24. ``fade_step`` is ``fade`` with the
+carrier of both antennas stepped by 4 kHz at the start of segment 9. The carrier lock drops at slot 10,496 and
+returns at slot 11,520, and the branch stays faded from slot 9,571 to slot 17,147 with one relock.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -94,6 +94,18 @@ def noise_only(columns, sigma, seed):
     return edit
 
 
+def carrier_step(plan, segment, hertz):
+    # both antennas' carrier stepped by hertz from the start of the given segment, rounded and clipped to 10 bits
+    def edit(samples):
+        start = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS)
+        turns = np.exp(2j * np.pi * hertz / 21.52e6 * np.arange(len(samples) - start))
+        for column in (0, 2):
+            value = (samples[start:, column] + 1j * samples[start:, column + 1]) * turns
+            samples[start:, column] = np.clip(np.floor(value.real + 0.5), -512, 511)
+            samples[start:, column + 1] = np.clip(np.floor(value.imag + 0.5), -512, 511)
+    return edit
+
+
 def segment_number(plan, slot):
     # segment of the stream, counted from the first field sync, in which a slot's pair lies
     return (slot + PORT_OPEN_LINE // 2 + 1 - plan.first_field_sync) // SEGMENT_SYMBOLS
@@ -275,6 +287,8 @@ def checks():
         Check("alike", alike, {}, expect=no_branch_change),
         Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
         Check("fade", fading, {"field_segments": 4}, expect=held_through_fade(1, quiet=(8, 12, 16))),
+        Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 4000.0),),
+              expect=held_through_fade(1, quiet=(8, 12, 16))),
         Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(1, quiet=())),
         Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
     ]
@@ -463,7 +477,32 @@ def planted_check(binary, folder):
     finally:
         front_end.FADE_COUNT = kept
     print("planted  fade count {} in the model: {} mismatches".format(kept - 1, len(found)))
-    return [] if found else ["planted: a fade count of {} was not reported".format(kept - 1)]
+    errors = [] if found else ["planted: a fade count of {} was not reported".format(kept - 1)]
+
+    # The carrier step during a fade again, against a model that needs the carrier lock to keep a fade as well as
+    # to declare it. Both the comparison and the judgement must report it.
+    stepped = [check for check in checks() if check.name == "fade_step"][0]
+    stepped.name = "planted_step"
+    kept_rule = FrontEnd.fades
+
+    def fades_while_carrier_locked(model):
+        other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
+                          model.other_fade_count >= front_end.FADE_COUNT)
+        faded = int(bool(model.locked) and bool(model.carrier_locked) and
+                    model.fade_count >= front_end.FADE_COUNT and not other_faded)
+        return faded, other_faded
+
+    FrontEnd.fades = fades_while_carrier_locked
+    try:
+        found = run_check(stepped, binary, folder, False)
+    finally:
+        FrontEnd.fades = kept_rule
+    judged = [error for error in found if "events" in error or "drop" in error]
+    print("planted  fade kept only while the carrier is locked: {} mismatches, {} judged".format(
+        len(found) - len(judged), len(judged)))
+    if len(found) == len(judged) or not judged:
+        errors.append("planted_step: a fade that needs the carrier lock to stay was not reported")
+    return errors
 
 
 def main():
