@@ -689,8 +689,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        rescale is 12,401 and 359 to 404 a segment are wrong. With B back at symbol 83, or before the field-sync
        segment, no symbol after the swap is wrong. In fields of 313 segments the errors last about one field.
      - major
-     - Open. The re-estimation is skipped, and counted in ``skipped_field_syncs``, when either fade flag was set in
-       the 640 slots before the freeze, so the estimate never spans a fade's end. This takes a 10-bit count of
-       slots since the last flag. In a model probe that drops such a freeze the seed 130 stream gives 26 wrong
-       symbols over segments 18 to 31, all at the fade's start, and the taps of the field before stay in service.
-     - none yet (a model probe)
+     - A freeze is refused, and counted in ``skipped_field_syncs``, from the end of a fade flag of either branch
+       until 640 slots without a flag have passed, so the estimate never spans a fade's end. A freeze while a flag
+       is set is still taken (F9). This takes a 10-bit count of slots since the last flag and one flop for the
+       correlators. In the chip model (B out for two segments up to symbol 466 of segment 24) seeds 130 and 7 give
+       23 and 27 wrong symbols over segments 18 to 31, all at the fade's start, against 3,768 and 3,794 without the
+       rule, and the taps of the field before stay in service. With B back at symbol 250 seed 130 gives 13.
+     - branch unit check (a freeze 600 slots after a fade of B refused, and a planted model without the rule
+       reported); the chip model on the G7 streams

@@ -35,6 +35,10 @@ COUNT_LIMIT = 255
 # boundary 1 comes at most 315 symbols after the freeze, well before an estimate can finish
 EARLIEST_BOUNDARY = 2
 
+# A freeze is refused until the store's 640 pairs all come after the last slot with a fade flag, so no estimate spans
+# the end of a fade. While a flag is set the freeze is taken, with the old gain of the kept branch.
+QUIET_SLOTS = 640
+
 # the clear sequence after rst_n runs before the host can write the window lead, so it uses the reset value
 RESET_WINDOW_LEAD = 8
 
@@ -260,6 +264,7 @@ class Branches:
         self.swap_boundary_worst = 0
         self.skipped_field_syncs = 0
         self.window_moves = 0
+        self.quiet_slots = QUIET_SLOTS
 
         # windows: offsets and delays in service, the next re-estimation free to place them after a reset or relock
         self.offsets = (0, 0)
@@ -368,7 +373,9 @@ class Branches:
         mf = [self.filters[branch].step(pairs[branch]) for branch in range(2)]
 
         # correlator stores take the pair in cycle 11
-        accepted = self.capture(pairs[0], pairs[1], freeze)
+        faded = slot["faded_a"] or slot["faded_b"]
+        freeze_open = faded or self.quiet_slots == QUIET_SLOTS
+        accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
             self.freeze_faded = (slot["faded_a"], slot["faded_b"])
             self.move = None
@@ -388,6 +395,7 @@ class Branches:
         # busy, boundary count, switch and relock change at the end of the slot
         if freeze and not accepted:
             self.skipped_field_syncs = min(self.skipped_field_syncs + 1, COUNT_LIMIT)
+        self.quiet_slots = 0 if faded else min(self.quiet_slots + 1, QUIET_SLOTS)
         release = False
         self.swapped = 0
         if self.switch is not None:

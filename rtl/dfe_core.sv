@@ -103,6 +103,8 @@ module dfe_core #(
   logic [9:0]  tag_symbol_index;
   logic        tag_field_sync_segment;
   logic        tag_store_freeze;
+  logic        freeze_open;
+  logic        store_freeze_open;
   logic        tag_relock;
   logic        segment_locked;
   logic        field_locked;
@@ -450,6 +452,8 @@ module dfe_core #(
   );
 
   // channel estimation
+  assign store_freeze_open = tag_store_freeze & freeze_open;
+
   sync_correlator #(
     .BRANCH ("a")
   ) correlator_a (
@@ -462,7 +466,7 @@ module dfe_core #(
     .derot_q0           (derot_a_q0),
     .derot_i1           (derot_a_i1),
     .derot_q1           (derot_a_q1),
-    .store_freeze       (tag_store_freeze),
+    .store_freeze       (store_freeze_open),
     .reestimation_busy  (reestimation_busy),
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
@@ -507,7 +511,7 @@ module dfe_core #(
     .derot_q0           (derot_b_q0),
     .derot_i1           (derot_b_i1),
     .derot_q1           (derot_b_q1),
-    .store_freeze       (tag_store_freeze),
+    .store_freeze       (store_freeze_open),
     .reestimation_busy  (reestimation_busy),
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
@@ -601,6 +605,7 @@ module dfe_core #(
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
     .skipped_field_syncs (skipped_field_syncs),
+    .freeze_open         (freeze_open),
     .window_offsets      (window_offsets),
     .window_moves        (window_moves)
   );

@@ -63,6 +63,7 @@ module weight_generator (
   output logic [2:0]  swap_boundary_last,
   output logic [2:0]  swap_boundary_worst,
   output logic [7:0]  skipped_field_syncs,
+  output logic        freeze_open,
   output logic [15:0] window_offsets,
   output logic [7:0]  window_moves
 );
@@ -93,6 +94,8 @@ module weight_generator (
   // the correlators' refill rule, slot ends since the last accepted freeze, 640 after reset
   localparam logic [10:0] REFILL_SLOTS = 11'd1455;
   localparam logic [10:0] RESET_SLOTS = 11'd815;
+  // slots after the last fade flag before a freeze is taken, the store's span
+  localparam logic [9:0] QUIET_SLOTS = 10'd640;
 
   // A branch's output waits D = 16 - o/2 slots. After the boundary slot T of a swap, filter b changes bank in slot
   // T + 32 - min(D_old, D_new), and both delays change for the combined output of slot T + 33.
@@ -139,6 +142,7 @@ module weight_generator (
   logic        free_run;
   logic        second;
   logic        share;
+  logic [9:0]  quiet_count;
   logic        freeze_faded_a;
   logic        freeze_faded_b;
   logic        freeze_single;
@@ -255,7 +259,7 @@ module weight_generator (
   assign slot_end = slot_active && (slot_cycle == 4'd11);
   assign boundary = segment_locked && (symbol_index == 10'd0);
   // the correlators take a freeze only once their stores have refilled, and the two rules must agree
-  assign accept = slot_end && store_freeze && !reestimation_busy && (refill_count == REFILL_SLOTS);
+  assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
@@ -956,6 +960,24 @@ module weight_generator (
   assign factor_shift = FACTOR_SHIFT - denominator_shifts;
   assign factor_wide = reciprocal >> factor_shift;
   assign factor_value = (denominator_shifts >= FACTOR_SHIFT || factor_wide > 15'd1023) ? 10'd1023 : factor_wide[9:0];
+
+  // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
+  // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
+  // registered in cycle 10 for the correlators across the die.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_count <= QUIET_SLOTS;
+      freeze_open <= 1'b1;
+    end else if (slot_active && slot_cycle == 4'd10) begin
+      freeze_open <= faded_a | faded_b | (quiet_count == QUIET_SLOTS);
+    end else if (slot_end) begin
+      if (faded_a || faded_b) begin
+        quiet_count <= '0;
+      end else if (quiet_count != QUIET_SLOTS) begin
+        quiet_count <= quiet_count + 10'd1;
+      end
+    end
+  end
 
   // While one branch was faded at the freeze, the combiner passes the other alone, scaled by its factor, so the
   // old gain is taken from that branch only and the rescale is multiplied by its factor.

@@ -37,12 +37,21 @@ The tolerance of 4 keeps a window still while the strongest lag moves within one
 Sequence
 --------
 
-A field sync starts a re-estimation when its ``store_freeze`` tag meets ``reestimation_busy`` low and the
-correlators' stores have refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
+A field sync starts a re-estimation when its ``store_freeze`` tag meets ``freeze_open`` set, ``reestimation_busy``
+low and the correlators' stores refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
 datapath reset), the same rule by which the correlators accept the freeze. At the end of that slot
 ``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and stays low
-during the second run of a move. A freeze that arrives while it is high, or before the stores have refilled, is
-ignored by the correlators and counted in ``skipped_field_syncs``. The generator never reads an estimate in the
+during the second run of a move. A freeze that arrives while it is high, before the stores have refilled or while
+``freeze_open`` is clear, is ignored by the correlators and counted in ``skipped_field_syncs``.
+
+``freeze_open`` keeps an estimate from spanning the end of a fade. A 10-bit count of the slots since the last slot
+in which ``faded_a`` or ``faded_b`` was set stops at 640, the store's span, and is 640 after reset. ``freeze_open``
+is set while either flag is set or the count is at 640, so a freeze is refused from a fade's end until the store
+holds only pairs from after it, and is taken during a fade as described under the old gain. A branch that returns
+inside the PN511 would otherwise be mostly absent from the estimate while the combiner adds it at full gain, and the
+old-gain step would cut ``ff_rescale`` by that branch's share. The count changes at the end of the slot, and
+``freeze_open`` is registered in cycle 10 because it reaches both correlators, whose ``store_freeze`` is the tag
+bit and ``freeze_open`` together. The generator never reads an estimate in the
 cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 
 .. list-table::
@@ -269,7 +278,8 @@ new estimates, and ``window_moves`` the moves.
      - largest boundary of any swap since reset
    * - ``skipped_field_syncs``
      - 8
-     - freezes not accepted, while busy or before the stores had refilled, stops at 255
+     - freezes not accepted, while busy, before the stores had refilled or within 640 slots after a fade flag,
+       stops at 255
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
@@ -321,7 +331,7 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
    * - ``faded_a``, ``faded_b``
      - in
      - 1, 1
-     - fade flags of the slot from the front end, taken at an accepted freeze
+     - fade flags of the slot from the front end, taken at an accepted freeze and counted for ``freeze_open``
    * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_swap_boundary``
      - in
      - 8, 5, 2
@@ -374,6 +384,10 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 10, 10
      - branch factors in service, for the combiner
+   * - ``freeze_open``
+     - out
+     - 1
+     - a freeze may be accepted in this slot, for both correlators
    * - ``test_enable``
      - in
      - 1

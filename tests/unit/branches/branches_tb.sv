@@ -114,6 +114,7 @@ module branches_tb;
   logic [2:0]  swap_boundary_last;
   logic [2:0]  swap_boundary_worst;
   logic [7:0]  skipped_field_syncs;
+  logic        freeze_open;
 
   logic [11:0] u;
   logic        u_segment_locked;
@@ -259,6 +260,7 @@ module branches_tb;
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
     .skipped_field_syncs (skipped_field_syncs),
+    .freeze_open         (freeze_open),
     .window_offsets      (window_offsets),
     .window_moves        (window_moves)
   );
@@ -314,7 +316,8 @@ module branches_tb;
   );
 
   // The correlators are replaced by a stand-in with their acceptance rule, a short fixed estimate time and their read
-  // port, which serves the estimates of the vector files four cycles after each request.
+  // port, which serves the estimates of the vector files four cycles after each request. Like the correlators in
+  // dfe_core, it sees a freeze only while the weight generator's freeze_open is set.
   // slot ends since the last accepted freeze, at most the refill count of the correlators' stores
   localparam int REFILL_SLOTS = 1455;
   localparam int RESET_SLOTS = 815;
@@ -328,7 +331,7 @@ module branches_tb;
 
   logic        accept_standin;
 
-  assign accept_standin = slot_active && slot_cycle == 4'd11 && store_freeze && !reestimation_busy
+  assign accept_standin = slot_active && slot_cycle == 4'd11 && store_freeze && freeze_open && !reestimation_busy
                           && slots_done == REFILL_SLOTS;
 
   always @(posedge clock) begin

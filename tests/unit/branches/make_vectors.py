@@ -6,6 +6,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
+import branches  # noqa: E402
 from branches import Branches, LAGS, NOMINAL_GAIN, combined_gain  # noqa: E402
 from correlator import REFILL_SLOTS, RESET_SLOTS  # noqa: E402
 
@@ -17,15 +18,17 @@ ESTIMATE_LATENCY = 300
 # windows, the second, exactly when the correlators' stores have refilled, asks for a move that the third freeze
 # cancels, the fourth and fifth move A (its delay rising) and B (falling) at field-sync segments, and after a relock
 # the sixth places both windows again. The extra freezes are refused: before the stores are full, while a
-# re-estimation runs, and one slot before the stores have refilled. Fades flag a branch over slot ranges: across a
-# freeze and its swap, within a field, both branches at once, and the other branch straight after.
+# re-estimation runs, one slot before the stores have refilled, and 600 slots after a fade ends. Fades flag a branch
+# over slot ranges: across a freeze and its swap, within a field, both branches at once, and the other branch straight
+# after.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 480,
-        "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS),
+        "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS, 9450),
         "relocks": (9400,),
-        "fades": ((1500, 2600, "b"), (3300, 3900, "a"), (6100, 6500, "a"), (8000, 8100, "ab"), (8100, 8300, "b")),
+        "fades": ((1500, 2400, "b"), (3300, 3900, "a"), (6100, 6500, "a"), (8000, 8100, "ab"), (8100, 8300, "b"),
+                  (8700, 8850, "b")),
         "reestimations": (
             (1680, 2, "paths", (0, 6), False),
             (1681 + REFILL_SLOTS, 2, "faded", (8, 6), False),
@@ -195,6 +198,9 @@ def make(run_name, out_dir, planted=None):
     if planted == "early_refill":
         # a freeze one slot before the stores have refilled accepted, which the RTL must refuse
         model.refill_slots = REFILL_SLOTS - 1
+    if planted == "no_quiet":
+        # a freeze over the end of a fade accepted, which the RTL must refuse
+        branches.QUIET_SLOTS = 0
     slot_lines = []
     expect_lines = []
     for slot in range(total):
@@ -288,7 +294,7 @@ def make(run_name, out_dir, planted=None):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in ([], ["early_refill"],
-                                                                                      ["swapped_fade"]):
-        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill|swapped_fade]")
+    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"])
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in plants:
+        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill|swapped_fade|no_quiet]")
     make(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)

@@ -72,5 +72,12 @@ else
   failed=$((failed + 1))
 fi
 
+if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_no_quiet" no_quiet; then
+  run even_window_no_quiet even_window_no_quiet FAIL
+else
+  echo "FAIL even_window_no_quiet: vectors not made"
+  failed=$((failed + 1))
+fi
+
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
