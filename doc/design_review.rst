@@ -599,11 +599,17 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        errors end at the training of the second field sync after the return (segment 32), so in fields of 313
        segments they last one to two fields, and the symbols are sent as valid.
      - major
-     - Open. After a fade of either branch ends, the combiner passes the acquisition branch alone at its factor
-       until the next swap, whose estimate is made in the frame of that time. This costs one flop and the
-       diversity gain until that swap. In a model probe that holds ``faded_b`` so, the same streams give 434 (seed
-       130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the fade's start.
-     - none yet (a model probe)
+     - After a fade of either branch ends, the combiner passes the acquisition branch alone at its factor until
+       the swap of an estimate accepted after the end (G7 keeps that estimate clear of the fade), and the old-gain
+       step treats the branch left out like a faded one. The carrier loop goes back to the returning branch at
+       once, since a turn of the NCO after that swap would rotate the new taps of both branches. This costs two
+       flops in the weight generator and the diversity gain until that swap. In the chip model the same streams
+       give 408 (seed 130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the
+       fade's start and the rest during the NCO's turn in segments 22 and 23. At 180 degrees (seed 130) the
+       carrier lock is lost for 2.8 segments in the turn, the field sync of segment 24 is not declared, and 151 to
+       281 symbols a segment stay wrong to the end of the run (2,854 in all against 7,034), which remains open.
+     - branch unit check (holds with A and with B as the acquisition branch, released at a swap, cleared by a
+       relock; a planted model without the hold reported); ``fade_a``; the chip model on the G1 streams
    * - G2
      - The other antenna comes back from a fade at another phase. Its flag clears on the pilot's magnitude alone,
        about 100 slots after the return, and the combiner adds B again through taps made at its old phase. The G1
@@ -613,11 +619,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        comes back at its old phase, every one of them at the fade's start (F12). As in G1 the errors end at the
        training of the second field sync after the return.
      - major
-     - Open. The hold of G1 covers it, and gives 59 to 73 wrong symbols over those segments in the same probe. A
-       variant for this branch clears its flag only when its pilot also lies within the near bound of the held
-       reference, which the fallback e and l already measure, and otherwise at the next swap, so that a branch
-       that comes back at its old phase rejoins at once.
-     - none yet (a model probe)
+     - The hold of G1 covers it. In the chip model the same streams give 34 (90 degrees, seed 7) and 45 (180
+       degrees, seed 130) wrong symbols over those segments, all at the fade's start. A branch that comes back at
+       its old phase also waits for that swap, which the variant that clears the flag only when the pilot lies
+       within the near bound of the held reference would avoid. It was not taken.
+     - branch unit check; the chip model on the G2 streams
    * - G3
      - A host written for the previous register map. FF_STEP and FB_STEP held one 4-bit shift with a reset value of
        0x0008. A host that still writes 0x0008 (or 0x000A) now sets an initial step of 0, and the ID register

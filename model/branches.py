@@ -265,6 +265,9 @@ class Branches:
         self.skipped_field_syncs = 0
         self.window_moves = 0
         self.quiet_slots = QUIET_SLOTS
+        # after a fade the acquisition branch passes alone until a swap of taps estimated after the fade's end
+        self.fade_hold = 0
+        self.hold_estimated = 0
 
         # windows: offsets and delays in service, the next re-estimation free to place them after a reset or relock
         self.offsets = (0, 0)
@@ -372,12 +375,18 @@ class Branches:
         # matched filters on this slot's pair
         mf = [self.filters[branch].step(pairs[branch]) for branch in range(2)]
 
+        # branches left out by the combiner: the faded one, or during a hold the one that is not the acquisition branch
+        hold_b = self.fade_hold and slot["acquisition_branch"]
+        hold_a = self.fade_hold and not slot["acquisition_branch"]
+        passed = (int(bool(slot["faded_a"] or (hold_b and not slot["faded_b"]))),
+                  int(bool(slot["faded_b"] or (hold_a and not slot["faded_a"]))))
+
         # correlator stores take the pair in cycle 11
         faded = slot["faded_a"] or slot["faded_b"]
         freeze_open = faded or self.quiet_slots == QUIET_SLOTS
         accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
-            self.freeze_faded = (slot["faded_a"], slot["faded_b"])
+            self.freeze_faded = passed
             self.move = None
             self.move_ready = False
             self.reestimation()
@@ -386,7 +395,7 @@ class Branches:
         delayed = [self.mf[branch] if self.delays[branch] == 0 else self.lines[branch][self.delays[branch] - 1]
                    for branch in range(2)]
         outputs = {
-            "u": combine(delayed[0], delayed[1], (slot["faded_a"], slot["faded_b"]), self.factors),
+            "u": combine(delayed[0], delayed[1], passed, self.factors),
             "taps_swapped": self.swapped,
             "ff_rescale": self.ff_rescale,
         }
@@ -410,6 +419,16 @@ class Branches:
                     self.move_taps()
             else:
                 self.switch["count"] += 1
+        if not locked or slot["relock"]:
+            self.fade_hold = 0
+            self.hold_estimated = 0
+        elif faded:
+            self.fade_hold = 1
+            self.hold_estimated = 0
+        elif release and self.hold_estimated:
+            self.fade_hold = 0
+        elif accepted and self.fade_hold:
+            self.hold_estimated = 1
         if release:
             self.busy = 0
         elif self.busy and boundary:

@@ -118,6 +118,7 @@ def empty_outputs():
     outputs["pairing_slip"] = 0
     outputs["faded_a"] = 0
     outputs["faded_b"] = 0
+    outputs["acquisition_branch"] = 0
     return outputs
 
 
@@ -463,6 +464,7 @@ class FrontEnd:
         faded, other_faded = self.fades()
         following["faded_b" if self.branch else "faded_a"] = faded
         following["faded_a" if self.branch else "faded_b"] = other_faded
+        following["acquisition_branch"] = self.branch
         return following
 
 

@@ -14,6 +14,8 @@ module branch_combiner (
   input  logic              taps_swapped,
   input  logic              faded_a,
   input  logic              faded_b,
+  input  logic              hold_a,
+  input  logic              hold_b,
   input  logic [9:0]        factor_a,
   input  logic [9:0]        factor_b,
 
@@ -59,18 +61,18 @@ module branch_combiner (
   assign sum = mf_a_out + mf_b_out + 15'sd1;
   assign halved = sum >>> 1;
 
-  // While one branch is faded the other passes alone, scaled by its factor (Q4.6) and halved like the sum. The
-  // product is taken in cycle 10, when the delayed outputs are already valid. The fade flags come from the front
-  // end across the die and change only at the end of cycle 0, and the factors only at a slot's end, so both are
-  // registered here ahead of the multiplier, which sees the same values in cycle 10.
+  // While one branch is faded, or held out after a fade, the other passes alone, scaled by its factor (Q4.6) and
+  // halved like the sum. The product is taken in cycle 10, when the delayed outputs are already valid. The fade flags
+  // come from the front end across the die and change only at the end of cycle 0, and the factors and holds only at
+  // a slot's end, so all are registered here ahead of the multiplier, which sees the same values in cycle 10.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       faded_a_q <= 1'b0;
       faded_b_q <= 1'b0;
       factor <= '0;
     end else begin
-      faded_a_q <= faded_a;
-      faded_b_q <= faded_b;
+      faded_a_q <= faded_a | (hold_b & ~faded_b);
+      faded_b_q <= faded_b | (hold_a & ~faded_a);
       factor <= faded_a_q ? factor_b : factor_a;
     end
   end

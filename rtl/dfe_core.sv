@@ -113,6 +113,8 @@ module dfe_core #(
   logic        acquisition_branch;
   logic        faded_a;
   logic        faded_b;
+  logic        hold_a;
+  logic        hold_b;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        pwm_out;
@@ -557,6 +559,7 @@ module dfe_core #(
     .relock              (tag_relock),
     .faded_a             (faded_a),
     .faded_b             (faded_b),
+    .acquisition_branch  (acquisition_branch),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -598,6 +601,8 @@ module dfe_core #(
     .taps_switched       (taps_switched),
     .factor_a            (factor_a),
     .factor_b            (factor_b),
+    .hold_a              (hold_a),
+    .hold_b              (hold_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -731,6 +736,8 @@ module dfe_core #(
     .taps_swapped         (taps_switched),
     .faded_a              (faded_a),
     .faded_b              (faded_b),
+    .hold_a               (hold_a),
+    .hold_b               (hold_b),
     .factor_a             (factor_a),
     .factor_b             (factor_b),
     .u                    (u),

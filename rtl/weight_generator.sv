@@ -12,6 +12,7 @@ module weight_generator (
   input  logic        relock,
   input  logic        faded_a,
   input  logic        faded_b,
+  input  logic        acquisition_branch,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -55,6 +56,8 @@ module weight_generator (
   output logic        taps_switched,
   output logic [9:0]  factor_a,
   output logic [9:0]  factor_b,
+  output logic        hold_a,
+  output logic        hold_b,
 
   output logic        reestimation_busy,
   output logic [15:0] ff_rescale,
@@ -143,6 +146,10 @@ module weight_generator (
   logic        second;
   logic        share;
   logic [9:0]  quiet_count;
+  logic        fade_hold;
+  logic        hold_estimated;
+  logic        passed_a;
+  logic        passed_b;
   logic        freeze_faded_a;
   logic        freeze_faded_b;
   logic        freeze_single;
@@ -979,15 +986,44 @@ module weight_generator (
     end
   end
 
-  // While one branch was faded at the freeze, the combiner passes the other alone, scaled by its factor, so the
+  // After a fade of either branch ends, the acquisition branch passes alone until the swap of an estimate accepted
+  // after the end. A branch that returns at another phase turns the NCO (acquisition branch) or meets its old taps
+  // (other branch), and only taps estimated after the return combine both in one frame.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fade_hold <= 1'b0;
+      hold_estimated <= 1'b0;
+    end else if (slot_end) begin
+      if (!segment_locked || relock) begin
+        fade_hold <= 1'b0;
+        hold_estimated <= 1'b0;
+      end else if (faded_a || faded_b) begin
+        fade_hold <= 1'b1;
+        hold_estimated <= 1'b0;
+      end else if (switch_end && !switch_move && hold_estimated) begin
+        fade_hold <= 1'b0;
+      end else if (accept && fade_hold) begin
+        hold_estimated <= 1'b1;
+      end
+    end
+  end
+
+  assign hold_a = fade_hold & ~acquisition_branch;
+  assign hold_b = fade_hold & acquisition_branch;
+
+  // branches the combiner leaves out in this slot
+  assign passed_a = faded_a | (hold_b & ~faded_b);
+  assign passed_b = faded_b | (hold_a & ~faded_a);
+
+  // While one branch was left out at the freeze, the combiner passes the other alone, scaled by its factor, so the
   // old gain is taken from that branch only and the rescale is multiplied by its factor.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       freeze_faded_a <= 1'b0;
       freeze_faded_b <= 1'b0;
     end else if (accept) begin
-      freeze_faded_a <= faded_a;
-      freeze_faded_b <= faded_b;
+      freeze_faded_a <= passed_a;
+      freeze_faded_b <= passed_b;
     end
   end
 

@@ -202,7 +202,10 @@ weight generator, N / N_k in unsigned Q4.6, see the weight generator's Branch fa
 The taps scale the combined gain, not each branch's, to one symbol level, so a branch alone carries only its share
 N_k / N of it, about half with equal SNR. The factor restores the nominal level, and the equalizer's slicer levels
 stay valid through the fade. The product is registered at the end of cycle 10 on one 14 x 11 bit multiplier, and u
-at the end of cycle 11. With both flags set, or neither, u is the sum above. The factors change only at a swap's
+at the end of cycle 11. With both flags set, or neither, u is the sum above, except during the weight generator's
+hold after a fade (see its Hold after a fade). ``hold_a`` then drops branch B and ``hold_b`` branch A, in the same way
+as a fade flag, while neither fade flag is set. Each dropped-branch flag is the OR of the fade flag and the hold term
+ahead of the combiner's register, so the hold adds no flop here. The factors change only at a swap's
 end, with the delays. The tag fields passed on are
 ``segment_locked``, ``symbol_index``, ``field_sync_segment`` and ``relock``. They wait in a line of 28 slots, so D
 runs from 16 at a lead of 22 to 27 at a lead of 0, which is 23 at the reset value 8.
@@ -310,6 +313,10 @@ All signals are on ``core_clk``, and both units are reset by the datapath reset.
      - in
      - 1, 1
      - fade flags of the slot from the front end
+   * - ``hold_a``, ``hold_b``
+     - in
+     - 1, 1
+     - branch A or branch B passes alone while no fade flag is set, from the weight generator
    * - ``factor_a``, ``factor_b``
      - in
      - 10, 10

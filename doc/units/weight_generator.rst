@@ -208,8 +208,8 @@ path gain of 1 whose path has faded to 0.7 give G = 0.7 N, the equalizer has rai
 reset and changes only in the old-gain step, which ends before the swap.
 
 While one branch is faded, the combiner passes the other one, k, alone at its factor in service F_k, so the gain in
-service is that branch's old gain times F_k / 64. When exactly one of ``faded_a`` and ``faded_b`` was set in the slot
-of the accepted freeze, the old-gain step therefore adds only the products of branch k, and the value above is
+service is that branch's old gain times F_k / 64. When exactly one branch was left out in the slot of the accepted
+freeze, by its fade flag or by the Hold after a fade, the old-gain step therefore adds only the products of branch k, and the value above is
 multiplied by F_k in a second pass of the multiplier:
 
 .. math::
@@ -217,6 +217,27 @@ multiplied by F_k in a second pass of the multiplier:
    \mathtt{ff\_rescale} \leftarrow \min(65{,}535, ((\mathtt{ff\_rescale} \gg 1) \cdot F_k) \gg 5)
 
 which leaves 0 and 65,535 as they are. A move's second run uses the flags of the same freeze.
+
+Hold after a fade
+-----------------
+
+A path that fades deeply comes back, in general, at another phase. When the acquisition branch returns, the carrier
+loop goes back to its pilot and turns the NCO by that change, which turns the other branch's taps in service against
+its signal. When the other branch returns, its own taps in service are at its old phase. Only taps estimated after
+the return combine both branches in one frame. The generator therefore holds the acquisition branch alone from the
+end of a fade of either branch until the swap of an estimate accepted after that end. ``fade_hold`` is set at the end
+of every slot in which ``faded_a`` or ``faded_b`` is set. A freeze accepted while it is set and no flag is set sets
+``hold_estimated``, and the end of the swap of that estimate (not of a move) clears ``fade_hold``. Another fade
+clears ``hold_estimated`` and starts the hold again, and segment lock off or a relock clears both. Because
+``freeze_open`` refuses every freeze for 640 slots after a fade, the estimate that ends the hold holds no pair from
+the fade.
+
+``hold_a`` is ``fade_hold`` with branch A the acquisition branch and ``hold_b`` with branch B, and the combiner drops
+the other branch while no fade flag is set. The old-gain step treats a branch dropped in this way at the accepted
+freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. The loop
+is not held on the other pilot meanwhile. The NCO must come back to the acquisition branch's frame at some point, and
+a turn after the swap would rotate both branches' new taps against their signals, while a turn before the estimate
+costs only the symbols of the turn.
 
 Tap writes and swap
 -------------------
@@ -388,6 +409,14 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 1
      - a freeze may be accepted in this slot, for both correlators
+   * - ``acquisition_branch``
+     - in
+     - 1
+     - branch of the front end's loops, 0 for A, which passes alone during a hold
+   * - ``hold_a``, ``hold_b``
+     - out
+     - 1, 1
+     - hold after a fade with branch A or branch B passing alone, for the combiner
    * - ``test_enable``
      - in
      - 1

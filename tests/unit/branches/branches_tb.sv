@@ -9,7 +9,7 @@ module branches_tb;
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
 
-  logic [103:0] slot_vectors [MAX_SLOTS];
+  logic [104:0] slot_vectors [MAX_SLOTS];
   logic [42:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
@@ -43,6 +43,9 @@ module branches_tb;
   logic        relock = 1'b0;
   logic        faded_a = 1'b0;
   logic        faded_b = 1'b0;
+  logic        acquisition_branch = 1'b0;
+  logic        hold_a;
+  logic        hold_b;
   int          current_slot = -1;
   int          next_slot = 0;
   int          idle_count = 0;
@@ -212,6 +215,7 @@ module branches_tb;
     .relock              (relock),
     .faded_a             (faded_a),
     .faded_b             (faded_b),
+    .acquisition_branch  (acquisition_branch),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -253,6 +257,8 @@ module branches_tb;
     .taps_switched       (taps_switched),
     .factor_a            (factor_a),
     .factor_b            (factor_b),
+    .hold_a              (hold_a),
+    .hold_b              (hold_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -305,6 +311,8 @@ module branches_tb;
     .taps_swapped         (taps_switched),
     .faded_a              (faded_a),
     .faded_b              (faded_b),
+    .hold_a               (hold_a),
+    .hold_b               (hold_b),
     .factor_a             (factor_a),
     .factor_b             (factor_b),
     .u                    (u),
@@ -401,7 +409,7 @@ module branches_tb;
         {derot_a_i0, derot_a_q0, derot_a_i1, derot_a_q1} <= slot_vectors[next_slot][93:54];
         {derot_b_i0, derot_b_q0, derot_b_i1, derot_b_q1} <= slot_vectors[next_slot][53:14];
         {segment_locked, symbol_index, field_sync_segment, store_freeze, relock} <= slot_vectors[next_slot][13:0];
-        {faded_a, faded_b} <= slot_vectors[next_slot][103:102];
+        {acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][104:102];
       end
     end
   end

@@ -20,13 +20,15 @@ ESTIMATE_LATENCY = 300
 # the sixth places both windows again. The extra freezes are refused: before the stores are full, while a
 # re-estimation runs, one slot before the stores have refilled, and 600 slots after a fade ends. Fades flag a branch
 # over slot ranges: across a freeze and its swap, within a field, both branches at once, and the other branch straight
-# after.
+# after. After each fade the acquisition branch (A in even_window, B in odd_window) passes alone until the swap of an
+# estimate accepted after the fade's end.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 480,
         "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS, 9450),
         "relocks": (9400,),
+        "acquisition_branch": 0,
         "fades": ((1500, 2400, "b"), (3300, 3900, "a"), (6100, 6500, "a"), (8000, 8100, "ab"), (8100, 8300, "b"),
                   (8700, 8850, "b")),
         "reestimations": (
@@ -44,6 +46,7 @@ RUNS = {
         "segment": 200,
         "extra_freezes": (1050, 1800),
         "relocks": (),
+        "acquisition_branch": 1,
         "fades": ((850, 1300, "a"), (2400, 3000, "b")),
         "reestimations": (
             (900, 3, "paths", (0, -8), False),
@@ -174,6 +177,16 @@ def fade_flags(run, slot):
     return flags
 
 
+def no_hold(model):
+    stepped = model.step
+
+    def step(slot):
+        outputs = stepped(slot)
+        model.fade_hold = 0
+        return outputs
+    return step
+
+
 def make(run_name, out_dir, planted=None):
     run = RUNS[run_name]
     rng = random.Random(run_name)
@@ -201,6 +214,9 @@ def make(run_name, out_dir, planted=None):
     if planted == "no_quiet":
         # a freeze over the end of a fade accepted, which the RTL must refuse
         branches.QUIET_SLOTS = 0
+    if planted == "no_hold":
+        # both branches combined again as soon as a fade ends, which the RTL must not do
+        model.step = no_hold(model)
     slot_lines = []
     expect_lines = []
     for slot in range(total):
@@ -224,6 +240,7 @@ def make(run_name, out_dir, planted=None):
         inputs.update(tag)
         faded = fade_flags(run, slot)
         inputs["faded_a"], inputs["faded_b"] = faded
+        inputs["acquisition_branch"] = run["acquisition_branch"]
         if planted == "swapped_fade":
             # the model keeps the faded branch, which the RTL must not
             inputs["faded_a"], inputs["faded_b"] = faded[1], faded[0]
@@ -233,13 +250,13 @@ def make(run_name, out_dir, planted=None):
         else:
             idle = 0 if rng.random() < 0.5 else rng.randrange(1, 4)
 
-        word = (faded[0] << 1 | faded[1]) << 8 | idle
+        word = (run["acquisition_branch"] << 2 | faded[0] << 1 | faded[1]) << 8 | idle
         for value in values:
             word = (word << 10) | hex_value(value, 10)
         for name, bits in (("segment_locked", 1), ("symbol_index", 10), ("field_sync_segment", 1),
                            ("store_freeze", 1), ("relock", 1)):
             word = (word << bits) | tag[name]
-        slot_lines.append(f"{word:026x}")
+        slot_lines.append(f"{word:027x}")
 
         outputs = model.step(inputs)
         word = hex_value(outputs["u"], 12)
@@ -294,7 +311,7 @@ def make(run_name, out_dir, planted=None):
 
 
 if __name__ == "__main__":
-    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"])
+    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"], ["no_hold"])
     if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in plants:
-        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill|swapped_fade|no_quiet]")
+        sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR [early_refill|swapped_fade|no_quiet|no_hold]")
     make(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)

@@ -79,5 +79,14 @@ else
   failed=$((failed + 1))
 fi
 
+for vectors in even_window odd_window; do
+  if "$python" tests/unit/branches/make_vectors.py $vectors "$build/${vectors}_no_hold" no_hold; then
+    run ${vectors}_no_hold ${vectors}_no_hold FAIL
+  else
+    echo "FAIL ${vectors}_no_hold: vectors not made"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
