@@ -878,6 +878,13 @@ relock comes a field later, and its freeze is accepted 4,489 slots after the las
 covered by the correlator and branch unit checks (a freeze refused one slot before the refill and one accepted at
 it).
 
+An acquisition antenna that returns from a fade 180 degrees from its old phase is not covered (design review G1).
+In the chip model (one path on each antenna, A 1.0 and B 0.8 at 50 degrees, 36 dB, fields of eight segments, seed
+130) the carrier lock is lost for 2.8 segments while the NCO turns back to A, the next field sync is not declared,
+and 151 to 281 decisions a segment stay wrong until the training after it, although A passes alone through the hold.
+At 90 degrees the same stream leaves no wrong decision after the turn. No bench case or unit check returns a branch
+at another phase.
+
 The acquisition antenna can fade while the chip is locked (design review A1, open). Segment lock then drops, the
 acquisition branch changes at the next pairing window end, and the next field sync relocks on the other antenna,
 10.6 segments after the fade in fields of four, and up to a field later in fields of 313 segments. The front-end
