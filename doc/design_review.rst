@@ -599,11 +599,17 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        errors end at the training of the second field sync after the return (segment 32), so in fields of 313
        segments they last one to two fields, and the symbols are sent as valid.
      - major
-     - Open. After a fade of either branch ends, the combiner passes the acquisition branch alone at its factor
-       until the next swap, whose estimate is made in the frame of that time. This costs one flop and the
-       diversity gain until that swap. In a model probe that holds ``faded_b`` so, the same streams give 434 (seed
-       130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the fade's start.
-     - none yet (a model probe)
+     - After a fade of either branch ends, the combiner passes the acquisition branch alone at its factor until
+       the swap of an estimate accepted after the end (G7 keeps that estimate clear of the fade), and the old-gain
+       step treats the branch left out like a faded one. The carrier loop goes back to the returning branch at
+       once, since a turn of the NCO after that swap would rotate the new taps of both branches. This costs two
+       flops in the weight generator and the diversity gain until that swap. In the chip model the same streams
+       give 408 (seed 130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the
+       fade's start and the rest during the NCO's turn in segments 22 and 23. At 180 degrees (seed 130) the
+       carrier lock is lost for 2.8 segments in the turn, the field sync of segment 24 is not declared, and 151 to
+       281 symbols a segment stay wrong to the end of the run (2,854 in all against 7,034), which remains open.
+     - branch unit check (holds with A and with B as the acquisition branch, released at a swap, cleared by a
+       relock; a planted model without the hold reported); ``fade_a``; the chip model on the G1 streams
    * - G2
      - The other antenna comes back from a fade at another phase. Its flag clears on the pilot's magnitude alone,
        about 100 slots after the return, and the combiner adds B again through taps made at its old phase. The G1
@@ -613,11 +619,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        comes back at its old phase, every one of them at the fade's start (F12). As in G1 the errors end at the
        training of the second field sync after the return.
      - major
-     - Open. The hold of G1 covers it, and gives 59 to 73 wrong symbols over those segments in the same probe. A
-       variant for this branch clears its flag only when its pilot also lies within the near bound of the held
-       reference, which the fallback e and l already measure, and otherwise at the next swap, so that a branch
-       that comes back at its old phase rejoins at once.
-     - none yet (a model probe)
+     - The hold of G1 covers it. In the chip model the same streams give 34 (90 degrees, seed 7) and 45 (180
+       degrees, seed 130) wrong symbols over those segments, all at the fade's start. A branch that comes back at
+       its old phase also waits for that swap, which the variant that clears the flag only when the pilot lies
+       within the near bound of the held reference would avoid. It was not taken.
+     - branch unit check; the chip model on the G2 streams
    * - G3
      - A host written for the previous register map. FF_STEP and FB_STEP held one 4-bit shift with a reset value of
        0x0008. A host that still wrote 0x0008 (or 0x000A) set an initial step of 0, and the ID register
@@ -674,11 +680,13 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        the fade the 4 kHz step gives 165 wrong symbols and the carrier lock holds, and a 5 kHz step drops it for
        1.2 segments with 213 wrong.
      - medium
-     - Open. The carrier lock is needed to declare a fade but not to keep it, so a flag that is set holds while the
-       count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs until it returns. This
-       adds a gate and no flop. In a model probe with this rule the same streams give 219 (3 kHz) and 321 (4 kHz)
-       wrong symbols after the step, and the carrier lock returns 1.2 and 1.8 segments after it dropped.
-     - none yet (a model probe)
+     - The carrier lock is needed to declare a fade of the acquisition branch but not to keep it, so a flag that is
+       set holds while the count stays at 32 or more, and a carrier lock lost meanwhile only refuses field syncs
+       until it returns. This adds a gate and no flop. In the chip model the same streams give 219 (3 kHz) and 321
+       (4 kHz) wrong symbols after the step, none after segment 21, and the carrier lock returns 1.2 and 1.8
+       segments after it dropped. The flag clears at A's return, at segment 24.6.
+     - front-end ``fade_step`` (a 4 kHz step during ``fade``, the flag held once, one relock), and a planted model
+       that needs the carrier lock to keep the flag, which the check reports; the chip model on the G6 streams
    * - G7
      - An estimate over the end of a fade of the other antenna. When B comes back within the store's span before
        the freeze, its flag has cleared at the freeze, so the old-gain step adds B's taps in service against an
@@ -692,8 +700,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        rescale is 12,401 and 359 to 404 a segment are wrong. With B back at symbol 83, or before the field-sync
        segment, no symbol after the swap is wrong. In fields of 313 segments the errors last about one field.
      - major
-     - Open. The re-estimation is skipped, and counted in ``skipped_field_syncs``, when either fade flag was set in
-       the 640 slots before the freeze, so the estimate never spans a fade's end. This takes a 10-bit count of
-       slots since the last flag. In a model probe that drops such a freeze the seed 130 stream gives 26 wrong
-       symbols over segments 18 to 31, all at the fade's start, and the taps of the field before stay in service.
-     - none yet (a model probe)
+     - A freeze is refused, and counted in ``skipped_field_syncs``, from the end of a fade flag of either branch
+       until 640 slots without a flag have passed, so the estimate never spans a fade's end. A freeze while a flag
+       is set is still taken (F9). This takes a 10-bit count of slots since the last flag and one flop for the
+       correlators. In the chip model (B out for two segments up to symbol 466 of segment 24) seeds 130 and 7 give
+       23 and 27 wrong symbols over segments 18 to 31, all at the fade's start, against 3,768 and 3,794 without the
+       rule, and the taps of the field before stay in service. With B back at symbol 250 seed 130 gives 13.
+     - branch unit check (a freeze 600 slots after a fade of B refused, and a planted model without the rule
+       reported); the chip model on the G7 streams

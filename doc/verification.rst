@@ -843,12 +843,9 @@ window the eye opens at the first training.
 A fade of one antenna while locked is flagged only after a count of 32 slots, about 75 slots into the fade, so the
 symbols at a fade's start are decided on the combined output with the faded branch's share missing: ``fade_a``
 has 16 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
-symbols is never flagged (design review F11 and F12). The review of the fade rules found these cases open: an
-antenna that returns from a fade at another phase turns the NCO or rejoins through stale taps, and leaves most
-symbols of one to two fields wrong (G1, G2); a timing jump while one antenna is faded is not noticed until it
-returns (G4); a carrier step while faded can clear the fade flag (G6); and a fade that ends inside the PN511 before
-a freeze halves the gain correction of the next swap (G7). No bench case covers them; each was shown by a model
-probe.
+symbols is never flagged (design review F11 and F12). The review of the fade rules found seven cases. G2, G3,
+G6 and G7 are mended, and G1 except for a return at 180 degrees (below). A timing jump while one antenna is faded is not noticed until it
+returns (G4, open, shown by a model probe).
 
 The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
 channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip
@@ -885,6 +882,13 @@ does not reach that wait: in ``early_freeze`` the field sync after the slip does
 relock comes a field later, and its freeze is accepted 4,489 slots after the last one (model). The refill rule is
 covered by the correlator and branch unit checks (a freeze refused one slot before the refill and one accepted at
 it).
+
+An acquisition antenna that returns from a fade 180 degrees from its old phase is not covered (design review G1).
+In the chip model (one path on each antenna, A 1.0 and B 0.8 at 50 degrees, 36 dB, fields of eight segments, seed
+130) the carrier lock is lost for 2.8 segments while the NCO turns back to A, the next field sync is not declared,
+and 151 to 281 decisions a segment stay wrong until the training after it, although A passes alone through the hold.
+At 90 degrees the same stream leaves no wrong decision after the turn. No bench case or unit check returns a branch
+at another phase.
 
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed

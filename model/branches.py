@@ -35,6 +35,10 @@ COUNT_LIMIT = 255
 # boundary 1 comes at most 315 symbols after the freeze, well before an estimate can finish
 EARLIEST_BOUNDARY = 2
 
+# A freeze is refused until the store's 640 pairs all come after the last slot with a fade flag, so no estimate spans
+# the end of a fade. While a flag is set the freeze is taken, with the old gain of the kept branch.
+QUIET_SLOTS = 640
+
 # the clear sequence after rst_n runs before the host can write the window lead, so it uses the reset value
 RESET_WINDOW_LEAD = 8
 
@@ -260,6 +264,10 @@ class Branches:
         self.swap_boundary_worst = 0
         self.skipped_field_syncs = 0
         self.window_moves = 0
+        self.quiet_slots = QUIET_SLOTS
+        # after a fade the acquisition branch passes alone until a swap of taps estimated after the fade's end
+        self.fade_hold = 0
+        self.hold_estimated = 0
 
         # windows: offsets and delays in service, the next re-estimation free to place them after a reset or relock
         self.offsets = (0, 0)
@@ -367,10 +375,18 @@ class Branches:
         # matched filters on this slot's pair
         mf = [self.filters[branch].step(pairs[branch]) for branch in range(2)]
 
+        # branches left out by the combiner: the faded one, or during a hold the one that is not the acquisition branch
+        hold_b = self.fade_hold and slot["acquisition_branch"]
+        hold_a = self.fade_hold and not slot["acquisition_branch"]
+        passed = (int(bool(slot["faded_a"] or (hold_b and not slot["faded_b"]))),
+                  int(bool(slot["faded_b"] or (hold_a and not slot["faded_a"]))))
+
         # correlator stores take the pair in cycle 11
-        accepted = self.capture(pairs[0], pairs[1], freeze)
+        faded = slot["faded_a"] or slot["faded_b"]
+        freeze_open = faded or self.quiet_slots == QUIET_SLOTS
+        accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
-            self.freeze_faded = (slot["faded_a"], slot["faded_b"])
+            self.freeze_faded = passed
             self.move = None
             self.move_ready = False
             self.reestimation()
@@ -379,7 +395,7 @@ class Branches:
         delayed = [self.mf[branch] if self.delays[branch] == 0 else self.lines[branch][self.delays[branch] - 1]
                    for branch in range(2)]
         outputs = {
-            "u": combine(delayed[0], delayed[1], (slot["faded_a"], slot["faded_b"]), self.factors),
+            "u": combine(delayed[0], delayed[1], passed, self.factors),
             "taps_swapped": self.swapped,
             "ff_rescale": self.ff_rescale,
         }
@@ -388,6 +404,7 @@ class Branches:
         # busy, boundary count, switch and relock change at the end of the slot
         if freeze and not accepted:
             self.skipped_field_syncs = min(self.skipped_field_syncs + 1, COUNT_LIMIT)
+        self.quiet_slots = 0 if faded else min(self.quiet_slots + 1, QUIET_SLOTS)
         release = False
         self.swapped = 0
         if self.switch is not None:
@@ -402,6 +419,16 @@ class Branches:
                     self.move_taps()
             else:
                 self.switch["count"] += 1
+        if not locked or slot["relock"]:
+            self.fade_hold = 0
+            self.hold_estimated = 0
+        elif faded:
+            self.fade_hold = 1
+            self.hold_estimated = 0
+        elif release and self.hold_estimated:
+            self.fade_hold = 0
+        elif accepted and self.fade_hold:
+            self.hold_estimated = 1
         if release:
             self.busy = 0
         elif self.busy and boundary:

@@ -103,6 +103,8 @@ module dfe_core #(
   logic [9:0]  tag_symbol_index;
   logic        tag_field_sync_segment;
   logic        tag_store_freeze;
+  logic        freeze_open;
+  logic        store_freeze_open;
   logic        tag_relock;
   logic        segment_locked;
   logic        field_locked;
@@ -111,6 +113,8 @@ module dfe_core #(
   logic        acquisition_branch;
   logic        faded_a;
   logic        faded_b;
+  logic        hold_a;
+  logic        hold_b;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        pwm_out;
@@ -450,6 +454,8 @@ module dfe_core #(
   );
 
   // channel estimation
+  assign store_freeze_open = tag_store_freeze & freeze_open;
+
   sync_correlator #(
     .BRANCH ("a")
   ) correlator_a (
@@ -462,7 +468,7 @@ module dfe_core #(
     .derot_q0           (derot_a_q0),
     .derot_i1           (derot_a_i1),
     .derot_q1           (derot_a_q1),
-    .store_freeze       (tag_store_freeze),
+    .store_freeze       (store_freeze_open),
     .reestimation_busy  (reestimation_busy),
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
@@ -507,7 +513,7 @@ module dfe_core #(
     .derot_q0           (derot_b_q0),
     .derot_i1           (derot_b_i1),
     .derot_q1           (derot_b_q1),
-    .store_freeze       (tag_store_freeze),
+    .store_freeze       (store_freeze_open),
     .reestimation_busy  (reestimation_busy),
     .cfg_reference_lag  (cfg_reference_lag),
     .cfg_window_lead    (cfg_window_lead),
@@ -553,6 +559,7 @@ module dfe_core #(
     .relock              (tag_relock),
     .faded_a             (faded_a),
     .faded_b             (faded_b),
+    .acquisition_branch  (acquisition_branch),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -594,6 +601,8 @@ module dfe_core #(
     .taps_switched       (taps_switched),
     .factor_a            (factor_a),
     .factor_b            (factor_b),
+    .hold_a              (hold_a),
+    .hold_b              (hold_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -601,6 +610,7 @@ module dfe_core #(
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
     .skipped_field_syncs (skipped_field_syncs),
+    .freeze_open         (freeze_open),
     .window_offsets      (window_offsets),
     .window_moves        (window_moves)
   );
@@ -726,6 +736,8 @@ module dfe_core #(
     .taps_swapped         (taps_switched),
     .faded_a              (faded_a),
     .faded_b              (faded_b),
+    .hold_a               (hold_a),
+    .hold_b               (hold_b),
     .factor_a             (factor_a),
     .factor_b             (factor_b),
     .u                    (u),

@@ -12,6 +12,7 @@ module weight_generator (
   input  logic        relock,
   input  logic        faded_a,
   input  logic        faded_b,
+  input  logic        acquisition_branch,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -55,6 +56,8 @@ module weight_generator (
   output logic        taps_switched,
   output logic [9:0]  factor_a,
   output logic [9:0]  factor_b,
+  output logic        hold_a,
+  output logic        hold_b,
 
   output logic        reestimation_busy,
   output logic [15:0] ff_rescale,
@@ -63,6 +66,7 @@ module weight_generator (
   output logic [2:0]  swap_boundary_last,
   output logic [2:0]  swap_boundary_worst,
   output logic [7:0]  skipped_field_syncs,
+  output logic        freeze_open,
   output logic [15:0] window_offsets,
   output logic [7:0]  window_moves
 );
@@ -93,6 +97,8 @@ module weight_generator (
   // the correlators' refill rule, slot ends since the last accepted freeze, 640 after reset
   localparam logic [10:0] REFILL_SLOTS = 11'd1455;
   localparam logic [10:0] RESET_SLOTS = 11'd815;
+  // slots after the last fade flag before a freeze is taken, the store's span
+  localparam logic [9:0] QUIET_SLOTS = 10'd640;
 
   // A branch's output waits D = 16 - o/2 slots. After the boundary slot T of a swap, filter b changes bank in slot
   // T + 32 - min(D_old, D_new), and both delays change for the combined output of slot T + 33.
@@ -139,6 +145,11 @@ module weight_generator (
   logic        free_run;
   logic        second;
   logic        share;
+  logic [9:0]  quiet_count;
+  logic        fade_hold;
+  logic        hold_estimated;
+  logic        passed_a;
+  logic        passed_b;
   logic        freeze_faded_a;
   logic        freeze_faded_b;
   logic        freeze_single;
@@ -255,7 +266,7 @@ module weight_generator (
   assign slot_end = slot_active && (slot_cycle == 4'd11);
   assign boundary = segment_locked && (symbol_index == 10'd0);
   // the correlators take a freeze only once their stores have refilled, and the two rules must agree
-  assign accept = slot_end && store_freeze && !reestimation_busy && (refill_count == REFILL_SLOTS);
+  assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
@@ -957,15 +968,62 @@ module weight_generator (
   assign factor_wide = reciprocal >> factor_shift;
   assign factor_value = (denominator_shifts >= FACTOR_SHIFT || factor_wide > 15'd1023) ? 10'd1023 : factor_wide[9:0];
 
-  // While one branch was faded at the freeze, the combiner passes the other alone, scaled by its factor, so the
+  // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
+  // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
+  // registered in cycle 10 for the correlators across the die.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_count <= QUIET_SLOTS;
+      freeze_open <= 1'b1;
+    end else if (slot_active && slot_cycle == 4'd10) begin
+      freeze_open <= faded_a | faded_b | (quiet_count == QUIET_SLOTS);
+    end else if (slot_end) begin
+      if (faded_a || faded_b) begin
+        quiet_count <= '0;
+      end else if (quiet_count != QUIET_SLOTS) begin
+        quiet_count <= quiet_count + 10'd1;
+      end
+    end
+  end
+
+  // After a fade of either branch ends, the acquisition branch passes alone until the swap of an estimate accepted
+  // after the end. A branch that returns at another phase turns the NCO (acquisition branch) or meets its old taps
+  // (other branch), and only taps estimated after the return combine both in one frame.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fade_hold <= 1'b0;
+      hold_estimated <= 1'b0;
+    end else if (slot_end) begin
+      if (!segment_locked || relock) begin
+        fade_hold <= 1'b0;
+        hold_estimated <= 1'b0;
+      end else if (faded_a || faded_b) begin
+        fade_hold <= 1'b1;
+        hold_estimated <= 1'b0;
+      end else if (switch_end && !switch_move && hold_estimated) begin
+        fade_hold <= 1'b0;
+      end else if (accept && fade_hold) begin
+        hold_estimated <= 1'b1;
+      end
+    end
+  end
+
+  assign hold_a = fade_hold & ~acquisition_branch;
+  assign hold_b = fade_hold & acquisition_branch;
+
+  // branches the combiner leaves out in this slot
+  assign passed_a = faded_a | (hold_b & ~faded_b);
+  assign passed_b = faded_b | (hold_a & ~faded_a);
+
+  // While one branch was left out at the freeze, the combiner passes the other alone, scaled by its factor, so the
   // old gain is taken from that branch only and the rescale is multiplied by its factor.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       freeze_faded_a <= 1'b0;
       freeze_faded_b <= 1'b0;
     end else if (accept) begin
-      freeze_faded_a <= faded_a;
-      freeze_faded_b <= faded_b;
+      freeze_faded_a <= passed_a;
+      freeze_faded_b <= passed_b;
     end
   end
 

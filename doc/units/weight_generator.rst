@@ -37,12 +37,21 @@ The tolerance of 4 keeps a window still while the strongest lag moves within one
 Sequence
 --------
 
-A field sync starts a re-estimation when its ``store_freeze`` tag meets ``reestimation_busy`` low and the
-correlators' stores have refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
+A field sync starts a re-estimation when its ``store_freeze`` tag meets ``freeze_open`` set, ``reestimation_busy``
+low and the correlators' stores refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
 datapath reset), the same rule by which the correlators accept the freeze. At the end of that slot
 ``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and stays low
-during the second run of a move. A freeze that arrives while it is high, or before the stores have refilled, is
-ignored by the correlators and counted in ``skipped_field_syncs``. The generator never reads an estimate in the
+during the second run of a move. A freeze that arrives while it is high, before the stores have refilled or while
+``freeze_open`` is clear, is ignored by the correlators and counted in ``skipped_field_syncs``.
+
+``freeze_open`` keeps an estimate from spanning the end of a fade. A 10-bit count of the slots since the last slot
+in which ``faded_a`` or ``faded_b`` was set stops at 640, the store's span, and is 640 after reset. ``freeze_open``
+is set while either flag is set or the count is at 640, so a freeze is refused from a fade's end until the store
+holds only pairs from after it, and is taken during a fade as described under the old gain. A branch that returns
+inside the PN511 would otherwise be mostly absent from the estimate while the combiner adds it at full gain, and the
+old-gain step would cut ``ff_rescale`` by that branch's share. The count changes at the end of the slot, and
+``freeze_open`` is registered in cycle 10 because it reaches both correlators, whose ``store_freeze`` is the tag
+bit and ``freeze_open`` together. The generator never reads an estimate in the
 cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 
 .. list-table::
@@ -199,8 +208,8 @@ path gain of 1 whose path has faded to 0.7 give G = 0.7 N, the equalizer has rai
 reset and changes only in the old-gain step, which ends before the swap.
 
 While one branch is faded, the combiner passes the other one, k, alone at its factor in service F_k, so the gain in
-service is that branch's old gain times F_k / 64. When exactly one of ``faded_a`` and ``faded_b`` was set in the slot
-of the accepted freeze, the old-gain step therefore adds only the products of branch k, and the value above is
+service is that branch's old gain times F_k / 64. When exactly one branch was left out in the slot of the accepted
+freeze, by its fade flag or by the Hold after a fade, the old-gain step therefore adds only the products of branch k, and the value above is
 multiplied by F_k in a second pass of the multiplier:
 
 .. math::
@@ -208,6 +217,27 @@ multiplied by F_k in a second pass of the multiplier:
    \mathtt{ff\_rescale} \leftarrow \min(65{,}535, ((\mathtt{ff\_rescale} \gg 1) \cdot F_k) \gg 5)
 
 which leaves 0 and 65,535 as they are. A move's second run uses the flags of the same freeze.
+
+Hold after a fade
+-----------------
+
+A path that fades deeply comes back, in general, at another phase. When the acquisition branch returns, the carrier
+loop goes back to its pilot and turns the NCO by that change, which turns the other branch's taps in service against
+its signal. When the other branch returns, its own taps in service are at its old phase. Only taps estimated after
+the return combine both branches in one frame. The generator therefore holds the acquisition branch alone from the
+end of a fade of either branch until the swap of an estimate accepted after that end. ``fade_hold`` is set at the end
+of every slot in which ``faded_a`` or ``faded_b`` is set. A freeze accepted while it is set and no flag is set sets
+``hold_estimated``, and the end of the swap of that estimate (not of a move) clears ``fade_hold``. Another fade
+clears ``hold_estimated`` and starts the hold again, and segment lock off or a relock clears both. Because
+``freeze_open`` refuses every freeze for 640 slots after a fade, the estimate that ends the hold holds no pair from
+the fade.
+
+``hold_a`` is ``fade_hold`` with branch A the acquisition branch and ``hold_b`` with branch B, and the combiner drops
+the other branch while no fade flag is set. The old-gain step treats a branch dropped in this way at the accepted
+freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. The loop
+is not held on the other pilot meanwhile. The NCO must come back to the acquisition branch's frame at some point, and
+a turn after the swap would rotate both branches' new taps against their signals, while a turn before the estimate
+costs only the symbols of the turn.
 
 Tap writes and swap
 -------------------
@@ -269,7 +299,8 @@ new estimates, and ``window_moves`` the moves.
      - largest boundary of any swap since reset
    * - ``skipped_field_syncs``
      - 8
-     - freezes not accepted, while busy or before the stores had refilled, stops at 255
+     - freezes not accepted, while busy, before the stores had refilled or within 640 slots after a fade flag,
+       stops at 255
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
@@ -321,7 +352,7 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
    * - ``faded_a``, ``faded_b``
      - in
      - 1, 1
-     - fade flags of the slot from the front end, taken at an accepted freeze
+     - fade flags of the slot from the front end, taken at an accepted freeze and counted for ``freeze_open``
    * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_swap_boundary``
      - in
      - 8, 5, 2
@@ -374,6 +405,18 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 10, 10
      - branch factors in service, for the combiner
+   * - ``freeze_open``
+     - out
+     - 1
+     - a freeze may be accepted in this slot, for both correlators
+   * - ``acquisition_branch``
+     - in
+     - 1
+     - branch of the front end's loops, 0 for A, which passes alone during a hold
+   * - ``hold_a``, ``hold_b``
+     - out
+     - 1, 1
+     - hold after a fade with branch A or branch B passing alone, for the combiner
    * - ``test_enable``
      - in
      - 1

@@ -9,7 +9,7 @@ module branches_tb;
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
 
-  logic [103:0] slot_vectors [MAX_SLOTS];
+  logic [104:0] slot_vectors [MAX_SLOTS];
   logic [42:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
@@ -43,6 +43,9 @@ module branches_tb;
   logic        relock = 1'b0;
   logic        faded_a = 1'b0;
   logic        faded_b = 1'b0;
+  logic        acquisition_branch = 1'b0;
+  logic        hold_a;
+  logic        hold_b;
   int          current_slot = -1;
   int          next_slot = 0;
   int          idle_count = 0;
@@ -114,6 +117,7 @@ module branches_tb;
   logic [2:0]  swap_boundary_last;
   logic [2:0]  swap_boundary_worst;
   logic [7:0]  skipped_field_syncs;
+  logic        freeze_open;
 
   logic [11:0] u;
   logic        u_segment_locked;
@@ -211,6 +215,7 @@ module branches_tb;
     .relock              (relock),
     .faded_a             (faded_a),
     .faded_b             (faded_b),
+    .acquisition_branch  (acquisition_branch),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -252,6 +257,8 @@ module branches_tb;
     .taps_switched       (taps_switched),
     .factor_a            (factor_a),
     .factor_b            (factor_b),
+    .hold_a              (hold_a),
+    .hold_b              (hold_b),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -259,6 +266,7 @@ module branches_tb;
     .swap_boundary_last  (swap_boundary_last),
     .swap_boundary_worst (swap_boundary_worst),
     .skipped_field_syncs (skipped_field_syncs),
+    .freeze_open         (freeze_open),
     .window_offsets      (window_offsets),
     .window_moves        (window_moves)
   );
@@ -303,6 +311,8 @@ module branches_tb;
     .taps_swapped         (taps_switched),
     .faded_a              (faded_a),
     .faded_b              (faded_b),
+    .hold_a               (hold_a),
+    .hold_b               (hold_b),
     .factor_a             (factor_a),
     .factor_b             (factor_b),
     .u                    (u),
@@ -314,7 +324,8 @@ module branches_tb;
   );
 
   // The correlators are replaced by a stand-in with their acceptance rule, a short fixed estimate time and their read
-  // port, which serves the estimates of the vector files four cycles after each request.
+  // port, which serves the estimates of the vector files four cycles after each request. Like the correlators in
+  // dfe_core, it sees a freeze only while the weight generator's freeze_open is set.
   // slot ends since the last accepted freeze, at most the refill count of the correlators' stores
   localparam int REFILL_SLOTS = 1455;
   localparam int RESET_SLOTS = 815;
@@ -328,7 +339,7 @@ module branches_tb;
 
   logic        accept_standin;
 
-  assign accept_standin = slot_active && slot_cycle == 4'd11 && store_freeze && !reestimation_busy
+  assign accept_standin = slot_active && slot_cycle == 4'd11 && store_freeze && freeze_open && !reestimation_busy
                           && slots_done == REFILL_SLOTS;
 
   always @(posedge clock) begin
@@ -398,7 +409,7 @@ module branches_tb;
         {derot_a_i0, derot_a_q0, derot_a_i1, derot_a_q1} <= slot_vectors[next_slot][93:54];
         {derot_b_i0, derot_b_q0, derot_b_i1, derot_b_q1} <= slot_vectors[next_slot][53:14];
         {segment_locked, symbol_index, field_sync_segment, store_freeze, relock} <= slot_vectors[next_slot][13:0];
-        {faded_a, faded_b} <= slot_vectors[next_slot][103:102];
+        {acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][104:102];
       end
     end
   end

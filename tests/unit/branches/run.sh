@@ -72,5 +72,21 @@ else
   failed=$((failed + 1))
 fi
 
+if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_no_quiet" no_quiet; then
+  run even_window_no_quiet even_window_no_quiet FAIL
+else
+  echo "FAIL even_window_no_quiet: vectors not made"
+  failed=$((failed + 1))
+fi
+
+for vectors in even_window odd_window; do
+  if "$python" tests/unit/branches/make_vectors.py $vectors "$build/${vectors}_no_hold" no_hold; then
+    run ${vectors}_no_hold ${vectors}_no_hold FAIL
+  else
+    echo "FAIL ${vectors}_no_hold: vectors not made"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
