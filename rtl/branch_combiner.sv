@@ -50,7 +50,8 @@ module branch_combiner (
   logic              single;
   logic signed [13:0] kept;
   logic [9:0]        factor;
-  logic signed [23:0] product;
+  logic signed [19:0] product_low;
+  logic signed [19:0] product_high;
   logic signed [23:0] product_rounded;
   logic signed [16:0] scaled;
   logic signed [16:0] combined;
@@ -62,7 +63,8 @@ module branch_combiner (
   assign halved = sum >>> 1;
 
   // While one branch is faded, or held out after a fade, the other passes alone, scaled by its factor (Q4.6) and
-  // halved like the sum. The product is taken in cycle 10, when the delayed outputs are already valid. The fade flags
+  // halved like the sum. The product is taken in cycle 10, when the delayed outputs are already valid, as two half
+  // products that cycle 11 adds, since one 14 x 11 multiply in cycle 10 missed setup at global route. The fade flags
   // come from the front end across the die and change only at the end of cycle 0, and the factors and holds only at
   // a slot's end, so all are registered here ahead of the multiplier, which sees the same values in cycle 10.
   always_ff @(posedge clock or negedge reset_n) begin
@@ -79,15 +81,17 @@ module branch_combiner (
 
   assign single = faded_a_q ^ faded_b_q;
   assign kept = faded_a_q ? mf_b_out : mf_a_out;
-  assign product_rounded = product + 24'sd64;
+  assign product_rounded = (24'(product_high) <<< 5) + 24'(product_low) + 24'sd64;
   assign scaled = 17'(product_rounded >>> 7);
   assign combined = single ? scaled : 17'(halved);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      product <= '0;
+      product_low <= '0;
+      product_high <= '0;
     end else if (slot_active && slot_cycle == 4'd10) begin
-      product <= kept * $signed({1'b0, factor});
+      product_low <= kept * $signed({1'b0, factor[4:0]});
+      product_high <= kept * $signed({1'b0, factor[9:5]});
     end
   end
 
