@@ -868,3 +868,43 @@ decided something is in this folder.
      - 0 router violations; DRC in the whole sign-off
      - 1,673,750 (routed)
      - 42_mended_design.rst
+   * - t31: the detector, the front end's fade rules and the step schedule, from an empty build folder
+     - 8719c08
+     - global route
+     - -0.46 (global route)
+     - -1.89
+     - +0.04 (after the tree)
+     - 0 (global route)
+     - not run
+     - 2,514,236 (after the tree)
+     - 43_fade_echo_adaptation.rst
+   * - rc16, first attempt: the freeze with the single-branch gain, from a clean clone
+     - 5d7eeb1
+     - placement, stopped
+     - -1.05 (placement)
+     - -6.65
+     - not run
+     - not run
+     - not run
+     - 2,386,022
+     - 43_fade_echo_adaptation.rst
+   * - rc16, second attempt: the combiner's flags registered
+     - 7fc1258
+     - global route, stopped
+     - -0.71 (global route)
+     - -5.65
+     - -0.09 (global route)
+     - 0 (global route)
+     - not run
+     - 2,541,748 (global route)
+     - 43_fade_echo_adaptation.rst
+   * - rc16: the combiner's product in two halves and the review's fade rules, from the same build folder
+     - 22c0738
+     - running
+     -
+     -
+     -
+     -
+     -
+     -
+     - 43_fade_echo_adaptation.rst

@@ -11,35 +11,45 @@ level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four 
 
 ## Status
 
-The chip is not signed off. The design was changed after run rc12 for seven defects found at the pins
-(`runs/42_mended_design.rst`): acquisition works from either antenna and takes a field sync only once the carrier is
-locked, a field sync off the held timing must be confirmed before it relocks, the window placement keeps each
-branch's strongest path, the noise estimate leaves out the skirts of every path, a freeze waits until the
-correlation store has refilled, and the power-grid stage joins every core supply pad to its ring.
+The chip is not signed off. After run rc15 the design was changed again, for three defects found at the pins and for
+faults that a review of those changes found (`runs/43_fade_echo_adaptation.rst`, design review F, E and G rows):
 
-The layout figures below come from run rc15: commit 27ce27c from an empty build folder through three ECO rounds,
-then the setup patch of commit b4f8909 on the third round's database, and a whole sign-off of the result
-(`make signoff` at commit b4f8909, `runs/42_mended_design.rst`). Its verdict was SIGNOFF FAIL (25 checks passed), on two items
-that the commits after it settle without changing the chip: `electrical` failed only because its pending row had
-nothing left to hold (no slew or capacitance miss remained; the row is gone in commit c034f8b), and `record`
-compared the figures with rc12's, which `signoff run --record` then rewrote from the same database (commit
-c034f8b). Partial runs at commit 1971b0e on the same database (`--only electrical,slack,record` and `--only size,placement,exceptions,constrained,record`) then passed `electrical` (28 of 28) and `record` (4 of 4 and 9 of 9 figures; wire length and power, from `routing` and `power`, were not compared again). Routing was open only on its 'tool:' row and goals on the outline; every other check passed. No whole sign-off has yet been run after commit b4f8909. Timing,
-IR drop and supply EM are met at the specification's targets. `.ci/run` passed on a clean clone of commit b4f8909
-(28 min, with a sign-off running beside it), and again on commit c034f8b (25 min). Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in
-`doc/release_notes.rst`.
+- a fade of either antenna while locked is flagged; the carrier loop then follows the other branch's pilot against a
+  held reference, the timing loop holds, and the combiner passes the other branch alone at its share of the
+  combined gain, so the lock and the soft symbols hold through the fade (`fade_a`: RELOCK_COUNT 1, 16 of 12,480
+  valid symbols wrong, where before the chip relocked a field later);
+- after a fade the returning branch waits for the swap of an estimate made after it, a freeze is refused within 640
+  slots of a fade, and a fade outlasts a loss of carrier lock;
+- the field-sync detector loads its tracker on any passing recurrence check and scores the tracked chips, so field
+  syncs are found with about 13% of the PN511 chips wrong (`echo_sync`: 6 swaps for 6 field syncs, against 3);
+- the equalizer adapts with initial steps up to the first PN511 trained after a restart and tracking steps after
+  it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
 
-Open items, each with its figure and cause in `signoff/pending` and `doc/verification.rst`:
+main holds that freeze. Its function is checked by `.ci/run` at commit 22c0738 (bench, coverage and mutants below).
+Its layout, run rc16, started from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8`) and had not
+finished when this was written, so no layout or sign-off figure of the present RTL exists yet. The layout and
+sign-off figures in the table come from run rc15 with its setup patch, the previous freeze (`make signoff` at commit
+b4f8909, `runs/42_mended_design.rst`), and describe that chip, not the present RTL. rc15's verdict was SIGNOFF FAIL
+with 25 checks passed; its two failed items, `electrical` and `record`, were settled without changing that chip
+(commit c034f8b, and partial runs at commit 1971b0e), routing was open only on its 'tool:' row and goals on the
+outline. Trial t31 (commit 8719c08) and rc16's first attempts show the new logic through placement, the tree and
+global route, and two combiner paths found there are mended in the RTL (`runs/43_fade_echo_adaptation.rst`).
+Release 1.0 (tag `v1.0`, commit 9f038a2, run rc4) is described in `doc/release_notes.rst`.
 
-- the outline goal (8,254,622 um2 against 7,450,000), set by the south pad row and the 52% utilization;
-- `make clock-skew`: `core.equalizer` has 0.201 ns of skew against the 0.20 ns target inside a unit; latest flop and
-  chip skew are met;
-- `make precursor-check`: a strong earlier path that the mended window takes in, or that lies beyond it, still
-  leaves valid segments over the bar of 54 (`far_precursor` 68.84 and 76.98, `near_precursor` 61.12 and 48.63);
-- design review A1 (a fade of the acquisition antenna while locked relocks 10.6 segments later on the other one) and
-  A8 (a pairing window that ends before carrier lock can settle the wrong pairing after a change of branch), both
-  open in `doc/design_review.rst`.
+Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
-| target | specification | measured (run rc15 with its setup patch unless named) | state |
+- the layout and whole sign-off of the present freeze (run rc16);
+- `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
+  precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
+  74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
+- design review G1 at 180 degrees (an acquisition antenna that returns from a fade in opposite phase), G4 (a timing
+  jump while one antenna is faded), G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that
+  ends before carrier lock);
+- the outline goal (rc15: 8,254,622 um2 against 7,450,000), set by the south pad row and the 52% utilization;
+- `make clock-skew` on rc15: `core.equalizer` 0.201 ns against 0.20 ns inside a unit; the next layout trims to
+  0.17 ns.
+
+| target | specification | measured: function at commit 22c0738 (`.ci/run`); layout and sign-off of run rc15 with its setup patch, the previous freeze, unless named | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
