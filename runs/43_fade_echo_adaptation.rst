@@ -119,4 +119,67 @@ Run rc16 started from a clean clone of commit 5d7eeb1 (``make signoff FLOW_THREA
 synthesis gave 81,831 cells, and placement read -1.05 ns from ``core.acquisition.pairing.branch`` through the fade
 flags and the factor select into the combiner's 14 x 11 product. The run was stopped there. Commit 7fc1258
 registers the flags and the kept branch's factor in the combiner, which the flags' timing allows bit for bit, and
-rc16 started again from that commit in the same build folder.
+rc16 started again from that commit in the same build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS (ns)
+     - worst path
+   * - placement
+     - -0.60 / -1.07
+     - ``core.weights.state[1]`` to ``core.weights.pair[62]``
+   * - clock tree
+     - -0.17 / -0.48, hold +0.04
+     - ``core.correlator_b.port_request`` to the lag store's write data
+   * - global route (0 overflow)
+     - -0.71 / -5.65, hold -0.09
+     - the weight generator's 16 x 8 product (as in rc15, -0.39 there), then the combiner's factor into its product
+       at -0.45
+
+The combiner's multiply is now two 14 x 5 products in cycle 10, added in cycle 11 (commit 22c0738), and the weight
+generator's product is the one that rc15's repair and ECO rounds closed. Before that commit the review's fade rules
+(G1, G2, G6, G7) and the step field (G3) were merged, so rc16 was stopped at detailed routing and started again at
+22c0738 in the same build folder, from synthesis.
+
+Review of the changes
+---------------------
+
+A case-by-case review of the changed documents, with model probes, gave rows G1 to G7 of ``doc/design_review.rst``.
+G2, G3, G6 and G7 are mended, and G1 except for a return at 180 degrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - case (model probe)
+     - before
+     - after
+   * - G1
+     - antenna A returns from a fade at 90 degrees (two seeds)
+     - 5,872 and 4,822 wrong
+     - 408 and 534
+   * - G1
+     - the same at 180 degrees
+     - 7,034
+     - 2,854, open
+   * - G2
+     - antenna B returns at 90 or 180 degrees
+     - 6,458 and 7,830
+     - 34 and 45
+   * - G3
+     - FF_STEP and FB_STEP written 0x0008, the former single-field value
+     - 667 to 829 wrong a segment
+     - the symbols of 0x0088, 567 and 10 wrong in the first two segments, none after
+   * - G6
+     - a carrier step of 3 and 4 kHz while A is faded
+     - 2,239 and 2,630
+     - 219 and 321
+   * - G7
+     - B's fade ends inside a PN511 before the freeze
+     - 3,768 and 3,794
+     - 23 and 27, that field sync skipped
+
+G4 (a timing jump while one antenna is faded) and G5 (the step schedule's figures in fields of 313 segments) are
+open.
