@@ -901,10 +901,11 @@ REFERENCE_LAG and WINDOW_LEAD live, so a write in between places the taps with s
 estimate. No case writes them then: ``single_path`` writes SWAP_BOUNDARY after its first swap, before the next
 freeze.
 
-``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw) catches 28 of 30
-drawn mutants over all modules and 18 of 20 in control. Sign-off proves mutants 5 and 24 (all) and 100 and 102
-(control) equivalent, and sets mutant 13 aside by its rule. Coverage reaches 98.3% of lines and 97.5% of
-branches. Two mutants are caught by cases added for them:
+``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw, ``.ci/run`` at
+commit 22c0738) catches 27 of 30 drawn mutants over all modules and 18 of 20 in control. Sign-off proves mutants 6
+and 24 (all) and 100 and 102 (control) equivalent, and sets mutant 13 aside by its rule. Coverage reaches 97.8% of
+lines and 97.1% of branches; the combiner's saturation of the single-branch output is among the lines no case
+reaches. Two mutants are caught by cases added for them:
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +926,7 @@ branches. Two mutants are caught by cases added for them:
        sum of the previous lag's and the current lag's squared real parts, which for B's earlier path lies above
        the window level, so B's window goes to offset -10 and 3,428 of 5,339 symbols differ
 
-Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
+Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
 
 .. list-table::
    :header-rows: 1
@@ -933,6 +934,9 @@ Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutan
    * - mutant
      - change
      - outcome
+   * - 5 (all)
+     - ``rtl/weight_generator.sv:337``, bit 9 of branch A's factor stuck at 0 where the factors go into service
+     - survives, see below
    * - 12 (all)
      - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
@@ -968,6 +972,12 @@ so the mutant is not equivalent. With a field sync found where the field count p
 least two segments (1,664 slots) after the last, so only a relock whose field sync is found soon after a swap
 comes inside that window. No bench case does: ``early_freeze`` relocks a field after its slip, and its freeze
 comes 4,489 slots after the last (model). The mutant stays a survivor.
+
+Mutant 5 changes branch A's factor only when A's share of the combined gain is an eighth or less (a factor of 8 or
+more in Q4.6), and the factor is used only while branch B is faded. No bench case fades the stronger antenna
+while the other carries so small a share: in ``fade_a`` the faded antenna is A. The mutant is not equivalent, and
+a case that fades a strong branch B beside a branch A of a third of its amplitude would catch it. That case is not
+yet in the bench.
 
 The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
 its time limit.
