@@ -54,10 +54,10 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
-| bench runs | all pass | 17 of 17 bench items on the RTL; 24 of 24 `gatesim` items on the netlists | met |
-| coverage | 90% of lines and branches | lines 98.3%, branches 97.5% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 78,225 (76,550 without buffers and ties, `size`) | met |
+| bench runs | all pass | 17 of 17 bench items on the RTL at 22c0738; `gatesim` 24 of 24 on rc15's netlists (previous freeze) | met on the RTL |
+| coverage | 90% of lines and branches | lines 97.8%, branches 97.1% (`coverage`, 22c0738) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw, 22c0738); the survivors are listed in `doc/verification.rst`, mutant 5 still without the case that catches it | met |
+| cells after synthesis | at most 96,000 | rc15: 78,225 (76,550 without buffers and ties, `size`); present RTL: 82,009 in rc16's synthesis (the flow's count, which gave 78,559 for rc15) | met on rc15 |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,269 um (8,254,622 um2), core 4,511,163 um2, 52% at placement, 56.1% after routing | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
 | supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 13.9% to 19.9% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
