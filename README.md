@@ -71,7 +71,7 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | supply EM at peak | under 60% of the LEF's DC limit | worst 37.4% (VDD Metal1), VSS 32.0% (`make em-check`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes | met |
 | clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.554 ns, chip skew 0.405 ns; `core.equalizer` 0.201 ns, the other 20 units 0.001 to 0.189 ns | open inside one unit |
-| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, signal layers and no net in pieces pass; `clock-skew` fails on `core.equalizer` (0.201 ns); on the RTL, the far-echo eye (`make eye-check`) passes at 50.20 and `make precursor-check` fails (below) | open on `clock-skew` and `precursor-check` |
+| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, signal layers and no net in pieces pass; `clock-skew` fails on `core.equalizer` (0.201 ns); on the present RTL (bench build at 5d7eeb1), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
