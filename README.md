@@ -45,7 +45,8 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 - design review G1 at 180 degrees (an acquisition antenna that returns from a fade in opposite phase), G4 (a timing
   jump while one antenna is faded), G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that
   ends before carrier lock);
-- the outline goal (rc15: 8,254,622 um2 against 7,450,000), set by the south pad row and the 52% utilization;
+- the outline goal (rc15: 8,254,622 um2 against 7,450,000; the present RTL places at 3,638 x 2,300 um, 8,367,400 um2),
+  set by the south pad row and the 52% utilization;
 - `make clock-skew` on rc15: `core.equalizer` 0.201 ns against 0.20 ns inside a unit; the next layout trims to
   0.17 ns.
 
