@@ -183,3 +183,30 @@ G2, G3, G6 and G7 are mended, and G1 except for a return at 180 degrees:
 
 G4 (a timing jump while one antenna is faded) and G5 (the step schedule's figures in fields of 313 segments) are
 open.
+
+Run rc16 at 22c0738
+-------------------
+
+From synthesis in the same build folder, rc16 gave 82,009 cells (the flow's count) on a die of 3,638 x 2,300 um,
+31 um taller than rc15's at the same 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS (ns)
+     - worst path
+   * - placement
+     - -0.02 / -0.03
+     - the weight generator's product
+   * - clock tree
+     - -0.00 / -0.00, hold -0.42
+     - hold from ``spi_mosi`` into ``core.spi.receive_shift[0]``, which the tree stage's hold repair left (RSZ-0064)
+   * - global route (0 overflow)
+     - -0.62 / -4.53, hold -0.05
+     - ``core.correlator_b.store.frozen`` into the engine's word count, the BIST address, then the matched filter's
+       term and the weight generator's product
+
+The combiner's paths are no longer among the worst. Detailed routing was running when this record was written; the
+ECO rounds repair setup and hold on the routed database.
+
