@@ -7,7 +7,7 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc15, the mended design](runs/final.png)
+![routed layout of run rc15, the previous freeze](runs/final.png)
 
 ## Status
 
