@@ -207,6 +207,9 @@ From synthesis in the same build folder, rc16 gave 82,009 cells (the flow's coun
      - ``core.correlator_b.store.frozen`` into the engine's word count, the BIST address, then the matched filter's
        term and the weight generator's product
 
-The combiner's paths are no longer among the worst. Detailed routing was running when this record was written; the
-ECO rounds repair setup and hold on the routed database.
+The combiner's paths are no longer among the worst. Detailed routing ended with no router violation, at -1.98 ns
+and -121.39 ns of TNS (hold -0.14 ns), against rc15's -1.40 and -27.18 ns. The worst paths are the BIST's: from
+``core.bist.bist_mode`` into its controller's clock gate (-1.98 ns) and from its state into its address (-1.54),
+then the datapath reset's recovery into correlator B (-1.22). The first ECO round was running when this record was
+written; the ECO rounds repair setup and hold on the routed database.
 

@@ -900,11 +900,11 @@ decided something is in this folder.
      - 43_fade_echo_adaptation.rst
    * - rc16: the combiner's product in two halves and the review's fade rules, from the same build folder
      - 22c0738
-     - global route; detailed routing running
-     - -0.62 (global route)
-     - -4.53
-     - -0.05 (global route)
+     - detailed routing; first ECO round running
+     - -1.98 (detailed route)
+     - -121.39
+     - -0.14 (detailed route)
      - 0 (global route)
-     - not run
+     - 0 router violations
      - 2,538,306 (after the tree)
      - 43_fade_echo_adaptation.rst
