@@ -25,7 +25,8 @@ faults that a review of those changes found (`runs/43_fade_echo_adaptation.rst`,
 - the equalizer adapts with initial steps up to the first PN511 trained after a restart and tracking steps after
   it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
 
-main holds that freeze. Its function is checked by `.ci/run` at commit 22c0738 (bench, coverage and mutants below).
+main holds that freeze. `.ci/run` passed on a clean clone of commit 0f061fb (49 min, with a layout run beside it);
+the bench, coverage and mutants figures below come from `.ci/run` at commit 22c0738, whose RTL and bench are the same.
 Its layout, run rc16, started from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8`) and had not
 finished when this was written, so no layout or sign-off figure of the present RTL exists yet. The layout and
 sign-off figures in the table come from run rc15 with its setup patch, the previous freeze (`make signoff` at commit
