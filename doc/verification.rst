@@ -215,7 +215,7 @@ describes each case. The cases are described in the stimulus section.
      - 15,706
      - 7,596
      - 5,339
-     - 1 (no later field sync is found)
+     - 2
    * - ``equal_near_precursor``
      - 15,706
      - 7,596
@@ -229,13 +229,13 @@ describes each case. The cases are described in the stimulus section.
    * - ``fade_a``
      - 37,338
      - 18,412
-     - 13,148
-     - 3 (the fade drops the lock, and the field sync after it relocks on branch B)
+     - 16,155
+     - 2
    * - ``echo_sync``
      - 43,994
      - 21,740
      - 19,483
-     - 3 (three of the six field syncs are found)
+     - 6
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
