@@ -573,6 +573,24 @@ def fade_a(seed=130):
     return case
 
 
+def fade_weak(seed=140):
+    # Acquisition follows the stronger antenna B, and the weak branch A holds an eighth or less of the combined gain,
+    # so its factor reaches 8 or more (bit 9 of Q4.6) and carries branch A alone while B is faded.
+    segments = 4
+    first = FIRST_FIELD_SYNC + 2 * segments * SEGMENT_SYMBOLS
+    outage = ((first, first + 3 * SEGMENT_SYMBOLS),)
+    branch_a = Antenna([Path(0, polar(0.3, 50))], snr_db=10)
+    branch_b = Antenna([Path(0, polar(1.0, 0))], snr_db=36, outages=outage)
+    case = Case(
+        make_stimulus(4 * segments, (branch_a, branch_b), seed, 0.5, carrier_offset=0.0, field_segments=segments),
+        {"field_segments": segments},
+        "one path on each antenna, 0.3 on A at 10 dB and 1.0 on B at 36 dB, so acquisition follows B and A's factor "
+        "is 8 or more; two fields after the lock antenna B receives its own noise alone for three segments",
+    )
+    case.status = STATUS_BITS
+    return case
+
+
 def echo_sync(seed=131):
     # An echo 30 symbols late on branch A, as in far_echo, but of 0.6 at -78 degrees, so that its quadrature part
     # turns about a tenth of the chips that the field-sync detector slices from the on-time real part. At 0.4 only
@@ -622,6 +640,7 @@ CASES = {
     "equal_far_precursor": equal_far_precursor,
     "fade_a": fade_a,
     "echo_sync": echo_sync,
+    "fade_weak": fade_weak,
 }
 
 

@@ -237,7 +237,7 @@ module kencur_dfe_tb;
     case (test)
       "workload", "headroom", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
       "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise",
-      "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync":
+      "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync", "fade_weak":
         run_case(test);
       "single_path": begin
         run_case("single_path");
@@ -273,6 +273,7 @@ module kencur_dfe_tb;
         run_case("pre_echo");
         run_case("early_branch");
         run_case("echo_noise");
+        run_case("fade_weak");
       end
       "short_fields": begin
         run_case("short_fields");
