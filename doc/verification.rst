@@ -236,6 +236,11 @@ describes each case. The cases are described in the stimulus section.
      - 21,740
      - 19,483
      - 6
+   * - ``fade_weak``
+     - 30,682
+     - 15,084
+     - 9,499
+     - 1
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
@@ -341,7 +346,7 @@ listed symbols have arrived.
        ``early_freeze`` RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, and the slicer error of every segment of
        valid symbols after the relock
    * - ``far_echo``
-     - ``far_echo``, then ``pre_echo``, ``early_branch`` and ``echo_noise``
+     - ``far_echo``, then ``pre_echo``, ``early_branch``, ``echo_noise`` and ``fade_weak``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
        and the timing loop past its positive limit with every symbol compared, and PWM_DUTY at full scale; the
        slicer error after the first training only with ``+judge_eye`` (``make eye-check``). In ``pre_echo``
@@ -350,7 +355,8 @@ listed symbols have arrived.
        alone after the second swap. In ``early_branch`` acquisition on branch B (STATUS bit 7), WINDOW_OFFSETS
        0x00EA after the first swap (branch A's window at offset -22, a delay of 27 slots), and the slicer error
        after the second swap and after the first training. In ``echo_noise`` NOISE_A_POWER and NOISE_B_POWER
-       within a factor of 1.5 of each other
+       within a factor of 1.5 of each other. In ``fade_weak`` one acquisition, on branch B, and a regular
+       ``sym_sync``, with every symbol compared while branch A alone carries the output at a factor of 8 or more
    * - ``reset_pin``
      - ``workload``
      - ``rst_n`` in mid-traffic, ``sym_valid`` low at once, then the stream again, bit exact, then ``rst_n`` in the

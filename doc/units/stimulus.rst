@@ -267,8 +267,16 @@ during a re-estimation, so that every status it expects has settled.
      - 43,994
      - branch A's echo lies 30 symbols late at -78 degrees against the main path, so that its quadrature part
        corrupts the chips that the field-sync detector slices, over six field syncs
+   * - ``fade_weak``
+     - A: 0: 0.3. B: 0: 1.0
+     - 10, 36
+     - 4
+     - 30,682
+     - acquisition follows the stronger antenna B, and branch A holds an eighth or less of the combined gain, so its
+       factor is 8 or more; two fields after the first field sync antenna B receives only its own noise for three
+       segments, and the combiner carries branch A alone at that factor
 
 The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync``,
-``fade_a`` and ``echo_sync`` uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These three have
+``fade_a``, ``echo_sync`` and ``fade_weak`` uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These four have
 none, so the carrier phase of ``early_sync``, 170 degrees, holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
 difference that the pairing detector looks for, except the path half a symbol early in ``lost_a`` and ``lost_b``.
