@@ -908,10 +908,11 @@ estimate. No case writes them then: ``single_path`` writes SWAP_BOUNDARY after i
 freeze.
 
 ``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw, ``.ci/run`` at
-commit 22c0738) catches 27 of 30 drawn mutants over all modules and 18 of 20 in control. Sign-off proves mutants 6
+commit 22c0738) catches 27 of 30 drawn mutants over all modules and 18 of 20 in control. With ``fade_weak`` added, the same
+draw (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3c993d7) catches 28 of 30 and 18 of 20. Sign-off proves mutants 6
 and 24 (all) and 100 and 102 (control) equivalent, and sets mutant 13 aside by its rule. Coverage reaches 97.8% of
 lines and 97.1% of branches; the combiner's saturation of the single-branch output is among the lines no case
-reaches. Two mutants are caught by cases added for them:
+reaches. Three mutants are caught by cases added for them:
 
 .. list-table::
    :header-rows: 1
@@ -919,6 +920,12 @@ reaches. Two mutants are caught by cases added for them:
    * - mutant
      - change
      - caught by
+   * - 5 (all)
+     - ``rtl/weight_generator.sv:337``, bit 9 of branch A's factor stuck at 0 where the factors go into service
+     - ``fade_weak`` in the ``far_echo`` run. Bit 9 is set only when branch A holds an eighth or less of the
+       combined gain, and the factor acts only while branch B is faded; in ``fade_weak`` A's factor is 732 (11.4
+       in Q4.6) while B fades for three segments, and with the bit cleared 6,383 of its 9,499 symbols differ
+       (model)
    * - 29 (all)
      - ``rtl/branch_delay.sv:30``, ``line[76]`` of branch A's delay line stuck at 1
      - ``lost_a`` in the ``snr_step`` run, and ``early_branch`` in the ``far_echo`` run (3,443 of 4,696 symbols
@@ -932,7 +939,7 @@ reaches. Two mutants are caught by cases added for them:
        sum of the previous lag's and the current lag's squared real parts, which for B's earlier path lies above
        the window level, so B's window goes to offset -10 and 3,428 of 5,339 symbols differ
 
-Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
+Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
 
 .. list-table::
    :header-rows: 1
@@ -940,9 +947,6 @@ Five survive every run of the mutated RTL that sign-off builds (``+signoff_mutan
    * - mutant
      - change
      - outcome
-   * - 5 (all)
-     - ``rtl/weight_generator.sv:337``, bit 9 of branch A's factor stuck at 0 where the factors go into service
-     - survives, see below
    * - 12 (all)
      - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
@@ -978,12 +982,6 @@ so the mutant is not equivalent. With a field sync found where the field count p
 least two segments (1,664 slots) after the last, so only a relock whose field sync is found soon after a swap
 comes inside that window. No bench case does: ``early_freeze`` relocks a field after its slip, and its freeze
 comes 4,489 slots after the last (model). The mutant stays a survivor.
-
-Mutant 5 changes branch A's factor only when A's share of the combined gain is an eighth or less (a factor of 8 or
-more in Q4.6), and the factor is used only while branch B is faded. No bench case fades the stronger antenna
-while the other carries so small a share: in ``fade_a`` the faded antenna is A. The mutant is not equivalent, and
-a case that fades a strong branch B beside a branch A of a third of its amplitude would catch it. That case is not
-yet in the bench.
 
 The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
 its time limit.

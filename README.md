@@ -26,8 +26,8 @@ faults that a review of those changes found (`runs/43_fade_echo_adaptation.rst`,
   it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
 
 main holds that freeze. `.ci/run` passed on a clean clone of commit 0f061fb (49 min, with a layout run beside it).
-Later commits add the bench case `fade_weak` (commit 3c993d7, checked by sign-off's coverage build, whose twelve runs
-all pass) and change only docs;
+Later commits add the bench case `fade_weak` (commit 3c993d7, whose coverage and mutants passed in a sign-off run of
+that commit, all twelve runs passing) and change only docs;
 the bench, coverage and mutants figures below come from `.ci/run` at commit 22c0738, whose RTL and bench are the same.
 Its layout, run rc16, started from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8`) and had not
 finished when this was written, so no layout or sign-off figure of the present RTL exists yet. The layout and
@@ -60,7 +60,7 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
 | bench runs | all pass | 17 of 17 bench items on the RTL at 22c0738; `gatesim` 24 of 24 on rc15's netlists (previous freeze) | met on the RTL |
 | coverage | 90% of lines and branches | lines 97.8%, branches 97.1% (`coverage`, 22c0738) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw, 22c0738); the survivors are listed in `doc/verification.rst`; for mutant 5 the case `fade_weak` was added after that run (all twelve runs pass with it in sign-off's coverage build), and no mutants run with it has finished | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw, 22c0738); with the case `fade_weak` added for mutant 5, 28 of 30 and 18 of 20 (`signoff run --only lock,design,bench,coverage,mutants` at 3c993d7); the survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | rc15: 78,225 (76,550 without buffers and ties, `size`); present RTL: 82,009 in rc16's synthesis (the flow's count, which gave 78,559 for rc15) | met on rc15 |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,269 um (8,254,622 um2), core 4,511,163 um2, 52% at placement, 56.1% after routing | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
