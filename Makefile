@@ -21,7 +21,7 @@ ci-function:
 	$(PYTHON) model/make_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci-flow: place check_floorplan check_floorplan_bad channels_bad
+ci-flow: place check_floorplan check_floorplan_bad channels_bad grid_place grid_bad
 	openroad -python -no_init -exit scripts/pad_sheet.py --database $(FLOW_BUILD)/place.odb --check
 
 ci-checks: synth spef_pieces_bad

@@ -27,9 +27,10 @@ inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tc
 inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_patch = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/patch.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_finish = $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt flow/finish.tcl $(FLOW_COMMON)
+inputs_grid = $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt flow/grid_clear.py
+inputs_finish = $(FLOW_BUILD)/grid.odb flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 patch finish views fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 patch grid finish views grid_place grid_bad fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -44,6 +45,7 @@ eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
 eco3: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
 patch: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
+grid: $(FLOW_BUILD)/grid.odb
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
 
@@ -65,7 +67,8 @@ $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt
 $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 $(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
+$(FLOW_BUILD)/grid.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/grid.odb
 
 # The setup patch reads the ECO rounds' sections of flow/settings.json, so its stamp takes the third round's part.
 $(FLOW_BUILD)/patch.inputs: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt FORCE
@@ -124,6 +127,21 @@ $(FLOW_BUILD)/eco3_opens.txt: $(FLOW_BUILD)/eco3.odb flow/route_opens.py
 $(FLOW_BUILD)/patch_opens.txt: $(FLOW_BUILD)/patch.odb flow/route_opens.py
 	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/patch_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/patch_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/patch_opens.log
+
+# pad straps clear of the other net's stripes on the routed database, and no short between the supplies
+$(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.inputs
+	openroad -python -no_init -exit flow/grid_clear.py $(FLOW_BUILD)/patch.odb $@ > $(FLOW_BUILD)/grid.log 2>&1 || (tail -12 $(FLOW_BUILD)/grid.log; exit 1)
+	grep -E "cut back|grid:" $(FLOW_BUILD)/grid.log
+
+# the same on the placed database, whose grid is the one that routing keeps
+grid_place: $(FLOW_BUILD)/place.odb
+	openroad -python -no_init -exit flow/grid_clear.py $< > $(FLOW_BUILD)/grid_place.log 2>&1 || (tail -12 $(FLOW_BUILD)/grid_place.log; exit 1)
+	grep -E "cut back|grid:" $(FLOW_BUILD)/grid_place.log
+
+# the supply short check must fail on a VSS box planted on a VDD stripe
+grid_bad: $(FLOW_BUILD)/place.odb
+	! openroad -python -no_init -exit flow/grid_clear.py --plant-short $< > $(FLOW_BUILD)/grid_bad.log 2>&1
+	grep -q "FAIL grid: 1 VSS shapes overlap VDD" $(FLOW_BUILD)/grid_bad.log
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode
 views: $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kencur_dfe_$(corner).lib) \

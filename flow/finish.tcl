@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/patch.odb
+read_db $build/grid.odb
 
 # no routing blockage may outlive the stage that set it
 set stray 0
@@ -9,7 +9,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 if {$stray > 0} {
-  error "$stray routing obstructions left in patch.odb"
+  error "$stray routing obstructions left in grid.odb"
 }
 
 global_connect
