@@ -135,7 +135,7 @@ Test mode and BIST
 
 Scan is entered with ``test_mode`` high, which puts every register on ``core_clk``, lets ``rst_n`` act on every
 register directly and masks the soft reset bits. The eight chains shift at 25 MHz while ``scan_en`` is high, from
-``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` to ``sym_data[7:0]``, 1,563 to 1,567 flops each in run rc15. The tester
+``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` to ``sym_data[7:0]``, 1,601 flops each in run rc16. The tester
 drives the scan inputs and ``scan_en`` 0 to 10 ns after the rising edge of ``core_clk`` and ``rst_n`` 5 to 15 ns after
 it, and reads ``sym_data`` from 21 ns after it. To leave scan, ``test_mode`` and ``scan_en`` go low with ``rst_n`` low, and the
 power-up order follows from step 3.
@@ -179,7 +179,7 @@ The budgets are at the pins with 10 pF board loads. The Liberty models give the 
      - none
      - asynchronous or static
 
-The Liberty models of run rc15's final database (with its setup patch), written by ``make views``, give these arcs at the pins. Setup and
+The Liberty models of run rc16's final database, written by ``make views``, give these arcs at the pins. Setup and
 hold are the worst over the bits of a bus, and clock-to-output times are at 10 pF, between the models' 9 and 12 pF
 points. A negative hold figure means that the input may change that long before the edge.
 
@@ -191,29 +191,29 @@ points. A negative hold figure means that the input may change that long before 
      - typical
      - fast
    * - ``adc_*_data`` setup to ``adc_clk`` rising, falling
-     - 5.66, 4.93
-     - 3.49, 3.01
-     - 2.30, 1.99
+     - 5.84, 5.09
+     - 3.62, 3.14
+     - 2.40, 2.08
    * - ``adc_*_data`` hold after ``adc_clk`` rising, falling
-     - -4.16, -3.41
-     - -2.61, -2.13
-     - -1.79, -1.48
+     - -3.67, -3.41
+     - -2.25, -2.13
+     - -1.49, -1.47
    * - ``adc_clk`` to ``sym_data``, ``sym_valid``, ``sym_sync``, latest and earliest
-     - 7.11, 6.31
-     - 4.36, 3.70
-     - 2.97, 2.45
+     - 6.89, 6.31
+     - 4.23, 3.70
+     - 2.89, 2.45
    * - ``spi_mosi``, ``spi_cs_n`` setup to ``spi_sclk`` rising
-     - 6.23, 5.89
-     - 3.72, 3.63
-     - 2.39, 2.36
+     - 6.28, 6.39
+     - 3.69, 3.81
+     - 2.33, 2.42
    * - ``spi_mosi``, ``spi_cs_n`` hold after ``spi_sclk`` rising
-     - -4.93, -4.80
-     - -2.94, -2.97
-     - -1.87, -1.95
+     - -4.82, -5.06
+     - -2.86, -3.01
+     - -1.78, -1.92
    * - ``spi_sclk`` to ``spi_miso``, latest and earliest
-     - 7.34, 6.95
-     - 4.54, 4.09
-     - 3.13, 2.72
+     - 7.41, 7.00
+     - 4.60, 4.13
+     - 3.17, 2.75
 
 Known limits
 ------------

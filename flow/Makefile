@@ -67,8 +67,12 @@ $(FLOW_BUILD)/droute.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt
 $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 $(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
-$(FLOW_BUILD)/grid.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/grid.odb
+
+# The supply grid stage reads no settings.
+$(FLOW_BUILD)/grid.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt FORCE
+	@(sha256sum $(inputs_grid); echo $(FLOW_KIT)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The setup patch reads the ECO rounds' sections of flow/settings.json, so its stamp takes the third round's part.
 $(FLOW_BUILD)/patch.inputs: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt FORCE
