@@ -202,7 +202,11 @@ east edges both run on TopMetal2 and take TopVia2 arrays on the ring, and the VS
 pad's TopMetal1 rail. A rail via is left out only where the grid already has a TopVia2 of the same net at the
 crossing, whose cuts it would overlap at an offset (TV2.a, TV2.b). The via stacks of the follow-pin rails, which end
 on TopMetal1 under the west and east ring sides, do not count, and ``scripts/check_floorplan.py`` checks that every
-strap is joined to its ring. ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
+strap is joined to its ring. A side strap is drawn at its pad's center and can land on the ring end of a TopMetal2
+stripe of the other net, as both side VSS straps did on the die of 2,300 um. The grid stage after the setup patch
+(``flow/grid_clear.py``) cuts such a stripe back to 5 um from the strap and removes its TopVia2 under the strap, so
+the stripe keeps its other ring end and its vias to the grid below. It then fails if any VSS shape overlaps VDD on
+one layer (``runs/44_rc16_signoff.rst``). ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
 straps and vias, and what sets each size.
 
 Scan chains
@@ -666,8 +670,9 @@ with the second call alone, ``core.estimate_b_data[48]`` was routed again along 
 round 29 to 30 nets took such guides, 53 to 55 mm of guides fewer; with both calls, trial t27 gave the figures in
 ``runs/41_third_eco_round.rst``.
 
-The stage ``patch`` (``flow/patch.tcl``) is the last change to the routed database, and the finish stage reads its
-``patch.odb``. Each round chooses its resizes on placement estimates of the nets that it changes, and its reroute
+The stage ``patch`` (``flow/patch.tcl``) is the last change to the routed database's cells and signal wires. The grid
+stage then cuts back supply stripes under the side pad straps (above), and the finish stage reads its
+``grid.odb``. Each round chooses its resizes on placement estimates of the nets that it changes, and its reroute
 then decides their wires: in run rc15 the third round's setup repair ended at +0.120 ns on its own view, and its
 extraction read -0.08 ns on 2 endpoints (``core.derotator_a.derot_q1[1]`` into ``core.correlator_a.store``, where an
 ``sg13g2_nand2_1`` at the far end of a 0.46 pF wire switched in 1.06 ns), which sign-off read as -0.077 ns. The
