@@ -53,31 +53,31 @@ Core supply enters only at the six VDD and six VSS pads (``sg13g2_IOPadVdd``, ``
 ring's at five IOVDD and five IOVSS pads. The core runs at 1.2 V (1.08 V at the slow corner) and the I/O ring at
 3.3 V (3.0 V at the slow corner). Every supply pad must be bonded.
 
-.. list-table:: Core supply pad currents at peak, typical corner, run rc15 with its setup patch
+.. list-table:: Core supply pad currents at peak, typical corner, run rc16
    :header-rows: 1
 
    * - pads
      - VDD (mA)
      - VSS (mA)
    * - south pair
-     - 33.76
-     - 34.50
+     - 35.32
+     - 34.85
    * - north, three pairs
-     - 24.05, 27.67, 31.67
-     - 28.06, 30.04, 29.22
+     - 24.80, 28.26, 32.12
+     - 28.74, 30.46, 29.24
    * - east pair
-     - 26.65
-     - 24.82
+     - 27.46
+     - 24.99
    * - west pair
-     - 29.73
-     - 26.87
+     - 27.65
+     - 27.34
    * - rail
-     - 173.52
-     - 173.52
+     - 175.62
+     - 175.62
 
-The currents are those of sign-off's static solution at the workload's peak, 214.95 mW
+The currents are those of sign-off's static solution at the workload's peak, 217.53 mW
 (``doc/power_integrity.rst``). A pad's current at 1.25 times peak is 1.25 times its figure. The pad ring's own
-supply (6.72 mW in the pad cells) was not analysed.
+supply (6.77 mW in the pad cells) was not analysed.
 
 Clocks
 ------
@@ -223,9 +223,11 @@ Known limits
 
    * - limit
      - effect on integration
-   * - not signed off: the die is 8,254,622 um\ :sup:`2`, over the outline goal of 7,450,000 um\ :sup:`2`, and sign-off's
-       routing-layer item counts the bond pads (run rc15 with its setup patch, ``signoff/pending``)
-     - a larger die than the outline; timing, drop, EM, DRC and LVS pass on that run
+   * - not signed off: two nets over their driver's capacitance limit and one slew miss on them, 30 clock pins over
+       150 ps at the typical corner, the die of 8,367,400 um\ :sup:`2` over the outline goal of 7,450,000 um\ :sup:`2`,
+       and sign-off's routing-layer item, which counts the bond pads (run rc16, ``signoff/pending``)
+     - a larger die than the outline; setup and hold, drop, EM, DRC and LVS pass on that run, and the misses
+       lie inside the core
    * - one extraction, scaled by 1.12 and 0.88 for the slow and fast SPEF
      - the SPEF corners follow capacitance only, as sign-off's do
    * - the Liberty models describe the package side of the pads

@@ -38,9 +38,9 @@ nor through a via of the two layers, and ``make power-report`` fails when a pad 
 Figures of the delivered layout
 -------------------------------
 
-The figures below come from run rc15 with its setup patch (``make signoff`` at commit b4f8909,
-``runs/42_mended_design.rst``). ``make em-check power-report`` read its sign-off output and final database, and the
-tables are ``build/emcheck/power/power_integrity.txt`` of that run. The window is the workload's peak, 475,716 to
+The figures below come from run rc16 (the whole sign-off on the tree of commit 533e0ea, ``runs/44_rc16_signoff.rst``).
+``make em-check power-report`` read its sign-off output and final database, and the tables are
+``build/emcheck/power/power_integrity.txt`` of that run. The window is the workload's peak, 475,716 to
 573,578 ns, where a field-sync re-estimation in both branches overlaps full-rate equalization
 (``bench_peak_start_ns`` and ``bench_peak_end_ns``).
 
@@ -51,19 +51,19 @@ tables are ``build/emcheck/power/power_integrity.txt`` of that run. The window i
      - power (mW)
      - share
    * - SRAMs
-     - 43.03
-     - 20.0%
+     - 42.95
+     - 19.7%
    * - clock network
-     - 67.60
-     - 31.4%
-   * - logic (registers 73.04, gates 24.56)
-     - 97.60
-     - 45.4%
+     - 68.52
+     - 31.5%
+   * - logic (registers 74.13, gates 25.16)
+     - 99.28
+     - 45.6%
    * - pads
-     - 6.72
+     - 6.77
      - 3.1%
-   * - total (leakage 0.025)
-     - 214.95
+   * - total (leakage 0.026)
+     - 217.53
      -
 
 .. list-table:: Static drop
@@ -74,20 +74,20 @@ tables are ``build/emcheck/power/power_integrity.txt`` of that run. The window i
      - at 1.25 times peak (limit 2%)
      - worst place
    * - VDD
-     - 0.885% (10.60 mV)
-     - 1.106% (13.25 mV)
-     - ``clkbuf_3_0_0_core.matched_filter_a.ring_clock`` at (1457.5, 630.8) um
+     - 0.948% (11.40 mV)
+     - 1.185% (14.25 mV)
+     - ``clkbuf_3_3_0_clock_tap_west1_3_net11031_regs`` at (1681.2, 925.6) um
    * - VSS
-     - 1.111% (13.30 mV)
-     - 1.389% (16.62 mV)
-     - ``clkbuf_4_6__f_clock_tap_west1_0_net10545_regs`` at (1421.5, 627.1) um
+     - 1.114% (13.40 mV)
+     - 1.392% (16.75 mV)
+     - ``eco3_clock_trim_3314186`` at (1258.1, 657.9) um
 
-Sign-off's ``ir`` check reads the same drop at peak, 0.88% on VDD and 1.11% on VSS.
+Sign-off's ``ir`` check reads the same drop at peak, 0.95% on VDD and 1.11% on VSS.
 
-.. figure:: ../runs/ir_drop_rc15.png
+.. figure:: ../runs/ir_drop_rc16.png
 
    Static drop at peak, VDD above VSS, at 10 um a pixel: the worst drop of the cell pins in each pixel, from dark
-   blue (0.01 mV) to red (13.33 mV). White squares are the bond pads that feed the rail, grey areas hold no cell pin
+   blue (0.01 mV) to red (13.36 mV). White squares are the bond pads that feed the rail, grey areas hold no cell pin
    (the SRAM rows and the pad ring).
 
 .. list-table:: Current of each core supply pad at peak
@@ -98,39 +98,39 @@ Sign-off's ``ir`` check reads the same drop at peak, 0.88% on VDD and 1.11% on V
      - share of its rail
      - at 1.25 times peak (mA)
    * - ``pad_vdd_south``
-     - 33.76
-     - 19.5%
-     - 42.20
+     - 35.32
+     - 20.1%
+     - 44.15
    * - ``pad_vdd_north_0``, ``_1``, ``_2``
-     - 24.05, 27.67, 31.67
-     - 13.9%, 15.9%, 18.3%
-     - 30.06, 34.59, 39.59
+     - 24.80, 28.26, 32.12
+     - 14.1%, 16.1%, 18.3%
+     - 31.00, 35.33, 40.15
    * - ``pad_vdd_east``
-     - 26.65
-     - 15.4%
-     - 33.31
+     - 27.46
+     - 15.6%
+     - 34.33
    * - ``pad_vdd_west``
-     - 29.73
-     - 17.1%
-     - 37.16
+     - 27.65
+     - 15.7%
+     - 34.57
    * - ``pad_vss_south``
-     - 34.50
-     - 19.9%
-     - 43.13
+     - 34.85
+     - 19.8%
+     - 43.56
    * - ``pad_vss_north_0``, ``_1``, ``_2``
-     - 28.06, 30.04, 29.22
-     - 16.2%, 17.3%, 16.8%
-     - 35.08, 37.55, 36.53
+     - 28.74, 30.46, 29.24
+     - 16.4%, 17.3%, 16.7%
+     - 35.93, 38.08, 36.55
    * - ``pad_vss_east``
-     - 24.82
-     - 14.3%
-     - 31.02
+     - 24.99
+     - 14.2%
+     - 31.23
    * - ``pad_vss_west``
-     - 26.87
-     - 15.5%
-     - 33.59
+     - 27.34
+     - 15.6%
+     - 34.17
 
-Each rail carries 173.52 mA at peak. The south pair carries 19.5% of VDD and 19.9% of VSS, the largest share of
+Each rail carries 175.62 mA at peak. The south pair carries 20.1% of VDD and 19.8% of VSS, the largest share of
 any pad.
 
 .. list-table:: Supply electromigration at peak, worst item of each layer
@@ -141,62 +141,57 @@ any pad.
      - VSS: current, size, share of the limit (ratio to 60%)
      - LEF limit
    * - Metal1
-     - 0.165 mA, 0.44 um, 37.4% (0.62)
-     - 0.141 mA, 0.44 um, 32.0% (0.53)
+     - 0.170 mA, 0.44 um, 38.7% (0.65)
+     - 0.239 mA, 0.44 um, 54.4% (0.91)
      - 1 mA/um
    * - Metal2
-     - 0.013 mA, 0.29 um, 2.3% (0.04)
-     - 0.016 mA, 0.29 um, 2.8% (0.05)
+     - 0.020 mA, 0.29 um, 3.5% (0.06)
+     - 0.022 mA, 0.29 um, 3.8% (0.06)
      - 2 mA/um
    * - Metal3
-     - 0.002 mA, 0.2 um, 0.6% (0.01)
-     - 0.003 mA, 0.2 um, 0.7% (0.01)
+     - 0.004 mA, 0.2 um, 0.9% (0.02)
+     - 0.004 mA, 0.2 um, 1.1% (0.02)
      - 2 mA/um
    * - Metal4
-     - 0.541 mA, 2.81 um, 9.6% (0.16)
-     - 0.528 mA, 2.81 um, 9.4% (0.16)
+     - 0.544 mA, 4.42 um, 6.2% (0.10)
+     - 0.491 mA, 2.81 um, 8.7% (0.15)
      - 2 mA/um
    * - Metal5
-     - 0.410 mA, 2 um, 10.2% (0.17)
-     - 0.570 mA, 2 um, 14.2% (0.24)
+     - 0.445 mA, 2 um, 11.1% (0.19)
+     - 0.397 mA, 2 um, 9.9% (0.17)
      - 2 mA/um
    * - TopMetal1
-     - 15.33 mA, 10 um, 10.2% (0.17)
-     - 34.52 mA, 10 um, 23.0% (0.38)
+     - 16.52 mA, 10 um, 11.0% (0.18)
+     - 34.87 mA, 10 um, 23.2% (0.39)
      - 15 mA/um
    * - TopMetal2
-     - 33.76 mA, 10 um, 21.1% (0.35)
-     - 26.88 mA, 10 um, 16.8% (0.28)
+     - 35.32 mA, 10 um, 22.1% (0.37)
+     - 27.36 mA, 10 um, 17.1% (0.29)
      - 16 mA/um
-   * - Via1 to Via3
-     - 0.127 mA, 14 cuts, 2.3% (0.04), 63.0% by area
-     - 0.134 mA, 14 cuts, 2.4% (0.04), 66.3% by area
-     - 0.4 mA a cut
-   * - Via4
-     - 0.306 mA, 24 cuts, 3.2% (0.05), 88.3% by area
-     - 0.134 mA, 14 cuts, 2.4% (0.04), 66.3% by area
+   * - Via1 to Via4
+     - 0.117 mA, 14 cuts, 2.1% (0.04), 58.1% by area
+     - 0.126 mA, 14 cuts, 2.2% (0.04), 62.1% by area
      - 0.4 mA a cut
    * - TopVia1
-     - 0.733 mA, 6 cuts, 8.7% (0.15), 49.5% by area
-     - 1.075 mA, 6 cuts, 12.8% (0.21), 72.5% by area
+     - 0.842 mA, 6 cuts, 10.0% (0.17), 56.8% by area
+     - 0.728 mA, 6 cuts, 8.7% (0.14), 49.1% by area
      - 1.4 mA a cut
    * - TopVia2
-     - 17.16 mA, 15 cuts, 11.4% (0.19), 14.1% by area
-     - 34.52 mA, 25 cuts, 13.8% (0.23), 17.1% by area
+     - 27.64 mA, 25 cuts, 11.1% (0.18), 13.7% by area
+     - 34.87 mA, 25 cuts, 13.9% (0.23), 17.2% by area
      - 10 mA a cut
 
-The worst Metal1 items are rail segments from (436.5, 941.2) um on VDD and from (392.3, 937.4) um on VSS. The
-worst VDD Via4 is an array on an SRAM's Metal4 pin at (1603.85, 1825.88) um, and the worst VSS TopVia1 an array on
-an SRAM strap at (3000, 1860.3) um. The worst VSS TopMetal1 segment and TopVia2 array are the south VSS pad's
-strap and its via on the ring at x = 2305 um, and the worst VDD TopMetal2 segment is the south VDD pad's strap at
-x = 2143 um.
+The worst Metal1 items are rail segments from (337.7, 911.0) um on VDD, beside the west VDD pad's rail via, and from
+(450.2, 1020.6) um on VSS, near the west VSS pad, where a 0.26 um piece of rail carries 0.239 mA. The worst VDD Metal4
+item is an SRAM's pin at (2598.76, 1877.25) um, and the worst TopVia1 arrays sit on SRAM straps at (3225, 1162.2) um
+(VDD) and (3000, 1860.6) um (VSS). The worst VSS TopMetal1 segment and TopVia2 array are the south VSS pad's strap and
+its via on the ring at x = 2305 um, and the worst VDD TopMetal2 segment is the south VDD pad's strap at x = 2143 um.
 
 The LEF gives each cut layer one ``DCCURRENTDENSITY AVERAGE`` figure without a unit. Sign-off's help reads it per
-cut, and the shares and the 60% judgement above use that reading: the worst via stands at 13.8% of its limit. Read
-per um² of cut instead (0.0361 um² for Via1 to Via4, 0.1764 um² for TopVia1, 0.81 um² for TopVia2), three kinds of
-via array stand over 60%: the Via4 arrays on the SRAMs' Metal4 pins at 88.3% (VDD), the TopVia1 arrays on the SRAMs'
-Metal5 straps at 72.5% (VSS), and the Via1 to Via4 stacks that join the Metal1 rails to the TopMetal1 straps at
-63.0% (VDD) and 66.3% (VSS).
+cut, and the shares and the 60% judgement above use that reading: the worst via stands at 13.9% of its limit. Read
+per um² of cut instead (0.0361 um² for Via1 to Via4, 0.1764 um² for TopVia1, 0.81 um² for TopVia2), the Via1 to Via4
+stacks that join the Metal1 rails to the TopMetal1 straps stand at 62.1% on VSS and 58.1% on VDD, and the TopVia1
+arrays on the SRAMs' Metal5 straps at 56.8%.
 
 What EM and IR set
 ------------------
@@ -216,48 +211,48 @@ largest top-metal share.
      - what sets it
    * - south VDD strap, TopMetal2
      - 10 um
-     - 21.1% (33.8 mA)
-     - 3.6 um
+     - 22.1% (35.3 mA)
+     - 3.7 um
      - EM, the largest VDD pad current; the strap is kept at the pad's 10 um width
    * - south VSS strap, TopMetal1
      - 10 um
-     - 23.0% (34.5 mA)
+     - 23.2% (34.9 mA)
      - 3.9 um
      - EM, the largest VSS pad current
    * - TopVia2 array of a VSS strap on the ring
      - 5 x 5 cuts (``via6_7_10000_10000_5_5_1960_1960``)
-     - 13.8% a cut, 17.1% by area
+     - 13.9% a cut, 17.2% by area
      - 6 cuts read per cut, 8 by area
      - EM at the south VSS pad
    * - core ring, TopMetal1 and TopMetal2
      - 10 um a net
-     - at most the south VSS strap's 23.0%
+     - at most the south VSS strap's 23.2%
      - 3.9 um at most
      - EM near the south pads; the ring carries at most its pad strap's current
    * - straps, TopMetal1 and TopMetal2
      - 6 um at a 90 um pitch
-     - at most 23.0%
+     - at most 23.2%
      - 2.3 um at most
-     - IR: the VSS drop of 1.111% at peak leaves 0.49% of the 1.6%
+     - IR: the VSS drop of 1.114% at peak leaves 0.49% of the 1.6%
    * - via stacks, Metal1 to TopMetal1
      - 14 cuts a layer under each TopMetal1 strap
-     - 2.4% a cut, 66.3% by area
-     - 1 cut read per cut, 16 by area
+     - 2.2% a cut, 62.1% by area
+     - 1 cut read per cut, 15 by area
      - the 90 um strap pitch, which sets each stack's share of the rail current
    * - Metal1 rails
      - 0.44 um, the row's own rail
-     - 37.4%
+     - 54.4% (VSS)
      - (fixed by the cell rows)
      - the 90 um strap pitch: a rail carries the current of up to 45 um of row to its nearest stack
    * - SRAM straps, Metal5, with TopVia1 above and Via4 to the pins
-     - 2 um at a 15 um pitch, TopVia1 6 cuts, Via4 24 cuts on the worst pin
-     - 14.2%; TopVia1 12.8% a cut, 72.5% by area; Via4 3.2% a cut, 88.3% by area
-     - 0.5 um; TopVia1 2 cuts read per cut, 8 by area; Via4 2 cuts read per cut, 36 by area
+     - 2 um at a 15 um pitch, TopVia1 6 cuts
+     - 11.1%; TopVia1 10.0% a cut, 56.8% by area; their Via4 arrays are under the rail stacks' 2.2% a cut
+     - 0.4 um; TopVia1 1 cut read per cut, 6 by area
      - the macros' pins, not EM
 
-The top-metal straps, the ring and the TopVia2 arrays stand at 23.0% of the limit or less at peak, a margin of more
-than 2.5 against 60%. Read per cut, every via stands under 14%. The Metal1 rails and, read by area, the via stacks
-and the SRAM pin arrays are the nearest to the limit. The rails and the stacks both fall when the 90 um strap pitch
+The top-metal straps, the ring and the TopVia2 arrays stand at 23.2% of the limit or less at peak, a margin of more
+than 2.5 against 60%. Read per cut, every via stands under 14%. The Metal1 rails (54.4% on VSS, a margin of 1.1) and,
+read by area, the via stacks are the nearest to the limit. The rails and the stacks both fall when the 90 um strap pitch
 is made smaller, and a finer pitch also lowers the drop, which is the figure that the peak window is most likely to
 move.
 

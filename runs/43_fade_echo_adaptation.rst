@@ -210,6 +210,6 @@ From synthesis in the same build folder, rc16 gave 82,009 cells (the flow's coun
 The combiner's paths are no longer among the worst. Detailed routing ended with no router violation, at -1.98 ns
 and -121.39 ns of TNS (hold -0.14 ns), against rc15's -1.40 and -27.18 ns. The worst paths are the BIST's: from
 ``core.bist.bist_mode`` into its controller's clock gate (-1.98 ns) and from its state into its address (-1.54),
-then the datapath reset's recovery into correlator B (-1.22). The first ECO round was running when this record was
-written; the ECO rounds repair setup and hold on the routed database.
+then the datapath reset's recovery into correlator B (-1.22). The ECO rounds, the supply short found at sign-off and
+the whole sign-off are in ``runs/44_rc16_signoff.rst``.
 

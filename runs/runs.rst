@@ -900,7 +900,7 @@ decided something is in this folder.
      - 43_fade_echo_adaptation.rst
    * - rc16: the combiner's product in two halves and the review's fade rules, from the same build folder
      - 22c0738
-     - detailed routing; first ECO round running
+     - detailed routing
      - -1.98 (detailed route)
      - -121.39
      - -0.14 (detailed route)
@@ -908,3 +908,13 @@ decided something is in this folder.
      - 0 router violations
      - 2,538,306 (after the tree)
      - 43_fade_echo_adaptation.rst
+   * - rc16 to sign-off: three ECO rounds and the setup patch, then the grid stage after a supply short
+     - 533e0ea (flow from 22c0738's RTL)
+     - whole sign-off, SIGNOFF FAIL on ``electrical`` and ``clocks``
+     - +0.002 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - 1,734,520 (routed)
+     - 44_rc16_signoff.rst
