@@ -26,12 +26,15 @@ rows):
 - the equalizer adapts with initial steps up to the first PN511 trained after a restart and tracking steps after
   it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
 
-rc16 was built from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`) through three
-ECO rounds and the setup patch. Its first whole sign-off found a VDD to VSS short on TopMetal2 where the west VSS
-pad's strap lands on a VDD stripe, so the flow gained the grid stage (commit df642b2), which cuts such stripes back
-on the routed database, and the whole sign-off ran again on the tree of commit 533e0ea (`runs/44_rc16_signoff.rst`).
-Its verdict was SIGNOFF FAIL with 25 checks passed: `clocks` and `electrical` failed, and `routing` (`top_layer`, tool) and `goals` (the outline) were open on their pending rows; the two failed items are now listed in `signoff/pending` as well. `lock` found no lock copy in that build folder, and `.ci/run`'s lock check passes. Setup and hold are met at every corner in every mode (+0.002 ns and +0.054 ns), and
-routing without shorts, LVS, DRC (0 markers), IR drop, power, gate-level simulation and the logic checks pass. Three items fail:
+rc16 was built from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`) through three ECO
+rounds and the setup patch. Its first whole sign-off found a VDD to VSS short on TopMetal2 where the west VSS pad's
+strap lands on a VDD stripe, so the flow gained the grid stage (commit df642b2), which cuts such stripes back on the
+routed database, and the whole sign-off ran again on the tree of commit 533e0ea (`runs/44_rc16_signoff.rst`). Its
+verdict was SIGNOFF FAIL with 25 checks passed: `clocks` and `electrical` failed, and `routing` (`top_layer`, tool)
+and `goals` (the outline) were open on their pending rows; the two failed items are now listed in `signoff/pending` as
+well. `lock` found no lock copy in that build folder, and `.ci/run`'s lock check passes. Setup and hold are met at
+every corner in every mode (+0.002 ns and +0.054 ns), and routing without shorts, LVS, DRC (0 markers), IR drop,
+power, gate-level simulation and the logic checks pass. Three items fail:
 
 - `electrical`: two nets from a correlator A store to the weight generator carry 625.5 and 622.7 fF against 600 fF,
   and one gate on the first sees a 2.629 ns slew against 2.507 ns;
