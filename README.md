@@ -86,7 +86,7 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | supply EM at peak | under 60% of the LEF's DC limit | worst 54.4% (VSS Metal1), VDD 38.7% (`make em-check`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes | met |
 | clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.887 ns, chip skew 0.656 ns; `core.equalizer` 0.406, `core.matched_filter_b` 0.274, `core.derotator_a` and `core.slots` 0.207, `core.weights` 0.205 ns, the other 15 units 0.002 to 0.175 ns | open |
-| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at 5d7eeb1), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
+| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at commit 9bc7cfd, the RTL of rc16), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
