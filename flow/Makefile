@@ -27,10 +27,12 @@ inputs_eco = $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute_opens.txt flow/eco.tc
 inputs_eco2 = $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_eco3 = $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt flow/eco.tcl flow/clock_trim.tcl flow/lockup.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
 inputs_patch = $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt flow/patch.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
-inputs_grid = $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt flow/grid_clear.py
+inputs_drv = $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt flow/drv.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_drv2 = $(FLOW_BUILD)/drv.odb $(FLOW_BUILD)/drv_opens.txt flow/drv.tcl flow/row_orientation.tcl flow/trunk.tcl $(FLOW_SDC) $(FLOW_COMMON)
+inputs_grid = $(FLOW_BUILD)/drv2.odb $(FLOW_BUILD)/drv2_opens.txt flow/grid_clear.py
 inputs_finish = $(FLOW_BUILD)/grid.odb flow/finish.tcl $(FLOW_COMMON)
 
-.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 patch grid finish views grid_place grid_bad fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan pdn place cts groute droute eco eco2 eco3 patch drv drv2 drv_bad grid finish views grid_place grid_bad fill_bad route_opens_bad spef_pieces spef_pieces_bad row_orientation_bad channels_bad check_floorplan check_floorplan_bad flow_clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -45,6 +47,8 @@ eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 eco2: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
 eco3: $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco3_opens.txt
 patch: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt
+drv: $(FLOW_BUILD)/drv.odb $(FLOW_BUILD)/drv_opens.txt
+drv2: $(FLOW_BUILD)/drv2.odb $(FLOW_BUILD)/drv2_opens.txt
 grid: $(FLOW_BUILD)/grid.odb
 finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 check_floorplan: $(FLOW_BUILD)/check.done
@@ -69,8 +73,16 @@ $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_reroute.txt
 $(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco2_reroute.txt
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/grid.odb
 
+# The design-rule patch reads the ECO rounds' sections of flow/settings.json, as the setup patch does.
+$(FLOW_BUILD)/drv.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt FORCE
+	@(sha256sum $(inputs_drv); echo $(FLOW_KIT); python3 flow/settings_part.py eco3) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_BUILD)/drv2.inputs: $(FLOW_BUILD)/drv.odb $(FLOW_BUILD)/drv_opens.txt FORCE
+	@(sha256sum $(inputs_drv2); echo $(FLOW_KIT); python3 flow/settings_part.py eco3) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The supply grid stage reads no settings.
-$(FLOW_BUILD)/grid.inputs: $(FLOW_BUILD)/patch.odb $(FLOW_BUILD)/patch_opens.txt FORCE
+$(FLOW_BUILD)/grid.inputs: $(FLOW_BUILD)/drv2.odb $(FLOW_BUILD)/drv2_opens.txt FORCE
 	@(sha256sum $(inputs_grid); echo $(FLOW_KIT)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -132,9 +144,28 @@ $(FLOW_BUILD)/patch_opens.txt: $(FLOW_BUILD)/patch.odb flow/route_opens.py
 	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/patch_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/patch_opens.log; exit 1)
 	tail -1 $(FLOW_BUILD)/patch_opens.log
 
+# the design-rule patch on the setup patch's database (flow/drv.tcl) and its second pass, which must leave no
+# clock net open either
+$(FLOW_BUILD)/drv2.odb: $(FLOW_BUILD)/drv2.inputs
+	DRV_PASS=2 openroad -no_init -exit flow/drv.tcl > $(FLOW_BUILD)/drv2.log 2>&1 || (tail -30 $(FLOW_BUILD)/drv2.log; exit 1)
+	tail -12 $(FLOW_BUILD)/drv2.log
+
+$(FLOW_BUILD)/drv_opens.txt: $(FLOW_BUILD)/drv.odb flow/route_opens.py
+	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/drv_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/drv_opens.log; exit 1)
+	tail -1 $(FLOW_BUILD)/drv_opens.log
+
+$(FLOW_BUILD)/drv2_opens.txt: $(FLOW_BUILD)/drv2.odb flow/route_opens.py
+	openroad -python -no_init -exit flow/route_opens.py $< $@ > $(FLOW_BUILD)/drv2_opens.log 2>&1 || (tail -5 $(FLOW_BUILD)/drv2_opens.log; exit 1)
+	tail -1 $(FLOW_BUILD)/drv2_opens.log
+
+# the limit check must fail on the setup patch's database, whose misses the design-rule patch mends
+drv_bad: $(FLOW_BUILD)/patch.odb
+	! DRV_CHECK=patch openroad -no_init -exit flow/drv.tcl > $(FLOW_BUILD)/drv_bad.log 2>&1
+	grep "FAIL drv:" $(FLOW_BUILD)/drv_bad.log
+
 # pad straps clear of the other net's stripes on the routed database, and no short between the supplies
 $(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.inputs
-	openroad -python -no_init -exit flow/grid_clear.py $(FLOW_BUILD)/patch.odb $@ > $(FLOW_BUILD)/grid.log 2>&1 || (tail -12 $(FLOW_BUILD)/grid.log; exit 1)
+	openroad -python -no_init -exit flow/grid_clear.py $(FLOW_BUILD)/drv2.odb $@ > $(FLOW_BUILD)/grid.log 2>&1 || (tail -12 $(FLOW_BUILD)/grid.log; exit 1)
 	grep -E "cut back|grid:" $(FLOW_BUILD)/grid.log
 
 # the same on the placed database, whose grid is the one that routing keeps
@@ -169,9 +200,9 @@ $(FLOW_BUILD)/views/kencur_dfe.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# no net of the last extraction, the setup patch's, in pieces
-spef_pieces: $(FLOW_BUILD)/patch.odb
-	python3 flow/spef_pieces.py $(FLOW_BUILD)/patch.spef $(FLOW_BUILD)/patch_pieces.txt
+# no net of the last extraction, the design-rule patch's second pass, in pieces
+spef_pieces: $(FLOW_BUILD)/drv2.odb
+	python3 flow/spef_pieces.py $(FLOW_BUILD)/drv2.spef $(FLOW_BUILD)/drv2_pieces.txt
 
 # the pieces check must fail on a net whose driver reaches none of its loads' nodes
 spef_pieces_bad:
