@@ -203,8 +203,8 @@ pad's TopMetal1 rail. A rail via is left out only where the grid already has a T
 crossing, whose cuts it would overlap at an offset (TV2.a, TV2.b). The via stacks of the follow-pin rails, which end
 on TopMetal1 under the west and east ring sides, do not count, and ``scripts/check_floorplan.py`` checks that every
 strap is joined to its ring. A side strap is drawn at its pad's center and can land on the ring end of a TopMetal2
-stripe of the other net, as both side VSS straps did on the die of 2,300 um. The grid stage after the setup patch
-(``flow/grid_clear.py``) cuts such a stripe back to 5 um from the strap and removes its TopVia2 under the strap, so
+stripe of the other net, as both side VSS straps did on the die of 2,300 um. The grid stage after the design-rule
+stages (``flow/grid_clear.py``) cuts such a stripe back to 5 um from the strap and removes its TopVia2 under the strap, so
 the stripe keeps its other ring end and its vias to the grid below. It then fails if any VSS shape overlaps VDD on
 one layer (``runs/44_rc16_signoff.rst``). ``doc/power_integrity.rst`` gives the currents, drops and EM shares of these
 straps and vias, and what sets each size.
@@ -670,9 +670,9 @@ with the second call alone, ``core.estimate_b_data[48]`` was routed again along 
 round 29 to 30 nets took such guides, 53 to 55 mm of guides fewer; with both calls, trial t27 gave the figures in
 ``runs/41_third_eco_round.rst``.
 
-The stage ``patch`` (``flow/patch.tcl``) is the last change to the routed database's cells and signal wires. The grid
-stage then cuts back supply stripes under the side pad straps (above), and the finish stage reads its
-``grid.odb``. Each round chooses its resizes on placement estimates of the nets that it changes, and its reroute
+The stage ``patch`` (``flow/patch.tcl``) mends setup on the routed database, and the design-rule stages ``drv`` and
+``drv2`` (below) are the last change to its cells and signal wires. The grid stage then cuts back supply stripes
+under the side pad straps (above), and the finish stage reads its ``grid.odb``. Each round chooses its resizes on placement estimates of the nets that it changes, and its reroute
 then decides their wires: in run rc15 the third round's setup repair ended at +0.120 ns on its own view, and its
 extraction read -0.08 ns on 2 endpoints (``core.derotator_a.derot_q1[1]`` into ``core.correlator_a.store``, where an
 ``sg13g2_nand2_1`` at the far end of a 0.46 pF wire switched in 1.06 ns), which sign-off read as -0.077 ns. The
@@ -685,6 +685,20 @@ every changed or moved cell are routed again with the core clock's trunk held, a
 or router violation, since it places no diode. With no endpoint under the margin it changes nothing. On rc15's
 ``eco3.odb`` it raised that gate to ``sg13g2_nand2_2``, moved 8 neighbours (largest move 34.1 um), routed 18 nets
 again with 0 violations and read +0.11 ns setup and +0.05 ns hold (``runs/42_mended_design.rst``).
+
+The design-rule stages (``flow/drv.tcl``, two passes) mend the slew and capacitance misses that the setup patch
+leaves. The third round's clock trim hangs early flops on a ``sg13g2_buf_1`` after that round's clock slew repair has
+run, and chooses it by delay alone, so in run rc16 30 register clock pins behind five such buffers read up to 215 ps
+at the typical corner, against sign-off's 150 ps. Two collar read data nets with a load 400 um away in
+``core.weights`` carried 625.5 and 622.7 fF at the slow corner, against their driver's 600 fF. Each pass reads the
+previous stage's extraction at the slow, typical and fast corners. A net with a pin over its Liberty capacitance or
+slew limit, found with 3% more capacitance, takes a ``sg13g2_buf_4`` beside its driver for its loads over 100 um
+away. The driver of each clock net with a register clock pin over 0.135 ns at the typical corner is raised one size
+at a time. The changed cells are legalized with every other cell held, their nets routed again, and antenna diodes
+placed on them as in the ECO rounds. The router's repairs round the new cells can lengthen a neighbour (on rc16's
+database the first pass took ``core.estimate_a_data[26]`` from 0.50 to 0.63 pF), so the second pass repeats the
+mend on the first pass's extraction and fails if any miss is left. ``make drv_bad`` runs the check alone on the
+setup patch's database, where it must fail.
 
 Finishing
 ---------

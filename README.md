@@ -123,9 +123,9 @@ the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FL
 | `make cases` | regenerates `tests/cases` from the model |
 | `make units` | unit checks of each unit's RTL against its model |
 | `make eye-check`, `make precursor-check` | the bench's `far_echo` eye and the valid segments of the precursor cases, judged on the RTL outside the sign-off bench |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `eco3`, `patch`, `grid`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes, any open clock net and any net that the extraction gives in pieces again, `eco2` and `eco3` do so once more on the previous round's extraction, `patch` only sizes up cells on paths still under 0.10 ns of setup slack, and `grid` cuts back each supply stripe end that a side pad's strap of the other net reaches and fails on any VSS shape over VDD; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `droute`, `eco`, `eco2`, `eco3`, `patch`, `drv`, `drv2`, `grid`, `finish` | flow stages into `build/flow`, each redone only when the content of its inputs, or of the sections of `flow/settings.json` that it reads, changes; `eco` repairs the routed database and routes its changes, any open clock net and any net that the extraction gives in pieces again, `eco2` and `eco3` do so once more on the previous round's extraction, `patch` only sizes up cells on paths still under 0.10 ns of setup slack, `drv` and `drv2` buffer the nets over their capacitance or slew limit and raise the clock buffers whose register pins exceed 0.135 ns at the typical corner, and `grid` cuts back each supply stripe end that a side pad's strap of the other net reaches and fails on any VSS shape over VDD; `finish` writes `final.odb`, `final.v` and `final.gds` with seal ring and fill |
 | `make views` | hand-off views of the routed chip into `build/flow/views`: the GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of the func, scan and bist modes (`doc/integration.rst`) |
 | `make checks` | the own simulations on `build/flow/synth.v` and the placed database |
-| `make em-check`, `final-check`, `pad-check`, `power-report`, `clock-skew`, `layer-check`, `spef_pieces` | supply EM from the sign-off run's currents; utilization, clock trunk rule and supply entry on the final database; its pads against `doc/pad_order.rst`; IR and EM figures at the peak window with a drop map into `build/emcheck/power`; the core clock's insertion delay and skew per unit on sign-off's slow extraction; no signal or clock wire or via above Metal5; no net of the ECO's extraction in pieces; `em-check-bad`, `final-check-bad`, `pad-check-bad`, `power-report-bad`, `clock-skew-bad`, `layer-check-bad`, `fill_bad`, `route_opens_bad`, `spef_pieces_bad`, `row_orientation_bad` (the ECO's check that every cell stands in its row's orientation) and `channels_bad` (placement's check that no other unit's cell stands in a correlator channel) show each own check failing on a bad input |
+| `make em-check`, `final-check`, `pad-check`, `power-report`, `clock-skew`, `layer-check`, `spef_pieces` | supply EM from the sign-off run's currents; utilization, clock trunk rule and supply entry on the final database; its pads against `doc/pad_order.rst`; IR and EM figures at the peak window with a drop map into `build/emcheck/power`; the core clock's insertion delay and skew per unit on sign-off's slow extraction; no signal or clock wire or via above Metal5; no net of the ECO's extraction in pieces; `em-check-bad`, `final-check-bad`, `pad-check-bad`, `power-report-bad`, `clock-skew-bad`, `layer-check-bad`, `fill_bad`, `route_opens_bad`, `spef_pieces_bad`, `drv_bad` (the design-rule stages' limit check on the setup patch's database), `row_orientation_bad` (the ECO's check that every cell stands in its row's orientation) and `channels_bad` (placement's check that no other unit's cell stands in a correlator channel) show each own check failing on a bad input |
 | `make pad-sheet` | regenerates `doc/pad_order.rst` from `flow/pad_order.csv` and the placed database |
 | `make signoff` | the chip from a clean checkout to GDS and the hand-off views, the full sign-off run into `build/signoff/kencur_dfe`, and every own check on the routed chip |
