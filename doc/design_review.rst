@@ -573,7 +573,23 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - Open. Training on the first and third PN63 as well gives 2.5% over the segments and 7.7% to 8.7% in the
        worst one, against 2.9% to 3.4% and 7.5% to 12.9% without it (a model probe, two seeds). It is not in the
        design, since the training stages of the interface specification end at index 514.
-     - none yet (a model probe)
+
+       A second set of model probes replayed the equalizer's captured input with variants of the adaptation, over
+       21 segments from index 515 of the first trained field-sync segment (seeds 119 and 7, or 109 and 7, and
+       four more each, fields of 4 and 313 segments). Taps fitted by least squares to the PN511 alone and set at
+       index 515 still leave 1.8% to 2.3% wrong on the channels with equal earlier paths, so no mend that trains on
+       one PN511 alone, such as replaying it several times, can meet the fitted figures. Replaying it four times
+       would also need a new 512-word SRAM and a second equalizer datapath, since the slot is 94% occupied. Taps
+       set at the restart from the correlator's estimate (a 12-tap MMSE solution on the combined response, with
+       the post-cursors as feedback taps), together with initial steps of 10 and 9 and tracking steps of 11,
+       give 1.2% mean and 1.8% worst over the valid segments of the equal channels (1.4% and 2.3% in the first
+       segment), against 0.7% and 1.2% for the least-squares floor and 4.5% and 11.1% for the present design, and
+       at most 0.3% on the channels with the weaker earlier path on B. Its cost is an estimated 1,600 to 2,900
+       cells with two to four more 16 by 16 multipliers, and it raises ``lost_a``, ``echo_sync``, ``pre_echo`` and
+       ``moving_paths`` in the bench (model). Holding decided updates from a restart to the end of the first
+       training, about two flops, takes the first segment of the 0.3 channel at 313 segments from 15.0% and
+       11.9% to 1.9% and 3.4% (G5), but leaves the twelve-symbol channel at 3.9% to 4.6%.
+     - none yet (model probes)
    * - E3
      - The tracking steps converge more slowly after the training. Clean channels settle later, and after the SNR
        step of ``snr_step`` the equalizer follows the changed noise more slowly. A feedforward tracking step of 11
