@@ -698,7 +698,9 @@ at a time. The changed cells are legalized with every other cell held, their net
 placed on them as in the ECO rounds. The router's repairs round the new cells can lengthen a neighbour (on rc16's
 database the first pass took ``core.estimate_a_data[26]`` from 0.50 to 0.63 pF), so the second pass repeats the
 mend on the first pass's extraction and fails if any miss is left. ``make drv_bad`` runs the check alone on the
-setup patch's database, where it must fail.
+setup patch's database, where it must fail. In run rc17 the two passes added three buffers and five diodes, raised
+ten trim buffers to ``sg13g2_buf_2`` and left no miss, and sign-off's ``electrical`` and ``clocks`` then passed
+(``runs/45_rc17_design_rules.rst``).
 
 Finishing
 ---------

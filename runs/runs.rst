@@ -918,3 +918,13 @@ decided something is in this folder.
      - 0 router violations, 0 DRC markers
      - 1,734,520 (routed)
      - 44_rc16_signoff.rst
+   * - rc17: rc16's database through the design-rule stages ``drv`` and ``drv2``
+     - 719acf5 (flow from 22c0738's RTL)
+     - whole sign-off, SIGNOFF FAIL on the stale ``electrical`` and ``clocks`` pending rows alone, both passing at 957ae12
+     - +0.0035 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0 (global route)
+     - 0 router violations, 0 DRC markers
+     - 1,734,619 (routed)
+     - 45_rc17_design_rules.rst

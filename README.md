@@ -7,13 +7,13 @@ double-buffered tap banks, the two matched filters are combined, and one LMS dec
 feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
 level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
 
-![routed layout of run rc16](runs/final.png)
+![routed layout of run rc17](runs/final.png)
 
 ## Status
 
-The chip is not signed off. Run rc16 lays out the present RTL freeze, which mends three defects found at the pins
-and the faults that a review of those mends found (`runs/43_fade_echo_adaptation.rst`, design review F, E and G
-rows):
+The chip is not signed off. Run rc17 is the present layout of the RTL freeze of commit 22c0738, which mends three
+defects found at the pins and the faults that a review of those mends found (`runs/43_fade_echo_adaptation.rst`,
+design review F, E and G rows):
 
 - a fade of either antenna while locked is flagged; the carrier loop then follows the other branch's pilot against a
   held reference, the timing loop holds, and the combiner passes the other branch alone at its share of the
@@ -26,34 +26,30 @@ rows):
 - the equalizer adapts with initial steps up to the first PN511 trained after a restart and tracking steps after
   it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
 
-rc16 was built from a clean clone of commit 22c0738 (`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`) through three ECO
-rounds and the setup patch. Its first whole sign-off found a VDD to VSS short on TopMetal2 where the west VSS pad's
-strap lands on a VDD stripe, so the flow gained the grid stage (commit df642b2), which cuts such stripes back on the
-routed database, and the whole sign-off ran again on the tree of commit 533e0ea (`runs/44_rc16_signoff.rst`). Its
-verdict was SIGNOFF FAIL with 25 checks passed: `clocks` and `electrical` failed, and `routing` (`top_layer`, tool)
-and `goals` (the outline) were open on their pending rows; the two failed items are now listed in `signoff/pending` as
-well. `lock` found no lock copy in that build folder, and `.ci/run`'s lock check passes. Setup and hold are met at
-every corner in every mode (+0.002 ns and +0.054 ns), and routing without shorts, LVS, DRC (0 markers), IR drop,
-power, gate-level simulation and the logic checks pass. Three items fail:
+Run rc16 built this freeze from a clean clone (`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`) through three ECO
+rounds, the setup patch and the grid stage, which cuts back supply stripes that a side pad's strap reaches
+(`runs/44_rc16_signoff.rst`). Its whole sign-off failed `electrical` (two nets over 600 fF) and `clocks` (30 clock
+pins over 150 ps at the typical corner, behind the third ECO round's clock trim buffers). Run rc17 continues rc16's
+database through the design-rule stages `drv` and `drv2` (commit 719acf5, `flow/drv.tcl`), which buffer the nets
+over their limits and raise the trim's leaf buffers (`runs/45_rc17_design_rules.rst`). Its whole sign-off on the tree
+of 719acf5 gave SIGNOFF FAIL with 25 checks passed, where `electrical` and `clocks` failed only on their stale
+pending rows ("nothing fails under the pending row"). Commit 957ae12 removes those rows, and `signoff run --only
+electrical,clocks` on rc17's final database then passes both (28 of 28 and 21 of 21, worst clock pin 129.8 ps).
+Setup and hold are met at every corner in every mode (+0.0035 ns and +0.054 ns), and routing without shorts, LVS,
+DRC (0 markers, 10,278 s), IR drop, power, gate-level simulation, the logic checks and `record` pass. `routing`
+(`top_layer`, tool) and `goals` (the outline) stay open on their pending rows, and `lock` is not applicable in that
+build folder, while `.ci/run`'s lock check passes. A whole sign-off with the present `signoff/pending` has not been
+run.
 
-- `electrical`: two nets from a correlator A store to the weight generator carry 625.5 and 622.7 fF against 600 fF,
-  and one gate on the first sees a 2.629 ns slew against 2.507 ns;
-- `clocks`: 30 of 12,809 clock pins exceed 150 ps at the typical corner (worst 215 ps), all behind five
-  `sg13g2_buf_1` cells that the third ECO round's clock trim hung on leaf nets;
-- `make clock-skew` (the floorplan's own tree targets): latest flop 2.887 ns against 2.60, chip skew 0.656 ns against
-  0.50, and five units over 0.20 ns, worst `core.equalizer` at 0.406 ns.
-
-Each is in `signoff/pending` with its cause. The next layout step is an ECO round on rc16's patch database that
-sizes the trim's leaf buffers for slew and splits the two long nets, then the grid stage and the whole sign-off.
-
-`.ci/run` passed on a clean clone of commit 533e0ea (55 min); later commits change only docs. The bench, coverage
-and mutants figures below come from that run, on the same RTL and bench as rc16. Run rc15 (commit b4f8909, the
-previous freeze, `runs/42_mended_design.rst`) and release 1.0 (tag `v1.0`, commit 9f038a2, run rc4,
-`doc/release_notes.rst`) remain described in their records.
+`.ci/run` passed on a clean clone of commit 719acf5 (59 min); later commits change only docs and `signoff/pending`.
+The bench, coverage and mutants figures below come from that run, on the same RTL and bench as rc17. Run rc15
+(commit b4f8909, the previous freeze, `runs/42_mended_design.rst`) and release 1.0 (tag `v1.0`, commit 9f038a2, run
+rc4, `doc/release_notes.rst`) remain described in their records.
 
 Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
-- rc16's `electrical`, `clocks` and `clock-skew` misses (above);
+- `make clock-skew` (the floorplan's own tree targets): latest flop 2.887 ns against 2.60, chip skew 0.656 ns against
+  0.50, and five units over 0.20 ns, worst `core.equalizer` at 0.406 ns, the same on rc16 and rc17;
 - `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
   precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
   74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
@@ -64,29 +60,29 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
   utilization;
 - sign-off's `top_layer` item, which counts the bond pads' TopMetal2 openings (tool; `make layer-check` stands in).
 
-| target | specification | measured: function at commit 533e0ea (`.ci/run`); layout and sign-off of run rc16 (whole sign-off on the tree of commit 533e0ea) unless named | state |
+| target | specification | measured: function at commit 719acf5 (`.ci/run`); layout and sign-off of run rc17 (whole sign-off on the tree of commit 719acf5) unless named | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
-| bench runs | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on rc16's synthesised and final netlists | met |
+| bench runs | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on rc17's synthesised and final netlists | met |
 | coverage | 90% of lines and branches | lines 97.9%, branches 97.1% (`coverage`) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 81,687 (80,012 without buffers and ties, `size`) | met |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
 | supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 14.1% to 20.1% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
-| setup, slow corner | 0 ns | func and bist +0.002 ns; typical +2.821, fast +4.319; scan +4.423 | met |
+| setup, slow corner | 0 ns | func and bist +0.0035 ns; typical +2.821, fast +4.319; scan +4.423 | met |
 | hold | 0 ns | +0.054 ns at fast, +0.118 typical, +0.137 slow | met |
-| slew and capacitance | Liberty and SDC limits | 2 capacitance and 1 slew miss at the slow corner (`electrical`, above) | open |
-| routing, antennas, LVS, DRC with seal ring and fill | clean | 0 rule violations, 0 shorts, no antenna over the ratio, 26 of 26 LVS items, 0 DRC markers (`drc` 3 of 3, 7,369 s); signal layers met by `make layer-check` (sign-off's `top_layer` counts the 43 bond pads, tool) | met; `top_layer` open (tool) |
-| clock slew and port register skew | 150 ps; 1.2 ns | 215.0 ps at the typical corner on 30 pins (`clocks`); 0.732 ns (`core_clk` in scan), 0.750 ns (`adc_clk`) | open on slew |
+| slew and capacitance | Liberty and SDC limits | 0 pins over at any corner (`electrical` 28 of 28, `signoff run --only electrical,clocks` at commit 957ae12 on rc17's final database) | met |
+| routing, antennas, LVS, DRC with seal ring and fill | clean | 0 rule violations, 0 shorts, no antenna over the ratio, 26 of 26 LVS items, 0 DRC markers (`drc` 3 of 3, 10,278 s); signal layers met by `make layer-check` (sign-off's `top_layer` counts the 43 bond pads, tool) | met; `top_layer` open (tool) |
+| clock slew and port register skew | 150 ps; 1.2 ns | 129.8 ps at the typical corner (`clocks` 21 of 21, the same partial run); 0.732 ns (`core_clk` in scan), 0.750 ns (`adc_clk`) | met |
 | power at peak | reported | 217.5 mW in the workload's peak window at the typical corner (`power`) | reported |
 | static IR drop at peak | 2% per rail at 1.25 times peak | VDD 1.185% and VSS 1.392% at 1.25 times (`make power-report`) | met |
 | supply EM at peak | under 60% of the LEF's DC limit | worst 54.4% (VSS Metal1), VDD 38.7% (`make em-check`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes | met |
 | clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.887 ns, chip skew 0.656 ns; `core.equalizer` 0.406, `core.matched_filter_b` 0.274, `core.derotator_a` and `core.slots` 0.207, `core.weights` 0.205 ns, the other 15 units 0.002 to 0.175 ns | open |
-| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at commit 9bc7cfd, the RTL of rc16), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
+| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at commit 9bc7cfd, the RTL of rc16 and rc17), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
