@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import concurrent.futures
 import dataclasses
 import math
+import multiprocessing
 import os
 import pathlib
 import subprocess
@@ -439,7 +441,7 @@ def run_check(check, binary, folder, corrupt):
     duty = status["pwm_high"] / max(status["pwm_cycles"], 1) * 4096 if status else 0
     print("{:8s} {:6d} lines {:6d} slots {:5.1f} s  {}  relocks {} branch {} duty {} (pin {:.0f})".format(
         check.name, len(samples), rtl_slots, seconds, " ".join(marks), model_status["relock_count"],
-        model_status["acquisition_branch"], model_status["pwm_duty"], duty))
+        model_status["acquisition_branch"], model_status["pwm_duty"], duty), flush=True)
     return errors
 
 
@@ -505,10 +507,17 @@ def planted_check(binary, folder):
     return errors
 
 
+def run_named(name, binary, folder, corrupt):
+    check = [check for check in checks() if check.name == name][0]
+    return run_check(check, binary, folder, corrupt)
+
+
 def main():
     parser = argparse.ArgumentParser(description="front end rtl against model/front_end.py, slot by slot")
     parser.add_argument("--build", default=str(ROOT / "build" / "fe" / "unit"))
     parser.add_argument("--corrupt", action="store_true", help="disturb one model input sample")
+    parser.add_argument("--only", nargs="+", metavar="CHECK", help="run only these checks (and no planted ones)")
+    parser.add_argument("--jobs", type=int, default=1, help="checks run at once, one process each")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.build)
     folder.mkdir(parents=True, exist_ok=True)
@@ -517,10 +526,21 @@ def main():
     if binary is None:
         print("FAIL front end: the bench does not build")
         return 1
-    errors = fifo_check(folder)
-    for check in checks():
-        errors += run_check(check, binary, folder, arguments.corrupt)
-    errors += planted_check(binary, folder)
+    names = [check.name for check in checks()]
+    if arguments.only:
+        unknown = [name for name in arguments.only if name not in names]
+        if unknown:
+            print("unknown checks {}".format(unknown))
+            return 1
+        names = [name for name in names if name in arguments.only]
+    errors = [] if arguments.only else fifo_check(folder)
+    context = multiprocessing.get_context("fork")
+    with concurrent.futures.ProcessPoolExecutor(max(1, arguments.jobs), mp_context=context) as pool:
+        futures = [pool.submit(run_named, name, binary, folder, arguments.corrupt) for name in names]
+        for future in futures:
+            errors += future.result()
+    if not arguments.only:
+        errors += planted_check(binary, folder)
     for error in errors[:40]:
         print(error)
     if errors:
