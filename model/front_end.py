@@ -46,22 +46,31 @@ CARRIER_LOCK_SHIFT = 2
 CARRIER_HOLD_SHIFT = 1
 CARRIER_LOCK_WINDOWS = 3
 
-# The reference of the other branch's pilot averages it over 2^REFERENCE_SHIFT slots and is scaled to 8 bits for
-# the loop. A locked slot in which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the
-# reference's, while the other branch's is at least half of it, counts the fade count up, and any other slot counts
-# it down. The acquisition branch is declared faded at a count of FADE_COUNT while the carrier is locked, and stays
-# faded while the count stays there, locked or not, and field syncs are refused from FADE_GUARD, which a fade leaves
-# for longer than the correlator store's 640 slots. The other branch is faded from an other-fade count of FADE_COUNT,
-# which counts locked slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition
-# branch's not. While either branch is faded the reference holds.
+# Each branch's pilot is also averaged over 2^REFERENCE_SHIFT slots, the other branch's in slots in which neither
+# branch is faded and the acquisition branch's only while the carrier loop locks it directly. A locked slot in
+# which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the other reference's, while the other
+# branch's is not, counts the fade count up, and any other slot counts it down. At FADE_COUNT, with the carrier
+# locked and the other branch present, the acquisition branch is faded for one slot and then handed over: the
+# other branch becomes the acquisition branch, the loop holds its pilot at the direction of its reference, and the
+# faded branch keeps a count of OTHER_FADE_LIMIT, so it stays faded until its pilot returns. Field syncs are
+# refused from FADE_GUARD. The other branch is faded from an other-fade count of FADE_COUNT, which counts locked
+# slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition branch's not.
 REFERENCE_SHIFT = 8
-REFERENCE_BITS = 8
 ERROR_BITS = 11
+VIEW_BITS = 10
 FADE_SHIFT = 3
 FADE_LIMIT = 1023
 FADE_COUNT = 32
 FADE_GUARD = 16
 OTHER_FADE_LIMIT = 127
+
+# h, the direction of a reference at a magnitude of 2^DIRECTION_SCALE, from DIRECTION_ITERATIONS vectoring steps
+# that turn a constant of 2^DIRECTION_SCALE over their gain (1.64669), kept to DIRECTION_FRACTION more bits
+DIRECTION_SCALE = 7
+DIRECTION_BITS = 8
+DIRECTION_ITERATIONS = 8
+DIRECTION_FRACTION = 6
+DIRECTION_START = 4975
 
 
 def saturate(value, bits):
@@ -151,8 +160,12 @@ class FrontEnd:
         self.carrier_windows = 0
         self.carrier_locked = 0
 
-        # the other branch's pilot averaged over 2^REFERENCE_SHIFT slots, and the fade of the acquisition branch
+        # Both branches' pilots averaged over 2^REFERENCE_SHIFT slots, the fades, and the direction h at which a
+        # handover holds the new acquisition branch's pilot.
         self.reference = (0, 0)
+        self.own_reference = (0, 0)
+        self.referenced = 0
+        self.direction = (0, 0)
         self.fade_count = 0
         self.faded = 0
         self.other_fade_count = 0
@@ -186,7 +199,6 @@ class FrontEnd:
         self.segment_fresh = 0
         self.segment_sum = 0
         self.segment_average = 0
-        self.segment_hold = 0
 
         # timing loop
         self.previous_on_time = 0
@@ -212,20 +224,28 @@ class FrontEnd:
         }
 
     def fades(self):
-        # fade flags of the acquisition branch and of the other branch, registered at the start of a slot
-        other_faded = int(bool(self.locked) and bool(self.carrier_locked) and self.other_fade_count >= FADE_COUNT)
-        faded = int(bool(self.locked) and (bool(self.carrier_locked) or bool(self.faded)) and
-                    self.fade_count >= FADE_COUNT and not other_faded)
+        # Fade flags of the acquisition branch and of the other branch, registered at the start of a slot. The
+        # acquisition branch is faded only in the slot before its handover, and the other branch's flag is kept
+        # without the carrier lock once it is set, also when it was set as the acquisition branch's.
+        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT and
+                    self.other_fade_count < FADE_COUNT)
+        other_faded = int(bool(self.locked) and self.other_fade_count >= FADE_COUNT and
+                          (bool(self.carrier_locked) or bool(self.other_faded) or bool(self.faded)))
         return faded, other_faded
 
-    def fallback_error(self, other):
-        # phase error and slicing level of the other branch's pilot against its reference, which is scaled so
-        # that its larger part lies in [64, 128)
-        length = max(ones_magnitude(value) for value in self.reference).bit_length()
-        real_ref, imag_ref = ((value << REFERENCE_BITS - 1) >> length for value in self.reference)
-        imag = other[1] * real_ref - other[0] * imag_ref
-        real = other[0] * real_ref + other[1] * imag_ref
-        return saturate(imag >> (REFERENCE_BITS - 1), ERROR_BITS), saturate(real >> REFERENCE_BITS, ERROR_BITS)
+    def frame_error(self, pilot):
+        # phase error and slicing level of the acquisition branch's pilot against h
+        real_ref, imag_ref = self.direction
+        imag = pilot[1] * real_ref - pilot[0] * imag_ref
+        real = pilot[0] * real_ref + pilot[1] * imag_ref
+        return (saturate(imag >> DIRECTION_SCALE, ERROR_BITS),
+                saturate(real >> (DIRECTION_SCALE + 1), ERROR_BITS))
+
+    def project(self, real, imag):
+        # Re(c conj h), the part of a sample along h
+        real_ref, imag_ref = self.direction
+        product = real * real_ref + imag * imag_ref + (1 << (DIRECTION_SCALE - 1))
+        return saturate(product >> DIRECTION_SCALE, VIEW_BITS)
 
     def slots(self, branch_a, branch_b, force_relock=()):
         # branch_a, branch_b: samples from the first accepted one, each (i, q) or complex; force_relock: slot numbers
@@ -265,30 +285,40 @@ class FrontEnd:
         c_i0, c_q0, c_i1, c_q1 = (presented["derot_{}_{}".format(chosen, name)] for name in ("i0", "q0", "i1", "q1"))
         o_i0, o_q0, o_i1, o_q1 = (presented["derot_{}_{}".format(other, name)] for name in ("i0", "q0", "i1", "q1"))
 
-        # Carrier loop. While the acquisition branch is faded, the loop follows the other branch's pilot against
-        # its reference, which keeps the NCO in the phase frame of the estimates in service.
+        # After a handover the loops and detectors see the acquisition branch along h, where its pilot is held.
+        if self.referenced:
+            view_i0, view_i1 = self.project(c_i0, c_q0), self.project(c_i1, c_q1)
+        else:
+            view_i0, view_i1 = c_i0, c_i1
+
+        # carrier loop, on the pilot directly or against h
         pilot_shift = self.pilot_shift
         pilot = (self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
         other = (self.other_re >> pilot_shift, self.other_im >> pilot_shift)
-        pilot_level = self.pilot_re >> (pilot_shift + 1)
-        faded, other_faded = self.fades()
-        if faded:
-            error, loop_level = self.fallback_error(other)
+        if self.referenced:
+            error, pilot_level = self.frame_error(pilot)
         else:
-            error, loop_level = pilot[1], pilot_level
+            error, pilot_level = pilot[1], self.pilot_re >> (pilot_shift + 1)
+        faded, other_faded = self.fades()
         self.faded = faded
         self.other_faded = other_faded
+        if faded:
+            # h for the handover at the end of this slot, from the other reference, which holds in this slot
+            self.direction = direction(self.reference)
 
-        # the other branch's reference follows its pilot while neither branch is faded
+        # the references follow the pilots while neither branch is faded, the own one only in direct mode
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
-        low = (self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level and
-               (magnitude(*other) << 1) >= reference_level)
-        other_low = (self.locked and (magnitude(*other) << FADE_SHIFT) < reference_level and
-                     (magnitude(*pilot) << FADE_SHIFT) >= reference_level)
+        present = (magnitude(*pilot) << FADE_SHIFT) >= reference_level
+        other_present = (magnitude(*other) << FADE_SHIFT) >= reference_level
+        low = self.locked and not present and other_present
+        other_low = self.locked and not other_present and present
         guarded = self.fade_count >= FADE_GUARD
         if not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                    for value, part in zip(self.reference, other))
+            if not self.referenced:
+                self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
+                                           for value, part in zip(self.own_reference, pilot))
 
         # pilot magnitudes of both branches summed over the pairing window
         restart = self.pairing_count == 0
@@ -306,7 +336,7 @@ class FrontEnd:
         # carrier lock from the mean phase error over a window against the mean pilot level
         first = (self.pairing_count % CARRIER_WINDOW) == 0
         self.error_sum = (0 if first else self.error_sum) + error
-        self.level_sum = (0 if first else self.level_sum) + loop_level
+        self.level_sum = (0 if first else self.level_sum) + pilot_level
         if self.pairing_count % CARRIER_WINDOW == CARRIER_WINDOW - 1:
             positive = self.level_sum > 0
             close = positive and abs(self.error_sum) <= (self.level_sum >> CARRIER_LOCK_SHIFT)
@@ -324,8 +354,8 @@ class FrontEnd:
         # pairing decision, and the choice of branch while unlocked
         slip = 0
         switch = 0
-        self.pairing_difference += abs(c_i1) - abs(c_i0)
-        self.pairing_sum += abs(c_i0) + abs(c_i1)
+        self.pairing_difference += abs(view_i1) - abs(view_i0)
+        self.pairing_sum += abs(view_i0) + abs(view_i1)
         if self.pairing_count == PAIRING_WINDOW - 1:
             if not self.locked:
                 switch = int(self.other_strength > 2 * self.main_strength)
@@ -338,17 +368,15 @@ class FrontEnd:
             self.pairing_count += 1
 
         # field sync detector on the on-time real part of the acquisition branch
-        declared = self.field_sync.step(c_i0, pilot_level)
+        declared = self.field_sync.step(view_i0, pilot_level)
 
         # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
         locked = self.locked
         index = presented["symbol_index"]
-        if presented["segment_locked"] and index == 0:
-            self.segment_hold = faded
-        if presented["segment_locked"] and index < 4 and not self.segment_hold:
+        if presented["segment_locked"] and index < 4:
             sign = 1 if index in (0, 3) else -1
             start = 0 if index == 0 else self.segment_sum
-            self.segment_sum = start + sign * c_i0
+            self.segment_sum = start + sign * view_i0
             if index == 3:
                 if self.segment_fresh:
                     self.segment_average = self.segment_sum << SEGMENT_AVERAGE_SHIFT
@@ -364,21 +392,20 @@ class FrontEnd:
                 else:
                     self.low_segments = 0
 
-        # timing loop on the acquisition branch, held while it is faded
-        if presented["segment_locked"] and not faded:
-            difference = c_i0 - self.previous_on_time
+        # timing loop on the acquisition branch
+        if presented["segment_locked"]:
+            difference = view_i0 - self.previous_on_time
             step = self.previous_mid if difference > 0 else -self.previous_mid if difference < 0 else 0
             self.timing_integrator = saturate(self.timing_integrator + step, TIMING_BITS)
             self.timing_average = self.timing_average + step - (self.timing_average >> 6)
             control = (self.timing_integrator + (self.timing_average << 4)) >> self.timing_shift
             self.duty = max(0, min(4095, 2048 + control))
-        self.previous_on_time = c_i0
-        self.previous_mid = c_i1
+        self.previous_on_time = view_i0
+        self.previous_mid = view_i1
 
         # lock and tag of the next pair
         relock = 0
-        # a faded branch whose field syncs have stopped is lost, and acquisition starts again
-        if slip or force_relock or (faded and not self.field_locked):
+        if slip or force_relock:
             locked = 0
         if slip or force_relock or switch:
             self.field_sync.restart()
@@ -452,13 +479,21 @@ class FrontEnd:
         else:
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
-        # a new acquisition branch takes over the pilot averages and locks the carrier again
-        if switch:
+        # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A
+        # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
+        handover = faded and self.locked
+        self.referenced = int(bool(self.locked) and (bool(self.referenced) or handover))
+        if switch or handover:
             self.branch ^= 1
             self.pilot_re, self.other_re = self.other_re, self.pilot_re
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
+        if switch:
             self.carrier_locked = 0
             self.carrier_windows = 0
+        if handover:
+            self.reference, self.own_reference = self.own_reference, self.reference
+            self.fade_count = self.other_fade_count
+            self.other_fade_count = OTHER_FADE_LIMIT
 
         # the fade flags of the next slot go with its pair to the combiner
         faded, other_faded = self.fades()
@@ -519,6 +554,26 @@ def magnitude(real, imag):
 def ones_magnitude(value):
     # the magnitude as the hardware takes it, one less for a negative value
     return value if value >= 0 else ~value
+
+
+def direction(reference):
+    # vectoring on the reference, a negative real part folded over by inverting both parts, while the constant
+    # turns the opposite way
+    x, y = reference
+    start = DIRECTION_START
+    if x < 0:
+        x, y, start = ~x, ~y, -start
+    real, imag = start, 0
+    for shift in range(DIRECTION_ITERATIONS):
+        if y < 0:
+            x, y = x - (y >> shift), y + (x >> shift)
+            real, imag = real + (imag >> shift), imag - (real >> shift)
+        else:
+            x, y = x + (y >> shift), y - (x >> shift)
+            real, imag = real - (imag >> shift), imag + (real >> shift)
+    half = 1 << (DIRECTION_FRACTION - 1)
+    return (saturate((real + half) >> DIRECTION_FRACTION, DIRECTION_BITS),
+            saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS))
 
 
 def as_pair(value):

@@ -47,9 +47,11 @@ module acquisition (
   logic [11:0]        duty;
   logic               other_stronger;
   logic               branch_switch;
-  logic               faded;
-  logic               other_faded;
+  logic               handover;
+  logic               lock_next;
   logic               fade_guard;
+  logic [9:0]         view_i0;
+  logic [9:0]         view_i1;
   logic [9:0]         main_i0;
   logic [9:0]         main_q0;
   logic [9:0]         main_i1;
@@ -59,8 +61,8 @@ module acquisition (
   logic [9:0]         other_i1;
   logic [9:0]         other_q1;
 
-  // The acquisition branch feeds the loops and detectors. The other branch feeds the pilot averages, and the
-  // carrier loop while the acquisition branch is faded.
+  // The acquisition branch feeds the loops, and through the carrier loop's view the detectors. The other branch
+  // feeds the pilot averages.
   assign main_i0 = acquisition_branch ? derot_b_i0 : derot_a_i0;
   assign main_q0 = acquisition_branch ? derot_b_q0 : derot_a_q0;
   assign main_i1 = acquisition_branch ? derot_b_i1 : derot_a_i1;
@@ -87,30 +89,32 @@ module acquisition (
     .proportional_shift (cfg_loop_gains[7:4]),
     .integral_shift     (cfg_loop_gains[11:8]),
     .branch_switch      (branch_switch),
+    .branch             (acquisition_branch),
     .segment_locked     (segment_locked),
+    .lock_next          (lock_next),
     .frequency          (frequency),
     .frequency_estimate (frequency_estimate),
     .pilot_level        (pilot_level),
+    .view_i0            (view_i0),
+    .view_i1            (view_i1),
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
-    .faded              (faded),
-    .other_faded        (other_faded),
+    .handover           (handover),
+    .faded_a            (faded_a),
+    .faded_b            (faded_b),
     .fade_guard         (fade_guard)
   );
-
-  // fade flags by antenna, for the combiner
-  assign faded_a = acquisition_branch ? other_faded : faded;
-  assign faded_b = acquisition_branch ? faded : other_faded;
 
   pairing_detector pairing (
     .clock           (clock),
     .reset_n         (reset_n),
     .slot_active     (slot_active),
     .slot_cycle      (slot_cycle),
-    .main_i0         (main_i0),
-    .main_i1         (main_i1),
+    .view_i0         (view_i0),
+    .view_i1         (view_i1),
     .locked          (segment_locked),
     .other_stronger  (other_stronger),
+    .handover        (handover),
     .pairing_slip    (pairing_slip),
     .pairing_settled (pairing_settled),
     .branch_switch   (branch_switch),
@@ -122,7 +126,7 @@ module acquisition (
     .reset_n     (reset_n),
     .slot_active (slot_active),
     .slot_cycle  (slot_cycle),
-    .main_i0     (main_i0),
+    .view_i0     (view_i0),
     .pilot_level (pilot_level),
     .threshold   (cfg_field_threshold),
     .restart     (restart_detector),
@@ -136,8 +140,7 @@ module acquisition (
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
     .tag_symbol_index   (tag_symbol_index),
-    .main_i0            (main_i0),
-    .faded              (faded),
+    .view_i0            (view_i0),
     .threshold          (cfg_segment_threshold),
     .lock_count         (cfg_lock_count),
     .restart            (restart_monitor),
@@ -153,7 +156,6 @@ module acquisition (
     .pairing_slip           (pairing_slip),
     .pairing_settled        (pairing_settled),
     .carrier_locked         (carrier_locked),
-    .faded                  (faded),
     .fade_guard             (fade_guard),
     .branch_switch          (branch_switch),
     .segment_lost           (segment_lost),
@@ -169,6 +171,7 @@ module acquisition (
     .tag_store_freeze       (tag_store_freeze),
     .tag_relock             (tag_relock),
     .locked                 (segment_locked),
+    .lock_next              (lock_next),
     .field_locked           (field_locked),
     .relock_count           (relock_count)
   );
@@ -179,9 +182,8 @@ module acquisition (
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
-    .main_i0            (main_i0),
-    .main_i1            (main_i1),
-    .faded              (faded),
+    .view_i0            (view_i0),
+    .view_i1            (view_i1),
     .timing_shift       (cfg_loop_gains[15:12]),
     .duty               (duty)
   );

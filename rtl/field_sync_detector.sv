@@ -3,7 +3,7 @@ module field_sync_detector (
   input  logic              reset_n,
   input  logic              slot_active,
   input  logic [3:0]        slot_cycle,
-  input  logic [9:0]        main_i0,
+  input  logic [9:0]        view_i0,
   input  logic signed [10:0] pilot_level,
   input  logic [15:0]       threshold,
   input  logic              restart,
@@ -39,7 +39,7 @@ module field_sync_detector (
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
 
   // chip decision against the pilot level
-  assign sliced = 12'($signed(main_i0)) - 12'(pilot_level);
+  assign sliced = 12'($signed(view_i0)) - 12'(pilot_level);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

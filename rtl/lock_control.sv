@@ -7,7 +7,6 @@ module lock_control (
   input  logic       pairing_slip,
   input  logic       pairing_settled,
   input  logic       carrier_locked,
-  input  logic       faded,
   input  logic       fade_guard,
   input  logic       branch_switch,
   input  logic       segment_lost,
@@ -23,6 +22,7 @@ module lock_control (
   output logic       tag_store_freeze,
   output logic       tag_relock,
   output logic       locked,
+  output logic       lock_next,
   output logic       field_locked,
   output logic [7:0] relock_count
 );
@@ -94,8 +94,7 @@ module lock_control (
   assign restart_detector = commit & (force_taken | pairing_slip | branch_switch);
 
   // lock decision
-  // a faded branch whose field syncs have stopped is lost
-  assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken & ~(faded & ~field_locked);
+  assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken;
   assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == END_SYMBOL)
                     & (tag_field_sync_segment | ~field_locked);
   assign valid = declared & pairing_settled & carrier_locked & ~fade_guard & ~pairing_slip & ~force_taken;
@@ -109,6 +108,7 @@ module lock_control (
   assign rejected = valid & ~consistent & ~replace;
   assign relock = accepted & ~consistent;
   assign locked_next = locked_kept | accepted;
+  assign lock_next = locked_next;
   assign restart_monitor = commit & relock;
 
   // next symbol index

@@ -3,10 +3,11 @@ module pairing_detector (
   input  logic       reset_n,
   input  logic       slot_active,
   input  logic [3:0] slot_cycle,
-  input  logic [9:0] main_i0,
-  input  logic [9:0] main_i1,
+  input  logic [9:0] view_i0,
+  input  logic [9:0] view_i1,
   input  logic       locked,
   input  logic       other_stronger,
+  input  logic       handover,
   output logic       pairing_slip,
   output logic       pairing_settled,
   output logic       branch_switch,
@@ -31,7 +32,8 @@ module pairing_detector (
   logic               decide;
   logic               slot_ending;
 
-  // stage strobes decoded a cycle ahead, off the sequencer's counter
+  // stage strobes decoded a cycle ahead, off the sequencer's counter, from cycle 3 when the view's middle sample is
+  // in
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage_1 <= 1'b0;
@@ -39,9 +41,9 @@ module pairing_detector (
       stage_3 <= 1'b0;
       stage_7 <= 1'b0;
     end else begin
-      stage_1 <= slot_active & (slot_cycle == 4'd0);
-      stage_2 <= slot_active & (slot_cycle == 4'd1);
-      stage_3 <= slot_active & (slot_cycle == 4'd2);
+      stage_1 <= slot_active & (slot_cycle == 4'd2);
+      stage_2 <= slot_active & (slot_cycle == 4'd3);
+      stage_3 <= slot_active & (slot_cycle == 4'd4);
       stage_7 <= slot_active & (slot_cycle == 4'd6);
     end
   end
@@ -49,8 +51,8 @@ module pairing_detector (
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
 
   // on-time magnitudes of the real part
-  assign magnitude_0 = main_i0[9] ? 10'(-main_i0) : main_i0;
-  assign magnitude_1 = main_i1[9] ? 10'(-main_i1) : main_i1;
+  assign magnitude_0 = view_i0[9] ? 10'(-view_i0) : view_i0;
+  assign magnitude_1 = view_i1[9] ? 10'(-view_i1) : view_i1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -124,11 +126,11 @@ module pairing_detector (
     end
   end
 
-  // acquisition branch, 0 for a and 1 for b
+  // acquisition branch, 0 for a and 1 for b, changed by the window while unlocked or by a handover while locked
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       branch <= 1'b0;
-    end else if (slot_ending && branch_switch) begin
+    end else if (slot_ending && (branch_switch || handover)) begin
       branch <= ~branch;
     end
   end

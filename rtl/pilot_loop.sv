@@ -15,14 +15,19 @@ module pilot_loop (
   input  logic [3:0]         proportional_shift,
   input  logic [3:0]         integral_shift,
   input  logic               branch_switch,
+  input  logic               branch,
   input  logic               segment_locked,
+  input  logic               lock_next,
   output logic [27:0]        frequency,
   output logic [27:0]        frequency_estimate,
   output logic signed [10:0] pilot_level,
+  output logic [9:0]         view_i0,
+  output logic [9:0]         view_i1,
   output logic               carrier_locked,
   output logic               other_stronger,
-  output logic               faded,
-  output logic               other_faded,
+  output logic               handover,
+  output logic               faded_a,
+  output logic               faded_b,
   output logic               fade_guard
 );
 
@@ -73,15 +78,8 @@ module pilot_loop (
   logic               slot_ending;
   logic signed [18:0] reference_real;
   logic signed [18:0] reference_imag;
-  logic [18:0]        reference_real_magnitude;
-  logic [18:0]        reference_imag_magnitude;
-  logic [18:0]        reference_largest;
-  logic [4:0]         reference_length;
-  logic [4:0]         reference_length_next;
-  logic signed [25:0] reference_source;
-  logic signed [7:0]  reference_scaled;
-  logic signed [7:0]  scaled_real;
-  logic signed [7:0]  scaled_imag;
+  logic signed [18:0] own_real;
+  logic signed [18:0] own_imag;
   logic signed [10:0] reference_leak_real;
   logic signed [10:0] reference_leak_imag;
   logic [10:0]        reference_level_real;
@@ -93,28 +91,66 @@ module pilot_loop (
   logic               main_low;
   logic               fade_low;
   logic [9:0]         fade_count;
+  logic [9:0]         fade_count_next;
   logic               main_present;
   logic               other_low;
   logic [6:0]         other_count;
+  logic [6:0]         other_count_next;
+  logic               faded;
+  logic               other_faded;
+  logic               faded_next;
+  logic               other_faded_next;
+  logic               referenced;
+  logic               swap;
+  logic               own_update;
+  logic               reference_update;
   logic signed [10:0] part;
   logic signed [7:0]  part_reference;
   logic signed [18:0] product;
   logic signed [18:0] reference_operand;
   logic signed [18:0] reference_next;
   logic signed [19:0] accumulated;
-  logic signed [19:0] fallback_sum;
-  logic signed [12:0] fallback_imag_shifted;
-  logic signed [11:0] fallback_real_shifted;
-  logic signed [10:0] fallback_error;
-  logic signed [10:0] fallback_level;
-  logic signed [10:0] loop_level;
-  logic               fallback_5;
-  logic               fallback_6;
-  logic               fallback_7;
-  logic               fallback_8;
-  logic               fallback_9;
-  logic               fallback_10;
-  logic               fallback_11;
+  logic signed [19:0] frame_sum;
+  logic signed [12:0] frame_imag_shifted;
+  logic signed [11:0] frame_real_shifted;
+  logic signed [10:0] frame_error;
+  logic signed [10:0] frame_level;
+  logic signed [10:0] direct_level;
+  logic               frame_6;
+  logic               frame_7;
+  logic               frame_8;
+  logic               frame_9;
+  logic               frame_10;
+  logic               frame_11;
+  logic signed [20:0] vector_real;
+  logic signed [20:0] vector_imag;
+  logic signed [20:0] vector_real_source;
+  logic signed [20:0] vector_imag_source;
+  logic signed [20:0] vector_real_next;
+  logic signed [20:0] vector_imag_next;
+  logic signed [15:0] turn_real;
+  logic signed [15:0] turn_imag;
+  logic signed [15:0] turn_real_source;
+  logic signed [15:0] turn_imag_source;
+  logic signed [15:0] turn_real_next;
+  logic signed [15:0] turn_imag_next;
+  logic signed [15:0] turn_real_final;
+  logic signed [15:0] turn_imag_final;
+  logic [2:0]         vector_step;
+  logic [2:0]         vector_step_after;
+  logic [2:0]         vector_shift;
+  logic               vector_load;
+  logic               vector_down;
+  logic               folded;
+  logic signed [7:0]  direction_real;
+  logic signed [7:0]  direction_imag;
+  logic signed [9:0]  view_real_operand;
+  logic signed [9:0]  view_imag_operand;
+  logic signed [17:0] view_real_product;
+  logic signed [17:0] view_imag_product;
+  logic signed [18:0] view_sum;
+  logic signed [11:0] view_shifted;
+  logic [9:0]         view_saturated;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
   // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
@@ -166,10 +202,10 @@ module pilot_loop (
       leak <= leak_source >>> pilot_shift;
       average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
-    end else if (fallback_6 || fallback_9) begin
-      leak <= other_real >>> pilot_shift;
-    end else if (fallback_7 || fallback_8) begin
-      leak <= other_imag >>> pilot_shift;
+    end else if (frame_6 || frame_9) begin
+      leak <= (faded ? other_real : pilot_real) >>> pilot_shift;
+    end else if (frame_7 || frame_8) begin
+      leak <= (faded ? other_imag : pilot_imag) >>> pilot_shift;
     end
   end
 
@@ -177,34 +213,36 @@ module pilot_loop (
   assign average_next = average_base + 18'(pair_sum) - leak;
 
   // A new acquisition branch brings its own averages along, so they swap at the end of the slot.
+  assign swap = slot_ending & (branch_switch | handover);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pilot_imag <= '0;
       error <= '0;
-    end else if (slot_ending && branch_switch) begin
+    end else if (swap) begin
       pilot_imag <= other_imag;
     end else if (cycle_1) begin
       pilot_imag <= average_next;
-      error <= faded ? fallback_error : leak[10:0];
+      error <= referenced ? frame_error : leak[10:0];
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pilot_real <= '0;
-      pilot_level <= '0;
-    end else if (slot_ending && branch_switch) begin
+      direct_level <= '0;
+    end else if (swap) begin
       pilot_real <= other_real;
     end else if (cycle_2) begin
       pilot_real <= average_next;
-      pilot_level <= leak[11:1];
+      direct_level <= leak[11:1];
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       other_imag <= '0;
-    end else if (slot_ending && branch_switch) begin
+    end else if (swap) begin
       other_imag <= pilot_imag;
     end else if (cycle_3) begin
       other_imag <= average_next;
@@ -214,7 +252,7 @@ module pilot_loop (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       other_real <= '0;
-    end else if (slot_ending && branch_switch) begin
+    end else if (swap) begin
       other_real <= pilot_real;
     end else if (cycle_4) begin
       other_real <= average_next;
@@ -301,7 +339,7 @@ module pilot_loop (
       level_sum <= '0;
     end else if (measure_3) begin
       error_sum <= (carrier_first ? 19'sd0 : error_sum) + 19'(error);
-      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(loop_level);
+      level_sum <= (carrier_first ? 19'sd0 : level_sum) + 19'(pilot_level);
     end
   end
 
@@ -389,57 +427,105 @@ module pilot_loop (
     end
   end
 
-  // fallback strobes for cycles 5 to 11
+  // strobes for cycles 6 to 11
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fallback_5 <= 1'b0;
-      fallback_6 <= 1'b0;
-      fallback_7 <= 1'b0;
-      fallback_8 <= 1'b0;
-      fallback_9 <= 1'b0;
-      fallback_10 <= 1'b0;
-      fallback_11 <= 1'b0;
+      frame_6 <= 1'b0;
+      frame_7 <= 1'b0;
+      frame_8 <= 1'b0;
+      frame_9 <= 1'b0;
+      frame_10 <= 1'b0;
+      frame_11 <= 1'b0;
     end else begin
-      fallback_5 <= slot_active & (slot_cycle == 4'd4);
-      fallback_6 <= slot_active & (slot_cycle == 4'd5);
-      fallback_7 <= slot_active & (slot_cycle == 4'd6);
-      fallback_8 <= slot_active & (slot_cycle == 4'd7);
-      fallback_9 <= slot_active & (slot_cycle == 4'd8);
-      fallback_10 <= slot_active & (slot_cycle == 4'd9);
-      fallback_11 <= slot_active & (slot_cycle == 4'd10);
+      frame_6 <= slot_active & (slot_cycle == 4'd5);
+      frame_7 <= slot_active & (slot_cycle == 4'd6);
+      frame_8 <= slot_active & (slot_cycle == 4'd7);
+      frame_9 <= slot_active & (slot_cycle == 4'd8);
+      frame_10 <= slot_active & (slot_cycle == 4'd9);
+      frame_11 <= slot_active & (slot_cycle == 4'd10);
     end
   end
 
-  // A branch is faded from its count of 32 while the segment and carrier are locked, from the start of the slot
-  // on. The acquisition branch's flag then holds while its count stays at 32, even if the carrier lock is lost on
-  // the fallback loop, because clearing it would hand the loop back to that branch's noise. Only the other branch's count rises while the acquisition branch is present, so when both counts are high
-  // the acquisition branch has returned and the other one is faded.
+  // Fade flags from the start of the slot on. The acquisition branch is faded only in the slot that ends with its
+  // handover. The other branch's flag needs the carrier lock to be set, not to be kept, and takes over the
+  // acquisition branch's at a handover, so a faded antenna stays flagged while its count stays at 32.
+  assign faded_next = segment_locked & carrier_locked & (fade_count >= 10'd32) & (other_count < 7'd32);
+  assign other_faded_next = segment_locked & (other_count >= 7'd32) & (carrier_locked | other_faded | faded);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       faded <= 1'b0;
       other_faded <= 1'b0;
+      faded_a <= 1'b0;
+      faded_b <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
-      faded <= segment_locked & (carrier_locked | faded) & (fade_count >= 10'd32) & (other_count < 7'd32);
-      other_faded <= segment_locked & carrier_locked & (other_count >= 7'd32);
+      faded <= faded_next;
+      other_faded <= other_faded_next;
+      faded_a <= branch ? other_faded_next : faded_next;
+      faded_b <= branch ? faded_next : other_faded_next;
     end
   end
 
   assign fade_guard = fade_count >= 10'd16;
 
-  // reference of the other branch's pilot, averaged over 256 slots while neither branch is faded, from the
-  // start-of-slot parts in the leak, imaginary part in cycle 3 and real part in cycle 4
+  // The faded acquisition branch hands over to the other one unless the lock drops in the same slot. The loop
+  // then goes on against h, until the lock drops.
+  assign handover = faded & lock_next;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      referenced <= 1'b0;
+    end else if (slot_ending) begin
+      referenced <= lock_next & (referenced | faded);
+    end
+  end
+
+  // References of the pilots, averaged over 256 slots while neither branch is faded, from the start-of-slot parts
+  // in the leak: the acquisition branch's own in cycles 1 and 2 while not referenced, the other branch's in cycles 3
+  // and 4. They swap at a handover.
   assign reference_leak_real = 11'(reference_real >>> 8);
   assign reference_leak_imag = 11'(reference_imag >>> 8);
-  assign reference_operand = cycle_3 ? reference_imag : reference_real;
+
+  always_comb begin
+    if (cycle_1) begin
+      reference_operand = own_imag;
+    end else if (cycle_2) begin
+      reference_operand = own_real;
+    end else if (cycle_3) begin
+      reference_operand = reference_imag;
+    end else begin
+      reference_operand = reference_real;
+    end
+  end
+
   assign reference_next = reference_operand + 19'(leak) - 19'(reference_operand >>> 8);
+  assign reference_update = ~faded & ~other_faded;
+  assign own_update = reference_update & ~referenced;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      own_imag <= '0;
+      own_real <= '0;
+    end else if (slot_ending && handover) begin
+      own_imag <= reference_imag;
+      own_real <= reference_real;
+    end else if (cycle_1 && own_update) begin
+      own_imag <= reference_next;
+    end else if (cycle_2 && own_update) begin
+      own_real <= reference_next;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_imag <= '0;
       reference_real <= '0;
-    end else if (cycle_3 && !faded && !other_faded) begin
+    end else if (slot_ending && handover) begin
+      reference_imag <= own_imag;
+      reference_real <= own_real;
+    end else if (cycle_3 && reference_update) begin
       reference_imag <= reference_next;
-    end else if (cycle_4 && !faded && !other_faded) begin
+    end else if (cycle_4 && reference_update) begin
       reference_real <= reference_next;
     end
   end
@@ -460,7 +546,8 @@ module pilot_loop (
     end
   end
 
-  // low: the acquisition branch's pilot below an eighth of the reference's, and the other's at least half of it
+  // A pilot is present at an eighth of the reference's magnitude or more. A present pilot's 16-slot average dips
+  // to a fifth of its mean on data, so half would call it absent now and then.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       main_low <= 1'b0;
@@ -478,128 +565,210 @@ module pilot_loop (
       fade_low <= 1'b0;
       other_low <= 1'b0;
     end else if (measure_5) begin
-      fade_low <= main_low & ({pilot_level_sum, 1'b0} >= {1'b0, reference_kept});
+      fade_low <= main_low & ({pilot_level_sum, 3'b0} >= {3'b0, reference_kept});
       other_low <= main_present & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
+    end
+  end
+
+  // fade counts, the other one limited to 127; at a handover the faded branch's count starts at 127
+  always_comb begin
+    if (fade_low) begin
+      fade_count_next = (fade_count == 10'd1023) ? fade_count : fade_count + 1'b1;
+    end else if (fade_count != 10'd0) begin
+      fade_count_next = fade_count - 1'b1;
+    end else begin
+      fade_count_next = fade_count;
+    end
+  end
+
+  always_comb begin
+    if (other_low) begin
+      other_count_next = (other_count == 7'd127) ? other_count : other_count + 1'b1;
+    end else if (other_count != 7'd0) begin
+      other_count_next = other_count - 1'b1;
+    end else begin
+      other_count_next = other_count;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fade_count <= '0;
-    end else if (slot_ending) begin
-      if (fade_low) begin
-        fade_count <= (fade_count == 10'd1023) ? fade_count : fade_count + 1'b1;
-      end else if (fade_count != 10'd0) begin
-        fade_count <= fade_count - 1'b1;
-      end
-    end
-  end
-
-  // the other branch's count, limited to 127
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       other_count <= '0;
+    end else if (slot_ending && handover) begin
+      fade_count <= 10'(other_count_next);
+      other_count <= 7'd127;
     end else if (slot_ending) begin
-      if (other_low) begin
-        other_count <= (other_count == 7'd127) ? other_count : other_count + 1'b1;
-      end else if (other_count != 7'd0) begin
-        other_count <= other_count - 1'b1;
-      end
+      fade_count <= fade_count_next;
+      other_count <= other_count_next;
     end
   end
 
-  // The fallback error and level of the next slot are formed from this slot's final averages and reference: the
-  // reference scaled so that its larger part lies in [64, 128) in cycles 5 to 7, then four products in cycles 7 to
-  // 10, Re summed in cycles 8 and 9 and Im in cycles 10 and 11.
-  assign reference_real_magnitude = reference_real ^ {19{reference_real[18]}};
-  assign reference_imag_magnitude = reference_imag ^ {19{reference_imag[18]}};
-  assign reference_largest = reference_real_magnitude | reference_imag_magnitude;
+  // h, the direction of the other reference at a magnitude of 128, for a handover. The reference is folded onto a
+  // positive real part and takes the first vectoring step at the end of every slot, the other seven follow, and a
+  // constant of 4975 / 64 turns the opposite way. A faded slot keeps the result, rounded, in cycle 6.
+  assign vector_load = slot_ending;
+  assign folded = reference_real[18];
+  assign vector_real_source = vector_load ? 21'($signed(reference_real ^ {19{folded}})) : vector_real;
+  assign vector_imag_source = vector_load ? 21'($signed(reference_imag ^ {19{folded}})) : vector_imag;
+  assign turn_real_source = vector_load ? (folded ? -16'sd4975 : 16'sd4975) : turn_real;
+  assign turn_imag_source = vector_load ? 16'sd0 : turn_imag;
+  assign vector_shift = vector_load ? 3'd0 : vector_step;
+  assign vector_down = vector_imag_source[20];
 
   always_comb begin
-    reference_length_next = '0;
-    for (int bit_index = 0; bit_index < 19; bit_index++) begin
-      if (reference_largest[bit_index]) begin
-        reference_length_next = 5'(bit_index + 1);
-      end
+    if (vector_down) begin
+      vector_real_next = vector_real_source - (vector_imag_source >>> vector_shift);
+      vector_imag_next = vector_imag_source + (vector_real_source >>> vector_shift);
+      turn_real_next = turn_real_source + (turn_imag_source >>> vector_shift);
+      turn_imag_next = turn_imag_source - (turn_real_source >>> vector_shift);
+    end else begin
+      vector_real_next = vector_real_source + (vector_imag_source >>> vector_shift);
+      vector_imag_next = vector_imag_source - (vector_real_source >>> vector_shift);
+      turn_real_next = turn_real_source - (turn_imag_source >>> vector_shift);
+      turn_imag_next = turn_imag_source + (turn_real_source >>> vector_shift);
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      reference_length <= '0;
-    end else if (fallback_5) begin
-      reference_length <= reference_length_next;
+      vector_real <= '0;
+      vector_imag <= '0;
+      turn_real <= '0;
+      turn_imag <= '0;
+      vector_step <= '0;
+    end else if (vector_load || vector_step != 3'd0) begin
+      vector_real <= vector_real_next;
+      vector_imag <= vector_imag_next;
+      turn_real <= turn_real_next;
+      turn_imag <= turn_imag_next;
+      vector_step <= vector_step_after;
     end
   end
 
-  assign reference_source = fallback_6 ? 26'(reference_real) <<< 7 : 26'(reference_imag) <<< 7;
-  assign reference_scaled = 8'(reference_source >>> reference_length);
+  assign vector_step_after = vector_load ? 3'd1 : vector_step + 3'd1;
+  assign turn_real_final = ((vector_step != 3'd0) ? turn_real_next : turn_real) + 16'sd32;
+  assign turn_imag_final = ((vector_step != 3'd0) ? turn_imag_next : turn_imag) + 16'sd32;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      scaled_real <= '0;
-      scaled_imag <= '0;
-    end else if (fallback_6) begin
-      scaled_real <= reference_scaled;
-    end else if (fallback_7) begin
-      scaled_imag <= reference_scaled;
+      direction_real <= '0;
+      direction_imag <= '0;
+    end else if (frame_6 && faded) begin
+      direction_real <= direction(turn_real_final);
+      direction_imag <= direction(turn_imag_final);
     end
   end
 
-  // products of the other branch's final parts, in the leak, with the scaled reference
+  // rounded part of h, at most 127
+  function automatic logic signed [7:0] direction(input logic signed [15:0] value);
+    logic signed [9:0] whole;
+    whole = 10'(value >>> 6);
+    if (whole > 10'sd127) begin
+      direction = 8'sd127;
+    end else if (whole < -10'sd128) begin
+      direction = -8'sd128;
+    end else begin
+      direction = whole[7:0];
+    end
+  endfunction
+
+  // Error and level of the next slot against h, from this slot's final averages: the other branch's in a faded
+  // slot, which hands over, and the acquisition branch's otherwise. Four products in cycles 7 to 10, Re summed in
+  // cycles 8 and 9 and Im in cycles 10 and 11.
   assign part = leak[10:0];
-  assign part_reference = (fallback_7 || fallback_9) ? scaled_real : scaled_imag;
+  assign part_reference = (frame_7 || frame_9) ? direction_real : direction_imag;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       product <= '0;
-    end else if (fallback_7 || fallback_8 || fallback_9 || fallback_10) begin
+    end else if (frame_7 || frame_8 || frame_9 || frame_10) begin
       product <= 19'(part) * 19'(part_reference);
     end
   end
 
-  // Re, then Im, of the part times the conjugate reference. Im stays in the accumulator until cycle 8 of the next
-  // slot, and the level is kept from Re.
-  assign accumulated = fallback_11 ? fallback_sum - 20'(product) : fallback_sum + 20'(product);
+  // Re, then Im, of the part times the conjugate of h. Im stays in the accumulator until cycle 1 of the next slot,
+  // and the level is kept from Re.
+  assign accumulated = frame_11 ? frame_sum - 20'(product) : frame_sum + 20'(product);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fallback_sum <= '0;
-    end else if (fallback_8 || fallback_10) begin
-      fallback_sum <= 20'(product);
-    end else if (fallback_9 || fallback_11) begin
-      fallback_sum <= accumulated;
+      frame_sum <= '0;
+    end else if (frame_8 || frame_10) begin
+      frame_sum <= 20'(product);
+    end else if (frame_9 || frame_11) begin
+      frame_sum <= accumulated;
     end
   end
 
-  // the reference's scale of 2^7 taken out, saturated to the error's width
-  assign fallback_imag_shifted = 13'(fallback_sum >>> 7);
-  assign fallback_real_shifted = 12'(fallback_sum >>> 8);
+  // h's scale of 2^7 taken out, saturated to the error's width
+  assign frame_imag_shifted = 13'(frame_sum >>> 7);
+  assign frame_real_shifted = 12'(frame_sum >>> 8);
 
   always_comb begin
-    if (fallback_imag_shifted > 13'sd1023) begin
-      fallback_error = 11'sd1023;
-    end else if (fallback_imag_shifted < -13'sd1024) begin
-      fallback_error = -11'sd1024;
+    if (frame_imag_shifted > 13'sd1023) begin
+      frame_error = 11'sd1023;
+    end else if (frame_imag_shifted < -13'sd1024) begin
+      frame_error = -11'sd1024;
     end else begin
-      fallback_error = fallback_imag_shifted[10:0];
+      frame_error = frame_imag_shifted[10:0];
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fallback_level <= '0;
-    end else if (fallback_10) begin
-      if (fallback_real_shifted > 12'sd1023) begin
-        fallback_level <= 11'sd1023;
-      end else if (fallback_real_shifted < -12'sd1024) begin
-        fallback_level <= -11'sd1024;
+      frame_level <= '0;
+    end else if (frame_10) begin
+      if (frame_real_shifted > 12'sd1023) begin
+        frame_level <= 11'sd1023;
+      end else if (frame_real_shifted < -12'sd1024) begin
+        frame_level <= -11'sd1024;
       end else begin
-        fallback_level <= fallback_real_shifted[10:0];
+        frame_level <= frame_real_shifted[10:0];
       end
     end
   end
 
-  assign loop_level = faded ? fallback_level : pilot_level;
+  assign pilot_level = referenced ? frame_level : direct_level;
+
+  // The view of the acquisition branch for the detectors and the timing loop: Re(c conj h), rounded, while
+  // referenced, and c itself otherwise. Two multipliers take the on-time sample in cycle 0 and the middle one in
+  // cycle 1, and the sums are registered a cycle later.
+  assign view_real_operand = cycle_1 ? main_i1 : main_i0;
+  assign view_imag_operand = cycle_1 ? main_q1 : main_q0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      view_real_product <= '0;
+      view_imag_product <= '0;
+    end else begin
+      view_real_product <= 18'(view_real_operand) * 18'(direction_real);
+      view_imag_product <= 18'(view_imag_operand) * 18'(direction_imag);
+    end
+  end
+
+  assign view_sum = 19'(view_real_product) + 19'(view_imag_product) + 19'sd64;
+  assign view_shifted = 12'(view_sum >>> 7);
+
+  always_comb begin
+    if (view_shifted > 12'sd511) begin
+      view_saturated = 10'h1ff;
+    end else if (view_shifted < -12'sd512) begin
+      view_saturated = 10'h200;
+    end else begin
+      view_saturated = view_shifted[9:0];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      view_i0 <= '0;
+      view_i1 <= '0;
+    end else if (cycle_1) begin
+      view_i0 <= referenced ? view_saturated : main_i0;
+    end else if (cycle_2) begin
+      view_i1 <= referenced ? view_saturated : main_i1;
+    end
+  end
 
 endmodule

@@ -5,8 +5,7 @@ module segment_sync_monitor (
   input  logic [3:0]  slot_cycle,
   input  logic        tag_segment_locked,
   input  logic [9:0]  tag_symbol_index,
-  input  logic [9:0]  main_i0,
-  input  logic        faded,
+  input  logic [9:0]  view_i0,
   input  logic [15:0] threshold,
   input  logic [3:0]  lock_count,
   input  logic        restart,
@@ -35,7 +34,6 @@ module segment_sync_monitor (
   logic               compare_stage;
   logic               count_stage;
   logic               slot_ending;
-  logic               hold;
 
   // symbol of the slot, decoded a cycle after the tag changes at the end of cycle 11
   always_ff @(posedge clock or negedge reset_n) begin
@@ -52,28 +50,19 @@ module segment_sync_monitor (
     end
   end
 
-  // The sample is taken in cycle 1, which keeps the derotators' distant outputs off the update.
+  // the view's on-time sample is registered in cycle 1 and taken in cycle 2
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       value <= '0;
       leaked <= '0;
-    end else if (slot_active && slot_cycle == 4'd1) begin
-      value <= main_i0;
+    end else if (slot_active && slot_cycle == 4'd2) begin
+      value <= view_i0;
       leaked <= average - (average >>> 2);
     end
   end
 
-  // a sync whose symbol 0 comes while the acquisition branch is faded is left out
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      hold <= 1'b0;
-    end else if (slot_active && slot_cycle == 4'd1 && sync_symbol && symbol_zero) begin
-      hold <= faded;
-    end
-  end
-
-  assign update_stage = slot_active & (slot_cycle == 4'd2) & sync_symbol & ~hold;
-  assign metric_stage = slot_active & (slot_cycle == 4'd3) & last_sync_symbol & ~hold;
+  assign update_stage = slot_active & (slot_cycle == 4'd3) & sync_symbol;
+  assign metric_stage = slot_active & (slot_cycle == 4'd4) & last_sync_symbol;
   assign compare_stage = slot_active & (slot_cycle == 4'd6);
   assign count_stage = slot_active & (slot_cycle == 4'd7);
   assign slot_ending = slot_active & (slot_cycle == 4'd11);
@@ -134,8 +123,8 @@ module segment_sync_monitor (
     end else if (slot_ending && restart) begin
       low_segments <= '0;
     end else if (count_stage) begin
-      segment_lost <= last_sync_symbol & ~hold & low & (low_next >= lock_count);
-      if (last_sync_symbol && !hold) begin
+      segment_lost <= last_sync_symbol & low & (low_next >= lock_count);
+      if (last_sync_symbol) begin
         low_segments <= low ? low_next : 4'd0;
       end
     end
@@ -146,7 +135,7 @@ module segment_sync_monitor (
       fresh <= 1'b0;
     end else if (slot_ending && restart) begin
       fresh <= 1'b1;
-    end else if (slot_ending && last_sync_symbol && !hold) begin
+    end else if (slot_ending && last_sync_symbol) begin
       fresh <= 1'b0;
     end
   end

@@ -4,9 +4,8 @@ module timing_loop (
   input  logic        slot_active,
   input  logic [3:0]  slot_cycle,
   input  logic        tag_segment_locked,
-  input  logic [9:0]  main_i0,
-  input  logic [9:0]  main_i1,
-  input  logic        faded,
+  input  logic [9:0]  view_i0,
+  input  logic [9:0]  view_i1,
   input  logic [3:0]  timing_shift,
   output logic [11:0] duty
 );
@@ -26,11 +25,11 @@ module timing_loop (
   logic signed [24:0] control_sum;
   logic signed [24:0] control;
   logic signed [25:0] duty_wide;
-  logic               cycle_1;
-  logic               cycle_2;
   logic               cycle_3;
   logic               cycle_4;
   logic               cycle_5;
+  logic               cycle_6;
+  logic               cycle_7;
   logic               stage_1;
   logic               stage_2;
   logic               stage_3;
@@ -41,35 +40,34 @@ module timing_loop (
   // and heavily loaded, off the enables of the loop registers.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      cycle_1 <= 1'b0;
-      cycle_2 <= 1'b0;
       cycle_3 <= 1'b0;
       cycle_4 <= 1'b0;
       cycle_5 <= 1'b0;
+      cycle_6 <= 1'b0;
+      cycle_7 <= 1'b0;
     end else begin
-      cycle_1 <= slot_active & (slot_cycle == 4'd0);
-      cycle_2 <= slot_active & (slot_cycle == 4'd1);
       cycle_3 <= slot_active & (slot_cycle == 4'd2);
       cycle_4 <= slot_active & (slot_cycle == 4'd3);
       cycle_5 <= slot_active & (slot_cycle == 4'd4);
+      cycle_6 <= slot_active & (slot_cycle == 4'd5);
+      cycle_7 <= slot_active & (slot_cycle == 4'd6);
     end
   end
 
-  assign stage_1 = cycle_1;
-  assign stage_2 = cycle_2;
-  // held while the acquisition branch is faded
-  assign stage_3 = cycle_3 & tag_segment_locked & ~faded;
-  assign stage_4 = cycle_4 & tag_segment_locked & ~faded;
-  assign stage_5 = cycle_5 & tag_segment_locked & ~faded;
+  // the view's middle sample is registered in cycle 2, so the loop starts in cycle 3
+  assign stage_1 = cycle_3;
+  assign stage_2 = cycle_4;
+  assign stage_3 = cycle_5 & tag_segment_locked;
+  assign stage_4 = cycle_6 & tag_segment_locked;
+  assign stage_5 = cycle_7 & tag_segment_locked;
 
-  // The slot's samples are taken into the loop first, because the derotator is far away.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       on_time <= '0;
       mid <= '0;
     end else if (stage_1) begin
-      on_time <= main_i0;
-      mid <= main_i1;
+      on_time <= view_i0;
+      mid <= view_i1;
     end
   end
 
