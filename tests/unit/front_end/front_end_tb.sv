@@ -3,7 +3,7 @@
 module front_end_tb;
 
   localparam int CORE_PERIOD = 7286;
-  localparam int MAX_LINES = 50000;
+  localparam int MAX_LINES = 80000;
 
   logic        core_clk;
   logic        adc_clk;
@@ -65,6 +65,8 @@ module front_end_tb;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        vcxo_pwm;
+  logic        faded_a_before;
+  logic        faded_b_before;
 
   logic [7:0]  cfg_reference_lag;
   logic [8:0]  cfg_field_segments;
@@ -296,6 +298,12 @@ module front_end_tb;
     end else begin
       force_relock <= 1'b0;
     end
+    // the fade flags are registered in cycle 0, so both change together and only into cycle 1
+    faded_a_before <= faded_a;
+    faded_b_before <= faded_b;
+    if ((faded_a !== faded_a_before || faded_b !== faded_b_before) && slot_cycle != 4'd1 && datapath_rst_n) begin
+      $fwrite(log_file, "flags %0d %0d %0d %0d\n", slot_number, slot_cycle, faded_a, faded_b);
+    end
     if (datapath_rst_n) begin
       pwm_cycles <= pwm_cycles + 1;
       pwm_high <= pwm_high + (vcxo_pwm ? 1 : 0);
@@ -304,6 +312,8 @@ module front_end_tb;
 
   initial begin
     slot_number = 0;
+    faded_a_before = 1'b0;
+    faded_b_before = 1'b0;
     pwm_high = 0;
     pwm_cycles = 0;
     force_relock = 1'b0;

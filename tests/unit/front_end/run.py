@@ -108,6 +108,21 @@ def carrier_step(plan, segment, hertz):
     return edit
 
 
+def turn_branch(plan, segment, symbol, degrees):
+    # branch a's samples turned by the given angle from a symbol of a segment on, rounded and clipped to 10 bits
+    def edit(samples):
+        start = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS + symbol)
+        value = (samples[start:, 0] + 1j * samples[start:, 1]) * cmath.exp(1j * math.radians(degrees))
+        samples[start:, 0] = np.clip(np.floor(value.real + 0.5), -512, 511)
+        samples[start:, 1] = np.clip(np.floor(value.imag + 0.5), -512, 511)
+    return edit
+
+
+def slot_of(plan, segment, symbol):
+    # first slot whose pair lies at or after a symbol of a segment counted from the first field sync
+    return plan.first_field_sync + segment * SEGMENT_SYMBOLS + symbol - PORT_OPEN_LINE // 2 - 1
+
+
 def segment_number(plan, slot):
     # segment of the stream, counted from the first field sync, in which a slot's pair lies
     return (slot + PORT_OPEN_LINE // 2 + 1 - plan.first_field_sync) // SEGMENT_SYMBOLS
@@ -168,6 +183,58 @@ def held_through_fade(fades, quiet):
     return judge
 
 
+def handed_over(handovers, freezes=(), returns=(), keep_carrier=True):
+    # The lock held with one relock and the given number of handovers. At each handover the faded antenna's flag was
+    # set in the slot before and stays set until that antenna returns (a segment and symbol in returns, one per
+    # handover), and the other antenna is not flagged meanwhile. Field syncs were accepted in the given segments,
+    # and with keep_carrier the carrier lock never dropped.
+    def judge(plan, events, status):
+        errors = relock_segments([0])(plan, events, status)
+        kinds = [kind for kind, slot in events]
+        if "drop" in kinds:
+            errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+        if keep_carrier and "unlock" in kinds:
+            errors.append("carrier unlocked in slots {}".format([slot for kind, slot in events if kind == "unlock"]))
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if len(changes) != handovers:
+            errors.append("{} handovers, expected {}".format(len(changes), handovers))
+        for number, change in enumerate(changes):
+            rises = [(kind[0], slot) for kind, slot in events if kind in ("a+", "b+") and slot == change - 1]
+            if len(rises) != 1:
+                errors.append("handover in slot {} without one flag rising in the slot before".format(change))
+                continue
+            antenna = rises[0][0]
+            ends = [slot for kind, slot in events if kind in ("a-", "b-") and slot >= change - 1]
+            clears = [slot for kind, slot in events if kind == antenna + "-" and slot >= change - 1]
+            if not clears or ends[0] != clears[0]:
+                errors.append("flag of {} not continuous after the handover in slot {}".format(antenna, change))
+            elif number < len(returns) and clears[0] < slot_of(plan, *returns[number]):
+                errors.append("flag of {} cleared in slot {}, before its return".format(antenna, clears[0]))
+            others = [slot for kind, slot in events if kind == ("b+" if antenna == "a" else "a+") and
+                      change <= slot < (clears[0] if clears else change)]
+            if others:
+                errors.append("both antennas flagged in slots {}".format(others))
+        frozen = [segment_number(plan, slot) for kind, slot in events if kind == "freeze"]
+        missing = [segment for segment in freezes if segment not in frozen]
+        if missing:
+            errors.append("no field sync accepted in segments {}".format(missing))
+        return errors
+    return judge
+
+
+def dropped_after(segment, within):
+    # a lock lost within the given number of segments from a segment on, and regained by the end
+    def judge(plan, events, status):
+        drops = [segment_number(plan, slot) for kind, slot in events if kind == "drop"]
+        late = [number for number in drops if number >= segment]
+        if not late or late[0] >= segment + within:
+            return ["lock lost in segments {}, expected once before segment {}".format(drops, segment + within)]
+        if not status["segment_locked"]:
+            return ["no segment lock at the end"]
+        return []
+    return judge
+
+
 def lost_and_found(plan, events, status):
     # both antennas lost: the lock drops, and returns with them
     kinds = [kind for kind, slot in events]
@@ -182,6 +249,10 @@ def lost_and_found(plan, events, status):
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
+
+
+DIPS_PHASE = 150
+DIPS_SEED = 4
 
 
 def checks():
@@ -271,6 +342,34 @@ def checks():
         fading, lines=2 * (first_sync + 26 * SEGMENT_SYMBOLS), antennas=(Antenna([Path(0, polar(1.0, 0), gap)], snr_db=36, noise_reference=[clean[0]]),
                           Antenna([Path(0, polar(0.8, 100), gap)], snr_db=36, noise_reference=[clean[1]])))
 
+    # A's signal replaced by its noise at 30 dB: for eight segments from symbol 249 of segment 9, where B's 16-slot
+    # pilot average dips below half of its reference on data; for two segments from symbol 300 of segment 9, back at
+    # 180 degrees; and for 24 segments, six fields.
+    def outage(segment, symbol, segments):
+        begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
+        end = begin + segments * SEGMENT_SYMBOLS
+        return ((begin - 0.5, 1.0), (begin, 0.0), (end - 0.5, 0.0), (end, 1.0))
+
+    def faded_a(segments, gap_a, phase_b, seed, gap_b=(), snr=30):
+        return Stimulus(
+            2 * (first_sync + segments * SEGMENT_SYMBOLS),
+            (Antenna([Path(0, polar(1.0, 0), gap_a)], snr_db=snr, noise_reference=[Path(0, polar(1.0, 0))]),
+             Antenna([Path(0, polar(0.8, phase_b), gap_b)], snr_db=snr, noise_reference=[Path(0, polar(0.8, phase_b))])),
+            first_sync, field_segments=4, level=LEVEL, carrier_phase=0.3, timing_offset=0.25, seed=seed)
+
+    dips = faded_a(19, outage(9, 249, 8), DIPS_PHASE, DIPS_SEED)
+    turned = faded_a(20, outage(9, 300, 2), 50, 130)
+    fields_out = faded_a(36, outage(9, 300, 24), 50, 130)
+
+    # A lost for good two fields of eight after lock, and the sampling jumps by 41 samples two segments later
+    lost_at = first_sync + 16 * SEGMENT_SYMBOLS + 300
+    lost_jump = dataclasses.replace(
+        faded_a(38, ((lost_at - 0.5, 1.0), (lost_at, 0.0)), 50, 130), field_segments=8,
+        jumps=((2 * (first_sync + 18 * SEGMENT_SYMBOLS + 100), 41),))
+
+    # A out for three segments and then B, so that the branch hands over and back
+    both_ways = faded_a(20, outage(9, 300, 3), 100, 17, gap_b=outage(14, 300, 3), snr=36)
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -287,12 +386,21 @@ def checks():
         Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
               expect=one_branch(1, 0, 1)),
         Check("alike", alike, {}, expect=no_branch_change),
-        Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
-        Check("fade", fading, {"field_segments": 4}, expect=held_through_fade(1, quiet=(8, 12, 16))),
+        Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 0, 1)),
+        Check("fade", fading, {"field_segments": 4},
+              expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),))),
         Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 4000.0),),
-              expect=held_through_fade(1, quiet=(8, 12, 16))),
+              expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),), keep_carrier=False)),
         Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(1, quiet=())),
         Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
+        Check("dips", dips, {"field_segments": 4}, expect=handed_over(1, freezes=(12, 16), returns=((17, 249),))),
+        Check("turned", turned, {"field_segments": 4}, edits=(turn_branch(turned, 11, 300, 180),),
+              expect=handed_over(1, freezes=(12, 16), returns=((11, 300),))),
+        Check("six_fields", fields_out, {"field_segments": 4},
+              expect=handed_over(1, freezes=(12, 16, 20, 24, 28, 32), returns=((33, 300),))),
+        Check("lost_jump", lost_jump, {"field_segments": 8}, expect=dropped_after(18, 12)),
+        Check("both_ways", both_ways, {"field_segments": 4},
+              expect=handed_over(2, freezes=(16,), returns=((12, 300), (17, 300)))),
     ]
 
 
@@ -313,6 +421,7 @@ def read_log(path):
     presented = {}
     slips = {}
     fades = {}
+    flag_changes = []
     status = None
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -324,11 +433,13 @@ def read_log(path):
         elif fields[0] == "slip":
             slips[int(fields[1])] = int(fields[2])
             fades[int(fields[1])] = (int(fields[3]), int(fields[4]))
+        elif fields[0] == "flags":
+            flag_changes.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "status":
             status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:8]]))
             status["pwm_high"] = int(fields[8])
             status["pwm_cycles"] = int(fields[9])
-    return presented, slips, fades, status
+    return presented, slips, fades, status, flag_changes
 
 
 def build(folder):
@@ -373,7 +484,7 @@ def run_check(check, binary, folder, corrupt):
     if result.returncode != 0 or not log_path.exists():
         print(result.stdout[-2000:], result.stderr[-2000:])
         return ["simulation of {} failed".format(check.name)]
-    presented, slips, fades, status = read_log(log_path)
+    presented, slips, fades, status, flag_changes = read_log(log_path)
 
     # reference
     model_samples = samples[PORT_OPEN_LINE:]
@@ -387,9 +498,11 @@ def run_check(check, binary, folder, corrupt):
     forced = [check.force_slot] if check.force_slot is not None else []
     expected = [model.reset_outputs()]
     branches = [0]
+    carrier = [0]
     for outputs in model.slots(branch_a, branch_b, force_relock=forced):
         expected.append(outputs)
         branches.append(model.status().get("acquisition_branch", 0))
+        carrier.append(model.status().get("carrier_locked", 0))
     model_status = model.status()
 
     errors = []
@@ -410,6 +523,8 @@ def run_check(check, binary, folder, corrupt):
                 check.name, slot, fades[slot], (expected[slot]["faded_a"], expected[slot]["faded_b"])))
         if len(errors) > 20:
             break
+    if flag_changes:
+        errors.append("{}: fade flags changed outside cycle 1 (slot, cycle) {}".format(check.name, flag_changes[:4]))
     if status is None:
         errors.append("{}: no status line".format(check.name))
     elif rtl_slots == model_slots:
@@ -429,9 +544,12 @@ def run_check(check, binary, folder, corrupt):
             events.append(("drop", slot))
         if branches[slot] != branches[slot - 1]:
             events.append(("branch", slot))
+        if carrier[slot - 1] and not carrier[slot]:
+            events.append(("unlock", slot))
         for name in ("faded_a", "faded_b"):
             if expected[slot][name] != expected[slot - 1][name]:
                 events.append(("fade" if expected[slot][name] else "clear", slot))
+                events.append((name[-1] + ("+" if expected[slot][name] else "-"), slot))
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
@@ -481,17 +599,17 @@ def planted_check(binary, folder):
     print("planted  fade count {} in the model: {} mismatches".format(kept - 1, len(found)))
     errors = [] if found else ["planted: a fade count of {} was not reported".format(kept - 1)]
 
-    # The carrier step during a fade again, against a model that needs the carrier lock to keep a fade as well as
-    # to declare it. Both the comparison and the judgement must report it.
+    # The carrier step during a fade again, against a model that needs the carrier lock to keep the faded antenna's
+    # flag after the handover as well as to set it. Both the comparison and the judgement must report it.
     stepped = [check for check in checks() if check.name == "fade_step"][0]
     stepped.name = "planted_step"
     kept_rule = FrontEnd.fades
 
     def fades_while_carrier_locked(model):
+        faded = int(bool(model.locked) and bool(model.carrier_locked) and
+                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT)
         other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
                           model.other_fade_count >= front_end.FADE_COUNT)
-        faded = int(bool(model.locked) and bool(model.carrier_locked) and
-                    model.fade_count >= front_end.FADE_COUNT and not other_faded)
         return faded, other_faded
 
     FrontEnd.fades = fades_while_carrier_locked
@@ -499,7 +617,7 @@ def planted_check(binary, folder):
         found = run_check(stepped, binary, folder, False)
     finally:
         FrontEnd.fades = kept_rule
-    judged = [error for error in found if "events" in error or "drop" in error]
+    judged = [error for error in found if "before its return" in error or "continuous" in error]
     print("planted  fade kept only while the carrier is locked: {} mismatches, {} judged".format(
         len(found) - len(judged), len(judged)))
     if len(found) == len(judged) or not judged:
