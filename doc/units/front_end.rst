@@ -19,15 +19,16 @@ this order:
    branch and marks its last chip. That mark gives the symbol index, the segment and the field at once, so the field
    sync that brings lock is already captured for estimation.
 4. The segment-sync monitor and the field-sync detector keep the lock. A field sync found at another position
-   replaces a held lock only when it is confirmed. While the acquisition branch is faded, the other branch keeps
-   the carrier.
+   replaces a held lock only when it is confirmed. When the acquisition branch fades, the other branch takes over
+   the acquisition with the carrier's phase frame held.
 
-The acquisition branch is branch A after reset. It changes only while segment lock is off, because the NCO follows
-its pilot and a change turns the phase of every estimate made before it. When the acquisition branch fades while
-locked, the carrier loop follows the other branch's pilot against a reference taken in the same phase frame, and
-the timing loop and the segment-sync monitor wait for the branch to return (see Fade of the acquisition branch).
-A fade of either branch is flagged to the branch combiner, which then passes the other branch alone at the nominal
-gain.
+The acquisition branch is branch A after reset. While segment lock is off it changes to the antenna with the
+stronger pilot. While locked it changes only at a handover, when it fades and the other antenna still carries the
+signal. The NCO locks the pilot of the acquisition branch to the real axis (direct mode) until the first handover.
+From then until the lock drops, the loop holds the new branch's pilot at the direction that it had in the NCO's
+frame (referenced mode), so the frame of every estimate in service is kept, and the monitor, the detectors and the
+timing loop see that branch projected on this direction (see Handover of the acquisition branch). A fade of either
+branch is flagged to the branch combiner, which then passes the other branch alone at the nominal gain.
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -262,7 +263,7 @@ branch (samples c) and two more for the other branch (samples o):
    Pim_new = Pim + (c_q0 + c_q1) - (Pim >> A)
    Ore_new = Ore + (o_i0 + o_i1) - (Ore >> A)
    Oim_new = Oim + (o_q0 + o_q1) - (Oim >> A)
-   e = Pim >> A                                   (11 bits, another e while faded)
+   e = Pim >> A                                   (11 bits, in direct mode)
    R_new = sat28(R + (e << Ki))
    F_new = sat28(R_new + (e << Kp))
 
@@ -271,10 +272,11 @@ loop has a natural frequency of about 6 kHz and a damping of about 0.85. In the 
 rad rms of the carrier at 24 dB SNR, locks at once to offsets up to 5 kHz and within about five segments to offsets
 up to 20 kHz. Larger offsets must be removed by the tuner. ``nco_frequency`` is R[27:12], 20.5 Hz per step. When the
 acquisition branch changes, the two pairs of averages swap at the end of the slot, so the loop goes on from the new
-branch's own pilot.
+branch's own pilot. In referenced mode e and the level l below are those of the pilot against the direction h
+(see Handover of the acquisition branch).
 
 Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each slot
-adds e and the slicing level l = Pre >> (A + 1) of the slot (while faded, the e and l of the other branch) to two sums,
+adds e and the slicing level l = Pre >> (A + 1) of the slot (in referenced mode, the e and l against h) to two sums,
 E and L, which restart with the window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean
 phase error of the window. At the window's last slot:
 
@@ -284,126 +286,198 @@ phase error of the window. At the window's last slot:
    near  = L > 0 and |E| <= L >> 1               (|θ| within about 14 degrees)
 
 Three close windows in a row set ``carrier_locked``, and a window that is not near clears it. A change of the
-acquisition branch also clears it and restarts the count. A field sync is accepted only while ``carrier_locked`` is
-set (see Lock and tag), so the estimate is not taken while the loop still pulls the NCO. Lock comes at slot 767 at
-the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's unstable point slowly and locks
-later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is then refused. The unlock
-bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
+acquisition branch while unlocked also clears it and restarts the count. A handover keeps both. A field sync is accepted
+only while ``carrier_locked`` is set (see Lock and tag), so the estimate is not taken while the loop still pulls the
+NCO. Lock comes at slot 767 at the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's
+unstable point slowly and locks later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is
+then refused. The unlock bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
 
-Fade of the acquisition branch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Handover of the acquisition branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One NCO derotates both branches, and each estimate in service was taken in the NCO's phase frame of its freeze. The
-frame must therefore hold when the acquisition branch fades while the other branch still carries the signal. For
-this the loop keeps a reference Q of the other branch's pilot, two 19-bit registers that average its pilot over 256
-slots in the frame that the acquisition branch's pilot sets:
+frame must therefore hold when the acquisition branch fades while the other branch still carries the signal. The
+acquisition is then handed over to the other branch, and the carrier loop holds that branch's pilot at the direction
+that it has in the frame. For this the loop keeps a reference of each branch's pilot, two 19-bit registers each,
+averaged over 256 slots:
 
 .. code-block:: text
 
+   p  = (Pre >> A, Pim >> A)                       (the acquisition branch's pilot)
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
-   Q_new = Q + o - (Q >> 8)                        (each part, only in slots in which neither branch is faded)
+   Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
+   R_new = R + p - (R >> 8)                        (the same, and only in direct mode)
 
-A slot is low when segment lock is on, the acquisition branch's pilot magnitude is below an eighth of the
-reference's and the other branch's is at least half of it,
-
-.. code-block:: text
-
-   r   = m(Qre >> 8) + m(Qim >> 8)                 m(x) = x for x >= 0, -x - 1 for x < 0
-   low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
-
-and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
-branch is faded in a slot when, at the start of the slot, segment lock is on, the count is at least 32, the other
-branch is not faded (see below), and either ``carrier_locked`` is set or the branch was faded in the slot before. The
-carrier lock is thus needed to declare a fade but not to keep it. A carrier step that the fallback loop does not ride
-through clears ``carrier_locked`` while the flag stays set, so the loop stays on the other pilot and the lost carrier
-lock only refuses field syncs until it returns. When both antennas are lost, no slot is low, and the
-segment-sync monitor drops the lock. The count needs at least 32 low slots to reach that, more than the swings of the
-16-slot pilot averages on the PN511 and PN63 symbols last. On a steady signal the count stays at 4 or less in the
-unit checks and the bench cases. After a fade of more than 1,023 slots it falls back below 32 about 990 slots after
-the fade ends.
-
-While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
-those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
-[64, 128):
+A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
+reference Q's and the other branch's is not, and low for the other branch the other way round:
 
 .. code-block:: text
 
-   n     = bit length of max(m(Qre), m(Qim))
-   g     = ((Qre << 7) >> n, (Qim << 7) >> n)      (8 bits each)
-   e     = sat11((o_im g_re - o_re g_im) >> 7)
-   l     = sat11((o_re g_re + o_im g_im) >> 8)
+   r         = m(Qre >> 8) + m(Qim >> 8)           m(x) = x for x >= 0, -x - 1 for x < 0
+   low       = locked and 8 |p| < r and 8 |o| >= r
+   other_low = locked and 8 |o| < r and 8 |p| >= r          |p| = |Pre >> A| + |Pim >> A|, |o| likewise
 
-The other pilot is then held at the reference's phase, so the NCO keeps the frame in which the reference was taken,
-which is the frame of the estimates in service. Since the reference is held while faded, a fade of any length keeps
-the frame, and e and l have the scale of a single pilot of 64 to 127 counts, within a factor of two of the loop on
-the acquisition branch. When the branch returns, its pilot is still in that frame and the loop goes back to it
-without a phase step.
+A pilot counts as present at an eighth of r because a present pilot's 16-slot average dips on data. In the unit
+check ``dips`` (before the present rules) B's average fell to 14 to 32 against an r of 71 for 13 slots while A was
+out, and a bound of half of r took B as absent there, counted A's fade down and cleared its flag. A lost antenna's
+average is its noise, a few counts.
 
-The other branch has a fade count of its own, 7 bits wide (0..127). A slot is low for it when segment lock is on, the
-other branch's pilot magnitude is below an eighth of the reference's and the acquisition branch's is not:
+The acquisition branch has a 10-bit fade count (0..1,023) and the other branch a 7-bit one (0..127). Each rises by
+one in a slot that is low for its branch and falls by one in any other. At the start of a slot:
+
+* the acquisition branch is faded when segment lock is on, ``carrier_locked`` is set, its count is at least 32 and
+  the other branch's count is below 32,
+* the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
+  either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
+
+The count needs at least 32 low slots, more than the swings of the 16-slot pilot averages on the PN511 and PN63
+symbols last. On a signal without fades the acquisition branch's count reaches 5 at most and the other branch's 10
+at most, over the bench cases and the unit checks (``moving_paths`` and ``lost_b``). When both antennas are lost,
+neither pilot is present, no slot is low, and the segment-sync monitor drops the lock.
+
+A slot in which the acquisition branch is faded ends with a handover unless the lock drops in that slot:
+
+* ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
+* R and Q swap, so that R holds the new acquisition branch's reference and Q the faded branch's,
+* the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
+* the loop enters referenced mode, with the direction h that the slot computed.
+
+The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are. The
+faded antenna, now the other branch, keeps its flag from the slot before, since its count of 127 holds it at 32 or
+more until its pilot has been present for 96 slots. Referenced mode ends only when the segment lock is off, so
+acquisition and every relock start in direct mode. A later fade of the new acquisition branch hands the acquisition
+back in the same way, with h taken from the reference that the returned antenna has built since its return.
+
+h is the direction of Q at the start of the faded slot, which is R after the handover since neither reference changes
+in a faded slot. It is found by eight vectoring steps on Q, which turn a constant the opposite way:
 
 .. code-block:: text
 
-   other_low = locked and 8 (|Ore >> A| + |Oim >> A|) < r and 8 (|Pre >> A| + |Pim >> A|) >= r
+   (x, y, u) = (Qre, Qim, 4975)                        when Qre >= 0
+   (x, y, u) = (-Qre - 1, -Qim - 1, -4975)             otherwise         (u complex, imaginary part 0)
+   for k = 0 to 7:
+       y < 0:  (x, y) = (x - (y >> k), y + (x >> k)),  u = u - j (u >> k)
+       y >= 0: (x, y) = (x + (y >> k), y - (x >> k)),  u = u + j (u >> k)
+   h = sat8((u + 32) >> 6)                             (each part, limited to -128..127)
 
-The count rises by one in such a slot and falls by one in any other. The other branch is faded in a slot when, at the
-start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 32. On a steady signal this
-count reaches 20 at most in the bench cases (``echo_noise``). The reference holds meanwhile, so the test keeps the
-level from before the fade, and after a fade of 127 slots or more the flag clears about 100 slots after the fade
-ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its count rises only while
-the acquisition branch's pilot is present, so when both counts are at 32 or more, the acquisition branch has
-returned and is only counting down. The acquisition branch is then not faded, and the loops go back to it.
+where u >> k shifts both parts. 4,975 is 128 times 64 over the steps' gain of 1.64676, so the magnitude of h is 128.
+Over every direction and reference magnitudes of 5,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
+(0.24 on average) and its magnitude within 0.8% of 128 (the limit of 127). In referenced mode the loop's error and level
+and the view of the acquisition branch are taken against h:
 
-The two flags go to the branch combiner as ``faded_a`` and ``faded_b`` (by antenna, after the acquisition branch's
-choice), without the tag's delay. A combined output is formed from pairs that came at most 44 slots earlier (12
-pairs in the filter and a delay of up to 32 slots). A fade is flagged about 75 slots after it begins, since the
-16-slot pilot average takes about 33 slots to fall below an eighth before the 32 low slots are counted, so the
-combiner does not drop a branch whose pairs in that output are not yet faded.
+.. code-block:: text
 
-While faded:
+   e    = sat11(Im(p conj h) >> 7)                 (p_im h_re - p_re h_im)
+   l    = sat11(Re(p conj h) >> 8)
+   v_i0 = sat10((Re(c_0 conj h) + 64) >> 7)        Re(c_0 conj h) = c_i0 h_re + c_q0 h_im
+   v_i1 = sat10((Re(c_1 conj h) + 64) >> 7)
 
-* the timing loop holds, because the Gardner error of a branch with noise only is noise,
-* the segment-sync monitor leaves out every sync whose symbol 0 falls in a faded slot (see Segment-sync monitor),
-* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does, and its loss does
-  not end the fade,
-* the lock drops when the field lock is off, since the field syncs of the acquisition branch have then stopped for
-  ``cfg_lock_count`` fields (see Lock and tag). A lost antenna thus ends in a relock on the other one.
+which have the scale of direct mode, where e = Pim >> A, l = Pre >> (A + 1), v_i0 = c_i0 and v_i1 = c_i1. e and l
+go to R, F, E and L and l to the field-sync detector. The view v is what the segment-sync monitor, the field-sync
+detector, the timing loop and the pairing detector take as the acquisition branch's real parts. The loop holds the
+new branch's pilot along h, so the NCO keeps the frame in which the reference was taken, which is the frame of the
+estimates in service, for as long as the lock holds. The faded antenna's reference Q holds while it is flagged, and
+when it returns at another phase Q follows it there while the loop stays on the new branch.
 
-Field syncs are refused while the fade count is 16 or more. A fade of 656 slots or more leaves the count there for
-at least 640 slots after it ends, the span of the correlator store, so no estimate is made over samples of the
-fade's end. After a shorter fade the store can still hold part of it.
+The field-sync detector and the segment-sync monitor are not restarted at a handover. The new branch's pilot lies
+along h, so in the view its segment syncs and PN511 have the sign and scale that the old branch's had, at the same
+symbol index, because antennas on one vehicle see the same path delays. The faded branch's last samples before the
+handover span about 75 slots, so they leave at most one low segment in the monitor, where ``cfg_lock_count`` are
+needed, and a few wrong chips in a PN511 that spans the handover, which its score tolerates.
 
-In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the start-of-slot
-parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next slot are formed
-in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four products on one 11 x
-8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator
-for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0. The other
-branch's low test is made in cycle 5 against the reference level kept in cycle 3, and its count and flag change with
-the acquisition branch's.
+Field syncs are refused while the acquisition branch's count is 16 or more, which covers the slots between a fade's
+start and its handover and a fade that cannot be handed over (carrier unlocked or the other antenna faded). After a
+handover the new branch's count is low, so the field syncs that it carries are accepted and estimates go on every
+field. The weight generator refuses every freeze for 640 slots after a fade flag (``freeze_open``), so no estimate
+spans the faded antenna's return, and after the return it passes the acquisition branch alone until the swap of an
+estimate taken after it (see Hold after a fade in the weight generator).
 
-In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
-replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
-faded 76 slots after the fade begins and again not faded 994 slots after it ends. The lock holds with a relock count of
-1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the loops on
-A, and B is flagged faded from slot 9,566 to slot 16,251, 100 slots after the fade ends. In ``gone`` both antennas
-fade and no fade is declared. The lock drops at the segment sync of segment 14, and the chip relocks at the field sync
-of segment 20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds
-through four missed field syncs (12,383 slots), then drops, the branch changes to B at
-the next window end and the chip relocks on B at the field sync of segment 24. ``fade_step`` is ``fade`` with the
-carrier of both antennas stepped by 4 kHz at the start of segment 9. The carrier lock drops at slot 10,496 and
-returns at slot 11,520, and the branch stays faded from slot 9,571 to slot 17,147 with one relock.
+If the other antenna's main path arrives at another symbol index than the faded one's, the handover moves the
+segment syncs and the PN511 in the view to that index. The monitor then sees data at the tagged sync symbols and its
+metric falls, and the new branch's field sync arrives off the predicted position. The chip relocks on the new branch,
+either by that field sync under the rules of Lock and tag or after the monitor has dropped the lock, with the loss of
+symbols of any relock.
+
+The two flags go to the branch combiner as ``faded_a`` and ``faded_b``, by antenna, without the tag's delay. A
+combined output is formed from pairs that came at most 44 slots earlier (12 pairs in the filter and a delay of up to
+32 slots). A fade is flagged about 75 slots after it begins, since the 16-slot pilot average takes about 33 slots to
+fall below an eighth before the 32 low slots are counted, so the combiner does not drop a branch whose pairs in that
+output are not yet faded.
+
+In the RTL the references are updated on one adder from the start-of-slot parts in the leak register, R's imaginary
+part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4. The low tests are made in cycles 3 and 5, the
+counts change at the end of the slot, and the flags are registered by antenna in cycle 0. The vectoring takes its
+first step at the end of every slot, from Q, and the other seven in the seven cycles after it, and a faded slot
+keeps h, rounded, in cycle 6. The error and level of the next slot are formed in cycles 7 to 11 from the final
+averages (of the other branch in a faded slot, which hands over): four products on one 11 x 8 bit multiplier in
+cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view
+is formed by two 10 x 8 bit multipliers, on the on-time sample in cycle 0 and on the middle one in cycle 1, and
+registered with the sum in cycles 1 and 2. In direct mode the view registers take the samples themselves, so every
+unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the timing
+loop and the pairing detector from cycle 3.
+
+The unit checks use one path on each antenna, A 1.0 and B 0.8, fields of four segments, and replace A's signal by
+its noise two fields after lock. Segments are counted from the first field sync, and each check holds the lock
+with one relock unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stream
+     - result
+   * - ``fade``
+     - B at 100 degrees, 36 dB, A out for eight segments from symbol 300 of segment 8
+     - A flagged at slot 9,571 (76 slots after the fade begins), handover at 9,572, flag cleared at 16,249 (98 slots
+       after A returns), field syncs on B in segments 8, 12 and 16
+   * - ``fade_step``
+     - ``fade`` with both carriers stepped by 4 kHz at the start of segment 9
+     - the same flags and handover, carrier lock lost from slot 10,496 to 11,520 with A's flag kept
+   * - ``fade_b``
+     - ``fade`` with B out instead, carrier offset of 3e-5
+     - no handover, B flagged from slot 9,566 to 16,251
+   * - ``dips``
+     - B at 150 degrees, 30 dB, A out for eight segments from symbol 249 of segment 9
+     - A flagged at slot 10,336, handover at 10,337, flag cleared at 17,034 (102 slots after A returns)
+   * - ``turned``
+     - B at 50 degrees, 30 dB, A out for two segments from symbol 300 of segment 9, back at 180 degrees
+     - handover at slot 10,405, A's flag cleared at 12,089, carrier lock kept, field syncs in segments 12 and 16
+   * - ``six_fields``
+     - as ``turned``, A out for 24 segments and back at its phase
+     - handover at slot 10,402, field syncs on B in every field-sync segment from 12 to 32, A's flag cleared at
+       30,393
+   * - ``both_ways``
+     - as ``fade``, A out for three segments from symbol 300 of segment 9, then B from symbol 300 of segment 14
+     - handovers to B at slot 10,402 and back to A at 14,566, A flagged from 10,401 to 12,923 and B from 14,565 to
+       17,095
+   * - ``lost``
+     - A with a path of 1.0 that fades out for good six segments after lock, B 0.7, 38 and 30 dB
+     - handover at slot 7,629, field syncs on B in every field-sync segment after it
+   * - ``lost_jump``
+     - as ``turned`` in fields of eight, A lost from symbol 300 of segment 16, a timing jump of 41 samples at
+       symbol 100 of segment 18
+     - handover at slot 16,222, lock lost at the segment sync of segment 28 and regained at the field sync of segment
+       32 (relock count 2)
+   * - ``gone``
+     - both antennas out as in ``fade``
+     - no fade flagged, lock lost at the segment sync of segment 14, relock at the field sync of segment 20
+
+The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
+change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
+over jumps of 21, 41 and 81 samples and two seeds on the ``lost_jump`` stream, the lock was lost at segments 23 to
+28 and regained at segment 32, against 24 to 28 and 32 with A present throughout.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sampled at the right phase, the real part of the on-time sample takes the 8 data levels, while the sample between
 symbols is a blend of two. The on-time sample therefore has the larger mean magnitude. Over windows of 1,024 slots,
-on the acquisition branch:
+on the view of the acquisition branch (see Handover of the acquisition branch):
 
 .. code-block:: text
 
-   D = sum(|c_i1| - |c_i0|)        (21 bits, signed)
-   S = sum(|c_i0| + |c_i1|)        (21 bits)
+   D = sum(|v_i1| - |v_i0|)        (21 bits, signed)
+   S = sum(|v_i0| + |v_i1|)        (21 bits)
 
 The same window sums the pilot magnitudes of both branches, from the averages at the start of each slot:
 
@@ -447,12 +521,12 @@ sample between symbols.
 Field-sync detector
 ~~~~~~~~~~~~~~~~~~~
 
-The detector slices the on-time real part of the acquisition branch against its pilot level into one chip bit per
-slot,
+The detector slices the on-time sample of the acquisition branch's view against its pilot level l (see Carrier loop
+and Handover of the acquisition branch) into one chip bit per slot,
 
 .. code-block:: text
 
-   b = (c_i0 - (Pre >> (A + 1)) >= 0)
+   b = (v_i0 - l >= 0)                              (l = Pre >> (A + 1) in direct mode)
 
 and keeps the last ten bits, h[0] being the newest. Inside the PN511 the bits follow the generator's recurrence
 c[n] = c[n-2] ^ c[n-3] ^ c[n-5] ^ c[n-6] ^ c[n-8] ^ c[n-9]. The PN511 is that of ATSC A/53 Part 2, section 5.3.2, as
@@ -513,13 +587,13 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 
 1. The lock drops when the pairing detector slips or on ``force_relock``, both of which also return the field-sync
    detector to searching with score 0, or when the segment-sync monitor reports ``cfg_lock_count`` low segments in a
-   row, or when the slot is faded while the field lock is off. A drop of the segment lock also drops the field lock. A
-   change of the acquisition branch also returns the detector to searching, and happens only while unlocked.
+   row. A drop of the segment lock also drops the field lock. A change of the acquisition branch by the pairing
+   window, which happens only while unlocked, also returns the detector to searching. A handover does not.
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
-   ends in this slot), the fade count is below 16 at the start of the slot, no slip is set and no ``force_relock`` is
-   taken in the slot. It is consistent when the segment is still locked, the current pair is locked, i is 514, and the
-   current pair's segment is predicted or the field lock is off. A valid field sync that is not consistent replaces the
-   timing only when one of these holds:
+   ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
+   ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
+   i is 514, and the current pair's segment is predicted or the field lock is off. A valid field sync that is not
+   consistent replaces the timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
      arriving where predicted,
@@ -558,8 +632,8 @@ segment-sync monitor has dropped the lock.
 Segment-sync monitor
 ~~~~~~~~~~~~~~~~~~~~
 
-On locked pairs with i from 0 to 3, a sum collects ±c_i0, the on-time real part of the acquisition branch, with the
-signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-bit average is updated,
+On locked pairs with i from 0 to 3, a sum collects ±v_i0, the on-time sample of the acquisition branch's view, with
+the signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-bit average is updated,
 
 .. code-block:: text
 
@@ -567,36 +641,34 @@ signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-b
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
-The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary part
-would only add data. A sync whose symbol 0 comes in a faded slot (see Fade of the acquisition branch) is left out: its
-symbols add nothing, and the average, the metric and the count of low segments stay as they were. The hardware adds each
-symbol's sample to the average as it arrives and applies the leak with the sample of symbol 0, which gives the same
-average at i = 3. A relock always precedes the next use, so an average left part-way by a loss of lock never reaches the
-metric. A metric below ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is
-compared with ``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock also
-clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch whose
-main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is
-stronger than 0.1. On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment
-sync after the jump. After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the
-eighth. In the ``relock`` case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the
-timing jump, the last of which drops the lock.
+The NCO locks the acquisition branch's pilot to the real axis, or to h in referenced mode, so its segment sync lies
+along the view and the quadrature part would only add data. The hardware adds each symbol's sample to the average as it
+arrives and applies the leak with the sample of symbol 0, which gives the same average at i = 3. A relock always
+precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
+``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
+``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock also clears it. In
+the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
+1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
+On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
+After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock``
+case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of
+which drops the lock.
 
 Timing loop
 ~~~~~~~~~~~
 
-On locked pairs in slots that are not faded, the loop forms a sign-Gardner error from the real parts of the
-acquisition branch,
+On locked pairs the loop forms a sign-Gardner error from the view of the acquisition branch,
 
 .. code-block:: text
 
-   d = c_i0 - c_i0_previous
-   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = c_i1_previous
+   d = v_i0 - v_i0_previous
+   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = v_i1_previous
    T_new = sat24(T + u)
    V_new = V + u - (V >> 6)                         (18 bits)
    duty = clamp(2048 + ((T_new + (V_new << 4)) >> Kt), 0, 4095)
 
 where the previous values come from the pair before (registered on every slot, locked or not). ``duty`` starts at 2,048
-and holds while unlocked or faded. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
+and holds while unlocked. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
 duty. The duty is taken over when the counter wraps, so each 4,096-cycle period (33.5 kHz) has one duty. ``pwm_duty`` is
 the duty in bits 11 to 0.
 
@@ -634,7 +706,8 @@ in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_s
 ``faded_b`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
-``faded`` whether the acquisition branch was faded in the last slot (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
+``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
+(``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
 
 Ports
 -----
@@ -777,7 +850,7 @@ Ports
        ``nco_frequency``, ``pwm_duty``
      - out
      - 1, 1, 8, 1, 1, 16, 16
-     - status, ``acquisition_branch`` 0 for A and 1 for B
+     - status, ``acquisition_branch`` 0 for A and 1 for B, changed at the end of a slot
    * - ``faded_a``, ``faded_b``
      - out
      - 1, 1
