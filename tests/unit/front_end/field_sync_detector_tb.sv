@@ -6,7 +6,7 @@ module field_sync_detector_tb;
   logic               reset_n = 1'b0;
   logic               slot_active = 1'b0;
   logic [3:0]         slot_cycle = 4'd0;
-  logic [9:0]         main_i0 = '0;
+  logic [9:0]         view_i0 = '0;
   logic signed [10:0] pilot_level = '0;
   logic [15:0]        threshold = '0;
   logic               restart = 1'b0;
@@ -18,7 +18,7 @@ module field_sync_detector_tb;
     .reset_n     (reset_n),
     .slot_active (slot_active),
     .slot_cycle  (slot_cycle),
-    .main_i0     (main_i0),
+    .view_i0     (view_i0),
     .pilot_level (pilot_level),
     .threshold   (threshold),
     .restart     (restart),
@@ -49,7 +49,7 @@ module field_sync_detector_tb;
     @(negedge clock);
 
     for (int slot = 0; slot < slots; slot++) begin
-      main_i0 = inputs[slot][9:0];
+      view_i0 = inputs[slot][9:0];
       pilot_level = inputs[slot][20:10];
       restart = inputs[slot][21];
       for (int cycle = 0; cycle < 12; cycle++) begin
