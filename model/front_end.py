@@ -65,7 +65,7 @@ FADE_GUARD = 16
 OTHER_FADE_LIMIT = 127
 
 # h, the direction of a reference at a magnitude of 2^DIRECTION_SCALE, from DIRECTION_ITERATIONS vectoring steps
-# that turn a constant of 2^DIRECTION_SCALE over their gain (1.64669), kept to DIRECTION_FRACTION more bits
+# that turn a constant of 2^DIRECTION_SCALE over their gain (1.64676), kept to DIRECTION_FRACTION more bits
 DIRECTION_SCALE = 7
 DIRECTION_BITS = 8
 DIRECTION_ITERATIONS = 8

@@ -446,9 +446,8 @@ module pilot_loop (
     end
   end
 
-  // Fade flags from the start of the slot on. The acquisition branch is faded only in the slot that ends with its
-  // handover. The other branch's flag needs the carrier lock to be set, not to be kept, and takes over the
-  // acquisition branch's at a handover, so a faded antenna stays flagged while its count stays at 32.
+  // The acquisition branch is faded only in the slot that ends with its handover. The other branch's flag needs the
+  // carrier lock to be set but not to be kept, and carries on the acquisition branch's after a handover.
   assign faded_next = segment_locked & carrier_locked & (fade_count >= 10'd32) & (other_count < 7'd32);
   assign other_faded_next = segment_locked & (other_count >= 7'd32) & (carrier_locked | other_faded | faded);
 
@@ -468,8 +467,7 @@ module pilot_loop (
 
   assign fade_guard = fade_count >= 10'd16;
 
-  // The faded acquisition branch hands over to the other one unless the lock drops in the same slot. The loop
-  // then goes on against h, until the lock drops.
+  // handover, unless the lock drops in the same slot
   assign handover = faded & lock_next;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -480,9 +478,7 @@ module pilot_loop (
     end
   end
 
-  // References of the pilots, averaged over 256 slots while neither branch is faded, from the start-of-slot parts
-  // in the leak: the acquisition branch's own in cycles 1 and 2 while not referenced, the other branch's in cycles 3
-  // and 4. They swap at a handover.
+  // pilot references from the start-of-slot leaks, the own one in cycles 1 and 2, the other one in cycles 3 and 4
   assign reference_leak_real = 11'(reference_real >>> 8);
   assign reference_leak_imag = 11'(reference_imag >>> 8);
 
@@ -546,8 +542,8 @@ module pilot_loop (
     end
   end
 
-  // A pilot is present at an eighth of the reference's magnitude or more. A present pilot's 16-slot average dips
-  // to a fifth of its mean on data, so half would call it absent now and then.
+  // A pilot counts as present from an eighth of the reference, because a present pilot's 16-slot average can dip
+  // to a fifth of its mean on data.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       main_low <= 1'b0;
@@ -570,7 +566,7 @@ module pilot_loop (
     end
   end
 
-  // fade counts, the other one limited to 127; at a handover the faded branch's count starts at 127
+  // fade counts, the faded branch's set to 127 at a handover
   always_comb begin
     if (fade_low) begin
       fade_count_next = (fade_count == 10'd1023) ? fade_count : fade_count + 1'b1;
@@ -604,9 +600,8 @@ module pilot_loop (
     end
   end
 
-  // h, the direction of the other reference at a magnitude of 128, for a handover. The reference is folded onto a
-  // positive real part and takes the first vectoring step at the end of every slot, the other seven follow, and a
-  // constant of 4975 / 64 turns the opposite way. A faded slot keeps the result, rounded, in cycle 6.
+  // h for a handover, from eight vectoring steps on the other reference that turn 4975 / 64 the opposite way. The
+  // first step is taken at the end of every slot and the other seven follow, so a faded slot has h in cycle 6.
   assign vector_load = slot_ending;
   assign folded = reference_real[18];
   assign vector_real_source = vector_load ? 21'($signed(reference_real ^ {19{folded}})) : vector_real;
@@ -673,9 +668,8 @@ module pilot_loop (
     end
   endfunction
 
-  // Error and level of the next slot against h, from this slot's final averages: the other branch's in a faded
-  // slot, which hands over, and the acquisition branch's otherwise. Four products in cycles 7 to 10, Re summed in
-  // cycles 8 and 9 and Im in cycles 10 and 11.
+  // Error and level of the next slot against h, from the final averages of the next acquisition branch. Four
+  // products in cycles 7 to 10, Re summed in cycles 8 and 9 and Im in cycles 10 and 11.
   assign part = leak[10:0];
   assign part_reference = (frame_7 || frame_9) ? direction_real : direction_imag;
 
@@ -731,9 +725,7 @@ module pilot_loop (
 
   assign pilot_level = referenced ? frame_level : direct_level;
 
-  // The view of the acquisition branch for the detectors and the timing loop: Re(c conj h), rounded, while
-  // referenced, and c itself otherwise. Two multipliers take the on-time sample in cycle 0 and the middle one in
-  // cycle 1, and the sums are registered a cycle later.
+  // view of the acquisition branch, Re(c conj h) while referenced, on-time sample in cycle 0 and middle one in cycle 1
   assign view_real_operand = cycle_1 ? main_i1 : main_i0;
   assign view_imag_operand = cycle_1 ? main_q1 : main_q0;
 

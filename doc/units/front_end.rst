@@ -398,6 +398,14 @@ metric falls, and the new branch's field sync arrives off the predicted position
 either by that field sync under the rules of Lock and tag or after the monitor has dropped the lock, with the loss of
 symbols of any relock.
 
+A handover to an antenna much weaker than the faded one also keeps the frame, but the acquisition then stays on the
+weak antenna until the lock drops. Its segment-sync metric scales with its level, so with ``cfg_segment_threshold``
+set for the strong antenna the monitor can drop the lock, and after the strong antenna's return the weight generator
+passes the weak branch alone until the next estimate is in service. In the bench case ``fade_weak`` (B 1.0 at 36 dB,
+A 0.3 at 10 dB, B out for three segments from segment 8) the metric on A falls from 475 to 306 against the default
+400, the lock drops at segment 14, three segments after B's return, and the branch changes back to B at the next
+pairing window.
+
 The two flags go to the branch combiner as ``faded_a`` and ``faded_b``, by antenna, without the tag's delay. A
 combined output is formed from pairs that came at most 44 slots earlier (12 pairs in the filter and a delay of up to
 32 slots). A fade is flagged about 75 slots after it begins, since the 16-slot pilot average takes about 33 slots to

@@ -351,10 +351,12 @@ def checks():
         return ((begin - 0.5, 1.0), (begin, 0.0), (end - 0.5, 0.0), (end, 1.0))
 
     def faded_a(segments, gap_a, phase_b, seed, gap_b=(), snr=30):
+        path_a = Path(0, polar(1.0, 0))
+        path_b = Path(0, polar(0.8, phase_b))
         return Stimulus(
             2 * (first_sync + segments * SEGMENT_SYMBOLS),
-            (Antenna([Path(0, polar(1.0, 0), gap_a)], snr_db=snr, noise_reference=[Path(0, polar(1.0, 0))]),
-             Antenna([Path(0, polar(0.8, phase_b), gap_b)], snr_db=snr, noise_reference=[Path(0, polar(0.8, phase_b))])),
+            (Antenna([dataclasses.replace(path_a, fade=gap_a)], snr_db=snr, noise_reference=[path_a]),
+             Antenna([dataclasses.replace(path_b, fade=gap_b)], snr_db=snr, noise_reference=[path_b])),
             first_sync, field_segments=4, level=LEVEL, carrier_phase=0.3, timing_offset=0.25, seed=seed)
 
     dips = faded_a(19, outage(9, 249, 8), DIPS_PHASE, DIPS_SEED)
