@@ -602,7 +602,7 @@ module pilot_loop (
 
   // h for a handover, from eight vectoring steps on the other reference that turn 4975 / 64 the opposite way. The
   // first step is taken at the end of every slot and the other seven follow, so a faded slot has h in cycle 6.
-  assign vector_load = slot_ending;
+  assign vector_load = frame_11;
   assign folded = reference_real[18];
   assign vector_real_source = vector_load ? 21'($signed(reference_real ^ {19{folded}})) : vector_real;
   assign vector_imag_source = vector_load ? 21'($signed(reference_imag ^ {19{folded}})) : vector_imag;
