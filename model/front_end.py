@@ -64,9 +64,11 @@ FADE_COUNT = 32
 FADE_GUARD = 16
 OTHER_FADE_LIMIT = 127
 
-# h, the direction of a reference at a magnitude of 2^DIRECTION_SCALE, from DIRECTION_ITERATIONS vectoring steps
-# that turn a constant of 2^DIRECTION_SCALE over their gain (1.64676), kept to DIRECTION_FRACTION more bits
+# h, the direction of a reference at a magnitude of 2^DIRECTION_SCALE, from DIRECTION_ITERATIONS vectoring steps on
+# the reference cut to DIRECTION_INPUT_BITS, which turn a constant of 2^DIRECTION_SCALE over their gain (1.64676),
+# kept to DIRECTION_FRACTION more bits
 DIRECTION_SCALE = 7
+DIRECTION_INPUT_BITS = 12
 DIRECTION_BITS = 8
 DIRECTION_ITERATIONS = 8
 DIRECTION_FRACTION = 6
@@ -480,14 +482,15 @@ class FrontEnd:
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
         # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A
-        # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
-        handover = faded and self.locked
-        self.referenced = int(bool(self.locked) and (bool(self.referenced) or handover))
+        # handover keeps the carrier lock and the frame, unless the lock drops in its slot, and the faded branch
+        # stays faded until its pilot returns.
+        handover = faded
+        self.referenced = int(bool(self.locked) and (bool(self.referenced) or bool(handover)))
         if switch or handover:
             self.branch ^= 1
             self.pilot_re, self.other_re = self.other_re, self.pilot_re
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
-        if switch:
+        if switch or (handover and not self.locked):
             self.carrier_locked = 0
             self.carrier_windows = 0
         if handover:
@@ -563,6 +566,8 @@ def direction(reference):
     start = DIRECTION_START
     if x < 0:
         x, y, start = ~x, ~y, -start
+    cut = max(max(ones_magnitude(value) for value in reference).bit_length() - DIRECTION_INPUT_BITS, 0)
+    x, y = x >> cut, y >> cut
     real, imag = start, 0
     for shift in range(DIRECTION_ITERATIONS):
         if y < 0:

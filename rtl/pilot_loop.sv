@@ -122,23 +122,24 @@ module pilot_loop (
   logic               frame_9;
   logic               frame_10;
   logic               frame_11;
-  logic signed [20:0] vector_real;
-  logic signed [20:0] vector_imag;
-  logic signed [20:0] vector_real_source;
-  logic signed [20:0] vector_imag_source;
-  logic signed [20:0] vector_real_next;
-  logic signed [20:0] vector_imag_next;
+  logic [18:0]        reference_largest;
+  logic [4:0]         reference_length;
+  logic [4:0]         reference_length_next;
+  logic [2:0]         vector_cut;
+  logic signed [14:0] vector_real;
+  logic signed [14:0] vector_imag;
+  logic signed [14:0] vector_real_load;
+  logic signed [14:0] vector_imag_load;
+  logic signed [14:0] vector_real_next;
+  logic signed [14:0] vector_imag_next;
   logic signed [15:0] turn_real;
   logic signed [15:0] turn_imag;
-  logic signed [15:0] turn_real_source;
-  logic signed [15:0] turn_imag_source;
   logic signed [15:0] turn_real_next;
   logic signed [15:0] turn_imag_next;
   logic signed [15:0] turn_real_final;
   logic signed [15:0] turn_imag_final;
   logic [2:0]         vector_step;
-  logic [2:0]         vector_step_after;
-  logic [2:0]         vector_shift;
+  logic               vector_running;
   logic               vector_load;
   logic               vector_down;
   logic               folded;
@@ -169,7 +170,8 @@ module pilot_loop (
     end
   end
 
-  assign slot_ending = slot_active & (slot_cycle == 4'd11);
+  // the slot's end from the registered strobe, since it enables the swaps of every average and reference
+  assign slot_ending = frame_11;
 
   // leak and pair of each average in turn
   always_comb begin
@@ -371,7 +373,7 @@ module pilot_loop (
     if (!reset_n) begin
       close_windows <= '0;
       carrier_locked <= 1'b0;
-    end else if (slot_ending && branch_switch) begin
+    end else if (slot_ending && (branch_switch || (handover && !lock_next))) begin
       close_windows <= '0;
       carrier_locked <= 1'b0;
     end else if (measure_6 && window_slot[7:0] == 8'd255) begin
@@ -467,8 +469,9 @@ module pilot_loop (
 
   assign fade_guard = fade_count >= 10'd16;
 
-  // handover, unless the lock drops in the same slot
-  assign handover = faded & lock_next;
+  // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops in the
+  // same slot the loop stays direct and the carrier lock restarts, as at a change while unlocked.
+  assign handover = faded;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -482,15 +485,18 @@ module pilot_loop (
   assign reference_leak_real = 11'(reference_real >>> 8);
   assign reference_leak_imag = 11'(reference_imag >>> 8);
 
-  always_comb begin
-    if (cycle_1) begin
-      reference_operand = own_imag;
+  // each part is taken a cycle ahead of its update, as the averages are with their leaks
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_operand <= '0;
+    end else if (slot_active && slot_cycle == 4'd0) begin
+      reference_operand <= own_imag;
+    end else if (cycle_1) begin
+      reference_operand <= own_real;
     end else if (cycle_2) begin
-      reference_operand = own_real;
+      reference_operand <= reference_imag;
     end else if (cycle_3) begin
-      reference_operand = reference_imag;
-    end else begin
-      reference_operand = reference_real;
+      reference_operand <= reference_real;
     end
   end
 
@@ -601,27 +607,46 @@ module pilot_loop (
   end
 
   // h for a handover, from eight vectoring steps on the other reference that turn 4975 / 64 the opposite way. The
-  // first step is taken at the end of every slot and the other seven follow, so a faded slot has h in cycle 6.
-  assign vector_load = frame_11;
+  // reference is final from cycle 5 and holds in a faded slot, so its length is taken in cycle 5 and the steps start
+  // in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 6.
+  assign reference_largest = (reference_real ^ {19{reference_real[18]}}) | (reference_imag ^ {19{reference_imag[18]}});
+
+  always_comb begin
+    reference_length_next = '0;
+    for (int bit_index = 0; bit_index < 19; bit_index++) begin
+      if (reference_largest[bit_index]) begin
+        reference_length_next = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_length <= '0;
+    end else if (measure_5) begin
+      reference_length <= reference_length_next;
+    end
+  end
+
+  // the folded reference cut to 12 bits of magnitude
+  assign vector_load = frame_6;
   assign folded = reference_real[18];
-  assign vector_real_source = vector_load ? 21'($signed(reference_real ^ {19{folded}})) : vector_real;
-  assign vector_imag_source = vector_load ? 21'($signed(reference_imag ^ {19{folded}})) : vector_imag;
-  assign turn_real_source = vector_load ? (folded ? -16'sd4975 : 16'sd4975) : turn_real;
-  assign turn_imag_source = vector_load ? 16'sd0 : turn_imag;
-  assign vector_shift = vector_load ? 3'd0 : vector_step;
-  assign vector_down = vector_imag_source[20];
+  assign vector_cut = (reference_length > 5'd12) ? 3'(reference_length - 5'd12) : 3'd0;
+  assign vector_real_load = 15'($signed(reference_real ^ {19{folded}}) >>> vector_cut);
+  assign vector_imag_load = 15'($signed(reference_imag ^ {19{folded}}) >>> vector_cut);
+  assign vector_down = vector_imag[14];
 
   always_comb begin
     if (vector_down) begin
-      vector_real_next = vector_real_source - (vector_imag_source >>> vector_shift);
-      vector_imag_next = vector_imag_source + (vector_real_source >>> vector_shift);
-      turn_real_next = turn_real_source + (turn_imag_source >>> vector_shift);
-      turn_imag_next = turn_imag_source - (turn_real_source >>> vector_shift);
+      vector_real_next = vector_real - (vector_imag >>> vector_step);
+      vector_imag_next = vector_imag + (vector_real >>> vector_step);
+      turn_real_next = turn_real + (turn_imag >>> vector_step);
+      turn_imag_next = turn_imag - (turn_real >>> vector_step);
     end else begin
-      vector_real_next = vector_real_source + (vector_imag_source >>> vector_shift);
-      vector_imag_next = vector_imag_source - (vector_real_source >>> vector_shift);
-      turn_real_next = turn_real_source - (turn_imag_source >>> vector_shift);
-      turn_imag_next = turn_imag_source + (turn_real_source >>> vector_shift);
+      vector_real_next = vector_real + (vector_imag >>> vector_step);
+      vector_imag_next = vector_imag - (vector_real >>> vector_step);
+      turn_real_next = turn_real - (turn_imag >>> vector_step);
+      turn_imag_next = turn_imag + (turn_real >>> vector_step);
     end
   end
 
@@ -632,18 +657,26 @@ module pilot_loop (
       turn_real <= '0;
       turn_imag <= '0;
       vector_step <= '0;
-    end else if (vector_load || vector_step != 3'd0) begin
+      vector_running <= 1'b0;
+    end else if (vector_load) begin
+      vector_real <= vector_real_load;
+      vector_imag <= vector_imag_load;
+      turn_real <= folded ? -16'sd4975 : 16'sd4975;
+      turn_imag <= '0;
+      vector_step <= '0;
+      vector_running <= 1'b1;
+    end else if (vector_running) begin
       vector_real <= vector_real_next;
       vector_imag <= vector_imag_next;
       turn_real <= turn_real_next;
       turn_imag <= turn_imag_next;
-      vector_step <= vector_step_after;
+      vector_step <= vector_step + 3'd1;
+      vector_running <= vector_step != 3'd7;
     end
   end
 
-  assign vector_step_after = vector_load ? 3'd1 : vector_step + 3'd1;
-  assign turn_real_final = ((vector_step != 3'd0) ? turn_real_next : turn_real) + 16'sd32;
-  assign turn_imag_final = ((vector_step != 3'd0) ? turn_imag_next : turn_imag) + 16'sd32;
+  assign turn_real_final = turn_real + 16'sd32;
+  assign turn_imag_final = turn_imag + 16'sd32;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
