@@ -335,26 +335,31 @@ symbols last. On a signal without fades the acquisition branch's count reaches 5
 at most, over the bench cases and the unit checks (``moving_paths`` and ``lost_b``). When both antennas are lost,
 neither pilot is present, no slot is low, and the segment-sync monitor drops the lock.
 
-A slot in which the acquisition branch is faded ends with a handover unless the lock drops in that slot:
+A slot in which the acquisition branch is faded ends with a handover:
 
 * ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
 * R and Q swap, so that R holds the new acquisition branch's reference and Q the faded branch's,
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
-* the loop enters referenced mode, with the direction h that the slot computed.
+* the loop enters referenced mode, with the direction h that the slot computed, unless the lock drops in the slot.
 
-The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are. The
+The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are. When
+the lock drops in the same slot, the loop stays in direct mode and the carrier lock restarts, as at a change while
+unlocked. The
 faded antenna, now the other branch, keeps its flag from the slot before, since its count of 127 holds it at 32 or
 more until its pilot has been present for 96 slots. Referenced mode ends only when the segment lock is off, so
 acquisition and every relock start in direct mode. A later fade of the new acquisition branch hands the acquisition
 back in the same way, with h taken from the reference that the returned antenna has built since its return.
 
 h is the direction of Q at the start of the faded slot, which is R after the handover since neither reference changes
-in a faded slot. It is found by eight vectoring steps on Q, which turn a constant the opposite way:
+in a faded slot. It is found by eight vectoring steps on Q, cut to 12 bits of magnitude, which turn a constant the
+opposite way:
 
 .. code-block:: text
 
    (x, y, u) = (Qre, Qim, 4975)                        when Qre >= 0
    (x, y, u) = (-Qre - 1, -Qim - 1, -4975)             otherwise         (u complex, imaginary part 0)
+   n = bit length of max(m(Qre), m(Qim))
+   (x, y) = (x >> (n - 12), y >> (n - 12))             when n > 12
    for k = 0 to 7:
        y < 0:  (x, y) = (x - (y >> k), y + (x >> k)),  u = u - j (u >> k)
        y >= 0: (x, y) = (x + (y >> k), y - (x >> k)),  u = u + j (u >> k)
@@ -413,10 +418,11 @@ fall below an eighth before the 32 low slots are counted, so the combiner does n
 output are not yet faded.
 
 In the RTL the references are updated on one adder from the start-of-slot parts in the leak register, R's imaginary
-part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4. The low tests are made in cycles 3 and 5, the
-counts change at the end of the slot, and the flags are registered by antenna in cycle 0. The vectoring takes its
-first step at the end of every slot, from Q, and the other seven in the seven cycles after it, and a faded slot
-keeps h, rounded, in cycle 6. The error and level of the next slot are formed in cycles 7 to 11 from the final
+part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4, each part taken into an operand register a cycle
+ahead. The low tests are made in cycles 3 and 5, the counts change at the end of the slot, and the flags are
+registered by antenna in cycle 0. Q's length is taken in cycle 5, the vectoring loads Q in cycle 6 of every slot and
+takes its eight steps in the cycles after it, and a faded slot keeps h, rounded, in its cycle 6, from the steps
+started in the slot before. The error and level of the next slot are formed in cycles 7 to 11 from the final
 averages (of the other branch in a faded slot, which hands over): four products on one 11 x 8 bit multiplier in
 cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view
 is formed by two 10 x 8 bit multipliers, on the on-time sample in cycle 0 and on the middle one in cycle 1, and
