@@ -221,10 +221,9 @@ which leaves 0 and 65,535 as they are. A move's second run uses the flags of the
 Hold after a fade
 -----------------
 
-A path that fades deeply comes back, in general, at another phase. When the acquisition branch returns, the carrier
-loop goes back to its pilot and turns the NCO by that change, which turns the other branch's taps in service against
-its signal. When the other branch returns, its own taps in service are at its old phase. Only taps estimated after
-the return combine both branches in one frame. The generator therefore holds the acquisition branch alone from the
+A path that fades deeply comes back, in general, at another phase. The front end hands a faded acquisition branch
+over to the other branch and keeps the NCO's frame, so the antenna that returns is always the other branch, and its
+own taps in service are at its old phase. Only taps estimated after the return combine both branches in one frame. The generator therefore holds the acquisition branch alone from the
 end of a fade of either branch until the swap of an estimate accepted after that end. ``fade_hold`` is set at the end
 of every slot in which ``faded_a`` or ``faded_b`` is set. A freeze accepted while it is set and no flag is set sets
 ``hold_estimated``, and the end of the swap of that estimate (not of a move) clears ``fade_hold``. Another fade
@@ -234,10 +233,8 @@ the fade.
 
 ``hold_a`` is ``fade_hold`` with branch A the acquisition branch and ``hold_b`` with branch B, and the combiner drops
 the other branch while no fade flag is set. The old-gain step treats a branch dropped in this way at the accepted
-freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. The loop
-is not held on the other pilot meanwhile. The NCO must come back to the acquisition branch's frame at some point, and
-a turn after the swap would rotate both branches' new taps against their signals, while a turn before the estimate
-costs only the symbols of the turn.
+freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. The
+carrier loop stays on the acquisition branch through the return, so the frame does not turn.
 
 Tap writes and swap
 -------------------
