@@ -332,8 +332,9 @@ one in a slot that is low for its branch and falls by one in any other. At the s
 
 The count needs at least 32 low slots, more than the swings of the 16-slot pilot averages on the PN511 and PN63
 symbols last. On a signal without fades the acquisition branch's count reaches 5 at most and the other branch's 10
-at most, over the bench cases and the unit checks (``moving_paths`` and ``lost_b``). When both antennas are lost,
-neither pilot is present, no slot is low, and the segment-sync monitor drops the lock.
+at most, over the bench cases and the unit checks (``moving_paths`` and ``lost_b``), and each reaches 12 while both
+antennas go in ``gone``. When both antennas are lost, neither pilot is present, no slot is low, and the segment-sync
+monitor drops the lock.
 
 A slot in which the acquisition branch is faded ends with a handover:
 
