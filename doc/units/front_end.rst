@@ -367,9 +367,9 @@ opposite way:
    h = sat8((u + 32) >> 6)                             (each part, limited to -128..127)
 
 where u >> k shifts both parts. 4,975 is 128 times 64 over the steps' gain of 1.64676, so the magnitude of h is 128.
-Over every direction and reference magnitudes of 5,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
-(0.24 on average) and its magnitude within 0.8% of 128 (the limit of 127). In referenced mode the loop's error and level
-and the view of the acquisition branch are taken against h:
+Over every direction and reference magnitudes of 2,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
+(0.24 on average), within 1.0 degree down to 300, and its magnitude within 0.8% of 128 (the limit of 127). In referenced
+mode the loop's error and level and the view of the acquisition branch are taken against h:
 
 .. code-block:: text
 
