@@ -482,15 +482,17 @@ class FrontEnd:
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
         # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A
-        # handover keeps the carrier lock and the frame, unless the lock drops in its slot, and the faded branch
-        # stays faded until its pilot returns.
+        # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
+        # When the lock drops, the frame of h is given up and the loop turns the pilot to the real axis, so the
+        # carrier lock restarts.
         handover = faded
+        leaving = (bool(self.referenced) or bool(handover)) and not self.locked
         self.referenced = int(bool(self.locked) and (bool(self.referenced) or bool(handover)))
         if switch or handover:
             self.branch ^= 1
             self.pilot_re, self.other_re = self.other_re, self.pilot_re
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
-        if switch or (handover and not self.locked):
+        if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0
         if handover:

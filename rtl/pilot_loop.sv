@@ -373,7 +373,7 @@ module pilot_loop (
     if (!reset_n) begin
       close_windows <= '0;
       carrier_locked <= 1'b0;
-    end else if (slot_ending && (branch_switch || (handover && !lock_next))) begin
+    end else if (slot_ending && (branch_switch || ((referenced || handover) && !lock_next))) begin
       close_windows <= '0;
       carrier_locked <= 1'b0;
     end else if (measure_6 && window_slot[7:0] == 8'd255) begin
@@ -469,8 +469,8 @@ module pilot_loop (
 
   assign fade_guard = fade_count >= 10'd16;
 
-  // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops in the
-  // same slot the loop stays direct and the carrier lock restarts, as at a change while unlocked.
+  // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops, the loop
+  // leaves h for the real axis and the carrier lock restarts, as at a change while unlocked.
   assign handover = faded;
 
   always_ff @(posedge clock or negedge reset_n) begin

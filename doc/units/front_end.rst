@@ -343,9 +343,10 @@ A slot in which the acquisition branch is faded ends with a handover:
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
 * the loop enters referenced mode, with the direction h that the slot computed, unless the lock drops in the slot.
 
-The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are. When
-the lock drops in the same slot, the loop stays in direct mode and the carrier lock restarts, as at a change while
-unlocked. The
+The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
+Whenever the lock drops in referenced mode or in the slot of a handover, the loop returns to direct mode, which turns
+the new branch's pilot to the real axis, so the carrier lock restarts as at a change while unlocked, and no field sync
+is accepted while the NCO turns. The
 faded antenna, now the other branch, keeps its flag from the slot before, since its count of 127 holds it at 32 or
 more until its pilot has been present for 96 slots. Referenced mode ends only when the segment lock is off, so
 acquisition and every relock start in direct mode. A later fade of the new acquisition branch hands the acquisition
@@ -471,8 +472,8 @@ with one relock unless stated.
    * - ``lost_jump``
      - as ``turned`` in fields of eight, A lost from symbol 300 of segment 16, a timing jump of 41 samples at
        symbol 100 of segment 18
-     - handover at slot 16,222, lock lost at the segment sync of segment 28 and regained at the field sync of segment
-       32 (relock count 2)
+     - handover at slot 16,222, lock and carrier lock lost at the segment sync of segment 28, lock regained at the
+       field sync of segment 32 (relock count 2)
    * - ``gone``
      - both antennas out as in ``fade``
      - no fade flagged, lock lost at the segment sync of segment 14, relock at the field sync of segment 20

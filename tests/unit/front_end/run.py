@@ -223,12 +223,14 @@ def handed_over(handovers, freezes=(), returns=(), keep_carrier=True):
 
 
 def dropped_after(segment, within):
-    # a lock lost within the given number of segments from a segment on, and regained by the end
+    # A lock lost within the given number of segments from a segment on, with the carrier lock restarted in the same
+    # slot since the loop leaves h, and regained by the end.
     def judge(plan, events, status):
-        drops = [segment_number(plan, slot) for kind, slot in events if kind == "drop"]
-        late = [number for number in drops if number >= segment]
-        if not late or late[0] >= segment + within:
-            return ["lock lost in segments {}, expected once before segment {}".format(drops, segment + within)]
+        drops = [slot for kind, slot in events if kind == "drop" and segment_number(plan, slot) >= segment]
+        if not drops or segment_number(plan, drops[0]) >= segment + within:
+            return ["lock lost in slots {}, expected once before segment {}".format(drops, segment + within)]
+        if ("unlock", drops[0]) not in events:
+            return ["carrier lock kept at the loss of lock in slot {}".format(drops[0])]
         if not status["segment_locked"]:
             return ["no segment lock at the end"]
         return []
