@@ -259,6 +259,9 @@ class Branches:
         self.boundaries = 0
         self.ff_rescale = RESCALE_UNIT
         self.swap_count = 0
+        # the accepted freeze and the swap of an estimate of the last slot, to the front end
+        self.accepted = 0
+        self.estimate_swapped = 0
         self.swap_late_count = 0
         self.swap_boundary_last = 0
         self.swap_boundary_worst = 0
@@ -294,6 +297,11 @@ class Branches:
         outputs = {"u": 0, "taps_swapped": 0, "ff_rescale": RESCALE_UNIT}
         outputs.update(empty_tag())
         return outputs
+
+    def events(self):
+        # the strobes and delays that the front end takes in the next slot
+        return {"accept": self.accepted, "swap": self.estimate_swapped, "delay_a": self.delays[0],
+                "delay_b": self.delays[1]}
 
     def swap_boundary(self):
         setting = self.config["swap_boundary"] & 3
@@ -429,6 +437,8 @@ class Branches:
             self.fade_hold = 0
         elif accepted and self.fade_hold:
             self.hold_estimated = 1
+        self.accepted = int(bool(accepted))
+        self.estimate_swapped = int(bool(release))
         if release:
             self.busy = 0
         elif self.busy and boundary:

@@ -63,6 +63,7 @@ class Chip:
         branches_out = self.branches.reset_outputs()
         for front_end_next in self.front_end.slots(branch_a, branch_b):
             branches_next = self.branches.step(front_end_out)
+            self.front_end.weight_events = self.branches.events()
             if after_first_swap and self.branches.swap_count == 1:
                 self.branches.config.update(after_first_swap)
             for soft, sync in self.equalizer.step(branches_out):

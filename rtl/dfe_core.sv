@@ -162,6 +162,8 @@ module dfe_core #(
   logic        tap_b_swap_done;
   logic [5:0]  delay_a;
   logic [5:0]  delay_b;
+  logic        freeze_accepted;
+  logic        estimate_swapped;
   logic        taps_switched;
   logic [9:0]  factor_a;
   logic [9:0]  factor_b;
@@ -434,6 +436,10 @@ module dfe_core #(
     .cfg_lock_count         (cfg_lock_count),
     .cfg_loop_gains         (cfg_loop_gains),
     .force_relock           (force_relock),
+    .freeze_accepted        (freeze_accepted),
+    .estimate_swapped       (estimate_swapped),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .frequency              (frequency),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
@@ -603,6 +609,8 @@ module dfe_core #(
     .factor_b            (factor_b),
     .hold_a              (hold_a),
     .hold_b              (hold_b),
+    .freeze_accepted     (freeze_accepted),
+    .estimate_swapped    (estimate_swapped),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),

@@ -58,6 +58,8 @@ module weight_generator (
   output logic [9:0]  factor_b,
   output logic        hold_a,
   output logic        hold_b,
+  output logic        freeze_accepted,
+  output logic        estimate_swapped,
 
   output logic        reestimation_busy,
   output logic [15:0] ff_rescale,
@@ -268,6 +270,10 @@ module weight_generator (
   // the correlators take a freeze only once their stores have refilled, and the two rules must agree
   assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
+
+  // strobes in cycle 11 for the front end's frame records
+  assign freeze_accepted = accept;
+  assign estimate_swapped = switch_end && !switch_move;
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
   assign swap_boundary = next_boundary[3] ? 3'd7 : next_boundary[2:0];
