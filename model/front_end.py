@@ -74,6 +74,30 @@ DIRECTION_ITERATIONS = 8
 DIRECTION_FRACTION = 6
 DIRECTION_START = 4975
 
+# Each branch's frame record m maps its pilot onto the frame level L, the acquisition branch's reference level at
+# the last accepted freeze in direct mode: m = 128 (Q / |Q|) (L / |Q|), parts of RECORD_BITS, the gain G = 256 L / |Q|
+# from a restoring division on the vectoring's x = 1.64676 |Q|, limited to GAIN_UNIT..GAIN_LIMIT (1 to below 8).
+RECORD_BITS = 11
+RECORD_UNIT = 1 << DIRECTION_SCALE
+GAIN_BITS = 11
+GAIN_LIMIT = (1 << GAIN_BITS) - 1
+GAIN_FRACTION = 8
+# G = 2^8 L / |Q >> 8| = 2^16 1.64676 L / (x 2^cut), at least 1, so that a branch above the frame level keeps its own
+GAIN_SHIFT = 16
+GAIN_UNIT = 1 << GAIN_FRACTION
+VECTOR_GAIN = 1686
+VECTOR_GAIN_SHIFT = 10
+LEVEL_BITS = 12
+# a hand back at a swap needs the other branch's reference level above twice the acquisition branch's
+HAND_BACK_SHIFT = 1
+# offset of the acquisition branch's path from the tag timing, in symbols
+OFFSET_LIMIT = 32
+# A handover moves the offset by the difference of the branch delays only up to OFFSET_STEP symbols, since a larger
+# one comes from a window placed on a faded branch's noise. In referenced mode a field sync within OFFSET_STEP of
+# its expected symbol is consistent and sets the offset.
+OFFSET_STEP = 3
+DELAY_CENTRE = 16
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -119,6 +143,9 @@ def empty_tag():
         "store_freeze": 0,
         "relock": 0,
     }
+
+
+NO_WEIGHT_EVENTS = {"accept": 0, "swap": 0, "delay_a": DELAY_CENTRE, "delay_b": DELAY_CENTRE}
 
 
 def empty_outputs():
@@ -172,6 +199,17 @@ class FrontEnd:
         self.faded = 0
         self.other_fade_count = 0
         self.other_faded = 0
+        self.other_seen = 0
+
+        # frame records of branches a and b in service and pending, the frame level, and the weight generator's
+        # strobes and delays of the slot before
+        self.records = [(0, 0), (0, 0)]
+        self.pending = [(0, 0), (0, 0)]
+        self.pending_valid = 0
+        self.framed = 0
+        self.frame_level = 0
+        self.offset = 0
+        self.weight_events = dict(NO_WEIGHT_EVENTS)
 
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
@@ -229,8 +267,11 @@ class FrontEnd:
         # Fade flags of the acquisition branch and of the other branch, registered at the start of a slot. The
         # acquisition branch is faded only in the slot before its handover, and the other branch's flag is kept
         # without the carrier lock once it is set, also when it was set as the acquisition branch's.
-        faded = int(bool(self.locked) and bool(self.carrier_locked) and self.fade_count >= FADE_COUNT and
-                    self.other_fade_count < FADE_COUNT)
+        # In referenced mode the handover also goes without the carrier lock while the other branch was present in
+        # the slot before, since the loop can lose it on the faded pilot.
+        faded = int(bool(self.locked) and (bool(self.carrier_locked) or (bool(self.referenced) and
+                                                                          bool(self.other_seen))) and
+                    self.fade_count >= FADE_COUNT and self.other_fade_count < FADE_COUNT)
         other_faded = int(bool(self.locked) and self.other_fade_count >= FADE_COUNT and
                           (bool(self.carrier_locked) or bool(self.other_faded) or bool(self.faded)))
         return faded, other_faded
@@ -304,23 +345,48 @@ class FrontEnd:
         faded, other_faded = self.fades()
         self.faded = faded
         self.other_faded = other_faded
-        if faded:
-            # h for the handover at the end of this slot, from the other reference, which holds in this slot
-            self.direction = direction(self.reference)
 
-        # the references follow the pilots while neither branch is faded, the own one only in direct mode
+        # The records of an accepted freeze go in service at the swap of its estimate. A swap in referenced mode
+        # with neither branch faded hands the acquisition back to the other branch when its reference is more than
+        # twice as strong, with h from the record that has just gone in service.
+        events = self.weight_events
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
+        own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
+        if events["swap"] and self.pending_valid:
+            self.records = list(self.pending)
+            self.framed = 1
+            self.pending_valid = 0
+        hand_back = int(bool(events["swap"]) and bool(self.referenced) and bool(self.framed) and not faded and
+                        not other_faded and reference_level > (own_level << HAND_BACK_SHIFT))
+        accept = events["accept"]
+        if accept:
+            self.pending[self.branch] = self.direction if self.referenced else (RECORD_UNIT, 0)
+            if not self.referenced:
+                self.frame_level = own_level
+        if faded or hand_back:
+            # h for the handover at the end of this slot: the new branch's record, or without one the direction of
+            # its reference, which holds in a faded slot
+            if self.framed:
+                self.direction = self.records[self.branch ^ 1]
+            else:
+                self.direction = direction(self.reference)
+
+        # the references follow the pilots while neither branch is faded
         present = (magnitude(*pilot) << FADE_SHIFT) >= reference_level
         other_present = (magnitude(*other) << FADE_SHIFT) >= reference_level
         low = self.locked and not present and other_present
         other_low = self.locked and not other_present and present
+        absent = self.locked and not present and not other_present
+        self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
         if not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                    for value, part in zip(self.reference, other))
-            if not self.referenced:
-                self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
-                                           for value, part in zip(self.own_reference, pilot))
+            self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
+                                       for value, part in zip(self.own_reference, pilot))
+        if accept:
+            self.pending[self.branch ^ 1] = record(self.reference, self.frame_level)
+            self.pending_valid = 1
 
         # pilot magnitudes of both branches summed over the pairing window
         restart = self.pairing_count == 0
@@ -373,13 +439,15 @@ class FrontEnd:
         declared = self.field_sync.step(view_i0, pilot_level)
 
         # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
+        # After a handover the sync lies offset symbols from the tag's index 0.
         locked = self.locked
         index = presented["symbol_index"]
-        if presented["segment_locked"] and index < 4:
-            sign = 1 if index in (0, 3) else -1
-            start = 0 if index == 0 else self.segment_sum
+        position = (index - self.offset) % SEGMENT_SYMBOLS
+        if presented["segment_locked"] and position < 4:
+            sign = 1 if position in (0, 3) else -1
+            start = 0 if position == 0 else self.segment_sum
             self.segment_sum = start + sign * view_i0
-            if index == 3:
+            if position == 3:
                 if self.segment_fresh:
                     self.segment_average = self.segment_sum << SEGMENT_AVERAGE_SHIFT
                 else:
@@ -418,9 +486,11 @@ class FrontEnd:
         # the predicted one was missed in its segment, or when one field earlier a declaration came at the same
         # position.
         predicted = presented["field_sync_segment"]
-        consistent = (locked and presented["segment_locked"] and index == PN_END_SYMBOL and
+        pn_end = PN_END_SYMBOL + self.offset
+        tolerance = OFFSET_STEP if self.referenced else 0
+        consistent = (locked and presented["segment_locked"] and abs(index - pn_end) <= tolerance and
                       (predicted or not self.field_locked))
-        overdue = predicted and not self.field_seen and index > PN_END_SYMBOL
+        overdue = predicted and not self.field_seen and index > pn_end + tolerance
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
@@ -433,8 +503,11 @@ class FrontEnd:
             self.candidate_segment = self.field_counter
         if accepted:
             self.candidate_valid = 0
-            if not consistent:
+            if consistent:
+                self.offset = index - PN_END_SYMBOL
+            else:
                 relock = 1
+                self.offset = 0
                 self.relock_count = min(self.relock_count + 1, 255)
                 self.segment_fresh = 1
                 self.low_segments = 0
@@ -447,7 +520,7 @@ class FrontEnd:
         self.locked = locked
 
         if locked:
-            next_index = PN_END_SYMBOL + 1 if accepted else (index + 1) % SEGMENT_SYMBOLS
+            next_index = PN_END_SYMBOL + 1 if relock else (index + 1) % SEGMENT_SYMBOLS
             field_sync_segment = presented["field_sync_segment"]
             if next_index == 0:
                 if presented["field_sync_segment"] and not self.field_seen:
@@ -475,17 +548,21 @@ class FrontEnd:
             following["relock"] = relock
         following["pairing_slip"] = slip
 
+        # the other branch's count holds while neither pilot is present
         self.fade_count = min(self.fade_count + 1, FADE_LIMIT) if low else max(self.fade_count - 1, 0)
         if other_low:
             self.other_fade_count = min(self.other_fade_count + 1, OTHER_FADE_LIMIT)
-        else:
+        elif not absent:
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
         # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A
         # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
         # When the lock drops, the frame of h is given up and the loop turns the pilot to the real axis, so the
         # carrier lock restarts.
-        handover = faded
+        # A handover also moves the monitor's sync position by the new branch's offset from the old one, which the
+        # combiner's delays give, and restarts the monitor. After a fade both references start from the other
+        # branch's, so that the faded branch is tested against the level that declared its fade.
+        handover = faded or hand_back
         leaving = (bool(self.referenced) or bool(handover)) and not self.locked
         self.referenced = int(bool(self.locked) and (bool(self.referenced) or bool(handover)))
         if switch or handover:
@@ -495,10 +572,25 @@ class FrontEnd:
         if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0
-        if handover:
-            self.reference, self.own_reference = self.own_reference, self.reference
+        if handover and self.locked:
+            delays = (events["delay_a"], events["delay_b"])
+            step = delays[self.branch ^ 1] - delays[self.branch]
+            if abs(step) <= OFFSET_STEP:
+                self.offset += step
+            self.segment_fresh = 1
+            self.low_segments = 0
+        if faded:
+            self.own_reference = self.reference
             self.fade_count = self.other_fade_count
             self.other_fade_count = OTHER_FADE_LIMIT
+        elif hand_back:
+            self.reference, self.own_reference = self.own_reference, self.reference
+            self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
+        self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
+        if not self.locked:
+            self.offset = 0
+            self.framed = 0
+            self.pending_valid = 0
 
         # the fade flags of the next slot go with its pair to the combiner
         faded, other_faded = self.fades()
@@ -562,8 +654,22 @@ def ones_magnitude(value):
 
 
 def direction(reference):
+    return vectoring(reference)[1]
+
+
+def record(reference, level):
+    # m = 128 (Q / |Q|) (L / |Q|) from the vectoring's direction and x, G = floor(2^(16 - cut) N / x) with
+    # N = (1686 L) >> 10 and G at most 2,047
+    x, unit, cut = vectoring(reference)
+    numerator = ((level * VECTOR_GAIN) >> VECTOR_GAIN_SHIFT) << (GAIN_SHIFT - cut)
+    gain = GAIN_LIMIT if x <= 0 else max(GAIN_UNIT, min(GAIN_LIMIT, numerator // x))
+    half = 1 << (GAIN_FRACTION - 1)
+    return tuple(saturate((part * gain + half) >> GAIN_FRACTION, RECORD_BITS) for part in unit)
+
+
+def vectoring(reference):
     # vectoring on the reference, a negative real part folded over by inverting both parts, while the constant
-    # turns the opposite way
+    # turns the opposite way; returns x, h and the cut
     x, y = reference
     start = DIRECTION_START
     if x < 0:
@@ -579,8 +685,8 @@ def direction(reference):
             x, y = x + (y >> shift), y - (x >> shift)
             real, imag = real - (imag >> shift), imag + (real >> shift)
     half = 1 << (DIRECTION_FRACTION - 1)
-    return (saturate((real + half) >> DIRECTION_FRACTION, DIRECTION_BITS),
-            saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS))
+    return (x, (saturate((real + half) >> DIRECTION_FRACTION, DIRECTION_BITS),
+                saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS)), cut)
 
 
 def as_pair(value):

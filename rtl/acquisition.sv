@@ -18,6 +18,10 @@ module acquisition (
   input  logic [3:0]  cfg_lock_count,
   input  logic [15:0] cfg_loop_gains,
   input  logic        force_relock,
+  input  logic        freeze_accepted,
+  input  logic        estimate_swapped,
+  input  logic [5:0]  delay_a,
+  input  logic [5:0]  delay_b,
   output logic [27:0] frequency,
   output logic        pairing_slip,
   output logic        tag_segment_locked,
@@ -60,6 +64,8 @@ module acquisition (
   logic [9:0]         other_q0;
   logic [9:0]         other_i1;
   logic [9:0]         other_q1;
+  logic signed [6:0]  sync_offset;
+  logic               referenced;
 
   // The acquisition branch feeds the loops, and through the carrier loop's view the detectors. The other branch
   // feeds the pilot averages.
@@ -92,6 +98,8 @@ module acquisition (
     .branch             (acquisition_branch),
     .segment_locked     (segment_locked),
     .lock_next          (lock_next),
+    .freeze_accepted    (freeze_accepted),
+    .estimate_swapped   (estimate_swapped),
     .frequency          (frequency),
     .frequency_estimate (frequency_estimate),
     .pilot_level        (pilot_level),
@@ -100,6 +108,7 @@ module acquisition (
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
     .handover           (handover),
+    .referenced         (referenced),
     .faded_a            (faded_a),
     .faded_b            (faded_b),
     .fade_guard         (fade_guard)
@@ -140,6 +149,7 @@ module acquisition (
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
     .tag_symbol_index   (tag_symbol_index),
+    .sync_offset        (sync_offset),
     .view_i0            (view_i0),
     .threshold          (cfg_segment_threshold),
     .lock_count         (cfg_lock_count),
@@ -160,6 +170,11 @@ module acquisition (
     .branch_switch          (branch_switch),
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
+    .handover               (handover),
+    .referenced             (referenced),
+    .branch                 (acquisition_branch),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .cfg_field_segments     (cfg_field_segments),
     .cfg_reference_lag      (cfg_reference_lag),
     .cfg_lock_count         (cfg_lock_count),
@@ -173,7 +188,8 @@ module acquisition (
     .locked                 (segment_locked),
     .lock_next              (lock_next),
     .field_locked           (field_locked),
-    .relock_count           (relock_count)
+    .relock_count           (relock_count),
+    .sync_offset            (sync_offset)
   );
 
   timing_loop timing (

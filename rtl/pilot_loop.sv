@@ -18,6 +18,8 @@ module pilot_loop (
   input  logic               branch,
   input  logic               segment_locked,
   input  logic               lock_next,
+  input  logic               freeze_accepted,
+  input  logic               estimate_swapped,
   output logic [27:0]        frequency,
   output logic [27:0]        frequency_estimate,
   output logic signed [10:0] pilot_level,
@@ -26,6 +28,7 @@ module pilot_loop (
   output logic               carrier_locked,
   output logic               other_stronger,
   output logic               handover,
+  output logic               referenced,
   output logic               faded_a,
   output logic               faded_b,
   output logic               fade_guard
@@ -33,6 +36,13 @@ module pilot_loop (
 
   localparam logic signed [27:0] LIMIT_HIGH = 28'sh7ffffff;
   localparam logic signed [27:0] LIMIT_LOW = -28'sh8000000;
+  localparam logic [2:0] ENGINE_IDLE = 3'd0;
+  localparam logic [2:0] ENGINE_ARMED = 3'd1;
+  localparam logic [2:0] ENGINE_VECTOR = 3'd2;
+  localparam logic [2:0] ENGINE_DIVIDE = 3'd3;
+  localparam logic [2:0] ENGINE_PRODUCT = 3'd4;
+  localparam logic [2:0] ENGINE_REAL = 3'd5;
+  localparam logic [2:0] ENGINE_IMAG = 3'd6;
 
   logic signed [17:0] pilot_real;
   logic signed [17:0] pilot_imag;
@@ -100,19 +110,18 @@ module pilot_loop (
   logic               other_faded;
   logic               faded_next;
   logic               other_faded_next;
-  logic               referenced;
   logic               swap;
   logic               own_update;
   logic               reference_update;
   logic signed [10:0] part;
-  logic signed [7:0]  part_reference;
-  logic signed [18:0] product;
+  logic signed [10:0] part_reference;
+  logic signed [21:0] product;
   logic signed [18:0] reference_operand;
   logic signed [18:0] reference_next;
-  logic signed [19:0] accumulated;
-  logic signed [19:0] frame_sum;
-  logic signed [12:0] frame_imag_shifted;
-  logic signed [11:0] frame_real_shifted;
+  logic signed [22:0] accumulated;
+  logic signed [22:0] frame_sum;
+  logic signed [15:0] frame_imag_shifted;
+  logic signed [14:0] frame_real_shifted;
   logic signed [10:0] frame_error;
   logic signed [10:0] frame_level;
   logic signed [10:0] direct_level;
@@ -143,15 +152,50 @@ module pilot_loop (
   logic               vector_load;
   logic               vector_down;
   logic               folded;
-  logic signed [7:0]  direction_real;
-  logic signed [7:0]  direction_imag;
+  logic signed [10:0] direction_real;
+  logic signed [10:0] direction_imag;
   logic signed [9:0]  view_real_operand;
   logic signed [9:0]  view_imag_operand;
-  logic signed [17:0] view_real_product;
-  logic signed [17:0] view_imag_product;
-  logic signed [18:0] view_sum;
-  logic signed [11:0] view_shifted;
+  logic signed [20:0] view_real_product;
+  logic signed [20:0] view_imag_product;
+  logic signed [21:0] view_sum;
+  logic signed [14:0] view_shifted;
   logic [9:0]         view_saturated;
+  logic               other_seen;
+  logic               absent;
+  logic               accept_seen;
+  logic               swap_seen;
+  logic               hand_back;
+  logic               handing;
+  logic [11:0]        own_level;
+  logic [11:0]        level_own;
+  logic [11:0]        level_other;
+  logic [11:0]        record_level;
+  logic signed [10:0] record_a_real;
+  logic signed [10:0] record_a_imag;
+  logic signed [10:0] record_b_real;
+  logic signed [10:0] record_b_imag;
+  logic signed [10:0] pending_a_real;
+  logic signed [10:0] pending_a_imag;
+  logic signed [10:0] pending_b_real;
+  logic signed [10:0] pending_b_imag;
+  logic               pending_valid;
+  logic               framed;
+  logic [2:0]         engine_state;
+  logic               engine_target_b;
+  logic [3:0]         engine_step;
+  logic [12:0]        engine_numerator;
+  logic [12:0]        level_scaled;
+  logic [28:0]        remainder;
+  logic [24:0]        divisor;
+  logic signed [29:0] trial;
+  logic [10:0]        quotient;
+  logic               gain_full;
+  logic [10:0]        gain;
+  logic signed [7:0]  unit_real;
+  logic signed [7:0]  unit_imag;
+  logic signed [19:0] rotation;
+  logic signed [10:0] rotated;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
   // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
@@ -205,9 +249,9 @@ module pilot_loop (
       average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end else if (frame_6 || frame_9) begin
-      leak <= (faded ? other_real : pilot_real) >>> pilot_shift;
+      leak <= (handing ? other_real : pilot_real) >>> pilot_shift;
     end else if (frame_7 || frame_8) begin
-      leak <= (faded ? other_imag : pilot_imag) >>> pilot_shift;
+      leak <= (handing ? other_imag : pilot_imag) >>> pilot_shift;
     end
   end
 
@@ -450,7 +494,9 @@ module pilot_loop (
 
   // The acquisition branch is faded only in the slot that ends with its handover. The other branch's flag needs the
   // carrier lock to be set but not to be kept, and carries on the acquisition branch's after a handover.
-  assign faded_next = segment_locked & carrier_locked & (fade_count >= 10'd32) & (other_count < 7'd32);
+  // in referenced mode a handover needs no carrier lock while the other branch was present in the slot before
+  assign faded_next = segment_locked & (carrier_locked | (referenced & other_seen)) & (fade_count >= 10'd32) &
+    (other_count < 7'd32);
   assign other_faded_next = segment_locked & (other_count >= 7'd32) & (carrier_locked | other_faded | faded);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -471,13 +517,14 @@ module pilot_loop (
 
   // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops, the loop
   // leaves h for the real axis and the carrier lock restarts, as at a change while unlocked.
-  assign handover = faded;
+  assign handover = faded | hand_back;
+  assign handing = faded | hand_back;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       referenced <= 1'b0;
     end else if (slot_ending) begin
-      referenced <= lock_next & (referenced | faded);
+      referenced <= lock_next & (referenced | handover);
     end
   end
 
@@ -502,7 +549,7 @@ module pilot_loop (
 
   assign reference_next = reference_operand + 19'(leak) - 19'(reference_operand >>> 8);
   assign reference_update = ~faded & ~other_faded;
-  assign own_update = reference_update & ~referenced;
+  assign own_update = reference_update;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -522,7 +569,7 @@ module pilot_loop (
     if (!reset_n) begin
       reference_imag <= '0;
       reference_real <= '0;
-    end else if (slot_ending && handover) begin
+    end else if (slot_ending && hand_back) begin
       reference_imag <= own_imag;
       reference_real <= own_real;
     end else if (cycle_3 && reference_update) begin
@@ -566,9 +613,13 @@ module pilot_loop (
     if (!reset_n) begin
       fade_low <= 1'b0;
       other_low <= 1'b0;
+      absent <= 1'b0;
+      other_seen <= 1'b0;
     end else if (measure_5) begin
       fade_low <= main_low & ({pilot_level_sum, 3'b0} >= {3'b0, reference_kept});
       other_low <= main_present & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
+      absent <= main_low & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
+      other_seen <= {pilot_level_sum, 3'b0} >= {3'b0, reference_kept};
     end
   end
 
@@ -586,6 +637,8 @@ module pilot_loop (
   always_comb begin
     if (other_low) begin
       other_count_next = (other_count == 7'd127) ? other_count : other_count + 1'b1;
+    end else if (absent) begin
+      other_count_next = other_count;
     end else if (other_count != 7'd0) begin
       other_count_next = other_count - 1'b1;
     end else begin
@@ -597,9 +650,12 @@ module pilot_loop (
     if (!reset_n) begin
       fade_count <= '0;
       other_count <= '0;
-    end else if (slot_ending && handover) begin
+    end else if (slot_ending && faded) begin
       fade_count <= 10'(other_count_next);
       other_count <= 7'd127;
+    end else if (slot_ending && hand_back) begin
+      fade_count <= 10'(other_count_next);
+      other_count <= (fade_count_next > 10'd127) ? 7'd127 : fade_count_next[6:0];
     end else if (slot_ending) begin
       fade_count <= fade_count_next;
       other_count <= other_count_next;
@@ -682,9 +738,17 @@ module pilot_loop (
     if (!reset_n) begin
       direction_real <= '0;
       direction_imag <= '0;
-    end else if (frame_6 && faded) begin
-      direction_real <= direction(turn_real_final);
-      direction_imag <= direction(turn_imag_final);
+    end else if (frame_6 && handing) begin
+      if (!framed) begin
+        direction_real <= 11'(direction(turn_real_final));
+        direction_imag <= 11'(direction(turn_imag_final));
+      end else if (branch) begin
+        direction_real <= record_a_real;
+        direction_imag <= record_a_imag;
+      end else begin
+        direction_real <= record_b_real;
+        direction_imag <= record_b_imag;
+      end
     end
   end
 
@@ -701,6 +765,224 @@ module pilot_loop (
     end
   endfunction
 
+  // weight generator strobes of the slot before
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accept_seen <= 1'b0;
+      swap_seen <= 1'b0;
+    end else if (frame_11) begin
+      accept_seen <= freeze_accepted;
+      swap_seen <= estimate_swapped;
+    end
+  end
+
+  // reference levels at the start of the slot
+  assign own_level = {1'b0, 11'(own_real >>> 8) ^ {11{own_real[18]}}} +
+    {1'b0, 11'(own_imag >>> 8) ^ {11{own_imag[18]}}};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      level_own <= '0;
+      level_other <= '0;
+    end else if (slot_active && slot_cycle == 4'd0) begin
+      level_own <= own_level;
+      level_other <= reference_level;
+    end
+  end
+
+  // The records of an accepted freeze go in service at the swap of its estimate. At that swap, in referenced mode
+  // and with neither branch faded, a reference level of the other branch above twice the acquisition branch's hands
+  // the acquisition back.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hand_back <= 1'b0;
+    end else if (cycle_1) begin
+      hand_back <= swap_seen & referenced & (framed | pending_valid) & ~faded & ~other_faded &
+        (level_other > {level_own[10:0], 1'b0}) & ~level_own[11];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      record_a_real <= '0;
+      record_a_imag <= '0;
+      record_b_real <= '0;
+      record_b_imag <= '0;
+      framed <= 1'b0;
+    end else if (slot_ending && !lock_next) begin
+      framed <= 1'b0;
+    end else if (cycle_1 && swap_seen && pending_valid) begin
+      record_a_real <= pending_a_real;
+      record_a_imag <= pending_a_imag;
+      record_b_real <= pending_b_real;
+      record_b_imag <= pending_b_imag;
+      framed <= 1'b1;
+    end
+  end
+
+  // at an accepted freeze the acquisition branch's record is the loop's target and the frame level is taken in
+  // direct mode, and the record engine starts on the other reference
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      record_level <= '0;
+      engine_target_b <= 1'b0;
+    end else if (slot_ending && !lock_next) begin
+      pending_valid <= 1'b0;
+    end else if (cycle_1 && swap_seen) begin
+      pending_valid <= 1'b0;
+    end else if (cycle_1 && accept_seen) begin
+      pending_valid <= 1'b1;
+      engine_target_b <= ~branch;
+      if (!referenced) begin
+        record_level <= level_own;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_a_real <= '0;
+      pending_a_imag <= '0;
+      pending_b_real <= '0;
+      pending_b_imag <= '0;
+    end else if (cycle_1 && accept_seen && !swap_seen) begin
+      if (branch) begin
+        pending_b_real <= referenced ? direction_real : 11'sd128;
+        pending_b_imag <= referenced ? direction_imag : 11'sd0;
+      end else begin
+        pending_a_real <= referenced ? direction_real : 11'sd128;
+        pending_a_imag <= referenced ? direction_imag : 11'sd0;
+      end
+    end else if (engine_state == ENGINE_IMAG) begin
+      if (engine_target_b) begin
+        pending_b_imag <= rotated;
+      end else begin
+        pending_a_imag <= rotated;
+      end
+    end else if (engine_state == ENGINE_REAL) begin
+      if (engine_target_b) begin
+        pending_b_real <= rotated;
+      end else begin
+        pending_a_real <= rotated;
+      end
+    end
+  end
+
+  // Record engine, m = h G / 256 with G = floor(2^(16 - cut) N / x) limited to 256..2047 and N = (1686 L) >> 10, from the
+  // vectoring that loads Q in cycle 6 of the accepted freeze's slot. x and h are taken in cycle 3 of the next slot,
+  // the division takes twelve cycles, the first of which only tests for a quotient of 2048 or more, and the two
+  // products follow, so the pending record is complete within two slots.
+  assign level_scaled = 13'((23'(record_level) * 23'd1686) >> 10);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      engine_numerator <= '0;
+    end else if (frame_6) begin
+      engine_numerator <= level_scaled;
+    end
+  end
+
+  assign trial = 30'(remainder) - 30'(divisor);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      engine_state <= ENGINE_IDLE;
+      engine_step <= '0;
+      remainder <= '0;
+      divisor <= '0;
+      quotient <= '0;
+      gain_full <= 1'b0;
+      unit_real <= '0;
+      unit_imag <= '0;
+    end else begin
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (cycle_1 && accept_seen && !swap_seen) begin
+            engine_state <= ENGINE_ARMED;
+          end
+        end
+        ENGINE_ARMED: begin
+          if (frame_6) begin
+            engine_state <= ENGINE_VECTOR;
+          end
+        end
+        ENGINE_VECTOR: begin
+          if (cycle_3) begin
+            engine_state <= ENGINE_DIVIDE;
+            engine_step <= '0;
+            remainder <= 29'(engine_numerator) << (5'd16 - {2'b0, vector_cut});
+            divisor <= {vector_real[13:0], 11'b0};
+            quotient <= '0;
+            gain_full <= 1'b0;
+            unit_real <= direction(turn_real_final);
+            unit_imag <= direction(turn_imag_final);
+          end
+        end
+        ENGINE_DIVIDE: begin
+          if (engine_step == 4'd0) begin
+            gain_full <= !trial[29];
+          end else if (!trial[29]) begin
+            remainder <= trial[28:0];
+            quotient <= {quotient[9:0], 1'b1};
+          end else begin
+            quotient <= {quotient[9:0], 1'b0};
+          end
+          divisor <= divisor >> 1;
+          engine_step <= engine_step + 4'd1;
+          if (engine_step == 4'd11) begin
+            engine_state <= ENGINE_PRODUCT;
+          end
+        end
+        ENGINE_PRODUCT: begin
+          engine_state <= ENGINE_REAL;
+        end
+        ENGINE_REAL: begin
+          engine_state <= ENGINE_IMAG;
+        end
+        default: begin
+          engine_state <= ENGINE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // a gain of at least 1, so that a branch above the frame level keeps its own level
+  always_comb begin
+    if (gain_full) begin
+      gain = 11'd2047;
+    end else if (quotient < 11'd256) begin
+      gain = 11'd256;
+    end else begin
+      gain = quotient;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rotation <= '0;
+    end else if (engine_state == ENGINE_PRODUCT) begin
+      rotation <= 20'(unit_real) * $signed({9'b0, gain});
+    end else if (engine_state == ENGINE_REAL) begin
+      rotation <= 20'(unit_imag) * $signed({9'b0, gain});
+    end
+  end
+
+  assign rotated = record_part(rotation);
+
+  // a record part rounded and limited to -1024..1023
+  function automatic logic signed [10:0] record_part(input logic signed [19:0] value);
+    logic signed [12:0] whole;
+    whole = 13'((value + 20'sd128) >>> 8);
+    if (whole > 13'sd1023) begin
+      record_part = 11'sd1023;
+    end else if (whole < -13'sd1024) begin
+      record_part = -11'sd1024;
+    end else begin
+      record_part = whole[10:0];
+    end
+  endfunction
+
   // Error and level of the next slot against h, from the final averages of the next acquisition branch. Four
   // products in cycles 7 to 10, Re summed in cycles 8 and 9 and Im in cycles 10 and 11.
   assign part = leak[10:0];
@@ -710,32 +992,32 @@ module pilot_loop (
     if (!reset_n) begin
       product <= '0;
     end else if (frame_7 || frame_8 || frame_9 || frame_10) begin
-      product <= 19'(part) * 19'(part_reference);
+      product <= 22'(part) * 22'(part_reference);
     end
   end
 
   // Re, then Im, of the part times the conjugate of h. Im stays in the accumulator until cycle 1 of the next slot,
   // and the level is kept from Re.
-  assign accumulated = frame_11 ? frame_sum - 20'(product) : frame_sum + 20'(product);
+  assign accumulated = frame_11 ? frame_sum - 23'(product) : frame_sum + 23'(product);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_sum <= '0;
     end else if (frame_8 || frame_10) begin
-      frame_sum <= 20'(product);
+      frame_sum <= 23'(product);
     end else if (frame_9 || frame_11) begin
       frame_sum <= accumulated;
     end
   end
 
   // h's scale of 2^7 taken out, saturated to the error's width
-  assign frame_imag_shifted = 13'(frame_sum >>> 7);
-  assign frame_real_shifted = 12'(frame_sum >>> 8);
+  assign frame_imag_shifted = 16'(frame_sum >>> 7);
+  assign frame_real_shifted = 15'(frame_sum >>> 8);
 
   always_comb begin
-    if (frame_imag_shifted > 13'sd1023) begin
+    if (frame_imag_shifted > 16'sd1023) begin
       frame_error = 11'sd1023;
-    end else if (frame_imag_shifted < -13'sd1024) begin
+    end else if (frame_imag_shifted < -16'sd1024) begin
       frame_error = -11'sd1024;
     end else begin
       frame_error = frame_imag_shifted[10:0];
@@ -746,9 +1028,9 @@ module pilot_loop (
     if (!reset_n) begin
       frame_level <= '0;
     end else if (frame_10) begin
-      if (frame_real_shifted > 12'sd1023) begin
+      if (frame_real_shifted > 15'sd1023) begin
         frame_level <= 11'sd1023;
-      end else if (frame_real_shifted < -12'sd1024) begin
+      end else if (frame_real_shifted < -15'sd1024) begin
         frame_level <= -11'sd1024;
       end else begin
         frame_level <= frame_real_shifted[10:0];
@@ -767,18 +1049,18 @@ module pilot_loop (
       view_real_product <= '0;
       view_imag_product <= '0;
     end else begin
-      view_real_product <= 18'(view_real_operand) * 18'(direction_real);
-      view_imag_product <= 18'(view_imag_operand) * 18'(direction_imag);
+      view_real_product <= 21'(view_real_operand) * 21'(direction_real);
+      view_imag_product <= 21'(view_imag_operand) * 21'(direction_imag);
     end
   end
 
-  assign view_sum = 19'(view_real_product) + 19'(view_imag_product) + 19'sd64;
-  assign view_shifted = 12'(view_sum >>> 7);
+  assign view_sum = 22'(view_real_product) + 22'(view_imag_product) + 22'sd64;
+  assign view_shifted = 15'(view_sum >>> 7);
 
   always_comb begin
-    if (view_shifted > 12'sd511) begin
+    if (view_shifted > 15'sd511) begin
       view_saturated = 10'h1ff;
-    end else if (view_shifted < -12'sd512) begin
+    end else if (view_shifted < -15'sd512) begin
       view_saturated = 10'h200;
     end else begin
       view_saturated = view_shifted[9:0];

@@ -5,6 +5,7 @@ module segment_sync_monitor (
   input  logic [3:0]  slot_cycle,
   input  logic        tag_segment_locked,
   input  logic [9:0]  tag_symbol_index,
+  input  logic signed [6:0] sync_offset,
   input  logic [9:0]  view_i0,
   input  logic [15:0] threshold,
   input  logic [3:0]  lock_count,
@@ -34,6 +35,21 @@ module segment_sync_monitor (
   logic               compare_stage;
   logic               count_stage;
   logic               slot_ending;
+  logic signed [10:0] difference;
+  logic [9:0]         position;
+
+  // position in the acquisition branch's segment, sync_offset symbols after the tag's
+  assign difference = $signed({1'b0, tag_symbol_index}) - 11'(sync_offset);
+
+  always_comb begin
+    if (difference < 11'sd0) begin
+      position = 10'(difference + 11'sd832);
+    end else if (difference > 11'sd831) begin
+      position = 10'(difference - 11'sd832);
+    end else begin
+      position = difference[9:0];
+    end
+  end
 
   // symbol of the slot, decoded a cycle after the tag changes at the end of cycle 11
   always_ff @(posedge clock or negedge reset_n) begin
@@ -43,10 +59,10 @@ module segment_sync_monitor (
       negative <= 1'b0;
       symbol_zero <= 1'b0;
     end else begin
-      sync_symbol <= tag_segment_locked & (tag_symbol_index < 10'd4);
-      last_sync_symbol <= tag_segment_locked & (tag_symbol_index == 10'd3);
-      negative <= (tag_symbol_index == 10'd1) | (tag_symbol_index == 10'd2);
-      symbol_zero <= tag_symbol_index == 10'd0;
+      sync_symbol <= tag_segment_locked & (position < 10'd4);
+      last_sync_symbol <= tag_segment_locked & (position == 10'd3);
+      negative <= (position == 10'd1) | (position == 10'd2);
+      symbol_zero <= position == 10'd0;
     end
   end
 
