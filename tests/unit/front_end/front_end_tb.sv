@@ -14,6 +14,11 @@ module front_end_tb;
   logic [9:0]  adc_a_data;
   logic [9:0]  adc_b_data;
   logic [39:0] lines [MAX_LINES];
+  logic [15:0] weight_events [MAX_LINES];
+  logic        freeze_accepted;
+  logic        estimate_swapped;
+  logic [5:0]  delay_a;
+  logic [5:0]  delay_b;
 
   logic        core_rst_n;
   logic        datapath_rst_n;
@@ -84,6 +89,7 @@ module front_end_tb;
   integer pwm_cycles;
   string  adc_path;
   string  log_path;
+  string  events_path;
 
   // resets as the chip's clock and reset control builds them
   reset_synchronizer core_reset (
@@ -225,6 +231,10 @@ module front_end_tb;
     .cfg_lock_count         (cfg_lock_count),
     .cfg_loop_gains         (cfg_loop_gains),
     .force_relock           (force_relock),
+    .freeze_accepted        (freeze_accepted),
+    .estimate_swapped       (estimate_swapped),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .frequency              (frequency),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
@@ -282,6 +292,17 @@ module front_end_tb;
     adc_running = 1'b0;
   end
 
+  // weight generator strobes in cycle 11 of a slot and its delays from the end of that slot, from the events file
+  assign freeze_accepted = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][13];
+  assign estimate_swapped = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][12];
+
+  always @(posedge core_clk) begin
+    if (slot_active && slot_cycle == 4'd11) begin
+      delay_a <= weight_events[slot_number][11:6];
+      delay_b <= weight_events[slot_number][5:0];
+    end
+  end
+
   // slot log: outputs presented in each slot, the slip request of the slot, and the status
   always @(posedge core_clk) begin
     if (slot_active && slot_cycle == 4'd0) begin
@@ -326,6 +347,14 @@ module front_end_tb;
     cfg_lock_count = 4'd4;
     cfg_loop_gains = 16'h86f4;
     force_slot = -1;
+    delay_a = 6'd16;
+    delay_b = 6'd16;
+    for (int slot = 0; slot < MAX_LINES; slot++) begin
+      weight_events[slot] = 16'h0410;
+    end
+    if ($value$plusargs("events=%s", events_path)) begin
+      $readmemh(events_path, weight_events);
+    end
     if (!$value$plusargs("adc=%s", adc_path)) begin
       $fatal(1, "no +adc file");
     end

@@ -56,8 +56,11 @@ def polar(magnitude, degrees):
 
 
 class Check:
-    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None):
+    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None,
+                 delays=(16, 16)):
         self.name = name
+        # branch delays of the combiner from the first swap on
+        self.delays = delays
         self.stimulus = stimulus_plan
         self.config = config
         self.force_slot = force_slot
@@ -65,6 +68,53 @@ class Check:
         # functions that change the generated samples in place, and a judgement of the model's lock events
         self.edits = edits
         self.expect = expect
+
+
+class WeightEvents:
+    # The weight generator's accepted freezes and estimate swaps as its rules place them on the front end's tags: a
+    # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, and with a fade flag set or
+    # none for 640 slots, and its estimate swaps at the end of the 32nd slot after the second segment boundary.
+    def __init__(self, delays):
+        self.delays = delays
+        self.in_service = (16, 16)
+        self.busy = False
+        self.refill = 640
+        self.quiet = 640
+        self.boundaries = 0
+        self.switch = None
+
+    def step(self, presented):
+        accept = 0
+        swap = 0
+        faded = presented["faded_a"] or presented["faded_b"]
+        boundary = presented["segment_locked"] and presented["symbol_index"] == 0
+        if (presented["store_freeze"] and not self.busy and self.refill >= 1455 and
+                (faded or self.quiet >= 640)):
+            accept = 1
+        if self.switch is not None:
+            self.switch += 1
+            if self.switch == 32:
+                swap = 1
+                self.switch = None
+                self.busy = False
+                self.in_service = self.delays
+        elif self.busy and boundary:
+            self.boundaries += 1
+            if self.boundaries == 2:
+                self.switch = 0
+        if accept:
+            self.busy = True
+            self.boundaries = 0
+            self.refill = 0
+        else:
+            self.refill = min(self.refill + 1, 1455)
+        self.quiet = 0 if faded else min(self.quiet + 1, 640)
+        return {"accept": accept, "swap": swap, "delay_a": self.in_service[0], "delay_b": self.in_service[1]}
+
+
+def event_line(events):
+    word = (events["accept"] << 13) | (events["swap"] << 12) | (events["delay_a"] << 6) | events["delay_b"]
+    return "{:04x}".format(word)
 
 
 def plant_field_sync_end(plan, segment, offset):
@@ -248,6 +298,57 @@ def lost_and_found(plan, events, status):
     return errors
 
 
+def returned_frame(plan, events, status):
+    # two handovers, the second into the returning antenna's frame record, which holds it at the real axis of the
+    # freeze before its fade
+    errors = []
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) != 2:
+        errors.append("{} handovers, expected 2".format(len(changes)))
+    elif status["h_at"].get(changes[1]) != ((128, 0), (128, 0)):
+        errors.append("h, record of A at the second handover {}, expected (128, 0)".format(
+            status["h_at"].get(changes[1])))
+    return errors
+
+
+def handed_back(segment):
+    # a handover to the weak antenna, the lock held, and the acquisition handed back at a swap in the given segment
+    def judge(plan, events, status):
+        errors = relock_segments([0])(plan, events, status)
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if "drop" in [kind for kind, slot in events]:
+            errors.append("lock lost")
+        if len(changes) != 2 or segment_number(plan, changes[1]) != segment:
+            errors.append("changes of branch in segments {}, expected two, the second in segment {}".format(
+                [segment_number(plan, slot) for slot in changes], segment))
+        if status["acquisition_branch"] != 0:
+            errors.append("acquisition branch {} at the end".format(status["acquisition_branch"]))
+        return errors
+    return judge
+
+
+def held_handover(plan, events, status):
+    # one handover and the lock held through it with the acquisition's first relock only
+    errors = relock_segments([0])(plan, events, status)
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
+    if len(changes) != 1:
+        errors.append("{} handovers, expected 1".format(len(changes)))
+    return errors
+
+
+def overlapped(plan, events, status):
+    # A's flag kept while B is out too, until A returns at symbol 300 of segment 11, and the lock held
+    errors = relock_segments([0])(plan, events, status)
+    clears = [slot for kind, slot in events if kind == "a-"]
+    if not clears or clears[0] < slot_of(plan, 11, 300):
+        errors.append("flag of a cleared in slots {}, before its return".format(clears))
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
+    return errors
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -374,6 +475,31 @@ def checks():
     # A out for three segments and then B, so that the branch hands over and back
     both_ways = faded_a(20, outage(9, 300, 3), 100, 17, gap_b=outage(14, 300, 3), snr=36)
 
+    # A back at 180 degrees and then B out one segment later, B at 0.3 of A, B's path 2 symbols later or earlier
+    # than A's, slow fades of A, and fades of both antennas that overlap
+    returned = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(12, 300, 2))
+
+    def other_path(delay, gain, snr=30):
+        return dataclasses.replace(turned, antennas=(
+            turned.antennas[0], Antenna([Path(delay, polar(gain, 50))], snr_db=snr,
+                                        noise_reference=[Path(delay, polar(gain, 50))])))
+
+    weak_b = other_path(0, 0.3)
+    late_b = other_path(4, 0.8)
+    early_b = other_path(-4, 0.8)
+
+    def ramp(segment, symbol, length, back=None):
+        begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
+        points = [(begin, 1.0), (begin + length, 0.0)]
+        if back is not None:
+            again = first_sync + back[0] * SEGMENT_SYMBOLS + back[1]
+            points += [(again, 0.0), (again + length, 1.0)]
+        return tuple(points)
+
+    slow_lost = faded_a(26, ramp(9, 300, 10000), 50, 130, snr=36)
+    slow_fade = faded_a(22, ramp(9, 300, 2000, (14, 300)), 50, 130, snr=24)
+    overlap = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(10, 500, 2), snr=36)
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -393,7 +519,7 @@ def checks():
         Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 0, 1)),
         Check("fade", fading, {"field_segments": 4},
               expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),))),
-        Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 4000.0),),
+        Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 6000.0),),
               expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),), keep_carrier=False)),
         Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(1, quiet=())),
         Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
@@ -405,6 +531,15 @@ def checks():
         Check("lost_jump", lost_jump, {"field_segments": 8}, expect=dropped_after(18, 12)),
         Check("both_ways", both_ways, {"field_segments": 4},
               expect=handed_over(2, freezes=(16,), returns=((12, 300), (17, 300)))),
+        Check("returned", returned, {"field_segments": 4}, edits=(turn_branch(returned, 11, 300, 180),),
+              expect=returned_frame),
+        Check("weak_b", weak_b, {"field_segments": 4}, expect=handed_back(14)),
+        Check("late_b", late_b, {"field_segments": 4}, delays=(16, 14), expect=held_handover),
+        Check("early_b", early_b, {"field_segments": 4}, delays=(16, 18), expect=held_handover),
+        Check("slow_lost", slow_lost, {"field_segments": 4}, expect=held_handover),
+        Check("slow_fade", slow_fade, {"field_segments": 4},
+              expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
+        Check("overlap", overlap, {"field_segments": 4}, expect=overlapped),
     ]
 
 
@@ -474,7 +609,37 @@ def run_check(check, binary, folder, corrupt):
     if log_path.exists():
         log_path.unlink()
 
-    arguments = [str(binary), "+adc=" + str(adc_path), "+log=" + str(log_path), "+lines=" + str(len(samples))]
+    # reference, with the weight generator's strobes and delays of each slot, which the bench plays too
+    model_samples = samples[PORT_OPEN_LINE:]
+    branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
+    branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
+    if corrupt:
+        # a one-count error in one sample of branch b, to show that the comparison catches it
+        index = len(branch_b) // 2
+        branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
+    model = FrontEnd(check.config)
+    weights = WeightEvents(check.delays)
+    forced = [check.force_slot] if check.force_slot is not None else []
+    expected = [model.reset_outputs()]
+    branches = [0]
+    carrier = [0]
+    event_lines = []
+    directions = {}
+    for outputs in model.slots(branch_a, branch_b, force_relock=forced):
+        events = weights.step(expected[-1])
+        model.weight_events = events
+        event_lines.append(event_line(events))
+        directions[len(expected)] = (tuple(model.direction), tuple(model.records[0]))
+        expected.append(outputs)
+        branches.append(model.status().get("acquisition_branch", 0))
+        carrier.append(model.status().get("carrier_locked", 0))
+    model_status = model.status()
+    model_status["h_at"] = directions
+    events_path = case_folder / "events.hex"
+    events_path.write_text("// generated by tests/unit/front_end/run.py, do not edit\n" + "\n".join(event_lines) + "\n")
+
+    arguments = [str(binary), "+adc=" + str(adc_path), "+log=" + str(log_path), "+lines=" + str(len(samples)),
+                 "+events=" + str(events_path)]
     for name in ("field_segments", "reference_lag", "segment_threshold", "field_threshold", "lock_count", "loop_gains"):
         if name in check.config:
             arguments.append("+{}={}".format(name, check.config[name]))
@@ -489,25 +654,6 @@ def run_check(check, binary, folder, corrupt):
         print(result.stdout[-2000:], result.stderr[-2000:])
         return ["simulation of {} failed".format(check.name)]
     presented, slips, fades, status, flag_changes = read_log(log_path)
-
-    # reference
-    model_samples = samples[PORT_OPEN_LINE:]
-    branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
-    branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
-    if corrupt:
-        # a one-count error in one sample of branch b, to show that the comparison catches it
-        index = len(branch_b) // 2
-        branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
-    model = FrontEnd(check.config)
-    forced = [check.force_slot] if check.force_slot is not None else []
-    expected = [model.reset_outputs()]
-    branches = [0]
-    carrier = [0]
-    for outputs in model.slots(branch_a, branch_b, force_relock=forced):
-        expected.append(outputs)
-        branches.append(model.status().get("acquisition_branch", 0))
-        carrier.append(model.status().get("carrier_locked", 0))
-    model_status = model.status()
 
     errors = []
     model_slots = len(expected) - 1
@@ -610,7 +756,8 @@ def planted_check(binary, folder):
     kept_rule = FrontEnd.fades
 
     def fades_while_carrier_locked(model):
-        faded = int(bool(model.locked) and bool(model.carrier_locked) and
+        faded = int(bool(model.locked) and (bool(model.carrier_locked) or (bool(model.referenced) and
+                                                                            bool(model.other_seen))) and
                     model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT)
         other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
                           model.other_fade_count >= front_end.FADE_COUNT)
