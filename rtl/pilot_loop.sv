@@ -126,18 +126,18 @@ module pilot_loop (
   logic [4:0]         reference_length;
   logic [4:0]         reference_length_next;
   logic [2:0]         vector_cut;
-  logic signed [14:0] vector_real;
-  logic signed [14:0] vector_imag;
-  logic signed [14:0] vector_real_load;
-  logic signed [14:0] vector_imag_load;
-  logic signed [14:0] vector_real_next;
-  logic signed [14:0] vector_imag_next;
-  logic signed [15:0] turn_real;
-  logic signed [15:0] turn_imag;
-  logic signed [15:0] turn_real_next;
-  logic signed [15:0] turn_imag_next;
-  logic signed [15:0] turn_real_final;
-  logic signed [15:0] turn_imag_final;
+  logic signed [13:0] vector_real;
+  logic signed [13:0] vector_imag;
+  logic signed [13:0] vector_real_load;
+  logic signed [13:0] vector_imag_load;
+  logic signed [13:0] vector_real_next;
+  logic signed [13:0] vector_imag_next;
+  logic signed [13:0] turn_real;
+  logic signed [13:0] turn_imag;
+  logic signed [13:0] turn_real_next;
+  logic signed [13:0] turn_imag_next;
+  logic signed [13:0] turn_real_final;
+  logic signed [13:0] turn_imag_final;
   logic [2:0]         vector_step;
   logic               vector_running;
   logic               vector_load;
@@ -606,7 +606,7 @@ module pilot_loop (
     end
   end
 
-  // h for a handover, from eight vectoring steps on the other reference that turn 4975 / 64 the opposite way. The
+  // h for a handover, from eight vectoring steps on the other reference that turn 2487 / 32 the opposite way. The
   // reference is final from cycle 5 and holds in a faded slot, so its length is taken in cycle 5 and the steps start
   // in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 6.
   assign reference_largest = (reference_real ^ {19{reference_real[18]}}) | (reference_imag ^ {19{reference_imag[18]}});
@@ -628,13 +628,13 @@ module pilot_loop (
     end
   end
 
-  // the folded reference cut to 12 bits of magnitude
+  // the folded reference cut to 11 bits of magnitude
   assign vector_load = frame_6;
   assign folded = reference_real[18];
-  assign vector_cut = (reference_length > 5'd12) ? 3'(reference_length - 5'd12) : 3'd0;
-  assign vector_real_load = 15'($signed(reference_real ^ {19{folded}}) >>> vector_cut);
-  assign vector_imag_load = 15'($signed(reference_imag ^ {19{folded}}) >>> vector_cut);
-  assign vector_down = vector_imag[14];
+  assign vector_cut = (reference_length > 5'd11) ? 3'(reference_length - 5'd11) : 3'd0;
+  assign vector_real_load = 14'($signed(reference_real ^ {19{folded}}) >>> vector_cut);
+  assign vector_imag_load = 14'($signed(reference_imag ^ {19{folded}}) >>> vector_cut);
+  assign vector_down = vector_imag[13];
 
   always_comb begin
     if (vector_down) begin
@@ -661,7 +661,7 @@ module pilot_loop (
     end else if (vector_load) begin
       vector_real <= vector_real_load;
       vector_imag <= vector_imag_load;
-      turn_real <= folded ? -16'sd4975 : 16'sd4975;
+      turn_real <= folded ? -14'sd2487 : 14'sd2487;
       turn_imag <= '0;
       vector_step <= '0;
       vector_running <= 1'b1;
@@ -675,8 +675,8 @@ module pilot_loop (
     end
   end
 
-  assign turn_real_final = turn_real + 16'sd32;
-  assign turn_imag_final = turn_imag + 16'sd32;
+  assign turn_real_final = turn_real + 14'sd16;
+  assign turn_imag_final = turn_imag + 14'sd16;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -689,12 +689,12 @@ module pilot_loop (
   end
 
   // rounded part of h, at most 127
-  function automatic logic signed [7:0] direction(input logic signed [15:0] value);
-    logic signed [9:0] whole;
-    whole = 10'(value >>> 6);
-    if (whole > 10'sd127) begin
+  function automatic logic signed [7:0] direction(input logic signed [13:0] value);
+    logic signed [8:0] whole;
+    whole = 9'(value >>> 5);
+    if (whole > 9'sd127) begin
       direction = 8'sd127;
-    end else if (whole < -10'sd128) begin
+    end else if (whole < -9'sd128) begin
       direction = -8'sd128;
     end else begin
       direction = whole[7:0];

@@ -353,21 +353,21 @@ acquisition and every relock start in direct mode. A later fade of the new acqui
 back in the same way, with h taken from the reference that the returned antenna has built since its return.
 
 h is the direction of Q at the start of the faded slot, which is R after the handover since neither reference changes
-in a faded slot. It is found by eight vectoring steps on Q, cut to 12 bits of magnitude, which turn a constant the
+in a faded slot. It is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which turn a constant the
 opposite way:
 
 .. code-block:: text
 
-   (x, y, u) = (Qre, Qim, 4975)                        when Qre >= 0
-   (x, y, u) = (-Qre - 1, -Qim - 1, -4975)             otherwise         (u complex, imaginary part 0)
+   (x, y, u) = (Qre, Qim, 2487)                        when Qre >= 0
+   (x, y, u) = (-Qre - 1, -Qim - 1, -2487)             otherwise         (u complex, imaginary part 0)
    n = bit length of max(m(Qre), m(Qim))
-   (x, y) = (x >> (n - 12), y >> (n - 12))             when n > 12
+   (x, y) = (x >> (n - 11), y >> (n - 11))             when n > 11
    for k = 0 to 7:
        y < 0:  (x, y) = (x - (y >> k), y + (x >> k)),  u = u - j (u >> k)
        y >= 0: (x, y) = (x + (y >> k), y - (x >> k)),  u = u + j (u >> k)
-   h = sat8((u + 32) >> 6)                             (each part, limited to -128..127)
+   h = sat8((u + 16) >> 5)                             (each part, limited to -128..127)
 
-where u >> k shifts both parts. 4,975 is 128 times 64 over the steps' gain of 1.64676, so the magnitude of h is 128.
+where u >> k shifts both parts. 2,487 is 128 times 32 over the steps' gain of 1.64676, so the magnitude of h is 128.
 Over every direction and reference magnitudes of 2,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
 (0.24 on average), within 1.0 degree down to 300, and its magnitude within 0.8% of 128 (the limit of 127). In referenced
 mode the loop's error and level and the view of the acquisition branch are taken against h:
