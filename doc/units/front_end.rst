@@ -317,10 +317,10 @@ reference Q's and the other branch's is not, and low for the other branch the ot
    low       = locked and 8 |p| < r and 8 |o| >= r
    other_low = locked and 8 |o| < r and 8 |p| >= r          |p| = |Pre >> A| + |Pim >> A|, |o| likewise
 
-A pilot counts as present at an eighth of r because a present pilot's 16-slot average dips on data. In the unit
-check ``dips`` (before the present rules) B's average fell to 14 to 32 against an r of 71 for 13 slots while A was
-out, and a bound of half of r took B as absent there, counted A's fade down and cleared its flag. A lost antenna's
-average is its noise, a few counts.
+A pilot counts as present from an eighth of r because a present pilot's 16-slot average dips well below half of r
+on data. In the stream of the unit check ``dips`` B's average falls to between 8 and 35 against an r of 73 for 14
+slots in a row just after A is flagged. At half of r those slots would count A's fade down and could clear its flag
+while A still carries noise. A lost antenna's average is its noise, a few counts.
 
 The acquisition branch has a 10-bit fade count (0..1,023) and the other branch a 7-bit one (0..127). Each rises by
 one in a slot that is low for its branch and falls by one in any other. At the start of a slot:
@@ -346,11 +346,11 @@ A slot in which the acquisition branch is faded ends with a handover:
 The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
 Whenever the lock drops in referenced mode or in the slot of a handover, the loop returns to direct mode, which turns
 the new branch's pilot to the real axis, so the carrier lock restarts as at a change while unlocked, and no field sync
-is accepted while the NCO turns. The
-faded antenna, now the other branch, keeps its flag from the slot before, since its count of 127 holds it at 32 or
-more until its pilot has been present for 96 slots. Referenced mode ends only when the segment lock is off, so
-acquisition and every relock start in direct mode. A later fade of the new acquisition branch hands the acquisition
-back in the same way, with h taken from the reference that the returned antenna has built since its return.
+is accepted while the NCO turns. The faded antenna, now the other branch, keeps its flag from the slot before, since its
+count of 127 holds it at 32 or more until its pilot has been present for 96 slots. Referenced mode ends only when the
+segment lock is off, so acquisition and every relock start in direct mode. A later fade of the new acquisition branch
+hands the acquisition back in the same way, with h taken from the reference that the returned antenna has built since
+its return.
 
 h is the direction of Q at the start of the faded slot, which is R after the handover since neither reference changes
 in a faded slot. It is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which turn a constant the
