@@ -68,11 +68,11 @@ OTHER_FADE_LIMIT = 127
 # the reference cut to DIRECTION_INPUT_BITS, which turn a constant of 2^DIRECTION_SCALE over their gain (1.64676),
 # kept to DIRECTION_FRACTION more bits
 DIRECTION_SCALE = 7
-DIRECTION_INPUT_BITS = 12
+DIRECTION_INPUT_BITS = 11
 DIRECTION_BITS = 8
 DIRECTION_ITERATIONS = 8
-DIRECTION_FRACTION = 6
-DIRECTION_START = 4975
+DIRECTION_FRACTION = 5
+DIRECTION_START = 2487
 
 # Each branch's frame record m maps its pilot onto the frame level L, the acquisition branch's reference level at
 # the last accepted freeze in direct mode: m = 128 (Q / |Q|) (L / |Q|), parts of RECORD_BITS, the gain G = 256 L / |Q|
