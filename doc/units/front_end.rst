@@ -306,7 +306,7 @@ averaged over 256 slots:
    p  = (Pre >> A, Pim >> A)                       (the acquisition branch's pilot)
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
-   R_new = R + p - (R >> 8)                        (the same, and only in direct mode)
+   R_new = R + p - (R >> 8)                        (the same)
 
 A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
 reference Q's and the other branch's is not, and low for the other branch the other way round:
@@ -323,10 +323,12 @@ slots in a row just after A is flagged. At half of r those slots would count A's
 while A still carries noise. A lost antenna's average is its noise, a few counts.
 
 The acquisition branch has a 10-bit fade count (0..1,023) and the other branch a 7-bit one (0..127). Each rises by
-one in a slot that is low for its branch and falls by one in any other. At the start of a slot:
+one in a slot that is low for its branch and falls by one in any other, except that the other branch's count holds
+in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out. At the start of a slot:
 
-* the acquisition branch is faded when segment lock is on, ``carrier_locked`` is set, its count is at least 32 and
-  the other branch's count is below 32,
+* the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
+  below 32, and ``carrier_locked`` is set or, in referenced mode, the other branch's pilot was present in the slot
+  before (8 |o| >= r), because the loop can lose the carrier lock on a faded pilot before the count is reached,
 * the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
   either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
 
@@ -339,22 +341,28 @@ monitor drops the lock.
 A slot in which the acquisition branch is faded ends with a handover:
 
 * ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
-* R and Q swap, so that R holds the new acquisition branch's reference and Q the faded branch's,
+* R takes Q, and Q holds, so both start from the reference of the new acquisition branch, and the faded branch is
+  tested against the level that declared its fade. Q follows the returned antenna only once neither branch is
+  flagged,
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
-* the loop enters referenced mode, with the direction h that the slot computed, unless the lock drops in the slot.
+* the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
+  drops in the slot,
+* the sync offset moves (see Sync offset), and the segment-sync monitor restarts as after a relock: its next
+  average is loaded fresh and its count of low segments is cleared.
 
 The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
 Whenever the lock drops in referenced mode or in the slot of a handover, the loop returns to direct mode, which turns
 the new branch's pilot to the real axis, so the carrier lock restarts as at a change while unlocked, and no field sync
 is accepted while the NCO turns. The faded antenna, now the other branch, keeps its flag from the slot before, since its
 count of 127 holds it at 32 or more until its pilot has been present for 96 slots. Referenced mode ends only when the
-segment lock is off, so acquisition and every relock start in direct mode. A later fade of the new acquisition branch
-hands the acquisition back in the same way, with h taken from the reference that the returned antenna has built since
-its return.
+segment lock is off, so acquisition and every relock start in direct mode. Leaving referenced mode turns the NCO
+by the angle of h, so a relock after a lock drop can take one field more than in direct mode (B at 170 degrees,
+one field later). A later fade of the new acquisition branch hands the acquisition back in the same way, with h from
+the returned antenna's record.
 
-h is the direction of Q at the start of the faded slot, which is R after the handover since neither reference changes
-in a faded slot. It is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which turn a constant the
-opposite way:
+h is the new branch's frame record (see Frame records), or without a record in service the direction of Q at the
+start of the faded slot. That direction is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which
+turn a constant the opposite way:
 
 .. code-block:: text
 
@@ -370,7 +378,8 @@ opposite way:
 where u >> k shifts both parts. 2,487 is 128 times 32 over the steps' gain of 1.64676, so the magnitude of h is 128.
 Over every direction and reference magnitudes of 2,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
 (0.24 on average), within 1.0 degree down to 300, and its magnitude within 0.8% of 128 (the limit of 127). In referenced
-mode the loop's error and level and the view of the acquisition branch are taken against h:
+mode the loop's error and level and the view of the acquisition branch are taken against h, whose parts have 11
+bits:
 
 .. code-block:: text
 
@@ -379,18 +388,15 @@ mode the loop's error and level and the view of the acquisition branch are taken
    v_i0 = sat10((Re(c_0 conj h) + 64) >> 7)        Re(c_0 conj h) = c_i0 h_re + c_q0 h_im
    v_i1 = sat10((Re(c_1 conj h) + 64) >> 7)
 
-which have the scale of direct mode, where e = Pim >> A, l = Pre >> (A + 1), v_i0 = c_i0 and v_i1 = c_i1. e and l
+which have the scale of direct mode for an h of magnitude 128, where e = Pim >> A, l = Pre >> (A + 1), v_i0 = c_i0 and v_i1 = c_i1. e and l
 go to R, F, E and L and l to the field-sync detector. The view v is what the segment-sync monitor, the field-sync
 detector, the timing loop and the pairing detector take as the acquisition branch's real parts. The loop holds the
-new branch's pilot along h, so the NCO keeps the frame in which the reference was taken, which is the frame of the
-estimates in service, for as long as the lock holds. The faded antenna's reference Q holds while it is flagged, and
+new branch's pilot along h, so the NCO holds it in the frame of its taps in service for as long as the lock holds. The faded antenna's reference Q holds while it is flagged, and
 when it returns at another phase Q follows it there while the loop stays on the new branch.
 
-The field-sync detector and the segment-sync monitor are not restarted at a handover. The new branch's pilot lies
-along h, so in the view its segment syncs and PN511 have the sign and scale that the old branch's had, at the same
-symbol index, because antennas on one vehicle see the same path delays. The faded branch's last samples before the
-handover span about 75 slots, so they leave at most one low segment in the monitor, where ``cfg_lock_count`` are
-needed, and a few wrong chips in a PN511 that spans the handover, which its score tolerates.
+The field-sync detector is not restarted at a handover. The new branch's pilot lies along h, so in the view its
+segment syncs and PN511 have the sign and scale that the old branch's had, at the sync offset. A few wrong chips
+in a PN511 that spans the handover are tolerated by its score.
 
 Field syncs are refused while the acquisition branch's count is 16 or more, which covers the slots between a fade's
 start and its handover and a fade that cannot be handed over (carrier unlocked or the other antenna faded). After a
@@ -399,19 +405,11 @@ field. The weight generator refuses every freeze for 640 slots after a fade flag
 spans the faded antenna's return, and after the return it passes the acquisition branch alone until the swap of an
 estimate taken after it (see Hold after a fade in the weight generator).
 
-If the other antenna's main path arrives at another symbol index than the faded one's, the handover moves the
-segment syncs and the PN511 in the view to that index. The monitor then sees data at the tagged sync symbols and its
-metric falls, and the new branch's field sync arrives off the predicted position. The chip relocks on the new branch,
-either by that field sync under the rules of Lock and tag or after the monitor has dropped the lock, with the loss of
-symbols of any relock.
-
-A handover to an antenna much weaker than the faded one also keeps the frame, but the acquisition then stays on the
-weak antenna until the lock drops. Its segment-sync metric scales with its level, so with ``cfg_segment_threshold``
-set for the strong antenna the monitor can drop the lock, and after the strong antenna's return the weight generator
-passes the weak branch alone until the next estimate is in service. In the bench case ``fade_weak`` (B 1.0 at 36 dB,
-A 0.3 at 10 dB, B out for three segments from segment 8) the metric on A falls from 475 to 306 against the default
-400, the lock drops at segment 14, three segments after B's return, and the branch changes back to B at the next
-pairing window.
+A handover to an antenna much weaker than the faded one holds the lock, because its record raises it to the frame
+level, and the acquisition is handed back at the first swap after the strong antenna's return. Until then the weight
+generator passes the weak branch alone. In the bench case ``fade_weak`` (B 1.0 at 36 dB, A 0.3 at 10 dB, B out for
+three segments from segment 8) the lock holds with one acquisition and the acquisition returns to B at the swap of
+segment 14.
 
 The two flags go to the branch combiner as ``faded_a`` and ``faded_b``, by antenna, without the tag's delay. A
 combined output is formed from pairs that came at most 44 slots earlier (12 pairs in the filter and a delay of up to
@@ -423,11 +421,11 @@ In the RTL the references are updated on one adder from the start-of-slot parts 
 part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4, each part taken into an operand register a cycle
 ahead. The low tests are made in cycles 3 and 5, the counts change at the end of the slot, and the flags are
 registered by antenna in cycle 0. Q's length is taken in cycle 5, the vectoring loads Q in cycle 6 of every slot and
-takes its eight steps in the cycles after it, and a faded slot keeps h, rounded, in its cycle 6, from the steps
-started in the slot before. The error and level of the next slot are formed in cycles 7 to 11 from the final
-averages (of the other branch in a faded slot, which hands over): four products on one 11 x 8 bit multiplier in
+takes its eight steps in the cycles after it, and a faded slot or a hand back loads h in its cycle 6, from the record
+or, without one, rounded from the steps started in the slot before. The error and level of the next slot are formed in cycles 7 to 11 from the final
+averages (of the other branch in a slot that hands over): four products on one 11 x 11 bit multiplier in
 cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view
-is formed by two 10 x 8 bit multipliers, on the on-time sample in cycle 0 and on the middle one in cycle 1, and
+is formed by two 10 x 11 bit multipliers, on the on-time sample in cycle 0 and on the middle one in cycle 1, and
 registered with the sum in cycles 1 and 2. In direct mode the view registers take the samples themselves, so every
 unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the timing
 loop and the pairing detector from cycle 3.
@@ -447,7 +445,7 @@ with one relock unless stated.
      - A flagged at slot 9,571 (76 slots after the fade begins), handover at 9,572, flag cleared at 16,249 (98 slots
        after A returns), field syncs on B in segments 8, 12 and 16
    * - ``fade_step``
-     - ``fade`` with both carriers stepped by 4 kHz at the start of segment 9
+     - ``fade`` with both carriers stepped by 6 kHz at the start of segment 9
      - the same flags and handover, carrier lock lost from slot 10,496 to 11,520 with A's flag kept
    * - ``fade_b``
      - ``fade`` with B out instead, carrier offset of 3e-5
@@ -477,11 +475,82 @@ with one relock unless stated.
    * - ``gone``
      - both antennas out as in ``fade``
      - no fade flagged, lock lost at the segment sync of segment 14, relock at the field sync of segment 20
+   * - ``returned``
+     - ``turned`` with B out for two segments from symbol 300 of segment 12
+     - handovers at slots 10,405 and 12,896, h at the second A's record (128, 0) from the freeze before its fade, so
+       the NCO turns 180 degrees back into A's frame, lock lost at slot 15,856 while it turns
+   * - ``weak_b``
+     - as ``turned`` with B 0.3 at 30 dB and A back at its phase
+     - A flagged from slot 10,417 to 12,088, lock held, acquisition handed back to A at the swap of segment 14
+   * - ``late_b``, ``early_b``
+     - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (delays 16 and 14, 16 and 18)
+     - handover at slot 10,405, lock held with one relock
+   * - ``slow_lost``
+     - A fading out over 10,000 symbols from symbol 300 of segment 9, 36 dB
+     - handover at slot 19,103, lock held
+   * - ``slow_fade``
+     - A fading over 2,000 symbols from symbol 300 of segment 9 and back from symbol 300 of segment 14, 24 dB
+     - A flagged from slot 12,221 to 14,966, after its return
+   * - ``overlap``
+     - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
+     - A flagged from slot 10,397 to 12,090, after its return, then B to 13,123, lock held
+
+The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
+with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one and with
+a fade flag set or none for 640 slots, its swap at the end of the 32nd slot after the second boundary) and the
+check's delays from the first swap, and writes them for the bench, which drives the same strobes in cycle 11.
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
 over jumps of 21, 41 and 81 samples and two seeds on the ``lost_jump`` stream, the lock was lost at segments 23 to
 28 and regained at segment 32, against 24 to 28 and 32 with A present throughout.
+
+Frame records
+~~~~~~~~~~~~~
+
+Each branch has a frame record m, two 11-bit parts at a scale of 128, that maps its pilot onto the frame level
+L in the frame of its taps in service. L is the acquisition branch's reference level m(Rre >> 8) + m(Rim >> 8) at
+the last accepted freeze in direct mode. At each accepted freeze (``freeze_accepted`` of the weight generator) the
+pending record of the acquisition branch is the loop's target, (128, 0) in direct mode and h in referenced mode, and
+the pending record of the other branch is
+
+.. code-block:: text
+
+   m = sat11((h_Q G + 128) >> 8)        (each part)
+   G = min(2047, max(256, floor(2^(16 - cut) N / x)))      N = (1686 L) >> 10
+
+where h_Q is the direction of Q from the vectoring below, x its final real part (1.64676 times the cut |Q|) and cut
+its cut. G is the gain L / |Q >> 8| in Q3.8, at least 1 so that a branch above the frame level keeps its own level,
+and below 8. At the swap of that estimate (``estimate_swapped``, not a window move) both pending records go in
+service. A handover sets h to the new branch's record in service, or, if no swap has come since the lock, to the
+direction of Q. The loop then holds the new branch's pilot where its taps expect it and at the old branch's level, so
+the monitor, the field-sync detector's slicing level and the loop gains see the old level. A lock drop discards the
+records.
+
+At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
+other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). The branch,
+the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
+sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, so
+the NCO does not turn.
+
+In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where
+the records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition
+branch's pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads
+Q in cycle 6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve
+cycles (the first only tests for a quotient of 2,048 or more), and one 8 x 11 bit multiplier forms the two parts in
+the three cycles after it, so the pending record is complete within two slots, long before its swap.
+
+Sync offset
+~~~~~~~~~~~
+
+The tag timing stays with the branch that set it. After a handover the new acquisition branch's path lies d symbols
+after the tag's, with d moved at each handover by D_old - D_new, the old and new acquisition branch's delays in
+service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), when that
+difference is within 3 symbols. A larger difference comes from a window placed on a faded branch's noise and is
+ignored. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832. The consistency test of a field
+sync expects i = 514 + d, and in referenced mode takes any i within 3 of it and sets d = i - 514, so every field sync
+measures d again. A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and direct
+mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,12 +677,13 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
    ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
    ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
-   i is 514, and the current pair's segment is predicted or the field lock is off. A valid field sync that is not
+   i is 514 + d (any i within 3 of it in referenced mode, see Sync offset), and the current pair's segment is
+   predicted or the field lock is off. A valid field sync that is not
    consistent replaces the timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
      arriving where predicted,
-   * the current pair lies in a predicted segment after i = 514 and no field sync was accepted in that segment, so
+   * the current pair lies in a predicted segment after the consistent positions and no field sync was accepted in that segment, so
      the predicted one was missed,
    * it confirms the last rejected field sync: that one had the same i and the same field counter, so it came one
      or more whole fields earlier, and no field sync was accepted since.
@@ -623,7 +693,8 @@ The tag of the next pair is built from the tag of the current pair (its index i,
    is not consistent is a relock: ``relock`` is set in the next tag, ``relock_count`` rises by one (saturating at 255)
    and the segment-sync monitor restarts. A valid field sync that is neither is rejected, and its i and field counter
    are kept for a confirmation.
-3. While locked, the next index is 515 after an accepted field sync and (i + 1) mod 832 otherwise.
+3. While locked, the next index is 515 after a relock and (i + 1) mod 832 otherwise, so a consistent field sync
+   continues the timing.
 4. When the next index is 0 (a new segment), the field logic runs once. If the ending segment was predicted
    (``field_sync_segment`` of the current pair) and no field sync was accepted in it, the missed-field count rises,
    and at ``cfg_lock_count`` the field lock drops. The freeze is disarmed. The field counter wraps to 0 when it stands
@@ -648,12 +719,13 @@ segment-sync monitor has dropped the lock.
 Segment-sync monitor
 ~~~~~~~~~~~~~~~~~~~~
 
-On locked pairs with i from 0 to 3, a sum collects ±v_i0, the on-time sample of the acquisition branch's view, with
-the signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-bit average is updated,
+On locked pairs at positions k = (i - d) mod 832 from 0 to 3, d being the sync offset (0 in direct mode), a sum
+collects ±v_i0, the on-time sample of the acquisition branch's view, with the signs + - - + of the segment sync
+(the sum restarts at k = 0). At k = 3 the 14-bit average is updated,
 
 .. code-block:: text
 
-   avg_new = (sum << 2)                      first segment after a relock
+   avg_new = (sum << 2)                      first segment after a relock or a handover
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
@@ -662,7 +734,7 @@ along the view and the quadrature part would only add data. The hardware adds ea
 arrives and applies the leak with the sample of symbol 0, which gives the same average at i = 3. A relock always
 precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
 ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
-``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock also clears it. In
+``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover also clears it. In
 the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
 On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
@@ -720,7 +792,9 @@ above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' s
 an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
 in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip`` and the fade flags ``faded_a`` and
 ``faded_b`` of that slot. A slot number in
-``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
+``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
+generator's ``accept``, ``swap``, ``delay_a`` and ``delay_b`` of the slot before, which ``model/chip.py`` sets from
+``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
 ``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
 (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
@@ -849,6 +923,14 @@ Ports
      - in
      - 1
      - pulse from the register file
+   * - ``freeze_accepted``, ``estimate_swapped``
+     - in
+     - 1, 1
+     - the weight generator's accepted freeze and swap of an estimate, in cycle 11 (see Frame records)
+   * - ``delay_a``, ``delay_b``
+     - in
+     - 6, 6
+     - branch delays in service (see Sync offset)
    * - ``frequency``
      - out
      - 28

@@ -414,6 +414,11 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 1, 1
      - hold after a fade with branch A or branch B passing alone, for the combiner
+   * - ``freeze_accepted``, ``estimate_swapped``
+     - out
+     - 1, 1
+     - the accepted freeze and the end of the swap of a new estimate (not of a move), in cycle 11 of their slot, for
+       the front end's frame records
    * - ``test_enable``
      - in
      - 1
