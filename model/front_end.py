@@ -92,6 +92,16 @@ LEVEL_BITS = 12
 HAND_BACK_SHIFT = 1
 # offset of the acquisition branch's path from the tag timing, in symbols
 OFFSET_LIMIT = 32
+# angles in 1,024ths of a turn, the NCO table's phase, with the steps' arctangents rounded
+ANGLE_MASK = 1023
+HALF_TURN = 512
+QUARTER_TURN = 256
+ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
+# Q gives the angle for the turn only once it has followed the other branch for this many slots since a fade's
+# handover, which leaves it with the new acquisition branch's reference
+REFERENCE_SETTLED = 255
+AVERAGE_BITS = 18
+REFERENCE_BITS = 19
 # A handover moves the offset by the difference of the branch delays only up to OFFSET_STEP symbols, since a larger
 # one comes from a window placed on a faded branch's noise. In referenced mode a field sync within OFFSET_STEP of
 # its expected symbol is consistent and sets the offset.
@@ -205,6 +215,10 @@ class FrontEnd:
         # strobes and delays of the slot before
         self.records = [(0, 0), (0, 0)]
         self.pending = [(0, 0), (0, 0)]
+        self.record_angles = [0, 0]
+        self.pending_angles = [0, 0]
+        self.direction_angle = 0
+        self.reference_slots = 0
         self.pending_valid = 0
         self.framed = 0
         self.frame_level = 0
@@ -354,22 +368,32 @@ class FrontEnd:
         own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
         if events["swap"] and self.pending_valid:
             self.records = list(self.pending)
+            self.record_angles = list(self.pending_angles)
             self.framed = 1
             self.pending_valid = 0
+        turns = 0
         hand_back = int(bool(events["swap"]) and bool(self.referenced) and bool(self.framed) and not faded and
                         not other_faded and reference_level > (own_level << HAND_BACK_SHIFT))
         accept = events["accept"]
         if accept:
             self.pending[self.branch] = self.direction if self.referenced else (RECORD_UNIT, 0)
+            self.pending_angles[self.branch] = self.direction_angle if self.referenced else 0
             if not self.referenced:
                 self.frame_level = own_level
         if faded or hand_back:
             # h for the handover at the end of this slot: the new branch's record, or without one the direction of
             # its reference, which holds in a faded slot
+            # With a record the NCO also turns by the quarter turns nearest to the angle from the record to the
+            # reference, so that the loop pulls the rest from within 45 degrees.
+            reference_angle = vectoring(self.reference)[3]
             if self.framed:
                 self.direction = self.records[self.branch ^ 1]
+                self.direction_angle = self.record_angles[self.branch ^ 1]
+                if self.reference_slots == REFERENCE_SETTLED:
+                    turns = (((reference_angle - self.direction_angle) & ANGLE_MASK) + QUARTER_TURN // 2) >> 8 & 3
             else:
                 self.direction = direction(self.reference)
+                self.direction_angle = reference_angle
 
         # the references follow the pilots while neither branch is faded
         present = (magnitude(*pilot) << FADE_SHIFT) >= reference_level
@@ -384,8 +408,10 @@ class FrontEnd:
                                    for value, part in zip(self.reference, other))
             self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                        for value, part in zip(self.own_reference, pilot))
+            self.reference_slots = min(self.reference_slots + 1, REFERENCE_SETTLED)
         if accept:
             self.pending[self.branch ^ 1] = record(self.reference, self.frame_level)
+            self.pending_angles[self.branch ^ 1] = vectoring(self.reference)[3]
             self.pending_valid = 1
 
         # pilot magnitudes of both branches summed over the pairing window
@@ -581,11 +607,18 @@ class FrontEnd:
             self.low_segments = 0
         if faded:
             self.own_reference = self.reference
+            self.reference_slots = 0
             self.fade_count = self.other_fade_count
             self.other_fade_count = OTHER_FADE_LIMIT
         elif hand_back:
             self.reference, self.own_reference = self.own_reference, self.reference
             self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
+        if turns and self.locked:
+            self.phase = (self.phase + (turns << 30)) & 0xFFFFFFFF
+            self.pilot_re, self.pilot_im = quarter_turn((self.pilot_re, self.pilot_im), turns, AVERAGE_BITS)
+            self.other_re, self.other_im = quarter_turn((self.other_re, self.other_im), turns, AVERAGE_BITS)
+            self.reference = quarter_turn(self.reference, turns, REFERENCE_BITS)
+            self.own_reference = quarter_turn(self.own_reference, turns, REFERENCE_BITS)
         self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
         if not self.locked:
             self.offset = 0
@@ -660,7 +693,7 @@ def direction(reference):
 def record(reference, level):
     # m = 128 (Q / |Q|) (L / |Q|) from the vectoring's direction and x, G = floor(2^(16 - cut) N / x) with
     # N = (1686 L) >> 10 and G at most 2,047
-    x, unit, cut = vectoring(reference)
+    x, unit, cut, _ = vectoring(reference)
     numerator = ((level * VECTOR_GAIN) >> VECTOR_GAIN_SHIFT) << (GAIN_SHIFT - cut)
     gain = GAIN_LIMIT if x <= 0 else max(GAIN_UNIT, min(GAIN_LIMIT, numerator // x))
     half = 1 << (GAIN_FRACTION - 1)
@@ -669,11 +702,12 @@ def record(reference, level):
 
 def vectoring(reference):
     # vectoring on the reference, a negative real part folded over by inverting both parts, while the constant
-    # turns the opposite way; returns x, h and the cut
+    # turns the opposite way and the angle sums the steps; returns x, h, the cut and the angle
     x, y = reference
     start = DIRECTION_START
+    angle = 0
     if x < 0:
-        x, y, start = ~x, ~y, -start
+        x, y, start, angle = ~x, ~y, -start, HALF_TURN
     cut = max(max(ones_magnitude(value) for value in reference).bit_length() - DIRECTION_INPUT_BITS, 0)
     x, y = x >> cut, y >> cut
     real, imag = start, 0
@@ -681,12 +715,26 @@ def vectoring(reference):
         if y < 0:
             x, y = x - (y >> shift), y + (x >> shift)
             real, imag = real + (imag >> shift), imag - (real >> shift)
+            angle -= ARCTANGENTS[shift]
         else:
             x, y = x + (y >> shift), y - (x >> shift)
             real, imag = real - (imag >> shift), imag + (real >> shift)
+            angle += ARCTANGENTS[shift]
     half = 1 << (DIRECTION_FRACTION - 1)
     return (x, (saturate((real + half) >> DIRECTION_FRACTION, DIRECTION_BITS),
-                saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS)), cut)
+                saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS)), cut, angle & ANGLE_MASK)
+
+
+def quarter_turn(pair, turns, bits):
+    # the pair times -j raised to turns, each part wrapped to its register
+    real, imag = pair
+    for _ in range(turns):
+        real, imag = imag, wrap(-real, bits)
+    return real, imag
+
+
+def wrap(value, bits):
+    return ((value + (1 << (bits - 1))) & ((1 << bits) - 1)) - (1 << (bits - 1))
 
 
 def as_pair(value):

@@ -23,6 +23,7 @@ module acquisition (
   input  logic [5:0]  delay_a,
   input  logic [5:0]  delay_b,
   output logic [27:0] frequency,
+  output logic [1:0]  phase_turn,
   output logic        pairing_slip,
   output logic        tag_segment_locked,
   output logic [9:0]  tag_symbol_index,
@@ -109,6 +110,7 @@ module acquisition (
     .other_stronger     (other_stronger),
     .handover           (handover),
     .referenced         (referenced),
+    .phase_turn         (phase_turn),
     .faded_a            (faded_a),
     .faded_b            (faded_b),
     .fade_guard         (fade_guard)

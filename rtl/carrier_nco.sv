@@ -4,6 +4,7 @@ module carrier_nco (
   input  logic        slot_active,
   input  logic [3:0]  slot_cycle,
   input  logic [27:0] frequency,
+  input  logic [1:0]  phase_turn,
   output logic [8:0]  trig_magnitude,
   output logic        trig_negative
 );
@@ -28,6 +29,7 @@ module carrier_nco (
   assign second_low = {1'b0, phase[15:0]} + {1'b0, frequency_extended[15:0]};
   assign second_high = phase[31:16] + frequency_extended[31:16] + {15'd0, second_carry};
 
+  // A handover can turn the phase by quarter turns at the end of its slot.
   // Two samples a slot. The phase moves on after its last lookup in cycle 2 and before the acquisition loads the
   // next frequency word in cycle 4. The addition takes two cycles, the low half in cycle 2 and the high half with
   // its carry in cycle 3, because a 32-bit carry from the acquisition's frequency register does not fit in one cycle.
@@ -47,6 +49,8 @@ module carrier_nco (
       phase[31:16] <= '0;
     end else if (slot_active && slot_cycle == 4'd3) begin
       phase[31:16] <= phase[31:16] + phase_step[31:16] + {15'd0, phase_carry};
+    end else if (slot_active && slot_cycle == 4'd11) begin
+      phase[31:30] <= phase[31:30] + phase_turn;
     end
   end
 

@@ -87,6 +87,7 @@ module dfe_core #(
 
   // carrier and derotated pairs
   logic [27:0] frequency;
+  logic [1:0]  phase_turn;
   logic [8:0]  trig_magnitude;
   logic        trig_negative;
   logic [9:0]  derot_a_i0;
@@ -378,6 +379,7 @@ module dfe_core #(
     .slot_active    (slot_active),
     .slot_cycle     (slot_cycle),
     .frequency      (frequency),
+    .phase_turn     (phase_turn),
     .trig_magnitude (trig_magnitude),
     .trig_negative  (trig_negative)
   );
@@ -441,6 +443,7 @@ module dfe_core #(
     .delay_a                (delay_a),
     .delay_b                (delay_b),
     .frequency              (frequency),
+    .phase_turn             (phase_turn),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),

@@ -29,6 +29,7 @@ module pilot_loop (
   output logic               other_stronger,
   output logic               handover,
   output logic               referenced,
+  output logic [1:0]         phase_turn,
   output logic               faded_a,
   output logic               faded_b,
   output logic               fade_guard
@@ -196,6 +197,19 @@ module pilot_loop (
   logic signed [7:0]  unit_imag;
   logic signed [19:0] rotation;
   logic signed [10:0] rotated;
+  logic [9:0]         vector_angle;
+  logic [9:0]         arctangent;
+  logic [9:0]         direction_angle;
+  logic [9:0]         record_a_angle;
+  logic [9:0]         record_b_angle;
+  logic [9:0]         pending_a_angle;
+  logic [9:0]         pending_b_angle;
+  logic [9:0]         record_angle;
+  logic [1:0]         turn_quarters;
+  logic [7:0]         reference_slots;
+  logic               settled;
+  logic [1:0]         turns;
+  logic [1:0]         turn_now;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
   // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
@@ -249,9 +263,9 @@ module pilot_loop (
       average_base <= leak_source;
       pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end else if (frame_6 || frame_9) begin
-      leak <= (handing ? other_real : pilot_real) >>> pilot_shift;
+      leak <= (handing ? 18'(turned_real(19'(other_real), 19'(other_imag), turns)) : pilot_real) >>> pilot_shift;
     end else if (frame_7 || frame_8) begin
-      leak <= (handing ? other_imag : pilot_imag) >>> pilot_shift;
+      leak <= (handing ? 18'(turned_imag(19'(other_real), 19'(other_imag), turns)) : pilot_imag) >>> pilot_shift;
     end
   end
 
@@ -266,7 +280,7 @@ module pilot_loop (
       pilot_imag <= '0;
       error <= '0;
     end else if (swap) begin
-      pilot_imag <= other_imag;
+      pilot_imag <= 18'(turned_imag(19'(other_real), 19'(other_imag), turn_now));
     end else if (cycle_1) begin
       pilot_imag <= average_next;
       error <= referenced ? frame_error : leak[10:0];
@@ -278,7 +292,7 @@ module pilot_loop (
       pilot_real <= '0;
       direct_level <= '0;
     end else if (swap) begin
-      pilot_real <= other_real;
+      pilot_real <= 18'(turned_real(19'(other_real), 19'(other_imag), turn_now));
     end else if (cycle_2) begin
       pilot_real <= average_next;
       direct_level <= leak[11:1];
@@ -289,7 +303,7 @@ module pilot_loop (
     if (!reset_n) begin
       other_imag <= '0;
     end else if (swap) begin
-      other_imag <= pilot_imag;
+      other_imag <= 18'(turned_imag(19'(pilot_real), 19'(pilot_imag), turn_now));
     end else if (cycle_3) begin
       other_imag <= average_next;
     end
@@ -299,7 +313,7 @@ module pilot_loop (
     if (!reset_n) begin
       other_real <= '0;
     end else if (swap) begin
-      other_real <= pilot_real;
+      other_real <= 18'(turned_real(19'(pilot_real), 19'(pilot_imag), turn_now));
     end else if (cycle_4) begin
       other_real <= average_next;
     end
@@ -556,8 +570,8 @@ module pilot_loop (
       own_imag <= '0;
       own_real <= '0;
     end else if (slot_ending && handover) begin
-      own_imag <= reference_imag;
-      own_real <= reference_real;
+      own_imag <= turned_imag(reference_real, reference_imag, turn_now);
+      own_real <= turned_real(reference_real, reference_imag, turn_now);
     end else if (cycle_1 && own_update) begin
       own_imag <= reference_next;
     end else if (cycle_2 && own_update) begin
@@ -570,8 +584,11 @@ module pilot_loop (
       reference_imag <= '0;
       reference_real <= '0;
     end else if (slot_ending && hand_back) begin
-      reference_imag <= own_imag;
-      reference_real <= own_real;
+      reference_imag <= turned_imag(own_real, own_imag, turn_now);
+      reference_real <= turned_real(own_real, own_imag, turn_now);
+    end else if (slot_ending && handover) begin
+      reference_imag <= turned_imag(reference_real, reference_imag, turn_now);
+      reference_real <= turned_real(reference_real, reference_imag, turn_now);
     end else if (cycle_3 && reference_update) begin
       reference_imag <= reference_next;
     end else if (cycle_4 && reference_update) begin
@@ -712,6 +729,7 @@ module pilot_loop (
       vector_imag <= '0;
       turn_real <= '0;
       turn_imag <= '0;
+      vector_angle <= '0;
       vector_step <= '0;
       vector_running <= 1'b0;
     end else if (vector_load) begin
@@ -719,6 +737,7 @@ module pilot_loop (
       vector_imag <= vector_imag_load;
       turn_real <= folded ? -14'sd2487 : 14'sd2487;
       turn_imag <= '0;
+      vector_angle <= folded ? 10'd512 : 10'd0;
       vector_step <= '0;
       vector_running <= 1'b1;
     end else if (vector_running) begin
@@ -726,9 +745,24 @@ module pilot_loop (
       vector_imag <= vector_imag_next;
       turn_real <= turn_real_next;
       turn_imag <= turn_imag_next;
+      vector_angle <= vector_down ? vector_angle - arctangent : vector_angle + arctangent;
       vector_step <= vector_step + 3'd1;
       vector_running <= vector_step != 3'd7;
     end
+  end
+
+  // arctangent of each step in 1,024ths of a turn, rounded
+  always_comb begin
+    case (vector_step)
+      3'd0: arctangent = 10'd128;
+      3'd1: arctangent = 10'd76;
+      3'd2: arctangent = 10'd40;
+      3'd3: arctangent = 10'd20;
+      3'd4: arctangent = 10'd10;
+      3'd5: arctangent = 10'd5;
+      3'd6: arctangent = 10'd3;
+      default: arctangent = 10'd1;
+    endcase
   end
 
   assign turn_real_final = turn_real + 14'sd16;
@@ -751,6 +785,68 @@ module pilot_loop (
       end
     end
   end
+
+  // With a record the NCO also turns by the quarter turns nearest to the angle from the record to Q, once Q has
+  // followed the other branch for 255 slots since a fade's handover, and the loop pulls the rest from within 45
+  // degrees. The averages and references turn with it at the end of the slot.
+  assign record_angle = branch ? record_a_angle : record_b_angle;
+  assign turn_quarters = 2'((vector_angle - record_angle + 10'd128) >> 8);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      turns <= '0;
+    end else if (cycle_4) begin
+      turns <= (handing && framed && settled) ? turn_quarters : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      direction_angle <= '0;
+    end else if (frame_6 && handing) begin
+      direction_angle <= framed ? record_angle : vector_angle;
+    end
+  end
+
+  assign turn_now = (handing && lock_next) ? turns : 2'd0;
+  assign phase_turn = turn_now;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_slots <= '0;
+      settled <= 1'b0;
+    end else begin
+      if (slot_active && slot_cycle == 4'd0) begin
+        settled <= reference_slots == 8'd255;
+      end
+      if (slot_ending && faded) begin
+        reference_slots <= '0;
+      end else if (cycle_3 && reference_update && reference_slots != 8'd255) begin
+        reference_slots <= reference_slots + 8'd1;
+      end
+    end
+  end
+
+  // a pair times -j raised to the turns
+  function automatic logic signed [18:0] turned_real(input logic signed [18:0] real_part,
+                                                     input logic signed [18:0] imag_part, input logic [1:0] count);
+    case (count)
+      2'd0: turned_real = real_part;
+      2'd1: turned_real = imag_part;
+      2'd2: turned_real = -real_part;
+      default: turned_real = -imag_part;
+    endcase
+  endfunction
+
+  function automatic logic signed [18:0] turned_imag(input logic signed [18:0] real_part,
+                                                     input logic signed [18:0] imag_part, input logic [1:0] count);
+    case (count)
+      2'd0: turned_imag = imag_part;
+      2'd1: turned_imag = -real_part;
+      2'd2: turned_imag = -imag_part;
+      default: turned_imag = real_part;
+    endcase
+  endfunction
 
   // rounded part of h, at most 127
   function automatic logic signed [7:0] direction(input logic signed [13:0] value);
@@ -808,10 +904,14 @@ module pilot_loop (
       record_a_imag <= '0;
       record_b_real <= '0;
       record_b_imag <= '0;
+      record_a_angle <= '0;
+      record_b_angle <= '0;
       framed <= 1'b0;
     end else if (slot_ending && !lock_next) begin
       framed <= 1'b0;
     end else if (cycle_1 && swap_seen && pending_valid) begin
+      record_a_angle <= pending_a_angle;
+      record_b_angle <= pending_b_angle;
       record_a_real <= pending_a_real;
       record_a_imag <= pending_a_imag;
       record_b_real <= pending_b_real;
@@ -846,13 +946,23 @@ module pilot_loop (
       pending_a_imag <= '0;
       pending_b_real <= '0;
       pending_b_imag <= '0;
+      pending_a_angle <= '0;
+      pending_b_angle <= '0;
     end else if (cycle_1 && accept_seen && !swap_seen) begin
       if (branch) begin
         pending_b_real <= referenced ? direction_real : 11'sd128;
         pending_b_imag <= referenced ? direction_imag : 11'sd0;
+        pending_b_angle <= referenced ? direction_angle : 10'd0;
       end else begin
         pending_a_real <= referenced ? direction_real : 11'sd128;
         pending_a_imag <= referenced ? direction_imag : 11'sd0;
+        pending_a_angle <= referenced ? direction_angle : 10'd0;
+      end
+    end else if (engine_state == ENGINE_VECTOR && cycle_3) begin
+      if (engine_target_b) begin
+        pending_b_angle <= vector_angle;
+      end else begin
+        pending_a_angle <= vector_angle;
       end
     end else if (engine_state == ENGINE_IMAG) begin
       if (engine_target_b) begin

@@ -46,6 +46,7 @@ module front_end_tb;
   logic [8:0]  trig_magnitude;
   logic        trig_negative;
   logic [27:0] frequency;
+  logic [1:0]  phase_turn;
   logic        pairing_slip;
   logic [9:0]  derot_a_i0;
   logic [9:0]  derot_a_q0;
@@ -173,6 +174,7 @@ module front_end_tb;
     .slot_active    (slot_active),
     .slot_cycle     (slot_cycle),
     .frequency      (frequency),
+    .phase_turn     (phase_turn),
     .trig_magnitude (trig_magnitude),
     .trig_negative  (trig_negative)
   );
@@ -236,6 +238,7 @@ module front_end_tb;
     .delay_a                (delay_a),
     .delay_b                (delay_b),
     .frequency              (frequency),
+    .phase_turn             (phase_turn),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),

@@ -300,8 +300,10 @@ def lost_and_found(plan, events, status):
 
 def returned_frame(plan, events, status):
     # two handovers, the second into the returning antenna's frame record, which holds it at the real axis of the
-    # freeze before its fade
-    errors = []
+    # freeze before its fade, and the lock held through both
+    errors = relock_segments([0])(plan, events, status)
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
     changes = [slot for kind, slot in events if kind == "branch"]
     if len(changes) != 2:
         errors.append("{} handovers, expected 2".format(len(changes)))
