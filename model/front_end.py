@@ -59,6 +59,7 @@ REFERENCE_SHIFT = 8
 ERROR_BITS = 11
 VIEW_BITS = 10
 FADE_SHIFT = 3
+BACK_SHIFT = 1
 FADE_LIMIT = 1023
 FADE_COUNT = 32
 FADE_GUARD = 16
@@ -401,6 +402,7 @@ class FrontEnd:
         low = self.locked and not present and other_present
         other_low = self.locked and not other_present and present
         absent = self.locked and not present and not other_present
+        back = (magnitude(*other) << BACK_SHIFT) >= reference_level
         self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
         if not faded and not other_faded:
@@ -574,11 +576,12 @@ class FrontEnd:
             following["relock"] = relock
         following["pairing_slip"] = slip
 
-        # the other branch's count holds while neither pilot is present
+        # The other branch's count holds while neither pilot is present, and while it is faded until its pilot is back
+        # at half of r, so that a slow return does not clear the flag early.
         self.fade_count = min(self.fade_count + 1, FADE_LIMIT) if low else max(self.fade_count - 1, 0)
         if other_low:
             self.other_fade_count = min(self.other_fade_count + 1, OTHER_FADE_LIMIT)
-        elif not absent:
+        elif not absent and (back or not self.other_faded):
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
         # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A

@@ -164,6 +164,7 @@ module pilot_loop (
   logic [9:0]         view_saturated;
   logic               other_seen;
   logic               absent;
+  logic               other_back;
   logic               accept_seen;
   logic               swap_seen;
   logic               hand_back;
@@ -632,11 +633,13 @@ module pilot_loop (
       other_low <= 1'b0;
       absent <= 1'b0;
       other_seen <= 1'b0;
+      other_back <= 1'b0;
     end else if (measure_5) begin
       fade_low <= main_low & ({pilot_level_sum, 3'b0} >= {3'b0, reference_kept});
       other_low <= main_present & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
       absent <= main_low & ({pilot_level_sum, 3'b0} < {3'b0, reference_kept});
       other_seen <= {pilot_level_sum, 3'b0} >= {3'b0, reference_kept};
+      other_back <= {pilot_level_sum, 1'b0} >= {1'b0, reference_kept};
     end
   end
 
@@ -654,7 +657,8 @@ module pilot_loop (
   always_comb begin
     if (other_low) begin
       other_count_next = (other_count == 7'd127) ? other_count : other_count + 1'b1;
-    end else if (absent) begin
+    end else if (absent || (other_faded && !other_back)) begin
+      // held while both are absent, and while faded until the pilot is back at half of r
       other_count_next = other_count;
     end else if (other_count != 7'd0) begin
       other_count_next = other_count - 1'b1;
