@@ -126,7 +126,8 @@ The NCO holds a 32-bit phase φ and receives the 28-bit frequency word F from ac
 derotated at the table phase φ[31:22] and sample 1 at (φ + F)[31:22], with F sign-extended. φ then becomes φ + 2F
 modulo 2^32 after its last lookup, and acquisition loads the next F in cycle 4. Both additions are split into
 16-bit halves to meet the clock, with the carry registered between them. φ + F is formed in cycles 0 and 1 and
-φ + 2F in cycles 2 and 3, so φ is complete again from cycle 4. One F step is 21.52 MHz / 2^32 = 5.01 mHz, so F
+φ + 2F in cycles 2 and 3, so φ is complete again from cycle 4. In cycle 11 φ[31:30] adds ``phase_turn``, the
+quarter turns of a handover (see Frame records), which is 0 in any other slot. One F step is 21.52 MHz / 2^32 = 5.01 mHz, so F
 covers ±673 kHz.
 
 The sine table has 256 entries T[k] = round(511 sin(2π (k + 0.5) / 1024)), a quarter wave sampled half a step off the
@@ -324,7 +325,10 @@ while A still carries noise. A lost antenna's average is its noise, a few counts
 
 The acquisition branch has a 10-bit fade count (0..1,023) and the other branch a 7-bit one (0..127). Each rises by
 one in a slot that is low for its branch and falls by one in any other, except that the other branch's count holds
-in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out. At the start of a slot:
+in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out, and
+while the other branch is faded and its pilot is below half of r (2 |o| < r). A slow return therefore clears the flag
+only when the antenna is back at about half of its level, and the freeze that follows 640 slots later no longer
+catches the ramp. At the start of a slot:
 
 * the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
   below 32, and ``carrier_locked`` is set or, in referenced mode, the other branch's pilot was present in the slot
@@ -442,28 +446,28 @@ with one relock unless stated.
      - result
    * - ``fade``
      - B at 100 degrees, 36 dB, A out for eight segments from symbol 300 of segment 8
-     - A flagged at slot 9,571 (76 slots after the fade begins), handover at 9,572, flag cleared at 16,249 (98 slots
+     - A flagged at slot 9,571 (76 slots after the fade begins), handover at 9,572, flag cleared at 16,252 (101 slots
        after A returns), field syncs on B in segments 8, 12 and 16
    * - ``fade_step``
      - ``fade`` with both carriers stepped by 6 kHz at the start of segment 9
      - the same flags and handover, carrier lock lost from slot 10,496 to 11,520 with A's flag kept
    * - ``fade_b``
      - ``fade`` with B out instead, carrier offset of 3e-5
-     - no handover, B flagged from slot 9,566 to 16,251
+     - no handover, B flagged from slot 9,566 to 16,252
    * - ``dips``
      - B at 150 degrees, 30 dB, A out for eight segments from symbol 249 of segment 9
-     - A flagged at slot 10,336, handover at 10,337, flag cleared at 17,034 (102 slots after A returns)
+     - A flagged at slot 10,336, handover at 10,337, flag cleared at 17,062 (130 slots after A returns)
    * - ``turned``
      - B at 50 degrees, 30 dB, A out for two segments from symbol 300 of segment 9, back at 180 degrees
-     - handover at slot 10,405, A's flag cleared at 12,089, carrier lock kept, field syncs in segments 12 and 16
+     - handover at slot 10,405, A's flag cleared at 12,097, carrier lock kept, field syncs in segments 12 and 16
    * - ``six_fields``
      - as ``turned``, A out for 24 segments and back at its phase
      - handover at slot 10,402, field syncs on B in every field-sync segment from 12 to 32, A's flag cleared at
-       30,393
+       30,413
    * - ``both_ways``
      - as ``fade``, A out for three segments from symbol 300 of segment 9, then B from symbol 300 of segment 14
-     - handovers to B at slot 10,402 and back to A at 14,566, A flagged from 10,401 to 12,923 and B from 14,565 to
-       17,095
+     - handovers to B at slot 10,402 and back to A at 14,566, A flagged from 10,401 to 12,924 and B from 14,565 to
+       17,117
    * - ``lost``
      - A with a path of 1.0 that fades out for good six segments after lock, B 0.7, 38 and 30 dB
      - handover at slot 7,629, field syncs on B in every field-sync segment after it
@@ -477,11 +481,11 @@ with one relock unless stated.
      - no fade flagged, lock lost at the segment sync of segment 14, relock at the field sync of segment 20
    * - ``returned``
      - ``turned`` with B out for two segments from symbol 300 of segment 12
-     - handovers at slots 10,405 and 12,896, h at the second A's record (128, 0) from the freeze before its fade, so
-       the NCO turns 180 degrees back into A's frame, lock lost at slot 15,856 while it turns
+     - handovers at slots 10,405 and 12,896, h at the second A's record (128, 0) from the freeze before its fade,
+       and the NCO turned by two quarter turns back into A's frame, lock held
    * - ``weak_b``
      - as ``turned`` with B 0.3 at 30 dB and A back at its phase
-     - A flagged from slot 10,417 to 12,088, lock held, acquisition handed back to A at the swap of segment 14
+     - A flagged from slot 10,417 to 12,093, lock held, acquisition handed back to A at the swap of segment 14
    * - ``late_b``, ``early_b``
      - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (delays 16 and 14, 16 and 18)
      - handover at slot 10,405, lock held with one relock
@@ -490,10 +494,11 @@ with one relock unless stated.
      - handover at slot 19,103, lock held
    * - ``slow_fade``
      - A fading over 2,000 symbols from symbol 300 of segment 9 and back from symbol 300 of segment 14, 24 dB
-     - A flagged from slot 12,221 to 14,966, after its return
+     - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
    * - ``overlap``
      - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
-     - A flagged from slot 10,397 to 12,090, after its return, then B to 13,123, lock held
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,171, lock
+       held
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one and with
@@ -527,6 +532,19 @@ direction of Q. The loop then holds the new branch's pilot where its taps expect
 the monitor, the field-sync detector's slicing level and the loop gains see the old level. A lock drop discards the
 records.
 
+A branch that returns from a fade at another phase lies far from its record, and at 180 degrees the loop would
+start at its unstable point. A handover into a record therefore also turns the NCO by the whole quarter turns
+nearest to the angle from the record to Q, and the loop pulls the rest, at most 45 degrees. Each record keeps the
+angle of its direction in 1,024ths of a turn: 0 for (128, 0), the angle of h for h, and for a record from Q the
+angle that the vectoring sums, 512 for a folded Q and then minus or plus the rounded arctangent of each step (128,
+76, 40, 20, 10, 5, 3 and 1) as it turns up or down. The turn is k = ((θ_Q - θ_m + 128) mod 1,024) >> 8 quarter
+turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot the NCO phase gains k 2^30, and the
+four pilot averages and both references are multiplied by (-j)^k, which swaps and negates parts, so that the loop
+goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
+averages once. Q gives the angle only once it has followed the other branch for 255 slots since the last handover
+at a fade, because that handover leaves it with the new acquisition branch's reference; without that,
+or without a record, k is 0.
+
 At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
 other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). The branch,
 the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
@@ -538,7 +556,10 @@ the records go in service, the hand back is decided on the levels registered in 
 branch's pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads
 Q in cycle 6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve
 cycles (the first only tests for a quotient of 2,048 or more), and one 8 x 11 bit multiplier forms the two parts in
-the three cycles after it, so the pending record is complete within two slots, long before its swap.
+the three cycles after it, so the pending record is complete within two slots, long before its swap. The turn k is
+registered in cycle 4 of the handover slot from the vectoring's angle, the averages for the next slot's error are
+taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle
+11, when the averages and references turn as well.
 
 Sync offset
 ~~~~~~~~~~~
@@ -890,8 +911,8 @@ Ports
      - 10 each
      - the slot's samples, sample 0 valid from cycle 1, sample 1 from cycle 2
 
-``carrier_nco``: ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle`` and ``frequency`` [27:0] in,
-``trig_magnitude`` [8:0] and ``trig_negative`` out (the table value of the schedule above, registered).
+``carrier_nco``: ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle``, ``frequency`` [27:0] and ``phase_turn``
+[1:0] in, ``trig_magnitude`` [8:0] and ``trig_negative`` out (the table value of the schedule above, registered).
 
 ``derotator`` (one per branch): ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle``, ``raw_i0``, ``raw_q0``,
 ``raw_i1``, ``raw_q1``, ``trig_magnitude`` and ``trig_negative`` in, ``derot_i0``, ``derot_q0``, ``derot_i1`` and
@@ -935,6 +956,10 @@ Ports
      - out
      - 28
      - F to the NCO, changes at the end of cycle 4
+   * - ``phase_turn``
+     - out
+     - 2
+     - quarter turns of the NCO phase in cycle 11 of a handover slot, 0 otherwise
    * - ``pairing_slip``
      - out
      - 1
