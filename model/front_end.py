@@ -616,7 +616,7 @@ class FrontEnd:
         elif hand_back:
             self.reference, self.own_reference = self.own_reference, self.reference
             self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
-        if turns and self.locked:
+        if turns:
             self.phase = (self.phase + (turns << 30)) & 0xFFFFFFFF
             self.pilot_re, self.pilot_im = quarter_turn((self.pilot_re, self.pilot_im), turns, AVERAGE_BITS)
             self.other_re, self.other_im = quarter_turn((self.other_re, self.other_im), turns, AVERAGE_BITS)

@@ -157,8 +157,10 @@ module pilot_loop (
   logic signed [10:0] direction_imag;
   logic signed [9:0]  view_real_operand;
   logic signed [9:0]  view_imag_operand;
-  logic signed [20:0] view_real_product;
-  logic signed [20:0] view_imag_product;
+  logic signed [17:0] view_real_low;
+  logic signed [17:0] view_imag_low;
+  logic signed [13:0] view_real_high;
+  logic signed [13:0] view_imag_high;
   logic signed [21:0] view_sum;
   logic signed [14:0] view_shifted;
   logic [9:0]         view_saturated;
@@ -812,7 +814,8 @@ module pilot_loop (
     end
   end
 
-  assign turn_now = (handing && lock_next) ? turns : 2'd0;
+  // the turn goes with the handover even when the lock drops in its slot, which keeps lock_next off these wide selects
+  assign turn_now = turns;
   assign phase_turn = turn_now;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -1155,20 +1158,27 @@ module pilot_loop (
   assign pilot_level = referenced ? frame_level : direct_level;
 
   // view of the acquisition branch, Re(c conj h) while referenced, on-time sample in cycle 0 and middle one in cycle 1
+  // Each product is taken on h's low seven bits and its high four bits apart, since a full 10 x 11 bit product after
+  // the branch select does not fit the cycle, and the four parts are summed in the next cycle.
   assign view_real_operand = cycle_1 ? main_i1 : main_i0;
   assign view_imag_operand = cycle_1 ? main_q1 : main_q0;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      view_real_product <= '0;
-      view_imag_product <= '0;
+      view_real_low <= '0;
+      view_imag_low <= '0;
+      view_real_high <= '0;
+      view_imag_high <= '0;
     end else begin
-      view_real_product <= 21'(view_real_operand) * 21'(direction_real);
-      view_imag_product <= 21'(view_imag_operand) * 21'(direction_imag);
+      view_real_low <= 18'(view_real_operand) * $signed({11'b0, direction_real[6:0]});
+      view_imag_low <= 18'(view_imag_operand) * $signed({11'b0, direction_imag[6:0]});
+      view_real_high <= 14'(view_real_operand) * 14'($signed(direction_real[10:7]));
+      view_imag_high <= 14'(view_imag_operand) * 14'($signed(direction_imag[10:7]));
     end
   end
 
-  assign view_sum = 22'(view_real_product) + 22'(view_imag_product) + 22'sd64;
+  assign view_sum = 22'(view_real_low) + 22'(view_imag_low) + (22'(view_real_high) <<< 7) + (22'(view_imag_high) <<< 7) +
+    22'sd64;
   assign view_shifted = 15'(view_sum >>> 7);
 
   always_comb begin
