@@ -429,8 +429,9 @@ takes its eight steps in the cycles after it, and a faded slot or a hand back lo
 or, without one, rounded from the steps started in the slot before. The error and level of the next slot are formed in cycles 7 to 11 from the final
 averages (of the other branch in a slot that hands over): four products on one 11 x 11 bit multiplier in
 cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view
-is formed by two 10 x 11 bit multipliers, on the on-time sample in cycle 0 and on the middle one in cycle 1, and
-registered with the sum in cycles 1 and 2. In direct mode the view registers take the samples themselves, so every
+is formed on the on-time sample in cycle 0 and on the middle one in cycle 1, each part of the sample multiplied by
+h's low seven bits (10 x 7) and by its high four bits (10 x 4) apart, because a full 10 x 11 bit product after the
+branch select does not fit the cycle, and the four products are summed and registered in cycles 1 and 2. In direct mode the view registers take the samples themselves, so every
 unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the timing
 loop and the pairing detector from cycle 3.
 
@@ -538,9 +539,9 @@ nearest to the angle from the record to Q, and the loop pulls the rest, at most 
 angle of its direction in 1,024ths of a turn: 0 for (128, 0), the angle of h for h, and for a record from Q the
 angle that the vectoring sums, 512 for a folded Q and then minus or plus the rounded arctangent of each step (128,
 76, 40, 20, 10, 5, 3 and 1) as it turns up or down. The turn is k = ((θ_Q - θ_m + 128) mod 1,024) >> 8 quarter
-turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot the NCO phase gains k 2^30, and the
-four pilot averages and both references are multiplied by (-j)^k, which swaps and negates parts, so that the loop
-goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
+turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot, also when the lock drops in it, the NCO
+phase gains k 2^30, and the four pilot averages and both references are multiplied by (-j)^k, which swaps and
+negates parts, so that the loop goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
 averages once. Q gives the angle only once it has followed the other branch for 255 slots since the last handover
 at a fade, because that handover leaves it with the new acquisition branch's reference; without that,
 or without a record, k is 0.
