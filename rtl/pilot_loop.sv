@@ -687,7 +687,8 @@ module pilot_loop (
 
   // h for a handover, from eight vectoring steps on the other reference that turn 2487 / 32 the opposite way. The
   // reference is final from cycle 5 and holds in a faded slot, so its length is taken in cycle 5 and the steps start
-  // in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 6.
+  // in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 5, a cycle ahead of the first
+  // product's operand.
   assign reference_largest = (reference_real ^ {19{reference_real[18]}}) | (reference_imag ^ {19{reference_imag[18]}});
 
   always_comb begin
@@ -778,7 +779,7 @@ module pilot_loop (
     if (!reset_n) begin
       direction_real <= '0;
       direction_imag <= '0;
-    end else if (frame_6 && handing) begin
+    end else if (measure_5 && handing) begin
       if (!framed) begin
         direction_real <= 11'(direction(turn_real_final));
         direction_imag <= 11'(direction(turn_imag_final));
@@ -1101,9 +1102,19 @@ module pilot_loop (
   endfunction
 
   // Error and level of the next slot against h, from the final averages of the next acquisition branch. Four
-  // products in cycles 7 to 10, Re summed in cycles 8 and 9 and Im in cycles 10 and 11.
+  // products in cycles 7 to 10, each on h's part registered a cycle ahead, Re summed in cycles 8 and 9 and Im in
+  // cycles 10 and 11.
   assign part = leak[10:0];
-  assign part_reference = (frame_7 || frame_9) ? direction_real : direction_imag;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      part_reference <= '0;
+    end else if (frame_6 || frame_8) begin
+      part_reference <= direction_real;
+    end else if (frame_7 || frame_9) begin
+      part_reference <= direction_imag;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
