@@ -193,8 +193,10 @@ module pilot_loop (
   logic [28:0]        remainder;
   logic [24:0]        divisor;
   logic signed [29:0] trial;
-  logic [10:0]        quotient;
+  logic [9:0]         quotient;
+  logic [10:0]        quotient_final;
   logic               gain_full;
+  logic [10:0]        gain_next;
   logic [10:0]        gain;
   logic signed [7:0]  unit_real;
   logic signed [7:0]  unit_imag;
@@ -1042,9 +1044,9 @@ module pilot_loop (
             gain_full <= !trial[29];
           end else if (!trial[29]) begin
             remainder <= trial[28:0];
-            quotient <= {quotient[9:0], 1'b1};
+            quotient <= {quotient[8:0], 1'b1};
           end else begin
-            quotient <= {quotient[9:0], 1'b0};
+            quotient <= {quotient[8:0], 1'b0};
           end
           divisor <= divisor >> 1;
           engine_step <= engine_step + 4'd1;
@@ -1065,14 +1067,25 @@ module pilot_loop (
     end
   end
 
-  // a gain of at least 1, so that a branch above the frame level keeps its own level
+  // A gain of at least 1, so that a branch above the frame level keeps its own level. It is registered with the
+  // last quotient bit, which keeps the limits off the multiplier.
+  assign quotient_final = {quotient, ~trial[29]};
+
   always_comb begin
     if (gain_full) begin
-      gain = 11'd2047;
-    end else if (quotient < 11'd256) begin
-      gain = 11'd256;
+      gain_next = 11'd2047;
+    end else if (quotient_final < 11'd256) begin
+      gain_next = 11'd256;
     end else begin
-      gain = quotient;
+      gain_next = quotient_final;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      gain <= '0;
+    end else if (engine_state == ENGINE_DIVIDE && engine_step == 4'd11) begin
+      gain <= gain_next;
     end
   end
 
