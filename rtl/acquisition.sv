@@ -57,41 +57,22 @@ module acquisition (
   logic               fade_guard;
   logic [9:0]         view_i0;
   logic [9:0]         view_i1;
-  logic [9:0]         main_i0;
-  logic [9:0]         main_q0;
-  logic [9:0]         main_i1;
-  logic [9:0]         main_q1;
-  logic [9:0]         other_i0;
-  logic [9:0]         other_q0;
-  logic [9:0]         other_i1;
-  logic [9:0]         other_q1;
   logic signed [6:0]  sync_offset;
   logic               referenced;
-
-  // The acquisition branch feeds the loops, and through the carrier loop's view the detectors. The other branch
-  // feeds the pilot averages.
-  assign main_i0 = acquisition_branch ? derot_b_i0 : derot_a_i0;
-  assign main_q0 = acquisition_branch ? derot_b_q0 : derot_a_q0;
-  assign main_i1 = acquisition_branch ? derot_b_i1 : derot_a_i1;
-  assign main_q1 = acquisition_branch ? derot_b_q1 : derot_a_q1;
-  assign other_i0 = acquisition_branch ? derot_a_i0 : derot_b_i0;
-  assign other_q0 = acquisition_branch ? derot_a_q0 : derot_b_q0;
-  assign other_i1 = acquisition_branch ? derot_a_i1 : derot_b_i1;
-  assign other_q1 = acquisition_branch ? derot_a_q1 : derot_b_q1;
 
   pilot_loop carrier_loop (
     .clock              (clock),
     .reset_n            (reset_n),
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
-    .main_i0            (main_i0),
-    .main_q0            (main_q0),
-    .main_i1            (main_i1),
-    .main_q1            (main_q1),
-    .other_i0           (other_i0),
-    .other_q0           (other_q0),
-    .other_i1           (other_i1),
-    .other_q1           (other_q1),
+    .derot_a_i0         (derot_a_i0),
+    .derot_a_q0         (derot_a_q0),
+    .derot_a_i1         (derot_a_i1),
+    .derot_a_q1         (derot_a_q1),
+    .derot_b_i0         (derot_b_i0),
+    .derot_b_q0         (derot_b_q0),
+    .derot_b_i1         (derot_b_i1),
+    .derot_b_q1         (derot_b_q1),
     .pilot_shift        (cfg_loop_gains[2:0]),
     .proportional_shift (cfg_loop_gains[7:4]),
     .integral_shift     (cfg_loop_gains[11:8]),

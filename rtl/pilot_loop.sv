@@ -3,14 +3,14 @@ module pilot_loop (
   input  logic               reset_n,
   input  logic               slot_active,
   input  logic [3:0]         slot_cycle,
-  input  logic [9:0]         main_i0,
-  input  logic [9:0]         main_q0,
-  input  logic [9:0]         main_i1,
-  input  logic [9:0]         main_q1,
-  input  logic [9:0]         other_i0,
-  input  logic [9:0]         other_q0,
-  input  logic [9:0]         other_i1,
-  input  logic [9:0]         other_q1,
+  input  logic [9:0]         derot_a_i0,
+  input  logic [9:0]         derot_a_q0,
+  input  logic [9:0]         derot_a_i1,
+  input  logic [9:0]         derot_a_q1,
+  input  logic [9:0]         derot_b_i0,
+  input  logic [9:0]         derot_b_q0,
+  input  logic [9:0]         derot_b_i1,
+  input  logic [9:0]         derot_b_q1,
   input  logic [2:0]         pilot_shift,
   input  logic [3:0]         proportional_shift,
   input  logic [3:0]         integral_shift,
@@ -45,6 +45,14 @@ module pilot_loop (
   localparam logic [2:0] ENGINE_REAL = 3'd5;
   localparam logic [2:0] ENGINE_IMAG = 3'd6;
 
+  logic [9:0]         main_i0;
+  logic [9:0]         main_q0;
+  logic [9:0]         main_i1;
+  logic [9:0]         main_q1;
+  logic [9:0]         other_i0;
+  logic [9:0]         other_q0;
+  logic [9:0]         other_i1;
+  logic [9:0]         other_q1;
   logic signed [17:0] pilot_real;
   logic signed [17:0] pilot_imag;
   logic signed [17:0] other_real;
@@ -155,6 +163,11 @@ module pilot_loop (
   logic               folded;
   logic signed [10:0] direction_real;
   logic signed [10:0] direction_imag;
+  logic               branch_next;
+  logic               view_a_0;
+  logic               view_b_0;
+  logic               view_a_1;
+  logic               view_b_1;
   logic signed [9:0]  view_real_operand;
   logic signed [9:0]  view_imag_operand;
   logic signed [17:0] view_real_low;
@@ -215,6 +228,16 @@ module pilot_loop (
   logic               settled;
   logic [1:0]         turns;
   logic [1:0]         turn_now;
+
+  // The acquisition branch feeds the loop and the view, and the other branch feeds the pilot averages.
+  assign main_i0 = branch ? derot_b_i0 : derot_a_i0;
+  assign main_q0 = branch ? derot_b_q0 : derot_a_q0;
+  assign main_i1 = branch ? derot_b_i1 : derot_a_i1;
+  assign main_q1 = branch ? derot_b_q1 : derot_a_q1;
+  assign other_i0 = branch ? derot_a_i0 : derot_b_i0;
+  assign other_q0 = branch ? derot_a_q0 : derot_b_q0;
+  assign other_i1 = branch ? derot_a_i1 : derot_b_i1;
+  assign other_q1 = branch ? derot_a_q1 : derot_b_q1;
 
   // Cycles 0 to 3 take the leak and pair of the acquisition branch's imaginary and real average, then the other
   // branch's, and cycles 1 to 4 update them. The error is shifted in cycles 2 and 3, the integrator is updated in
@@ -1181,11 +1204,36 @@ module pilot_loop (
 
   assign pilot_level = referenced ? frame_level : direct_level;
 
-  // view of the acquisition branch, Re(c conj h) while referenced, on-time sample in cycle 0 and middle one in cycle 1
-  // Each product is taken on h's low seven bits and its high four bits apart, since a full 10 x 11 bit product after
-  // the branch select does not fit the cycle, and the four parts are summed in the next cycle.
-  assign view_real_operand = cycle_1 ? main_i1 : main_i0;
-  assign view_imag_operand = cycle_1 ? main_q1 : main_q0;
+  // View of the acquisition branch, Re(c conj h) while referenced, on the on-time sample in cycle 0 and the middle
+  // one in cycle 1. Each product is taken on h's low seven bits and its high four bits apart, since a full 10 x 11
+  // bit product after the sample select does not fit the cycle, and the four parts are summed in the next cycle.
+  // The sample select is decoded a cycle ahead into one flop for each branch and sample, because the branch and the
+  // loop's strobes are heavily loaded. The on-time flops are set in cycle 11 and held through idle cycles.
+  assign branch_next = branch ^ (branch_switch | handover);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      view_a_0 <= 1'b1;
+      view_b_0 <= 1'b0;
+      view_a_1 <= 1'b0;
+      view_b_1 <= 1'b0;
+    end else if (frame_11) begin
+      view_a_0 <= ~branch_next;
+      view_b_0 <= branch_next;
+      view_a_1 <= 1'b0;
+      view_b_1 <= 1'b0;
+    end else if (slot_active && slot_cycle == 4'd0) begin
+      view_a_0 <= 1'b0;
+      view_b_0 <= 1'b0;
+      view_a_1 <= ~branch;
+      view_b_1 <= branch;
+    end
+  end
+
+  assign view_real_operand = ({10{view_a_0}} & derot_a_i0) | ({10{view_b_0}} & derot_b_i0) |
+    ({10{view_a_1}} & derot_a_i1) | ({10{view_b_1}} & derot_b_i1);
+  assign view_imag_operand = ({10{view_a_0}} & derot_a_q0) | ({10{view_b_0}} & derot_b_q0) |
+    ({10{view_a_1}} & derot_a_q1) | ({10{view_b_1}} & derot_b_q1);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
