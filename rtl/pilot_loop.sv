@@ -142,7 +142,7 @@ module pilot_loop (
   logic               frame_11;
   logic [18:0]        reference_largest;
   logic [4:0]         reference_length;
-  logic [4:0]         reference_length_next;
+  logic [2:0]         vector_cut_next;
   logic [2:0]         vector_cut;
   logic signed [13:0] vector_real;
   logic signed [13:0] vector_imag;
@@ -711,34 +711,38 @@ module pilot_loop (
   end
 
   // h for a handover, from eight vectoring steps on the other reference that turn 2487 / 32 the opposite way. The
-  // reference is final from cycle 5 and holds in a faded slot, so its length is taken in cycle 5 and the steps start
-  // in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 5, a cycle ahead of the first
-  // product's operand.
+  // reference is final from cycle 5 and holds in a faded slot, so it is cut to its length in cycle 5 and the steps
+  // start in cycle 6 of every slot, and a faded slot keeps the result, rounded, in its cycle 5, a cycle ahead of the
+  // first product's operand.
   assign reference_largest = (reference_real ^ {19{reference_real[18]}}) | (reference_imag ^ {19{reference_imag[18]}});
 
   always_comb begin
-    reference_length_next = '0;
+    reference_length = '0;
     for (int bit_index = 0; bit_index < 19; bit_index++) begin
       if (reference_largest[bit_index]) begin
-        reference_length_next = 5'(bit_index + 1);
+        reference_length = 5'(bit_index + 1);
       end
     end
   end
 
+  // The folded reference cut to 11 bits of magnitude is registered a cycle before the load, which keeps its shifter
+  // apart from the steps' shifter and the load strobe off both.
+  assign folded = reference_real[18];
+  assign vector_cut_next = (reference_length > 5'd11) ? 3'(reference_length - 5'd11) : 3'd0;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      reference_length <= '0;
+      vector_cut <= '0;
+      vector_real_load <= '0;
+      vector_imag_load <= '0;
     end else if (measure_5) begin
-      reference_length <= reference_length_next;
+      vector_cut <= vector_cut_next;
+      vector_real_load <= 14'($signed(reference_real ^ {19{folded}}) >>> vector_cut_next);
+      vector_imag_load <= 14'($signed(reference_imag ^ {19{folded}}) >>> vector_cut_next);
     end
   end
 
-  // the folded reference cut to 11 bits of magnitude
   assign vector_load = frame_6;
-  assign folded = reference_real[18];
-  assign vector_cut = (reference_length > 5'd11) ? 3'(reference_length - 5'd11) : 3'd0;
-  assign vector_real_load = 14'($signed(reference_real ^ {19{folded}}) >>> vector_cut);
-  assign vector_imag_load = 14'($signed(reference_imag ^ {19{folded}}) >>> vector_cut);
   assign vector_down = vector_imag[13];
 
   always_comb begin
