@@ -424,16 +424,19 @@ output are not yet faded.
 In the RTL the references are updated on one adder from the start-of-slot parts in the leak register, R's imaginary
 part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4, each part taken into an operand register a cycle
 ahead. The low tests are made in cycles 3 and 5, the counts change at the end of the slot, and the flags are
-registered by antenna in cycle 0. Q's length is taken in cycle 5, the vectoring loads Q in cycle 6 of every slot and
-takes its eight steps in the cycles after it, and a faded slot or a hand back loads h in its cycle 6, from the record
-or, without one, rounded from the steps started in the slot before. The error and level of the next slot are formed in cycles 7 to 11 from the final
-averages (of the other branch in a slot that hands over): four products on one 11 x 11 bit multiplier in
-cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view
-is formed on the on-time sample in cycle 0 and on the middle one in cycle 1, each part of the sample multiplied by
-h's low seven bits (10 x 7) and by its high four bits (10 x 4) apart, because a full 10 x 11 bit product after the
-branch select does not fit the cycle, and the four products are summed and registered in cycles 1 and 2. In direct mode the view registers take the samples themselves, so every
-unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the timing
-loop and the pairing detector from cycle 3.
+registered by antenna in cycle 0. Q is cut to its length in cycle 5, the vectoring loads it in cycle 6 of every slot
+and takes its eight steps in the cycles after it, and a faded slot or a hand back loads h in its cycle 5, from the
+record or, without one, rounded from the steps started in the slot before. The error and level of the next slot are
+formed in cycles 7 to 11 from the final averages (of the other branch in a slot that hands over): four products on one
+11 x 11 bit multiplier in cycles 7 to 10, each taking h's part from a register loaded in the cycle before, whose real
+sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view is formed on the on-time
+sample in cycle 0 and on the middle one in cycle 1, each part of the sample multiplied by h's low seven bits (10 x 7)
+and by its high four bits (10 x 4) apart, because a full 10 x 11 bit product after the sample select does not fit the
+cycle, and the four products are summed and registered in cycles 1 and 2. The sample is selected by four flops, one
+for each branch and sample. The on-time ones are set in cycle 11 from the branch of the next slot and held through any
+idle cycles, and the middle ones are set in cycle 0. In direct mode the view registers take the samples themselves, so
+every unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the
+timing loop and the pairing detector from cycle 3.
 
 The unit checks use one path on each antenna, A 1.0 and B 0.8, fields of four segments, and replace A's signal by
 its noise two fields after lock. Segments are counted from the first field sync, and each check holds the lock
@@ -552,15 +555,15 @@ the averages, R and Q and the two counts swap, h is the other branch's record th
 sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, so
 the NCO does not turn.
 
-In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where
-the records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition
-branch's pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads
-Q in cycle 6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve
-cycles (the first only tests for a quotient of 2,048 or more), and one 8 x 11 bit multiplier forms the two parts in
-the three cycles after it, so the pending record is complete within two slots, long before its swap. The turn k is
-registered in cycle 4 of the handover slot from the vectoring's angle, the averages for the next slot's error are
-taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle
-11, when the averages and references turn as well.
+In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
+records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
+pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads Q in cycle
+6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve cycles (the
+first only tests for a quotient of 2,048 or more, and the last registers the limited gain), and one 8 x 11 bit
+multiplier forms the two parts in the three cycles after it, so the pending record is complete within two slots, long
+before its swap. The turn k is registered in cycle 4 of the handover slot from the vectoring's angle, the averages for
+the next slot's error are taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top
+two phase bits in cycle 11, when the averages and references turn as well.
 
 Sync offset
 ~~~~~~~~~~~
