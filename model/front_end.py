@@ -46,22 +46,68 @@ CARRIER_LOCK_SHIFT = 2
 CARRIER_HOLD_SHIFT = 1
 CARRIER_LOCK_WINDOWS = 3
 
-# The reference of the other branch's pilot averages it over 2^REFERENCE_SHIFT slots and is scaled to 8 bits for
-# the loop. A locked slot in which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the
-# reference's, while the other branch's is at least half of it, counts the fade count up, and any other slot counts
-# it down. The acquisition branch is declared faded at a count of FADE_COUNT while the carrier is locked, and stays
-# faded while the count stays there, locked or not, and field syncs are refused from FADE_GUARD, which a fade leaves
-# for longer than the correlator store's 640 slots. The other branch is faded from an other-fade count of FADE_COUNT,
-# which counts locked slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition
-# branch's not. While either branch is faded the reference holds.
+# Each branch's pilot is also averaged over 2^REFERENCE_SHIFT slots, the other branch's in slots in which neither
+# branch is faded and the acquisition branch's only while the carrier loop locks it directly. A locked slot in
+# which the acquisition branch's pilot magnitude is below 2^-FADE_SHIFT of the other reference's, while the other
+# branch's is not, counts the fade count up, and any other slot counts it down. At FADE_COUNT, with the carrier
+# locked and the other branch present, the acquisition branch is faded for one slot and then handed over: the
+# other branch becomes the acquisition branch, the loop holds its pilot at the direction of its reference, and the
+# faded branch keeps a count of OTHER_FADE_LIMIT, so it stays faded until its pilot returns. Field syncs are
+# refused from FADE_GUARD. The other branch is faded from an other-fade count of FADE_COUNT, which counts locked
+# slots with that branch's pilot below 2^-FADE_SHIFT of the reference and the acquisition branch's not.
 REFERENCE_SHIFT = 8
-REFERENCE_BITS = 8
 ERROR_BITS = 11
+VIEW_BITS = 10
 FADE_SHIFT = 3
+BACK_SHIFT = 1
 FADE_LIMIT = 1023
 FADE_COUNT = 32
 FADE_GUARD = 16
 OTHER_FADE_LIMIT = 127
+
+# h, the direction of a reference at a magnitude of 2^DIRECTION_SCALE, from DIRECTION_ITERATIONS vectoring steps on
+# the reference cut to DIRECTION_INPUT_BITS, which turn a constant of 2^DIRECTION_SCALE over their gain (1.64676),
+# kept to DIRECTION_FRACTION more bits
+DIRECTION_SCALE = 7
+DIRECTION_INPUT_BITS = 11
+DIRECTION_BITS = 8
+DIRECTION_ITERATIONS = 8
+DIRECTION_FRACTION = 5
+DIRECTION_START = 2487
+
+# Each branch's frame record m maps its pilot onto the frame level L, the acquisition branch's reference level at
+# the last accepted freeze in direct mode: m = 128 (Q / |Q|) (L / |Q|), parts of RECORD_BITS, the gain G = 256 L / |Q|
+# from a restoring division on the vectoring's x = 1.64676 |Q|, limited to GAIN_UNIT..GAIN_LIMIT (1 to below 8).
+RECORD_BITS = 11
+RECORD_UNIT = 1 << DIRECTION_SCALE
+GAIN_BITS = 11
+GAIN_LIMIT = (1 << GAIN_BITS) - 1
+GAIN_FRACTION = 8
+# G = 2^8 L / |Q >> 8| = 2^16 1.64676 L / (x 2^cut), at least 1, so that a branch above the frame level keeps its own
+GAIN_SHIFT = 16
+GAIN_UNIT = 1 << GAIN_FRACTION
+VECTOR_GAIN = 1686
+VECTOR_GAIN_SHIFT = 10
+LEVEL_BITS = 12
+# a hand back at a swap needs the other branch's reference level above twice the acquisition branch's
+HAND_BACK_SHIFT = 1
+# offset of the acquisition branch's path from the tag timing, in symbols
+OFFSET_LIMIT = 32
+# angles in 1,024ths of a turn, the NCO table's phase, with the steps' arctangents rounded
+ANGLE_MASK = 1023
+HALF_TURN = 512
+QUARTER_TURN = 256
+ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
+# Q gives the angle for the turn only once it has followed the other branch for this many slots since a fade's
+# handover, which leaves it with the new acquisition branch's reference
+REFERENCE_SETTLED = 255
+AVERAGE_BITS = 18
+REFERENCE_BITS = 19
+# A handover moves the offset by the difference of the branch delays only up to OFFSET_STEP symbols, since a larger
+# one comes from a window placed on a faded branch's noise. In referenced mode a field sync within OFFSET_STEP of
+# its expected symbol is consistent and sets the offset.
+OFFSET_STEP = 3
+DELAY_CENTRE = 16
 
 
 def saturate(value, bits):
@@ -110,6 +156,9 @@ def empty_tag():
     }
 
 
+NO_WEIGHT_EVENTS = {"accept": 0, "swap": 0, "delay_a": DELAY_CENTRE, "delay_b": DELAY_CENTRE}
+
+
 def empty_outputs():
     outputs = {name: 0 for name in (
         "derot_a_i0", "derot_a_q0", "derot_a_i1", "derot_a_q1",
@@ -151,12 +200,31 @@ class FrontEnd:
         self.carrier_windows = 0
         self.carrier_locked = 0
 
-        # the other branch's pilot averaged over 2^REFERENCE_SHIFT slots, and the fade of the acquisition branch
+        # Both branches' pilots averaged over 2^REFERENCE_SHIFT slots, the fades, and the direction h at which a
+        # handover holds the new acquisition branch's pilot.
         self.reference = (0, 0)
+        self.own_reference = (0, 0)
+        self.referenced = 0
+        self.direction = (0, 0)
         self.fade_count = 0
         self.faded = 0
         self.other_fade_count = 0
         self.other_faded = 0
+        self.other_seen = 0
+
+        # frame records of branches a and b in service and pending, the frame level, and the weight generator's
+        # strobes and delays of the slot before
+        self.records = [(0, 0), (0, 0)]
+        self.pending = [(0, 0), (0, 0)]
+        self.record_angles = [0, 0]
+        self.pending_angles = [0, 0]
+        self.direction_angle = 0
+        self.reference_slots = 0
+        self.pending_valid = 0
+        self.framed = 0
+        self.frame_level = 0
+        self.offset = 0
+        self.weight_events = dict(NO_WEIGHT_EVENTS)
 
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
@@ -186,7 +254,6 @@ class FrontEnd:
         self.segment_fresh = 0
         self.segment_sum = 0
         self.segment_average = 0
-        self.segment_hold = 0
 
         # timing loop
         self.previous_on_time = 0
@@ -212,20 +279,31 @@ class FrontEnd:
         }
 
     def fades(self):
-        # fade flags of the acquisition branch and of the other branch, registered at the start of a slot
-        other_faded = int(bool(self.locked) and bool(self.carrier_locked) and self.other_fade_count >= FADE_COUNT)
-        faded = int(bool(self.locked) and (bool(self.carrier_locked) or bool(self.faded)) and
-                    self.fade_count >= FADE_COUNT and not other_faded)
+        # Fade flags of the acquisition branch and of the other branch, registered at the start of a slot. The
+        # acquisition branch is faded only in the slot before its handover, and the other branch's flag is kept
+        # without the carrier lock once it is set, also when it was set as the acquisition branch's.
+        # In referenced mode the handover also goes without the carrier lock while the other branch was present in
+        # the slot before, since the loop can lose it on the faded pilot.
+        faded = int(bool(self.locked) and (bool(self.carrier_locked) or (bool(self.referenced) and
+                                                                          bool(self.other_seen))) and
+                    self.fade_count >= FADE_COUNT and self.other_fade_count < FADE_COUNT)
+        other_faded = int(bool(self.locked) and self.other_fade_count >= FADE_COUNT and
+                          (bool(self.carrier_locked) or bool(self.other_faded) or bool(self.faded)))
         return faded, other_faded
 
-    def fallback_error(self, other):
-        # phase error and slicing level of the other branch's pilot against its reference, which is scaled so
-        # that its larger part lies in [64, 128)
-        length = max(ones_magnitude(value) for value in self.reference).bit_length()
-        real_ref, imag_ref = ((value << REFERENCE_BITS - 1) >> length for value in self.reference)
-        imag = other[1] * real_ref - other[0] * imag_ref
-        real = other[0] * real_ref + other[1] * imag_ref
-        return saturate(imag >> (REFERENCE_BITS - 1), ERROR_BITS), saturate(real >> REFERENCE_BITS, ERROR_BITS)
+    def frame_error(self, pilot):
+        # phase error and slicing level of the acquisition branch's pilot against h
+        real_ref, imag_ref = self.direction
+        imag = pilot[1] * real_ref - pilot[0] * imag_ref
+        real = pilot[0] * real_ref + pilot[1] * imag_ref
+        return (saturate(imag >> DIRECTION_SCALE, ERROR_BITS),
+                saturate(real >> (DIRECTION_SCALE + 1), ERROR_BITS))
+
+    def project(self, real, imag):
+        # Re(c conj h), the part of a sample along h
+        real_ref, imag_ref = self.direction
+        product = real * real_ref + imag * imag_ref + (1 << (DIRECTION_SCALE - 1))
+        return saturate(product >> DIRECTION_SCALE, VIEW_BITS)
 
     def slots(self, branch_a, branch_b, force_relock=()):
         # branch_a, branch_b: samples from the first accepted one, each (i, q) or complex; force_relock: slot numbers
@@ -265,30 +343,78 @@ class FrontEnd:
         c_i0, c_q0, c_i1, c_q1 = (presented["derot_{}_{}".format(chosen, name)] for name in ("i0", "q0", "i1", "q1"))
         o_i0, o_q0, o_i1, o_q1 = (presented["derot_{}_{}".format(other, name)] for name in ("i0", "q0", "i1", "q1"))
 
-        # Carrier loop. While the acquisition branch is faded, the loop follows the other branch's pilot against
-        # its reference, which keeps the NCO in the phase frame of the estimates in service.
+        # After a handover the loops and detectors see the acquisition branch along h, where its pilot is held.
+        if self.referenced:
+            view_i0, view_i1 = self.project(c_i0, c_q0), self.project(c_i1, c_q1)
+        else:
+            view_i0, view_i1 = c_i0, c_i1
+
+        # carrier loop, on the pilot directly or against h
         pilot_shift = self.pilot_shift
         pilot = (self.pilot_re >> pilot_shift, self.pilot_im >> pilot_shift)
         other = (self.other_re >> pilot_shift, self.other_im >> pilot_shift)
-        pilot_level = self.pilot_re >> (pilot_shift + 1)
-        faded, other_faded = self.fades()
-        if faded:
-            error, loop_level = self.fallback_error(other)
+        if self.referenced:
+            error, pilot_level = self.frame_error(pilot)
         else:
-            error, loop_level = pilot[1], pilot_level
+            error, pilot_level = pilot[1], self.pilot_re >> (pilot_shift + 1)
+        faded, other_faded = self.fades()
         self.faded = faded
         self.other_faded = other_faded
 
-        # the other branch's reference follows its pilot while neither branch is faded
+        # The records of an accepted freeze go in service at the swap of its estimate. A swap in referenced mode
+        # with neither branch faded hands the acquisition back to the other branch when its reference is more than
+        # twice as strong, with h from the record that has just gone in service.
+        events = self.weight_events
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
-        low = (self.locked and (magnitude(*pilot) << FADE_SHIFT) < reference_level and
-               (magnitude(*other) << 1) >= reference_level)
-        other_low = (self.locked and (magnitude(*other) << FADE_SHIFT) < reference_level and
-                     (magnitude(*pilot) << FADE_SHIFT) >= reference_level)
+        own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
+        if events["swap"] and self.pending_valid:
+            self.records = list(self.pending)
+            self.record_angles = list(self.pending_angles)
+            self.framed = 1
+            self.pending_valid = 0
+        turns = 0
+        hand_back = int(bool(events["swap"]) and bool(self.referenced) and bool(self.framed) and not faded and
+                        not other_faded and reference_level > (own_level << HAND_BACK_SHIFT))
+        accept = events["accept"]
+        if accept:
+            self.pending[self.branch] = self.direction if self.referenced else (RECORD_UNIT, 0)
+            self.pending_angles[self.branch] = self.direction_angle if self.referenced else 0
+            if not self.referenced:
+                self.frame_level = own_level
+        if faded or hand_back:
+            # h for the handover at the end of this slot: the new branch's record, or without one the direction of
+            # its reference, which holds in a faded slot
+            # With a record the NCO also turns by the quarter turns nearest to the angle from the record to the
+            # reference, so that the loop pulls the rest from within 45 degrees.
+            reference_angle = vectoring(self.reference)[3]
+            if self.framed:
+                self.direction = self.records[self.branch ^ 1]
+                self.direction_angle = self.record_angles[self.branch ^ 1]
+                if self.reference_slots == REFERENCE_SETTLED:
+                    turns = (((reference_angle - self.direction_angle) & ANGLE_MASK) + QUARTER_TURN // 2) >> 8 & 3
+            else:
+                self.direction = direction(self.reference)
+                self.direction_angle = reference_angle
+
+        # the references follow the pilots while neither branch is faded
+        present = (magnitude(*pilot) << FADE_SHIFT) >= reference_level
+        other_present = (magnitude(*other) << FADE_SHIFT) >= reference_level
+        low = self.locked and not present and other_present
+        other_low = self.locked and not other_present and present
+        absent = self.locked and not present and not other_present
+        back = (magnitude(*other) << BACK_SHIFT) >= reference_level
+        self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
         if not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                    for value, part in zip(self.reference, other))
+            self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
+                                       for value, part in zip(self.own_reference, pilot))
+            self.reference_slots = min(self.reference_slots + 1, REFERENCE_SETTLED)
+        if accept:
+            self.pending[self.branch ^ 1] = record(self.reference, self.frame_level)
+            self.pending_angles[self.branch ^ 1] = vectoring(self.reference)[3]
+            self.pending_valid = 1
 
         # pilot magnitudes of both branches summed over the pairing window
         restart = self.pairing_count == 0
@@ -306,7 +432,7 @@ class FrontEnd:
         # carrier lock from the mean phase error over a window against the mean pilot level
         first = (self.pairing_count % CARRIER_WINDOW) == 0
         self.error_sum = (0 if first else self.error_sum) + error
-        self.level_sum = (0 if first else self.level_sum) + loop_level
+        self.level_sum = (0 if first else self.level_sum) + pilot_level
         if self.pairing_count % CARRIER_WINDOW == CARRIER_WINDOW - 1:
             positive = self.level_sum > 0
             close = positive and abs(self.error_sum) <= (self.level_sum >> CARRIER_LOCK_SHIFT)
@@ -324,8 +450,8 @@ class FrontEnd:
         # pairing decision, and the choice of branch while unlocked
         slip = 0
         switch = 0
-        self.pairing_difference += abs(c_i1) - abs(c_i0)
-        self.pairing_sum += abs(c_i0) + abs(c_i1)
+        self.pairing_difference += abs(view_i1) - abs(view_i0)
+        self.pairing_sum += abs(view_i0) + abs(view_i1)
         if self.pairing_count == PAIRING_WINDOW - 1:
             if not self.locked:
                 switch = int(self.other_strength > 2 * self.main_strength)
@@ -338,18 +464,18 @@ class FrontEnd:
             self.pairing_count += 1
 
         # field sync detector on the on-time real part of the acquisition branch
-        declared = self.field_sync.step(c_i0, pilot_level)
+        declared = self.field_sync.step(view_i0, pilot_level)
 
         # segment sync at symbols 0 to 3 of the locked timing, on the real part of the acquisition branch
+        # After a handover the sync lies offset symbols from the tag's index 0.
         locked = self.locked
         index = presented["symbol_index"]
-        if presented["segment_locked"] and index == 0:
-            self.segment_hold = faded
-        if presented["segment_locked"] and index < 4 and not self.segment_hold:
-            sign = 1 if index in (0, 3) else -1
-            start = 0 if index == 0 else self.segment_sum
-            self.segment_sum = start + sign * c_i0
-            if index == 3:
+        position = (index - self.offset) % SEGMENT_SYMBOLS
+        if presented["segment_locked"] and position < 4:
+            sign = 1 if position in (0, 3) else -1
+            start = 0 if position == 0 else self.segment_sum
+            self.segment_sum = start + sign * view_i0
+            if position == 3:
                 if self.segment_fresh:
                     self.segment_average = self.segment_sum << SEGMENT_AVERAGE_SHIFT
                 else:
@@ -364,21 +490,20 @@ class FrontEnd:
                 else:
                     self.low_segments = 0
 
-        # timing loop on the acquisition branch, held while it is faded
-        if presented["segment_locked"] and not faded:
-            difference = c_i0 - self.previous_on_time
+        # timing loop on the acquisition branch
+        if presented["segment_locked"]:
+            difference = view_i0 - self.previous_on_time
             step = self.previous_mid if difference > 0 else -self.previous_mid if difference < 0 else 0
             self.timing_integrator = saturate(self.timing_integrator + step, TIMING_BITS)
             self.timing_average = self.timing_average + step - (self.timing_average >> 6)
             control = (self.timing_integrator + (self.timing_average << 4)) >> self.timing_shift
             self.duty = max(0, min(4095, 2048 + control))
-        self.previous_on_time = c_i0
-        self.previous_mid = c_i1
+        self.previous_on_time = view_i0
+        self.previous_mid = view_i1
 
         # lock and tag of the next pair
         relock = 0
-        # a faded branch whose field syncs have stopped is lost, and acquisition starts again
-        if slip or force_relock or (faded and not self.field_locked):
+        if slip or force_relock:
             locked = 0
         if slip or force_relock or switch:
             self.field_sync.restart()
@@ -389,9 +514,11 @@ class FrontEnd:
         # the predicted one was missed in its segment, or when one field earlier a declaration came at the same
         # position.
         predicted = presented["field_sync_segment"]
-        consistent = (locked and presented["segment_locked"] and index == PN_END_SYMBOL and
+        pn_end = PN_END_SYMBOL + self.offset
+        tolerance = OFFSET_STEP if self.referenced else 0
+        consistent = (locked and presented["segment_locked"] and abs(index - pn_end) <= tolerance and
                       (predicted or not self.field_locked))
-        overdue = predicted and not self.field_seen and index > PN_END_SYMBOL
+        overdue = predicted and not self.field_seen and index > pn_end + tolerance
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
@@ -404,8 +531,11 @@ class FrontEnd:
             self.candidate_segment = self.field_counter
         if accepted:
             self.candidate_valid = 0
-            if not consistent:
+            if consistent:
+                self.offset = index - PN_END_SYMBOL
+            else:
                 relock = 1
+                self.offset = 0
                 self.relock_count = min(self.relock_count + 1, 255)
                 self.segment_fresh = 1
                 self.low_segments = 0
@@ -418,7 +548,7 @@ class FrontEnd:
         self.locked = locked
 
         if locked:
-            next_index = PN_END_SYMBOL + 1 if accepted else (index + 1) % SEGMENT_SYMBOLS
+            next_index = PN_END_SYMBOL + 1 if relock else (index + 1) % SEGMENT_SYMBOLS
             field_sync_segment = presented["field_sync_segment"]
             if next_index == 0:
                 if presented["field_sync_segment"] and not self.field_seen:
@@ -446,19 +576,57 @@ class FrontEnd:
             following["relock"] = relock
         following["pairing_slip"] = slip
 
+        # The other branch's count holds while neither pilot is present, and while it is faded until its pilot is back
+        # at half of r, so that a slow return does not clear the flag early.
         self.fade_count = min(self.fade_count + 1, FADE_LIMIT) if low else max(self.fade_count - 1, 0)
         if other_low:
             self.other_fade_count = min(self.other_fade_count + 1, OTHER_FADE_LIMIT)
-        else:
+        elif not absent and (back or not self.other_faded):
             self.other_fade_count = max(self.other_fade_count - 1, 0)
 
-        # a new acquisition branch takes over the pilot averages and locks the carrier again
-        if switch:
+        # A new acquisition branch takes over the pilot averages. While unlocked it locks the carrier again. A
+        # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
+        # When the lock drops, the frame of h is given up and the loop turns the pilot to the real axis, so the
+        # carrier lock restarts.
+        # A handover also moves the monitor's sync position by the new branch's offset from the old one, which the
+        # combiner's delays give, and restarts the monitor. After a fade both references start from the other
+        # branch's, so that the faded branch is tested against the level that declared its fade.
+        handover = faded or hand_back
+        leaving = (bool(self.referenced) or bool(handover)) and not self.locked
+        self.referenced = int(bool(self.locked) and (bool(self.referenced) or bool(handover)))
+        if switch or handover:
             self.branch ^= 1
             self.pilot_re, self.other_re = self.other_re, self.pilot_re
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
+        if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0
+        if handover and self.locked:
+            delays = (events["delay_a"], events["delay_b"])
+            step = delays[self.branch ^ 1] - delays[self.branch]
+            if abs(step) <= OFFSET_STEP:
+                self.offset += step
+            self.segment_fresh = 1
+            self.low_segments = 0
+        if faded:
+            self.own_reference = self.reference
+            self.reference_slots = 0
+            self.fade_count = self.other_fade_count
+            self.other_fade_count = OTHER_FADE_LIMIT
+        elif hand_back:
+            self.reference, self.own_reference = self.own_reference, self.reference
+            self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
+        if turns:
+            self.phase = (self.phase + (turns << 30)) & 0xFFFFFFFF
+            self.pilot_re, self.pilot_im = quarter_turn((self.pilot_re, self.pilot_im), turns, AVERAGE_BITS)
+            self.other_re, self.other_im = quarter_turn((self.other_re, self.other_im), turns, AVERAGE_BITS)
+            self.reference = quarter_turn(self.reference, turns, REFERENCE_BITS)
+            self.own_reference = quarter_turn(self.own_reference, turns, REFERENCE_BITS)
+        self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
+        if not self.locked:
+            self.offset = 0
+            self.framed = 0
+            self.pending_valid = 0
 
         # the fade flags of the next slot go with its pair to the combiner
         faded, other_faded = self.fades()
@@ -519,6 +687,57 @@ def magnitude(real, imag):
 def ones_magnitude(value):
     # the magnitude as the hardware takes it, one less for a negative value
     return value if value >= 0 else ~value
+
+
+def direction(reference):
+    return vectoring(reference)[1]
+
+
+def record(reference, level):
+    # m = 128 (Q / |Q|) (L / |Q|) from the vectoring's direction and x, G = floor(2^(16 - cut) N / x) with
+    # N = (1686 L) >> 10 and G at most 2,047
+    x, unit, cut, _ = vectoring(reference)
+    numerator = ((level * VECTOR_GAIN) >> VECTOR_GAIN_SHIFT) << (GAIN_SHIFT - cut)
+    gain = GAIN_LIMIT if x <= 0 else max(GAIN_UNIT, min(GAIN_LIMIT, numerator // x))
+    half = 1 << (GAIN_FRACTION - 1)
+    return tuple(saturate((part * gain + half) >> GAIN_FRACTION, RECORD_BITS) for part in unit)
+
+
+def vectoring(reference):
+    # vectoring on the reference, a negative real part folded over by inverting both parts, while the constant
+    # turns the opposite way and the angle sums the steps; returns x, h, the cut and the angle
+    x, y = reference
+    start = DIRECTION_START
+    angle = 0
+    if x < 0:
+        x, y, start, angle = ~x, ~y, -start, HALF_TURN
+    cut = max(max(ones_magnitude(value) for value in reference).bit_length() - DIRECTION_INPUT_BITS, 0)
+    x, y = x >> cut, y >> cut
+    real, imag = start, 0
+    for shift in range(DIRECTION_ITERATIONS):
+        if y < 0:
+            x, y = x - (y >> shift), y + (x >> shift)
+            real, imag = real + (imag >> shift), imag - (real >> shift)
+            angle -= ARCTANGENTS[shift]
+        else:
+            x, y = x + (y >> shift), y - (x >> shift)
+            real, imag = real - (imag >> shift), imag + (real >> shift)
+            angle += ARCTANGENTS[shift]
+    half = 1 << (DIRECTION_FRACTION - 1)
+    return (x, (saturate((real + half) >> DIRECTION_FRACTION, DIRECTION_BITS),
+                saturate((imag + half) >> DIRECTION_FRACTION, DIRECTION_BITS)), cut, angle & ANGLE_MASK)
+
+
+def quarter_turn(pair, turns, bits):
+    # the pair times -j raised to turns, each part wrapped to its register
+    real, imag = pair
+    for _ in range(turns):
+        real, imag = imag, wrap(-real, bits)
+    return real, imag
+
+
+def wrap(value, bits):
+    return ((value + (1 << (bits - 1))) & ((1 << bits) - 1)) - (1 << (bits - 1))
 
 
 def as_pair(value):

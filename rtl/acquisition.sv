@@ -18,7 +18,12 @@ module acquisition (
   input  logic [3:0]  cfg_lock_count,
   input  logic [15:0] cfg_loop_gains,
   input  logic        force_relock,
+  input  logic        freeze_accepted,
+  input  logic        estimate_swapped,
+  input  logic [5:0]  delay_a,
+  input  logic [5:0]  delay_b,
   output logic [27:0] frequency,
+  output logic [1:0]  phase_turn,
   output logic        pairing_slip,
   output logic        tag_segment_locked,
   output logic [9:0]  tag_symbol_index,
@@ -47,70 +52,61 @@ module acquisition (
   logic [11:0]        duty;
   logic               other_stronger;
   logic               branch_switch;
-  logic               faded;
-  logic               other_faded;
+  logic               handover;
+  logic               lock_next;
   logic               fade_guard;
-  logic [9:0]         main_i0;
-  logic [9:0]         main_q0;
-  logic [9:0]         main_i1;
-  logic [9:0]         main_q1;
-  logic [9:0]         other_i0;
-  logic [9:0]         other_q0;
-  logic [9:0]         other_i1;
-  logic [9:0]         other_q1;
-
-  // The acquisition branch feeds the loops and detectors. The other branch feeds the pilot averages, and the
-  // carrier loop while the acquisition branch is faded.
-  assign main_i0 = acquisition_branch ? derot_b_i0 : derot_a_i0;
-  assign main_q0 = acquisition_branch ? derot_b_q0 : derot_a_q0;
-  assign main_i1 = acquisition_branch ? derot_b_i1 : derot_a_i1;
-  assign main_q1 = acquisition_branch ? derot_b_q1 : derot_a_q1;
-  assign other_i0 = acquisition_branch ? derot_a_i0 : derot_b_i0;
-  assign other_q0 = acquisition_branch ? derot_a_q0 : derot_b_q0;
-  assign other_i1 = acquisition_branch ? derot_a_i1 : derot_b_i1;
-  assign other_q1 = acquisition_branch ? derot_a_q1 : derot_b_q1;
+  logic [9:0]         view_i0;
+  logic [9:0]         view_i1;
+  logic signed [6:0]  sync_offset;
+  logic               referenced;
 
   pilot_loop carrier_loop (
     .clock              (clock),
     .reset_n            (reset_n),
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
-    .main_i0            (main_i0),
-    .main_q0            (main_q0),
-    .main_i1            (main_i1),
-    .main_q1            (main_q1),
-    .other_i0           (other_i0),
-    .other_q0           (other_q0),
-    .other_i1           (other_i1),
-    .other_q1           (other_q1),
+    .derot_a_i0         (derot_a_i0),
+    .derot_a_q0         (derot_a_q0),
+    .derot_a_i1         (derot_a_i1),
+    .derot_a_q1         (derot_a_q1),
+    .derot_b_i0         (derot_b_i0),
+    .derot_b_q0         (derot_b_q0),
+    .derot_b_i1         (derot_b_i1),
+    .derot_b_q1         (derot_b_q1),
     .pilot_shift        (cfg_loop_gains[2:0]),
     .proportional_shift (cfg_loop_gains[7:4]),
     .integral_shift     (cfg_loop_gains[11:8]),
     .branch_switch      (branch_switch),
+    .branch             (acquisition_branch),
     .segment_locked     (segment_locked),
+    .lock_next          (lock_next),
+    .freeze_accepted    (freeze_accepted),
+    .estimate_swapped   (estimate_swapped),
     .frequency          (frequency),
     .frequency_estimate (frequency_estimate),
     .pilot_level        (pilot_level),
+    .view_i0            (view_i0),
+    .view_i1            (view_i1),
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
-    .faded              (faded),
-    .other_faded        (other_faded),
+    .handover           (handover),
+    .referenced         (referenced),
+    .phase_turn         (phase_turn),
+    .faded_a            (faded_a),
+    .faded_b            (faded_b),
     .fade_guard         (fade_guard)
   );
-
-  // fade flags by antenna, for the combiner
-  assign faded_a = acquisition_branch ? other_faded : faded;
-  assign faded_b = acquisition_branch ? faded : other_faded;
 
   pairing_detector pairing (
     .clock           (clock),
     .reset_n         (reset_n),
     .slot_active     (slot_active),
     .slot_cycle      (slot_cycle),
-    .main_i0         (main_i0),
-    .main_i1         (main_i1),
+    .view_i0         (view_i0),
+    .view_i1         (view_i1),
     .locked          (segment_locked),
     .other_stronger  (other_stronger),
+    .handover        (handover),
     .pairing_slip    (pairing_slip),
     .pairing_settled (pairing_settled),
     .branch_switch   (branch_switch),
@@ -122,7 +118,7 @@ module acquisition (
     .reset_n     (reset_n),
     .slot_active (slot_active),
     .slot_cycle  (slot_cycle),
-    .main_i0     (main_i0),
+    .view_i0     (view_i0),
     .pilot_level (pilot_level),
     .threshold   (cfg_field_threshold),
     .restart     (restart_detector),
@@ -136,8 +132,8 @@ module acquisition (
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
     .tag_symbol_index   (tag_symbol_index),
-    .main_i0            (main_i0),
-    .faded              (faded),
+    .sync_offset        (sync_offset),
+    .view_i0            (view_i0),
     .threshold          (cfg_segment_threshold),
     .lock_count         (cfg_lock_count),
     .restart            (restart_monitor),
@@ -153,11 +149,15 @@ module acquisition (
     .pairing_slip           (pairing_slip),
     .pairing_settled        (pairing_settled),
     .carrier_locked         (carrier_locked),
-    .faded                  (faded),
     .fade_guard             (fade_guard),
     .branch_switch          (branch_switch),
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
+    .handover               (handover),
+    .referenced             (referenced),
+    .branch                 (acquisition_branch),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .cfg_field_segments     (cfg_field_segments),
     .cfg_reference_lag      (cfg_reference_lag),
     .cfg_lock_count         (cfg_lock_count),
@@ -169,8 +169,10 @@ module acquisition (
     .tag_store_freeze       (tag_store_freeze),
     .tag_relock             (tag_relock),
     .locked                 (segment_locked),
+    .lock_next              (lock_next),
     .field_locked           (field_locked),
-    .relock_count           (relock_count)
+    .relock_count           (relock_count),
+    .sync_offset            (sync_offset)
   );
 
   timing_loop timing (
@@ -179,9 +181,8 @@ module acquisition (
     .slot_active        (slot_active),
     .slot_cycle         (slot_cycle),
     .tag_segment_locked (tag_segment_locked),
-    .main_i0            (main_i0),
-    .main_i1            (main_i1),
-    .faded              (faded),
+    .view_i0            (view_i0),
+    .view_i1            (view_i1),
     .timing_shift       (cfg_loop_gains[15:12]),
     .duty               (duty)
   );

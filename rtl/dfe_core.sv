@@ -87,6 +87,7 @@ module dfe_core #(
 
   // carrier and derotated pairs
   logic [27:0] frequency;
+  logic [1:0]  phase_turn;
   logic [8:0]  trig_magnitude;
   logic        trig_negative;
   logic [9:0]  derot_a_i0;
@@ -162,6 +163,8 @@ module dfe_core #(
   logic        tap_b_swap_done;
   logic [5:0]  delay_a;
   logic [5:0]  delay_b;
+  logic        freeze_accepted;
+  logic        estimate_swapped;
   logic        taps_switched;
   logic [9:0]  factor_a;
   logic [9:0]  factor_b;
@@ -376,6 +379,7 @@ module dfe_core #(
     .slot_active    (slot_active),
     .slot_cycle     (slot_cycle),
     .frequency      (frequency),
+    .phase_turn     (phase_turn),
     .trig_magnitude (trig_magnitude),
     .trig_negative  (trig_negative)
   );
@@ -434,7 +438,12 @@ module dfe_core #(
     .cfg_lock_count         (cfg_lock_count),
     .cfg_loop_gains         (cfg_loop_gains),
     .force_relock           (force_relock),
+    .freeze_accepted        (freeze_accepted),
+    .estimate_swapped       (estimate_swapped),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .frequency              (frequency),
+    .phase_turn             (phase_turn),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),
@@ -603,6 +612,8 @@ module dfe_core #(
     .factor_b            (factor_b),
     .hold_a              (hold_a),
     .hold_b              (hold_b),
+    .freeze_accepted     (freeze_accepted),
+    .estimate_swapped    (estimate_swapped),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),

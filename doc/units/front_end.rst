@@ -19,15 +19,16 @@ this order:
    branch and marks its last chip. That mark gives the symbol index, the segment and the field at once, so the field
    sync that brings lock is already captured for estimation.
 4. The segment-sync monitor and the field-sync detector keep the lock. A field sync found at another position
-   replaces a held lock only when it is confirmed. While the acquisition branch is faded, the other branch keeps
-   the carrier.
+   replaces a held lock only when it is confirmed. When the acquisition branch fades, the other branch takes over
+   the acquisition with the carrier's phase frame held.
 
-The acquisition branch is branch A after reset. It changes only while segment lock is off, because the NCO follows
-its pilot and a change turns the phase of every estimate made before it. When the acquisition branch fades while
-locked, the carrier loop follows the other branch's pilot against a reference taken in the same phase frame, and
-the timing loop and the segment-sync monitor wait for the branch to return (see Fade of the acquisition branch).
-A fade of either branch is flagged to the branch combiner, which then passes the other branch alone at the nominal
-gain.
+The acquisition branch is branch A after reset. While segment lock is off it changes to the antenna with the
+stronger pilot. While locked it changes only at a handover, when it fades and the other antenna still carries the
+signal. The NCO locks the pilot of the acquisition branch to the real axis (direct mode) until the first handover.
+From then until the lock drops, the loop holds the new branch's pilot at the direction that it had in the NCO's
+frame (referenced mode), so the frame of every estimate in service is kept, and the monitor, the detectors and the
+timing loop see that branch projected on this direction (see Handover of the acquisition branch). A fade of either
+branch is flagged to the branch combiner, which then passes the other branch alone at the nominal gain.
 
 A segment sync alone carries too little energy against 8-level data for a decision in one segment, and averaging it
 over segments needs a memory of 1,664 positions. The PN511 gives a reliable decision in one pass with a few registers.
@@ -125,7 +126,8 @@ The NCO holds a 32-bit phase φ and receives the 28-bit frequency word F from ac
 derotated at the table phase φ[31:22] and sample 1 at (φ + F)[31:22], with F sign-extended. φ then becomes φ + 2F
 modulo 2^32 after its last lookup, and acquisition loads the next F in cycle 4. Both additions are split into
 16-bit halves to meet the clock, with the carry registered between them. φ + F is formed in cycles 0 and 1 and
-φ + 2F in cycles 2 and 3, so φ is complete again from cycle 4. One F step is 21.52 MHz / 2^32 = 5.01 mHz, so F
+φ + 2F in cycles 2 and 3, so φ is complete again from cycle 4. In cycle 11 φ[31:30] adds ``phase_turn``, the
+quarter turns of a handover (see Frame records), which is 0 in any other slot. One F step is 21.52 MHz / 2^32 = 5.01 mHz, so F
 covers ±673 kHz.
 
 The sine table has 256 entries T[k] = round(511 sin(2π (k + 0.5) / 1024)), a quarter wave sampled half a step off the
@@ -262,7 +264,7 @@ branch (samples c) and two more for the other branch (samples o):
    Pim_new = Pim + (c_q0 + c_q1) - (Pim >> A)
    Ore_new = Ore + (o_i0 + o_i1) - (Ore >> A)
    Oim_new = Oim + (o_q0 + o_q1) - (Oim >> A)
-   e = Pim >> A                                   (11 bits, another e while faded)
+   e = Pim >> A                                   (11 bits, in direct mode)
    R_new = sat28(R + (e << Ki))
    F_new = sat28(R_new + (e << Kp))
 
@@ -271,10 +273,11 @@ loop has a natural frequency of about 6 kHz and a damping of about 0.85. In the 
 rad rms of the carrier at 24 dB SNR, locks at once to offsets up to 5 kHz and within about five segments to offsets
 up to 20 kHz. Larger offsets must be removed by the tuner. ``nco_frequency`` is R[27:12], 20.5 Hz per step. When the
 acquisition branch changes, the two pairs of averages swap at the end of the slot, so the loop goes on from the new
-branch's own pilot.
+branch's own pilot. In referenced mode e and the level l below are those of the pilot against the direction h
+(see Handover of the acquisition branch).
 
 Carrier lock is judged over windows of 256 slots, four to a pairing window, the first one starting at slot 0. Each slot
-adds e and the slicing level l = Pre >> (A + 1) of the slot (while faded, the e and l of the other branch) to two sums,
+adds e and the slicing level l = Pre >> (A + 1) of the slot (in referenced mode, the e and l against h) to two sums,
 E and L, which restart with the window. With the pilot at phase error θ, e is about 2 l sin θ, so E/L measures the mean
 phase error of the window. At the window's last slot:
 
@@ -284,126 +287,307 @@ phase error of the window. At the window's last slot:
    near  = L > 0 and |E| <= L >> 1               (|θ| within about 14 degrees)
 
 Three close windows in a row set ``carrier_locked``, and a window that is not near clears it. A change of the
-acquisition branch also clears it and restarts the count. A field sync is accepted only while ``carrier_locked`` is
-set (see Lock and tag), so the estimate is not taken while the loop still pulls the NCO. Lock comes at slot 767 at
-the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's unstable point slowly and locks
-later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is then refused. The unlock
-bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
+acquisition branch while unlocked also clears it and restarts the count. A handover keeps both. A field sync is accepted
+only while ``carrier_locked`` is set (see Lock and tag), so the estimate is not taken while the loop still pulls the
+NCO. Lock comes at slot 767 at the earliest. A carrier that starts near 180 degrees from the NCO leaves the loop's
+unstable point slowly and locks later, in the unit check ``pulling`` (170 degrees) after the first field sync, which is
+then refused. The unlock bound is twice the lock bound, so the scatter of E on a locked carrier does not unlock it.
 
-Fade of the acquisition branch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Handover of the acquisition branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One NCO derotates both branches, and each estimate in service was taken in the NCO's phase frame of its freeze. The
-frame must therefore hold when the acquisition branch fades while the other branch still carries the signal. For
-this the loop keeps a reference Q of the other branch's pilot, two 19-bit registers that average its pilot over 256
-slots in the frame that the acquisition branch's pilot sets:
+frame must therefore hold when the acquisition branch fades while the other branch still carries the signal. The
+acquisition is then handed over to the other branch, and the carrier loop holds that branch's pilot at the direction
+that it has in the frame. For this the loop keeps a reference of each branch's pilot, two 19-bit registers each,
+averaged over 256 slots:
 
 .. code-block:: text
 
+   p  = (Pre >> A, Pim >> A)                       (the acquisition branch's pilot)
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
-   Q_new = Q + o - (Q >> 8)                        (each part, only in slots in which neither branch is faded)
+   Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
+   R_new = R + p - (R >> 8)                        (the same)
 
-A slot is low when segment lock is on, the acquisition branch's pilot magnitude is below an eighth of the
-reference's and the other branch's is at least half of it,
-
-.. code-block:: text
-
-   r   = m(Qre >> 8) + m(Qim >> 8)                 m(x) = x for x >= 0, -x - 1 for x < 0
-   low = locked and 8 (|Pre >> A| + |Pim >> A|) < r and 2 (|Ore >> A| + |Oim >> A|) >= r
-
-and a 10-bit fade count rises by one in a low slot and falls by one in any other (limited to 0..1,023). The acquisition
-branch is faded in a slot when, at the start of the slot, segment lock is on, the count is at least 32, the other
-branch is not faded (see below), and either ``carrier_locked`` is set or the branch was faded in the slot before. The
-carrier lock is thus needed to declare a fade but not to keep it. A carrier step that the fallback loop does not ride
-through clears ``carrier_locked`` while the flag stays set, so the loop stays on the other pilot and the lost carrier
-lock only refuses field syncs until it returns. When both antennas are lost, no slot is low, and the
-segment-sync monitor drops the lock. The count needs at least 32 low slots to reach that, more than the swings of the
-16-slot pilot averages on the PN511 and PN63 symbols last. On a steady signal the count stays at 4 or less in the
-unit checks and the bench cases. After a fade of more than 1,023 slots it falls back below 32 about 990 slots after
-the fade ends.
-
-While faded, the loop's error e and level l (which go to R, F, E and L in place of those of the Carrier loop) are
-those of the other branch's pilot against the reference, scaled so that the larger part of the reference lies in
-[64, 128):
+A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
+reference Q's and the other branch's is not, and low for the other branch the other way round:
 
 .. code-block:: text
 
-   n     = bit length of max(m(Qre), m(Qim))
-   g     = ((Qre << 7) >> n, (Qim << 7) >> n)      (8 bits each)
-   e     = sat11((o_im g_re - o_re g_im) >> 7)
-   l     = sat11((o_re g_re + o_im g_im) >> 8)
+   r         = m(Qre >> 8) + m(Qim >> 8)           m(x) = x for x >= 0, -x - 1 for x < 0
+   low       = locked and 8 |p| < r and 8 |o| >= r
+   other_low = locked and 8 |o| < r and 8 |p| >= r          |p| = |Pre >> A| + |Pim >> A|, |o| likewise
 
-The other pilot is then held at the reference's phase, so the NCO keeps the frame in which the reference was taken,
-which is the frame of the estimates in service. Since the reference is held while faded, a fade of any length keeps
-the frame, and e and l have the scale of a single pilot of 64 to 127 counts, within a factor of two of the loop on
-the acquisition branch. When the branch returns, its pilot is still in that frame and the loop goes back to it
-without a phase step.
+A pilot counts as present from an eighth of r because a present pilot's 16-slot average dips well below half of r
+on data. In the stream of the unit check ``dips`` B's average falls to between 8 and 35 against an r of 73 for 14
+slots in a row just after A is flagged. At half of r those slots would count A's fade down and could clear its flag
+while A still carries noise. A lost antenna's average is its noise, a few counts.
 
-The other branch has a fade count of its own, 7 bits wide (0..127). A slot is low for it when segment lock is on, the
-other branch's pilot magnitude is below an eighth of the reference's and the acquisition branch's is not:
+The acquisition branch has a 10-bit fade count (0..1,023) and the other branch a 7-bit one (0..127). Each rises by
+one in a slot that is low for its branch and falls by one in any other, except that the other branch's count holds
+in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out, and
+while the other branch is faded and its pilot is below half of r (2 |o| < r). A slow return therefore clears the flag
+only when the antenna is back at about half of its level, and the freeze that follows 640 slots later no longer
+catches the ramp. At the start of a slot:
+
+* the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
+  below 32, and ``carrier_locked`` is set or, in referenced mode, the other branch's pilot was present in the slot
+  before (8 |o| >= r), because the loop can lose the carrier lock on a faded pilot before the count is reached,
+* the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
+  either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
+
+The count needs at least 32 low slots, more than the swings of the 16-slot pilot averages on the PN511 and PN63
+symbols last. On a signal without fades the acquisition branch's count reaches 5 at most and the other branch's 10
+at most, over the bench cases and the unit checks (``moving_paths`` and ``lost_b``), and each reaches 12 while both
+antennas go in ``gone``. When both antennas are lost, neither pilot is present, no slot is low, and the segment-sync
+monitor drops the lock.
+
+A slot in which the acquisition branch is faded ends with a handover:
+
+* ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
+* R takes Q, and Q holds, so both start from the reference of the new acquisition branch, and the faded branch is
+  tested against the level that declared its fade. Q follows the returned antenna only once neither branch is
+  flagged,
+* the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
+* the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
+  drops in the slot,
+* the sync offset moves (see Sync offset), and the segment-sync monitor restarts as after a relock: its next
+  average is loaded fresh and its count of low segments is cleared.
+
+The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
+Whenever the lock drops in referenced mode or in the slot of a handover, the loop returns to direct mode, which turns
+the new branch's pilot to the real axis, so the carrier lock restarts as at a change while unlocked, and no field sync
+is accepted while the NCO turns. The faded antenna, now the other branch, keeps its flag from the slot before, since its
+count of 127 holds it at 32 or more until its pilot has been present for 96 slots. Referenced mode ends only when the
+segment lock is off, so acquisition and every relock start in direct mode. Leaving referenced mode turns the NCO
+by the angle of h, so a relock after a lock drop can take one field more than in direct mode (B at 170 degrees,
+one field later). A later fade of the new acquisition branch hands the acquisition back in the same way, with h from
+the returned antenna's record.
+
+h is the new branch's frame record (see Frame records), or without a record in service the direction of Q at the
+start of the faded slot. That direction is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which
+turn a constant the opposite way:
 
 .. code-block:: text
 
-   other_low = locked and 8 (|Ore >> A| + |Oim >> A|) < r and 8 (|Pre >> A| + |Pim >> A|) >= r
+   (x, y, u) = (Qre, Qim, 2487)                        when Qre >= 0
+   (x, y, u) = (-Qre - 1, -Qim - 1, -2487)             otherwise         (u complex, imaginary part 0)
+   n = bit length of max(m(Qre), m(Qim))
+   (x, y) = (x >> (n - 11), y >> (n - 11))             when n > 11
+   for k = 0 to 7:
+       y < 0:  (x, y) = (x - (y >> k), y + (x >> k)),  u = u - j (u >> k)
+       y >= 0: (x, y) = (x + (y >> k), y - (x >> k)),  u = u + j (u >> k)
+   h = sat8((u + 16) >> 5)                             (each part, limited to -128..127)
 
-The count rises by one in such a slot and falls by one in any other. The other branch is faded in a slot when, at the
-start of the slot, segment lock is on, ``carrier_locked`` is set and its count is at least 32. On a steady signal this
-count reaches 20 at most in the bench cases (``echo_noise``). The reference holds meanwhile, so the test keeps the
-level from before the fade, and after a fade of 127 slots or more the flag clears about 100 slots after the fade
-ends. A fade of the other branch leaves the loops, the monitor and the field syncs alone. Its count rises only while
-the acquisition branch's pilot is present, so when both counts are at 32 or more, the acquisition branch has
-returned and is only counting down. The acquisition branch is then not faded, and the loops go back to it.
+where u >> k shifts both parts. 2,487 is 128 times 32 over the steps' gain of 1.64676, so the magnitude of h is 128.
+Over every direction and reference magnitudes of 2,000 to 200,000 the direction of h lies within 0.74 degrees of Q's
+(0.24 on average), within 1.0 degree down to 300, and its magnitude within 0.8% of 128 (the limit of 127). In referenced
+mode the loop's error and level and the view of the acquisition branch are taken against h, whose parts have 11
+bits:
 
-The two flags go to the branch combiner as ``faded_a`` and ``faded_b`` (by antenna, after the acquisition branch's
-choice), without the tag's delay. A combined output is formed from pairs that came at most 44 slots earlier (12
-pairs in the filter and a delay of up to 32 slots). A fade is flagged about 75 slots after it begins, since the
-16-slot pilot average takes about 33 slots to fall below an eighth before the 32 low slots are counted, so the
-combiner does not drop a branch whose pairs in that output are not yet faded.
+.. code-block:: text
 
-While faded:
+   e    = sat11(Im(p conj h) >> 7)                 (p_im h_re - p_re h_im)
+   l    = sat11(Re(p conj h) >> 8)
+   v_i0 = sat10((Re(c_0 conj h) + 64) >> 7)        Re(c_0 conj h) = c_i0 h_re + c_q0 h_im
+   v_i1 = sat10((Re(c_1 conj h) + 64) >> 7)
 
-* the timing loop holds, because the Gardner error of a branch with noise only is noise,
-* the segment-sync monitor leaves out every sync whose symbol 0 falls in a faded slot (see Segment-sync monitor),
-* the carrier lock is judged on the e and l above, so it holds as long as the other pilot does, and its loss does
-  not end the fade,
-* the lock drops when the field lock is off, since the field syncs of the acquisition branch have then stopped for
-  ``cfg_lock_count`` fields (see Lock and tag). A lost antenna thus ends in a relock on the other one.
+which have the scale of direct mode for an h of magnitude 128, where e = Pim >> A, l = Pre >> (A + 1), v_i0 = c_i0 and v_i1 = c_i1. e and l
+go to R, F, E and L and l to the field-sync detector. The view v is what the segment-sync monitor, the field-sync
+detector, the timing loop and the pairing detector take as the acquisition branch's real parts. The loop holds the
+new branch's pilot along h, so the NCO holds it in the frame of its taps in service for as long as the lock holds. The faded antenna's reference Q holds while it is flagged, and
+when it returns at another phase Q follows it there while the loop stays on the new branch.
 
-Field syncs are refused while the fade count is 16 or more. A fade of 656 slots or more leaves the count there for
-at least 640 slots after it ends, the span of the correlator store, so no estimate is made over samples of the
-fade's end. After a shorter fade the store can still hold part of it.
+The field-sync detector is not restarted at a handover. The new branch's pilot lies along h, so in the view its
+segment syncs and PN511 have the sign and scale that the old branch's had, at the sync offset. A few wrong chips
+in a PN511 that spans the handover are tolerated by its score.
 
-In the RTL the reference's imaginary part is updated in cycle 3 and its real part in cycle 4, from the start-of-slot
-parts in the leak register, and the low test is made in cycles 3 and 5. The fallback e and l of the next slot are formed
-in cycles 5 to 11 of the slot from the final averages: n in cycle 5, g in cycles 6 and 7, and four products on one 11 x
-8 bit multiplier in cycles 7 to 10, whose real sum gives l in cycle 10 and whose imaginary sum stays in the accumulator
-for e. The fade count changes at the end of the slot, and the faded flag is registered in cycle 0. The other
-branch's low test is made in cycle 5 against the reference level kept in cycle 3, and its count and flag change with
-the acquisition branch's.
+Field syncs are refused while the acquisition branch's count is 16 or more, which covers the slots between a fade's
+start and its handover and a fade that cannot be handed over (carrier unlocked or the other antenna faded). After a
+handover the new branch's count is low, so the field syncs that it carries are accepted and estimates go on every
+field. The weight generator refuses every freeze for 640 slots after a fade flag (``freeze_open``), so no estimate
+spans the faded antenna's return, and after the return it passes the acquisition branch alone until the swap of an
+estimate taken after it (see Hold after a fade in the weight generator).
 
-In the unit check ``fade`` (one path on each antenna, A 1.0 and B 0.8 at 100 degrees, 36 dB, fields of four, A's signal
-replaced by its noise for eight segments from symbol 300 of the segment eight after the first field sync), the branch is
-faded 76 slots after the fade begins and again not faded 994 slots after it ends. The lock holds with a relock count of
-1, and no field sync is accepted in segments 8, 12 and 16. In ``fade_b`` the same fade on branch B leaves the loops on
-A, and B is flagged faded from slot 9,566 to slot 16,251, 100 slots after the fade ends. In ``gone`` both antennas
-fade and no fade is declared. The lock drops at the segment sync of segment 14, and the chip relocks at the field sync
-of segment 20, the first whole one after the antennas return. In ``lost`` branch A fades for good: the lock holds
-through four missed field syncs (12,383 slots), then drops, the branch changes to B at
-the next window end and the chip relocks on B at the field sync of segment 24. ``fade_step`` is ``fade`` with the
-carrier of both antennas stepped by 4 kHz at the start of segment 9. The carrier lock drops at slot 10,496 and
-returns at slot 11,520, and the branch stays faded from slot 9,571 to slot 17,147 with one relock.
+A handover to an antenna much weaker than the faded one holds the lock, because its record raises it to the frame
+level, and the acquisition is handed back at the first swap after the strong antenna's return. Until then the weight
+generator passes the weak branch alone. In the bench case ``fade_weak`` (B 1.0 at 36 dB, A 0.3 at 10 dB, B out for
+three segments from segment 8) the lock holds with one acquisition and the acquisition returns to B at the swap of
+segment 14.
+
+The two flags go to the branch combiner as ``faded_a`` and ``faded_b``, by antenna, without the tag's delay. A
+combined output is formed from pairs that came at most 44 slots earlier (12 pairs in the filter and a delay of up to
+32 slots). A fade is flagged about 75 slots after it begins, since the 16-slot pilot average takes about 33 slots to
+fall below an eighth before the 32 low slots are counted, so the combiner does not drop a branch whose pairs in that
+output are not yet faded.
+
+In the RTL the references are updated on one adder from the start-of-slot parts in the leak register, R's imaginary
+part in cycle 1 and its real part in cycle 2, Q's in cycles 3 and 4, each part taken into an operand register a cycle
+ahead. The low tests are made in cycles 3 and 5, the counts change at the end of the slot, and the flags are
+registered by antenna in cycle 0. Q is cut to its length in cycle 5, the vectoring loads it in cycle 6 of every slot
+and takes its eight steps in the cycles after it, and a faded slot or a hand back loads h in its cycle 5, from the
+record or, without one, rounded from the steps started in the slot before. The error and level of the next slot are
+formed in cycles 7 to 11 from the final averages (of the other branch in a slot that hands over): four products on one
+11 x 11 bit multiplier in cycles 7 to 10, each taking h's part from a register loaded in the cycle before, whose real
+sum gives l in cycle 10 and whose imaginary sum stays in the accumulator for e. The view is formed on the on-time
+sample in cycle 0 and on the middle one in cycle 1, each part of the sample multiplied by h's low seven bits (10 x 7)
+and by its high four bits (10 x 4) apart, because a full 10 x 11 bit product after the sample select does not fit the
+cycle, and the four products are summed and registered in cycles 1 and 2. The sample is selected by four flops, one
+for each branch and sample. The on-time ones are set in cycle 11 from the branch of the next slot and held through any
+idle cycles, and the middle ones are set in cycle 0. In direct mode the view registers take the samples themselves, so
+every unit sees the view at the same cycle in both modes: the monitor in cycle 2, the detector in cycle 3, and the
+timing loop and the pairing detector from cycle 3.
+
+The unit checks use one path on each antenna, A 1.0 and B 0.8, fields of four segments, and replace A's signal by
+its noise two fields after lock. Segments are counted from the first field sync, and each check holds the lock
+with one relock unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stream
+     - result
+   * - ``fade``
+     - B at 100 degrees, 36 dB, A out for eight segments from symbol 300 of segment 8
+     - A flagged at slot 9,571 (76 slots after the fade begins), handover at 9,572, flag cleared at 16,252 (101 slots
+       after A returns), field syncs on B in segments 8, 12 and 16
+   * - ``fade_step``
+     - ``fade`` with both carriers stepped by 6 kHz at the start of segment 9
+     - the same flags and handover, carrier lock lost from slot 10,496 to 11,520 with A's flag kept
+   * - ``fade_b``
+     - ``fade`` with B out instead, carrier offset of 3e-5
+     - no handover, B flagged from slot 9,566 to 16,252
+   * - ``dips``
+     - B at 150 degrees, 30 dB, A out for eight segments from symbol 249 of segment 9
+     - A flagged at slot 10,336, handover at 10,337, flag cleared at 17,062 (130 slots after A returns)
+   * - ``turned``
+     - B at 50 degrees, 30 dB, A out for two segments from symbol 300 of segment 9, back at 180 degrees
+     - handover at slot 10,405, A's flag cleared at 12,097, carrier lock kept, field syncs in segments 12 and 16
+   * - ``six_fields``
+     - as ``turned``, A out for 24 segments and back at its phase
+     - handover at slot 10,402, field syncs on B in every field-sync segment from 12 to 32, A's flag cleared at
+       30,413
+   * - ``both_ways``
+     - as ``fade``, A out for three segments from symbol 300 of segment 9, then B from symbol 300 of segment 14
+     - handovers to B at slot 10,402 and back to A at 14,566, A flagged from 10,401 to 12,924 and B from 14,565 to
+       17,117
+   * - ``lost``
+     - A with a path of 1.0 that fades out for good six segments after lock, B 0.7, 38 and 30 dB
+     - handover at slot 7,629, field syncs on B in every field-sync segment after it
+   * - ``lost_jump``
+     - as ``turned`` in fields of eight, A lost from symbol 300 of segment 16, a timing jump of 41 samples at
+       symbol 100 of segment 18
+     - handover at slot 16,222, lock and carrier lock lost at the segment sync of segment 28, lock regained at the
+       field sync of segment 32 (relock count 2)
+   * - ``gone``
+     - both antennas out as in ``fade``
+     - no fade flagged, lock lost at the segment sync of segment 14, relock at the field sync of segment 20
+   * - ``returned``
+     - ``turned`` with B out for two segments from symbol 300 of segment 12
+     - handovers at slots 10,405 and 12,896, h at the second A's record (128, 0) from the freeze before its fade,
+       and the NCO turned by two quarter turns back into A's frame, lock held
+   * - ``weak_b``
+     - as ``turned`` with B 0.3 at 30 dB and A back at its phase
+     - A flagged from slot 10,417 to 12,093, lock held, acquisition handed back to A at the swap of segment 14
+   * - ``late_b``, ``early_b``
+     - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (delays 16 and 14, 16 and 18)
+     - handover at slot 10,405, lock held with one relock
+   * - ``slow_lost``
+     - A fading out over 10,000 symbols from symbol 300 of segment 9, 36 dB
+     - handover at slot 19,103, lock held
+   * - ``slow_fade``
+     - A fading over 2,000 symbols from symbol 300 of segment 9 and back from symbol 300 of segment 14, 24 dB
+     - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
+   * - ``overlap``
+     - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,171, lock
+       held
+
+The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
+with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one and with
+a fade flag set or none for 640 slots, its swap at the end of the 32nd slot after the second boundary) and the
+check's delays from the first swap, and writes them for the bench, which drives the same strobes in cycle 11.
+
+The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
+change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
+over jumps of 21, 41 and 81 samples and two seeds on the ``lost_jump`` stream, the lock was lost at segments 23 to
+28 and regained at segment 32, against 24 to 28 and 32 with A present throughout.
+
+Frame records
+~~~~~~~~~~~~~
+
+Each branch has a frame record m, two 11-bit parts at a scale of 128, that maps its pilot onto the frame level
+L in the frame of its taps in service. L is the acquisition branch's reference level m(Rre >> 8) + m(Rim >> 8) at
+the last accepted freeze in direct mode. At each accepted freeze (``freeze_accepted`` of the weight generator) the
+pending record of the acquisition branch is the loop's target, (128, 0) in direct mode and h in referenced mode, and
+the pending record of the other branch is
+
+.. code-block:: text
+
+   m = sat11((h_Q G + 128) >> 8)        (each part)
+   G = min(2047, max(256, floor(2^(16 - cut) N / x)))      N = (1686 L) >> 10
+
+where h_Q is the direction of Q from the vectoring below, x its final real part (1.64676 times the cut |Q|) and cut
+its cut. G is the gain L / |Q >> 8| in Q3.8, at least 1 so that a branch above the frame level keeps its own level,
+and below 8. At the swap of that estimate (``estimate_swapped``, not a window move) both pending records go in
+service. A handover sets h to the new branch's record in service, or, if no swap has come since the lock, to the
+direction of Q. The loop then holds the new branch's pilot where its taps expect it and at the old branch's level, so
+the monitor, the field-sync detector's slicing level and the loop gains see the old level. A lock drop discards the
+records.
+
+A branch that returns from a fade at another phase lies far from its record, and at 180 degrees the loop would
+start at its unstable point. A handover into a record therefore also turns the NCO by the whole quarter turns
+nearest to the angle from the record to Q, and the loop pulls the rest, at most 45 degrees. Each record keeps the
+angle of its direction in 1,024ths of a turn: 0 for (128, 0), the angle of h for h, and for a record from Q the
+angle that the vectoring sums, 512 for a folded Q and then minus or plus the rounded arctangent of each step (128,
+76, 40, 20, 10, 5, 3 and 1) as it turns up or down. The turn is k = ((θ_Q - θ_m + 128) mod 1,024) >> 8 quarter
+turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot, also when the lock drops in it, the NCO
+phase gains k 2^30, and the four pilot averages and both references are multiplied by (-j)^k, which swaps and
+negates parts, so that the loop goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
+averages once. Q gives the angle only once it has followed the other branch for 255 slots since the last handover
+at a fade, because that handover leaves it with the new acquisition branch's reference; without that,
+or without a record, k is 0.
+
+At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
+other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). The branch,
+the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
+sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, so
+the NCO does not turn.
+
+In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
+records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
+pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads Q in cycle
+6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve cycles (the
+first only tests for a quotient of 2,048 or more, and the last registers the limited gain), and one 8 x 11 bit
+multiplier forms the two parts in the three cycles after it, so the pending record is complete within two slots, long
+before its swap. The turn k is registered in cycle 4 of the handover slot from the vectoring's angle, the averages for
+the next slot's error are taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top
+two phase bits in cycle 11, when the averages and references turn as well.
+
+Sync offset
+~~~~~~~~~~~
+
+The tag timing stays with the branch that set it. After a handover the new acquisition branch's path lies d symbols
+after the tag's, with d moved at each handover by D_old - D_new, the old and new acquisition branch's delays in
+service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), when that
+difference is within 3 symbols. A larger difference comes from a window placed on a faded branch's noise and is
+ignored. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832. The consistency test of a field
+sync expects i = 514 + d, and in referenced mode takes any i within 3 of it and sets d = i - 514, so every field sync
+measures d again. A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and direct
+mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sampled at the right phase, the real part of the on-time sample takes the 8 data levels, while the sample between
 symbols is a blend of two. The on-time sample therefore has the larger mean magnitude. Over windows of 1,024 slots,
-on the acquisition branch:
+on the view of the acquisition branch (see Handover of the acquisition branch):
 
 .. code-block:: text
 
-   D = sum(|c_i1| - |c_i0|)        (21 bits, signed)
-   S = sum(|c_i0| + |c_i1|)        (21 bits)
+   D = sum(|v_i1| - |v_i0|)        (21 bits, signed)
+   S = sum(|v_i0| + |v_i1|)        (21 bits)
 
 The same window sums the pilot magnitudes of both branches, from the averages at the start of each slot:
 
@@ -447,12 +631,12 @@ sample between symbols.
 Field-sync detector
 ~~~~~~~~~~~~~~~~~~~
 
-The detector slices the on-time real part of the acquisition branch against its pilot level into one chip bit per
-slot,
+The detector slices the on-time sample of the acquisition branch's view against its pilot level l (see Carrier loop
+and Handover of the acquisition branch) into one chip bit per slot,
 
 .. code-block:: text
 
-   b = (c_i0 - (Pre >> (A + 1)) >= 0)
+   b = (v_i0 - l >= 0)                              (l = Pre >> (A + 1) in direct mode)
 
 and keeps the last ten bits, h[0] being the newest. Inside the PN511 the bits follow the generator's recurrence
 c[n] = c[n-2] ^ c[n-3] ^ c[n-5] ^ c[n-6] ^ c[n-8] ^ c[n-9]. The PN511 is that of ATSC A/53 Part 2, section 5.3.2, as
@@ -513,17 +697,18 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 
 1. The lock drops when the pairing detector slips or on ``force_relock``, both of which also return the field-sync
    detector to searching with score 0, or when the segment-sync monitor reports ``cfg_lock_count`` low segments in a
-   row, or when the slot is faded while the field lock is off. A drop of the segment lock also drops the field lock. A
-   change of the acquisition branch also returns the detector to searching, and happens only while unlocked.
+   row. A drop of the segment lock also drops the field lock. A change of the acquisition branch by the pairing
+   window, which happens only while unlocked, also returns the detector to searching. A handover does not.
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
-   ends in this slot), the fade count is below 16 at the start of the slot, no slip is set and no ``force_relock`` is
-   taken in the slot. It is consistent when the segment is still locked, the current pair is locked, i is 514, and the
-   current pair's segment is predicted or the field lock is off. A valid field sync that is not consistent replaces the
-   timing only when one of these holds:
+   ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
+   ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
+   i is 514 + d (any i within 3 of it in referenced mode, see Sync offset), and the current pair's segment is
+   predicted or the field lock is off. A valid field sync that is not
+   consistent replaces the timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
      arriving where predicted,
-   * the current pair lies in a predicted segment after i = 514 and no field sync was accepted in that segment, so
+   * the current pair lies in a predicted segment after the consistent positions and no field sync was accepted in that segment, so
      the predicted one was missed,
    * it confirms the last rejected field sync: that one had the same i and the same field counter, so it came one
      or more whole fields earlier, and no field sync was accepted since.
@@ -533,7 +718,8 @@ The tag of the next pair is built from the tag of the current pair (its index i,
    is not consistent is a relock: ``relock`` is set in the next tag, ``relock_count`` rises by one (saturating at 255)
    and the segment-sync monitor restarts. A valid field sync that is neither is rejected, and its i and field counter
    are kept for a confirmation.
-3. While locked, the next index is 515 after an accepted field sync and (i + 1) mod 832 otherwise.
+3. While locked, the next index is 515 after a relock and (i + 1) mod 832 otherwise, so a consistent field sync
+   continues the timing.
 4. When the next index is 0 (a new segment), the field logic runs once. If the ending segment was predicted
    (``field_sync_segment`` of the current pair) and no field sync was accepted in it, the missed-field count rises,
    and at ``cfg_lock_count`` the field lock drops. The freeze is disarmed. The field counter wraps to 0 when it stands
@@ -558,45 +744,44 @@ segment-sync monitor has dropped the lock.
 Segment-sync monitor
 ~~~~~~~~~~~~~~~~~~~~
 
-On locked pairs with i from 0 to 3, a sum collects ±c_i0, the on-time real part of the acquisition branch, with the
-signs + - - + of the segment sync (the sum restarts at i = 0). At i = 3 the 14-bit average is updated,
+On locked pairs at positions k = (i - d) mod 832 from 0 to 3, d being the sync offset (0 in direct mode), a sum
+collects ±v_i0, the on-time sample of the acquisition branch's view, with the signs + - - + of the segment sync
+(the sum restarts at k = 0). At k = 3 the 14-bit average is updated,
 
 .. code-block:: text
 
-   avg_new = (sum << 2)                      first segment after a relock
+   avg_new = (sum << 2)                      first segment after a relock or a handover
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
-The NCO is locked to the acquisition branch's pilot, so its segment sync lies on the real axis and the imaginary part
-would only add data. A sync whose symbol 0 comes in a faded slot (see Fade of the acquisition branch) is left out: its
-symbols add nothing, and the average, the metric and the count of low segments stay as they were. The hardware adds each
-symbol's sample to the average as it arrives and applies the leak with the sample of symbol 0, which gives the same
-average at i = 3. A relock always precedes the next use, so an average left part-way by a loss of lock never reaches the
-metric. A metric below ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is
-compared with ``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock also
-clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch whose
-main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is
-stronger than 0.1. On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment
-sync after the jump. After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the
-eighth. In the ``relock`` case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the
-timing jump, the last of which drops the lock.
+The NCO locks the acquisition branch's pilot to the real axis, or to h in referenced mode, so its segment sync lies
+along the view and the quadrature part would only add data. The hardware adds each symbol's sample to the average as it
+arrives and applies the leak with the sample of symbol 0, which gives the same average at i = 3. A relock always
+precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
+``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
+``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover also clears it. In
+the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
+1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
+On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
+After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock``
+case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of
+which drops the lock.
 
 Timing loop
 ~~~~~~~~~~~
 
-On locked pairs in slots that are not faded, the loop forms a sign-Gardner error from the real parts of the
-acquisition branch,
+On locked pairs the loop forms a sign-Gardner error from the view of the acquisition branch,
 
 .. code-block:: text
 
-   d = c_i0 - c_i0_previous
-   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = c_i1_previous
+   d = v_i0 - v_i0_previous
+   u = +m if d > 0, -m if d < 0, 0 if d = 0        m = v_i1_previous
    T_new = sat24(T + u)
    V_new = V + u - (V >> 6)                         (18 bits)
    duty = clamp(2048 + ((T_new + (V_new << 4)) >> Kt), 0, 4095)
 
 where the previous values come from the pair before (registered on every slot, locked or not). ``duty`` starts at 2,048
-and holds while unlocked or faded. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
+and holds while unlocked. ``vcxo_pwm`` is high while a free-running 12-bit counter on ``core_clk`` is below the
 duty. The duty is taken over when the counter wraps, so each 4,096-cycle period (33.5 kHz) has one duty. ``pwm_duty`` is
 the duty in bits 11 to 0.
 
@@ -632,9 +817,12 @@ above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' s
 an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
 in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip`` and the fade flags ``faded_a`` and
 ``faded_b`` of that slot. A slot number in
-``force_relock`` applies a ``force_relock`` in that slot. ``reset_outputs()`` gives the values presented in slot 0,
+``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
+generator's ``accept``, ``swap``, ``delay_a`` and ``delay_b`` of the slot before, which ``model/chip.py`` sets from
+``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
-``faded`` whether the acquisition branch was faded in the last slot (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
+``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
+(``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
 
 Ports
 -----
@@ -727,8 +915,8 @@ Ports
      - 10 each
      - the slot's samples, sample 0 valid from cycle 1, sample 1 from cycle 2
 
-``carrier_nco``: ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle`` and ``frequency`` [27:0] in,
-``trig_magnitude`` [8:0] and ``trig_negative`` out (the table value of the schedule above, registered).
+``carrier_nco``: ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle``, ``frequency`` [27:0] and ``phase_turn``
+[1:0] in, ``trig_magnitude`` [8:0] and ``trig_negative`` out (the table value of the schedule above, registered).
 
 ``derotator`` (one per branch): ``clock``, ``reset_n``, ``slot_active``, ``slot_cycle``, ``raw_i0``, ``raw_q0``,
 ``raw_i1``, ``raw_q1``, ``trig_magnitude`` and ``trig_negative`` in, ``derot_i0``, ``derot_q0``, ``derot_i1`` and
@@ -760,10 +948,22 @@ Ports
      - in
      - 1
      - pulse from the register file
+   * - ``freeze_accepted``, ``estimate_swapped``
+     - in
+     - 1, 1
+     - the weight generator's accepted freeze and swap of an estimate, in cycle 11 (see Frame records)
+   * - ``delay_a``, ``delay_b``
+     - in
+     - 6, 6
+     - branch delays in service (see Sync offset)
    * - ``frequency``
      - out
      - 28
      - F to the NCO, changes at the end of cycle 4
+   * - ``phase_turn``
+     - out
+     - 2
+     - quarter turns of the NCO phase in cycle 11 of a handover slot, 0 otherwise
    * - ``pairing_slip``
      - out
      - 1
@@ -777,7 +977,7 @@ Ports
        ``nco_frequency``, ``pwm_duty``
      - out
      - 1, 1, 8, 1, 1, 16, 16
-     - status, ``acquisition_branch`` 0 for A and 1 for B
+     - status, ``acquisition_branch`` 0 for A and 1 for B, changed at the end of a slot
    * - ``faded_a``, ``faded_b``
      - out
      - 1, 1

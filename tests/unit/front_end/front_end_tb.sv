@@ -3,7 +3,7 @@
 module front_end_tb;
 
   localparam int CORE_PERIOD = 7286;
-  localparam int MAX_LINES = 50000;
+  localparam int MAX_LINES = 80000;
 
   logic        core_clk;
   logic        adc_clk;
@@ -14,6 +14,11 @@ module front_end_tb;
   logic [9:0]  adc_a_data;
   logic [9:0]  adc_b_data;
   logic [39:0] lines [MAX_LINES];
+  logic [15:0] weight_events [MAX_LINES];
+  logic        freeze_accepted;
+  logic        estimate_swapped;
+  logic [5:0]  delay_a;
+  logic [5:0]  delay_b;
 
   logic        core_rst_n;
   logic        datapath_rst_n;
@@ -41,6 +46,7 @@ module front_end_tb;
   logic [8:0]  trig_magnitude;
   logic        trig_negative;
   logic [27:0] frequency;
+  logic [1:0]  phase_turn;
   logic        pairing_slip;
   logic [9:0]  derot_a_i0;
   logic [9:0]  derot_a_q0;
@@ -65,6 +71,8 @@ module front_end_tb;
   logic [15:0] nco_frequency;
   logic [15:0] pwm_duty;
   logic        vcxo_pwm;
+  logic        faded_a_before;
+  logic        faded_b_before;
 
   logic [7:0]  cfg_reference_lag;
   logic [8:0]  cfg_field_segments;
@@ -82,6 +90,7 @@ module front_end_tb;
   integer pwm_cycles;
   string  adc_path;
   string  log_path;
+  string  events_path;
 
   // resets as the chip's clock and reset control builds them
   reset_synchronizer core_reset (
@@ -165,6 +174,7 @@ module front_end_tb;
     .slot_active    (slot_active),
     .slot_cycle     (slot_cycle),
     .frequency      (frequency),
+    .phase_turn     (phase_turn),
     .trig_magnitude (trig_magnitude),
     .trig_negative  (trig_negative)
   );
@@ -223,7 +233,12 @@ module front_end_tb;
     .cfg_lock_count         (cfg_lock_count),
     .cfg_loop_gains         (cfg_loop_gains),
     .force_relock           (force_relock),
+    .freeze_accepted        (freeze_accepted),
+    .estimate_swapped       (estimate_swapped),
+    .delay_a                (delay_a),
+    .delay_b                (delay_b),
     .frequency              (frequency),
+    .phase_turn             (phase_turn),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),
@@ -280,6 +295,17 @@ module front_end_tb;
     adc_running = 1'b0;
   end
 
+  // weight generator strobes in cycle 11 of a slot and its delays from the end of that slot, from the events file
+  assign freeze_accepted = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][13];
+  assign estimate_swapped = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][12];
+
+  always @(posedge core_clk) begin
+    if (slot_active && slot_cycle == 4'd11) begin
+      delay_a <= weight_events[slot_number][11:6];
+      delay_b <= weight_events[slot_number][5:0];
+    end
+  end
+
   // slot log: outputs presented in each slot, the slip request of the slot, and the status
   always @(posedge core_clk) begin
     if (slot_active && slot_cycle == 4'd0) begin
@@ -296,6 +322,12 @@ module front_end_tb;
     end else begin
       force_relock <= 1'b0;
     end
+    // the fade flags are registered in cycle 0, so both change together and only into cycle 1
+    faded_a_before <= faded_a;
+    faded_b_before <= faded_b;
+    if ((faded_a !== faded_a_before || faded_b !== faded_b_before) && slot_cycle != 4'd1 && datapath_rst_n) begin
+      $fwrite(log_file, "flags %0d %0d %0d %0d\n", slot_number, slot_cycle, faded_a, faded_b);
+    end
     if (datapath_rst_n) begin
       pwm_cycles <= pwm_cycles + 1;
       pwm_high <= pwm_high + (vcxo_pwm ? 1 : 0);
@@ -304,6 +336,8 @@ module front_end_tb;
 
   initial begin
     slot_number = 0;
+    faded_a_before = 1'b0;
+    faded_b_before = 1'b0;
     pwm_high = 0;
     pwm_cycles = 0;
     force_relock = 1'b0;
@@ -316,6 +350,14 @@ module front_end_tb;
     cfg_lock_count = 4'd4;
     cfg_loop_gains = 16'h86f4;
     force_slot = -1;
+    delay_a = 6'd16;
+    delay_b = 6'd16;
+    for (int slot = 0; slot < MAX_LINES; slot++) begin
+      weight_events[slot] = 16'h0410;
+    end
+    if ($value$plusargs("events=%s", events_path)) begin
+      $readmemh(events_path, weight_events);
+    end
     if (!$value$plusargs("adc=%s", adc_path)) begin
       $fatal(1, "no +adc file");
     end

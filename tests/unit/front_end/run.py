@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import concurrent.futures
 import dataclasses
 import math
+import multiprocessing
 import os
 import pathlib
 import subprocess
@@ -54,8 +56,11 @@ def polar(magnitude, degrees):
 
 
 class Check:
-    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None):
+    def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None,
+                 delays=(16, 16)):
         self.name = name
+        # branch delays of the combiner from the first swap on
+        self.delays = delays
         self.stimulus = stimulus_plan
         self.config = config
         self.force_slot = force_slot
@@ -63,6 +68,53 @@ class Check:
         # functions that change the generated samples in place, and a judgement of the model's lock events
         self.edits = edits
         self.expect = expect
+
+
+class WeightEvents:
+    # The weight generator's accepted freezes and estimate swaps as its rules place them on the front end's tags: a
+    # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, and with a fade flag set or
+    # none for 640 slots, and its estimate swaps at the end of the 32nd slot after the second segment boundary.
+    def __init__(self, delays):
+        self.delays = delays
+        self.in_service = (16, 16)
+        self.busy = False
+        self.refill = 640
+        self.quiet = 640
+        self.boundaries = 0
+        self.switch = None
+
+    def step(self, presented):
+        accept = 0
+        swap = 0
+        faded = presented["faded_a"] or presented["faded_b"]
+        boundary = presented["segment_locked"] and presented["symbol_index"] == 0
+        if (presented["store_freeze"] and not self.busy and self.refill >= 1455 and
+                (faded or self.quiet >= 640)):
+            accept = 1
+        if self.switch is not None:
+            self.switch += 1
+            if self.switch == 32:
+                swap = 1
+                self.switch = None
+                self.busy = False
+                self.in_service = self.delays
+        elif self.busy and boundary:
+            self.boundaries += 1
+            if self.boundaries == 2:
+                self.switch = 0
+        if accept:
+            self.busy = True
+            self.boundaries = 0
+            self.refill = 0
+        else:
+            self.refill = min(self.refill + 1, 1455)
+        self.quiet = 0 if faded else min(self.quiet + 1, 640)
+        return {"accept": accept, "swap": swap, "delay_a": self.in_service[0], "delay_b": self.in_service[1]}
+
+
+def event_line(events):
+    word = (events["accept"] << 13) | (events["swap"] << 12) | (events["delay_a"] << 6) | events["delay_b"]
+    return "{:04x}".format(word)
 
 
 def plant_field_sync_end(plan, segment, offset):
@@ -104,6 +156,21 @@ def carrier_step(plan, segment, hertz):
             samples[start:, column] = np.clip(np.floor(value.real + 0.5), -512, 511)
             samples[start:, column + 1] = np.clip(np.floor(value.imag + 0.5), -512, 511)
     return edit
+
+
+def turn_branch(plan, segment, symbol, degrees):
+    # branch a's samples turned by the given angle from a symbol of a segment on, rounded and clipped to 10 bits
+    def edit(samples):
+        start = 2 * (plan.first_field_sync + segment * SEGMENT_SYMBOLS + symbol)
+        value = (samples[start:, 0] + 1j * samples[start:, 1]) * cmath.exp(1j * math.radians(degrees))
+        samples[start:, 0] = np.clip(np.floor(value.real + 0.5), -512, 511)
+        samples[start:, 1] = np.clip(np.floor(value.imag + 0.5), -512, 511)
+    return edit
+
+
+def slot_of(plan, segment, symbol):
+    # first slot whose pair lies at or after a symbol of a segment counted from the first field sync
+    return plan.first_field_sync + segment * SEGMENT_SYMBOLS + symbol - PORT_OPEN_LINE // 2 - 1
 
 
 def segment_number(plan, slot):
@@ -166,6 +233,60 @@ def held_through_fade(fades, quiet):
     return judge
 
 
+def handed_over(handovers, freezes=(), returns=(), keep_carrier=True):
+    # The lock held with one relock and the given number of handovers. At each handover the faded antenna's flag was
+    # set in the slot before and stays set until that antenna returns (a segment and symbol in returns, one per
+    # handover), and the other antenna is not flagged meanwhile. Field syncs were accepted in the given segments,
+    # and with keep_carrier the carrier lock never dropped.
+    def judge(plan, events, status):
+        errors = relock_segments([0])(plan, events, status)
+        kinds = [kind for kind, slot in events]
+        if "drop" in kinds:
+            errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+        if keep_carrier and "unlock" in kinds:
+            errors.append("carrier unlocked in slots {}".format([slot for kind, slot in events if kind == "unlock"]))
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if len(changes) != handovers:
+            errors.append("{} handovers, expected {}".format(len(changes), handovers))
+        for number, change in enumerate(changes):
+            rises = [(kind[0], slot) for kind, slot in events if kind in ("a+", "b+") and slot == change - 1]
+            if len(rises) != 1:
+                errors.append("handover in slot {} without one flag rising in the slot before".format(change))
+                continue
+            antenna = rises[0][0]
+            ends = [slot for kind, slot in events if kind in ("a-", "b-") and slot >= change - 1]
+            clears = [slot for kind, slot in events if kind == antenna + "-" and slot >= change - 1]
+            if not clears or ends[0] != clears[0]:
+                errors.append("flag of {} not continuous after the handover in slot {}".format(antenna, change))
+            elif number < len(returns) and clears[0] < slot_of(plan, *returns[number]):
+                errors.append("flag of {} cleared in slot {}, before its return".format(antenna, clears[0]))
+            others = [slot for kind, slot in events if kind == ("b+" if antenna == "a" else "a+") and
+                      change <= slot < (clears[0] if clears else change)]
+            if others:
+                errors.append("both antennas flagged in slots {}".format(others))
+        frozen = [segment_number(plan, slot) for kind, slot in events if kind == "freeze"]
+        missing = [segment for segment in freezes if segment not in frozen]
+        if missing:
+            errors.append("no field sync accepted in segments {}".format(missing))
+        return errors
+    return judge
+
+
+def dropped_after(segment, within):
+    # A lock lost within the given number of segments from a segment on, with the carrier lock restarted in the same
+    # slot since the loop leaves h, and regained by the end.
+    def judge(plan, events, status):
+        drops = [slot for kind, slot in events if kind == "drop" and segment_number(plan, slot) >= segment]
+        if not drops or segment_number(plan, drops[0]) >= segment + within:
+            return ["lock lost in slots {}, expected once before segment {}".format(drops, segment + within)]
+        if ("unlock", drops[0]) not in events:
+            return ["carrier lock kept at the loss of lock in slot {}".format(drops[0])]
+        if not status["segment_locked"]:
+            return ["no segment lock at the end"]
+        return []
+    return judge
+
+
 def lost_and_found(plan, events, status):
     # both antennas lost: the lock drops, and returns with them
     kinds = [kind for kind, slot in events]
@@ -177,9 +298,66 @@ def lost_and_found(plan, events, status):
     return errors
 
 
+def returned_frame(plan, events, status):
+    # two handovers, the second into the returning antenna's frame record, which holds it at the real axis of the
+    # freeze before its fade, and the lock held through both
+    errors = relock_segments([0])(plan, events, status)
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) != 2:
+        errors.append("{} handovers, expected 2".format(len(changes)))
+    elif status["h_at"].get(changes[1]) != ((128, 0), (128, 0)):
+        errors.append("h, record of A at the second handover {}, expected (128, 0)".format(
+            status["h_at"].get(changes[1])))
+    return errors
+
+
+def handed_back(segment):
+    # a handover to the weak antenna, the lock held, and the acquisition handed back at a swap in the given segment
+    def judge(plan, events, status):
+        errors = relock_segments([0])(plan, events, status)
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if "drop" in [kind for kind, slot in events]:
+            errors.append("lock lost")
+        if len(changes) != 2 or segment_number(plan, changes[1]) != segment:
+            errors.append("changes of branch in segments {}, expected two, the second in segment {}".format(
+                [segment_number(plan, slot) for slot in changes], segment))
+        if status["acquisition_branch"] != 0:
+            errors.append("acquisition branch {} at the end".format(status["acquisition_branch"]))
+        return errors
+    return judge
+
+
+def held_handover(plan, events, status):
+    # one handover and the lock held through it with the acquisition's first relock only
+    errors = relock_segments([0])(plan, events, status)
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
+    if len(changes) != 1:
+        errors.append("{} handovers, expected 1".format(len(changes)))
+    return errors
+
+
+def overlapped(plan, events, status):
+    # A's flag kept while B is out too, until A returns at symbol 300 of segment 11, and the lock held
+    errors = relock_segments([0])(plan, events, status)
+    clears = [slot for kind, slot in events if kind == "a-"]
+    if not clears or clears[0] < slot_of(plan, 11, 300):
+        errors.append("flag of a cleared in slots {}, before its return".format(clears))
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("lock lost")
+    return errors
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
+
+
+DIPS_PHASE = 150
+DIPS_SEED = 4
 
 
 def checks():
@@ -269,6 +447,61 @@ def checks():
         fading, lines=2 * (first_sync + 26 * SEGMENT_SYMBOLS), antennas=(Antenna([Path(0, polar(1.0, 0), gap)], snr_db=36, noise_reference=[clean[0]]),
                           Antenna([Path(0, polar(0.8, 100), gap)], snr_db=36, noise_reference=[clean[1]])))
 
+    # A's signal replaced by its noise at 30 dB: for eight segments from symbol 249 of segment 9, where B's 16-slot
+    # pilot average dips below half of its reference on data; for two segments from symbol 300 of segment 9, back at
+    # 180 degrees; and for 24 segments, six fields.
+    def outage(segment, symbol, segments):
+        begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
+        end = begin + segments * SEGMENT_SYMBOLS
+        return ((begin - 0.5, 1.0), (begin, 0.0), (end - 0.5, 0.0), (end, 1.0))
+
+    def faded_a(segments, gap_a, phase_b, seed, gap_b=(), snr=30):
+        path_a = Path(0, polar(1.0, 0))
+        path_b = Path(0, polar(0.8, phase_b))
+        return Stimulus(
+            2 * (first_sync + segments * SEGMENT_SYMBOLS),
+            (Antenna([dataclasses.replace(path_a, fade=gap_a)], snr_db=snr, noise_reference=[path_a]),
+             Antenna([dataclasses.replace(path_b, fade=gap_b)], snr_db=snr, noise_reference=[path_b])),
+            first_sync, field_segments=4, level=LEVEL, carrier_phase=0.3, timing_offset=0.25, seed=seed)
+
+    dips = faded_a(19, outage(9, 249, 8), DIPS_PHASE, DIPS_SEED)
+    turned = faded_a(20, outage(9, 300, 2), 50, 130)
+    fields_out = faded_a(36, outage(9, 300, 24), 50, 130)
+
+    # A lost for good two fields of eight after lock, and the sampling jumps by 41 samples two segments later
+    lost_at = first_sync + 16 * SEGMENT_SYMBOLS + 300
+    lost_jump = dataclasses.replace(
+        faded_a(38, ((lost_at - 0.5, 1.0), (lost_at, 0.0)), 50, 130), field_segments=8,
+        jumps=((2 * (first_sync + 18 * SEGMENT_SYMBOLS + 100), 41),))
+
+    # A out for three segments and then B, so that the branch hands over and back
+    both_ways = faded_a(20, outage(9, 300, 3), 100, 17, gap_b=outage(14, 300, 3), snr=36)
+
+    # A back at 180 degrees and then B out one segment later, B at 0.3 of A, B's path 2 symbols later or earlier
+    # than A's, slow fades of A, and fades of both antennas that overlap
+    returned = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(12, 300, 2))
+
+    def other_path(delay, gain, snr=30):
+        return dataclasses.replace(turned, antennas=(
+            turned.antennas[0], Antenna([Path(delay, polar(gain, 50))], snr_db=snr,
+                                        noise_reference=[Path(delay, polar(gain, 50))])))
+
+    weak_b = other_path(0, 0.3)
+    late_b = other_path(4, 0.8)
+    early_b = other_path(-4, 0.8)
+
+    def ramp(segment, symbol, length, back=None):
+        begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
+        points = [(begin, 1.0), (begin + length, 0.0)]
+        if back is not None:
+            again = first_sync + back[0] * SEGMENT_SYMBOLS + back[1]
+            points += [(again, 0.0), (again + length, 1.0)]
+        return tuple(points)
+
+    slow_lost = faded_a(26, ramp(9, 300, 10000), 50, 130, snr=36)
+    slow_fade = faded_a(22, ramp(9, 300, 2000, (14, 300)), 50, 130, snr=24)
+    overlap = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(10, 500, 2), snr=36)
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -285,12 +518,30 @@ def checks():
         Check("alone_b", alone_b, {"field_segments": 4}, edits=(noise_only([0, 1], 2.0, 3),),
               expect=one_branch(1, 0, 1)),
         Check("alike", alike, {}, expect=no_branch_change),
-        Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 1, 1)),
-        Check("fade", fading, {"field_segments": 4}, expect=held_through_fade(1, quiet=(8, 12, 16))),
-        Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 4000.0),),
-              expect=held_through_fade(1, quiet=(8, 12, 16))),
+        Check("lost", lost, {"field_segments": 4}, expect=one_branch(1, 0, 1)),
+        Check("fade", fading, {"field_segments": 4},
+              expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),))),
+        Check("fade_step", fading, {"field_segments": 4}, edits=(carrier_step(fading, 9, 6000.0),),
+              expect=handed_over(1, freezes=(8, 12, 16), returns=((16, 300),), keep_carrier=False)),
         Check("fade_b", fading_b, {"field_segments": 4}, expect=held_through_fade(1, quiet=())),
         Check("gone", gone, {"field_segments": 4}, expect=lost_and_found),
+        Check("dips", dips, {"field_segments": 4}, expect=handed_over(1, freezes=(12, 16), returns=((17, 249),))),
+        Check("turned", turned, {"field_segments": 4}, edits=(turn_branch(turned, 11, 300, 180),),
+              expect=handed_over(1, freezes=(12, 16), returns=((11, 300),))),
+        Check("six_fields", fields_out, {"field_segments": 4},
+              expect=handed_over(1, freezes=(12, 16, 20, 24, 28, 32), returns=((33, 300),))),
+        Check("lost_jump", lost_jump, {"field_segments": 8}, expect=dropped_after(18, 12)),
+        Check("both_ways", both_ways, {"field_segments": 4},
+              expect=handed_over(2, freezes=(16,), returns=((12, 300), (17, 300)))),
+        Check("returned", returned, {"field_segments": 4}, edits=(turn_branch(returned, 11, 300, 180),),
+              expect=returned_frame),
+        Check("weak_b", weak_b, {"field_segments": 4}, expect=handed_back(14)),
+        Check("late_b", late_b, {"field_segments": 4}, delays=(16, 14), expect=held_handover),
+        Check("early_b", early_b, {"field_segments": 4}, delays=(16, 18), expect=held_handover),
+        Check("slow_lost", slow_lost, {"field_segments": 4}, expect=held_handover),
+        Check("slow_fade", slow_fade, {"field_segments": 4},
+              expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
+        Check("overlap", overlap, {"field_segments": 4}, expect=overlapped),
     ]
 
 
@@ -311,6 +562,7 @@ def read_log(path):
     presented = {}
     slips = {}
     fades = {}
+    flag_changes = []
     status = None
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -322,11 +574,13 @@ def read_log(path):
         elif fields[0] == "slip":
             slips[int(fields[1])] = int(fields[2])
             fades[int(fields[1])] = (int(fields[3]), int(fields[4]))
+        elif fields[0] == "flags":
+            flag_changes.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "status":
             status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:8]]))
             status["pwm_high"] = int(fields[8])
             status["pwm_cycles"] = int(fields[9])
-    return presented, slips, fades, status
+    return presented, slips, fades, status, flag_changes
 
 
 def build(folder):
@@ -357,7 +611,37 @@ def run_check(check, binary, folder, corrupt):
     if log_path.exists():
         log_path.unlink()
 
-    arguments = [str(binary), "+adc=" + str(adc_path), "+log=" + str(log_path), "+lines=" + str(len(samples))]
+    # reference, with the weight generator's strobes and delays of each slot, which the bench plays too
+    model_samples = samples[PORT_OPEN_LINE:]
+    branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
+    branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
+    if corrupt:
+        # a one-count error in one sample of branch b, to show that the comparison catches it
+        index = len(branch_b) // 2
+        branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
+    model = FrontEnd(check.config)
+    weights = WeightEvents(check.delays)
+    forced = [check.force_slot] if check.force_slot is not None else []
+    expected = [model.reset_outputs()]
+    branches = [0]
+    carrier = [0]
+    event_lines = []
+    directions = {}
+    for outputs in model.slots(branch_a, branch_b, force_relock=forced):
+        events = weights.step(expected[-1])
+        model.weight_events = events
+        event_lines.append(event_line(events))
+        directions[len(expected)] = (tuple(model.direction), tuple(model.records[0]))
+        expected.append(outputs)
+        branches.append(model.status().get("acquisition_branch", 0))
+        carrier.append(model.status().get("carrier_locked", 0))
+    model_status = model.status()
+    model_status["h_at"] = directions
+    events_path = case_folder / "events.hex"
+    events_path.write_text("// generated by tests/unit/front_end/run.py, do not edit\n" + "\n".join(event_lines) + "\n")
+
+    arguments = [str(binary), "+adc=" + str(adc_path), "+log=" + str(log_path), "+lines=" + str(len(samples)),
+                 "+events=" + str(events_path)]
     for name in ("field_segments", "reference_lag", "segment_threshold", "field_threshold", "lock_count", "loop_gains"):
         if name in check.config:
             arguments.append("+{}={}".format(name, check.config[name]))
@@ -371,24 +655,7 @@ def run_check(check, binary, folder, corrupt):
     if result.returncode != 0 or not log_path.exists():
         print(result.stdout[-2000:], result.stderr[-2000:])
         return ["simulation of {} failed".format(check.name)]
-    presented, slips, fades, status = read_log(log_path)
-
-    # reference
-    model_samples = samples[PORT_OPEN_LINE:]
-    branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
-    branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
-    if corrupt:
-        # a one-count error in one sample of branch b, to show that the comparison catches it
-        index = len(branch_b) // 2
-        branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
-    model = FrontEnd(check.config)
-    forced = [check.force_slot] if check.force_slot is not None else []
-    expected = [model.reset_outputs()]
-    branches = [0]
-    for outputs in model.slots(branch_a, branch_b, force_relock=forced):
-        expected.append(outputs)
-        branches.append(model.status().get("acquisition_branch", 0))
-    model_status = model.status()
+    presented, slips, fades, status, flag_changes = read_log(log_path)
 
     errors = []
     model_slots = len(expected) - 1
@@ -408,6 +675,8 @@ def run_check(check, binary, folder, corrupt):
                 check.name, slot, fades[slot], (expected[slot]["faded_a"], expected[slot]["faded_b"])))
         if len(errors) > 20:
             break
+    if flag_changes:
+        errors.append("{}: fade flags changed outside cycle 1 (slot, cycle) {}".format(check.name, flag_changes[:4]))
     if status is None:
         errors.append("{}: no status line".format(check.name))
     elif rtl_slots == model_slots:
@@ -427,9 +696,12 @@ def run_check(check, binary, folder, corrupt):
             events.append(("drop", slot))
         if branches[slot] != branches[slot - 1]:
             events.append(("branch", slot))
+        if carrier[slot - 1] and not carrier[slot]:
+            events.append(("unlock", slot))
         for name in ("faded_a", "faded_b"):
             if expected[slot][name] != expected[slot - 1][name]:
                 events.append(("fade" if expected[slot][name] else "clear", slot))
+                events.append((name[-1] + ("+" if expected[slot][name] else "-"), slot))
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
@@ -439,7 +711,7 @@ def run_check(check, binary, folder, corrupt):
     duty = status["pwm_high"] / max(status["pwm_cycles"], 1) * 4096 if status else 0
     print("{:8s} {:6d} lines {:6d} slots {:5.1f} s  {}  relocks {} branch {} duty {} (pin {:.0f})".format(
         check.name, len(samples), rtl_slots, seconds, " ".join(marks), model_status["relock_count"],
-        model_status["acquisition_branch"], model_status["pwm_duty"], duty))
+        model_status["acquisition_branch"], model_status["pwm_duty"], duty), flush=True)
     return errors
 
 
@@ -479,17 +751,18 @@ def planted_check(binary, folder):
     print("planted  fade count {} in the model: {} mismatches".format(kept - 1, len(found)))
     errors = [] if found else ["planted: a fade count of {} was not reported".format(kept - 1)]
 
-    # The carrier step during a fade again, against a model that needs the carrier lock to keep a fade as well as
-    # to declare it. Both the comparison and the judgement must report it.
+    # The carrier step during a fade again, against a model that needs the carrier lock to keep the faded antenna's
+    # flag after the handover as well as to set it. Both the comparison and the judgement must report it.
     stepped = [check for check in checks() if check.name == "fade_step"][0]
     stepped.name = "planted_step"
     kept_rule = FrontEnd.fades
 
     def fades_while_carrier_locked(model):
+        faded = int(bool(model.locked) and (bool(model.carrier_locked) or (bool(model.referenced) and
+                                                                            bool(model.other_seen))) and
+                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT)
         other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
                           model.other_fade_count >= front_end.FADE_COUNT)
-        faded = int(bool(model.locked) and bool(model.carrier_locked) and
-                    model.fade_count >= front_end.FADE_COUNT and not other_faded)
         return faded, other_faded
 
     FrontEnd.fades = fades_while_carrier_locked
@@ -497,7 +770,7 @@ def planted_check(binary, folder):
         found = run_check(stepped, binary, folder, False)
     finally:
         FrontEnd.fades = kept_rule
-    judged = [error for error in found if "events" in error or "drop" in error]
+    judged = [error for error in found if "before its return" in error or "continuous" in error]
     print("planted  fade kept only while the carrier is locked: {} mismatches, {} judged".format(
         len(found) - len(judged), len(judged)))
     if len(found) == len(judged) or not judged:
@@ -505,10 +778,17 @@ def planted_check(binary, folder):
     return errors
 
 
+def run_named(name, binary, folder, corrupt):
+    check = [check for check in checks() if check.name == name][0]
+    return run_check(check, binary, folder, corrupt)
+
+
 def main():
     parser = argparse.ArgumentParser(description="front end rtl against model/front_end.py, slot by slot")
     parser.add_argument("--build", default=str(ROOT / "build" / "fe" / "unit"))
     parser.add_argument("--corrupt", action="store_true", help="disturb one model input sample")
+    parser.add_argument("--only", nargs="+", metavar="CHECK", help="run only these checks (and no planted ones)")
+    parser.add_argument("--jobs", type=int, default=1, help="checks run at once, one process each")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.build)
     folder.mkdir(parents=True, exist_ok=True)
@@ -517,10 +797,21 @@ def main():
     if binary is None:
         print("FAIL front end: the bench does not build")
         return 1
-    errors = fifo_check(folder)
-    for check in checks():
-        errors += run_check(check, binary, folder, arguments.corrupt)
-    errors += planted_check(binary, folder)
+    names = [check.name for check in checks()]
+    if arguments.only:
+        unknown = [name for name in arguments.only if name not in names]
+        if unknown:
+            print("unknown checks {}".format(unknown))
+            return 1
+        names = [name for name in names if name in arguments.only]
+    errors = [] if arguments.only else fifo_check(folder)
+    context = multiprocessing.get_context("fork")
+    with concurrent.futures.ProcessPoolExecutor(max(1, arguments.jobs), mp_context=context) as pool:
+        futures = [pool.submit(run_named, name, binary, folder, arguments.corrupt) for name in names]
+        for future in futures:
+            errors += future.result()
+    if not arguments.only:
+        errors += planted_check(binary, folder)
     for error in errors[:40]:
         print(error)
     if errors:
