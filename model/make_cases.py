@@ -19,6 +19,7 @@ CASE_FILES = ("adc.hex", "symbols.hex", "setup.hex", "counts.hex")
 ALONE_FILE = "alone.hex"
 LEVELS_FILE = "levels.hex"
 FIELD_SYNCS_FILE = "field_syncs.hex"
+FADE_FILE = "fade.hex"
 
 # register addresses of the specification's register map
 CONTROL_ADDRESS = 0x01
@@ -102,6 +103,11 @@ EARLY_FREEZE_LEAD = 250
 FADE_SEGMENTS = 8
 ECHO_SYNC_FIELDS = 6
 
+# The fades of the acquisition antenna in fade_dip, fade_turn, fade_fields and fade_jump start at this symbol of
+# the first data segment of the field two fields after the lock, with both antennas at this SNR.
+FADE_SYMBOL = 249
+FADE_SNR = 30
+
 # A carrier sweep in cycles per sample, down past the NCO's lowest frequency of -1/32 and back inside it, with a
 # raised pilot that the carrier loop can follow that fast.
 SWEEP_LOWEST = -0.0316
@@ -131,6 +137,7 @@ class Case:
     after_first_swap: dict = None
     levels: bool = False
     field_syncs: bool = False
+    events: tuple = ()
 
 
 def polar(magnitude, degrees):
@@ -611,6 +618,78 @@ def echo_sync(seed=131):
     return case
 
 
+def acquisition_fade(seed, phase, fields, segments, outage_segments, turned=False, jump=0):
+    # One path on each antenna, A 1.0 and B 0.8, without carrier offset. Antenna A keeps only its own noise from
+    # FADE_SYMBOL of the first data segment two fields after the lock, and may return turned by 180 degrees.
+    first = FIRST_FIELD_SYNC + (2 * fields + 1) * SEGMENT_SYMBOLS + FADE_SYMBOL
+    end = first + outage_segments * SEGMENT_SYMBOLS
+    turn = ((first, 1.0), (end, -1.0)) if turned else ()
+    branch_a = Antenna([Path(0, polar(1.0, 0), turn)], snr_db=FADE_SNR, outages=((first, end),))
+    branch_b = Antenna([Path(0, polar(0.8, phase))], snr_db=FADE_SNR)
+
+    # fade.hex: the ADC line of the first field-sync segment, then the fade's start and a timing jump two segments
+    # after it in stream symbols from that segment's start
+    jumps = ()
+    events = (2 * FIRST_FIELD_SYNC, first - FIRST_FIELD_SYNC)
+    if jump:
+        jump_symbol = first + 2 * SEGMENT_SYMBOLS
+        jumps = ((2 * jump_symbol, jump),)
+        events += (jump_symbol - FIRST_FIELD_SYNC,)
+    case = Case(
+        make_stimulus(segments, (branch_a, branch_b), seed, 0.5, carrier_offset=0.0, field_segments=fields,
+                      jumps=jumps),
+        {"field_segments": fields},
+    )
+    case.levels = True
+    case.status = STATUS_BITS
+    case.events = events
+    return case
+
+
+def fade_dip(seed=14):
+    # With this seed B's 16-slot pilot average dips on data below half its reference soon after A is flagged faded,
+    # which a fade count that counts down in such slots takes for A's return.
+    case = acquisition_fade(seed, 50, 4, 10, FADE_SEGMENTS)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 50 degrees) at 30 dB and no carrier offset; from symbol "
+        "249 of the data segment after the field sync two fields after the lock antenna A receives its own noise "
+        "alone, and the case ends one segment later, where antenna B's pilot average dips on data early in the fade"
+    )
+    return case
+
+
+def fade_turn(seed=2):
+    case = acquisition_fade(seed, 100, 4, 14, 2, turned=True)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; from symbol "
+        "249 of the data segment after the field sync two fields after the lock antenna A receives its own noise "
+        "alone for two segments, then its signal again turned by 180 degrees against B's"
+    )
+    return case
+
+
+def fade_fields(seed=2):
+    case = acquisition_fade(seed, 100, 4, 26, 6 * 4)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; from symbol "
+        "249 of the data segment after the field sync two fields after the lock antenna A receives its own noise "
+        "alone for six fields, of which the case plays the first four field syncs"
+    )
+    return case
+
+
+def fade_jump(seed=2, jump=61):
+    fields = 8
+    case = acquisition_fade(seed, 100, fields, 28, 100, jump=jump)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB, no carrier offset and fields of "
+        "eight segments; from symbol 249 of the data segment after the field sync two fields after the lock antenna "
+        "A receives its own noise alone to the end, and two segments later the sampling jumps by {} half "
+        "symbols".format(jump)
+    )
+    return case
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -641,6 +720,10 @@ CASES = {
     "fade_a": fade_a,
     "echo_sync": echo_sync,
     "fade_weak": fade_weak,
+    "fade_dip": fade_dip,
+    "fade_turn": fade_turn,
+    "fade_fields": fade_fields,
+    "fade_jump": fade_jump,
 }
 
 
@@ -849,14 +932,17 @@ def build(name, out):
         write_file(folder / LEVELS_FILE, hex_lines(codes, 1))
     if case.field_syncs:
         write_file(folder / FIELD_SYNCS_FILE, hex_lines(field_sync_lines(case.stimulus), 8))
+    if case.events:
+        write_file(folder / FADE_FILE, hex_lines(case.events, 8))
     return model, seconds
 
 
 def compare(name, written, reference):
     # names of the case files that differ between two case folders
     differing = []
-    for file_name in CASE_FILES + (ALONE_FILE, LEVELS_FILE, FIELD_SYNCS_FILE):
-        if file_name in (ALONE_FILE, LEVELS_FILE, FIELD_SYNCS_FILE) and not (written / name / file_name).exists():
+    optional = (ALONE_FILE, LEVELS_FILE, FIELD_SYNCS_FILE, FADE_FILE)
+    for file_name in CASE_FILES + optional:
+        if file_name in optional and not (written / name / file_name).exists():
             continue
         first = written / name / file_name
         second = reference / name / file_name
