@@ -72,6 +72,19 @@ module kencur_dfe_tb;
   // field syncs that field_syncs.hex may list
   localparam int FIELD_SYNCS_MAX = 16;
 
+  // The front end flags a fade of the acquisition antenna about 75 symbols after it begins, and until then the
+  // symbols come at the other antenna's share of the level (interface specification, Valid soft symbols). Wrong
+  // decisions among the first 160 symbols of a fade, about twice that delay, are not counted.
+  localparam int FADE_START_SYMBOLS = 160;
+
+  // Without a fade the segment-sync monitor drops the lock five to seven segments after a timing jump.
+  localparam int JUMP_DROP_SEGMENTS = 8;
+
+  // lines that fade.hex may hold, and the bus falling quiet for this many ADC cycles as a loss of lock
+  localparam int FADE_EVENTS_MAX = 4;
+  localparam int QUIET_CYCLES = SEGMENT_SYMBOLS;
+  localparam int STATUS_CARRIER_LOCKED = 6;
+
   // the swap is seen over SPI up to a frame pair after it happened
   localparam int SWAP_SETTLE_SYMBOLS = 64;
 
@@ -188,6 +201,11 @@ module kencur_dfe_tb;
   // WINDOW_OFFSETS once the first swap has switched both branches, or -1
   int          offsets_after_first_swap;
 
+  // fade cases: fade.hex, and the symbol at which carrier_locked was first read low after the first swap, or -1
+  logic [31:0] fade_events [FADE_EVENTS_MAX];
+  bit          poll_carrier;
+  int          carrier_lost_symbol;
+
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
   longint      pwm_cycle;
@@ -237,11 +255,13 @@ module kencur_dfe_tb;
     case (test)
       "workload", "headroom", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
       "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise",
-      "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync", "fade_weak":
+      "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync", "fade_weak", "fade_dip", "fade_turn",
+      "fade_fields", "fade_jump":
         run_case(test);
       "single_path": begin
         run_case("single_path");
         run_case("early_sync");
+        run_case("fade_fields");
       end
       // The bench has at most twelve runs, so several runs play further cases of their theme, each from its own
       // rst_n.
@@ -251,6 +271,8 @@ module kencur_dfe_tb;
         run_case("moving_paths");
         run_case("far_precursor");
         run_case("near_precursor");
+        run_case("fade_dip");
+        run_case("fade_turn");
       end
       "snr_step": begin
         run_case("snr_step");
@@ -267,6 +289,7 @@ module kencur_dfe_tb;
         run_case("early_lock");
         run_case("false_sync");
         run_case("early_freeze");
+        run_case("fade_jump");
       end
       "far_echo": begin
         run_case("far_echo");
@@ -557,6 +580,13 @@ module kencur_dfe_tb;
         $display("relock count %0d at symbol %0d", value, symbols.received);
         relocks = value;
       end
+      if (poll_carrier) begin
+        read_register(REGISTER_STATUS, value);
+        if (swap_symbols.size() != 0 && !value[STATUS_CARRIER_LOCKED] && carrier_lost_symbol < 0) begin
+          carrier_lost_symbol = symbols.received;
+          $display("carrier_locked low at symbol %0d", symbols.received);
+        end
+      end
     end
   endtask
 
@@ -793,7 +823,9 @@ module kencur_dfe_tb;
   // Every whole segment of symbols from the point of validity of the first acquisition to the last symbol of the
   // case against the transmitted levels of levels.hex. The case allows one acquisition, so a relock does not move
   // the point of validity.
-  task automatic check_wrong_decisions(input bit judged);
+  // A fade's first FADE_START_SYMBOLS from fade_start are left out, and symbols from judged_end on are not judged.
+  task automatic check_wrong_decisions(input bit judged, input int fade_start = -1,
+                                       input int judged_end = SYMBOLS_LIMIT);
     int start;
     int last;
     int segments;
@@ -801,16 +833,33 @@ module kencur_dfe_tb;
     int worst;
     int total;
     int wrong;
+    int left_out;
+    int fade_end;
     start = trained_segment_after(symbols.first_sync);
     last = symbols.received < symbols.expected_count ? symbols.received : symbols.expected_count;
+    fade_end = fade_start + FADE_START_SYMBOLS;
     segments = 0;
     over = 0;
     worst = 0;
     total = 0;
     if (start >= 0) begin
-      for (int first = start + PN511_LAST_INDEX + 1; first + SEGMENT_SYMBOLS <= last; first += SEGMENT_SYMBOLS) begin
-        wrong = symbols.wrong_decisions(first, first + SEGMENT_SYMBOLS - 1);
-        $display("valid symbols %0d to %0d: %0d wrong decisions", first, first + SEGMENT_SYMBOLS - 1, wrong);
+      for (int first = start + PN511_LAST_INDEX + 1; first + SEGMENT_SYMBOLS <= last && first < judged_end;
+           first += SEGMENT_SYMBOLS) begin
+        int final_symbol;
+        final_symbol = first + SEGMENT_SYMBOLS - 1 < judged_end ? first + SEGMENT_SYMBOLS - 1 : judged_end - 1;
+        wrong = symbols.wrong_decisions(first, final_symbol);
+        left_out = 0;
+        if (fade_start >= 0 && fade_start <= final_symbol && fade_end > first) begin
+          left_out = symbols.wrong_decisions(fade_start > first ? fade_start : first,
+                                             fade_end - 1 < final_symbol ? fade_end - 1 : final_symbol);
+        end
+        wrong -= left_out;
+        if (left_out != 0 || final_symbol != first + SEGMENT_SYMBOLS - 1) begin
+          $display("valid symbols %0d to %0d: %0d wrong decisions, %0d more at the fade's start", first, final_symbol,
+                   wrong, left_out);
+        end else begin
+          $display("valid symbols %0d to %0d: %0d wrong decisions", first, final_symbol, wrong);
+        end
         segments++;
         total += wrong;
         if (wrong > WRONG_DECISIONS_MAX) begin
@@ -865,6 +914,80 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // fade cases: fade.hex gives the ADC line at which the stream's first field-sync segment starts, then the fade's
+  // start and the timing jump in stream symbols from there. The chip locks at that field sync, so its segment starts
+  // SEGMENT_SYMBOLS before the first sym_sync on the bus, and the stream follows the bus up to the jump.
+  task automatic load_fade_events();
+    int fields;
+    longint first_line;
+    for (int index = 0; index < FADE_EVENTS_MAX; index++) begin
+      fade_events[index] = '1;
+    end
+    $readmemh({folder, "/fade.hex"}, fade_events);
+    fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
+    first_line = symbols.received == 0 ? -1 : symbols.arrival[0] - release_cycle - 1;
+    check(fade_events[1] !== '1 && fade_events[1] !== 'x, {folder, "/fade.hex gives no fade"});
+    check(first_line >= 0 && first_line < longint'(fade_events[0]) + 2 * fields * SEGMENT_SYMBOLS,
+          $sformatf("first symbol at ADC line %0d, not locked at the field sync of line %0d", first_line,
+                    fade_events[0]));
+  endtask
+
+  function automatic int fade_symbol(input int index);
+    if (symbols.first_sync < 0 || fade_events[index] === '1 || fade_events[index] === 'x) begin
+      return -1;
+    end
+    return symbols.first_sync - SEGMENT_SYMBOLS + int'(fade_events[index]);
+  endfunction
+
+  // fade_fields: an estimate in every field of the fade, seen as a swap within three segments of the start of each
+  // field-sync segment after the fade's start, for those that start three segments or more before the case ends
+  task automatic check_swaps_in_fade();
+    int fields;
+    int acquisition;
+    int fade;
+    int expected;
+    int missed;
+    fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
+    acquisition = symbols.first_sync - SEGMENT_SYMBOLS;
+    fade = fade_symbol(1);
+    expected = 0;
+    missed = 0;
+    for (int segment = acquisition + fields * SEGMENT_SYMBOLS;
+         segment + 3 * SEGMENT_SYMBOLS <= symbols.expected_count; segment += fields * SEGMENT_SYMBOLS) begin
+      bit seen;
+      if (segment > fade) begin
+        seen = 1'b0;
+        foreach (swap_symbols[index]) begin
+          if (swap_symbols[index] >= segment && swap_symbols[index] < segment + 3 * SEGMENT_SYMBOLS) begin
+            seen = 1'b1;
+          end
+        end
+        $display("field sync at symbol %0d in the fade: %s", segment, seen ? "swap" : "no swap");
+        expected++;
+        if (!seen) begin
+          missed++;
+        end
+      end
+    end
+    check(expected > 0, "no field sync in the fade");
+    check(missed == 0, $sformatf("%0d of %0d field syncs in the fade without a swap", missed, expected));
+  endtask
+
+  // fade_jump: the first symbol after the jump that the bus follows with QUIET_CYCLES without a symbol, up to the
+  // end of the stream, or -1
+  function automatic int quiet_after(input int first);
+    longint stream_end;
+    longint next;
+    stream_end = release_cycle + adc.line_count;
+    for (int number = first; number < symbols.received && number < SYMBOLS_LIMIT; number++) begin
+      next = number + 1 < symbols.received ? symbols.arrival[number + 1] : stream_end;
+      if (next - symbols.arrival[number] > QUIET_CYCLES) begin
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
   // one case each: bit exact, with the property the case is for
 
   task automatic run_case(input string name);
@@ -879,9 +1002,12 @@ module kencur_dfe_tb;
     boundary_after_first_swap = name == "single_path" ? 2 : -1;
     adc.period = adc_period;
     load_case(name);
-    if (name == "fade_a" || name == "equal_near_precursor" || name == "equal_far_precursor") begin
+    if (name == "fade_a" || name == "equal_near_precursor" || name == "equal_far_precursor" || name == "fade_dip" ||
+        name == "fade_turn" || name == "fade_fields" || name == "fade_jump") begin
       symbols.load_levels(folder);
     end
+    poll_carrier = name == "fade_turn";
+    carrier_lost_symbol = -1;
     watchdog(adc_period * (adc.line_count + 4000));
     start_chip();
     pwm_check = 1'b1;
@@ -907,6 +1033,9 @@ module kencur_dfe_tb;
       check(value == 2, $sformatf("relock count %0d, not one relock on the main path", value));
       check_sync_spacing(1, 2);
       check_offsets_after_first_swap(EARLY_LOCK_OFFSETS);
+    end else if (name == "fade_jump") begin
+      check(value <= 2, $sformatf("relock count %0d, more than one relock after the jump", value));
+      check_sync_spacing(1, 0);
     end else begin
       check(value == 1, $sformatf("relock count %0d in a case with one acquisition", value));
       check_sync_spacing(0, 2);
@@ -945,7 +1074,8 @@ module kencur_dfe_tb;
     end
 
     // segment lock held to the end, on either antenna alone too, and through a fade of either
-    if (name == "false_sync" || name == "lost_a" || name == "lost_b" || name == "fade_a") begin
+    if (name == "false_sync" || name == "lost_a" || name == "lost_b" || name == "fade_a" || name == "fade_dip" ||
+        name == "fade_turn" || name == "fade_fields") begin
       expect_register(REGISTER_STATUS, 16'h1 << STATUS_SEGMENT_LOCKED, 16'h1 << STATUS_SEGMENT_LOCKED,
                       {"segment lock at the end of ", name});
     end
@@ -967,6 +1097,34 @@ module kencur_dfe_tb;
     end
     if (name == "equal_near_precursor" || name == "equal_far_precursor") begin
       check_wrong_decisions($test$plusargs("judge_precursors"));
+    end
+
+    // Fades of the acquisition antenna two fields after the lock, the fade's start left out. A faded antenna is not
+    // passed alone while its fade lasts, and one that returns in another phase leaves the carrier locked. A fade
+    // of six fields leaves the lock and an estimate in every field. After a timing jump in a lasting fade the lock
+    // drops as it would without the fade, or holds with the symbols right.
+    if (name == "fade_dip" || name == "fade_turn" || name == "fade_fields") begin
+      load_fade_events();
+      check_wrong_decisions(1'b1, fade_symbol(1));
+    end
+    if (name == "fade_turn") begin
+      check(carrier_lost_symbol < 0, $sformatf("carrier_locked low at symbol %0d", carrier_lost_symbol));
+    end
+    if (name == "fade_fields") begin
+      check_swaps_in_fade();
+    end
+    if (name == "fade_jump") begin
+      int jump;
+      int quiet;
+      load_fade_events();
+      jump = fade_symbol(2);
+      quiet = jump < 0 ? -1 : quiet_after(jump);
+      $display("timing jump at symbol %0d, bus quiet after symbol %0d", jump, quiet);
+      if (jump >= 0 && quiet >= 0 && quiet - jump <= JUMP_DROP_SEGMENTS * SEGMENT_SYMBOLS) begin
+        check_wrong_decisions(1'b1, fade_symbol(1), jump);
+      end else begin
+        check_wrong_decisions(1'b1, fade_symbol(1));
+      end
     end
 
     // a field sync found in every field under an echo on the acquisition branch
