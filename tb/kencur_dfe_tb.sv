@@ -854,7 +854,7 @@ module kencur_dfe_tb;
                                              fade_end - 1 < final_symbol ? fade_end - 1 : final_symbol);
         end
         wrong -= left_out;
-        if (left_out != 0 || final_symbol != first + SEGMENT_SYMBOLS - 1) begin
+        if (left_out != 0) begin
           $display("valid symbols %0d to %0d: %0d wrong decisions, %0d more at the fade's start", first, final_symbol,
                    wrong, left_out);
         end else begin
@@ -962,9 +962,11 @@ module kencur_dfe_tb;
             seen = 1'b1;
           end
         end
-        $display("field sync at symbol %0d in the fade: %s", segment, seen ? "swap" : "no swap");
         expected++;
-        if (!seen) begin
+        if (seen) begin
+          $display("field sync at symbol %0d in the fade: swap", segment);
+        end else begin
+          $display("field sync at symbol %0d in the fade: no swap", segment);
           missed++;
         end
       end
