@@ -275,8 +275,38 @@ during a re-estimation, so that every status it expects has settled.
      - acquisition follows the stronger antenna B, and branch A holds an eighth or less of the combined gain, so its
        factor is 8 or more; two fields after the first field sync antenna B receives only its own noise for three
        segments, and the combiner carries branch A alone at that factor
+   * - ``fade_dip``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 20,698
+     - from symbol 249 of the data segment after the field sync two fields after the first, antenna A receives only
+       its own noise for eight segments, of which the case plays one; antenna B's pilot average dips on data
+       early in the fade
+   * - ``fade_turn``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 27,354
+     - from the same symbol antenna A receives only its own noise for two segments, then its signal again with its
+       phase turned by 180 degrees against B's (a factor on A's path that goes from 1 to -1 over the outage)
+   * - ``fade_fields``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 47,322
+     - from the same symbol antenna A receives only its own noise for six fields, of which the case plays the
+       first four field syncs
+   * - ``fade_jump``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 8
+     - 50,650
+     - from the same symbol antenna A keeps only its own noise to the end, and two segments later a timing jump
+       of 61 half symbols puts the samples between symbols
 
 The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync``,
-``fade_a``, ``echo_sync`` and ``fade_weak`` uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These four have
-none, so the carrier phase of ``early_sync``, 170 degrees, holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
+``echo_sync`` and the fade cases (``fade_a``, ``fade_weak``, ``fade_dip``, ``fade_turn``, ``fade_fields`` and
+``fade_jump``) uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These have none, so the carrier
+phase of ``early_sync``, 170 degrees, holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
 difference that the pairing detector looks for, except the path half a symbol early in ``lost_a`` and ``lost_b``.
