@@ -70,11 +70,17 @@ line that names its generator.
      - swap, in ``split_paths``, ``early_lock`` and ``pre_echo`` only
      - 8 hex digits: the mean square slicer error of branch A alone after that swap, in hundredths
    * - ``levels.hex``
-     - soft symbol on the bus, in ``fade_a``, ``equal_near_precursor`` and ``equal_far_precursor`` only
+     - soft symbol on the bus, in ``fade_a``, ``equal_near_precursor``, ``equal_far_precursor``, ``fade_dip``,
+       ``fade_turn``, ``fade_fields`` and ``fade_jump`` only
      - 1 hex digit: the level sent for that symbol, 0 to 7 for -7 to +7, or ``f`` where none is known
    * - ``field_syncs.hex``
      - field-sync segment of the stream whose PN511 ends in the stream, in ``echo_sync`` only
      - 8 hex digits: the ADC line at which the segment starts on a path of delay 0
+   * - ``fade.hex``
+     - event, in ``fade_dip``, ``fade_turn``, ``fade_fields`` and ``fade_jump`` only
+     - 8 hex digits: line 0 the ADC line at which the stream's first field-sync segment starts, line 1 the stream
+       symbol at which antenna A's signal goes and, in ``fade_jump``, line 2 that of the timing jump, both counted
+       from the start of that segment
 
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
 The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B) and WINDOW_OFFSETS to WINDOW_MOVES
@@ -241,6 +247,26 @@ describes each case. The cases are described in the stimulus section.
      - 15,084
      - 9,499
      - 1
+   * - ``fade_dip``
+     - 20,698
+     - 10,092
+     - 7,835
+     - 3
+   * - ``fade_turn``
+     - 27,354
+     - 13,420
+     - 11,163
+     - 3 (the one after the fade is refused)
+   * - ``fade_fields``
+     - 47,322
+     - 23,404
+     - 20,286
+     - 3 (none of the four in the fade)
+   * - ``fade_jump``
+     - 50,650
+     - 25,068
+     - 22,811
+     - 3
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
@@ -253,7 +279,7 @@ index 515 of its field-sync segment). That ``sym_sync`` marks symbol index 0 and
 modulo a segment, and the segment is the one whose levels agree best with the decisions. A new lock starts at every
 ``sym_sync`` spacing other than 832. Symbols of a lock that has no ``sym_sync`` get ``f``.
 
-All cases together take 8.1 MB. Writing them takes about 40 s, nearly all of it in the model.
+All cases together take 10.5 MB. Writing them takes about 40 s, nearly all of it in the model.
 
 The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
 ``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
@@ -314,11 +340,13 @@ listed symbols have arrived.
      - ``adc_clk`` 6% fast, no symbol lost, slicer error after the first training; prints
        ``headroom_msym_per_s``
    * - ``single_path``
-     - ``single_path``, then ``early_sync``
+     - ``single_path``, then ``early_sync`` and ``fade_fields``
      - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout;
        the first swap at boundary 3, then SWAP_BOUNDARY set to 2, so SWAP_BOUNDARY_WORST (3) differs from
        SWAP_BOUNDARY_LAST (2). In ``early_sync`` the slicer error of every segment of valid symbols, two whole
-       segments of them
+       segments of them. In ``fade_fields`` one acquisition, regular ``sym_sync``, segment lock at the end, the wrong
+       decisions of every valid segment with the fade's start left out, and a swap for every field sync in the
+       fade (see Fades of the acquisition antenna)
    * - ``snr_step``
      - ``snr_step``, then ``snr_step_slip``, ``lost_a``, ``lost_b``, ``weak_precursor``, ``fade_a``,
        ``equal_near_precursor`` and ``equal_far_precursor``
@@ -334,9 +362,11 @@ listed symbols have arrived.
        review S2); in ``moving_paths`` WINDOW_OFFSETS 0x0400 after the first swap (branch B's window at offset
        4), then one window move (WINDOW_MOVES 1) to 0x0E00; in ``far_precursor`` and ``near_precursor`` the
        slicer error of every segment of valid symbols is printed, and judged only with ``+judge_precursors``
-       (``make precursor-check``)
+       (``make precursor-check``); in ``fade_dip`` and ``fade_turn`` one acquisition, regular ``sym_sync``, segment
+       lock at the end and the wrong decisions of every valid segment with the fade's start left out, and in
+       ``fade_turn`` also ``carrier_locked`` at every poll after the first swap
    * - ``relock``
-     - ``relock``, then ``early_lock``, ``false_sync`` and ``early_freeze``
+     - ``relock``, then ``early_lock``, ``false_sync``, ``early_freeze`` and ``fade_jump``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
        the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
        they wrap after word 319. In ``early_lock`` also WINDOW_OFFSETS 0x1414 after the first swap (both windows
@@ -344,7 +374,9 @@ listed symbols have arrived.
        branch A alone after every swap but the first. In ``false_sync`` RELOCK_COUNT 1, ``sym_sync`` regular
        throughout, segment lock at the end and the slicer error of every segment of valid symbols. In
        ``early_freeze`` RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, and the slicer error of every segment of
-       valid symbols after the relock
+       valid symbols after the relock. In ``fade_jump`` at most one relock and one irregular spacing, and either a
+       loss of lock within eight segments of the timing jump with the valid segments before the jump within the
+       bar on wrong decisions, or every valid segment within it
    * - ``far_echo``
      - ``far_echo``, then ``pre_echo``, ``early_branch``, ``echo_noise`` and ``fade_weak``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
@@ -383,10 +415,42 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``snr_step`` run plays eight cases, the ``fading`` run five, the ``relock`` and ``far_echo`` runs four and the
-``single_path`` and ``short_fields`` runs two, each from its own ``rst_n``. The twelve runs take 18.2 s of
-simulation together (``rtl_simulation_s`` of ``signoff run signoff/kencur_dfe.toml --only lock,design,bench`` at
-commit 825e27b), under the bench's 40 s.
+``snr_step`` run plays eight cases, the ``fading`` run seven, the ``relock`` and ``far_echo`` runs five, the
+``single_path`` run three and the ``short_fields`` run two, each from its own ``rst_n``. The twelve runs take 29.0 s
+together, under the bench's 40 s, where they took 25.4 s before the four fade cases (the bench built as ``make
+bench-binary`` builds it, each run's shorter wall time of two passes on the same machine, at commits 72cfeda and
+b8ad82b; the short runs vary by about 0.3 s from pass to pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - with the fade cases (s)
+   * - ``snr_step``
+     - 5.45
+     - 5.45
+   * - ``fading``
+     - 2.95
+     - 4.73
+   * - ``far_echo``
+     - 4.50
+     - 4.63
+   * - ``relock``
+     - 3.36
+     - 4.34
+   * - ``short_fields``
+     - 2.77
+     - 2.73
+   * - ``single_path``
+     - 1.68
+     - 2.71
+   * - ``reset_soft``
+     - 2.19
+     - 2.16
+   * - the other five
+     - 2.47
+     - 2.19
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 22.4 against 38.7 for
@@ -561,6 +625,61 @@ judgement under ``+judge_precursors``. In the model on the present design, with 
 ``levels.hex``, they give 36 and 17 wrong decisions in their two valid segments (``near_precursor``) and 61 and 108
 (``far_precursor``), against 148 and 209 (``equal_near_precursor``) and 80 and 107 (``equal_far_precursor``). The
 equal cases are the harder form of the same channels, and they replace neither.
+
+Fades of the acquisition antenna
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fade_dip``, ``fade_turn``, ``fade_fields`` and ``fade_jump`` fade antenna A, on which the chip locks, and judge
+what the receiver must keep through the fade. Each gives one path on each antenna, 1.0 on A and 0.8 on B, at 30 dB
+with no carrier offset, in fields of four segments (eight in ``fade_jump``). The chip acquires on branch A at the
+first field sync, and from symbol 249 of the data segment after the field sync two fields later antenna A receives
+only its own noise. The bench finds the fade and the timing jump on the bus from ``fade.hex``: the acquisition's
+field-sync segment starts 832 symbols before the first ``sym_sync``, and the bus follows the stream from there up
+to the jump. It first requires the first symbol before the ADC line of the second field-sync segment, so that the
+acquisition came at the first.
+
+Each case is judged on wrong decisions as above, with the fade's start left out. The front end flags the fade
+about 75 symbols after it begins, and until then the symbols come at B's share of the level (interface
+specification, Valid soft symbols), so wrong decisions among the first 160 symbols of the fade are not counted and
+the rest of that segment keeps the bar of 20. In the model, on streams like that of ``fade_dip`` with seeds 1 to 160
+and B at 50 and 100 degrees, 310 of 320 lock at the first field sync. In 257 of them the flag holds through the
+fade's first segment, and their fade starts give 11 to 99 wrong decisions, all within the first 160 symbols but one,
+232 symbols in. The other 53 clear the flag early in the fade, as ``fade_dip`` does on the present design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fade
+     - judged beyond the symbols, the end registers and the wrong decisions
+   * - ``fade_dip``
+     - eight segments, of which the case plays one (seed 14, B at 50 degrees)
+     - one acquisition, a regular ``sym_sync`` and segment lock at the end. With this stream B's 16-slot pilot
+       average dips on data below half its reference soon after A is flagged, which must not end the fade, because
+       a fade stays flagged until the faded antenna's pilot returns and a faded antenna is never passed alone
+   * - ``fade_turn``
+     - two segments, then A's signal again turned by 180 degrees against B's (seed 2, B at 100 degrees)
+     - as ``fade_dip``, and ``carrier_locked`` (STATUS bit 6) set at every poll from the first swap to the end of
+       the stream. STATUS is read with the swap and relock counters, about every 60 symbols. With A back at its old
+       phase the same stream keeps the carrier lock and has no wrong decision after the fade's start (model and
+       bench), and a return at another phase must do as well
+   * - ``fade_fields``
+     - six fields, of which the case plays the first four field syncs (seed 2, B at 100 degrees)
+     - as ``fade_dip``, and an estimate in every field from the antenna that carries the signal: a swap within
+       three segments of the start of every field-sync segment that starts after the fade's start and three
+       segments or more before the end of the case (the field syncs 12, 16 and 20 segments after the first). The
+       stream runs past the fourth field sync in the fade, so that with LOCK_COUNT at its reset value of 4 a loss
+       of the lock shows at the end
+   * - ``fade_jump``
+     - to the end of the case, and two segments after the fade's start a timing jump of 61 half symbols, which
+       puts the samples between symbols (seed 2, B at 100 degrees)
+     - at most one relock and one irregular ``sym_sync`` spacing. Without the fade the segment-sync monitor drops
+       the lock 4.7 to 6.7 segments after such a jump (model, seeds 2, 14 and 21 with jumps of 21, 61, 73 and 81
+       half symbols), and the next field sync relocks. The run requires either a loss of lock within eight
+       segments of the jump, seen as the bus quiet for 832 ADC cycles, with every valid segment before the jump
+       within the bar, or, with the lock held, every valid segment to the end within it. ``levels.hex`` follows the lock's ``sym_sync``, so
+       symbols decided on a symbol index that the jump has moved count as wrong. The relock itself would come at
+       the field sync 32 segments after the first, beyond the case's 28, and is judged by ``relock``
 
 Field syncs under an echo
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,7 +925,8 @@ Known misses and weaknesses
 ---------------------------
 
 Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
-signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes. The precursor cases miss their bars and
+signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes but ``fading``, ``single_path`` and
+``relock``, which fail on the fade cases (see Misses of the fade cases below). The precursor cases miss their bars and
 are judged only under ``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of
 the ``fading`` and ``snr_step`` runs stay in force. The miss is listed in ``signoff/pending`` under
 ``precursor-check``, and the target fails while it stands (the bench's build at commit 5d7eeb1, which prints the
@@ -851,7 +971,7 @@ symbols at a fade's start are decided on the combined output with the faded bran
 has 16 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
 symbols is never flagged (design review F11 and F12). The review of the fade rules found seven cases. G2, G3,
 G6 and G7 are mended, and G1 except for a return at 180 degrees (below). A timing jump while one antenna is faded is not noticed until it
-returns (G4, open, shown by a model probe).
+returns (G4, open, ``fade_jump`` below).
 
 The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
 channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip
@@ -893,8 +1013,53 @@ An acquisition antenna that returns from a fade 180 degrees from its old phase i
 In the chip model (one path on each antenna, A 1.0 and B 0.8 at 50 degrees, 36 dB, fields of eight segments, seed
 130) the carrier lock is lost for 2.8 segments while the NCO turns back to A, the next field sync is not declared,
 and 151 to 281 decisions a segment stay wrong until the training after it, although A passes alone through the hold.
-At 90 degrees the same stream leaves no wrong decision after the turn. No bench case or unit check returns a branch
-at another phase.
+At 90 degrees the same stream leaves no wrong decision after the turn. ``fade_turn`` returns branch A at 180
+degrees on the bench (below).
+
+Misses of the fade cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four cases of a fade of antenna A two fields after lock fail on the present RTL. Every symbol of them matches
+the model, so the misses are the design's, and the model shows the same. The figures come from the ``fading``,
+``single_path`` and ``relock`` runs of the bench built as ``make bench-binary`` builds it (Verilator), at commit
+72cfeda, and 0155065 gives the same; the other nine runs of the bench were run as well and pass. Slots are those of
+the model. While the three runs fail, sign-off's bench, gate-level and mutant checks fail with them, since each
+needs every run to pass without a mutant, so the mutant and coverage figures below come from before these cases.
+``signoff run`` itself was not run on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - bar
+     - figure on the present design
+   * - ``fade_dip`` (``fading``)
+     - 20 wrong decisions in each valid segment, the first 160 symbols of the fade left out
+     - 54 in the segment of the fade's start, and 86 more among its first 160 symbols. A is flagged faded at slot
+       9,523, about 80 slots into the fade, and B's pilot average then dips on data below half its reference, so
+       A's fade count falls back to 31 and the flag clears from slot 9,564 to 9,605 and from 9,616 to 9,691. The
+       combiner then passes branch A's noise alone, as the hold after a fade does, and the carrier loop follows it
+   * - ``fade_turn`` (``fading``)
+     - the same, and ``carrier_locked`` at every poll after the first swap
+     - 129 and 736 wrong decisions in the last two valid segments, and ``carrier_locked`` read low at symbol
+       10,067. A's flag clears at slot 12,102, 994 slots after A returns at 180 degrees, the carrier loop turns
+       the NCO back to A's pilot and the carrier lock clears at slot 12,287, with the estimates in service taken in
+       the old frame
+   * - ``fade_fields`` (``single_path``)
+     - a swap for each field sync in the fade, one acquisition and segment lock at the end
+     - no swap for any of the three field syncs in the fade, since field syncs are refused while the fade count is
+       16 or more, and STATUS 0x008C at the end: the fourth missed field sync clears the field lock, the lock
+       drops at slot 22,508 and acquisition changes to branch B
+   * - ``fade_jump`` (``relock``)
+     - a loss of lock within eight segments of the jump, or else 20 wrong decisions in each valid segment
+     - the bus never falls quiet after the jump at symbol 15,542, and the nine valid segments from the jump on hold
+       240, 735, 727, 719, 740, 745, 762, 710 and 718 wrong decisions. The segment-sync monitor leaves out every
+       sync in a faded slot, so it never counts a low segment while A is lost
+
+The interface specification (Valid soft symbols) and the front-end section (Fade of the acquisition branch) let a
+fade of the acquisition antenna through LOCK_COUNT field syncs end in a loss of lock and a relock on the other
+antenna. ``fade_fields`` requires the lock and an estimate in every field instead, because the receiver must go on
+while either antenna carries the signal.
 
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed
