@@ -1025,7 +1025,8 @@ the model, so the misses are the design's, and the model shows the same. The fig
 72cfeda, and 0155065 gives the same; the other nine runs of the bench were run as well and pass. Slots are those of
 the model. While the three runs fail, sign-off's bench, gate-level and mutant checks fail with them, since each
 needs every run to pass without a mutant, so the mutant and coverage figures below come from before these cases.
-``signoff run`` itself was not run on them.
+``signoff run signoff/kencur_dfe.toml --only bench`` at commit 04c9a0e fails on exactly these three runs (14 of 17
+items pass) with the figures below, and gives ``rtl_simulation_s`` 15.45 s for the twelve runs.
 
 .. list-table::
    :header-rows: 1
