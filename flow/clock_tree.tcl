@@ -73,31 +73,6 @@ foreach lower $macros {
   }
 }
 
-# zones: one for each channel, and zones of about equal sink count for the rest
-set zones {}
-set rest {}
-set gates {}
-foreach sink $sinks {
-  lassign $sink iterm x y
-  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates $sink
-    continue
-  }
-  set inside -1
-  for {set index 0} {$index < [llength $channels]} {incr index} {
-    lassign [lindex $channels $index] x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set inside $index
-      break
-    }
-  }
-  if {$inside < 0} {
-    lappend rest $sink
-  } else {
-    dict lappend zones channel_$inside $sink
-  }
-}
-
 # spine below the pad
 # The spine runs down from the pad, just east of the halo of the branch column under it.
 lassign [[[$block findInst pad_core_clk.kit_cell] findITerm p2c] getAvgXY] found pad_x pad_y
@@ -105,6 +80,47 @@ set spine_x $pad_x
 foreach box $macros {
   if {$pad_x >= [$box xMin] - $halo && $pad_x <= [$box xMax] + $halo} {
     set spine_x [expr {max($spine_x, [$box xMax] + $halo + [ord::microns_to_dbu 10])}]
+  }
+}
+
+# zone of a sink: the channel that holds it, or else its side of the spine and, below or above a macro column,
+# that column
+# A sink below or above a macro column is zoned apart from the open strip beside it, so that no zone's box, and
+# so no leaf tree, reaches round the end of a macro.
+set column_edges [lsort -unique -integer [lmap box $macros {$box xMin}]]
+proc sink_zone {x y} {
+  global channels macros halo spine_x column_edges
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return channel_$index
+    }
+  }
+  set side [expr {$x < $spine_x ? "west" : "east"}]
+  foreach box $macros {
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo} {
+      append side [lsearch $column_edges [$box xMin]]
+      break
+    }
+  }
+  return $side
+}
+
+# zones: one for each channel, and zones of about equal sink count for the rest
+set zones {}
+set sides {}
+set gates {}
+foreach sink $sinks {
+  lassign $sink iterm x y
+  if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $sink
+    continue
+  }
+  set zone [sink_zone $x $y]
+  if {[string match channel_* $zone]} {
+    dict lappend zones $zone $sink
+  } else {
+    dict lappend sides $zone $sink
   }
 }
 
@@ -124,22 +140,7 @@ proc split_zone {members parts} {
     [split_zone [lrange $members $cut end] [expr {$parts - $first}]]]
 }
 
-# A sink below or above a macro column is zoned apart from the open strip beside it, so that no zone's box, and
-# so no leaf tree, reaches round the end of a macro.
 set zone_size [dict get $tree zone_sinks]
-set column_edges [lsort -unique -integer [lmap box $macros {$box xMin}]]
-set sides {}
-foreach sink $rest {
-  lassign $sink iterm x y
-  set side [expr {$x < $spine_x ? "west" : "east"}]
-  foreach box $macros {
-    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo} {
-      append side [lsearch $column_edges [$box xMin]]
-      break
-    }
-  }
-  dict lappend sides $side $sink
-}
 dict for {side members} $sides {
   set parts [expr {max(1, int(round([llength $members] / double($zone_size))))}]
   set index 0
@@ -268,6 +269,56 @@ set root [add_buffer [dict get $tree root_cell] $pad_net [lmap item $region_buff
   $spine_x $root_y clock_root]
 puts [format "root %s at (%.0f, %.0f) on %s" [$root getName] [microns $spine_x] [microns $root_y] [$pad_net getName]]
 
+# a clock gate whose flops lie round a macro
+# The tree builder spreads one tree over a gate's flops and moves the gate to the centre of their box. In run rc16
+# the BIST controller's flops stood below branch A's column and in the strip east of it, and the gate moved 206 um
+# into the correlator A channel, so the tree's first net ran round the SRAM rows: 0.15 ns on placement estimates,
+# 0.41 ns routed, and the BIST's flops arrived 0.3 ns after the rest of the chip. A gate whose flops' box covers
+# part of a macro instead drives a buffer beside it, which drives a tap in each zone at the centre of the zone's
+# flops, and the tree builder builds the trees below those taps.
+set gate_taps {}
+foreach gate $gates {
+  set gate_inst [[lindex $gate 0] getInst]
+  set output [$gate_inst getFirstOutput]
+  set groups {}
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [sink_zone $x $y] [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set covered 0
+  foreach macro $macros {
+    if {[$macro xMin] < [tcl::mathfunc::max {*}$xs] && [$macro xMax] > [tcl::mathfunc::min {*}$xs] &&
+        [$macro yMin] < [tcl::mathfunc::max {*}$ys] && [$macro yMax] > [tcl::mathfunc::min {*}$ys]} {
+      set covered 1
+    }
+  }
+  if {!$covered || [dict size $groups] < 2} {
+    continue
+  }
+  lassign [$output getAvgXY] found x y
+  set name [join [lrange [split [$gate_inst getName] .] 1 end-1] _]
+  set drive [add_buffer [dict get $tree branch_cell] [$output getNet] \
+    [concat {*}[lmap {zone members} $groups {lmap member $members {lindex $member 0}}]] $x $y clock_drive_$name]
+  set zone_taps {}
+  dict for {zone members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    lassign [free_point $x $y] x y
+    set tap [add_buffer [dict get $tree tap_cell] [[$drive findITerm X] getNet] [lmap member $members {lindex $member 0}] \
+      $x $y clock_tap_${name}_$zone]
+    lappend zone_taps [$tap findITerm A]
+    puts [format "gate %s: tap %s for %d flops at (%.0f, %.0f)" [$gate_inst getName] [$tap getName] [llength $members] \
+      [microns $x] [microns $y]]
+  }
+  dict set gate_taps [$gate_inst getName] $zone_taps
+}
+
 # nets for the tree builder: the taps, the outputs of the clock gates and of the test clock multiplexers
 set leaf_nets {}
 foreach tap $taps {
@@ -276,9 +327,15 @@ foreach tap $taps {
     lappend leaf_nets [[$inst findITerm X] getNet]
   }
 }
+dict for {gate zone_taps} $gate_taps {
+  foreach iterm $zone_taps {
+    lappend leaf_nets [[[$iterm getInst] findITerm X] getNet]
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_*lgcp_* $master] || [string match *clock_mux.kit_cell [$inst getName]]} {
+  if {([string match sg13g2_*lgcp_* $master] && ![dict exists $gate_taps [$inst getName]]) ||
+      [string match *clock_mux.kit_cell [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend leaf_nets [$iterm getNet]
@@ -362,10 +419,15 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 set roots {}
 foreach tap $taps {
-  set iterm [lindex $tap 0]
-  set flops [tree_flops $iterm]
-  if {[llength $flops] > 0} {
-    lappend roots [list $iterm $flops]
+  set iterms [list [lindex $tap 0]]
+  if {[dict exists $gate_taps [[[lindex $iterms 0] getInst] getName]]} {
+    set iterms [dict get $gate_taps [[[lindex $iterms 0] getInst] getName]]
+  }
+  foreach iterm $iterms {
+    set flops [tree_flops $iterm]
+    if {[llength $flops] > 0} {
+      lappend roots [list $iterm $flops]
+    }
   }
 }
 set step [dict get $settings cts tree balance_step]
