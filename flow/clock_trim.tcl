@@ -5,7 +5,7 @@
 # the taps' delay buffers on the global route closed only part of it (trial t21). Here the early flops of each unit
 # over eco.clock_trim_limit are lifted into the band below the unit's latest flop: the largest subtree of flops
 # alone above them takes a delay cell ahead of its root buffer, and early flops left on a leaf net whose other
-# flops leave no room take a buffer of their own on that net. The arrivals are read on the extraction that the
+# flops leave no room take a cell of their own on that net. The arrivals are read on the extraction that the
 # round has loaded, without the derates, and the cells' nets from their placement.
 
 # clock arrival (slow corner, latest) of each flop of core_clk by unit, keyed by the database's pin name
@@ -80,39 +80,104 @@ proc trim_sinks {inst depth} {
   return $sinks
 }
 
-# cells: trim cell and its delay (ns, slow corner) in pairs; leaf_cell: the cell and its delay for a leaf net's
-# early flops alone
-# Every unit over the limit is trimmed in one pass. A subtree may hold flops of several units (leaf clusters are
-# shared): the delay must then keep every one of its flops at or below its own unit's latest less the margin, and
-# lift the early flops of each unit over the limit to that unit's band.
-# arrivals without the derates of constraints/interfaces.sdc, as the skew target is read; they are set again after
-proc trim_arrivals_underated {} {
+# the early and late derates of constraints/interfaces.sdc, which the trim takes off while it reads arrivals, as the
+# skew target is read, and sets again after
+proc trim_derates {} {
   set sdc [read [set file [open constraints/interfaces.sdc]]]
   close $file
   if {![regexp -line {^set_timing_derate -early ([0-9.]+)$} $sdc -> early] ||
       ![regexp -line {^set_timing_derate -late ([0-9.]+)$} $sdc -> late]} {
     error "clock trim: no early and late derates in constraints/interfaces.sdc"
   }
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  set arrivals [trim_unit_arrivals]
-  set_timing_derate -early $early
-  set_timing_derate -late $late
-  return $arrivals
+  return [list $early $late]
 }
 
+proc trim_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock trim: no driver on [$net getName]"
+}
+
+proc trim_latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [sta::find_pin $pin] arrival_max_rise}]]
+}
+
+proc trim_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [sta::find_pin $pin] slew_max}]]
+}
+
+# A trim cell is chosen by its delay from a table and then measured: the timer's arrivals at its flops with it in
+# place, against need and room, and its slew at its loads against the clock slew limit. It is resized through the
+# table's cells, faster or slower, until one fits. Up to run rc17 the table gave sg13g2_buf_1 0.15 ns; ahead of a
+# tree's sg13g2_buf_16 it added 0.18 to 0.21 ns on rc16's extraction (124 cells), ahead of one flop 0.11 ns and
+# ahead of seven 0.24 ns, so the third round's cells lifted their flops past their unit's latest flop.
+# cells: the table's cells, fastest first; returns the cell, its added delay and whether it fits
+proc trim_fit {inst cells index need room sinks loads before slew_limit} {
+  set results {}
+  while 1 {
+    if {[[$inst getMaster] getName] ne [lindex $cells $index]} {
+      replace_cell [$inst getName] [lindex $cells $index]
+    }
+    set added [expr {[trim_latest $sinks] - $before}]
+    set fits [expr {$added <= $room && [trim_slew $loads] <= $slew_limit}]
+    dict set results $index [list $added $fits]
+    if {!$fits && $index > 0 && ![dict exists $results [expr {$index - 1}]]} {
+      incr index -1
+      continue
+    }
+    if {$fits && $added < $need && $index + 1 < [llength $cells] && ![dict exists $results [expr {$index + 1}]]} {
+      incr index
+      continue
+    }
+    break
+  }
+  # the least delay that meets the need, or else the most that fits, or else the fastest tried
+  set best ""
+  dict for {tried result} $results {
+    lassign $result added fits
+    if {!$fits} {
+      continue
+    }
+    if {$best eq "" || ($added >= $need && ($best_added < $need || $added < $best_added)) ||
+        ($added < $need && $best_added < $need && $added > $best_added)} {
+      set best $tried
+      set best_added $added
+    }
+  }
+  if {$best eq ""} {
+    set best [tcl::mathfunc::min {*}[dict keys $results]]
+  }
+  if {[[$inst getMaster] getName] ne [lindex $cells $best]} {
+    replace_cell [$inst getName] [lindex $cells $best]
+  }
+  lassign [dict get $results $best] added fits
+  return [list [lindex $cells $best] $added $fits]
+}
+
+# cells: trim cell and its delay (ns, slow corner) ahead of a tree's buffer in pairs, fastest first
+# Every unit over the limit is trimmed in one pass. A subtree may hold flops of several units (leaf clusters are
+# shared): the delay must then keep every one of its flops at or below its own unit's latest less the margin, and
+# lift the early flops of each unit over the limit to that unit's band.
 # Passes follow one another until one inserts nothing, up to passes: a cell ahead of one subtree unloads the net
 # that its siblings share, and they arrive earlier.
-proc clock_trim {limit margin cells leaf_cell passes} {
+# No band reaches above ceiling, so that a unit whose flops arrive late is not trimmed toward them: in run rc16 the
+# BIST's tree reached 2.900 ns on the second round's extraction, and the trim lifted its other flops from 2.552 ns.
+proc clock_trim {limit margin ceiling cells passes slew_limit diameter} {
   set ::trim_count 0
+  lassign [trim_derates] early late
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set arrivals [trim_arrivals_underated]
+    set arrivals [trim_unit_arrivals]
     set over 0
     dict for {unit rows} $arrivals {
       set times [lmap row $rows {lindex $row 1}]
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
-      if {$high - $low > $limit} {
+      if {min($high, $ceiling) - $low > $limit} {
         incr over
       }
       if {$pass > 1 && ($high - $low > $limit - 0.03)} {
@@ -120,19 +185,21 @@ proc clock_trim {limit margin cells leaf_cell passes} {
           [expr {$high - $low}]]
       }
     }
-    # the band's top is each unit's latest flop as the pass finds it. Held at its place before the first pass, with
-    # six passes and tighter bands (trials t26a and t26b, on the same input as t25), the units left more early flops
-    # unlifted; let to follow over six passes, it rose with each cell that landed later than its estimate, from 2.46
-    # to 2.60 ns in the equalizer. Three passes that follow it (trial t25) gave the least skew.
+    # the band's top is each unit's latest flop as the pass finds it, or the ceiling. Held at its place before the
+    # first pass, with six passes and tighter bands (trials t26a and t26b, on the same input as t25), the units left
+    # more early flops unlifted; let to follow over six passes, it rose with each cell that landed later than its
+    # estimate, from 2.46 to 2.60 ns in the equalizer. Three passes that follow it (trial t25) gave the least skew.
     set tops {}
     dict for {unit rows} $arrivals {
-      dict set tops $unit [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+      dict set tops $unit [expr {min($ceiling, [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]])}]
     }
-    if {$over == 0 || [clock_trim_pass $arrivals $tops $limit $margin $cells $leaf_cell $pass] == 0} {
+    if {$over == 0 || [clock_trim_pass $arrivals $tops $limit $margin $cells $pass $slew_limit $diameter] == 0} {
       break
     }
   }
-  set arrivals [trim_arrivals_underated]
+  set arrivals [trim_unit_arrivals]
+  set_timing_derate -early $early
+  set_timing_derate -late $late
   dict for {unit rows} $arrivals {
     set times [lmap row $rows {lindex $row 1}]
     set low [tcl::mathfunc::min {*}$times]
@@ -145,7 +212,7 @@ proc clock_trim {limit margin cells leaf_cell passes} {
   return $::trim_count
 }
 
-proc clock_trim_pass {arrivals tops limit margin cells leaf_cell pass} {
+proc clock_trim_pass {arrivals tops limit margin cells pass slew_limit diameter} {
   set block [ord::get_db_block]
   set arrival_of {}
   set unit_of {}
@@ -230,49 +297,69 @@ proc clock_trim_pass {arrivals tops limit margin cells leaf_cell pass} {
     if {$need <= 0.0} {
       continue
     }
-    set best ""
+    set masters [dict keys $cells]
+    set index ""
     foreach {cell delay} $cells {
-      if {$delay >= $need && $delay <= $room && ($best eq "" || $delay < [lindex $best 1])} {
-        set best [list $cell $delay]
+      if {$index eq "" && $delay >= $need && $delay <= $room} {
+        set index [lsearch -exact $masters $cell]
       }
     }
-    if {$best eq ""} {
+    if {$index eq ""} {
       continue
     }
     set inst [$block findInst $name]
     set input [$inst findITerm A]
     lassign [$input getAvgXY] found x y
+    set before [trim_latest $sinks]
     set trim_name "${::target}_clock_trim_$::trim_count"
     incr ::trim_count
-    insert_buffer -buffer_cell [lindex $best 0] -net [sta::find_net [[$input getNet] getName]] \
+    insert_buffer -buffer_cell [lindex $masters $index] -net [sta::find_net [[$input getNet] getName]] \
       -load_pins [list [sta::find_pin [$input getName]]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $trim_name -net_name "${trim_name}_net"
+    set trim [trim_driver [$input getNet]]
+    lassign [trim_fit $trim $masters $index $need $room $sinks [list [$input getName]] $before $slew_limit] cell added fits
     set units [lsort -unique [lmap sink $sinks {dict get $unit_of $sink}]]
-    puts [format "  %s ahead of %s: %d flops (%s) at %.3f to %.3f ns, %.2f ns more" [lindex $best 0] $name $count \
-      [join $units ", "] $low $high [lindex $best 1]]
+    puts [format "  %s ahead of %s: %d flops (%s) at %.3f to %.3f ns, %.3f ns more (%.3f to %.3f needed)%s" $cell $name \
+      $count [join $units ", "] $low $high $added $need $room [expr {$fits ? "" : ", over"}]]
     foreach sink $sinks {
       dict set taken $sink 1
     }
     incr inserted
   }
-  # early flops left on a leaf net whose other flops leave no room: a buffer of their own on that net
+  # early flops left on a leaf net whose other flops leave no room: a cell of their own on that net, one for each
+  # group of them within the tree builder's cluster diameter
+  # The tree builder hangs some flops on buffers of its upper levels, far from each other: in run rc16 two flops 200 um
+  # apart on one such net took a cell at their centre, whose wires to them added 0.23 ns where 0.17 ns was the room.
   set groups {}
   dict for {unit unit_floor} $floor {
     foreach row [dict get $arrivals $unit] {
       lassign $row sink arrival iterm
-      if {$arrival < $unit_floor && ![dict exists $taken $sink]} {
-        dict lappend groups [[$iterm getNet] getName] $iterm
+      if {$arrival >= $unit_floor || [dict exists $taken $sink]} {
+        continue
       }
+      lassign [$iterm getAvgXY] found x y
+      set net_name [[$iterm getNet] getName]
+      set group 0
+      while {[dict exists $groups $net_name,$group]} {
+        lassign [dict get $groups $net_name,$group] first
+        lassign [$first getAvgXY] found first_x first_y
+        if {max(abs($x - $first_x), abs($y - $first_y)) <= [ord::microns_to_dbu $diameter]} {
+          break
+        }
+        incr group
+      }
+      dict lappend groups $net_name,$group $iterm
     }
   }
-  lassign $leaf_cell leaf_master leaf_delay
-  dict for {net_name iterms} $groups {
+  set masters [dict keys $cells]
+  dict for {key iterms} $groups {
+    set net_name [[[lindex $iterms 0] getNet] getName]
     set need 0.0
     set room ""
     set sum_x 0
     set sum_y 0
-    set pins {}
+    set sinks {}
     foreach iterm $iterms {
       set sink [$iterm getName]
       set unit [dict get $unit_of $sink]
@@ -283,19 +370,30 @@ proc clock_trim_pass {arrivals tops limit margin cells leaf_cell pass} {
       lassign [$iterm getAvgXY] found x y
       incr sum_x $x
       incr sum_y $y
-      lappend pins [sta::find_pin $sink]
+      lappend sinks $sink
     }
-    if {$leaf_delay < $need || $leaf_delay > $room} {
-      puts [format "  no leaf buffer for %d flops on %s: %.3f ns needed, %.3f ns of room" [llength $pins] $net_name         $need $room]
+    set index ""
+    foreach {cell delay} $cells {
+      if {$index eq "" && $delay >= $need && $delay <= $room} {
+        set index [lsearch -exact $masters $cell]
+      }
+    }
+    if {$index eq ""} {
+      puts [format "  no leaf cell for %d flops on %s: %.3f ns needed, %.3f ns of room" [llength $sinks] $net_name $need $room]
       continue
     }
+    set before [trim_latest $sinks]
     set trim_name "${::target}_clock_trim_$::trim_count"
     incr ::trim_count
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
-    insert_buffer -buffer_cell $leaf_master -net [sta::find_net $net_name] -load_pins $pins -location $location \
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
+    insert_buffer -buffer_cell [lindex $masters $index] -net [sta::find_net $net_name] \
+      -load_pins [lmap sink $sinks {sta::find_pin $sink}] -location $location \
       -buffer_name $trim_name -net_name "${trim_name}_net"
-    puts [format "  %s on %s ahead of %d of its flops, %.3f ns needed" $leaf_master $net_name [llength $pins] $need]
+    set trim [trim_driver [[lindex $iterms 0] getNet]]
+    lassign [trim_fit $trim $masters $index $need $room $sinks $sinks $before $slew_limit] cell added fits
+    puts [format "  %s on %s ahead of %d of its flops, %.3f ns more (%.3f to %.3f needed)%s" $cell $net_name \
+      [llength $sinks] $added $need $room [expr {$fits ? "" : ", over"}]]
     foreach iterm $iterms {
       dict set taken [$iterm getName] 1
     }
