@@ -163,35 +163,44 @@ proc trim_fit {inst cells index need room sinks loads before slew_limit} {
 # lift the early flops of each unit over the limit to that unit's band.
 # Passes follow one another until one inserts nothing, up to passes: a cell ahead of one subtree unloads the net
 # that its siblings share, and they arrive earlier.
-# No band reaches above ceiling, so that a unit whose flops arrive late is not trimmed toward them: in run rc16 the
-# BIST's tree reached 2.900 ns on the second round's extraction, and the trim lifted its other flops from 2.552 ns.
-proc clock_trim {limit margin ceiling cells passes slew_limit diameter} {
+proc clock_trim {limit margin cells passes slew_limit diameter} {
   set ::trim_count 0
   lassign [trim_derates] early late
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set arrivals [trim_unit_arrivals]
+    # the band's top is each unit's latest flop as the pass finds it. Held at its place before the first pass, with
+    # six passes and tighter bands (trials t26a and t26b, on the same input as t25), the units left more early flops
+    # unlifted; let to follow over six passes, it rose with each cell that landed later than its estimate, from 2.46
+    # to 2.60 ns in the equalizer. Three passes that follow it (trial t25) gave the least skew.
+    # A unit whose latest flop lies more than the limit after the median unit's is left to the tree stage, since its
+    # band would follow its late tree: in run rc16 the BIST's tree reached 2.900 ns on the second round's extraction,
+    # and the trim lifted the BIST's other flops from 2.552 ns toward it.
+    set latests [lsort -real [lmap {unit rows} $arrivals {tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]}]]
+    set median [lindex $latests [expr {[llength $latests] / 2}]]
+    set tops {}
     set over 0
     dict for {unit rows} $arrivals {
       set times [lmap row $rows {lindex $row 1}]
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
-      if {min($high, $ceiling) - $low > $limit} {
+      if {$high - $median > $limit} {
+        if {$pass == 1} {
+          puts [format "clock trim %s: latest flop %.3f ns, %.3f ns after the median unit's, left as it is" $unit $high \
+            [expr {$high - $median}]]
+        }
+        dict set tops $unit $low
+        continue
+      }
+      dict set tops $unit $high
+      if {$high - $low > $limit} {
         incr over
       }
       if {$pass > 1 && ($high - $low > $limit - 0.03)} {
         puts [format "clock trim %s before pass %d: %.3f to %.3f ns, %.3f ns of skew" $unit $pass $low $high \
           [expr {$high - $low}]]
       }
-    }
-    # the band's top is each unit's latest flop as the pass finds it, or the ceiling. Held at its place before the
-    # first pass, with six passes and tighter bands (trials t26a and t26b, on the same input as t25), the units left
-    # more early flops unlifted; let to follow over six passes, it rose with each cell that landed later than its
-    # estimate, from 2.46 to 2.60 ns in the equalizer. Three passes that follow it (trial t25) gave the least skew.
-    set tops {}
-    dict for {unit rows} $arrivals {
-      dict set tops $unit [expr {min($ceiling, [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]])}]
     }
     if {$over == 0 || [clock_trim_pass $arrivals $tops $limit $margin $cells $pass $slew_limit $diameter] == 0} {
       break

@@ -1047,9 +1047,8 @@ puts "buffers raised to [dict get $eco drive_buffer] after repair_design: [lleng
 if {$round in [dict get $eco clock_trim_rounds]} {
   source flow/clock_trim.tcl
   unset_dont_use {sg13g2_dlygate*}
-  clock_trim [dict get $eco clock_trim_limit] [dict get $eco clock_trim_margin] [dict get $eco clock_trim_ceiling] \
-    [dict get $eco clock_trim_cells] [dict get $eco clock_trim_passes] [dict get $eco clock_slew_slow_ns] \
-    [dict get $cts cluster_diameter]
+  clock_trim [dict get $eco clock_trim_limit] [dict get $eco clock_trim_margin] [dict get $eco clock_trim_cells] \
+    [dict get $eco clock_trim_passes] [dict get $eco clock_slew_slow_ns] [dict get $cts cluster_diameter]
   set_dont_use {sg13g2_dlygate*}
   step_time clock_trim
 }
