@@ -373,9 +373,12 @@ while 1 {
 
 # balance
 # The trees under the taps and clock gates differ in depth and wire. Each tree whose flops' mean arrival lies
-# more than half a buffer stage (balance_step) before the latest tree's gets a chain of buffers ahead of it, as
-# many as the difference holds stages, and the trees are measured again against the same target. The buffers
+# a buffer stage (balance_step) or more before the latest tree's gets a chain of buffers ahead of it, as many as
+# the difference holds whole stages, and the trees are measured again against the same target. The buffers
 # load their neighbours' nets a little, so the latest tree moves too, and chasing it would only add stages.
+# Whole stages keep every tree at or before the latest one: rounded to the nearest stage, 13 of 34 trees on rc16's
+# placement ended up to 0.061 ns after it, two of them the BIST's zone trees, which then routed 0.07 ns after every
+# other unit.
 proc tree_flops {iterm} {
   set flops {}
   set nets [list [[[$iterm getInst] getFirstOutput] getNet]]
@@ -439,7 +442,7 @@ while 1 {
   }
   set early {}
   foreach root $roots mean $means {
-    set stages [expr {int(round(($latest - $mean) / $step))}]
+    set stages [expr {int(floor(($latest - $mean) / $step))}]
     if {$stages > 0} {
       lappend early [lindex $root 0] $stages
     }
