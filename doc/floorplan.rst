@@ -348,14 +348,28 @@ clock multiplexers, whose output nets it is given by name. Leaves are clusters o
 within 60 um, because the kit's fanout limit of 8 applies to clock nets too, and long wires get a
 buffer every 200 um.
 
+The tree builder moves each gate to the centre of its flops' box, where it roots one tree over them. A gate whose
+flops' box covers part of a macro would then have a tree that reaches round the macro, which the placement
+estimates do not see. Such a gate keeps its place and drives a ``buf_16`` beside it, which drives a ``buf_8`` tap
+for each zone of its flops, at their centre, and the tree builder builds the trees below those taps. In run rc16
+the BIST controller's 45 gated flops stood below branch A's column and in the strip east of it. The tree builder
+moved the gate 206 um, from the corner of ``corr_a_lag`` into the correlator A channel, and the tree's first net
+ran from there round the SRAM rows to the flops below them: 0.15 ns on placement estimates, 0.41 ns on the
+detailed route's extraction. The BIST's flops arrived at 2.58 to 2.92 ns there, against at most 2.65 ns for every
+other unit, and set the chip's latest flop and skew (``runs/46_clock_tree_targets.rst``). On rc16's placement only
+that gate's flops cover a macro.
+
 The trees below the taps and gates differ in depth and in the wire between them and the pad. Each
 tree's mean arrival is taken over its flops with the wires estimated on Metal4, since the
 platform's estimate for a wire of no layer has about four times Metal4's resistance. A tree whose
 mean lies before the latest tree's gets a chain of ``sg13g2_buf_4`` ahead of it, one buffer for
-each 0.13 ns of the difference, rounded, and a second round mends what the first left. Both rounds
+each whole 0.13 ns of the difference, and a second round mends what the first left. Both rounds
 aim at the latest mean of the first: each added buffer loads its neighbours' nets a little, so the
-latest tree moves too, and aiming at it again only adds stages. The means then lie within about
-0.07 ns.
+latest tree moves too, and aiming at it again only adds stages. Whole stages keep every tree at or
+before the latest one. Rounded to the nearest stage, as up to run rc17, 13 of 34 trees on rc16's
+placement ended up to 0.061 ns after it, among them two of the BIST's zone trees, which the second
+round took from 0.07 ns before it to 0.06 ns after; with whole stages the means lie between 2.549
+and 2.673 ns, against 2.615 to 2.732 ns.
 
 The tree builder hangs the test input of each clock multiplexer on a leaf of the nearest tap, which
 in scan mode puts the ``adc_clk`` and ``spi_sclk`` trees behind that tap's balancing chain as well.
@@ -414,15 +428,27 @@ buffers on the global route (trial t21) took the tree means from 0.282 to 0.217 
 The third ECO round therefore trims the skew on the second round's extraction (``flow/clock_trim.tcl``,
 ``eco.clock_trim_rounds``). For every unit whose flops spread over more than ``eco.clock_trim_limit``, the early
 flops (before the unit's latest less that limit) are lifted into the band: the largest subtree of flops alone (the
-tree builder's dummy loads aside) above them takes a delay cell ahead of its root buffer (``sg13g2_buf_1``, about
-0.15 ns at the slow corner, or one of the kit's delay cells), chosen so that every flop under it, of whatever unit,
-stays at or below its own unit's latest less ``eco.clock_trim_margin``; early flops left on a leaf net whose other
-flops leave no room get a ``buf_1`` of their own on that net. A cell ahead of one subtree unloads the net that its
-siblings share, which then arrive earlier, so passes follow until one inserts nothing (``eco.clock_trim_passes``).
-The arrivals are read without the derates, as the targets are. The limit is 0.17 ns, 0.03 ns inside the 0.20 ns
-that ``make clock-skew`` allows a unit, because the third round's and the patch's reroutes and sign-off's extraction
-read the spread about 0.02 ns wider than the round does: on run rc15, trimmed to 0.185 ns at a limit of 0.19 ns,
+tree builder's dummy loads aside) above them takes a cell ahead of its root buffer, so that every flop under it, of
+whatever unit, stays at or below its own unit's latest less ``eco.clock_trim_margin``; early flops left on a leaf
+net whose other flops leave no room get a cell of their own on that net, one for each group of them within the
+tree builder's cluster diameter. A cell ahead of one subtree unloads the net that its siblings share, which then
+arrive earlier, so passes follow until one inserts nothing (``eco.clock_trim_passes``). The arrivals are read
+without the derates, as the targets are. The limit is 0.17 ns, 0.03 ns inside the 0.20 ns that ``make
+clock-skew`` allows a unit, because the third round's and the patch's reroutes and sign-off's extraction read the
+spread about 0.02 ns wider than the round does: on run rc15, trimmed to 0.185 ns at a limit of 0.19 ns,
 ``core.equalizer`` read 0.201 ns at sign-off (``runs/42_mended_design.rst``).
+
+The trim only delays flops, so it must neither chase a late unit nor land past a unit's latest flop. A unit whose
+latest flop lies more than the limit after the median unit's is left as it is, for the tree stage to mend. Each
+cell is first chosen from ``eco.clock_trim_cells`` by the delay that it adds ahead of a tree's ``sg13g2_buf_16``
+(from ``buf_2`` at about 0.13 ns to ``dlygate4sd3_1`` at about 0.67 ns at the slow corner), then measured in place on
+the timer's arrivals and its own slew, and resized through the table until the added delay lies between need and
+room and the slew at its loads within ``eco.clock_slew_slow_ns``. Up to run rc17 the trim took one ``buf_1`` at a
+fixed 0.15 ns (0.17 ns on a leaf net): ahead of a ``buf_16`` such a cell added 0.18 to 0.21 ns on rc16's
+extraction, and on a leaf net 0.11 ns ahead of one flop and 0.24 ns ahead of seven. Each pass's band followed the
+units' latest flops as those cells raised them, and the BIST's band followed its late tree, so the third round took
+``core.matched_filter_b``'s latest flop from 2.562 to 2.765 ns and ``core.weights``'s from 2.596 to 2.745 ns
+(``runs/46_clock_tree_targets.rst``).
 
 Trunk
 ~~~~~
@@ -687,9 +713,9 @@ or router violation, since it places no diode. With no endpoint under the margin
 again with 0 violations and read +0.11 ns setup and +0.05 ns hold (``runs/42_mended_design.rst``).
 
 The design-rule stages (``flow/drv.tcl``, two passes) mend the slew and capacitance misses that the setup patch
-leaves. The third round's clock trim hangs early flops on a ``sg13g2_buf_1`` after that round's clock slew repair has
-run, and chooses it by delay alone, so in run rc16 30 register clock pins behind five such buffers read up to 215 ps
-at the typical corner, against sign-off's 150 ps. Two collar read data nets with a load 400 um away in
+leaves. Up to run rc17 the third round's clock trim hung early flops on a ``sg13g2_buf_1`` after that round's clock slew
+repair had run, and chose it by delay alone, so in run rc16 30 register clock pins behind five such buffers read up
+to 215 ps at the typical corner, against sign-off's 150 ps. Two collar read data nets with a load 400 um away in
 ``core.weights`` carried 625.5 and 622.7 fF at the slow corner, against their driver's 600 fF. Each pass reads the
 previous stage's extraction at the slow, typical and fast corners. A net with a pin over its Liberty capacitance or
 slew limit, found with 3% more capacitance, takes a ``sg13g2_buf_4`` beside its driver for its loads over 100 um

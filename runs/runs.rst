@@ -928,3 +928,33 @@ decided something is in this folder.
      - 0 router violations, 0 DRC markers
      - 1,734,619 (routed)
      - 45_rc17_design_rules.rst
+   * - t32: the tree stage with a tap in each zone of the BIST gate's flops, then global and detailed routing, on rc16's placement
+     - 2984c4b
+     - detailed route
+     - -1.39 (detailed route)
+     - -81.72
+     - -0.13 (detailed route)
+     - 0 (global route)
+     - 0 router violations
+     - 2,552,003 (global route)
+     - 46_clock_tree_targets.rst
+   * - t33: the third ECO round with the measured clock trim on rc16's second round
+     - cd42c22
+     - third ECO round
+     - -0.05
+     - -0.16
+     - +0.06
+     - 0
+     - 0 router violations
+     - 2,592,698 (flow)
+     - 46_clock_tree_targets.rst
+   * - t34: the tree stage with whole balance stages on rc16's placement, then global routing
+     - f796f5b
+     - global route
+     - -0.62 (global route, core_clk; -0.88 recovery through the reset fanout tree)
+     - -6.31
+     - -0.06 (global route)
+     - 0 (global route)
+     - not run
+     - 2,551,136 (global route)
+     - 46_clock_tree_targets.rst

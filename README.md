@@ -49,7 +49,9 @@ rc4, `doc/release_notes.rst`) remain described in their records.
 Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
 - `make clock-skew` (the floorplan's own tree targets): latest flop 2.887 ns against 2.60, chip skew 0.656 ns against
-  0.50, and five units over 0.20 ns, worst `core.equalizer` at 0.406 ns, the same on rc16 and rc17;
+  0.50, and five units over 0.20 ns, worst `core.equalizer` at 0.406 ns, the same on rc16 and rc17; the BIST's gated
+  tree routed round the SRAM rows and the third ECO round's clock trim caused them, and the tree stage and the trim
+  are changed since, so far only on copies of rc16's databases (`runs/46_clock_tree_targets.rst`);
 - `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
   precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
   74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
