@@ -98,9 +98,10 @@ ANGLE_MASK = 1023
 HALF_TURN = 512
 QUARTER_TURN = 256
 ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
-# Q gives the angle for the turn only once it has followed the other branch for this many slots since a fade's
-# handover, which leaves it with the new acquisition branch's reference
-REFERENCE_SETTLED = 255
+# Q is loaded from the other branch's pilot average when that branch's fade flag clears, and gives the angle for
+# the turn and the other branch's record only once it has followed that branch for this many slots since either
+# branch was last flagged, because a fade's handover leaves it with the new acquisition branch's reference
+REFERENCE_SETTLED = 32
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
 # A handover moves the offset by the difference of the branch delays only up to OFFSET_STEP symbols, since a larger
@@ -168,6 +169,7 @@ def empty_outputs():
     outputs["faded_a"] = 0
     outputs["faded_b"] = 0
     outputs["acquisition_branch"] = 0
+    outputs["frame_turned"] = 0
     return outputs
 
 
@@ -358,6 +360,8 @@ class FrontEnd:
         else:
             error, pilot_level = pilot[1], self.pilot_re >> (pilot_shift + 1)
         faded, other_faded = self.fades()
+        returned = int(bool(self.locked) and bool(self.other_faded) and not other_faded)
+        settled = self.reference_slots == REFERENCE_SETTLED
         self.faded = faded
         self.other_faded = other_faded
 
@@ -390,7 +394,7 @@ class FrontEnd:
             if self.framed:
                 self.direction = self.records[self.branch ^ 1]
                 self.direction_angle = self.record_angles[self.branch ^ 1]
-                if self.reference_slots == REFERENCE_SETTLED:
+                if settled:
                     turns = (((reference_angle - self.direction_angle) & ANGLE_MASK) + QUARTER_TURN // 2) >> 8 & 3
             else:
                 self.direction = direction(self.reference)
@@ -405,16 +409,21 @@ class FrontEnd:
         back = (magnitude(*other) << BACK_SHIFT) >= reference_level
         self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
-        if not faded and not other_faded:
+        # A returned other branch's reference starts from its pilot average, so that Q holds that antenna alone.
+        if returned:
+            self.reference = tuple(wrap(part << REFERENCE_SHIFT, REFERENCE_BITS) for part in other)
+        elif not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                    for value, part in zip(self.reference, other))
+        if not faded and not other_faded:
             self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                        for value, part in zip(self.own_reference, pilot))
             self.reference_slots = min(self.reference_slots + 1, REFERENCE_SETTLED)
+        else:
+            self.reference_slots = 0
+
         if accept:
-            self.pending[self.branch ^ 1] = record(self.reference, self.frame_level)
-            self.pending_angles[self.branch ^ 1] = vectoring(self.reference)[3]
-            self.pending_valid = 1
+            self.take_other_record(other_faded or not settled)
 
         # pilot magnitudes of both branches summed over the pairing window
         restart = self.pairing_count == 0
@@ -610,18 +619,13 @@ class FrontEnd:
             self.low_segments = 0
         if faded:
             self.own_reference = self.reference
-            self.reference_slots = 0
             self.fade_count = self.other_fade_count
             self.other_fade_count = OTHER_FADE_LIMIT
         elif hand_back:
             self.reference, self.own_reference = self.own_reference, self.reference
             self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
         if turns:
-            self.phase = (self.phase + (turns << 30)) & 0xFFFFFFFF
-            self.pilot_re, self.pilot_im = quarter_turn((self.pilot_re, self.pilot_im), turns, AVERAGE_BITS)
-            self.other_re, self.other_im = quarter_turn((self.other_re, self.other_im), turns, AVERAGE_BITS)
-            self.reference = quarter_turn(self.reference, turns, REFERENCE_BITS)
-            self.own_reference = quarter_turn(self.own_reference, turns, REFERENCE_BITS)
+            self.turn_frame(turns)
         self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
         if not self.locked:
             self.offset = 0
@@ -633,7 +637,32 @@ class FrontEnd:
         following["faded_b" if self.branch else "faded_a"] = faded
         following["faded_a" if self.branch else "faded_b"] = other_faded
         following["acquisition_branch"] = self.branch
+        following["frame_turned"] = int(turns != 0)
         return following
+
+
+    def take_other_record(self, kept):
+        # The other branch's record is taken from Q only while that branch is present and Q has settled on it, and
+        # otherwise stays the one in service. Without records in service the swap then puts none in service.
+        other = self.branch ^ 1
+        if kept:
+            self.pending[other] = self.records[other]
+            self.pending_angles[other] = self.record_angles[other]
+            self.pending_valid = self.framed
+        else:
+            self.pending[other] = record(self.reference, self.frame_level)
+            self.pending_angles[other] = vectoring(self.reference)[3]
+            self.pending_valid = 1
+
+    def turn_frame(self, turns):
+        # The NCO and every average and reference turn by -j raised to turns. The records of an estimate taken
+        # before the turn are void, and the weight generator drops that estimate.
+        self.pending_valid = 0
+        self.phase = (self.phase + (turns << 30)) & 0xFFFFFFFF
+        self.pilot_re, self.pilot_im = quarter_turn((self.pilot_re, self.pilot_im), turns, AVERAGE_BITS)
+        self.other_re, self.other_im = quarter_turn((self.other_re, self.other_im), turns, AVERAGE_BITS)
+        self.reference = quarter_turn(self.reference, turns, REFERENCE_BITS)
+        self.own_reference = quarter_turn(self.own_reference, turns, REFERENCE_BITS)
 
 
 class FieldSyncDetector:

@@ -24,6 +24,7 @@ module acquisition (
   input  logic [5:0]  delay_b,
   output logic [27:0] frequency,
   output logic [1:0]  phase_turn,
+  output logic        frame_turned,
   output logic        pairing_slip,
   output logic        tag_segment_locked,
   output logic [9:0]  tag_symbol_index,
@@ -92,6 +93,7 @@ module acquisition (
     .handover           (handover),
     .referenced         (referenced),
     .phase_turn         (phase_turn),
+    .frame_turned       (frame_turned),
     .faded_a            (faded_a),
     .faded_b            (faded_b),
     .fade_guard         (fade_guard)

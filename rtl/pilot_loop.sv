@@ -30,6 +30,7 @@ module pilot_loop (
   output logic               handover,
   output logic               referenced,
   output logic [1:0]         phase_turn,
+  output logic               frame_turned,
   output logic               faded_a,
   output logic               faded_b,
   output logic               fade_guard
@@ -119,6 +120,7 @@ module pilot_loop (
   logic               other_faded;
   logic               faded_next;
   logic               other_faded_next;
+  logic               returned;
   logic               swap;
   logic               own_update;
   logic               reference_update;
@@ -224,8 +226,9 @@ module pilot_loop (
   logic [9:0]         pending_b_angle;
   logic [9:0]         record_angle;
   logic [1:0]         turn_quarters;
-  logic [7:0]         reference_slots;
+  logic [5:0]         reference_slots;
   logic               settled;
+  logic               record_kept;
   logic [1:0]         turns;
   logic [1:0]         turn_now;
 
@@ -545,11 +548,13 @@ module pilot_loop (
     if (!reset_n) begin
       faded <= 1'b0;
       other_faded <= 1'b0;
+      returned <= 1'b0;
       faded_a <= 1'b0;
       faded_b <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
       faded <= faded_next;
       other_faded <= other_faded_next;
+      returned <= segment_locked & other_faded & ~other_faded_next;
       faded_a <= branch ? other_faded_next : faded_next;
       faded_b <= branch ? faded_next : other_faded_next;
     end
@@ -607,6 +612,7 @@ module pilot_loop (
     end
   end
 
+  // a returned other branch's reference is loaded from its pilot average, so that it holds that antenna alone
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_imag <= '0;
@@ -617,6 +623,10 @@ module pilot_loop (
     end else if (slot_ending && handover) begin
       reference_imag <= turned_imag(reference_real, reference_imag, turn_now);
       reference_real <= turned_real(reference_real, reference_imag, turn_now);
+    end else if (cycle_3 && returned) begin
+      reference_imag <= {leak[10:0], 8'b0};
+    end else if (cycle_4 && returned) begin
+      reference_real <= {leak[10:0], 8'b0};
     end else if (cycle_3 && reference_update) begin
       reference_imag <= reference_next;
     end else if (cycle_4 && reference_update) begin
@@ -823,8 +833,8 @@ module pilot_loop (
   end
 
   // With a record the NCO also turns by the quarter turns nearest to the angle from the record to Q, once Q has
-  // followed the other branch for 255 slots since a fade's handover, and the loop pulls the rest from within 45
-  // degrees. The averages and references turn with it at the end of the slot.
+  // followed the other branch for 32 slots since either branch was flagged, and the loop pulls the rest from within
+  // 45 degrees. The averages and references turn with it at the end of the slot.
   assign record_angle = branch ? record_a_angle : record_b_angle;
   assign turn_quarters = 2'((vector_angle - record_angle + 10'd128) >> 8);
 
@@ -848,18 +858,27 @@ module pilot_loop (
   assign turn_now = turns;
   assign phase_turn = turn_now;
 
+  // the turn goes to the weight generator with the fade flags of the next slot
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_turned <= 1'b0;
+    end else if (slot_active && slot_cycle == 4'd0) begin
+      frame_turned <= turns != 2'd0;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_slots <= '0;
       settled <= 1'b0;
     end else begin
       if (slot_active && slot_cycle == 4'd0) begin
-        settled <= reference_slots == 8'd255;
+        settled <= reference_slots == 6'd32;
       end
-      if (slot_ending && faded) begin
+      if (cycle_3 && !reference_update) begin
         reference_slots <= '0;
-      end else if (cycle_3 && reference_update && reference_slots != 8'd255) begin
-        reference_slots <= reference_slots + 8'd1;
+      end else if (cycle_3 && reference_slots != 6'd32) begin
+        reference_slots <= reference_slots + 6'd1;
       end
     end
   end
@@ -957,19 +976,22 @@ module pilot_loop (
     end
   end
 
-  // at an accepted freeze the acquisition branch's record is the loop's target and the frame level is taken in
-  // direct mode, and the record engine starts on the other reference
+  // At an accepted freeze the acquisition branch's record is the loop's target and the frame level is taken in
+  // direct mode. The record engine starts on the other reference only while that branch is present and Q has
+  // settled on it, and otherwise its record in service is kept.
+  assign record_kept = other_faded | ~settled;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
       record_level <= '0;
       engine_target_b <= 1'b0;
-    end else if (slot_ending && !lock_next) begin
+    end else if (slot_ending && (!lock_next || turns != 2'd0)) begin
       pending_valid <= 1'b0;
     end else if (cycle_1 && swap_seen) begin
       pending_valid <= 1'b0;
     end else if (cycle_1 && accept_seen) begin
-      pending_valid <= 1'b1;
+      pending_valid <= framed | ~record_kept;
       engine_target_b <= ~branch;
       if (!referenced) begin
         record_level <= level_own;
@@ -990,10 +1012,20 @@ module pilot_loop (
         pending_b_real <= referenced ? direction_real : 11'sd128;
         pending_b_imag <= referenced ? direction_imag : 11'sd0;
         pending_b_angle <= referenced ? direction_angle : 10'd0;
+        if (record_kept) begin
+          pending_a_real <= record_a_real;
+          pending_a_imag <= record_a_imag;
+          pending_a_angle <= record_a_angle;
+        end
       end else begin
         pending_a_real <= referenced ? direction_real : 11'sd128;
         pending_a_imag <= referenced ? direction_imag : 11'sd0;
         pending_a_angle <= referenced ? direction_angle : 10'd0;
+        if (record_kept) begin
+          pending_b_real <= record_b_real;
+          pending_b_imag <= record_b_imag;
+          pending_b_angle <= record_b_angle;
+        end
       end
     end else if (engine_state == ENGINE_VECTOR && cycle_3) begin
       if (engine_target_b) begin
@@ -1045,7 +1077,7 @@ module pilot_loop (
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
-          if (cycle_1 && accept_seen && !swap_seen) begin
+          if (cycle_1 && accept_seen && !swap_seen && !record_kept) begin
             engine_state <= ENGINE_ARMED;
           end
         end

@@ -47,6 +47,7 @@ module front_end_tb;
   logic        trig_negative;
   logic [27:0] frequency;
   logic [1:0]  phase_turn;
+  logic        frame_turned;
   logic        pairing_slip;
   logic [9:0]  derot_a_i0;
   logic [9:0]  derot_a_q0;
@@ -239,6 +240,7 @@ module front_end_tb;
     .delay_b                (delay_b),
     .frequency              (frequency),
     .phase_turn             (phase_turn),
+    .frame_turned           (frame_turned),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),
@@ -314,7 +316,7 @@ module front_end_tb;
               tag_segment_locked, tag_symbol_index, tag_field_sync_segment, tag_store_freeze, tag_relock);
     end
     if (slot_active && slot_cycle == 4'd11) begin
-      $fwrite(log_file, "slip %0d %0d %0d %0d\n", slot_number, pairing_slip, faded_a, faded_b);
+      $fwrite(log_file, "slip %0d %0d %0d %0d %0d\n", slot_number, pairing_slip, faded_a, faded_b, frame_turned);
       slot_number <= slot_number + 1;
     end
     if (slot_active && slot_cycle == 4'd5 && slot_number == force_slot) begin

@@ -351,6 +351,55 @@ def overlapped(plan, events, status):
     return errors
 
 
+def two_handovers(plan, events, status):
+    # the lock held with one relock, a handover and one back, with the carrier lock kept
+    errors = relock_segments([0])(plan, events, status)
+    kinds = [kind for kind, slot in events]
+    for kind in ("drop", "unlock"):
+        if kind in kinds:
+            errors.append("{} in slots {}".format(kind, [slot for name, slot in events if name == kind]))
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) != 2:
+        errors.append("{} handovers, expected 2".format(len(changes)))
+    return errors, changes, [slot for kind, slot in events if kind == "turn"]
+
+
+def turn_dropped(plan, events, status):
+    # The handover back into the returned antenna's record turns the NCO, with frame_turned in its slot, and the
+    # records of the estimate accepted before the turn never go in service, although its swap comes after it.
+    errors, changes, turns = two_handovers(plan, events, status)
+    if len(changes) == 2 and turns != changes[1:]:
+        errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
+    freezes = [slot for kind, slot in events if kind == "freeze" and turns and slot > turns[0]]
+    if turns and freezes:
+        kept = status["records_at"][turns[0]]
+        later = status["records_at"][freezes[0]]
+        if later != kept:
+            errors.append("records {} in service before the next freeze, {} at the turn".format(later, kept))
+    return errors
+
+
+def record_kept(plan, events, status):
+    # A's record in service stays (128, 0) through the freeze taken while it was flagged, so that the handover
+    # back to it holds it at its own direction without a turn.
+    errors, changes, turns = two_handovers(plan, events, status)
+    if turns:
+        errors.append("frame turned in slots {}".format(turns))
+    if len(changes) == 2 and status["h_at"].get(changes[1]) != ((128, 0), (128, 0)):
+        errors.append("h, record of A at the second handover {}, expected (128, 0)".format(
+            status["h_at"].get(changes[1])))
+    return errors
+
+
+def turned_soon(plan, events, status):
+    # The handover back to A a few hundred slots after its flag clears turns the NCO into A's record from a Q that
+    # holds A alone, so the carrier lock holds.
+    errors, changes, turns = two_handovers(plan, events, status)
+    if len(changes) == 2 and turns != changes[1:]:
+        errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
+    return errors
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -502,6 +551,12 @@ def checks():
     slow_fade = faded_a(22, ramp(9, 300, 2000, (14, 300)), 50, 130, snr=24)
     overlap = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(10, 500, 2), snr=36)
 
+    # A back at 180 degrees and B out after the freeze of segment 12 and before its swap; A out across the freeze
+    # of segment 12 and back at its phase, then B out; A back at 170 degrees and B out 249 symbols later
+    turn_pending = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(12, 700, 2))
+    flagged_freeze = faded_a(20, outage(9, 300, 4), 50, 130, gap_b=outage(15, 400, 2))
+    soon_b = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 549, 2))
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -542,6 +597,11 @@ def checks():
         Check("slow_fade", slow_fade, {"field_segments": 4},
               expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
         Check("overlap", overlap, {"field_segments": 4}, expect=overlapped),
+        Check("turn_pending", turn_pending, {"field_segments": 4}, edits=(turn_branch(turn_pending, 11, 300, 180),),
+              expect=turn_dropped),
+        Check("flagged_freeze", flagged_freeze, {"field_segments": 4}, expect=record_kept),
+        Check("soon_b", soon_b, {"field_segments": 4}, edits=(turn_branch(soon_b, 11, 300, 170),),
+              expect=turned_soon),
     ]
 
 
@@ -562,6 +622,7 @@ def read_log(path):
     presented = {}
     slips = {}
     fades = {}
+    turns = {}
     flag_changes = []
     status = None
     for line in path.read_text().splitlines():
@@ -574,13 +635,14 @@ def read_log(path):
         elif fields[0] == "slip":
             slips[int(fields[1])] = int(fields[2])
             fades[int(fields[1])] = (int(fields[3]), int(fields[4]))
+            turns[int(fields[1])] = int(fields[5])
         elif fields[0] == "flags":
             flag_changes.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "status":
             status = dict(zip(STATUS_FIELDS, [int(text) for text in fields[1:8]]))
             status["pwm_high"] = int(fields[8])
             status["pwm_cycles"] = int(fields[9])
-    return presented, slips, fades, status, flag_changes
+    return presented, slips, fades, turns, status, flag_changes
 
 
 def build(folder):
@@ -597,21 +659,8 @@ def build(folder):
     return binary
 
 
-def run_check(check, binary, folder, corrupt):
-    generated = stimulus.generate(check.stimulus)
-    samples = generated["samples"]
-    for edit in check.edits:
-        edit(samples)
-    case_folder = folder / check.name
-    case_folder.mkdir(parents=True, exist_ok=True)
-    adc_path = case_folder / "adc.hex"
-    adc_path.write_text("// generated by tests/unit/front_end/run.py, do not edit\n" +
-                        "\n".join(adc_lines(samples)) + "\n")
-    log_path = case_folder / "slots.log"
-    if log_path.exists():
-        log_path.unlink()
-
-    # reference, with the weight generator's strobes and delays of each slot, which the bench plays too
+def reference_run(check, samples, corrupt=False):
+    # the model with the weight generator's strobes and delays of each slot, which the bench plays too
     model_samples = samples[PORT_OPEN_LINE:]
     branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
     branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
@@ -627,16 +676,68 @@ def run_check(check, binary, folder, corrupt):
     carrier = [0]
     event_lines = []
     directions = {}
+    records = {}
     for outputs in model.slots(branch_a, branch_b, force_relock=forced):
         events = weights.step(expected[-1])
         model.weight_events = events
         event_lines.append(event_line(events))
         directions[len(expected)] = (tuple(model.direction), tuple(model.records[0]))
+        records[len(expected)] = tuple(model.records)
         expected.append(outputs)
         branches.append(model.status().get("acquisition_branch", 0))
         carrier.append(model.status().get("carrier_locked", 0))
     model_status = model.status()
     model_status["h_at"] = directions
+    model_status["records_at"] = records
+    return expected, branches, carrier, event_lines, model_status
+
+
+def lock_events(expected, branches, carrier):
+    events = []
+    for slot in range(1, len(expected)):
+        if expected[slot]["relock"]:
+            events.append(("relock", slot))
+        if expected[slot]["store_freeze"]:
+            events.append(("freeze", slot))
+        if expected[slot - 1]["segment_locked"] and not expected[slot]["segment_locked"]:
+            events.append(("drop", slot))
+        if branches[slot] != branches[slot - 1]:
+            events.append(("branch", slot))
+        if carrier[slot - 1] and not carrier[slot]:
+            events.append(("unlock", slot))
+        if expected[slot]["frame_turned"]:
+            events.append(("turn", slot))
+        for name in ("faded_a", "faded_b"):
+            if expected[slot][name] != expected[slot - 1][name]:
+                events.append(("fade" if expected[slot][name] else "clear", slot))
+                events.append((name[-1] + ("+" if expected[slot][name] else "-"), slot))
+    return events
+
+
+def judged(check):
+    # the model alone, judged against what the check was made for
+    samples = stimulus.generate(check.stimulus)["samples"]
+    for edit in check.edits:
+        edit(samples)
+    expected, branches, carrier, event_lines, model_status = reference_run(check, samples)
+    return check.expect(check.stimulus, lock_events(expected, branches, carrier), model_status)
+
+
+def run_check(check, binary, folder, corrupt):
+    generated = stimulus.generate(check.stimulus)
+    samples = generated["samples"]
+    for edit in check.edits:
+        edit(samples)
+    case_folder = folder / check.name
+    case_folder.mkdir(parents=True, exist_ok=True)
+    adc_path = case_folder / "adc.hex"
+    adc_path.write_text("// generated by tests/unit/front_end/run.py, do not edit\n" +
+                        "\n".join(adc_lines(samples)) + "\n")
+    log_path = case_folder / "slots.log"
+    if log_path.exists():
+        log_path.unlink()
+
+    expected, branches, carrier, event_lines, model_status = reference_run(check, samples, corrupt)
     events_path = case_folder / "events.hex"
     events_path.write_text("// generated by tests/unit/front_end/run.py, do not edit\n" + "\n".join(event_lines) + "\n")
 
@@ -655,7 +756,7 @@ def run_check(check, binary, folder, corrupt):
     if result.returncode != 0 or not log_path.exists():
         print(result.stdout[-2000:], result.stderr[-2000:])
         return ["simulation of {} failed".format(check.name)]
-    presented, slips, fades, status, flag_changes = read_log(log_path)
+    presented, slips, fades, turns, status, flag_changes = read_log(log_path)
 
     errors = []
     model_slots = len(expected) - 1
@@ -670,6 +771,9 @@ def run_check(check, binary, folder, corrupt):
         if slips[slot] != expected[slot + 1]["pairing_slip"]:
             errors.append("{}: slot {} pairing_slip rtl {} model {}".format(
                 check.name, slot, slips[slot], expected[slot + 1]["pairing_slip"]))
+        if turns[slot] != expected[slot]["frame_turned"]:
+            errors.append("{}: slot {} frame_turned rtl {} model {}".format(
+                check.name, slot, turns[slot], expected[slot]["frame_turned"]))
         if fades[slot] != (expected[slot]["faded_a"], expected[slot]["faded_b"]):
             errors.append("{}: slot {} faded_a, faded_b rtl {} model {}".format(
                 check.name, slot, fades[slot], (expected[slot]["faded_a"], expected[slot]["faded_b"])))
@@ -686,22 +790,7 @@ def run_check(check, binary, folder, corrupt):
                                                                       model_status[name]))
 
     # lock events of the model, judged against what the check was made for
-    events = []
-    for slot in range(1, len(expected)):
-        if expected[slot]["relock"]:
-            events.append(("relock", slot))
-        if expected[slot]["store_freeze"]:
-            events.append(("freeze", slot))
-        if expected[slot - 1]["segment_locked"] and not expected[slot]["segment_locked"]:
-            events.append(("drop", slot))
-        if branches[slot] != branches[slot - 1]:
-            events.append(("branch", slot))
-        if carrier[slot - 1] and not carrier[slot]:
-            events.append(("unlock", slot))
-        for name in ("faded_a", "faded_b"):
-            if expected[slot][name] != expected[slot - 1][name]:
-                events.append(("fade" if expected[slot][name] else "clear", slot))
-                events.append((name[-1] + ("+" if expected[slot][name] else "-"), slot))
+    events = lock_events(expected, branches, carrier)
     if check.expect is not None:
         errors += ["{}: {}".format(check.name, error) for error in check.expect(check.stimulus, events, model_status)]
 
@@ -778,6 +867,44 @@ def planted_check(binary, folder):
     return errors
 
 
+def planted_rules():
+    # The model without one rule of the handover at a time, judged alone on the check made for that rule, which must
+    # report it.
+    def turn_keeping_records(model, turns):
+        valid = model.pending_valid
+        kept_turn(model, turns)
+        model.pending_valid = valid
+
+    def record_from_reference(model, kept):
+        kept_record(model, False)
+
+    kept_turn = FrontEnd.turn_frame
+    kept_record = FrontEnd.take_other_record
+    kept_settled = front_end.REFERENCE_SETTLED
+    plants = (
+        ("turn_pending", "records of an estimate from before a turn go in service",
+         lambda: setattr(FrontEnd, "turn_frame", turn_keeping_records)),
+        ("flagged_freeze", "the other branch's record taken from Q while it is flagged",
+         lambda: setattr(FrontEnd, "take_other_record", record_from_reference)),
+        ("soon_b", "Q trusted 255 slots after it was last flagged",
+         lambda: setattr(front_end, "REFERENCE_SETTLED", 255)),
+    )
+    errors = []
+    for name, rule, plant in plants:
+        check = [check for check in checks() if check.name == name][0]
+        plant()
+        try:
+            found = judged(check)
+        finally:
+            FrontEnd.turn_frame = kept_turn
+            FrontEnd.take_other_record = kept_record
+            front_end.REFERENCE_SETTLED = kept_settled
+        print("planted  {}: {}".format(rule, found[:1] if found else "not reported"))
+        if not found:
+            errors.append("planted {}: {} was not reported".format(name, rule))
+    return errors
+
+
 def run_named(name, binary, folder, corrupt):
     check = [check for check in checks() if check.name == name][0]
     return run_check(check, binary, folder, corrupt)
@@ -812,6 +939,7 @@ def main():
             errors += future.result()
     if not arguments.only:
         errors += planted_check(binary, folder)
+        errors += planted_rules()
     for error in errors[:40]:
         print(error)
     if errors:
