@@ -307,7 +307,9 @@ averaged over 256 slots:
    p  = (Pre >> A, Pim >> A)                       (the acquisition branch's pilot)
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
-   R_new = R + p - (R >> 8)                        (the same)
+   Q_new = o << 8                                  (each part wrapped to 19 bits, in the slot in which the other
+                                                    branch's fade flag clears while locked)
+   R_new = R + p - (R >> 8)                        (in slots in which neither branch is faded)
 
 A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
 reference Q's and the other branch's is not, and low for the other branch the other way round:
@@ -346,8 +348,8 @@ A slot in which the acquisition branch is faded ends with a handover:
 
 * ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
 * R takes Q, and Q holds, so both start from the reference of the new acquisition branch, and the faded branch is
-  tested against the level that declared its fade. Q follows the returned antenna only once neither branch is
-  flagged,
+  tested against the level that declared its fade. When the faded antenna's flag clears, Q is loaded from its pilot
+  average, so from then on Q holds that antenna alone,
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
 * the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
   drops in the slot,
@@ -360,8 +362,10 @@ the new branch's pilot to the real axis, so the carrier lock restarts as at a ch
 is accepted while the NCO turns. The faded antenna, now the other branch, keeps its flag from the slot before, since its
 count of 127 holds it at 32 or more until its pilot has been present for 96 slots. Referenced mode ends only when the
 segment lock is off, so acquisition and every relock start in direct mode. Leaving referenced mode turns the NCO
-by the angle of h, so a relock after a lock drop can take one field more than in direct mode (B at 170 degrees,
-one field later). A later fade of the new acquisition branch hands the acquisition back in the same way, with h from
+by the angle of h, and whatever that angle, the carrier lock restarts and returns no earlier than 768 slots later
+(three windows). With h at 49 and 170 degrees the model locks again 1,795 and 2,563 slots after a ``force_relock``.
+A field sync that arrives before that is refused, so a relock after a lock drop in referenced mode can come one field
+later than in direct mode. A later fade of the new acquisition branch hands the acquisition back in the same way, with h from
 the returned antenna's record.
 
 h is the new branch's frame record (see Frame records), or without a record in service the direction of Q at the
@@ -395,8 +399,9 @@ bits:
 which have the scale of direct mode for an h of magnitude 128, where e = Pim >> A, l = Pre >> (A + 1), v_i0 = c_i0 and v_i1 = c_i1. e and l
 go to R, F, E and L and l to the field-sync detector. The view v is what the segment-sync monitor, the field-sync
 detector, the timing loop and the pairing detector take as the acquisition branch's real parts. The loop holds the
-new branch's pilot along h, so the NCO holds it in the frame of its taps in service for as long as the lock holds. The faded antenna's reference Q holds while it is flagged, and
-when it returns at another phase Q follows it there while the loop stays on the new branch.
+new branch's pilot along h, so the NCO holds it in the frame of its taps in service for as long as the lock holds.
+The faded antenna's reference Q holds while it is flagged and is loaded from its pilot average when it returns, at
+whatever phase, while the loop stays on the new branch.
 
 The field-sync detector is not restarted at a handover. The new branch's pilot lies along h, so in the view its
 segment syncs and PN511 have the sign and scale that the old branch's had, at the sync offset. A few wrong chips
@@ -501,13 +506,28 @@ with one relock unless stated.
      - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
    * - ``overlap``
      - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
-     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,171, lock
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,132, lock
        held
+   * - ``turn_pending``
+     - as ``turned``, B out for two segments from symbol 700 of segment 12, after the freeze of segment 12 and
+       before its swap
+     - handover back to A at slot 13,298 with two quarter turns and ``frame_turned``, and the records in service
+       before the freeze of segment 16 those at the turn, although the check's swap of segment 14 comes after it
+   * - ``flagged_freeze``
+     - A out for four segments from symbol 300 of segment 9, across the freeze of segment 12, back at its phase, B
+       out for two segments from symbol 400 of segment 15
+     - handover back to A at slot 15,478 with h at A's record (128, 0) kept through the freeze of segment 12, no turn
+   * - ``soon_b``
+     - as ``turned`` with A back at 170 degrees and B out for two segments from symbol 549 of segment 11
+     - A's flag cleared at slot 12,096, handover back to A at 12,302 with two quarter turns, carrier lock kept
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one and with
 a fade flag set or none for 640 slots, its swap at the end of the 32nd slot after the second boundary) and the
 check's delays from the first swap, and writes them for the bench, which drives the same strobes in cycle 11.
+Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
+of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
+is flagged (``flagged_freeze``) and Q trusted only 255 slots after a flag (``soon_b``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
@@ -521,7 +541,8 @@ Each branch has a frame record m, two 11-bit parts at a scale of 128, that maps 
 L in the frame of its taps in service. L is the acquisition branch's reference level m(Rre >> 8) + m(Rim >> 8) at
 the last accepted freeze in direct mode. At each accepted freeze (``freeze_accepted`` of the weight generator) the
 pending record of the acquisition branch is the loop's target, (128, 0) in direct mode and h in referenced mode, and
-the pending record of the other branch is
+the pending record of the other branch is the one in service while that branch is flagged or Q is not yet trusted
+(see below), and otherwise
 
 .. code-block:: text
 
@@ -531,7 +552,8 @@ the pending record of the other branch is
 where h_Q is the direction of Q from the vectoring below, x its final real part (1.64676 times the cut |Q|) and cut
 its cut. G is the gain L / |Q >> 8| in Q3.8, at least 1 so that a branch above the frame level keeps its own level,
 and below 8. At the swap of that estimate (``estimate_swapped``, not a window move) both pending records go in
-service. A handover sets h to the new branch's record in service, or, if no swap has come since the lock, to the
+service. When the other branch's record is kept and no records are in service yet, the swap puts none in service. A
+handover sets h to the new branch's record in service, or, if no swap has come since the lock, to the
 direction of Q. The loop then holds the new branch's pilot where its taps expect it and at the old branch's level, so
 the monitor, the field-sync detector's slicing level and the loop gains see the old level. A lock drop discards the
 records.
@@ -545,25 +567,37 @@ angle that the vectoring sums, 512 for a folded Q and then minus or plus the rou
 turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot, also when the lock drops in it, the NCO
 phase gains k 2^30, and the four pilot averages and both references are multiplied by (-j)^k, which swaps and
 negates parts, so that the loop goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
-averages once. Q gives the angle only once it has followed the other branch for 255 slots since the last handover
-at a fade, because that handover leaves it with the new acquisition branch's reference; without that,
-or without a record, k is 0.
+averages once. Q gives the angle only once it is trusted, and without a trusted Q or without a record k is 0.
+
+Q is trusted once it has followed the other branch for 32 slots since either branch was last flagged. A fade's
+handover leaves Q with the new acquisition branch's reference, and the load from the returned antenna's pilot
+average replaces it. The 16-slot average at the load carries the noise of data, which decays with Q's own averaging.
+Over returns at 90 and 170 degrees with four seeds at 24 and 30 dB, the angle of Q 32 slots after the load lay within
+28 degrees of its settled value, so the turn picks the nearest quarter turn.
+
+A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
+with the fade flags of the next slot. The weight generator then drops the re-estimation in progress, so the next field
+sync estimates in the turned frame.
 
 At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
-other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). The branch,
+other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels
+are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude depending on the angle, so the hand
+back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees and Q on an axis). The branch,
 the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
 sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, so
 the NCO does not turn.
 
 In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
 records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
-pending record and L are taken. The other branch's pending record comes from an engine: the vectoring loads Q in cycle
-6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve cycles (the
+pending record and L are taken, with the other branch's record in service when it is kept. Otherwise the other branch's
+pending record comes from an engine: the vectoring loads Q in cycle 6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve cycles (the
 first only tests for a quotient of 2,048 or more, and the last registers the limited gain), and one 8 x 11 bit
 multiplier forms the two parts in the three cycles after it, so the pending record is complete within two slots, long
 before its swap. The turn k is registered in cycle 4 of the handover slot from the vectoring's angle, the averages for
 the next slot's error are taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top
-two phase bits in cycle 11, when the averages and references turn as well.
+two phase bits in cycle 11, when the averages and references turn as well and the pending records are voided. The
+return of the other branch is registered with the flags in cycle 0, and Q's parts load in cycles 3 and 4 from the
+averages' leaks in place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
 
 Sync offset
 ~~~~~~~~~~~
@@ -815,8 +849,8 @@ Model
 ``FrontEnd(config)`` takes the configuration dictionary (keys without the ``cfg_`` prefix, defaults as in the table
 above). ``slots(branch_a, branch_b, force_relock=())`` takes the two branches' samples from the first accepted one, each
 an (I, Q) pair or a complex number with integer parts, and yields for every slot the outputs that the registers present
-in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip`` and the fade flags ``faded_a`` and
-``faded_b`` of that slot. A slot number in
+in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip``, the fade flags ``faded_a`` and
+``faded_b`` and ``frame_turned`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
 generator's ``accept``, ``swap``, ``delay_a`` and ``delay_b`` of the slot before, which ``model/chip.py`` sets from
 ``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
@@ -964,6 +998,11 @@ Ports
      - out
      - 2
      - quarter turns of the NCO phase in cycle 11 of a handover slot, 0 otherwise
+   * - ``frame_turned``
+     - out
+     - 1
+     - to the weight generator, high through the slot after a handover that turned the NCO, changes at the end of
+       cycle 0 with ``faded_a`` and ``faded_b``
    * - ``pairing_slip``
      - out
      - 1
