@@ -121,6 +121,7 @@ module pilot_loop (
   logic               faded_next;
   logic               other_faded_next;
   logic               returned;
+  logic               other_faded_before;
   logic               swap;
   logic               own_update;
   logic               reference_update;
@@ -284,19 +285,21 @@ module pilot_loop (
   end
 
   // The average itself is taken along with its leak, since it does not change before its update in the next cycle.
+  // Outside cycles 6 to 9 they load in every cycle, of which only cycles 0 to 3 are used, so that the slot's first
+  // cycle needs no decode of the slot counter in front of the shifter.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       leak <= '0;
       average_base <= '0;
       pair_sum <= '0;
-    end else if ((slot_active && slot_cycle == 4'd0) || cycle_1 || cycle_2 || cycle_3) begin
-      leak <= leak_source >>> pilot_shift;
-      average_base <= leak_source;
-      pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end else if (frame_6 || frame_9) begin
       leak <= (handing ? 18'(turned_real(19'(other_real), 19'(other_imag), turns)) : pilot_real) >>> pilot_shift;
     end else if (frame_7 || frame_8) begin
       leak <= (handing ? 18'(turned_imag(19'(other_real), 19'(other_imag), turns)) : pilot_imag) >>> pilot_shift;
+    end else begin
+      leak <= leak_source >>> pilot_shift;
+      average_base <= leak_source;
+      pair_sum <= 11'($signed(pair_first)) + 11'($signed(pair_second));
     end
   end
 
@@ -548,19 +551,28 @@ module pilot_loop (
     if (!reset_n) begin
       faded <= 1'b0;
       other_faded <= 1'b0;
-      returned <= 1'b0;
       faded_a <= 1'b0;
       faded_b <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd0) begin
       faded <= faded_next;
       other_faded <= other_faded_next;
-      returned <= segment_locked & other_faded & ~other_faded_next;
       faded_a <= branch ? other_faded_next : faded_next;
       faded_b <= branch ? faded_next : other_faded_next;
     end
   end
 
   assign fade_guard = fade_count >= 10'd16;
+
+  // the other branch's flag of the slot before, kept from the slot's end off the cycle-0 decode
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      other_faded_before <= 1'b0;
+    end else if (slot_ending) begin
+      other_faded_before <= other_faded;
+    end
+  end
+
+  assign returned = segment_locked & other_faded_before & ~other_faded;
 
   // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops, the loop
   // leaves h for the real axis and the carrier lock restarts, as at a change while unlocked.
@@ -858,11 +870,11 @@ module pilot_loop (
   assign turn_now = turns;
   assign phase_turn = turn_now;
 
-  // the turn goes to the weight generator with the fade flags of the next slot
+  // the turn goes to the weight generator through the next slot, as the tags do
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_turned <= 1'b0;
-    end else if (slot_active && slot_cycle == 4'd0) begin
+    end else if (slot_ending) begin
       frame_turned <= turns != 2'd0;
     end
   end
