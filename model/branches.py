@@ -36,7 +36,8 @@ COUNT_LIMIT = 255
 EARLIEST_BOUNDARY = 2
 
 # A freeze is refused until the store's 640 pairs all come after the last slot with a fade flag, so no estimate spans
-# the end of a fade. While a flag is set the freeze is taken, with the old gain of the kept branch.
+# the end of a fade. While one flag is set the freeze is taken, with the old gain of the kept branch, and the flagged
+# branch keeps everything in service. With both flags set it is refused.
 QUIET_SLOTS = 640
 
 # the clear sequence after rst_n runs before the host can write the window lead, so it uses the reset value
@@ -178,13 +179,16 @@ def faded_rescale(value, factor):
 
 
 def reestimate(c_a, c_b, noise_a, noise_b, taps_a, taps_b, config, offsets=(0, 0), served=(0, 0), faded=(0, 0),
-               factors=(FACTOR_UNIT, FACTOR_UNIT)):
+               factors=(FACTOR_UNIT, FACTOR_UNIT), absent=(0, 0)):
     # new taps of both branches in the windows at offsets, and ff_rescale from the taps in service, whose windows
     # are at the offsets served. While one branch was faded at the freeze, the combiner passes the other alone,
-    # scaled by its factor, so the old gain is that branch's times its factor.
+    # scaled by its factor, so the old gain is that branch's times its factor. A branch absent at the freeze counts
+    # with a window energy of 0, so the other one alone carries the combined gain.
     window_a = window(c_a, window_start(config, offsets[0]))
     window_b = window(c_b, window_start(config, offsets[1]))
-    (scale_a, scale_b), new_factors = branch_scales(window_a, window_b, noise_a, noise_b)
+    silent = [(0, 0)] * TAPS
+    (scale_a, scale_b), new_factors = branch_scales(silent if absent[0] else window_a,
+                                                    silent if absent[1] else window_b, noise_a, noise_b)
     weights_a = branch_weights(window_a, *scale_a)
     weights_b = branch_weights(window_b, *scale_b)
     gains = (old_gain(taps_a, window(c_a, window_start(config, served[0]))),
@@ -285,6 +289,8 @@ class Branches:
         self.factors = (FACTOR_UNIT, FACTOR_UNIT)
         self.pending_factors = (FACTOR_UNIT, FACTOR_UNIT)
         self.freeze_faded = (0, 0)
+        # branches flagged at the accepted freeze, which keep window, delay, factor and taps in service
+        self.freeze_absent = (0, 0)
         self.estimate = None
 
         # registers between the stages
@@ -376,7 +382,8 @@ class Branches:
         # each filter changes bank at its own point after the boundary
         if self.switch is not None:
             for branch in range(2):
-                if not self.switch["done"][branch] and locked and index == self.switch["points"][branch]:
+                if (not self.switch["done"][branch] and not self.freeze_absent[branch] and locked
+                        and index == self.switch["points"][branch]):
                     self.filters[branch].swap()
                     self.switch["done"][branch] = True
 
@@ -391,10 +398,12 @@ class Branches:
 
         # correlator stores take the pair in cycle 11
         faded = slot["faded_a"] or slot["faded_b"]
-        freeze_open = faded or self.quiet_slots == QUIET_SLOTS
+        both = slot["faded_a"] and slot["faded_b"]
+        freeze_open = not both and (faded or self.quiet_slots == QUIET_SLOTS)
         accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
             self.freeze_faded = passed
+            self.freeze_absent = (slot["faded_a"], slot["faded_b"])
             self.move = None
             self.move_ready = False
             self.reestimation()
@@ -419,7 +428,8 @@ class Branches:
             if self.switch["count"] == SWITCH_SLOTS:
                 self.offsets = self.switch["offsets"]
                 self.delays = self.switch["delays"]
-                self.factors = self.switch["factors"]
+                self.factors = tuple(kept if gone else new for kept, new, gone in
+                                     zip(self.factors, self.switch["factors"], self.freeze_absent))
                 self.swapped = 1
                 release = not self.switch["move"]
                 self.switch = None
@@ -474,9 +484,10 @@ class Branches:
         c_a, c_b, noise_a, noise_b, config = self.estimate
         weights_a, weights_b, ff_rescale, self.pending_factors = reestimate(
             c_a, c_b, noise_a, noise_b, self.filter_a.taps(), self.filter_b.taps(), config, offsets, self.offsets,
-            self.freeze_faded, self.factors)
-        self.filter_a.load_idle(weights_a)
-        self.filter_b.load_idle(weights_b)
+            self.freeze_faded, self.factors, self.freeze_absent)
+        for branch, weights in enumerate((weights_a, weights_b)):
+            if not self.freeze_absent[branch]:
+                self.filters[branch].load_idle(weights)
         return ff_rescale
 
     def reestimation(self):
@@ -487,15 +498,18 @@ class Branches:
         # differ, which the estimate does not depend on.
         c_a, c_b, noise_a, noise_b, found, config = self.estimates_at_freeze()
         self.estimate = (c_a, c_b, noise_a, noise_b, config)
+        # an absent branch's offset found on noise is never used
+        absent = self.freeze_absent
         if self.free:
             # after a reset or a relock the equalizer starts again at this swap, so the windows go where they are found
-            self.target = found
+            self.target = tuple(old if gone else new for new, old, gone in zip(found, self.offsets, absent))
             self.move = None
         else:
             # otherwise the new estimate enters service in the windows in service, and a window that has to move
             # follows at the next field-sync segment
             self.target = self.offsets
-            moved = tuple(new if abs(new - old) > MOVE_TOLERANCE else old for new, old in zip(found, self.offsets))
+            moved = tuple(new if abs(new - old) > MOVE_TOLERANCE and not gone else old
+                          for new, old, gone in zip(found, self.offsets, absent))
             self.move = moved if moved != self.offsets else None
         self.free = False
         self.ff_rescale = self.load(self.target)

@@ -154,6 +154,8 @@ module weight_generator (
   logic        passed_b;
   logic        freeze_faded_a;
   logic        freeze_faded_b;
+  logic        absent_a;
+  logic        absent_b;
   logic        freeze_single;
   logic        old_gain_kept;
   logic [9:0]  factor_kept;
@@ -173,12 +175,10 @@ module weight_generator (
   logic [7:0]  offset_step_b;
   logic        moves_a;
   logic        moves_b;
-  logic [5:0]  delay_new_a;
-  logic [5:0]  delay_new_b;
+  logic        move_kept_a;
+  logic        move_kept_b;
   logic [5:0]  delay_target_a;
   logic [5:0]  delay_target_b;
-  logic [5:0]  delay_move_a;
-  logic [5:0]  delay_move_b;
   logic        commit;
   logic        committed;
   logic        switch_move;
@@ -308,8 +308,8 @@ module weight_generator (
   // the start of a field-sync segment. Each filter then swaps where its own index reaches its point.
   assign commit = slot_first && boundary && (state == SWAP) && !committed &&
     (second ? field_sync_segment : (next_boundary >= {2'b0, target_boundary}));
-  assign tap_swap_request_a = commit || (committed && !switched_a);
-  assign tap_swap_request_b = commit || (committed && !switched_b);
+  assign tap_swap_request_a = (commit || (committed && !switched_a)) && !absent_a;
+  assign tap_swap_request_b = (commit || (committed && !switched_b)) && !absent_b;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -368,8 +368,12 @@ module weight_generator (
         offset_service_b <= target_b;
         delay_a <= delay_target_a;
         delay_b <= delay_target_b;
-        factor_a <= factor_new_a;
-        factor_b <= factor_new_b;
+        if (!absent_a) begin
+          factor_a <= factor_new_a;
+        end
+        if (!absent_b) begin
+          factor_b <= factor_new_b;
+        end
       end else if (committed && slot_end) begin
         switch_count <= switch_count + 6'd1;
       end
@@ -591,7 +595,7 @@ module weight_generator (
         WRITE: begin
           write_a_done <= write_a_done || tap_write_ready_a;
           write_b_done <= write_b_done || tap_write_ready_b;
-          if ((write_a_done || tap_write_ready_a) && (write_b_done || tap_write_ready_b)) begin
+          if ((write_a_done || tap_write_ready_a || absent_a) && (write_b_done || tap_write_ready_b || absent_b)) begin
             word <= word + 4'd1;
             state <= (word == 4'd11) ? SWAP : WEIGHT;
           end
@@ -622,6 +626,8 @@ module weight_generator (
     ($signed(offset_step_a) < -$signed(MOVE_TOLERANCE));
   assign moves_b = ($signed(offset_step_b) > $signed(MOVE_TOLERANCE)) ||
     ($signed(offset_step_b) < -$signed(MOVE_TOLERANCE));
+  assign move_kept_a = moves_a && !absent_a;
+  assign move_kept_b = moves_b && !absent_b;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -643,16 +649,17 @@ module weight_generator (
         free_run <= free;
         second <= 1'b0;
       end else if (state == WAIT && ready_a_seen && ready_b_seen && !second) begin
+        // an absent branch's offset, found on noise, is never used
         if (free_run) begin
-          target_a <= window_offset_a;
-          target_b <= window_offset_b;
+          target_a <= absent_a ? offset_service_a : window_offset_a;
+          target_b <= absent_b ? offset_service_b : window_offset_b;
           move_pending <= 1'b0;
         end else begin
           target_a <= offset_service_a;
           target_b <= offset_service_b;
-          move_a <= moves_a ? window_offset_a : offset_service_a;
-          move_b <= moves_b ? window_offset_b : offset_service_b;
-          move_pending <= moves_a || moves_b;
+          move_a <= move_kept_a ? window_offset_a : offset_service_a;
+          move_b <= move_kept_b ? window_offset_b : offset_service_b;
+          move_pending <= move_kept_a || move_kept_b;
         end
       end else if (state == SWAP && switch_end) begin
         second <= !second && move_pending;
@@ -662,9 +669,9 @@ module weight_generator (
     end
   end
 
-  // tap writes of both branches, each in its own filter's first ready cycle
-  assign tap_write_valid_a = (state == WRITE) && !write_a_done;
-  assign tap_write_valid_b = (state == WRITE) && !write_b_done;
+  // tap writes of both branches, each in its own filter's first ready cycle, none for an absent branch
+  assign tap_write_valid_a = (state == WRITE) && !write_a_done && !absent_a;
+  assign tap_write_valid_b = (state == WRITE) && !write_b_done && !absent_b;
   assign tap_write_address_a = {!tap_bank_active_a, 1'b0, word};
   assign tap_write_address_b = {!tap_bank_active_b, 1'b0, word};
   assign tap_write_data_a = word_a;
@@ -826,7 +833,7 @@ module weight_generator (
           accumulate = 1'b1;
           clear = 1'b1;
         end else if (step >= 4'd9 && step <= 4'd12) begin
-          accumulate = 1'b1;
+          accumulate = !(branch_a ? absent_a : absent_b);
           add_product = 1'b1;
         end
       end
@@ -977,12 +984,13 @@ module weight_generator (
   // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
   // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
   // registered in cycle 10 for the correlators across the die.
+  // no freeze is taken with both flags set
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       quiet_count <= QUIET_SLOTS;
       freeze_open <= 1'b1;
     end else if (slot_active && slot_cycle == 4'd10) begin
-      freeze_open <= faded_a | faded_b | (quiet_count == QUIET_SLOTS);
+      freeze_open <= !(faded_a && faded_b) && (faded_a || faded_b || quiet_count == QUIET_SLOTS);
     end else if (slot_end) begin
       if (faded_a || faded_b) begin
         quiet_count <= '0;
@@ -1023,13 +1031,19 @@ module weight_generator (
 
   // While one branch was left out at the freeze, the combiner passes the other alone, scaled by its factor, so the
   // old gain is taken from that branch only and the rescale is multiplied by its factor.
+  // A branch flagged at the freeze is absent from its estimate. It keeps its window, delay, factor and taps in
+  // service, and its window energy counts as 0, so the other branch alone carries the combined gain.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       freeze_faded_a <= 1'b0;
       freeze_faded_b <= 1'b0;
+      absent_a <= 1'b0;
+      absent_b <= 1'b0;
     end else if (accept) begin
       freeze_faded_a <= passed_a;
       freeze_faded_b <= passed_b;
+      absent_a <= faded_a;
+      absent_b <= faded_b;
     end
   end
 

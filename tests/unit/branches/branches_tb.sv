@@ -10,7 +10,7 @@ module branches_tb;
   logic        reset_n = 1'b0;
 
   logic [104:0] slot_vectors [MAX_SLOTS];
-  logic [42:0]  expected [MAX_SLOTS];
+  logic [44:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
   logic [47:0]  noise [MAX_ESTIMATES];
@@ -415,7 +415,7 @@ module branches_tb;
   end
 
   // the combiner's output during a slot is the model's result of the slot before
-  logic [42:0] model_word;
+  logic [44:0] model_word;
 
   always @(negedge clock) begin
     if (slot_start && current_slot >= 1) begin
@@ -434,6 +434,13 @@ module branches_tb;
                    model_word[19], model_word[18], model_word[17]);
         end
       end
+      if ({tap_bank_active_a, tap_bank_active_b} != model_word[44:43]) begin
+        errors = errors + 1;
+        if (errors < 10) begin
+          $display("ERROR slot %0d: banks %b%b, model %b", current_slot, tap_bank_active_a, tap_bank_active_b,
+                   model_word[44:43]);
+        end
+      end
       if (reestimation_busy != model_word[16]) begin
         errors = errors + 1;
         if (errors < 10) begin
@@ -444,7 +451,7 @@ module branches_tb;
         swaps_seen = swaps_seen + 1;
         $display("swap seen at slot %0d, ff_rescale %0d (model %0d), bank %b", current_slot, ff_rescale,
                  model_word[15:0], tap_bank_active_a);
-        if (ff_rescale != model_word[15:0] || tap_bank_active_a != tap_bank_active_b) begin
+        if (ff_rescale != model_word[15:0]) begin
           errors = errors + 1;
           $display("ERROR slot %0d: ff_rescale %0d, model %0d", current_slot, ff_rescale, model_word[15:0]);
         end

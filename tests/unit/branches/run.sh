@@ -58,35 +58,23 @@ for vectors in even_window odd_window; do
   run "$vectors" "$vectors" PASS
 done
 run even_window_corrupt even_window FAIL +corrupt
-if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_early_refill" early_refill; then
-  run even_window_early_refill even_window_early_refill FAIL
-else
-  echo "FAIL even_window_early_refill: vectors not made"
-  failed=$((failed + 1))
-fi
 
-if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_swapped_fade" swapped_fade; then
-  run even_window_swapped_fade even_window_swapped_fade FAIL
-else
-  echo "FAIL even_window_swapped_fade: vectors not made"
-  failed=$((failed + 1))
-fi
-
-if "$python" tests/unit/branches/make_vectors.py even_window "$build/even_window_no_quiet" no_quiet; then
-  run even_window_no_quiet even_window_no_quiet FAIL
-else
-  echo "FAIL even_window_no_quiet: vectors not made"
-  failed=$((failed + 1))
-fi
-
-for vectors in even_window odd_window; do
-  if "$python" tests/unit/branches/make_vectors.py $vectors "$build/${vectors}_no_hold" no_hold; then
-    run ${vectors}_no_hold ${vectors}_no_hold FAIL
+# planted VECTORS PLANT: the vectors of a model with the fault PLANT, which the RTL must not match
+planted() {
+  if "$python" tests/unit/branches/make_vectors.py "$1" "$build/$1_$2" "$2"; then
+    run "$1_$2" "$1_$2" FAIL
   else
-    echo "FAIL ${vectors}_no_hold: vectors not made"
+    echo "FAIL $1_$2: vectors not made"
     failed=$((failed + 1))
   fi
-done
+}
+
+planted even_window early_refill
+planted even_window swapped_fade
+planted even_window no_quiet
+planted even_window no_hold
+planted odd_window no_hold
+planted even_window no_absent
 
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
