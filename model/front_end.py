@@ -104,10 +104,6 @@ ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
 REFERENCE_SETTLED = 32
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
-# A handover moves the offset by the difference of the branch delays only up to OFFSET_STEP symbols, since a larger
-# one comes from a window placed on a faded branch's noise. In referenced mode a field sync within OFFSET_STEP of
-# its expected symbol is consistent and sets the offset.
-OFFSET_STEP = 3
 DELAY_CENTRE = 16
 
 
@@ -524,10 +520,9 @@ class FrontEnd:
         # position.
         predicted = presented["field_sync_segment"]
         pn_end = PN_END_SYMBOL + self.offset
-        tolerance = OFFSET_STEP if self.referenced else 0
-        consistent = (locked and presented["segment_locked"] and abs(index - pn_end) <= tolerance and
+        consistent = (locked and presented["segment_locked"] and index == pn_end and
                       (predicted or not self.field_locked))
-        overdue = predicted and not self.field_seen and index > pn_end + tolerance
+        overdue = predicted and not self.field_seen and index > pn_end
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
@@ -540,9 +535,7 @@ class FrontEnd:
             self.candidate_segment = self.field_counter
         if accepted:
             self.candidate_valid = 0
-            if consistent:
-                self.offset = index - PN_END_SYMBOL
-            else:
+            if not consistent:
                 relock = 1
                 self.offset = 0
                 self.relock_count = min(self.relock_count + 1, 255)
@@ -598,7 +591,8 @@ class FrontEnd:
         # When the lock drops, the frame of h is given up and the loop turns the pilot to the real axis, so the
         # carrier lock restarts.
         # A handover also moves the monitor's sync position by the new branch's offset from the old one, which the
-        # combiner's delays give, and restarts the monitor. After a fade both references start from the other
+        # combiner's delays give, and restarts the monitor. A flagged branch keeps its window and delay at a freeze,
+        # so the delays are those of the paths. After a fade both references start from the other
         # branch's, so that the faded branch is tested against the level that declared its fade.
         handover = faded or hand_back
         leaving = (bool(self.referenced) or bool(handover)) and not self.locked
@@ -612,9 +606,7 @@ class FrontEnd:
             self.carrier_windows = 0
         if handover and self.locked:
             delays = (events["delay_a"], events["delay_b"])
-            step = delays[self.branch ^ 1] - delays[self.branch]
-            if abs(step) <= OFFSET_STEP:
-                self.offset += step
+            self.offset += delays[self.branch ^ 1] - delays[self.branch]
             self.segment_fresh = 1
             self.low_segments = 0
         if faded:

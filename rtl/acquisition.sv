@@ -59,7 +59,6 @@ module acquisition (
   logic [9:0]         view_i0;
   logic [9:0]         view_i1;
   logic signed [6:0]  sync_offset;
-  logic               referenced;
 
   pilot_loop carrier_loop (
     .clock              (clock),
@@ -91,7 +90,6 @@ module acquisition (
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
     .handover           (handover),
-    .referenced         (referenced),
     .phase_turn         (phase_turn),
     .frame_turned       (frame_turned),
     .faded_a            (faded_a),
@@ -156,7 +154,6 @@ module acquisition (
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
     .handover               (handover),
-    .referenced             (referenced),
     .branch                 (acquisition_branch),
     .delay_a                (delay_a),
     .delay_b                (delay_b),

@@ -28,7 +28,6 @@ module pilot_loop (
   output logic               carrier_locked,
   output logic               other_stronger,
   output logic               handover,
-  output logic               referenced,
   output logic [1:0]         phase_turn,
   output logic               frame_turned,
   output logic               faded_a,
@@ -118,6 +117,7 @@ module pilot_loop (
   logic [6:0]         other_count_next;
   logic               faded;
   logic               other_faded;
+  logic               referenced;
   logic               faded_next;
   logic               other_faded_next;
   logic               returned;

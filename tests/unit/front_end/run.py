@@ -538,6 +538,11 @@ def checks():
     weak_b = other_path(0, 0.3)
     late_b = other_path(4, 0.8)
     early_b = other_path(-4, 0.8)
+    later_b = other_path(8, 0.8)
+    earlier_b = other_path(-8, 0.8)
+
+    # the sampling jumps back by 4 samples in referenced mode, before the first field sync after the handover
+    shifted = dataclasses.replace(turned, jumps=((2 * (first_sync + 11 * SEGMENT_SYMBOLS + 100), -4),))
 
     def ramp(segment, symbol, length, back=None):
         begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
@@ -593,6 +598,9 @@ def checks():
         Check("weak_b", weak_b, {"field_segments": 4}, expect=handed_back(14)),
         Check("late_b", late_b, {"field_segments": 4}, delays=(16, 14), expect=held_handover),
         Check("early_b", early_b, {"field_segments": 4}, delays=(16, 18), expect=held_handover),
+        Check("later_b", later_b, {"field_segments": 4}, delays=(16, 12), expect=held_handover),
+        Check("earlier_b", earlier_b, {"field_segments": 4}, delays=(16, 20), expect=held_handover),
+        Check("shifted", shifted, {"field_segments": 4}, expect=relock_segments([0, 12])),
         Check("slow_lost", slow_lost, {"field_segments": 4}, expect=held_handover),
         Check("slow_fade", slow_fade, {"field_segments": 4},
               expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
