@@ -498,6 +498,13 @@ with one relock unless stated.
    * - ``late_b``, ``early_b``
      - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (delays 16 and 14, 16 and 18)
      - handover at slot 10,405, lock held with one relock
+   * - ``later_b``, ``earlier_b``
+     - the same with B's path 4 symbols after or before A's (delays 16 and 12, 16 and 20)
+     - handover at slot 10,403 or 10,405, lock held with one relock
+   * - ``shifted``
+     - as ``turned`` with A back at its phase and the sampling 4 samples back at symbol 100 of segment 11, after the
+       handover
+     - relock at the field sync of segment 12
    * - ``slow_lost``
      - A fading out over 10,000 symbols from symbol 300 of segment 9, 36 dB
      - handover at slot 19,103, lock held
@@ -576,7 +583,7 @@ Over returns at 90 and 170 degrees with four seeds at 24 and 30 dB, the angle of
 28 degrees of its settled value, so the turn picks the nearest quarter turn.
 
 A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
-with the fade flags of the next slot. The weight generator then drops the re-estimation in progress, so the next field
+through the next slot. The weight generator then drops the re-estimation in progress, so the next field
 sync estimates in the turned frame.
 
 At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
@@ -596,20 +603,22 @@ multiplier forms the two parts in the three cycles after it, so the pending reco
 before its swap. The turn k is registered in cycle 4 of the handover slot from the vectoring's angle, the averages for
 the next slot's error are taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top
 two phase bits in cycle 11, when the averages and references turn as well and the pending records are voided. The
-return of the other branch is registered with the flags in cycle 0, and Q's parts load in cycles 3 and 4 from the
-averages' leaks in place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
+other branch's flag is kept from cycle 11 for the next slot, whose change from set to clear loads Q's parts in cycles
+3 and 4 from the averages' leaks in place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
 
 Sync offset
 ~~~~~~~~~~~
 
 The tag timing stays with the branch that set it. After a handover the new acquisition branch's path lies d symbols
 after the tag's, with d moved at each handover by D_old - D_new, the old and new acquisition branch's delays in
-service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), when that
-difference is within 3 symbols. A larger difference comes from a window placed on a faded branch's noise and is
-ignored. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832. The consistency test of a field
-sync expects i = 514 + d, and in referenced mode takes any i within 3 of it and sets d = i - 514, so every field sync
-measures d again. A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and direct
-mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2.
+service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), over their whole
+range. The weight generator keeps a flagged branch's window and delay at a freeze, so no delay comes from a faded
+branch's noise. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832, and a consistent field
+sync lies at i = 514 + d exactly, so a field sync anywhere else after a real change of timing relocks as in direct
+mode (see Lock and tag). A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and
+direct mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2. Over paths of B from
+4 symbols before to 4 symbols after A's, in half-symbol steps, every handover in the chip model kept the lock with
+d from the delays.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -736,7 +745,7 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
    ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
    ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
-   i is 514 + d (any i within 3 of it in referenced mode, see Sync offset), and the current pair's segment is
+   i is 514 + d (see Sync offset), and the current pair's segment is
    predicted or the field lock is off. A valid field sync that is not
    consistent replaces the timing only when one of these holds:
 
@@ -1002,7 +1011,7 @@ Ports
      - out
      - 1
      - to the weight generator, high through the slot after a handover that turned the NCO, changes at the end of
-       cycle 0 with ``faded_a`` and ``faded_b``
+       cycle 11 with the tag
    * - ``pairing_slip``
      - out
      - 1
