@@ -40,6 +40,9 @@ EARLIEST_BOUNDARY = 2
 # branch keeps everything in service. With both flags set it is refused.
 QUIET_SLOTS = 640
 
+# a swap point has 6 bits
+POINT_MASK = 63
+
 # the clear sequence after rst_n runs before the host can write the window lead, so it uses the reset value
 RESET_WINDOW_LEAD = 8
 
@@ -291,6 +294,8 @@ class Branches:
         self.freeze_faded = (0, 0)
         # branches flagged at the accepted freeze, which keep window, delay, factor and taps in service
         self.freeze_absent = (0, 0)
+        # swap points of filters that go back to the bank in service after a cancelled switch
+        self.revert = [None, None]
         self.estimate = None
 
         # registers between the stages
@@ -361,7 +366,12 @@ class Branches:
 
         # swap committed at cycle 0 of a boundary slot: new estimate at the configured boundary, a window move at
         # the start of a field-sync segment
-        if boundary and self.switch is None:
+        for branch in range(2):
+            if self.revert[branch] is not None and locked and index == self.revert[branch]:
+                self.filters[branch].swap()
+                self.revert[branch] = None
+
+        if boundary and self.switch is None and self.revert == [None, None]:
             if self.busy and self.pending:
                 number = min(self.boundaries + 1, BOUNDARY_LIMIT)
                 if self.in_time(number):
@@ -396,10 +406,11 @@ class Branches:
         passed = (int(bool(slot["faded_a"] or (hold_b and not slot["faded_b"]))),
                   int(bool(slot["faded_b"] or (hold_a and not slot["faded_a"]))))
 
-        # correlator stores take the pair in cycle 11
+        # correlator stores take the pair in cycle 11, and no freeze is taken in the slot of a turn of the NCO
+        turned = slot.get("frame_turned", 0)
         faded = slot["faded_a"] or slot["faded_b"]
         both = slot["faded_a"] and slot["faded_b"]
-        freeze_open = not both and (faded or self.quiet_slots == QUIET_SLOTS)
+        freeze_open = not turned and not both and (faded or self.quiet_slots == QUIET_SLOTS)
         accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
             self.freeze_faded = passed
@@ -418,9 +429,22 @@ class Branches:
         }
         outputs.update(self.tags[tag_delay(self.config["window_lead"]) - 1])
 
+        # A turn of the NCO cancels a running re-estimation, whose estimate is in the frame before the turn. Filters
+        # that have changed bank in its switch go back in the next slot.
+        cancel = turned and self.busy
+        if cancel:
+            self.pending = False
+            self.move = None
+            self.move_ready = False
+            if self.switch is not None and not self.switch["move"]:
+                for branch in range(2):
+                    if self.switch["done"][branch]:
+                        self.revert[branch] = ((index & POINT_MASK) + 1) & POINT_MASK
+                self.switch = None
+
         # busy, boundary count, switch and relock change at the end of the slot
-        if freeze and not accepted:
-            self.skipped_field_syncs = min(self.skipped_field_syncs + 1, COUNT_LIMIT)
+        skipped = int(bool(freeze and not accepted)) + int(bool(cancel))
+        self.skipped_field_syncs = min(self.skipped_field_syncs + skipped, COUNT_LIMIT)
         self.quiet_slots = 0 if faded else min(self.quiet_slots + 1, QUIET_SLOTS)
         release = False
         self.swapped = 0
@@ -449,7 +473,7 @@ class Branches:
             self.hold_estimated = 1
         self.accepted = int(bool(accepted))
         self.estimate_swapped = int(bool(release))
-        if release:
+        if release or cancel:
             self.busy = 0
         elif self.busy and boundary:
             self.boundaries = min(self.boundaries + 1, BOUNDARY_LIMIT)

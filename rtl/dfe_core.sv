@@ -569,6 +569,7 @@ module dfe_core #(
     .faded_a             (faded_a),
     .faded_b             (faded_b),
     .acquisition_branch  (acquisition_branch),
+    .frame_turned        (1'b0),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),

@@ -13,6 +13,7 @@ module weight_generator (
   input  logic        faded_a,
   input  logic        faded_b,
   input  logic        acquisition_branch,
+  input  logic        frame_turned,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -125,6 +126,12 @@ module weight_generator (
   logic        slot_end;
   logic        boundary;
   logic        accept;
+  logic        turned;
+  logic        cancel;
+  logic        revert;
+  logic        revert_a;
+  logic        revert_b;
+  logic [1:0]  skipped;
   logic [10:0] refill_count;
   logic [2:0]  boundaries;
   logic [1:0]  target_boundary;
@@ -269,7 +276,13 @@ module weight_generator (
   assign boundary = segment_locked && (symbol_index == 10'd0);
   // the correlators take a freeze only once their stores have refilled, and the two rules must agree
   assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
-  assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
+
+  // A turn of the NCO cancels a running re-estimation, whose estimate is in the frame before the turn. A switch of
+  // that estimate is undone: the filters that have changed bank go back in the next slot.
+  assign cancel = slot_end && turned && reestimation_busy;
+  assign revert = cancel && committed && !switch_move;
+  assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS) && !revert;
+  assign skipped = 2'(store_freeze && !accept) + 2'(cancel);
 
   // strobes in cycle 11 for the front end's frame records
   assign freeze_accepted = accept;
@@ -290,13 +303,15 @@ module weight_generator (
       end else if (refill_count != REFILL_SLOTS) begin
         refill_count <= refill_count + 11'd1;
       end
-      if (store_freeze && !accept && skipped_field_syncs != 8'd255) begin
-        skipped_field_syncs <= skipped_field_syncs + 8'd1;
+      if (skipped_field_syncs > 8'd255 - {6'd0, skipped}) begin
+        skipped_field_syncs <= 8'd255;
+      end else begin
+        skipped_field_syncs <= skipped_field_syncs + {6'd0, skipped};
       end
       if (accept) begin
         reestimation_busy <= 1'b1;
         boundaries <= '0;
-      end else if (switch_end && !switch_move) begin
+      end else if (cancel || (switch_end && !switch_move)) begin
         reestimation_busy <= 1'b0;
       end else if (reestimation_busy && boundary && boundaries != 3'd7) begin
         boundaries <= boundaries + 3'd1;
@@ -306,10 +321,10 @@ module weight_generator (
 
   // A swap is committed in cycle 0 of a boundary slot: a new estimate at the configured boundary, a window move at
   // the start of a field-sync segment. Each filter then swaps where its own index reaches its point.
-  assign commit = slot_first && boundary && (state == SWAP) && !committed &&
+  assign commit = slot_first && boundary && (state == SWAP) && !committed && !revert_a && !revert_b &&
     (second ? field_sync_segment : (next_boundary >= {2'b0, target_boundary}));
-  assign tap_swap_request_a = (commit || (committed && !switched_a)) && !absent_a;
-  assign tap_swap_request_b = (commit || (committed && !switched_b)) && !absent_b;
+  assign tap_swap_request_a = ((commit || (committed && !switched_a)) && !absent_a) || revert_a;
+  assign tap_swap_request_b = ((commit || (committed && !switched_b)) && !absent_b) || revert_b;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -318,6 +333,8 @@ module weight_generator (
       switch_count <= '0;
       switched_a <= 1'b0;
       switched_b <= 1'b0;
+      revert_a <= 1'b0;
+      revert_b <= 1'b0;
       taps_switched <= 1'b0;
       offset_service_a <= '0;
       offset_service_b <= '0;
@@ -333,14 +350,20 @@ module weight_generator (
     end else begin
       if (tap_swap_done_a) begin
         switched_a <= 1'b1;
+        revert_a <= 1'b0;
       end
       if (tap_swap_done_b) begin
         switched_b <= 1'b1;
+        revert_b <= 1'b0;
       end
       if (slot_end) begin
         taps_switched <= switch_end;
       end
-      if (commit) begin
+      if (revert) begin
+        committed <= 1'b0;
+        revert_a <= switched_a;
+        revert_b <= switched_b;
+      end else if (commit) begin
         committed <= 1'b1;
         switch_move <= second;
         switch_count <= '0;
@@ -382,7 +405,8 @@ module weight_generator (
 
   assign window_offsets = {offset_service_b, offset_service_a};
 
-  // each filter swaps min(D_old, D_new) slots before slot 32 of the switch
+  // Each filter swaps min(D_old, D_new) slots before slot 32 of the switch. A filter that goes back after a cancelled
+  // switch swaps in the next slot, whose index is at most 33.
   assign delay_target_a = DELAY_CENTRE - 6'($signed(target_a) >>> 1);
   assign delay_target_b = DELAY_CENTRE - 6'($signed(target_b) >>> 1);
 
@@ -390,7 +414,10 @@ module weight_generator (
     if (!reset_n) begin
       swap_point_a <= '0;
       swap_point_b <= '0;
-    end else if (state != SWAP) begin
+    end else if (revert) begin
+      swap_point_a <= symbol_index[5:0] + 6'd1;
+      swap_point_b <= symbol_index[5:0] + 6'd1;
+    end else if (state != SWAP && !revert_a && !revert_b) begin
       swap_point_a <= SWITCH_SLOTS - ((delay_a < delay_target_a) ? delay_a : delay_target_a);
       swap_point_b <= SWITCH_SLOTS - ((delay_b < delay_target_b) ? delay_b : delay_target_b);
     end
@@ -443,6 +470,10 @@ module weight_generator (
       if (accept) begin
         state <= WAIT;
         share <= 1'b0;
+      end else if (cancel) begin
+        state <= IDLE;
+        snoop_a_done <= 1'b0;
+        snoop_b_done <= 1'b0;
       end else case (state)
         IDLE: begin
         end
@@ -648,6 +679,9 @@ module weight_generator (
       if (accept) begin
         free_run <= free;
         second <= 1'b0;
+      end else if (cancel) begin
+        second <= 1'b0;
+        move_pending <= 1'b0;
       end else if (state == WAIT && ready_a_seen && ready_b_seen && !second) begin
         // an absent branch's offset, found on noise, is never used
         if (free_run) begin
@@ -669,7 +703,9 @@ module weight_generator (
     end
   end
 
-  // tap writes of both branches, each in its own filter's first ready cycle, none for an absent branch
+  // Tap writes of both branches, each in its own filter's first ready cycle, none for an absent branch. Every write
+  // goes to the idle bank, and the bank swap needs all 12 words of the run, so a cancelled run leaves only words that
+  // the next run writes again before its own swap.
   assign tap_write_valid_a = (state == WRITE) && !write_a_done && !absent_a;
   assign tap_write_valid_b = (state == WRITE) && !write_b_done && !absent_b;
   assign tap_write_address_a = {!tap_bank_active_a, 1'b0, word};
@@ -984,13 +1020,15 @@ module weight_generator (
   // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
   // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
   // registered in cycle 10 for the correlators across the die.
-  // no freeze is taken with both flags set
+  // No freeze is taken with both flags set, or in the slot of a turn of the NCO, which is taken here as well.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       quiet_count <= QUIET_SLOTS;
       freeze_open <= 1'b1;
+      turned <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd10) begin
-      freeze_open <= !(faded_a && faded_b) && (faded_a || faded_b || quiet_count == QUIET_SLOTS);
+      freeze_open <= !frame_turned && !(faded_a && faded_b) && (faded_a || faded_b || quiet_count == QUIET_SLOTS);
+      turned <= frame_turned;
     end else if (slot_end) begin
       if (faded_a || faded_b) begin
         quiet_count <= '0;

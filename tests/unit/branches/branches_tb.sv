@@ -9,7 +9,7 @@ module branches_tb;
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
 
-  logic [104:0] slot_vectors [MAX_SLOTS];
+  logic [105:0] slot_vectors [MAX_SLOTS];
   logic [44:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
@@ -44,6 +44,7 @@ module branches_tb;
   logic        faded_a = 1'b0;
   logic        faded_b = 1'b0;
   logic        acquisition_branch = 1'b0;
+  logic        frame_turned = 1'b0;
   logic        hold_a;
   logic        hold_b;
   int          current_slot = -1;
@@ -216,6 +217,7 @@ module branches_tb;
     .faded_a             (faded_a),
     .faded_b             (faded_b),
     .acquisition_branch  (acquisition_branch),
+    .frame_turned        (frame_turned),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -409,8 +411,17 @@ module branches_tb;
         {derot_a_i0, derot_a_q0, derot_a_i1, derot_a_q1} <= slot_vectors[next_slot][93:54];
         {derot_b_i0, derot_b_q0, derot_b_i1, derot_b_q1} <= slot_vectors[next_slot][53:14];
         {segment_locked, symbol_index, field_sync_segment, store_freeze, relock} <= slot_vectors[next_slot][13:0];
-        {acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][104:102];
+        {frame_turned, acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][105:102];
       end
+    end
+  end
+
+  // the generator's step at each turn of the NCO, for the log
+  always @(posedge clock) begin
+    if (slot_active && slot_cycle == 4'd10 && frame_turned) begin
+      $display("frame_turned at slot %0d: busy %b, state %0d, word %0d, committed %b, switched %b%b", current_slot,
+               reestimation_busy, generator.state, generator.word, generator.committed, generator.switched_a,
+               generator.switched_b);
     end
   end
 

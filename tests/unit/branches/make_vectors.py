@@ -12,12 +12,12 @@ from correlator import REFILL_SLOTS, RESET_SLOTS  # noqa: E402
 
 ESTIMATE_LATENCY = 300
 
-# A run: configuration, segment length in test slots, slots with a relock tag, and re-estimations as (freeze slot,
-# boundary of the swap, estimate maker, window offsets found, starve) where starve leaves no idle cycle from the freeze
-# until that boundary. Every fourth segment is a field-sync segment. Fades flag a branch over slot ranges: across a
-# freeze and its swap, within a field, both branches at once, and the other branch straight after. After each fade the
-# acquisition branch (A in even_window, B in odd_window) passes alone until the swap of an estimate accepted after the
-# fade's end.
+# A run: configuration, segment length in test slots, slots with a relock tag, slots with a turn of the NCO, slot
+# ranges without idle cycles, and re-estimations as (freeze slot, boundary of the swap, estimate maker, window offsets
+# found, starve) where starve leaves no idle cycle from the freeze until that boundary. Every fourth segment is a
+# field-sync segment. Fades flag a branch over slot ranges: across a freeze and its swap, within a field, both
+# branches at once, and the other branch straight after. After each fade the acquisition branch (B in odd_window, A
+# in the others) passes alone until the swap of an estimate accepted after the fade's end.
 #
 # In even_window the first estimate places A's window while B, flagged, keeps its window, delay, factor and zero taps.
 # The second, exactly when the correlators' stores have refilled, asks for a move that the third freeze cancels. The
@@ -25,12 +25,18 @@ ESTIMATE_LATENCY = 300
 # falling). The fifth moves A (its delay rising) and B at a field-sync segment, and after a relock the sixth places
 # both windows again. The extra freezes are refused: before the stores are full, while a re-estimation runs, one slot
 # before the stores have refilled, and 600 slots after a fade ends.
+#
+# In frame_turns the NCO turns before any freeze, after the first swap, during the second run's arithmetic, while the
+# third run writes its tap words, and in the switch of the fourth after filter B has changed bank and before filter A
+# has, each turn but the first two with a fade of A. The last turn comes with a freeze that the stores would take, and
+# the freeze of the next slot runs to its swap.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 480,
         "extra_freezes": (600, 1900, 2700, 1680 + REFILL_SLOTS, 9450),
         "relocks": (9400,),
+        "turns": (),
         "acquisition_branch": 0,
         "fades": ((1500, 2400, "b"), (3300, 3900, "a"), (6100, 6500, "a"), (8000, 8100, "ab"), (8100, 8300, "b"),
                   (8700, 8850, "b")),
@@ -49,6 +55,7 @@ RUNS = {
         "segment": 200,
         "extra_freezes": (1050, 1800),
         "relocks": (),
+        "turns": (),
         "acquisition_branch": 1,
         "fades": ((850, 1300, "a"), (2400, 3000, "b")),
         "reestimations": (
@@ -56,6 +63,24 @@ RUNS = {
             (2500, 4, "extremes", (-32, 32), True),
         ),
         "slots": 3700,
+    },
+    "frame_turns": {
+        "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
+        "segment": 200,
+        "extra_freezes": (6816,),
+        "relocks": (),
+        "turns": (500, 1300, 2440, 4120, 5614, 6816),
+        "starves": ((3900, 4110),),
+        "acquisition_branch": 0,
+        "fades": ((2440, 2470, "a"), (4120, 4150, "a"), (5614, 5650, "a")),
+        "reestimations": (
+            (900, 2, "paths", (0, -8), False),
+            (2400, 2, "strong", (2, -6), False),
+            (3900, 2, "paths", (0, -8), False),
+            (5360, 2, "faded", (0, -8), False),
+            (6817, 2, "inverted", (0, -8), False),
+        ),
+        "slots": 7500,
     },
 }
 
@@ -218,6 +243,7 @@ def make(run_name, out_dir, planted=None):
             # the boundary slot of the planned swap minus one segment: no idle cycle before it
             first_boundary = (freeze_slot // segment + 1) * segment
             starved.append((freeze_slot, first_boundary + (boundary - 2) * segment))
+    starved += run.get("starves", ())
 
     model = InjectedBranches(config, injected, planned)
     if planted == "early_refill":
@@ -265,7 +291,10 @@ def make(run_name, out_dir, planted=None):
         else:
             idle = 0 if rng.random() < 0.5 else rng.randrange(1, 4)
 
-        word = (run["acquisition_branch"] << 2 | faded[0] << 1 | faded[1]) << 8 | idle
+        turned = 1 if slot in run["turns"] else 0
+        # the model without the turn's rule, which the RTL must not match
+        inputs["frame_turned"] = 0 if planted == "no_turn" else turned
+        word = (turned << 3 | run["acquisition_branch"] << 2 | faded[0] << 1 | faded[1]) << 8 | idle
         for value in values:
             word = (word << 10) | hex_value(value, 10)
         for name, bits in (("segment_locked", 1), ("symbol_index", 10), ("field_sync_segment", 1),
@@ -327,8 +356,8 @@ def make(run_name, out_dir, planted=None):
 
 
 if __name__ == "__main__":
-    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"], ["no_hold"], ["no_absent"])
+    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"], ["no_hold"], ["no_absent"], ["no_turn"])
     if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in plants:
         sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR "
-                 "[early_refill|swapped_fade|no_quiet|no_hold|no_absent]")
+                 "[early_refill|swapped_fade|no_quiet|no_hold|no_absent|no_turn]")
     make(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)

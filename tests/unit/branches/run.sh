@@ -49,7 +49,7 @@ run() {
   fi
 }
 
-for vectors in even_window odd_window; do
+for vectors in even_window odd_window frame_turns; do
   if ! "$python" tests/unit/branches/make_vectors.py "$vectors" "$build/$vectors"; then
     echo "FAIL $vectors: vectors not made"
     failed=$((failed + 1))
@@ -75,6 +75,7 @@ planted even_window no_quiet
 planted even_window no_hold
 planted odd_window no_hold
 planted even_window no_absent
+planted frame_turns no_turn
 
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
