@@ -26,13 +26,14 @@ Windows move only where the equalizer starts again:
 
 - The first re-estimation after a datapath reset or a relock (a slot tagged ``relock``) is free. Its taps use the
   offsets that the correlators found, and the equalizer restarts at its swap.
-- Any other re-estimation puts the new estimate in service in the windows in service. A branch whose found offset
-  differs from the one in service by more than 4 half-symbols must move. The generator then runs a second time on
-  the same estimate with the moved windows, after the swap, and switches those taps in at the start of the next
-  field-sync segment, where the equalizer trains on the PN511. A freeze accepted before that cancels the move, and
-  the new estimate decides again. A move therefore needs fields of three segments or more.
+- Any other re-estimation puts the new estimate in service in the windows in service. A present branch whose found
+  offset differs from the one in service by more than 4 half-symbols must move. The generator then runs a second
+  time on the same estimate with the moved windows, after the swap, and switches those taps in at the start of the
+  next field-sync segment, where the equalizer trains on the PN511. A freeze accepted before that cancels the move,
+  and the new estimate decides again. A move therefore needs fields of three segments or more.
 
 The tolerance of 4 keeps a window still while the strongest lag moves within one path's main lobe between fields.
+A branch that is absent from an estimate keeps its window in both cases (see Absent branch).
 
 Sequence
 --------
@@ -40,19 +41,22 @@ Sequence
 A field sync starts a re-estimation when its ``store_freeze`` tag meets ``freeze_open`` set, ``reestimation_busy``
 low and the correlators' stores refilled (at least 1,455 slots ended since the last accepted freeze, or 640 since the
 datapath reset), the same rule by which the correlators accept the freeze. At the end of that slot
-``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), and stays low
-during the second run of a move. A freeze that arrives while it is high, before the stores have refilled or while
-``freeze_open`` is clear, is ignored by the correlators and counted in ``skipped_field_syncs``.
+``reestimation_busy`` rises. It falls at the end of the last slot of the swap (slot T + 32 below), or of a slot with
+``frame_turned`` (see Turn of the NCO), and stays low during the second run of a move. A freeze that arrives while it
+is high, before the stores have refilled or while ``freeze_open`` is clear, is ignored by the correlators and counted
+in ``skipped_field_syncs``.
 
 ``freeze_open`` keeps an estimate from spanning the end of a fade. A 10-bit count of the slots since the last slot
 in which ``faded_a`` or ``faded_b`` was set stops at 640, the store's span, and is 640 after reset. ``freeze_open``
-is set while either flag is set or the count is at 640, so a freeze is refused from a fade's end until the store
-holds only pairs from after it, and is taken during a fade as described under the old gain. A branch that returns
+is set while exactly one flag is set, or while neither is and the count is at 640, and it is clear in a slot with
+``frame_turned``. A freeze is therefore refused from a fade's end until the store holds only pairs from after it,
+while both antennas are flagged, because neither part of the estimate would carry the signal, and in the slot of a
+turn of the NCO. During the fade of one branch it is taken as described under Absent branch. A branch that returns
 inside the PN511 would otherwise be mostly absent from the estimate while the combiner adds it at full gain, and the
 old-gain step would cut ``ff_rescale`` by that branch's share. The count changes at the end of the slot, and
-``freeze_open`` is registered in cycle 10 because it reaches both correlators, whose ``store_freeze`` is the tag
-bit and ``freeze_open`` together. The generator never reads an estimate in the
-cycle of an accepted freeze, so the correlators' estimate time stays fixed.
+``freeze_open`` is registered in cycle 10, from the flags and ``frame_turned`` of that cycle, because it reaches both
+correlators, whose ``store_freeze`` is the tag bit and ``freeze_open`` together. The generator never reads an
+estimate in the cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +75,8 @@ cycle of an accepted freeze, so the correlators' estimate time stays fixed.
    * - old gain
      - gain of the taps in service on the new estimate, branch B then A for each tap word, then ``ff_rescale``
    * - weights
-     - for each tap word, the word of branch B, then of branch A, then both written in one idle cycle
+     - for each tap word, the word of branch B, then of branch A, then both written in one idle cycle (the word of
+       an absent branch is formed but not written)
    * - swap
      - commit at a boundary slot, then each filter's swap, until slot T + 32
    * - move
@@ -88,11 +93,11 @@ about 1,500 cycles after the estimates at the nominal rate.
 Estimate pairs
 --------------
 
-The taps 2k and 2k+1 are lags L0 = W_b + 2k and L1 = L0 + 1, modulo 256. The energy and weight steps use the
-windows of the run, and the old-gain step uses the windows in service, where the taps in service sit. The generator
-reads lag-memory words 64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W_b is even, and from the
-lower half of the first word and the upper half of the second when W_b is odd. c[L] is the 16-bit complex estimate
-as the correlator stores it. Its components lie within ±32,704, so their negation never overflows.
+The taps 2k and 2k+1 are lags L0 = W_b + 2k and L1 = L0 + 1, modulo 256. The energy and weight steps use the windows
+of the run, and the old-gain step uses the windows in service, where the taps in service sit. The generator reads
+lag-memory words 64 + L0/2 and 64 + L1/2 (integer halves). It takes c[L0] and c[L1] from the first word when W_b is
+even, and from the lower half of the first word and the upper half of the second when W_b is odd. c[L] is the 16-bit
+complex estimate as the correlator stores it. Its components lie within ±32,704, so their negation never overflows.
 
 Arithmetic
 ----------
@@ -178,8 +183,9 @@ d_b = 0). With t = j + s_b + h_b,
 
 which is N / N_b 2^6 rounded down, from N_b ≈ d_b 2^(36-j-s_b-h_b). F_b is below 64 only by the truncations, and
 1,023 stands for a share of 1/16 or less. The factors of a run go into service at the end of its swap (slot T + 32),
-with the delays, and are 64 after reset, when filter B's taps are zero. Where weights saturate or round to a few
-counts, which happens only for a signal far below the nominal level, the factor follows the unrounded weights.
+with the delays, except that of an absent branch, and are 64 after reset, when filter B's taps are zero. Where
+weights saturate or round to a few counts, which happens only for a signal far below the nominal level, the factor
+follows the unrounded weights.
 
 Old gain and ``ff_rescale``
 ---------------------------
@@ -209,8 +215,8 @@ reset and changes only in the old-gain step, which ends before the swap.
 
 While one branch is faded, the combiner passes the other one, k, alone at its factor in service F_k, so the gain in
 service is that branch's old gain times F_k / 64. When exactly one branch was left out in the slot of the accepted
-freeze, by its fade flag or by the Hold after a fade, the old-gain step therefore adds only the products of branch k, and the value above is
-multiplied by F_k in a second pass of the multiplier:
+freeze, by its fade flag or by the Hold after a fade, the old-gain step therefore adds only the products of branch k,
+and the value above is multiplied by F_k in a second pass of the multiplier:
 
 .. math::
 
@@ -223,41 +229,95 @@ Hold after a fade
 
 A path that fades deeply comes back, in general, at another phase. The front end hands a faded acquisition branch
 over to the other branch and keeps the NCO's frame, so the antenna that returns is always the other branch, and its
-own taps in service are at its old phase. Only taps estimated after the return combine both branches in one frame. The generator therefore holds the acquisition branch alone from the
-end of a fade of either branch until the swap of an estimate accepted after that end. ``fade_hold`` is set at the end
-of every slot in which ``faded_a`` or ``faded_b`` is set. A freeze accepted while it is set and no flag is set sets
-``hold_estimated``, and the end of the swap of that estimate (not of a move) clears ``fade_hold``. Another fade
-clears ``hold_estimated`` and starts the hold again, and segment lock off or a relock clears both. Because
-``freeze_open`` refuses every freeze for 640 slots after a fade, the estimate that ends the hold holds no pair from
-the fade.
+own taps in service are at its old phase. Only taps estimated after the return combine both branches in one frame.
+The generator therefore holds the acquisition branch alone from the end of a fade of either branch until the swap of
+an estimate accepted after that end. ``fade_hold`` is set at the end of every slot in which ``faded_a`` or
+``faded_b`` is set. A freeze accepted while it is set and no flag is set sets ``hold_estimated``, and the end of the
+swap of that estimate (not of a move) clears ``fade_hold``. Another fade clears ``hold_estimated`` and starts the
+hold again, and segment lock off or a relock clears both. Because ``freeze_open`` refuses every freeze for 640 slots
+after a fade, the estimate that ends the hold holds no pair from the fade.
 
 ``hold_a`` is ``fade_hold`` with branch A the acquisition branch and ``hold_b`` with branch B, and the combiner drops
 the other branch while no fade flag is set. The old-gain step treats a branch dropped in this way at the accepted
-freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. The
-carrier loop stays on the acquisition branch through the return, so the frame does not turn.
+freeze as it treats a faded one, so ``freeze_faded_a`` and ``freeze_faded_b`` take the dropped-branch flags. A branch
+dropped only by the hold is present in the estimate, which replaces its taps and ends the hold. The carrier loop stays
+on the acquisition branch through the return. The frame turns only at a handover into a frame record, by the whole
+quarter turns that bring the new acquisition branch back to its record in service, and a run in progress is then
+cancelled (see Turn of the NCO).
+
+Absent branch
+-------------
+
+A branch whose fade flag is set in the slot of an accepted freeze is absent from that estimate, whose part for it is
+noise. ``absent_a`` and ``absent_b`` take the flags at the freeze, and the branch keeps its window, delay, factor and
+taps in service through the run and its move:
+
+- its found offset is not used, also in a free run, and it never moves, so a window is never placed on noise,
+- its window energy counts as 0 in the energy step,
+- its tap words are formed but not written, and its filter gets no swap request, so its bank in service stays,
+- its delay stays, because its window does, and its factor in service is kept at the end of the swap.
+
+The other branch k is estimated in its own window as usual. With E = 0 for the absent branch the denominator is
+D = E_k m_o, so w_k = N conj(c_k) / E_k. The taps of k alone carry the combined gain, N_k = N up to the truncations,
+and its new factor F_k is 64 up to the same truncations. The old-gain step is that of a freeze with one branch left
+out: the gain in service is the old gain G_k of branch k times F_k / 64 in service, and the gain after the swap is
+N_k F'_k / 64 = N, so ``ff_rescale`` = G_k F_k / (64 N) as given under Old gain.
+
+The absent branch's old taps never meet k's new ones in the combined output while the segment lock holds. While its
+flag is set the combiner passes k alone, and from the end of its fade the hold passes the acquisition branch alone,
+which is k since the handover, until the swap of an estimate taken with both branches present replaces the taps of
+both. A loss of lock or a relock ends the hold early, and until the next swap the combined gain is then N plus the
+absent branch's old share on the present channel. The first swap after a relock is free and restarts the equalizer.
+A freeze with both flags set is refused (see Sequence), so at most one branch is absent.
+
+Turn of the NCO
+---------------
+
+A handover into a frame record can turn the NCO by whole quarter turns (see the front end's Frame records). The turn
+brings the new acquisition branch back to the frame of the taps in service, so an estimate accepted before it is in
+the old frame, and its taps would be off by the turn in the new one. ``frame_turned`` marks the slot of a handover
+that turns the NCO, and the generator takes it in cycle 10. In ``dfe_core`` the input is tied to 0. At the end of that
+slot the generator cancels a re-estimation in progress (``reestimation_busy`` high):
+
+- the sequencer returns to idle, ``reestimation_busy`` falls and a move of the run is dropped,
+- the run counts in ``skipped_field_syncs``, as a refused freeze does, and ``estimate_swapped`` never marks it,
+- the offsets, delays and factors in service stay.
+
+Nothing of a cancelled run goes in service. Tap words go only to the idle banks, and a swap is committed only after
+the 12th word, so a pulse during the writes leaves a few words in the idle banks, which the next run writes again
+before its own swap. A word is written in one cycle, so no word is left half written. After the commit the run is
+undone: a filter that has already changed bank is given the index of the next slot as its swap point and a request
+again, so it returns to the bank in service in that slot, the other filter's request falls, and the delays, factors
+and ``taps_switched`` do not change. The combined outputs formed from that filter's output between its two bank
+changes, at most 33, use the cancelled taps. They follow the turn, which disturbs those outputs in any case, and
+``swap_count`` and the boundary records keep the commit. No swap is committed while a filter has yet to return.
+
+A freeze in the slot of the pulse is refused and counted, so a slot that both refuses a freeze and cancels a run adds
+2 to ``skipped_field_syncs``. The next accepted freeze starts a run in the turned frame. A window move's second run
+and its switch use the estimate in service, which the turn matches, and go on.
 
 Tap writes and swap
 -------------------
 
-Each tap word of both branches is written in the same idle cycle when both filters are ready, to address
-32 x (1 - ``tap_bank_active``) + k of each filter. Boundary 1 is the first slot after the field-sync segment whose
-tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every later such slot adds one. Boundaries are counted
-from the field-sync segment of the freeze. A relock after the freeze does not restart the count, which goes on in the
-new segment timing. After the 12th word the generator waits for a boundary slot T in which it commits the swap, in
-cycle 0:
+Each tap word of both branches is written in the same idle cycle when both filters are ready, to address 32 x (1 -
+``tap_bank_active``) + k of each filter, and only the present branch's word when one is absent. Boundary 1 is the
+first slot after the field-sync segment whose tag has ``segment_locked`` = 1 and ``symbol_index`` = 0, and every
+later such slot adds one. Boundaries are counted from the field-sync segment of the freeze. A relock after the freeze
+does not restart the count, which goes on in the new segment timing. After the 12th word the generator waits for a
+boundary slot T in which it commits the swap, in cycle 0:
 
 - the swap of a new estimate at the first boundary at or after ``cfg_swap_boundary`` (a value of 0 counts as 1),
 - the swap of a move at the first boundary whose tag has ``field_sync_segment`` = 1.
 
-Filter b then changes bank in slot T + p_b, with p_b = 32 - min(D_b, D'_b), D_b the delay in service and D'_b the
-delay of the new windows. ``tap_swap_request_b`` is high from the commit until that filter's ``tap_swap_done``, and
-the filter is given the slot's ``symbol_index`` less p_b, so that its own swap rule (index 0 with the request high)
-falls in slot T + p_b. Both delays change to D'_b at the end of slot T + 32, so the combined output formed in slot
-T + 33 is the first with new taps in both branches, and ``taps_switched`` is high during that slot for the
-combiner's ``taps_swapped`` mark and the equalizer's rescale. The outputs are aligned in both directions. A delay
-that falls loses no output. A delay that rises leaves D'_b - D_b combined outputs after the change with branch b's
-old taps read at the new delay. Only a move or a free re-estimation changes a delay, so this falls in the segment
-sync and PN511 of a field-sync segment, or at the equalizer's restart.
+Filter b of a present branch then changes bank in slot T + p_b, with p_b = 32 - min(D_b, D'_b), D_b the delay in
+service and D'_b the delay of the new windows. ``tap_swap_request_b`` is high from the commit until that filter's
+``tap_swap_done``, and the filter is given the slot's ``symbol_index`` less p_b, so that its own swap rule (index 0
+with the request high) falls in slot T + p_b. Both delays change to D'_b at the end of slot T + 32, so the combined
+output formed in slot T + 33 is the first with new taps in both branches, and ``taps_switched`` is high during that
+slot for the combiner's ``taps_swapped`` mark and the equalizer's rescale. The outputs are aligned in both
+directions. A delay that falls loses no output. A delay that rises leaves D'_b - D_b combined outputs after the
+change with branch b's old taps read at the new delay. Only a move or a free re-estimation changes a delay, so this
+falls in the segment sync and PN511 of a field-sync segment, or at the equalizer's restart.
 
 The taps of a new estimate enter service exactly at boundary ``cfg_swap_boundary`` when the writes are done in
 time and otherwise at the first boundary after them. The estimate alone takes about 9,800 cycles after the freeze,
@@ -296,8 +356,8 @@ new estimates, and ``window_moves`` the moves.
      - largest boundary of any swap since reset
    * - ``skipped_field_syncs``
      - 8
-     - freezes not accepted, while busy, before the stores had refilled or within 640 slots after a fade flag,
-       stops at 255
+     - freezes not accepted, while busy, before the stores had refilled, within 640 slots after a fade flag, with
+       both fade flags set or in a slot with ``frame_turned``, and runs cancelled by ``frame_turned``, stops at 255
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
@@ -410,6 +470,11 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - in
      - 1
      - branch of the front end's loops, 0 for A, which passes alone during a hold
+   * - ``frame_turned``
+     - in
+     - 1
+     - a handover in this slot turns the NCO, taken in cycle 10, which cancels a running re-estimation and refuses a
+       freeze in the slot
    * - ``hold_a``, ``hold_b``
      - out
      - 1, 1
