@@ -278,7 +278,7 @@ module weight_generator (
   assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
 
   // A turn of the NCO cancels a running re-estimation, whose estimate is in the frame before the turn. A switch of
-  // that estimate is undone: the filters that have changed bank go back in the next slot.
+  // that estimate is undone, and the filters that have changed bank go back in the next slot.
   assign cancel = slot_end && turned && reestimation_busy;
   assign revert = cancel && committed && !switch_move;
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS) && !revert;

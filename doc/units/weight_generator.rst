@@ -260,7 +260,7 @@ taps in service through the run and its move:
 The other branch k is estimated in its own window as usual. With E = 0 for the absent branch the denominator is
 D = E_k m_o, so w_k = N conj(c_k) / E_k. The taps of k alone carry the combined gain, N_k = N up to the truncations,
 and its new factor F_k is 64 up to the same truncations. The old-gain step is that of a freeze with one branch left
-out: the gain in service is the old gain G_k of branch k times F_k / 64 in service, and the gain after the swap is
+out. The gain in service is the old gain G_k of branch k times F_k / 64 in service, and the gain after the swap is
 N_k F'_k / 64 = N, so ``ff_rescale`` = G_k F_k / (64 N) as given under Old gain.
 
 The absent branch's old taps never meet k's new ones in the combined output while the segment lock holds. While its
@@ -286,7 +286,7 @@ slot the generator cancels a re-estimation in progress (``reestimation_busy`` hi
 Nothing of a cancelled run goes in service. Tap words go only to the idle banks, and a swap is committed only after
 the 12th word, so a pulse during the writes leaves a few words in the idle banks, which the next run writes again
 before its own swap. A word is written in one cycle, so no word is left half written. After the commit the run is
-undone: a filter that has already changed bank is given the index of the next slot as its swap point and a request
+undone. A filter that has already changed bank is given the index of the next slot as its swap point and a request
 again, so it returns to the bank in service in that slot, the other filter's request falls, and the delays, factors
 and ``taps_switched`` do not change. The combined outputs formed from that filter's output between its two bank
 changes, at most 33, use the cancelled taps. They follow the turn, which disturbs those outputs in any case, and
