@@ -88,6 +88,7 @@ module dfe_core #(
   // carrier and derotated pairs
   logic [27:0] frequency;
   logic [1:0]  phase_turn;
+  logic        frame_turned;
   logic [8:0]  trig_magnitude;
   logic        trig_negative;
   logic [9:0]  derot_a_i0;
@@ -444,6 +445,7 @@ module dfe_core #(
     .delay_b                (delay_b),
     .frequency              (frequency),
     .phase_turn             (phase_turn),
+    .frame_turned           (frame_turned),
     .pairing_slip           (pairing_slip),
     .tag_segment_locked     (tag_segment_locked),
     .tag_symbol_index       (tag_symbol_index),
@@ -569,7 +571,7 @@ module dfe_core #(
     .faded_a             (faded_a),
     .faded_b             (faded_b),
     .acquisition_branch  (acquisition_branch),
-    .frame_turned        (1'b0),
+    .frame_turned        (frame_turned),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
