@@ -529,9 +529,11 @@ with one relock unless stated.
      - A's flag cleared at slot 12,096, handover back to A at 12,302 with two quarter turns, carrier lock kept
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
-with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one and with
-a fade flag set or none for 640 slots, its swap at the end of the 32nd slot after the second boundary) and the
-check's delays from the first swap, and writes them for the bench, which drives the same strobes in cycle 11.
+with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
+one fade flag set or none for 640 slots and not with ``frame_turned``, its swap at the end of the 32nd slot after the
+second boundary unless ``frame_turned`` cancels the run first) and the check's delays from the first swap, and writes
+them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
+generator without the cancel would, so that the front end's own voiding of the records is what it checks.
 Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
 is flagged (``flagged_freeze``) and Q trusted only 255 slots after a flag (``soon_b``).

@@ -57,10 +57,11 @@ def polar(magnitude, degrees):
 
 class Check:
     def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None,
-                 delays=(16, 16)):
+                 delays=(16, 16), cancels=True):
         self.name = name
-        # branch delays of the combiner from the first swap on
+        # branch delays of the combiner from the first swap on, and whether a turn of the NCO cancels a run
         self.delays = delays
+        self.cancels = cancels
         self.stimulus = stimulus_plan
         self.config = config
         self.force_slot = force_slot
@@ -72,10 +73,12 @@ class Check:
 
 class WeightEvents:
     # The weight generator's accepted freezes and estimate swaps as its rules place them on the front end's tags: a
-    # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, and with a fade flag set or
-    # none for 640 slots, and its estimate swaps at the end of the 32nd slot after the second segment boundary.
-    def __init__(self, delays):
+    # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, with one fade flag set or none
+    # for 640 slots and not in a slot with frame_turned, and its estimate swaps at the end of the 32nd slot after the
+    # second segment boundary unless frame_turned cancels it first.
+    def __init__(self, delays, cancels=True):
         self.delays = delays
+        self.cancels = cancels
         self.in_service = (16, 16)
         self.busy = False
         self.refill = 640
@@ -87,11 +90,16 @@ class WeightEvents:
         accept = 0
         swap = 0
         faded = presented["faded_a"] or presented["faded_b"]
+        both = presented["faded_a"] and presented["faded_b"]
+        turned = presented["frame_turned"] and self.cancels
         boundary = presented["segment_locked"] and presented["symbol_index"] == 0
-        if (presented["store_freeze"] and not self.busy and self.refill >= 1455 and
+        if (presented["store_freeze"] and not self.busy and self.refill >= 1455 and not both and not turned and
                 (faded or self.quiet >= 640)):
             accept = 1
-        if self.switch is not None:
+        if turned and self.busy:
+            self.busy = False
+            self.switch = None
+        elif self.switch is not None:
             self.switch += 1
             if self.switch == 32:
                 swap = 1
@@ -606,7 +614,7 @@ def checks():
               expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
         Check("overlap", overlap, {"field_segments": 4}, expect=overlapped),
         Check("turn_pending", turn_pending, {"field_segments": 4}, edits=(turn_branch(turn_pending, 11, 300, 180),),
-              expect=turn_dropped),
+              expect=turn_dropped, cancels=False),
         Check("flagged_freeze", flagged_freeze, {"field_segments": 4}, expect=record_kept),
         Check("soon_b", soon_b, {"field_segments": 4}, edits=(turn_branch(soon_b, 11, 300, 170),),
               expect=turned_soon),
@@ -677,7 +685,7 @@ def reference_run(check, samples, corrupt=False):
         index = len(branch_b) // 2
         branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
     model = FrontEnd(check.config)
-    weights = WeightEvents(check.delays)
+    weights = WeightEvents(check.delays, check.cancels)
     forced = [check.force_slot] if check.force_slot is not None else []
     expected = [model.reset_outputs()]
     branches = [0]
