@@ -105,6 +105,10 @@ REFERENCE_SETTLED = 32
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
 DELAY_CENTRE = 16
+# A weak branch's window, and with it its delay, can lie a symbol off its path, so the first field sync accepted
+# after a handover may lie this many symbols off 514 plus the offset and then sets the offset and restarts the
+# segment-sync monitor. Any later one must lie there exactly.
+OFFSET_MEASURE = 1
 
 
 def saturate(value, bits):
@@ -222,6 +226,7 @@ class FrontEnd:
         self.framed = 0
         self.frame_level = 0
         self.offset = 0
+        self.offset_open = 0
         self.weight_events = dict(NO_WEIGHT_EVENTS)
 
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
@@ -520,9 +525,10 @@ class FrontEnd:
         # position.
         predicted = presented["field_sync_segment"]
         pn_end = PN_END_SYMBOL + self.offset
-        consistent = (locked and presented["segment_locked"] and index == pn_end and
+        tolerance = OFFSET_MEASURE if self.offset_open else 0
+        consistent = (locked and presented["segment_locked"] and abs(index - pn_end) <= tolerance and
                       (predicted or not self.field_locked))
-        overdue = predicted and not self.field_seen and index > pn_end
+        overdue = predicted and not self.field_seen and index > pn_end + tolerance
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
@@ -535,7 +541,14 @@ class FrontEnd:
             self.candidate_segment = self.field_counter
         if accepted:
             self.candidate_valid = 0
-            if not consistent:
+            self.offset_open = 0
+            if consistent:
+                # a field sync that moves the offset restarts the monitor on the new sync position
+                if index - PN_END_SYMBOL != self.offset:
+                    self.segment_fresh = 1
+                    self.low_segments = 0
+                self.offset = index - PN_END_SYMBOL
+            else:
                 relock = 1
                 self.offset = 0
                 self.relock_count = min(self.relock_count + 1, 255)
@@ -607,6 +620,7 @@ class FrontEnd:
         if handover and self.locked:
             delays = (events["delay_a"], events["delay_b"])
             self.offset += delays[self.branch ^ 1] - delays[self.branch]
+            self.offset_open = 1
             self.segment_fresh = 1
             self.low_segments = 0
         if faded:
@@ -621,6 +635,7 @@ class FrontEnd:
         self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
         if not self.locked:
             self.offset = 0
+            self.offset_open = 0
             self.framed = 0
             self.pending_valid = 0
 
@@ -631,7 +646,6 @@ class FrontEnd:
         following["acquisition_branch"] = self.branch
         following["frame_turned"] = int(turns != 0)
         return following
-
 
     def take_other_record(self, kept):
         # The other branch's record is taken from Q only while that branch is present and Q has settled on it, and

@@ -68,7 +68,10 @@ module lock_control (
   logic       predicted_next;
   logic       armed_next;
   logic       freeze_next;
-  logic [9:0] pn_end;
+  logic [9:0] pn_low;
+  logic [9:0] pn_high;
+  logic       offset_open;
+  logic       measured;
   logic signed [7:0] step;
   logic signed [7:0] offset_base;
   logic signed [7:0] offset_moved;
@@ -80,11 +83,13 @@ module lock_control (
     if (!reset_n) begin
       freeze_index <= '0;
       field_last <= '0;
-      pn_end <= END_SYMBOL;
+      pn_low <= END_SYMBOL;
+      pn_high <= END_SYMBOL;
     end else if (slot_active && slot_cycle == 4'd0) begin
       freeze_index <= FREEZE_SYMBOL - {3'b0, cfg_reference_lag[7:1]};
       field_last <= cfg_field_segments - 1'b1;
-      pn_end <= END_SYMBOL + 10'($signed(sync_offset));
+      pn_low <= END_SYMBOL + 10'($signed(sync_offset)) - {9'b0, offset_open};
+      pn_high <= END_SYMBOL + 10'($signed(sync_offset)) + {9'b0, offset_open};
     end
   end
 
@@ -106,13 +111,13 @@ module lock_control (
 
   // lock decision
   assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken;
-  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == pn_end) &
-    (tag_field_sync_segment | ~field_locked);
+  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index >= pn_low) & (tag_symbol_index <= pn_high)
+                    & (tag_field_sync_segment | ~field_locked);
   assign valid = declared & pairing_settled & carrier_locked & ~fade_guard & ~pairing_slip & ~force_taken;
 
   // A declaration off the current timing replaces a held lock only when the field syncs have stopped, when the
   // predicted one was missed in its segment, or when one field earlier a declaration came at the same position.
-  assign overdue = tag_field_sync_segment & ~field_seen & (tag_symbol_index > pn_end);
+  assign overdue = tag_field_sync_segment & ~field_seen & (tag_symbol_index > pn_high);
   assign confirmed = candidate_valid & (candidate_index == tag_symbol_index) & (candidate_segment == field_counter);
   assign replace = ~locked_kept | ~field_locked | overdue | confirmed;
   assign accepted = valid & (consistent | replace);
@@ -120,7 +125,7 @@ module lock_control (
   assign relock = accepted & ~consistent;
   assign locked_next = locked_kept | accepted;
   assign lock_next = locked_next;
-  assign restart_monitor = commit & (relock | handover);
+  assign restart_monitor = commit & (relock | handover | measured);
 
   // next symbol index
   always_comb begin
@@ -217,15 +222,30 @@ module lock_control (
   end
 
   // After a handover the acquisition branch's path lies sync_offset symbols after the tag's timing, moved by the
-  // difference of the branch delays in service, and a relock clears it.
-  assign offset_base = relock ? 8'sd0 : 8'(sync_offset);
+  // difference of the branch delays in service. A weak branch's delay can be a symbol off its path, so the first
+  // field sync accepted after a handover may lie a symbol off and sets the offset. A relock clears it.
+  always_comb begin
+    if (relock) begin
+      offset_base = '0;
+    end else if (accepted) begin
+      offset_base = 8'($signed({1'b0, tag_symbol_index} - {1'b0, END_SYMBOL}));
+    end else begin
+      offset_base = 8'(sync_offset);
+    end
+  end
+
+  // a field sync that moves the offset restarts the segment-sync monitor on the new sync position
+  assign measured = accepted & ~relock & (offset_base != 8'(sync_offset));
+
   assign step = 8'(branch ? delay_b : delay_a) - 8'(branch ? delay_a : delay_b);
   assign offset_moved = handover ? offset_base + step : offset_base;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sync_offset <= '0;
+      offset_open <= 1'b0;
     end else if (commit) begin
+      offset_open <= locked_next & (handover | (offset_open & ~accepted));
       if (!locked_next) begin
         sync_offset <= '0;
       end else if (offset_moved > 8'sd32) begin

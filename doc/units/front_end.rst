@@ -501,6 +501,9 @@ with one relock unless stated.
    * - ``later_b``, ``earlier_b``
      - the same with B's path 4 symbols after or before A's (delays 16 and 12, 16 and 20)
      - handover at slot 10,403 or 10,405, lock held with one relock
+   * - ``delay_off``
+     - ``turned`` with the delays 16 and 17 for paths at one delay
+     - handover with d = -1, the field sync of segment 12 at d = 0 taken as consistent, lock held with one relock
    * - ``shifted``
      - as ``turned`` with A back at its phase and the sampling 4 samples back at symbol 100 of segment 11, after the
        handover
@@ -615,12 +618,20 @@ The tag timing stays with the branch that set it. After a handover the new acqui
 after the tag's, with d moved at each handover by D_old - D_new, the old and new acquisition branch's delays in
 service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), over their whole
 range. The weight generator keeps a flagged branch's window and delay at a freeze, so no delay comes from a faded
-branch's noise. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832, and a consistent field
-sync lies at i = 514 + d exactly, so a field sync anywhere else after a real change of timing relocks as in direct
-mode (see Lock and tag). A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and
+branch's noise. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832.
+
+A weak branch's window can still lie a symbol off its path (in ``fade_weak`` A's delay is 17 and B's 16 with both
+paths at one delay), so the first field sync accepted after a handover is consistent anywhere from i = 513 + d to
+515 + d and sets d = i - 514. When that moves d, the segment-sync monitor restarts as at a relock. Every other
+consistent field sync lies at i = 514 + d exactly, so a field sync anywhere else after a real change of timing
+relocks as in direct mode (see Lock and tag). A jump of a symbol or less between a handover and the next field sync
+is taken into d instead. A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and
 direct mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2. Over paths of B from
 4 symbols before to 4 symbols after A's, in half-symbol steps, every handover in the chip model kept the lock with
 d from the delays.
+
+In the RTL a register marks the first field sync after a handover. It is set at the end of a handover slot and
+cleared by an accepted field sync or a lock drop, and the bounds of i are registered in cycle 0.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,7 +758,8 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
    ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
    ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
-   i is 514 + d (see Sync offset), and the current pair's segment is
+   i is 514 + d (513 + d to 515 + d at the first field sync after a handover, see Sync offset), and the current
+   pair's segment is
    predicted or the field lock is off. A valid field sync that is not
    consistent replaces the timing only when one of these holds:
 
@@ -795,7 +807,7 @@ collects ±v_i0, the on-time sample of the acquisition branch's view, with the s
 
 .. code-block:: text
 
-   avg_new = (sum << 2)                      first segment after a relock or a handover
+   avg_new = (sum << 2)                      first segment after a relock, a handover or a move of d
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
@@ -804,7 +816,8 @@ along the view and the quadrature part would only add data. The hardware adds ea
 arrives and applies the leak with the sample of symbol 0, which gives the same average at i = 3. A relock always
 precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
 ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
-``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover also clears it. In
+``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock, a handover or a
+field sync that moves d also clears it. In
 the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
 On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.

@@ -609,6 +609,8 @@ def checks():
         Check("later_b", later_b, {"field_segments": 4}, delays=(16, 12), expect=held_handover),
         Check("earlier_b", earlier_b, {"field_segments": 4}, delays=(16, 20), expect=held_handover),
         Check("shifted", shifted, {"field_segments": 4}, expect=relock_segments([0, 12])),
+        Check("delay_off", turned, {"field_segments": 4}, edits=(turn_branch(turned, 11, 300, 180),),
+              delays=(16, 17), expect=held_handover),
         Check("slow_lost", slow_lost, {"field_segments": 4}, expect=held_handover),
         Check("slow_fade", slow_fade, {"field_segments": 4},
               expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
