@@ -365,8 +365,8 @@ segment lock is off, so acquisition and every relock start in direct mode. Leavi
 by the angle of h, and whatever that angle, the carrier lock restarts and returns no earlier than 768 slots later
 (three windows). With h at 49 and 170 degrees the model locks again 1,795 and 2,563 slots after a ``force_relock``.
 A field sync that arrives before that is refused, so a relock after a lock drop in referenced mode can come one field
-later than in direct mode. A later fade of the new acquisition branch hands the acquisition back in the same way, with h from
-the returned antenna's record.
+later than in direct mode. A later fade of the new acquisition branch hands the acquisition back in the same way,
+with h from the returned antenna's record.
 
 h is the new branch's frame record (see Frame records), or without a record in service the direction of Q at the
 start of the faded slot. That direction is found by eight vectoring steps on Q, cut to 11 bits of magnitude, which
@@ -601,15 +601,16 @@ the NCO does not turn.
 
 In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
 records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
-pending record and L are taken, with the other branch's record in service when it is kept. Otherwise the other branch's
-pending record comes from an engine: the vectoring loads Q in cycle 6 of that slot, x, h_Q and cut are taken in cycle 3 of the next slot, a restoring division takes twelve cycles (the
-first only tests for a quotient of 2,048 or more, and the last registers the limited gain), and one 8 x 11 bit
-multiplier forms the two parts in the three cycles after it, so the pending record is complete within two slots, long
-before its swap. The turn k is registered in cycle 4 of the handover slot from the vectoring's angle, the averages for
-the next slot's error are taken turned from cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top
-two phase bits in cycle 11, when the averages and references turn as well and the pending records are voided. The
-other branch's flag is kept from cycle 11 for the next slot, whose change from set to clear loads Q's parts in cycles
-3 and 4 from the averages' leaks in place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
+pending record and L are taken, with the other branch's record in service when it is kept. Otherwise the other
+branch's pending record comes from an engine: the vectoring loads Q in cycle 6 of that slot, x, h_Q and cut are taken
+in cycle 3 of the next slot, a restoring division takes twelve cycles (the first only tests for a quotient of 2,048 or
+more, and the last registers the limited gain), and one 8 x 11 bit multiplier forms the two parts in the three cycles
+after it, so the pending record is complete within two slots, long before its swap. The turn k is registered in
+cycle 4 of the handover slot from the vectoring's angle, the averages for the next slot's error are taken turned from
+cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle 11, when the
+averages and references turn as well and the pending records are voided. The other branch's flag is kept from cycle
+11 for the next slot, whose change from set to clear loads Q's parts in cycles 3 and 4 from the averages' leaks in
+place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
 
 Sync offset
 ~~~~~~~~~~~
