@@ -24,6 +24,7 @@ module acquisition (
   input  logic [5:0]  delay_b,
   output logic [27:0] frequency,
   output logic [1:0]  phase_turn,
+  output logic        frame_turned,
   output logic        pairing_slip,
   output logic        tag_segment_locked,
   output logic [9:0]  tag_symbol_index,
@@ -58,7 +59,6 @@ module acquisition (
   logic [9:0]         view_i0;
   logic [9:0]         view_i1;
   logic signed [6:0]  sync_offset;
-  logic               referenced;
 
   pilot_loop carrier_loop (
     .clock              (clock),
@@ -90,8 +90,8 @@ module acquisition (
     .carrier_locked     (carrier_locked),
     .other_stronger     (other_stronger),
     .handover           (handover),
-    .referenced         (referenced),
     .phase_turn         (phase_turn),
+    .frame_turned       (frame_turned),
     .faded_a            (faded_a),
     .faded_b            (faded_b),
     .fade_guard         (fade_guard)
@@ -154,7 +154,6 @@ module acquisition (
     .segment_lost           (segment_lost),
     .force_relock           (force_relock),
     .handover               (handover),
-    .referenced             (referenced),
     .branch                 (acquisition_branch),
     .delay_a                (delay_a),
     .delay_b                (delay_b),

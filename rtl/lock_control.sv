@@ -12,7 +12,6 @@ module lock_control (
   input  logic       segment_lost,
   input  logic       force_relock,
   input  logic       handover,
-  input  logic       referenced,
   input  logic       branch,
   input  logic [5:0] delay_a,
   input  logic [5:0] delay_b,
@@ -71,6 +70,8 @@ module lock_control (
   logic       freeze_next;
   logic [9:0] pn_low;
   logic [9:0] pn_high;
+  logic       offset_open;
+  logic       measured;
   logic signed [7:0] step;
   logic signed [7:0] offset_base;
   logic signed [7:0] offset_moved;
@@ -87,8 +88,8 @@ module lock_control (
     end else if (slot_active && slot_cycle == 4'd0) begin
       freeze_index <= FREEZE_SYMBOL - {3'b0, cfg_reference_lag[7:1]};
       field_last <= cfg_field_segments - 1'b1;
-      pn_low <= END_SYMBOL + 10'($signed(sync_offset)) - (referenced ? 10'd3 : 10'd0);
-      pn_high <= END_SYMBOL + 10'($signed(sync_offset)) + (referenced ? 10'd3 : 10'd0);
+      pn_low <= END_SYMBOL + 10'($signed(sync_offset)) - {9'b0, offset_open};
+      pn_high <= END_SYMBOL + 10'($signed(sync_offset)) + {9'b0, offset_open};
     end
   end
 
@@ -124,7 +125,7 @@ module lock_control (
   assign relock = accepted & ~consistent;
   assign locked_next = locked_kept | accepted;
   assign lock_next = locked_next;
-  assign restart_monitor = commit & (relock | handover);
+  assign restart_monitor = commit & (relock | handover | measured);
 
   // next symbol index
   always_comb begin
@@ -221,8 +222,8 @@ module lock_control (
   end
 
   // After a handover the acquisition branch's path lies sync_offset symbols after the tag's timing, moved by the
-  // difference of the branch delays in service up to 3 symbols, since a larger one comes from a window on a faded
-  // branch's noise. A field sync near its symbol in referenced mode sets the offset, and a relock clears it.
+  // difference of the branch delays in service. A weak branch's delay can be a symbol off its path, so the first
+  // field sync accepted after a handover may lie a symbol off and sets the offset. A relock clears it.
   always_comb begin
     if (relock) begin
       offset_base = '0;
@@ -233,13 +234,18 @@ module lock_control (
     end
   end
 
+  // a field sync that moves the offset restarts the segment-sync monitor on the new sync position
+  assign measured = accepted & ~relock & (offset_base != 8'(sync_offset));
+
   assign step = 8'(branch ? delay_b : delay_a) - 8'(branch ? delay_a : delay_b);
-  assign offset_moved = (handover && step <= 8'sd3 && step >= -8'sd3) ? offset_base + step : offset_base;
+  assign offset_moved = handover ? offset_base + step : offset_base;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sync_offset <= '0;
+      offset_open <= 1'b0;
     end else if (commit) begin
+      offset_open <= locked_next & (handover | (offset_open & ~accepted));
       if (!locked_next) begin
         sync_offset <= '0;
       end else if (offset_moved > 8'sd32) begin

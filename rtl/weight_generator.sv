@@ -13,6 +13,7 @@ module weight_generator (
   input  logic        faded_a,
   input  logic        faded_b,
   input  logic        acquisition_branch,
+  input  logic        frame_turned,
   input  logic [7:0]  cfg_reference_lag,
   input  logic [4:0]  cfg_window_lead,
   input  logic [1:0]  cfg_swap_boundary,
@@ -125,6 +126,12 @@ module weight_generator (
   logic        slot_end;
   logic        boundary;
   logic        accept;
+  logic        turned;
+  logic        cancel;
+  logic        revert;
+  logic        revert_a;
+  logic        revert_b;
+  logic [1:0]  skipped;
   logic [10:0] refill_count;
   logic [2:0]  boundaries;
   logic [1:0]  target_boundary;
@@ -154,6 +161,8 @@ module weight_generator (
   logic        passed_b;
   logic        freeze_faded_a;
   logic        freeze_faded_b;
+  logic        absent_a;
+  logic        absent_b;
   logic        freeze_single;
   logic        old_gain_kept;
   logic [9:0]  factor_kept;
@@ -173,12 +182,10 @@ module weight_generator (
   logic [7:0]  offset_step_b;
   logic        moves_a;
   logic        moves_b;
-  logic [5:0]  delay_new_a;
-  logic [5:0]  delay_new_b;
+  logic        move_kept_a;
+  logic        move_kept_b;
   logic [5:0]  delay_target_a;
   logic [5:0]  delay_target_b;
-  logic [5:0]  delay_move_a;
-  logic [5:0]  delay_move_b;
   logic        commit;
   logic        committed;
   logic        switch_move;
@@ -269,7 +276,13 @@ module weight_generator (
   assign boundary = segment_locked && (symbol_index == 10'd0);
   // the correlators take a freeze only once their stores have refilled, and the two rules must agree
   assign accept = slot_end && store_freeze && freeze_open && !reestimation_busy && (refill_count == REFILL_SLOTS);
-  assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS);
+
+  // A turn of the NCO cancels a running re-estimation, whose estimate is in the frame before the turn. A switch of
+  // that estimate is undone, and the filters that have changed bank go back in the next slot.
+  assign cancel = slot_end && turned && reestimation_busy;
+  assign revert = cancel && committed && !switch_move;
+  assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS) && !revert;
+  assign skipped = 2'(store_freeze && !accept) + 2'(cancel);
 
   // strobes in cycle 11 for the front end's frame records
   assign freeze_accepted = accept;
@@ -290,13 +303,15 @@ module weight_generator (
       end else if (refill_count != REFILL_SLOTS) begin
         refill_count <= refill_count + 11'd1;
       end
-      if (store_freeze && !accept && skipped_field_syncs != 8'd255) begin
-        skipped_field_syncs <= skipped_field_syncs + 8'd1;
+      if (skipped_field_syncs > 8'd255 - {6'd0, skipped}) begin
+        skipped_field_syncs <= 8'd255;
+      end else begin
+        skipped_field_syncs <= skipped_field_syncs + {6'd0, skipped};
       end
       if (accept) begin
         reestimation_busy <= 1'b1;
         boundaries <= '0;
-      end else if (switch_end && !switch_move) begin
+      end else if (cancel || (switch_end && !switch_move)) begin
         reestimation_busy <= 1'b0;
       end else if (reestimation_busy && boundary && boundaries != 3'd7) begin
         boundaries <= boundaries + 3'd1;
@@ -306,10 +321,10 @@ module weight_generator (
 
   // A swap is committed in cycle 0 of a boundary slot: a new estimate at the configured boundary, a window move at
   // the start of a field-sync segment. Each filter then swaps where its own index reaches its point.
-  assign commit = slot_first && boundary && (state == SWAP) && !committed &&
+  assign commit = slot_first && boundary && (state == SWAP) && !committed && !revert_a && !revert_b &&
     (second ? field_sync_segment : (next_boundary >= {2'b0, target_boundary}));
-  assign tap_swap_request_a = commit || (committed && !switched_a);
-  assign tap_swap_request_b = commit || (committed && !switched_b);
+  assign tap_swap_request_a = ((commit || (committed && !switched_a)) && !absent_a) || revert_a;
+  assign tap_swap_request_b = ((commit || (committed && !switched_b)) && !absent_b) || revert_b;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -318,6 +333,8 @@ module weight_generator (
       switch_count <= '0;
       switched_a <= 1'b0;
       switched_b <= 1'b0;
+      revert_a <= 1'b0;
+      revert_b <= 1'b0;
       taps_switched <= 1'b0;
       offset_service_a <= '0;
       offset_service_b <= '0;
@@ -333,14 +350,20 @@ module weight_generator (
     end else begin
       if (tap_swap_done_a) begin
         switched_a <= 1'b1;
+        revert_a <= 1'b0;
       end
       if (tap_swap_done_b) begin
         switched_b <= 1'b1;
+        revert_b <= 1'b0;
       end
       if (slot_end) begin
         taps_switched <= switch_end;
       end
-      if (commit) begin
+      if (revert) begin
+        committed <= 1'b0;
+        revert_a <= switched_a;
+        revert_b <= switched_b;
+      end else if (commit) begin
         committed <= 1'b1;
         switch_move <= second;
         switch_count <= '0;
@@ -368,8 +391,12 @@ module weight_generator (
         offset_service_b <= target_b;
         delay_a <= delay_target_a;
         delay_b <= delay_target_b;
-        factor_a <= factor_new_a;
-        factor_b <= factor_new_b;
+        if (!absent_a) begin
+          factor_a <= factor_new_a;
+        end
+        if (!absent_b) begin
+          factor_b <= factor_new_b;
+        end
       end else if (committed && slot_end) begin
         switch_count <= switch_count + 6'd1;
       end
@@ -378,7 +405,8 @@ module weight_generator (
 
   assign window_offsets = {offset_service_b, offset_service_a};
 
-  // each filter swaps min(D_old, D_new) slots before slot 32 of the switch
+  // Each filter swaps min(D_old, D_new) slots before slot 32 of the switch. A filter that goes back after a cancelled
+  // switch swaps in the next slot, whose index is at most 33.
   assign delay_target_a = DELAY_CENTRE - 6'($signed(target_a) >>> 1);
   assign delay_target_b = DELAY_CENTRE - 6'($signed(target_b) >>> 1);
 
@@ -386,7 +414,10 @@ module weight_generator (
     if (!reset_n) begin
       swap_point_a <= '0;
       swap_point_b <= '0;
-    end else if (state != SWAP) begin
+    end else if (revert) begin
+      swap_point_a <= symbol_index[5:0] + 6'd1;
+      swap_point_b <= symbol_index[5:0] + 6'd1;
+    end else if (state != SWAP && !revert_a && !revert_b) begin
       swap_point_a <= SWITCH_SLOTS - ((delay_a < delay_target_a) ? delay_a : delay_target_a);
       swap_point_b <= SWITCH_SLOTS - ((delay_b < delay_target_b) ? delay_b : delay_target_b);
     end
@@ -439,6 +470,10 @@ module weight_generator (
       if (accept) begin
         state <= WAIT;
         share <= 1'b0;
+      end else if (cancel) begin
+        state <= IDLE;
+        snoop_a_done <= 1'b0;
+        snoop_b_done <= 1'b0;
       end else case (state)
         IDLE: begin
         end
@@ -591,7 +626,7 @@ module weight_generator (
         WRITE: begin
           write_a_done <= write_a_done || tap_write_ready_a;
           write_b_done <= write_b_done || tap_write_ready_b;
-          if ((write_a_done || tap_write_ready_a) && (write_b_done || tap_write_ready_b)) begin
+          if ((write_a_done || tap_write_ready_a || absent_a) && (write_b_done || tap_write_ready_b || absent_b)) begin
             word <= word + 4'd1;
             state <= (word == 4'd11) ? SWAP : WEIGHT;
           end
@@ -622,6 +657,8 @@ module weight_generator (
     ($signed(offset_step_a) < -$signed(MOVE_TOLERANCE));
   assign moves_b = ($signed(offset_step_b) > $signed(MOVE_TOLERANCE)) ||
     ($signed(offset_step_b) < -$signed(MOVE_TOLERANCE));
+  assign move_kept_a = moves_a && !absent_a;
+  assign move_kept_b = moves_b && !absent_b;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -642,17 +679,21 @@ module weight_generator (
       if (accept) begin
         free_run <= free;
         second <= 1'b0;
+      end else if (cancel) begin
+        second <= 1'b0;
+        move_pending <= 1'b0;
       end else if (state == WAIT && ready_a_seen && ready_b_seen && !second) begin
+        // an absent branch's offset, found on noise, is never used
         if (free_run) begin
-          target_a <= window_offset_a;
-          target_b <= window_offset_b;
+          target_a <= absent_a ? offset_service_a : window_offset_a;
+          target_b <= absent_b ? offset_service_b : window_offset_b;
           move_pending <= 1'b0;
         end else begin
           target_a <= offset_service_a;
           target_b <= offset_service_b;
-          move_a <= moves_a ? window_offset_a : offset_service_a;
-          move_b <= moves_b ? window_offset_b : offset_service_b;
-          move_pending <= moves_a || moves_b;
+          move_a <= move_kept_a ? window_offset_a : offset_service_a;
+          move_b <= move_kept_b ? window_offset_b : offset_service_b;
+          move_pending <= move_kept_a || move_kept_b;
         end
       end else if (state == SWAP && switch_end) begin
         second <= !second && move_pending;
@@ -662,9 +703,11 @@ module weight_generator (
     end
   end
 
-  // tap writes of both branches, each in its own filter's first ready cycle
-  assign tap_write_valid_a = (state == WRITE) && !write_a_done;
-  assign tap_write_valid_b = (state == WRITE) && !write_b_done;
+  // Tap writes of both branches, each in its own filter's first ready cycle, none for an absent branch. Every write
+  // goes to the idle bank, and the bank swap needs all 12 words of the run, so a cancelled run leaves only words that
+  // the next run writes again before its own swap.
+  assign tap_write_valid_a = (state == WRITE) && !write_a_done && !absent_a;
+  assign tap_write_valid_b = (state == WRITE) && !write_b_done && !absent_b;
   assign tap_write_address_a = {!tap_bank_active_a, 1'b0, word};
   assign tap_write_address_b = {!tap_bank_active_b, 1'b0, word};
   assign tap_write_data_a = word_a;
@@ -826,7 +869,7 @@ module weight_generator (
           accumulate = 1'b1;
           clear = 1'b1;
         end else if (step >= 4'd9 && step <= 4'd12) begin
-          accumulate = 1'b1;
+          accumulate = !(branch_a ? absent_a : absent_b);
           add_product = 1'b1;
         end
       end
@@ -977,12 +1020,15 @@ module weight_generator (
   // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
   // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
   // registered in cycle 10 for the correlators across the die.
+  // No freeze is taken with both flags set, or in the slot of a turn of the NCO, which is taken here as well.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       quiet_count <= QUIET_SLOTS;
       freeze_open <= 1'b1;
+      turned <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd10) begin
-      freeze_open <= faded_a | faded_b | (quiet_count == QUIET_SLOTS);
+      freeze_open <= !frame_turned && !(faded_a && faded_b) && (faded_a || faded_b || quiet_count == QUIET_SLOTS);
+      turned <= frame_turned;
     end else if (slot_end) begin
       if (faded_a || faded_b) begin
         quiet_count <= '0;
@@ -1023,13 +1069,19 @@ module weight_generator (
 
   // While one branch was left out at the freeze, the combiner passes the other alone, scaled by its factor, so the
   // old gain is taken from that branch only and the rescale is multiplied by its factor.
+  // A branch flagged at the freeze is absent from its estimate. It keeps its window, delay, factor and taps in
+  // service, and its window energy counts as 0, so the other branch alone carries the combined gain.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       freeze_faded_a <= 1'b0;
       freeze_faded_b <= 1'b0;
+      absent_a <= 1'b0;
+      absent_b <= 1'b0;
     end else if (accept) begin
       freeze_faded_a <= passed_a;
       freeze_faded_b <= passed_b;
+      absent_a <= faded_a;
+      absent_b <= faded_b;
     end
   end
 

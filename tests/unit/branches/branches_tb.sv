@@ -9,8 +9,8 @@ module branches_tb;
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
 
-  logic [104:0] slot_vectors [MAX_SLOTS];
-  logic [42:0]  expected [MAX_SLOTS];
+  logic [105:0] slot_vectors [MAX_SLOTS];
+  logic [44:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
   logic [47:0]  noise [MAX_ESTIMATES];
@@ -44,6 +44,7 @@ module branches_tb;
   logic        faded_a = 1'b0;
   logic        faded_b = 1'b0;
   logic        acquisition_branch = 1'b0;
+  logic        frame_turned = 1'b0;
   logic        hold_a;
   logic        hold_b;
   int          current_slot = -1;
@@ -216,6 +217,7 @@ module branches_tb;
     .faded_a             (faded_a),
     .faded_b             (faded_b),
     .acquisition_branch  (acquisition_branch),
+    .frame_turned        (frame_turned),
     .cfg_reference_lag   (cfg_reference_lag),
     .cfg_window_lead     (cfg_window_lead),
     .cfg_swap_boundary   (cfg_swap_boundary),
@@ -409,13 +411,22 @@ module branches_tb;
         {derot_a_i0, derot_a_q0, derot_a_i1, derot_a_q1} <= slot_vectors[next_slot][93:54];
         {derot_b_i0, derot_b_q0, derot_b_i1, derot_b_q1} <= slot_vectors[next_slot][53:14];
         {segment_locked, symbol_index, field_sync_segment, store_freeze, relock} <= slot_vectors[next_slot][13:0];
-        {acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][104:102];
+        {frame_turned, acquisition_branch, faded_a, faded_b} <= slot_vectors[next_slot][105:102];
       end
     end
   end
 
+  // the generator's step at each turn of the NCO, for the log
+  always @(posedge clock) begin
+    if (slot_active && slot_cycle == 4'd10 && frame_turned) begin
+      $display("frame_turned at slot %0d: busy %b, state %0d, word %0d, committed %b, switched %b%b", current_slot,
+               reestimation_busy, generator.state, generator.word, generator.committed, generator.switched_a,
+               generator.switched_b);
+    end
+  end
+
   // the combiner's output during a slot is the model's result of the slot before
-  logic [42:0] model_word;
+  logic [44:0] model_word;
 
   always @(negedge clock) begin
     if (slot_start && current_slot >= 1) begin
@@ -434,6 +445,13 @@ module branches_tb;
                    model_word[19], model_word[18], model_word[17]);
         end
       end
+      if ({tap_bank_active_a, tap_bank_active_b} != model_word[44:43]) begin
+        errors = errors + 1;
+        if (errors < 10) begin
+          $display("ERROR slot %0d: banks %b%b, model %b", current_slot, tap_bank_active_a, tap_bank_active_b,
+                   model_word[44:43]);
+        end
+      end
       if (reestimation_busy != model_word[16]) begin
         errors = errors + 1;
         if (errors < 10) begin
@@ -444,7 +462,7 @@ module branches_tb;
         swaps_seen = swaps_seen + 1;
         $display("swap seen at slot %0d, ff_rescale %0d (model %0d), bank %b", current_slot, ff_rescale,
                  model_word[15:0], tap_bank_active_a);
-        if (ff_rescale != model_word[15:0] || tap_bank_active_a != tap_bank_active_b) begin
+        if (ff_rescale != model_word[15:0]) begin
           errors = errors + 1;
           $display("ERROR slot %0d: ff_rescale %0d, model %0d", current_slot, ff_rescale, model_word[15:0]);
         end
