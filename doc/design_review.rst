@@ -16,6 +16,10 @@ The step schedule of the equalizer's Step schedule section changed the adaptatio
 through it gave E1 to E3.
 The fade of either antenna, the combiner's single-branch output, the field-sync detector's tracked-chip score and
 the step schedule were then reviewed together by working their cases through the chip model, which gave G1 to G7.
+Handing acquisition over to the other antenna while locked changed acquisition again. Working its cases through the
+chip model gave H1 to H9, a second round on the mended change gave H10 to H16, and a third gave H17 to H23. Stream positions such as
+segment 19.36 count segments from the lock's field sync, and "the G1 stream" is that of G1 in fields of eight
+segments, seed 130.
 Each row gives the failing case, its severity, what was changed or why nothing was, and the bench run
 (``+test=NAME`` of ``tb/kencur_dfe_tb.sv``), unit check or flow run that covers it. Where a run does not yet show the
 fix, the row says so.
@@ -429,7 +433,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        11 x 8 bit multiplier, so the NCO keeps the frame of the estimates in service. The timing loop holds and the
        segment-sync monitor leaves the syncs out while faded. In the same streams the lock holds (RELOCK_COUNT 1),
        all 9,568 symbols are valid. In ``fade`` the NCO phase lies within 14.4 to 20.4 degrees while faded, against
-       15.2 to 20.1 before the fade.
+       15.2 to 20.1 before the fade. Superseded by the handover of H1, in which the other branch becomes the
+       acquisition branch and the loop holds its pilot where its frame record puts it.
      - ``fade``
    * - F2
      - The combined gain in F1. Both branches' taps are scaled to a combined gain of one, and with equal SNR each
@@ -452,19 +457,18 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        gives A a fraction of its weight and the swap's rescale is taken from it. In the chip model (an F1 stream
        with the gain of F2 corrected by the probe) 156 symbols were wrong in the segment after that swap.
      - medium
-     - Field syncs are refused while the fade count is 16 or more. A fade of 656 slots or more leaves it there for
-       640 slots after its end, the store's span. After a shorter fade the store can hold part of the fade. A fade
-       of the other branch is not counted, and an estimate across its end is taken (``fade_b``).
-     - ``fade`` (no field sync accepted in segments 8, 12 and 16), ``fade_b``
+     - Field syncs are refused while the acquisition branch's fade count is 16 or more, up to the handover (H1).
+       After it the new acquisition branch's field syncs are accepted, and ``freeze_open`` (G7) refuses every freeze
+       for 640 slots after the faded antenna's flag, so no estimate spans its return.
+     - ``fade`` (field syncs on B in segments 8, 12 and 16), ``fade_b``
    * - F4
      - The acquisition antenna is lost for good. Held on the other pilot, the lock would last without field syncs
        and so without estimates.
      - medium
-     - The lock drops when the branch is faded and the field lock is off, that is after ``cfg_lock_count`` missed
-       field syncs, and the branch then changes at the next window end. In ``lost`` the lock holds 12,383 slots
-       through four missed field syncs and relocks on B at slot 23,023. In fields of 313 segments this is about
-       100 ms of symbols from B alone before the relock, against a relock about a field after the fade before.
-     - ``lost``
+     - Superseded by the handover of H1: acquisition passes to B, whose field syncs keep the lock and give an
+       estimate every field. In ``lost`` the handover comes at slot 7,629 and the lock holds with field syncs on B
+       in every field-sync segment after it, with no relock.
+     - ``lost``, ``fade_fields``
    * - F5
      - Both antennas alike, and the pilot averages' swings. The 16-slot averages swing on the PN511 and PN63
        symbols, and a single low slot in them would hold the loops or refuse a field sync.
@@ -482,8 +486,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - A slot counts toward a fade only while the other branch's pilot is at least half of its reference, so when
        both antennas go no fade is declared and the lock is lost as before (``gone``: the lock drops at the sync
        of segment 14 and relocks at the field sync of segment 20 after the return). A timing jump moves no pilot,
-       so it is found as before (``jump``). One during a fade is found once the branch returns or the field lock
-       drops.
+       so it is found as before (``jump``). One during a fade is found by the segment-sync monitor on the other
+       antenna after the handover (G4).
      - ``gone``, ``jump``; bench ``short_fields``, ``relock``
    * - F7
      - First lock on either antenna and a relock. The fade rules must not change acquisition.
@@ -621,11 +625,12 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        once, since a turn of the NCO after that swap would rotate the new taps of both branches. This costs two
        flops in the weight generator and the diversity gain until that swap. In the chip model the same streams
        give 408 (seed 130) and 534 (seed 7) wrong symbols over segments 18 to 31, of which 79 and 50 come at the
-       fade's start and the rest during the NCO's turn in segments 22 and 23. At 180 degrees (seed 130) the
-       carrier lock is lost for 2.8 segments in the turn, the field sync of segment 24 is not declared, and 151 to
-       281 symbols a segment stay wrong to the end of the run (2,854 in all against 7,034), which remains open.
+       fade's start and the rest during the NCO's turn in segments 22 and 23. With the handover (H1) the returning
+       antenna is the other branch and the loop stays on the acquisition branch, so the NCO does not turn at the
+       return, at 180 degrees either: the front-end stream of ``turned`` gives 35 wrong decisions from segment 8
+       on at 180, 160 and 0 degrees, against 1,919, 1,487 and 67 before the handover (chip model).
      - branch unit check (holds with A and with B as the acquisition branch, released at a swap, cleared by a
-       relock; a planted model without the hold reported); ``fade_a``; the chip model on the G1 streams
+       relock; a planted model without the hold reported); ``fade_a``, ``fade_turn``; front-end ``turned``
    * - G2
      - The other antenna comes back from a fade at another phase. Its flag clears on the pilot's magnitude alone,
        about 100 slots after the return, and the combiner adds B again through taps made at its old phase. The G1
@@ -667,11 +672,13 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        313 segments up to about 100 ms of wrong symbols are sent. F6 leaves this case to the return of the branch
        or the field lock.
      - major
-     - Open. While the acquisition branch is faded, the segment-sync monitor takes the other branch's on-time
-       sample projected on the held reference, Re(o conj g), so that a lost timing drops the lock as it does on
-       the acquisition branch. The two products fit on the fallback multiplier before cycle 7, where it is idle,
-       with a sum register of their own.
-     - none yet (a model probe)
+     - Mended by the handover (H1). The segment-sync monitor, the field-sync detector and the timing loop take the
+       other antenna's samples after the handover, so a timing jump while A is lost drops the lock as with both
+       antennas present. In the front-end unit check ``lost_jump`` (fields of eight, a jump of 41 samples two
+       segments into a lasting fade) the lock drops at segment 28 and the chip relocks at segment 32, and over jumps
+       of 21, 41 and 81 samples and seeds 130 and 7 the drop comes at segments 23 to 28, against 24 to 28 with A
+       present.
+     - ``fade_jump``; front-end ``lost_jump``
    * - G5
      - E1's figures come from fields of four segments, where a PN511 trains every fourth segment. Counted the same
        way over the 21 segments from index 515 of the first trained field-sync segment, the E1 channels with both
@@ -724,3 +731,238 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        rule, and the taps of the field before stay in service. With B back at symbol 250 seed 130 gives 13.
      - branch unit check (a freeze 600 slots after a fade of B refused, and a planted model without the rule
        reported); the chip model on the G7 streams
+   * - H1
+     - The acquisition branch changes only while unlocked, so a fade of it is covered only by short holds. One path
+       on each antenna (A 1.0, B 0.8), 30 dB, fields of four, lock on A, from two fields after lock: (1) B's 16-slot
+       pilot average dips below half its reference on data, A's flag clears 21 slots after it is set, the hold
+       passes A's noise alone and the loop follows it (147 of 832 valid symbols wrong in the segment); (2) A returns
+       at 180 degrees, the loop turns the NCO back to it and loses carrier lock for about 2,300 slots, and 20% to 70%
+       of the symbols are wrong until the next swap; (3) a fade of six fields refuses every field sync, and the lock
+       drops after LOCK_COUNT of them; (4) with A lost, a timing jump is never found, and 85% of the valid symbols
+       are wrong.
+     - major
+     - When the acquisition branch is flagged faded it is handed over to the other branch at the end of that slot,
+       with the carrier lock kept. The branch, the pilot averages, the references and the fade counts swap, and the
+       faded antenna stays flagged until its pilot returns. The loop holds the new branch's pilot at h, and the
+       segment-sync monitor, the field-sync detector, the timing loop and the pairing detector take the new
+       branch's samples projected on h. A pilot counts as present from an eighth of the reference. The fallback
+       loop and the holds of the monitor and the timing loop are removed. In the chip model on the front-end
+       streams (1) 111 to 22, (2) 1,919 to 35 and (3) 1,080 to 33 wrong decisions with one acquisition, and (4) the
+       lock drops and the chip relocks as with A present.
+     - ``fade_dip``, ``fade_turn``, ``fade_fields``, ``fade_jump``; front-end ``dips``, ``turned``, ``six_fields``,
+       ``lost_jump``, ``both_ways``, ``fade``, ``lost``
+   * - H2
+     - A returns turned by 180 degrees and B fades before A has been estimated again. A handover back to A that
+       holds A where its present reference lies leaves A's taps in service at its old phase, and the combiner
+       passes A alone through them. The G1 stream with A out from symbol 300 of segment 19 for two segments, back
+       at 180 degrees, and B out one segment later: 13,607 wrong symbols against 997 before the handover (90
+       degrees 13,068 against 461), and in fields of 313 segments 453,526 (47.6 ms) with every STATUS bit set.
+     - major
+     - Each branch keeps a frame record, taken at every accepted freeze from the loop's target (the acquisition
+       branch) or from Q (the other branch) and put in service at the swap of that estimate. A handover sets h from
+       the new branch's record in service and turns the NCO, the averages and the references by the nearest whole
+       quarter turns from the record to the reference, once Q is trusted (H15). In the chip
+       model 106 wrong (180 degrees), 104 (90 degrees) and 112 (the mirror order) against 997, 461 and 11,759.
+     - front-end ``returned``; the chip model on the H2 streams
+   * - H3
+     - A handover to a much weaker antenna. In ``fade_weak`` (B 1.0 at 36 dB, A 0.3 at 10 dB, B out for three
+       segments) acquisition passes to A, whose segment-sync metric falls from 475 to 306 against the default
+       threshold of 400, so the lock drops at segment 14, and after B returns the weight generator passes A alone.
+     - major
+     - The frame record carries the gain that maps its branch's pilot onto the frame level, so the view of a weaker
+       branch has the level of the branch it replaces (gain at least 1, at most 8). At the swap of an estimate in
+       referenced mode, with neither branch flagged and the other branch's reference more than twice the
+       acquisition branch's, acquisition is handed back to the other branch with its record just put in service,
+       so the NCO does not turn. ``fade_weak`` keeps one acquisition and is handed back to B at segment 14. Until
+       that swap the decisions are those of the weak antenna alone (2,727 wrong symbols in the review's stream with
+       A at 0.3 and 10 dB, against 1,264 before the handover).
+     - ``fade_weak``; front-end ``weak_b``
+   * - H4
+     - B's strongest path 1 to 3 symbols away from A's. After a handover the monitor reads symbols 0 to 3 of A's
+       timing on B, its metric falls to 150, and the lock drops (922 to 1,120 wrong symbols and a relock against 80
+       to 84). In fields of 313 segments 23 ms pass without symbols.
+     - major
+     - The tag timing stays with the branch that set it. After a handover the monitor reads the new branch's sync at
+       symbols d to d + 3 and the field-sync consistency test expects its PN511 end at 514 + d, where d moves at each
+       handover by the whole difference of the two branches' delays in service. A field sync is consistent only at
+       514 + d, except that the first one accepted after a handover may lie one symbol off, which then sets d and
+       restarts the monitor. B 1 to 6 symbols late or early gives 918 to 951 wrong symbols and one acquisition,
+       against 949 to 987 before the handover.
+     - front-end ``late_b``, ``early_b``, ``later_b``, ``earlier_b``, ``delay_off``
+   * - H5
+     - A slow fade of the acquisition branch. A fade test against the branch's own reference, which follows the
+       branch down, never fires on a fade of 10,000 symbols, and the lock is lost. The monitor's average and count
+       of low segments carry A's decline over the handover, so the first sync on B drops the lock.
+     - major
+     - The acquisition branch's pilot is compared with the other branch's reference, and a handover restarts the
+       monitor's average and clears its count of low segments, as a relock does. 1,188 wrong symbols and one
+       acquisition on the 10,000-symbol ramp, against 2,642 and a relock before the handover.
+     - front-end ``slow_lost``
+   * - H6
+     - The faded antenna after a handover is tested against its own reference, which had followed it down on a
+       2,000-symbol ramp at 24 dB, so its flag clears while it is still absent, Q takes its noise, and a freeze is
+       taken over its return.
+     - high
+     - After a handover both references start from the reference of the branch that carries the signal, and a
+       faded other branch's count falls only once its pilot is back at half of the reference. 499 wrong symbols
+       against 1,003 before the handover.
+     - front-end ``slow_fade``
+   * - H7
+     - Overlapping fades (A out from segment 19.36 to 21.36, B from 20.6 to 22.6). A's flag clears while A is
+       absent, the carrier unlocks, and no handover back to A can come without the carrier lock, so the hold passes
+       B's noise until B returns.
+     - high
+     - In referenced mode a handover does not need the carrier lock when the other branch is present and not
+       flagged, and the faded branch's count holds while neither pilot is present. 670 wrong symbols against 717.
+     - front-end ``overlap``
+   * - H8
+     - Leaving referenced mode at a loss of lock or ``force_relock`` returns the loop to the acquisition branch's
+       pilot, which turns the NCO by the angle of h and restarts the carrier lock, so a field sync within about two
+       segments of the drop is refused. ``force_relock`` after a handover relocks 8.8 segments after the force,
+       against 0.8 segments before the handover.
+     - low
+     - None. The lock is lost anyway, and the relock comes at most one field later.
+     - front-end ``lost_jump``
+   * - H9
+     - The parts of h and of the frame records must saturate. A part of +128 that wraps to -128 turns the frame by
+       180 degrees, and a pilot within 5 degrees of an axis gives such a part.
+     - low
+     - h saturates to 8 bits and the records to 11 bits.
+     - front-end ``returned``
+   * - H10
+     - A handover that turns the NCO while a re-estimation is in progress. The G1 stream with A back at 180 degrees,
+       a freeze accepted after A's return, and B out before that estimate's swap: the handover to A turns the NCO by
+       two quarter turns into A's record from before its fade, and the estimate taken before the turn then goes in
+       service with its records in the old frame, so A passes alone through taps turned by 180 degrees. 15,080
+       wrong symbols against 3,224 before the handover (90 degrees 14,657 against 1,269), and in fields of 313
+       segments 246,689 with ``ff_rescale`` at 0 after the next estimate.
+     - major
+     - A handover that turns the NCO raises ``frame_turned``, which cancels the weight generator's re-estimation in
+       progress (no swap, counted in SKIPPED_FIELD_SYNCS, a committed switch reverted) and voids the front end's
+       pending records, so the next field sync estimates in the turned frame. 961 to 981 wrong symbols on the H10
+       streams against 1,269 and 3,224 before the handover, and 983 in fields of 313 segments. A freeze accepted
+       after the turn over pairs from before it, and a turn in the slot that releases a swap, stay open (H17, H21).
+     - branch ``frame_turns``; front-end ``turn_pending``; the chip model on the H10 streams
+   * - H11
+     - A freeze during a long fade of the acquisition antenna. After the handover the new branch's fade count is low,
+       so freezes are accepted during the fade, the faded antenna's estimate is noise and its window moves onto it.
+       The estimate after its return enters service in that window, and when the other antenna fades the faded one
+       passes alone through it. A out from segment 19.36 to 29.36, B out for two segments from segment 35: 4,542
+       wrong symbols against 967 before the handover, and 230,569 in fields of 313 segments. A long fade of the
+       other branch followed by a fade of the acquisition branch gives the same fault with or without the handover.
+     - major
+     - At an accepted freeze a flagged branch keeps its window, delay, factor and taps in service, and a freeze with
+       both branches flagged is refused. 938 to 956 wrong symbols on the H11 streams against 943 to 970 before the
+       handover, 941 against 3,218 for the long fade of the other branch, and 946 in fields of 313 segments. A
+       relock during a fade can still leave the faded branch unflagged at the next freeze (H23).
+     - branch ``even_window`` (and a planted model without the rule reported); the chip model on the H11 streams
+   * - H12
+     - A freeze while the other branch is flagged takes that branch's frame record from Q, which since the handover
+       holds the acquisition branch's reference. A at 0.08 from segment 19.36 to 29.36 (flagged but estimated), B
+       out from segment 33.5: A's record gets B's direction and gain, and the handover to A turns the NCO by three
+       quarter turns. 9,981 wrong symbols against 1,073 before the handover, 241,431 in fields of 313 segments.
+     - major
+     - The other branch's pending record stays the one in service while that branch is flagged or its reference is
+       untrusted. 958 and 940 wrong symbols against 1,073 and 1,098 before the handover, 974 in fields of 313
+       segments.
+     - front-end checks of the kept record; the chip model on the H12 streams
+   * - H13
+     - A timing jump of 2 to 6 samples in referenced mode. The field sync after the jump lies within 3 symbols of
+       514 + d, counts as consistent and moves d, so the tag timing stays 1 to 3 symbols off without a relock and
+       STATUS stays healthy: 7,570 to 10,923 wrong symbols against 2,715 to 6,032 before the handover, and 187,017
+       in fields of 313 segments.
+     - medium
+     - A field sync is consistent only at 514 + d, so a jump of 4 samples or more after a handover relocks as in
+       direct mode (4,580, 6,117 and 2,663 wrong symbols for jumps of 4, 6 and -4 against 4,426, 6,032 and 2,715
+       before the handover). The one-symbol tolerance of the first field sync after a handover still takes a jump of 1
+       to 3 samples before it into d (H19).
+     - front-end ``shifted``; the chip model on the H13 streams
+   * - H14
+     - B's strongest path 4 symbols or more away from A's. The delay difference exceeds the 3 symbols that H4
+       accepts, d stays 0, and the lock drops after the handover (1,818 and 1,954 wrong symbols against 949 and 959,
+       about 306 segments without symbols in fields of 313 segments), where before the handover it held.
+     - high
+     - With H11 no window is placed on noise, and d moves by the whole delay difference. B 4 symbols late or early
+       keeps the lock (920 wrong symbols in fields of 313 segments against 948 before the handover).
+     - front-end ``later_b`` and ``earlier_b``
+   * - H15
+     - A returns turned by 170 or 180 degrees and B fades less than 255 slots after A's flag clears. Q is not yet
+       trusted, so no quarter turn is made, and the loop starts near its unstable point: the carrier and the lock are
+       lost and the chip relocks. 4,959 and 3,366 wrong symbols against 1,792 and 1,994, and about 304 segments
+       without symbols in fields of 313 segments.
+     - medium
+     - When the other branch's flag clears, Q is loaded from its pilot average and trusted 32 slots after either
+       branch was last flagged. A handover 32 slots or more after the clear turns correctly (971 to 1,066 wrong
+       symbols, and 987 against 2,183 in fields of 313 segments). A handover in the slot of the clear itself stays
+       open (H18).
+     - front-end checks of the reload and the trust; the chip model on the H15 streams
+   * - H16
+     - The hand back of H3 compares the sums of the magnitudes of the references' parts, so the ratio at which it
+       comes lies between 1.41 and 2.83 with the angle of the two references, not at 2.
+     - low
+     - The rule is stated as it is: the hand back compares the sums of the magnitudes of the references' parts,
+       which is 1.41 to 2.83 in magnitude with their angle.
+     - the front-end unit document
+   * - H17
+     - A turned handover inside the span of the next freeze. The G1 stream with A back at 180 degrees and B out from
+       segment 24.36: the handover to A turns the NCO inside the PN511 of field-sync segment 24, when no run is in
+       progress, and the freeze of segment 24.74 is accepted over 399 pairs taken before the turn, so A's estimate
+       spans two frames 180 degrees apart and A passes alone through it. 11,867 wrong symbols against 4,206 before
+       the handover, 201,721 in fields of 313 segments.
+     - major
+     - Open. A count of 640 slots since the last ``frame_turned`` should gate ``freeze_open`` as a fade flag does.
+     - none yet (the chip model on the H17 streams)
+   * - H18
+     - A handover in the slot in which the returning branch's flag clears. A back at 180 degrees and B out 20 to 60
+       symbols later: B's count reaches 32 first, the handover waits for A's flag to clear and comes in that slot,
+       when Q has just been loaded and is untrusted, so no turn is made and the loop starts near its unstable
+       point. The carrier and the lock are lost and the chip relocks: 3,540 to 4,758 wrong symbols against 1,950
+       to 2,089, and about 300 segments without symbols in fields of 313 segments.
+     - major
+     - Open. The turn should be taken in that slot from the vectoring of the returning branch's pilot average, from
+       which Q is loaded, or the handover held until Q is trusted.
+     - none yet (the chip model on the H18 streams)
+   * - H19
+     - A timing jump of 1 to 3 samples after a handover, before the first field sync after it. That field sync lies
+       one symbol off 514 + d, is taken as consistent and moves d, so the output stays 1 to 1.5 symbols off the tag
+       without a relock and with STATUS healthy: 6,498 to 10,276 wrong symbols against 2,762 to 5,978, and up to
+       380,357 in fields of 313 segments.
+     - major
+     - Open. A field sync off 514 + d should relock, the first after a handover too, with d for a weak branch taken
+       from its strongest lag.
+     - none yet (the chip model on the H19 streams)
+   * - H20
+     - ``fade_weak``: the handover gives d = -1 from the delays (17 and 16), the next field sync corrects it to 0,
+       and the hand back adds the delay difference again, so d = 1 while B, which set the tag timing, is the
+       acquisition branch. The monitor's metric falls from 826 to 88 and 199 (threshold 400). The case's field
+       sync resets d before a third low segment, so the bench passes, but fields longer than about four segments
+       would lose the lock after a hand back.
+     - high
+     - Open. A return of acquisition to the branch that set the tag timing should set d to 0, or the field sync's
+       correction be kept per branch.
+     - ``fade_weak`` (passes, with the low metric shown by a model probe)
+   * - H21
+     - A turned handover in the slot that releases a swap (T + 32). The swap's ``busy`` falls at the end of that slot,
+       so ``frame_turned`` in the next slot cancels nothing, and an estimate with A at 180 degrees stays in service
+       while the NCO holds A at 0 degrees. 14,788 wrong symbols against 3,224, one slot per swap.
+     - high
+     - Open. The handover in T + 32 should see the committed swap's records, or ``frame_turned`` in T + 33 undo the
+       swap.
+     - none yet (the chip model on the H21 streams)
+   * - H22
+     - A hand back within 32 slots of the stronger branch's flag clearing uses its old record with no turn (a return
+       at 180 degrees 66 symbols before the swap: the carrier is lost for 2.8 segments, 1,214 wrong symbols in
+       three segments), and a reference trusted after 36 slots can still give three quarter turns for a return at
+       180 degrees.
+     - medium
+     - Open. The hand back should wait until Q is trusted, and a freshly loaded Q be trusted only after it has
+       averaged well beyond one 16-slot window.
+     - none yet (the chip model on the H22 streams)
+   * - H23
+     - A relock during a long fade of B. Q follows B's noise while unlocked, so B is not flagged at the next free
+       freeze, its window moves onto noise (delay 29), and a later fade of A gives d = -13 and loses the lock to
+       the end of the run (9,758 wrong symbols against 9,180 with the lock kept before the handover).
+     - medium
+     - Open. Q, the other branch's count and its flag should be held across a loss of lock, or a free freeze be
+       refused until the flags have settled after a relock.
+     - none yet (the chip model on the H23 streams)
