@@ -596,8 +596,9 @@ other branch's reference level r is more than twice the acquisition branch's m(R
 are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude depending on the angle, so the hand
 back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees and Q on an axis). The branch,
 the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
-sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, so
-the NCO does not turn.
+sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, and
+the NCO turns by the whole quarter turns from the record to the reference as at a handover into a record, which
+matters where the other branch has turned since that freeze.
 
 In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
 records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's

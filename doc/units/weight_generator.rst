@@ -276,7 +276,7 @@ Turn of the NCO
 A handover into a frame record can turn the NCO by whole quarter turns (see the front end's Frame records). The turn
 brings the new acquisition branch back to the frame of the taps in service, so an estimate accepted before it is in
 the old frame, and its taps would be off by the turn in the new one. ``frame_turned`` marks the slot of a handover
-that turns the NCO, and the generator takes it in cycle 10. In ``dfe_core`` the input is tied to 0. At the end of that
+that turns the NCO, and the generator takes it in cycle 10 from acquisition. At the end of that
 slot the generator cancels a re-estimation in progress (``reestimation_busy`` high):
 
 - the sequencer returns to idle, ``reestimation_busy`` falls and a move of the run is dropped,
