@@ -236,7 +236,7 @@ describes each case. The cases are described in the stimulus section.
      - 37,338
      - 18,412
      - 16,155
-     - 2
+     - 4
    * - ``echo_sync``
      - 43,994
      - 21,740
@@ -246,7 +246,7 @@ describes each case. The cases are described in the stimulus section.
      - 30,682
      - 15,084
      - 9,499
-     - 1
+     - 3
    * - ``fade_dip``
      - 20,698
      - 10,092
@@ -256,16 +256,16 @@ describes each case. The cases are described in the stimulus section.
      - 27,354
      - 13,420
      - 11,163
-     - 3 (the one after the fade is refused)
+     - 4
    * - ``fade_fields``
      - 47,322
      - 23,404
-     - 20,286
-     - 3 (none of the four in the fade)
+     - 21,147
+     - 7
    * - ``fade_jump``
      - 50,650
-     - 25,068
-     - 22,811
+     - 25,067
+     - 20,289
      - 3
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
@@ -681,6 +681,12 @@ fade's first segment, and their fade starts give 11 to 99 wrong decisions, all w
        symbols decided on a symbol index that the jump has moved count as wrong. The relock itself would come at
        the field sync 32 segments after the first, beyond the case's 28, and is judged by ``relock``
 
+All four pass with every symbol matching the model (``.ci/run`` at commit c2bc8d2, bench 17 of 17 items).
+``fade_dip`` and ``fade_turn`` have no wrong decision beyond the fade's first 160 symbols (32 and 30 among them), and
+``fade_turn`` keeps ``carrier_locked``. ``fade_fields`` has a swap at each of the three field syncs in the fade and no
+wrong decision beyond the fade's start. ``fade_jump`` loses the lock within eight segments of the jump, with 1 wrong
+decision in the valid segments before it.
+
 Field syncs under an echo
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -925,8 +931,7 @@ Known misses and weaknesses
 ---------------------------
 
 Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
-signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes but ``fading``, ``single_path`` and
-``relock``, which fail on the fade cases (see Misses of the fade cases below). The precursor cases miss their bars and
+signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes. The precursor cases miss their bars and
 are judged only under ``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of
 the ``fading`` and ``snr_step`` runs stay in force. The miss is listed in ``signoff/pending`` under
 ``precursor-check``, and the target fails while it stands (the bench's build at commit 5d7eeb1, which prints the
@@ -968,10 +973,13 @@ window the eye opens at the first training.
 
 A fade of one antenna while locked is flagged only after a count of 32 slots, about 75 slots into the fade, so the
 symbols at a fade's start are decided on the combined output with the faded branch's share missing: ``fade_a``
-has 16 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
-symbols is never flagged (design review F11 and F12). The review of the fade rules found seven cases. G2, G3,
-G6 and G7 are mended, and G1 except for a return at 180 degrees (below). A timing jump while one antenna is faded is not noticed until it
-returns (G4, open, ``fade_jump`` below).
+has 11 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
+symbols is never flagged (design review F11 and F12). The review of the fade rules found seven cases, all of which
+are mended, G1 at 180 degrees and G4 by the handover of the acquisition branch (design review H1). The reviews of
+the handover found H2 to H16. H10 to H16 are open, each a second event during or after a handover (a turned return
+followed by a fade of the other antenna, a freeze during a long fade, a timing jump of a few samples after a
+handover) or a path offset of four symbols or more between the antennas, and no bench case or unit check covers
+them yet (chip-model probes).
 
 The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
 channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip
@@ -1009,58 +1017,16 @@ relock comes a field later, and its freeze is accepted 4,489 slots after the las
 covered by the correlator and branch unit checks (a freeze refused one slot before the refill and one accepted at
 it).
 
-An acquisition antenna that returns from a fade 180 degrees from its old phase is not covered (design review G1).
-In the chip model (one path on each antenna, A 1.0 and B 0.8 at 50 degrees, 36 dB, fields of eight segments, seed
-130) the carrier lock is lost for 2.8 segments while the NCO turns back to A, the next field sync is not declared,
-and 151 to 281 decisions a segment stay wrong until the training after it, although A passes alone through the hold.
-At 90 degrees the same stream leaves no wrong decision after the turn. ``fade_turn`` returns branch A at 180
-degrees on the bench (below).
+An acquisition antenna that returns from a fade at another phase no longer turns the NCO, since acquisition stays
+on the other antenna after the handover. ``fade_turn`` returns branch A at 180 degrees on the bench, and the
+front-end unit check ``turned`` does the same at 30 dB.
 
-Misses of the fade cases
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The four cases of a fade of antenna A two fields after lock fail on the present RTL. Every symbol of them matches
-the model, so the misses are the design's, and the model shows the same. The figures come from the ``fading``,
-``single_path`` and ``relock`` runs of the bench built as ``make bench-binary`` builds it (Verilator), at commit
-72cfeda, and 0155065 gives the same; the other nine runs of the bench were run as well and pass. Slots are those of
-the model. While the three runs fail, sign-off's bench, gate-level and mutant checks fail with them, since each
-needs every run to pass without a mutant, so the mutant and coverage figures below come from before these cases.
-``signoff run signoff/kencur_dfe.toml --only bench`` at commit 04c9a0e fails on exactly these three runs (14 of 17
-items pass) with the figures below, and gives ``rtl_simulation_s`` 15.45 s for the twelve runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case (run)
-     - bar
-     - figure on the present design
-   * - ``fade_dip`` (``fading``)
-     - 20 wrong decisions in each valid segment, the first 160 symbols of the fade left out
-     - 54 in the segment of the fade's start, and 86 more among its first 160 symbols. A is flagged faded at slot
-       9,523, about 80 slots into the fade, and B's pilot average then dips on data below half its reference, so
-       A's fade count falls back to 31 and the flag clears from slot 9,564 to 9,605 and from 9,616 to 9,691. The
-       combiner then passes branch A's noise alone, as the hold after a fade does, and the carrier loop follows it
-   * - ``fade_turn`` (``fading``)
-     - the same, and ``carrier_locked`` at every poll after the first swap
-     - 129 and 736 wrong decisions in the last two valid segments, and ``carrier_locked`` read low at symbol
-       10,067. A's flag clears at slot 12,102, 994 slots after A returns at 180 degrees, the carrier loop turns
-       the NCO back to A's pilot and the carrier lock clears at slot 12,287, with the estimates in service taken in
-       the old frame
-   * - ``fade_fields`` (``single_path``)
-     - a swap for each field sync in the fade, one acquisition and segment lock at the end
-     - no swap for any of the three field syncs in the fade, since field syncs are refused while the fade count is
-       16 or more, and STATUS 0x008C at the end: the fourth missed field sync clears the field lock, the lock
-       drops at slot 22,508 and acquisition changes to branch B
-   * - ``fade_jump`` (``relock``)
-     - a loss of lock within eight segments of the jump, or else 20 wrong decisions in each valid segment
-     - the bus never falls quiet after the jump at symbol 15,542, and the nine valid segments from the jump on hold
-       240, 735, 727, 719, 740, 745, 762, 710 and 718 wrong decisions. The segment-sync monitor leaves out every
-       sync in a faded slot, so it never counts a low segment while A is lost
-
-The interface specification (Valid soft symbols) and the front-end section (Fade of the acquisition branch) let a
-fade of the acquisition antenna through LOCK_COUNT field syncs end in a loss of lock and a relock on the other
-antenna. ``fade_fields`` requires the lock and an estimate in every field instead, because the receiver must go on
-while either antenna carries the signal.
+On the RTL before the handover the four fade cases failed their checks, with every symbol matching the model (the
+``fading``, ``single_path`` and ``relock`` runs at commit 04c9a0e, ``signoff run --only bench`` 14 of 17 items):
+``fade_dip`` 54 wrong decisions in the fade's segment beyond its first 160 symbols, ``fade_turn`` 129 and 736 in its
+last two valid segments with ``carrier_locked`` read low, ``fade_fields`` no swap in the fade and the lock lost at
+slot 22,508, and ``fade_jump`` 240 to 762 wrong decisions in each of the nine valid segments after the jump with the
+bus never quiet. With the handover all four pass (below).
 
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed
@@ -1075,10 +1041,11 @@ freeze.
 
 ``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw, ``.ci/run`` at
 commit 22c0738) catches 27 of 30 drawn mutants over all modules and 18 of 20 in control. With ``fade_weak`` added, the same
-draw (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3c993d7) catches 28 of 30 and 18 of 20. Sign-off proves mutants 6
-and 24 (all) and 100 and 102 (control) equivalent, and sets mutant 13 aside by its rule. Coverage reaches 97.8% of
-lines and 97.1% of branches; the combiner's saturation of the single-branch output is among the lines no case
-reaches. Three mutants are caught by cases added for them:
+draw (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3c993d7) catches 28 of 30 and 18 of 20. With
+the handover of the acquisition branch (``.ci/run`` at commit c2bc8d2) the default draw is another, and it catches 27
+of 30 and 17 of 20. Sign-off proves mutants 6, 7 and 24 (all) and 101 and 103 (control) equivalent, and sets mutant
+14 aside by its rule. Coverage reaches 97.3% of lines and 96.5% of branches; the combiner's saturation of the single-branch output is among the lines no case
+reaches. Three mutants of the draw at commit 3c993d7 are caught by cases added for them:
 
 .. list-table::
    :header-rows: 1
@@ -1105,7 +1072,7 @@ reaches. Three mutants are caught by cases added for them:
        sum of the previous lag's and the current lag's squared real parts, which for B's earlier path lies above
        the window level, so B's window goes to offset -10 and 3,428 of 5,339 symbols differ
 
-Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``):
+Six survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``, draw of commit c2bc8d2):
 
 .. list-table::
    :header-rows: 1
@@ -1113,33 +1080,43 @@ Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutan
    * - mutant
      - change
      - outcome
-   * - 12 (all)
+   * - 13 (all)
      - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
-   * - 16 (all)
+   * - 17 (all)
      - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
      - equivalent, see below; it survives every run, although five runs train on a whole PN511
-   * - 106 (control)
-     - ``rtl/weight_generator.sv:265``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
+   * - 33 (all)
+     - ``rtl/branch_combiner.sv:108``, ``u_relock`` never reset
+     - survives. The flop is loaded at the end of every slot, so only the first slot after ``rst_n`` can carry its
+       random start value to the equalizer, where it would start a restart that acquisition's own relock repeats.
+       No run judges the first slot after a reset in that way, and no argument shows it harmless yet
+   * - 94 (control)
+     - ``rtl/pilot_loop.sv:933``, ``accept_seen`` never reset
+     - survives. The flop is loaded in cycle 11 of every slot and read in cycle 1, so only the first slot after
+       ``rst_n`` reads its random start value, which at most takes a frame record before any lock. No run checks
+       the records after a reset, and no argument shows it harmless yet
+   * - 107 (control)
+     - ``rtl/weight_generator.sv:314``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
      - equivalent in effect: it clears ``reestimation_busy`` at the end of a move's switch as well, where it is
        already low, since a move ends 33 slots after the start of a field-sync segment and the next freeze comes
-       after symbol 515
-   * - 110 (control)
+       after symbol 515, and with busy low the boundary count does not step in that slot either
+   * - 111 (control)
      - ``rtl/sample_store.sv:182``, ``merge_pipe[2]`` stuck at 1 as the condition of the merged write in
        correlator B's store
      - survives, see below
 
-Mutant 12 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
+Mutant 13 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
 exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
 32,768 values were checked.
 
-Mutant 16 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
+Mutant 17 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
 symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
 into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
 index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
 can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
 
-Mutant 110 changes where a completed store word of correlator B is written when its write has to wait for the
+Mutant 111 changes where a completed store word of correlator B is written when its write has to wait for the
 weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
 from one turn of the store earlier. The reads end about 880 slots after a freeze, and the store overwrites such a
 word within one turn after that. The refill rule refuses every freeze up to 1,455 slots after the last accepted

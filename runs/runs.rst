@@ -958,3 +958,23 @@ decided something is in this folder.
      - not run
      - 2,551,136 (global route)
      - 46_clock_tree_targets.rst
+   * - rc18p: the handover's first RTL through global route
+     - 6e776d3
+     - global route
+     - -0.65 (global route)
+     - -4.49
+     - -0.03 (global route)
+     - 0
+     - not run
+     - 2,668,310 (global route)
+     - 47_handover.rst
+   * - rc18b: the handover's RTL with the second review's fixes, the new tree stage and trim, through global route
+     - c2bc8d2
+     - global route
+     - -0.38 (global route)
+     - -4.10
+     - -0.09 (global route)
+     - 0
+     - not run
+     - 2,671,561 (global route)
+     - 47_handover.rst
