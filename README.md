@@ -1,77 +1,70 @@
 # kencur-dfe
 
-kencur-dfe is a two-antenna ATSC 8-VSB diversity equalizer for in-vehicle tuner modules, in IHP SG13G2 at
-137.25 MHz. Each antenna's 10-bit I/Q samples are derotated by a shared pilot-locked NCO and estimated once per field
-from the field sync by a 256-lag PN511 correlator. A weight generator loads 24 conjugate taps per branch into
-double-buffered tap banks, the two matched filters are combined, and one LMS decision-feedback equalizer with 12
-feedforward and 96 feedback taps delivers soft symbols on an 8-bit bus timed to the ADC clock. The chip is one flat
-level with 65 pads and 10 SRAMs: four correlator stores, two tap banks and four coefficient memories.
+kencur-dfe is a two-antenna ATSC 8-VSB diversity equalizer for in-vehicle tuner modules, in IHP SG13G2 at 137.25 MHz.
+Each antenna's 10-bit I/Q samples are derotated by a shared pilot-locked NCO and estimated once per field from the
+field sync by a 256-lag PN511 correlator. Acquisition follows one antenna and hands over to the other when it fades.
+A weight generator loads 24 conjugate taps per branch into double-buffered tap banks, the two matched filters are
+combined, and one LMS decision-feedback equalizer with 12 feedforward and 96 feedback taps delivers soft symbols on
+an 8-bit bus timed to the ADC clock. The chip is one flat level with 65 pads and 10 SRAMs: four correlator stores,
+two tap banks and four coefficient memories.
 
 ![routed layout of run rc17](runs/final.png)
 
 ## Status
 
-The chip is not signed off. Run rc17 is the present layout of the RTL freeze of commit 22c0738, which mends three
-defects found at the pins and the faults that a review of those mends found (`runs/43_fade_echo_adaptation.rst`,
-design review F, E and G rows):
+The chip is not signed off, and the present RTL is not laid out. The RTL of commit c2bc8d2 carries the handover of
+the acquisition branch (`runs/47_handover.rst`, design review H rows): when the acquisition antenna fades while
+locked, acquisition passes to the other antenna, whose segment syncs, field syncs, timing and pilot keep the lock and
+the estimates, while the carrier loop holds the NCO in the frame of the taps in service. The four fade runs that
+failed on the previous RTL (`fade_dip`, `fade_turn`, `fade_fields`, `fade_jump`) pass, and the bench, coverage and
+mutant figures below come from `.ci/run` on a clean clone of commit c2bc8d2. Its flow part stopped on the pad sheet,
+since the die grew, and commit f428b24 regenerates `doc/pad_order.rst`; `signoff lock`, the cases check and `make
+ci-flow ci-early ci-checks` then passed on a clean clone of f428b24. Later commits change only docs. Three rounds of
+review worked the handover's cases through the chip model. The first two rounds' cases are mended; the third left
+seven open (H17 to H23), each a second event close to a handover.
 
-- a fade of either antenna while locked is flagged; the carrier loop then follows the other branch's pilot against a
-  held reference, the timing loop holds, and the combiner passes the other branch alone at its share of the
-  combined gain, so the lock and the soft symbols hold through the fade (`fade_a`: RELOCK_COUNT 1, 16 of 12,480
-  valid symbols wrong, where before the chip relocked a field later);
-- after a fade the returning branch waits for the swap of an estimate made after it, a freeze is refused within 640
-  slots of a fade, and a fade outlasts a loss of carrier lock;
-- the field-sync detector loads its tracker on any passing recurrence check and scores the tracked chips, so field
-  syncs are found with about 13% of the PN511 chips wrong (`echo_sync`: 6 swaps for 6 field syncs, against 3);
-- the equalizer adapts with initial steps up to the first PN511 trained after a restart and tracking steps after
-  it; a step field of 0 selects the tracking step, so the former single-field register values keep working.
-
-Run rc16 built this freeze from a clean clone (`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`) through three ECO
-rounds, the setup patch and the grid stage, which cuts back supply stripes that a side pad's strap reaches
-(`runs/44_rc16_signoff.rst`). Its whole sign-off failed `electrical` (two nets over 600 fF) and `clocks` (30 clock
-pins over 150 ps at the typical corner, behind the third ECO round's clock trim buffers). Run rc17 continues rc16's
-database through the design-rule stages `drv` and `drv2` (commit 719acf5, `flow/drv.tcl`), which buffer the nets
-over their limits and raise the trim's leaf buffers (`runs/45_rc17_design_rules.rst`). Its whole sign-off on the tree
-of 719acf5 gave SIGNOFF FAIL with 25 checks passed, where `electrical` and `clocks` failed only on their stale
-pending rows ("nothing fails under the pending row"). Commit 957ae12 removes those rows, and `signoff run --only
-electrical,clocks` on rc17's final database then passes both (28 of 28 and 21 of 21, worst clock pin 129.8 ps).
-Setup and hold are met at every corner in every mode (+0.0035 ns and +0.054 ns), and routing without shorts, LVS,
-DRC (0 markers, 10,278 s), IR drop, power, gate-level simulation, the logic checks and `record` pass. `routing`
-(`top_layer`, tool) and `goals` (the outline) stay open on their pending rows, and `lock` is not applicable in that
-build folder, while `.ci/run`'s lock check passes. A whole sign-off with the present `signoff/pending` has not been
-run.
-
-`.ci/run` passed on a clean clone of commit 719acf5 (59 min); later commits change only docs and `signoff/pending`.
-The bench, coverage and mutants figures below come from that run, on the same RTL and bench as rc17. Run rc15
-(commit b4f8909, the previous freeze, `runs/42_mended_design.rst`) and release 1.0 (tag `v1.0`, commit 9f038a2, run
-rc4, `doc/release_notes.rst`) remain described in their records.
+The layout of record is still run rc17, of the RTL of commit 22c0738 (`runs/45_rc17_design_rules.rst`). Its whole
+sign-off on the tree of commit 719acf5 gave SIGNOFF FAIL with 25 checks passed, where `electrical` and `clocks`
+failed only on their stale pending rows, and `signoff run --only electrical,clocks` then passed both on rc17's final
+database (28 of 28 and 21 of 21). Setup and hold were met at every corner in every mode (+0.0035 ns and +0.054 ns),
+and routing, LVS, DRC (0 markers), IR drop, power, gate-level simulation, the logic checks and `record` passed there.
+The layout figures in the table are rc17's and hold for that RTL only. The new RTL synthesizes to 90,272 cells (the
+flow's report) and was taken through global route (runs rc18p and rc18b, `runs/47_handover.rst`): 0 overflow and
+-0.65 ns (rc18p) and -0.38 ns (rc18b) of setup at global route on a die of 3,638 x 2,375 um, against -0.62 ns on rc16
+at that stage. The tree stage and the clock trim are changed (`runs/46_clock_tree_targets.rst`) and have run only on
+copies of rc16's databases and on rc18b up to global route, where `scripts/clock_skew.tcl` reads a latest flop of
+2.346 ns and a chip skew of 0.316 ns, with five units still over 0.20 ns before the third ECO round's trim.
 
 Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
-- `make clock-skew` (the floorplan's own tree targets): latest flop 2.887 ns against 2.60, chip skew 0.656 ns against
-  0.50, and five units over 0.20 ns, worst `core.equalizer` at 0.406 ns, the same on rc16 and rc17; the BIST's gated
-  tree routed round the SRAM rows and the third ECO round's clock trim caused them, and the tree stage and the trim
-  are changed since, so far only on copies of rc16's databases (`runs/46_clock_tree_targets.rst`);
+- the layout and whole sign-off of the present RTL;
+- design review H17 to H23: a turn of the NCO inside the next freeze's span, a handover in the slot in which the
+  returning antenna's flag clears, a timing jump of one to three samples before the first field sync after a
+  handover, `fade_weak`'s sync offset after its hand back, a turn in the slot that releases a swap, an early hand
+  back, and a relock during a long fade, each shown by chip-model probes and none covered by a run yet;
+- `make clock-skew` on rc17: latest flop 2.887 ns against 2.60, chip skew 0.656 ns against 0.50, and five units over
+  0.20 ns; the BIST's gated tree routed round the SRAM rows and the third ECO round's clock trim caused them, and the
+  changed tree stage and trim await a whole run;
 - `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
   precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
   74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
-- design review G1 at 180 degrees (an acquisition antenna that returns from a fade in opposite phase), G4 (a timing
-  jump while one antenna is faded), G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that
-  ends before carrier lock);
-- the outline goal: 8,367,400 um2 against 7,450,000 (3,638 x 2,300 um), set by the south pad row and the 52%
-  utilization;
+- mutants 33 and 94 of the present draw (two flops loaded in every slot, without reset) survive without a test;
+- design review G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that ends before carrier
+  lock);
+- the outline goal: 8,367,400 um2 on rc17 against 7,450,000 (3,638 x 2,300 um), and 8,640,250 um2 (3,638 x 2,375
+  um) for the present RTL at the same 52% utilization;
 - sign-off's `top_layer` item, which counts the bond pads' TopMetal2 openings (tool; `make layer-check` stands in).
 
-| target | specification | measured: function at commit 719acf5 (`.ci/run`); layout and sign-off of run rc17 (whole sign-off on the tree of commit 719acf5) unless named | state |
+| target | specification | measured: function at commit c2bc8d2 (`.ci/run`); layout and sign-off of run rc17, of the RTL of commit 22c0738 (whole sign-off on the tree of commit 719acf5), unless named | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
-| bench runs | all pass | 17 of 17 bench items; `gatesim` 24 of 24 on rc17's synthesised and final netlists | met |
-| coverage | 90% of lines and branches | lines 97.9%, branches 97.1% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 81,687 (80,012 without buffers and ties, `size`) | met |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing | 52% met, outline goal open |
+| bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` among them; `gatesim` 24 of 24 on rc17's synthesised and final netlists (previous RTL) | met; `gatesim` of the present RTL not run |
+| coverage | 90% of lines and branches | lines 97.3%, branches 96.5% (`coverage`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (`mutants`, default draw of c2bc8d2); the survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 90,272 in the flow's synthesis report at commit c2bc8d2 (run rc18b), against 82,009 there and 81,687 in sign-off's `size` for rc17's RTL | met (estimate until sign-off's `size` runs on it) |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | rc17: die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing; present RTL: die 3,638 x 2,375 um (8,640,250 um2) at 52% (rc18b) | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
 | supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 14.1% to 20.1% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
 | setup, slow corner | 0 ns | func and bist +0.0035 ns; typical +2.821, fast +4.319; scan +4.423 | met |
@@ -84,7 +77,7 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | supply EM at peak | under 60% of the LEF's DC limit | worst 54.4% (VSS Metal1), VDD 38.7% (`make em-check`) | met |
 | core clock trunk | double width and spacing on Metal4 and Metal5 | `make final-check` passes | met |
 | clock tree targets (`doc/floorplan.rst`) | latest flop 2.60 ns, chip skew 0.50 ns, 0.20 ns inside a unit | latest 2.887 ns, chip skew 0.656 ns; `core.equalizer` 0.406, `core.matched_filter_b` 0.274, `core.derotator_a` and `core.slots` 0.207, `core.weights` 0.205 ns, the other 15 units 0.002 to 0.175 ns | open |
-| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at commit 9bc7cfd, the RTL of rc16 and rc17), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above) | open on `clock-skew` and `precursor-check` |
+| own checks on the routed chip | pass | on the final netlist and database: reset (`xstate`), BIST with a stuck bit planted in each of the ten SRAMs, scan shift, pads against the pad sheet, trunk and supply entry, supply shorts (grid stage), signal layers and no net in pieces pass; `clock-skew` fails (above); on the RTL (bench build at commit 9bc7cfd, the RTL of rc16 and rc17), the far-echo eye (`make eye-check`) passes at 50.95 and `make precursor-check` fails (above); their cases are bit for bit the same on the present RTL's model, and the bench matches the model, so the figures stand without a rerun | open on `clock-skew` and `precursor-check` |
 
 The planned size was 32,000 cells. The first synthesis gave 65,707 at 120 feedback taps, so `FEEDBACK_TAPS` is 96,
 the nearest value of the accepted range, and the specification's planned size follows the synthesized figure
