@@ -310,9 +310,10 @@ class Branches:
         return outputs
 
     def events(self):
-        # the strobes and delays that the front end takes in the next slot
-        return {"accept": self.accepted, "swap": self.estimate_swapped, "delay_a": self.delays[0],
-                "delay_b": self.delays[1]}
+        # the strobes and the correlators' path offsets that the front end takes in the next slot
+        return {"accept": self.accepted, "swap": self.estimate_swapped,
+                "path_a": self.summary(self.correlator_a, "path_offset"),
+                "path_b": self.summary(self.correlator_b, "path_offset")}
 
     def swap_boundary(self):
         setting = self.config["swap_boundary"] & 3

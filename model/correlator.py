@@ -66,6 +66,7 @@ class Estimate:
     path_energy: int
     window_offset: int = 0
     window_clamped: bool = False
+    path_offset: int = 0
 
 
 def sidelobe_power(energy):
@@ -92,17 +93,23 @@ def even(value):
 
 
 def window_offset(powers, peak_lag, config):
-    # (offset, clamped) of the branch's window, placed on the strongest lag P + k in the range unless an earlier lag
-    # above the range's peak shifted right by the threshold can join it
+    # (offset, clamped, path) of the branch's window, placed on the strongest lag P + k in the range unless an
+    # earlier lag above the range's peak shifted right by the threshold can join it. The path offset is that of the
+    # strongest even lag P + 2n in the range, n symbols, whose on-time samples carry the path's segment sync.
     reference = config["reference_lag"] % LAGS
     lead = config["window_lead"]
     in_range = [(lag - reference + WINDOW_RANGE) % LAGS <= 2 * WINDOW_RANGE for lag in range(LAGS)]
     range_peak = 0
     range_lag = reference
+    even_peak = 0
+    even_lag = reference
     for lag in range(LAGS):
         if in_range[lag] and powers[lag] > range_peak:
             range_peak = powers[lag]
             range_lag = lag
+        if in_range[lag] and (lag - reference) % 2 == 0 and powers[lag] > even_peak:
+            even_peak = powers[lag]
+            even_lag = lag
     level = range_peak >> config.get("window_threshold", DEFAULT_WINDOW_THRESHOLD)
     strongest = signed_lag(range_lag - reference)
     offset = even(strongest)
@@ -114,7 +121,7 @@ def window_offset(powers, peak_lag, config):
         if candidate >= lowest and powers[(reference + k) % LAGS] > level:
             offset = max(candidate, -WINDOW_RANGE)
             break
-    return offset, not in_range[peak_lag]
+    return offset, not in_range[peak_lag], signed_lag(even_lag - reference) // 2
 
 
 def window_start(config, offset=0):
@@ -132,7 +139,7 @@ def estimate(samples, config):
             peak_lag = lag
     peak = powers[peak_lag]
 
-    offset, clamped = window_offset(powers, peak_lag, config)
+    offset, clamped, path = window_offset(powers, peak_lag, config)
     threshold = peak >> config.get("noise_margin", DEFAULT_NOISE_MARGIN)
     first = window_start(config, offset)
     paths = [power >= threshold for power in powers]
@@ -156,7 +163,7 @@ def estimate(samples, config):
         floor = energy >> FLOOR_SHIFT
         noise = min(NOISE_SATURATION, max(total // count - sidelobes, floor))
 
-    return Estimate(c, peak_lag, peak >> 7, noise, count, powers, energy, offset, clamped)
+    return Estimate(c, peak_lag, peak >> 7, noise, count, powers, energy, offset, clamped, path)
 
 
 def lag_words(result):

@@ -91,8 +91,6 @@ VECTOR_GAIN_SHIFT = 10
 LEVEL_BITS = 12
 # a hand back at a swap needs the other branch's reference level above twice the acquisition branch's
 HAND_BACK_SHIFT = 1
-# offset of the acquisition branch's path from the tag timing, in symbols
-OFFSET_LIMIT = 32
 # angles in 1,024ths of a turn, the NCO table's phase, with the steps' arctangents rounded
 ANGLE_MASK = 1023
 HALF_TURN = 512
@@ -104,11 +102,6 @@ ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
 REFERENCE_SETTLED = 32
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
-DELAY_CENTRE = 16
-# A weak branch's window, and with it its delay, can lie a symbol off its path, so the first field sync accepted
-# after a handover may lie this many symbols off 514 plus the offset and then sets the offset and restarts the
-# segment-sync monitor. Any later one must lie there exactly.
-OFFSET_MEASURE = 1
 
 
 def saturate(value, bits):
@@ -157,7 +150,7 @@ def empty_tag():
     }
 
 
-NO_WEIGHT_EVENTS = {"accept": 0, "swap": 0, "delay_a": DELAY_CENTRE, "delay_b": DELAY_CENTRE}
+NO_WEIGHT_EVENTS = {"accept": 0, "swap": 0, "path_a": 0, "path_b": 0}
 
 
 def empty_outputs():
@@ -215,7 +208,7 @@ class FrontEnd:
         self.other_seen = 0
 
         # frame records of branches a and b in service and pending, the frame level, and the weight generator's
-        # strobes and delays of the slot before
+        # strobes and the correlators' path offsets of the slot before
         self.records = [(0, 0), (0, 0)]
         self.pending = [(0, 0), (0, 0)]
         self.record_angles = [0, 0]
@@ -225,9 +218,16 @@ class FrontEnd:
         self.pending_valid = 0
         self.framed = 0
         self.frame_level = 0
-        self.offset = 0
-        self.offset_open = 0
         self.weight_events = dict(NO_WEIGHT_EVENTS)
+
+        # Sync offset d of the acquisition branch's path from the tag timing, which the timing branch set at its
+        # last relock. Each branch's path offset goes in service at the swap of an estimate, except that a branch
+        # flagged at the accepted freeze keeps its own. last_flags are the flags presented in the slot before.
+        self.offset = 0
+        self.timing_branch = 0
+        self.paths = [0, 0]
+        self.freeze_flags = (0, 0)
+        self.last_flags = (0, 0)
 
         # acquisition branch, 0 for a and 1 for b, and the pilot magnitudes that choose it
         self.branch = 0
@@ -372,6 +372,12 @@ class FrontEnd:
         events = self.weight_events
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
         own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
+        if events["swap"]:
+            reported = (events["path_a"], events["path_b"])
+            self.paths = [kept if flagged else new for kept, new, flagged in
+                          zip(self.paths, reported, self.freeze_flags)]
+        if events["accept"]:
+            self.freeze_flags = self.last_flags
         if events["swap"] and self.pending_valid:
             self.records = list(self.pending)
             self.record_angles = list(self.pending_angles)
@@ -525,10 +531,9 @@ class FrontEnd:
         # position.
         predicted = presented["field_sync_segment"]
         pn_end = PN_END_SYMBOL + self.offset
-        tolerance = OFFSET_MEASURE if self.offset_open else 0
-        consistent = (locked and presented["segment_locked"] and abs(index - pn_end) <= tolerance and
+        consistent = (locked and presented["segment_locked"] and index == pn_end and
                       (predicted or not self.field_locked))
-        overdue = predicted and not self.field_seen and index > pn_end + tolerance
+        overdue = predicted and not self.field_seen and index > pn_end
         confirmed = (self.candidate_valid and self.candidate_index == index and
                      self.candidate_segment == self.field_counter)
         replace = not locked or not self.field_locked or overdue or confirmed
@@ -541,16 +546,10 @@ class FrontEnd:
             self.candidate_segment = self.field_counter
         if accepted:
             self.candidate_valid = 0
-            self.offset_open = 0
-            if consistent:
-                # a field sync that moves the offset restarts the monitor on the new sync position
-                if index - PN_END_SYMBOL != self.offset:
-                    self.segment_fresh = 1
-                    self.low_segments = 0
-                self.offset = index - PN_END_SYMBOL
-            else:
+            if not consistent:
                 relock = 1
                 self.offset = 0
+                self.timing_branch = self.branch
                 self.relock_count = min(self.relock_count + 1, 255)
                 self.segment_fresh = 1
                 self.low_segments = 0
@@ -603,10 +602,10 @@ class FrontEnd:
         # handover keeps the carrier lock and the frame, and the faded branch stays faded until its pilot returns.
         # When the lock drops, the frame of h is given up and the loop turns the pilot to the real axis, so the
         # carrier lock restarts.
-        # A handover also moves the monitor's sync position by the new branch's offset from the old one, which the
-        # combiner's delays give, and restarts the monitor. A flagged branch keeps its window and delay at a freeze,
-        # so the delays are those of the paths. After a fade both references start from the other
-        # branch's, so that the faded branch is tested against the level that declared its fade.
+        # A handover also puts the monitor's sync position on the new branch's path, the difference of its path
+        # offset from the timing branch's, or on the tag timing when it hands back to the timing branch, and restarts
+        # the monitor. After a fade both references start from the other branch's, so that the faded branch is
+        # tested against the level that declared its fade.
         handover = faded or hand_back
         leaving = (bool(self.referenced) or bool(handover)) and not self.locked
         self.referenced = int(bool(self.locked) and (bool(self.referenced) or bool(handover)))
@@ -618,9 +617,8 @@ class FrontEnd:
             self.carrier_locked = 0
             self.carrier_windows = 0
         if handover and self.locked:
-            delays = (events["delay_a"], events["delay_b"])
-            self.offset += delays[self.branch ^ 1] - delays[self.branch]
-            self.offset_open = 1
+            timing = self.timing_branch
+            self.offset = 0 if self.branch == timing else self.paths[self.branch] - self.paths[timing]
             self.segment_fresh = 1
             self.low_segments = 0
         if faded:
@@ -632,10 +630,8 @@ class FrontEnd:
             self.fade_count, self.other_fade_count = self.other_fade_count, min(self.fade_count, OTHER_FADE_LIMIT)
         if turns:
             self.turn_frame(turns)
-        self.offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset))
         if not self.locked:
             self.offset = 0
-            self.offset_open = 0
             self.framed = 0
             self.pending_valid = 0
 
@@ -645,6 +641,7 @@ class FrontEnd:
         following["faded_a" if self.branch else "faded_b"] = other_faded
         following["acquisition_branch"] = self.branch
         following["frame_turned"] = int(turns != 0)
+        self.last_flags = (presented["faded_a"], presented["faded_b"])
         return following
 
     def take_other_record(self, kept):
