@@ -373,9 +373,7 @@ class FrontEnd:
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
         own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
         if events["swap"]:
-            reported = (events["path_a"], events["path_b"])
-            self.paths = [kept if flagged else new for kept, new, flagged in
-                          zip(self.paths, reported, self.freeze_flags)]
+            self.take_paths((events["path_a"], events["path_b"]))
         if events["accept"]:
             self.freeze_flags = self.last_flags
         if events["swap"] and self.pending_valid:
@@ -617,8 +615,7 @@ class FrontEnd:
             self.carrier_locked = 0
             self.carrier_windows = 0
         if handover and self.locked:
-            timing = self.timing_branch
-            self.offset = 0 if self.branch == timing else self.paths[self.branch] - self.paths[timing]
+            self.offset = self.handover_offset()
             self.segment_fresh = 1
             self.low_segments = 0
         if faded:
@@ -643,6 +640,16 @@ class FrontEnd:
         following["frame_turned"] = int(turns != 0)
         self.last_flags = (presented["faded_a"], presented["faded_b"])
         return following
+
+    def take_paths(self, reported):
+        # a branch flagged at the accepted freeze keeps its path offset, since its estimate holds only noise
+        self.paths = [kept if flagged else new for kept, new, flagged in zip(self.paths, reported, self.freeze_flags)]
+
+    def handover_offset(self):
+        # the new acquisition branch's path against the timing branch's, 0 when it is the timing branch
+        if self.branch == self.timing_branch:
+            return 0
+        return self.paths[self.branch] - self.paths[self.timing_branch]
 
     def take_other_record(self, kept):
         # The other branch's record is taken from Q only while that branch is present and Q has settled on it, and

@@ -173,6 +173,8 @@ module dfe_core #(
   logic [7:0]  window_b_offset;
   logic [7:0]  window_a_clamps;
   logic [7:0]  window_b_clamps;
+  logic [5:0]  path_a_offset;
+  logic [5:0]  path_b_offset;
   logic [15:0] window_offsets;
   logic [7:0]  window_moves;
   logic [15:0] ff_rescale;
@@ -441,8 +443,8 @@ module dfe_core #(
     .force_relock           (force_relock),
     .freeze_accepted        (freeze_accepted),
     .estimate_swapped       (estimate_swapped),
-    .delay_a                (delay_a),
-    .delay_b                (delay_b),
+    .path_offset_a          (path_a_offset),
+    .path_offset_b          (path_b_offset),
     .frequency              (frequency),
     .phase_turn             (phase_turn),
     .frame_turned           (frame_turned),
@@ -491,6 +493,7 @@ module dfe_core #(
     .noise_power        (noise_a_power),
     .window_offset      (window_a_offset),
     .window_clamps      (window_a_clamps),
+    .path_offset        (path_a_offset),
     .estimate_read      (estimate_a_read),
     .estimate_address   (estimate_address),
     .estimate_data      (estimate_a_data),
@@ -536,6 +539,7 @@ module dfe_core #(
     .noise_power        (noise_b_power),
     .window_offset      (window_b_offset),
     .window_clamps      (window_b_clamps),
+    .path_offset        (path_b_offset),
     .estimate_read      (estimate_b_read),
     .estimate_address   (estimate_address),
     .estimate_data      (estimate_b_data),

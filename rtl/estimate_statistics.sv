@@ -22,7 +22,8 @@ module estimate_statistics (
   output logic [15:0] peak_power,
   output logic [15:0] noise_power,
   output logic [7:0]  window_offset,
-  output logic [7:0]  window_clamps
+  output logic [7:0]  window_clamps,
+  output logic [5:0]  path_offset
 );
 
   localparam logic [7:0] ALL_WORDS = 8'd128;
@@ -114,6 +115,8 @@ module estimate_statistics (
   logic        in_range;
   logic [22:0] range_peak;
   logic [7:0]  range_lag;
+  logic [22:0] even_peak;
+  logic [5:0]  even_position;
   logic [22:0] window_level;
   logic [6:0]  range_first_word;
   logic        window_pass_end;
@@ -373,6 +376,8 @@ module estimate_statistics (
     if (!reset_n) begin
       range_peak <= '0;
       range_lag <= '0;
+      even_peak <= '0;
+      even_position <= '0;
       window_level <= '0;
       earlier_found <= 1'b0;
       earlier_lag <= '0;
@@ -386,6 +391,14 @@ module estimate_statistics (
       end else if (s3_valid && (state == PEAK) && in_range && (s3_power > range_peak)) begin
         range_peak <= s3_power;
         range_lag <= lag;
+      end
+      // the path offset comes from the strongest even lag, whose on-time samples carry the segment sync
+      if (start) begin
+        even_peak <= '0;
+        even_position <= RANGE_HALF[6:1];
+      end else if (s3_valid && (state == PEAK) && in_range && !range_position[0] && (s3_power > even_peak)) begin
+        even_peak <= s3_power;
+        even_position <= range_position[6:1];
       end
       if (state == PEAK) begin
         window_level <= range_peak;
@@ -526,11 +539,13 @@ module estimate_statistics (
       noise_power <= '0;
       window_offset <= '0;
       window_clamps <= '0;
+      path_offset <= '0;
     end else if (state == DONE) begin
       peak_lag <= peak_lag_work;
       peak_power <= peak[22:7];
       noise_power <= noise_value;
       window_offset <= offset_work;
+      path_offset <= even_position - RANGE_HALF[6:1];
       if (clamped && window_clamps != 8'd255) begin
         window_clamps <= window_clamps + 8'd1;
       end

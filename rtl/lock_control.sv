@@ -13,8 +13,12 @@ module lock_control (
   input  logic       force_relock,
   input  logic       handover,
   input  logic       branch,
-  input  logic [5:0] delay_a,
-  input  logic [5:0] delay_b,
+  input  logic       faded_a,
+  input  logic       faded_b,
+  input  logic       freeze_accepted,
+  input  logic       estimate_swapped,
+  input  logic [5:0] path_offset_a,
+  input  logic [5:0] path_offset_b,
   input  logic [8:0] cfg_field_segments,
   input  logic [7:0] cfg_reference_lag,
   input  logic [3:0] cfg_lock_count,
@@ -68,13 +72,14 @@ module lock_control (
   logic       predicted_next;
   logic       armed_next;
   logic       freeze_next;
-  logic [9:0] pn_low;
-  logic [9:0] pn_high;
-  logic       offset_open;
-  logic       measured;
-  logic signed [7:0] step;
-  logic signed [7:0] offset_base;
-  logic signed [7:0] offset_moved;
+  logic [9:0] pn_end;
+  logic signed [5:0] path_a;
+  logic signed [5:0] path_b;
+  logic       absent_a;
+  logic       absent_b;
+  logic       timing_branch;
+  logic       timing_next;
+  logic signed [6:0] path_step;
 
   assign commit = slot_active & (slot_cycle == 4'd11);
 
@@ -83,13 +88,11 @@ module lock_control (
     if (!reset_n) begin
       freeze_index <= '0;
       field_last <= '0;
-      pn_low <= END_SYMBOL;
-      pn_high <= END_SYMBOL;
+      pn_end <= END_SYMBOL;
     end else if (slot_active && slot_cycle == 4'd0) begin
       freeze_index <= FREEZE_SYMBOL - {3'b0, cfg_reference_lag[7:1]};
       field_last <= cfg_field_segments - 1'b1;
-      pn_low <= END_SYMBOL + 10'($signed(sync_offset)) - {9'b0, offset_open};
-      pn_high <= END_SYMBOL + 10'($signed(sync_offset)) + {9'b0, offset_open};
+      pn_end <= END_SYMBOL + 10'($signed(sync_offset));
     end
   end
 
@@ -111,13 +114,13 @@ module lock_control (
 
   // lock decision
   assign locked_kept = locked & ~segment_lost & ~pairing_slip & ~force_taken;
-  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index >= pn_low) & (tag_symbol_index <= pn_high)
+  assign consistent = locked_kept & tag_segment_locked & (tag_symbol_index == pn_end)
                     & (tag_field_sync_segment | ~field_locked);
   assign valid = declared & pairing_settled & carrier_locked & ~fade_guard & ~pairing_slip & ~force_taken;
 
   // A declaration off the current timing replaces a held lock only when the field syncs have stopped, when the
   // predicted one was missed in its segment, or when one field earlier a declaration came at the same position.
-  assign overdue = tag_field_sync_segment & ~field_seen & (tag_symbol_index > pn_high);
+  assign overdue = tag_field_sync_segment & ~field_seen & (tag_symbol_index > pn_end);
   assign confirmed = candidate_valid & (candidate_index == tag_symbol_index) & (candidate_segment == field_counter);
   assign replace = ~locked_kept | ~field_locked | overdue | confirmed;
   assign accepted = valid & (consistent | replace);
@@ -125,7 +128,7 @@ module lock_control (
   assign relock = accepted & ~consistent;
   assign locked_next = locked_kept | accepted;
   assign lock_next = locked_next;
-  assign restart_monitor = commit & (relock | handover | measured);
+  assign restart_monitor = commit & (relock | handover);
 
   // next symbol index
   always_comb begin
@@ -221,39 +224,45 @@ module lock_control (
     end
   end
 
-  // After a handover the acquisition branch's path lies sync_offset symbols after the tag's timing, moved by the
-  // difference of the branch delays in service. A weak branch's delay can be a symbol off its path, so the first
-  // field sync accepted after a handover may lie a symbol off and sets the offset. A relock clears it.
-  always_comb begin
-    if (relock) begin
-      offset_base = '0;
-    end else if (accepted) begin
-      offset_base = 8'($signed({1'b0, tag_symbol_index} - {1'b0, END_SYMBOL}));
-    end else begin
-      offset_base = 8'(sync_offset);
+  // Path offsets in service, taken at the swap of an estimate. A branch flagged at the accepted freeze keeps its
+  // own, since its estimate holds only noise.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      path_a <= '0;
+      path_b <= '0;
+      absent_a <= 1'b0;
+      absent_b <= 1'b0;
+    end else if (commit) begin
+      if (estimate_swapped && !absent_a) begin
+        path_a <= path_offset_a;
+      end
+      if (estimate_swapped && !absent_b) begin
+        path_b <= path_offset_b;
+      end
+      if (freeze_accepted) begin
+        absent_a <= faded_a;
+        absent_b <= faded_b;
+      end
     end
   end
 
-  // a field sync that moves the offset restarts the segment-sync monitor on the new sync position
-  assign measured = accepted & ~relock & (offset_base != 8'(sync_offset));
-
-  assign step = 8'(branch ? delay_b : delay_a) - 8'(branch ? delay_a : delay_b);
-  assign offset_moved = handover ? offset_base + step : offset_base;
+  // The tag timing belongs to the branch of the last relock. After a handover to the other branch that branch's
+  // path lies sync_offset symbols after the tag's, and a return to the timing branch puts it back at 0.
+  assign timing_next = relock ? branch : timing_branch;
+  assign path_step = branch ? {path_a[5], path_a} - {path_b[5], path_b} : {path_b[5], path_b} - {path_a[5], path_a};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      timing_branch <= 1'b0;
       sync_offset <= '0;
-      offset_open <= 1'b0;
     end else if (commit) begin
-      offset_open <= locked_next & (handover | (offset_open & ~accepted));
+      timing_branch <= timing_next;
       if (!locked_next) begin
         sync_offset <= '0;
-      end else if (offset_moved > 8'sd32) begin
-        sync_offset <= 7'sd32;
-      end else if (offset_moved < -8'sd32) begin
-        sync_offset <= -7'sd32;
-      end else begin
-        sync_offset <= offset_moved[6:0];
+      end else if (handover) begin
+        sync_offset <= (timing_next == branch) ? path_step : 7'sd0;
+      end else if (relock) begin
+        sync_offset <= '0;
       end
     end
   end

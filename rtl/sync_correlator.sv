@@ -24,6 +24,7 @@ module sync_correlator #(
   output logic [15:0] noise_power,
   output logic [7:0]  window_offset,
   output logic [7:0]  window_clamps,
+  output logic [5:0]  path_offset,
   input  logic        estimate_read,
   input  logic [7:0]  estimate_address,
   output logic [63:0] estimate_data,
@@ -189,7 +190,8 @@ module sync_correlator #(
     .peak_power     (peak_power),
     .noise_power    (noise_power),
     .window_offset  (window_offset),
-    .window_clamps  (window_clamps)
+    .window_clamps  (window_clamps),
+    .path_offset    (path_offset)
   );
 
   // Users of each memory never overlap except the read port and the store, and the store waits for the port.

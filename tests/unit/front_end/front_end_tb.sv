@@ -17,8 +17,8 @@ module front_end_tb;
   logic [15:0] weight_events [MAX_LINES];
   logic        freeze_accepted;
   logic        estimate_swapped;
-  logic [5:0]  delay_a;
-  logic [5:0]  delay_b;
+  logic [5:0]  path_offset_a;
+  logic [5:0]  path_offset_b;
 
   logic        core_rst_n;
   logic        datapath_rst_n;
@@ -236,8 +236,8 @@ module front_end_tb;
     .force_relock           (force_relock),
     .freeze_accepted        (freeze_accepted),
     .estimate_swapped       (estimate_swapped),
-    .delay_a                (delay_a),
-    .delay_b                (delay_b),
+    .path_offset_a          (path_offset_a),
+    .path_offset_b          (path_offset_b),
     .frequency              (frequency),
     .phase_turn             (phase_turn),
     .frame_turned           (frame_turned),
@@ -297,14 +297,15 @@ module front_end_tb;
     adc_running = 1'b0;
   end
 
-  // weight generator strobes in cycle 11 of a slot and its delays from the end of that slot, from the events file
+  // weight generator strobes in cycle 11 of a slot and the correlators' path offsets from the end of that slot, from
+  // the events file
   assign freeze_accepted = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][13];
   assign estimate_swapped = slot_active && slot_cycle == 4'd11 && weight_events[slot_number][12];
 
   always @(posedge core_clk) begin
     if (slot_active && slot_cycle == 4'd11) begin
-      delay_a <= weight_events[slot_number][11:6];
-      delay_b <= weight_events[slot_number][5:0];
+      path_offset_a <= weight_events[slot_number][11:6];
+      path_offset_b <= weight_events[slot_number][5:0];
     end
   end
 
@@ -352,10 +353,10 @@ module front_end_tb;
     cfg_lock_count = 4'd4;
     cfg_loop_gains = 16'h86f4;
     force_slot = -1;
-    delay_a = 6'd16;
-    delay_b = 6'd16;
+    path_offset_a = '0;
+    path_offset_b = '0;
     for (int slot = 0; slot < MAX_LINES; slot++) begin
-      weight_events[slot] = 16'h0410;
+      weight_events[slot] = 16'h0000;
     end
     if ($value$plusargs("events=%s", events_path)) begin
       $readmemh(events_path, weight_events);

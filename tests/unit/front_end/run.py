@@ -57,10 +57,13 @@ def polar(magnitude, degrees):
 
 class Check:
     def __init__(self, name, stimulus_plan, config, force_slot=None, adc_period=None, edits=(), expect=None,
-                 delays=(16, 16), cancels=True):
+                 paths=((0, 0),), flagged_path=None, cancels=True):
         self.name = name
-        # branch delays of the combiner from the first swap on, and whether a turn of the NCO cancels a run
-        self.delays = delays
+        # The correlators' path offsets in symbols at each accepted freeze, the last pair repeated, the offset that a
+        # branch flagged at the freeze reports instead (its estimate holds noise), and whether a turn of the NCO
+        # cancels a run.
+        self.paths = paths
+        self.flagged_path = flagged_path
         self.cancels = cancels
         self.stimulus = stimulus_plan
         self.config = config
@@ -75,11 +78,14 @@ class WeightEvents:
     # The weight generator's accepted freezes and estimate swaps as its rules place them on the front end's tags: a
     # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, with one fade flag set or none
     # for 640 slots and not in a slot with frame_turned, and its estimate swaps at the end of the 32nd slot after the
-    # second segment boundary unless frame_turned cancels it first.
-    def __init__(self, delays, cancels=True):
-        self.delays = delays
+    # second segment boundary unless frame_turned cancels it first. The correlators report the path offsets of the
+    # last accepted freeze.
+    def __init__(self, paths, flagged_path=None, cancels=True):
+        self.paths = paths
+        self.flagged_path = flagged_path
         self.cancels = cancels
-        self.in_service = (16, 16)
+        self.freezes = 0
+        self.reported = (0, 0)
         self.busy = False
         self.refill = 640
         self.quiet = 640
@@ -105,7 +111,6 @@ class WeightEvents:
                 swap = 1
                 self.switch = None
                 self.busy = False
-                self.in_service = self.delays
         elif self.busy and boundary:
             self.boundaries += 1
             if self.boundaries == 2:
@@ -114,14 +119,19 @@ class WeightEvents:
             self.busy = True
             self.boundaries = 0
             self.refill = 0
+            found = self.paths[min(self.freezes, len(self.paths) - 1)]
+            flags = (presented["faded_a"], presented["faded_b"])
+            self.reported = tuple(self.flagged_path if flag and self.flagged_path is not None else path
+                                  for path, flag in zip(found, flags))
+            self.freezes += 1
         else:
             self.refill = min(self.refill + 1, 1455)
         self.quiet = 0 if faded else min(self.quiet + 1, 640)
-        return {"accept": accept, "swap": swap, "delay_a": self.in_service[0], "delay_b": self.in_service[1]}
+        return {"accept": accept, "swap": swap, "path_a": self.reported[0], "path_b": self.reported[1]}
 
 
 def event_line(events):
-    word = (events["accept"] << 13) | (events["swap"] << 12) | (events["delay_a"] << 6) | events["delay_b"]
+    word = (events["accept"] << 13) | (events["swap"] << 12) | ((events["path_a"] & 63) << 6) | (events["path_b"] & 63)
     return "{:04x}".format(word)
 
 
@@ -348,6 +358,56 @@ def held_handover(plan, events, status):
     return errors
 
 
+def offsets_after(expected, number=0):
+    # the lock held through the handovers and hand backs, with the sync offset given after each of them
+    def judge(plan, events, status):
+        errors = relock_segments([0])(plan, events, status)
+        if "drop" in [kind for kind, slot in events]:
+            errors.append("lock lost")
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if len(changes) != len(expected):
+            errors.append("{} changes of branch, expected {}".format(len(changes), len(expected)))
+        found = [status["offset_at"].get(slot) for slot in changes]
+        if found != list(expected):
+            errors.append("sync offsets {} after the changes of branch, expected {}".format(found, list(expected)))
+        return errors
+    return judge
+
+
+def jump_relocked(jump_segment):
+    # A timing jump after the handover: no field sync accepted in the field-sync segment after the jump, since its
+    # PN511 ends a symbol off 514 + d, the sync offset left at 0, and the chip locked again by a relock.
+    def judge(plan, events, status):
+        errors = []
+        frozen = [segment_number(plan, slot) for kind, slot in events if kind == "freeze"]
+        following = (jump_segment // 4 + 1) * 4
+        if following in frozen:
+            errors.append("field sync of segment {} accepted a symbol off".format(following))
+        moved = sorted(set(value for value in status["offset_at"].values() if value != 0))
+        if moved:
+            errors.append("sync offset moved to {}".format(moved))
+        relocks = [segment_number(plan, slot) for kind, slot in events if kind == "relock"]
+        if not [segment for segment in relocks if segment > jump_segment] or not status["segment_locked"]:
+            errors.append("relocks in segments {}, none after the jump that holds".format(relocks))
+        return errors
+    return judge
+
+
+def relocked_after_handover(plan, events, status):
+    # a sync offset a symbol off B's path: the field syncs on B do not lie at 514 + d, and the chip relocks
+    errors = []
+    changes = [slot for kind, slot in events if kind == "branch"]
+    relocks = [slot for kind, slot in events if kind == "relock"]
+    if len(changes) != 1 or not [slot for slot in relocks if slot > changes[0]]:
+        errors.append("changes of branch in slots {}, relocks in slots {}, expected a relock after one".format(
+            changes, relocks))
+    if changes and status["offset_at"].get(changes[0]) != 1:
+        errors.append("sync offset {} after the handover, expected 1".format(status["offset_at"].get(changes[0])))
+    if not status["segment_locked"]:
+        errors.append("no segment lock at the end")
+    return errors
+
+
 def overlapped(plan, events, status):
     # A's flag kept while B is out too, until A returns at symbol 300 of segment 11, and the lock held
     errors = relock_segments([0])(plan, events, status)
@@ -544,13 +604,19 @@ def checks():
                                         noise_reference=[Path(delay, polar(gain, 50))])))
 
     weak_b = other_path(0, 0.3)
+    weak_late_b = other_path(2, 0.3)
     late_b = other_path(4, 0.8)
     early_b = other_path(-4, 0.8)
     later_b = other_path(8, 0.8)
     earlier_b = other_path(-8, 0.8)
 
-    # the sampling jumps back by 4 samples in referenced mode, before the first field sync after the handover
+    # the sampling jumps back by 4 samples in referenced mode, before the first field sync after the handover; A
+    # lost for good and the sampling 2 samples ahead at the same point
     shifted = dataclasses.replace(turned, jumps=((2 * (first_sync + 11 * SEGMENT_SYMBOLS + 100), -4),))
+    lost_nine = first_sync + 9 * SEGMENT_SYMBOLS + 300
+    jumped = dataclasses.replace(
+        faded_a(24, ((lost_nine - 0.5, 1.0), (lost_nine, 0.0)), 50, 130),
+        jumps=((2 * (first_sync + 11 * SEGMENT_SYMBOLS + 100), 2),))
 
     def ramp(segment, symbol, length, back=None):
         begin = first_sync + segment * SEGMENT_SYMBOLS + symbol
@@ -569,6 +635,15 @@ def checks():
     turn_pending = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(12, 700, 2))
     flagged_freeze = faded_a(20, outage(9, 300, 4), 50, 130, gap_b=outage(15, 400, 2))
     soon_b = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 549, 2))
+
+    # B's path 2 symbols after A's, B out across the freeze of segment 12, then A out
+    path_a = Path(0, polar(1.0, 0))
+    path_b = Path(4, polar(0.8, 50))
+    kept_path = Stimulus(
+        2 * (first_sync + 22 * SEGMENT_SYMBOLS),
+        (Antenna([dataclasses.replace(path_a, fade=outage(15, 400, 2))], snr_db=30, noise_reference=[path_a]),
+         Antenna([dataclasses.replace(path_b, fade=outage(9, 300, 4))], snr_db=30, noise_reference=[path_b])),
+        first_sync, field_segments=4, level=LEVEL, carrier_phase=0.3, timing_offset=0.25, seed=130)
 
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
@@ -604,13 +679,18 @@ def checks():
         Check("returned", returned, {"field_segments": 4}, edits=(turn_branch(returned, 11, 300, 180),),
               expect=returned_frame),
         Check("weak_b", weak_b, {"field_segments": 4}, expect=handed_back(14)),
-        Check("late_b", late_b, {"field_segments": 4}, delays=(16, 14), expect=held_handover),
-        Check("early_b", early_b, {"field_segments": 4}, delays=(16, 18), expect=held_handover),
-        Check("later_b", later_b, {"field_segments": 4}, delays=(16, 12), expect=held_handover),
-        Check("earlier_b", earlier_b, {"field_segments": 4}, delays=(16, 20), expect=held_handover),
+        Check("late_b", late_b, {"field_segments": 4}, paths=((0, 2),), expect=offsets_after((2,))),
+        Check("early_b", early_b, {"field_segments": 4}, paths=((0, -2),), expect=offsets_after((-2,))),
+        Check("later_b", later_b, {"field_segments": 4}, paths=((0, 4),), expect=offsets_after((4,))),
+        Check("earlier_b", earlier_b, {"field_segments": 4}, paths=((0, -4),), expect=offsets_after((-4,))),
         Check("shifted", shifted, {"field_segments": 4}, expect=relock_segments([0, 12])),
-        Check("delay_off", turned, {"field_segments": 4}, edits=(turn_branch(turned, 11, 300, 180),),
-              delays=(16, 17), expect=held_handover),
+        Check("jumped", jumped, {"field_segments": 4}, expect=jump_relocked(11)),
+        Check("path_off", turned, {"field_segments": 4}, edits=(turn_branch(turned, 11, 300, 180),),
+              paths=((0, 1),), expect=relocked_after_handover),
+        Check("weak_return", weak_late_b, {"field_segments": 4}, paths=((0, 1), (0, 1), (0, 1), (0, 2)),
+              expect=offsets_after((1, 0))),
+        Check("kept_path", kept_path, {"field_segments": 4}, paths=((0, 2),), flagged_path=-12,
+              expect=offsets_after((2,))),
         Check("slow_lost", slow_lost, {"field_segments": 4}, expect=held_handover),
         Check("slow_fade", slow_fade, {"field_segments": 4},
               expect=handed_over(1, returns=((14, 300),), keep_carrier=False)),
@@ -678,7 +758,7 @@ def build(folder):
 
 
 def reference_run(check, samples, corrupt=False):
-    # the model with the weight generator's strobes and delays of each slot, which the bench plays too
+    # the model with the weight generator's strobes and the path offsets of each slot, which the bench plays too
     model_samples = samples[PORT_OPEN_LINE:]
     branch_a = [(int(i), int(q)) for i, q in model_samples[:, 0:2].tolist()]
     branch_b = [(int(i), int(q)) for i, q in model_samples[:, 2:4].tolist()]
@@ -687,7 +767,7 @@ def reference_run(check, samples, corrupt=False):
         index = len(branch_b) // 2
         branch_b[index] = (branch_b[index][0] + 1, branch_b[index][1])
     model = FrontEnd(check.config)
-    weights = WeightEvents(check.delays, check.cancels)
+    weights = WeightEvents(check.paths, check.flagged_path, check.cancels)
     forced = [check.force_slot] if check.force_slot is not None else []
     expected = [model.reset_outputs()]
     branches = [0]
@@ -695,18 +775,21 @@ def reference_run(check, samples, corrupt=False):
     event_lines = []
     directions = {}
     records = {}
+    offsets = {}
     for outputs in model.slots(branch_a, branch_b, force_relock=forced):
         events = weights.step(expected[-1])
         model.weight_events = events
         event_lines.append(event_line(events))
         directions[len(expected)] = (tuple(model.direction), tuple(model.records[0]))
         records[len(expected)] = tuple(model.records)
+        offsets[len(expected)] = model.offset
         expected.append(outputs)
         branches.append(model.status().get("acquisition_branch", 0))
         carrier.append(model.status().get("carrier_locked", 0))
     model_status = model.status()
     model_status["h_at"] = directions
     model_status["records_at"] = records
+    model_status["offset_at"] = offsets
     return expected, branches, carrier, event_lines, model_status
 
 
@@ -896,8 +979,16 @@ def planted_rules():
     def record_from_reference(model, kept):
         kept_record(model, False)
 
+    def paths_from_noise(model, reported):
+        model.paths = list(reported)
+
+    def offset_moved(model):
+        return model.offset + model.paths[model.branch] - model.paths[model.branch ^ 1]
+
     kept_turn = FrontEnd.turn_frame
     kept_record = FrontEnd.take_other_record
+    kept_paths = FrontEnd.take_paths
+    kept_offset = FrontEnd.handover_offset
     kept_settled = front_end.REFERENCE_SETTLED
     plants = (
         ("turn_pending", "records of an estimate from before a turn go in service",
@@ -906,6 +997,10 @@ def planted_rules():
          lambda: setattr(FrontEnd, "take_other_record", record_from_reference)),
         ("soon_b", "Q trusted 255 slots after it was last flagged",
          lambda: setattr(front_end, "REFERENCE_SETTLED", 255)),
+        ("kept_path", "the path offset of a branch flagged at the freeze taken from its estimate",
+         lambda: setattr(FrontEnd, "take_paths", paths_from_noise)),
+        ("weak_return", "the sync offset moved by the difference of the path offsets at a return",
+         lambda: setattr(FrontEnd, "handover_offset", offset_moved)),
     )
     errors = []
     for name, rule, plant in plants:
@@ -916,6 +1011,8 @@ def planted_rules():
         finally:
             FrontEnd.turn_frame = kept_turn
             FrontEnd.take_other_record = kept_record
+            FrontEnd.take_paths = kept_paths
+            FrontEnd.handover_offset = kept_offset
             front_end.REFERENCE_SETTLED = kept_settled
         print("planted  {}: {}".format(rule, found[:1] if found else "not reported"))
         if not found:

@@ -322,7 +322,7 @@ def check(events, readies, busies, reads, finished):
         failures.append(f"{len(readies)} estimates seen, {len(events)} expected")
     for number, (event, ready) in enumerate(zip(events, readies)):
         accept_cycle, latency, delta, result = event
-        ready_cycle, peak_lag, peak_power, noise_power, window_offset, window_clamps = ready
+        ready_cycle, peak_lag, peak_power, noise_power, window_offset, window_clamps, path_offset = ready
         name = PLANS[number].name
         if ready_cycle - accept_cycle != latency:
             failures.append(f"{name}: estimate took {ready_cycle - accept_cycle} cycles, expected {latency}")
@@ -330,6 +330,8 @@ def check(events, readies, busies, reads, finished):
         if (window_offset, window_clamps) != (result.window_offset, clamps):
             failures.append(f"{name}: window offset {window_offset} and {window_clamps} clamps, expected "
                             f"{result.window_offset} and {clamps}")
+        if path_offset != result.path_offset:
+            failures.append(f"{name}: path offset {path_offset}, expected {result.path_offset}")
         if number > 0 and accept_cycle + 1 not in busies:
             failures.append(f"{name}: estimate_ready did not fall in the cycle after the accepted pair")
         summary = (result.peak_lag, result.peak_power, result.noise_power)
@@ -349,7 +351,7 @@ def check(events, readies, busies, reads, finished):
             failures.append(f"{name}: {len(words) - len(seen)} result words never read back")
         print(f"{name}: delta {delta} cycles {ready_cycle - accept_cycle} "
               f"peak lag {peak_lag} power {peak_power} noise {noise_power} lags {result.noise_lags} "
-              f"window offset {window_offset} clamped {int(result.window_clamped)} "
+              f"window offset {window_offset} clamped {int(result.window_clamped)} path offset {path_offset} "
               f"c[peak] {result.c[result.peak_lag]}")
     return failures
 

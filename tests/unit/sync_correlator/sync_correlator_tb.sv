@@ -22,6 +22,7 @@ module sync_correlator_tb;
   logic [15:0] noise_power;
   logic [7:0]  window_offset;
   logic [7:0]  window_clamps;
+  logic [5:0]  path_offset;
   logic        estimate_read = 1'b0;
   logic [7:0]  estimate_address = '0;
   logic [63:0] estimate_data;
@@ -62,6 +63,7 @@ module sync_correlator_tb;
     .noise_power       (noise_power),
     .window_offset     (window_offset),
     .window_clamps     (window_clamps),
+    .path_offset       (path_offset),
     .estimate_read     (estimate_read),
     .estimate_address  (estimate_address),
     .estimate_data     (estimate_data),
@@ -144,8 +146,8 @@ module sync_correlator_tb;
   always @(posedge clock) begin
     if (reset_n) begin
       if (estimate_ready && !ready_before) begin
-        $fwrite(output_file, "ready %0d %0d %0d %0d %0d %0d\n", cycle, peak_lag, peak_power, noise_power,
-                $signed(window_offset), window_clamps);
+        $fwrite(output_file, "ready %0d %0d %0d %0d %0d %0d %0d\n", cycle, peak_lag, peak_power, noise_power,
+                $signed(window_offset), window_clamps, $signed(path_offset));
         sweep <= 64;
       end
       if (!estimate_ready && ready_before) begin
