@@ -783,12 +783,10 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        to 84). In fields of 313 segments 23 ms pass without symbols.
      - major
      - The tag timing stays with the branch that set it. After a handover the monitor reads the new branch's sync at
-       symbols d to d + 3 and the field-sync consistency test expects its PN511 end at 514 + d, where d moves at each
-       handover by the whole difference of the two branches' delays in service. A field sync is consistent only at
-       514 + d, except that the first one accepted after a handover may lie one symbol off, which then sets d and
-       restarts the monitor. B 1 to 6 symbols late or early gives 918 to 951 wrong symbols and one acquisition,
-       against 949 to 987 before the handover.
-     - front-end ``late_b``, ``early_b``, ``later_b``, ``earlier_b``, ``delay_off``
+       symbols d to d + 3 and the field-sync consistency test expects its PN511 end at exactly 514 + d, where d is the
+       difference of the two branches' path offsets (H19, H20). B 1 to 6 symbols late or early gives 918 to 951 wrong
+       symbols and one acquisition, against 949 to 987 before the handover.
+     - front-end ``late_b``, ``early_b``, ``later_b``, ``earlier_b``, ``path_off``
    * - H5
      - A slow fade of the acquisition branch. A fade test against the branch's own reference, which follows the
        branch down, never fires on a fade of 10,000 symbols, and the lock is lost. The monitor's average and count
@@ -874,16 +872,16 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - medium
      - A field sync is consistent only at 514 + d, so a jump of 4 samples or more after a handover relocks as in
        direct mode (4,580, 6,117 and 2,663 wrong symbols for jumps of 4, 6 and -4 against 4,426, 6,032 and 2,715
-       before the handover). The one-symbol tolerance of the first field sync after a handover still takes a jump of 1
-       to 3 samples before it into d (H19).
+       before the handover). A jump of 1 to 3 samples relocks in the same way (H19).
      - front-end ``shifted``; the chip model on the H13 streams
    * - H14
      - B's strongest path 4 symbols or more away from A's. The delay difference exceeds the 3 symbols that H4
        accepts, d stays 0, and the lock drops after the handover (1,818 and 1,954 wrong symbols against 949 and 959,
        about 306 segments without symbols in fields of 313 segments), where before the handover it held.
      - high
-     - With H11 no window is placed on noise, and d moves by the whole delay difference. B 4 symbols late or early
-       keeps the lock (920 wrong symbols in fields of 313 segments against 948 before the handover).
+     - With H11 no window or path offset is taken from noise, and d follows the whole difference of the path offsets.
+       B 4 symbols late or early keeps the lock (920 wrong symbols in fields of 313 segments against 948 before the
+       handover).
      - front-end ``later_b`` and ``earlier_b``
    * - H15
      - A returns turned by 170 or 180 degrees and B fades less than 255 slots after A's flag clears. Q is not yet
@@ -928,9 +926,16 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        without a relock and with STATUS healthy: 6,498 to 10,276 wrong symbols against 2,762 to 5,978, and up to
        380,357 in fields of 313 segments.
      - major
-     - Open. A field sync off 514 + d should relock, the first after a handover too, with d for a weak branch taken
-       from its strongest lag.
-     - none yet (the chip model on the H19 streams)
+     - A field sync is consistent only at exactly 514 + d, the first one after a handover too, so a jump after a
+       handover relocks as in direct mode. d comes from path offsets that the correlators report, the strongest even
+       lag of each estimate, taken at the swap of that estimate and kept by a branch flagged at its freeze, so a weak
+       branch's window no longer sets it. With A lost and the sampling 2 samples ahead 900 symbols after the fade
+       (seeds 2 and 5, 96 and 120 feedback taps) the field sync after the jump is refused, the lock drops and the
+       chip relocks: 1,763 to 1,779 wrong of 3,882 valid symbols between the jump and the drop, as with A present
+       (1,762 and 1,776), and 0 to 4 wrong of 6,166 from the trained field sync after the relock, against 13,333 to
+       13,444 wrong of 18,052 valid symbols after the jump before. The relock comes one field later than with A
+       present (H8).
+     - front-end ``jumped``, ``path_off``; the correlator's unit check (path offset); ``handover_jump``
    * - H20
      - ``fade_weak``: the handover gives d = -1 from the delays (17 and 16), the next field sync corrects it to 0,
        and the hand back adds the delay difference again, so d = 1 while B, which set the tag timing, is the
@@ -938,9 +943,11 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        sync resets d before a third low segment, so the bench passes, but fields longer than about four segments
        would lose the lock after a hand back.
      - high
-     - Open. A return of acquisition to the branch that set the tag timing should set d to 0, or the field sync's
-       correction be kept per branch.
-     - ``fade_weak`` (passes, with the low metric shown by a model probe)
+     - The tag timing belongs to the branch of the last relock. A handover to that branch sets d = 0, and one to the
+       other branch sets d to the difference of the two path offsets, so no correction is carried over a hand back.
+       ``fade_weak`` keeps d = 0 through the handover to A and the hand back to B (both path offsets 0), with a
+       metric of 736 and 741 after the hand back.
+     - ``fade_weak``; front-end ``weak_return``, ``kept_path``
    * - H21
      - A turned handover in the slot that releases a swap (T + 32). The swap's ``busy`` falls at the end of that slot,
        so ``frame_turned`` in the next slot cancels nothing, and an estimate with A at 180 degrees stays in service

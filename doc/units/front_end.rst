@@ -353,7 +353,7 @@ A slot in which the acquisition branch is faded ends with a handover:
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
 * the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
   drops in the slot,
-* the sync offset moves (see Sync offset), and the segment-sync monitor restarts as after a relock: its next
+* the sync offset is set for the new branch (see Sync offset), and the segment-sync monitor restarts as after a relock: its next
   average is loaded fresh and its count of low segments is cleared.
 
 The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
@@ -496,18 +496,33 @@ with one relock unless stated.
      - as ``turned`` with B 0.3 at 30 dB and A back at its phase
      - A flagged from slot 10,417 to 12,093, lock held, acquisition handed back to A at the swap of segment 14
    * - ``late_b``, ``early_b``
-     - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (delays 16 and 14, 16 and 18)
-     - handover at slot 10,405, lock held with one relock
+     - as ``weak_b`` with B 0.8 and its path 2 symbols after or before A's (path offsets 0 and 2, 0 and -2)
+     - handover at slot 10,405 with d = 2 or -2, lock held with one relock
    * - ``later_b``, ``earlier_b``
-     - the same with B's path 4 symbols after or before A's (delays 16 and 12, 16 and 20)
-     - handover at slot 10,403 or 10,405, lock held with one relock
-   * - ``delay_off``
-     - ``turned`` with the delays 16 and 17 for paths at one delay
-     - handover with d = -1, the field sync of segment 12 at d = 0 taken as consistent, lock held with one relock
+     - the same with B's path 4 symbols after or before A's (path offsets 0 and 4, 0 and -4)
+     - handover at slot 10,403 or 10,405 with d = 4 or -4, lock held with one relock
+   * - ``path_off``
+     - ``turned`` with the path offsets 0 and 1 for paths at one delay
+     - handover with d = 1, the field sync of segment 12 at d = 0 refused, lock lost in segment 13, relock at the
+       field sync of segment 16
+   * - ``weak_return``
+     - as ``weak_b`` with B's path 1 symbol after A's, path offsets 0 and 1, and 0 and 2 from the freeze of segment 12
+     - d = 1 after the handover at slot 10,418 and 0 after the hand back at the swap of segment 14, lock held with one
+       relock
+   * - ``kept_path``
+     - B's path 2 symbols after A's (path offsets 0 and 2), B out for four segments from symbol 300 of segment 9,
+       across the freeze of segment 12, whose estimate reports B at -12, then A out for two segments from symbol 400
+       of segment 15
+     - B flagged from slot 10,399 to 13,772, handover to B at 15,481 with d = 2 from the path offset that B kept at
+       the freeze of segment 12, lock held with one relock
    * - ``shifted``
      - as ``turned`` with A back at its phase and the sampling 4 samples back at symbol 100 of segment 11, after the
        handover
      - relock at the field sync of segment 12
+   * - ``jumped``
+     - A lost from symbol 300 of segment 9, the sampling 2 samples ahead at symbol 100 of segment 11, after the
+       handover
+     - field sync of segment 12 refused with d = 0, lock lost in segment 16, relock at the field sync of segment 20
    * - ``slow_lost``
      - A fading out over 10,000 symbols from symbol 300 of segment 9, 36 dB
      - handover at slot 19,103, lock held
@@ -534,12 +549,15 @@ with one relock unless stated.
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
 one fade flag set or none for 640 slots and not with ``frame_turned``, its swap at the end of the 32nd slot after the
-second boundary unless ``frame_turned`` cancels the run first) and the check's delays from the first swap, and writes
-them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
+second boundary unless ``frame_turned`` cancels the run first) and the check's path offsets as the correlators'
+outputs from each accepted freeze, with the check's noise value for a branch flagged at that freeze where one is
+given, and writes them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
 generator without the cancel would, so that the front end's own voiding of the records is what it checks.
-Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
+Five planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
-is flagged (``flagged_freeze``) and Q trusted only 255 slots after a flag (``soon_b``).
+is flagged (``flagged_freeze``), Q trusted only 255 slots after a flag (``soon_b``), the path offset of a branch
+flagged at the freeze taken from its estimate (``kept_path``) and d moved by the difference of the path offsets at a
+hand back instead of set to 0 (``weak_return``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
@@ -616,24 +634,33 @@ place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
 Sync offset
 ~~~~~~~~~~~
 
-The tag timing stays with the branch that set it. After a handover the new acquisition branch's path lies d symbols
-after the tag's, with d moved at each handover by D_old - D_new, the old and new acquisition branch's delays in
-service (``delay_a``, ``delay_b`` of the weight generator, D = 16 - o/2 for a window offset o), over their whole
-range. The weight generator keeps a flagged branch's window and delay at a freeze, so no delay comes from a faded
-branch's noise. The segment-sync monitor sums the symbols at indices d to d + 3 modulo 832.
+The tag timing belongs to the timing branch, the acquisition branch at the last relock. The acquisition branch's path
+lies d symbols after the tag's timing, and the segment-sync monitor sums the symbols at indices d to d + 3 modulo 832.
+Each correlator reports the path offset of its estimate, n for the strongest even lag P + 2n from P - 32 to P + 32
+(see the correlator's Peak and noise section), and acquisition keeps each branch's path offset from the swap of that
+estimate (``estimate_swapped``). A branch flagged at the accepted freeze keeps its path offset, since its estimate
+holds only noise. At a handover d becomes the new acquisition branch's path offset less the timing branch's, or 0 when
+the new branch is the timing branch, which is the case at a hand back to the branch that set the timing. A relock, a
+lock drop and direct mode give d = 0. Path offsets lie within -16..16, so d lies within -32..32.
 
-A weak branch's window can still lie a symbol off its path (in ``fade_weak`` A's delay is 17 and B's 16 with both
-paths at one delay), so the first field sync accepted after a handover is consistent anywhere from i = 513 + d to
-515 + d and sets d = i - 514. When that moves d, the segment-sync monitor restarts as at a relock. Every other
-consistent field sync lies at i = 514 + d exactly, so a field sync anywhere else after a real change of timing
-relocks as in direct mode (see Lock and tag). A jump of a symbol or less between a handover and the next field sync
-is taken into d instead. A consistent field sync continues the timing (next index i + 1). A relock, a lock drop and
-direct mode give d = 0, and d is limited to -32..32. B's path 2 symbols after A's gives d = 2. Over paths of B from
-4 symbols before to 4 symbols after A's, in half-symbol steps, every handover in the chip model kept the lock with
-d from the delays.
+The even lags hold the path's on-time samples, which carry its segment syncs and PN511. For a path midway between two
+symbols the two even lags are about equally strong, and either symbol serves the monitor. The window offset is not
+used for d, because an earlier path can place a window ahead of the strongest path, and a weak branch's window can
+lie a symbol off its path. In ``fade_weak`` A's window gives a delay of 17 slots against B's 16 with both paths at one
+delay, while both path offsets are 0, so d stays 0 through the handover to A and the hand back to B, and the
+monitor's metric after the hand back is 736 and 741.
 
-In the RTL a register marks the first field sync after a handover. It is set at the end of a handover slot and
-cleared by an accepted field sync or a lock drop, and the bounds of i are registered in cycle 0.
+Every consistent field sync lies at exactly i = 514 + d, the first one after a handover included, and continues the
+timing (next index i + 1). A field sync anywhere else after a real change of timing relocks as in direct mode (see
+Lock and tag). B's path 2 symbols after A's gives d = 2. Over paths of B from 4 symbols before to 4 symbols after
+A's, in half-symbol steps, every handover in the chip model kept the lock with d from the path offsets. With A lost
+and the sampling two samples ahead between the handover and the next field sync, that field sync is refused, the
+segment-sync monitor drops the lock at its fourth low segment, and the chip relocks one field later than with A
+present, because the loop leaves referenced mode at the drop (design review H8).
+
+In the RTL, lock control registers each branch's path offset in cycle 11 of a slot with ``estimate_swapped``, the
+fade flags in cycle 11 of a slot with ``freeze_accepted`` and the timing branch at a relock. The expected index
+514 + d is registered in cycle 0.
 
 Pairing detector and acquisition branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,9 +787,7 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
    ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
    ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
-   i is 514 + d (513 + d to 515 + d at the first field sync after a handover, see Sync offset), and the current
-   pair's segment is
-   predicted or the field lock is off. A valid field sync that is not
+   i is 514 + d (see Sync offset), and the current pair's segment is predicted or the field lock is off. A valid field sync that is not
    consistent replaces the timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
@@ -809,7 +834,7 @@ collects ±v_i0, the on-time sample of the acquisition branch's view, with the s
 
 .. code-block:: text
 
-   avg_new = (sum << 2)                      first segment after a relock, a handover or a move of d
+   avg_new = (sum << 2)                      first segment after a relock or a handover
    avg_new = avg + sum - (avg >> 2)          otherwise
    metric = |avg_new| >> 1
 
@@ -818,9 +843,8 @@ along the view and the quadrature part would only add data. The hardware adds ea
 arrives and applies the leak with the sample of symbol 0, which gives the same average at i = 3. A relock always
 precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
 ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
-``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock, a handover or a
-field sync that moves d also clears it. In
-the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
+``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover
+also clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
 On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
 After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock``
@@ -878,7 +902,7 @@ an (I, Q) pair or a complex number with integer parts, and yields for every slot
 in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip``, the fade flags ``faded_a`` and
 ``faded_b`` and ``frame_turned`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
-generator's ``accept``, ``swap``, ``delay_a`` and ``delay_b`` of the slot before, which ``model/chip.py`` sets from
+generator's ``accept`` and ``swap`` and the correlators' path offsets ``path_a`` and ``path_b`` of the slot before, which ``model/chip.py`` sets from
 ``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
 ``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
@@ -1012,10 +1036,10 @@ Ports
      - in
      - 1, 1
      - the weight generator's accepted freeze and swap of an estimate, in cycle 11 (see Frame records)
-   * - ``delay_a``, ``delay_b``
+   * - ``path_offset_a``, ``path_offset_b``
      - in
      - 6, 6
-     - branch delays in service (see Sync offset)
+     - the correlators' path offsets in symbols, two's complement (see Sync offset)
    * - ``frequency``
      - out
      - 28
