@@ -191,13 +191,13 @@ and the chosen lag is the lag with the lowest k in the range that lies ahead of 
 margin, o(k) >= k_s + lead + 4 - 23. The offset is then max(o(k), -32), or o_s when no lag qualifies. A path further
 ahead is left to the equalizer. The default t = 5 puts the level 15 dB below the strongest path. The strongest path's
 own skirts lie 18 dB or more below it from 9 lags ahead on (a single path in the model), so they never move the
-window. An estimate whose peak lies outside the range counts in ``window_clamps``.
-
-The same pass finds the strongest even lag P+2n of the range, n from -16 to 16, and reports n as ``path_offset``,
-with n = 0 when every even lag there is zero and the lowest lag number kept of equal powers. The even lags hold the
-branch's on-time samples, so acquisition places the segment sync of this branch n symbols after that of a path at P
-(front end, Sync offset). It is not taken from the window offset, which an earlier path moves. Lags are counted modulo 256, so no
+window. An estimate whose peak lies outside the range counts in ``window_clamps``. Lags are counted modulo 256, so no
 setting of P or of the lead makes the weight generator read a store or summary word as an estimate.
+
+The same pass finds the strongest even lag P+2n of the range, n from -16 to 16, and reports n as ``path_offset``.
+Of equal powers it keeps the lowest lag number, and n = 0 when every even lag there is zero. The even lags hold the
+branch's on-time samples, so acquisition places the segment sync of this branch n symbols after that of a path at P
+(front end, Sync offset). The window offset does not serve for this, because an earlier path moves it.
 
 A lag L holds a path when Q[L] >= floor(Q[peak] / 2^m), m = ``cfg_noise_margin``, even outside the window. A lag
 counts as noise when it lies outside the branch's own window and more than 8 lags, modulo 256, from every path lag.
