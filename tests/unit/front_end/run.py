@@ -358,7 +358,7 @@ def held_handover(plan, events, status):
     return errors
 
 
-def offsets_after(expected, number=0):
+def offsets_after(expected):
     # the lock held through the handovers and hand backs, with the sync offset given after each of them
     def judge(plan, events, status):
         errors = relock_segments([0])(plan, events, status)
