@@ -353,8 +353,8 @@ A slot in which the acquisition branch is faded ends with a handover:
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
 * the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
   drops in the slot,
-* the sync offset is set for the new branch (see Sync offset), and the segment-sync monitor restarts as after a relock: its next
-  average is loaded fresh and its count of low segments is cleared.
+* the sync offset is set for the new branch (see Sync offset), and the segment-sync monitor restarts as after a
+  relock: its next average is loaded fresh and its count of low segments is cleared.
 
 The carrier lock and its window count, the field-sync detector and the segment-sync monitor go on as they are.
 Whenever the lock drops in referenced mode or in the slot of a handover, the loop returns to direct mode, which turns
