@@ -933,8 +933,8 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        (seeds 2 and 5, 96 and 120 feedback taps) the field sync after the jump is refused, the lock drops and the
        chip relocks: 1,763 to 1,779 wrong of 3,882 valid symbols between the jump and the drop, as with A present
        (1,762 and 1,776), and 0 to 4 wrong of 6,166 from the trained field sync after the relock, against 13,333 to
-       13,444 wrong of 18,052 valid symbols after the jump without the change. The relock comes one field later than with A
-       present (H8).
+       13,444 wrong of 18,052 valid symbols after the jump without the change. The relock comes one field later
+       than with A present (H8).
      - front-end ``jumped``, ``path_off``; the correlator's unit check (path offset); ``handover_jump``
    * - H20
      - ``fade_weak``: the handover gives d = -1 from the delays (17 and 16), the next field sync corrects it to 0,

@@ -551,8 +551,9 @@ with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 
 one fade flag set or none for 640 slots and not with ``frame_turned``, its swap at the end of the 32nd slot after the
 second boundary unless ``frame_turned`` cancels the run first) and the check's path offsets as the correlators'
 outputs from each accepted freeze, with the check's noise value for a branch flagged at that freeze where one is
-given, and writes them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
-generator without the cancel would, so that the front end's own voiding of the records is what it checks.
+given, and writes them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap
+after the turn as a generator without the cancel would, so that the front end's own voiding of the records is what it
+checks.
 Five planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
 is flagged (``flagged_freeze``), Q trusted only 255 slots after a flag (``soon_b``), the path offset of a branch
@@ -787,8 +788,8 @@ The tag of the next pair is built from the tag of the current pair (its index i,
 2. A declared field sync is valid when the carrier is locked and the pairing is settled (each counting a window that
    ends in this slot), the acquisition branch's fade count is below 16 at the start of the slot, no slip is set and no
    ``force_relock`` is taken in the slot. It is consistent when the segment is still locked, the current pair is locked,
-   i is 514 + d (see Sync offset), and the current pair's segment is predicted or the field lock is off. A valid field sync that is not
-   consistent replaces the timing only when one of these holds:
+   i is 514 + d (see Sync offset), and the current pair's segment is predicted or the field lock is off. A valid field
+   sync that is not consistent replaces the timing only when one of these holds:
 
    * the segment lock is off (after the drops of step 1) or the field lock is off, so the field syncs have stopped
      arriving where predicted,
@@ -844,8 +845,8 @@ arrives and applies the leak with the sample of symbol 0, which gives the same a
 precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
 ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
 ``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover
-also clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch whose main path is
-1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
+also clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a
+branch whose main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
 On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
 After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock``
 case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of
@@ -902,8 +903,8 @@ an (I, Q) pair or a complex number with integer parts, and yields for every slot
 in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_slip``, the fade flags ``faded_a`` and
 ``faded_b`` and ``frame_turned`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
-generator's ``accept`` and ``swap`` and the correlators' path offsets ``path_a`` and ``path_b`` of the slot before, which ``model/chip.py`` sets from
-``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
+generator's ``accept`` and ``swap`` and the correlators' path offsets ``path_a`` and ``path_b`` of the slot before,
+which ``model/chip.py`` sets from ``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
 ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
 ``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
 (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
