@@ -845,12 +845,12 @@ arrives and applies the leak with the sample of symbol 0, which gives the same a
 precedes the next use, so an average left part-way by a loss of lock never reaches the metric. A metric below
 ``cfg_segment_threshold`` raises a 4-bit count of low segments (saturating at 15), which is compared with
 ``cfg_lock_count`` after the increment. A metric at or above the threshold clears the count. A relock or a handover
-also clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a
-branch whose main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is stronger than 0.1.
-On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment sync after the jump.
-After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the eighth. In the ``relock``
-case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the timing jump, the last of
-which drops the lock.
+also clears it. In the model, on four channels with up to five seeds each and the default level, the metric of a branch
+whose main path is 1.0 is 558 to 1,020 on a locked signal, whichever antenna carries it, and 676 to 896 when no echo is
+stronger than 0.1. On data (a jump of 49 symbols with ``cfg_lock_count`` at 15) it is 1 to 297 from the sixth segment
+sync after the jump. After a jump of one sample it is 459 to 912 at the first segment sync and 212 to 793 from the
+eighth. In the ``relock`` case it is 754 to 848 while locked and 731, 385 and 353 at the three segment syncs after the
+timing jump, the last of which drops the lock.
 
 Timing loop
 ~~~~~~~~~~~
@@ -904,9 +904,9 @@ in the next slot: the eight ``derot_*`` values, the five tag fields, ``pairing_s
 ``faded_b`` and ``frame_turned`` of that slot. A slot number in
 ``force_relock`` applies a ``force_relock`` in that slot. The attribute ``weight_events`` holds the weight
 generator's ``accept`` and ``swap`` and the correlators' path offsets ``path_a`` and ``path_b`` of the slot before,
-which ``model/chip.py`` sets from ``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented in slot 0,
-``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the attribute
-``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
+which ``model/chip.py`` sets from ``Branches.events()`` after each slot. ``reset_outputs()`` gives the values presented
+in slot 0, ``status()`` the status after the last slot, including ``carrier_locked`` and ``acquisition_branch``, and the
+attribute ``faded`` whether the acquisition branch was faded in the last slot, which is then the slot of a handover
 (``other_faded`` the same for the other branch). The model stops when fewer than two samples remain.
 
 Ports
