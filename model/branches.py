@@ -35,10 +35,15 @@ COUNT_LIMIT = 255
 # boundary 1 comes at most 315 symbols after the freeze, well before an estimate can finish
 EARLIEST_BOUNDARY = 2
 
-# A freeze is refused until the store's 640 pairs all come after the last slot with a fade flag, so no estimate spans
-# the end of a fade. While one flag is set the freeze is taken, with the old gain of the kept branch, and the flagged
-# branch keeps everything in service. With both flags set it is refused.
+# A freeze is refused until the store's 640 pairs all come after the last slot with a fade flag and after the last
+# turn of the NCO, so no estimate spans the end of a fade or two frames. While one flag is set the freeze is taken,
+# with the old gain of the kept branch, and the flagged branch keeps everything in service. With both flags set it is
+# refused.
 QUIET_SLOTS = 640
+
+# The swap of a new estimate is final at the end of slot T + 31, when the front end learns of it, or of T + 32 after a
+# handover in T + 31, whose turn reaches the generator a slot late.
+RELEASE_SLOT = SWITCH_SLOTS - 1
 
 # a swap point has 6 bits
 POINT_MASK = 63
@@ -275,6 +280,8 @@ class Branches:
         self.skipped_field_syncs = 0
         self.window_moves = 0
         self.quiet_slots = QUIET_SLOTS
+        self.turn_slots = QUIET_SLOTS
+        self.release_deferred = False
         # after a fade the acquisition branch passes alone until a swap of taps estimated after the fade's end
         self.fade_hold = 0
         self.hold_estimated = 0
@@ -410,7 +417,8 @@ class Branches:
         turned = slot.get("frame_turned", 0)
         faded = slot["faded_a"] or slot["faded_b"]
         both = slot["faded_a"] and slot["faded_b"]
-        freeze_open = not turned and not both and (faded or self.quiet_slots == QUIET_SLOTS)
+        freeze_open = (not turned and not both and self.turn_slots == QUIET_SLOTS and
+                       (faded or self.quiet_slots == QUIET_SLOTS))
         accepted = self.capture(pairs[0], pairs[1], freeze and freeze_open)
         if accepted:
             self.freeze_faded = passed
@@ -446,8 +454,18 @@ class Branches:
         skipped = int(bool(freeze and not accepted)) + int(bool(cancel))
         self.skipped_field_syncs = min(self.skipped_field_syncs + skipped, COUNT_LIMIT)
         self.quiet_slots = 0 if faded else min(self.quiet_slots + 1, QUIET_SLOTS)
+        self.turn_slots = 0 if turned else min(self.turn_slots + 1, QUIET_SLOTS)
         release = False
+        swapped = False
         self.swapped = 0
+        if self.switch is not None and not self.switch["move"]:
+            # the front end hands over in this slot, and its turn would come in the next
+            handing = slot["faded_b"] if slot["acquisition_branch"] else slot["faded_a"]
+            if self.switch["count"] == RELEASE_SLOT:
+                self.release_deferred = bool(handing)
+                swapped = not handing
+            elif self.switch["count"] == SWITCH_SLOTS:
+                swapped = self.release_deferred
         if self.switch is not None:
             if self.switch["count"] == SWITCH_SLOTS:
                 self.offsets = self.switch["offsets"]
@@ -472,7 +490,7 @@ class Branches:
         elif accepted and self.fade_hold:
             self.hold_estimated = 1
         self.accepted = int(bool(accepted))
-        self.estimate_swapped = int(bool(release))
+        self.estimate_swapped = int(swapped)
         if release or cancel:
             self.busy = 0
         elif self.busy and boundary:

@@ -100,13 +100,14 @@ module weight_generator (
   // the correlators' refill rule, slot ends since the last accepted freeze, 640 after reset
   localparam logic [10:0] REFILL_SLOTS = 11'd1455;
   localparam logic [10:0] RESET_SLOTS = 11'd815;
-  // slots after the last fade flag before a freeze is taken, the store's span
+  // slots after the last fade flag or turn of the NCO before a freeze is taken, the store's span
   localparam logic [9:0] QUIET_SLOTS = 10'd640;
 
   // A branch's output waits D = 16 - o/2 slots. After the boundary slot T of a swap, filter b changes bank in slot
   // T + 32 - min(D_old, D_new), and both delays change for the combined output of slot T + 33.
   localparam logic [5:0] DELAY_CENTRE = 6'd16;
   localparam logic [5:0] SWITCH_SLOTS = 6'd32;
+  localparam logic [5:0] RELEASE_SLOT = 6'd31;
   // a window moves only when its new offset differs from the one in service by more than this
   localparam logic [7:0] MOVE_TOLERANCE = 8'd4;
 
@@ -127,6 +128,8 @@ module weight_generator (
   logic        boundary;
   logic        accept;
   logic        turned;
+  logic        handing;
+  logic        release_deferred;
   logic        cancel;
   logic        revert;
   logic        revert_a;
@@ -155,6 +158,7 @@ module weight_generator (
   logic        second;
   logic        share;
   logic [9:0]  quiet_count;
+  logic [9:0]  turn_quiet_count;
   logic        fade_hold;
   logic        hold_estimated;
   logic        passed_a;
@@ -284,9 +288,13 @@ module weight_generator (
   assign switch_end = committed && slot_end && (switch_count == SWITCH_SLOTS) && !revert;
   assign skipped = 2'(store_freeze && !accept) + 2'(cancel);
 
-  // strobes in cycle 11 for the front end's frame records
+  // Strobes in cycle 11 for the front end's frame records. The swap of a new estimate is final at the end of slot
+  // T + 31, where the front end takes its records for the next slot. A handover in T + 31 sends its turn only in
+  // T + 32, so the swap then waits a slot for it, and a turn in either slot cancels the run.
   assign freeze_accepted = accept;
-  assign estimate_swapped = switch_end && !switch_move;
+  assign handing = acquisition_branch ? faded_b : faded_a;
+  assign estimate_swapped = committed && !switch_move && slot_end && !turned &&
+    ((switch_count == RELEASE_SLOT && !handing) || (switch_count == SWITCH_SLOTS && release_deferred));
   assign target_boundary = (cfg_swap_boundary == 2'd0) ? 2'd1 : cfg_swap_boundary;
   assign next_boundary = {1'b0, boundaries} + 4'd1;
   assign swap_boundary = next_boundary[3] ? 3'd7 : next_boundary[2:0];
@@ -335,6 +343,7 @@ module weight_generator (
       switched_b <= 1'b0;
       revert_a <= 1'b0;
       revert_b <= 1'b0;
+      release_deferred <= 1'b0;
       taps_switched <= 1'b0;
       offset_service_a <= '0;
       offset_service_b <= '0;
@@ -358,6 +367,9 @@ module weight_generator (
       end
       if (slot_end) begin
         taps_switched <= switch_end;
+      end
+      if (committed && slot_end && switch_count == RELEASE_SLOT) begin
+        release_deferred <= handing;
       end
       if (revert) begin
         committed <= 1'b0;
@@ -1020,20 +1032,28 @@ module weight_generator (
   // A freeze is refused until the store holds no pair from before the last slot with a fade flag, so that no
   // estimate spans a fade's end. It is taken while a flag is set. The flags change in cycle 0, so the verdict is
   // registered in cycle 10 for the correlators across the die.
-  // No freeze is taken with both flags set, or in the slot of a turn of the NCO, which is taken here as well.
+  // No freeze is taken with both flags set, or until the store holds no pair from before the last turn of the NCO,
+  // flag or not, because such an estimate would span two frames. The slot of the turn is taken here as well.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       quiet_count <= QUIET_SLOTS;
+      turn_quiet_count <= QUIET_SLOTS;
       freeze_open <= 1'b1;
       turned <= 1'b0;
     end else if (slot_active && slot_cycle == 4'd10) begin
-      freeze_open <= !frame_turned && !(faded_a && faded_b) && (faded_a || faded_b || quiet_count == QUIET_SLOTS);
+      freeze_open <= !frame_turned && !(faded_a && faded_b) && (turn_quiet_count == QUIET_SLOTS) &&
+        (faded_a || faded_b || quiet_count == QUIET_SLOTS);
       turned <= frame_turned;
     end else if (slot_end) begin
       if (faded_a || faded_b) begin
         quiet_count <= '0;
       end else if (quiet_count != QUIET_SLOTS) begin
         quiet_count <= quiet_count + 10'd1;
+      end
+      if (turned) begin
+        turn_quiet_count <= '0;
+      end else if (turn_quiet_count != QUIET_SLOTS) begin
+        turn_quiet_count <= turn_quiet_count + 10'd1;
       end
     end
   end
