@@ -10,7 +10,7 @@ module branches_tb;
   logic        reset_n = 1'b0;
 
   logic [105:0] slot_vectors [MAX_SLOTS];
-  logic [44:0]  expected [MAX_SLOTS];
+  logic [45:0]  expected [MAX_SLOTS];
   logic [63:0]  lag_a [MAX_ESTIMATES * 128];
   logic [63:0]  lag_b [MAX_ESTIMATES * 128];
   logic [47:0]  noise [MAX_ESTIMATES];
@@ -112,6 +112,8 @@ module branches_tb;
   logic        bist_fail_b;
 
   logic        reestimation_busy;
+  logic        estimate_swapped;
+  logic        swapped_in_slot = 1'b0;
   logic [15:0] ff_rescale;
   logic [7:0]  swap_count;
   logic [7:0]  swap_late_count;
@@ -261,6 +263,7 @@ module branches_tb;
     .factor_b            (factor_b),
     .hold_a              (hold_a),
     .hold_b              (hold_b),
+    .estimate_swapped    (estimate_swapped),
     .reestimation_busy   (reestimation_busy),
     .ff_rescale          (ff_rescale),
     .swap_count          (swap_count),
@@ -425,8 +428,15 @@ module branches_tb;
     end
   end
 
+  // the swap strobe of cycle 11, checked with the rest of the slot's results
+  always @(posedge clock) begin
+    if (slot_active && slot_cycle == 4'd11) begin
+      swapped_in_slot <= estimate_swapped;
+    end
+  end
+
   // the combiner's output during a slot is the model's result of the slot before
-  logic [44:0] model_word;
+  logic [45:0] model_word;
 
   always @(negedge clock) begin
     if (slot_start && current_slot >= 1) begin
@@ -456,6 +466,13 @@ module branches_tb;
         errors = errors + 1;
         if (errors < 10) begin
           $display("ERROR slot %0d: busy %b, model %b", current_slot, reestimation_busy, model_word[16]);
+        end
+      end
+      if (swapped_in_slot != model_word[45]) begin
+        errors = errors + 1;
+        if (errors < 10) begin
+          $display("ERROR slot %0d: estimate_swapped %b, model %b", current_slot - 1, swapped_in_slot,
+                   model_word[45]);
         end
       end
       if (model_word[17]) begin

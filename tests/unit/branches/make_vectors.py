@@ -26,10 +26,13 @@ ESTIMATE_LATENCY = 300
 # both windows again. The extra freezes are refused: before the stores are full, while a re-estimation runs, one slot
 # before the stores have refilled, and 600 slots after a fade ends.
 #
-# In frame_turns the NCO turns before any freeze, after the first swap, during the second run's arithmetic, while the
-# third run writes its tap words, and in the switch of the fourth after filter B has changed bank and before filter A
-# has, each turn but the first two with a fade of A. The last turn comes with a freeze that the stores would take, and
-# the freeze of the next slot runs to its swap.
+# In frame_turns the NCO turns 639 slots before a freeze, which is refused, and 640 before the first run's freeze,
+# after the first swap, during the second run's arithmetic, while the third run writes its tap words, and in the
+# switch of the fourth after filter B has changed bank and before filter A has, each turn but the first two with a fade
+# of A. The next turn comes with a freeze that the stores would take, and the freeze of the next slot is refused too.
+# Then A, the acquisition branch, is flagged in slot T + 31 of the fifth run's switch, whose swap waits a slot and is
+# kept, the sixth run is cancelled by a turn in its slot T + 31, and the seventh by the turn of a handover in its
+# slot T + 31, which comes in T + 32. The eighth runs to its swap.
 RUNS = {
     "even_window": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
@@ -67,20 +70,23 @@ RUNS = {
     "frame_turns": {
         "config": {"reference_lag": 64, "window_lead": 8, "swap_boundary": 2},
         "segment": 200,
-        "extra_freezes": (6816,),
+        "extra_freezes": (840, 6816, 6817),
         "relocks": (),
-        "turns": (500, 1300, 2440, 4120, 5614, 6816),
+        "turns": (200, 1300, 2440, 4120, 5614, 6816, 9231, 10632),
         "starves": ((3900, 4110),),
         "acquisition_branch": 0,
-        "fades": ((2440, 2470, "a"), (4120, 4150, "a"), (5614, 5650, "a")),
+        "fades": ((2440, 2470, "a"), (4120, 4150, "a"), (5614, 5650, "a"), (7831, 7860, "a"), (10631, 10660, "a")),
         "reestimations": (
-            (900, 2, "paths", (0, -8), False),
+            (841, 2, "paths", (0, -8), False),
             (2400, 2, "strong", (2, -6), False),
             (3900, 2, "paths", (0, -8), False),
             (5360, 2, "faded", (0, -8), False),
-            (6817, 2, "inverted", (0, -8), False),
+            (7457, 2, "inverted", (0, -8), False),
+            (8913, 2, "paths", (0, -8), False),
+            (10369, 2, "strong", (2, -6), False),
+            (11825, 2, "paths", (0, -8), False),
         ),
-        "slots": 7500,
+        "slots": 12400,
     },
 }
 
@@ -224,6 +230,16 @@ def no_absent(model):
     return reestimation
 
 
+def turn_open(model):
+    stepped = model.step
+
+    def step(slot):
+        outputs = stepped(slot)
+        model.turn_slots = branches.QUIET_SLOTS
+        return outputs
+    return step
+
+
 def make(run_name, out_dir, planted=None):
     run = RUNS[run_name]
     rng = random.Random(run_name)
@@ -255,6 +271,12 @@ def make(run_name, out_dir, planted=None):
     if planted == "no_hold":
         # both branches combined again as soon as a fade ends, which the RTL must not do
         model.step = no_hold(model)
+    if planted == "turn_open":
+        # a freeze over pairs from before a turn of the NCO accepted, which the RTL must refuse
+        model.step = turn_open(model)
+    if planted == "swap_at_end":
+        # the swap made final only at the end of the switch, which the RTL must not do
+        branches.RELEASE_SLOT = branches.SWITCH_SLOTS
     if planted == "no_absent":
         # a branch flagged at the freeze re-estimated like a present one, which the RTL must not do
         model.reestimation = no_absent(model)
@@ -310,6 +332,7 @@ def make(run_name, out_dir, planted=None):
             word = (word << bits) | outputs[name]
         word = (word << 1) | model.busy
         word = (word << 16) | outputs["ff_rescale"]
+        word |= model.estimate_swapped << 45
         expect_lines.append(f"{word:012x}")
 
     os.makedirs(out_dir, exist_ok=True)
@@ -356,8 +379,9 @@ def make(run_name, out_dir, planted=None):
 
 
 if __name__ == "__main__":
-    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"], ["no_hold"], ["no_absent"], ["no_turn"])
+    plants = ([], ["early_refill"], ["swapped_fade"], ["no_quiet"], ["no_hold"], ["no_absent"], ["no_turn"],
+              ["turn_open"], ["swap_at_end"])
     if len(sys.argv) not in (3, 4) or sys.argv[1] not in RUNS or sys.argv[3:] not in plants:
         sys.exit("usage: make_vectors.py {" + ",".join(RUNS) + "} OUT_DIR "
-                 "[early_refill|swapped_fade|no_quiet|no_hold|no_absent|no_turn]")
+                 "[early_refill|swapped_fade|no_quiet|no_hold|no_absent|no_turn|turn_open|swap_at_end]")
     make(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else None)

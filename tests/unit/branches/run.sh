@@ -76,6 +76,8 @@ planted even_window no_hold
 planted odd_window no_hold
 planted even_window no_absent
 planted frame_turns no_turn
+planted frame_turns turn_open
+planted frame_turns swap_at_end
 
 echo "branches: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
