@@ -71,11 +71,22 @@ class Check:
         self.expect = expect
 
 
+# the span of the correlators' stores in slots
+STORE_SLOTS = 640
+
+# the weight generator's slot of the final swap after T, the wait after a handover in that slot, and the slots after a
+# turn of the NCO before a freeze is taken
+RELEASE_SLOT = 31
+RELEASE_WAITS = True
+TURN_QUIET_SLOTS = 640
+
+
 class WeightEvents:
     # The weight generator's accepted freezes and estimate swaps as its rules place them on the front end's tags: a
     # freeze is accepted while no re-estimation runs, 1,455 slots after the last one, with one fade flag set or none
-    # for 640 slots and not in a slot with frame_turned, and its estimate swaps at the end of the 32nd slot after the
-    # second segment boundary unless frame_turned cancels it first.
+    # for 640 slots and 640 slots after the last frame_turned. Its estimate swaps in slot T + 31 after the second
+    # segment boundary T, or in T + 32 after a handover in T + 31, unless frame_turned cancels it first. The delays
+    # change at the end of T + 32. Without cancels the turn has none of these effects.
     def __init__(self, delays, cancels=True):
         self.delays = delays
         self.cancels = cancels
@@ -83,8 +94,14 @@ class WeightEvents:
         self.busy = False
         self.refill = 640
         self.quiet = 640
+        self.turn_quiet = 640
         self.boundaries = 0
         self.switch = None
+        self.deferred = False
+        self.slot = 0
+        self.accepts = []
+        self.swaps = []
+        self.cancelled = []
 
     def step(self, presented):
         accept = 0
@@ -93,16 +110,21 @@ class WeightEvents:
         both = presented["faded_a"] and presented["faded_b"]
         turned = presented["frame_turned"] and self.cancels
         boundary = presented["segment_locked"] and presented["symbol_index"] == 0
+        handing = presented["faded_b"] if presented["acquisition_branch"] else presented["faded_a"]
         if (presented["store_freeze"] and not self.busy and self.refill >= 1455 and not both and not turned and
-                (faded or self.quiet >= 640)):
+                self.turn_quiet >= TURN_QUIET_SLOTS and (faded or self.quiet >= 640)):
             accept = 1
         if turned and self.busy:
+            self.cancelled.append((self.slot, None if self.switch is None else self.switch + 1))
             self.busy = False
             self.switch = None
         elif self.switch is not None:
             self.switch += 1
+            if self.switch == RELEASE_SLOT:
+                self.deferred = handing and RELEASE_WAITS
+                swap = int(not self.deferred)
             if self.switch == 32:
-                swap = 1
+                swap = max(swap, int(self.deferred))
                 self.switch = None
                 self.busy = False
                 self.in_service = self.delays
@@ -117,6 +139,12 @@ class WeightEvents:
         else:
             self.refill = min(self.refill + 1, 1455)
         self.quiet = 0 if faded else min(self.quiet + 1, 640)
+        self.turn_quiet = 0 if turned else min(self.turn_quiet + 1, TURN_QUIET_SLOTS)
+        if accept:
+            self.accepts.append(self.slot)
+        if swap:
+            self.swaps.append(self.slot)
+        self.slot += 1
         return {"accept": accept, "swap": swap, "delay_a": self.in_service[0], "delay_b": self.in_service[1]}
 
 
@@ -408,6 +436,55 @@ def turned_soon(plan, events, status):
     return errors
 
 
+def estimates_in_frame(plan, events, status):
+    # No estimate goes in service in the frame before a turn of the NCO: a handover in or before the slot of a swap
+    # turns into the records in service before it, so its turn must cancel the swap. No freeze is accepted over pairs
+    # from before a turn.
+    errors = []
+    turns = [slot for kind, slot in events if kind == "turn"]
+    for swap in status["swaps"]:
+        freeze = max(slot for slot in status["accepts"] if slot < swap)
+        late = [slot for slot in turns if freeze < slot <= swap + 1]
+        if late:
+            errors.append("estimate of the freeze in slot {} swapped in slot {}, after the turn in slot {}".format(
+                freeze, swap, late[0]))
+    for accept in status["accepts"]:
+        early = [slot for slot in turns if accept - STORE_SLOTS <= slot <= accept]
+        if early:
+            errors.append("freeze accepted in slot {}, {} slots after the turn in slot {}".format(
+                accept, accept - early[-1], early[-1]))
+    return errors
+
+
+def swap_then_turn(plan, events, status):
+    # B's handover in slot T + 32 of the swap, after the front end has the swap's records, which hold A at its new
+    # phase, so it hands over without a turn
+    errors = estimates_in_frame(plan, events, status) + two_handovers(plan, events, status)[0]
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) == 2 and changes[1] - 2 not in status["swaps"]:
+        errors.append("second handover in slot {}, not in slot T + 32 of a swap {}".format(changes[1],
+                                                                                      status["swaps"]))
+    return errors
+
+
+def turn_at_release(plan, events, status):
+    # B's handover in slot T + 31 turns the NCO, and its turn cancels the run in T + 32
+    errors = estimates_in_frame(plan, events, status) + turned_soon(plan, events, status)
+    if not any(count == 32 for slot, count in status["cancelled"]):
+        errors.append("no run cancelled in slot T + 32, cancels (slot, slots after T) {}".format(status["cancelled"]))
+    return errors
+
+
+def turn_before_freeze(plan, events, status):
+    # B's handover turns the NCO a few hundred slots before a field sync, whose freeze is refused
+    errors = estimates_in_frame(plan, events, status) + turned_soon(plan, events, status)
+    turns = [slot for kind, slot in events if kind == "turn"]
+    freezes = [slot for kind, slot in events if kind == "freeze"]
+    if not any(0 < freeze - turn < STORE_SLOTS for turn in turns for freeze in freezes):
+        errors.append("no field sync within {} slots after the turns in slots {}".format(STORE_SLOTS, turns))
+    return errors
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -570,6 +647,13 @@ def checks():
     flagged_freeze = faded_a(20, outage(9, 300, 4), 50, 130, gap_b=outage(15, 400, 2))
     soon_b = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 549, 2))
 
+    # A back at 180 degrees and an estimate of A's new phase, then B out so that its handover falls in slot T + 32 of
+    # that estimate's swap, or in T + 31; A out across the freeze of segment 12 and back at 180 degrees, then B out
+    # from symbol 329 of segment 16, whose field sync comes after the turn
+    turn_swap = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(13, 814, 2))
+    turn_release = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(13, 795.5, 2))
+    turn_then_freeze = faded_a(21, outage(11, 250, 2), 50, 130, gap_b=outage(16, 329, 2))
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -620,6 +704,12 @@ def checks():
         Check("flagged_freeze", flagged_freeze, {"field_segments": 4}, expect=record_kept),
         Check("soon_b", soon_b, {"field_segments": 4}, edits=(turn_branch(soon_b, 11, 300, 170),),
               expect=turned_soon),
+        Check("turn_swap", turn_swap, {"field_segments": 4}, edits=(turn_branch(turn_swap, 11, 300, 180),),
+              expect=swap_then_turn),
+        Check("turn_release", turn_release, {"field_segments": 4},
+              edits=(turn_branch(turn_release, 11, 300, 180),), expect=turn_at_release),
+        Check("turn_then_freeze", turn_then_freeze, {"field_segments": 4},
+              edits=(turn_branch(turn_then_freeze, 13, 250, 180),), expect=turn_before_freeze),
     ]
 
 
@@ -707,6 +797,9 @@ def reference_run(check, samples, corrupt=False):
     model_status = model.status()
     model_status["h_at"] = directions
     model_status["records_at"] = records
+    model_status["accepts"] = weights.accepts
+    model_status["swaps"] = weights.swaps
+    model_status["cancelled"] = weights.cancelled
     return expected, branches, carrier, event_lines, model_status
 
 
@@ -907,6 +1000,15 @@ def planted_rules():
         ("soon_b", "Q trusted 255 slots after it was last flagged",
          lambda: setattr(front_end, "REFERENCE_SETTLED", 255)),
     )
+    module = sys.modules[__name__]
+    plants += (
+        ("turn_swap", "the swap final only in T + 32",
+         lambda: setattr(module, "RELEASE_SLOT", 32)),
+        ("turn_release", "the swap final in T + 31 after a handover in that slot",
+         lambda: setattr(module, "RELEASE_WAITS", False)),
+        ("turn_then_freeze", "a freeze taken within 640 slots after a turn",
+         lambda: setattr(module, "TURN_QUIET_SLOTS", 0)),
+    )
     errors = []
     for name, rule, plant in plants:
         check = [check for check in checks() if check.name == name][0]
@@ -917,6 +1019,9 @@ def planted_rules():
             FrontEnd.turn_frame = kept_turn
             FrontEnd.take_other_record = kept_record
             front_end.REFERENCE_SETTLED = kept_settled
+            module.RELEASE_SLOT = 31
+            module.RELEASE_WAITS = True
+            module.TURN_QUIET_SLOTS = 640
         print("planted  {}: {}".format(rule, found[:1] if found else "not reported"))
         if not found:
             errors.append("planted {}: {} was not reported".format(name, rule))
