@@ -840,8 +840,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - A handover that turns the NCO raises ``frame_turned``, which cancels the weight generator's re-estimation in
        progress (no swap, counted in SKIPPED_FIELD_SYNCS, a committed switch reverted) and voids the front end's
        pending records, so the next field sync estimates in the turned frame. 961 to 981 wrong symbols on the H10
-       streams against 1,269 and 3,224 before the handover, and 983 in fields of 313 segments. A freeze accepted
-       after the turn over pairs from before it, and a turn in the slot that releases a swap, stay open (H17, H21).
+       streams against 1,269 and 3,224 before the handover, and 983 in fields of 313 segments.
      - branch ``frame_turns``; front-end ``turn_pending``; the chip model on the H10 streams
    * - H11
      - A freeze during a long fade of the acquisition antenna. After the handover the new branch's fade count is low,
@@ -910,8 +909,13 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        spans two frames 180 degrees apart and A passes alone through it. 11,867 wrong symbols against 4,206 before
        the handover, 201,721 in fields of 313 segments.
      - major
-     - Open. A count of 640 slots since the last ``frame_turned`` should gate ``freeze_open`` as a fade flag does.
-     - none yet (the chip model on the H17 streams)
+     - A count of 640 slots since the last ``frame_turned`` gates ``freeze_open`` as the fade count does, also while
+       one flag is set, so no estimate holds pairs from both sides of a turn. A out for two segments from symbol 250
+       of segment 11, back at 180 degrees, and B (0.8 at 50 degrees) out for two segments from symbol 250 to 349 of
+       field-sync segment 16, 30 dB, fields of four, seed 130: 1 to 14 of 7,518 valid symbols wrong from segment 17
+       with 96 and 120 feedback taps, against 4,202 to 5,046. The G1 stream of the case: 122 of 11,678 wrong over
+       segments 18 to 31, against 4,399.
+     - ``turn_freeze``; front-end ``turn_then_freeze``; branch ``frame_turns`` (and the planted ``turn_open``)
    * - H18
      - A handover in the slot in which the returning branch's flag clears. A back at 180 degrees and B out 20 to 60
        symbols later: B's count reaches 32 first, the handover waits for A's flag to clear and comes in that slot,
@@ -946,9 +950,15 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        so ``frame_turned`` in the next slot cancels nothing, and an estimate with A at 180 degrees stays in service
        while the NCO holds A at 0 degrees. 14,788 wrong symbols against 3,224, one slot per swap.
      - high
-     - Open. The handover in T + 32 should see the committed swap's records, or ``frame_turned`` in T + 33 undo the
-       swap.
-     - none yet (the chip model on the H21 streams)
+     - The swap of a new estimate is made final in slot T + 31 (``estimate_swapped``), or in T + 32 after a handover
+       in T + 31, and ``frame_turned`` in either slot cancels the run. A handover up to that slot turns into the
+       records in service before the swap, and its turn cancels it. A later one turns into the swap's records. A
+       back at 180 degrees as in H17, an estimate of segment 16 with A present, and B out for two segments from
+       symbol 809 or 809.5 of segment 17 (seed 133), so that B's handover falls in T + 32: 9 of 6,686 valid symbols
+       wrong from segment 18 with 96 and 120 feedback taps, against 5,027 to 5,044. With the handover in T + 31 (B
+       from symbol 804.5, seed 130) the run is cancelled in T + 32, 18 and 19 wrong.
+     - ``turn_freeze``; front-end ``turn_swap`` and ``turn_release``; branch ``frame_turns`` (and the planted
+       ``swap_at_end``)
    * - H22
      - A hand back within 32 slots of the stronger branch's flag clearing uses its old record with no turn (a return
        at 180 degrees 66 symbols before the swap: the carrier is lost for 2.8 segments, 1,214 wrong symbols in

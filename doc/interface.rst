@@ -229,8 +229,9 @@ Address  Name                 Reset value  Access  Bits
 0x20     RELOCK_COUNT         0x0000       R       [7:0] reference path acquisitions and relocks
 0x21     SKIPPED_FIELD_SYNCS  0x0000       R       [7:0] field syncs skipped because a re-estimation was running
                                                    or the correlation stores had not refilled, within 640
-                                                   slots of a fade, or with both antennas faded, and
-                                                   re-estimations cancelled by a turn of the NCO
+                                                   slots of a fade or of a turn of the NCO, or with both
+                                                   antennas faded, and re-estimations cancelled by a turn of
+                                                   the NCO
 0x22     SWAP_COUNT           0x0000       R       [7:0] tap swaps, including one that a turn of the NCO
                                                    reverts
 0x23     SWAP_BOUNDARY_LAST   0x0000       R       [2:0] segment boundary of the last tap swap

@@ -410,9 +410,10 @@ in a PN511 that spans the handover are tolerated by its score.
 Field syncs are refused while the acquisition branch's count is 16 or more, which covers the slots between a fade's
 start and its handover and a fade that cannot be handed over (carrier unlocked or the other antenna faded). After a
 handover the new branch's count is low, so the field syncs that it carries are accepted and estimates go on every
-field. The weight generator refuses every freeze for 640 slots after a fade flag (``freeze_open``), so no estimate
-spans the faded antenna's return, and after the return it passes the acquisition branch alone until the swap of an
-estimate taken after it (see Hold after a fade in the weight generator).
+field. The weight generator refuses every freeze for 640 slots after a fade flag or a turn of the NCO
+(``freeze_open``), so no estimate spans the faded antenna's return or two frames, and after the return it passes the
+acquisition branch alone until the swap of an estimate taken after it (see Hold after a fade in the weight
+generator).
 
 A handover to an antenna much weaker than the faded one holds the lock, because its record raises it to the frame
 level, and the acquisition is handed back at the first swap after the strong antenna's return. Until then the weight
@@ -530,16 +531,34 @@ with one relock unless stated.
    * - ``soon_b``
      - as ``turned`` with A back at 170 degrees and B out for two segments from symbol 549 of segment 11
      - A's flag cleared at slot 12,096, handover back to A at 12,302 with two quarter turns, carrier lock kept
+   * - ``turn_swap``
+     - as ``turned``, B out for two segments from symbol 814 of segment 13
+     - swap of the estimate of segment 12 (A at 180 degrees) final at slot 14,219 (T + 31), B flagged at 14,220 and
+       acquisition handed back to A at 14,221 into A's new record without a turn, lock and carrier lock held
+   * - ``turn_release``
+     - as ``turned``, B out for two segments from symbol 795.5 of segment 13
+     - B flagged at slot 14,219 (T + 31 of that swap), acquisition handed back to A at 14,220 with two quarter
+       turns, and the run cancelled by ``frame_turned`` in T + 32, lock and carrier lock held
+   * - ``turn_then_freeze``
+     - A out for two segments from symbol 250 of segment 11, across the freeze of segment 12, back at 180 degrees,
+       B out for two segments from symbol 329 of segment 16
+     - handover back to A at slot 16,253 with two quarter turns, the freeze of segment 16 210 slots later refused,
+       that of segment 20 accepted
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
-one fade flag set or none for 640 slots and not with ``frame_turned``, its swap at the end of the 32nd slot after the
-second boundary unless ``frame_turned`` cancels the run first) and the check's delays from the first swap, and writes
-them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
-generator without the cancel would, so that the front end's own voiding of the records is what it checks.
-Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
+one fade flag set or none for 640 slots and 640 slots after the last ``frame_turned``, its swap in slot T + 31 after
+the second boundary T, or T + 32 after a handover in T + 31, unless ``frame_turned`` cancels the run first) and the
+check's delays from the first swap, and writes them for the bench, which drives the same strobes in cycle 11.
+``turn_pending`` plays the swap after the turn as a generator without the turn's rules would, so that the front end's
+own voiding of the records is what it checks. ``turn_swap``, ``turn_release`` and ``turn_then_freeze`` are also judged
+on the played strobes: no swap of an estimate accepted before a turn comes after it, and no freeze is accepted within
+640 slots after a turn.
+Six planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
-is flagged (``flagged_freeze``) and Q trusted only 255 slots after a flag (``soon_b``).
+is flagged (``flagged_freeze``), Q trusted only 255 slots after a flag (``soon_b``), and played strobes with the swap
+final only in T + 32 (``turn_swap``), final in T + 31 after a handover in that slot (``turn_release``), and a freeze
+taken within 640 slots after a turn (``turn_then_freeze``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
@@ -588,8 +607,12 @@ Over returns at 90 and 170 degrees with four seeds at 24 and 30 dB, the angle of
 28 degrees of its settled value, so the turn picks the nearest quarter turn.
 
 A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
-through the next slot. The weight generator then drops the re-estimation in progress, so the next field
-sync estimates in the turned frame.
+through the next slot. The weight generator then drops the re-estimation in progress and refuses freezes for the
+640 slots that the correlators' stores span, so the next estimate holds pairs from the turned frame only. It makes
+the swap of an estimate final in slot T + 31 (``estimate_swapped``), or in T + 32 after a handover in T + 31, so a
+handover that turns into the records in service before that swap sends its ``frame_turned`` while the run can still
+be cancelled, and a handover after it turns into the records of the new taps (see Turn of the NCO in the weight
+generator).
 
 At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
 other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels

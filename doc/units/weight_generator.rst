@@ -46,17 +46,20 @@ datapath reset), the same rule by which the correlators accept the freeze. At th
 is high, before the stores have refilled or while ``freeze_open`` is clear, is ignored by the correlators and counted
 in ``skipped_field_syncs``.
 
-``freeze_open`` keeps an estimate from spanning the end of a fade. A 10-bit count of the slots since the last slot
-in which ``faded_a`` or ``faded_b`` was set stops at 640, the store's span, and is 640 after reset. ``freeze_open``
-is set while exactly one flag is set, or while neither is and the count is at 640, and it is clear in a slot with
-``frame_turned``. A freeze is therefore refused from a fade's end until the store holds only pairs from after it,
-while both antennas are flagged, because neither part of the estimate would carry the signal, and in the slot of a
-turn of the NCO. During the fade of one branch it is taken as described under Absent branch. A branch that returns
-inside the PN511 would otherwise be mostly absent from the estimate while the combiner adds it at full gain, and the
-old-gain step would cut ``ff_rescale`` by that branch's share. The count changes at the end of the slot, and
-``freeze_open`` is registered in cycle 10, from the flags and ``frame_turned`` of that cycle, because it reaches both
-correlators, whose ``store_freeze`` is the tag bit and ``freeze_open`` together. The generator never reads an
-estimate in the cycle of an accepted freeze, so the correlators' estimate time stays fixed.
+``freeze_open`` keeps an estimate from spanning the end of a fade or a turn of the NCO. A 10-bit count of the slots
+since the last slot in which ``faded_a`` or ``faded_b`` was set stops at 640, the store's span, and is 640 after
+reset. A second count of the same kind runs from the last slot with ``frame_turned``. ``freeze_open`` is set while the
+turn count is at 640 and either exactly one flag is set or neither is and the fade count is at 640, and it is clear
+in a slot with ``frame_turned``. A freeze is therefore refused from a fade's end or a turn until the store holds only
+pairs from after it, and while both antennas are flagged, because neither part of the estimate would carry the
+signal. The turn count holds a freeze off also while one flag is set, because the handover that turns the NCO leaves
+the old acquisition branch flagged, and an estimate over pairs from both sides of the turn would carry the present
+branch in two frames. During the fade of one branch a freeze is taken as described under Absent branch. A branch
+that returns inside the PN511 would otherwise be mostly absent from the estimate while the combiner adds it at full
+gain, and the old-gain step would cut ``ff_rescale`` by that branch's share. The counts change at the end of the
+slot, and ``freeze_open`` is registered in cycle 10, from the flags and ``frame_turned`` of that cycle, because it
+reaches both correlators, whose ``store_freeze`` is the tag bit and ``freeze_open`` together. The generator never
+reads an estimate in the cycle of an accepted freeze, so the correlators' estimate time stays fixed.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +278,7 @@ Turn of the NCO
 
 A handover into a frame record can turn the NCO by whole quarter turns (see the front end's Frame records). The turn
 brings the new acquisition branch back to the frame of the taps in service, so an estimate accepted before it is in
-the old frame, and its taps would be off by the turn in the new one. ``frame_turned`` marks the slot of a handover
+the old frame, and its taps would be off by the turn in the new one. ``frame_turned`` marks the slot after a handover
 that turns the NCO, and the generator takes it in cycle 10 from acquisition. At the end of that
 slot the generator cancels a re-estimation in progress (``reestimation_busy`` high):
 
@@ -293,8 +296,26 @@ changes, at most 33, use the cancelled taps. They follow the turn, which disturb
 ``swap_count`` and the boundary records keep the commit. No swap is committed while a filter has yet to return.
 
 A freeze in the slot of the pulse is refused and counted, so a slot that both refuses a freeze and cancels a run adds
-2 to ``skipped_field_syncs``. The next accepted freeze starts a run in the turned frame. A window move's second run
-and its switch use the estimate in service, which the turn matches, and go on.
+2 to ``skipped_field_syncs``. Freezes are refused for 640 slots after the pulse (see Sequence), so the next accepted
+freeze starts a run over pairs taken in the turned frame only. A window move's second run and its switch use the
+estimate in service, which the turn matches, and go on.
+
+The front end takes ``estimate_swapped`` in cycle 11 and puts the run's frame records in service in the next slot, and
+a handover turns into the records in service in its own slot. A handover in or before the slot of ``estimate_swapped``
+therefore turns into the records of the taps before the swap, and its ``frame_turned`` comes a slot later. The swap
+of a new estimate is made final in slot T + 31, one slot before the switch ends, so that this pulse still finds the
+run busy and cancels it:
+
+- ``estimate_swapped`` is raised at the end of slot T + 31 when that slot has no ``frame_turned`` and no handover,
+  which the generator sees as the fade flag of the acquisition branch (``faded_a`` with ``acquisition_branch`` 0,
+  ``faded_b`` with 1),
+- after a handover in T + 31 it is raised at the end of T + 32 instead, when that slot has no ``frame_turned``,
+- ``frame_turned`` in T + 31, or in T + 32 after such a handover, cancels the run as above.
+
+A handover after the slot of ``estimate_swapped`` turns into the new records, which match the taps that go in service,
+and its pulse finds the run ended. A swap that is cancelled never raises ``estimate_swapped``, and no handover follows
+one in T + 32, because the branch left by the handover in T + 31 stays flagged. The delays and factors still change
+at the end of T + 32.
 
 Tap writes and swap
 -------------------
@@ -356,8 +377,9 @@ new estimates, and ``window_moves`` the moves.
      - largest boundary of any swap since reset
    * - ``skipped_field_syncs``
      - 8
-     - freezes not accepted, while busy, before the stores had refilled, within 640 slots after a fade flag, with
-       both fade flags set or in a slot with ``frame_turned``, and runs cancelled by ``frame_turned``, stops at 255
+     - freezes not accepted, while busy, before the stores had refilled, within 640 slots after a fade flag or a
+       slot with ``frame_turned``, with both fade flags set or in a slot with ``frame_turned``, and runs cancelled by
+       ``frame_turned``, stops at 255
    * - ``ff_rescale``
      - 16
      - feedforward rescale for the swap, unsigned Q2.14
@@ -409,7 +431,8 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
    * - ``faded_a``, ``faded_b``
      - in
      - 1, 1
-     - fade flags of the slot from the front end, taken at an accepted freeze and counted for ``freeze_open``
+     - fade flags of the slot from the front end, taken at an accepted freeze, counted for ``freeze_open``, and with
+       ``acquisition_branch`` a handover in slot T + 31 of a swap
    * - ``cfg_reference_lag``, ``cfg_window_lead``, ``cfg_swap_boundary``
      - in
      - 8, 5, 2
@@ -469,12 +492,12 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
    * - ``acquisition_branch``
      - in
      - 1
-     - branch of the front end's loops, 0 for A, which passes alone during a hold
+     - branch of the front end's loops, 0 for A, which passes alone during a hold, valid through cycle 11
    * - ``frame_turned``
      - in
      - 1
-     - a handover in this slot turns the NCO, taken in cycle 10, which cancels a running re-estimation and refuses a
-       freeze in the slot
+     - a handover in the slot before turned the NCO, taken in cycle 10, which cancels a running re-estimation and
+       refuses freezes in the slot and for 640 slots after it
    * - ``hold_a``, ``hold_b``
      - out
      - 1, 1
@@ -482,8 +505,8 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
    * - ``freeze_accepted``, ``estimate_swapped``
      - out
      - 1, 1
-     - the accepted freeze and the end of the swap of a new estimate (not of a move), in cycle 11 of their slot, for
-       the front end's frame records
+     - the accepted freeze and the swap of a new estimate made final (not a move, slot T + 31, or T + 32 after a
+       handover in T + 31, see Turn of the NCO), in cycle 11 of their slot, for the front end's frame records
    * - ``test_enable``
      - in
      - 1
