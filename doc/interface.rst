@@ -135,7 +135,7 @@ Symbols are sent from segment lock on, but the equalizer is trained only later, 
 
 The soft symbols are valid from symbol index 515 of the first trained field-sync segment on. With FIELD_SEGMENTS at least SWAP_BOUNDARY this is the field sync that follows the acquisition's, so at the default of 313 segments the symbols are valid one field (24.2 ms) after lock. Before that the eye is open only on a channel without echoes, because on a channel whose echoes the equalizer must cancel the decisions after the restart are too often wrong to open it. The known PN511 opens it where the channel's paths lie inside the matched filters' window. An echo outside the window is left to the feedback filter, and one PN511 does not train it: with an echo of 0.4 at 30 symbols the slicer error after the first training is still above the testbench's bar for an open eye (``far_echo`` in doc/verification.rst). The sending of symbols does not depend on any of this, since ``sym_valid`` follows the segment lock alone.
 
-A fade of either antenna while the chip is locked does not end the validity. The segment lock and the symbol timing hold, and once the front end flags the fade, about 75 symbols after it begins, the combiner passes the other antenna alone at the nominal level. When the faded antenna is the acquisition antenna, acquisition is handed over to the other antenna at that flag. Its segment syncs and field syncs then keep the lock, its estimates go on every field, and the carrier loop holds its pilot where its taps in service expect it, turning the NCO by whole quarter turns where that antenna has turned since its last estimate. Until the flag the symbols come at the faded antenna's share of the level, so some of them and of the symbols just after the flag decide wrong (design review F2 and F12). After the faded antenna returns, the combiner passes the acquisition antenna alone until the swap of an estimate taken after the return, so while the acquisition antenna is much weaker than the returned one the decisions until that swap are those of the weak antenna alone (design review H2). A fade of both antennas ends in a loss of lock after LOCK_COUNT low segment syncs. A loss of lock after a handover turns the NCO back onto the acquisition antenna's pilot, so the relock can take one field longer.
+A fade of either antenna while the chip is locked does not end the validity. The segment lock and the symbol timing hold, and once the front end flags the fade, about 75 symbols after it begins, the combiner passes the other antenna alone at the nominal level. When the faded antenna is the acquisition antenna, acquisition is handed over to the other antenna at that flag, or, while the other antenna's own fade ended less than 255 symbols earlier, 255 symbols after that end. Its segment syncs and field syncs then keep the lock, its estimates go on every field, and the carrier loop holds its pilot where its taps in service expect it, turning the NCO by whole quarter turns where that antenna has turned since its last estimate. Until the flag the symbols come at the faded antenna's share of the level, so some of them and of the symbols just after the flag decide wrong (design review F2 and F12). After the faded antenna returns, the combiner passes the acquisition antenna alone until the swap of an estimate taken after the return, so while the acquisition antenna is much weaker than the returned one the decisions until that swap are those of the weak antenna alone (design review H2). A fade of both antennas ends in a loss of lock after LOCK_COUNT low segment syncs. A loss of lock after a handover turns the NCO back onto the acquisition antenna's pilot, so the relock can take one field longer.
 
 SPI port
 --------
@@ -254,7 +254,7 @@ Address  Name                 Reset value  Access  Bits
 
 The reset values of the status registers at 0x20 and above, and of the live STATUS bits, are those of the units that drive them, and the formats of the status and tuning fields are given in the sections of those units. STATUS reads 0x0000 at reset, until the clear sequence sets ``clear_done``.
 
-CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``carrier_locked`` is set while the carrier loop holds the NCO on the acquisition antenna's pilot, and no field sync brings lock without it. A handover keeps it. ``acquisition_branch`` is the antenna whose pilot, segment sync and field sync acquisition follows, 0 for ``adc_a_data`` and 1 for ``adc_b_data``. While segment lock is off it changes when the other antenna's pilot is more than twice as strong. While segment lock is on it changes when the acquisition antenna fades and the other antenna still carries the signal, and at the swap of a new estimate after such a handover when neither antenna is faded and the sum of the magnitudes of the other antenna's pilot reference parts is more than twice that of the acquisition antenna's (1.41 to 2.83 times in magnitude, with the angle between them). It changes at the end of a symbol slot. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
+CONTROL bits 0, 1, 3 and 4 hold the value last written, so a write must carry all of them. Writing 1 to ``force_relock`` (bit 2) sends one pulse to acquisition, which drops segment lock and acquires the reference path again. The bit reads as zero. ``carrier_locked`` is set while the carrier loop holds the NCO on the acquisition antenna's pilot, and no field sync brings lock without it. A handover keeps it. ``acquisition_branch`` is the antenna whose pilot, segment sync and field sync acquisition follows, 0 for ``adc_a_data`` and 1 for ``adc_b_data``. While segment lock is off it changes when the other antenna's pilot is more than twice as strong. While segment lock is on it changes when the acquisition antenna fades and the other antenna still carries the signal, and at the swap of a new estimate after such a handover when neither antenna is faded or has been for 255 symbols and the sum of the magnitudes of the other antenna's pilot reference parts is more than twice that of the acquisition antenna's (1.41 to 2.83 times in magnitude, with the angle between them). It changes at the end of a symbol slot. ``bist_done`` and ``bist_fail`` copy the pins. ``write_discarded`` is set when a write was discarded because the core had not yet left ``rst_n`` (see SPI port), and stays set until the host writes 1 to it.
 
 Bits 0 to 10 of BIST_FAIL_MAP stand for the SRAM instances in this order: ``corr_a_span``, ``corr_a_lag``, ``corr_b_span``, ``corr_b_lag``, ``taps_a``, ``taps_b``, ``coef_0``, ``coef_1``, ``coef_2``, ``coef_3``. Bit 10 belongs to a fifth coefficient SRAM, which exists only with more than 96 feedback taps, and reads as zero.
 

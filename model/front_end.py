@@ -98,10 +98,11 @@ ANGLE_MASK = 1023
 HALF_TURN = 512
 QUARTER_TURN = 256
 ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
-# Q is loaded from the other branch's pilot average when that branch's fade flag clears, and gives the angle for
-# the turn and the other branch's record only once it has followed that branch for this many slots since either
-# branch was last flagged, because a fade's handover leaves it with the new acquisition branch's reference
-REFERENCE_SETTLED = 32
+# Q is loaded from the other branch's pilot average when that branch's fade flag clears, and is trusted once it has
+# followed that branch for this many slots since either branch was last flagged. One 16-slot average can lie more
+# than 45 degrees off the pilot on data, and Q's own averaging takes about 200 slots to bring it within 35 degrees,
+# so a handover and a hand back wait for a trusted Q.
+REFERENCE_SETTLED = 255
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
 DELAY_CENTRE = 16
@@ -283,13 +284,15 @@ class FrontEnd:
 
     def fades(self):
         # Fade flags of the acquisition branch and of the other branch, registered at the start of a slot. The
-        # acquisition branch is faded only in the slot before its handover, and the other branch's flag is kept
-        # without the carrier lock once it is set, also when it was set as the acquisition branch's.
+        # acquisition branch is faded only in the slot before its handover, which waits for a trusted Q, and the
+        # other branch's flag is kept without the carrier lock once it is set, also when it was set as the
+        # acquisition branch's.
         # In referenced mode the handover also goes without the carrier lock while the other branch was present in
         # the slot before, since the loop can lose it on the faded pilot.
         faded = int(bool(self.locked) and (bool(self.carrier_locked) or (bool(self.referenced) and
                                                                           bool(self.other_seen))) and
-                    self.fade_count >= FADE_COUNT and self.other_fade_count < FADE_COUNT)
+                    self.fade_count >= FADE_COUNT and self.other_fade_count < FADE_COUNT and
+                    self.reference_slots == REFERENCE_SETTLED)
         other_faded = int(bool(self.locked) and self.other_fade_count >= FADE_COUNT and
                           (bool(self.carrier_locked) or bool(self.other_faded) or bool(self.faded)))
         return faded, other_faded
@@ -367,8 +370,8 @@ class FrontEnd:
         self.other_faded = other_faded
 
         # The records of an accepted freeze go in service at the swap of its estimate. A swap in referenced mode
-        # with neither branch faded hands the acquisition back to the other branch when its reference is more than
-        # twice as strong, with h from the record that has just gone in service.
+        # with neither branch faded and Q trusted hands the acquisition back to the other branch when its reference is
+        # more than twice as strong, with h from the record that has just gone in service.
         events = self.weight_events
         reference_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.reference)
         own_level = sum(ones_magnitude(value >> REFERENCE_SHIFT) for value in self.own_reference)
@@ -378,8 +381,8 @@ class FrontEnd:
             self.framed = 1
             self.pending_valid = 0
         turns = 0
-        hand_back = int(bool(events["swap"]) and bool(self.referenced) and bool(self.framed) and not faded and
-                        not other_faded and reference_level > (own_level << HAND_BACK_SHIFT))
+        hand_back = int(bool(events["swap"]) and bool(self.referenced) and bool(self.framed) and settled and
+                        not faded and not other_faded and reference_level > (own_level << HAND_BACK_SHIFT))
         accept = events["accept"]
         if accept:
             self.pending[self.branch] = self.direction if self.referenced else (RECORD_UNIT, 0)

@@ -227,7 +227,8 @@ module pilot_loop (
   logic [9:0]         pending_b_angle;
   logic [9:0]         record_angle;
   logic [1:0]         turn_quarters;
-  logic [5:0]         reference_slots;
+  logic [7:0]         reference_slots;
+  logic               trusted;
   logic               settled;
   logic               record_kept;
   logic [1:0]         turns;
@@ -540,11 +541,12 @@ module pilot_loop (
     end
   end
 
-  // The acquisition branch is faded only in the slot that ends with its handover. The other branch's flag needs the
-  // carrier lock to be set but not to be kept, and carries on the acquisition branch's after a handover.
+  // The acquisition branch is faded only in the slot that ends with its handover, which waits for a trusted Q. The
+  // other branch's flag needs the carrier lock to be set but not to be kept, and carries on the acquisition branch's
+  // after a handover.
   // in referenced mode a handover needs no carrier lock while the other branch was present in the slot before
   assign faded_next = segment_locked & (carrier_locked | (referenced & other_seen)) & (fade_count >= 10'd32) &
-    (other_count < 7'd32);
+    (other_count < 7'd32) & trusted;
   assign other_faded_next = segment_locked & (other_count >= 7'd32) & (carrier_locked | other_faded | faded);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -845,7 +847,7 @@ module pilot_loop (
   end
 
   // With a record the NCO also turns by the quarter turns nearest to the angle from the record to Q, once Q has
-  // followed the other branch for 32 slots since either branch was flagged, and the loop pulls the rest from within
+  // followed the other branch for 255 slots since either branch was flagged, and the loop pulls the rest from within
   // 45 degrees. The averages and references turn with it at the end of the slot.
   assign record_angle = branch ? record_a_angle : record_b_angle;
   assign turn_quarters = 2'((vector_angle - record_angle + 10'd128) >> 8);
@@ -879,18 +881,22 @@ module pilot_loop (
     end
   end
 
+  // Q is trusted 255 slots after either branch was last flagged, because one 16-slot average at its load can lie
+  // more than 45 degrees off the pilot on data.
+  assign trusted = reference_slots == 8'd255;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_slots <= '0;
       settled <= 1'b0;
     end else begin
       if (slot_active && slot_cycle == 4'd0) begin
-        settled <= reference_slots == 6'd32;
+        settled <= trusted;
       end
       if (cycle_3 && !reference_update) begin
         reference_slots <= '0;
-      end else if (cycle_3 && reference_slots != 6'd32) begin
-        reference_slots <= reference_slots + 6'd1;
+      end else if (cycle_3 && !trusted) begin
+        reference_slots <= reference_slots + 8'd1;
       end
     end
   end
@@ -954,14 +960,14 @@ module pilot_loop (
     end
   end
 
-  // The records of an accepted freeze go in service at the swap of its estimate. At that swap, in referenced mode
-  // and with neither branch faded, a reference level of the other branch above twice the acquisition branch's hands
-  // the acquisition back.
+  // The records of an accepted freeze go in service at the swap of its estimate. At that swap, in referenced mode,
+  // with neither branch faded and Q trusted, a reference level of the other branch above twice the acquisition
+  // branch's hands the acquisition back.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       hand_back <= 1'b0;
     end else if (cycle_1) begin
-      hand_back <= swap_seen & referenced & (framed | pending_valid) & ~faded & ~other_faded &
+      hand_back <= swap_seen & referenced & (framed | pending_valid) & settled & ~faded & ~other_faded &
         (level_other > {level_own[10:0], 1'b0}) & ~level_own[11];
     end
   end

@@ -333,8 +333,9 @@ only when the antenna is back at about half of its level, and the freeze that fo
 catches the ramp. At the start of a slot:
 
 * the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
-  below 32, and ``carrier_locked`` is set or, in referenced mode, the other branch's pilot was present in the slot
-  before (8 |o| >= r), because the loop can lose the carrier lock on a faded pilot before the count is reached,
+  below 32, Q is trusted (see Frame records), and ``carrier_locked`` is set or, in referenced mode, the other
+  branch's pilot was present in the slot before (8 |o| >= r), because the loop can lose the carrier lock on a faded
+  pilot before the count is reached,
 * the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
   either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
 
@@ -516,8 +517,8 @@ with one relock unless stated.
      - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
    * - ``overlap``
      - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
-     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,132, lock
-       held
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B from 12,352 to
+       13,179, lock held
    * - ``turn_pending``
      - as ``turned``, B out for two segments from symbol 700 of segment 12, after the freeze of segment 12 and
        before its swap
@@ -529,7 +530,16 @@ with one relock unless stated.
      - handover back to A at slot 15,478 with h at A's record (128, 0) kept through the freeze of segment 12, no turn
    * - ``soon_b``
      - as ``turned`` with A back at 170 degrees and B out for two segments from symbol 549 of segment 11
-     - A's flag cleared at slot 12,096, handover back to A at 12,302 with two quarter turns, carrier lock kept
+     - A's flag cleared at slot 12,096, handover back to A at 12,352 with two quarter turns, carrier lock kept
+   * - ``clear_turn``
+     - as ``turned`` with A back at 180 degrees and B out for two segments from symbol 325 of segment 11, before A's
+       flag clears
+     - A's flag cleared at slot 12,095, handover back to A at 12,351, once Q is trusted, with two quarter turns, lock
+       held (the carrier lock drops at 12,288 on B's noise and returns)
+   * - ``late_return``
+     - as ``weak_b`` with A back at 180 degrees at symbol 750 of segment 13
+     - A's flag cleared at slot 14,204, 18 slots before the swap of segment 14, which hands nothing back, and the
+       acquisition handed back to A at the swap of segment 18 with A's new record, carrier lock kept
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
@@ -539,7 +549,7 @@ them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` 
 generator without the cancel would, so that the front end's own voiding of the records is what it checks.
 Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
-is flagged (``flagged_freeze``) and Q trusted only 255 slots after a flag (``soon_b``).
+is flagged (``flagged_freeze``) and a handover that does not wait for a trusted Q (``clear_turn``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
@@ -579,20 +589,23 @@ angle that the vectoring sums, 512 for a folded Q and then minus or plus the rou
 turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot, also when the lock drops in it, the NCO
 phase gains k 2^30, and the four pilot averages and both references are multiplied by (-j)^k, which swaps and
 negates parts, so that the loop goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
-averages once. Q gives the angle only once it is trusted, and without a trusted Q or without a record k is 0.
+averages once. Without a record k is 0.
 
-Q is trusted once it has followed the other branch for 32 slots since either branch was last flagged. A fade's
-handover leaves Q with the new acquisition branch's reference, and the load from the returned antenna's pilot
-average replaces it. The 16-slot average at the load carries the noise of data, which decays with Q's own averaging.
-Over returns at 90 and 170 degrees with four seeds at 24 and 30 dB, the angle of Q 32 slots after the load lay within
-28 degrees of its settled value, so the turn picks the nearest quarter turn.
+Q is trusted once it has followed the other branch for 255 slots since either branch was last flagged, and a
+handover and a hand back wait until it is. A fade's handover leaves Q with the new acquisition branch's reference,
+and the load from the returned antenna's pilot average replaces it. That 16-slot average carries the noise of data,
+which decays only with Q's own averaging over 256 slots. Over 40 returns at 180 degrees at 24 dB, the angle of the
+average at the load lay more than 45 degrees from Q's settled angle in 3 (up to 167 degrees), 128 slots later still
+in 2, and 255 slots later all lay within 22 degrees, so the turn picks the nearest quarter turn. A turn taken in the
+slot of the clear from the vectoring of that average would be wrong as often, so the handover waits instead, which
+keeps the faded acquisition branch for at most 255 more slots.
 
 A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
 through the next slot. The weight generator then drops the re-estimation in progress, so the next field
 sync estimates in the turned frame.
 
-At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
-other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels
+At the swap of an estimate in referenced mode with neither branch faded and Q trusted, the acquisition is handed
+back when the other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels
 are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude depending on the angle, so the hand
 back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees and Q on an axis). The branch,
 the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
@@ -611,7 +624,8 @@ cycle 4 of the handover slot from the vectoring's angle, the averages for the ne
 cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle 11, when the
 averages and references turn as well and the pending records are voided. The other branch's flag is kept from cycle
 11 for the next slot, whose change from set to clear loads Q's parts in cycles 3 and 4 from the averages' leaks in
-place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
+place of their updates. The 8-bit trust count is cleared in cycle 3 of a flagged slot, and the acquisition branch's
+flag, registered in cycle 0, takes the count of the start of the slot.
 
 Sync offset
 ~~~~~~~~~~~

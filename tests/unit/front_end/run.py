@@ -408,6 +408,36 @@ def turned_soon(plan, events, status):
     return errors
 
 
+def held_until_trusted(plan, events, status):
+    # The handover back to A waits for a trusted Q after A's flag clears and then turns the NCO into A's record, so
+    # the lock holds. The carrier lock can drop on B's noise while the handover waits.
+    errors = relock_segments([0])(plan, events, status)
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+    turns = [slot for kind, slot in events if kind == "turn"]
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) != 2:
+        errors.append("{} handovers, expected 2".format(len(changes)))
+    elif turns != changes[1:]:
+        errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
+    clears = [slot for kind, slot in events if kind == "a-"]
+    if clears and len(changes) == 2 and changes[1] - clears[0] <= front_end.REFERENCE_SETTLED:
+        errors.append("handover back to A in slot {}, {} slots after its flag cleared".format(
+            changes[1], changes[1] - clears[0]))
+    return errors
+
+
+def trusted_hand_back(segment):
+    # no hand back at a swap soon after A's flag clears, and the carrier lock held to the one at a later swap
+    def judge(plan, events, status):
+        errors = handed_back(segment)(plan, events, status)
+        unlocks = [slot for kind, slot in events if kind == "unlock"]
+        if unlocks:
+            errors.append("carrier unlocked in slots {}".format(unlocks))
+        return errors
+    return judge
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -415,6 +445,7 @@ def no_branch_change(plan, events, status):
 
 DIPS_PHASE = 150
 DIPS_SEED = 4
+LATE_RETURN = 750
 
 
 def checks():
@@ -570,6 +601,15 @@ def checks():
     flagged_freeze = faded_a(20, outage(9, 300, 4), 50, 130, gap_b=outage(15, 400, 2))
     soon_b = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 549, 2))
 
+    # A back at 180 degrees and B out 25 symbols later; A back at 180 degrees with B at 0.3 as in weak_b, its flag
+    # clearing a few slots before the swap of segment 14
+    clear_turn = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 325, 2))
+    late_begin = first_sync + 9 * SEGMENT_SYMBOLS + 300
+    late_end = first_sync + 13 * SEGMENT_SYMBOLS + LATE_RETURN
+    late_gap = ((late_begin - 0.5, 1.0), (late_begin, 0.0), (late_end - 0.5, 0.0), (late_end, 1.0))
+    late_return = faded_a(20, late_gap, 50, 130)
+    late_return = dataclasses.replace(late_return, antennas=(late_return.antennas[0], weak_b.antennas[1]))
+
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
     return [
@@ -620,6 +660,10 @@ def checks():
         Check("flagged_freeze", flagged_freeze, {"field_segments": 4}, expect=record_kept),
         Check("soon_b", soon_b, {"field_segments": 4}, edits=(turn_branch(soon_b, 11, 300, 170),),
               expect=turned_soon),
+        Check("clear_turn", clear_turn, {"field_segments": 4}, edits=(turn_branch(clear_turn, 11, 300, 180),),
+              expect=held_until_trusted),
+        Check("late_return", late_return, {"field_segments": 4},
+              edits=(turn_branch(late_return, 13, LATE_RETURN, 180),), expect=trusted_hand_back(18)),
     ]
 
 
@@ -867,7 +911,8 @@ def planted_check(binary, folder):
     def fades_while_carrier_locked(model):
         faded = int(bool(model.locked) and (bool(model.carrier_locked) or (bool(model.referenced) and
                                                                             bool(model.other_seen))) and
-                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT)
+                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT and
+                    model.reference_slots == front_end.REFERENCE_SETTLED)
         other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
                           model.other_fade_count >= front_end.FADE_COUNT)
         return faded, other_faded
@@ -896,16 +941,24 @@ def planted_rules():
     def record_from_reference(model, kept):
         kept_record(model, False)
 
+    def fades_untrusted(model):
+        settled = model.reference_slots
+        model.reference_slots = front_end.REFERENCE_SETTLED
+        try:
+            return kept_fades(model)
+        finally:
+            model.reference_slots = settled
+
     kept_turn = FrontEnd.turn_frame
     kept_record = FrontEnd.take_other_record
-    kept_settled = front_end.REFERENCE_SETTLED
+    kept_fades = FrontEnd.fades
     plants = (
         ("turn_pending", "records of an estimate from before a turn go in service",
          lambda: setattr(FrontEnd, "turn_frame", turn_keeping_records)),
         ("flagged_freeze", "the other branch's record taken from Q while it is flagged",
          lambda: setattr(FrontEnd, "take_other_record", record_from_reference)),
-        ("soon_b", "Q trusted 255 slots after it was last flagged",
-         lambda: setattr(front_end, "REFERENCE_SETTLED", 255)),
+        ("clear_turn", "a handover that does not wait for a trusted Q",
+         lambda: setattr(FrontEnd, "fades", fades_untrusted)),
     )
     errors = []
     for name, rule, plant in plants:
@@ -916,7 +969,7 @@ def planted_rules():
         finally:
             FrontEnd.turn_frame = kept_turn
             FrontEnd.take_other_record = kept_record
-            front_end.REFERENCE_SETTLED = kept_settled
+            FrontEnd.fades = kept_fades
         print("planted  {}: {}".format(rule, found[:1] if found else "not reported"))
         if not found:
             errors.append("planted {}: {} was not reported".format(name, rule))
