@@ -135,7 +135,7 @@ Symbols are sent from segment lock on, but the equalizer is trained only later, 
 
 The soft symbols are valid from symbol index 515 of the first trained field-sync segment on. With FIELD_SEGMENTS at least SWAP_BOUNDARY this is the field sync that follows the acquisition's, so at the default of 313 segments the symbols are valid one field (24.2 ms) after lock. Before that the eye is open only on a channel without echoes, because on a channel whose echoes the equalizer must cancel the decisions after the restart are too often wrong to open it. The known PN511 opens it where the channel's paths lie inside the matched filters' window. An echo outside the window is left to the feedback filter, and one PN511 does not train it: with an echo of 0.4 at 30 symbols the slicer error after the first training is still above the testbench's bar for an open eye (``far_echo`` in doc/verification.rst). The sending of symbols does not depend on any of this, since ``sym_valid`` follows the segment lock alone.
 
-A fade of either antenna while the chip is locked does not end the validity. The segment lock and the symbol timing hold, and once the front end flags the fade, about 75 symbols after it begins, the combiner passes the other antenna alone at the nominal level. When the faded antenna is the acquisition antenna, acquisition is handed over to the other antenna at that flag, or, while the other antenna's own fade ended less than 255 symbols earlier, 255 symbols after that end. Its segment syncs and field syncs then keep the lock, its estimates go on every field, and the carrier loop holds its pilot where its taps in service expect it, turning the NCO by whole quarter turns where that antenna has turned since its last estimate. Until the flag the symbols come at the faded antenna's share of the level, so some of them and of the symbols just after the flag decide wrong (design review F2 and F12). After the faded antenna returns, the combiner passes the acquisition antenna alone until the swap of an estimate taken after the return, so while the acquisition antenna is much weaker than the returned one the decisions until that swap are those of the weak antenna alone (design review H2). A fade of both antennas ends in a loss of lock after LOCK_COUNT low segment syncs. A loss of lock after a handover turns the NCO back onto the acquisition antenna's pilot, so the relock can take one field longer.
+A fade of either antenna while the chip is locked does not end the validity. The segment lock and the symbol timing hold, and once the front end flags the fade, about 75 symbols after it begins, the combiner passes the other antenna alone at the nominal level. When the faded antenna is the acquisition antenna, acquisition is handed over to the other antenna at that flag, or, while the other antenna's own fade ended less than 255 symbols earlier, 255 symbols after that end. Its segment syncs and field syncs then keep the lock, its estimates go on every field, and the carrier loop holds its pilot where its taps in service expect it, turning the NCO by whole quarter turns where that antenna has turned since its last estimate. Until the flag the symbols come at the faded antenna's share of the level, so some of them and of the symbols just after the flag decide wrong (design review F2 and F12). After the faded antenna returns, the combiner passes the acquisition antenna alone until the swap of an estimate taken after the return, so while the acquisition antenna is much weaker than the returned one the decisions until that swap are those of the weak antenna alone (design review H2). A faded antenna stays flagged through a loss of lock and a relock until its signal returns, so the estimates after a relock keep its taps in service. A fade of both antennas ends in a loss of lock after LOCK_COUNT low segment syncs. A loss of lock after a handover turns the NCO back onto the acquisition antenna's pilot, so the relock can take one field longer.
 
 SPI port
 --------

@@ -284,17 +284,18 @@ class FrontEnd:
 
     def fades(self):
         # Fade flags of the acquisition branch and of the other branch, registered at the start of a slot. The
-        # acquisition branch is faded only in the slot before its handover, which waits for a trusted Q, and the
-        # other branch's flag is kept without the carrier lock once it is set, also when it was set as the
-        # acquisition branch's.
+        # acquisition branch is faded only in the slot before its handover, which waits for a trusted Q. The other
+        # branch's flag needs the lock and the carrier lock to be set, and is kept without either once it is set,
+        # also when it was set as the acquisition branch's.
         # In referenced mode the handover also goes without the carrier lock while the other branch was present in
         # the slot before, since the loop can lose it on the faded pilot.
         faded = int(bool(self.locked) and (bool(self.carrier_locked) or (bool(self.referenced) and
                                                                           bool(self.other_seen))) and
                     self.fade_count >= FADE_COUNT and self.other_fade_count < FADE_COUNT and
                     self.reference_slots == REFERENCE_SETTLED)
-        other_faded = int(bool(self.locked) and self.other_fade_count >= FADE_COUNT and
-                          (bool(self.carrier_locked) or bool(self.other_faded) or bool(self.faded)))
+        other_faded = int(self.other_fade_count >= FADE_COUNT and
+                          (bool(self.other_faded) or (bool(self.locked) and (bool(self.carrier_locked) or
+                                                                             bool(self.faded)))))
         return faded, other_faded
 
     def frame_error(self, pilot):
@@ -364,7 +365,7 @@ class FrontEnd:
         else:
             error, pilot_level = pilot[1], self.pilot_re >> (pilot_shift + 1)
         faded, other_faded = self.fades()
-        returned = int(bool(self.locked) and bool(self.other_faded) and not other_faded)
+        returned = int(bool(self.other_faded) and not other_faded)
         settled = self.reference_slots == REFERENCE_SETTLED
         self.faded = faded
         self.other_faded = other_faded
@@ -617,6 +618,9 @@ class FrontEnd:
             self.branch ^= 1
             self.pilot_re, self.other_re = self.other_re, self.pilot_re
             self.pilot_im, self.other_im = self.other_im, self.pilot_im
+        if switch:
+            # the other branch's flag is kept while unlocked, and a change of branch leaves it with the other antenna
+            self.other_fade_count = 0
         if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0

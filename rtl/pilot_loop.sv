@@ -542,12 +542,12 @@ module pilot_loop (
   end
 
   // The acquisition branch is faded only in the slot that ends with its handover, which waits for a trusted Q. The
-  // other branch's flag needs the carrier lock to be set but not to be kept, and carries on the acquisition branch's
-  // after a handover.
+  // other branch's flag needs the lock and the carrier lock to be set but neither to be kept, and carries on the
+  // acquisition branch's after a handover.
   // in referenced mode a handover needs no carrier lock while the other branch was present in the slot before
   assign faded_next = segment_locked & (carrier_locked | (referenced & other_seen)) & (fade_count >= 10'd32) &
     (other_count < 7'd32) & trusted;
-  assign other_faded_next = segment_locked & (other_count >= 7'd32) & (carrier_locked | other_faded | faded);
+  assign other_faded_next = (other_count >= 7'd32) & (other_faded | (segment_locked & (carrier_locked | faded)));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -574,7 +574,7 @@ module pilot_loop (
     end
   end
 
-  assign returned = segment_locked & other_faded_before & ~other_faded;
+  assign returned = other_faded_before & ~other_faded;
 
   // A faded slot always hands over, so that the wide swaps wait for no lock decision. When the lock drops, the loop
   // leaves h for the real axis and the carrier lock restarts, as at a change while unlocked.
@@ -728,6 +728,10 @@ module pilot_loop (
     end else if (slot_ending && hand_back) begin
       fade_count <= 10'(other_count_next);
       other_count <= (fade_count_next > 10'd127) ? 7'd127 : fade_count_next[6:0];
+    end else if (slot_ending && branch_switch) begin
+      // the other branch's flag is kept while unlocked, and a change of branch leaves it with the other antenna
+      fade_count <= fade_count_next;
+      other_count <= '0;
     end else if (slot_ending) begin
       fade_count <= fade_count_next;
       other_count <= other_count_next;

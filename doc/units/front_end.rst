@@ -308,7 +308,7 @@ averaged over 256 slots:
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
    Q_new = o << 8                                  (each part wrapped to 19 bits, in the slot in which the other
-                                                    branch's fade flag clears while locked)
+                                                    branch's fade flag clears)
    R_new = R + p - (R >> 8)                        (in slots in which neither branch is faded)
 
 A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
@@ -330,14 +330,21 @@ one in a slot that is low for its branch and falls by one in any other, except t
 in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out, and
 while the other branch is faded and its pilot is below half of r (2 |o| < r). A slow return therefore clears the flag
 only when the antenna is back at about half of its level, and the freeze that follows 640 slots later no longer
-catches the ramp. At the start of a slot:
+catches the ramp. A change of the acquisition branch while unlocked clears the other branch's count. At the start of
+a slot:
 
 * the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
   below 32, Q is trusted (see Frame records), and ``carrier_locked`` is set or, in referenced mode, the other
   branch's pilot was present in the slot before (8 |o| >= r), because the loop can lose the carrier lock on a faded
   pilot before the count is reached,
-* the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
-  either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
+* the other branch is faded when its count is at least 32 and it was faded in the slot before, or segment lock is
+  on and ``carrier_locked`` is set or the acquisition branch was faded in the slot before. The lock and the carrier
+  lock are thus needed to set the flag but not to keep it.
+
+No slot is low while unlocked, so a loss of lock leaves a faded other branch flagged until its pilot is back at half
+of r, and Q holds meanwhile. A relock during a fade of the other antenna therefore keeps that antenna out of the
+next estimate, whose taps, window and delay for it stay those in service (see Absent branch in the weight
+generator).
 
 The count needs at least 32 low slots, more than the swings of the 16-slot pilot averages on the PN511 and PN63
 symbols last. On a signal without fades the acquisition branch's count reaches 5 at most and the other branch's 10
@@ -540,6 +547,11 @@ with one relock unless stated.
      - as ``weak_b`` with A back at 180 degrees at symbol 750 of segment 13
      - A's flag cleared at slot 14,204, 18 slots before the swap of segment 14, which hands nothing back, and the
        acquisition handed back to A at the swap of segment 18 with A's new record, carrier lock kept
+   * - ``forced_relock``
+     - B out for five segments from symbol 300 of segment 9, ``force_relock`` at slot 10,600, and A out for two
+       segments from symbol 300 of segment 17
+     - B flagged from slot 10,389 to 14,611 through the loss of lock at 10,601 and the relock at the field sync of
+       segment 12, handover to B at 17,047, lock held
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
@@ -547,9 +559,10 @@ one fade flag set or none for 640 slots and not with ``frame_turned``, its swap 
 second boundary unless ``frame_turned`` cancels the run first) and the check's delays from the first swap, and writes
 them for the bench, which drives the same strobes in cycle 11. ``turn_pending`` plays the swap after the turn as a
 generator without the cancel would, so that the front end's own voiding of the records is what it checks.
-Three planted models, each without one rule, are judged on the check made for that rule and must fail it: records
+Four planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
-is flagged (``flagged_freeze``) and a handover that does not wait for a trusted Q (``clear_turn``).
+is flagged (``flagged_freeze``), a handover that does not wait for a trusted Q (``clear_turn``) and the other
+branch's flag cleared by a loss of lock (``forced_relock``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,

@@ -438,6 +438,27 @@ def trusted_hand_back(segment):
     return judge
 
 
+def flag_through_relock(returned_at, faded_at):
+    # B's flag is set once and kept through the forced loss of lock and the relock until B returns, and the later
+    # fade of A is handed over to B with the lock held
+    def judge(plan, events, status):
+        errors = relock_segments([0, 12])(plan, events, status)
+        kinds = [kind for kind, slot in events]
+        if kinds.count("drop") != 1:
+            errors.append("losses of lock in slots {}, expected the forced one".format(
+                [slot for kind, slot in events if kind == "drop"]))
+        sets = [slot for kind, slot in events if kind == "b+"]
+        clears = [slot for kind, slot in events if kind == "b-"]
+        if len(sets) != 1 or not clears or clears[0] < slot_of(plan, *returned_at):
+            errors.append("flag of b set in slots {} and cleared in slots {}, expected once until its return".format(
+                sets, clears))
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if len(changes) != 1 or changes[0] < slot_of(plan, *faded_at):
+            errors.append("changes of branch in slots {}, expected one after the fade of a".format(changes))
+        return errors
+    return judge
+
+
 def no_branch_change(plan, events, status):
     changes = [slot for kind, slot in events if kind == "branch"]
     return ["acquisition branch changed in slots {}".format(changes)] if changes else []
@@ -446,6 +467,7 @@ def no_branch_change(plan, events, status):
 DIPS_PHASE = 150
 DIPS_SEED = 4
 LATE_RETURN = 750
+FORCED_RELOCK_SLOT = 10600
 
 
 def checks():
@@ -602,13 +624,15 @@ def checks():
     soon_b = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 549, 2))
 
     # A back at 180 degrees and B out 25 symbols later; A back at 180 degrees with B at 0.3 as in weak_b, its flag
-    # clearing a few slots before the swap of segment 14
+    # clearing a few slots before the swap of segment 14; B out for five segments and a relock forced 200 slots after
+    # its flag, then A out after B's return
     clear_turn = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 325, 2))
     late_begin = first_sync + 9 * SEGMENT_SYMBOLS + 300
     late_end = first_sync + 13 * SEGMENT_SYMBOLS + LATE_RETURN
     late_gap = ((late_begin - 0.5, 1.0), (late_begin, 0.0), (late_end - 0.5, 0.0), (late_end, 1.0))
     late_return = faded_a(20, late_gap, 50, 130)
     late_return = dataclasses.replace(late_return, antennas=(late_return.antennas[0], weak_b.antennas[1]))
+    forced_relock = faded_a(24, outage(17, 300, 2), 50, 130, gap_b=outage(9, 300, 5))
 
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
@@ -664,6 +688,8 @@ def checks():
               expect=held_until_trusted),
         Check("late_return", late_return, {"field_segments": 4},
               edits=(turn_branch(late_return, 13, LATE_RETURN, 180),), expect=trusted_hand_back(18)),
+        Check("forced_relock", forced_relock, {"field_segments": 4}, force_slot=FORCED_RELOCK_SLOT,
+              expect=flag_through_relock((14, 300), (17, 300))),
     ]
 
 
@@ -949,6 +975,10 @@ def planted_rules():
         finally:
             model.reference_slots = settled
 
+    def fades_locked(model):
+        faded, other_faded = kept_fades(model)
+        return faded, other_faded & int(bool(model.locked))
+
     kept_turn = FrontEnd.turn_frame
     kept_record = FrontEnd.take_other_record
     kept_fades = FrontEnd.fades
@@ -959,6 +989,8 @@ def planted_rules():
          lambda: setattr(FrontEnd, "take_other_record", record_from_reference)),
         ("clear_turn", "a handover that does not wait for a trusted Q",
          lambda: setattr(FrontEnd, "fades", fades_untrusted)),
+        ("forced_relock", "the other branch's flag cleared by a loss of lock",
+         lambda: setattr(FrontEnd, "fades", fades_locked)),
     )
     errors = []
     for name, rule, plant in plants:
