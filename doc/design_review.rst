@@ -854,7 +854,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - At an accepted freeze a flagged branch keeps its window, delay, factor and taps in service, and a freeze with
        both branches flagged is refused. 938 to 956 wrong symbols on the H11 streams against 943 to 970 before the
        handover, 941 against 3,218 for the long fade of the other branch, and 946 in fields of 313 segments. A
-       relock during a fade can still leave the faded branch unflagged at the next freeze (H23).
+       relock during the fade keeps the flag (H23).
      - branch ``even_window`` (and a planted model without the rule reported); the chip model on the H11 streams
    * - H12
      - A freeze while the other branch is flagged takes that branch's frame record from Q, which since the handover
@@ -891,10 +891,10 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        lost and the chip relocks. 4,959 and 3,366 wrong symbols against 1,792 and 1,994, and about 304 segments
        without symbols in fields of 313 segments.
      - medium
-     - When the other branch's flag clears, Q is loaded from its pilot average and trusted 32 slots after either
-       branch was last flagged. A handover 32 slots or more after the clear turns correctly (971 to 1,066 wrong
-       symbols, and 987 against 2,183 in fields of 313 segments). A handover in the slot of the clear itself stays
-       open (H18).
+     - When the other branch's flag clears, Q is loaded from its pilot average, and a handover waits until Q is
+       trusted (H18, H22). On four streams with A back at 180 degrees and B out 50 to 190 slots after A's flag
+       clears, the handover turns correctly and the lock holds, with 67 to 207 wrong symbols from B's fade on, the
+       wait included.
      - front-end checks of the reload and the trust; the chip model on the H15 streams
    * - H16
      - The hand back of H3 compares the sums of the magnitudes of the references' parts, so the ratio at which it
@@ -919,9 +919,14 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        point. The carrier and the lock are lost and the chip relocks: 3,540 to 4,758 wrong symbols against 1,950
        to 2,089, and about 300 segments without symbols in fields of 313 segments.
      - major
-     - Open. The turn should be taken in that slot from the vectoring of the returning branch's pilot average, from
-       which Q is loaded, or the handover held until Q is trusted.
-     - none yet (the chip model on the H18 streams)
+     - The handover waits until Q is trusted, 255 slots after either branch was last flagged, and then turns the NCO
+       into the record. A turn from the vectoring of the returning branch's pilot average in the slot of the clear
+       would rest on one 16-slot average, which lay more than 45 degrees off in 3 of 40 returns at 24 dB. On six
+       streams with 96 and 120 feedback taps the lock holds with 268 to 375 wrong symbols from B's fade on, against
+       2,345 to 4,763 and a relock before. The wait keeps B's noise for up to 255 more slots, so with A back at its
+       own phase the same streams give 257 to 274 wrong symbols against 28 to 56.
+     - front-end ``clear_turn`` (and a planted model without the wait reported); ``turn_return``; the chip model on
+       the H18 streams
    * - H19
      - A timing jump of 1 to 3 samples after a handover, before the first field sync after it. That field sync lies
        one symbol off 514 + d, is taken as consistent and moves d, so the output stays 1 to 1.5 symbols off the tag
@@ -955,14 +960,20 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        three segments), and a reference trusted after 36 slots can still give three quarter turns for a return at
        180 degrees.
      - medium
-     - Open. The hand back should wait until Q is trusted, and a freshly loaded Q be trusted only after it has
-       averaged well beyond one 16-slot window.
-     - none yet (the chip model on the H22 streams)
+     - A hand back needs a trusted Q, and Q is trusted 255 slots after either branch was last flagged, when its
+       angle lay within 22 degrees of its settled value in 40 returns at 24 dB. A swap sooner after the return
+       hands nothing back, and the next swap hands back with the records of an estimate taken after the return.
+     - front-end ``late_return``
    * - H23
      - A relock during a long fade of B. Q follows B's noise while unlocked, so B is not flagged at the next free
        freeze, its window moves onto noise (delay 29), and a later fade of A gives d = -13 and loses the lock to
        the end of the run (9,758 wrong symbols against 9,180 with the lock kept before the handover).
      - medium
-     - Open. Q, the other branch's count and its flag should be held across a loss of lock, or a free freeze be
-       refused until the flags have settled after a relock.
-     - none yet (the chip model on the H23 streams)
+     - The other branch's flag needs the lock and the carrier lock to be set but not to be kept, and no slot is low
+       while unlocked, so a faded antenna stays flagged and its count and Q hold across a loss of lock. The free
+       freeze after the relock takes the faded branch as absent and keeps its window, delay and taps. On twelve
+       streams with 96 and 120 feedback taps the lock holds from the relock on with 18 to 51 wrong symbols from A's
+       fade on, against 3,072 to 3,990 and a second relock on the two streams that failed before (14 to 46 on the
+       other ten, whose window on noise lay near B's path).
+     - front-end ``forced_relock`` (and a planted model that clears the flag reported); ``relock_fade``; the chip
+       model on the H23 streams
