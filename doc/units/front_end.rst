@@ -542,10 +542,10 @@ with one relock unless stated.
      - as ``turned`` with A back at 180 degrees and B out for two segments from symbol 325 of segment 11, before A's
        flag clears
      - A's flag cleared at slot 12,095, handover back to A at 12,351, once Q is trusted, with two quarter turns, lock
-       held (the carrier lock drops at 12,288 on B's noise and returns)
+       held (the carrier lock drops at 12,288 on B's noise and returns at 13,056)
    * - ``late_return``
      - as ``weak_b`` with A back at 180 degrees at symbol 750 of segment 13
-     - A's flag cleared at slot 14,204, 18 slots before the swap of segment 14, which hands nothing back, and the
+     - A's flag cleared at slot 14,204, within 20 slots of the swap of segment 14, which hands nothing back, and the
        acquisition handed back to A at the swap of segment 18 with A's new record, carrier lock kept
    * - ``forced_relock``
      - B out for five segments from symbol 300 of segment 9, ``force_relock`` at slot 10,600, and A out for two
@@ -618,13 +618,13 @@ through the next slot. The weight generator then drops the re-estimation in prog
 sync estimates in the turned frame.
 
 At the swap of an estimate in referenced mode with neither branch faded and Q trusted, the acquisition is handed
-back when the other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels
-are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude depending on the angle, so the hand
-back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees and Q on an axis). The branch,
-the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
-sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, and
-the NCO turns by the whole quarter turns from the record to the reference as at a handover into a record, which
-matters where the other branch has turned since that freeze.
+back when the other branch's reference level r is more than twice the acquisition branch's
+m(Rre >> 8) + m(Rim >> 8). Both levels are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude
+depending on the angle, so the hand back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees
+and Q on an axis). The branch, the averages, R and Q and the two counts swap, h is the other branch's record that
+has just gone in service, and the sync offset and the monitor change as at a handover. Both records were taken at
+one freeze in the present frame, and the NCO turns by the whole quarter turns from the record to the reference as at
+a handover into a record, which matters where the other branch has turned since that freeze.
 
 In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
 records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
