@@ -308,7 +308,7 @@ averaged over 256 slots:
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
    Q_new = o << 8                                  (each part wrapped to 19 bits, in the slot in which the other
-                                                    branch's fade flag clears while locked)
+                                                    branch's fade flag clears)
    R_new = R + p - (R >> 8)                        (in slots in which neither branch is faded)
 
 A slot is low for the acquisition branch when segment lock is on, its pilot magnitude is below an eighth of the
@@ -330,13 +330,21 @@ one in a slot that is low for its branch and falls by one in any other, except t
 in a locked slot in which neither pilot is present, so that a flagged antenna stays flagged while both are out, and
 while the other branch is faded and its pilot is below half of r (2 |o| < r). A slow return therefore clears the flag
 only when the antenna is back at about half of its level, and the freeze that follows 640 slots later no longer
-catches the ramp. At the start of a slot:
+catches the ramp. A change of the acquisition branch while unlocked clears the other branch's count. At the start of
+a slot:
 
 * the acquisition branch is faded when segment lock is on, its count is at least 32, the other branch's count is
-  below 32, and ``carrier_locked`` is set or, in referenced mode, the other branch's pilot was present in the slot
-  before (8 |o| >= r), because the loop can lose the carrier lock on a faded pilot before the count is reached,
-* the other branch is faded when segment lock is on, its count is at least 32, and ``carrier_locked`` is set or
-  either branch was faded in the slot before. The carrier lock is thus needed to set the flag but not to keep it.
+  below 32, Q is trusted (see Frame records), and ``carrier_locked`` is set or, in referenced mode, the other
+  branch's pilot was present in the slot before (8 |o| >= r), because the loop can lose the carrier lock on a faded
+  pilot before the count is reached,
+* the other branch is faded when its count is at least 32 and it was faded in the slot before, or segment lock is
+  on and ``carrier_locked`` is set or the acquisition branch was faded in the slot before. The lock and the carrier
+  lock are thus needed to set the flag but not to keep it.
+
+No slot is low while unlocked, so a loss of lock leaves a faded other branch flagged until its pilot is back at half
+of r, and Q holds meanwhile. A relock during a fade of the other antenna therefore keeps that antenna out of the
+next estimate, whose taps, window and delay for it stay those in service (see Absent branch in the weight
+generator).
 
 The count needs at least 32 low slots, more than the swings of the 16-slot pilot averages on the PN511 and PN63
 symbols last. On a signal without fades the acquisition branch's count reaches 5 at most and the other branch's 10
@@ -532,8 +540,8 @@ with one relock unless stated.
      - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
    * - ``overlap``
      - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
-     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B to 13,132, lock
-       held
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B from 12,352 to
+       13,179, lock held
    * - ``turn_pending``
      - as ``turned``, B out for two segments from symbol 700 of segment 12, after the freeze of segment 12 and
        before its swap
@@ -545,7 +553,7 @@ with one relock unless stated.
      - handover back to A at slot 15,478 with h at A's record (128, 0) kept through the freeze of segment 12, no turn
    * - ``soon_b``
      - as ``turned`` with A back at 170 degrees and B out for two segments from symbol 549 of segment 11
-     - A's flag cleared at slot 12,096, handover back to A at 12,302 with two quarter turns, carrier lock kept
+     - A's flag cleared at slot 12,096, handover back to A at 12,352 with two quarter turns, carrier lock kept
    * - ``turn_swap``
      - as ``turned``, B out for two segments from symbol 814 of segment 13
      - swap of the estimate of segment 12 (A at 180 degrees) final at slot 14,219 (T + 31), B flagged at 14,220 and
@@ -559,6 +567,20 @@ with one relock unless stated.
        B out for two segments from symbol 329 of segment 16
      - handover back to A at slot 16,253 with two quarter turns, the freeze of segment 16 210 slots later refused,
        that of segment 20 accepted
+   * - ``clear_turn``
+     - as ``turned`` with A back at 180 degrees and B out for two segments from symbol 325 of segment 11, before A's
+       flag clears
+     - A's flag cleared at slot 12,095, handover back to A at 12,351, once Q is trusted, with two quarter turns, lock
+       held (the carrier lock drops at 12,288 on B's noise and returns at 13,056)
+   * - ``late_return``
+     - as ``weak_b`` with A back at 180 degrees at symbol 750 of segment 13
+     - A's flag cleared at slot 14,204, within 20 slots of the swap of segment 14, which hands nothing back, and the
+       acquisition handed back to A at the swap of segment 18 with A's new record, carrier lock kept
+   * - ``forced_relock``
+     - B out for five segments from symbol 300 of segment 9, ``force_relock`` at slot 10,600, and A out for two
+       segments from symbol 300 of segment 17
+     - B flagged from slot 10,389 to 14,611 through the loss of lock at 10,601 and the relock at the field sync of
+       segment 12, handover to B at 17,047, lock held
 
 The unit checks have no weight generator, so ``run.py`` plays its accepted freezes and swaps on the model's tags
 with the generator's rules (a freeze at a ``store_freeze`` tag while none runs, 1,455 slots after the last one, with
@@ -570,13 +592,13 @@ flagged at that freeze where one is given, and writes them for the bench, which 
 own voiding of the records is what it checks. ``turn_swap``, ``turn_release`` and ``turn_then_freeze`` are also
 judged on the played strobes: no swap of an estimate accepted before a turn comes after it, and no freeze is accepted
 within 640 slots after a turn.
-Eight planted models, each without one rule, are judged on the check made for that rule and must fail it: records
+Nine planted models, each without one rule, are judged on the check made for that rule and must fail it: records
 of an estimate from before a turn put in service (``turn_pending``), the other branch's record taken from Q while it
-is flagged (``flagged_freeze``), Q trusted only 255 slots after a flag (``soon_b``), the path offset of a branch
-flagged at the freeze taken from its estimate (``kept_path``), d moved by the difference of the path offsets at a
-hand back instead of set to 0 (``weak_return``), and played strobes with the swap final only in T + 32
-(``turn_swap``), final in T + 31 after a handover in that slot (``turn_release``), and a freeze taken within 640
-slots after a turn (``turn_then_freeze``).
+is flagged (``flagged_freeze``), the path offset of a branch flagged at the freeze taken from its estimate
+(``kept_path``), d moved by the difference of the path offsets at a hand back instead of set to 0 (``weak_return``),
+a handover that does not wait for a trusted Q (``clear_turn``), the other branch's flag cleared by a loss of lock
+(``forced_relock``), and played strobes with the swap final only in T + 32 (``turn_swap``), final in T + 31 after a
+handover in that slot (``turn_release``), and a freeze taken within 640 slots after a turn (``turn_then_freeze``).
 
 The bench in ``tests/unit/front_end/run.py`` checks that the flags change only into cycle 1 of a slot, so that the
 change of the acquisition branch at a handover never shows both antennas or neither flagged for a cycle. In the model,
@@ -616,13 +638,16 @@ angle that the vectoring sums, 512 for a folded Q and then minus or plus the rou
 turns, with θ_Q the angle of Q at the start of the slot. At the end of the slot, also when the lock drops in it, the NCO
 phase gains k 2^30, and the four pilot averages and both references are multiplied by (-j)^k, which swaps and
 negates parts, so that the loop goes on from the turned frame. The pair presented in the next slot was derotated before the turn and enters the
-averages once. Q gives the angle only once it is trusted, and without a trusted Q or without a record k is 0.
+averages once. Without a record k is 0.
 
-Q is trusted once it has followed the other branch for 32 slots since either branch was last flagged. A fade's
-handover leaves Q with the new acquisition branch's reference, and the load from the returned antenna's pilot
-average replaces it. The 16-slot average at the load carries the noise of data, which decays with Q's own averaging.
-Over returns at 90 and 170 degrees with four seeds at 24 and 30 dB, the angle of Q 32 slots after the load lay within
-28 degrees of its settled value, so the turn picks the nearest quarter turn.
+Q is trusted once it has followed the other branch for 255 slots since either branch was last flagged, and a
+handover and a hand back wait until it is. A fade's handover leaves Q with the new acquisition branch's reference,
+and the load from the returned antenna's pilot average replaces it. That 16-slot average carries the noise of data,
+which decays only with Q's own averaging over 256 slots. Over 40 returns at 180 degrees at 24 dB, the angle of the
+average at the load lay more than 45 degrees from Q's settled angle in 3 (up to 167 degrees), 128 slots later still
+in 2, and 255 slots later all lay within 22 degrees, so the turn picks the nearest quarter turn. A turn taken in the
+slot of the clear from the vectoring of that average would be wrong as often, so the handover waits instead, which
+keeps the faded acquisition branch for at most 255 more slots.
 
 A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
 through the next slot. The weight generator then drops the re-estimation in progress and refuses freezes for the
@@ -632,14 +657,14 @@ handover that turns into the records in service before that swap sends its ``fra
 be cancelled, and a handover after it turns into the records of the new taps (see Turn of the NCO in the weight
 generator).
 
-At the swap of an estimate in referenced mode with neither branch faded, the acquisition is handed back when the
-other branch's reference level r is more than twice the acquisition branch's m(Rre >> 8) + m(Rim >> 8). Both levels
-are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude depending on the angle, so the hand
-back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees and Q on an axis). The branch,
-the averages, R and Q and the two counts swap, h is the other branch's record that has just gone in service, and the
-sync offset and the monitor change as at a handover. Both records were taken at one freeze in the present frame, and
-the NCO turns by the whole quarter turns from the record to the reference as at a handover into a record, which
-matters where the other branch has turned since that freeze.
+At the swap of an estimate in referenced mode with neither branch faded and Q trusted, the acquisition is handed
+back when the other branch's reference level r is more than twice the acquisition branch's
+m(Rre >> 8) + m(Rim >> 8). Both levels are sums of part magnitudes, which lie between 1 and 1.41 times the magnitude
+depending on the angle, so the hand back comes at a magnitude ratio between 1.41 and 2.83 (2.83 with R at 45 degrees
+and Q on an axis). The branch, the averages, R and Q and the two counts swap, h is the other branch's record that
+has just gone in service, and the sync offset and the monitor change as at a handover. Both records were taken at
+one freeze in the present frame, and the NCO turns by the whole quarter turns from the record to the reference as at
+a handover into a record, which matters where the other branch has turned since that freeze.
 
 In the RTL the accepted freeze and the swap are registered in cycle 11 and used in cycle 1 of the next slot, where the
 records go in service, the hand back is decided on the levels registered in cycle 0, and the acquisition branch's
@@ -652,7 +677,8 @@ cycle 4 of the handover slot from the vectoring's angle, the averages for the ne
 cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle 11, when the
 averages and references turn as well and the pending records are voided. The other branch's flag is kept from cycle
 11 for the next slot, whose change from set to clear loads Q's parts in cycles 3 and 4 from the averages' leaks in
-place of their updates. The trust count is cleared in cycle 3 of a flagged slot.
+place of their updates. The 8-bit trust count is cleared in cycle 3 of a flagged slot, and the acquisition branch's
+flag, registered in cycle 0, takes the count of the start of the slot.
 
 Sync offset
 ~~~~~~~~~~~

@@ -543,6 +543,55 @@ def turn_before_freeze(plan, events, status):
     if not any(0 < freeze - turn < STORE_SLOTS for turn in turns for freeze in freezes):
         errors.append("no field sync within {} slots after the turns in slots {}".format(STORE_SLOTS, turns))
     return errors
+def held_until_trusted(plan, events, status):
+    # The handover back to A waits for a trusted Q after A's flag clears and then turns the NCO into A's record, so
+    # the lock holds. The carrier lock can drop on B's noise while the handover waits.
+    errors = relock_segments([0])(plan, events, status)
+    if "drop" in [kind for kind, slot in events]:
+        errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+    turns = [slot for kind, slot in events if kind == "turn"]
+    changes = [slot for kind, slot in events if kind == "branch"]
+    if len(changes) != 2:
+        errors.append("{} handovers, expected 2".format(len(changes)))
+    elif turns != changes[1:]:
+        errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
+    clears = [slot for kind, slot in events if kind == "a-"]
+    if clears and len(changes) == 2 and changes[1] - clears[0] <= front_end.REFERENCE_SETTLED:
+        errors.append("handover back to A in slot {}, {} slots after its flag cleared".format(
+            changes[1], changes[1] - clears[0]))
+    return errors
+
+
+def trusted_hand_back(segment):
+    # no hand back at a swap soon after A's flag clears, and the carrier lock held to the one at a later swap
+    def judge(plan, events, status):
+        errors = handed_back(segment)(plan, events, status)
+        unlocks = [slot for kind, slot in events if kind == "unlock"]
+        if unlocks:
+            errors.append("carrier unlocked in slots {}".format(unlocks))
+        return errors
+    return judge
+
+
+def flag_through_relock(returned_at, faded_at):
+    # B's flag is set once and kept through the forced loss of lock and the relock until B returns, and the later
+    # fade of A is handed over to B with the lock held
+    def judge(plan, events, status):
+        errors = relock_segments([0, 12])(plan, events, status)
+        kinds = [kind for kind, slot in events]
+        if kinds.count("drop") != 1:
+            errors.append("losses of lock in slots {}, expected the forced one".format(
+                [slot for kind, slot in events if kind == "drop"]))
+        sets = [slot for kind, slot in events if kind == "b+"]
+        clears = [slot for kind, slot in events if kind == "b-"]
+        if len(sets) != 1 or not clears or clears[0] < slot_of(plan, *returned_at):
+            errors.append("flag of b set in slots {} and cleared in slots {}, expected once until its return".format(
+                sets, clears))
+        changes = [slot for kind, slot in events if kind == "branch"]
+        if len(changes) != 1 or changes[0] < slot_of(plan, *faded_at):
+            errors.append("changes of branch in slots {}, expected one after the fade of a".format(changes))
+        return errors
+    return judge
 
 
 def no_branch_change(plan, events, status):
@@ -552,6 +601,8 @@ def no_branch_change(plan, events, status):
 
 DIPS_PHASE = 150
 DIPS_SEED = 4
+LATE_RETURN = 750
+FORCED_RELOCK_SLOT = 10600
 
 
 def checks():
@@ -727,6 +778,16 @@ def checks():
     turn_swap = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(13, 814, 2))
     turn_release = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(13, 795.5, 2))
     turn_then_freeze = faded_a(21, outage(11, 250, 2), 50, 130, gap_b=outage(16, 329, 2))
+    # A back at 180 degrees and B out 25 symbols later; A back at 180 degrees with B at 0.3 as in weak_b, its flag
+    # clearing a few slots before the swap of segment 14; B out for five segments and a relock forced 200 slots after
+    # its flag, then A out after B's return
+    clear_turn = faded_a(20, outage(9, 300, 2), 50, 130, gap_b=outage(11, 325, 2))
+    late_begin = first_sync + 9 * SEGMENT_SYMBOLS + 300
+    late_end = first_sync + 13 * SEGMENT_SYMBOLS + LATE_RETURN
+    late_gap = ((late_begin - 0.5, 1.0), (late_begin, 0.0), (late_end - 0.5, 0.0), (late_end, 1.0))
+    late_return = faded_a(20, late_gap, 50, 130)
+    late_return = dataclasses.replace(late_return, antennas=(late_return.antennas[0], weak_b.antennas[1]))
+    forced_relock = faded_a(24, outage(17, 300, 2), 50, 130, gap_b=outage(9, 300, 5))
 
     # The ADC clock 6% fast: the slots run back to back and the same pairs come out. Then a field length that
     # predicts field syncs where there are none, with other loop gains.
@@ -789,6 +850,12 @@ def checks():
               edits=(turn_branch(turn_release, 11, 300, 180),), expect=turn_at_release),
         Check("turn_then_freeze", turn_then_freeze, {"field_segments": 4},
               edits=(turn_branch(turn_then_freeze, 13, 250, 180),), expect=turn_before_freeze),
+        Check("clear_turn", clear_turn, {"field_segments": 4}, edits=(turn_branch(clear_turn, 11, 300, 180),),
+              expect=held_until_trusted),
+        Check("late_return", late_return, {"field_segments": 4},
+              edits=(turn_branch(late_return, 13, LATE_RETURN, 180),), expect=trusted_hand_back(18)),
+        Check("forced_relock", forced_relock, {"field_segments": 4}, force_slot=FORCED_RELOCK_SLOT,
+              expect=flag_through_relock((14, 300), (17, 300))),
     ]
 
 
@@ -1042,7 +1109,8 @@ def planted_check(binary, folder):
     def fades_while_carrier_locked(model):
         faded = int(bool(model.locked) and (bool(model.carrier_locked) or (bool(model.referenced) and
                                                                             bool(model.other_seen))) and
-                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT)
+                    model.fade_count >= front_end.FADE_COUNT and model.other_fade_count < front_end.FADE_COUNT and
+                    model.reference_slots == front_end.REFERENCE_SETTLED)
         other_faded = int(bool(model.locked) and bool(model.carrier_locked) and
                           model.other_fade_count >= front_end.FADE_COUNT)
         return faded, other_faded
@@ -1081,18 +1149,32 @@ def planted_rules():
     kept_record = FrontEnd.take_other_record
     kept_paths = FrontEnd.take_paths
     kept_offset = FrontEnd.handover_offset
-    kept_settled = front_end.REFERENCE_SETTLED
+    def fades_untrusted(model):
+        settled = model.reference_slots
+        model.reference_slots = front_end.REFERENCE_SETTLED
+        try:
+            return kept_fades(model)
+        finally:
+            model.reference_slots = settled
+
+    def fades_locked(model):
+        faded, other_faded = kept_fades(model)
+        return faded, other_faded & int(bool(model.locked))
+
+    kept_fades = FrontEnd.fades
     plants = (
         ("turn_pending", "records of an estimate from before a turn go in service",
          lambda: setattr(FrontEnd, "turn_frame", turn_keeping_records)),
         ("flagged_freeze", "the other branch's record taken from Q while it is flagged",
          lambda: setattr(FrontEnd, "take_other_record", record_from_reference)),
-        ("soon_b", "Q trusted 255 slots after it was last flagged",
-         lambda: setattr(front_end, "REFERENCE_SETTLED", 255)),
         ("kept_path", "the path offset of a branch flagged at the freeze taken from its estimate",
          lambda: setattr(FrontEnd, "take_paths", paths_from_noise)),
         ("weak_return", "the sync offset moved by the difference of the path offsets at a return",
          lambda: setattr(FrontEnd, "handover_offset", offset_moved)),
+        ("clear_turn", "a handover that does not wait for a trusted Q",
+         lambda: setattr(FrontEnd, "fades", fades_untrusted)),
+        ("forced_relock", "the other branch's flag cleared by a loss of lock",
+         lambda: setattr(FrontEnd, "fades", fades_locked)),
     )
     module = sys.modules[__name__]
     plants += (
@@ -1114,10 +1196,10 @@ def planted_rules():
             FrontEnd.take_other_record = kept_record
             FrontEnd.take_paths = kept_paths
             FrontEnd.handover_offset = kept_offset
-            front_end.REFERENCE_SETTLED = kept_settled
             module.RELEASE_SLOT = 31
             module.RELEASE_WAITS = True
             module.TURN_QUIET_SLOTS = 640
+            FrontEnd.fades = kept_fades
         print("planted  {}: {}".format(rule, found[:1] if found else "not reported"))
         if not found:
             errors.append("planted {}: {} was not reported".format(name, rule))
