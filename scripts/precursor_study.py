@@ -111,7 +111,7 @@ def prepare(name):
 # candidates
 
 class Tagged(equalizer.Equalizer):
-    # the model's equalizer, which records the tag of every symbol that it sends and the input x of every slot
+    # the model's equalizer, recording the tag of every symbol that it sends
 
     def __init__(self, config, feedback_taps):
         super().__init__(config, feedback_taps)
@@ -137,9 +137,6 @@ class Tagged(equalizer.Equalizer):
     def after_step(self, slot):
         pass
 
-    def delayed_train(self):
-        return self.tags[equalizer.MAIN_TAP - 1][2]
-
 
 class Gated(Tagged):
     # Decided symbols adapt only when the slicer error lies within a limit, since a wrong decision shows an error
@@ -159,37 +156,18 @@ class Gated(Tagged):
 
 
 class Geared(Tagged):
-    # tracking steps that grow by one every given number of segments after the first training, up to a last step
-    def __init__(self, config, feedback_taps, schedule, limit=None):
+    # tracking steps from a schedule of one pair per segment after the first training, the last pair kept
+    def __init__(self, config, feedback_taps, schedule):
         super().__init__(config, feedback_taps)
         self.schedule = schedule
-        self.limit = limit
-        self.since = None
-        self.train_now = False
+        self.tracking_slots = 0
 
     def steps(self):
         if self.initial_steps:
-            self.since = None
+            self.tracking_slots = 0
             return super().steps()
-        if self.since is None:
-            self.since = 0
-        self.since += 1
-        ff, fb = self.schedule[-1]
-        for (first, pair) in zip(range(len(self.schedule)), self.schedule):
-            if self.since < (first + 1) * SEGMENT_SYMBOLS * self.segments_per_gear:
-                ff, fb = pair
-                break
-        return ff, fb
-
-    segments_per_gear = 1
-
-    def step(self, slot):
-        self.train_now = self.tags[equalizer.MAIN_TAP - 1][2]
-        return super().step(slot)
-
-    def after_step(self, slot):
-        if self.limit is not None and not self.train_now and abs(self.error) > self.limit and not self.initial_steps:
-            self.error_adapt = False
+        self.tracking_slots += 1
+        return self.schedule[min(self.tracking_slots // SEGMENT_SYMBOLS, len(self.schedule) - 1)]
 
 
 class GradedTraining(Tagged):
@@ -286,7 +264,7 @@ def make_candidate(spec, config, taps):
     if kind == "gated":
         return Gated(settings, taps, spec[1])
     if kind == "geared":
-        return Geared(settings, taps, spec[1], spec[2] if len(spec) > 2 else None)
+        return Geared(settings, taps, spec[1])
     if kind == "replay":
         return make_candidate(spec[2], config, taps)
     if kind == "split":
@@ -434,52 +412,49 @@ def evaluate(job):
             decided = [make_cases.decision(value) for value in soft]
         segments = judge(decided, soft, data["codes"], first)
     return {"channel": name, "label": label, "taps": taps, "first": first, "segments": segments,
-            "seconds": time.time() - start}
+            "soft": soft if spec == CANDIDATES["reset steps"] else None, "seconds": time.time() - start}
+
+
+def expected_soft(folder, name):
+    # soft symbols of a bench case's symbols.hex, as signed bytes
+    words = [int(line, 16) for line in (folder / name / "symbols.hex").read_text().split("\n")[1:] if line]
+    return [(word & 0xFF) - ((word & 0x80) << 1) for word in words]
 
 
 CANDIDATES = {
     "reset steps": ("registers", 0x8A, 0x8A),
     "least squares": ("least squares",),
     "sent levels fed back": ("genie",),
-    "replay, 2 passes": ("replay", 2, ("registers", 0x8A, 0x8A)),
-    "replay, 4 passes": ("replay", 4, ("registers", 0x8A, 0x8A)),
-    "replay, 8 passes": ("replay", 8, ("registers", 0x8A, 0x8A)),
-    "replay 4, track 11/11": ("replay", 4, ("registers", 0x8B, 0x8B)),
-    "replay 4, track 11/12": ("replay", 4, ("registers", 0x8B, 0x8C)),
-    "replay 4, track 12/12": ("replay", 4, ("registers", 0x8C, 0x8C)),
-    "replay 4, far taps +2": ("replay", 4, ("split", 24, 2, False)),
-    "replay 4, gate 96": ("replay", 4, ("gated", 96)),
+    "track 9/10": ("registers", 0x89, 0x8A),
     "track 10/11": ("registers", 0x8A, 0x8B),
     "track 11/11": ("registers", 0x8B, 0x8B),
     "track 11/12": ("registers", 0x8B, 0x8C),
-    "track 10/12": ("registers", 0x8A, 0x8C),
-    "track 9/10": ("registers", 0x89, 0x8A),
-    "init 8/7": ("registers", 0x8A, 0x7A),
-    "init 7/7": ("registers", 0x7A, 0x7A),
+    "initial 7/7": ("registers", 0x7A, 0x7A),
     "gate 64": ("gated", 64),
-    "gate 80": ("gated", 80),
     "gate 96": ("gated", 96),
-    "gate 112": ("gated", 112),
-    "gear 8-12": ("geared", [(8, 8), (9, 9), (10, 10), (11, 11), (12, 12)]),
-    "gear 9-12": ("geared", [(9, 9), (10, 10), (11, 11), (12, 12)]),
-    "gear 10-12": ("geared", [(10, 10), (10, 10), (11, 11), (11, 11), (12, 12)]),
-    "gear 10-12 gate 96": ("geared", [(10, 10), (10, 10), (11, 11), (11, 11), (12, 12)], 96),
+    "gear 10 to 12": ("geared", [(10, 10), (10, 10), (11, 11), (11, 11), (12, 12)]),
     "training steps": ("split", 0, 0, True),
     "far taps +1": ("split", 24, 1, False),
     "far taps +2": ("split", 24, 2, False),
     "far taps past 12 +2": ("split", 12, 2, False),
-    "far taps +2, training": ("split", 24, 2, True),
     "graded 7/8/9": ("graded", [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], False),
-    "graded 7/8/9 PN63": ("graded", [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], True),
+    "graded 7/8/9, PN63": ("graded", [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], True),
+    "replay 2": ("replay", 2, ("registers", 0x8A, 0x8A)),
+    "replay 4": ("replay", 4, ("registers", 0x8A, 0x8A)),
+    "replay 8": ("replay", 8, ("registers", 0x8A, 0x8A)),
+    "replay 4, track 11/11": ("replay", 4, ("registers", 0x8B, 0x8B)),
+    "replay 4, far taps +2": ("replay", 4, ("split", 24, 2, False)),
 }
 
 
 def table(results, channels, labels, taps_list):
     by_key = {(r["channel"], r["label"], r["taps"]): r for r in results}
-    print("{:24s} {:>4s}".format("candidate", "taps") + "".join(" {:>21s}".format(name) for name in channels))
+    print("{:24s} {:>4s}".format("candidate", "taps") + "".join(" {:>21s}".format(name) for name in channels)
+          + " under the bars")
     for label in labels:
         for taps in taps_list:
             cells = []
+            met = 0
             for name in channels:
                 result = by_key[(name, label, taps)]
                 segments = result["segments"]
@@ -488,10 +463,15 @@ def table(results, channels, labels, taps_list):
                 worst = max(w for w, _ in segments)
                 worst_square = max(m for _, m in segments)
                 if name in SLICER_JUDGED:
+                    met += worst_square <= SLICER_MEAN_SQUARE_MAX
+                else:
+                    met += worst <= WRONG_DECISIONS_MAX
+                if name in SLICER_JUDGED:
                     cells.append("{:5.2f}% {:3d} {:6.1f}".format(100.0 * wrong / judged, worst, worst_square))
                 else:
                     cells.append("{:5.2f}% {:3d}".format(100.0 * wrong / judged, worst))
-            print("{:24s} {:4d}".format(label, taps) + "".join(" {:>21s}".format(cell) for cell in cells))
+            print("{:24s} {:4d}".format(label, taps) + "".join(" {:>21s}".format(cell) for cell in cells)
+                  + " {:>5d} of {}".format(met, len(channels)))
 
 
 def main():
@@ -500,6 +480,7 @@ def main():
     parser.add_argument("--channels", nargs="*", default=list(CHANNELS), help="channel names")
     parser.add_argument("--taps", nargs="*", type=int, default=[96, 120], help="feedback taps")
     parser.add_argument("--processes", type=int, default=2)
+    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the bench's case folders")
     arguments = parser.parse_args()
     with multiprocessing.Pool(arguments.processes) as pool:
         pool.map(prepare, arguments.channels)
@@ -511,6 +492,15 @@ def main():
         if result["first"] is None:
             sys.exit("{} has no trained PN511 after the restart".format(result["channel"]))
     table(results, arguments.channels, arguments.candidates, arguments.taps)
+
+    # The reset steps with 96 taps are the design that the bench's cases were written from, so the study's
+    # equalizer must give their symbols exactly.
+    cases = pathlib.Path(arguments.cases)
+    for result in results:
+        if result["soft"] is not None and result["taps"] == 96 and result["channel"] in make_cases.CASES:
+            if result["soft"] != expected_soft(cases, result["channel"]):
+                sys.exit("{}: the reset steps do not give the symbols of {}".format(result["channel"], cases))
+            print("{}: reset steps, 96 taps, give the symbols of {}".format(result["channel"], cases))
 
 
 if __name__ == "__main__":
