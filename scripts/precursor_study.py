@@ -241,6 +241,16 @@ class Split(Tagged):
         return emitted
 
 
+class SplitGraded(Split, GradedTraining):
+    # slower far taps with the graded first training and the PN63s
+    def __init__(self, config, feedback_taps, near_taps, far_extra, grades, pn63):
+        GradedTraining.__init__(self, config, feedback_taps, grades, pn63)
+        self.near_taps = near_taps
+        self.far_extra = far_extra
+        self.train_steps = False
+        self.train_line = [False, False]
+
+
 class Genie(Tagged):
     # Not a design: from the first valid symbol on every symbol is trained with its sent level, which separates the
     # LMS's own misadjustment from the bias of its wrong decisions.
@@ -261,14 +271,21 @@ def make_candidate(spec, config, taps):
     if kind == "registers":
         settings["ff_step"], settings["fb_step"] = spec[1], spec[2]
         return Tagged(settings, taps)
+    if kind == "frozen":
+        settings["adapt_enable"] = 0
+        return Tagged(settings, taps)
     if kind == "gated":
         return Gated(settings, taps, spec[1])
     if kind == "geared":
         return Geared(settings, taps, spec[1])
-    if kind == "replay":
+    if kind in ("replay", "started"):
         return make_candidate(spec[2], config, taps)
     if kind == "split":
+        if len(spec) > 4:
+            settings["ff_step"], settings["fb_step"] = spec[4], spec[5]
         return Split(settings, taps, spec[1], spec[2], spec[3])
+    if kind == "split graded":
+        return SplitGraded(settings, taps, spec[1], spec[2], spec[3], spec[4])
     if kind == "graded":
         return GradedTraining(settings, taps, spec[1], spec[2])
     raise ValueError(kind)
@@ -325,6 +342,27 @@ def run_replayed(model, slots, passes):
     return soft, slot_of, inputs
 
 
+def run_started(model, slots, start_slot, coefficients):
+    # the fitted coefficients loaded, in the equalizer's formats, before the slot that decides the first valid
+    # symbol, and adapted from there as the model does
+    forward, backward, offset = coefficients
+    soft = []
+    slot_of = []
+    inputs = []
+    for number, values in enumerate(slots):
+        if number == start_slot:
+            model.feedforward = [equalizer.saturate(int(round(equalizer.FEEDFORWARD_UNIT * value)), 16)
+                                 for value in forward]
+            model.feedback = [0] + [equalizer.saturate(int(round(256 * value)), 16) for value in backward]
+            model.dc_trim = equalizer.saturate(int(round(-256 * offset)), equalizer.DC_TRIM_BITS)
+        slot = dict(zip(SLOT_FIELDS, values))
+        for value, _ in model.step(slot):
+            soft.append(value)
+            slot_of.append(number)
+        inputs.append(model.inputs[0])
+    return soft, slot_of, inputs
+
+
 def validity(tags):
     # first symbol after the last PN511 chip trained after the restart
     for number, (index, trained, swapped) in enumerate(tags):
@@ -346,24 +384,29 @@ def judge(decided, soft, codes, first):
     return segments
 
 
-def least_squares(data, taps, inputs, slot_of, tags, first):
-    # Fixed feedforward and feedback coefficients and an offset, fitted to x and the sent levels over the valid
-    # symbols, then run from the first valid symbol with their own decisions fed back, trained symbols excepted.
-    codes = np.array(data["codes"])
-    level = 2 * codes.astype(float) - 7
+def fit(data, taps, inputs, slot_of, symbols):
+    # feedforward and feedback coefficients and an offset, in units of u, fitted to x and the sent levels over the
+    # given symbols
+    level = 2 * np.array(data["codes"], dtype=float) - 7
     x = np.array(inputs, dtype=float)
-    count = len(slot_of)
     rows = []
     targets = []
-    for n in range(max(first, taps), count):
+    for n in symbols:
         s = slot_of[n]
         past = level[n - taps:n][::-1]
         rows.append(np.concatenate([x[s - np.arange(equalizer.FEEDFORWARD_TAPS)], -past, [1.0]]))
         targets.append(32.0 * level[n])
     weights = np.linalg.lstsq(np.array(rows), np.array(targets), rcond=None)[0]
-    forward = weights[:equalizer.FEEDFORWARD_TAPS]
-    backward = weights[equalizer.FEEDFORWARD_TAPS:-1]
-    offset = weights[-1]
+    return weights[:equalizer.FEEDFORWARD_TAPS], weights[equalizer.FEEDFORWARD_TAPS:-1], weights[-1]
+
+
+def least_squares(data, taps, inputs, slot_of, tags, first):
+    # the fitted coefficients run from the first valid symbol with their own decisions fed back, trained symbols
+    # excepted
+    level = 2 * np.array(data["codes"], dtype=float) - 7
+    x = np.array(inputs, dtype=float)
+    count = len(slot_of)
+    forward, backward, offset = fit(data, taps, inputs, slot_of, range(max(first, taps), count))
     fed = list(level[:first])
     decided = []
     soft = []
@@ -401,6 +444,17 @@ def evaluate(job):
         model = make_candidate(spec, data["config"], taps)
     if spec[0] == "replay":
         soft, slot_of, inputs = run_replayed(model, data["slots"], spec[1])
+    elif spec[0] == "started":
+        reference = Tagged(data["config"], taps)
+        _, slot_of, inputs = run_equalizer(reference, data["slots"])
+        first = validity(reference.sent_tags)
+        if spec[1] == "pn511":
+            # the first trained PN511 alone, as any training on it could learn at best
+            symbols = range(first - (equalizer.PN_LAST + 1 - equalizer.PN_FIRST), first)
+        else:
+            symbols = range(max(first, taps), len(slot_of))
+        coefficients = fit(data, taps, inputs, slot_of, symbols)
+        soft, slot_of, inputs = run_started(model, data["slots"], slot_of[first], coefficients)
     else:
         soft, slot_of, inputs = run_equalizer(model, data["slots"])
     first = validity(model.sent_tags)
@@ -422,14 +476,30 @@ def expected_soft(folder, name):
 
 
 CANDIDATES = {
+    # the design, and what its taps allow
     "reset steps": ("registers", 0x8A, 0x8A),
     "least squares": ("least squares",),
+    "fitted start, no adaptation": ("started", "valid", ("frozen",)),
+
+    # bounds: no wrong decision fed back, the fit as a start, the fit to the first PN511 as a start
     "sent levels fed back": ("genie",),
+    "fitted start, reset steps": ("started", "valid", ("registers", 0x8A, 0x8A)),
+    "fitted start, track 11/11": ("started", "valid", ("registers", 0x8B, 0x8B)),
+    "fitted start, track 12/12": ("started", "valid", ("registers", 0x8C, 0x8C)),
+    "PN511 fitted start, no adaptation": ("started", "pn511", ("frozen",)),
+    "PN511 fitted start, track 11/11": ("started", "pn511", ("registers", 0x8B, 0x8B)),
+    "PN511 fitted start, track 12/12": ("started", "pn511", ("registers", 0x8C, 0x8C)),
+
+    # step registers alone
     "track 9/10": ("registers", 0x89, 0x8A),
     "track 10/11": ("registers", 0x8A, 0x8B),
     "track 11/11": ("registers", 0x8B, 0x8B),
     "track 11/12": ("registers", 0x8B, 0x8C),
     "initial 7/7": ("registers", 0x7A, 0x7A),
+    "initial 9/8": ("registers", 0x9A, 0x8A),
+    "initial 8/9": ("registers", 0x8A, 0x9A),
+
+    # small changes of the adaptation logic
     "gate 64": ("gated", 64),
     "gate 96": ("gated", 96),
     "gear 10 to 12": ("geared", [(10, 10), (10, 10), (11, 11), (11, 11), (12, 12)]),
@@ -437,19 +507,26 @@ CANDIDATES = {
     "far taps +1": ("split", 24, 1, False),
     "far taps +2": ("split", 24, 2, False),
     "far taps past 12 +2": ("split", 12, 2, False),
+    "far taps past 12 +3": ("split", 12, 3, False),
+    "far taps past 12 +2, track 11/11": ("split", 12, 2, False, 0x8B, 0x8B),
     "graded 7/8/9": ("graded", [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], False),
     "graded 7/8/9, PN63": ("graded", [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], True),
+    "graded, PN63, far taps past 12 +2": ("split graded", 12, 2, [(170, (7, 7)), (340, (8, 8)), (514, (9, 9))], True),
+
+    # replay of the first trained field-sync segment
     "replay 2": ("replay", 2, ("registers", 0x8A, 0x8A)),
     "replay 4": ("replay", 4, ("registers", 0x8A, 0x8A)),
     "replay 8": ("replay", 8, ("registers", 0x8A, 0x8A)),
     "replay 4, track 11/11": ("replay", 4, ("registers", 0x8B, 0x8B)),
     "replay 4, far taps +2": ("replay", 4, ("split", 24, 2, False)),
+    "replay 8, track 12/12": ("replay", 8, ("registers", 0x8C, 0x8C)),
+    "replay 16, track 12/12": ("replay", 16, ("registers", 0x8C, 0x8C)),
 }
 
 
 def table(results, channels, labels, taps_list):
     by_key = {(r["channel"], r["label"], r["taps"]): r for r in results}
-    print("{:24s} {:>4s}".format("candidate", "taps") + "".join(" {:>21s}".format(name) for name in channels)
+    print("{:36s} {:>4s}".format("candidate", "taps") + "".join(" {:>21s}".format(name) for name in channels)
           + " under the bars")
     for label in labels:
         for taps in taps_list:
@@ -470,7 +547,7 @@ def table(results, channels, labels, taps_list):
                     cells.append("{:5.2f}% {:3d} {:6.1f}".format(100.0 * wrong / judged, worst, worst_square))
                 else:
                     cells.append("{:5.2f}% {:3d}".format(100.0 * wrong / judged, worst))
-            print("{:24s} {:4d}".format(label, taps) + "".join(" {:>21s}".format(cell) for cell in cells)
+            print("{:36s} {:4d}".format(label, taps) + "".join(" {:>21s}".format(cell) for cell in cells)
                   + " {:>5d} of {}".format(met, len(channels)))
 
 
