@@ -551,12 +551,36 @@ def table(results, channels, labels, taps_list):
                   + " {:>5d} of {}".format(met, len(channels)))
 
 
+def rst_table(results, channels, labels, taps):
+    # the same figures as a list-table for the run record
+    by_key = {(r["channel"], r["label"], r["taps"]): r for r in results}
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - candidate ({} taps)".format(taps))
+    for name in channels:
+        print("     - ``{}``".format(name))
+    for label in labels:
+        print("   * - {}".format(label))
+        for name in channels:
+            segments = by_key[(name, label, taps)]["segments"]
+            wrong = sum(w for w, _ in segments)
+            rate = 100.0 * wrong / (len(segments) * SEGMENT_SYMBOLS)
+            worst = max(w for w, _ in segments)
+            if name in SLICER_JUDGED:
+                print("     - {:.2f}%, {}, {:.1f}".format(rate, worst, max(m for _, m in segments)))
+            else:
+                print("     - {:.2f}%, {}".format(rate, worst))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description="adaptation candidates on precursor channels in the chip model")
     parser.add_argument("--candidates", nargs="*", default=list(CANDIDATES), help="candidate names")
     parser.add_argument("--channels", nargs="*", default=list(CHANNELS), help="channel names")
     parser.add_argument("--taps", nargs="*", type=int, default=[96, 120], help="feedback taps")
     parser.add_argument("--processes", type=int, default=2)
+    parser.add_argument("--rst", action="store_true", help="also print the tables as list-tables")
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the bench's case folders")
     arguments = parser.parse_args()
     with multiprocessing.Pool(arguments.processes) as pool:
@@ -569,6 +593,9 @@ def main():
         if result["first"] is None:
             sys.exit("{} has no trained PN511 after the restart".format(result["channel"]))
     table(results, arguments.channels, arguments.candidates, arguments.taps)
+    if arguments.rst:
+        for taps in arguments.taps:
+            rst_table(results, arguments.channels, arguments.candidates, taps)
 
     # The reset steps with 96 taps are the design that the bench's cases were written from, so the study's
     # equalizer must give their symbols exactly.
