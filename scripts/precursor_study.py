@@ -581,6 +581,7 @@ def main():
     parser.add_argument("--taps", nargs="*", type=int, default=[96, 120], help="feedback taps")
     parser.add_argument("--processes", type=int, default=2)
     parser.add_argument("--rst", action="store_true", help="also print the tables as list-tables")
+    parser.add_argument("--segments", action="store_true", help="also print the wrong decisions of every segment")
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the bench's case folders")
     arguments = parser.parse_args()
     with multiprocessing.Pool(arguments.processes) as pool:
@@ -593,6 +594,10 @@ def main():
         if result["first"] is None:
             sys.exit("{} has no trained PN511 after the restart".format(result["channel"]))
     table(results, arguments.channels, arguments.candidates, arguments.taps)
+    if arguments.segments:
+        for result in results:
+            print("{} {} {} taps: {}".format(result["channel"], result["label"], result["taps"],
+                                             " ".join(str(wrong) for wrong, _ in result["segments"])))
     if arguments.rst:
         for taps in arguments.taps:
             rst_table(results, arguments.channels, arguments.candidates, taps)
