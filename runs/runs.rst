@@ -978,3 +978,14 @@ decided something is in this folder.
      - not run
      - 2,671,561 (global route)
      - 47_handover.rst
+   * - precursor adaptation study: changes of the equalizer's adaptation on precursor channels in the chip model,
+       no candidate taken
+     - 7236b8c
+     - chip model only
+     -
+     -
+     -
+     -
+     -
+     -
+     - 48_precursor_study.rst
