@@ -39,7 +39,7 @@ symbol in a copy of ``equal_far_precursor`` stops it, as it should.
      - 32 dB, four segments, 16 segments after lock
      - 109, 7
    * - ``near_precursor``, ``far_precursor``, ``equal_near_precursor``, ``equal_far_precursor``
-     - the bench cases (``doc/units/stimulus.rst``)
+     - the bench cases (stimulus section, Cases)
      - 38 dB, four segments, 7 segments after lock
      - 119, 109, 119, 109
 
@@ -73,8 +73,8 @@ Candidates
    * - candidate
      - change
    * - ``reset steps``
-     - the design: initial steps 8 and 8 up to the end of the first PN511 trained after the restart, tracking steps
-       10 and 10 after it (FF_STEP and FB_STEP 0x8A)
+     - the design, with initial steps 8 and 8 up to the end of the first PN511 trained after the restart and
+       tracking steps 10 and 10 after it (FF_STEP and FB_STEP 0x8A)
    * - ``track f/c``, ``initial f/c``
      - other values of the step registers, feedforward step f and feedback step c
    * - ``gate 64``, ``gate 96``
@@ -91,8 +91,9 @@ Candidates
    * - ``PN63``
      - the first and the third PN63 of every field sync trained as well
    * - ``replay n``
-     - the first trained field-sync segment played n times at the end of its PN511, each pass from that segment's
-       start with the coefficients reached, then the steps given; the model does this between two slots
+     - the first trained field-sync segment played n - 1 more times at the end of its PN511, each pass from that
+       segment's start with the coefficients reached, and then the steps given. The model plays the passes between
+       two slots.
 
 Figures with 96 feedback taps
 -----------------------------
@@ -597,34 +598,34 @@ Figures with 120 feedback taps
 Findings
 --------
 
-The design leaves 3.0% to 4.1% of the valid symbols wrong on the five-symbol channels and 3.9% on the
-twelve-symbol channels with 96 taps, and more with 120. Most of the wrong decisions fall in the first valid segments
-(SEGMENTS). The least-squares fit leaves 0.9% to 1.4% on the open channels. Even the fit misses the bar of 20 in
-single segments of ``a_7`` (26 to 29) and reaches it on ``equal_near_precursor`` (20 and 21), so on ``a_7`` the bar
-in every segment lies beyond the taps whatever the adaptation.
+The design leaves 3.0% to 4.1% of the valid symbols wrong on the five-symbol channels and 3.9% on the twelve-symbol
+channels with 96 taps, and more with 120. Most of the wrong decisions fall in the first valid segments (SEGMENTS). The
+least-squares fit leaves 0.9% to 1.4% on the open channels. Even the fit misses the bar of 20 in single segments of
+``a_7`` (26 to 29) and reaches it on ``equal_near_precursor`` (20 and 21), so on ``a_7`` the bar in every segment lies
+beyond the taps whatever the adaptation.
 
 No value of the step registers helps on both kinds of channel. Slower tracking steps (``track 11/11``) take the
 twelve-symbol channels to 2.8% and 2.9% but the five-symbol channels to 5.0% and 5.3%, and faster initial steps
-(``initial 7/7``) leave 6.0% and 6.4% on the twelve-symbol channels. The error gate, the geared tracking steps and the training
-steps in every PN511 give nothing. Slower far taps help where the earlier path is weak and far ahead, where most
-feedback taps carry only noise. ``far taps past 12 +3`` takes ``equal_far_precursor`` to 14 wrong in its worst
-segment and the twelve-symbol channels to 2.4%, but leaves ``far_precursor``'s slicer error at 55.0, the
-five-symbol channels at 73 to 82 wrong in a segment and ``equal_near_precursor`` at 69 to 73. The graded steps with the PN63s give 2.8% and 3.7% on the
-five-symbol channels with 59 and 91 in the worst segment. Replaying the first trained field-sync segment brings the
-five-symbol channels to 1.8% to 2.7% (28 to 41 in the worst segment with the slower far taps) and does nothing for
-the twelve-symbol ones, and more passes gain nothing.
+(``initial 7/7``) leave 6.0% and 6.4% on the twelve-symbol channels. The error gate, the geared tracking steps and the
+training steps in every PN511 give nothing. Slower far taps help where the earlier path is weak and far ahead, where
+most feedback taps carry only noise. ``far taps past 12 +3`` takes ``equal_far_precursor`` to 14 wrong in its worst
+segment and the twelve-symbol channels to 2.4%, but leaves ``far_precursor``'s slicer error at 55.0, the five-symbol
+channels at 73 to 82 wrong in a segment and ``equal_near_precursor`` at 69 to 73. The graded steps with the PN63s give
+2.8% and 3.7% on the five-symbol channels with 59 and 91 in the worst segment. Replaying the first trained field-sync
+segment brings the five-symbol channels to 1.8% to 2.7% (28 to 41 in the worst segment with the slower far taps) and
+does nothing for the twelve-symbol ones, and more passes gain nothing.
 
-The bounds show why. With every wrong decision replaced by the sent level, the LMS still leaves 39 and 51 wrong in
-the worst segment of the five-symbol channels, so the wrong decisions are not what keeps the first segments wrong.
-The state at the point of validity is. From the fit itself, the tracking steps of 10 alone add enough misadjustment
-to reach 25 to 50 in a segment of the open channels, steps of 11 reach 19 to 26, and steps of 12 stay at the floor, so that with 120
-taps all eight channels meet their bars. From the fit to the first PN511 alone, which is the best that any
-training on that PN511 can reach in any number of passes, steps of 11 or 12 leave 20 to 41 wrong in a segment of
+The bounds show why. With every wrong decision replaced by the sent level, the LMS still leaves 39 to 67 wrong in the
+worst segment of the five-symbol channels, so the wrong decisions are not what keeps the first segments wrong. The
+state at the point of validity is. From the fit itself, the tracking steps of 10 alone add enough misadjustment to
+reach 25 to 50 in a segment of the open channels, steps of 11 reach 19 to 26, and steps of 12 stay at the floor, so
+that with 120 taps all eight channels meet their bars. From the fit to the first PN511 alone, which is the best that
+any training on that PN511 can reach in any number of passes, steps of 11 or 12 leave 20 to 41 wrong in a segment of
 the open channels. A change of the equalizer's adaptation on its own known symbols therefore cannot meet the bars.
 Only a start near the fit over many segments, followed by tracking steps of about 12, meets them in the model. That
 start must come from more than one PN511, for example from the correlators' channel estimates as in the probe of
-design review E2, which is a change outside the equalizer with its own cost and bench cases. Tracking steps of 12
-also slow the equalizer after an SNR change (design review E3).
+design review E2, which is a change outside the equalizer with its own cost and bench cases. Tracking steps of 12 also
+slow the equalizer after an SNR change (design review E3).
 
 Cost
 ----
@@ -662,9 +663,10 @@ The figures are estimates from the registers and adders that each change needs, 
        second pass, and the control
      - 1,500 to 4,000 and an SRAM
 
-The replay has a further limit. A slot of 12 cycles at 137.25 MHz leaves 6.3% of the slots idle at 10.76 Msym/s,
-which is 209 idle slots in a field of four segments against the 523 of one pass, so in these fields no pass can end
-before the valid symbols start. The model replays between two slots, which the RTL cannot.
+The replay has a further limit. A slot of 12 cycles at 137.25 MHz gives 6.3% more slots than 10.76 Msym/s needs,
+which is 209 spare slots in a field of four segments against the 523 slots of one pass. A pass therefore takes more
+than two fields there, while the valid symbols start at the end of the PN511. The model plays its passes between two
+slots, which the RTL cannot.
 
 Conclusion
 ----------
