@@ -10,9 +10,9 @@ E2 and ``make precursor-check`` stay open and the RTL is unchanged.
 What was run
 ------------
 
-``python3 scripts/precursor_study.py --rst`` runs every candidate on every channel with 96 and with 120 feedback
-taps, on two processes. The figures below are from that command at commit COMMIT, run with ``--processes 1``
-(TIME).
+``python3 scripts/precursor_study.py --rst --segments`` runs every candidate on every channel with 96 and with 120
+feedback taps, on two processes unless ``--processes`` says otherwise. The figures below are from that command with
+``--processes 1`` at commit dad7fdb, which took 14 min 50 s, and a second run gave the same figures.
 
 The script plays each channel once through the front end and the branches of the chip model and keeps the combined
 output u with its tags under ``build/precursor_study``. That output does not depend on the equalizer, so every
@@ -43,9 +43,10 @@ symbol in a copy of ``equal_far_precursor`` stops it, as it should.
      - 38 dB, four segments, 7 segments after lock
      - 119, 109, 119, 109
 
-Each cell of the tables below gives the share of wrong decisions among the judged valid symbols and the most wrong
-decisions in one valid segment, whose bar is 20. For ``near_precursor`` and ``far_precursor`` the bench judges the
-mean square slicer error of each valid segment against 54 instead, and its worst value is the third figure.
+``a_119`` to ``b_7`` are the open channels. Each cell of the tables below gives the share of wrong decisions among the
+judged valid symbols and the most wrong decisions in one valid segment, whose bar is 20. For ``near_precursor`` and
+``far_precursor`` the bench judges the mean square slicer error of each valid segment against 54 instead, and its
+worst value is the third figure.
 
 Reference rows
 --------------
@@ -599,10 +600,12 @@ Findings
 --------
 
 The design leaves 3.0% to 4.1% of the valid symbols wrong on the five-symbol channels and 3.9% on the twelve-symbol
-channels with 96 taps, and more with 120. Most of the wrong decisions fall in the first valid segments (SEGMENTS). The
-least-squares fit leaves 0.9% to 1.4% on the open channels. Even the fit misses the bar of 20 in single segments of
-``a_7`` (26 to 29) and reaches it on ``equal_near_precursor`` (20 and 21), so on ``a_7`` the bar in every segment lies
-beyond the taps whatever the adaptation.
+channels with 96 taps, and more with 120. On the five-symbol channels the first valid segments are the worst (72, 47
+and 52 wrong on ``a_119`` and 104, 79 and 69 on ``a_7`` with 96 taps, against 5 to 41 in each later segment), while
+the twelve-symbol channels stay at 15 to 49 in every segment. The least-squares fit leaves 0.9% to 1.4% on the open
+channels. Even the fit misses the bar of 20 in single segments of ``a_7`` (26 to 29) and reaches it on
+``equal_near_precursor`` (20 and 21), so on ``a_7`` the bar in every segment lies beyond the taps whatever the
+adaptation.
 
 No value of the step registers helps on both kinds of channel. Slower tracking steps (``track 11/11``) take the
 twelve-symbol channels to 2.8% and 2.9% but the five-symbol channels to 5.0% and 5.3%, and faster initial steps
@@ -621,11 +624,31 @@ state at the point of validity is. From the fit itself, the tracking steps of 10
 reach 25 to 50 in a segment of the open channels, steps of 11 reach 19 to 26, and steps of 12 stay at the floor, so
 that with 120 taps all eight channels meet their bars. From the fit to the first PN511 alone, which is the best that
 any training on that PN511 can reach in any number of passes, steps of 11 or 12 leave 20 to 41 wrong in a segment of
-the open channels. A change of the equalizer's adaptation on its own known symbols therefore cannot meet the bars.
-Only a start near the fit over many segments, followed by tracking steps of about 12, meets them in the model. That
-start must come from more than one PN511, for example from the correlators' channel estimates as in the probe of
-design review E2, which is a change outside the equalizer with its own cost and bench cases. Tracking steps of 12 also
-slow the equalizer after an SNR change (design review E3).
+the open channels. No change that trains on the first PN511 alone and tracks with LMS steps after it can therefore
+meet the bars. Only a start near the fit over many segments, followed by tracking steps of about 12, meets them in the
+model. That start must come from more than one PN511, for example from the correlators' channel estimates as in the
+probe of design review E2, which is a change outside the equalizer with its own cost and bench cases. Tracking steps
+of 12 also slow the equalizer after an SNR change (design review E3).
+
+Bench
+-----
+
+``make precursor-check`` on the unchanged RTL (``dfe_core`` has 96 feedback taps) fails as before, with the figures of
+the ``reset steps`` row at 96 taps:
+
+.. code-block:: text
+
+   case far_precursor: 15706 ADC lines, 5339 symbols
+   valid symbols 3328 to 4159: mean square slicer error 56.40
+   valid symbols 4160 to 4991: mean square slicer error 55.47
+   case near_precursor: 15706 ADC lines, 5339 symbols
+   valid symbols 3328 to 4159: mean square slicer error 53.64
+   valid symbols 4160 to 4991: mean square slicer error 44.62
+   wrong decisions: 146 of 1664 valid symbols, worst segment 74
+   wrong decisions: 71 of 1664 valid symbols, worst segment 40
+   BENCH FAIL 2 checks failed, first: 2 of 2 valid segments with more than 20 wrong decisions, worst 74
+
+The two lines of wrong decisions are ``equal_near_precursor`` and ``equal_far_precursor``.
 
 Cost
 ----
@@ -671,12 +694,12 @@ slots, which the RTL cannot.
 Conclusion
 ----------
 
-No candidate meets the bars on the four precursor cases and on the open channels with 96 or with 120 feedback
-taps. The best cheap candidate, ``far taps past 12 +3`` (150 to 250 cells), meets them on ``near_precursor`` and
+No candidate meets the bars on the four precursor cases and on the open channels with 96 or with 120 feedback taps.
+The best cheap candidate, ``far taps past 12 +3`` (150 to 250 cells), meets them on ``near_precursor`` and
 ``equal_far_precursor`` only, and the replay with slower far taps, at 1,500 to 4,000 cells and an SRAM, on
-``near_precursor`` and ``equal_near_precursor`` only. The bounds show that no change of the adaptation on one PN511
-can meet them, so the RTL and the step schedule stay as they are, and design review E2 and ``make precursor-check``
-stay open.
+``near_precursor`` and ``equal_near_precursor`` only. The bounds show that no change of the adaptation that learns
+from one PN511 can meet them, so the RTL and the step schedule stay as they are, and design review E2 and ``make
+precursor-check`` stay open.
 
 Not run: fields of 313 segments (design review G5), stimulus seeds beyond the two of each channel, the other bench
 cases with any candidate (none met the bars), and the RTL or synthesis of any candidate.
