@@ -59,7 +59,7 @@ def bench_case(name):
 
 
 CHANNELS = {
-    # the open channels: (a) 0.3 five symbols ahead for 24 segments, (b) 0.1 twelve symbols ahead for 16, at 32 dB
+    # the open channels, 0.3 five symbols ahead for 24 segments and 0.1 twelve symbols ahead for 16, at 32 dB
     "a_119": lambda: open_precursor(10, 0.3, 119, 24, 32),
     "a_7": lambda: open_precursor(10, 0.3, 7, 24, 32),
     "b_109": lambda: open_precursor(24, 0.1, 109, 16, 32),
