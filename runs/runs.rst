@@ -988,4 +988,4 @@ decided something is in this folder.
      -
      -
      -
-     - 48_precursor_study.rst
+     - 49_precursor_study.rst
