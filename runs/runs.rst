@@ -980,7 +980,7 @@ decided something is in this folder.
      - 47_handover.rst
    * - precursor adaptation study: changes of the equalizer's adaptation on precursor channels in the chip model,
        no candidate taken
-     - 7236b8c
+     - dad7fdb
      - chip model only
      -
      -
