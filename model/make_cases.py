@@ -108,6 +108,18 @@ ECHO_SYNC_FIELDS = 6
 FADE_SYMBOL = 249
 FADE_SNR = 30
 
+# Symbol indices of the fades in the cases of a second event close to a handover, and the symbols from A's return
+# to B's fade in turn_return and from B's fade to the force_relock write in relock_fade. In turn_freeze B's fade
+# starts at index 329 of a field-sync segment, which puts the hand back's turn inside the span of that segment's
+# freeze at index 611.
+HANDOVER_JUMP_INDEX = 400
+TURN_FREEZE_INDEX = 300
+TURN_FREEZE_B_INDEX = 329
+TURN_RETURN_INDEX = 300
+TURN_RETURN_LAG = 25
+RELOCK_FADE_INDEX = 300
+RELOCK_FADE_FORCE = 300
+
 # A carrier sweep in cycles per sample, down past the NCO's lowest frequency of -1/32 and back inside it, with a
 # raised pilot that the carrier loop can follow that fast.
 SWEEP_LOWEST = -0.0316
@@ -135,6 +147,7 @@ class Case:
     loop_limits: bool = False
     alone: bool = False
     after_first_swap: dict = None
+    force_line: int = None
     levels: bool = False
     field_syncs: bool = False
     events: tuple = ()
@@ -618,10 +631,10 @@ def echo_sync(seed=131):
     return case
 
 
-def acquisition_fade(seed, phase, fields, segments, outage_segments, turned=False, jump=0):
+def acquisition_fade(seed, phase, fields, segments, outage_segments, turned=False, jump=0, index=FADE_SYMBOL):
     # One path on each antenna, A 1.0 and B 0.8, without carrier offset. Antenna A keeps only its own noise from
-    # FADE_SYMBOL of the first data segment two fields after the lock, and may return turned by 180 degrees.
-    first = FIRST_FIELD_SYNC + (2 * fields + 1) * SEGMENT_SYMBOLS + FADE_SYMBOL
+    # symbol index of the first data segment two fields after the lock, and may return turned by 180 degrees.
+    first = FIRST_FIELD_SYNC + (2 * fields + 1) * SEGMENT_SYMBOLS + index
     end = first + outage_segments * SEGMENT_SYMBOLS
     turn = ((first, 1.0), (end, -1.0)) if turned else ()
     branch_a = Antenna([Path(0, polar(1.0, 0), turn)], snr_db=FADE_SNR, outages=((first, end),))
@@ -690,6 +703,129 @@ def fade_jump(seed=2, jump=61):
     return case
 
 
+def handover_jump(seed=2, jump=2):
+    # The jump of two samples two segments after the fade's start lies after the handover and before the first
+    # field sync after it, which then arrives one symbol before the index that the tag predicts.
+    fields = 4
+    case = acquisition_fade(seed, 100, fields, 23, 100, jump=jump, index=HANDOVER_JUMP_INDEX)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; from symbol "
+        "{} of the data segment after the field sync two fields after the lock antenna A receives its own noise "
+        "alone to the end, and two segments later, after the handover and before the next field sync, the sampling "
+        "skips {} samples".format(HANDOVER_JUMP_INDEX, jump)
+    )
+    return case
+
+
+def two_fades(seed, segments, first_fade, second_fade, turned=False, force_line=None):
+    # One path on each antenna, A 1.0 and B 0.8 at 100 degrees, without carrier offset, in fields of four. Each
+    # fade is (antenna, first stream symbol, segments); A may return turned by 180 degrees.
+    fields = 4
+    outages = {0: [], 1: []}
+    for antenna, first, length in (first_fade, second_fade):
+        outages[antenna].append((first, first + length * SEGMENT_SYMBOLS))
+    turn = ()
+    if turned:
+        first, end = outages[0][0]
+        turn = ((first, 1.0), (end, -1.0))
+    branch_a = Antenna([Path(0, polar(1.0, 0), turn)], snr_db=FADE_SNR, outages=tuple(outages[0]))
+    branch_b = Antenna([Path(0, polar(0.8, 100))], snr_db=FADE_SNR, outages=tuple(outages[1]))
+    case = Case(
+        make_stimulus(segments, (branch_a, branch_b), seed, 0.5, carrier_offset=0.0, field_segments=fields),
+        {"field_segments": fields},
+    )
+
+    # fade.hex: the ADC line of the first field-sync segment, the two fades' starts in stream symbols from that
+    # segment's start and, where the bench forces a relock, the ADC line at which it starts that write
+    events = (2 * FIRST_FIELD_SYNC, first_fade[1] - FIRST_FIELD_SYNC, second_fade[1] - FIRST_FIELD_SYNC)
+    if force_line is not None:
+        events += (force_line,)
+        case.force_line = force_line
+    case.levels = True
+    case.status = STATUS_BITS
+    case.events = events
+    return case
+
+
+def stream_symbol(segment, index):
+    # stream symbol of an index of the segment that starts this many segments after the first field sync
+    return FIRST_FIELD_SYNC + segment * SEGMENT_SYMBOLS + index
+
+
+def turn_freeze(seed=2):
+    # A fades in the segment before the field sync two fields after the lock and returns turned, so acquisition
+    # stays on B. B's fade a field later is flagged in the field-sync segment, where the hand back to A turns the
+    # NCO about 200 slots before that segment's freeze.
+    index = TURN_FREEZE_INDEX
+    case = two_fades(seed, 20, (0, stream_symbol(7, index), 2), (1, stream_symbol(12, TURN_FREEZE_B_INDEX), 2),
+                     turned=True)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; antenna A "
+        "receives its own noise alone from symbol {} of the segment before the field sync two fields after the lock "
+        "for two segments, then its signal turned by 180 degrees; a field later antenna B receives its own noise "
+        "alone from symbol {} of the field-sync segment for two segments".format(index, TURN_FREEZE_B_INDEX)
+    )
+    return case
+
+
+def turn_return(seed=2):
+    # B fades soon after A returns turned, so the hand back to A comes in the slot in which A's flag clears.
+    index = TURN_RETURN_INDEX
+    returned = stream_symbol(9, index) + 2 * SEGMENT_SYMBOLS
+    case = two_fades(seed, 18, (0, stream_symbol(9, index), 2), (1, returned + TURN_RETURN_LAG, 2), turned=True)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; antenna A "
+        "receives its own noise alone from symbol {} of the data segment after the field sync two fields after the "
+        "lock for two segments, then its signal turned by 180 degrees, and antenna B its own noise alone from {} "
+        "symbols after A's return for two segments".format(index, TURN_RETURN_LAG)
+    )
+    return case
+
+
+def relock_fade(seed=2):
+    # The host forces a relock while B is flagged faded, so the relock comes on A at the next field sync with B still
+    # faded. A fades after B's return, in the segment after the field sync that follows it, before that estimate's
+    # swap.
+    index = RELOCK_FADE_INDEX
+    fade_b = stream_symbol(9, index)
+    force_line = 2 * (fade_b + RELOCK_FADE_FORCE)
+    case = two_fades(seed, 22, (1, fade_b, 5), (0, stream_symbol(17, index), 2), force_line=force_line)
+    case.description = (
+        "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; antenna B "
+        "receives its own noise alone from symbol {} of the data segment after the field sync two fields after the "
+        "lock for five segments, the bench writes force_relock {} symbols after B's fade starts, and antenna A "
+        "receives its own noise alone from symbol {} of the segment after the field sync that follows B's return, "
+        "for two segments".format(index, RELOCK_FADE_FORCE, index)
+    )
+    return case
+
+
+def long_precursor(delay, gain, snr, segments, seed, description):
+    # an earlier path of the same gain on both antennas, in the main path's phase, without carrier offset
+    fields = 4
+    branch_a = Antenna([Path(-delay, polar(gain, 0)), Path(0, polar(1.0, 0))], snr_db=snr)
+    branch_b = Antenna([Path(-delay, polar(gain, 40)), Path(0, polar(0.8, 40))], snr_db=snr)
+    case = Case(
+        make_stimulus(segments, (branch_a, branch_b), seed, -0.6, carrier_offset=0.0, field_segments=fields),
+        {"field_segments": fields},
+        description,
+    )
+    case.levels = True
+    return case
+
+
+def precursor_near(seed=119):
+    return long_precursor(10, 0.3, 32, 24, seed, "main paths of 1.0 on branch A and 0.8 on B, each with an earlier "
+                          "path of 0.3 5 symbols ahead in the same phase, at 32 dB and no carrier offset, for 24 "
+                          "segments after the lock")
+
+
+def precursor_weak(seed=109):
+    return long_precursor(24, 0.1, 32, 16, seed, "main paths of 1.0 on branch A and 0.8 on B, each with an earlier "
+                          "path of 0.1 12 symbols ahead in the same phase, at 32 dB and no carrier offset, for 16 "
+                          "segments after the lock")
+
+
 CASES = {
     "workload": workload,
     "headroom": headroom,
@@ -724,6 +860,12 @@ CASES = {
     "fade_turn": fade_turn,
     "fade_fields": fade_fields,
     "fade_jump": fade_jump,
+    "handover_jump": handover_jump,
+    "turn_freeze": turn_freeze,
+    "turn_return": turn_return,
+    "relock_fade": relock_fade,
+    "precursor_near": precursor_near,
+    "precursor_weak": precursor_weak,
 }
 
 
@@ -766,6 +908,11 @@ def drive_loops(settings, samples):
     for column, values in enumerate((branch_a.real, branch_a.imag, branch_b.real, branch_b.imag)):
         result[first:, column] = np.clip(np.floor(values + 0.5), -limit, limit - 1)
     return result
+
+
+# A CONTROL write of 24 spi_sclk periods of 50 ns, its toggle's synchronizer and the slot sequencer's wait for
+# samples put the force_relock this many slots after the slot of the ADC line at which the write starts.
+FORCE_SLOT_LAG = 13
 
 
 # The bench judges the slicer error on the symbols from 64 after a swap for one segment, as here.
@@ -891,6 +1038,29 @@ def count_lines(lines, symbols, status, status_bits, duty):
     return values
 
 
+def force_slot(line):
+    # slot in which a force_relock that the bench starts writing at the rising edge of an ADC line is taken
+    return (line - chip.PORT_OPEN_LINE) // 2 + FORCE_SLOT_LAG
+
+
+def run_forced(samples, config, slot):
+    # chip.Chip.run with a force_relock taken in one slot
+    model = chip.Chip(config)
+    model.lines = len(samples)
+    branch_a, branch_b = chip.sample_lists(samples)
+    front_end_out = model.front_end.reset_outputs()
+    branches_out = model.branches.reset_outputs()
+    for front_end_next in model.front_end.slots(branch_a, branch_b, force_relock=(slot,)):
+        branches_next = model.branches.step(front_end_out)
+        model.front_end.weight_events = model.branches.events()
+        for soft, sync in model.equalizer.step(branches_out):
+            model.symbols.append((int(sync), soft))
+        front_end_out = front_end_next
+        branches_out = branches_next
+        model.slots += 1
+    return model
+
+
 def build(name, out):
     case = CASES[name]()
     generated = stimulus.generate(case.stimulus)
@@ -906,7 +1076,10 @@ def build(name, out):
     if case.loop_limits:
         samples = drive_loops(case.stimulus, samples)
     start = time.time()
-    model = chip.run(samples, case.config, case.after_first_swap)
+    if case.force_line is None:
+        model = chip.run(samples, case.config, case.after_first_swap)
+    else:
+        model = run_forced(samples, case.config, force_slot(case.force_line))
     seconds = time.time() - start
 
     # The status expected at the end must not wait for an estimate that the stream leaves running.

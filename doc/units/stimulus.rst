@@ -304,9 +304,57 @@ during a re-estimation, so that every status it expects has settled.
      - 50,650
      - from the same symbol antenna A keeps only its own noise to the end, and two segments later a timing jump
        of 61 half symbols puts the samples between symbols
+   * - ``handover_jump``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 42,330
+     - from symbol 400 of the data segment after the field sync two fields after the first, antenna A keeps only
+       its own noise to the end, and two segments later, after the handover and before the next field sync, the
+       sampling skips two samples, so the path comes one symbol earlier
+   * - ``turn_freeze``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 37,338
+     - from symbol 300 of the segment before the field sync two fields after the first, antenna A receives only
+       its own noise for two segments, then its signal turned by 180 degrees; a field later antenna B receives only
+       its own noise from symbol 329 of the field-sync segment for two segments
+   * - ``turn_return``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 34,010
+     - from symbol 300 of the data segment after the field sync two fields after the first, antenna A receives only
+       its own noise for two segments, then its signal turned by 180 degrees, and from 25 symbols after A's return
+       antenna B receives only its own noise for two segments
+   * - ``relock_fade``
+     - A: 0: 1.0. B: 0: 0.8
+     - 30, 30
+     - 4
+     - 40,666
+     - from symbol 300 of the data segment after the field sync two fields after the first, antenna B receives only
+       its own noise for five segments, and the testbench writes ``force_relock`` 300 symbols after B's fade
+       starts; from symbol 300 of the segment after the field sync that follows B's return antenna A receives only
+       its own noise for two segments
+   * - ``precursor_near``
+     - A: -10: 0.3, 0: 1.0. B: -10: 0.3, 0: 0.8
+     - 32, 32
+     - 4
+     - 43,994
+     - an earlier path of 0.3 5 symbols ahead on both antennas, in the main path's phase, for 24 segments after the
+       first field sync
+   * - ``precursor_weak``
+     - A: -24: 0.1, 0: 1.0. B: -24: 0.1, 0: 0.8
+     - 32, 32
+     - 4
+     - 30,682
+     - an earlier path of 0.1 12 symbols ahead on both antennas, in the main path's phase, for 16 segments after
+       the first field sync
 
 The path phases, seeds and carrier phases are those in ``model/make_cases.py``. Every case but ``early_sync``,
-``echo_sync`` and the fade cases (``fade_a``, ``fade_weak``, ``fade_dip``, ``fade_turn``, ``fade_fields`` and
-``fade_jump``) uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These have none, so the carrier
+``echo_sync``, the fade cases (``fade_a``, ``fade_weak``, ``fade_dip``, ``fade_turn``, ``fade_fields``,
+``fade_jump``, ``handover_jump``, ``turn_freeze``, ``turn_return`` and ``relock_fade``), ``precursor_near`` and
+``precursor_weak`` uses a carrier offset of 3 x 10^-5 cycles per symbol (about 320 Hz). These have none, so the carrier
 phase of ``early_sync``, 170 degrees, holds from the first sample. Echo delays are even, because an echo at an odd half-symbol delay can hide the
 difference that the pairing detector looks for, except the path half a symbol early in ``lost_a`` and ``lost_b``.
