@@ -1021,13 +1021,6 @@ An acquisition antenna that returns from a fade at another phase no longer turns
 on the other antenna after the handover. ``fade_turn`` returns branch A at 180 degrees on the bench, and the
 front-end unit check ``turned`` does the same at 30 dB.
 
-On the RTL before the handover the four fade cases failed their checks, with every symbol matching the model (the
-``fading``, ``single_path`` and ``relock`` runs at commit 04c9a0e, ``signoff run --only bench`` 14 of 17 items):
-``fade_dip`` 54 wrong decisions in the fade's segment beyond its first 160 symbols, ``fade_turn`` 129 and 736 in its
-last two valid segments with ``carrier_locked`` read low, ``fade_fields`` no swap in the fade and the lock lost at
-slot 22,508, and ``fade_jump`` 240 to 762 wrong decisions in each of the nine valid segments after the jump with the
-bus never quiet. With the handover all four pass (below).
-
 A pairing window that ends while the carrier still pulls in can settle the wrong pairing (design review A8, open).
 In a model probe on a channel of 0.3 on branch A and 1.0 on branch B, two of five stimulus seeds (7 and 41) changed
 to branch B, settled the pairing at the window end of slot 2,047 with the carrier not yet locked, and locked at the

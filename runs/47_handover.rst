@@ -6,7 +6,8 @@ other pilot against a held reference, the timing loop held and the segment-sync 
 the acquisition branch could change only while unlocked. Four streams built as the stimulus section describes (one
 path on each antenna, A 1.0 and B 0.8, 30 dB, fields of four, the fade of A two fields after lock) failed on that
 design, and the bench runs ``fade_dip``, ``fade_turn``, ``fade_fields`` and ``fade_jump`` now play them. On commit
-04c9a0e, with every symbol matching the model, ``signoff run --only bench`` passed 14 of 17 items:
+04c9a0e, with every symbol matching the model, ``signoff run --only bench`` passed 14 of 17 items, and the four
+cases failed their checks in the ``fading``, ``single_path`` and ``relock`` runs:
 
 .. list-table::
    :header-rows: 1
