@@ -117,8 +117,8 @@ TURN_FREEZE_INDEX = 300
 TURN_FREEZE_B_INDEX = 329
 TURN_RETURN_INDEX = 300
 TURN_RETURN_LAG = 25
-RELOCK_FADE_INDEX = 300
-RELOCK_FADE_FORCE = 300
+RELOCK_FADE_INDEX = 500
+RELOCK_FADE_FORCE = 400
 
 # A carrier sweep in cycles per sample, down past the NCO's lowest frequency of -1/32 and back inside it, with a
 # raised pilot that the carrier loop can follow that fast.
@@ -912,7 +912,7 @@ def drive_loops(settings, samples):
 
 # A CONTROL write of 24 spi_sclk periods of 50 ns, its toggle's synchronizer and the slot sequencer's wait for
 # samples put the force_relock this many slots after the slot of the ADC line at which the write starts.
-FORCE_SLOT_LAG = 13
+FORCE_SLOT_LAG = 12
 
 
 # The bench judges the slicer error on the symbols from 64 after a swap for one segment, as here.
