@@ -80,6 +80,14 @@ module kencur_dfe_tb;
   // Without a fade the segment-sync monitor drops the lock five to seven segments after a timing jump.
   localparam int JUMP_DROP_SEGMENTS = 8;
 
+  // A jump that brings the path earlier relocks at the second field sync after it (front-end section, Lock and
+  // tag), so within two fields.
+  localparam int JUMP_RELOCK_FIELDS = 2;
+
+  // The force_relock write of relock_fade stops the SPI polls this many ADC cycles before its line, more than one
+  // pass of the polls (four read frames of about 36 cycles), so that it starts at that line's rising edge.
+  localparam int FORCE_LEAD_CYCLES = 256;
+
   // lines that fade.hex may hold, and the bus falling quiet for this many ADC cycles as a loss of lock
   localparam int FADE_EVENTS_MAX = 4;
   localparam int QUIET_CYCLES = SEGMENT_SYMBOLS;
@@ -182,6 +190,7 @@ module kencur_dfe_tb;
   );
 
   string       test;
+  string       cases [$];
   string       folder;
   real         period_ns;
   realtime     core_half_period;
@@ -205,6 +214,10 @@ module kencur_dfe_tb;
   logic [31:0] fade_events [FADE_EVENTS_MAX];
   bit          poll_carrier;
   int          carrier_lost_symbol;
+
+  // relock_fade: the ADC line at which the force_relock write starts, or -1, and the symbol received then
+  int          force_line;
+  int          force_symbol;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -252,56 +265,36 @@ module kencur_dfe_tb;
     rst_n = 1'b1;
     #(4 * ADC_PERIOD);
 
+    // The bench has at most twelve runs, so several runs play further cases of their theme, each from its own
+    // rst_n. run_case has one call, because the simulator copies a task into each place that calls it.
     case (test)
       "workload", "headroom", "split_paths", "moving_paths", "early_lock", "pre_echo", "early_branch",
       "snr_step_slip", "weak_precursor", "false_sync", "early_sync", "lost_a", "lost_b", "far_precursor", "near_precursor", "early_freeze", "echo_noise",
       "fade_a", "equal_near_precursor", "equal_far_precursor", "echo_sync", "fade_weak", "fade_dip", "fade_turn",
-      "fade_fields", "fade_jump":
-        run_case(test);
-      "single_path": begin
-        run_case("single_path");
-        run_case("early_sync");
-        run_case("fade_fields");
-      end
-      // The bench has at most twelve runs, so several runs play further cases of their theme, each from its own
-      // rst_n.
-      "fading": begin
-        run_case("fading");
-        run_case("split_paths");
-        run_case("moving_paths");
-        run_case("far_precursor");
-        run_case("near_precursor");
-        run_case("fade_dip");
-        run_case("fade_turn");
-      end
-      "snr_step": begin
-        run_case("snr_step");
-        run_case("snr_step_slip");
-        run_case("lost_a");
-        run_case("lost_b");
-        run_case("weak_precursor");
-        run_case("fade_a");
-        run_case("equal_near_precursor");
-        run_case("equal_far_precursor");
-      end
-      "relock": begin
-        run_case("relock");
-        run_case("early_lock");
-        run_case("false_sync");
-        run_case("early_freeze");
-        run_case("fade_jump");
-      end
-      "far_echo": begin
-        run_case("far_echo");
-        run_case("pre_echo");
-        run_case("early_branch");
-        run_case("echo_noise");
-        run_case("fade_weak");
-      end
-      "short_fields": begin
-        run_case("short_fields");
-        run_case("echo_sync");
-      end
+      "fade_fields", "fade_jump", "handover_jump", "turn_freeze", "turn_return", "relock_fade", "precursor_near",
+      "precursor_weak":
+        cases = '{test};
+      "single_path":
+        cases = '{"single_path", "early_sync", "fade_fields"};
+      "fading":
+        cases = '{"fading", "split_paths", "moving_paths", "far_precursor", "near_precursor", "fade_dip", "fade_turn"};
+      "snr_step":
+        cases = '{"snr_step", "snr_step_slip", "lost_a", "lost_b", "weak_precursor", "fade_a", "equal_near_precursor",
+                  "equal_far_precursor"};
+      "relock":
+        cases = '{"relock", "early_lock", "false_sync", "early_freeze", "fade_jump", "handover_jump", "relock_fade"};
+      "far_echo":
+        cases = '{"far_echo", "pre_echo", "early_branch", "echo_noise", "fade_weak"};
+      "short_fields":
+        cases = '{"short_fields", "echo_sync", "turn_freeze", "turn_return"};
+      default:
+        cases = '{};
+    endcase
+    foreach (cases[index]) begin
+      run_case(cases[index]);
+    end
+
+    case (test)
       "reset_pin": begin
         run_reset_pin();
         run_reset_in_frame();
@@ -316,7 +309,11 @@ module kencur_dfe_tb;
         run_frame_reset();
       end
       "bist": run_bist();
-      default: fail($sformatf("unknown run %s", test));
+      default: begin
+        if (cases.size() == 0) begin
+          fail($sformatf("unknown run %s", test));
+        end
+      end
     endcase
     finish();
   end
@@ -561,6 +558,16 @@ module kencur_dfe_tb;
     read_register(REGISTER_SWAP_COUNT, swaps);
     read_register(REGISTER_RELOCK_COUNT, relocks);
     while (!adc.stream_done()) begin
+      if (force_line >= 0 && force_symbol < 0 && adc.edge_number + FORCE_LEAD_CYCLES > force_line) begin
+        while (adc.edge_number <= force_line) begin
+          @(posedge adc_clk);
+        end
+        check(adc.edge_number == force_line + 1, $sformatf("force_relock write started at ADC edge %0d, not %0d",
+                                                           adc.edge_number, force_line + 1));
+        force_symbol = symbols.received;
+        spi.write(REGISTER_CONTROL, control_setting() | (16'h1 << CONTROL_FORCE_RELOCK));
+        $display("force_relock written from ADC line %0d, at symbol %0d", force_line, force_symbol);
+      end
       read_register(REGISTER_SWAP_COUNT, value);
       if (value != swaps) begin
         swap_symbols.push_back(symbols.received);
@@ -820,12 +827,25 @@ module kencur_dfe_tb;
     end
   endtask
 
+  // wrong decisions among the first FADE_START_SYMBOLS of a fade that lie in [first, last]
+  function automatic int fade_start_wrong(input int fade_start, input int first, input int last);
+    int fade_end;
+    fade_end = fade_start + FADE_START_SYMBOLS;
+    if (fade_start < 0 || fade_start > last || fade_end <= first) begin
+      return 0;
+    end
+    return symbols.wrong_decisions(fade_start > first ? fade_start : first, fade_end - 1 < last ? fade_end - 1 : last);
+  endfunction
+
   // Every whole segment of symbols from the point of validity of the first acquisition to the last symbol of the
   // case against the transmitted levels of levels.hex. The case allows one acquisition, so a relock does not move
   // the point of validity.
-  // A fade's first FADE_START_SYMBOLS from fade_start are left out, and symbols from judged_end on are not judged.
+  // The first FADE_START_SYMBOLS of each fade from fade_start and second_fade are left out, and symbols from
+  // judged_end on are not judged. With lock_sync the judged symbols start at the point of validity of the lock
+  // whose first sym_sync is that symbol, or without restarted at that sym_sync itself.
   task automatic check_wrong_decisions(input bit judged, input int fade_start = -1,
-                                       input int judged_end = SYMBOLS_LIMIT);
+                                       input int judged_end = SYMBOLS_LIMIT, input int second_fade = -1,
+                                       input int lock_sync = -1, input bit restarted = 1'b1);
     int start;
     int last;
     int segments;
@@ -834,10 +854,12 @@ module kencur_dfe_tb;
     int total;
     int wrong;
     int left_out;
-    int fade_end;
-    start = trained_segment_after(symbols.first_sync);
+    if (lock_sync < 0) begin
+      start = trained_segment_after(symbols.first_sync);
+    end else begin
+      start = restarted ? trained_segment_after(lock_sync) : lock_sync - PN511_LAST_INDEX - 1;
+    end
     last = symbols.received < symbols.expected_count ? symbols.received : symbols.expected_count;
-    fade_end = fade_start + FADE_START_SYMBOLS;
     segments = 0;
     over = 0;
     worst = 0;
@@ -848,11 +870,7 @@ module kencur_dfe_tb;
         int final_symbol;
         final_symbol = first + SEGMENT_SYMBOLS - 1 < judged_end ? first + SEGMENT_SYMBOLS - 1 : judged_end - 1;
         wrong = symbols.wrong_decisions(first, final_symbol);
-        left_out = 0;
-        if (fade_start >= 0 && fade_start <= final_symbol && fade_end > first) begin
-          left_out = symbols.wrong_decisions(fade_start > first ? fade_start : first,
-                                             fade_end - 1 < final_symbol ? fade_end - 1 : final_symbol);
-        end
+        left_out = fade_start_wrong(fade_start, first, final_symbol) + fade_start_wrong(second_fade, first, final_symbol);
         wrong -= left_out;
         if (left_out != 0) begin
           $display("valid symbols %0d to %0d: %0d wrong decisions, %0d more at the fade's start", first, final_symbol,
@@ -917,13 +935,17 @@ module kencur_dfe_tb;
   // fade cases: fade.hex gives the ADC line at which the stream's first field-sync segment starts, then the fade's
   // start and the timing jump in stream symbols from there. The chip locks at that field sync, so its segment starts
   // SEGMENT_SYMBOLS before the first sym_sync on the bus, and the stream follows the bus up to the jump.
-  task automatic load_fade_events();
-    int fields;
-    longint first_line;
+  task automatic read_fade_events();
     for (int index = 0; index < FADE_EVENTS_MAX; index++) begin
       fade_events[index] = '1;
     end
     $readmemh({folder, "/fade.hex"}, fade_events);
+  endtask
+
+  task automatic load_fade_events();
+    int fields;
+    longint first_line;
+    read_fade_events();
     fields = setup_setting(REGISTER_FIELD_SEGMENTS, FIELD_SEGMENTS_RESET_VALUE);
     first_line = symbols.received == 0 ? -1 : symbols.arrival[0] - release_cycle - 1;
     check(fade_events[1] !== '1 && fade_events[1] !== 'x, {folder, "/fade.hex gives no fade"});
@@ -937,6 +959,19 @@ module kencur_dfe_tb;
       return -1;
     end
     return symbols.first_sync - SEGMENT_SYMBOLS + int'(fade_events[index]);
+  endfunction
+
+  // The same for a lock whose first sym_sync is the bus symbol sync. That symbol carries index 0 of the segment
+  // whose ADC lines it follows by less than a segment, which fixes the stream position of the lock.
+  function automatic int fade_symbol_after(input int index, input int sync);
+    longint line;
+    int     segment;
+    if (sync < 0 || fade_events[index] === '1 || fade_events[index] === 'x) begin
+      return -1;
+    end
+    line = symbols.arrival[sync] - release_cycle - 1 - longint'(fade_events[0]);
+    segment = int'(line / (2 * SEGMENT_SYMBOLS));
+    return sync - segment * SEGMENT_SYMBOLS + int'(fade_events[index]);
   endfunction
 
   // fade_fields: an estimate in every field of the fade, seen as a swap within three segments of the start of each
@@ -1005,11 +1040,20 @@ module kencur_dfe_tb;
     adc.period = adc_period;
     load_case(name);
     if (name == "fade_a" || name == "equal_near_precursor" || name == "equal_far_precursor" || name == "fade_dip" ||
-        name == "fade_turn" || name == "fade_fields" || name == "fade_jump") begin
+        name == "fade_turn" || name == "fade_fields" || name == "fade_jump" || name == "handover_jump" ||
+        name == "turn_freeze" || name == "turn_return" || name == "relock_fade" || name == "precursor_near" ||
+        name == "precursor_weak") begin
       symbols.load_levels(folder);
     end
-    poll_carrier = name == "fade_turn";
+    poll_carrier = name == "fade_turn" || name == "turn_freeze" || name == "turn_return";
     carrier_lost_symbol = -1;
+    force_line = -1;
+    force_symbol = -1;
+    if (name == "relock_fade") begin
+      read_fade_events();
+      check(fade_events[3] !== '1 && fade_events[3] !== 'x, {folder, "/fade.hex gives no force_relock"});
+      force_line = fade_events[3] === '1 ? -1 : int'(fade_events[3]);
+    end
     watchdog(adc_period * (adc.line_count + 4000));
     start_chip();
     pwm_check = 1'b1;
@@ -1038,6 +1082,12 @@ module kencur_dfe_tb;
     end else if (name == "fade_jump") begin
       check(value <= 2, $sformatf("relock count %0d, more than one relock after the jump", value));
       check_sync_spacing(1, 0);
+    end else if (name == "handover_jump") begin
+      check(value <= 2, $sformatf("relock count %0d, more than one relock after the jump", value));
+      check_sync_spacing(1, 2);
+    end else if (name == "relock_fade") begin
+      check(value == 2, $sformatf("relock count %0d, not one relock after force_relock", value));
+      check_sync_spacing(1, 2);
     end else begin
       check(value == 1, $sformatf("relock count %0d in a case with one acquisition", value));
       check_sync_spacing(0, 2);
@@ -1077,7 +1127,8 @@ module kencur_dfe_tb;
 
     // segment lock held to the end, on either antenna alone too, and through a fade of either
     if (name == "false_sync" || name == "lost_a" || name == "lost_b" || name == "fade_a" || name == "fade_dip" ||
-        name == "fade_turn" || name == "fade_fields") begin
+        name == "fade_turn" || name == "fade_fields" || name == "handover_jump" || name == "turn_freeze" ||
+        name == "turn_return" || name == "relock_fade") begin
       expect_register(REGISTER_STATUS, 16'h1 << STATUS_SEGMENT_LOCKED, 16'h1 << STATUS_SEGMENT_LOCKED,
                       {"segment lock at the end of ", name});
     end
@@ -1097,7 +1148,8 @@ module kencur_dfe_tb;
     if (name == "fade_a") begin
       check_wrong_decisions(1'b1);
     end
-    if (name == "equal_near_precursor" || name == "equal_far_precursor") begin
+    if (name == "equal_near_precursor" || name == "equal_far_precursor" || name == "precursor_near" ||
+        name == "precursor_weak") begin
       check_wrong_decisions($test$plusargs("judge_precursors"));
     end
 
@@ -1109,7 +1161,7 @@ module kencur_dfe_tb;
       load_fade_events();
       check_wrong_decisions(1'b1, fade_symbol(1));
     end
-    if (name == "fade_turn") begin
+    if (name == "fade_turn" || name == "turn_freeze" || name == "turn_return") begin
       check(carrier_lost_symbol < 0, $sformatf("carrier_locked low at symbol %0d", carrier_lost_symbol));
     end
     if (name == "fade_fields") begin
@@ -1127,6 +1179,40 @@ module kencur_dfe_tb;
       end else begin
         check_wrong_decisions(1'b1, fade_symbol(1));
       end
+    end
+
+    // Second events close to a handover. Both fades' starts are left out, and the lock must hold through them. A
+    // timing jump after a handover relocks as without the fade, with the valid symbols before the jump and from the
+    // relock's point of validity judged, or the tags follow the jump and every valid symbol is judged. A relock
+    // forced during a fade of the other antenna ends the first lock's judged symbols at the write, and the fade of
+    // the acquisition antenna after it is judged from the relock's point of validity.
+    if (name == "turn_freeze" || name == "turn_return") begin
+      load_fade_events();
+      check_wrong_decisions(1'b1, fade_symbol(1), SYMBOLS_LIMIT, fade_symbol(2));
+    end
+    if (name == "handover_jump") begin
+      int jump;
+      int realigned;
+      load_fade_events();
+      jump = fade_symbol(2);
+      realigned = jump >= 0 && symbols.lock_sync > jump ? symbols.lock_sync : -1;
+      $display("timing jump at symbol %0d, lock or tag timing again from symbol %0d", jump, realigned);
+      if (realigned >= 0) begin
+        check(realigned - jump <= JUMP_RELOCK_FIELDS * setup_setting(REGISTER_FIELD_SEGMENTS,
+                                                                     FIELD_SEGMENTS_RESET_VALUE) * SEGMENT_SYMBOLS,
+              $sformatf("sym_sync timing changed %0d symbols after the jump", realigned - jump));
+        check_wrong_decisions(1'b1, fade_symbol(1), jump);
+        check_wrong_decisions(1'b1, -1, SYMBOLS_LIMIT, -1, realigned, value == 2);
+      end else begin
+        check_wrong_decisions(1'b1, fade_symbol(1));
+      end
+    end
+    if (name == "relock_fade") begin
+      load_fade_events();
+      $display("force_relock at symbol %0d, relock's first sym_sync at symbol %0d", force_symbol, symbols.lock_sync);
+      check(force_symbol >= 0 && symbols.lock_sync > force_symbol, "no relock after force_relock");
+      check_wrong_decisions(1'b1, fade_symbol(1), force_symbol);
+      check_wrong_decisions(1'b1, -1, SYMBOLS_LIMIT, fade_symbol_after(2, symbols.lock_sync), symbols.lock_sync);
     end
 
     // a field sync found in every field under an echo on the acquisition branch
