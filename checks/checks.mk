@@ -108,13 +108,16 @@ eye-check: bench-binary
 	! grep -q "BENCH FAIL" $(EYE_BUILD)/far_echo.log
 
 # every valid segment of far_precursor and near_precursor under the bar, in the fading run, and of the equal
-# precursor cases under the bar on wrong decisions, in the snr_step run
+# precursor cases under the bar on wrong decisions, in the snr_step run; precursor_near and precursor_weak, the
+# longer streams at 32 dB, on wrong decisions in runs of their own, which the sign-off bench does not play
+PRECURSOR_RUNS = fading snr_step precursor_near precursor_weak
+
 precursor-check: bench-binary
 	@mkdir -p $(PRECURSOR_BUILD)
-	$(BENCH_BUILD)/bench +test=fading +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/fading.log 2>&1 || true
-	$(BENCH_BUILD)/bench +test=snr_step +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/snr_step.log 2>&1 || true
-	grep "^case \|^valid symbols\|^wrong decisions\|^BENCH" $(PRECURSOR_BUILD)/fading.log $(PRECURSOR_BUILD)/snr_step.log || true
-	grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/fading.log
-	! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/fading.log
-	grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/snr_step.log
-	! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/snr_step.log
+	for run in $(PRECURSOR_RUNS); do \
+	  $(BENCH_BUILD)/bench +test=$$run +judge_precursors +period_ns=7.286 > $(PRECURSOR_BUILD)/$$run.log 2>&1; \
+	done; true
+	grep "^case \|^valid symbols\|^wrong decisions\|^BENCH" $(PRECURSOR_RUNS:%=$(PRECURSOR_BUILD)/%.log) || true
+	for run in $(PRECURSOR_RUNS); do \
+	  grep -q "^BENCH PASS" $(PRECURSOR_BUILD)/$$run.log && ! grep -q "BENCH FAIL" $(PRECURSOR_BUILD)/$$run.log || exit 1; \
+	done

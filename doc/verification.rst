@@ -71,16 +71,20 @@ line that names its generator.
      - 8 hex digits: the mean square slicer error of branch A alone after that swap, in hundredths
    * - ``levels.hex``
      - soft symbol on the bus, in ``fade_a``, ``equal_near_precursor``, ``equal_far_precursor``, ``fade_dip``,
-       ``fade_turn``, ``fade_fields`` and ``fade_jump`` only
+       ``fade_turn``, ``fade_fields``, ``fade_jump``, ``handover_jump``, ``turn_freeze``, ``turn_return``,
+       ``relock_fade``, ``precursor_near`` and ``precursor_weak`` only
      - 1 hex digit: the level sent for that symbol, 0 to 7 for -7 to +7, or ``f`` where none is known
    * - ``field_syncs.hex``
      - field-sync segment of the stream whose PN511 ends in the stream, in ``echo_sync`` only
      - 8 hex digits: the ADC line at which the segment starts on a path of delay 0
    * - ``fade.hex``
-     - event, in ``fade_dip``, ``fade_turn``, ``fade_fields`` and ``fade_jump`` only
+     - event, in ``fade_dip``, ``fade_turn``, ``fade_fields``, ``fade_jump``, ``handover_jump``, ``turn_freeze``,
+       ``turn_return`` and ``relock_fade`` only
      - 8 hex digits: line 0 the ADC line at which the stream's first field-sync segment starts, line 1 the stream
-       symbol at which antenna A's signal goes and, in ``fade_jump``, line 2 that of the timing jump, both counted
-       from the start of that segment
+       symbol at which the first fade starts, line 2 that of the timing jump (``fade_jump``, ``handover_jump``) or
+       of the second fade's start (``turn_freeze``, ``turn_return``, ``relock_fade``), both counted from the start
+       of that segment, and in ``relock_fade`` line 3 the ADC line at whose rising edge the testbench starts the
+       ``force_relock`` write
 
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
 The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B) and WINDOW_OFFSETS to WINDOW_MOVES
@@ -267,6 +271,36 @@ describes each case. The cases are described in the stimulus section.
      - 25,067
      - 20,289
      - 3
+   * - ``handover_jump``
+     - 42,330
+     - 20,908
+     - 18,651
+     - 6
+   * - ``turn_freeze``
+     - 37,338
+     - 18,412
+     - 16,155
+     - 5
+   * - ``turn_return``
+     - 34,010
+     - 16,748
+     - 12,801
+     - 3
+   * - ``relock_fade``
+     - 40,666
+     - 20,076
+     - 15,720
+     - 4
+   * - ``precursor_near``
+     - 43,994
+     - 21,740
+     - 19,483
+     - 6
+   * - ``precursor_weak``
+     - 30,682
+     - 15,084
+     - 12,827
+     - 4
 
 ``split_paths``, ``early_lock`` and ``pre_echo`` also have ``alone.hex``: ``make_cases.py`` plays the same stream
 with branch B's samples zero through the model and measures the slicer error after each swap as the testbench does.
@@ -279,7 +313,7 @@ index 515 of its field-sync segment). That ``sym_sync`` marks symbol index 0 and
 modulo a segment, and the segment is the one whose levels agree best with the decisions. A new lock starts at every
 ``sym_sync`` spacing other than 832. Symbols of a lock that has no ``sym_sync`` get ``f``.
 
-All cases together take 10.5 MB. Writing them takes about 40 s, nearly all of it in the model.
+All cases together take 13.6 MB. Writing them takes about 70 s, nearly all of it in the model.
 
 The workload, headroom and far_echo cases have fields of three segments (FIELD_SEGMENTS 3, written by their
 ``setup.hex``), so that a second field sync trains the equalizer and is estimated during full-rate equalization
@@ -366,7 +400,8 @@ listed symbols have arrived.
        lock at the end and the wrong decisions of every valid segment with the fade's start left out, and in
        ``fade_turn`` also ``carrier_locked`` at every poll after the first swap
    * - ``relock``
-     - ``relock``, then ``early_lock``, ``false_sync``, ``early_freeze`` and ``fade_jump``
+     - ``relock``, then ``early_lock``, ``false_sync``, ``early_freeze``, ``fade_jump``, ``handover_jump`` and
+       ``relock_fade``
      - RELOCK_COUNT at least 2, ``sym_sync`` regular again after the relock, slicer error after each swap and after
        the first training that follows the relock; the relock's estimate starts its passes at store word 300, so
        they wrap after word 319. In ``early_lock`` also WINDOW_OFFSETS 0x1414 after the first swap (both windows
@@ -376,7 +411,8 @@ listed symbols have arrived.
        ``early_freeze`` RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, and the slicer error of every segment of
        valid symbols after the relock. In ``fade_jump`` at most one relock and one irregular spacing, and either a
        loss of lock within eight segments of the timing jump with the valid segments before the jump within the
-       bar on wrong decisions, or every valid segment within it
+       bar on wrong decisions, or every valid segment within it. ``handover_jump`` and ``relock_fade`` as in Second
+       events close to a handover
    * - ``far_echo``
      - ``far_echo``, then ``pre_echo``, ``early_branch``, ``echo_noise`` and ``fade_weak``
      - peak and noise power of both branches as the model gives them, then the carrier loop at its negative limit
@@ -398,11 +434,11 @@ listed symbols have arrived.
      - core soft reset, then capture soft reset, each set and cleared over SPI in mid-traffic, then the capture
        soft reset released at a known edge (see Resets)
    * - ``short_fields``
-     - ``short_fields``, then ``echo_sync``
+     - ``short_fields``, then ``echo_sync``, ``turn_freeze`` and ``turn_return``
      - fields of two segments, so predicted field syncs, PN511 training and successive re-estimations are reached;
        then a stream without field syncs, so field lock drops while segment lock holds. In ``echo_sync`` one
        acquisition at the first field sync, a swap for every field sync of the stream, and the swaps one field apart
-       (see Field syncs under an echo)
+       (see Field syncs under an echo). ``turn_freeze`` and ``turn_return`` as in Second events close to a handover
    * - ``spi``
      - ``workload``
      - a write before the core leaves reset (discarded, flagged), read-only and unlisted addresses, frames at the
@@ -415,8 +451,8 @@ listed symbols have arrived.
 The slicer error after a swap is judged on the 832 symbols that start 64 symbols after the swap: the mean square
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
-``snr_step`` run plays eight cases, the ``fading`` run seven, the ``relock`` and ``far_echo`` runs five, the
-``single_path`` run three and the ``short_fields`` run two, each from its own ``rst_n``. The twelve runs take 29.0 s
+``snr_step`` run plays eight cases, the ``fading`` and ``relock`` runs seven, the ``far_echo`` run five, the
+``short_fields`` run four and the ``single_path`` run three, each from its own ``rst_n``. The twelve runs take 29.0 s
 together, under the bench's 40 s, where they took 25.4 s before the four fade cases (the bench built as ``make
 bench-binary`` builds it, each run's shorter wall time of two passes on the same machine, at commits 72cfeda and
 b8ad82b; the short runs vary by about 0.3 s from pass to pass):
@@ -687,6 +723,57 @@ All four pass with every symbol matching the model (``.ci/run`` at commit c2bc8d
 wrong decision beyond the fade's start. ``fade_jump`` loses the lock within eight segments of the jump, with 1 wrong
 decision in the valid segments before it.
 
+Second events close to a handover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``handover_jump``, ``turn_freeze``, ``turn_return`` and ``relock_fade`` bring a second event close to a handover
+(design review H19, H17, H18 and H23). They use the streams of the fade cases above, with B at 100 degrees, seed 2
+and fields of four segments, and are judged on wrong decisions in the same way. The first 160 symbols of every fade
+are left out. ``levels.hex`` follows each lock's ``sym_sync``, so a symbol whose tag names another symbol index than
+the one sent counts as wrong. The bench finds a fade after a relock from the relock's first ``sym_sync``, which
+follows the ADC lines of its segment's index 0 by less than a segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - events
+     - judged beyond the symbols, the end registers and the wrong decisions
+   * - ``handover_jump`` (``relock``)
+     - A faded to the end from symbol 400 of the data segment after the field sync two fields after the lock, and
+       two segments later, after the handover and before the next field sync, a skip of two samples, so the path
+       comes one symbol earlier
+     - at most one relock and one irregular ``sym_sync`` spacing, two regular ones at the end and segment lock at the
+       end. Without the fade such a jump relocks at the second field sync after it (front-end section, Lock and
+       tag). When the ``sym_sync`` timing changes, which must happen within two fields of the jump, the valid
+       segments before the jump are judged, and then every valid segment from that ``sym_sync`` on, or from the
+       relock's point of validity where RELOCK_COUNT rose. Otherwise every valid segment to the end is judged
+   * - ``turn_freeze`` (``short_fields``)
+     - A faded from symbol 300 of the segment before the field sync two fields after the lock for two segments,
+       back turned by 180 degrees, and a field later B faded from symbol 329 of the field-sync segment for two
+       segments, so that the hand back to A turns the NCO inside the span of that segment's freeze
+     - one acquisition, a regular ``sym_sync``, segment lock at the end and ``carrier_locked`` at every poll from the
+       first swap, as in ``fade_turn``
+   * - ``turn_return`` (``short_fields``)
+     - A faded from symbol 300 of the data segment after the field sync two fields after the lock for two segments,
+       back turned by 180 degrees, and B faded from 25 symbols after A's return for two segments, so that the hand
+       back to A comes while A's flag clears
+     - as ``turn_freeze``
+   * - ``relock_fade`` (``relock``)
+     - B faded from symbol 500 of the data segment after the field sync two fields after the lock for five segments,
+       ``force_relock`` written 400 symbols after B's fade starts, about 325 after B is flagged, and A faded from
+       symbol 500 of the segment after the field sync that follows B's return for two segments, before that
+       estimate's swap
+     - RELOCK_COUNT 2, one irregular ``sym_sync`` spacing, two regular ones at the end and segment lock at the end.
+       The first lock's valid segments are judged up to the symbol received when the write starts, and the
+       relock's from its point of validity to the end, through A's fade
+
+The ``force_relock`` write of ``relock_fade`` starts at the rising edge of the ADC line that ``fade.hex`` gives, with
+the testbench's SPI polls held off for 256 ADC cycles before it, so it is taken in the same slot on every run.
+``make_cases.py`` gives the model that slot: 12 slots after the slot of that ADC line, which covers the write's 24
+``spi_sclk`` periods, the toggle's synchronizer and the slot sequencer's wait for samples. The value was found on
+the bench as the one for which every symbol matches.
+
 Field syncs under an echo
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -955,8 +1042,21 @@ figures unjudged, with ``+judge_precursors``):
    * - ``equal_near_precursor`` (``snr_step``)
      - the same
      - 72 and 74
+   * - ``precursor_near`` (its own run)
+     - the same
+     - 10 of 19 valid segments over, worst 79; 579 of 15,808 valid symbols wrong (3.7%)
+   * - ``precursor_weak`` (its own run)
+     - the same
+     - 8 of 11 valid segments over, worst 45; 324 of 9,152 valid symbols wrong (3.5%)
 
-The precursor cases put an earlier path in the main path's phase on both antennas, at 38 dB. The limit is the
+``precursor_near`` and ``precursor_weak`` are the near and far channels with the earlier path as strong on both
+antennas, at 32 dB, without carrier offset and over 24 and 16 segments after the lock, so that the errors are
+seen long after the first training. Their runs are played only by ``make precursor-check`` (the bench's build at
+commit 4abaf46, on the RTL of commit 7236b8c, with every symbol matching the model). The wrong decisions fall from
+71 and 39 in the first valid segment to 9 to 31 and 15 to 24 in the later ones, so the adaptation does not reach
+the bar on either channel even after 19 and 11 valid segments.
+
+The precursor cases put an earlier path in the main path's phase on both antennas, at 38 dB or 32 dB. The limit is the
 equalizer's adaptation, not the window or the feedforward filter's reach: a least-squares fit of the same 12
 feedforward and 96 feedback taps, run on its own decisions, leaves 0.1% to 0.8% of the valid symbols wrong on these
 channels (model). The step schedule brings the LMS from 16% to 26% wrong to about 3% over 21 segments with the

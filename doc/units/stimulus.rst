@@ -333,9 +333,9 @@ during a re-estimation, so that every status it expects has settled.
      - 30, 30
      - 4
      - 40,666
-     - from symbol 300 of the data segment after the field sync two fields after the first, antenna B receives only
-       its own noise for five segments, and the testbench writes ``force_relock`` 300 symbols after B's fade
-       starts; from symbol 300 of the segment after the field sync that follows B's return antenna A receives only
+     - from symbol 500 of the data segment after the field sync two fields after the first, antenna B receives only
+       its own noise for five segments, and the testbench writes ``force_relock`` 400 symbols after B's fade
+       starts; from symbol 500 of the segment after the field sync that follows B's return antenna A receives only
        its own noise for two segments
    * - ``precursor_near``
      - A: -10: 0.3, 0: 1.0. B: -10: 0.3, 0: 0.8
