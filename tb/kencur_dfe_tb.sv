@@ -870,7 +870,8 @@ module kencur_dfe_tb;
         int final_symbol;
         final_symbol = first + SEGMENT_SYMBOLS - 1 < judged_end ? first + SEGMENT_SYMBOLS - 1 : judged_end - 1;
         wrong = symbols.wrong_decisions(first, final_symbol);
-        left_out = fade_start_wrong(fade_start, first, final_symbol) + fade_start_wrong(second_fade, first, final_symbol);
+        left_out = fade_start_wrong(fade_start, first, final_symbol);
+        left_out += fade_start_wrong(second_fade, first, final_symbol);
         wrong -= left_out;
         if (left_out != 0) begin
           $display("valid symbols %0d to %0d: %0d wrong decisions, %0d more at the fade's start", first, final_symbol,
@@ -1193,7 +1194,9 @@ module kencur_dfe_tb;
     if (name == "handover_jump") begin
       int jump;
       int realigned;
+      logic [15:0] relocks;
       load_fade_events();
+      read_register(REGISTER_RELOCK_COUNT, relocks);
       jump = fade_symbol(2);
       realigned = jump >= 0 && symbols.lock_sync > jump ? symbols.lock_sync : -1;
       $display("timing jump at symbol %0d, lock or tag timing again from symbol %0d", jump, realigned);
@@ -1202,7 +1205,7 @@ module kencur_dfe_tb;
                                                                      FIELD_SEGMENTS_RESET_VALUE) * SEGMENT_SYMBOLS,
               $sformatf("sym_sync timing changed %0d symbols after the jump", realigned - jump));
         check_wrong_decisions(1'b1, fade_symbol(1), jump);
-        check_wrong_decisions(1'b1, -1, SYMBOLS_LIMIT, -1, realigned, value == 2);
+        check_wrong_decisions(1'b1, -1, SYMBOLS_LIMIT, -1, realigned, relocks == 2);
       end else begin
         check_wrong_decisions(1'b1, fade_symbol(1));
       end
