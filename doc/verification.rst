@@ -452,41 +452,33 @@ The slicer error after a swap is judged on the 832 symbols that start 64 symbols
 distance of the soft symbols from their nearest level must be at most 54 (soft symbol units, a level step being 32,
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
 ``snr_step`` run plays eight cases, the ``fading`` and ``relock`` runs seven, the ``far_echo`` run five, the
-``short_fields`` run four and the ``single_path`` run three, each from its own ``rst_n``. The twelve runs take 29.0 s
-together, under the bench's 40 s, where they took 25.4 s before the four fade cases (the bench built as ``make
-bench-binary`` builds it, each run's shorter wall time of two passes on the same machine, at commits 72cfeda and
-b8ad82b; the short runs vary by about 0.3 s from pass to pass):
+``short_fields`` run four and the ``single_path`` run three, each from its own ``rst_n``. The twelve runs must take
+under the bench's 40 s together. On a machine shared with other jobs they took 54.1 s, 8.4 s of it in the four
+cases of second events close to a handover, each played alone (the bench built as ``make bench-binary`` builds it,
+at commit 4abaf46, one pass). The same pass took 9.13 s for ``snr_step``, which took 5.45 s on an idle machine, so
+the twelve runs take about 34 s on an idle one, an estimate until a pass there:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - before (s)
-     - with the fade cases (s)
-   * - ``snr_step``
-     - 5.45
-     - 5.45
-   * - ``fading``
-     - 2.95
-     - 4.73
-   * - ``far_echo``
-     - 4.50
-     - 4.63
+     - shared machine (s)
    * - ``relock``
-     - 3.36
-     - 4.34
+     - 10.80, of which ``handover_jump`` 2.67 and ``relock_fade`` 2.56
+   * - ``snr_step``
+     - 9.13
+   * - ``fading``
+     - 8.13
    * - ``short_fields``
-     - 2.77
-     - 2.73
+     - 7.80, of which ``turn_freeze`` 1.75 and ``turn_return`` 1.41
+   * - ``far_echo``
+     - 7.43
    * - ``single_path``
-     - 1.68
-     - 2.71
+     - 4.61
    * - ``reset_soft``
-     - 2.19
-     - 2.16
+     - 2.93
    * - the other five
-     - 2.47
-     - 2.19
+     - 3.29
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 22.4 against 38.7 for
@@ -1018,7 +1010,9 @@ Known misses and weaknesses
 ---------------------------
 
 Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
-signoff/kencur_dfe.toml --only lock,design,bench``), and every run passes. The precursor cases miss their bars and
+signoff/kencur_dfe.toml --only lock,design,bench``). Every run passes but ``relock`` and ``short_fields``, in which
+``handover_jump``, ``relock_fade``, ``turn_freeze`` and ``turn_return`` fail on the present RTL. Their figures stand
+in ``signoff/pending`` under those two runs and in ``runs/48_handover_cases.rst``. The precursor cases miss their bars and
 are judged only under ``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of
 the ``fading`` and ``snr_step`` runs stay in force. The miss is listed in ``signoff/pending`` under
 ``precursor-check``, and the target fails while it stands (the bench's build at commit 5d7eeb1, which prints the
