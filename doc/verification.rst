@@ -453,32 +453,41 @@ distance of the soft symbols from their nearest level must be at most 54 (soft s
 so 54 is a slicer SNR of 20 dB and input without an eye gives about 85). The bench allows twelve runs, so the
 ``snr_step`` run plays eight cases, the ``fading`` and ``relock`` runs seven, the ``far_echo`` run five, the
 ``short_fields`` run four and the ``single_path`` run three, each from its own ``rst_n``. The twelve runs must take
-under the bench's 40 s together. On a machine shared with other jobs they took 54.1 s, 8.4 s of it in the four
-cases of second events close to a handover, each played alone (the bench built as ``make bench-binary`` builds it,
-at commit 4abaf46, one pass). The same pass took 9.13 s for ``snr_step``, which took 5.45 s on an idle machine, so
-the twelve runs take about 34 s on an idle one, an estimate until a pass there:
+under the bench's 40 s together. On a machine shared with other jobs they took 54.5 s, against 48.1 s for the bench
+and cases of commit 7236b8c, before the four cases of second events close to a handover, in the same conditions
+(the bench built as ``make bench-binary`` builds it, at commit 4abaf46, one pass each, back to back). On an idle
+machine the twelve runs took 29.0 s before those cases, so they take about 33 s now, an estimate until a pass there:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - shared machine (s)
+     - before (s)
+     - with the four cases (s)
    * - ``relock``
-     - 10.80, of which ``handover_jump`` 2.67 and ``relock_fade`` 2.56
+     - 7.21
+     - 11.49
    * - ``snr_step``
-     - 9.13
-   * - ``fading``
-     - 8.13
+     - 9.14
+     - 8.78
    * - ``short_fields``
-     - 7.80, of which ``turn_freeze`` 1.75 and ``turn_return`` 1.41
+     - 4.50
+     - 8.08
    * - ``far_echo``
-     - 7.43
+     - 7.66
+     - 7.47
+   * - ``fading``
+     - 7.64
+     - 7.23
    * - ``single_path``
-     - 4.61
+     - 4.57
+     - 4.63
    * - ``reset_soft``
-     - 2.93
+     - 3.53
+     - 3.42
    * - the other five
-     - 3.29
+     - 3.87
+     - 3.42
 
 In ``split_paths`` both antennas see paths at 0 and 1.4 us (30 half-symbols), 1.0 and 0.05 on branch A and 0.05 and
 1.0 on branch B, at 23 dB SNR each. After the second swap the slicer error is 22.4 against 38.7 for
