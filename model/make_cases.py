@@ -707,7 +707,7 @@ def handover_jump(seed=2, jump=2):
     # The jump of two samples two segments after the fade's start lies after the handover and before the first
     # field sync after it, which then arrives one symbol before the index that the tag predicts.
     fields = 4
-    case = acquisition_fade(seed, 100, fields, 23, 100, jump=jump, index=HANDOVER_JUMP_INDEX)
+    case = acquisition_fade(seed, 100, fields, 31, 100, jump=jump, index=HANDOVER_JUMP_INDEX)
     case.description = (
         "one path on each antenna (1.0 on A, 0.8 on B at 100 degrees) at 30 dB and no carrier offset; from symbol "
         "{} of the data segment after the field sync two fields after the lock antenna A receives its own noise "
