@@ -85,6 +85,10 @@ unchanged in what it does, and the generated C++ falls from 30.4 MB to 6.9 MB. `
      - 6.9 MB, 2.1 MB in the largest file
      - 112 s with one job, 71 s with two
 
+``signoff run --only design,bench -j 1`` builds with its own flags, which split large functions, and still wrote the
+27.0 MB file at commit 7236b8c. Its compile of that file was stopped unfinished after 80 min of processor time,
+while at commit 4abaf46 the whole bench item, build and twelve runs, took 124 s to 135 s.
+
 The four cases take the twelve runs from 48.1 s to 54.5 s on a machine shared with other jobs, which is about 33 s
 on an idle one (verification plan, Testbench runs). ``signoff run --only design,bench -j 1`` took 124 s with its own
 build, and passed 15 of 17 bench items, failing ``run/test=relock`` and ``run/test=short_fields`` on the cases above.
