@@ -272,7 +272,7 @@ describes each case. The cases are described in the stimulus section.
      - 20,289
      - 3
    * - ``handover_jump``
-     - 42,330
+     - 55,642
      - 20,908
      - 18,651
      - 6
@@ -1018,10 +1018,10 @@ without its own fill.
 Known misses and weaknesses
 ---------------------------
 
-Every symbol of every case of the sign-off bench matches the model on the present RTL (``signoff run
-signoff/kencur_dfe.toml --only lock,design,bench``). Every run passes but ``relock`` and ``short_fields``, in which
-``handover_jump``, ``relock_fade``, ``turn_freeze`` and ``turn_return`` fail on the present RTL. Their figures stand
-in ``signoff/pending`` under those two runs and in ``runs/48_handover_cases.rst``. The precursor cases miss their bars and
+Every symbol of every case of the sign-off bench matches the model on the present RTL, and every run of the
+sign-off bench passes (``signoff run signoff/kencur_dfe.toml --only lock,design,bench``). The figures of
+``handover_jump``, ``relock_fade``, ``turn_freeze`` and ``turn_return`` on the RTL before their mends are in
+``runs/48_handover_cases.rst``. The precursor cases miss their bars and
 are judged only under ``+judge_precursors``, which only ``make precursor-check`` gives, so that the other checks of
 the ``fading`` and ``snr_step`` runs stay in force. The miss is listed in ``signoff/pending`` under
 ``precursor-check``, and the target fails while it stands (the bench's build at commit 5d7eeb1, which prints the
@@ -1079,10 +1079,15 @@ symbols at a fade's start are decided on the combined output with the faded bran
 has 11 wrong decisions in the segment where the fade begins, under its bar of 20, and a fade shorter than about 75
 symbols is never flagged (design review F11 and F12). The review of the fade rules found seven cases, all of which
 are mended, G1 at 180 degrees and G4 by the handover of the acquisition branch (design review H1). The reviews of
-the handover found H2 to H16. H10 to H16 are open, each a second event during or after a handover (a turned return
-followed by a fade of the other antenna, a freeze during a long fade, a timing jump of a few samples after a
-handover) or a path offset of four symbols or more between the antennas, and no bench case or unit check covers
-them yet (chip-model probes).
+the handover found H2 to H23, and all are mended; H17 to H23 are each a second event close to a handover, which the
+runs of Second events close to a handover and the front-end and branch unit checks cover.
+
+A timing jump moves the tags by a symbol until the chip relocks, in direct mode and after a handover alike: the
+field sync after the jump lies off 514 + d, the segment-sync monitor drops the lock and the next field syncs relock
+it, and the valid symbols in between decide on the wrong symbol index. On the stream of ``handover_jump`` with seeds
+2 and 5 that is 1,763 to 1,779 of 3,882 valid symbols with the handover and 1,762 and 1,776 without the fade (chip
+model). ``fade_jump`` and ``handover_jump`` leave that span out and judge the valid segments before the jump and
+after the relock.
 
 The field-sync detector declares a field sync with up to about 13% of the PN511 chips wrong on the bench's echo
 channels. Its mismatch rule, which rejects a PN511 with eight wrong chips in a row late in it, also bounds the chip

@@ -16,23 +16,26 @@ Before the mend
 
 The four runs fail on the RTL of commit 7236b8c with every symbol matching the model (``make bench-binary`` at
 commit 4abaf46, ``+test=NAME``, and the ``relock`` and ``short_fields`` runs of ``signoff run --only
-design,bench``):
+design,bench``). ``handover_jump`` was first 23 segments long; on the mended RTL its relock came too late for a
+whole valid segment to follow it, so it runs for 31, and its figures below are from ``signoff run --only
+design,bench`` on a tree of the present bench and cases with the RTL and receiver model of commit 7236b8c:
 
 .. code-block:: text
 
    timing jump at symbol 9037, lock or tag timing again from symbol -1
-   wrong decisions: 4830 of 14976 valid symbols, worst segment 770
-   BENCH FAIL 1 checks failed, first: 10 of 18 valid segments with more than 20 wrong decisions, worst 770
+   wrong decisions: 4609 of 21632 valid symbols, worst segment 759
+   check failed: 10 of 26 valid segments with more than 20 wrong decisions, worst 759
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - before the mend
-   * - ``handover_jump``: A faded for good from symbol 400, a skip of two samples two segments later
+   * - ``handover_jump``: A faded for good from symbol 400, a skip of two samples two segments later, 31 segments
      - RELOCK_COUNT 1 and a regular ``sym_sync`` throughout, so neither a relock nor a change of the tag timing
-       follows the jump; 4,830 of 14,976 valid symbols wrong, 10 of 18 valid segments over the bar of 20, worst
-       770, 102 to 770 in each of the ten segments from the one of the jump on
+       follows the jump; 4,609 of 21,632 valid symbols wrong, 10 of 26 valid segments over the bar of 20, worst
+       759, 102 to 759 in each of the ten segments from the one of the jump on, after which the training at the
+       field syncs has moved the taps onto the shifted tags (0 to 3 wrong a segment)
    * - ``turn_freeze``: A faded from symbol 300 of the segment before a field sync and back turned, B faded from
        symbol 329 of a field-sync segment a field later
      - lock and carrier lock held; 3,123 of 12,480 valid symbols wrong, 6 of 15 valid segments over the bar,

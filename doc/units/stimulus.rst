@@ -308,7 +308,7 @@ during a re-estimation, so that every status it expects has settled.
      - A: 0: 1.0. B: 0: 0.8
      - 30, 30
      - 4
-     - 42,330
+     - 55,642
      - from symbol 400 of the data segment after the field sync two fields after the first, antenna A keeps only
        its own noise to the end, and two segments later, after the handover and before the next field sync, the
        sampling skips two samples, so the path comes one symbol earlier
