@@ -273,8 +273,8 @@ describes each case. The cases are described in the stimulus section.
      - 3
    * - ``handover_jump``
      - 55,642
-     - 20,908
-     - 18,651
+     - 27,564
+     - 20,637
      - 6
    * - ``turn_freeze``
      - 37,338
