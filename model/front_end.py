@@ -96,11 +96,14 @@ ANGLE_MASK = 1023
 HALF_TURN = 512
 QUARTER_TURN = 256
 ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
-# Q is loaded from the other branch's pilot average when that branch's fade flag clears, and is trusted once it has
-# followed that branch for this many slots since either branch was last flagged. One 16-slot average can lie more
-# than 45 degrees off the pilot on data, and Q's own averaging takes about 200 slots to bring it within 35 degrees,
-# so a handover and a hand back wait for a trusted Q.
-REFERENCE_SETTLED = 255
+# Q is loaded from the other branch's pilot average when that branch's fade flag clears, which sets its level for
+# the fade tests. Its direction comes from a sum of that branch's pilot pairs over the first REFERENCE_WINDOW
+# unflagged slots after either branch was last flagged, or after a change of branch, which loads Q and makes it
+# trusted. One 16-slot average can lie more than 45 degrees off the pilot on data, and Q's own averaging keeps the
+# weight of that load for hundreds of slots, so a handover and a hand back wait for a trusted Q.
+REFERENCE_WINDOW = 128
+WINDOW_SHIFT = 1
+REFERENCE_SETTLED = REFERENCE_WINDOW
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
 
@@ -216,6 +219,7 @@ class FrontEnd:
         self.pending_angles = [0, 0]
         self.direction_angle = 0
         self.reference_slots = 0
+        self.window = (0, 0)
         self.pending_valid = 0
         self.framed = 0
         self.frame_level = 0
@@ -427,7 +431,15 @@ class FrontEnd:
         if not faded and not other_faded:
             self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                        for value, part in zip(self.own_reference, pilot))
-            self.reference_slots = min(self.reference_slots + 1, REFERENCE_SETTLED)
+            if self.reference_slots < REFERENCE_WINDOW:
+                pair = (o_i0 + o_i1, o_q0 + o_q1)
+                if self.reference_slots == 0:
+                    self.window = pair
+                else:
+                    self.window = tuple(value + part for value, part in zip(self.window, pair))
+                self.reference_slots += 1
+            if self.reference_slots == REFERENCE_WINDOW and not settled:
+                self.reference = tuple(wrap(value << WINDOW_SHIFT, REFERENCE_BITS) for value in self.window)
         else:
             self.reference_slots = 0
 
@@ -618,6 +630,7 @@ class FrontEnd:
         if switch:
             # the other branch's flag is kept while unlocked, and a change of branch leaves it with the other antenna
             self.other_fade_count = 0
+            self.reference_slots = 0
         if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0

@@ -229,6 +229,12 @@ module pilot_loop (
   logic [1:0]         turn_quarters;
   logic [7:0]         reference_slots;
   logic               trusted;
+  logic               window_start;
+  logic               window_load;
+  logic signed [17:0] window_operand;
+  logic signed [17:0] window_sum;
+  logic signed [17:0] window_imag;
+  logic signed [17:0] window_real;
   logic               settled;
   logic               record_kept;
   logic [1:0]         turns;
@@ -626,7 +632,8 @@ module pilot_loop (
     end
   end
 
-  // a returned other branch's reference is loaded from its pilot average, so that it holds that antenna alone
+  // A returned other branch's reference is loaded from its pilot average, so that it holds that antenna alone,
+  // and from the window sum once that is complete.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_imag <= '0;
@@ -641,6 +648,10 @@ module pilot_loop (
       reference_imag <= {leak[10:0], 8'b0};
     end else if (cycle_4 && returned) begin
       reference_real <= {leak[10:0], 8'b0};
+    end else if (cycle_3 && window_load) begin
+      reference_imag <= {window_sum, 1'b0};
+    end else if (cycle_4 && window_load) begin
+      reference_real <= {window_sum, 1'b0};
     end else if (cycle_3 && reference_update) begin
       reference_imag <= reference_next;
     end else if (cycle_4 && reference_update) begin
@@ -885,9 +896,9 @@ module pilot_loop (
     end
   end
 
-  // Q is trusted 255 slots after either branch was last flagged, because one 16-slot average at its load can lie
-  // more than 45 degrees off the pilot on data.
-  assign trusted = reference_slots == 8'd255;
+  // Q is trusted once it is loaded from the window sum, 128 slots after either branch was last flagged or the
+  // branch changed, because one 16-slot average at the clear can lie more than 45 degrees off the pilot on data.
+  assign trusted = reference_slots[7];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -897,11 +908,30 @@ module pilot_loop (
       if (slot_active && slot_cycle == 4'd0) begin
         settled <= trusted;
       end
-      if (cycle_3 && !reference_update) begin
+      if (slot_ending && branch_switch) begin
         reference_slots <= '0;
-      end else if (cycle_3 && !trusted) begin
+      end else if (cycle_4 && !reference_update) begin
+        reference_slots <= '0;
+      end else if (cycle_4 && !trusted) begin
         reference_slots <= reference_slots + 8'd1;
       end
+    end
+  end
+
+  // window sum of the other branch's pilot pairs, imaginary in cycle 3 and real in cycle 4
+  assign window_start = reference_slots == 8'd0;
+  assign window_load = reference_update & (reference_slots == 8'd127);
+  assign window_operand = cycle_3 ? window_imag : window_real;
+  assign window_sum = (window_start ? 18'sd0 : window_operand) + 18'(pair_sum);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_imag <= '0;
+      window_real <= '0;
+    end else if (cycle_3 && reference_update && !trusted) begin
+      window_imag <= window_sum;
+    end else if (cycle_4 && reference_update && !trusted) begin
+      window_real <= window_sum;
     end
   end
 
