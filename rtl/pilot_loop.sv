@@ -861,9 +861,8 @@ module pilot_loop (
     end
   end
 
-  // With a record the NCO also turns by the quarter turns nearest to the angle from the record to Q, once Q has
-  // followed the other branch for 255 slots since either branch was flagged, and the loop pulls the rest from within
-  // 45 degrees. The averages and references turn with it at the end of the slot.
+  // With a record the NCO also turns by the quarter turns nearest to the angle from the record to a trusted Q, and
+  // the loop pulls the rest from within 45 degrees. The averages and references turn with it at the end of the slot.
   assign record_angle = branch ? record_a_angle : record_b_angle;
   assign turn_quarters = 2'((vector_angle - record_angle + 10'd128) >> 8);
 

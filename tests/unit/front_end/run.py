@@ -545,10 +545,11 @@ def turn_before_freeze(plan, events, status):
     return errors
 def held_until_trusted(plan, events, status):
     # The handover back to A waits for a trusted Q after A's flag clears and then turns the NCO into A's record, so
-    # the lock holds. The carrier lock can drop on B's noise while the handover waits.
+    # the lock and the carrier lock hold.
     errors = relock_segments([0])(plan, events, status)
-    if "drop" in [kind for kind, slot in events]:
-        errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+    for kind in ("drop", "unlock"):
+        if kind in [name for name, slot in events]:
+            errors.append("{} in slots {}".format(kind, [slot for name, slot in events if name == kind]))
     turns = [slot for kind, slot in events if kind == "turn"]
     changes = [slot for kind, slot in events if kind == "branch"]
     if len(changes) != 2:
