@@ -96,11 +96,11 @@ ANGLE_MASK = 1023
 HALF_TURN = 512
 QUARTER_TURN = 256
 ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
-# Q is loaded from the other branch's pilot average when that branch's fade flag clears, which sets its level for
-# the fade tests. Its direction comes from a sum of that branch's pilot pairs over the first REFERENCE_WINDOW
-# unflagged slots after either branch was last flagged, or after a change of branch, which loads Q and makes it
-# trusted. One 16-slot average can lie more than 45 degrees off the pilot on data, and Q's own averaging keeps the
-# weight of that load for hundreds of slots, so a handover and a hand back wait for a trusted Q.
+# Q is loaded from the other branch's pilot average when that branch's fade flag clears, unless it is trusted
+# already. One 16-slot average can lie more than 45 degrees off the pilot on data, and Q's own averaging keeps the
+# weight of that load for hundreds of slots, so a handover and a hand back wait for a trusted Q. Q is trusted when it
+# is loaded from the sum of the other branch's pilot pairs over REFERENCE_WINDOW slots in which that pilot was
+# present in the slot before, which starts while the flag is still set.
 REFERENCE_WINDOW = 128
 WINDOW_SHIFT = 1
 REFERENCE_SETTLED = REFERENCE_WINDOW
@@ -420,10 +420,14 @@ class FrontEnd:
         other_low = self.locked and not other_present and present
         absent = self.locked and not present and not other_present
         back = (magnitude(*other) << BACK_SHIFT) >= reference_level
+        # The window counts the slots in which the other branch's pilot was present in the slot before, also while
+        # its flag is still set, and restarts while that flag's count is at its limit.
+        counted = not faded and (not other_faded or bool(self.other_seen))
+        window_restart = faded or (other_faded and self.other_fade_count == OTHER_FADE_LIMIT)
         self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
         # A returned other branch's reference starts from its pilot average, so that Q holds that antenna alone.
-        if returned:
+        if returned and not settled:
             self.reference = tuple(wrap(part << REFERENCE_SHIFT, REFERENCE_BITS) for part in other)
         elif not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
@@ -431,6 +435,7 @@ class FrontEnd:
         if not faded and not other_faded:
             self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                        for value, part in zip(self.own_reference, pilot))
+        if counted:
             if self.reference_slots < REFERENCE_WINDOW:
                 pair = (o_i0 + o_i1, o_q0 + o_q1)
                 if self.reference_slots == 0:
@@ -440,7 +445,7 @@ class FrontEnd:
                 self.reference_slots += 1
             if self.reference_slots == REFERENCE_WINDOW and not settled:
                 self.reference = tuple(wrap(value << WINDOW_SHIFT, REFERENCE_BITS) for value in self.window)
-        else:
+        elif window_restart:
             self.reference_slots = 0
 
         if accept:

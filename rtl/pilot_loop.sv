@@ -229,6 +229,8 @@ module pilot_loop (
   logic [1:0]         turn_quarters;
   logic [7:0]         reference_slots;
   logic               trusted;
+  logic               window_counted;
+  logic               window_restart;
   logic               window_start;
   logic               window_load;
   logic signed [17:0] window_operand;
@@ -632,8 +634,8 @@ module pilot_loop (
     end
   end
 
-  // A returned other branch's reference is loaded from its pilot average, so that it holds that antenna alone,
-  // and from the window sum once that is complete.
+  // Q is loaded from the window sum once that is complete, and a returned other branch's reference from its pilot
+  // average unless Q is trusted already, so that it holds that antenna alone.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_imag <= '0;
@@ -644,14 +646,14 @@ module pilot_loop (
     end else if (slot_ending && handover) begin
       reference_imag <= turned_imag(reference_real, reference_imag, turn_now);
       reference_real <= turned_real(reference_real, reference_imag, turn_now);
-    end else if (cycle_3 && returned) begin
-      reference_imag <= {leak[10:0], 8'b0};
-    end else if (cycle_4 && returned) begin
-      reference_real <= {leak[10:0], 8'b0};
     end else if (cycle_3 && window_load) begin
       reference_imag <= {window_sum, 1'b0};
     end else if (cycle_4 && window_load) begin
       reference_real <= {window_sum, 1'b0};
+    end else if (cycle_3 && returned && !settled) begin
+      reference_imag <= {leak[10:0], 8'b0};
+    end else if (cycle_4 && returned && !settled) begin
+      reference_real <= {leak[10:0], 8'b0};
     end else if (cycle_3 && reference_update) begin
       reference_imag <= reference_next;
     end else if (cycle_4 && reference_update) begin
@@ -895,9 +897,14 @@ module pilot_loop (
     end
   end
 
-  // Q is trusted once it is loaded from the window sum, 128 slots after either branch was last flagged or the
-  // branch changed, because one 16-slot average at the clear can lie more than 45 degrees off the pilot on data.
+  // Q is trusted once it is loaded from the sum of 128 slots of the other branch's pilot, because one 16-slot
+  // average at the clear can lie more than 45 degrees off the pilot on data. The window counts the slots after one
+  // in which the other pilot was present, also while its flag is still set. It holds over the other slots of a
+  // flag and restarts while the flag's count is at its limit, in the acquisition branch's faded slot and at a change
+  // of branch.
   assign trusted = reference_slots[7];
+  assign window_counted = ~faded & (~other_faded | other_seen);
+  assign window_restart = faded | (other_faded & (other_count == 7'd127));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -909,17 +916,17 @@ module pilot_loop (
       end
       if (slot_ending && branch_switch) begin
         reference_slots <= '0;
-      end else if (cycle_4 && !reference_update) begin
-        reference_slots <= '0;
-      end else if (cycle_4 && !trusted) begin
+      end else if (cycle_4 && window_counted && !trusted) begin
         reference_slots <= reference_slots + 8'd1;
+      end else if (cycle_4 && !window_counted && window_restart) begin
+        reference_slots <= '0;
       end
     end
   end
 
   // window sum of the other branch's pilot pairs, imaginary in cycle 3 and real in cycle 4
   assign window_start = reference_slots == 8'd0;
-  assign window_load = reference_update & (reference_slots == 8'd127);
+  assign window_load = window_counted & (reference_slots == 8'd127);
   assign window_operand = cycle_3 ? window_imag : window_real;
   assign window_sum = (window_start ? 18'sd0 : window_operand) + 18'(pair_sum);
 
@@ -927,9 +934,9 @@ module pilot_loop (
     if (!reset_n) begin
       window_imag <= '0;
       window_real <= '0;
-    end else if (cycle_3 && reference_update && !trusted) begin
+    end else if (cycle_3 && window_counted && !trusted) begin
       window_imag <= window_sum;
-    end else if (cycle_4 && reference_update && !trusted) begin
+    end else if (cycle_4 && window_counted && !trusted) begin
       window_real <= window_sum;
     end
   end

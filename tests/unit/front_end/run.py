@@ -556,10 +556,6 @@ def held_until_trusted(plan, events, status):
         errors.append("{} handovers, expected 2".format(len(changes)))
     elif turns != changes[1:]:
         errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
-    clears = [slot for kind, slot in events if kind == "a-"]
-    if clears and len(changes) == 2 and changes[1] - clears[0] <= front_end.REFERENCE_SETTLED:
-        errors.append("handover back to A in slot {}, {} slots after its flag cleared".format(
-            changes[1], changes[1] - clears[0]))
     return errors
 
 
