@@ -308,7 +308,7 @@ averaged over 256 slots:
    o  = (Ore >> A, Oim >> A)                       (the other branch's pilot, as for Mo)
    Q_new = Q + o - (Q >> 8)                        (each part, in slots in which neither branch is faded)
    Q_new = o << 8                                  (each part wrapped to 19 bits, in the slot in which the other
-                                                    branch's fade flag clears)
+                                                    branch's fade flag clears, unless Q is trusted)
    Q_new = W << 1                                  (each part, in the slot in which Q becomes trusted, see Frame
                                                     records)
    R_new = R + p - (R >> 8)                        (in slots in which neither branch is faded)
@@ -542,8 +542,8 @@ with one relock unless stated.
      - A flagged from slot 12,221 to 15,319, 832 slots into its return ramp (at about 40% of its level)
    * - ``overlap``
      - A out for two segments from symbol 300 of segment 9, B from symbol 500 of segment 10, 36 dB
-     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B from 12,225 to
-       13,204, lock held
+     - A flagged from slot 10,397 to 12,097 (106 slots after its return) while B is out too, then B from 12,123 to
+       13,173, lock held
    * - ``turn_pending``
      - as ``turned``, B out for two segments from symbol 700 of segment 12, after the freeze of segment 12 and
        before its swap
@@ -573,12 +573,13 @@ with one relock unless stated.
    * - ``clear_turn``
      - as ``turned`` with A back at 180 degrees and B out for two segments from symbol 325 of segment 11, before A's
        flag clears
-     - A's flag cleared at slot 12,095, handover back to A at 12,224, once Q is trusted, with two quarter turns, lock
+     - A's flag cleared at slot 12,095, handover back to A at 12,124, once Q is trusted, with two quarter turns, lock
        and carrier lock held
    * - ``late_return``
      - as ``weak_b`` with A back at 180 degrees at symbol 750 of segment 13
-     - A's flag cleared at slot 14,204, within 20 slots of the swap of segment 14, which hands nothing back, and the
-       acquisition handed back to A at the swap of segment 18 with A's new record, carrier lock kept
+     - A's flag cleared at slot 14,204, within 20 slots of the swap of segment 14, which comes before Q is trusted
+       (14,229) and hands nothing back, and the acquisition handed back to A at the swap of segment 18 with A's new
+       record, carrier lock kept
    * - ``forced_relock``
      - B out for five segments from symbol 300 of segment 9, ``force_relock`` at slot 10,600, and A out for two
        segments from symbol 300 of segment 17
@@ -644,17 +645,23 @@ negates parts, so that the loop goes on from the turned frame. The pair presente
 averages once. Without a record k is 0.
 
 A handover and a hand back wait until Q is trusted. A fade's handover leaves Q with the new acquisition branch's
-reference, and the load from the returned antenna's pilot average replaces it, which sets Q's level for the low
-tests. That 16-slot average carries the noise of data, and Q's own averaging over 256 slots keeps the weight of the
-load for hundreds of slots. The direction therefore comes from a window sum W of the other branch's pilot pairs
-(c_i0 + c_i1, c_q0 + c_q1) over the first 128 slots in which neither branch is faded, counted from the last slot
-in which either branch was faded or from a change of the acquisition branch while unlocked. In the 128th slot Q is
-loaded with 2 W, which has the scale of the load from the average, and is trusted from the next slot on. Over 40
-returns at 180 degrees at 24 dB, the angle of the average at the clear lay more than 45 degrees from Q's settled
-angle in 3 (up to 167 degrees). Sums over 64 and 96 slots lay more than 45 degrees off in 4 and 1 (up to 180 and 77
-degrees), and Q loaded from the 128-slot sum lay within 16 degrees in all 40, so the turn picks the nearest quarter
-turn. A turn taken in the slot of the clear would be wrong as often as the average, so the handover waits instead,
-which keeps the faded acquisition branch for at most 128 more slots.
+reference, and the load from the returned antenna's pilot average at the clear replaces it. That 16-slot average
+carries the noise of data, and Q's own averaging over 256 slots keeps the weight of the load for hundreds of slots.
+Q is therefore trusted only when it is loaded from a window sum W of the other branch's pilot pairs
+(c_i0 + c_i1, c_q0 + c_q1) over 128 slots, as 2 W, which has the scale of the load from the average. The window
+counts every slot in which the acquisition branch is not faded and the other branch is not flagged or its pilot was
+present in the slot before (8 |o| >= r), so it starts when a faded antenna's pilot comes back, well before its
+count falls below 32. A flagged slot without the pilot neither counts nor restarts the window, because a present
+pilot's average can dip below r / 8 on data. The window restarts in the acquisition branch's faded slot, in a slot
+in which the other branch is flagged with its count at 127, which holds throughout a fade, and at a change of the
+acquisition branch while unlocked. Q is trusted from the slot after the one that completes the window until the
+next restart, and a clear while Q is trusted leaves Q as it is.
+
+Over 40 returns at 180 degrees at 24 dB, the angle of the average at the clear lay more than 45 degrees from Q's
+settled angle in 3 (up to 167 degrees). Sums over 64 and 96 slots from the clear lay more than 45 degrees off in 4
+and 1 (up to 180 and 77 degrees). Q loaded from the 128-slot window lay within 15 degrees in all 40, so the turn
+picks the nearest quarter turn, and was trusted at most 31 slots after the clear, in 13 of the 40 before it. A turn
+taken in the slot of the clear would be wrong as often as the average, so a handover waits for the window instead.
 
 A turn of the NCO voids the pending records, which were taken in the frame before it, and ``frame_turned`` is set
 through the next slot. The weight generator then drops the re-estimation in progress and refuses freezes for the
@@ -684,11 +691,12 @@ cycle 4 of the handover slot from the vectoring's angle, the averages for the ne
 cycle 6, and ``phase_turn`` carries k to the NCO, which adds it to its top two phase bits in cycle 11, when the
 averages and references turn as well and the pending records are voided. The other branch's flag is kept from cycle
 11 for the next slot, whose change from set to clear loads Q's parts in cycles 3 and 4 from the averages' leaks in
-place of their updates. The window sums, 18 bits a part, add the other branch's pair sums in cycles 3 (imaginary)
-and 4 (real) of each unflagged slot until Q is trusted, starting from the pair alone at a count of 0. At a count of
-127 the sums with that slot's pairs, doubled, load Q's parts in the same cycles in place of their updates. The 8-bit
-trust count is cleared in cycle 4 of a flagged slot and at the end of a slot that changes the branch while unlocked,
-counts the other slots up to 128 in cycle 4, and Q is trusted while its top bit is set. The acquisition branch's
+place of their updates, unless Q is trusted. The window sums, 18 bits a part, add the other branch's pair sums in
+cycles 3 (imaginary) and 4 (real) of each counted slot until Q is trusted, starting from the pair alone at a count of
+0, and take the presence of the other pilot registered in cycle 5 of the slot before. At a count of 127 the sums
+with that slot's pairs, doubled, load Q's parts in the same cycles, ahead of a load at the clear. The 8-bit window
+count rises in cycle 4 of a counted slot up to 128, is cleared in cycle 4 of a restarting slot and at the end of a
+slot that changes the branch while unlocked, and Q is trusted while its top bit is set. The acquisition branch's
 flag, registered in cycle 0, takes the trust of the start of the slot.
 
 Sync offset
