@@ -890,7 +890,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
      - medium
      - When the other branch's flag clears, Q is loaded from its pilot average, and a handover waits until Q is
        trusted (H18, H22). On four streams with A back at 180 degrees and B out 50 to 190 slots after A's flag
-       clears, the handover turns correctly and the lock holds, with 67 to 207 wrong symbols from B's fade on, the
+       clears, the handover turns correctly and the lock holds, with 55 to 69 wrong symbols from B's fade on, the
        wait included.
      - front-end checks of the reload and the trust; the chip model on the H15 streams
    * - H16
@@ -921,12 +921,15 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        point. The carrier and the lock are lost and the chip relocks: 3,540 to 4,758 wrong symbols against 1,950
        to 2,089, and about 300 segments without symbols in fields of 313 segments.
      - major
-     - The handover waits until Q is trusted, 255 slots after either branch was last flagged, and then turns the NCO
-       into the record. A turn from the vectoring of the returning branch's pilot average in the slot of the clear
-       would rest on one 16-slot average, which lay more than 45 degrees off in 3 of 40 returns at 24 dB. On six
-       streams with 96 and 120 feedback taps the lock holds with 268 to 375 wrong symbols from B's fade on, against
-       2,345 to 4,763 and a relock before. The wait keeps B's noise for up to 255 more slots, so with A back at its
-       own phase the same streams give 257 to 274 wrong symbols against 28 to 56.
+     - The handover waits until Q is trusted and then turns the NCO into the record. Q is trusted when it is loaded
+       from a sum of the returning branch's pilot pairs over 128 slots, which starts when that pilot is present
+       again, before its flag clears. A turn from the vectoring of the returning branch's pilot average in the slot
+       of the clear would rest on one 16-slot average, which lay more than 45 degrees off in 3 of 40 returns at
+       24 dB. The window lay within 15 degrees in all 40 and was trusted at most 31 slots after the clear. On six
+       streams with 96 and 120 feedback taps the lock and the carrier lock hold with 65 to 99 wrong symbols from B's
+       fade on, against 2,345 to 4,763 and a relock before, and with A back at its own phase the same streams give
+       44 to 76 wrong symbols against 28 to 56 without a wait. A wait of 255 slots from the clear for Q's own
+       averaging gave 268 to 297 and 242 to 274.
      - front-end ``clear_turn`` (and a planted model without the wait reported); ``turn_return``; the chip model on
        the H18 streams
    * - H19
@@ -977,9 +980,10 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        three segments), and a reference trusted after 36 slots can still give three quarter turns for a return at
        180 degrees.
      - medium
-     - A hand back needs a trusted Q, and Q is trusted 255 slots after either branch was last flagged, when its
-       angle lay within 22 degrees of its settled value in 40 returns at 24 dB. A swap sooner after the return
-       hands nothing back, and the next swap hands back with the records of an estimate taken after the return.
+     - A hand back needs a trusted Q, and Q is trusted when it is loaded from the 128-slot window of the other
+       branch's pilot (H18), whose angle lay within 15 degrees of its settled value in 40 returns at 24 dB. A swap
+       before the window is complete hands nothing back, and the next swap hands back with the records of an
+       estimate taken after the return.
      - front-end ``late_return``
    * - H23
      - A relock during a long fade of B. Q follows B's noise while unlocked, so B is not flagged at the next free
