@@ -359,7 +359,8 @@ A slot in which the acquisition branch is faded ends with a handover:
 * ``acquisition_branch`` changes and the pilot averages swap, as at a change while unlocked,
 * R takes Q, and Q holds, so both start from the reference of the new acquisition branch, and the faded branch is
   tested against the level that declared its fade. When the faded antenna's flag clears, Q is loaded from its pilot
-  average, so from then on Q holds that antenna alone,
+  average, unless the window of its returned pilot has loaded Q already (see Frame records), so from then on Q holds
+  that antenna alone,
 * the acquisition branch's count takes the other branch's count, and the other branch's count is set to 127,
 * the loop enters referenced mode with h from the new branch's frame record (see Frame records), unless the lock
   drops in the slot,
@@ -410,8 +411,8 @@ which have the scale of direct mode for an h of magnitude 128, where e = Pim >> 
 go to R, F, E and L and l to the field-sync detector. The view v is what the segment-sync monitor, the field-sync
 detector, the timing loop and the pairing detector take as the acquisition branch's real parts. The loop holds the
 new branch's pilot along h, so the NCO holds it in the frame of its taps in service for as long as the lock holds.
-The faded antenna's reference Q holds while it is flagged and is loaded from its pilot average when it returns, at
-whatever phase, while the loop stays on the new branch.
+The faded antenna's reference Q holds while it is flagged and is loaded from its returned pilot, at whatever phase,
+while the loop stays on the new branch.
 
 The field-sync detector is not restarted at a handover. The new branch's pilot lies along h, so in the view its
 segment syncs and PN511 have the sign and scale that the old branch's had, at the sync offset. A few wrong chips
