@@ -426,7 +426,8 @@ class FrontEnd:
         window_restart = faded or (other_faded and self.other_fade_count == OTHER_FADE_LIMIT)
         self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
-        # A returned other branch's reference starts from its pilot average, so that Q holds that antenna alone.
+        # A returned other branch's reference starts from its pilot average, unless the window has loaded it already,
+        # so that Q holds that antenna alone.
         if returned and not settled:
             self.reference = tuple(wrap(part << REFERENCE_SHIFT, REFERENCE_BITS) for part in other)
         elif not faded and not other_faded:

@@ -544,8 +544,8 @@ def turn_before_freeze(plan, events, status):
         errors.append("no field sync within {} slots after the turns in slots {}".format(STORE_SLOTS, turns))
     return errors
 def held_until_trusted(plan, events, status):
-    # The handover back to A waits for a trusted Q after A's flag clears and then turns the NCO into A's record, so
-    # the lock and the carrier lock hold.
+    # The handover back to A waits for a trusted Q and then turns the NCO into A's record, so the lock and the
+    # carrier lock hold.
     errors = relock_segments([0])(plan, events, status)
     for kind in ("drop", "unlock"):
         if kind in [name for name, slot in events]:
