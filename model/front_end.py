@@ -96,11 +96,14 @@ ANGLE_MASK = 1023
 HALF_TURN = 512
 QUARTER_TURN = 256
 ARCTANGENTS = (128, 76, 40, 20, 10, 5, 3, 1)
-# Q is loaded from the other branch's pilot average when that branch's fade flag clears, and is trusted once it has
-# followed that branch for this many slots since either branch was last flagged. One 16-slot average can lie more
-# than 45 degrees off the pilot on data, and Q's own averaging takes about 200 slots to bring it within 35 degrees,
-# so a handover and a hand back wait for a trusted Q.
-REFERENCE_SETTLED = 255
+# Q is loaded from the other branch's pilot average when that branch's fade flag clears, unless it is trusted
+# already. One 16-slot average can lie more than 45 degrees off the pilot on data, and Q's own averaging keeps the
+# weight of that load for hundreds of slots, so a handover and a hand back wait for a trusted Q. Q is trusted when it
+# is loaded from the sum of the other branch's pilot pairs over REFERENCE_WINDOW slots in which that pilot was
+# present in the slot before, which starts while the flag is still set.
+REFERENCE_WINDOW = 128
+WINDOW_SHIFT = 1
+REFERENCE_SETTLED = REFERENCE_WINDOW
 AVERAGE_BITS = 18
 REFERENCE_BITS = 19
 
@@ -216,6 +219,7 @@ class FrontEnd:
         self.pending_angles = [0, 0]
         self.direction_angle = 0
         self.reference_slots = 0
+        self.window = (0, 0)
         self.pending_valid = 0
         self.framed = 0
         self.frame_level = 0
@@ -416,10 +420,15 @@ class FrontEnd:
         other_low = self.locked and not other_present and present
         absent = self.locked and not present and not other_present
         back = (magnitude(*other) << BACK_SHIFT) >= reference_level
+        # The window counts the slots in which the other branch's pilot was present in the slot before, also while
+        # its flag is still set, and restarts while that flag's count is at its limit.
+        counted = not faded and (not other_faded or bool(self.other_seen))
+        window_restart = faded or (other_faded and self.other_fade_count == OTHER_FADE_LIMIT)
         self.other_seen = int(other_present)
         guarded = self.fade_count >= FADE_GUARD
-        # A returned other branch's reference starts from its pilot average, so that Q holds that antenna alone.
-        if returned:
+        # A returned other branch's reference starts from its pilot average, unless the window has loaded it already,
+        # so that Q holds that antenna alone.
+        if returned and not settled:
             self.reference = tuple(wrap(part << REFERENCE_SHIFT, REFERENCE_BITS) for part in other)
         elif not faded and not other_faded:
             self.reference = tuple(value + part - (value >> REFERENCE_SHIFT)
@@ -427,8 +436,17 @@ class FrontEnd:
         if not faded and not other_faded:
             self.own_reference = tuple(value + part - (value >> REFERENCE_SHIFT)
                                        for value, part in zip(self.own_reference, pilot))
-            self.reference_slots = min(self.reference_slots + 1, REFERENCE_SETTLED)
-        else:
+        if counted:
+            if self.reference_slots < REFERENCE_WINDOW:
+                pair = (o_i0 + o_i1, o_q0 + o_q1)
+                if self.reference_slots == 0:
+                    self.window = pair
+                else:
+                    self.window = tuple(value + part for value, part in zip(self.window, pair))
+                self.reference_slots += 1
+            if self.reference_slots == REFERENCE_WINDOW and not settled:
+                self.reference = tuple(wrap(value << WINDOW_SHIFT, REFERENCE_BITS) for value in self.window)
+        elif window_restart:
             self.reference_slots = 0
 
         if accept:
@@ -618,6 +636,7 @@ class FrontEnd:
         if switch:
             # the other branch's flag is kept while unlocked, and a change of branch leaves it with the other antenna
             self.other_fade_count = 0
+            self.reference_slots = 0
         if switch or leaving:
             self.carrier_locked = 0
             self.carrier_windows = 0

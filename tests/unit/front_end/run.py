@@ -544,21 +544,18 @@ def turn_before_freeze(plan, events, status):
         errors.append("no field sync within {} slots after the turns in slots {}".format(STORE_SLOTS, turns))
     return errors
 def held_until_trusted(plan, events, status):
-    # The handover back to A waits for a trusted Q after A's flag clears and then turns the NCO into A's record, so
-    # the lock holds. The carrier lock can drop on B's noise while the handover waits.
+    # The handover back to A waits for a trusted Q and then turns the NCO into A's record, so the lock and the
+    # carrier lock hold.
     errors = relock_segments([0])(plan, events, status)
-    if "drop" in [kind for kind, slot in events]:
-        errors.append("drop in slots {}".format([slot for kind, slot in events if kind == "drop"]))
+    for kind in ("drop", "unlock"):
+        if kind in [name for name, slot in events]:
+            errors.append("{} in slots {}".format(kind, [slot for name, slot in events if name == kind]))
     turns = [slot for kind, slot in events if kind == "turn"]
     changes = [slot for kind, slot in events if kind == "branch"]
     if len(changes) != 2:
         errors.append("{} handovers, expected 2".format(len(changes)))
     elif turns != changes[1:]:
         errors.append("frame turned in slots {}, expected {}".format(turns, changes[1:]))
-    clears = [slot for kind, slot in events if kind == "a-"]
-    if clears and len(changes) == 2 and changes[1] - clears[0] <= front_end.REFERENCE_SETTLED:
-        errors.append("handover back to A in slot {}, {} slots after its flag cleared".format(
-            changes[1], changes[1] - clears[0]))
     return errors
 
 
