@@ -280,17 +280,17 @@ describes each case. The cases are described in the stimulus section.
      - 37,338
      - 18,412
      - 16,155
-     - 5
+     - 4
    * - ``turn_return``
      - 34,010
      - 16,748
-     - 12,801
-     - 3
+     - 14,491
+     - 5
    * - ``relock_fade``
      - 40,666
      - 20,076
      - 15,720
-     - 4
+     - 6
    * - ``precursor_near``
      - 43,994
      - 21,740
