@@ -67,6 +67,40 @@ after it as in direct mode and the two valid segments after the relock have no w
 the polls held off for only 16 cycles fails ``relock_fade`` on ``force_relock write started at ADC edge 20760, not
 20705``, with 5,561 symbols differing from the model.
 
+After the mends
+---------------
+
+The RTL of commit f9e7e50 carries the mends of design review H17 to H23 (front-end section: Sync offset, Frame
+records; weight-generator section: Turn of the NCO). ``signoff run signoff/kencur_dfe.toml --only design,bench`` at
+that commit passes 17 of 17 bench items, and every symbol of the four runs matches the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - after the mend
+   * - ``handover_jump``
+     - the field sync after the jump lies off 514 + d and is refused, the segment-sync monitor drops the lock, and
+       the chip relocks at symbol 11,977 (RELOCK_COUNT 2), tag timing again from symbol 12,286; 1 wrong decision
+       in the 5,824 valid symbols before the jump and 3 in the 4,992 after the relock's point of validity
+   * - ``turn_freeze``
+     - the freeze 214 slots after the turned hand back is refused, lock and carrier lock held; 1 of 12,480 valid
+       symbols wrong beyond the fades' starts
+   * - ``turn_return``
+     - the hand back to A waits for Q from the 128-slot window of A's returned pilot and turns the NCO by two
+       quarter turns; lock and carrier lock held, 1 of 10,816 valid symbols wrong beyond the fades' starts
+   * - ``relock_fade``
+     - B stays flagged through the forced loss of lock and the relock, the free freeze keeps B's window, delay and
+       record, and A's fade is handed over to B with the lock held; 0 of 4,992 and 0 of 4,160 valid symbols wrong
+       before and after the relock
+
+The first version of the turn_return mend waited for Q's own averaging, 255 slots after the clear: the hand back
+then came late, ``carrier_locked`` read low at symbol 9,308 and one segment held 126 wrong decisions beyond the
+fade's start (``signoff run --only design,bench`` at commit 0c9ba54). Q loaded from a 128-slot window sum of the
+returned pilot, counted from the slot after the pilot is present again, came within 15 degrees of its settled
+angle on 40 returns at 180 degrees at 24 dB, where the 16-slot average at the clear was up to 167 degrees off
+(chip model), and is trusted as soon as it is loaded.
+
 Bench build and time
 --------------------
 
@@ -96,4 +130,4 @@ The four cases take the twelve runs from 48.1 s to 54.5 s on a machine shared wi
 on an idle one (verification plan, Testbench runs). ``signoff run --only design,bench -j 1`` took 124 s with its own
 build, and passed 15 of 17 bench items, failing ``run/test=relock`` and ``run/test=short_fields`` on the cases above.
 
-Unchecked: the runs after the mends, which must pass them, and the gate-level simulation of the new runs.
+Not yet run: the gate-level simulation of the new runs, which sign-off's ``gatesim`` gives only on a routed chip.
