@@ -84,8 +84,8 @@ that commit passes 17 of 17 bench items, and every symbol of the four runs match
        the chip relocks at symbol 11,977 (RELOCK_COUNT 2), tag timing again from symbol 12,286; 1 wrong decision
        in the 5,824 valid symbols before the jump and 3 in the 4,992 after the relock's point of validity
    * - ``turn_freeze``
-     - the freeze 214 slots after the turned hand back is refused, lock and carrier lock held; 1 of 12,480 valid
-       symbols wrong beyond the fades' starts
+     - no freeze is taken within 640 slots of the turned hand back, so no estimate spans the turn; lock and
+       carrier lock held, 1 of 12,480 valid symbols wrong beyond the fades' starts
    * - ``turn_return``
      - the hand back to A waits for Q from the 128-slot window of A's returned pilot and turns the NCO by two
        quarter turns; lock and carrier lock held, 1 of 10,816 valid symbols wrong beyond the fades' starts
