@@ -506,7 +506,8 @@ All signals are on ``core_clk``. The unit is reset by the datapath reset.
      - out
      - 1, 1
      - the accepted freeze and the swap of a new estimate made final (not a move, slot T + 31, or T + 32 after a
-       handover in T + 31, see Turn of the NCO), in cycle 11 of their slot, for the front end's frame records
+       handover in T + 31, see Turn of the NCO), in cycle 11 of their slot, for the front end's frame records,
+       fade flags at the freeze and path offsets
    * - ``test_enable``
      - in
      - 1
