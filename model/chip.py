@@ -50,24 +50,34 @@ class Chip:
         self.branches = Branches(self.config)
         self.equalizer = Equalizer(self.config)
         self.symbols = []
+        # (segment_locked, field_sync_segment, symbol_index) of the equalizer's input in each slot
+        self.equalizer_tags = []
         self.slots = 0
         self.lines = 0
 
-    def run(self, samples, after_first_swap=None):
+    def run(self, samples, after_first_swap=None, writes=None):
         # Each unit sees during slot n what the unit before it presented for slot n, and returns what it presents
         # for slot n + 1. after_first_swap holds configuration fields that the host writes once the first swap has
-        # happened and before the next freeze.
+        # happened and before the next freeze. writes maps a slot to the configuration fields of the combiner and
+        # the weight generator that the host's writes change before the end of that slot.
         self.lines = len(samples)
         branch_a, branch_b = sample_lists(samples)
         front_end_out = self.front_end.reset_outputs()
         branches_out = self.branches.reset_outputs()
         for front_end_next in self.front_end.slots(branch_a, branch_b):
+            if writes and self.slots in writes:
+                # the window settings must not change during a re-estimation or while a move is pending
+                if self.branches.busy or self.branches.move is not None:
+                    raise ValueError("configuration written in slot {} during a re-estimation".format(self.slots))
+                self.branches.config.update(writes[self.slots])
             branches_next = self.branches.step(front_end_out)
             self.front_end.weight_events = self.branches.events()
             if after_first_swap and self.branches.swap_count == 1:
                 self.branches.config.update(after_first_swap)
             for soft, sync in self.equalizer.step(branches_out):
                 self.symbols.append((int(sync), soft))
+            self.equalizer_tags.append((branches_out["segment_locked"], branches_out["field_sync_segment"],
+                                        branches_out["symbol_index"]))
             front_end_out = front_end_next
             branches_out = branches_next
             self.slots += 1
@@ -81,7 +91,7 @@ class Chip:
         return result
 
 
-def run(samples, config=None, after_first_swap=None):
+def run(samples, config=None, after_first_swap=None, writes=None):
     chip = Chip(config)
-    chip.run(samples, after_first_swap)
+    chip.run(samples, after_first_swap, writes)
     return chip

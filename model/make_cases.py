@@ -20,6 +20,7 @@ ALONE_FILE = "alone.hex"
 LEVELS_FILE = "levels.hex"
 FIELD_SYNCS_FILE = "field_syncs.hex"
 FADE_FILE = "fade.hex"
+WRITES_FILE = "writes.hex"
 
 # register addresses of the specification's register map
 CONTROL_ADDRESS = 0x01
@@ -151,6 +152,7 @@ class Case:
     levels: bool = False
     field_syncs: bool = False
     events: tuple = ()
+    repeat_pn_end: bool = False
 
 
 def polar(magnitude, degrees):
@@ -200,9 +202,12 @@ def single_path():
         {"field_segments": segments, "swap_boundary": 3},
         "one static path on both antennas, three field syncs three segments apart and the start of a fourth, "
         "the third with eight wrong chips in a row on branch A, which the field sync detector rejects; the first "
-        "swap at boundary 3, after which the bench sets boundary 2 for the later ones",
+        "swap at boundary 3, after which the bench sets boundary 2 for the later ones; WINDOW_LEAD 0 from the "
+        "equalizer's index 514 of the first trained field-sync segment and 8 again 30 slots later, so that indices "
+        "511 to 514 come once more and are not trained",
     )
     case.after_first_swap = {"swap_boundary": 2}
+    case.repeat_pn_end = True
     case.stimulus.lines += 2 * 500
 
     # Eight wrong chips after a clean start bring the detector's mismatch count to its limit exactly.
@@ -914,6 +919,13 @@ def drive_loops(settings, samples):
 # samples put the force_relock this many slots after the slot of the ADC line at which the write starts.
 FORCE_SLOT_LAG = 12
 
+# The bench writes WINDOW_LEAD 0 in the slot in which the equalizer takes index 514 of the first trained field-sync
+# segment, and the case's value again this many slots later, before that segment's freeze. The combiner's tag then
+# waits four slots more, so the equalizer takes indices 511 to 514 a second time, which must not train because
+# their run of indices from 3 is broken.
+REPEAT_LEAD = 0
+REPEAT_RESTORE_SLOTS = 30
+
 
 # The bench judges the slicer error on the symbols from 64 after a swap for one segment, as here.
 JUDGED_FROM = 64
@@ -1043,6 +1055,43 @@ def force_slot(line):
     return (line - chip.PORT_OPEN_LINE) // 2 + FORCE_SLOT_LAG
 
 
+def write_line(slot):
+    # ADC line at which the bench starts a register write that the end of a slot must see first. A write started at
+    # line L is first seen at the end of slot (L - 514) // 2 + 12 in simulation, so this line is the earlier of the
+    # two that reach that slot, and a write one line earlier reaches the slot before.
+    return chip.PORT_OPEN_LINE + 1 + 2 * (slot - FORCE_SLOT_LAG)
+
+
+def pn_end_slots(model):
+    # slots in which the equalizer takes index 514 of a field-sync segment, and whether the next slot's index lies
+    # in the PN511 again
+    tags = model.equalizer_tags
+    found = []
+    for slot in range(len(tags) - 1):
+        locked, field_sync, index = tags[slot]
+        if locked and field_sync and index == PN511_START + 510:
+            following = tags[slot + 1]
+            found.append((slot, bool(following[0] and following[1] and PN511_START <= following[2] <= index)))
+    return found
+
+
+def run_repeat(samples, case):
+    # the case's run with the two WINDOW_LEAD writes around the first trained index 514, and their lines
+    plain = chip.run(samples, case.config, case.after_first_swap)
+    trained = [slot for slot, _ in pn_end_slots(plain)]
+    if not trained:
+        raise RuntimeError("the equalizer never takes index 514 of a field-sync segment")
+    first = trained[0]
+    restore = first + REPEAT_RESTORE_SLOTS
+    lead = case.config.get("window_lead", chip.DEFAULT_CONFIG["window_lead"])
+    writes = {first: {"window_lead": REPEAT_LEAD}, restore: {"window_lead": lead}}
+    model = chip.run(samples, case.config, case.after_first_swap, writes)
+    if (first, True) not in pn_end_slots(model):
+        raise RuntimeError("index 514 in slot {} is not followed by an index of the PN511".format(first))
+    lines = [(write_line(first), REPEAT_LEAD), (write_line(restore), lead)]
+    return model, lines
+
+
 def run_forced(samples, config, slot):
     # chip.Chip.run with a force_relock taken in one slot
     model = chip.Chip(config)
@@ -1076,7 +1125,10 @@ def build(name, out):
     if case.loop_limits:
         samples = drive_loops(case.stimulus, samples)
     start = time.time()
-    if case.force_line is None:
+    written = []
+    if case.repeat_pn_end:
+        model, written = run_repeat(samples, case)
+    elif case.force_line is None:
         model = chip.run(samples, case.config, case.after_first_swap)
     else:
         model = run_forced(samples, case.config, force_slot(case.force_line))
@@ -1107,13 +1159,19 @@ def build(name, out):
         write_file(folder / FIELD_SYNCS_FILE, hex_lines(field_sync_lines(case.stimulus), 8))
     if case.events:
         write_file(folder / FADE_FILE, hex_lines(case.events, 8))
+    if written:
+        # each write's ADC line, then its address and data as in setup.hex
+        values = []
+        for line, lead in written:
+            values += hex_lines([line], 8) + [register_line(CONFIG_ADDRESS["window_lead"], lead)]
+        write_file(folder / WRITES_FILE, values)
     return model, seconds
 
 
 def compare(name, written, reference):
     # names of the case files that differ between two case folders
     differing = []
-    optional = (ALONE_FILE, LEVELS_FILE, FIELD_SYNCS_FILE, FADE_FILE)
+    optional = (ALONE_FILE, LEVELS_FILE, FIELD_SYNCS_FILE, FADE_FILE, WRITES_FILE)
     for file_name in CASE_FILES + optional:
         if file_name in optional and not (written / name / file_name).exists():
             continue

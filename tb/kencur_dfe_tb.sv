@@ -85,8 +85,12 @@ module kencur_dfe_tb;
   localparam int JUMP_RELOCK_FIELDS = 2;
 
   // The force_relock write of relock_fade stops the SPI polls this many ADC cycles before its line, more than one
-  // pass of the polls (four read frames of about 36 cycles), so that it starts at that line's rising edge.
+  // pass of the polls (four read frames of about 36 cycles), so that it starts at that line's rising edge. The
+  // timed writes of writes.hex do the same.
   localparam int FORCE_LEAD_CYCLES = 256;
+
+  // register writes that writes.hex may hold, each as its ADC line and then its address and data
+  localparam int TIMED_WRITES_MAX = 4;
 
   // lines that fade.hex may hold, and the bus falling quiet for this many ADC cycles as a loss of lock
   localparam int FADE_EVENTS_MAX = 4;
@@ -218,6 +222,11 @@ module kencur_dfe_tb;
   // relock_fade: the ADC line at which the force_relock write starts, or -1, and the symbol received then
   int          force_line;
   int          force_symbol;
+
+  // single_path: writes.hex, and the next of its writes to start
+  logic [31:0] timed_writes [2 * TIMED_WRITES_MAX];
+  int          timed_write_count;
+  int          timed_write_next;
 
   // vcxo_pwm periods and widths in core clock cycles, from the first rising edge after rst_n
   bit          pwm_check;
@@ -567,6 +576,22 @@ module kencur_dfe_tb;
         force_symbol = symbols.received;
         spi.write(REGISTER_CONTROL, control_setting() | (16'h1 << CONTROL_FORCE_RELOCK));
         $display("force_relock written from ADC line %0d, at symbol %0d", force_line, force_symbol);
+      end
+      while (timed_write_next < timed_write_count &&
+             adc.edge_number + FORCE_LEAD_CYCLES > int'(timed_writes[2 * timed_write_next])) begin
+        int          line;
+        logic [23:0] request;
+        line = int'(timed_writes[2 * timed_write_next]);
+        request = timed_writes[2 * timed_write_next + 1][23:0];
+        while (adc.edge_number <= line) begin
+          @(posedge adc_clk);
+        end
+        check(adc.edge_number == line + 1, $sformatf("write of register 0x%02h started at ADC edge %0d, not %0d",
+                                                     request[22:16], adc.edge_number, line + 1));
+        spi.write(request[22:16], request[15:0]);
+        $display("register 0x%02h written with 0x%04h from ADC line %0d, at symbol %0d", request[22:16],
+                 request[15:0], line, symbols.received);
+        timed_write_next++;
       end
       read_register(REGISTER_SWAP_COUNT, value);
       if (value != swaps) begin
@@ -933,6 +958,18 @@ module kencur_dfe_tb;
     end
   endtask
 
+  task automatic load_timed_writes();
+    for (int index = 0; index < 2 * TIMED_WRITES_MAX; index++) begin
+      timed_writes[index] = '1;
+    end
+    $readmemh({folder, "/writes.hex"}, timed_writes);
+    while (timed_write_count < TIMED_WRITES_MAX && timed_writes[2 * timed_write_count + 1] !== '1 &&
+           timed_writes[2 * timed_write_count + 1] !== 'x) begin
+      timed_write_count++;
+    end
+    check(timed_write_count != 0, {folder, "/writes.hex gives no write"});
+  endtask
+
   // fade cases: fade.hex gives the ADC line at which the stream's first field-sync segment starts, then the fade's
   // start and the timing jump in stream symbols from there. The chip locks at that field sync, so its segment starts
   // SEGMENT_SYMBOLS before the first sym_sync on the bus, and the stream follows the bus up to the jump.
@@ -1050,6 +1087,11 @@ module kencur_dfe_tb;
     carrier_lost_symbol = -1;
     force_line = -1;
     force_symbol = -1;
+    timed_write_count = 0;
+    timed_write_next = 0;
+    if (name == "single_path") begin
+      load_timed_writes();
+    end
     if (name == "relock_fade") begin
       read_fade_events();
       check(fade_events[3] !== '1 && fade_events[3] !== 'x, {folder, "/fade.hex gives no force_relock"});
