@@ -377,7 +377,9 @@ listed symbols have arrived.
      - ``single_path``, then ``early_sync`` and ``fade_fields``
      - slicer error after the first training and in the segment after each swap, regular ``sym_sync`` throughout;
        the first swap at boundary 3, then SWAP_BOUNDARY set to 2, so SWAP_BOUNDARY_WORST (3) differs from
-       SWAP_BOUNDARY_LAST (2). In ``early_sync`` the slicer error of every segment of valid symbols, two whole
+       SWAP_BOUNDARY_LAST (2). WINDOW_LEAD 0 from the slot in which the equalizer takes index 514 of the first
+       trained field-sync segment, and 8 again 30 slots later, with every symbol compared (see Mutants). In
+       ``early_sync`` the slicer error of every segment of valid symbols, two whole
        segments of them. In ``fade_fields`` one acquisition, regular ``sym_sync``, segment lock at the end, the wrong
        decisions of every valid segment with the fade's start left out, and a swap for every field sync in the
        fade (see Fades of the acquisition antenna)
@@ -1137,16 +1139,15 @@ field sync of slot 3,054 on the sample between symbols. No bench case or unit ch
 REFERENCE_LAG, WINDOW_LEAD and SWAP_BOUNDARY must not change while a re-estimation runs (from the accepted freeze to
 the end of its swap). The correlators hold their settings from the freeze, while the weight generator reads
 REFERENCE_LAG and WINDOW_LEAD live, so a write in between places the taps with settings other than those of the
-estimate. No case writes them then: ``single_path`` writes SWAP_BOUNDARY after its first swap, before the next
-freeze.
+estimate. No case writes them then: ``single_path`` writes SWAP_BOUNDARY after its first swap, and WINDOW_LEAD
+twice after that, before the next freeze.
 
-``signoff run signoff/kencur_dfe.toml --only lock,design,bench,coverage,mutants`` (default draw, ``.ci/run`` at
-commit 22c0738) catches 27 of 30 drawn mutants over all modules and 18 of 20 in control. With ``fade_weak`` added, the same
-draw (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3c993d7) catches 28 of 30 and 18 of 20. With
-the handover of the acquisition branch (``.ci/run`` at commit c2bc8d2) the default draw is another, and it catches 27
-of 30 and 17 of 20. Sign-off proves mutants 6, 7 and 24 (all) and 101 and 103 (control) equivalent, and sets mutant
-14 aside by its rule. Coverage reaches 97.3% of lines and 96.5% of branches; the combiner's saturation of the single-branch output is among the lines no case
-reaches. Three mutants of the draw at commit 3c993d7 are caught by cases added for them:
+``signoff run signoff/kencur_dfe.toml --only design,bench,mutants -j 2`` (default draw) catches 27 of 30 drawn
+mutants over all modules and 18 of 20 in control on the RTL and bench of commit f9e7e50, and 28 of 30 and 18 of 20
+with the WINDOW_LEAD writes of ``single_path`` (commit 012f061). Sign-off proves mutants 6, 7 and 24 (all) and 101
+and 104 (control) equivalent, and sets mutant 14 aside by its rule. Coverage reaches 97.3% of lines and 96.5% of
+branches (``.ci/run`` at commit c2bc8d2); the combiner's saturation of the single-branch output is among the lines
+no case reaches. Three mutants of an earlier draw (commit 3c993d7) are caught by cases added for them:
 
 .. list-table::
    :header-rows: 1
@@ -1173,7 +1174,20 @@ reaches. Three mutants of the draw at commit 3c993d7 are caught by cases added f
        sum of the previous lag's and the current lag's squared real parts, which for B's earlier path lies above
        the window level, so B's window goes to offset -10 and 3,428 of 5,339 symbols differ
 
-Six survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``, draw of commit c2bc8d2):
+Mutant 17 of the present draw (``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in
+``symbol_index != PN_LAST``) keeps the PN chain of the training running past index 514, whose bit 7 is 0. This shows
+only where the index after 514 lies in the PN511 again. The combined output of a slot carries the tag of D = (22 -
+``cfg_window_lead``) / 2 + 16 slots earlier (matched filter, Branch combiner), so WINDOW_LEAD written from 8 to 0 in
+the slot in which the equalizer takes index 514 makes it take indices 511 to 514 once more. Their run from index 3
+is broken, so they are not trained (equalizer, Training) and the soft symbols do not change, while the mutant trains
+them. ``single_path`` makes that write in its first trained field-sync segment and writes 8 again 30 slots later,
+both outside any re-estimation. With ``+signoff_mutant=17`` 2,060 of its 7,503 symbols differ from the model, and
+none without it. The write must reach the combiner in exactly that slot. ``writes.hex`` gives the ADC line from
+which the bench starts it, the earlier of the two lines that reach that slot in simulation. A write one line earlier
+reaches the slot before, and the case then fails on the design as well (2,174 symbols differ), while a write two
+lines later leaves the mutant uncaught.
+
+Four survive every run of the mutated RTL that sign-off builds (``+signoff_mutant=N``, draw of commit f9e7e50):
 
 .. list-table::
    :header-rows: 1
@@ -1184,48 +1198,55 @@ Six survive every run of the mutated RTL that sign-off builds (``+signoff_mutant
    * - 13 (all)
      - ``rtl/slicer.sv:136``, bit 4 of ``distance`` inverted in ``distance > 15'sd511``
      - equivalent, see below
-   * - 17 (all)
-     - ``rtl/training_sequence.sv:29``, bit 7 of ``symbol_index`` stuck at 1 in ``symbol_index != PN_LAST``
-     - equivalent, see below; it survives every run, although five runs train on a whole PN511
    * - 33 (all)
      - ``rtl/branch_combiner.sv:108``, ``u_relock`` never reset
-     - survives. The flop is loaded at the end of every slot, so only the first slot after ``rst_n`` can carry its
-       random start value to the equalizer, where it would start a restart that acquisition's own relock repeats.
-       No run judges the first slot after a reset in that way, and no argument shows it harmless yet
+     - equivalent at the pins, see below. The flop is loaded at the end of every slot, so its start value is seen
+       only in the first slot after a reset, and no run can show it
    * - 94 (control)
-     - ``rtl/pilot_loop.sv:933``, ``accept_seen`` never reset
-     - survives. The flop is loaded in cycle 11 of every slot and read in cycle 1, so only the first slot after
-       ``rst_n`` reads its random start value, which at most takes a frame record before any lock. No run checks
-       the records after a reset, and no argument shows it harmless yet
-   * - 107 (control)
-     - ``rtl/weight_generator.sv:314``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``
-     - equivalent in effect: it clears ``reestimation_busy`` at the end of a move's switch as well, where it is
-       already low, since a move ends 33 slots after the start of a field-sync segment and the next freeze comes
-       after symbol 515, and with busy low the boundary count does not step in that slot either
-   * - 111 (control)
-     - ``rtl/sample_store.sv:182``, ``merge_pipe[2]`` stuck at 1 as the condition of the merged write in
-       correlator B's store
-     - survives, see below
+     - ``rtl/pilot_loop.sv:979``, ``accept_seen`` never reset
+     - equivalent at the pins, see below. The flop is loaded in cycle 11 of every slot and read in cycle 1, so its
+       start value is seen only in the first slot after a reset, and no run can show it
+   * - 108 (control)
+     - ``rtl/weight_generator.sv:322``, ``!switch_move`` stuck at 1 in ``switch_end && !switch_move``, in the logic
+       of ``boundaries``
+     - equivalent, see below
 
 Mutant 13 cannot change the output. The comparison ``distance > 511`` of a 15-bit two's complement number is true
 exactly when the sign bit is 0 and one of bits 13 to 9 is 1, so bits 8 to 0, bit 4 among them, play no part. All
 32,768 values were checked.
 
-Mutant 17 cannot change the output. The comparison only stops the PN511 generator and ends the training chain at
-symbol index 514. With the mutant the generator steps once more at index 514 and the chain lasts one slot longer,
-into index 515. The chip of index 514 is the same, a symbol is trained only for indices 4 to 514, the chain ends at
-index 515 because the generator does not step there, and the generator is loaded again at index 3 before the chain
-can start once more. The index that follows 514 is always 515, or an unlocked tag, which cannot train.
+Mutant 33 cannot change the output. ``u_relock`` is read by the equalizer only at the end of a slot, so the start
+value acts once, at the end of the first slot after the reset. There it sets ``restart_armed``, which the reset has
+already set, and ``hold_clear``, which keeps ``hold_armed`` low for one more slot. ``hold`` is low in any case,
+because ``error_power`` stays 0 until symbols are locked. Training takes the relock tag only with
+``segment_locked``, which the combiner's reset clears for that slot.
 
-Mutant 111 changes where a completed store word of correlator B is written when its write has to wait for the
-weight generator's reads of the lag memory: the word goes to the next address, and its own address keeps samples
-from one turn of the store earlier. The reads end about 880 slots after a freeze, and the store overwrites such a
-word within one turn after that. The refill rule refuses every freeze up to 1,455 slots after the last accepted
-one, but a freeze accepted between 1,456 and about 1,560 slots after the last can still read the misplaced word,
-so the mutant is not equivalent. With a field sync found where the field count predicts it the next freeze comes at
-least two segments (1,664 slots) after the last, so only a relock whose field sync is found soon after a swap
-comes inside that window. No bench case does: ``early_freeze`` relocks a field after its slip, and its freeze
-comes 4,489 slots after the last (model). The mutant stays a survivor.
+Mutant 94 cannot change the output. In the first slot after the reset a start value of 1 acts as an accepted
+freeze before any lock. ``pending_valid`` is then set in cycle 1 and cleared at the end of the slot, because lock is
+off, and no swap reads it in that time. ``record_level`` takes ``level_own``, which is 0 as at reset. The pending
+records, the branch of the record engine and the engine's results are all written again at the next accepted
+freeze before a swap can read them.
+
+Mutant 108 cannot change the output. It stops ``boundaries`` from counting in a slot in which a window move's switch
+ends. That slot would count only as a boundary slot (index 0 with ``segment_locked``). A switch ends 32 slots after
+its commit, which is in a boundary slot, so the index of that slot is 32, or 515 to 546 after a relock in between,
+since a relock sets the index to 515 and the index reaches 0 again only by counting through 831.
+
+Mutant 111 of the draw at commit c2bc8d2 (``rtl/sample_store.sv:182``, ``merge_pipe[2]`` stuck at 1 as the condition
+of the merged write in correlator B's store) changes where a completed store word of correlator B is written when
+its write has to wait for the weight generator's reads of the lag memory: the word goes to the next address, and its
+own address keeps samples from one turn of the store earlier. The reads end about 880 slots after a freeze, and the
+store overwrites such a word within one turn after that. The refill rule refuses every freeze up to 1,455 slots
+after the last accepted one, but a freeze accepted between 1,456 and about 1,560 slots after the last can still read
+the misplaced word, so the mutant is not equivalent. With a field sync found where the field count predicts it the
+next freeze comes at least two segments (1,664 slots) after the last, so only a relock whose field sync is found
+soon after a swap comes inside that window. No bench case does: ``early_freeze`` relocks a field after its slip, and
+its freeze comes 4,489 slots after the last (model).
 
 The arguments above are read from the RTL and the specification; sign-off's own proof did not decide them within
 its time limit.
+
+The design keeps the PN chain of the training through a jump of the index inside 4 to 514, as a write of
+WINDOW_LEAD there gives, and trains the repeated or skipped indices with the chips that its generator steps on to,
+while the equalizer specification calls such a run broken and the model trains on the chip of each index. No case
+writes WINDOW_LEAD inside the PN511.

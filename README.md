@@ -16,12 +16,13 @@ The chip is not signed off, and the present RTL is not laid out. The RTL of comm
 the acquisition branch (`runs/47_handover.rst`, design review H rows): when the acquisition antenna fades while
 locked, acquisition passes to the other antenna, whose segment syncs, field syncs, timing and pilot keep the lock and
 the estimates, while the carrier loop holds the NCO in the frame of the taps in service. The four fade runs that
-failed on the previous RTL (`fade_dip`, `fade_turn`, `fade_fields`, `fade_jump`) pass, and the bench, coverage and
-mutant figures below come from `.ci/run` on a clean clone of commit c2bc8d2. Its flow part stopped on the pad sheet,
-since the die grew, and commit f428b24 regenerates `doc/pad_order.rst`; `signoff lock`, the cases check and `make
-ci-flow ci-early ci-checks` then passed on a clean clone of f428b24. Later commits change only docs. Three rounds of
-review worked the handover's cases through the chip model. The first two rounds' cases are mended; the third left
-seven open (H17 to H23), each a second event close to a handover.
+failed on the previous RTL (`fade_dip`, `fade_turn`, `fade_fields`, `fade_jump`) pass, and the bench and coverage
+figures below come from `.ci/run` on a clean clone of commit c2bc8d2. Its flow part stopped on the pad sheet, since
+the die grew, and commit f428b24 regenerates `doc/pad_order.rst`; `signoff lock`, the cases check and `make ci-flow
+ci-early ci-checks` then passed on a clean clone of f428b24. Later commits change only docs, apart from the
+WINDOW_LEAD writes of the `single_path` case (commit 012f061). Three rounds of review worked the handover's cases
+through the chip model. The first two rounds' cases are mended; the third left seven open (H17 to H23), each a second
+event close to a handover.
 
 The layout of record is still run rc17, of the RTL of commit 22c0738 (`runs/45_rc17_design_rules.rst`). Its whole
 sign-off on the tree of commit 719acf5 gave SIGNOFF FAIL with 25 checks passed, where `electrical` and `clocks`
@@ -48,7 +49,8 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 - `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
   precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
   74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
-- mutants 33 and 94 of the present draw (two flops loaded in every slot, without reset) survive without a test;
+- mutants 13, 33, 94 and 108 of the present draw survive; `doc/verification.rst` argues each equivalent at the
+  pins, which sign-off's proof does not decide within its time limit;
 - design review G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that ends before carrier
   lock);
 - the outline goal: 8,367,400 um2 on rc17 against 7,450,000 (3,638 x 2,300 um), and 8,640,250 um2 (3,638 x 2,375
@@ -62,7 +64,7 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
 | bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` among them; `gatesim` 24 of 24 on rc17's synthesised and final netlists (previous RTL) | met; `gatesim` of the present RTL not run |
 | coverage | 90% of lines and branches | lines 97.3%, branches 96.5% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (`mutants`, default draw of c2bc8d2); the survivors are listed in `doc/verification.rst` | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`signoff run --only design,bench,mutants`, default draw, commit 012f061); the survivors are listed in `doc/verification.rst` | met |
 | cells after synthesis | at most 96,000 | 90,272 in the flow's synthesis report at commit c2bc8d2 (run rc18b), against 82,009 there and 81,687 in sign-off's `size` for rc17's RTL | met (estimate until sign-off's `size` runs on it) |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | rc17: die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing; present RTL: die 3,638 x 2,375 um (8,640,250 um2) at 52% (rc18b) | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
