@@ -85,6 +85,10 @@ line that names its generator.
        of the second fade's start (``turn_freeze``, ``turn_return``, ``relock_fade``), both counted from the start
        of that segment, and in ``relock_fade`` line 3 the ADC line at whose rising edge the testbench starts the
        ``force_relock`` write
+   * - ``writes.hex``
+     - register write during the stream, in ``single_path`` only
+     - two lines for each write: 8 hex digits, the ADC line at whose rising edge the testbench starts it, then
+       ``AADDDD`` as in ``setup.hex``
 
 ``setup.hex`` writes CONTROL and every configuration register (0x10 to 0x1B), so a case depends on no reset value.
 The registers in ``counts.hex`` are RELOCK_COUNT to PEAK_B_LAG (0x20 to 0x2B) and WINDOW_OFFSETS to WINDOW_MOVES
