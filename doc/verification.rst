@@ -1149,8 +1149,8 @@ twice after that, before the next freeze.
 ``signoff run signoff/kencur_dfe.toml --only design,bench,mutants -j 2`` (default draw) catches 27 of 30 drawn
 mutants over all modules and 18 of 20 in control on the RTL and bench of commit f9e7e50, and 28 of 30 and 18 of 20
 with the WINDOW_LEAD writes of ``single_path`` (commit 012f061). Sign-off proves mutants 6, 7 and 24 (all) and 101
-and 104 (control) equivalent, and sets mutant 14 aside by its rule. Coverage reaches 97.3% of lines and 96.5% of
-branches (``.ci/run`` at commit c2bc8d2); the combiner's saturation of the single-branch output is among the lines
+and 104 (control) equivalent, and sets mutant 14 aside by its rule. Coverage reaches 97.5% of lines and 96.9% of
+branches (``.ci/run`` at commit cb89e1c); the combiner's saturation of the single-branch output is among the lines
 no case reaches. Three mutants of an earlier draw (commit 3c993d7) are caught by cases added for them:
 
 .. list-table::

@@ -12,61 +12,63 @@ two tap banks and four coefficient memories.
 
 ## Status
 
-The chip is not signed off, and the present RTL is not laid out. The RTL of commit c2bc8d2 carries the handover of
-the acquisition branch (`runs/47_handover.rst`, design review H rows): when the acquisition antenna fades while
-locked, acquisition passes to the other antenna, whose segment syncs, field syncs, timing and pilot keep the lock and
-the estimates, while the carrier loop holds the NCO in the frame of the taps in service. The four fade runs that
-failed on the previous RTL (`fade_dip`, `fade_turn`, `fade_fields`, `fade_jump`) pass, and the bench and coverage
-figures below come from `.ci/run` on a clean clone of commit c2bc8d2. Its flow part stopped on the pad sheet, since
-the die grew, and commit f428b24 regenerates `doc/pad_order.rst`; `signoff lock`, the cases check and `make ci-flow
-ci-early ci-checks` then passed on a clean clone of f428b24. Later commits change only docs, apart from the
-WINDOW_LEAD writes of the `single_path` case (commit 012f061). Three rounds of review worked the handover's cases
-through the chip model. The first two rounds' cases are mended; the third left seven open (H17 to H23), each a second
-event close to a handover.
+The chip is not signed off, and the layout of the present RTL has not finished. The RTL of commit f9e7e50 carries
+the handover of the acquisition branch (`runs/47_handover.rst`) and the mends of the seven second-event cases that
+the third review of the handover left open (design review H17 to H23, `runs/48_handover_cases.rst`):
 
-The layout of record is still run rc17, of the RTL of commit 22c0738 (`runs/45_rc17_design_rules.rst`). Its whole
-sign-off on the tree of commit 719acf5 gave SIGNOFF FAIL with 25 checks passed, where `electrical` and `clocks`
-failed only on their stale pending rows, and `signoff run --only electrical,clocks` then passed both on rc17's final
-database (28 of 28 and 21 of 21). Setup and hold were met at every corner in every mode (+0.0035 ns and +0.054 ns),
-and routing, LVS, DRC (0 markers), IR drop, power, gate-level simulation, the logic checks and `record` passed there.
-The layout figures in the table are rc17's and hold for that RTL only. The new RTL synthesizes to 90,272 cells (the
-flow's report) and was taken through global route (runs rc18p and rc18b, `runs/47_handover.rst`): 0 overflow and
--0.65 ns (rc18p) and -0.38 ns (rc18b) of setup at global route on a die of 3,638 x 2,375 um, against -0.62 ns on rc16
-at that stage. The tree stage and the clock trim are changed (`runs/46_clock_tree_targets.rst`) and have run only on
-copies of rc16's databases and on rc18b up to global route, where `scripts/clock_skew.tcl` reads a latest flop of
-2.346 ns and a chip skew of 0.316 ns, with five units still over 0.20 ns before the third ECO round's trim.
+- the sync offset d comes from the correlators' path offsets, 0 on a return to the branch of the last relock, and
+  every consistent field sync lies exactly at 514 + d, so a timing jump after a handover relocks as in direct mode
+  (H19, H20);
+- no freeze is taken within 640 slots of a turn of the NCO, and a swap is final in T + 31, or T + 32 after a
+  handover in T + 31, so no estimate spans a turn or goes in service in the other frame (H17, H21);
+- a handover and a hand back wait for a trusted Q, which is loaded from a 128-slot window sum of the returned
+  branch's pilot (H18, H22);
+- a faded branch keeps its flag, its count and Q through a loss of lock and a relock (H23).
+
+The bench plays one stream of each of the four cases at the pins (`handover_jump`, `turn_freeze`, `turn_return`,
+`relock_fade`); each failed on the RTL of commit 7236b8c and passes now. The bench, coverage and mutant figures below
+come from `.ci/run` on a clean clone of commit {CI_COMMIT}. The precursor channels still miss their bars: a study of
+the adaptation in the chip model found no change that meets them (`runs/49_precursor_study.rst`).
+
+{LAYOUT}
+
+The layout of record is still run rc17, of the RTL of commit 22c0738 (`runs/45_rc17_design_rules.rst`), from before
+the handover. Its whole sign-off on the tree of commit 719acf5 gave SIGNOFF FAIL with 25 checks passed, where
+`electrical` and `clocks` failed only on their stale pending rows, and `signoff run --only electrical,clocks` then
+passed both on rc17's final database (28 of 28 and 21 of 21). Setup and hold were met at every corner in every mode
+(+0.0035 ns and +0.054 ns), and routing, LVS, DRC (0 markers), IR drop, power, gate-level simulation, the logic checks
+and `record` passed there. The layout figures in the table are rc17's and hold for that RTL only.
 
 Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
-- the layout and whole sign-off of the present RTL;
-- design review H17 to H23: a turn of the NCO inside the next freeze's span, a handover in the slot in which the
-  returning antenna's flag clears, a timing jump of one to three samples before the first field sync after a
-  handover, `fade_weak`'s sync offset after its hand back, a turn in the slot that releases a swap, an early hand
-  back, and a relock during a long fade, each shown by chip-model probes and none covered by a run yet;
+- the layout, whole sign-off, gate-level simulation and own checks of the present RTL ({LAYOUT_SHORT});
 - `make clock-skew` on rc17: latest flop 2.887 ns against 2.60, chip skew 0.656 ns against 0.50, and five units over
   0.20 ns; the BIST's gated tree routed round the SRAM rows and the third ECO round's clock trim caused them, and the
   changed tree stage and trim await a whole run;
 - `make precursor-check`: the adaptation does not reach in one PN511 what the equalizer's taps allow, so the
   precursor cases stay over their bars (`far_precursor` 56.40 and 55.47 against 54, `equal_near_precursor` 72 and
-  74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment; design review E2);
-- mutants 13, 33, 94 and 108 of the present draw survive; `doc/verification.rst` argues each equivalent at the
-  pins, which sign-off's proof does not decide within its time limit;
+  74 and `equal_far_precursor` 31 and 40 wrong decisions against 20 a segment, and the longer 32 dB streams
+  `precursor_near` with 579 of 15,808 and `precursor_weak` with 324 of 9,152 valid symbols wrong; design review E2);
+- after a timing jump the tags stay a symbol off until the chip relocks, in direct mode and after a handover alike,
+  and the valid symbols in between decide on the wrong symbol index (about 1,770 of 3,882 on `handover_jump`'s
+  stream, chip model; `doc/verification.rst`);
+- mutants 33 and 94 of the present draw (two flops loaded in every slot, without reset) survive without a test;
 - design review G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that ends before carrier
   lock);
-- the outline goal: 8,367,400 um2 on rc17 against 7,450,000 (3,638 x 2,300 um), and 8,640,250 um2 (3,638 x 2,375
-  um) for the present RTL at the same 52% utilization;
+- the outline goal: 8,367,400 um2 on rc17 against 7,450,000 (3,638 x 2,300 um), and 8,669,354 um2 (3,638 x 2,383
+  um) for the present RTL at the same 52% utilization (rc20);
 - sign-off's `top_layer` item, which counts the bond pads' TopMetal2 openings (tool; `make layer-check` stands in).
 
-| target | specification | measured: function at commit c2bc8d2 (`.ci/run`); layout and sign-off of run rc17, of the RTL of commit 22c0738 (whole sign-off on the tree of commit 719acf5), unless named | state |
+| target | specification | measured: function at commit {CI_COMMIT} (`.ci/run`); layout and sign-off of run rc17, of the RTL of commit 22c0738 (whole sign-off on the tree of commit 719acf5), unless named | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
-| bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` among them; `gatesim` 24 of 24 on rc17's synthesised and final netlists (previous RTL) | met; `gatesim` of the present RTL not run |
-| coverage | 90% of lines and branches | lines 97.3%, branches 96.5% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`signoff run --only design,bench,mutants`, default draw, commit 012f061); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 90,272 in the flow's synthesis report at commit c2bc8d2 (run rc18b), against 82,009 there and 81,687 in sign-off's `size` for rc17's RTL | met (estimate until sign-off's `size` runs on it) |
-| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | rc17: die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing; present RTL: die 3,638 x 2,375 um (8,640,250 um2) at 52% (rc18b) | 52% met, outline goal open |
+| bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` and the second-event runs `handover_jump`, `turn_freeze`, `turn_return` and `relock_fade` among them; `gatesim` 24 of 24 on rc17's synthesised and final netlists (RTL of commit 22c0738) | met; `gatesim` of the present RTL not run |
+| coverage | 90% of lines and branches | lines 97.5%, branches 96.9% (`coverage`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw of commit f9e7e50's RTL); the survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 90,586 in the flow's synthesis report at commit f9e7e50 (run rc20), against 82,009 there and 81,687 in sign-off's `size` for rc17's RTL | met (estimate until sign-off's `size` runs on it) |
+| die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | rc17: die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing; present RTL: die 3,638 x 2,383 um (8,669,354 um2) at 52% (rc20) | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
 | supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 14.1% to 20.1% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
 | setup, slow corner | 0 ns | func and bist +0.0035 ns; typical +2.821, fast +4.319; scan +4.423 | met |
