@@ -972,7 +972,7 @@ the point of validity in the model, over two stimulus seeds, with fields of four
        symbol 809 or 809.5 of segment 17 (seed 133), so that B's handover falls in T + 32: 9 of 6,686 valid symbols
        wrong from segment 18 with 96 and 120 feedback taps, against 5,027 to 5,044. With the handover in T + 31 (B
        from symbol 804.5, seed 130) the run is cancelled in T + 32, 18 and 19 wrong.
-     - ``turn_freeze``; front-end ``turn_swap`` and ``turn_release``; branch ``frame_turns`` (and the planted
+     - front-end ``turn_swap`` and ``turn_release``; branch ``frame_turns`` (and the planted
        ``swap_at_end``)
    * - H22
      - A hand back within 32 slots of the stronger branch's flag clearing uses its old record with no turn (a return
