@@ -978,6 +978,26 @@ decided something is in this folder.
      - not run
      - 2,671,561 (global route)
      - 47_handover.rst
+   * - rc19: the mended RTL with the first wait for a trusted Q, stopped in the first ECO round
+     - 0baf922
+     - first ECO round
+     - -1.06 (detailed route)
+     - -10.58
+     - -0.02 (detailed route)
+     - 0
+     - not run
+     - 2,675,767 (global route)
+     - 50_mended_layout.rst
+   * - rc20: the mended RTL, stopped in detailed routing's antenna repair
+     - f9e7e50
+     - detailed route (antenna repair)
+     - -0.69 (global route)
+     - -7.91
+     - -0.04 (global route)
+     - 0
+     - not run
+     - 2,688,488 (global route)
+     - 50_mended_layout.rst
    * - precursor adaptation study: changes of the equalizer's adaptation on precursor channels in the chip model,
        no candidate taken
      - dad7fdb

@@ -27,10 +27,22 @@ the third review of the handover left open (design review H17 to H23, `runs/48_h
 
 The bench plays one stream of each of the four cases at the pins (`handover_jump`, `turn_freeze`, `turn_return`,
 `relock_fade`); each failed on the RTL of commit 7236b8c and passes now. The bench, coverage and mutant figures below
-come from `.ci/run` on a clean clone of commit {CI_COMMIT}. The precursor channels still miss their bars: a study of
-the adaptation in the chip model found no change that meets them (`runs/49_precursor_study.rst`).
+come from `.ci/run` on a clean clone of commit 711901b (34 min 54 s); later commits change only documents. The
+precursor channels still miss their bars: a study of the adaptation in the chip model found no change that meets them
+(`runs/49_precursor_study.rst`).
 
-{LAYOUT}
+Run rc20 lays out the RTL of commit f9e7e50 from a clean clone with `make signoff FLOW_THREADS=8`
+(`runs/50_mended_layout.rst`). It passed synthesis (90,586 cells in the flow's report), placement on a die of 3,638 x
+2,383 um at 52%, the tree stage and global route (0 overflow, setup -0.69 ns with TNS -7.91 ns, hold -0.04 ns), and
+was in detailed routing's second round of antenna repair when this commit was made, after 39 minutes of detailed
+routing. Run rc19, of commit 0baf922 (the same RTL but for the first, 255-slot wait for a trusted Q), reached the
+first ECO round: after detailed routing it read -1.06 ns of setup in the recovery of the datapath reset, whose fanout
+runs through `sg13g2_buf_1` buffers with up to 2.37 ns of slew, -0.50 ns on `core_clk` and -0.02 ns of hold.
+Sign-off's logic checks on rc20's synthesized netlist and global-route database (`signoff run --only
+size,equiv,rtl,structure,crossings,gatesim -D flow=... -D layout=.../groute`) pass `size`, `equiv` 6 of 6, `rtl` 7 of
+7, `crossings` 14 of 14 and `gatesim` 24 of 24, and fail `structure` only on its `[[allow]]` of the scan lockup
+latches, which the first ECO stage inserts. Neither run has reached a routed chip, so the whole sign-off, the
+gate-level simulation of the final netlist and the own checks on the routed chip have not run on the present RTL.
 
 The layout of record is still run rc17, of the RTL of commit 22c0738 (`runs/45_rc17_design_rules.rst`), from before
 the handover. Its whole sign-off on the tree of commit 719acf5 gave SIGNOFF FAIL with 25 checks passed, where
@@ -41,7 +53,8 @@ and `record` passed there. The layout figures in the table are rc17's and hold f
 
 Open items, each with its figure and cause in `signoff/pending`, `doc/verification.rst` and `doc/design_review.rst`:
 
-- the layout, whole sign-off, gate-level simulation and own checks of the present RTL ({LAYOUT_SHORT});
+- the layout, whole sign-off, gate-level simulation and own checks of the present RTL (rc20 stopped in detailed
+  routing's antenna repair);
 - `make clock-skew` on rc17: latest flop 2.887 ns against 2.60, chip skew 0.656 ns against 0.50, and five units over
   0.20 ns; the BIST's gated tree routed round the SRAM rows and the third ECO round's clock trim caused them, and the
   changed tree stage and trim await a whole run;
@@ -52,22 +65,25 @@ Open items, each with its figure and cause in `signoff/pending`, `doc/verificati
 - after a timing jump the tags stay a symbol off until the chip relocks, in direct mode and after a handover alike,
   and the valid symbols in between decide on the wrong symbol index (about 1,770 of 3,882 on `handover_jump`'s
   stream, chip model; `doc/verification.rst`);
-- mutants 33 and 94 of the present draw (two flops loaded in every slot, without reset) survive without a test;
+- mutants 13, 33, 94 and 108 of the present draw survive; `doc/verification.rst` argues each equivalent at the
+  pins, which sign-off's proof does not decide within its time limit;
+- after an index jump inside 4 to 514 the RTL trains on with its running PN511 generator, where the specification
+  calls the run broken (`doc/verification.rst`); no case writes WINDOW_LEAD inside the PN511;
 - design review G5 (the step schedule in fields of 313 segments) and A8 (a pairing window that ends before carrier
   lock);
 - the outline goal: 8,367,400 um2 on rc17 against 7,450,000 (3,638 x 2,300 um), and 8,669,354 um2 (3,638 x 2,383
   um) for the present RTL at the same 52% utilization (rc20);
 - sign-off's `top_layer` item, which counts the bond pads' TopMetal2 openings (tool; `make layer-check` stands in).
 
-| target | specification | measured: function at commit {CI_COMMIT} (`.ci/run`); layout and sign-off of run rc17, of the RTL of commit 22c0738 (whole sign-off on the tree of commit 719acf5), unless named | state |
+| target | specification | measured: function at commit 711901b (`.ci/run`); layout and sign-off of run rc17, of the RTL of commit 22c0738 (whole sign-off on the tree of commit 719acf5), unless named | state |
 |---|---|---|---|
 | throughput, workload | 10.76 Msym/s | 10.76 (`bench`) | met |
 | throughput, ADC clock 6% fast | 11.4 Msym/s, no symbol lost | 11.406 (`bench`) | met |
 | new taps in service | by segment boundary 3 | boundary 2 (`bench`) | met |
-| bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` and the second-event runs `handover_jump`, `turn_freeze`, `turn_return` and `relock_fade` among them; `gatesim` 24 of 24 on rc17's synthesised and final netlists (RTL of commit 22c0738) | met; `gatesim` of the present RTL not run |
+| bench runs | all pass | 17 of 17 bench items, the fade runs `fade_dip`, `fade_turn`, `fade_fields` and `fade_jump` and the second-event runs `handover_jump`, `turn_freeze`, `turn_return` and `relock_fade` among them; `gatesim` 24 of 24 on rc20's synthesized and global-route netlists | met; `gatesim` of the present RTL's final netlist not run |
 | coverage | 90% of lines and branches | lines 97.5%, branches 96.9% (`coverage`) | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (`mutants`, default draw of commit f9e7e50's RTL); the survivors are listed in `doc/verification.rst` | met |
-| cells after synthesis | at most 96,000 | 90,586 in the flow's synthesis report at commit f9e7e50 (run rc20), against 82,009 there and 81,687 in sign-off's `size` for rc17's RTL | met (estimate until sign-off's `size` runs on it) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (`mutants`, default draw); the survivors are listed in `doc/verification.rst` | met |
+| cells after synthesis | at most 96,000 | 88,589, buffers and ties aside (90,264 with them), in sign-off's `size` on rc20's synthesized netlist of commit f9e7e50, against 81,687 for rc17's RTL | met |
 | die and core | south pad row, 52% utilization; outline goal at most 7,450,000 um2 | rc17: die 3,638 x 2,300 um (8,367,400 um2), core 4,599,400 um2, 52% at placement, 56% after routing; present RTL: die 3,638 x 2,383 um (8,669,354 um2) at 52% (rc20) | 52% met, outline goal open |
 | logic checks: equivalence, RTL match, structure, crossings | pass | `equiv` 6 of 6, `rtl` 7 of 7, `structure` 7 of 7, `crossings` 14 of 14 | met |
 | supply pads | six core VDD and six core VSS pads joined to the ring | all twelve carry 14.1% to 20.1% of their rail at peak (`make power-report`); `make final-check`: 6 of 6 pads per rail | met |
